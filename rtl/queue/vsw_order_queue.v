@@ -2,9 +2,10 @@
 // TLPs are stored in 32-byte cells of a shared buffer and linked per port and
 // class (P, NP, Cpl). A queue whose head can leave sits on its class list, and
 // the select stage pops a list by NP priority with a guard, so list order is
-// the round robin over ports. One read-modify-write slot per cycle updates the
-// port record: the charge of last cycle's grant first, then a credit update,
-// then an arrival, which may also bypass the lists.
+// the round robin over ports. One operation per cycle enters a three-stage
+// read-modify-write pipeline on the port record (issue, fetch, execute): the
+// charge of a grant, a credit update or an arrival, which may also charge
+// itself at once and go straight to the readout.
 `include "vsw_defs.vh"
 
 module vsw_order_queue #(
@@ -224,11 +225,11 @@ module vsw_order_queue #(
     localparam W_IDLE = 2'd0;
     localparam W_HDR1 = 2'd1;
     localparam W_PAY  = 2'd2;
-    localparam W_DONE = 2'd3;
 
     reg  [1:0]           w_state;
     reg                  w_src;
     reg                  w_turn;
+    reg  [71:0]          w_hdr0;
     reg  [70:0]          w_hdr;
     reg  [8:0]           w_port;
     reg  [1:0]           w_class;
@@ -238,13 +239,19 @@ module vsw_order_queue #(
     reg  [CELL_W-1:0]    w_cell;
     reg  [1:0]           w_off;
 
-    // arrival register, read by the update slot
+    // Arrival register. Its fields are written for every TLP, and arr_valid
+    // is set only if the TLP did not enter the pipeline straight from the
+    // writer. The execute stage reads the fields two cycles after issue; the
+    // next TLP cannot overwrite them before then, because the writer accepts a
+    // header only with arr_valid clear and spends at least a cycle on it.
     reg                  arr_valid;
     reg  [8:0]           arr_port;
     reg  [1:0]           arr_class;
     reg  [CELL_W-1:0]    arr_cell;
     reg  [SIZE_W-1:0]    arr_size;
+    reg  [142:0]         arr_hdr;
     wire                 arr_take;
+    wire                 arr_direct;
 
     wire pick_b = UPSTREAM == 0 && b_enq_valid && (w_turn || !a_enq_valid);
     wire [`VSW_NH_W-1:0] in_nh    = pick_b ? b_enq_nh : a_enq_nh;
@@ -280,6 +287,10 @@ module vsw_order_queue #(
 
     wire [CELL_W-1:0] w_pay_cell = w_need_cell ? free_head : w_cell;
 
+    // end of a TLP; only a header-only one may enter the pipeline directly
+    wire w_end_hdr = w_state == W_HDR1 && w_left == 10'd0;
+    wire w_end     = w_end_hdr || (w_pay_take && w_left == 10'd1);
+
     // stored header: source, NH[150:137], NH[127:0]; the port travels with the grant
     wire [142:0] in_store = {pick_b, in_nh[150:137], in_nh[127:0]};
 
@@ -303,11 +314,20 @@ module vsw_order_queue #(
         end else begin
             if (arr_take)
                 arr_valid <= 1'b0;
+            if (w_end) begin
+                arr_valid <= !arr_direct;
+                arr_port  <= w_port;
+                arr_class <= w_class;
+                arr_cell  <= w_first;
+                arr_size  <= w_size;
+                arr_hdr   <= {w_hdr0, w_hdr};
+            end
             case (w_state)
                 W_IDLE: if (w_accept) begin
                     w_state <= W_HDR1;
                     w_src   <= pick_b;
                     w_turn  <= !pick_b;
+                    w_hdr0  <= in_store[142:71];
                     w_hdr   <= in_store[70:0];
                     w_port  <= pick_b ? b_enq_port : a_enq_port;
                     w_class <= in_class;
@@ -318,22 +338,15 @@ module vsw_order_queue #(
                     w_off   <= 2'd2;
                 end
                 W_HDR1:
-                    w_state <= (w_left == 10'd0) ? W_DONE : W_PAY;
+                    w_state <= (w_left == 10'd0) ? W_IDLE : W_PAY;
                 W_PAY: if (w_pay_take) begin
                     w_cell <= w_pay_cell;
                     w_off  <= w_off + 2'd1;
                     w_left <= w_left - 10'd1;
                     if (w_left == 10'd1)
-                        w_state <= W_DONE;
+                        w_state <= W_IDLE;
                 end
-                default: if (!arr_valid || arr_take) begin
-                    w_state   <= W_IDLE;
-                    arr_valid <= 1'b1;
-                    arr_port  <= w_port;
-                    arr_class <= w_class;
-                    arr_cell  <= w_first;
-                    arr_size  <= w_size;
-                end
+                default: ;
             endcase
         end
     end
@@ -384,30 +397,51 @@ module vsw_order_queue #(
         end
     endfunction
 
-    // grant register, charged in the next cycle
+    // grant in the fetch stage, charged in the execute stage a cycle later
     reg                  g_valid;
-    reg  [PORT_W-1:0]    g_port;
     reg  [1:0]           g_class;
     reg  [CELL_W-1:0]    g_cell;
     reg  [SIZE_W-1:0]    g_size;
-    reg                  g_bypass;
 
-    reg                  desc_valid;
+    // grant in the execute stage
+    reg  [1:0]           x_class;
+    reg  [CELL_W-1:0]    x_cell;
+    reg  [SIZE_W-1:0]    x_size;
+
+    // charged TLPs waiting for the readout, oldest in slot 0
+    reg  [1:0]           desc_count;
     reg  [GUARD > 1 ? 3 : 1:0] np_run;
     reg  [1:0]           pc_turn;
 
-    wire fetch_free;
-    wire out_ready = !g_valid && !desc_valid && !init && !flush_wait;
+    localparam OP_NONE   = 2'd0;
+    localparam OP_CHARGE = 2'd1;
+    localparam OP_CREDIT = 2'd2;
+    localparam OP_ARRIVE = 2'd3;
 
+    reg  [1:0]        op;
+    reg  [PORT_W-1:0] op_port;
+
+    // Two descriptor slots hold every grant that the readout has not started,
+    // so a grant is made only while fewer than two are in flight or waiting.
+    wire fetch_free;
+    wire [1:0] in_flight = desc_count + {1'b0, g_valid} + {1'b0, op == OP_CHARGE};
+    wire out_ready = in_flight < 2'd2 && !init && !flush_wait;
+
+    // Upstream the class credit is charged in the fetch stage, so a class
+    // with a grant there is not selected again until the charge is in.
     wire [2:0] any;
+    wire [2:0] has_credit;
     wire [2:0] gate;
     generate
         for (g = 0; g < 3; g = g + 1) begin : class_any
             assign any[g] = list_valid[g];
             if (UPSTREAM) begin : credited
-                assign gate[g] = up_credit_ok(up_hlim[g], up_dlim[g], up_hcon[g], up_dcon[g],
-                                              list_head[g*L_W + PORT_W + CELL_W +: SIZE_W]);
+                assign has_credit[g] = up_credit_ok(up_hlim[g], up_dlim[g], up_hcon[g], up_dcon[g],
+                                                    list_head[g*L_W + PORT_W + CELL_W +: SIZE_W]);
+                localparam [1:0] CLASS = g;
+                assign gate[g] = has_credit[g] && !(g_valid && g_class == CLASS);
             end else begin : free_flow
+                assign has_credit[g] = 1'b1;
                 assign gate[g] = 1'b1;
             end
         end
@@ -428,39 +462,36 @@ module vsw_order_queue #(
     assign list_pop = sel_go ? (3'b001 << take) : 3'b000;
 
     // ------------------------------------------------------------------
-    // Update slot: pick the operation for the next cycle and read its record
-
-    localparam OP_NONE   = 2'd0;
-    localparam OP_CHARGE = 2'd1;
-    localparam OP_CREDIT = 2'd2;
-    localparam OP_ARRIVE = 2'd3;
+    // Record pipeline: issue, fetch, execute
 
     wire fc_slot = fc_valid && UPSTREAM == 0 && fc_per_port && !fc_class[1];
     reg  fc_busy;
 
-    reg  [1:0]        op;
-    reg  [PORT_W-1:0] op_port;
-
-    // A bypass in this cycle is charged in the next, like a grant. The slot
-    // after an arrival that could bypass is kept for that charge whether or
-    // not it happens, so the record address never waits for the credit check.
-    wire bypass_go;
-    wire slot_hold = op == OP_ARRIVE && !sel_go && out_ready;
-    wire [1:0] free_op = (fc_slot && !fc_busy) ? OP_CREDIT :
-                         (arr_valid && !arr_take) ? OP_ARRIVE : OP_NONE;
-
-    // Nothing may start in the cycle before init, which would overwrite its record.
+    // issue
+    // Credit updates wait while a flush drains, so the pipeline empties and
+    // no record write lands in the clearing.
+    wire [1:0] free_op = (fc_slot && !fc_busy && !flush_wait) ? OP_CREDIT :
+                         (arr_valid || w_end_hdr) ? OP_ARRIVE : OP_NONE;
     wire [1:0] next_op = (init || flush_start) ? OP_NONE :
-                         sel_go ? OP_CHARGE :
-                         slot_hold ? (bypass_go ? OP_CHARGE : OP_NONE) : free_op;
+                         sel_go ? OP_CHARGE : free_op;
     wire [PORT_W-1:0] next_port = sel_go ? sel_port :
-                                  slot_hold ? op_port :
-                                  (free_op == OP_CREDIT) ? fc_port[PORT_W-1:0] : arr_port[PORT_W-1:0];
+                                  (free_op == OP_CREDIT) ? fc_port[PORT_W-1:0] :
+                                  arr_valid ? arr_port[PORT_W-1:0] : w_port[PORT_W-1:0];
 
+    assign arr_take   = next_op == OP_ARRIVE && arr_valid;
+    assign arr_direct = next_op == OP_ARRIVE && !arr_valid;
+
+    // fetch
+    reg  [1:0]        fop;
+    reg  [PORT_W-1:0] fop_port;
     reg  [REC_W-1:0]  rec_q;
     reg  [CELL_W+SIZE_W+TAG_W-1:0] node_q;
+    reg  [1:0]        x_fc_class;
+    reg  [5:0]        x_fc_hdr;
+    reg  [9:0]        x_fc_data;
 
-    // last record and node written, for a read in the same edge
+    // writes of the execute stage, and the one of the last cycle for a read
+    // that met it at the same edge
     reg               rec_we;
     reg  [PORT_W-1:0] rec_wa;
     reg  [REC_W-1:0]  rec_wd;
@@ -472,8 +503,11 @@ module vsw_order_queue #(
     reg               node_fwd;
     reg  [CELL_W+SIZE_W+TAG_W-1:0] node_fwd_d;
 
-    assign arr_take = op == OP_ARRIVE;
-    assign fc_ready = UPSTREAM ? fc_valid : (fc_slot ? op == OP_CREDIT : fc_valid);
+    // execute
+    reg  [REC_W-1:0]  rec_in;
+    reg  [CELL_W+SIZE_W+TAG_W-1:0] node_in;
+
+    assign fc_ready = UPSTREAM ? fc_valid : (fc_slot ? fop == OP_CREDIT : fc_valid);
 
     always @(posedge clk) begin
         rec_q  <= record[next_port];
@@ -484,25 +518,56 @@ module vsw_order_queue #(
             node[node_wa] <= node_wd;
     end
 
+    // The execute stage works only from registers. A record or node written
+    // by the execute stage while the next operation is in fetch is forwarded
+    // from the write data, and one written at the edge of its read from the
+    // copy taken then.
+    always @(posedge clk) begin
+        if (rec_we && rec_wa == fop_port)
+            rec_in <= rec_wd;
+        else if (rec_fwd)
+            rec_in <= rec_fwd_d;
+        else
+            rec_in <= rec_q;
+
+        if (node_we && node_wa == g_cell)
+            node_in <= node_wd;
+        else if (node_fwd)
+            node_in <= node_fwd_d;
+        else
+            node_in <= node_q;
+
+        if (fop == OP_CREDIT) begin
+            x_fc_class <= fc_class;
+            x_fc_hdr   <= fc_hdr[5:0];
+            x_fc_data  <= fc_data[9:0];
+        end
+        if (g_valid) begin
+            x_class <= g_class;
+            x_cell  <= g_cell;
+            x_size  <= g_size;
+        end
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            fop      <= OP_NONE;
             op       <= OP_NONE;
             fc_busy  <= 1'b0;
             rec_fwd  <= 1'b0;
             node_fwd <= 1'b0;
         end else begin
-            op        <= next_op;
-            op_port   <= next_port;
-            fc_busy   <= next_op == OP_CREDIT;
-            rec_fwd   <= rec_we && rec_wa == next_port;
-            rec_fwd_d <= rec_wd;
-            node_fwd  <= node_we && node_wa == sel_cell;
+            fop        <= next_op;
+            fop_port   <= next_port;
+            op         <= fop;
+            op_port    <= fop_port;
+            fc_busy    <= next_op == OP_CREDIT;
+            rec_fwd    <= rec_we && rec_wa == next_port;
+            rec_fwd_d  <= rec_wd;
+            node_fwd   <= node_we && node_wa == sel_cell;
             node_fwd_d <= node_wd;
         end
     end
-
-    wire [REC_W-1:0]  rec_in  = rec_fwd ? rec_fwd_d : rec_q;
-    wire [CELL_W+SIZE_W+TAG_W-1:0] node_in = node_fwd ? node_fwd_d : node_q;
 
     // ------------------------------------------------------------------
     // Update slot: the operation of this cycle
@@ -511,6 +576,7 @@ module vsw_order_queue #(
     reg  [2:0]        push_v;
     reg  [3*L_W-1:0]  push_d;
     reg               bypass;
+    wire              bypass_room;
     reg  [2:0]        stall_cls;
     reg               stall_p;
 
@@ -625,7 +691,7 @@ module vsw_order_queue #(
         stall_p   = 1'b0;
         penq      = rec_in[R_PENQ +: TAG_W];
         pdeq      = rec_in[R_PDEQ +: TAG_W];
-        oc        = (op == OP_CHARGE) ? g_class : (op == OP_CREDIT) ? fc_class : arr_class;
+        oc        = (op == OP_CHARGE) ? x_class : (op == OP_CREDIT) ? x_fc_class : arr_class;
         qf        = queue_of(rec_in[3*Q_W-1:0], oc);
         cf        = credit_of(rec_in[R_CRED +: 2*C_W], oc[0]);
         tag       = penq;
@@ -635,17 +701,15 @@ module vsw_order_queue #(
                 // charge and pop
                 if (UPSTREAM == 0 && oc != CC) begin
                     cf[C_HCON +: 6]  = cf[C_HCON +: 6] + 6'd1;
-                    cf[C_DCON +: 10] = cf[C_DCON +: 10] + g_size;
+                    cf[C_DCON +: 10] = cf[C_DCON +: 10] + x_size;
                     cf[C_HAV +: 6]   = cf[C_HAV +: 6] - 6'd1;
-                    cf[C_DAV +: 10]  = cf[C_DAV +: 10] - g_size;
+                    cf[C_DAV +: 10]  = cf[C_DAV +: 10] - x_size;
                     rec_new = with_credit(rec_new, oc[0], cf);
                 end
-                if (!g_bypass) begin
-                    qf[Q_CNT +: CNT_W] = qf[Q_CNT +: CNT_W] - 1'b1;
-                    qf[Q_HEAD +: CELL_W] = node_in[CELL_W+SIZE_W+TAG_W-1 -: CELL_W];
-                    qf[Q_SIZE +: SIZE_W] = node_in[TAG_W +: SIZE_W];
-                    qf[Q_TAG +: TAG_W]   = node_in[TAG_W-1:0];
-                end
+                qf[Q_CNT +: CNT_W]   = qf[Q_CNT +: CNT_W] - 1'b1;
+                qf[Q_HEAD +: CELL_W] = node_in[CELL_W+SIZE_W+TAG_W-1 -: CELL_W];
+                qf[Q_SIZE +: SIZE_W] = node_in[TAG_W +: SIZE_W];
+                qf[Q_TAG +: TAG_W]   = node_in[TAG_W-1:0];
                 if (oc == CP)
                     pdeq = pdeq + 1'b1;
                 rec_new[R_PDEQ +: TAG_W] = pdeq;
@@ -680,8 +744,8 @@ module vsw_order_queue #(
             end
 
             OP_CREDIT: begin
-                cf[C_HAV +: 6]  = fc_hdr[5:0] - cf[C_HCON +: 6];
-                cf[C_DAV +: 10] = fc_data[9:0] - cf[C_DCON +: 10];
+                cf[C_HAV +: 6]  = x_fc_hdr - cf[C_HCON +: 6];
+                cf[C_DAV +: 10] = x_fc_data - cf[C_DCON +: 10];
                 rec_new = with_credit(rec_new, oc[0], cf);
                 if (!qf[Q_RDY] && head_ready(rec_new[R_PENQ-1:0], oc)) begin
                     qf[Q_RDY] = 1'b1;
@@ -694,14 +758,24 @@ module vsw_order_queue #(
                 if (oc == CP)
                     rec_new[R_PENQ +: TAG_W] = penq + 1'b1;
 
-                // bypass: nothing else could go this cycle and it could
-                bypass = !sel_go && out_ready && qf[Q_CNT +: CNT_W] == {CNT_W{1'b0}} && !qf[Q_RDY] &&
+                // bypass: the readout is idle, nothing else could go this
+                // cycle, and the TLP could
+                bypass = bypass_room && !sel_go && qf[Q_CNT +: CNT_W] == {CNT_W{1'b0}} && !qf[Q_RDY] &&
                          (UPSTREAM != 0 ? up_credit_ok(up_hlim[oc], up_dlim[oc], up_hcon[oc], up_dcon[oc], arr_size) :
                                           (oc == CC || credit_ok(cf[15:0], arr_size))) &&
                          (oc == CP || rec_in[Q_CNT +: CNT_W] == {CNT_W{1'b0}});
 
+                // a bypass is charged here, as its grant would have been
                 if (bypass) begin
-                    qf[Q_RDY] = 1'b1;
+                    if (UPSTREAM == 0 && oc != CC) begin
+                        cf[C_HCON +: 6]  = cf[C_HCON +: 6] + 6'd1;
+                        cf[C_DCON +: 10] = cf[C_DCON +: 10] + arr_size;
+                        cf[C_HAV +: 6]   = cf[C_HAV +: 6] - 6'd1;
+                        cf[C_DAV +: 10]  = cf[C_DAV +: 10] - arr_size;
+                        rec_new = with_credit(rec_new, oc[0], cf);
+                    end
+                    if (oc == CP)
+                        rec_new[R_PDEQ +: TAG_W] = pdeq + 1'b1;
                 end else if (qf[Q_CNT +: CNT_W] == {CNT_W{1'b0}}) begin
                     qf[Q_CNT +: CNT_W]   = {{CNT_W-1{1'b0}}, 1'b1};
                     qf[Q_HEAD +: CELL_W] = arr_cell;
@@ -737,7 +811,8 @@ module vsw_order_queue #(
                                     rec_new[k*Q_W + Q_HEAD +: CELL_W], op_port};
     end
 
-    assign bypass_go = op == OP_ARRIVE && bypass;
+    wire bypass_go = op == OP_ARRIVE && bypass;
+
     assign list_push = push_v;
     assign list_data = push_d;
 
@@ -747,20 +822,17 @@ module vsw_order_queue #(
         rec_wd = init ? {REC_W{1'b0}} : rec_new;
     end
 
-    // ports widened to the 9-bit field; a zero-width replication is not legal
+    // port widened to the 9-bit field; a zero-width replication is not legal
     wire [8:0] op_port9;
-    wire [8:0] g_port9;
     generate
         if (PORT_W == 9) begin : port_full
             assign op_port9 = op_port;
-            assign g_port9  = g_port;
         end else begin : port_cut
             assign op_port9 = {{(9-PORT_W){1'b0}}, op_port};
-            assign g_port9  = {{(9-PORT_W){1'b0}}, g_port};
         end
     endgenerate
 
-    // grant register, guard and events
+    // grant, guard and events
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             g_valid           <= 1'b0;
@@ -770,13 +842,11 @@ module vsw_order_queue #(
             stall_valid       <= 1'b0;
             stall_port        <= 9'd0;
         end else begin
-            g_valid <= sel_go || (op == OP_ARRIVE && bypass);
+            g_valid <= sel_go;
             if (sel_go) begin
-                g_port   <= sel_port;
                 g_class  <= take;
                 g_cell   <= sel_cell;
                 g_size   <= sel_size;
-                g_bypass <= 1'b0;
                 if (take == CNP) begin
                     if (can[0] || can[2]) begin
                         if (np_run < GUARD)
@@ -788,16 +858,10 @@ module vsw_order_queue #(
                     np_run  <= 0;
                     pc_turn <= (take == CP) ? CC : CP;
                 end
-            end else if (op == OP_ARRIVE && bypass) begin
-                g_port   <= op_port;
-                g_class  <= arr_class;
-                g_cell   <= arr_cell;
-                g_size   <= arr_size;
-                g_bypass <= 1'b1;
             end
 
             if (UPSTREAM)
-                ev_credit_stall <= any & ~gate;
+                ev_credit_stall <= any & ~has_credit;
             else
                 ev_credit_stall <= stall_cls;
             stall_valid <= UPSTREAM == 0 && stall_p;
@@ -806,7 +870,12 @@ module vsw_order_queue #(
         end
     end
 
-    // upstream class credits: limits from the link, charged as each grant is
+    // upstream class credits: limits from the link, charged in the fetch
+    // stage of a grant or at a bypass, which never meet in one cycle
+    wire       up_charge = g_valid || bypass_go;
+    wire [1:0] up_class  = g_valid ? g_class : arr_class;
+    wire [SIZE_W-1:0] up_size = g_valid ? g_size : arr_size;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             for (k = 0; k < 3; k = k + 1) begin
@@ -826,10 +895,10 @@ module vsw_order_queue #(
             // and, after 65 local completions, reads as no credit for good.
             for (k = 0; k < 3; k = k + 1) begin
                 up_hcon[k] <= up_hcon[k]
-                            + ((op == OP_CHARGE && g_class == k[1:0]) ? 8'd1 : 8'd0)
+                            + ((up_charge && up_class == k[1:0]) ? 8'd1 : 8'd0)
                             + ((ext_cpl_valid && k[1:0] == CC) ? 8'd1 : 8'd0);
                 up_dcon[k] <= up_dcon[k]
-                            + ((op == OP_CHARGE && g_class == k[1:0]) ? {2'd0, g_size} : 12'd0)
+                            + ((up_charge && up_class == k[1:0]) ? {2'd0, up_size} : 12'd0)
                             + ((ext_cpl_valid && k[1:0] == CC) ? ext_cpl_data : 12'd0);
             end
         end
@@ -855,9 +924,9 @@ module vsw_order_queue #(
     reg  [71:0]         f_w0;
     reg  [CELL_W-1:0]   f_next;
 
-    reg  [CELL_W-1:0]   d_cell;
-    reg  [1:0]          d_class;
-    reg  [8:0]          d_port;
+    reg  [CELL_W-1:0]   d_cell [0:1];
+    reg  [1:0]          d_class [0:1];
+    reg  [8:0]          d_port [0:1];
 
     // payload skid buffer
     reg  [`VSW_PW_W-1:0] p_buf [0:3];
@@ -883,11 +952,20 @@ module vsw_order_queue #(
     assign out_pvalid = p_count != 3'd0;
     assign out_pword  = p_buf[p_rd];
 
-    // start from the grant of this cycle, or from the waiting descriptor
-    wire          f_start = fetch_free && (desc_valid || op == OP_CHARGE);
-    wire [CELL_W-1:0] f_start_cell  = desc_valid ? d_cell : g_cell;
-    wire [1:0]        f_start_class = desc_valid ? d_class : g_class;
-    wire [8:0]        f_start_port  = desc_valid ? d_port : g_port9;
+    // start from the oldest waiting descriptor, or from this cycle's charge
+    wire              desc_any      = desc_count != 2'd0;
+    wire              f_start       = fetch_free && (desc_any || op == OP_CHARGE);
+    wire [CELL_W-1:0] f_start_cell  = desc_any ? d_cell[0] : x_cell;
+    wire [1:0]        f_start_class = desc_any ? d_class[0] : x_class;
+    wire [8:0]        f_start_port  = desc_any ? d_port[0] : op_port9;
+    wire              desc_push     = op == OP_CHARGE && !(fetch_free && !desc_any);
+    wire              desc_pop      = f_start && desc_any;
+
+    // A bypass finds the readout idle and presents its header from the
+    // arrival register in the next cycle, without reading the buffer.
+    wire [9:0]        direct_words  = payload_words(arr_hdr[141], arr_hdr[105:96]);
+    assign bypass_room = !g_valid && desc_count == 2'd0 && f_state == F_IDLE && !out_hvalid &&
+                         !init && !flush_wait;
 
     reg  [CELL_W+1:0] f_addr;
     always @(*) begin
@@ -900,7 +978,8 @@ module vsw_order_queue #(
     end
 
     // f_next always holds the link of f_cell, read again whenever f_cell moves
-    wire [CELL_W-1:0] f_link_addr = f_start ? f_start_cell :
+    wire [CELL_W-1:0] f_link_addr = bypass_go ? arr_cell :
+                                    f_start ? f_start_cell :
                                     (f_issue && f_off == 2'd0) ? f_next : f_cell;
     always @(posedge clk) begin
         word_q <= buffer[f_addr];
@@ -915,7 +994,7 @@ module vsw_order_queue #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             f_state     <= F_IDLE;
-            desc_valid  <= 1'b0;
+            desc_count  <= 2'd0;
             out_hvalid  <= 1'b0;
             p_count     <= 3'd0;
             p_rd        <= 2'd0;
@@ -924,21 +1003,34 @@ module vsw_order_queue #(
             rd_free     <= 1'b0;
             cr_valid    <= 1'b0;
         end else begin
-            rd_free  <= f_cell_done;
+            rd_free  <= f_cell_done || (bypass_go && direct_words == 10'd0);
             cr_valid <= 1'b0;
             if (f_cell_done) begin
                 rd_free_cell <= f_done_cell;
                 rd_free_pool <= {f_state == F_NH ? f_store[142] : f_src, f_class};
+            end else if (bypass_go) begin
+                rd_free_cell <= arr_cell;
+                rd_free_pool <= {arr_hdr[142], arr_class};
             end
 
-            if (op == OP_CHARGE && !(fetch_free && !desc_valid)) begin
-                desc_valid <= 1'b1;
-                d_cell     <= g_cell;
-                d_class    <= g_class;
-                d_port     <= g_port9;
-            end else if (f_start && desc_valid) begin
-                desc_valid <= 1'b0;
+            // descriptor slots
+            if (desc_pop) begin
+                d_cell[0]  <= d_cell[1];
+                d_class[0] <= d_class[1];
+                d_port[0]  <= d_port[1];
             end
+            if (desc_push) begin
+                if (desc_count == (desc_pop ? 2'd1 : 2'd0)) begin
+                    d_cell[0]  <= x_cell;
+                    d_class[0] <= x_class;
+                    d_port[0]  <= op_port9;
+                end else begin
+                    d_cell[1]  <= x_cell;
+                    d_class[1] <= x_class;
+                    d_port[1]  <= op_port9;
+                end
+            end
+            desc_count <= desc_count + {1'b0, desc_push} - {1'b0, desc_pop};
 
             if (out_hvalid && out_hready)
                 out_hvalid <= 1'b0;
@@ -1000,6 +1092,26 @@ module vsw_order_queue #(
                 f_class <= f_start_class;
                 f_port  <= f_start_port;
             end
+
+            // direct start of a bypass
+            if (bypass_go) begin
+                out_hvalid <= 1'b1;
+                out_nh     <= {1'b0, arr_hdr[141:128], op_port9, arr_hdr[127:0]};
+                f_state    <= (direct_words != 10'd0) ? F_PAY : F_IDLE;
+                f_cell     <= arr_cell;
+                f_class    <= arr_class;
+                f_port     <= op_port9;
+                f_src      <= arr_hdr[142];
+                f_size     <= arr_size;
+                f_left     <= direct_words;
+                f_off      <= 2'd2;
+                if (direct_words == 10'd0 && arr_hdr[142]) begin
+                    cr_valid <= 1'b1;
+                    cr_class <= arr_class;
+                    cr_hdr   <= 8'd1;
+                    cr_data  <= {2'd0, arr_size};
+                end
+            end
         end
     end
 
@@ -1007,7 +1119,7 @@ module vsw_order_queue #(
     // Pool use, initialization and flush
 
     reg [CELL_W:0] posted_held;
-    assign idle_all = w_state == W_IDLE && !arr_valid && !g_valid && !desc_valid &&
+    assign idle_all = w_state == W_IDLE && !arr_valid && fop == OP_NONE && op == OP_NONE && desc_count == 2'd0 &&
                     f_state == F_IDLE && !out_hvalid && p_count == 3'd0 && !p_inflight;
 
     assign busy = init || flush_wait;
@@ -1054,7 +1166,7 @@ module vsw_order_queue #(
                              - ((rd_free && {29'd0, rd_free_pool} == k) ? {{CELL_W{1'b0}}, 1'b1} : {(CELL_W+1){1'b0}});
                 posted_held <= posted_held
                              + {{CELL_W{1'b0}}, op == OP_ARRIVE && arr_class == CP && !bypass}
-                             - {{CELL_W{1'b0}}, op == OP_CHARGE && g_class == CP && !g_bypass};
+                             - {{CELL_W{1'b0}}, op == OP_CHARGE && x_class == CP};
             end
         end
     end

@@ -10,6 +10,7 @@ from cocotb.triggers import ReadOnly, RisingEdge, Timer
 CP, CNP, CC = 0, 1, 2
 CLASS_NAMES = {"P": CP, "NP": CNP, "Cpl": CC}
 CONFIG = os.environ.get("QUEUE_CONFIG", "down")
+BYPASS_CYCLES = 3
 CASES = os.environ.get("CASES", "")
 
 
@@ -319,7 +320,7 @@ async def cex_guard(dut):
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def single_queue_rate(dut):
-    """A loaded queue issues a header-only TLP every second cycle."""
+    """A loaded queue issues a header-only TLP every third cycle."""
     h = Harness(dut)
     await h.start()
     for i in range(12):
@@ -330,7 +331,105 @@ async def single_queue_rate(dut):
     await h.idle(60)
     assert len(h.out_order) == 12, h.out_order
     gaps = [b - a for a, b in zip(h.out_times, h.out_times[1:])]
-    assert max(gaps) <= 2, f"gaps {gaps}"
+    assert max(gaps) <= 3, f"gaps {gaps}"
+    h.finish()
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def two_queue_rate(dut):
+    """Two loaded queues interleave, so headers leave every second cycle."""
+    h = Harness(dut)
+    await h.start()
+    for i in range(8):
+        await h.enqueue(Tlp(f"R{i}", 5, CNP, 0))
+        await h.enqueue(Tlp(f"S{i}", 6, CNP, 0))
+    await h.credit(5, CNP, 8, 8)
+    await h.credit(6, CNP, 8, 8)
+    await h.idle(60)
+    assert len(h.out_order) == 16, h.out_order
+    gaps = [b - a for a, b in zip(h.out_times, h.out_times[1:])]
+    assert max(gaps[2:]) <= 2, f"gaps {gaps}"
+    h.finish()
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def back_to_back_charges(dut):
+    """Charges of one port's NP and Cpl queues and of a second port follow
+    each other in consecutive cycles while credit updates for the same
+    records come in between. Each operation must see the record that the one
+    before it wrote."""
+    h = Harness(dut)
+    await h.start()
+    reads4 = [f"R{i}" for i in range(10)]
+    reads6 = [f"S{i}" for i in range(10)]
+    cpls4 = [f"C{i}" for i in range(6)]
+    for i in range(10):
+        await h.enqueue(Tlp(reads4[i], 4, CNP, 0))
+        await h.enqueue(Tlp(reads6[i], 6, CNP, 0))
+        if i < 6:
+            await h.enqueue(Tlp(cpls4[i], 4, CC, 0))
+    await h.idle(10)
+    assert h.out_order == cpls4, h.out_order
+
+    # credit comes in while the queues issue
+    h.out_order.clear()
+    h.out_times.clear()
+    await h.credit(4, CNP, 2, 0)
+    await h.credit(6, CNP, 3, 0)
+    await h.credit(4, CNP, 4, 0)
+    await h.credit(6, CNP, 5, 0)
+    await h.credit(4, CNP, 6, 0)
+    await h.idle(40)
+    left4 = [n for n in h.out_order if n.startswith("R")]
+    left6 = [n for n in h.out_order if n.startswith("S")]
+    assert left4 == reads4[:6], f"port 4 {left4}"
+    assert left6 == reads6[:5], f"port 6 {left6}"
+
+    await h.credit(4, CNP, 10, 0)
+    await h.credit(6, CNP, 10, 0)
+    await h.idle(60)
+    assert [n for n in h.out_order if n.startswith("R")] == reads4, h.out_order
+    assert [n for n in h.out_order if n.startswith("S")] == reads6, h.out_order
+    h.finish()
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def append_behind_grant(dut):
+    """Reads arrive back to back at one queue while the formatter stalls, so
+    the queue is granted with one entry while the next is being appended. The
+    charge must see the new head that the append wrote."""
+    h = Harness(dut)
+    await h.start()
+    await h.credit(2, CNP, 8, 8)
+    await h.credit(4, CNP, 8, 8)
+    h.hready = False
+    await h.enqueue(Tlp("X0", 2, CNP, 0))
+    names = [f"R{i}" for i in range(6)]
+    for name in names:
+        await h.enqueue(Tlp(name, 4, CNP, 0))
+    await h.idle(20)
+    assert h.out_order == [], h.out_order
+    h.hready = True
+    await h.idle(40)
+    assert h.out_order == ["X0"] + names, h.out_order
+    h.finish()
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def bypass_latency(dut):
+    """An idle read takes the bypass. Count the cycles from the edge that takes
+    its header to the first cycle its header is offered to the formatter."""
+    h = Harness(dut)
+    await h.start()
+    await h.credit(2, CNP, 4, 4)
+    await h.idle(5)
+    await h.enqueue(Tlp("R0", 2, CNP, 0))
+    taken = h.cycle
+    await h.idle(20)
+    assert h.out_order == ["R0"], h.out_order
+    latency = h.out_times[0] - taken
+    dut._log.info("bypass latency %d cycles", latency)
+    assert latency <= BYPASS_CYCLES, f"bypass took {latency} cycles"
     h.finish()
 
 
