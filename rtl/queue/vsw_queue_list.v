@@ -1,8 +1,9 @@
 // First-word-fall-through FIFO with a registered push and a block RAM body
 // A push is registered first and reaches the head output in the next cycle,
-// as a direct write would. From there it goes to a bypass register when the
-// head is free and the RAM is empty, otherwise into the RAM. The RAM read
-// register is written only from the RAM, so it maps onto the EBR read port.
+// as a direct write would. The head is a fabric register, loaded from that
+// push register when the list is otherwise empty and from the RAM read
+// register when not. The RAM read register is written only from the RAM, so
+// it maps onto the EBR read port, and no path starts at the EBR output.
 module vsw_queue_list #(
     parameter WIDTH      = 28,
     parameter DEPTH_LOG2 = 9
@@ -24,24 +25,24 @@ module vsw_queue_list #(
 
     reg                pending_valid;
     reg [WIDTH-1:0]    pending;
-    reg                held_valid;
-    reg                held_from_ram;
+    reg                ram_valid;
     reg [WIDTH-1:0]    ram_q;
-    reg [WIDTH-1:0]    bypass_q;
+    reg                held_valid;
+    reg [WIDTH-1:0]    held;
 
-    wire [WIDTH-1:0] held = held_from_ram ? ram_q : bypass_q;
-
-    assign head_valid = held_valid || pending_valid;
+    // order is held, then the RAM read register, then RAM, then pending
+    wire ram_empty    = wr_ptr == rd_ptr;
+    wire older        = ram_valid || !ram_empty;
+    assign head_valid = held_valid || (pending_valid && !older);
     assign head       = held_valid ? held : pending;
 
-    // order is held, then RAM, then pending
-    wire ram_empty    = wr_ptr == rd_ptr;
     wire take_held    = pop && held_valid;
-    wire take_pending = pop && !held_valid && pending_valid;
+    wire take_pending = pop && !held_valid && pending_valid && !older;
     wire held_free    = !held_valid || take_held;
-    wire fetch        = held_free && !ram_empty;
-    wire direct       = pending_valid && !take_pending && held_free && ram_empty;
-    wire to_ram       = pending_valid && !take_pending && !direct;
+    wire load_ram     = held_free && ram_valid;
+    wire load_pending = held_free && !older && pending_valid && !take_pending;
+    wire fetch        = !ram_empty && (!ram_valid || load_ram);
+    wire to_ram       = pending_valid && !take_pending && !load_pending;
 
     always @(posedge clk) begin
         pending <= push_data;
@@ -49,8 +50,10 @@ module vsw_queue_list #(
             storage[wr_ptr[DEPTH_LOG2-1:0]] <= pending;
         if (fetch)
             ram_q <= storage[rd_ptr[DEPTH_LOG2-1:0]];
-        if (direct)
-            bypass_q <= pending;
+        if (load_ram)
+            held <= ram_q;
+        else if (load_pending)
+            held <= pending;
     end
 
     always @(posedge clk or posedge rst) begin
@@ -58,23 +61,22 @@ module vsw_queue_list #(
             wr_ptr        <= {(DEPTH_LOG2 + 1){1'b0}};
             rd_ptr        <= {(DEPTH_LOG2 + 1){1'b0}};
             pending_valid <= 1'b0;
+            ram_valid     <= 1'b0;
             held_valid    <= 1'b0;
-            held_from_ram <= 1'b0;
         end else if (clear) begin
             wr_ptr        <= {(DEPTH_LOG2 + 1){1'b0}};
             rd_ptr        <= {(DEPTH_LOG2 + 1){1'b0}};
             pending_valid <= 1'b0;
+            ram_valid     <= 1'b0;
             held_valid    <= 1'b0;
-            held_from_ram <= 1'b0;
         end else begin
             pending_valid <= push;
             if (to_ram)
                 wr_ptr <= wr_ptr + 1'b1;
             if (fetch)
                 rd_ptr <= rd_ptr + 1'b1;
-            if (fetch || direct)
-                held_from_ram <= fetch;
-            held_valid <= (held_valid && !take_held) || fetch || direct;
+            ram_valid  <= fetch || (ram_valid && !load_ram);
+            held_valid <= (held_valid && !take_held) || load_ram || load_pending;
         end
     end
 endmodule
