@@ -84,5 +84,7 @@ class OrderingChecker:
         lost = self.outstanding()
         if lost:
             port = min(lost)
+            seq = lost[port][0]
+            _, cls, tlp = self.pending[port][seq]
             self._fail(f'{sum(map(len, lost.values()))} TLPs never arrived, '
-                       f'first on port {port} seq {lost[port][0]}')
+                       f'first on port {port} seq {seq} ({cls} {tlp})')

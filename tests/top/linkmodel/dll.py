@@ -260,6 +260,8 @@ class LinkLayer:
             if self.on_restart is not None:
                 self.on_restart()
         self.last_progress_ns = get_sim_time('ns')
+        # from here on a retraining resumes, as the router's own state is kept too
+        self.phy.kept = True
         self.phy.kick()
 
     def _link_down(self, reason):
