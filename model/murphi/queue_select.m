@@ -10,7 +10,7 @@ const
   BUF_NP:    1;   -- and NP, so one NP in flight blocks the next
   TAG_N:     3;   -- posted counter modulus, so it wraps while entries wait
   GUARD:     2;   -- NP grants in a row while P or Cpl waits
-  TLPS:      6;   -- TLPs the route engine offers in one run
+  TLPS:      5;   -- TLPs the route engine offers in one run
 
 type
   port_t:  scalarset(PORTS);
@@ -32,13 +32,6 @@ type
     n:    0..PORTS;
     port: array [0..PORTS-1] of port_t;
   end;
-  grant_t: record
-    valid:  boolean;
-    port:   port_t;
-    class:  class_t;
-    bypass: boolean;
-    e:      entry_t;    -- only for a bypass
-  end;
   arrival_t: record
     valid: boolean;
     port:  port_t;
@@ -52,6 +45,15 @@ type
     space: cred_t;      -- free SoC space when the limit was sent
     since: cred_t;      -- units charged to that port and class since then
   end;
+  -- one operation of the record pipeline, in its fetch or execute stage
+  op_t: record
+    kind:  0..3;        -- 0 none, 1 charge, 2 arrival, 3 credit update
+    port:  port_t;
+    class: class_t;
+    e:     entry_t;     -- arrival
+    space: cred_t;      -- credit update
+    since: cred_t;
+  end;
 
 var
   q:        array [port_t] of array [class_t] of queue_t;
@@ -62,8 +64,9 @@ var
   avail:    array [port_t] of array [0..1] of cred_t;       -- limit less consumed
   penq:     array [port_t] of tag_t;
   pdeq:     array [port_t] of tag_t;
-  grant:    grant_t;
-  arrival:  arrival_t;
+  fetch:    op_t;
+  exec:     op_t;
+  arr:      arrival_t;                                      -- arrival register
   update:   update_t;
   np_run:   0..GUARD;
   pc_turn:  class_t;                                        -- P or Cpl after the guard
@@ -199,38 +202,16 @@ begin
           end;
         end;
       end;
-      if grant.valid & grant.bypass & grant.port = p & grant.class != 0 then
-        grant.e.tag := (grant.e.tag + TAG_N - d) % TAG_N;
-      end;
     end;
   end;
 end;
 
--- Charge stage: the grant of the previous cycle leaves
-procedure charge();
-var
-  p: port_t;
-  c: class_t;
-  e: entry_t;
+-- A TLP leaves: ordering and credit as the SoC sees it
+procedure deliver(p: port_t; c: class_t; e: entry_t);
 begin
-  p := grant.port;
-  c := grant.class;
-  if grant.bypass then
-    e := grant.e;
-  else
-    assert q[p][c].n > 0 "grant of an empty queue";
-    e := q[p][c].e[0];
-    for i := 0 to DEPTH-2 do
-      q[p][c].e[i] := q[p][c].e[i+1];
-    end;
-    undefine q[p][c].e[DEPTH-1];
-    q[p][c].n := q[p][c].n - 1;
-    pool[c] := pool[c] + 1;
-  end;
-
-  -- ordering and credit, as the SoC sees the TLP
   assert e.wait = 0 "TLP passed an earlier posted TLP of its port";
   delivered := delivered + 1;
+  pool[c] := pool[c] + 1;
   if c != 2 then
     assert held[p][c] + e.size <= soc_buf(c) "credit overdrawn";
     held[p][c] := held[p][c] + e.size;
@@ -251,6 +232,21 @@ begin
       end;
     end;
   end;
+end;
+
+-- Execute stage of a grant, two cycles after the select
+procedure charge(p: port_t; c: class_t);
+var
+  e: entry_t;
+begin
+  assert q[p][c].n > 0 "grant of an empty queue";
+  e := q[p][c].e[0];
+  for i := 0 to DEPTH-2 do
+    q[p][c].e[i] := q[p][c].e[i+1];
+  end;
+  undefine q[p][c].e[DEPTH-1];
+  q[p][c].n := q[p][c].n - 1;
+  deliver(p, c, e);
 
   -- relist the queue itself, and after a posted TLP its port's NP and Cpl
   if c != 0 then
@@ -265,6 +261,17 @@ begin
       relist(p, k);
     end;
   end;
+end;
+
+function inflight(c: class_t): 0..3;
+var
+  n: 0..3;
+begin
+  n := 0;
+  if arr.valid & arr.class = c then n := n + 1; end;
+  if fetch.kind = 2 & fetch.class = c then n := n + 1; end;
+  if exec.kind = 2 & exec.class = c then n := n + 1; end;
+  return n;
 end;
 
 startstate
@@ -288,10 +295,12 @@ begin
     list[c].n := 0;
     undefine list[c].port;
   end;
-  undefine grant;
-  grant.valid := false;
-  undefine arrival;
-  arrival.valid := false;
+  undefine fetch;
+  fetch.kind := 0;
+  undefine exec;
+  exec.kind := 0;
+  undefine arr;
+  arr.valid := false;
   undefine update;
   update.valid := false;
   np_run := 0;
@@ -313,12 +322,13 @@ ruleset ap: port_t; kind: 0..4; out_ready: boolean do
     gv:    boolean;
     gp:    port_t;
     gc:    class_t;
-    next:  grant_t;
-    op:    0..3;       -- 0 none, 1 charge, 2 arrival, 3 credit update
+    issue: op_t;
+    arrival: op_t;
     p:     port_t;
     c:     class_t;
     e:     entry_t;
     bypass_ok: boolean;
+    oc:    class_t;
   begin
     -- select: class by NP priority and the guard, port by list order
     for k: class_t do
@@ -345,31 +355,36 @@ ruleset ap: port_t; kind: 0..4; out_ready: boolean do
       end;
     end;
 
-    -- update slot: charge, then credit update, then arrival
-    op := 0;
-    bypass_ok := false;
-    if grant.valid then
-      op := 1;
-    elsif update.valid then
-      op := 3;
-    elsif arrival.valid then
-      p := arrival.port;
-      c := arrival.class;
-      bypass_ok := !gv & out_ready & q[p][c].n = 0 & !listed[p][c] &
-                   credit_ok(p, c, arrival.e.size) & (c = 0 | q[p][0].n = 0);
-      if bypass_ok | pool[c] > 0 then
-        op := 2;
-      end;
+    -- issue: the grant, then a credit update, then an arrival
+    undefine issue;
+    issue.kind := 0;
+    if gv then
+      issue.kind := 1;
+      issue.port := gp;
+      issue.class := gc;
+    elsif update.valid & fetch.kind != 3 then
+      issue.kind := 3;
+      issue.port := update.port;
+      issue.class := update.class;
+    elsif arr.valid then
+      issue.kind := 2;
+      issue.port := arr.port;
+      issue.class := arr.class;
+      issue.e := arr.e;
+      undefine arr;
+      arr.valid := false;
     end;
 
-    undefine next;
-    next.valid := false;
-
-    if op = 1 then
-      charge();
-    elsif op = 2 then
-      p := arrival.port;
-      c := arrival.class;
+    -- execute: the operation issued two cycles ago, on the record as every
+    -- earlier operation left it
+    if exec.kind != 0 then
+      p := exec.port;
+      c := exec.class;
+    end;
+    if exec.kind = 1 then
+      charge(p, c);
+    elsif exec.kind = 2 then
+      arrival := exec;
       e := arrival.e;
       e.wait := q[p][0].n;
       if c != 0 then
@@ -378,39 +393,36 @@ ruleset ap: port_t; kind: 0..4; out_ready: boolean do
         undefine e.tag;
         penq[p] := (penq[p] + 1) % TAG_N;
       end;
+      bypass_ok := !(any[0] | any[1] | any[2]) & out_ready & fetch.kind != 1 &
+                   q[p][c].n = 0 & !listed[p][c] &
+                   credit_ok(p, c, arrival.e.size) & (c = 0 | q[p][0].n = 0);
       if bypass_ok then
-        next.valid := true;
-        next.port := p;
-        next.class := c;
-        next.bypass := true;
-        next.e := e;
-        listed[p][c] := true;
+        deliver(p, c, e);
       else
         q[p][c].e[q[p][c].n] := e;
         q[p][c].n := q[p][c].n + 1;
-        pool[c] := pool[c] - 1;
         if q[p][c].n = 1 then
           latch_elig(p, c);
           relist(p, c);
         end;
       end;
-      undefine arrival;
-      arrival.valid := false;
-    elsif op = 3 then
-      p := update.port;
-      c := update.class;
-      avail[p][c] := update.space - update.since;
+    elsif exec.kind = 3 then
+      avail[p][c] := exec.space - exec.since;
       relist(p, c);
+    end;
+
+    -- a credit update is taken from its register in the fetch stage
+    exec := fetch;
+    if exec.kind = 3 then
+      exec.space := update.space;
+      exec.since := update.since;
       undefine update;
       update.valid := false;
     end;
+    fetch := issue;
 
-    -- register the grant
+    -- guard state of the grant
     if gv then
-      next.valid := true;
-      next.port := gp;
-      next.class := gc;
-      next.bypass := false;
       if gc = 1 then
         if any[0] | any[2] then
           if np_run < GUARD then
@@ -424,24 +436,24 @@ ruleset ap: port_t; kind: 0..4; out_ready: boolean do
         pc_turn := 2 - gc;
       end;
     end;
-    grant := next;
     rebase_tags();
 
-    -- the route engine offers its next TLP once the register is free
-    if kind > 0 & !arrival.valid then
-      offered := offered + 1;
-      arrival.valid := true;
-      arrival.port := ap;
-      arrival.e.wait := 0;
-      if kind <= 2 then
-        arrival.class := 0;
-        arrival.e.size := kind;
-      elsif kind = 3 then
-        arrival.class := 1;
-        arrival.e.size := 1;
-      else
-        arrival.class := 2;
-        arrival.e.size := 1;
+    -- the route engine offers its next TLP once the register is free and
+    -- its class pool has room
+    if kind > 0 & !arr.valid then
+      if kind <= 2 then oc := 0; elsif kind = 3 then oc := 1; else oc := 2; end;
+      if pool[oc] > 0 then
+        offered := offered + 1;
+        pool[oc] := pool[oc] - 1;
+        arr.valid := true;
+        arr.port := ap;
+        arr.class := oc;
+        arr.e.wait := 0;
+        if kind = 2 then
+          arr.e.size := 2;
+        else
+          arr.e.size := 1;
+        end;
       end;
     end;
   end;
@@ -465,16 +477,25 @@ endruleset;
 
 invariant "pool accounting"
   forall c: class_t do
-    pool[c] + queued(c) = pool_size(c)
+    pool[c] + queued(c) + inflight(c) = pool_size(c)
   endforall;
 
 invariant "every TLP offered is held once or delivered"
   delivered + queued(0) + queued(1) + queued(2) +
-  (grant.valid & grant.bypass ? 1 : 0) + (arrival.valid ? 1 : 0) = offered;
+  inflight(0) + inflight(1) + inflight(2) = offered;
 
 invariant "ready bit means listed or granted"
   forall p: port_t do forall c: class_t do
-    listed[p][c] = (in_list(p, c) | (grant.valid & grant.port = p & grant.class = c))
+    listed[p][c] = (in_list(p, c) |
+                    (fetch.kind = 1 & fetch.port = p & fetch.class = c) |
+                    (exec.kind = 1 & exec.port = p & exec.class = c))
+  endforall endforall;
+
+-- The RTL relies on this after a posted charge: a head that was still
+-- blocked becomes eligible exactly when its tag equals the new pdeq.
+invariant "a blocked head lies in the posted window"
+  forall p: port_t do forall c: class_t do
+    (c != 0 & q[p][c].n > 0 & !elig[p][c]) -> !tag_eligible(p, q[p][c].e[0].tag)
   endforall endforall;
 
 invariant "a listed queue can go"
@@ -483,5 +504,5 @@ invariant "a listed queue can go"
   endforall endforall;
 
 liveness "every queue drains"
-  !grant.valid & !arrival.valid &
+  fetch.kind = 0 & exec.kind = 0 & !arr.valid &
   forall p: port_t do forall c: class_t do q[p][c].n = 0 endforall endforall;

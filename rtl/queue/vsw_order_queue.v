@@ -189,7 +189,7 @@ module vsw_order_queue #(
         .head_valid(free_valid)
     );
 
-    reg  [CELL_W:0] used [0:7];     // {source, class}
+    reg  [CELL_W:0] room [0:7];     // free cells by {source, class}
     reg             rd_free;
     reg  [CELL_W-1:0] rd_free_cell;
     reg  [2:0]      rd_free_pool;
@@ -267,8 +267,24 @@ module vsw_order_queue #(
     wire [10:0]          in_cells_w = ({1'b0, in_words} + 11'd5) >> 2;
     wire [CELL_W:0]      in_cells = in_cells_w[CELL_W:0];
     wire [2:0]           in_pool  = {pick_b, in_class};
-    wire [CELL_W+1:0]    in_total = {1'b0, used[in_pool]} + {1'b0, in_cells};
-    wire                 in_fits  = in_total <= {1'b0, pool_size(in_pool)} && in_class != 2'd3;
+
+    // Admission. The exact compare of a TLP's cells against its pool's room
+    // is registered, so a header that has to wait for it is taken a cycle
+    // after it is offered. A pool with room for the largest TLP (129 cells),
+    // or with two cells for a TLP of at most 6 DWs, takes it at once.
+    // The registered compare relies on a source holding its header while
+    // valid is high and ready low.
+    reg  [7:0]           room_big;
+    reg  [7:0]           room_two;
+    reg                  a_held;
+    reg                  b_held;
+    reg                  a_fits;
+    reg                  b_fits;
+    wire                 in_small = !in_nh[`VSW_NH_PAYLOAD] ||
+                                    (in_nh[`VSW_NH_LEN] != 10'd0 && in_nh[`VSW_NH_LEN] <= 10'd6);
+    wire                 in_fits  = in_class != 2'd3 &&
+                                    (room_big[in_pool] || (room_two[in_pool] && in_small) ||
+                                     (pick_b ? b_held && b_fits : a_held && a_fits));
 
     wire w_accept = w_state == W_IDLE && !init && !flush && !flush_wait && !arr_valid &&
                     in_valid && in_fits && free_valid;
@@ -381,18 +397,18 @@ module vsw_order_queue #(
     reg  [11:0] up_dlim [0:2];
     reg  [7:0]  up_hcon [0:2];
     reg  [11:0] up_dcon [0:2];
+    reg  [7:0]  up_hav  [0:2];     // limit less consumed
+    reg  [11:0] up_dav  [0:2];
 
     function up_credit_ok;
-        input [7:0]  hlim;
-        input [11:0] dlim;
-        input [7:0]  hcon;
-        input [11:0] dcon;
+        input [7:0]  hav;
+        input [11:0] dav;
         input [SIZE_W-1:0] size;
         reg   [7:0]  hleft;
         reg   [11:0] dleft;
         begin
-            hleft = hlim - hcon - 8'd1;
-            dleft = dlim - dcon - {2'd0, size};
+            hleft = hav - 8'd1;
+            dleft = dav - {2'd0, size};
             up_credit_ok = hleft < 8'd128 && dleft < 12'd2048;
         end
     endfunction
@@ -406,7 +422,6 @@ module vsw_order_queue #(
     // grant in the execute stage
     reg  [1:0]           x_class;
     reg  [CELL_W-1:0]    x_cell;
-    reg  [SIZE_W-1:0]    x_size;
 
     // charged TLPs waiting for the readout, oldest in slot 0
     reg  [1:0]           desc_count;
@@ -427,8 +442,12 @@ module vsw_order_queue #(
     wire [1:0] in_flight = desc_count + {1'b0, g_valid} + {1'b0, op == OP_CHARGE};
     wire out_ready = in_flight < 2'd2 && !init && !flush_wait;
 
-    // Upstream the class credit is charged in the fetch stage, so a class
-    // with a grant there is not selected again until the charge is in.
+    // Upstream the class credit is charged in the fetch stage of a grant and
+    // in the cycle after a bypass, so a class with a charge still on its way
+    // is not selected in that cycle.
+    reg        up_bypass;
+    reg  [1:0] up_bypass_class;
+    reg  [SIZE_W-1:0] up_bypass_size;
     wire [2:0] any;
     wire [2:0] has_credit;
     wire [2:0] gate;
@@ -436,10 +455,11 @@ module vsw_order_queue #(
         for (g = 0; g < 3; g = g + 1) begin : class_any
             assign any[g] = list_valid[g];
             if (UPSTREAM) begin : credited
-                assign has_credit[g] = up_credit_ok(up_hlim[g], up_dlim[g], up_hcon[g], up_dcon[g],
+                assign has_credit[g] = up_credit_ok(up_hav[g], up_dav[g],
                                                     list_head[g*L_W + PORT_W + CELL_W +: SIZE_W]);
                 localparam [1:0] CLASS = g;
-                assign gate[g] = has_credit[g] && !(g_valid && g_class == CLASS);
+                assign gate[g] = has_credit[g] && !(g_valid && g_class == CLASS) &&
+                                 !(up_bypass && up_bypass_class == CLASS);
             end else begin : free_flow
                 assign has_credit[g] = 1'b1;
                 assign gate[g] = 1'b1;
@@ -486,7 +506,8 @@ module vsw_order_queue #(
     reg  [PORT_W-1:0] fop_port;
     reg  [REC_W-1:0]  rec_q;
     reg  [CELL_W+SIZE_W+TAG_W-1:0] node_q;
-    reg  [1:0]        x_fc_class;
+    reg  [1:0]        x_oc;
+    reg  [SIZE_W-1:0] x_need;
     reg  [5:0]        x_fc_hdr;
     reg  [9:0]        x_fc_data;
 
@@ -537,15 +558,15 @@ module vsw_order_queue #(
         else
             node_in <= node_q;
 
+        x_oc   <= (fop == OP_CHARGE) ? g_class : (fop == OP_CREDIT) ? fc_class : arr_class;
+        x_need <= (fop == OP_CHARGE) ? g_size : arr_size;
         if (fop == OP_CREDIT) begin
-            x_fc_class <= fc_class;
-            x_fc_hdr   <= fc_hdr[5:0];
-            x_fc_data  <= fc_data[9:0];
+            x_fc_hdr  <= fc_hdr[5:0];
+            x_fc_data <= fc_data[9:0];
         end
         if (g_valid) begin
             x_class <= g_class;
             x_cell  <= g_cell;
-            x_size  <= g_size;
         end
     end
 
@@ -570,120 +591,95 @@ module vsw_order_queue #(
     end
 
     // ------------------------------------------------------------------
-    // Update slot: the operation of this cycle
+    // Execute stage
 
     reg  [REC_W-1:0]  rec_new;
     reg  [2:0]        push_v;
     reg  [3*L_W-1:0]  push_d;
     reg               bypass;
     wire              bypass_room;
+    wire              lists_empty = !(|list_valid);
     reg  [2:0]        stall_cls;
     reg               stall_p;
 
-    function tag_eligible;
+    // A tag is still blocked while it lies in the window (pdeq, penq] of
+    // posted TLPs not yet sent. Three compares side by side replace the
+    // subtract-then-compare of the modular rule.
+    function in_window;
         input [TAG_W-1:0] tag;
-        input [TAG_W-1:0] penq;
         input [TAG_W-1:0] pdeq;
-        reg   [TAG_W-1:0] ahead;
-        reg   [TAG_W-1:0] pending;
+        input [TAG_W-1:0] penq;
+        reg above, below, plain;
         begin
-            ahead   = tag - pdeq;
-            pending = penq - pdeq;
-            tag_eligible = ahead == {TAG_W{1'b0}} || ahead > pending;
+            above = tag > pdeq;
+            below = tag <= penq;
+            plain = pdeq <= penq;
+            in_window = plain ? (above && below) : (above || below);
         end
     endfunction
 
-    function credit_ok;
-        input [15:0]       avail;
-        input [SIZE_W-1:0] size;
-        reg   [5:0] hleft;
-        reg   [9:0] dleft;
+    // (a - b - c) mod 2^10 < 2^9, with a carry-save step so that only one
+    // carry chain follows the registers
+    function fits3;
+        input [9:0] a;
+        input [9:0] b;
+        input [9:0] c;
+        reg   [9:0]  sum;
+        reg   [8:0]  carry;
+        reg   [10:0] total;
         begin
-            hleft = avail[C_HAV +: 6] - 6'd1;
-            dleft = avail[C_DAV +: 10] - size;
-            credit_ok = hleft < 6'd32 && dleft < 10'd512;
+            sum   = a ^ ~b ^ ~c;
+            carry = (a[8:0] & ~b[8:0]) | (a[8:0] & ~c[8:0]) | (~b[8:0] & ~c[8:0]);
+            total = {sum, 1'b1} + {carry, 1'b1, 1'b1};
+            fits3 = total < 11'd1024;
         end
     endfunction
 
-    function [Q_W-1:0] queue_of;
-        input [3*Q_W-1:0] qs;
-        input [1:0]       c;
+    // header credit of n TLPs, available count less n
+    function hdr_fits;
+        input [5:0] avail;
+        input [5:0] n;
+        reg   [5:0] left;
         begin
-            case (c)
-                CP:      queue_of = qs[0 +: Q_W];
-                CNP:     queue_of = qs[Q_W +: Q_W];
-                default: queue_of = qs[2*Q_W +: Q_W];
-            endcase
+            left = avail - n;
+            hdr_fits = left < 6'd32;
         end
     endfunction
 
-    function [REC_W-1:0] with_queue;
-        input [REC_W-1:0] rec;
-        input [1:0]       c;
-        input [Q_W-1:0]   qv;
+    function data_fits;
+        input [9:0] avail;
+        input [9:0] need;
+        reg   [9:0] left;
         begin
-            with_queue = rec;
-            case (c)
-                CP:      with_queue[0 +: Q_W] = qv;
-                CNP:     with_queue[Q_W +: Q_W] = qv;
-                default: with_queue[2*Q_W +: Q_W] = qv;
-            endcase
+            left = avail - need;
+            data_fits = left < 10'd512;
         end
     endfunction
-
-    function [C_W-1:0] credit_of;
-        input [2*C_W-1:0] cs;
-        input             c;
-        begin
-            credit_of = c ? cs[C_W +: C_W] : cs[0 +: C_W];
-        end
-    endfunction
-
-    function [REC_W-1:0] with_credit;
-        input [REC_W-1:0] rec;
-        input             c;
-        input [C_W-1:0]   cv;
-        begin
-            with_credit = rec;
-            if (c)
-                with_credit[R_CRED + C_W +: C_W] = cv;
-            else
-                with_credit[R_CRED +: C_W] = cv;
-        end
-    endfunction
-
-    // head of class c can leave, as far as the record tells
-    // The consumed counts are passed with the record but only the available
-    // counts take part in the check.
-    /* verilator lint_off UNUSEDSIGNAL */
-    function head_ready;
-        input [R_PENQ-1:0] rec;
-        input [1:0]       c;
-        reg   [Q_W-1:0]   qv;
-        begin
-            qv = queue_of(rec[3*Q_W-1:0], c);
-            head_ready = qv[Q_CNT +: CNT_W] != {CNT_W{1'b0}} &&
-                         (c == CP || qv[Q_ELIG]) &&
-                         (UPSTREAM != 0 || c == CC ||
-                          credit_ok(c[0] ? rec[R_CRED + C_W +: 16] : rec[R_CRED +: 16],
-                                    qv[Q_SIZE +: SIZE_W]));
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
 
     integer k;
-    reg [Q_W-1:0]    qf;
-    reg [C_W-1:0]    cf;
+    reg [Q_W-1:0]    qf [0:2];
+    reg [C_W-1:0]    cf [0:1];
+    reg [2:0]        hit;
+    reg              cred_hit [0:1];
     reg [TAG_W-1:0]  penq;
     reg [TAG_W-1:0]  pdeq;
-    reg [TAG_W-1:0]  tag;
-    reg [1:0]        oc;
+    reg [TAG_W-1:0]  pdeq_next;
+    reg [TAG_W-1:0]  penq_next;
+    reg              no_posted_pending;
+    reg [CELL_W+SIZE_W+TAG_W-1:0] head_next;
+    reg              head_next_free;
+    reg [2:0]        own_fits;
+    reg [1:0]        next_fits;
+    reg [1:0]        limit_fits;
+    reg [2:0]        up_fits;
+    reg              ready;
 
+    // Every class is worked out side by side and the class of the operation
+    // only picks the result, so no class select sits in front of the arithmetic.
     always @(*) begin
-        rec_new   = rec_in;
         push_v    = 3'b000;
-        push_d    = {3*L_W{1'b0}};
         bypass    = 1'b0;
+        ready     = 1'b0;
         node_we   = 1'b0;
         node_wa   = arr_cell;
         node_wd   = {CELL_W+SIZE_W+TAG_W{1'b0}};
@@ -691,52 +687,81 @@ module vsw_order_queue #(
         stall_p   = 1'b0;
         penq      = rec_in[R_PENQ +: TAG_W];
         pdeq      = rec_in[R_PDEQ +: TAG_W];
-        oc        = (op == OP_CHARGE) ? x_class : (op == OP_CREDIT) ? x_fc_class : arr_class;
-        qf        = queue_of(rec_in[3*Q_W-1:0], oc);
-        cf        = credit_of(rec_in[R_CRED +: 2*C_W], oc[0]);
-        tag       = penq;
+        pdeq_next = pdeq;
+        penq_next = penq;
+        no_posted_pending = penq == pdeq;
+        head_next = node_in;
+        head_next_free = !in_window(node_in[TAG_W-1:0], pdeq, penq);
+        for (k = 0; k < 3; k = k + 1) begin
+            qf[k]  = rec_in[k*Q_W +: Q_W];
+            hit[k] = x_oc == k[1:0];
+        end
+        for (k = 0; k < 2; k = k + 1) begin
+            cf[k] = rec_in[R_CRED + k*C_W +: C_W];
+            cred_hit[k] = x_oc == k[1:0];
+        end
+
+        // credit checks of every credited class
+        for (k = 0; k < 2; k = k + 1) begin
+            own_fits[k]   = hdr_fits(cf[k][C_HAV +: 6], 6'd1) &&
+                            data_fits(cf[k][C_DAV +: 10], x_need);
+            next_fits[k]  = hdr_fits(cf[k][C_HAV +: 6], 6'd2) &&
+                            fits3(cf[k][C_DAV +: 10], x_need, head_next[TAG_W +: SIZE_W]);
+            limit_fits[k] = ((x_fc_hdr + ~cf[k][C_HCON +: 6]) < 6'd32) &&
+                            fits3(x_fc_data, cf[k][C_DCON +: 10], qf[k][Q_SIZE +: SIZE_W]);
+        end
+        own_fits[2] = 1'b1;
+        for (k = 0; k < 3; k = k + 1)
+            up_fits[k] = up_credit_ok(up_hav[k], up_dav[k], x_need);
 
         case (op)
             OP_CHARGE: begin
-                // charge and pop
-                if (UPSTREAM == 0 && oc != CC) begin
-                    cf[C_HCON +: 6]  = cf[C_HCON +: 6] + 6'd1;
-                    cf[C_DCON +: 10] = cf[C_DCON +: 10] + x_size;
-                    cf[C_HAV +: 6]   = cf[C_HAV +: 6] - 6'd1;
-                    cf[C_DAV +: 10]  = cf[C_DAV +: 10] - x_size;
-                    rec_new = with_credit(rec_new, oc[0], cf);
+                if (UPSTREAM == 0) begin
+                    for (k = 0; k < 2; k = k + 1)
+                        if (cred_hit[k]) begin
+                            cf[k][C_HCON +: 6]  = cf[k][C_HCON +: 6] + 6'd1;
+                            cf[k][C_DCON +: 10] = cf[k][C_DCON +: 10] + x_need;
+                            cf[k][C_HAV +: 6]   = cf[k][C_HAV +: 6] - 6'd1;
+                            cf[k][C_DAV +: 10]  = cf[k][C_DAV +: 10] - x_need;
+                        end
                 end
-                qf[Q_CNT +: CNT_W]   = qf[Q_CNT +: CNT_W] - 1'b1;
-                qf[Q_HEAD +: CELL_W] = node_in[CELL_W+SIZE_W+TAG_W-1 -: CELL_W];
-                qf[Q_SIZE +: SIZE_W] = node_in[TAG_W +: SIZE_W];
-                qf[Q_TAG +: TAG_W]   = node_in[TAG_W-1:0];
-                if (oc == CP)
-                    pdeq = pdeq + 1'b1;
-                rec_new[R_PDEQ +: TAG_W] = pdeq;
+                if (x_oc == CP)
+                    pdeq_next = pdeq + 1'b1;
 
-                // the queue's new head
-                qf[Q_ELIG] = oc != CP && qf[Q_CNT +: CNT_W] != {CNT_W{1'b0}} &&
-                             tag_eligible(qf[Q_TAG +: TAG_W], penq, pdeq);
-                qf[Q_RDY]  = 1'b0;
-                rec_new = with_queue(rec_new, oc, qf);
-                if (head_ready(rec_new[R_PENQ-1:0], oc)) begin
-                    qf[Q_RDY] = 1'b1;
-                    rec_new = with_queue(rec_new, oc, qf);
-                    push_v[oc] = 1'b1;
-                end else if (qf[Q_CNT +: CNT_W] != {CNT_W{1'b0}} && (oc == CP || qf[Q_ELIG])) begin
-                    stall_cls[oc] = 1'b1;
-                    stall_p = oc == CP;
-                end
+                // pop, and push the queue back if its new head can go
+                for (k = 0; k < 3; k = k + 1)
+                    if (hit[k]) begin
+                        qf[k][Q_CNT +: CNT_W]   = qf[k][Q_CNT +: CNT_W] - 1'b1;
+                        qf[k][Q_HEAD +: CELL_W] = head_next[CELL_W+SIZE_W+TAG_W-1 -: CELL_W];
+                        qf[k][Q_SIZE +: SIZE_W] = head_next[TAG_W +: SIZE_W];
+                        qf[k][Q_TAG +: TAG_W]   = head_next[TAG_W-1:0];
+                        qf[k][Q_ELIG] = k[1:0] != CP && rec_in[k*Q_W + Q_CNT +: CNT_W] != {{CNT_W-1{1'b0}}, 1'b1} &&
+                                        head_next_free;
+                        ready = rec_in[k*Q_W + Q_CNT +: CNT_W] != {{CNT_W-1{1'b0}}, 1'b1} &&
+                                (k[1:0] == CP || qf[k][Q_ELIG]) &&
+                                (UPSTREAM != 0 || k[1:0] == CC || next_fits[k[0]]);
+                        qf[k][Q_RDY] = ready;
+                        push_v[k] = ready;
+                        if (!ready && rec_in[k*Q_W + Q_CNT +: CNT_W] != {{CNT_W-1{1'b0}}, 1'b1} &&
+                            (k[1:0] == CP || qf[k][Q_ELIG])) begin
+                            stall_cls[k] = 1'b1;
+                            stall_p = k[1:0] == CP;
+                        end
+                    end
 
-                // after a posted TLP, its port's NP and Cpl heads
-                if (oc == CP) begin
+                // After a posted TLP, an NP or Cpl head that was still
+                // blocked has a tag inside the window, so it becomes eligible
+                // exactly when its tag is the posted TLP just sent.
+                if (x_oc == CP) begin
                     for (k = 1; k < 3; k = k + 1) begin
-                        qf = rec_new[k*Q_W +: Q_W];
-                        if (qf[Q_CNT +: CNT_W] != {CNT_W{1'b0}} && !qf[Q_ELIG])
-                            qf[Q_ELIG] = tag_eligible(qf[Q_TAG +: TAG_W], penq, pdeq);
-                        rec_new[k*Q_W +: Q_W] = qf;
-                        if (!qf[Q_RDY] && head_ready(rec_new[R_PENQ-1:0], k[1:0])) begin
-                            rec_new[k*Q_W + Q_RDY] = 1'b1;
+                        if (qf[k][Q_CNT +: CNT_W] != {CNT_W{1'b0}} && !qf[k][Q_ELIG])
+                            qf[k][Q_ELIG] = qf[k][Q_TAG +: TAG_W] == pdeq_next;
+                        ready = !qf[k][Q_RDY] && qf[k][Q_CNT +: CNT_W] != {CNT_W{1'b0}} && qf[k][Q_ELIG] &&
+                                (UPSTREAM != 0 || k[1:0] == CC ||
+                                 (hdr_fits(cf[1][C_HAV +: 6], 6'd1) &&
+                                  data_fits(cf[1][C_DAV +: 10], qf[k][Q_SIZE +: SIZE_W])));
+                        if (ready) begin
+                            qf[k][Q_RDY] = 1'b1;
                             push_v[k] = 1'b1;
                         end
                     end
@@ -744,71 +769,80 @@ module vsw_order_queue #(
             end
 
             OP_CREDIT: begin
-                cf[C_HAV +: 6]  = x_fc_hdr - cf[C_HCON +: 6];
-                cf[C_DAV +: 10] = x_fc_data - cf[C_DCON +: 10];
-                rec_new = with_credit(rec_new, oc[0], cf);
-                if (!qf[Q_RDY] && head_ready(rec_new[R_PENQ-1:0], oc)) begin
-                    qf[Q_RDY] = 1'b1;
-                    rec_new = with_queue(rec_new, oc, qf);
-                    push_v[oc] = 1'b1;
-                end
+                for (k = 0; k < 2; k = k + 1)
+                    if (cred_hit[k]) begin
+                        cf[k][C_HAV +: 6]  = x_fc_hdr - cf[k][C_HCON +: 6];
+                        cf[k][C_DAV +: 10] = x_fc_data - cf[k][C_DCON +: 10];
+                        ready = !qf[k][Q_RDY] && qf[k][Q_CNT +: CNT_W] != {CNT_W{1'b0}} &&
+                                (k[1:0] == CP || qf[k][Q_ELIG]) && limit_fits[k];
+                        if (ready) begin
+                            qf[k][Q_RDY] = 1'b1;
+                            push_v[k] = 1'b1;
+                        end
+                    end
             end
 
             OP_ARRIVE: begin
-                if (oc == CP)
-                    rec_new[R_PENQ +: TAG_W] = penq + 1'b1;
+                if (x_oc == CP)
+                    penq_next = penq + 1'b1;
 
-                // bypass: the readout is idle, nothing else could go this
-                // cycle, and the TLP could
-                bypass = bypass_room && !sel_go && qf[Q_CNT +: CNT_W] == {CNT_W{1'b0}} && !qf[Q_RDY] &&
-                         (UPSTREAM != 0 ? up_credit_ok(up_hlim[oc], up_dlim[oc], up_hcon[oc], up_dcon[oc], arr_size) :
-                                          (oc == CC || credit_ok(cf[15:0], arr_size))) &&
-                         (oc == CP || rec_in[Q_CNT +: CNT_W] == {CNT_W{1'b0}});
+                // bypass: the readout and the lists are idle, and the TLP could go
+                for (k = 0; k < 3; k = k + 1)
+                    if (hit[k])
+                        bypass = bypass_room && lists_empty &&
+                                 qf[k][Q_CNT +: CNT_W] == {CNT_W{1'b0}} && !qf[k][Q_RDY] &&
+                                 (UPSTREAM != 0 ? up_fits[k] : own_fits[k]) &&
+                                 (k[1:0] == CP || qf[0][Q_CNT +: CNT_W] == {CNT_W{1'b0}});
 
                 // a bypass is charged here, as its grant would have been
                 if (bypass) begin
-                    if (UPSTREAM == 0 && oc != CC) begin
-                        cf[C_HCON +: 6]  = cf[C_HCON +: 6] + 6'd1;
-                        cf[C_DCON +: 10] = cf[C_DCON +: 10] + arr_size;
-                        cf[C_HAV +: 6]   = cf[C_HAV +: 6] - 6'd1;
-                        cf[C_DAV +: 10]  = cf[C_DAV +: 10] - arr_size;
-                        rec_new = with_credit(rec_new, oc[0], cf);
+                    if (UPSTREAM == 0) begin
+                        for (k = 0; k < 2; k = k + 1)
+                            if (cred_hit[k]) begin
+                                cf[k][C_HCON +: 6]  = cf[k][C_HCON +: 6] + 6'd1;
+                                cf[k][C_DCON +: 10] = cf[k][C_DCON +: 10] + x_need;
+                                cf[k][C_HAV +: 6]   = cf[k][C_HAV +: 6] - 6'd1;
+                                cf[k][C_DAV +: 10]  = cf[k][C_DAV +: 10] - x_need;
+                            end
                     end
-                    if (oc == CP)
-                        rec_new[R_PDEQ +: TAG_W] = pdeq + 1'b1;
-                end else if (qf[Q_CNT +: CNT_W] == {CNT_W{1'b0}}) begin
-                    qf[Q_CNT +: CNT_W]   = {{CNT_W-1{1'b0}}, 1'b1};
-                    qf[Q_HEAD +: CELL_W] = arr_cell;
-                    qf[Q_TAIL +: CELL_W] = arr_cell;
-                    qf[Q_SIZE +: SIZE_W] = arr_size;
-                    qf[Q_TAG +: TAG_W]   = tag;
-                    qf[Q_ELIG] = oc != CP && tag_eligible(tag, penq, pdeq);
+                    if (x_oc == CP)
+                        pdeq_next = pdeq + 1'b1;
                 end else begin
-                    node_we = 1'b1;
-                    node_wa = qf[Q_TAIL +: CELL_W];
-                    node_wd = {arr_cell, arr_size, tag};
-                    qf[Q_CNT +: CNT_W]   = qf[Q_CNT +: CNT_W] + 1'b1;
-                    qf[Q_TAIL +: CELL_W] = arr_cell;
-                end
-                rec_new = with_queue(rec_new, oc, qf);
-                if (!bypass && !qf[Q_RDY]) begin
-                    if (head_ready(rec_new[R_PENQ-1:0], oc)) begin
-                        qf[Q_RDY] = 1'b1;
-                        rec_new = with_queue(rec_new, oc, qf);
-                        push_v[oc] = 1'b1;
-                    end else if (qf[Q_CNT +: CNT_W] == {{CNT_W-1{1'b0}}, 1'b1} && (oc == CP || qf[Q_ELIG])) begin
-                        stall_cls[oc] = 1'b1;
-                        stall_p = oc == CP;
-                    end
+                    for (k = 0; k < 3; k = k + 1)
+                        if (hit[k]) begin
+                            if (qf[k][Q_CNT +: CNT_W] == {CNT_W{1'b0}}) begin
+                                // new head: an NP or Cpl TLP is eligible
+                                // when no posted TLP of its port is pending
+                                qf[k][Q_CNT +: CNT_W]   = {{CNT_W-1{1'b0}}, 1'b1};
+                                qf[k][Q_HEAD +: CELL_W] = arr_cell;
+                                qf[k][Q_TAIL +: CELL_W] = arr_cell;
+                                qf[k][Q_SIZE +: SIZE_W] = arr_size;
+                                qf[k][Q_TAG +: TAG_W]   = penq;
+                                qf[k][Q_ELIG] = k[1:0] != CP && no_posted_pending;
+                                ready = (k[1:0] == CP || no_posted_pending) && (UPSTREAM != 0 || own_fits[k]);
+                                qf[k][Q_RDY] = ready;
+                                push_v[k] = ready;
+                                if (!ready && (k[1:0] == CP || no_posted_pending)) begin
+                                    stall_cls[k] = 1'b1;
+                                    stall_p = k[1:0] == CP;
+                                end
+                            end else begin
+                                node_we = 1'b1;
+                                node_wa = qf[k][Q_TAIL +: CELL_W];
+                                node_wd = {arr_cell, arr_size, penq};
+                                qf[k][Q_CNT +: CNT_W]   = qf[k][Q_CNT +: CNT_W] + 1'b1;
+                                qf[k][Q_TAIL +: CELL_W] = arr_cell;
+                            end
+                        end
                 end
             end
 
             default: ;
         endcase
 
+        rec_new = {pdeq_next, penq_next, cf[1], cf[0], qf[2], qf[1], qf[0]};
         for (k = 0; k < 3; k = k + 1)
-            push_d[k*L_W +: L_W] = {rec_new[k*Q_W + Q_SIZE +: SIZE_W],
-                                    rec_new[k*Q_W + Q_HEAD +: CELL_W], op_port};
+            push_d[k*L_W +: L_W] = {qf[k][Q_SIZE +: SIZE_W], qf[k][Q_HEAD +: CELL_W], op_port};
     end
 
     wire bypass_go = op == OP_ARRIVE && bypass;
@@ -870,36 +904,57 @@ module vsw_order_queue #(
         end
     end
 
-    // upstream class credits: limits from the link, charged in the fetch
-    // stage of a grant or at a bypass, which never meet in one cycle
-    wire       up_charge = g_valid || bypass_go;
-    wire [1:0] up_class  = g_valid ? g_class : arr_class;
-    wire [SIZE_W-1:0] up_size = g_valid ? g_size : arr_size;
+    // upstream class credits
+    reg [7:0]  up_hlim_next [0:2];
+    reg [11:0] up_dlim_next [0:2];
+    reg [7:0]  up_hcon_next [0:2];
+    reg [11:0] up_dcon_next [0:2];
+
+    // The host counts every completion it receives when it returns Cpl
+    // credit, so the router's own completions are charged here too. Without
+    // them the consumed count falls behind the limit and, after 65 local
+    // completions, reads as no credit for good.
+    always @(*) begin
+        for (k = 0; k < 3; k = k + 1) begin
+            up_hlim_next[k] = up_hlim[k];
+            up_dlim_next[k] = up_dlim[k];
+            if (fc_valid && !fc_per_port && fc_class == k[1:0]) begin
+                up_hlim_next[k] = fc_hdr;
+                up_dlim_next[k] = fc_data;
+            end
+            up_hcon_next[k] = up_hcon[k]
+                            + ((g_valid && g_class == k[1:0]) ? 8'd1 : 8'd0)
+                            + ((up_bypass && up_bypass_class == k[1:0]) ? 8'd1 : 8'd0)
+                            + ((ext_cpl_valid && k[1:0] == CC) ? 8'd1 : 8'd0);
+            up_dcon_next[k] = up_dcon[k]
+                            + ((g_valid && g_class == k[1:0]) ? {2'd0, g_size} : 12'd0)
+                            + ((up_bypass && up_bypass_class == k[1:0]) ? {2'd0, up_bypass_size} : 12'd0)
+                            + ((ext_cpl_valid && k[1:0] == CC) ? ext_cpl_data : 12'd0);
+        end
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            up_bypass <= 1'b0;
             for (k = 0; k < 3; k = k + 1) begin
                 up_hlim[k] <= 8'd0;
                 up_dlim[k] <= 12'd0;
                 up_hcon[k] <= 8'd0;
                 up_dcon[k] <= 12'd0;
+                up_hav[k]  <= 8'd0;
+                up_dav[k]  <= 12'd0;
             end
         end else if (UPSTREAM) begin
-            if (fc_valid && !fc_per_port && fc_class != 2'd3) begin
-                up_hlim[fc_class] <= fc_hdr;
-                up_dlim[fc_class] <= fc_data;
-            end
-            // The host counts every completion it receives when it returns
-            // Cpl credit, so the router's own completions are charged here
-            // too. Without them the consumed count falls behind the limit
-            // and, after 65 local completions, reads as no credit for good.
+            up_bypass       <= bypass_go;
+            up_bypass_class <= x_oc;
+            up_bypass_size  <= x_need;
             for (k = 0; k < 3; k = k + 1) begin
-                up_hcon[k] <= up_hcon[k]
-                            + ((up_charge && up_class == k[1:0]) ? 8'd1 : 8'd0)
-                            + ((ext_cpl_valid && k[1:0] == CC) ? 8'd1 : 8'd0);
-                up_dcon[k] <= up_dcon[k]
-                            + ((up_charge && up_class == k[1:0]) ? {2'd0, up_size} : 12'd0)
-                            + ((ext_cpl_valid && k[1:0] == CC) ? ext_cpl_data : 12'd0);
+                up_hlim[k] <= up_hlim_next[k];
+                up_dlim[k] <= up_dlim_next[k];
+                up_hcon[k] <= up_hcon_next[k];
+                up_dcon[k] <= up_dcon_next[k];
+                up_hav[k]  <= up_hlim_next[k] - up_hcon_next[k];
+                up_dav[k]  <= up_dlim_next[k] - up_dcon_next[k];
             end
         end
     end
@@ -1119,6 +1174,36 @@ module vsw_order_queue #(
     // Pool use, initialization and flush
 
     reg [CELL_W:0] posted_held;
+
+    // An accepted TLP is taken from its pool's room one cycle late, which is
+    // safe because the writer needs two cycles before it accepts again.
+    reg            acc_valid;
+    reg [2:0]      acc_pool;
+    reg [CELL_W:0] acc_cells;
+    reg [CELL_W:0] room_next [0:7];
+    reg [CELL_W:0] room_now  [0:7];
+
+    wire [9:0]      a_words = payload_words(a_enq_nh[`VSW_NH_PAYLOAD], a_enq_nh[`VSW_NH_LEN]);
+    wire [9:0]      b_words = payload_words(b_enq_nh[`VSW_NH_PAYLOAD], b_enq_nh[`VSW_NH_LEN]);
+    wire [10:0]     a_cells_w = ({1'b0, a_words} + 11'd5) >> 2;
+    wire [10:0]     b_cells_w = ({1'b0, b_words} + 11'd5) >> 2;
+
+    always @(*) begin
+        for (k = 0; k < 8; k = k + 1) begin
+            room_now[k]  = room[k] - ((acc_valid && {29'd0, acc_pool} == k) ? acc_cells : {(CELL_W+1){1'b0}});
+            room_next[k] = room_now[k]
+                         + ((rd_free && {29'd0, rd_free_pool} == k) ? {{CELL_W{1'b0}}, 1'b1} : {(CELL_W+1){1'b0}});
+            if (init || flush_wait)
+                room_next[k] = room[k];
+            if (flush_start)
+                room_next[k] = pool_size(k[2:0]);
+        end
+    end
+
+    always @(posedge clk) begin
+        a_fits <= a_cells_w[CELL_W:0] <= room_now[{1'b0, a_enq_class}];
+        b_fits <= b_cells_w[CELL_W:0] <= room_now[{1'b1, b_enq_class}];
+    end
     assign idle_all = w_state == W_IDLE && !arr_valid && fop == OP_NONE && op == OP_NONE && desc_count == 2'd0 &&
                     f_state == F_IDLE && !out_hvalid && p_count == 3'd0 && !p_inflight;
 
@@ -1132,11 +1217,27 @@ module vsw_order_queue #(
             flush_seen  <= 1'b0;
             posted_held <= {(CELL_W+1){1'b0}};
             ev_posted_dropped <= 1'b0;
-            for (k = 0; k < 8; k = k + 1)
-                used[k] <= {(CELL_W+1){1'b0}};
+            acc_valid   <= 1'b0;
+            a_held      <= 1'b0;
+            b_held      <= 1'b0;
+            for (k = 0; k < 8; k = k + 1) begin
+                room[k]     <= pool_size(k[2:0]);
+                room_big[k] <= pool_size(k[2:0]) >= 129;
+                room_two[k] <= pool_size(k[2:0]) >= 2;
+            end
         end else begin
+            a_held <= a_enq_valid && !a_enq_ready;
+            b_held <= b_enq_valid && !b_enq_ready;
+            for (k = 0; k < 8; k = k + 1) begin
+                room[k]     <= room_next[k];
+                room_big[k] <= room_next[k] >= 129;
+                room_two[k] <= room_next[k] >= 2;
+            end
             ev_posted_dropped <= 1'b0;
             flush_seen <= flush;
+            acc_valid  <= w_accept;
+            acc_pool   <= in_pool;
+            acc_cells  <= in_cells;
             if (init) begin
                 if (!init_done)
                     init_count <= init_count + 1'b1;
@@ -1151,8 +1252,6 @@ module vsw_order_queue #(
                     flush_wait <= 1'b0;
                     init       <= 1'b1;
                     init_count <= {(CELL_W+1){1'b0}};
-                    for (k = 0; k < 8; k = k + 1)
-                        used[k] <= {(CELL_W+1){1'b0}};
                 end
             end else begin
                 // Flush once per rising edge. soc_down stays high through
@@ -1160,10 +1259,6 @@ module vsw_order_queue #(
                 // survive into the new session.
                 if (flush && !flush_seen)
                     flush_wait <= 1'b1;
-                for (k = 0; k < 8; k = k + 1)
-                    used[k] <= used[k]
-                             + ((w_accept && {29'd0, in_pool} == k) ? in_cells : {(CELL_W+1){1'b0}})
-                             - ((rd_free && {29'd0, rd_free_pool} == k) ? {{CELL_W{1'b0}}, 1'b1} : {(CELL_W+1){1'b0}});
                 posted_held <= posted_held
                              + {{CELL_W{1'b0}}, op == OP_ARRIVE && arr_class == CP && !bypass}
                              - {{CELL_W{1'b0}}, op == OP_CHARGE && x_class == CP};
