@@ -49,6 +49,7 @@ module vsw_route_up (
     input  wire         pq_pay_ready,
 
     output wire         alloc_valid,
+    output wire         alloc_want,
     output wire [127:0] alloc_nh,
     input  wire         alloc_ready,
     input  wire [8:0]   alloc_index,
@@ -306,7 +307,12 @@ module vsw_route_up (
     assign uq_enq_port  = h_src;
     assign uq_enq_class = h_tclass;
 
-    assign alloc_valid  = head_live && need_np && pq_enq_ready;
+    // The tracker turns to us on alloc_want, which does not wait for the
+    // queue. alloc_valid waits for pq_enq_ready so that the entry and the
+    // enqueue happen in the same cycle, and the queue's ready in turn waits
+    // for pq_enq_valid, which waits for the turn.
+    assign alloc_want   = head_live && need_np;
+    assign alloc_valid  = alloc_want && pq_enq_ready;
     assign alloc_nh     = h_nh[127:0];
     assign pq_enq_valid = head_live && (ur_soc || (to_peer && (!need_np || alloc_ready)));
     assign pq_enq_nh    = ur_soc ? ur_nh :

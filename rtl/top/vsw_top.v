@@ -556,6 +556,7 @@ module vsw_top #(
     wire [127:0]           du_nh;
     wire [15:0]            du_cplid;
     wire                   dn_alloc_valid, dn_alloc_ready, up_alloc_valid, up_alloc_ready;
+    wire                   up_alloc_want;
     wire [127:0]           dn_alloc_nh, up_alloc_nh;
     wire [8:0]             alloc_index;
     wire [2:0]             alloc_gen;
@@ -613,6 +614,7 @@ module vsw_top #(
         .dn_alloc_nh(dn_alloc_nh),
         .dn_alloc_ready(dn_alloc_ready),
         .up_alloc_valid(up_alloc_valid),
+        .up_alloc_want(up_alloc_want),
         .up_alloc_nh(up_alloc_nh),
         .up_alloc_ready(up_alloc_ready),
         .alloc_index(alloc_index),
@@ -691,6 +693,7 @@ module vsw_top #(
         .dn_alloc_nh(dn_alloc_nh),
         .dn_alloc_ready(dn_alloc_ready),
         .up_alloc_valid(up_alloc_valid),
+        .up_alloc_want(up_alloc_want),
         .up_alloc_nh(up_alloc_nh),
         .up_alloc_ready(up_alloc_ready),
         .alloc_index(alloc_index),

@@ -21,6 +21,7 @@ module vsw_tracker #(
 
     // allocation, upstream dispatch (peer to peer)
     input  wire                      up_alloc_valid,
+    input  wire                      up_alloc_want,
     input  wire [127:0]              up_alloc_nh,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire                      up_alloc_ready,
@@ -146,7 +147,9 @@ module vsw_tracker #(
     // side's valid, because both requesters hold their valid until an
     // ordering queue's ready and would otherwise close a combinational loop
     // through it. The turn goes to the upstream side for one cycle after it
-    // waited, and rests on the downstream side, which carries the host reads.
+    // asked and was not served, and rests on the downstream side, which
+    // carries the host reads. The upstream side asks with up_alloc_want,
+    // because its valid waits for the queue, whose ready waits for the turn.
     assign dn_alloc_ready = can_alloc && !prefer_up;
     assign up_alloc_ready = can_alloc && prefer_up;
 
@@ -169,7 +172,7 @@ module vsw_tracker #(
         end else begin
             if (alloc_fire && fresh_left)
                 fresh_count <= fresh_count + 1'b1;
-            prefer_up <= up_alloc_valid && !grant_up;
+            prefer_up <= (up_alloc_valid || up_alloc_want) && !grant_up;
         end
     end
 

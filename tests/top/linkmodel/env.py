@@ -8,7 +8,7 @@ import time
 
 import cocotb
 from cocotb.task import bridge, resume
-from cocotb.triggers import Timer
+from cocotb.triggers import RisingEdge, Timer
 from cocotb.utils import get_sim_time
 
 from vswref import HostEnumerator, SocModel, Switch, random_topology, send_through_model
@@ -78,12 +78,28 @@ class TopEnv:
         self.soc.on_answer = self.board.soc_answers
         self.soc.grant([i for i, dp in self.topo.dps.items() if dp.link == 'ep'])
         cocotb.start_soon(self._heartbeat())
+        if os.environ.get('VSW_WATCH'):
+            cocotb.start_soon(self._watch(os.environ['VSW_WATCH'].split(',')))
 
     def _probe(self, path):
         handle = self.dut
         for name in path.split('.'):
             handle = getattr(handle, name)
         return int(handle.value)
+
+    async def _watch(self, paths):
+        # VSW_WATCH names internal signals to log on every change, sampled at
+        # the core clock; the first name is a qualifier that must read 1
+        clock = self.dut.dut.core_clk
+        last = None
+        while True:
+            await RisingEdge(clock)
+            if not self._probe(paths[0]):
+                continue
+            values = tuple(self._probe(p) for p in paths[1:])
+            if values != last:
+                self.log.info("watch %s", {p: hex(v) for p, v in zip(paths[1:], values)})
+                last = values
 
     async def _heartbeat(self, every_us=50):
         # VSW_PROBES names internal signals to print with each beat

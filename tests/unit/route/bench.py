@@ -6,7 +6,7 @@ import copy
 import random
 
 from cocotb.clock import Clock
-from cocotb.triggers import FallingEdge, ReadOnly
+from cocotb.triggers import FallingEdge, ReadOnly, ReadWrite
 
 from vswref import Tlp
 from vswref.switch import KEY_MAX
@@ -84,6 +84,11 @@ class RouteBench:
         self.drives = {}
         self.table_writes = collections.deque()
         self.later = {}
+        # partner rules as in the top level: the tracker turns to the
+        # upstream side a cycle after it asked, and a queue is ready only
+        # while a header is offered
+        self.partner_rules = False
+        self.prefer_up = 0
 
     # setup
 
@@ -155,8 +160,12 @@ class RouteBench:
             d[name] = sink.ready()
         # the tracker grants one side at a time
         side = self.rng.random()
-        d['dn_alloc_ready'] = int(side < 0.45)
-        d['up_alloc_ready'] = int(0.45 <= side < 0.9)
+        if self.partner_rules:
+            d['dn_alloc_ready'] = int(side < 0.9 and not self.prefer_up)
+            d['up_alloc_ready'] = int(side < 0.9 and self.prefer_up)
+        else:
+            d['dn_alloc_ready'] = int(side < 0.45)
+            d['up_alloc_ready'] = int(0.45 <= side < 0.9)
         dut.alloc_index.value = self.alloc_next & 0x1FF
         dut.alloc_gen.value = (self.alloc_next >> 9) & 7
         d['cm_ready'] = int(self.rng.random() < 0.7)
@@ -214,6 +223,9 @@ class RouteBench:
             if int(getattr(dut, f'{side}_alloc_valid').value) and d[f'{side}_alloc_ready']:
                 self.alloc_log.append((side, self.alloc_next & 0x1FF, (self.alloc_next >> 9) & 7))
                 self.alloc_next += 1
+        up_asked = int(dut.up_alloc_valid.value) or int(dut.up_alloc_want.value)
+        up_granted = int(dut.up_alloc_valid.value) and d['up_alloc_ready']
+        self.prefer_up = int(up_asked and not up_granted)
         if int(dut.cm_valid.value) and d['cm_ready']:
             nh = int(dut.cm_nh.value)
             self.cm_pending.append((self.cycle + 2, not self.cm_miss(nh)))
@@ -233,6 +245,12 @@ class RouteBench:
         for _ in range(cycles):
             await FallingEdge(self.dut.clk)
             self.drive()
+            if self.partner_rules:
+                await ReadWrite()
+                for prefix in ('dq', 'uq', 'pq'):
+                    name = f'{prefix}_enq_ready'
+                    self.drives[name] &= int(getattr(self.dut, f'{prefix}_enq_valid').value)
+                    getattr(self.dut, name).value = self.drives[name]
             await ReadOnly()
             self.sample()
 

@@ -61,6 +61,22 @@ async def random_hierarchy_with_rewrites(dut):
 
 
 @cocotb.test()
+async def peer_reads_under_partner_rules(dut):
+    """Mixed traffic with the partners' handshake rules of the top level:
+    the tracker turns to the upstream side only after it asked, and a queue
+    is ready only while a header is offered. Peer-to-peer reads must still
+    get their tracker entries."""
+    tb = await setup(dut, 40)
+    tb.partner_rules = True
+    await traffic(tb, 300)
+    tb.check_down()
+    tb.check_up()
+    peer_allocs = sum(1 for side, _, _ in tb.alloc_log if side == 'up')
+    dut._log.info('%d peer-to-peer reads allocated', peer_allocs)
+    assert peer_allocs > 0, 'no peer-to-peer read was allocated'
+
+
+@cocotb.test()
 async def full_size_hierarchy(dut):
     """512 DPs and 64 UPs as the host enumerates them, with absent-device probes."""
     tb = await setup(dut, 512, n_ups=64)
