@@ -178,6 +178,8 @@ module vsw_order_queue #(
     wire               free_push;
     wire [CELL_W-1:0]  free_cell;
 
+    // nothing reads the free list's conservative occupancy flag
+    /* verilator lint_off PINCONNECTEMPTY */
     vsw_queue_list #(.WIDTH(CELL_W), .DEPTH_LOG2(CELL_W)) free_list (
         .clk(clk),
         .rst(rst),
@@ -186,8 +188,10 @@ module vsw_order_queue #(
         .push_data(free_cell),
         .pop(free_pop),
         .head(free_head),
-        .head_valid(free_valid)
+        .head_valid(free_valid),
+        .maybe_full()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     reg  [CELL_W:0] room [0:7];     // free cells by {source, class}
     reg             rd_free;
@@ -375,6 +379,7 @@ module vsw_order_queue #(
     wire [2:0]             list_pop;
     wire [3*L_W-1:0]       list_head;
     wire [2:0]             list_valid;
+    wire [2:0]             list_maybe;
 
     genvar g;
     generate
@@ -387,7 +392,8 @@ module vsw_order_queue #(
                 .push_data(list_data[g*L_W +: L_W]),
                 .pop(list_pop[g]),
                 .head(list_head[g*L_W +: L_W]),
-                .head_valid(list_valid[g])
+                .head_valid(list_valid[g]),
+                .maybe_full(list_maybe[g])
             );
         end
     endgenerate
@@ -543,15 +549,26 @@ module vsw_order_queue #(
     // by the execute stage while the next operation is in fetch is forwarded
     // from the write data, and one written at the edge of its read from the
     // copy taken then.
+    // An operation in fetch meets the write of the one ahead of it when both
+    // are for the same port. For the node the write is an append to the
+    // queue that the fetch stage charges, which then has exactly one entry.
+    reg  same_port;
+    wire [CNT_W-1:0] x_count = (x_oc == CP)  ? rec_in[Q_CNT +: CNT_W] :
+                               (x_oc == CNP) ? rec_in[Q_W + Q_CNT +: CNT_W] :
+                                               rec_in[2*Q_W + Q_CNT +: CNT_W];
+    wire node_hit = op == OP_ARRIVE && fop == OP_CHARGE && same_port && x_oc == g_class &&
+                    x_count == {{CNT_W-1{1'b0}}, 1'b1};
+
     always @(posedge clk) begin
-        if (rec_we && rec_wa == fop_port)
+        same_port <= next_op != OP_NONE && fop != OP_NONE && next_port == fop_port;
+        if (same_port && op != OP_NONE)
             rec_in <= rec_wd;
         else if (rec_fwd)
             rec_in <= rec_fwd_d;
         else
             rec_in <= rec_q;
 
-        if (node_we && node_wa == g_cell)
+        if (node_hit)
             node_in <= node_wd;
         else if (node_fwd)
             node_in <= node_fwd_d;
@@ -598,7 +615,7 @@ module vsw_order_queue #(
     reg  [3*L_W-1:0]  push_d;
     reg               bypass;
     wire              bypass_room;
-    wire              lists_empty = !(|list_valid);
+    wire              lists_empty = !(|list_maybe);
     reg  [2:0]        stall_cls;
     reg               stall_p;
 
@@ -977,6 +994,7 @@ module vsw_order_queue #(
     reg  [SIZE_W-1:0]   f_size;
     reg  [`VSW_PW_W-1:0] word_q;
     reg  [71:0]         f_w0;
+    reg  [CELL_W-1:0]   link_q;
     reg  [CELL_W-1:0]   f_next;
 
     reg  [CELL_W-1:0]   d_cell [0:1];
@@ -1032,13 +1050,16 @@ module vsw_order_queue #(
             f_addr = {(f_off == 2'd0) ? f_next : f_cell, f_off};
     end
 
-    // f_next always holds the link of f_cell, read again whenever f_cell moves
+    // f_next holds the link of f_cell, read again whenever f_cell moves. It
+    // is copied out of the EBR read register before use, which leaves at
+    // least two cycles between a move and the next need for it.
     wire [CELL_W-1:0] f_link_addr = bypass_go ? arr_cell :
                                     f_start ? f_start_cell :
                                     (f_issue && f_off == 2'd0) ? f_next : f_cell;
     always @(posedge clk) begin
         word_q <= buffer[f_addr];
-        f_next <= link[f_link_addr];
+        link_q <= link[f_link_addr];
+        f_next <= link_q;
     end
 
     // a cell goes back to the free list after its last word is read

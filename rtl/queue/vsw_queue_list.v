@@ -15,7 +15,8 @@ module vsw_queue_list #(
     input  wire [WIDTH-1:0]      push_data,
     input  wire                  pop,
     output wire [WIDTH-1:0]      head,
-    output wire                  head_valid
+    output wire                  head_valid,
+    output wire                  maybe_full
 );
     localparam DEPTH = 1 << DEPTH_LOG2;
 
@@ -29,12 +30,18 @@ module vsw_queue_list #(
     reg [WIDTH-1:0]    ram_q;
     reg                held_valid;
     reg [WIDTH-1:0]    held;
+    reg                ram_used;
 
     // order is held, then the RAM read register, then RAM, then pending
     wire ram_empty    = wr_ptr == rd_ptr;
     wire older        = ram_valid || !ram_empty;
     assign head_valid = held_valid || (pending_valid && !older);
     assign head       = held_valid ? held : pending;
+
+    // Set whenever the list holds an entry, and for a cycle after its RAM part
+    // empties. It is read straight from registers, for logic that must stay
+    // off the pointer compare.
+    assign maybe_full = held_valid || pending_valid || ram_valid || ram_used;
 
     wire take_held    = pop && held_valid;
     wire take_pending = pop && !held_valid && pending_valid && !older;
@@ -63,13 +70,16 @@ module vsw_queue_list #(
             pending_valid <= 1'b0;
             ram_valid     <= 1'b0;
             held_valid    <= 1'b0;
+            ram_used      <= 1'b0;
         end else if (clear) begin
             wr_ptr        <= {(DEPTH_LOG2 + 1){1'b0}};
             rd_ptr        <= {(DEPTH_LOG2 + 1){1'b0}};
             pending_valid <= 1'b0;
             ram_valid     <= 1'b0;
             held_valid    <= 1'b0;
+            ram_used      <= 1'b0;
         end else begin
+            ram_used      <= !ram_empty || to_ram;
             pending_valid <= push;
             if (to_ram)
                 wr_ptr <= wr_ptr + 1'b1;

@@ -319,6 +319,31 @@ async def cex_guard(dut):
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
+async def window_wrap(dut):
+    """With 2-bit posted counters, a read reaches the head of its queue after
+    another read leaves, while the counters have wrapped and a write is still
+    pending. The read's tag lies in the wrapped window, so it waits."""
+    h = Harness(dut)
+    await h.start()
+    await h.credit(1, CP, 3, 3)
+    for i in range(3):
+        await h.enqueue(Tlp(f"W{i}", 1, CP, 1))
+    await h.idle(20)
+    await h.enqueue(Tlp("R1", 1, CNP, 0))
+    await h.enqueue(Tlp("WA", 1, CP, 1))
+    await h.enqueue(Tlp("R2", 1, CNP, 0))
+    await h.idle(20)
+    assert h.out_order == ["W0", "W1", "W2"], h.out_order
+    await h.credit(1, CNP, 2, 0)
+    await h.idle(20)
+    assert h.out_order == ["W0", "W1", "W2", "R1"], h.out_order
+    await h.credit(1, CP, 4, 4)
+    await h.idle(20)
+    assert h.out_order == ["W0", "W1", "W2", "R1", "WA", "R2"], h.out_order
+    h.finish()
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
 async def single_queue_rate(dut):
     """A loaded queue issues a header-only TLP every third cycle."""
     h = Harness(dut)

@@ -32,7 +32,7 @@ DOWN_TESTS = [
     "reset_mid_traffic_and_first_cycle",
     "top_wiring_portfc",
 ]
-LATCH_TESTS = ["cex_latch"]
+LATCH_TESTS = ["cex_latch", "window_wrap"]
 UP_TESTS = ["class_credit_gate", "random_traffic", "local_completions_charged"]
 
 CONFIGS = {
