@@ -71,15 +71,7 @@ def run(core_mhz, tests, extra_env=None, rtl_root=None, name=None, includes=()):
 
 # The long configuration adds the grade-7 latency run and an enumeration
 # through the router, whose routing writes each wait for a route-map compile.
-# Listed miss: bring-up, firmware programming, the host scan of 165
-# configuration reads and most of the mixed traffic with link faults pass, but
-# after an injected framing error the host link comes back with a clean
-# restart instead of a resume (at 561 us), and the scoreboard then finds a
-# completion it did not expect. The cause is not found.
-SMOKE_MISS = pytest.mark.xfail(
-    reason="host link restarts clean after an injected framing error (known miss)",
-    strict=False)
-CONFIGS = [pytest.param(90, ["smoke"], marks=SMOKE_MISS)]
+CONFIGS = [(90, ["smoke"])]
 if LONG:
     CONFIGS += [(75, ["latency"]), (90, ["enumerate_through_router"])]
 

@@ -11,7 +11,6 @@ module tb_tracker_top #(
     input  wire [127:0] dn_alloc_nh,
     output wire         dn_alloc_ready,
     input  wire         up_alloc_valid,
-    input  wire         up_alloc_want,
     input  wire [127:0] up_alloc_nh,
     output wire         up_alloc_ready,
     output wire [8:0]   alloc_index,
@@ -93,7 +92,7 @@ module tb_tracker_top #(
     vsw_tracker #(.TICK_LOG2(TICK_LOG2)) tracker (
         .clk(clk), .rst(rst),
         .dn_alloc_valid(dn_alloc_valid), .dn_alloc_nh(dn_alloc_nh), .dn_alloc_ready(dn_alloc_ready),
-        .up_alloc_valid(up_alloc_valid), .up_alloc_want(up_alloc_want), .up_alloc_nh(up_alloc_nh), .up_alloc_ready(up_alloc_ready),
+        .up_alloc_valid(up_alloc_valid), .up_alloc_want(1'b0), .up_alloc_nh(up_alloc_nh), .up_alloc_ready(up_alloc_ready),
         .alloc_index(alloc_index), .alloc_gen(alloc_gen),
         .cm_valid(cm_valid), .cm_nh(cm_nh), .cm_ready(cm_ready),
         .cm_rsp_valid(cm_rsp_valid), .cm_rsp_hit(cm_rsp_hit), .cm_rsp_last(cm_rsp_last),
