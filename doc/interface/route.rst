@@ -116,7 +116,11 @@ Ports
        and UR completions for the SoC (port = source, class Cpl, no payload).
    * - ``up_alloc_valid/nh/ready``
      - out/out/in
-     - Tracker entry for a peer-to-peer NP
+     - Tracker entry for a peer-to-peer NP, valid only with ``pq_enq_ready``
+       so that the entry and the enqueue happen in one cycle
+   * - ``up_alloc_want``
+     - out
+     - A peer-to-peer NP is at the head, asking the tracker for its turn
    * - ``cm_valid/nh[151:0]/ready``
      - out/out/in
      - Completion match request. One is outstanding at a time.

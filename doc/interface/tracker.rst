@@ -25,7 +25,16 @@ vsw_tracker
    * - up_alloc_valid, up_alloc_nh, up_alloc_ready
      - in, in, out
      - 1, 128, 1
-     - The same for a peer-to-peer request from the upstream dispatch
+     - The same for a peer-to-peer request from the upstream dispatch.
+       ``up_alloc_ready`` rises only in the cycle after the upstream side
+       asked (``up_alloc_valid`` or ``up_alloc_want``) and was not granted.
+   * - up_alloc_want
+     - in
+     - 1
+     - The upstream dispatch holds a peer-to-peer NP at its head. It asks for
+       the turn without waiting for the queue, because ``up_alloc_valid``
+       waits for the peer port's ready, and that ready waits for a header
+       that waits for the turn.
    * - alloc_index, alloc_gen
      - out
      - 9, 3
