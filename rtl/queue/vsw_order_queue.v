@@ -284,11 +284,12 @@ module vsw_order_queue #(
     reg                  b_held;
     reg                  a_fits;
     reg                  b_fits;
+    reg                  acc_prev;
     wire                 in_small = !in_nh[`VSW_NH_PAYLOAD] ||
                                     (in_nh[`VSW_NH_LEN] != 10'd0 && in_nh[`VSW_NH_LEN] <= 10'd6);
     wire                 in_fits  = in_class != 2'd3 &&
                                     (room_big[in_pool] || (room_two[in_pool] && in_small) ||
-                                     (pick_b ? b_held && b_fits : a_held && a_fits));
+                                     (!acc_prev && (pick_b ? b_held && b_fits : a_held && a_fits)));
 
     wire w_accept = w_state == W_IDLE && !init && !flush && !flush_wait && !arr_valid &&
                     in_valid && in_fits && free_valid;
@@ -307,9 +308,12 @@ module vsw_order_queue #(
 
     wire [CELL_W-1:0] w_pay_cell = w_need_cell ? free_head : w_cell;
 
-    // end of a TLP; only a header-only one may enter the pipeline directly
+    // A header-only TLP may enter the record pipeline in the cycle its header
+    // is taken, with the port from the input, when the slot is free.
     wire w_end_hdr = w_state == W_HDR1 && w_left == 10'd0;
     wire w_end     = w_end_hdr || (w_pay_take && w_left == 10'd1);
+    wire in_direct = w_accept && !in_nh[`VSW_NH_PAYLOAD];
+    reg  w_issued;
 
     // stored header: source, NH[150:137], NH[127:0]; the port travels with the grant
     wire [142:0] in_store = {pick_b, in_nh[150:137], in_nh[127:0]};
@@ -334,8 +338,10 @@ module vsw_order_queue #(
         end else begin
             if (arr_take)
                 arr_valid <= 1'b0;
+            if (w_accept)
+                w_issued <= arr_direct;
             if (w_end) begin
-                arr_valid <= !arr_direct;
+                arr_valid <= !w_issued;
                 arr_port  <= w_port;
                 arr_class <= w_class;
                 arr_cell  <= w_first;
@@ -497,12 +503,13 @@ module vsw_order_queue #(
     // Credit updates wait while a flush drains, so the pipeline empties and
     // no record write lands in the clearing.
     wire [1:0] free_op = (fc_slot && !fc_busy && !flush_wait) ? OP_CREDIT :
-                         (arr_valid || w_end_hdr) ? OP_ARRIVE : OP_NONE;
+                         (arr_valid || in_direct) ? OP_ARRIVE : OP_NONE;
     wire [1:0] next_op = (init || flush_start) ? OP_NONE :
                          sel_go ? OP_CHARGE : free_op;
     wire [PORT_W-1:0] next_port = sel_go ? sel_port :
                                   (free_op == OP_CREDIT) ? fc_port[PORT_W-1:0] :
-                                  arr_valid ? arr_port[PORT_W-1:0] : w_port[PORT_W-1:0];
+                                  arr_valid ? arr_port[PORT_W-1:0] :
+                                  pick_b ? b_enq_port[PORT_W-1:0] : a_enq_port[PORT_W-1:0];
 
     assign arr_take   = next_op == OP_ARRIVE && arr_valid;
     assign arr_direct = next_op == OP_ARRIVE && !arr_valid;
@@ -510,10 +517,12 @@ module vsw_order_queue #(
     // fetch
     reg  [1:0]        fop;
     reg  [PORT_W-1:0] fop_port;
+    reg               f_direct;
     reg  [REC_W-1:0]  rec_q;
     reg  [CELL_W+SIZE_W+TAG_W-1:0] node_q;
     reg  [1:0]        x_oc;
     reg  [SIZE_W-1:0] x_need;
+    reg               x_up_fits;
     reg  [5:0]        x_fc_hdr;
     reg  [9:0]        x_fc_data;
 
@@ -529,6 +538,10 @@ module vsw_order_queue #(
     reg  [REC_W-1:0]  rec_fwd_d;
     reg               node_fwd;
     reg  [CELL_W+SIZE_W+TAG_W-1:0] node_fwd_d;
+
+    wire [1:0]        fetch_class = (fop == OP_CHARGE) ? g_class : (fop == OP_CREDIT) ? fc_class :
+                                    f_direct ? w_class : arr_class;
+    wire [SIZE_W-1:0] fetch_need  = (fop == OP_CHARGE) ? g_size : f_direct ? w_size : arr_size;
 
     // execute
     reg  [REC_W-1:0]  rec_in;
@@ -575,8 +588,16 @@ module vsw_order_queue #(
         else
             node_in <= node_q;
 
-        x_oc   <= (fop == OP_CHARGE) ? g_class : (fop == OP_CREDIT) ? fc_class : arr_class;
-        x_need <= (fop == OP_CHARGE) ? g_size : arr_size;
+        x_oc   <= fetch_class;
+        x_need <= fetch_need;
+
+        // An upstream bypass checks the class credit here. A charge of the
+        // same class landing in this cycle makes the result stale, and the
+        // TLP then takes the list instead.
+        x_up_fits <= up_credit_ok(up_hav[fetch_class], up_dav[fetch_class], fetch_need) &&
+                     !(g_valid && g_class == fetch_class) &&
+                     !(up_bypass && up_bypass_class == fetch_class) &&
+                     !(ext_cpl_valid && fetch_class == CC);
         if (fop == OP_CREDIT) begin
             x_fc_hdr  <= fc_hdr[5:0];
             x_fc_data <= fc_data[9:0];
@@ -590,6 +611,7 @@ module vsw_order_queue #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             fop      <= OP_NONE;
+            f_direct <= 1'b0;
             op       <= OP_NONE;
             fc_busy  <= 1'b0;
             rec_fwd  <= 1'b0;
@@ -597,6 +619,7 @@ module vsw_order_queue #(
         end else begin
             fop        <= next_op;
             fop_port   <= next_port;
+            f_direct   <= arr_direct;
             op         <= fop;
             op_port    <= fop_port;
             fc_busy    <= next_op == OP_CREDIT;
@@ -729,7 +752,7 @@ module vsw_order_queue #(
         end
         own_fits[2] = 1'b1;
         for (k = 0; k < 3; k = k + 1)
-            up_fits[k] = up_credit_ok(up_hav[k], up_dav[k], x_need);
+            up_fits[k] = x_up_fits && x_oc == k[1:0];
 
         case (op)
             OP_CHARGE: begin
@@ -1053,8 +1076,7 @@ module vsw_order_queue #(
     // f_next holds the link of f_cell, read again whenever f_cell moves. It
     // is copied out of the EBR read register before use, which leaves at
     // least two cycles between a move and the next need for it.
-    wire [CELL_W-1:0] f_link_addr = bypass_go ? arr_cell :
-                                    f_start ? f_start_cell :
+    wire [CELL_W-1:0] f_link_addr = f_start ? f_start_cell :
                                     (f_issue && f_off == 2'd0) ? f_next : f_cell;
     always @(posedge clk) begin
         word_q <= buffer[f_addr];
@@ -1203,6 +1225,7 @@ module vsw_order_queue #(
     reg [CELL_W:0] acc_cells;
     reg [CELL_W:0] room_next [0:7];
     reg [CELL_W:0] room_now  [0:7];
+    reg [CELL_W:0] room_q    [0:7];
 
     wire [9:0]      a_words = payload_words(a_enq_nh[`VSW_NH_PAYLOAD], a_enq_nh[`VSW_NH_LEN]);
     wire [9:0]      b_words = payload_words(b_enq_nh[`VSW_NH_PAYLOAD], b_enq_nh[`VSW_NH_LEN]);
@@ -1221,9 +1244,13 @@ module vsw_order_queue #(
         end
     end
 
+    // The compare uses room_q, which lags by a cycle, so its result is not
+    // trusted in the second cycle after an accept (acc_prev).
     always @(posedge clk) begin
-        a_fits <= a_cells_w[CELL_W:0] <= room_now[{1'b0, a_enq_class}];
-        b_fits <= b_cells_w[CELL_W:0] <= room_now[{1'b1, b_enq_class}];
+        for (k = 0; k < 8; k = k + 1)
+            room_q[k] <= room_now[k];
+        a_fits <= a_cells_w[CELL_W:0] <= room_q[{1'b0, a_enq_class}];
+        b_fits <= b_cells_w[CELL_W:0] <= room_q[{1'b1, b_enq_class}];
     end
     assign idle_all = w_state == W_IDLE && !arr_valid && fop == OP_NONE && op == OP_NONE && desc_count == 2'd0 &&
                     f_state == F_IDLE && !out_hvalid && p_count == 3'd0 && !p_inflight;
@@ -1239,6 +1266,7 @@ module vsw_order_queue #(
             posted_held <= {(CELL_W+1){1'b0}};
             ev_posted_dropped <= 1'b0;
             acc_valid   <= 1'b0;
+            acc_prev    <= 1'b0;
             a_held      <= 1'b0;
             b_held      <= 1'b0;
             for (k = 0; k < 8; k = k + 1) begin
@@ -1257,6 +1285,7 @@ module vsw_order_queue #(
             ev_posted_dropped <= 1'b0;
             flush_seen <= flush;
             acc_valid  <= w_accept;
+            acc_prev   <= acc_valid;
             acc_pool   <= in_pool;
             acc_cells  <= in_cells;
             if (init) begin

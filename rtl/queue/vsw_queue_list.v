@@ -32,16 +32,18 @@ module vsw_queue_list #(
     reg [WIDTH-1:0]    held;
     reg                ram_used;
 
-    // order is held, then the RAM read register, then RAM, then pending
+    // Order is held, then the RAM read register, then RAM, then pending.
+    // Whether anything older than pending waits is taken from ram_used,
+    // which stays set for a cycle after the RAM empties, so the head flag
+    // never waits for the pointer compare. Pending then takes the RAM path
+    // once more, which keeps the order.
     wire ram_empty    = wr_ptr == rd_ptr;
-    wire older        = ram_valid || !ram_empty;
+    wire older        = ram_valid || ram_used;
     assign head_valid = held_valid || (pending_valid && !older);
     assign head       = held_valid ? held : pending;
 
-    // Set whenever the list holds an entry, and for a cycle after its RAM part
-    // empties. It is read straight from registers, for logic that must stay
-    // off the pointer compare.
-    assign maybe_full = held_valid || pending_valid || ram_valid || ram_used;
+    // set whenever the list holds an entry, and for a cycle after its RAM part empties
+    assign maybe_full = held_valid || pending_valid || older;
 
     wire take_held    = pop && held_valid;
     wire take_pending = pop && !held_valid && pending_valid && !older;

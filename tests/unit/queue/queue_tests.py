@@ -10,7 +10,7 @@ from cocotb.triggers import ReadOnly, RisingEdge, Timer
 CP, CNP, CC = 0, 1, 2
 CLASS_NAMES = {"P": CP, "NP": CNP, "Cpl": CC}
 CONFIG = os.environ.get("QUEUE_CONFIG", "down")
-BYPASS_CYCLES = 3
+BYPASS_CYCLES = 2
 CASES = os.environ.get("CASES", "")
 
 
@@ -538,17 +538,19 @@ async def random_run(dut, seed, count, ports):
     stalls.kill()
     h.hready = True
     h.pready = True
-    # open every credit so that everything drains
-    for port in ports:
-        for cls in (CP, CNP):
-            if not h.upstream:
-                hc, dc = h.consumed.get((port, cls), (0, 0))
-                await h.credit(port, cls, (hc + 30) % 64, (dc + 500) % 1024)
-    if h.upstream:
-        for cls in (CP, CNP, CC):
-            hc, dc = h.consumed.get(("class", cls), (0, 0))
-            await h.credit(0, cls, (hc + 120) % 256, (dc + 2000) % 4096)
-    await h.idle(3000)
+    # Open every credit so that everything drains. One update covers at most
+    # 31 headers, so a port with a longer backlog gets several rounds.
+    for _ in range(4):
+        for port in ports:
+            for cls in (CP, CNP):
+                if not h.upstream:
+                    hc, dc = h.consumed.get((port, cls), (0, 0))
+                    await h.credit(port, cls, (hc + 30) % 64, (dc + 500) % 1024)
+        if h.upstream:
+            for cls in (CP, CNP, CC):
+                hc, dc = h.consumed.get(("class", cls), (0, 0))
+                await h.credit(0, cls, (hc + 120) % 256, (dc + 2000) % 4096)
+        await h.idle(1000)
     missing = [t.name for t in h.tlps.values() if t.out_seq is None]
     assert not missing, f"{len(missing)} TLPs never left: {missing[:10]}"
     h.finish()
