@@ -176,3 +176,62 @@ back with a clean restart instead of a resume:
 |---|---|---|---|---|
 | 6d53775 | 104 | 79 | 79 | stalled, 12 requests without completion |
 | after the queue change | 156 | 151 | 117 | unexpected completion after a clean restart |
+
+## Restart after a framing error, and peer-to-peer reads
+
+Two more causes stood between the smoke test and a pass.
+
+The far-end link model never set its own `kept` flag, so every retraining
+ended in a clean restart whatever the router reported, and the scoreboard then
+saw a completion it did not expect. The model now reports its data-link state
+kept after its first link-up, as the PHY chapter asks of both ends. With that
+the host link resumes after the injected framing error at 561 us and the run
+goes on to the peer-to-peer case, where it stopped with
+
+    scoreboard: SoC to SoC: 1 TLPs never arrived, first on port 5 seq 343 (NP Tlp(ft=32, ...))
+
+A watch on the downstream queue's record writes (`VSW_WATCH`, one line per
+change at the core clock) showed the peer write arriving and bypassing, and no
+arrival at all for the read behind it. The read waited in the upstream engine
+for its tracker entry. The engine raised `alloc_valid` only with the queue's
+`pq_enq_ready`, the queue raises that ready only for an offered header, the
+header is offered only with `up_alloc_ready`, and the tracker turns to the
+upstream side only in the cycle after `up_alloc_valid`. No peer-to-peer read
+could ever leave. The route unit tests had not seen it because their tracker
+and queue stand-ins drive ready at random, independent of valid.
+
+The upstream engine now raises `up_alloc_want` while a peer-to-peer NP is at
+its head, and the tracker takes that as a request for its turn. The route test
+`peer_reads_under_partner_rules` drives the tracker's turn rule and a queue
+ready that waits for valid; it fails with `alloc_want` tied low (traffic did
+not drain, 8 TLPs pending upstream) and passes with the fix.
+
+| Run | Tree | Result |
+|---|---|---|
+| smoke, 90 MHz | 89dce0b with the far-end model fix | failed at 995 us, peer read never arrived |
+| routing, 90 MHz | 89dce0b with the peer fix | passed |
+| smoke, 90 MHz | 89dce0b with the peer fix | passed, 832 us simulated |
+| smoke, 90 MHz | 7539b61 (adds the three-stage queue loop) | passed, 832 us simulated |
+| latency, 75 MHz | 7539b61 | passed |
+
+Latency on 7539b61, six reads per figure (`build/toptb/results/latency_*.json`):
+
+| Figure (ns) | 90 MHz | 75 MHz |
+|---|---|---|
+| idle read, min to max | 431.0 to 432.0 | 465.2 to 482.6 |
+| read behind a 64-byte write | 682.2 to 683.4 | 741.1 to 750.3 |
+| read behind a 256-byte write | 1,293.7 to 1,343.3 | 1,467.4 to 1,476.0 |
+| UR, SoC link down | not run in the smoke test | 431.9 to 432.6 |
+| UR right behind a 256-byte write | not run in the smoke test | 432.0 to 432.8 |
+
+The idle read now meets 500 ns at 75 MHz with 17 ns to spare. A watch on the
+earlier tree at 75 MHz split the idle read in the core clock: 3 cycles from the
+end of the frame in the receive stream to the parser's header valid, 8 cycles
+through the route engine, 8 cycles from the downstream queue's input to its
+output and 1 cycle in the formatter. The queue's part is what the three-stage
+loop with the bypass charged at once cut (see `runs/queues-ooc.md`).
+
+The enumeration through the router (`enumerate_through_router`, 3 DPs) was
+run on 89dce0b: 4 bridges and 3 functions enumerated with 255 requests in
+4.42 ms simulated, matching the reference enumerator, and the 40 checked
+requests after it passed (test passed at 4.43 ms).
