@@ -156,7 +156,7 @@ Lesser points
      - Test or run
    * - The posted count an NP entry waits on can wrap while it waits.
      - Eligibility is latched.
-     - ``queue_select`` model (latch fault caught); queue ``cex_wrap``, ``cex_latch``
+     - ``queue_select`` model (latch fault caught); queue ``cex_wrap``, ``cex_latch``, ``window_wrap``
    * - After reset the route map's EBRs still hold the old map.
      - Every lookup gives UR until the first compile is live.
      - route ``reset_in_traffic``

@@ -58,6 +58,18 @@ toward the SoC and 1 toward the host. All signals are in the core clock.
      - 3, 1, 1, 9
      - Counter events and the last port that stalled posted traffic
 
+Handshakes. A header transfers on ``a_enq_*`` or ``b_enq_*`` in a cycle where
+valid and ready are both high, and the source must hold the header and class
+unchanged while valid is high and ready low, because the queue may compare the
+TLP's size against its pool in one cycle and accept it in the next. Payload
+words follow in order on ``*_pay_*``. A credit update is taken when
+``fc_valid`` and ``fc_ready`` are both high.
+
+Timing. A header-only TLP whose queue is empty and idle, with credit, is offered
+on ``out_*`` three cycles after the cycle in which its header was taken (the
+bypass). One queue issues at most one TLP every third cycle. Two or more
+loaded queues issue header-only TLPs every second cycle.
+
 Ordering. Within a port, a posted TLP may pass NP and Cpl TLPs, and no TLP passes
 an earlier posted TLP of its port. Each class queue is in order. Between ports
 the order is free, and within a class ports are served in the order their queues

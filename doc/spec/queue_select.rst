@@ -4,15 +4,16 @@ Queue select pipeline
 Each direction of the ordering queues picks the next TLP with one select loop.
 A queue whose head TLP can leave at once (it has credit and, for NP and Cpl, no
 earlier posted TLP of its port is waiting) sits on the list of its class. The
-select stage takes the first port from one of the three class lists, and the
-charge stage in the next cycle pops the TLP, charges its credit and puts the
-queue back at the tail of its list if its new head can leave as well. Service
-in list order is the round robin over ports within a class, and a queue that is
-off its list between grant and charge is what masks it.
+select stage takes the first port from one of the three class lists. The grant
+then goes through a three-stage pipeline on the port record (issue, fetch,
+execute), and in the execute stage the TLP is popped, its credit is charged and
+the queue goes back to the tail of its list if its new head can leave as well.
+Service in list order is the round robin over ports within a class, and a queue
+that is off its list between grant and charge is what masks it.
 
-The ``queue_select`` Murphi model checks this pipeline cycle by cycle (see
-the protocol models chapter). The RTL implements the same next-state function,
-apart from one idle slot of the update stage described below.
+The ``queue_select`` Murphi model checks this pipeline cycle by cycle (see the
+protocol models chapter). The RTL implements the same next-state function, with
+the exceptions listed at the end of this chapter.
 
 State
 -----
@@ -30,9 +31,9 @@ State
      - 3 FIFOs of up to 512 entries
      - Ports whose queue of that class is ready, in the order they became ready.
        Each entry holds the port and the head TLP's buffer pointer and size.
-   * - grant register
-     - 1
-     - The queue granted in this cycle, charged in the next
+   * - fetch and execute stages
+     - 1 operation each
+     - The operation whose record is being read, and the one being applied
    * - eligibility latch
      - 1 per NP and Cpl queue
      - The head TLP has no earlier posted TLP of its port waiting
@@ -50,78 +51,114 @@ State
 Cycle by cycle
 --------------
 
-Every register below changes at the end of the cycle in which its stage runs.
+One operation enters the record pipeline per cycle. It is issued in cycle *t*
+(the record address goes to the block RAM), the record is read into a fabric
+register in *t*\ +1 (fetch), and the operation is applied in *t*\ +2 (execute),
+where the record is written back and any list push is registered. Every
+register below changes at the end of the cycle in which its stage runs.
 
-Select (cycle *t*). The stage runs when the readout can take a TLP in cycle
-*t*\ +1. It looks only at whether each class list is empty. NP is taken if its
-list is not empty and either P and Cpl both have empty lists or ``np_run`` is
-below ``GUARD``. Otherwise ``pc_turn`` chooses between P and Cpl, falling back
-to whichever of the two is not empty. The first entry of the chosen list is
-popped into the grant register. After an NP grant ``np_run`` counts up,
-saturating at ``GUARD``, if P or Cpl had a ready queue, and is cleared if not.
-After a P or Cpl grant ``np_run`` is cleared and ``pc_turn`` points at the
-other of the two classes. The popped queue keeps its ready bit.
+Select (cycle *t*). The stage runs when fewer than two grants are in the fetch
+or execute stage or waiting for the readout. It looks only at whether each class
+list has a head. NP is taken if its list is not empty and either P and Cpl both
+have empty lists or ``np_run`` is below ``GUARD``. Otherwise ``pc_turn`` chooses
+between P and Cpl, falling back to whichever of the two is not empty. The first
+entry of the chosen list is popped and issued as a charge. After an NP grant
+``np_run`` counts up, saturating at ``GUARD``, if P or Cpl had a ready queue,
+and is cleared if not. After a P or Cpl grant ``np_run`` is cleared and
+``pc_turn`` points at the other of the two classes. The popped queue keeps its
+ready bit.
 
-Update slot. One operation per cycle reads and writes the port record, in this
-priority:
+Issue. One operation per cycle is issued, in this priority:
 
-1. **Charge** (always in cycle *t*\ +1 after a grant in cycle *t*). Pop the head
-   TLP and hand it to the readout. Add its header and data credits to the
-   consumed counts. For a posted TLP increment ``pdeq``. Clear the queue's
-   eligibility latch and ready bit, then evaluate the new head: latch its
-   eligibility and, if it is ready, push the queue back onto its list and set
-   the ready bit. After a posted TLP, also evaluate the NP and Cpl heads of the
-   same port in the same way, pushing any that became ready and are not ready
-   already.
-2. **Credit update** (a new limit from the link, one per cycle). Store the
-   limit. If the queue is not ready and its head now has credit, push it.
-3. **Arrival** (one TLP from the route engine). The TLP takes the bypass if
-   the select stage made no grant in this cycle, the readout can take it, its
-   queue is empty and not ready, its credit covers it, and for NP and Cpl the
-   port's posted queue is empty. A bypassed TLP is written into the grant
-   register with its ready bit set and is charged in the next cycle like any
-   grant. Otherwise it is appended, which needs a free entry in its class pool,
-   and if it is the new head it is evaluated as in the charge step. An NP or
-   Cpl TLP records ``penq`` as its tag, and a posted TLP increments ``penq``
-   after that.
+1. **Charge** of the grant made by the select stage in the same cycle.
+2. **Credit update**, a new limit from the link. It is taken from the link's
+   FIFO in the fetch stage, and the next one is not issued in that cycle.
+3. **Arrival** of one TLP from the writer. A header-only TLP is issued in the
+   cycle its header is taken, with the port from the input, when the slot is
+   free. Otherwise it waits in the arrival register.
 
-Arrivals and credit updates wait in their input registers while the slot is
-busy. The slot is also kept idle in the cycle after an arrival that found the
-select stage idle and the readout ready, unless that arrival took the bypass
-and the slot charges it. The RTL does this so that the record address for the
-next cycle does not wait for the arrival's credit check. These are the only
-stalls in the loop. The ``queue_select`` model has no kept slot. We did not
-change it, because the kept slot only delays a waiting credit update or arrival
-by one cycle, which the model already covers by letting the link and the route
-engine offer them in any cycle. Charges take at most every second
-cycle because the readout needs at least two cycles for a TLP (a header-only
-TLP is two buffer words), so the slot is free at least every other cycle.
+Execute (cycle *t*\ +2), by operation:
 
-A single queue can issue every second cycle:
+- **Charge.** Pop the head TLP and hand it to the readout. Add its header and
+  data credits to the consumed counts. For a posted TLP increment ``pdeq``.
+  Clear the queue's eligibility latch and ready bit, then evaluate the new
+  head: latch its eligibility and, if it is ready, push the queue back onto
+  its list and set the ready bit. After a posted TLP, also evaluate the NP and
+  Cpl heads of the same port in the same way, pushing any that became ready
+  and are not ready already.
+- **Credit update.** Store the limit. If the queue is not ready and its head
+  now has credit, push it.
+- **Arrival.** The TLP takes the bypass if no class list has an entry, no grant
+  is in the fetch stage, the readout is idle, its queue is empty and not ready,
+  its credit covers it, and for NP and Cpl the port's posted queue is empty. A
+  bypassed TLP is charged in this same step, as a grant would have been, and
+  its header goes to the formatter from the arrival register. Otherwise it is
+  appended, and if it is the new head it is evaluated as in the charge step. An
+  NP or Cpl TLP records ``penq`` as its tag, and a posted TLP increments
+  ``penq`` after that.
+
+Every operation sees the record as all earlier operations left it. An operation
+in the fetch stage whose port equals that of the operation in the execute stage
+takes the execute stage's write data instead of the block RAM output, and one
+whose read met a write at the same edge takes a copy of that write. The node
+read for a charge is forwarded the same way when an arrival appends to the
+queue that is being charged, which then has exactly one entry.
+
+A single queue can issue every third cycle:
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
-     - Select
-     - Update slot
+     - Select and issue
+     - Fetch
+     - Execute
    * - *t*
      - pops port 7 from the P list
      -
+     -
    * - *t*\ +1
      - (port 7 is off the list)
-     - charges port 7, pushes it back because its next head has credit
-   * - *t*\ +2
-     - pops port 7 again
-     - free for a credit update or an arrival
-   * - *t*\ +3
+     - port 7
      -
-     - charges port 7
+   * - *t*\ +2
+     - free for another queue, a credit update or an arrival
+     -
+     - charges port 7, pushes it back because its next head has credit
+   * - *t*\ +3
+     - pops port 7 again
+     -
+     -
 
-The push at the end of *t*\ +1 must reach the list output for the pop in
-*t*\ +2. Each list registers a push and shows that register at its output
-when nothing older is waiting, so a push is visible in the next cycle whether
-the list was empty or not.
+The push at the end of *t*\ +2 must reach the list head for the select in
+*t*\ +3. Each list registers a push and shows that register as its head when
+nothing older is waiting, so a push is visible in the next cycle whether the
+list was empty or not. Other queues fill the free slots. With two loaded queues
+the readout, which needs two cycles for a header-only TLP, sets the rate.
+
+What the rate covers
+--------------------
+
+The smallest TLP frame (a 3DW read or a completion without data) takes
+3.1 core cycles on the link at 75 MHz and 3.8 at 90 MHz, and a 4DW read 3.8
+and 4.5. A queue that issues every third cycle therefore keeps up with a single
+port receiving minimum-size TLPs at the full link rate, with about 4 % to spare
+at 75 MHz. A 64-byte write takes 13.1 cycles and a 256-byte write 43.1, so for
+payload TLPs the readout and the link set the rate, not the select loop. The
+record pipeline takes one operation per cycle, and a TLP needs two (arrival and
+charge) or one (bypass), so it carries one TLP per two cycles at the least. The
+readout takes a header-only TLP every second cycle.
+
+Latency
+-------
+
+A header-only TLP that takes the bypass is issued in the cycle *t* in which the
+writer takes its header, is in the fetch stage in *t*\ +1 and in the execute
+stage in *t*\ +2, and its header is offered on ``out_*`` from *t*\ +3. That is
+two core cycles added to the path, as the latency budget allows (test
+``bypass_latency``). A TLP that cannot bypass is pushed onto its list in *t*\ +2,
+selected in *t*\ +3 at the earliest and offered from *t*\ +8, after the readout
+has read its two header words.
 
 Readiness
 ---------
@@ -137,14 +174,18 @@ Credit check, downstream, for the head TLP's header credit (1) and data credit
     (limit - (consumed + need)) mod 2^n  <  2^(n-1)
 
 with ``n`` = 6 for header and 10 for data credits (PORTFC fields). Completions
-have infinite credit.
+have infinite credit. The record keeps the available credit (limit less
+consumed) beside the consumed count, so a check is one subtraction. Where the
+new head of a charged queue is checked against the credit left after the
+charge, the two subtractions are merged with a carry-save step.
 
-Upstream the host link's credits are per class, so a grant of one port uses up
-credit that another listed queue counted on. There the lists ignore credit, and
-the select stage takes a class only if its class credit, less the charge of a
-grant still in the charge stage, covers the TLP at the head of that class list.
-The queue_select model does not cover this case (see the protocol models
-chapter).
+Upstream the host link's class credits are per class, so a grant of one port
+uses up credit that another listed queue counted on. There the lists ignore
+credit, and the select stage takes a class only if its available class credit
+covers the TLP at the head of that class list. A class credit is charged in the
+fetch stage of a grant, and in the cycle after a bypass, so a class with such a
+charge in flight is not selected in that cycle. The queue_select model does not
+cover this case (see the protocol models chapter).
 
 Eligibility of a tag ``t`` against the port's counters::
 
@@ -152,12 +193,20 @@ Eligibility of a tag ``t`` against the port's counters::
     pending = (penq - pdeq) mod 2^TAG_W
     eligible = (ahead == 0) or (ahead > pending)
 
-The window of tags that still block is the posted TLPs not yet sent. An entry
-that waited behind another NP while ``pdeq`` ran past its tag can alias into
-that window when it reaches the head, and then waits for extra posted TLPs to
-leave, but it never passes one. ``TAG_W`` must exceed the bit width of the
-largest number of posted TLPs one port can hold (the posted pool in TLPs), so
-``pending`` never wraps.
+The window of tags that still block is the posted TLPs not yet sent, the
+circular interval (``pdeq``, ``penq``]. The RTL tests membership with three
+comparisons side by side (``t > pdeq``, ``t <= penq``, ``pdeq <= penq``), which
+gives the same result. An entry that waited behind another NP while ``pdeq``
+ran past its tag can alias into that window when it reaches the head, and then
+waits for extra posted TLPs to leave, but it never passes one. ``TAG_W`` must
+exceed the bit width of the largest number of posted TLPs one port can hold
+(the posted pool in TLPs), so ``pending`` never wraps.
+
+A head that is not yet eligible always has its tag inside the window, because
+it was found blocked when it became the head and the window only grows at its
+upper end until the next posted charge. After a posted charge such a head is
+therefore eligible exactly when its tag equals the new ``pdeq``, and the RTL
+uses that equality there. The model checks the premise as an invariant.
 
 Guard
 -----
@@ -168,3 +217,17 @@ A ready P queue with *N* ready P queues of other ports ahead of it on its list
 waits for at most ``(N + 1) * 2 * (GUARD + 1) - 1`` other grants. With one other
 port and a guard of 2 that is 11 grants. The model checks the run length of NP
 grants, and the total bound follows from it and the list order.
+
+Where the RTL differs from the model
+------------------------------------
+
+- The model's readout takes a grant or not in any cycle. The RTL takes a grant
+  only while fewer than two are in flight or waiting (two descriptor slots), and
+  a bypass only while the readout is idle and its header register is empty.
+- The RTL tests "no class list has an entry" from a flag that stays set for one
+  cycle after a list has emptied, so it may decline a bypass that the model
+  would take. The TLP is then appended, which is the model's other branch.
+- A bypass needs no grant in the fetch stage. Downstream this only keeps the
+  readout order equal to the charge order, and the model does not depend on
+  it. Upstream it keeps a bypass and a grant from charging the same class
+  credit in one cycle.

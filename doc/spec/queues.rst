@@ -23,6 +23,14 @@ its own quota, so a full NP or Cpl pool never blocks posted traffic, and a
 source A TLP never uses the source B reserve. A TLP is accepted only when its
 whole size fits its quota, and it is written before it joins its queue.
 
+The writer keeps the free room of each quota and takes an accepted TLP's cells
+from it one cycle late, which is safe because it needs two cycles before it
+accepts again. A header is accepted at once if its pool has room for the
+largest TLP (129 cells), or two cells and the TLP carries at most 6 DWs. Any
+other header is compared against the room in a register first and accepted a
+cycle after it is offered. That compare assumes that a source holds its header
+while valid is high and ready low.
+
 .. list-table:: Cell quotas (parameters ``POOL_*`` and ``RES_*``)
    :header-rows: 1
 
@@ -68,26 +76,38 @@ written when that TLP is appended. A list entry carries the head cell, so the
 grant reads the node RAM at once and the charge knows the new head without a
 second read.
 
-Every operation of the update slot reads its record in the cycle before and
-writes it back at the end of its own cycle. When the next operation reads the
-record or node that is being written, the written value is forwarded.
+Each operation of the record pipeline presents its address in the issue cycle,
+copies the block RAM output into a fabric register in the fetch cycle and
+writes the record back at the end of the execute cycle, so no path starts at
+the EBR output. When the operation in the fetch stage has the port of the one
+in execute, it takes the execute stage's write data, and when its read met a
+write at the same edge it takes a copy of that write. The node read for a
+charge is forwarded in the same way.
 
 The class lists and the free list are FIFOs in block RAM (one DP16KD each). A
-push is registered first and is visible at the list output in the next cycle.
-From that register it goes to a bypass register when the list is otherwise
-empty and to the RAM when it is not, and the RAM has a read register of its
-own. The output is the oldest of the three. Because the RAM read register is
-written only from the RAM, yosys maps it onto the EBR read port.
+push is registered first and is visible at the list head in the next cycle. The
+head is a fabric register, loaded from the push register when nothing older
+waits and from the RAM read register otherwise. Because the RAM read register
+is written only from the RAM, yosys maps it onto the EBR read port. Each list
+also gives a flag, read straight from registers, that is set while it holds an
+entry and for one cycle after its RAM part empties. The bypass uses that flag.
 
 Readout
 -------
 
-The readout starts a TLP in the charge cycle from the grant register, reads the
-two header words and presents the normalized header on ``out_*`` with the port
-restored. Payload words follow through a four-word buffer, and a payload word is
-offered only after the formatter has taken its TLP's header. A cell goes back to
-the free list after its last word is read. Header-only TLPs leave every second
+The readout starts a TLP in its charge cycle, or from one of two descriptor
+slots that hold charged TLPs it could not start yet. It reads the two header
+words and presents the normalized header on ``out_*`` with the port restored.
+Payload words follow through a four-word buffer, and a payload word is offered
+only after the formatter has taken its TLP's header. A cell goes back to the
+free list after its last word is read. Header-only TLPs leave every second
 cycle when the formatter takes them at once.
+
+A bypassed TLP finds the readout idle. Its header is loaded into ``out_nh``
+from the arrival register in the execute cycle, without reading the buffer,
+and its payload, if any, is read from the buffer as usual. The link pointer of
+a payload cell is copied out of the EBR read register before it is used, which
+leaves at least two cycles between moving to a cell and needing its link.
 
 Flush and reset
 ---------------
@@ -105,8 +125,10 @@ updates are taken and kept. This matters at link-up, because the SoC link
 receives the SoC's first PORTFC updates before it is declared up, so they reach
 the queue while ``soc_down`` is still high. A queue that flushed again for as
 long as ``flush`` was high lost those limits, and the port never got credit
-(test ``top_wiring_portfc``). No update-slot operation starts in the cycle
-before a clearing, which would otherwise overwrite that operation's record. A
+(test ``top_wiring_portfc``). Credit updates wait while a flush drains, and no
+record operation is issued in the cycle before a clearing, so the record
+pipeline is empty when the clearing starts and cannot overwrite a cleared
+record. A
 rising edge during the clearing after reset is ignored, since the queue is
 empty at its end anyway.
 
@@ -131,17 +153,51 @@ Verification
 
 ``tests/unit/queue`` runs the queue in Icarus with cocotb (``pytest
 tests/unit/queue``) in three builds: downstream, downstream with 2-bit posted
-counters and a 3-cell posted pool, and upstream. It replays the five queue
-cases from the model, checks that a loaded queue issues every second cycle,
-the design review's R1 case, the peer-to-peer credit return, a flush, a reset in
-mid-traffic with the first transfer after it, the upstream class gate and 300
-random TLPs over four ports with random credits and formatter stalls.
-``top_wiring_portfc`` drives the queue as ``vsw_top`` does: ``flush`` held
-high for 2,500 cycles from reset, PORTFC limits zero-extended from 6 and 10
-bits from a 16-entry FIFO that drops when full, limits taken while ``flush`` is
-high, then reads to three ports and a second loss and recovery. Throughout it
-checks per-port ordering, credit limits, payload contents and that every TLP
-leaves exactly once.
+counters and a 3-cell posted pool, and upstream. Throughout it checks per-port
+ordering, credit limits, payload contents and that every TLP leaves exactly
+once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it does
+   * - ``cex_bypass``, ``cex_relist``, ``cex_wrap``, ``cex_guard``, ``cex_latch``
+     - Replay the five counterexamples of the queue-select model
+   * - ``single_queue_rate``
+     - A loaded queue issues a header-only TLP at least every third cycle
+   * - ``two_queue_rate``
+     - Two loaded queues issue header-only TLPs every second cycle
+   * - ``back_to_back_charges``
+     - NP and Cpl queues of one port and an NP queue of another are charged in
+       consecutive cycles while credit updates for the same records come in
+   * - ``append_behind_grant``
+     - Reads reach one queue back to back while the formatter stalls, so a
+       queue is charged while its next entry is being appended
+   * - ``bypass_latency``
+     - An idle read is offered three cycles after the cycle its header is taken
+   * - ``window_wrap``
+     - With 2-bit counters, a read reaches the head while the posted window has
+       wrapped and must wait
+   * - ``same_port_write_then_read``
+     - The design review's R1 case
+   * - ``peer_to_peer_credit_return``
+     - Source B TLPs use the reserve and return their credit on leaving
+   * - ``read_behind_other_port_write``
+     - A read to one port right behind a 64-byte write to another
+   * - ``random_traffic``
+     - 300 random TLPs over four ports with random credits and formatter stalls
+   * - ``flush_counts_posted``, ``reset_mid_traffic_and_first_cycle``
+     - A flush, and a reset in mid-traffic with the first transfer after it
+   * - ``top_wiring_portfc``
+     - The queue as ``vsw_top`` drives it (below)
+   * - ``class_credit_gate``, ``local_completions_charged``
+     - Upstream class credits, including the router's own completions
+
+``top_wiring_portfc`` holds ``flush`` high for 2,500 cycles from reset, feeds
+PORTFC limits zero-extended from 6 and 10 bits from a 16-entry FIFO that drops
+when full, takes limits while ``flush`` is high, then sends reads to three
+ports and goes through a second loss and recovery.
 
 Figures
 -------
@@ -159,37 +215,33 @@ requested):
      - Fmax speed 8
      - Fmax speed 7
    * - downstream (``UPSTREAM`` 0)
-     - 4,347
-     - 2,521
+     - 5,258
+     - 3,202
      - 30
-     - 53.56 MHz
-     - 46.69 MHz
+     - 101.65 MHz
+     - 85.33 MHz
    * - upstream (``UPSTREAM`` 1)
-     - 4,030
-     - 2,593
+     - 4,724
+     - 3,273
      - 30
-     - 61.49 MHz
-     - 52.10 MHz
+     - 96.20 MHz
+     - 84.17 MHz
 
-No LUT RAM and no multiplier is used. The pair takes 8,377 LUTs against the
-specification's 10,000 and 60 EBR against its 40. Timing misses 120 and 100 MHz
-by about half, and misses the core clock (90 and 75 MHz) as well.
+No LUT RAM and no multiplier is used. The pair takes 9,982 LUTs against the
+specification's 10,000 and 60 EBR against its 40. Both instances pass the core
+clock (90 and 75 MHz) out of context on two seeds, but miss 120 and 100 MHz,
+the margin a full placement is expected to take back.
 
 Not built
 ---------
 
-- Timing. The record is read from block RAM and updated, checked and pushed in
-  the next cycle, and the EBR clock-to-output (4.1 ns at speed 8, 5.05 ns at
-  speed 7) leaves too little of the period for the rest. Closing it needs a
-  record output register and a two-cycle record loop, in which a single queue
-  issues only every third cycle. The queue-select model and its rate rule would
-  have to change first.
-- Block RAM. The lists moved from LUT RAM to EBR, so the pair uses 60 EBR
-  against 40.
-- The bypass skips the lists and the select stage, but not the buffer. The TLP
-  is written first and read back, so the data path adds about four cycles
-  against the two in the latency budget.
+- Timing margin. Alone the queues reach 93 to 102 MHz at speed 8 and 81 to
+  85 MHz at speed 7. The worst paths are single stages that are mostly routing
+  (execute into the forwarded fetch register, select into the record address,
+  bypass into the readout). The full design was not placed with this queue.
+- Block RAM. The lists are in EBR, so the pair uses 60 EBR against 40.
 - The writer takes one TLP at a time for both sources, at most one word per
-  cycle, and accepts the next header only after the arrival register has
-  emptied, so a header-only TLP takes three cycles to enter.
+  cycle. A header-only TLP that enters the pipeline at once lets the next
+  header in two cycles later, otherwise the next waits for the arrival register
+  to empty.
 - Request-rate policing per port is not started.

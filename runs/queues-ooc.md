@@ -96,7 +96,7 @@ The final netlists were also placed with other settings, to see the spread:
 | speed 7, seed 1 | 46.69 MHz | 52.10 MHz |
 | speed 7, seed 1, `--placer static` | 50.80 MHz | |
 
-## What limits timing now
+## What limited timing in the one-cycle loop
 
 The update slot reads a port record from block RAM in one cycle and writes it
 back at the end of the next, and the charge, the ready decision and the push
@@ -118,8 +118,89 @@ only issue every third cycle, which the queue-select model does not allow
 (see the queue-select chapter). The split of the record into three narrow RAMs
 per class was not tried.
 
-## Not checked
+## Not checked in the first runs
 
 The column "Lists in EBR" has no speed 7 run. Seeds 3 and 4 were not run. The full
 design was not placed with the new queues, and the model was not rerun because
 its rules did not change.
+
+## Three-stage record loop
+
+Reading the routed paths of the committed queue (`89dce0b`) first confirmed
+the one-cycle loop as the limit: 58.23 MHz at speed 8 downstream, with the
+path starting at the record EBR output (4.10 ns clock-to-output) and running
+through the forwarding mux, the credit carry chains and the ready decision into
+a list push.
+
+We then split the loop into issue, fetch and execute stages. The record is
+copied into a fabric register in the fetch stage, and a record still being
+written by the execute stage is forwarded into that register. A single queue now
+issues every third cycle. On its own that gave 70.12 MHz downstream and
+56.72 MHz upstream at speed 8. Each following step moved the worst path
+elsewhere:
+
+1. The writer's admission (pool use plus cells compared against the quota,
+   then the use update) came out on top. The pool now keeps free room, and an
+   accepted TLP is taken from it a cycle late.
+2. The execute stage computed every class through a class-select mux and ran
+   two carry chains in series for each credit check. It now works on every
+   class side by side, merges the second subtraction into a carry-save step,
+   tests the eligibility window with three side-by-side compares, and keeps the
+   upstream class credits as available counts (82.91 and 91.37 MHz).
+3. The list head came from the EBR read register, and the bypass waited for the
+   list pointer compare. The head is now a fabric register, and the bypass
+   reads a registered occupancy flag (95.37 and 96.97 MHz).
+4. The readout fed the link EBR output straight into the buffer address, and
+   the forwarding hits were compared in the cycle they were used. The link
+   pointer is now copied out first, and the hits are registered a cycle ahead
+   (100.88 MHz downstream).
+5. The arrival now enters the pipeline in the cycle its header is taken, which
+   brings the bypass to the budget's two cycles. The exact admission compare
+   and the upstream bypass credit check each moved a cycle earlier.
+
+Figures of the committed source before and after, seed 1, 120 MHz requested:
+
+| Figure | Down before | Down after | Up before | Up after |
+|---|---|---|---|---|
+| LUT4 after synthesis | 3,689 | 4,372 | 3,463 | 3,960 |
+| CCU2C | 280 | 443 | 276 | 382 |
+| FF | 2,500 | 3,202 | 2,572 | 3,273 |
+| DP16KD | 30 | 30 | 30 | 30 |
+| LUT4 after packing | 4,249 | 5,258 | 4,015 | 4,724 |
+| Fmax speed 8 | 58.23 MHz | 101.65 MHz | 59.74 MHz | 96.20 MHz |
+| Fmax speed 7 | 49.14 MHz | 85.33 MHz | 50.04 MHz | 84.17 MHz |
+
+Second seed of the final source:
+
+| Run | Downstream | Upstream |
+|---|---|---|
+| speed 8, seed 2 | 100.55 MHz | 92.97 MHz |
+| speed 7, seed 2 | 85.38 MHz | 80.58 MHz |
+
+```
+Warning: Max frequency for clock 'clk': 101.65 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source rec_in_TRELLIS_FF_Q_120.Q
+Info: 2.02 ns logic, 7.82 ns routing
+```
+
+Both instances now pass the core clock (90 and 75 MHz) alone on every run,
+downstream with 13 % and 14 % to spare, upstream with 3 % to 12 %, but they miss
+the aim of 120 and 100 MHz. The remaining
+worst paths are all inside one stage and about four fifths routing: the
+execute stage through its write data into the forwarded fetch register, the
+select through the issue mux into the record EBR address, and the bypass
+decision into the readout's enables. The spread between seeds is large. At
+speed 7 a variant that issues the arrival one cycle later (three-cycle bypass)
+gave 91.66 and 92.16 MHz on two seeds and another gave 79.14 and 94.53 MHz, so
+the two-cycle bypass cannot be said to cost speed on this evidence.
+
+The pair takes 9,982 LUT4 against the specification's 10,000 and 60 EBR
+against 40. Per instance that is within the 6,000 LUT-equivalents and 30 EBR.
+
+## Not checked in the record-loop runs
+
+Seeds 3 and 4 were not run, and `--placer static` (as in `flow/ooc.sh`) was not
+tried. The whole design was not placed with the new queues. Paths that start at
+the queue's inputs are not timed out of context, and the new direct issue puts
+`a_enq_port` and the admission decision in front of the record EBR address,
+which only a full placement can judge.
