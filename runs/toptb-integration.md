@@ -235,3 +235,23 @@ The enumeration through the router (`enumerate_through_router`, 3 DPs) was
 run on 89dce0b: 4 bridges and 3 functions enumerated with 255 requests in
 4.42 ms simulated, matching the reference enumerator, and the 40 checked
 requests after it passed (test passed at 4.43 ms).
+
+## Long configuration on 7539b61
+
+`VSW_LONG=1`, smoke at 90 MHz: 128 DPs, a host scan of 3,498 configuration
+reads through the router, 600 requests without and 600 with link faults, 200
+DMA requests, peer to peer, both ordering cases, the window rewrite, the
+receive-domain resets and the UR figures. It passed in 4,788 us simulated.
+
+| Check | Result |
+|---|---|
+| TLPs to the SoC, checked in order per port | 2,897 dispatched, 2,899 received (2 peer to peer) |
+| Completions to the host | 2,337 from the SoC, 1,631 local, 480 UR, all matched |
+| Link faults injected on the host link | 49 bad CRCs, 26 nullified, 21 short frames, 19 corrupted words received, 4 framing losses |
+| Receive clock loss, host and SoC | resumed, nothing lost |
+| Framing loss on the host link | resumed, nothing lost (3 retrains counted by the router) |
+| Idle read, 24 reads | 427.9 to 443.2 ns |
+| Read behind a 64-byte write | 675.2 to 687.3 ns |
+| Read behind a 256-byte write | 1,341.9 to 1,356.0 ns |
+| UR with the SoC link down, 16 reads | 383.4 to 397.1 ns |
+| UR right behind a 256-byte write | 384.1 to 400.0 ns |
