@@ -14,6 +14,8 @@ from vswref.tlp import Tlp
 
 LONG = os.environ.get('VSW_LONG', '0') == '1'
 SEED = int(os.environ.get('VSW_SEED', '1'))
+# number of DPs of the smoke test's hierarchy
+DPS = int(os.environ.get('VSW_DPS', '128' if LONG else '6'))
 CORE_MHZ = int(os.environ.get('CORE_MHZ', '90'))
 RESULTS = os.environ.get('VSW_RESULTS', 'results')
 
@@ -188,7 +190,7 @@ async def smoke(dut):
     ordering cases, a window rewrite and the read latency, on one bring-up.
     The long run adds receive-domain resets and the UR latency with the SoC
     link declared down."""
-    env = await ready(dut, 128 if LONG else 6)
+    env = await ready(dut, DPS)
     windows = await env.check_windows()
     dut._log.info("lane windows (block, lane, centre, width): %s",
                   [(hex(b), l, c, w) for b, l, c, w, _, _ in windows])
