@@ -72,8 +72,60 @@ empty queue", and the latch fault was not caught at all, because a recomputed
 eligibility only delays an NP there. With the class lists the latch matters,
 since a listed queue must stay ready, and the invariant catches it.
 
+## Queue select with the three-stage record loop
+
+The model now issues one operation per cycle into a fetch stage and applies
+the one issued two cycles before, as the RTL does. With six TLPs per run it no
+longer finished:
+
+```
+thread 0: 4850000 states explored in 292s, with 18537264 rules fired and 462211 states in the queue.
+queue_select: TIMEOUT after 300s
+```
+
+With five TLPs it passes. Every planted fault is still caught, so the bound
+went down to five.
+
+| Version | TLPs | Threads | States | Time | Result |
+|---|---|---|---|---|---|
+| three-stage loop | 6 | 2 | over 4.85 M | over 300 s | cut off |
+| three-stage loop | 5 | 1 | 1,286,311 | 205 s | no error |
+| three-stage loop, bypass on empty lists, window invariant | 5 | 2 | 1,286,311 | 165 s | no error (kept) |
+
+Requiring empty lists for a bypass instead of "no grant this cycle" left the
+state count unchanged, because the model's readout already had to accept for
+either. The invariant that a blocked NP or Cpl head lies in the posted window
+holds in every state.
+
+The last `make -C model model` took 3 min 44 s and `make -C model planted`
+5 min 52 s:
+
+```
+link_replay: PASS in 43s, 2853064 states, 30028186 rules fired in 43s.
+queue_select: PASS in 165s, 1286311 states, 9004445 rules fired in 165s.
+queue_select_mask: caught in 5s: invariant "ready bit means listed or granted" failed
+queue_select_bypass: caught in 1s: Assertion failed: ... TLP passed an earlier posted TLP of its port
+queue_select_equality: caught in 165s: liveness property "every queue drains" violated:
+queue_select_guard: caught in 33s: Assertion failed: ... P or Cpl starved by NP
+queue_select_latch: caught in 61s: invariant "a listed queue can go" failed
+```
+
+Two more faults were tried by hand on one thread, in copies outside
+`model/planted.txt`:
+
+| Fault | Result |
+|---|---|
+| ready bit cleared at the grant instead of the charge | caught in 0 s, invariant "ready bit means listed or granted" |
+| bypass allowed with a grant in the fetch stage | not caught, 1,292,316 states in 219 s |
+
+The second is expected. Downstream a bypass past a grant in the fetch stage
+breaks no ordering or credit rule, and the rule exists for the upstream class
+credits and the readout order, which the model leaves out.
+
 ## Not checked
 
-- Upstream class credits and the select-stage class gate.
+- Upstream class credits and the select-stage class gate, and with them the
+  rule that a bypass needs no grant in the fetch stage.
+- Runs of six TLPs with the three-stage loop.
 - The waiting bound of a P queue as a whole (only the NP run length).
 - A second arrival source, the peer-to-peer reserve and buffer freeing.
