@@ -243,11 +243,11 @@ module vsw_order_queue #(
     reg  [CELL_W-1:0]    w_cell;
     reg  [1:0]           w_off;
 
-    // Arrival register. Its fields are written for every TLP, and arr_valid
-    // is set only if the TLP did not enter the pipeline straight from the
-    // writer. The execute stage reads the fields two cycles after issue; the
-    // next TLP cannot overwrite them before then, because the writer accepts a
-    // header only with arr_valid clear and spends at least a cycle on it.
+    // Arrival register. Its fields are written at the end of every TLP, and
+    // arr_valid is set only if the TLP has not already entered the pipeline.
+    // The execute stage reads the fields two cycles after issue. The next TLP
+    // cannot overwrite them before then, because the writer accepts a header
+    // only with arr_valid clear and then spends at least a cycle on it.
     reg                  arr_valid;
     reg  [8:0]           arr_port;
     reg  [1:0]           arr_class;
@@ -558,13 +558,12 @@ module vsw_order_queue #(
             node[node_wa] <= node_wd;
     end
 
-    // The execute stage works only from registers. A record or node written
-    // by the execute stage while the next operation is in fetch is forwarded
-    // from the write data, and one written at the edge of its read from the
-    // copy taken then.
-    // An operation in fetch meets the write of the one ahead of it when both
-    // are for the same port. For the node the write is an append to the
-    // queue that the fetch stage charges, which then has exactly one entry.
+    // The execute stage works only from registers. A record written by the
+    // execute stage while the next operation for the same port is in fetch is
+    // forwarded from the write data, and one written at the edge of its read
+    // from the copy taken then. For the node the write to forward is an
+    // append to the queue that the fetch stage charges, which then has
+    // exactly one entry.
     reg  same_port;
     wire [CNT_W-1:0] x_count = (x_oc == CP)  ? rec_in[Q_CNT +: CNT_W] :
                                (x_oc == CNP) ? rec_in[Q_W + Q_CNT +: CNT_W] :
