@@ -46,7 +46,7 @@ pack: $(SYNTH_JSON)
 pnr: $(SYNTH_JSON)
 	@mkdir -p $(PNR_DIR)
 	-$(STAGE) --name pnr_g$(GRADE)_s$(SEED) --out $(PNR_DIR)/report.json \
-	    --inputs $(SYNTH_JSON) $(LPF) flow/pnr.sh -- \
+	    --inputs $(SYNTH_JSON) $(LPF) flow/pnr.sh scripts/route_settings.py -- \
 	    sh flow/pnr.sh $(GRADE) $(SEED) $(SYNTH_JSON) $(PNR_DIR)
 	python3 scripts/pnr_summary.py $(PNR_DIR); timing=$$?; \
 	python3 scripts/cdc_report.py $(SYNTH_JSON) --report $(PNR_DIR)/report.json \

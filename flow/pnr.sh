@@ -5,18 +5,37 @@ seed=$2
 netlist=$3
 out=$4
 mkdir -p "$out"
-rm -f "$out/report.json" "$out/exit_status" "$out/vsw_top.bit"
+rm -f "$out/report.json" "$out/exit_status" "$out/vsw_top.bit" "$out/placed.json" "$out/route.json"
 start=$(date +%s)
 
+# placement
 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
     --json "$netlist" \
     --lpf constraints/vsw_pins.lpf \
-    --placer static --router router2 --seed "$seed" \
-    --report "$out/report.json" --detailed-timing-report \
+    --placer static --seed "$seed" --no-route \
     --placed-svg "$out/placed.svg" \
-    --textcfg "$out/vsw_top.config" \
-    --log "$out/nextpnr.log"
+    --write "$out/placed.json" \
+    --log "$out/place.log"
 status=$?
+date +%s > "$out/placed_at"
+
+# router settings and global clock constraints
+if [ "$status" -eq 0 ]; then
+    python3 scripts/route_settings.py "$out/place.log" "$out/placed.json" \
+        "$out/route.json" "$out/route.lpf"
+    status=$?
+fi
+
+# routing
+if [ "$status" -eq 0 ]; then
+    nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" --no-pack --no-place \
+        --json "$out/route.json" \
+        --lpf constraints/vsw_pins.lpf --lpf "$out/route.lpf" \
+        --report "$out/report.json" --detailed-timing-report \
+        --textcfg "$out/vsw_top.config" \
+        --log "$out/nextpnr.log"
+    status=$?
+fi
 echo "$status" > "$out/exit_status"
 echo $(( $(date +%s) - start )) > "$out/seconds"
 
@@ -27,4 +46,5 @@ if [ "$status" -eq 0 ]; then
     ecppack --compress "$out/vsw_top.config" "$out/vsw_top.bit"
     status=$?
 fi
+rm -f "$out/placed.json" "$out/route.json"
 exit "$status"

@@ -83,8 +83,9 @@ def main():
         errors.append("Makefile core clock per grade differs from 90 MHz (grade 8) and 75 MHz (grade 7)")
 
     pnr = (ROOT / "flow/pnr.sh").read_text()
-    if '--speed "$grade"' not in pnr:
-        errors.append("flow/pnr.sh does not place at the requested speed grade")
+    runs = [line for line in pnr.splitlines() if line.strip().startswith("nextpnr-ecp5")]
+    if not runs or any('--speed "$grade"' not in line for line in runs):
+        errors.append("flow/pnr.sh does not place and route at the requested speed grade")
     for option in ("--timing-allow-fail", "--lpf-allow-unconstrained"):
         if option in pnr:
             errors.append(f"flow/pnr.sh uses {option}")
