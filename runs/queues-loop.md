@@ -28,8 +28,26 @@ to the one after which the header is offered to the formatter.
 | three-stage loop, arrival issued after its second header word | 3 | *t*+4 |
 | arrival issued in the cycle its header is taken | 2 | *t*+3 |
 
-At 75 MHz the five cycles saved are 67 ns. The top-level latency test was not
-rerun, so the idle read figure of 524 ns at 75 MHz has not been remeasured.
+At 75 MHz the five cycles saved are 67 ns. The top-level latency test
+(`top_tests.latency` at 75 MHz, Verilator, on a copy of `rtl/` from `e49a5e2`)
+passes:
+
+| Figure at 75 MHz | Before (`runs/toptb-integration.md`) | After |
+|---|---|---|
+| idle read, pin to pin | 523.5 to 524.3 ns | 456.8 to 465.9 ns (6 reads) |
+| read behind a 64-byte write | never arrived | 741.1 to 750.3 ns |
+| read behind a 256-byte write | not reached | 1,467.4 to 1,476.0 ns |
+| UR after the SoC link is declared down | 430.5 to 439.7 ns | 431.9 to 432.6 ns |
+
+```
+latency figures at 75 MHz: {'core_mhz': 75, 'idle': {'count': 6, 'min_ns': 456.8, 'max_ns': 465.9, 'mean_ns': 461.4}, ...
+top_tests.latency              PASS      923055.14         230.20
+```
+
+The before column comes from an older tree, and other units changed since, so
+only part of the idle read's gain is the queue's. The idle read is now inside
+the specification's 500 ns at grade 7 on simulated cycle counts. The routed clock periods of the full design were not
+taken into this figure.
 
 ## Faults planted in the RTL
 
@@ -48,5 +66,6 @@ builds were run, and the file was restored.
 
 ## Not checked
 
-The top-level testbench was not run with the new queue. The upstream build has
+The top-level latency test was run at 75 MHz only, and the grade-8 figure was
+not remeasured. The upstream build has
 no test of a bypass declined because a class credit charge was in flight.
