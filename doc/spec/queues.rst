@@ -236,7 +236,7 @@ Not built
 ---------
 
 - Timing margin. Alone the queues reach 93 to 102 MHz at speed 8 and 81 to
-  85 MHz at speed 7. The worst paths are single stages that are mostly routing
+  86 MHz at speed 7. The worst paths are single stages that are mostly routing
   (execute into the forwarded fetch register, select into the record address,
   bypass into the readout). The full design was not placed with this queue.
 - Block RAM. The lists are in EBR, so the pair uses 60 EBR against 40.

@@ -176,6 +176,8 @@ Second seed of the final source:
 |---|---|---|
 | speed 8, seed 2 | 100.55 MHz | 92.97 MHz |
 | speed 7, seed 2 | 85.38 MHz | 80.58 MHz |
+| speed 8, seed 1, `--placer static` | 101.52 MHz | 102.12 MHz |
+| speed 7, seed 1, `--placer static` | 84.26 MHz | 86.25 MHz |
 
 ```
 Warning: Max frequency for clock 'clk': 101.65 MHz (FAIL at 120.00 MHz)
@@ -184,7 +186,7 @@ Info: 2.02 ns logic, 7.82 ns routing
 ```
 
 Both instances now pass the core clock (90 and 75 MHz) alone on every run,
-downstream with 13 % and 14 % to spare, upstream with 3 % to 12 %, but they miss
+downstream with 12 % to 14 % to spare, upstream with 3 % to 15 %, but they miss
 the aim of 120 and 100 MHz. The remaining
 worst paths are all inside one stage and about four fifths routing: the
 execute stage through its write data into the forwarded fetch register, the
@@ -199,8 +201,7 @@ against 40. Per instance that is within the 6,000 LUT-equivalents and 30 EBR.
 
 ## Not checked in the record-loop runs
 
-Seeds 3 and 4 were not run, and `--placer static` (as in `flow/ooc.sh`) was not
-tried. The whole design was not placed with the new queues. Paths that start at
+Seeds 3 and 4 were not run. The whole design was not placed with the new queues. Paths that start at
 the queue's inputs are not timed out of context, and the new direct issue puts
 `a_enq_port` and the admission decision in front of the record EBR address,
 which only a full placement can judge.
