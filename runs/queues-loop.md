@@ -62,7 +62,7 @@ builds were run, and the file was restored.
 | descriptor room check loosened (`in_flight < 3`) | `peer_to_peer_credit_return`, `random_traffic` |
 | carry-save credit check off by one | `cex_bypass`, `back_to_back_charges`, `same_port_write_then_read`, `peer_to_peer_credit_return` |
 | NP head after a posted charge compared with the old `pdeq` | `cex_bypass`, `same_port_write_then_read`, both `random_traffic`, `class_credit_gate` |
-| window compare without the wrapped case | not caught at first; `window_wrap` was added and catches it |
+| window compare without the wrapped case | not caught at first, then caught by the added `window_wrap` |
 
 ## Not checked
 
