@@ -26,18 +26,18 @@ Serious and moderate findings
      - serious
      - A TLP bypasses only where it could have been selected at once. For NP and Cpl no posted TLP of the same port may be waiting.
      - ``queue_select`` Murphi model (planted bypass fault caught); queue unit tests ``cex_bypass`` and ``same_port_write_then_read``; top-level ``ordering_r1_down`` and ``ordering_r1_up``
-     - unit tests pass; top level not passed (smoke miss blocks it)
+     - passed, also at top level on 4c4a84f (``runs/toptb-integration.md``)
    * - R2
      - A peer-to-peer write from port 3 into port 7's window reaches only the host, and a peer-to-peer read has no tracker entry.
      - serious
      - The upstream engine feeds the downstream queue's peer port, and every NP to the SoC takes a tracker entry.
-     - reference-model ``test_peer_write_read_and_completion_return``; route ``random_hierarchy_with_rewrites`` (peer traffic against the model); top-level ``peer_to_peer``
-     - unit tests pass; top level passed only with stand-in queues
+     - reference-model ``test_peer_write_read_and_completion_return``; route ``random_hierarchy_with_rewrites`` (peer traffic against the model) and ``peer_reads_under_partner_rules``; top-level ``peer_to_peer``
+     - passed, also at top level on 4c4a84f, after the fix of the peer-read deadlock on the tracker entry (``runs/toptb-integration.md``)
    * - R3
      - Bridges at 3:00.0 and 3:01.0 below one DP cannot be enumerated without ARI.
      - serious
      - Tree of virtual switches, each DP link holds device 0 only, bus-map entries have a kind.
-     - ``tests/refmodel/test_enumerate.py`` (random trees up to 512 DPs, probes of devices 1 to 31 on every link bus); route ``full_size_hierarchy``
+     - ``tests/refmodel/test_enumerate.py`` (random trees up to 512 DPs, probes of devices 1 to 31 on every link bus); route ``full_size_hierarchy``; top-level ``enumerate_through_router`` and the long smoke configuration (128 DPs, 3,498-read scan)
      - passed
    * - R4
      - The trace header's dropped count cannot match the index gap after a burst of drops or an SDRAM reset.
@@ -68,7 +68,7 @@ Serious and moderate findings
      - serious
      - Bound stated pin to pin with the SoC transmitter free, loaded figure derived and measured.
      - top-level ``latency`` at both core clocks
-     - idle read 480 ns at 90 MHz, 524 ns at 75 MHz: over the bound at grade 7, open
+     - passed on 4c4a84f: idle read 414 to 424 ns at 90 MHz and 457 to 466 ns at 75 MHz; behind a 64-byte write 741 to 750 ns and behind a 256-byte write 1,467 to 1,476 ns at 75 MHz (``runs/toptb-integration.md``)
    * - R9
      - INTx forwarded raw lands on the wrong wire, and one port's Deassert clears another's.
      - moderate

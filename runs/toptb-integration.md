@@ -255,3 +255,16 @@ receive-domain resets and the UR figures. It passed in 4,788 us simulated.
 | Read behind a 256-byte write | 1,341.9 to 1,356.0 ns |
 | UR with the SoC link down, 16 reads | 383.4 to 397.1 ns |
 | UR right behind a 256-byte write | 384.1 to 400.0 ns |
+
+## Figures on 4c4a84f
+
+The queue's bypass is two cycles on this tree. Smoke at 90 MHz passed (830 us
+simulated), latency at 75 MHz passed.
+
+| Figure (ns) | 90 MHz | 75 MHz |
+|---|---|---|
+| idle read, min to max | 414.2 to 423.5 | 456.8 to 465.9 |
+| read behind a 64-byte write | 682.1 to 683.3 | 741.1 to 750.3 |
+| read behind a 256-byte write | 1,342.2 to 1,350.2 | 1,467.4 to 1,476.0 |
+| UR, SoC link down | not run in the smoke test | 431.9 to 432.6 |
+| UR right behind a 256-byte write | not run in the smoke test | 432.0 to 432.8 |
