@@ -478,10 +478,8 @@ module vsw_route_compiler (
     reg  [44:0] group_eff;
     reg         dirty;
     reg  [5:0]  dirty_level;
-    reg  [5:0]  dirty_up;
     reg         stepping;
     reg         deciding;
-    reg  [5:0]  cur_up;
     reg  [5:0]  cur_level;
     reg         sweep_done;
 
@@ -505,7 +503,10 @@ module vsw_route_compiler (
     always @(*)
         ev_take = applying || draining;
 
-    wire [5:0]  step_up  = stepping ? cur_up : dirty_up;
+    // The UP that the walk reads next. An event that dirties the chain sets
+    // it to the UP at the dirty level, and each step moves it to the child, so
+    // the lowest-slot read always starts from this register.
+    reg  [5:0]  step_up;
     wire [5:0]  step_lvl = stepping ? cur_level : dirty_level;
 
     // devices taken on each UP's internal bus, for the record pass and the bus map
@@ -525,27 +526,6 @@ module vsw_route_compiler (
     // copy with its own read address, so no read waits on an address select.
     wire [5:0]  sweep_waddr = clearing ? clear_row[5:0] : ev_u;
     reg         ms_we;
-    reg  [5:0]  ms_wdata;
-
-    // active slots per UP
-    reg  [31:0] act_row [0:63];
-    wire [31:0] row_read = act_row[ev_u];
-
-    always @(posedge clk)
-        if (ms_we)
-            act_row[sweep_waddr] <= sm_wdata;
-
-    // lowest active slot per UP {valid, slot}, read by the walk and by UP events
-    reg  [5:0]  min_walk [0:63];
-    reg  [5:0]  min_up   [0:63];
-    wire [5:0]  ms_read  = min_walk[step_up];
-    wire [5:0]  ms_up    = min_up[ev_pu];
-
-    always @(posedge clk)
-        if (ms_we) begin
-            min_walk[sweep_waddr] <= ms_wdata;
-            min_up[sweep_waddr]   <= ms_wdata;
-        end
 
     // Chain from UP 0: chain_up by level, chain_pos {on, level} by UP. A UP
     // is on the chain when its flag is set and its level is within chain_len.
@@ -559,8 +539,19 @@ module vsw_route_compiler (
     wire [5:0]  lv_read  = pos_read[5:0];
     wire        on_chain = pos_read[6] && lv_read <= chain_len;
 
-    // new row on a DP event
-    wire [31:0] ev_row_new = ev_set ? (row_read | (32'd1 << ev_s)) : (row_read & ~(32'd1 << ev_s));
+    // New row on a DP event. The slot bit is decoded with compares, not a
+    // shift, because yosys otherwise shares one shifter with the record
+    // pass's device decode and puts the phase select in front of this path.
+    reg  [31:0] row_read;
+    reg  [31:0] ev_slot_bit;
+    integer     slot;
+
+    always @(*)
+        for (slot = 0; slot < 32; slot = slot + 1)
+            ev_slot_bit[slot] = ev_s == slot[4:0];
+
+    wire [31:0] ev_row_new = ev_set ? (row_read | ev_slot_bit) : (row_read & ~ev_slot_bit);
+
     // lowest active slot: isolate the lowest set bit on a carry chain, then
     // encode the one-hot word
     wire [31:0] ev_row_low = ev_row_new & (~ev_row_new + 32'd1);
@@ -572,6 +563,40 @@ module vsw_route_compiler (
         for (b = 0; b < 32; b = b + 1)
             ev_row_min[4:0] = ev_row_min[4:0] | (ev_row_low[b] ? b[4:0] : 5'd0);
     end
+
+    wire [5:0]  ms_wdata = clearing ? 6'd0 : ev_row_min;
+
+    // active slots per UP
+    reg  [31:0] act_row [0:63];
+
+    always @(posedge clk)
+        if (ms_we)
+            act_row[sweep_waddr] <= clearing ? 32'd0 : ev_row_new;
+
+    // Row prefetch. The row of the event that will sit in the first slot is
+    // read a cycle ahead, and an event applied to the same UP in this cycle
+    // is forwarded, because its write lands only at the edge. The read
+    // repeats every cycle, so the rows cleared before the sweep are seen.
+    wire [5:0]  next_u = (ev_pop && ev_count == 2'd2) ? ev_slot1[10:5] :
+                         (ev_pop || ev_count == 2'd0) ? so_data[10:5] : ev_u;
+
+    always @(posedge clk)
+        if (applying && !ev_is_up && next_u == ev_u)
+            row_read <= ev_row_new;
+        else
+            row_read <= act_row[next_u];
+
+    // lowest active slot per UP {valid, slot}, read by the walk and by UP events
+    reg  [5:0]  min_walk [0:63];
+    reg  [5:0]  min_up   [0:63];
+    wire [5:0]  ms_read  = min_walk[step_up];
+    wire [5:0]  ms_up    = min_up[ev_pu];
+
+    always @(posedge clk)
+        if (ms_we) begin
+            min_walk[sweep_waddr] <= ms_wdata;
+            min_up[sweep_waddr]   <= ms_wdata;
+        end
 
     wire ev_up_hits = ev_lv && on_chain && ms_up == {1'b1, ev_link[4:0]};
 
@@ -751,7 +776,6 @@ module vsw_route_compiler (
 
     // ---------------------------------------------------------------
     // tree writer
-    integer     i;
     reg         held_valid;
     reg  [43:0] held_key;
     reg  [10:0] held_label;
@@ -798,7 +822,6 @@ module vsw_route_compiler (
         sm_we = 1'b0;
         sm_wdata = 32'd0;
         ms_we = 1'b0;
-        ms_wdata = 6'd0;
         if (clearing) begin
             sm_we = 1'b1;
             ms_we = 1'b1;
@@ -817,9 +840,7 @@ module vsw_route_compiler (
                 ui_wdata = {ui[27:6], rec_swz, ui_bme && rec_bme_path, rec_live_path, ui[1:0]};
             end
         end else if (applying && !ev_is_up) begin
-            sm_wdata = ev_row_new;
             ms_we    = 1'b1;
-            ms_wdata = ev_row_min;
         end
     end
 
@@ -876,10 +897,9 @@ module vsw_route_compiler (
             group_eff     <= 45'd0;
             dirty         <= 1'b0;
             dirty_level   <= 6'd0;
-            dirty_up      <= 6'd0;
+            step_up       <= 6'd0;
             stepping      <= 1'b0;
             deciding      <= 1'b0;
-            cur_up        <= 6'd0;
             cur_level     <= 6'd0;
             sweep_done    <= 1'b0;
             sweep_init    <= 1'b0;
@@ -1092,18 +1112,18 @@ module vsw_route_compiler (
                     if (on_chain && (!dirty || lv_read < dirty_level)) begin
                         dirty       <= 1'b1;
                         dirty_level <= lv_read;
-                        dirty_up    <= ev_u;
+                        step_up     <= ev_u;
                     end
                 end else begin
                     up_act[ev_u] <= ev_set;
                     if (ev_u == 6'd0) begin
                         dirty       <= 1'b1;
                         dirty_level <= 6'd0;
-                        dirty_up    <= 6'd0;
+                        step_up     <= 6'd0;
                     end else if (ev_up_hits && (!dirty || lv_read < dirty_level)) begin
                         dirty       <= 1'b1;
                         dirty_level <= lv_read;
-                        dirty_up    <= ev_pu;
+                        step_up     <= ev_pu;
                     end
                 end
             end
@@ -1124,7 +1144,7 @@ module vsw_route_compiler (
             if (deciding) begin
                 deciding <= 1'b0;
                 if (step_cont) begin
-                    cur_up    <= step_next;
+                    step_up   <= step_next;
                     cur_level <= step_new_level;
                     chain_len <= step_new_level;
                 end else begin
@@ -1180,10 +1200,10 @@ module vsw_route_compiler (
                     real_count <= real_count + 12'd1;
 
                 if (node_slot == 3'd0 && node_index != 9'd0) begin
+                    // root keys come in order, so they shift in from the top
+                    // and key 1 ends at the bottom after the 28th
                     if (node_index[3:0] == 4'd0) begin
-                        for (i = 1; i < 29; i = i + 1)
-                            if ({27'd0, node_index[8:4]} == i)
-                                root_stage[(i - 1) * 44 +: 44] <= em_key;
+                        root_stage <= {em_key, root_stage[1231:44]};
                     end else if (node_index[1:0] == 2'd0) begin
                         if (node_index[3:2] == 2'd3) begin
                             l1_we   <= 1'b1;

@@ -82,29 +82,65 @@ module vsw_route_down (
     assign lk_bus    = rxh_nh[63:56];
     assign lk_dev    = rxh_nh[55:51];
 
-    wire [151:0] ctx_nh;
+    // header decode, done as the header is taken
+    wire [7:0]  in_ft      = rxh_nh[127:120];
+    wire        in_mrd     = in_ft == `VSW_FT_MRD32 || in_ft == `VSW_FT_MRD64;
+    wire        in_mwr     = in_ft == `VSW_FT_MWR32 || in_ft == `VSW_FT_MWR64;
+    wire        in_io      = in_ft == `VSW_FT_IORD  || in_ft == `VSW_FT_IOWR;
+    wire        in_cfg0    = in_ft == `VSW_FT_CFGRD0 || in_ft == `VSW_FT_CFGWR0;
+    wire        in_cfg1    = in_ft == `VSW_FT_CFGRD1 || in_ft == `VSW_FT_CFGWR1;
+    wire        in_cpl     = in_ft == `VSW_FT_CPL || in_ft == `VSW_FT_CPLD;
+    wire        in_msg     = (in_ft & 8'hB8) == 8'h30;
+    wire        in_known   = in_mrd || in_mwr || in_io || in_cfg0 || in_cfg1 || in_cpl || in_msg;
+    wire [9:0]  in_len     = rxh_nh[`VSW_NH_LEN];
+    wire [8:0]  in_dcred   = !in_ft[6] ? 9'd0 : (in_len == 10'd0) ? 9'd256 :
+                             {1'b0, in_len[9:2]} + {8'd0, |in_len[1:0]};
+    wire [17:0] in_flags   = {in_dcred, in_mrd, in_mwr, in_io, in_cfg0, in_cfg1, in_cpl, in_msg,
+                              in_known && !rxh_nh[`VSW_NH_MALFORMED],
+                              in_cfg0 && rxh_nh[`VSW_NH_CFG_DEV] == 5'd0 &&
+                              rxh_nh[`VSW_NH_CFG_FN] == 3'd0};
+
+    // Context FIFO with a registered head. The head is loaded at least five
+    // cycles before the lookup returns, so the decision starts from flip-flops.
+    wire [169:0] ctx_next;
     wire         ctx_empty;
+    reg          ctx_valid;
+    reg  [169:0] ctx_q;
+    wire         ctx_load = !ctx_empty && (!ctx_valid || lk_out_valid);
+
     /* verilator lint_off PINCONNECTEMPTY */
-    vsw_route_fifo #(.WIDTH(152), .DEPTH_LOG2(3)) context_fifo (
-        .clk(clk), .rst(rst), .push(accept), .push_data(rxh_nh),
-        .pop(lk_out_valid), .head(ctx_nh), .empty(ctx_empty), .count());
+    vsw_route_fifo #(.WIDTH(170), .DEPTH_LOG2(3)) context_fifo (
+        .clk(clk), .rst(rst), .push(accept), .push_data({in_flags, rxh_nh}),
+        .pop(ctx_load), .head(ctx_next), .empty(ctx_empty), .count());
     /* verilator lint_on PINCONNECTEMPTY */
 
+    always @(posedge clk or posedge rst)
+        if (rst)
+            ctx_valid <= 1'b0;
+        else if (ctx_load)
+            ctx_valid <= 1'b1;
+        else if (lk_out_valid)
+            ctx_valid <= 1'b0;
+
+    always @(posedge clk)
+        if (ctx_load)
+            ctx_q <= ctx_next;
+
     // decision
-    wire [7:0]  ft      = ctx_nh[127:120];
-    wire        is_mrd  = ft == `VSW_FT_MRD32 || ft == `VSW_FT_MRD64;
-    wire        is_mwr  = ft == `VSW_FT_MWR32 || ft == `VSW_FT_MWR64;
-    wire        is_io   = ft == `VSW_FT_IORD  || ft == `VSW_FT_IOWR;
-    wire        is_cfg0 = ft == `VSW_FT_CFGRD0 || ft == `VSW_FT_CFGWR0;
-    wire        is_cfg1 = ft == `VSW_FT_CFGRD1 || ft == `VSW_FT_CFGWR1;
-    wire        is_cpl  = ft == `VSW_FT_CPL || ft == `VSW_FT_CPLD;
-    wire        is_msg  = (ft & 8'hB8) == 8'h30;
-    wire        known   = is_mrd || is_mwr || is_io || is_cfg0 || is_cfg1 || is_cpl || is_msg;
-    wire        request = is_mrd || is_mwr || is_io || is_cfg0 || is_cfg1;
-    wire [1:0]  tclass  = (is_mwr || is_msg) ? `VSW_CLASS_P : is_cpl ? `VSW_CLASS_CPL : `VSW_CLASS_NP;
-    wire [9:0]  len     = ctx_nh[`VSW_NH_LEN];
-    wire [8:0]  dcred   = !ft[6] ? 9'd0 : (len == 10'd0) ? 9'd256 :
-                          {1'b0, len[9:2]} + {8'd0, |len[1:0]};
+    wire [151:0] ctx_nh   = ctx_q[151:0];
+    wire [2:0]  ft        = ctx_nh[122:120];
+    wire [8:0]  dcred     = ctx_q[169:161];
+    wire        is_mrd    = ctx_q[160];
+    wire        is_mwr    = ctx_q[159];
+    wire        is_io     = ctx_q[158];
+    wire        is_cfg0   = ctx_q[157];
+    wire        is_cfg1   = ctx_q[156];
+    wire        is_cpl    = ctx_q[155];
+    wire        is_msg    = ctx_q[154];
+    wire        accepted  = ctx_q[153];
+    wire        cfg0_self = ctx_q[152];
+    wire        request   = is_mrd || is_mwr || is_io || is_cfg0 || is_cfg1;
+    wire [1:0]  tclass    = (is_mwr || is_msg) ? `VSW_CLASS_P : is_cpl ? `VSW_CLASS_CPL : `VSW_CLASS_NP;
 
     wire [4:0]  c_dev   = ctx_nh[`VSW_NH_CFG_DEV];
     wire [2:0]  c_fn    = ctx_nh[`VSW_NH_CFG_FN];
@@ -141,7 +177,7 @@ module vsw_route_down (
         d_ur_np  = 1'b0;
         d_nh     = ctx_nh;
 
-        if (ctx_nh[`VSW_NH_MALFORMED] || !known) begin
+        if (!accepted) begin
             d_action = `VSW_RD_DROP;
         end else if (!lk_out_map_valid) begin
             d_action = request ? `VSW_RD_UR : `VSW_RD_DROP;
@@ -159,7 +195,7 @@ module vsw_route_down (
             d_action = `VSW_RD_UR;
             d_ur_np  = 1'b1;
         end else if (is_cfg0) begin
-            d_action = (c_dev == 5'd0 && c_fn == 3'd0) ? `VSW_RD_LOCAL : `VSW_RD_UR;
+            d_action = cfg0_self ? `VSW_RD_LOCAL : `VSW_RD_UR;
             d_func   = 10'h200;
             d_ur_np  = 1'b1;
         end else if (is_cfg1) begin
@@ -208,7 +244,7 @@ module vsw_route_down (
 
     /* verilator lint_off PINCONNECTEMPTY */
     vsw_route_fifo #(.WIDTH(DW), .DEPTH_LOG2(3)) decision_fifo (
-        .clk(clk), .rst(rst), .push(lk_out_valid && !ctx_empty),
+        .clk(clk), .rst(rst), .push(lk_out_valid && ctx_valid),
         .push_data({d_nh, d_action, d_port, d_class, d_func, d_cplid, d_alloc, d_ur_np,
                     is_cfg1, tclass, dcred}),
         .pop(q_pop), .head(q_head), .empty(q_empty), .count());

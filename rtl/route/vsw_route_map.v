@@ -76,18 +76,21 @@ module vsw_route_map (
         end
     end
 
-    // L1 nodes, both banks, distributed RAM
-    (* ram_style = "distributed" *)
-    reg  [131:0] l1_mem [0:63];
+    // L1 nodes, both banks, one block RAM copy per pipeline. The root count
+    // addresses it directly, so the node arrives with the same timing as from
+    // a registered address into distributed RAM.
     wire [5:0]   dn_l1_addr;
     wire [5:0]   up_l1_addr;
+    wire [131:0] dn_l1_data;
+    wire [131:0] up_l1_data;
 
-    always @(posedge clk)
-        if (l1_we)
-            l1_mem[{wr_bank, l1_addr}] <= l1_data;
+    vsw_route_sdp #(.WIDTH(132), .ADDR_W(6)) down_level1 (
+        .clk(clk), .we(l1_we), .waddr({wr_bank, l1_addr}), .wdata(l1_data),
+        .raddr(dn_l1_addr), .rdata(dn_l1_data));
 
-    wire [131:0] dn_l1_data = l1_mem[dn_l1_addr];
-    wire [131:0] up_l1_data = l1_mem[up_l1_addr];
+    vsw_route_sdp #(.WIDTH(132), .ADDR_W(6)) up_level1 (
+        .clk(clk), .we(l1_we), .waddr({wr_bank, l1_addr}), .wdata(l1_data),
+        .raddr(up_l1_addr), .rdata(up_l1_data));
 
     // Both banks share each block RAM, the bank on top of the address. Port A
     // serves the downstream pipeline and port B the upstream one, and the

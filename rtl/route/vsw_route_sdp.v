@@ -10,6 +10,7 @@ module vsw_route_sdp #(
     input  wire [ADDR_W-1:0] raddr,
     output reg  [WIDTH-1:0]  rdata
 );
+    (* ram_style = "block" *)
     reg [WIDTH-1:0] mem [0:(1 << ADDR_W) - 1];
 
     always @(posedge clk)

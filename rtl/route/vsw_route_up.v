@@ -96,70 +96,108 @@ module vsw_route_up (
     assign lk_bus    = rxh_nh[63:56];
     assign lk_port   = rxh_nh[`VSW_NH_PORT];
 
-    wire [151:0] ctx_nh;
+    // header decode, done as the header is taken
+    wire [7:0]  in_ft    = rxh_nh[127:120];
+    wire        in_mrd   = in_ft == `VSW_FT_MRD32 || in_ft == `VSW_FT_MRD64;
+    wire        in_mwr   = in_ft == `VSW_FT_MWR32 || in_ft == `VSW_FT_MWR64;
+    wire        in_io    = in_ft == `VSW_FT_IORD  || in_ft == `VSW_FT_IOWR;
+    wire        in_cfg   = in_ft == `VSW_FT_CFGRD0 || in_ft == `VSW_FT_CFGWR0 ||
+                           in_ft == `VSW_FT_CFGRD1 || in_ft == `VSW_FT_CFGWR1;
+    wire        in_cpl   = in_ft == `VSW_FT_CPL || in_ft == `VSW_FT_CPLD;
+    wire        in_msg   = (in_ft & 8'hB8) == 8'h30;
+    wire        in_intx  = in_msg && !in_ft[6] && rxh_nh[71:67] == 5'b00100;
+    wire        in_known = in_mrd || in_mwr || in_io || in_cfg || in_cpl || in_msg;
+    wire [9:0]  in_len   = rxh_nh[`VSW_NH_LEN];
+    wire [8:0]  in_dcred = !in_ft[6] ? 9'd0 : (in_len == 10'd0) ? 9'd256 :
+                           {1'b0, in_len[9:2]} + {8'd0, |in_len[1:0]};
+    wire [16:0] in_flags = {in_dcred, in_mrd, in_mwr, in_io, in_cfg, in_cpl, in_msg, in_intx,
+                            in_known && !rxh_nh[`VSW_NH_MALFORMED]};
+
+    // Context FIFO with a registered head. The head is loaded at least five
+    // cycles before the lookup returns, so the own-window compares below
+    // start from flip-flops.
+    wire [168:0] ctx_next;
     wire         ctx_empty;
+    reg          ctx_valid;
+    reg  [168:0] ctx_q;
+    wire         ctx_load = !ctx_empty && (!ctx_valid || lk_out_valid);
+
     /* verilator lint_off PINCONNECTEMPTY */
-    vsw_route_fifo #(.WIDTH(152), .DEPTH_LOG2(3)) context_fifo (
-        .clk(clk), .rst(rst), .push(accept), .push_data(rxh_nh),
-        .pop(lk_out_valid), .head(ctx_nh), .empty(ctx_empty), .count());
+    vsw_route_fifo #(.WIDTH(169), .DEPTH_LOG2(3)) context_fifo (
+        .clk(clk), .rst(rst), .push(accept), .push_data({in_flags, rxh_nh}),
+        .pop(ctx_load), .head(ctx_next), .empty(ctx_empty), .count());
     /* verilator lint_on PINCONNECTEMPTY */
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            ctx_valid <= 1'b0;
+        else if (ctx_load)
+            ctx_valid <= 1'b1;
+        else if (lk_out_valid)
+            ctx_valid <= 1'b0;
+
+    always @(posedge clk)
+        if (ctx_load)
+            ctx_q <= ctx_next;
+
+    // own windows of the source port, compared as the lookup returns
+    wire [43:0] ctx_key = ctx_q[63:20];
+    wire [43:0] mem_b   = {32'd0, lk_out_pt[28:17]};
+    wire [43:0] mem_l   = {32'd0, lk_out_pt[40:29]};
+    wire [43:0] pf_b    = lk_out_pt[84:41];
+    wire [43:0] pf_l    = lk_out_pt[128:85];
+    wire        own_hit = (mem_b <= ctx_key && ctx_key <= mem_l) ||
+                          (pf_b <= ctx_key && ctx_key <= pf_l);
 
     // header and lookup result are registered before the decision, which gives
     // the decode a cycle of its own
     reg          dec_valid;
-    reg  [151:0] dec_nh;
+    reg  [168:0] dec_ctx;
     reg          dec_map_valid;
     reg  [10:0]  dec_label;
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [39:0]  dec_bm;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [128:0] dec_pt;
+    reg  [16:0]  dec_pt;
+    reg          dec_own;
     reg  [7:0]   dec_top_pri;
 
     always @(posedge clk or posedge rst)
         if (rst)
             dec_valid <= 1'b0;
         else
-            dec_valid <= lk_out_valid && !ctx_empty;
+            dec_valid <= lk_out_valid && ctx_valid;
 
     always @(posedge clk)
         if (lk_out_valid) begin
-            dec_nh        <= ctx_nh;
+            dec_ctx       <= ctx_q;
             dec_map_valid <= lk_out_map_valid;
             dec_label     <= lk_out_label;
             dec_bm        <= lk_out_bm;
-            dec_pt        <= lk_out_pt;
+            dec_pt        <= lk_out_pt[16:0];
+            dec_own       <= own_hit;
             dec_top_pri   <= lk_out_top_pri;
         end
 
     // decision
-    wire [7:0]  ft      = dec_nh[127:120];
-    wire        is_mrd  = ft == `VSW_FT_MRD32 || ft == `VSW_FT_MRD64;
-    wire        is_mwr  = ft == `VSW_FT_MWR32 || ft == `VSW_FT_MWR64;
-    wire        is_io   = ft == `VSW_FT_IORD  || ft == `VSW_FT_IOWR;
-    wire        is_cfg  = ft == `VSW_FT_CFGRD0 || ft == `VSW_FT_CFGWR0 ||
-                          ft == `VSW_FT_CFGRD1 || ft == `VSW_FT_CFGWR1;
-    wire        is_cpl  = ft == `VSW_FT_CPL || ft == `VSW_FT_CPLD;
-    wire        is_msg  = (ft & 8'hB8) == 8'h30;
-    wire        is_intx = is_msg && !ft[6] && dec_nh[71:67] == 5'b00100;
-    wire        known   = is_mrd || is_mwr || is_io || is_cfg || is_cpl || is_msg;
+    wire [151:0] dec_nh = dec_ctx[151:0];
+    wire [2:0]  ft      = dec_nh[122:120];
+    wire [8:0]  dcred   = dec_ctx[168:160];
+    wire        is_mrd  = dec_ctx[159];
+    wire        is_mwr  = dec_ctx[158];
+    wire        is_io   = dec_ctx[157];
+    wire        is_cfg  = dec_ctx[156];
+    wire        is_cpl  = dec_ctx[155];
+    wire        is_msg  = dec_ctx[154];
+    wire        is_intx = dec_ctx[153];
+    wire        accepted = dec_ctx[152];
     wire [1:0]  tclass  = (is_mwr || is_msg) ? `VSW_CLASS_P : is_cpl ? `VSW_CLASS_CPL : `VSW_CLASS_NP;
-    wire [9:0]  len     = dec_nh[`VSW_NH_LEN];
-    wire [8:0]  dcred   = !ft[6] ? 9'd0 : (len == 10'd0) ? 9'd256 :
-                          {1'b0, len[9:2]} + {8'd0, |len[1:0]};
     wire [8:0]  src     = dec_nh[`VSW_NH_PORT];
-    wire [43:0] key     = dec_nh[63:20];
 
     wire        pt_ok   = dec_pt[0];
     wire        pt_bme  = dec_pt[1];
     wire [1:0]  pt_swz  = dec_pt[3:2];
     wire [15:0] dp_id   = {dec_pt[11:4], dec_pt[16:12], 3'd0};
-    wire [43:0] mem_b   = {32'd0, dec_pt[28:17]};
-    wire [43:0] mem_l   = {32'd0, dec_pt[40:29]};
-    wire [43:0] pf_b    = dec_pt[84:41];
-    wire [43:0] pf_l    = dec_pt[128:85];
-    wire        own_hit = (mem_b <= key && key <= mem_l) || (pf_b <= key && key <= pf_l);
-
     wire [1:0]  lab_type = dec_label[10:9];
     wire [8:0]  lab_port = dec_label[8:0];
     wire [1:0]  bm_kind  = dec_bm[1:0];
@@ -184,14 +222,14 @@ module vsw_route_up (
     always @(*) begin
         d_kind = A_DROP;
         d_port = bm_dp;
-        if (dec_nh[`VSW_NH_MALFORMED] || !known) begin
+        if (!accepted) begin
             d_kind = A_DROP;
         end else if (is_cfg) begin
             d_kind = A_URSOC;
         end else if (!dec_map_valid) begin
             d_kind = (is_mrd || is_mwr || is_io) ? ((is_mwr) ? A_UR : A_URSOC) : A_DROP;
         end else if (is_mrd || is_mwr || is_io || (is_msg && ft[2:0] == 3'd1 && !is_intx)) begin
-            if (!pt_ok || !pt_bme || (!is_io && own_hit))
+            if (!pt_ok || !pt_bme || (!is_io && dec_own))
                 d_kind = tclass == `VSW_CLASS_NP ? A_URSOC : A_UR;
             else if (is_io || lab_type == 2'd0)
                 d_kind = A_HOST;

@@ -1,5 +1,5 @@
-// One lookup pipeline over the route map: root compare on entry, then the L1
-// node in distributed RAM, the L2 node and the leaf node in block RAM. A lookup
+// One lookup pipeline over the route map: root compare on entry, then the L1,
+// L2 and leaf nodes in block RAM. A lookup
 // keeps the bank it entered with, so a flip never splits one lookup.
 `include "vsw_defs.vh"
 
@@ -83,9 +83,10 @@ module vsw_route_walk (
     reg  [39:0]  s4_bm,    s5_bm,    s6_bm;
     reg  [274:0] s6_leaf;
 
-    // L1, three keys. The node is registered first, because the distributed
-    // RAM read and a compare do not fit one cycle together.
-    assign l1_addr = {s1_bank, s1_r};
+    // L1, three keys. The block RAM is addressed from the root count before
+    // edge 1 and its output registered at edge 2, so the compare starts from
+    // flip-flops.
+    assign l1_addr = {bank_now, root_count};
     reg [1:0] l1_count;
     always @(*) begin
         l1_count = 2'd0;
