@@ -49,6 +49,9 @@ only part of the idle read's gain is the queue's. The idle read is now inside
 the specification's 500 ns at grade 7 on simulated cycle counts. The routed clock periods of the full design were not
 taken into this figure.
 
+The top-level smoke test (`top_tests.smoke` at 90 MHz, same copy) passes as
+well, in 829.8 us simulated.
+
 ## Faults planted in the RTL
 
 Each fault was put into a copy of `rtl/queue/vsw_order_queue.v`, the downstream
