@@ -53,8 +53,11 @@ both. The smallest frames set the packet rates.
      - 43.1
      - 51.8
 
-A single queue must therefore issue every second core cycle, and every other
-stage of the core must accept one header per two cycles at the least. Short
+A single queue can issue every third core cycle (the three-stage record loop
+of the queue select chapter), which covers the shortest TLPs at 3.1 cycles at
+75 MHz with about 4 % to spare. Two or more loaded queues issue header-only
+TLPs every second cycle, and every other stage of the core must accept one
+header per two cycles at the least. Short
 frames (ACK, NAK, credit updates) are two words. One PORTFC frame per TLP would
 take 8 of every 28 bytes on the SoC inbound lanes at minimum-size rates, so the
 SoC batches its per-port credit updates.
