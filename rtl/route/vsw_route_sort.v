@@ -43,12 +43,14 @@ module vsw_route_sort #(
     wire        final_pass = pass == 2'd3;
     wire        source_b   = pass[0];
 
-    reg  [11:0] fetch_addr;
     reg         fetch_go;
 
-    // The fetch address is registered before the buffer read and the read
-    // data once after it, so a fetch is three cycles in flight and each leaf
-    // FIFO holds eight entries.
+    // A pick is registered before its leaf pointer is read, the fetch address
+    // before the buffer read and the read data once after it, so a fetch is
+    // four cycles in flight and each leaf FIFO holds eight entries.
+    reg  [2:0]  pick_leaf;
+    reg  [7:0]  pick_hot;
+    reg         pick_valid;
     reg         addr_valid;
     reg         data_valid;
     reg  [2:0]  data_leaf;
@@ -82,7 +84,6 @@ module vsw_route_sort #(
     reg  [15:0] leaf_ptr  [0:7];
     reg  [15:0] leaf_end  [0:7];
     reg  [7:0]  leaf_done;
-    reg  [EW-1:0] leaf_mem [0:63];
     reg  [2:0]  leaf_rd   [0:7];
     reg  [2:0]  leaf_wr   [0:7];
     reg  [3:0]  leaf_cnt  [0:7];
@@ -93,7 +94,6 @@ module vsw_route_sort #(
     reg         fetch_end;
 
     // merger heap: nodes 1..7, leaves at 8..15
-    reg  [EW-1:0] node_mem [0:15];
     reg  [1:0]  node_cnt [1:7];
     reg  [7:1]  node_rd;
 
@@ -103,15 +103,8 @@ module vsw_route_sort #(
 
     genvar g;
     generate
-        for (g = 0; g < 8; g = g + 1) begin : leaf_heads
-            localparam [2:0] IDX = g;
-            assign head_valid[8 + g] = leaf_cnt[g] != 4'd0;
-            assign head_data[8 + g]  = leaf_mem[{IDX, leaf_rd[g]}];
-        end
         for (g = 1; g < 8; g = g + 1) begin : node_heads
-            localparam [2:0] IDX = g;
             assign head_valid[g] = node_cnt[g] != 2'd0;
-            assign head_data[g]  = node_mem[{IDX, node_rd[g]}];
         end
     endgenerate
 
@@ -150,7 +143,9 @@ module vsw_route_sort #(
 
     // Fetch arbiter, round robin: the lowest open leaf at or after the one
     // that follows the last pick, else the lowest open leaf. A leaf is open
-    // while it has room for one more entry beside the fetch in flight.
+    // while it has room for one more entry beside the fetches in flight, and
+    // a leaf whose registered pick takes its end token is closed at once,
+    // because its done flag is set only a cycle later.
     reg  [2:0] pick;
     reg        pick_any;
     reg  [7:0] rr_mask;
@@ -170,8 +165,7 @@ module vsw_route_sort #(
             for (k = 7; k >= 0; k = k - 1)
                 if (open_after[k])
                     pick = k[2:0];
-        fetch_go   = group_live && pick_any;
-        fetch_addr = leaf_ptr[pick][11:0];
+        fetch_go = group_live && pick_any;
     end
 
     // Pass 0 may start while the loader is still writing, so each of its
@@ -179,10 +173,15 @@ module vsw_route_sort #(
     wire [15:0] group_end  = group_base + (16'd8 << run_shift);
     reg         group_in;
 
+    // The leaf bounds of the next group are registered, so a group opens no
+    // sooner than the second cycle after the base or the pass moves.
+    reg         bounds_ready;
+    wire        base_moves = (start && !busy) || (pop[1] && root_end);
+
     // group opening
-    wire in_flight  = addr_valid || data_valid || fetch_valid;
+    wire in_flight  = pick_valid || addr_valid || data_valid || fetch_valid;
     wire group_open = busy && !group_live && !in_flight && !write_en && group_base < N &&
-                      group_in;
+                      group_in && bounds_ready;
     wire pass_done  = busy && !group_live && !in_flight && !write_en && group_base >= N;
 
     // per-leaf run pointers and FIFOs
@@ -191,40 +190,81 @@ module vsw_route_sort #(
             localparam [15:0] IDX = g;
             wire [15:0] first = group_base + (IDX << run_shift);
             wire [15:0] last  = group_base + ((IDX + 16'd1) << run_shift);
-            wire fetched = fetch_go && pick == IDX[2:0];
+            wire [15:0] first_cut = first < N ? first : N;
+            wire [15:0] last_cut  = last < N ? last : N;
+            reg  [15:0] first_q, last_q;
+            reg         empty_q;
+            reg         at_end;
+
+            always @(posedge clk) begin
+                first_q <= first_cut;
+                last_q  <= last_cut;
+                empty_q <= first_cut == last_cut;
+            end
+            wire fetched = pick_hot[g];
             wire pushed  = fetch_valid && fetch_leaf == IDX[2:0];
 
-            assign leaf_open[g]   = !leaf_done[g] && leaf_cnt[g] < 4'd5;
-            assign leaf_at_end[g] = leaf_ptr[g] == leaf_end[g];
+            assign leaf_open[g]   = !leaf_done[g] && !(pick_hot[g] && leaf_at_end[g]) &&
+                                    leaf_cnt[g] < 4'd4;
+            assign leaf_at_end[g] = at_end;
 
-            always @(posedge clk)
-                if (pushed)
-                    leaf_mem[{IDX[2:0], leaf_wr[g]}] <= fetch_end ? {1'b1, {WIDTH{1'b0}}} :
-                        {1'b0, read_q};
+            // Leaf FIFO: a head register in front of a distributed-RAM store,
+            // so the merger compare starts from flip-flops. An entry goes
+            // straight to the head when the store is empty and the head is
+            // free or leaving, so it is seen a cycle after its push as before.
+            reg  [EW-1:0] fifo [0:7];
+            reg  [EW-1:0] head;
+            reg           head_full;
+            wire [EW-1:0] push_word = fetch_end ? {1'b1, {WIDTH{1'b0}}} : {1'b0, read_q};
+            wire          behind    = leaf_wr[g] != leaf_rd[g];
+            wire          direct    = pushed && !behind && (!head_full || pop[8 + g]);
+            wire          refill    = pop[8 + g] && behind;
+
+            assign head_data[8 + g]  = head;
+            assign head_valid[8 + g] = head_full;
+
+            always @(posedge clk) begin
+                if (pushed && !direct)
+                    fifo[leaf_wr[g]] <= push_word;
+                if (direct)
+                    head <= push_word;
+                else if (refill)
+                    head <= fifo[leaf_rd[g]];
+            end
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    head_full <= 1'b0;
+                else
+                    head_full <= direct || refill || (head_full && !pop[8 + g]);
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
                     leaf_ptr[g]  <= 16'd0;
                     leaf_end[g]  <= 16'd0;
                     leaf_done[g] <= 1'b1;
+                    at_end       <= 1'b1;
                     leaf_rd[g]   <= 3'd0;
                     leaf_wr[g]   <= 3'd0;
                     leaf_cnt[g]  <= 4'd0;
                 end else begin
                     if (group_open) begin
-                        leaf_ptr[g]  <= first < N ? first : N;
-                        leaf_end[g]  <= last < N ? last : N;
+                        leaf_ptr[g]  <= first_q;
+                        leaf_end[g]  <= last_q;
                         leaf_done[g] <= 1'b0;
+                        at_end       <= empty_q;
                     end else if (fetched) begin
-                        if (leaf_at_end[g])
+                        if (at_end) begin
                             leaf_done[g] <= 1'b1;
-                        else
+                        end else begin
                             leaf_ptr[g] <= leaf_ptr[g] + 16'd1;
+                            at_end      <= leaf_ptr[g] + 16'd1 == leaf_end[g];
+                        end
                     end
 
-                    if (pushed)
+                    if (pushed && !direct)
                         leaf_wr[g] <= leaf_wr[g] + 3'd1;
-                    if (pop[8 + g])
+                    if (refill)
                         leaf_rd[g] <= leaf_rd[g] + 3'd1;
                     leaf_cnt[g] <= leaf_cnt[g] + {3'd0, pushed} - {3'd0, pop[8 + g]};
                 end
@@ -232,10 +272,18 @@ module vsw_route_sort #(
         end
 
         for (g = 1; g < 8; g = g + 1) begin : merger_fifos
-            localparam [2:0] IDX = g;
+            reg  [EW-1:0] slot0, slot1;
+            wire          write_slot = node_rd[g] ^ node_cnt[g][0];
+
+            assign head_data[g] = node_rd[g] ? slot1 : slot0;
+
             always @(posedge clk)
-                if (fire[g])
-                    node_mem[{IDX, node_rd[g] ^ node_cnt[g][0]}] <= push_data[g];
+                if (fire[g]) begin
+                    if (write_slot)
+                        slot1 <= push_data[g];
+                    else
+                        slot0 <= push_data[g];
+                end
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -254,6 +302,7 @@ module vsw_route_sort #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             group_in    <= 1'b0;
+            bounds_ready <= 1'b0;
             busy        <= 1'b0;
             pass        <= 2'd0;
             run_shift   <= 4'd2;
@@ -273,8 +322,12 @@ module vsw_route_sort #(
             addr_end    <= 1'b0;
             addr_reg    <= 12'd0;
             rr_mask     <= 8'hFF;
+            pick_valid  <= 1'b0;
+            pick_leaf   <= 3'd0;
+            pick_hot    <= 8'd0;
         end else begin
             write_en <= 1'b0;
+            bounds_ready <= !base_moves && !pass_done;
             group_in <= pass != 2'd0 || {4'd0, load_level} >= (group_end < N ? group_end : N);
             if (start && !busy)
                 group_in <= 1'b0;
@@ -301,7 +354,9 @@ module vsw_route_sort #(
                 end
             end
 
-            addr_valid  <= fetch_go;
+            pick_valid  <= fetch_go;
+            pick_hot    <= fetch_go ? 8'd1 << pick : 8'd0;
+            addr_valid  <= pick_valid;
             data_valid  <= addr_valid;
             data_leaf   <= addr_leaf;
             data_end    <= addr_end;
@@ -309,10 +364,13 @@ module vsw_route_sort #(
             fetch_leaf  <= data_leaf;
             fetch_end   <= data_end;
             if (fetch_go) begin
-                addr_leaf <= pick;
-                addr_end  <= leaf_at_end[pick];
-                addr_reg  <= fetch_addr;
+                pick_leaf <= pick;
                 rr_mask   <= 8'hFE << pick;
+            end
+            if (pick_valid) begin
+                addr_leaf <= pick_leaf;
+                addr_end  <= leaf_at_end[pick_leaf];
+                addr_reg  <= leaf_ptr[pick_leaf][11:0];
             end
 
             if (pop[1]) begin

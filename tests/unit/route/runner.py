@@ -25,12 +25,16 @@ ROUTE_RTL = [
 def run(top, module, sources=None, parameters=None, simulator=None, extra_env=None,
         build_name=None):
     simulator = simulator or os.environ.get('SIM', 'icarus')
-    sources = [os.path.join(ROOT, s) for s in (sources or ROUTE_RTL)]
+    # ROUTE_RTL_ROOT points the RTL at another tree, such as a copy with a planted fault
+    rtl_root = os.environ.get('ROUTE_RTL_ROOT', ROOT)
+    sources = [os.path.join(rtl_root if s.startswith('rtl/') else ROOT, s)
+               for s in (sources or ROUTE_RTL)]
     build_root = os.environ.get('ROUTE_BUILD', os.path.join(ROOT, 'build', 'route'))
     build_dir = os.path.join(build_root, build_name or f'{top}_{simulator}')
     runner = get_runner(simulator)
     build_args = ['-Wno-fatal'] if simulator == 'verilator' else []
-    runner.build(sources=sources, hdl_toplevel=top, includes=[os.path.join(ROOT, 'rtl', 'include')],
+    runner.build(sources=sources, hdl_toplevel=top,
+                 includes=[os.path.join(rtl_root, 'rtl', 'include')],
                  parameters=parameters or {}, build_dir=build_dir, always=True,
                  build_args=build_args, timescale=('1ns', '1ps'))
     if extra_env:
