@@ -5,7 +5,8 @@ seed=$2
 netlist=$3
 out=$4
 mkdir -p "$out"
-rm -f "$out/report.json" "$out/exit_status" "$out/vsw_top.bit" "$out/placed.json" "$out/route.json"
+rm -f "$out/report.json" "$out/exit_status" "$out/vsw_top.bit" "$out/vsw_top.config" \
+    "$out/placed.json" "$out/route.json"
 start=$(date +%s)
 
 # placement
@@ -42,9 +43,10 @@ echo $(( $(date +%s) - start )) > "$out/seconds"
 if [ -f "$out/placed.svg" ]; then
     python3 scripts/placement_png.py "$out/placed.svg" "$out/placed.png"
 fi
-if [ "$status" -eq 0 ]; then
-    ecppack --compress "$out/vsw_top.config" "$out/vsw_top.bit"
-    status=$?
+# A timing failure makes nextpnr exit non-zero after it wrote the routed
+# configuration, so the bitstream is packed whenever the configuration exists.
+if [ -f "$out/vsw_top.config" ] && grep -q "Routing complete" "$out/nextpnr.log"; then
+    ecppack --compress "$out/vsw_top.config" "$out/vsw_top.bit" || status=1
 fi
 rm -f "$out/placed.json" "$out/route.json"
 exit "$status"

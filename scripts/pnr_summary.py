@@ -35,14 +35,22 @@ def summarize(run):
             problems.append(f"{run}: clock {name} {achieved:.1f} MHz against {target:.1f} MHz")
     use = {k: (v["used"], v["available"]) for k, v in data.get("utilization", {}).items()
            if k in RESOURCES}
+    # nextpnr prints the hold count only when it is not zero, so the count is
+    # taken as zero only where the timing report itself is in the log
+    routed = "Routing complete" in text
+    if not routed:
+        problems.append(f"{run}: routing did not complete")
+    if "Max frequency for clock" not in text:
+        problems.append(f"{run}: no timing report in nextpnr.log")
     holds = re.findall(r"(\d+) Hold/min time violations", text)
     hold = int(holds[-1]) if holds else 0
     if hold:
         problems.append(f"{run}: {hold} hold violations")
     if status != "0":
-        problems.append(f"{run}: nextpnr exit status {status}")
+        reason = "timing failed" if routed else "routing failed"
+        problems.append(f"{run}: nextpnr exit status {status} ({reason})")
     return {"run": run.name, "status": status, "seconds": seconds, "clocks": clocks,
-            "use": use, "hold": hold}, problems
+            "use": use, "hold": hold, "routed": routed}, problems
 
 
 def main():
@@ -56,7 +64,8 @@ def main():
         if result is None:
             continue
         lines = [f"## {result['run']}", "",
-                 f"nextpnr exit status {result['status']}, {result['seconds']} s", ""]
+                 f"nextpnr exit status {result['status']}, {result['seconds']} s, "
+                 f"routing {'complete' if result.get('routed') else 'not complete'}", ""]
         if "clocks" in result:
             lines += ["| Clock | Achieved (MHz) | Target (MHz) |", "|---|---|---|"]
             for name, (achieved, target) in sorted(result["clocks"].items()):
