@@ -268,3 +268,18 @@ simulated), latency at 75 MHz passed.
 | read behind a 256-byte write | 1,342.2 to 1,350.2 | 1,467.4 to 1,476.0 |
 | UR, SoC link down | not run in the smoke test | 431.9 to 432.6 |
 | UR right behind a 256-byte write | not run in the smoke test | 432.0 to 432.8 |
+
+## 512 DPs on 7539b61
+
+`VSW_LONG=1 VSW_DPS=512`, smoke at 90 MHz, the long configuration with the
+largest hierarchy (512 DPs under 24 UPs). It passed in 11,496 us simulated,
+about 50 minutes of wall time.
+
+| Check | Result |
+|---|---|
+| Host scan through the router | 6,941 configuration reads, all matched |
+| TLPs to the SoC, checked in order per port | 4,535 dispatched, 4,537 received (2 peer to peer) |
+| Completions to the host | 3,961 from the SoC, 3,147 local, 779 UR, all matched |
+| Receive clock loss and framing loss | resumed, nothing lost |
+| Idle read, 24 reads | 426.0 to 441.6 ns |
+| UR with the SoC link down, 16 reads | 380.7 to 393.1 ns |
