@@ -401,6 +401,18 @@ module vsw_route_compiler (
     // the slots, so a UP event never needs a 64-way select
     reg  [11:0]  link_copy [0:63];
 
+    // The child UP's link tables are written in the third cycle of its DP's
+    // record, from flags registered in the second, so the UP table read does
+    // not drive the 64-way write decode.
+    reg          child_write;
+    reg          child_live;
+
+    always @(posedge clk) begin
+        child_write <= phase == P_READ && rec_live && rphase == 2'd1 && !rec_up &&
+                       dp_holds_up && slot_ok_q;
+        child_live  <= f_link_up && ui_present;
+    end
+
     // ---------------------------------------------------------------
     // sorter
     reg         sort_start;
@@ -422,11 +434,15 @@ module vsw_route_compiler (
         .out_valid(so_valid), .out_end(so_end), .out_data(so_data),
         .out_ready(so_ready));
 
-    // two registered slots between the sorter and the sweep, with the effective
-    // key added on the way in, so the sweep starts every cycle from flip-flops
-    // Each slot also says whether its event has the same effective key as the
-    // one before it, so the end of a group is known without a compare.
+    // Sorter output register and two event slots. The effective key, the
+    // UP link and the touched UP are worked out on the way into the output
+    // register, so the slots and the reads made a cycle ahead of an event
+    // start from flip-flops. Each entry also says whether its event has the
+    // same effective key as the one before it, so the end of a group is known
+    // without a compare.
     reg  [78:0]  ev_slot0, ev_slot1;
+    reg  [78:0]  pre_entry;
+    reg          pre_valid;
     reg  [1:0]   ev_count;
     reg  [44:0]  last_eff;
     wire [44:0]  so_eff   = {1'b0, so_data[56:13]} + {44'd0, so_data[12]};
@@ -441,29 +457,33 @@ module vsw_route_compiler (
     wire         ev_null  = ev_slot0[13];
     wire [12:0]  ev_data  = ev_slot0[12:0];
     wire         ev_pop   = ev_take && ev_valid;
-    wire         ev_push  = so_valid && so_ready;
+    wire         ev_push  = pre_valid && ev_count != 2'd2;
+    wire         pre_load = so_valid && so_ready;
 
-    assign so_ready = ev_count != 2'd2;
+    assign so_ready = !pre_valid || ev_push;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            ev_count <= 2'd0;
-            ev_slot0 <= 79'd0;
-            ev_slot1 <= 79'd0;
-            last_eff <= {45{1'b1}};
+            ev_count  <= 2'd0;
+            ev_slot0  <= 79'd0;
+            ev_slot1  <= 79'd0;
+            pre_entry <= 79'd0;
+            pre_valid <= 1'b0;
+            last_eff  <= {45{1'b1}};
         end else begin
+            pre_valid <= pre_load || (pre_valid && !ev_push);
+            if (pre_load) begin
+                pre_entry <= so_entry;
+                last_eff  <= so_eff;
+            end
             ev_count <= ev_count + {1'b0, ev_push} - {1'b0, ev_pop};
-            if (ev_push)
-                last_eff <= so_eff;
             if (ev_pop) begin
-                ev_slot0 <= (ev_count == 2'd2) ? ev_slot1 : so_entry;
-                if (ev_push && ev_count == 2'd2)
-                    ev_slot1 <= so_entry;
+                ev_slot0 <= (ev_count == 2'd2) ? ev_slot1 : pre_entry;
             end else if (ev_push) begin
                 if (ev_count == 2'd0)
-                    ev_slot0 <= so_entry;
+                    ev_slot0 <= pre_entry;
                 else
-                    ev_slot1 <= so_entry;
+                    ev_slot1 <= pre_entry;
             end
         end
     end
@@ -497,7 +517,7 @@ module vsw_route_compiler (
     wire closing    = sweep_on && !stepping && ev_valid && group_open &&
                       (ev_stop || !ev_same);
     wire descending = stepping || (closing && dirty);
-    wire draining   = phase == P_SWEEP && sweep_done && (sort_busy || ev_valid);
+    wire draining   = phase == P_SWEEP && sweep_done && (sort_busy || pre_valid || ev_valid);
     wire applying   = sweep_on && !descending && ev_valid && !ev_stop;
 
     always @(*)
@@ -532,11 +552,21 @@ module vsw_route_compiler (
     // A UP's level is its depth in the tree, so when a walk puts a new UP at a
     // level it clears the flag of the one it displaces, in the next cycle,
     // which is always a read half of the walk.
+    //
+    // The position of the UP that the next first-slot event touches is read
+    // a cycle ahead, like its row. Only the walk writes chain_pos, no event
+    // is applied while it runs, and its last write comes at least a cycle
+    // before it ends, so the read that precedes the next event is current.
     reg  [6:0]  chain_pos [0:63];
     reg  [5:0]  chain_up  [0:63];
-    wire [5:0]  lv_addr  = ev_t;
-    wire [6:0]  pos_read = chain_pos[lv_addr];
+    reg  [6:0]  pos_read;
+    wire [5:0]  next_t = (ev_pop && ev_count == 2'd2) ? ev_slot1[78:73] :
+                         (ev_pop || ev_count == 2'd0) ? pre_entry[78:73] : ev_t;
     wire [5:0]  lv_read  = pos_read[5:0];
+
+    always @(posedge clk)
+        pos_read <= chain_pos[next_t];
+
     wire        on_chain = pos_read[6] && lv_read <= chain_len;
 
     // New row on a DP event. The slot bit is decoded with compares, not a
@@ -578,7 +608,7 @@ module vsw_route_compiler (
     // is forwarded, because its write lands only at the edge. The read
     // repeats every cycle, so the rows cleared before the sweep are seen.
     wire [5:0]  next_u = (ev_pop && ev_count == 2'd2) ? ev_slot1[10:5] :
-                         (ev_pop || ev_count == 2'd0) ? so_data[10:5] : ev_u;
+                         (ev_pop || ev_count == 2'd0) ? pre_entry[10:5] : ev_u;
 
     always @(posedge clk)
         if (applying && !ev_is_up && next_u == ev_u)
@@ -1053,8 +1083,8 @@ module vsw_route_compiler (
                 end
 
                 // child UP of this DP
-                if (rec_live && rphase == 2'd1 && !rec_up && dp_holds_up && slot_ok_q)
-                    link_valid[f_child] <= f_link_up && ui_present;
+                if (child_write)
+                    link_valid[f_child] <= child_live;
             end
 
             P_SORT: begin
@@ -1083,7 +1113,7 @@ module vsw_route_compiler (
                 end
             end
 
-            P_SWEEP: if (tree_done && !sort_busy && !ev_valid) begin
+            P_SWEEP: if (tree_done && !sort_busy && !pre_valid && !ev_valid) begin
                 phase <= P_FLIP;
             end
 
@@ -1249,12 +1279,12 @@ module vsw_route_compiler (
     end
 
     always @(posedge clk)
-        if (rec_live && rphase == 2'd1 && !rec_up && dp_holds_up && slot_ok_q)
+        if (child_write)
             link_slot[f_child] <= {dp_u, rec_slot_raw[4:0]};
 
     always @(posedge clk)
         if (clearing && phase == P_DRAIN)
             link_copy[clear_row[5:0]] <= 12'd0;
-        else if (rec_live && rphase == 2'd1 && !rec_up && dp_holds_up && slot_ok_q)
-            link_copy[f_child] <= {f_link_up && ui_present, dp_u, rec_slot_raw[4:0]};
+        else if (child_write)
+            link_copy[f_child] <= {child_live, dp_u, rec_slot_raw[4:0]};
 endmodule

@@ -122,8 +122,10 @@ module vsw_route_sort #(
             wire right_end = right[EW-1];
             wire both = head_valid[2 * g] && head_valid[2 * g + 1];
             wire room = node_cnt[g] != 2'd2;
-            wire left_first = right_end ||
-                (!left_end && left[WIDTH-1:KEY_LSB] <= right[WIDTH-1:KEY_LSB]);
+            // written as a subtraction so that it maps to a carry chain
+            wire [WIDTH-KEY_LSB:0] key_diff = {1'b0, right[WIDTH-1:KEY_LSB]} -
+                                              {1'b0, left[WIDTH-1:KEY_LSB]};
+            wire left_first = right_end || (!left_end && !key_diff[WIDTH-KEY_LSB]);
             assign fire[g]       = both && room;
             assign take_left[g]  = fire[g] && (left_first || (left_end && right_end));
             assign take_right[g] = fire[g] && (!left_first || (left_end && right_end));
