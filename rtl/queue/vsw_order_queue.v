@@ -257,7 +257,13 @@ module vsw_order_queue #(
     wire                 arr_take;
     wire                 arr_direct;
 
-    wire pick_b = UPSTREAM == 0 && b_enq_valid && (w_turn || !a_enq_valid);
+    // The writer listens to one input per cycle, chosen a cycle ahead
+    // (sel_b), so neither ready depends on either valid. A header on the
+    // resting input a is taken at once, and one on b waits a cycle for the
+    // turn. Ready from valid would chain the route engines, the tracker and
+    // this writer into one combinational path.
+    reg  sel_b;
+    wire pick_b = UPSTREAM == 0 && sel_b;
     wire [`VSW_NH_W-1:0] in_nh    = pick_b ? b_enq_nh : a_enq_nh;
 
     // The port comes on its own input and the route engine never queues a
@@ -266,7 +272,7 @@ module vsw_order_queue #(
     wire unused_nh = in_nh[`VSW_NH_MALFORMED] ^ (^in_nh[`VSW_NH_PORT]);
     /* verilator lint_on UNUSEDSIGNAL */
     wire [1:0]           in_class = pick_b ? b_enq_class : a_enq_class;
-    wire                 in_valid = pick_b || a_enq_valid;
+    wire                 in_valid = pick_b ? b_enq_valid : a_enq_valid;
     wire [9:0]           in_words = payload_words(in_nh[`VSW_NH_PAYLOAD], in_nh[`VSW_NH_LEN]);
     wire [10:0]          in_cells_w = ({1'b0, in_words} + 11'd5) >> 2;
     wire [CELL_W:0]      in_cells = in_cells_w[CELL_W:0];
@@ -291,11 +297,17 @@ module vsw_order_queue #(
                                     (room_big[in_pool] || (room_two[in_pool] && in_small) ||
                                      (!acc_prev && (pick_b ? b_held && b_fits : a_held && a_fits)));
 
-    wire w_accept = w_state == W_IDLE && !init && !flush && !flush_wait && !arr_valid &&
-                    in_valid && in_fits && free_valid;
+    wire w_open   = w_state == W_IDLE && !init && !flush && !flush_wait && !arr_valid &&
+                    in_fits && free_valid;
+    wire w_accept = w_open && in_valid;
 
-    assign a_enq_ready = w_accept && !pick_b;
-    assign b_enq_ready = w_accept && pick_b;
+    assign a_enq_ready = w_open && !pick_b;
+    assign b_enq_ready = w_open && pick_b;
+
+    // input turn for the next cycle
+    wire a_waits  = a_enq_valid && !(w_accept && !pick_b);
+    wire b_waits  = b_enq_valid && !(w_accept && pick_b);
+    wire turn_now = w_accept ? !pick_b : w_turn;
 
     wire                 w_pay_valid = w_src ? b_pay_valid : a_pay_valid;
     wire [`VSW_PW_W-1:0] w_pay_word  = w_src ? b_pay_word : a_pay_word;
@@ -334,8 +346,10 @@ module vsw_order_queue #(
             w_state   <= W_IDLE;
             w_src     <= 1'b0;
             w_turn    <= 1'b0;
+            sel_b     <= 1'b0;
             arr_valid <= 1'b0;
         end else begin
+            sel_b <= UPSTREAM == 0 && b_waits && (!a_waits || turn_now);
             if (arr_take)
                 arr_valid <= 1'b0;
             if (w_accept)
