@@ -59,12 +59,18 @@ Receive
 -------
 
 The receiver registers each word and runs one state machine over it: hunt,
-header, DW0, body and CRC. Every DW of a frame passes through the CRC update,
-and on the CRC word the result decides the frame:
+header, DW0, body and CRC. Every DW of a frame passes through the CRC update.
+The CRC word is compared with the running CRC into three verdict flops, and
+the verdict acts in the next cycle:
 
 * good, when the word equals the inverted CRC,
 * nullified, when it equals the CRC itself,
 * bad, otherwise.
+
+The running CRC is set to its initial value wherever a header can follow
+(while hunting, on the CRC word and after a bad verdict), so a header takes
+the same CRC step as every other DW. After a bad verdict the word that
+followed the CRC word is treated as a hunted word.
 
 A TLP whose sequence number is the one we expect is passed to the parser while
 it arrives. Its frame header DW comes with ``rxs_sop``, the last TLP DW with
@@ -75,11 +81,20 @@ expected sequence number steps. Only then can it be acknowledged, because our
 transmitter reads the expected number, not the verdicts. Out-of-sequence TLPs
 and all other frame types are checked but never reach the parser.
 
-Because the verdict comes two cycles after the last DW, the header of the next
-frame can arrive before we know whether the parser took the previous one. We
-compare that header as if the publish will happen. If the parser then refuses,
-the frame already in progress is poisoned: it ends with ``rxs_bad`` and is
-treated like a frame ahead of the sequence.
+A good TLP or register request steps the expected sequence number two cycles
+after its CRC word, once the parser or the register request FIFO has taken it.
+The next header can arrive one or two cycles after that CRC word, before the
+step. We compare such a header as if the step will happen. If the parser or
+the FIFO then refuses, the frame that has started is poisoned: it ends with
+``rxs_bad`` and is treated like a frame ahead of the sequence. For example,
+TLP 5 ends with its CRC word in cycle c and the header of TLP 6 arrives in
+cycle c+1. TLP 6 matches, although the expected number only becomes 6 at the
+publish in cycle c+2. If the parser refuses TLP 5 in that cycle, TLP 6 is
+poisoned and the NAK asks for both again.
+
+NAK requests are collected in one cycle and acted on in the next, so a NAK
+leaves the receiver three cycles after the CRC word that caused it. Received
+ACK, NAK and FC frames reach their FIFOs two cycles after their CRC word.
 
 .. list-table:: Received frame outcomes
    :header-rows: 1
@@ -160,7 +175,10 @@ time, which is far faster than they can arrive.
 A new frame is started only with 73 free ring entries, enough for the longest
 frame (71 DWs with a 64-DW payload and a digest) with a margin for a count that
 is a cycle old, and with at most 124 frames unacknowledged, so the sequence
-window never exceeds half of the 256 numbers.
+window never exceeds half of the 256 numbers. The unacknowledged count is a
+register that can miss the frame of the last cycle, so the limit is tested as
+fewer than 124 in that register. The ACK fit test uses the same register,
+which is safe because no ACK can name a frame that ended a cycle ago.
 
 Ring size
 ~~~~~~~~~
@@ -187,9 +205,9 @@ applied, in word-clock cycles, each of which sends one DW:
    * - ACK frame, PHY gearing and our alignment and deskew
      - 10
    * - Our receiver, ACK FIFO into ``tx_clk``, three-cycle ring update
-     - 10
+     - 11
    * - Total
-     - 121
+     - 122
 
 With the 71 DWs of the frame itself, a ring of 192 DWs keeps the link busy at
 full rate with the longest frames both ways. The smallest block RAM gives 512,
@@ -286,7 +304,7 @@ the replay buffer, with the same rules as the main link: SIDE_ACK frees it up
 to a frame, SIDE_NAK and a 4,096-cycle timer send the serializer back to the
 oldest unacknowledged frame, and an idle DW always goes ahead of a replay. A
 frame body may not exceed 256 DWs, and the copy engine starts a frame only with
-262 free entries (258 for the frame and a margin for a count that is two
+262 free entries (258 for the frame and a margin for a count that is three
 cycles old).
 
 The side lanes carry zero bytes when idle. A receiver at the SoC finds a frame
@@ -373,7 +391,9 @@ only with whole entries, so a domain reset never leaves a fragment.
 
 A port in the core clock behaves as the interface page says during each of
 these, because each FIFO side reports full or empty while either side is in
-reset.
+reset. No word-clock enable is gated by a reset net. The receiver stops its
+retained writes through a flop that ``rx_rst`` clears, and each FIFO side
+takes its own reset through the other-side flag that the reset presets.
 
 Clock crossings
 ---------------

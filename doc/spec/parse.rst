@@ -109,7 +109,10 @@ because they have no class.
 
 If a frame does find a FIFO full, ``rxs_accept`` is low at its strobe. The link
 layer then does not step its expected sequence number, so the frame is
-replayed, and ``pub_lost`` and ``ev_lost`` are pulsed. The test
+replayed, and ``pub_lost`` and ``ev_lost`` are pulsed. ``rxs_accept`` is one
+LUT from flops (``accept_ready``, which holds the next value of the header
+written, header lost and frame lost flags, and the payload FIFO's full flag),
+because it enters the link layer's sequence logic in the same cycle. The test
 ``full_fifo_refuses_frame`` stalls the core until the header FIFO fills and
 checks that the refused frames come through when they are sent again.
 

@@ -6,6 +6,9 @@
 // Every pointer is kept beside its successor and both gray codes, and full and
 // empty are tested in gray code, so a take or a write only selects registers.
 // The other side's reset is sampled as data on purpose, so each side sees it.
+// A side's own reset is left out of its full or empty flag. It presets the
+// other-side flag, which covers it, and the slow reset net then stays out of
+// the write enable and the take.
 /* verilator lint_off SYNCASYNCNET */
 module vsw_afifo #(
     parameter WIDTH  = 72,
@@ -61,7 +64,7 @@ module vsw_afifo #(
     reg  [PW-1:0] wr_gray_plus1;
     reg           full_flag;
 
-    assign wr_full = wr_rst | rd_in_reset_at_wr | full_flag;
+    assign wr_full = rd_in_reset_at_wr | full_flag;
     wire   wr_take = wr_en && !wr_full;
 
     always @(posedge wr_clk) begin
@@ -154,7 +157,7 @@ module vsw_afifo #(
     reg  [PW-1:0] rd_gray_plus1;
     wire          empty_test;
 
-    assign rd_empty = rd_rst | wr_in_reset_at_rd | empty_test;
+    assign rd_empty = wr_in_reset_at_rd | empty_test;
     wire   rd_take  = rd_en && !rd_empty;
 
     // RD_DECODE_REG=1 makes the reader see writes one cycle later, which lets

@@ -145,7 +145,7 @@ module vsw_link #(
     // receiver
     wire        rr_push;
     wire [59:0] rr_push_data;
-    wire [4:0]  rr_free;
+    wire        rr_fifo_full;
     wire        ack_push;
     wire [9:0]  ack_push_data;
     wire        fc_push;
@@ -165,7 +165,7 @@ module vsw_link #(
         .link_restart(link_restart), .framing_lost(framing_lost_rx),
         .rxs_valid(rxs_valid), .rxs_dw(rxs_dw), .rxs_sop(rxs_sop), .rxs_eop(rxs_eop),
         .rxs_good(rxs_good), .rxs_bad(rxs_bad), .rxs_accept(rxs_accept),
-        .rr_push(rr_push), .rr_data(rr_push_data), .rr_full(rr_free == 5'd0),
+        .rr_push(rr_push), .rr_data(rr_push_data), .rr_full(rr_fifo_full),
         .ack_push(ack_push), .ack_data(ack_push_data),
         .fc_push(fc_push), .fc_data(fc_push_data),
         .next_rcv_seq(next_rcv_seq), .nak_event(nak_event_rx), .ack_event(ack_event_rx),
@@ -385,7 +385,7 @@ module vsw_link #(
     /* verilator lint_off PINCONNECTEMPTY */
     vsw_afifo #(.WIDTH(60), .DEPTH_LOG2(4)) rr_fifo (
         .wr_clk(rx_clk), .wr_rst(rx_dl_rst), .wr_en(rr_push), .wr_data(rr_push_data),
-        .wr_commit(1'b0), .wr_rollback(1'b0), .wr_full(), .wr_free(rr_free),
+        .wr_commit(1'b0), .wr_rollback(1'b0), .wr_full(rr_fifo_full), .wr_free(),
         .rd_clk(core_clk), .rd_rst(core_rst), .rd_en(rr_take), .rd_data(rr_fifo_data),
         .rd_empty(rr_empty), .rd_count());
     /* verilator lint_on PINCONNECTEMPTY */

@@ -1,9 +1,11 @@
 // Receive side of the link layer. Frames are found by their header word and
 // the TLP length, checked with CRC-32 and passed on as they arrive, and the
-// verdict follows as a good or bad strobe. After a bad CRC or a broken header
-// we hunt for an idle word, because the length of whatever followed cannot be
-// trusted. The expected sequence number and the consumed-credit counts are
-// retained state, cleared only by dl_rst and never written during freeze.
+// verdict follows as a good or bad strobe. The CRC word is compared into
+// registers, the verdict acts a cycle later and the parser answers a cycle
+// after that, so every decision starts from flops. After a bad CRC or a broken
+// header we hunt for an idle word. The expected sequence number and the
+// consumed-credit counts are retained state, cleared only by dl_rst and never
+// written during freeze.
 
 `include "vsw_defs.vh"
 
@@ -78,13 +80,13 @@ module vsw_link_rx #(
     reg [31:0] in_word;
     reg        in_valid;
 
-    // running CRC
+    // Running CRC. It is set to its initial value whenever a header may come
+    // next (hunt, CRC word, bad verdict), so the header takes the same step as
+    // every other DW and no second CRC tree sits in front of the register.
     reg  [31:0] crc;
-    wire [31:0] crc_from_init;
     wire [31:0] crc_step;
 
-    vsw_crc32_d32 crc_first (.crc(32'hFFFFFFFF), .data(in_word), .next(crc_from_init));
-    vsw_crc32_d32 crc_next  (.crc(crc), .data(in_word), .next(crc_step));
+    vsw_crc32_d32 crc_next (.crc(crc), .data(in_word), .next(crc_step));
 
     // TLP length from DW0, decoded from the arriving word and registered
     // beside it, so the frame state never waits for a length compare
@@ -113,20 +115,32 @@ module vsw_link_rx #(
     reg        head_dllp;
 
     // sequence state, retained
-    wire       retained_write = !freeze && !rst;
-    // A good TLP is published two cycles after its CRC word, when the parser
-    // answers the strobe, but the next header can arrive one cycle after the
-    // CRC. That header is compared as if the publish will happen, and the
-    // frame is poisoned if the parser refuses.
-    reg        fin_tlp_in_seq;
+    // The domain reset reaches the retained writes through live, a flop it
+    // clears, so the reset net never feeds an enable.
+    reg        live;
+    wire       retained_write = !freeze && live;
+
+    // A good TLP or register request steps the expected number two cycles
+    // after its CRC word, when the parser has answered, but the next header
+    // can arrive one or two cycles after the CRC. Such a header is compared
+    // as if the step will happen, and the frame is poisoned if it does not.
+    // The CRC word is compared in two halves into flops, and the verdict is
+    // one LUT from them in the next cycle. A single registered verdict put the
+    // 64-input compare and the state terms in one cycle, six LUT levels deep.
+    reg  [1:0] good_half;
+    reg  [1:0] null_half;
+    reg        at_crc_q;
+    reg        at_crc_steps_q;
+    wire       check_good    = at_crc_q && &good_half;
+    wire       check_null    = at_crc_q && &null_half;
+    wire       check_bad     = at_crc_q && !(&good_half) && !(&null_half);
+    wire       check_advance = at_crc_steps_q && &good_half;
     reg        st_tlp_in_seq;
-    // At most one of the three steps happens in a cycle, so the header is
-    // compared against the expected number or the one after it, both kept
-    // in registers.
-    wire       publish  = st_tlp_in_seq && rxs_accept && retained_write;
-    wire       refused  = st_tlp_in_seq && !publish;
-    wire       seq_step = publish || rr_push;
-    wire       seq_ahead_one = seq_step || fin_tlp_in_seq;
+    reg        st_rr;
+    wire       publish     = st_tlp_in_seq && rxs_accept && retained_write;
+    wire       seq_step    = publish || rr_push;
+    wire       step_failed = (st_tlp_in_seq || st_rr) && !seq_step;
+    wire       seq_ahead_one = st_tlp_in_seq || st_rr || check_advance;
     reg  [7:0] next_rcv_plus1;
     reg  [7:0] next_rcv_plus2;
     reg  [7:0] next_rcv_minus1;
@@ -146,6 +160,12 @@ module vsw_link_rx #(
 
     wire       seq_match = seq_ahead_one ? match_q[1] : match_q[0];
     wire       seq_dup   = !seq_match && (seq_ahead_one ? dup_q[1] : dup_q[0]);
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            live <= 1'b0;
+        else
+            live <= 1'b1;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -190,23 +210,40 @@ module vsw_link_rx #(
     reg [1:0]  frame_class;
     reg [8:0]  frame_data_cr;
     reg [ERR_WINDOW_LOG2-1:0] window_count;
+    reg        window_last;
     reg [3:0]  error_count;
     reg [HUNT_LIMIT_LOG2-1:0] hunt_count;
 
-    // completion stage, one cycle after the CRC word
-    reg        fin_good;
+    // verdict stage, one cycle after the CRC word
+    reg        check_tlp;
+    reg        check_delivering;
+    reg        check_poisoned;
+    reg        check_rr;
+    reg        check_seq;
+    reg        check_dup;
+    reg        check_lost;
+    reg        check_ack;
+    reg        check_fc;
+
+    // strobe stage, two cycles after the CRC word
     reg        fin_bad;
-    reg        fin_rr;
-    reg [1:0]  fin_class;
-    reg [8:0]  fin_data_cr;
     reg        st_good;
     reg        st_bad;
-    reg [1:0]  st_class;
+    reg [2:0]  st_tlp_class;
+    integer    c;
     reg [8:0]  st_data_cr;
     reg        poisoned;
 
-    wire crc_good = in_word == ~crc;
-    wire crc_null = in_word == crc;
+    // NAK requests act a cycle after they are raised
+    reg        nak_request;
+    reg        nak_clear;
+
+    // The case below takes its last branch on these terms. A bad verdict and
+    // the CRC state never meet, because the verdict follows the CRC word.
+    wire at_crc       = link_up && !freeze && in_valid &&
+                        state != S_HUNT && state != S_HEAD && state != S_DW0 && state != S_BODY;
+    wire at_crc_steps = at_crc && !poisoned &&
+                        ((kind == K_TLP && delivering) || (kind == K_REGREQ && in_seq));
 
     // short frame kinds
     wire [2:0] dllp_sub      = head_word[`VSW_DL_SUB];
@@ -218,7 +255,7 @@ module vsw_link_rx #(
 
     assign rxs_good = st_good && !freeze;
     assign rxs_bad  = st_bad || (st_good && freeze);
-    assign rr_push  = fin_rr && !rr_full && retained_write;
+    assign rr_push  = st_rr && !rr_full && retained_write;
     assign rr_data  = {rr_word1, rr_word2};
 
     always @(posedge clk or posedge rst)
@@ -240,18 +277,29 @@ module vsw_link_rx #(
             rxs_dw         <= 32'd0;
             rxs_sop        <= 1'b0;
             rxs_eop        <= 1'b0;
-            fin_good       <= 1'b0;
+            good_half        <= 2'b00;
+            null_half        <= 2'b00;
+            at_crc_q         <= 1'b0;
+            at_crc_steps_q   <= 1'b0;
+            check_tlp        <= 1'b0;
+            check_delivering <= 1'b0;
+            check_poisoned   <= 1'b0;
+            check_rr         <= 1'b0;
+            check_seq        <= 1'b0;
+            check_dup        <= 1'b0;
+            check_lost       <= 1'b0;
+            check_ack        <= 1'b0;
+            check_fc         <= 1'b0;
             fin_bad        <= 1'b0;
-            fin_rr         <= 1'b0;
-            fin_tlp_in_seq <= 1'b0;
-            fin_class      <= 2'd0;
-            fin_data_cr    <= 9'd0;
             st_good        <= 1'b0;
             st_bad         <= 1'b0;
             st_tlp_in_seq  <= 1'b0;
-            st_class       <= 2'd0;
+            st_rr          <= 1'b0;
+            st_tlp_class   <= 3'd0;
             st_data_cr     <= 9'd0;
             poisoned       <= 1'b0;
+            nak_request    <= 1'b0;
+            nak_clear      <= 1'b0;
             ack_push       <= 1'b0;
             ack_data       <= 10'd0;
             fc_push        <= 1'b0;
@@ -259,6 +307,7 @@ module vsw_link_rx #(
             nak_event      <= 1'b0;
             ack_event      <= 1'b0;
             window_count   <= {ERR_WINDOW_LOG2{1'b0}};
+            window_last    <= 1'b0;
             error_count    <= 4'd0;
             hunt_count     <= {HUNT_LIMIT_LOG2{1'b0}};
             framing_lost   <= 1'b0;
@@ -271,14 +320,10 @@ module vsw_link_rx #(
             rxs_valid        <= 1'b0;
             rxs_sop          <= 1'b0;
             rxs_eop          <= 1'b0;
-            fin_good         <= 1'b0;
             fin_bad          <= 1'b0;
-            fin_rr           <= 1'b0;
-            fin_tlp_in_seq   <= 1'b0;
-            ack_push         <= 1'b0;
-            fc_push          <= 1'b0;
             nak_event        <= 1'b0;
-            ack_event        <= 1'b0;
+            nak_request      <= 1'b0;
+            nak_clear        <= 1'b0;
             ev_crc_error     <= 1'b0;
             ev_framing_error <= 1'b0;
             ev_nullified     <= 1'b0;
@@ -286,10 +331,26 @@ module vsw_link_rx #(
             ev_rejected      <= 1'b0;
             rxs_dw           <= in_word;
 
+            // CRC compare, registered on every word
+            good_half      <= {in_word[31:16] == ~crc[31:16], in_word[15:0] == ~crc[15:0]};
+            null_half      <= {in_word[31:16] == crc[31:16], in_word[15:0] == crc[15:0]};
+            at_crc_q       <= at_crc;
+            at_crc_steps_q <= at_crc_steps;
+
+            // frame facts beside the CRC compare
+            check_tlp        <= kind == K_TLP;
+            check_delivering <= delivering;
+            check_poisoned   <= poisoned;
+            check_rr         <= kind == K_REGREQ && in_seq && !poisoned;
+            check_seq        <= kind != K_DLLP;
+            check_dup        <= dup;
+            check_lost       <= !in_seq || poisoned;
+            check_ack        <= kind == K_DLLP && (dllp_ack || (dllp_side_ack && SOC != 0));
+            check_fc         <= kind == K_DLLP && (dllp_fc || (dllp_portfc && SOC != 0));
+
             // Data beside the verdict loads every cycle and only the push or
-            // strobe flags wait for the CRC, which keeps the compare's fanout small.
-            fin_class   <= frame_class;
-            fin_data_cr <= frame_data_cr;
+            // strobe flags wait for the CRC, which keeps the verdict's fanout small.
+            st_data_cr  <= frame_data_cr;
             ack_data    <= {dllp_side_ack, dllp_nak, head_word[`VSW_DL_SEQ]};
             fc_data     <= dllp_portfc ?
                            {1'b1, head_word[`VSW_DL_PFC_PORT], 1'b0, head_word[`VSW_DL_PFC_CLASS],
@@ -297,26 +358,43 @@ module vsw_link_rx #(
                            {1'b0, 9'd0, head_word[`VSW_DL_FC_CLASS],
                             head_word[`VSW_DL_FC_HDR], head_word[`VSW_DL_FC_DATA]};
 
-            // strobe stage
-            st_good       <= fin_good;
-            st_bad        <= fin_bad;
-            st_tlp_in_seq <= fin_tlp_in_seq;
-            st_class      <= fin_class;
-            st_data_cr    <= fin_data_cr;
+            // verdict
+            st_good       <= check_good && check_tlp && check_delivering && !check_poisoned;
+            st_tlp_in_seq <= check_good && check_tlp && check_delivering && !check_poisoned;
+            for (c = 0; c < 3; c = c + 1)
+                st_tlp_class[c] <= check_good && check_tlp && check_delivering && !check_poisoned &&
+                                   {30'd0, frame_class} == c;
+            st_rr         <= check_good && check_rr;
+            st_bad        <= fin_bad ||
+                             (check_delivering && (check_bad || check_null || (check_good && check_poisoned)));
+            ack_push      <= check_good && check_ack;
+            fc_push       <= check_good && check_fc;
+            ack_event     <= check_good && check_seq && check_dup;
+            ev_duplicate  <= check_good && check_seq && check_dup;
+            ev_nullified  <= check_null;
+            ev_crc_error  <= check_bad;
 
-            // a frame refused by the parser breaks the sequence
-            if (refused) begin
-                nak_event     <= !nak_scheduled;
-                nak_scheduled <= 1'b1;
-                ev_rejected   <= 1'b1;
+            // A frame ahead of the one we expect means something was lost.
+            if ((check_good && check_seq && !check_dup && check_lost) || (check_bad && check_seq))
+                nak_request <= 1'b1;
+            if (check_good && check_seq && !check_dup && !check_lost)
+                nak_clear <= 1'b1;
+
+            // a frame refused by the parser or the register FIFO breaks the sequence
+            if (step_failed) begin
+                nak_request <= 1'b1;
+                ev_rejected <= 1'b1;
                 if (delivering || (state != S_HEAD && state != S_HUNT))
                     poisoned <= 1'b1;
             end
-            if (fin_rr && !rr_push) begin
-                nak_event     <= !nak_scheduled;
+
+            // NAK, a cycle after its request
+            if (nak_request)
+                nak_event <= !nak_scheduled;
+            if (nak_clear)
+                nak_scheduled <= 1'b0;
+            else if (nak_request)
                 nak_scheduled <= 1'b1;
-                ev_rejected   <= 1'b1;
-            end
 
             if (!link_up || freeze) begin
                 if (delivering && state != S_HEAD && state != S_HUNT)
@@ -324,9 +402,21 @@ module vsw_link_rx #(
                 delivering <= 1'b0;
                 state      <= S_HUNT;
                 hunt_count <= {HUNT_LIMIT_LOG2{1'b0}};
-            end else if (in_valid) begin
-                case (state)
+            end else begin
+                // The word after a bad CRC is hunted. A bad verdict only comes
+                // in S_HEAD, so it is kept out of every other state's enables.
+                if (check_bad) begin
+                    if (in_valid && in_zero)
+                        state <= S_HEAD;
+                    else
+                        state <= S_HUNT;
+                    hunt_count <= {{(HUNT_LIMIT_LOG2-1){1'b0}}, in_valid && !in_zero};
+                    crc        <= 32'hFFFFFFFF;
+                end
+
+                if (in_valid) case (state)
                 S_HUNT: begin
+                    crc        <= 32'hFFFFFFFF;
                     hunt_count <= hunt_count + 1'b1;
                     if (&hunt_count)
                         framing_lost <= 1'b1;
@@ -336,9 +426,9 @@ module vsw_link_rx #(
                     end
                 end
 
-                S_HEAD: if (!in_zero) begin
-                    poisoned  <= 1'b0;
-                    crc       <= crc_from_init;
+                S_HEAD: if (!in_zero && !check_bad) begin
+                    poisoned  <= step_failed;
+                    crc       <= crc_step;
                     head_word <= in_word[28:0];
                     in_seq    <= seq_match;
                     dup       <= seq_dup;
@@ -374,8 +464,7 @@ module vsw_link_rx #(
                         fin_bad          <= delivering;
                         delivering       <= 1'b0;
                         ev_framing_error <= 1'b1;
-                        nak_event        <= !nak_scheduled;
-                        nak_scheduled    <= 1'b1;
+                        nak_request      <= 1'b1;
                     end else begin
                         state     <= S_BODY;
                         rxs_valid <= delivering;
@@ -395,68 +484,30 @@ module vsw_link_rx #(
                     end
                 end
 
+                // CRC word, judged in the next cycle
                 default: begin
                     state      <= S_HEAD;
                     delivering <= 1'b0;
-                    if (crc_good) begin
-                        case (kind)
-                        K_TLP: begin
-                            fin_good       <= delivering && !poisoned;
-                            fin_bad        <= delivering && poisoned;
-                            fin_tlp_in_seq <= delivering && !poisoned;
-                        end
-                        K_REGREQ:
-                            fin_rr <= in_seq && !poisoned;
-                        default: ;
-                        endcase
-
-                        if (kind != K_DLLP) begin
-                            if (dup) begin
-                                ack_event    <= 1'b1;
-                                ev_duplicate <= 1'b1;
-                            end else if (!in_seq || poisoned) begin
-                                // a frame ahead of the one we expect: something was lost
-                                nak_event     <= !nak_scheduled;
-                                nak_scheduled <= 1'b1;
-                            end else begin
-                                nak_scheduled <= 1'b0;
-                            end
-                        end
-
-                        // short frames
-                        if (kind == K_DLLP) begin
-                            ack_push <= dllp_ack || (dllp_side_ack && SOC != 0);
-                            fc_push  <= dllp_fc || (dllp_portfc && SOC != 0);
-                        end
-                    end else if (crc_null) begin
-                        fin_bad      <= delivering;
-                        ev_nullified <= 1'b1;
-                    end else begin
-                        fin_bad      <= delivering;
-                        state        <= S_HUNT;
-                        ev_crc_error <= 1'b1;
-                        if (kind != K_DLLP) begin
-                            nak_event     <= !nak_scheduled;
-                            nak_scheduled <= 1'b1;
-                        end
-                    end
+                    crc        <= 32'hFFFFFFFF;
                 end
                 endcase
             end
 
             // error rate over a window of words
-            if (in_valid)
+            if (in_valid) begin
                 window_count <= window_count + 1'b1;
-            if (in_valid && &window_count)
+                window_last  <= window_count == {{(ERR_WINDOW_LOG2-1){1'b1}}, 1'b0};
+            end
+            if (in_valid && window_last)
                 error_count <= 4'd0;
             else if ((ev_crc_error || ev_framing_error) && error_count != 4'hF)
                 error_count <= error_count + 4'd1;
             if (error_count >= ERR_LIMIT)
                 framing_lost <= 1'b1;
             if (!link_up) begin
-                framing_lost  <= 1'b0;
-                error_count   <= 4'd0;
-                nak_scheduled <= 1'b0;
+                framing_lost <= 1'b0;
+                error_count  <= 4'd0;
+                nak_clear    <= 1'b1;
             end
         end
 
@@ -464,7 +515,6 @@ module vsw_link_rx #(
     reg [7:0]  consumed_hdr  [0:2];
     reg [11:0] consumed_data [0:2];
     reg        down_seen;
-    integer c;
 
     always @(posedge clk or posedge dl_rst)
         if (dl_rst) begin
@@ -505,10 +555,12 @@ module vsw_link_rx #(
                     next_rcv_plus2  <= next_rcv_plus2 + 8'd1;
                     next_rcv_minus1 <= next_rcv_seq;
                 end
-                if (publish) begin
-                        consumed_hdr[st_class]  <= consumed_hdr[st_class] + 8'd1;
-                    consumed_data[st_class] <= consumed_data[st_class] + {3'd0, st_data_cr};
-                end
+                // one adder per class, each enabled by its own flop
+                for (c = 0; c < 3; c = c + 1)
+                    if (st_tlp_class[c] && rxs_accept) begin
+                        consumed_hdr[c]  <= consumed_hdr[c] + 8'd1;
+                        consumed_data[c] <= consumed_data[c] + {3'd0, st_data_cr};
+                    end
             end
         end
 endmodule

@@ -75,6 +75,11 @@ module vsw_link_side #(
     reg  [RING_LOG2-1:0] frame_start [0:127];
     reg  [7:0]  next_seq;
     reg  [7:0]  acked_seq;
+    // Frames sent and not acknowledged (next_seq - acked_seq - 1), registered
+    // so the ACK fit test and the room test start from flops. It may miss the
+    // frame that ended in the last cycle, which only makes both tests stricter,
+    // and no ACK can name that frame yet.
+    reg  [7:0]  outstanding;
     reg  [31:0] crc;
     reg  [1:0]  copy_state;
     reg         purge_pending;
@@ -104,20 +109,28 @@ module vsw_link_side #(
     vsw_crc32_d32 crc_update (.crc(crc_start), .data(copy_dw), .next(crc_after));
 
     // Space is counted from the ack pointer, or from the send pointer when an
-    // ACK overtook a replay that is still being sent. It is a cycle old, so
-    // two entries and one frame of margin are kept.
-    wire [PW-1:0] used_ack  = wr_ptr - ack_ptr;
-    wire [PW-1:0] used_send = wr_ptr - send_ptr;
+    // ACK overtook a replay that is still being sent. Both differences are
+    // registered before the pick, so the count is three cycles old and the
+    // four entries of margin above the longest frame still cover it.
+    reg  [PW-1:0] used_ack;
+    reg  [PW-1:0] used_send;
+    reg           send_known_q;
     reg  [PW-1:0] used_q;
     reg           room_q;
 
     always @(posedge tx_clk or posedge tx_dl_rst)
         if (tx_dl_rst) begin
-            used_q <= {PW{1'b0}};
-            room_q <= 1'b0;
+            used_ack     <= {PW{1'b0}};
+            used_send    <= {PW{1'b0}};
+            send_known_q <= 1'b0;
+            used_q       <= {PW{1'b0}};
+            room_q       <= 1'b0;
         end else begin
-            used_q <= (send_known && used_send > used_ack && used_send <= RING[PW-1:0]) ? used_send : used_ack;
-            room_q <= (used_q <= RING[PW-1:0] - 10'd262) && (next_seq - acked_seq < 8'd125);
+            used_ack     <= wr_ptr - ack_ptr;
+            used_send    <= wr_ptr - send_ptr;
+            send_known_q <= send_known;
+            used_q <= (send_known_q && used_send > used_ack && used_send <= RING[PW-1:0]) ? used_send : used_ack;
+            room_q <= (used_q <= RING[PW-1:0] - 10'd262) && (outstanding < 8'd123);
         end
 
     // SIDE_ACK and SIDE_NAK: capture with the span, compare and table read,
@@ -133,7 +146,6 @@ module vsw_link_side #(
 
     assign ack_take = ack_valid && retained_write && !ack_s1 && !ack_s2;
 
-    wire [7:0] outstanding = next_seq + ~acked_seq;
     wire ack_ok    = ack_s2 && retained_write && !purge_pending && !ack_void && ack_fits_s2;
     wire ack_moves = ack_ok && ack_advances_s2;
 
@@ -197,10 +209,13 @@ module vsw_link_side #(
             ack_ptr       <= {PW{1'b0}};
             next_seq      <= 8'd0;
             acked_seq     <= 8'hFF;
+            outstanding   <= 8'd0;
             crc           <= 32'hFFFFFFFF;
             copy_state    <= C_IDLE;
             purge_pending <= 1'b0;
         end else if (retained_write) begin
+            outstanding <= next_seq + ~acked_seq;
+
             if (ring_we)
                 wr_ptr <= wr_ptr + 1'b1;
             if (ring_take)

@@ -123,6 +123,11 @@ module vsw_link_tx #(
     reg  [RING_LOG2-1:0] frame_start [0:127];
     reg  [7:0]  next_seq;
     reg  [7:0]  acked_seq;
+    // Frames sent and not acknowledged (next_seq - acked_seq - 1), registered
+    // so the ACK fit test and the room test start from flops. It may miss the
+    // frame that ended in the last cycle, which only makes both tests stricter,
+    // and no ACK can name that frame yet.
+    reg  [7:0]  outstanding;
     reg         purge_pending;
     reg         room_q;
 
@@ -244,8 +249,6 @@ module vsw_link_tx #(
 
     assign ack_take = ack_valid && retained_write && !ack_s1 && !ack_s2;
 
-    wire [7:0] outstanding = next_seq + ~acked_seq;
-
     // The span is taken against acked_seq a cycle before the compare. Only a
     // purge can move acked_seq in that cycle, and an ACK caught by a purge is
     // dropped (ack_void).
@@ -292,11 +295,13 @@ module vsw_link_tx #(
             ack_ptr       <= {PW{1'b0}};
             next_seq      <= 8'd0;
             acked_seq     <= 8'hFF;
+            outstanding   <= 8'd0;
             purge_pending <= 1'b0;
             room_q        <= 1'b0;
         end else if (retained_write) begin
             // a cycle old, so one entry and one frame of margin are kept
-            room_q  <= (used <= RING[PW-1:0] - 10'd73) && (next_seq - acked_seq < 8'd126);
+            room_q      <= (used <= RING[PW-1:0] - 10'd73) && (outstanding < 8'd124);
+            outstanding <= next_seq + ~acked_seq;
 
             if (ring_write)
                 wr_ptr <= wr_ptr + 1'b1;

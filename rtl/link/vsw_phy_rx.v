@@ -486,7 +486,17 @@ module vsw_phy_rx #(
 
     assign tap_centre   = centre;
     assign window_width = width;
-    assign rx_freeze    = freeze_active | rx_rst;
+    // The domain reset reaches the link layer's freeze through a flop that it
+    // presets, not as a net, so no word-clock enable waits for the reset tree.
+    // Freeze therefore also covers the first cycle after the reset ends.
+    reg reset_freeze;
+    always @(posedge rx_clk or posedge rx_rst)
+        if (rx_rst)
+            reset_freeze <= 1'b1;
+        else
+            reset_freeze <= 1'b0;
+
+    assign rx_freeze    = freeze_active | reset_freeze;
 
     wire acks_sent_at_rx;
 

@@ -286,8 +286,12 @@ module vsw_parser #(
     wire strobe_missing = end_seen && !strobe_seen && !strobe_now && rxs_valid && rxs_sop;
 
     // The link layer steps its sequence number only for a frame that we take,
-    // so a frame lost to a full FIFO is replayed.
-    assign rxs_accept = hdr_written && !frame_hdr_lost && !frame_lost && !(pay_wr_en && pay_full);
+    // so a frame lost to a full FIFO is replayed. accept_ready holds the next
+    // value of hdr_written && !frame_hdr_lost && !frame_lost, which keeps the
+    // answer one LUT from registers on its way into the link layer.
+    reg  accept_ready;
+    wire pay_lost_now = pay_wr_en && pay_full;
+    assign rxs_accept = accept_ready && !pay_lost_now;
 
     wire hdr_commit   = publish_ready && publish_good && frame_is_tlp && !frame_hdr_lost &&
                         !frame_lost;
@@ -311,12 +315,18 @@ module vsw_parser #(
             reserved_type_q    <= 1'b0;
             pub_done           <= 1'b0;
             pub_lost           <= 1'b0;
+            accept_ready       <= 1'b0;
             cr_rcvd_hdr        <= 24'd0;
             cr_rcvd_data       <= 36'd0;
         end else begin
             hdr_wr_en <= 1'b0;
             pub_done  <= 1'b0;
             pub_lost  <= 1'b0;
+
+            if (hdr_written)
+                accept_ready <= !publish_ready && !frame_hdr_lost && !frame_lost && !pay_lost_now;
+            else
+                accept_ready <= end_seen && !(frame_is_tlp && hdr_full) && !frame_lost && !pay_lost_now;
 
             if (ended_now || cut_now) begin
                 end_seen     <= 1'b1;

@@ -6,7 +6,7 @@ import zlib
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 HERE = os.path.dirname(os.path.abspath(__file__))
-BUILD = os.path.join(ROOT, "build", "link")
+BUILD = os.path.join(os.environ.get("VSW_BUILD", os.path.join(ROOT, "build")), "link")
 
 LINK_RTL = [
     "rtl/common/vsw_sync2.v",

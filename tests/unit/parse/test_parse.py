@@ -7,7 +7,7 @@ from cocotb_tools.runner import get_results, get_runner
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-BUILD = os.path.join(ROOT, "build", "parse")
+BUILD = os.path.join(os.environ.get("VSW_BUILD", os.path.join(ROOT, "build")), "parse")
 
 SOURCES = [
     "rtl/common/vsw_sync2.v",

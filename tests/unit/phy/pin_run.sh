@@ -4,7 +4,7 @@ set -e
 cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
 SEED=${SEED:-1}
-OUT=build/phy/pins
+OUT=${OUT:-build/phy/pins}
 mkdir -p $OUT
 
 SOURCES="rtl/common/vsw_sync2.v rtl/common/vsw_pulse_sync.v rtl/common/vsw_reset_sync.v"

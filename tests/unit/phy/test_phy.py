@@ -7,7 +7,7 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build" / "phy" / "pytest"
+BUILD = Path(os.environ.get("VSW_BUILD", ROOT / "build")) / "phy" / "pytest"
 PRIMS = sorted(str(p) for p in (ROOT / "sim" / "prims").glob("*.v"))
 COMMON = [str(ROOT / "rtl" / "common" / name) for name in
           ("vsw_sync2.v", "vsw_pulse_sync.v", "vsw_reset_sync.v")]
