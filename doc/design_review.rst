@@ -85,8 +85,8 @@ Serious and moderate findings
      - The SoC frame was 4 bytes longer than the host frame.
      - moderate
      - 4-byte frame header on both links, length from the TLP header.
-     - link ``test_minimum_size_stream_at_full_rate`` (199 frames per 1,000 word cycles against 200 on the wire); formatter ``full_rate_minimum_frames``
-     - passed for the link and formatter; whole path open
+     - link ``test_minimum_size_stream_at_full_rate`` (199 frames per 1,000 word cycles against 200 on the wire); formatter ``full_rate_minimum_frames``; top-level ``min_frames`` (120 one-DW writes, 59.38 ns a frame in at the host pins and 59.59 ns a frame out at the SoC pins at 90 MHz, 48990c5)
+     - passed
    * - R12
      - The route-map compile does not fit 200 us or its EBR budget.
      - moderate

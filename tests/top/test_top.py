@@ -69,11 +69,12 @@ def run(core_mhz, tests, extra_env=None, rtl_root=None, name=None, includes=()):
     return get_results(pathlib.Path(xml))
 
 
-# The long configuration adds the grade-7 latency run and an enumeration
-# through the router, whose routing writes each wait for a route-map compile.
-CONFIGS = [(90, ["smoke"])]
+# The long configuration adds the grade-7 latency and minimum-frame runs and an
+# enumeration through the router, whose routing writes each wait for a
+# route-map compile.
+CONFIGS = [(90, ["smoke"]), (90, ["min_frames"])]
 if LONG:
-    CONFIGS += [(75, ["latency"]), (90, ["enumerate_through_router"])]
+    CONFIGS += [(75, ["latency"]), (75, ["min_frames"]), (90, ["enumerate_through_router"])]
 
 
 @pytest.mark.parametrize("core_mhz,tests", CONFIGS)

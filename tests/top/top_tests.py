@@ -16,6 +16,7 @@ LONG = os.environ.get('VSW_LONG', '0') == '1'
 SEED = int(os.environ.get('VSW_SEED', '1'))
 # number of DPs of the smoke test's hierarchy
 DPS = int(os.environ.get('VSW_DPS', '128' if LONG else '6'))
+MIN_FRAMES = 400 if LONG else 120
 CORE_MHZ = int(os.environ.get('CORE_MHZ', '90'))
 RESULTS = os.environ.get('VSW_RESULTS', 'results')
 
@@ -215,6 +216,42 @@ async def smoke(dut):
     record('smoke', stats)
     record('latency', figures)
     check_bounds(figures)
+
+
+@cocotb.test()
+async def min_frames(dut):
+    """A back-to-back stream of one-DW posted writes from the host must
+    leave on the SoC link as fast as it arrives, because both links frame a
+    TLP with the same 4-byte header."""
+    env = await ready(dut, 6, scan=False)
+    # the widest PORTFC window the 6-bit header field allows, so the stream
+    # measures the path and not the SoC's credit returns
+    env.soc.window = (31, 496)
+    await Timer(3, unit='us')
+    host = env.host
+    bars = sorted(placed_bars(env.enumeration), key=lambda fb: fb[1].address)
+    sent = []
+    for n in range(MIN_FRAMES):
+        f, bar = bars[n % len(bars)]
+        tlp = Tlp.mwr(bar.address + 4 * (n % 64), [0xC0DE0000 | n], host.requester_id)
+        env.host_send(tlp)
+        sent.append((tlp, host.last_frame))
+    await env.settle()
+    env.board.finish()
+
+    first_ps = [frame.first_bit_ps for _, frame in sent]
+    ends = sorted(fields['end_ps'] for (_, _, tlp, fields) in env.soc.arrivals
+                  if any(tlp == t for t, _ in sent))
+    assert len(ends) == MIN_FRAMES, f'{len(ends)} of {MIN_FRAMES} writes reached the SoC'
+    host_ns = (max(first_ps) - min(first_ps)) / 1000.0
+    soc_ns = (ends[-1] - ends[0]) / 1000.0
+    figures = {'writes': MIN_FRAMES, 'host_span_ns': round(host_ns, 1),
+               'soc_span_ns': round(soc_ns, 1),
+               'host_ns_per_frame': round(host_ns / (MIN_FRAMES - 1), 2),
+               'soc_ns_per_frame': round(soc_ns / (MIN_FRAMES - 1), 2)}
+    dut._log.info("minimum frames: %s", figures)
+    record('min_frames', figures)
+    assert soc_ns <= host_ns * 1.02 + 200, f'SoC link fell behind the host stream: {figures}'
 
 
 @cocotb.test()

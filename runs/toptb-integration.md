@@ -283,3 +283,19 @@ about 50 minutes of wall time.
 | Receive clock loss and framing loss | resumed, nothing lost |
 | Idle read, 24 reads | 426.0 to 441.6 ns |
 | UR with the SoC link down, 16 reads | 380.7 to 393.1 ns |
+
+## Minimum frames through the whole path
+
+`top_tests.min_frames` sends 120 one-DW posted writes back to back from the
+host to six ports and compares the span of their first bits at the host pins
+with the span of their last bits at the SoC pins. With the SoC model's usual
+PORTFC window of 8 headers, refreshed every microsecond, the queue stalled on
+per-port credit (`dq_stall_valid` pulses in a `VSW_WATCH` trace) and the SoC
+side took 76.96 ns a frame against 59.38 ns on the host side. The test now
+opens the window to 31 headers, the most the 6-bit field allows, so it
+measures the path rather than the credit returns. On 48990c5 at 90 MHz:
+
+| Figure | Host pins | SoC pins |
+|---|---|---|
+| span of 120 frames | 7,066.2 ns | 7,091.7 ns |
+| per frame | 59.38 ns | 59.59 ns |
