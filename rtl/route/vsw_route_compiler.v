@@ -122,7 +122,11 @@ module vsw_route_compiler (
 
     // per-UP table {children, sub, sec, swz, bme path, live path, bme, present}
     reg  [27:0]  up_info [0:63];
-    wire [5:0]   ui_addr = rphase == 2'd0 ? (rec_up ? rec_v : f_parent) : f_child;
+    // A DP reads its UP in the first cycle of its record, the UP on its link
+    // in the second, and writes its UP's child count back in the third, from
+    // registers, so no cycle both reads the table and adds to what it read.
+    wire [5:0]   ui_addr = (rphase == 2'd0 && rec_up) ? rec_v :
+                           rphase == 2'd1 ? f_child : f_parent;
     wire [27:0]  ui      = up_info[ui_addr];
     wire         ui_present = ui[0];
     wire         ui_bme     = ui[1];
@@ -143,6 +147,7 @@ module vsw_route_compiler (
 
     // DP decode, phase 0 reads its UP, later phases use the latched copy
     reg  [5:0]   rec_slot_raw;
+    reg  [21:0]  parent_info;
     reg          rec_live_path;
     reg          rec_bme_path;
     reg  [1:0]   rec_swz;
@@ -861,10 +866,11 @@ module vsw_route_compiler (
                 ui_wdata = {6'd0, f_sub, f_sec, 2'd0, rec_v == 6'd0 && f_bme, rec_v == 6'd0,
                             f_bme, f_present};
             end else if (!rec_up && rphase == 2'd0) begin
-                ui_we    = dp_slot_ok;
-                ui_wdata = {ui_count + 6'd1, ui[21:0]};
                 sm_we    = f_present;
                 sm_wdata = sm_row | (32'd1 << f_device);
+            end else if (!rec_up && rphase == 2'd2) begin
+                ui_we    = slot_ok_q;
+                ui_wdata = {rec_slot_raw + 6'd1, parent_info};
             end else if (!rec_up && rphase == 2'd1) begin
                 ui_we    = dp_holds_up && slot_ok_q;
                 ui_wdata = {ui[27:6], rec_swz, ui_bme && rec_bme_path, rec_live_path, ui[1:0]};
@@ -899,6 +905,7 @@ module vsw_route_compiler (
             rwait         <= 2'd0;
             rec_live      <= 1'b0;
             rec_slot_raw  <= 6'd0;
+            parent_info   <= 22'd0;
             rec_live_path <= 1'b0;
             rec_bme_path  <= 1'b0;
             rec_swz       <= 2'd0;
@@ -1049,6 +1056,7 @@ module vsw_route_compiler (
                         end
                     end else begin
                         rec_slot_raw  <= dp_slot_raw;
+                        parent_info   <= ui[21:0];
                         rec_live_path <= dp_live;
                         rec_bme_path  <= dp_bme;
                         rec_swz       <= dp_swz;
