@@ -1,5 +1,7 @@
 # Full place and route, grade 8 and grade 7
 
+## First attempt, db99271
+
 Netlist: the whole design at commit db99271, synthesized by `make synth`
 (yosys `synth_ecp5 -nowidelut`, CORE_MHZ 90 for grade 8 and 75 for grade 7),
 from a clean export of that commit. Place and route with `flow/pnr.sh` (nextpnr
@@ -74,3 +76,76 @@ nextpnr's placement drawing).
 
 Not run: seeds 2 to 4, the routed clock-crossing bound of the whole design,
 hold analysis, and the bitstream.
+
+## Routing settings
+
+A router2 heatmap (`--router2-heatmap`) of a grade-8 run of the same netlist
+with a fresh placement put almost half of the overuse on nets of the route
+unit (map walks and leaf, compiler sorter and painter) in one patch near the
+middle of the die, spread over every kind of general wire (x1, x2, x6), with
+no single resource type at fault. A HeAP placement with a density limit of
+0.8 (`--placer-heap-beta 0.8`) moved the patch (bridge configuration, compiler
+and trace capture) but stalled the same way, at about 4,100 overused wires.
+
+Router2 keeps each net inside its bounding box plus three tiles, so a net in
+the middle of the patch had nowhere to go. We placed the 89dce0b netlist once
+(static placer, seed 1, `--no-route --write`) and routed that placement three
+times side by side with settings written into the placed design:
+
+| Settings | After | Overused wires |
+|---|---|---|
+| default | 28 iterations, 47 min | 1,092, falling slowly |
+| bounding box + 8 tiles | 113 iterations | 57 to 205, oscillating |
+| bounding box + 8 tiles, history cost 2.0 | 79 iterations, 1,027 s | 0, routing complete |
+
+`flow/pnr.sh` now places, writes the placed design, sets the last row's
+settings in it with `scripts/route_settings.py`, and routes it with
+`--no-pack --no-place`. Loading a placed design skips packing, where nextpnr
+derives the PLL and divider clock constraints, so the same script writes an
+LPF that constrains each global clock net from the placement log. A timing
+failure makes nextpnr exit non-zero after it wrote the configuration, so the
+script packs the bitstream whenever routing completed.
+
+## First routed run, 89dce0b netlist, grade 8
+
+The placement above, routed again with the clock constraints (the run before
+had none, so its router saw every clock at 12 MHz). Router2 took 1,203 s, the
+whole routing step 21 min. nextpnr printed no hold or min-delay violation; it
+prints that count only when it is not zero.
+
+| Clock | Target (MHz) | Routed (MHz) | Worst path (logic + routing, ns) |
+|---|---|---|---|
+| core_clk | 90 | 37.16 | 5.45 + 20.79, route engine to tracker to queue input to route engine to queue admission |
+| host_rxc | 120 | 103.06 | 1.98 + 7.33, PHY block flag to link receiver NAK decision |
+| soc_rxc | 120 | 98.86 | 1.44 + 8.28, receiver word to NAK decision through the CRC check |
+| host_txc | 120 | 133.39 | |
+| soc_txc | 120 | 127.21 | |
+| sdram_domain_clk | 100 | 123.27 | |
+| ref_clk | 100 | 143.39 | |
+
+| Resource | Used | Available |
+|---|---|---|
+| TRELLIS_COMB | 61,269 (73 %) | 83,640 |
+| TRELLIS_FF | 35,250 (42 %) | 83,640 |
+| TRELLIS_RAMW | 1,425 | 10,455 |
+| DP16KD | 165 (79 %) | 208 |
+| EHXPLLL | 4 | 4 |
+| TRELLIS_IO | 100 | 365 |
+| MULT18X18D, ALU54B | 0 | |
+
+The bitstream packed (`ecppack --compress`, 1.7 MB). This run was made by hand
+with the commands that `flow/pnr.sh` now runs, not through `make pnr`, and only
+seed 1 at grade 8.
+
+The core path crossed four units in one cycle: the tracker's allocation ready,
+the downstream engine's valid, the queue's choice between its two inputs, the
+upstream engine's fire and the queue's admission compare. Routing was four
+fifths of it. The queue now picks its input a cycle ahead (48990c5), so neither
+enqueue ready depends on a valid, and its admission compare is registered.
+The receive paths run from the PHY and the receiver's word register through the
+CRC check into the NAK decision.
+
+A second placement of the netlist of 4c4a84f (which adds the three-stage queue
+loop) routed more slowly: after 13 iterations at grade 8 and 19 at grade 7 it
+still had 7,338 and 6,595 overused wires, and we stopped it for the next
+netlist.
