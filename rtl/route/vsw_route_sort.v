@@ -45,9 +45,12 @@ module vsw_route_sort #(
 
     reg         fetch_go;
 
-    // A pick is registered before its leaf pointer is read, the fetch address
-    // before the buffer read and the read data once after it, so a fetch is
-    // four cycles in flight and each leaf FIFO holds eight entries.
+    // A pick is registered before its leaf pointer is read and the fetch
+    // address before the buffer read. The read data is registered twice,
+    // once behind the block RAM bank select and once behind the buffer
+    // select, because the RAM's output alone takes half the cycle. A fetch is
+    // five cycles in flight. A leaf FIFO holds up to 16 entries, a head
+    // register and 15 in one distributed-RAM column, which is 16 deep anyway.
     reg  [2:0]  pick_leaf;
     reg  [7:0]  pick_hot;
     reg         pick_valid;
@@ -55,6 +58,11 @@ module vsw_route_sort #(
     reg         data_valid;
     reg  [2:0]  data_leaf;
     reg         data_end;
+    reg         bank_valid;
+    reg  [2:0]  bank_leaf;
+    reg         bank_end;
+    reg  [WIDTH-1:0] bank_a;
+    reg  [WIDTH-1:0] bank_b;
     reg  [WIDTH-1:0] read_q;
     reg  [2:0]  addr_leaf;
     reg         addr_end;
@@ -77,15 +85,18 @@ module vsw_route_sort #(
         read_b <= buffer_b[addr_reg];
     end
 
-    always @(posedge clk)
-        read_q <= source_b ? read_b : read_a;
+    always @(posedge clk) begin
+        bank_a <= read_a;
+        bank_b <= read_b;
+        read_q <= source_b ? bank_b : bank_a;
+    end
 
     // leaves: one run each
     reg  [15:0] leaf_ptr  [0:7];
     reg  [15:0] leaf_end  [0:7];
     reg  [7:0]  leaf_done;
-    reg  [2:0]  leaf_rd   [0:7];
-    reg  [2:0]  leaf_wr   [0:7];
+    reg  [3:0]  leaf_rd   [0:7];
+    reg  [3:0]  leaf_wr   [0:7];
     reg  [3:0]  leaf_cnt  [0:7];
 
     // fetch slot in flight
@@ -181,7 +192,7 @@ module vsw_route_sort #(
     wire        base_moves = (start && !busy) || (pop[1] && root_end);
 
     // group opening
-    wire in_flight  = pick_valid || addr_valid || data_valid || fetch_valid;
+    wire in_flight  = pick_valid || addr_valid || data_valid || bank_valid || fetch_valid;
     wire group_open = busy && !group_live && !in_flight && !write_en && group_base < N &&
                       group_in && bounds_ready;
     wire pass_done  = busy && !group_live && !in_flight && !write_en && group_base >= N;
@@ -207,14 +218,14 @@ module vsw_route_sort #(
             wire pushed  = fetch_valid && fetch_leaf == IDX[2:0];
 
             assign leaf_open[g]   = !leaf_done[g] && !(pick_hot[g] && leaf_at_end[g]) &&
-                                    leaf_cnt[g] < 4'd4;
+                                    leaf_cnt[g] < 4'd5;
             assign leaf_at_end[g] = at_end;
 
             // Leaf FIFO: a head register in front of a distributed-RAM store,
             // so the merger compare starts from flip-flops. An entry goes
             // straight to the head when the store is empty and the head is
             // free or leaving, so it is seen a cycle after its push as before.
-            reg  [EW-1:0] fifo [0:7];
+            reg  [EW-1:0] fifo [0:15];
             reg  [EW-1:0] head;
             reg           head_full;
             wire [EW-1:0] push_word = fetch_end ? {1'b1, {WIDTH{1'b0}}} : {1'b0, read_q};
@@ -246,8 +257,8 @@ module vsw_route_sort #(
                     leaf_end[g]  <= 16'd0;
                     leaf_done[g] <= 1'b1;
                     at_end       <= 1'b1;
-                    leaf_rd[g]   <= 3'd0;
-                    leaf_wr[g]   <= 3'd0;
+                    leaf_rd[g]   <= 4'd0;
+                    leaf_wr[g]   <= 4'd0;
                     leaf_cnt[g]  <= 4'd0;
                 end else begin
                     if (group_open) begin
@@ -265,9 +276,9 @@ module vsw_route_sort #(
                     end
 
                     if (pushed && !direct)
-                        leaf_wr[g] <= leaf_wr[g] + 3'd1;
+                        leaf_wr[g] <= leaf_wr[g] + 4'd1;
                     if (refill)
-                        leaf_rd[g] <= leaf_rd[g] + 3'd1;
+                        leaf_rd[g] <= leaf_rd[g] + 4'd1;
                     leaf_cnt[g] <= leaf_cnt[g] + {3'd0, pushed} - {3'd0, pop[8 + g]};
                 end
             end
@@ -320,6 +331,9 @@ module vsw_route_sort #(
             data_valid  <= 1'b0;
             data_leaf   <= 3'd0;
             data_end    <= 1'b0;
+            bank_valid  <= 1'b0;
+            bank_leaf   <= 3'd0;
+            bank_end    <= 1'b0;
             addr_leaf   <= 3'd0;
             addr_end    <= 1'b0;
             addr_reg    <= 12'd0;
@@ -362,9 +376,12 @@ module vsw_route_sort #(
             data_valid  <= addr_valid;
             data_leaf   <= addr_leaf;
             data_end    <= addr_end;
-            fetch_valid <= data_valid;
-            fetch_leaf  <= data_leaf;
-            fetch_end   <= data_end;
+            bank_valid  <= data_valid;
+            bank_leaf   <= data_leaf;
+            bank_end    <= data_end;
+            fetch_valid <= bank_valid;
+            fetch_leaf  <= bank_leaf;
+            fetch_end   <= bank_end;
             if (fetch_go) begin
                 pick_leaf <= pick;
                 rr_mask   <= 8'hFE << pick;
