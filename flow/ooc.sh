@@ -3,7 +3,7 @@
 # flow/ooc_units.txt per run: top, aim at speed 8, aim at speed 7, parameters
 set -e
 mkdir -p build/ooc
-files=$(find rtl -name '*.v' | sort)
+files=$(find rtl -name '*.v' | sort | tr '\n' ' ')
 grep -v '^#' flow/ooc_units.txt | while read -r top freq8 freq7 params; do
     [ -n "$top" ] || continue
     name=$top
