@@ -217,11 +217,11 @@ Size and timing
      - speed 8
      - speed 7
    * - vsw_parser
-     - 802
-     - 929
+     - 797
+     - 930
      - 2
-     - 207 to 213 MHz receive, 218 MHz core
-     - 182 to 187 MHz receive, 196 MHz core
+     - 183 to 187 MHz receive, 204 to 208 MHz core
+     - 168 to 169 MHz receive, 176 to 186 MHz core
    * - vsw_tlp_format
      - 341
      - 177
@@ -229,12 +229,12 @@ Size and timing
      - 171.8 MHz
      - 151.8 MHz
 
-The parser figures are from runs/link-timing-fix.md, after the shared FIFO
-began keeping each pointer's successor and gray codes in registers. Before
-that, the full test inside ``vsw_afifo`` driving the header FIFO's write
-enable held the receive side to 118 to 148 MHz (runs/parse-ooc.md). Both sides
-now reach their 160 MHz and 120/100 MHz aims. The formatter meets its 120 and
-100 MHz targets.
+The parser figures are from the last section of runs/link-timing-fix.md. The
+receive side now aims at 200 MHz (speed 8) and 170 MHz (speed 7), because the
+whole device takes about 40 % back from the out-of-context figure. It misses
+both by a little, on the DW capture after ``last_data``. Earlier, the full test
+inside ``vsw_afifo`` driving the header FIFO's write enable held it to 118 to
+148 MHz (runs/parse-ooc.md). The formatter meets its 120 and 100 MHz targets.
 
 Verification
 ------------

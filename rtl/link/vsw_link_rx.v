@@ -113,6 +113,9 @@ module vsw_link_rx #(
     reg        head_tlp;
     reg        head_rr;
     reg        head_dllp;
+    // next state after a header, and whether a TLP has two DWs after DW0
+    reg  [2:0] head_state;
+    reg        in_len_two;
 
     // sequence state, retained
     // The domain reset reaches the retained writes through live, a flop it
@@ -175,6 +178,8 @@ module vsw_link_rx #(
             head_tlp  <= 1'b0;
             head_rr   <= 1'b0;
             head_dllp <= 1'b0;
+            head_state <= S_HUNT;
+            in_len_two <= 1'b0;
             in_tlp_dws_less1 <= 11'd0;
             in_bad_length    <= 1'b0;
             in_class         <= 2'd0;
@@ -188,6 +193,10 @@ module vsw_link_rx #(
             head_tlp  <= head_type == `VSW_FT_TLP;
             head_rr   <= head_type == `VSW_FT_REGREQ && SOC != 0;
             head_dllp <= head_type == `VSW_FT_DLLP;
+            head_state <= head_type == `VSW_FT_TLP ? S_DW0 :
+                          head_type == `VSW_FT_REGREQ && SOC != 0 ? S_BODY :
+                          head_type == `VSW_FT_DLLP ? S_CRC : S_HUNT;
+            in_len_two <= dw0_dws_less1 == 11'd2;
             in_tlp_dws_less1 <= dw0_dws_less1;
             in_bad_length    <= dw0_bad;
             in_class         <= dw0_class;
@@ -200,6 +209,9 @@ module vsw_link_rx #(
     reg [2:0]  state;
     reg [1:0]  kind;
     reg [10:0] remaining;
+    // remaining == 1 and remaining == 2, kept as flops for the frame end
+    reg        remaining_one;
+    reg        remaining_two;
     reg        delivering;
     reg        in_seq;
     reg        dup;
@@ -263,6 +275,8 @@ module vsw_link_rx #(
             state          <= S_HUNT;
             kind           <= K_TLP;
             remaining      <= 11'd0;
+            remaining_one  <= 1'b0;
+            remaining_two  <= 1'b0;
             delivering     <= 1'b0;
             in_seq         <= 1'b0;
             dup            <= 1'b0;
@@ -401,7 +415,6 @@ module vsw_link_rx #(
                     fin_bad <= 1'b1;
                 delivering <= 1'b0;
                 state      <= S_HUNT;
-                hunt_count <= {HUNT_LIMIT_LOG2{1'b0}};
             end else begin
                 // The word after a bad CRC is hunted. A bad verdict only comes
                 // in S_HEAD, so it is kept out of every other state's enables.
@@ -410,20 +423,16 @@ module vsw_link_rx #(
                         state <= S_HEAD;
                     else
                         state <= S_HUNT;
-                    hunt_count <= {{(HUNT_LIMIT_LOG2-1){1'b0}}, in_valid && !in_zero};
-                    crc        <= 32'hFFFFFFFF;
+                    crc <= 32'hFFFFFFFF;
                 end
 
                 if (in_valid) case (state)
                 S_HUNT: begin
-                    crc        <= 32'hFFFFFFFF;
-                    hunt_count <= hunt_count + 1'b1;
+                    crc <= 32'hFFFFFFFF;
                     if (&hunt_count)
                         framing_lost <= 1'b1;
-                    if (in_zero) begin
-                        state      <= S_HEAD;
-                        hunt_count <= {HUNT_LIMIT_LOG2{1'b0}};
-                    end
+                    if (in_zero)
+                        state <= S_HEAD;
                 end
 
                 S_HEAD: if (!in_zero && !check_bad) begin
@@ -432,23 +441,22 @@ module vsw_link_rx #(
                     head_word <= in_word[28:0];
                     in_seq    <= seq_match;
                     dup       <= seq_dup;
+                    state     <= head_state;
                     if (head_tlp) begin
                         kind       <= K_TLP;
-                        state      <= S_DW0;
                         delivering <= seq_match;
                         rxs_valid  <= seq_match;
                         rxs_sop    <= seq_match;
                     end else if (head_rr) begin
-                        kind       <= K_REGREQ;
-                        state      <= S_BODY;
-                        remaining  <= 11'd2;
-                        delivering <= 1'b0;
+                        kind          <= K_REGREQ;
+                        remaining     <= 11'd2;
+                        remaining_one <= 1'b0;
+                        remaining_two <= 1'b1;
+                        delivering    <= 1'b0;
                     end else if (head_dllp) begin
                         kind       <= K_DLLP;
-                        state      <= S_CRC;
                         delivering <= 1'b0;
                     end else begin
-                        state            <= S_HUNT;
                         ev_framing_error <= 1'b1;
                     end
                 end
@@ -456,6 +464,8 @@ module vsw_link_rx #(
                 S_DW0: begin
                     crc           <= crc_step;
                     remaining     <= in_tlp_dws_less1;
+                    remaining_one <= 1'b0;
+                    remaining_two <= in_len_two;
                     frame_class   <= in_class;
                     frame_data_cr <= in_data_cr;
                     if (in_bad_length) begin
@@ -473,11 +483,13 @@ module vsw_link_rx #(
 
                 S_BODY: begin
                     crc       <= crc_step;
-                    remaining <= remaining - 11'd1;
-                    rxs_valid <= delivering;
-                    if (remaining == 11'd2)
+                    remaining     <= remaining - 11'd1;
+                    remaining_one <= remaining_two;
+                    remaining_two <= remaining == 11'd3;
+                    rxs_valid     <= delivering;
+                    if (remaining_two)
                         rr_word1 <= {in_word[31:24], in_word[19:0]};
-                    if (remaining == 11'd1) begin
+                    if (remaining_one) begin
                         rr_word2 <= in_word;
                         rxs_eop  <= delivering;
                         state    <= S_CRC;
@@ -492,6 +504,13 @@ module vsw_link_rx #(
                 end
                 endcase
             end
+
+            // Hunt length. The count is zero whenever the receiver is not
+            // hunting, so only an idle word or a stop clears it.
+            if (!link_up || freeze || (in_valid && in_zero))
+                hunt_count <= {HUNT_LIMIT_LOG2{1'b0}};
+            else if (in_valid && (state == S_HUNT || check_bad))
+                hunt_count <= hunt_count + 1'b1;
 
             // error rate over a window of words
             if (in_valid) begin

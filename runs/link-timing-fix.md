@@ -147,3 +147,144 @@ and the lost frames fell into such a gap.
 - The drop of an ACK that meets a purge has no directed test.
 - `tb_link.v` accepts gaps after a restart, as shown by the sequence-match
   fault above. That check was not tightened.
+
+## Whole-device word clocks
+
+The first routed whole-device run at grade 8 (static placement, netlist of
+commit 89dce0b) missed on both receive word clocks: `host_rxc` 100.4 MHz and
+`soc_rxc` 94.4 MHz against 120 MHz, with `soc_txc` at 120.1 MHz. Each path lost
+about 40 % against its out-of-context figure, so the out-of-context aim for the
+word clocks became 200 MHz at speed 8 and 170 MHz at speed 7. The worst routed
+paths were these:
+
+    soc_rxc  10.6 ns: receive-domain reset -> header_fifo full logic -> 5.47 ns of routing -> header_fifo.storage WRE
+    host_rxc  9.96 ns: receiver.in_word -> about nine LUT levels -> receiver.seq_match -> receiver.nak_event
+    soc_txc   8.33 ns: transmitter.next_seq -> eleven LUT levels -> transmitter.ack_s1
+
+Run: as above, but `--freq 200` at speed 8 and `--freq 170` at speed 7, seeds
+1 and 2. "Before" is the RTL of commit 69812c3, "after" that of the commit
+that adds this section.
+
+### Cause and fix
+
+The reset net reached the enables in three places. `vsw_afifo` ORed each
+side's own reset into `wr_full` and `rd_empty`, the PHY ORed `rx_rst` into
+`rx_freeze`, and the receiver gated its retained writes with `!rst`. The own
+reset already presets the other-side flag inside the FIFO, so the FIFO term
+went without any change in behaviour. `rx_freeze` now takes the reset through
+a flop that it presets, and the receiver gates retained writes with a flop
+(`live`) that `rx_rst` clears. Both stay high one cycle after the reset.
+
+On the receive side the CRC word is compared with the running CRC into four
+flops (good and nullified, per half), and the verdict is one LUT from them in
+the next cycle. The strobe to the parser keeps its timing. A header that comes
+one or two cycles after a stepping frame's CRC word is compared as if the step
+happens and poisoned if it does not, which now covers register requests as
+well. NAK requests act a cycle late. The CRC register is reset wherever a
+header can follow, so the header needs no second CRC tree. The consumed-credit
+counters have one adder per class, enabled by a flop per class. The end of the
+frame body, the error window and the hunt count come from flops or simpler
+enables. The parser's `rxs_accept` is one LUT from flops (`accept_ready`).
+
+On the transmit side the path from `next_seq` into the ACK pipeline was the
+count of unacknowledged frames and the fit compare behind it, two carry chains
+in one cycle. `outstanding` (frames sent and not acknowledged) is now a
+register. It can miss the frame of the last cycle, so the room limits are
+tested one lower and the ACK fit test can only get stricter, for an ACK that
+cannot exist yet. The side channel registers both ring differences before its
+pick, and its count is then three cycles old, inside the four entries of
+margin.
+
+### Results
+
+| Unit | Clock | s8 before | s8 after | s7 before | s7 after |
+|---|---|---|---|---|---|
+| vsw_link host | `rx_clk` | 178.6 (186.7) | 177.8 (186.8) | 159.6 (161.7) | 154.1 (160.2) |
+| vsw_link host | `tx_clk` | 172.9 (165.2) | 175.0 (174.7) | 148.0 (147.9) | 149.0 (147.9) |
+| vsw_link host | `core_clk` | 240.8 (225.8) | 233.1 (212.8) | 199.4 (188.8) | 209.4 (203.7) |
+| vsw_link SoC | `rx_clk` | 167.0 (159.3) | 174.9 (192.0) | 135.8 (150.0) | 150.7 (164.4) |
+| vsw_link SoC | `tx_clk` | 162.2 (158.7) | 169.0 (173.3) | 139.3 (142.2) | 146.2 (149.5) |
+| vsw_link SoC | `core_clk` | 214.5 (220.0) | 204.5 (201.2) | 179.3 (188.5) | 203.7 (190.5) |
+| vsw_parser | `rx_clk` | 206.8 (212.6) | 187.1 (183.4) | 181.6 (186.9) | 168.2 (169.3) |
+| vsw_parser | `core_clk` | 218.2 (234.7) | 207.5 (203.8) | 196.4 (186.9) | 175.8 (185.6) |
+
+MHz after routing, seed 1 with seed 2 in parentheses. The named paths are
+gone from the reports. The worst `rx_clk` paths now run inside the receive
+frame state machine (six or seven LUTs, 4.2 to 4.9 ns of routing), for example
+at SoC speed 7, seed 1:
+
+    1.71 ns logic, 4.93 ns routing   (rx_clk, 150.65 MHz)
+
+The worst `tx_clk` paths start at the TX FIFO's block RAM output, whose
+clock-to-out alone is 4.26 ns at speed 8 and 5.05 ns at speed 7:
+
+    clk-to-q 5.05 5.05 Source tx_fifo.storage.0.0.DOB16
+    5.25 ns logic, 1.55 ns routing
+
+The parser's own logic is unchanged apart from `accept_ready`, yet its
+`rx_clk` fell by 9 to 14 % on both seeds. Its worst path is the DW capture
+after `last_data`, which is not new logic, so we put this down to placement,
+but two seeds do not show that.
+
+| Unit | LUT4 before | LUT4 after | FF before | FF after | CCU2C after | EBR | LUT RAM |
+|---|---|---|---|---|---|---|---|
+| vsw_link host | 2,785 | 2,719 | 1,987 | 2,005 | 283 | 3 | 39 |
+| vsw_link SoC | 3,580 | 3,477 | 2,564 | 2,605 | 351 | 5 | 78 |
+| vsw_parser | 802 | 797 | 929 | 930 | 86 | 2 | 76 |
+
+### Tests and planted faults
+
+`python3 -m pytest -q tests/unit/link tests/unit/parse tests/unit/phy` gave
+44 passed on the final RTL. Faults were planted in copies of the tree:
+
+| Fault | Test | Result |
+|---|---|---|
+| header after a good TLP compared without the pending step (`check_advance` left out of `seq_ahead_one`) | `test_minimum_size_stream_at_full_rate`, `test_back_to_back[host_lossy]` | both fail, host_lossy with "frames missing at the end: A to B 173 of 173" |
+| header-lost term left out of `accept_ready` | `tests/unit/parse` | `full_fifo_refuses_frame` fails (1 of 11 cocotb tests, `soc_g7`) |
+| frame-lost term left out of `accept_ready`, header-written branch | `tests/unit/parse` | 5 passed, not caught |
+| frame-lost term left out of `accept_ready`, header-write branch | `tests/unit/parse` | 5 passed, not caught |
+
+The first of the two that were not caught is masked by timing. The link's
+strobe always comes in the first cycle of `hdr_written`, where
+`accept_ready` was loaded by the other branch, which still tests
+`frame_lost`. The second shows a gap: no parser test fills the payload FIFO
+before the header FIFO, so a frame lost to a full payload FIFO is never
+refused in a test.
+
+### PHY
+
+The PHY cannot be placed out of context, so it was timed with
+`tests/unit/phy/pin_run.sh` on the real pins (seeds 1 and 2). Its only change
+is the `rx_freeze` flop.
+
+| Clock | s8 before | s8 after, link 0 | s8 after, link 1 | s7 before | s7 after, link 0 | s7 after, link 1 |
+|---|---|---|---|---|---|---|
+| `rx_clk` | 198.5, 191.5 | 182.3 (184.0) | 180.3 (185.6) | 158.5, 159.2 | 161.5 (161.4) | 166.8 (159.0) |
+| `tx_clk` | 248.0, 281.1 | 269.0 (279.6) | 271.7 (268.0) | 223.3, 236.9 | 243.7 (243.8) | 230.8 (224.2) |
+
+The "before" figures are the two links of runs/phy-pins-and-timing.md, seed 1
+only. The receive word clock lost about 7 % at speed 8 and gained about 2 % at
+speed 7, with one flop added, which is within the spread between seeds.
+
+### Not met or not checked
+
+- No word clock reaches the new aims. `rx_clk` is 175 to 192 MHz at speed 8
+  and 150 to 169 MHz at speed 7 across the link, parser and PHY, against 200
+  and 170 MHz. The remaining receive paths are the frame state machine's
+  next-state and load enables, six or seven LUTs deep with about three
+  quarters of the delay in routing. We did not find a split of that logic
+  that synthesis kept at four levels.
+- `tx_clk` is held under 180 MHz at speed 8 and 150 MHz at speed 7 by the
+  block RAM clock-to-out of the TX FIFO and the replay rings. The EBR output
+  register (`REGMODE`) is not inferred by yosys, and adding a read stage
+  changes the prefetch and the transmit latency, so it was not tried.
+- Seed to seed, the same netlist moves by up to 10 % (host `rx_clk` 154.1
+  and 160.2 MHz at speed 7), and two seeds cannot separate that from the
+  effect of a change. No whole-device run was made on the new RTL.
+- The receive path keeps its latency. The NAK leaves two cycles later than
+  before, and received ACK and FC frames and register requests reach their
+  FIFOs a cycle later, none of which is on the host read path.
+- The link replay model (`model/murphi/link_replay.m`) was not changed or
+  rerun. It treats a frame as received in one step and a NAK or ACK as sent
+  at any later time, so the later NAK and the poisoning of a header compared
+  ahead of a refused step (the model's lost frame) are within it.
