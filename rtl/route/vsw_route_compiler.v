@@ -369,7 +369,10 @@ module vsw_route_compiler (
 
     wire [7:0]   cr_lo   = claim_reg[33:26];
     wire [7:0]   cr_hi   = claim_reg[25:18];
-    wire         paint_idle = !read_valid && !claim_valid && !range_valid;
+    reg          link_hit;
+    reg  [7:0]   link_bus;
+    reg  [26:0]  link_entry;
+    wire         paint_idle = !read_valid && !claim_valid && !range_valid && !link_hit;
 
     // one painter cell per bus of the group
     genvar g;
@@ -746,6 +749,9 @@ module vsw_route_compiler (
             bm_we       <= 1'b0;
             bm_addr     <= 8'd0;
             bm_data     <= 40'd0;
+            link_hit    <= 1'b0;
+            link_bus    <= 8'd0;
+            link_entry  <= 27'd0;
         end else begin
             bm_we       <= 1'b0;
             paint_reset <= 1'b0;
@@ -773,11 +779,16 @@ module vsw_route_compiler (
                 if (paint_hit[c])
                     own_sec[c] <= range_lo[c];
 
-            // a DP's link entry is final once it takes its own secondary bus
-            if (!range_code[9] && |(paint_hit & range_lo)) begin
+            // A DP's link entry is final once it takes its own secondary bus.
+            // The hit is registered before the write, because the owner
+            // compare and the bus-map write select do not fit one cycle.
+            link_hit   <= !range_code[9] && |(paint_hit & range_lo);
+            link_bus   <= range_lo_bus;
+            link_entry <= {range_link, range_code[8:0]};
+            if (link_hit) begin
                 bm_we   <= 1'b1;
-                bm_addr <= range_lo_bus;
-                bm_data <= {11'd0, range_link, range_code[8:0], 2'd2};
+                bm_addr <= link_bus;
+                bm_data <= {11'd0, link_entry, 2'd2};
             end
 
             if (bus_loop && !paint_feed && paint_idle && !paint_reset && !out_loop &&
