@@ -115,6 +115,7 @@ written, header lost and frame lost flags, and the payload FIFO's full flag),
 because it enters the link layer's sequence logic in the same cycle. The test
 ``full_fifo_refuses_frame`` stalls the core until the header FIFO fills and
 checks that the refused frames come through when they are sent again.
+``full_payload_fifo_refuses_frame`` does the same for the payload FIFO.
 
 Throughput
 ~~~~~~~~~~
@@ -268,6 +269,9 @@ the host flavour at grade 8 clocks, and the formatter for both links.
      - consumed credits per class against the model's ``credits()``
    * - non_tlp_frames_ignored, full_fifo_refuses_frame
      - other frame types leave no trace, refused frames are replayed
+   * - full_payload_fifo_refuses_frame
+     - 256-byte writes with only the payload side stalled, so the payload FIFO
+       fills first, and the refused frames come through when replayed
    * - frames_cut_by_the_link
      - frames ended by ``rxs_bad`` before their last DW, also on the next
        frame's header cycle

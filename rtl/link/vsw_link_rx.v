@@ -242,7 +242,7 @@ module vsw_link_rx #(
     reg        st_good;
     reg        st_bad;
     reg [2:0]  st_tlp_class;
-    integer    c;
+    integer    n;
     reg [8:0]  st_data_cr;
     reg        poisoned;
 
@@ -375,9 +375,9 @@ module vsw_link_rx #(
             // verdict
             st_good       <= check_good && check_tlp && check_delivering && !check_poisoned;
             st_tlp_in_seq <= check_good && check_tlp && check_delivering && !check_poisoned;
-            for (c = 0; c < 3; c = c + 1)
-                st_tlp_class[c] <= check_good && check_tlp && check_delivering && !check_poisoned &&
-                                   {30'd0, frame_class} == c;
+            for (n = 0; n < 3; n = n + 1)
+                st_tlp_class[n] <= check_good && check_tlp && check_delivering && !check_poisoned &&
+                                   {30'd0, frame_class} == n;
             st_rr         <= check_good && check_rr;
             st_bad        <= fin_bad ||
                              (check_delivering && (check_bad || check_null || (check_good && check_poisoned)));
@@ -534,6 +534,7 @@ module vsw_link_rx #(
     reg [7:0]  consumed_hdr  [0:2];
     reg [11:0] consumed_data [0:2];
     reg        down_seen;
+    integer    c;
 
     always @(posedge clk or posedge dl_rst)
         if (dl_rst) begin

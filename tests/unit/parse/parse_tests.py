@@ -497,6 +497,44 @@ async def full_fifo_refuses_frame(dut):
 
 
 @cocotb.test()
+async def full_payload_fifo_refuses_frame(dut):
+    """With only the payload side stalled, 256-byte writes fill the payload FIFO. The
+    core starts reading while the first frame to find it full is still arriving, so
+    that frame is refused although its last words fit, and it goes through when the
+    link replays it."""
+    rng = random.Random(16)
+    bench = Bench(dut)
+    await bench.start(ready_prob=1.0)
+    bench.pay_prob = 0.0
+    writes = [Tlp.mwr(0x8000_0000 + 0x100 * n, [rng.getrandbits(32) for _ in range(64)], 0x0100)
+              for n in range(20)]
+    sides = [side(rng) for _ in writes]
+    for tlp, sd in zip(writes, sides):
+        bench.frame(tlp, strobe_delay=2, gap=2, **sd)
+
+    async def open_payload_late():
+        while not int(dut.pay_full.value):
+            await RisingEdge(dut.rx_clk)
+        await ClockCycles(dut.rx_clk, 8)
+        bench.pay_prob = 1.0
+
+    cocotb.start_soon(open_payload_late())
+    await bench.play()
+    await ClockCycles(dut.rx_clk, 20)
+    assert len(bench.accepts) == 20
+    refused = [n for n, a in enumerate(bench.accepts) if not a]
+    assert refused == [16], f"refused frames {refused}"
+    assert bench.lost == 1 and bench.done == 19
+    bench.sent[16].good = False
+    await bench.drain(800)
+    bench.frame(writes[16], strobe_delay=2, gap=2, **sides[16])
+    await bench.play()
+    await bench.drain(800)
+    bench.check()
+    assert bench.accepts[20]
+
+
+@cocotb.test()
 async def frames_cut_by_the_link(dut):
     """A frame that the link layer ends with rxs_bad before its last DW is rolled back,
     also when the bad strobe shares a cycle with the next frame header."""

@@ -28,6 +28,7 @@ ALL_TESTS = [
     "credits_by_class",
     "non_tlp_frames_ignored",
     "full_fifo_refuses_frame",
+    "full_payload_fifo_refuses_frame",
     "frames_cut_by_the_link",
 ]
 

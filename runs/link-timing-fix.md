@@ -199,21 +199,24 @@ margin.
 
 | Unit | Clock | s8 before | s8 after | s7 before | s7 after |
 |---|---|---|---|---|---|
-| vsw_link host | `rx_clk` | 178.6 (186.7) | 177.8 (186.8) | 159.6 (161.7) | 154.1 (160.2) |
-| vsw_link host | `tx_clk` | 172.9 (165.2) | 175.0 (174.7) | 148.0 (147.9) | 149.0 (147.9) |
-| vsw_link host | `core_clk` | 240.8 (225.8) | 233.1 (212.8) | 199.4 (188.8) | 209.4 (203.7) |
-| vsw_link SoC | `rx_clk` | 167.0 (159.3) | 174.9 (192.0) | 135.8 (150.0) | 150.7 (164.4) |
-| vsw_link SoC | `tx_clk` | 162.2 (158.7) | 169.0 (173.3) | 139.3 (142.2) | 146.2 (149.5) |
-| vsw_link SoC | `core_clk` | 214.5 (220.0) | 204.5 (201.2) | 179.3 (188.5) | 203.7 (190.5) |
+| vsw_link host | `rx_clk` | 178.6 (186.7) | 179.7 (185.4) | 159.6 (161.7) | 158.9 (163.6) |
+| vsw_link host | `tx_clk` | 172.9 (165.2) | 178.6 (172.8) | 148.0 (147.9) | 153.3 (148.1) |
+| vsw_link host | `core_clk` | 240.8 (225.8) | 223.8 (208.0) | 199.4 (188.8) | 177.2 (180.5) |
+| vsw_link SoC | `rx_clk` | 167.0 (159.3) | 174.8 (179.4) | 135.8 (150.0) | 156.7 (146.8) |
+| vsw_link SoC | `tx_clk` | 162.2 (158.7) | 159.8 (174.7) | 139.3 (142.2) | 147.1 (149.4) |
+| vsw_link SoC | `core_clk` | 214.5 (220.0) | 208.4 (229.5) | 179.3 (188.5) | 193.7 (174.1) |
 | vsw_parser | `rx_clk` | 206.8 (212.6) | 187.1 (183.4) | 181.6 (186.9) | 168.2 (169.3) |
 | vsw_parser | `core_clk` | 218.2 (234.7) | 207.5 (203.8) | 196.4 (186.9) | 175.8 (185.6) |
 
 MHz after routing, seed 1 with seed 2 in parentheses. The named paths are
-gone from the reports. The worst `rx_clk` paths now run inside the receive
+gone from the reports. The build before the last one differed only in a
+loop index that yosys had reported with multiple drivers, and it gave, for
+example, SoC `rx_clk` 192.0 MHz instead of 179.4 MHz at speed 8, seed 2, and
+host `rx_clk` 154.1 instead of 158.9 MHz at speed 7, seed 1. The worst `rx_clk` paths now run inside the receive
 frame state machine (six or seven LUTs, 4.2 to 4.9 ns of routing), for example
 at SoC speed 7, seed 1:
 
-    1.71 ns logic, 4.93 ns routing   (rx_clk, 150.65 MHz)
+    1.71 ns logic, 4.93 ns routing   (rx_clk, 150.65 MHz, the build before the last)
 
 The worst `tx_clk` paths start at the TX FIFO's block RAM output, whose
 clock-to-out alone is 4.26 ns at speed 8 and 5.05 ns at speed 7:
@@ -228,14 +231,15 @@ but two seeds do not show that.
 
 | Unit | LUT4 before | LUT4 after | FF before | FF after | CCU2C after | EBR | LUT RAM |
 |---|---|---|---|---|---|---|---|
-| vsw_link host | 2,785 | 2,719 | 1,987 | 2,005 | 283 | 3 | 39 |
+| vsw_link host | 2,785 | 2,714 | 1,987 | 2,005 | 283 | 3 | 39 |
 | vsw_link SoC | 3,580 | 3,477 | 2,564 | 2,605 | 351 | 5 | 78 |
 | vsw_parser | 802 | 797 | 929 | 930 | 86 | 2 | 76 |
 
 ### Tests and planted faults
 
 `python3 -m pytest -q tests/unit/link tests/unit/parse tests/unit/phy` gave
-44 passed on the final RTL. Faults were planted in copies of the tree:
+44 passed on the final RTL (the parser test below was added afterwards and
+the parser set rerun). Faults were planted in copies of the tree:
 
 | Fault | Test | Result |
 |---|---|---|
@@ -243,13 +247,16 @@ but two seeds do not show that.
 | header-lost term left out of `accept_ready` | `tests/unit/parse` | `full_fifo_refuses_frame` fails (1 of 11 cocotb tests, `soc_g7`) |
 | frame-lost term left out of `accept_ready`, header-written branch | `tests/unit/parse` | 5 passed, not caught |
 | frame-lost term left out of `accept_ready`, header-write branch | `tests/unit/parse` | 5 passed, not caught |
+| the same, after `full_payload_fifo_refuses_frame` was added | `tests/unit/parse` | that test fails (`soc_g7`) |
 
-The first of the two that were not caught is masked by timing. The link's
-strobe always comes in the first cycle of `hdr_written`, where
-`accept_ready` was loaded by the other branch, which still tests
-`frame_lost`. The second shows a gap: no parser test fills the payload FIFO
-before the header FIFO, so a frame lost to a full payload FIFO is never
-refused in a test.
+The first fault that was not caught is masked by timing. The link's strobe
+always comes in the first cycle of `hdr_written`, where `accept_ready` was
+loaded by the other branch, which still tests `frame_lost`. The second showed
+a gap: no parser test filled the payload FIFO before the header FIFO. The new
+test `full_payload_fifo_refuses_frame` stalls only the payload side, opens it
+while the first refused frame is still arriving, and expects exactly that
+frame to be refused and replayed. It passes on the final RTL
+(`python3 -m pytest -q tests/unit/parse`, 5 passed) and fails with the fault.
 
 ### PHY
 
@@ -268,19 +275,19 @@ speed 7, with one flop added, which is within the spread between seeds.
 
 ### Not met or not checked
 
-- No word clock reaches the new aims. `rx_clk` is 175 to 192 MHz at speed 8
-  and 150 to 169 MHz at speed 7 across the link, parser and PHY, against 200
+- No word clock reaches the new aims. `rx_clk` is 175 to 187 MHz at speed 8
+  and 147 to 169 MHz at speed 7 across the link, parser and PHY, against 200
   and 170 MHz. The remaining receive paths are the frame state machine's
   next-state and load enables, six or seven LUTs deep with about three
   quarters of the delay in routing. We did not find a split of that logic
   that synthesis kept at four levels.
-- `tx_clk` is held under 180 MHz at speed 8 and 150 MHz at speed 7 by the
+- `tx_clk` is held under 180 MHz at speed 8 and near 150 MHz at speed 7 by the
   block RAM clock-to-out of the TX FIFO and the replay rings. The EBR output
   register (`REGMODE`) is not inferred by yosys, and adding a read stage
   changes the prefetch and the transmit latency, so it was not tried.
-- Seed to seed, the same netlist moves by up to 10 % (host `rx_clk` 154.1
-  and 160.2 MHz at speed 7), and two seeds cannot separate that from the
-  effect of a change. No whole-device run was made on the new RTL.
+- Seed to seed, and between netlists with the same logic, the figures move
+  by up to 10 %, and two seeds cannot separate that from the effect of a
+  change. No whole-device run was made on the new RTL.
 - The receive path keeps its latency. The NAK leaves two cycles later than
   before, and received ACK and FC frames and register requests reach their
   FIFOs a cycle later, none of which is on the host read path.
