@@ -1,9 +1,9 @@
 // Receive side of the link layer. Frames are found by their header word and
 // the TLP length, checked with CRC-32 and passed on as they arrive, and the
 // verdict follows as a good or bad strobe. The CRC word is compared into
-// registers, the verdict acts a cycle later and the parser answers a cycle
-// after that, so every decision starts from flops. After a bad CRC or a broken
-// header we hunt for an idle word. The expected sequence number and the
+// flops, the verdict acts a cycle later and the parser answers a cycle after
+// that, so the compare, the verdict and the sequence step sit in different
+// cycles. After a bad CRC or a broken header we hunt for an idle word. The expected sequence number and the
 // consumed-credit counts are retained state, cleared only by dl_rst and never
 // written during freeze.
 
@@ -127,6 +127,7 @@ module vsw_link_rx #(
     // after its CRC word, when the parser has answered, but the next header
     // can arrive one or two cycles after the CRC. Such a header is compared
     // as if the step will happen, and the frame is poisoned if it does not.
+
     // The CRC word is compared in two halves into flops, and the verdict is
     // one LUT from them in the next cycle. A single registered verdict put the
     // 64-input compare and the state terms in one cycle, six LUT levels deep.
