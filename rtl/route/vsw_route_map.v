@@ -76,20 +76,37 @@ module vsw_route_map (
         end
     end
 
-    // L1 nodes, both banks, one block RAM copy per pipeline. The root count
-    // addresses it directly, so the node arrives with the same timing as from
-    // a registered address into distributed RAM.
-    wire [5:0]   dn_l1_addr;
-    wire [5:0]   up_l1_addr;
+    // L1 nodes, both banks, one block RAM copy per pipeline. The root
+    // compares address it directly, so the node arrives with the same timing
+    // as from a registered address into distributed RAM. Node q sits at the
+    // code of q: bit b of the code flips where the count passes a threshold
+    // in mask b, and the code walks 29 distinct values with at most four
+    // flips per bit.
+    localparam [255:0] L1_CODE = {32'h00400080, 32'h00804040, 32'h00102020, 32'h08081010,
+                                  32'h04040808, 32'h02020404, 32'h01010202, 32'h00208101};
+
+    function [7:0] l1_code_of(input [4:0] node);
+        reg [31:0] below;
+        integer    b;
+        begin
+            below = (32'd1 << node) - 32'd1;
+            for (b = 0; b < 8; b = b + 1)
+                l1_code_of[b] = ^(below & L1_CODE[b * 32 +: 32]);
+        end
+    endfunction
+
+    wire [8:0]   l1_waddr = {wr_bank, l1_code_of(l1_addr)};
+    wire [8:0]   dn_l1_addr;
+    wire [8:0]   up_l1_addr;
     wire [131:0] dn_l1_data;
     wire [131:0] up_l1_data;
 
-    vsw_route_sdp #(.WIDTH(132), .ADDR_W(6)) down_level1 (
-        .clk(clk), .we(l1_we), .waddr({wr_bank, l1_addr}), .wdata(l1_data),
+    vsw_route_sdp #(.WIDTH(132), .ADDR_W(9)) down_level1 (
+        .clk(clk), .we(l1_we), .waddr(l1_waddr), .wdata(l1_data),
         .raddr(dn_l1_addr), .rdata(dn_l1_data));
 
-    vsw_route_sdp #(.WIDTH(132), .ADDR_W(6)) up_level1 (
-        .clk(clk), .we(l1_we), .waddr({wr_bank, l1_addr}), .wdata(l1_data),
+    vsw_route_sdp #(.WIDTH(132), .ADDR_W(9)) up_level1 (
+        .clk(clk), .we(l1_we), .waddr(l1_waddr), .wdata(l1_data),
         .raddr(up_l1_addr), .rdata(up_l1_data));
 
     // Both banks share each block RAM, the bank on top of the address. Port A
@@ -180,7 +197,7 @@ module vsw_route_map (
     wire [1:0] dn_busy, up_busy;
     assign bank_busy = dn_busy | up_busy;
 
-    vsw_route_walk down_walk (
+    vsw_route_walk #(.L1_CODE(L1_CODE)) down_walk (
         .clk(clk), .rst(rst),
         .in_valid(dn_valid), .in_key(dn_key), .in_bus(dn_bus), .in_aux({4'd0, dn_dev}),
         .bank_now(active_bank), .map_now(map_valid), .root(root_live),
@@ -193,7 +210,7 @@ module vsw_route_map (
         .out_valid(dn_out_valid), .out_map_valid(dn_out_map_valid),
         .out_label(dn_out_label), .out_bm(dn_out_bm));
 
-    vsw_route_walk up_walk (
+    vsw_route_walk #(.L1_CODE(L1_CODE)) up_walk (
         .clk(clk), .rst(rst),
         .in_valid(up_valid), .in_key(up_key), .in_bus(up_bus), .in_aux(up_port),
         .bank_now(active_bank), .map_now(map_valid), .root(root_live),

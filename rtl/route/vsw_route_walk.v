@@ -3,7 +3,9 @@
 // keeps the bank it entered with, so a flip never splits one lookup.
 `include "vsw_defs.vh"
 
-module vsw_route_walk (
+module vsw_route_walk #(
+    parameter [255:0] L1_CODE = 256'd0
+) (
     input  wire          clk,
     input  wire          rst,
 
@@ -15,7 +17,7 @@ module vsw_route_walk (
     input  wire          map_now,
     input  wire [1231:0] root,
 
-    output wire [5:0]    l1_addr,
+    output wire [8:0]    l1_addr,
     input  wire [131:0]  l1_data,
     // block RAM addresses carry the bank on top; each is in use when its valid is
     output wire [7:0]    l2_addr,
@@ -83,10 +85,19 @@ module vsw_route_walk (
     reg  [39:0]  s4_bm,    s5_bm,    s6_bm;
     reg  [274:0] s6_leaf;
 
-    // L1, three keys. The block RAM is addressed from the root count before
-    // edge 1 and its output registered at edge 2, so the compare starts from
-    // flip-flops.
-    assign l1_addr = {bank_now, root_count};
+    // L1, three keys. The block RAM is addressed from the root compares
+    // before edge 1 and its output registered at edge 2, so the compare
+    // starts from flip-flops. The address is not the binary root count but
+    // an 8-bit code in which every bit is the XOR of at most four root hits
+    // (L1_CODE, one 32-bit mask per bit), so it takes one LUT level.
+    reg  [7:0] l1_code;
+    integer    b;
+
+    always @(*)
+        for (b = 0; b < 8; b = b + 1)
+            l1_code[b] = ^(root_hits & L1_CODE[b * 32 +: 32]);
+
+    assign l1_addr = {bank_now, l1_code};
     reg [1:0] l1_count;
     always @(*) begin
         l1_count = 2'd0;
