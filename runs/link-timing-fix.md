@@ -239,7 +239,11 @@ but two seeds do not show that.
 
 `python3 -m pytest -q tests/unit/link tests/unit/parse tests/unit/phy` gave
 44 passed on the final RTL (the parser test below was added afterwards and
-the parser set rerun). Faults were planted in copies of the tree:
+the parser set rerun). For the other users of `vsw_afifo`, `python3 -m pytest
+-q -n 2 tests/unit/trace tests/unit/regs tests/unit/tracker tests/unit/config
+tests/cdc` gave 27 passed, run in a copy of the working tree. The top-level
+smoke test (`tests/top/test_top.py`, 90 MHz core) passed on a clean export of
+the commit before this record was finished (378 s). Faults were planted in copies of the tree:
 
 | Fault | Test | Result |
 |---|---|---|
