@@ -60,8 +60,8 @@ Receive
 
 The receiver registers each word and runs one state machine over it: hunt,
 header, DW0, body and CRC. Every DW of a frame passes through the CRC update.
-The CRC word is compared with the running CRC into three verdict flops, and
-the verdict acts in the next cycle:
+Each half of the CRC word is compared with the running CRC and with its
+inverse into flops, and the verdict is taken from them in the next cycle:
 
 * good, when the word equals the inverted CRC,
 * nullified, when it equals the CRC itself,

@@ -272,9 +272,10 @@ therefore raise ``rx_freeze`` first, hold it for 4 cycles with ``rx_link_up``
 and ``rx_word_valid`` low, and only then request the domain reset. ``rx_freeze``
 stays high for as long as ``rx_rst`` and one cycle after it, because the reset
 reaches it through a flop that the reset presets rather than as a net, which
-keeps the reset tree out of the link layer's enables. The link layer must not write retained
-receive state (sequence numbers, ACK state, the FIFO's write side) while
-``rx_freeze`` is 1, and those registers must not be reset by ``rx_rst``. On a
+keeps the reset tree out of the link layer's enables. The link layer must not
+write retained receive state (sequence numbers, ACK state, the FIFO's write
+side) while ``rx_freeze`` is 1, and those registers must not be reset by
+``rx_rst``. On a
 clock loss the reset is asserted at once, which is safe because nothing is
 clocked.
 
