@@ -275,9 +275,8 @@ reaches it through a flop that the reset presets rather than as a net, which
 keeps the reset tree out of the link layer's enables. The link layer must not
 write retained receive state (sequence numbers, ACK state, the FIFO's write
 side) while ``rx_freeze`` is 1, and those registers must not be reset by
-``rx_rst``. On a
-clock loss the reset is asserted at once, which is safe because nothing is
-clocked.
+``rx_rst``. On a clock loss the reset is asserted at once, which is safe
+because nothing is clocked.
 
 The transmit domain reset ``tx_rst`` comes from ``ref_rst`` and the transmit PLL's
 lock. A training retrain never resets the transmitter, it only changes what the
