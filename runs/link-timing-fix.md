@@ -242,8 +242,9 @@ but two seeds do not show that.
 the parser set rerun). For the other users of `vsw_afifo`, `python3 -m pytest
 -q -n 2 tests/unit/trace tests/unit/regs tests/unit/tracker tests/unit/config
 tests/cdc` gave 27 passed, run in a copy of the working tree. The top-level
-smoke test (`tests/top/test_top.py`, 90 MHz core) passed on a clean export of
-the commit before this record was finished (378 s). Faults were planted in copies of the tree:
+smoke and minimum-frame tests (`tests/top/test_top.py`, 90 MHz core) passed
+on a clean export of the commit before this record was finished (378 s and
+130 s). Faults were planted in copies of the tree:
 
 | Fault | Test | Result |
 |---|---|---|
