@@ -90,10 +90,11 @@ the pipeline every cycle.
      - 28
      - compared as the header is taken, child registered at edge 1
    * - L1
-     - distributed RAM, both banks
+     - block RAM, one copy per pipeline
      - 29
      - 3
-     - node registered at edge 2, L2 address at edge 3
+     - addressed by a code of the root compares at edge 1, node registered at
+       edge 2, L2 address at edge 3
    * - L2
      - block RAM
      - 116
@@ -110,9 +111,21 @@ first key of leaf node 16 *r*, L1 node *q* holds the first keys of leaf nodes
 16 *q* + 4, + 8 and + 12, and L2 node *m* those of leaf nodes 4 *m* + 1 to
 4 *m* + 3. Unused entries are filled with the all-ones key and the last label,
 so a search never needs a count, and an address whose key is all ones still
-finds the right label. Every node is registered before its compare, because a
-RAM read, a 44-bit compare and the route to the next RAM do not fit one cycle
-at the target frequency. The compares are written as subtractions so that they
+finds the right label.
+
+The L1 RAMs are addressed straight from the root compares, before the root
+count is registered, so the address must be cheap to form. Instead of the
+binary count *c* (0 to 28) it is an 8-bit code in which bit *b* is the XOR
+of the root hits selected by mask *b* of ``L1_CODE`` in ``vsw_route_map``.
+Each mask holds at most four hits, so every address bit is one LUT. Going
+from *c* to *c* + 1 flips exactly one code bit, and the 29 codes are
+distinct, for example 0, 1, 3 and 7 for counts 0 to 3 and 255, 254 for
+counts 8 and 9. The map writes L1 node *q* at the code of *q*, and the L2
+and leaf addresses keep the binary count.
+
+Every node is registered before its compare, because a RAM read, a 44-bit
+compare and the route to the next RAM do not fit one cycle at the target
+frequency. The compares are written as subtractions so that they
 map to carry chains. The decision is registered at edge 8, and the dispatch
 presents the TLP to its next unit in the cycle after, so a header-only read
 reaches the downstream queue or the UR queue 8 cycles after its header is
@@ -127,8 +140,9 @@ with the live root keys, and travels with the lookup. The compiler flips the
 bank and loads the root from its staging copy in one edge, which is between two
 lookups by construction.
 
-Port A of every map RAM serves the downstream pipeline and port B the upstream
-one. The compiler writes the inactive bank through port B in cycles that the
+The L1 copies take the compiler's writes on their own write ports. For the
+other map RAMs, port A serves the downstream pipeline and port B the upstream
+one, and the compiler writes the inactive bank through port B in cycles that the
 upstream pipeline does not use. Its writes wait in short queues, and while a
 write waits the upstream engine takes no new header, so the queue empties
 within five cycles. This costs the upstream engine a few cycles per written
@@ -211,8 +225,14 @@ Sort
 Each record's four entries form a sorted run (missing events are null entries,
 which sort last). A merge tree of seven two-way mergers merges eight runs at
 a time at one entry per cycle, fed by a fetch arbiter that reads one entry per
-cycle into eight-deep leaf FIFOs. The fetch address is registered before the
-buffer read, so a fetch is two cycles in flight. Runs grow 4, 32, 256 and
+cycle into the leaf FIFOs. The arbiter's pick and the fetch address are
+registered, and the buffer data is registered behind the block RAM bank select
+and again behind the buffer select, so a fetch is five cycles in flight. A leaf
+is open for a new fetch while it holds fewer than five entries. Each leaf FIFO
+is a head register in front of 15 entries of distributed RAM, and each merger
+keeps two registers, so every merger compare starts from flip-flops. The
+bounds of a group's runs are registered too, so a group opens no sooner than
+the second cycle after the previous one ends. Runs grow 4, 32, 256 and
 2,048 over passes 0 to 2, which ping-pong between two 2,304-entry buffers.
 Pass 3 merges the last two runs straight into the sweep.
 
@@ -252,6 +272,14 @@ so when a walk puts a UP at a level it clears the flag of the UP that it
 displaces, in its next read cycle. The lowest active slot after a DP event is
 found by isolating the lowest set bit on a carry chain.
 
+Two reads of the event cycle are made a cycle early, for the event that will
+sit in the first slot: its UP's active row and its UP's chain position. A DP
+event applied to the same UP in that cycle forwards its new row, because its
+write lands only at the edge. The chain position needs no forwarding, because
+only the walk writes it and no event is applied while the walk runs. The walk
+reads the lowest slot of ``step_up``, a register that every dirtying event and
+every step loads, so the walk's read also starts from a flip-flop.
+
 Labels then pass through the child-info read (registered twice), and a writer
 keeps one boundary back so that equal labels merge. One register separates
 that merge from the node writer. It fills leaf nodes of five and writes the
@@ -275,8 +303,8 @@ The limit is 250 us at 75 MHz, 18,750 core cycles, for a full table.
    * - record pass, with sort pass 0 trailing it
      - 576 x 4 + 3 = 2,307 for the records
    * - sort passes 0 to 2
-     - end about 9,480 cycles after the start in simulation: 3 x 2,304
-       entries plus the opening and emptying of the 83 groups
+     - end about 9,900 cycles after the start: 3 x 2,304 entries plus the
+       opening and emptying of the 83 groups
    * - bus map painter, under the sort
      - 8 x (claims + about 40), at most about 4,950
    * - sweep clear
@@ -300,15 +328,15 @@ The limit is 250 us at 75 MHz, 18,750 core cycles, for a full table.
      - 2,304
      - 1,377
      - 2,430
-     - 17,663
+     - 18,077
    * - chain of 64 UPs (eight DPs each), nested windows
      - 2,304
      - 1,801
      - 2,430
-     - 17,036
+     - 17,609
 
-Everything but the walk steps is fixed at about 12,800 cycles for a full
-table, which leaves about 5,950 cycles, or 2,970 walk steps at two cycles
+Everything but the walk steps is fixed at about 13,200 cycles for a full
+table, which leaves about 5,550 cycles, or 2,770 walk steps at two cycles
 each. The random tree took 2,430 steps. A table built to restart a deep walk
 at almost every boundary can exceed the limit, because a group can cost as
 many steps as the chain is deep. No bound for such tables is derived, and none
@@ -318,11 +346,15 @@ Engines
 -------
 
 Each engine takes a header from its RX header FIFO into the lookup pipeline
-and a context FIFO, at most eight in flight. Lookup results come back in order
-six cycles later, a decision is formed with the header and queued (the upstream
-engine registers the header and the result once more before its decode), and
-the dispatch handles one TLP at a time: it presents the header to its destination,
-then moves the payload words (or discards them) up to ``VSW_PW_LAST``, and
+and a context FIFO, at most eight in flight. The header's type, credit and
+accept flags are decoded as it is taken and stored with it, and the context
+FIFO has a registered head that is loaded long before the lookup returns.
+Lookup results come back in order six cycles later, and a decision is formed
+with the header and queued. The upstream engine compares the source port's own
+windows as the result returns and registers everything once more before its
+decode. The dispatch handles one TLP at a time. It presents the header to its
+destination, then moves the payload words (or discards them) up to
+``VSW_PW_LAST``, and
 returns the link credit when the TLP has left both RX FIFOs. The trace tap and
 the counter pulses fire when a TLP is dispatched, with the decision that was
 carried out.
@@ -423,13 +455,14 @@ Known issues
 ------------
 
 - The unit is over its estimate of 14,000 LUTs and 56 block RAMs. It
-  synthesizes to 10,326 LUT4, 2,643 carry cells and 841 distributed-RAM
-  blocks, and takes 72 block RAMs, 23 of them in the compiler (sorter 18,
-  claim list 3, child info 2). See ``runs/route-compiler-timing.md``.
-- The compiler does not meet its timing target. Routed alone it reaches
-  95.65 MHz at speed 8 and 85.12 MHz at speed 7 against 120 and 100 MHz
-  (``runs/route-compiler-timing.md``). The upstream engine reaches 118.43 MHz
-  at speed 8, 1.3 % below its target (``runs/route-ooc.md``).
+  synthesizes to 9,793 LUT4, 2,664 carry cells, 587 distributed-RAM blocks
+  and 13,602 flip-flops, and takes 80 block RAMs, 23 of them in the compiler
+  (sorter 18, claim list 3, child info 2) and 8 for the two L1 copies. See
+  ``runs/route-synth.md``.
+- The unit does not meet its timing target. Routed alone it reaches
+  106.18 MHz at speed 8 and 90.03 MHz at speed 7 against 120 and 100 MHz
+  (``runs/route-compiler-timing.md``). At both speeds the compiler's DP
+  event limits it (new row, lowest-bit isolate, min-table write).
 - No compile-time bound is derived for tables that restart a deep walk at
   most boundaries.
 - The virtual wires are not rescanned when a compile changes a port's swizzle

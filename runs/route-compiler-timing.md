@@ -156,13 +156,153 @@ sort, so a second compile opened pass 0 before its entries were loaded.
 `test_map` caught it on one random seed (`leaf entries differ from the model
 intervals` on its second compile), and the gate is now cleared on start.
 
+## Second round
+
+The second round started from `da48235`, where the compiler routed at
+85.12 MHz at speed 7 and the whole unit at 94.15 MHz at speed 8, and aimed
+at 120 and 100 MHz for the whole unit. Each step below was timed on the
+compiler alone at speed 7 with the commands above. The whole unit was run
+with the same options and `-top vsw_route`.
+
+| Step | Path that limited the step before | Fix | Speed 7 | Compile cycles |
+|---|---|---|---|---|
+| start (`da48235`) | | | 85.12 MHz | 17,663 |
+| row read ahead, `step_up` register | DP event: active-row read, new row, lowest-bit isolate, min-table write | row of the next first-slot event read a cycle early with forwarding, walk reads from `step_up` | 58.13 MHz | 17,663 |
+| slot bit from compares (`0947b27`) | yosys shared one shifter between the record pass's device decode and the event's slot decode, so the phase select sat in front of the event path | slot bit decoded with 32 compares, act-row write data split from the slot-map data | 89.39 MHz | 17,663 |
+| sorter heads and registered pick | merger compare from the leaf FIFO's distributed-RAM read, pop, leaf counter | head register per leaf FIFO, merger FIFOs as register pairs, arbiter pick registered before the leaf pointer is read | 79.21 MHz | 17,964 |
+| registered group bounds (`ed44d6f`) | group bounds (shift, add, clip) and end compare into the leaf pointers | bounds, empty and end flags registered, a group opens a cycle later | 93.73 MHz | 18,047 |
+| chain position read ahead | chain-position read, on-chain and dirty-level compares, `step_up` | position of the next first-slot event read a cycle early | 89.17 MHz | 18,047 |
+| sorter output register | two chained distributed-RAM reads (link copy, then chain position) | effective key, link and touched UP registered before the event slots | 86.73 MHz | 18,048 |
+| child links a cycle later | UP-table read into the 64-way write decode of the child link tables | link tables written in the third cycle of the record from registered flags | 88.20 MHz | 18,048 |
+| merger compare as a subtraction (`b3f6478`) | 46-bit merger compare built as a six-deep LUT tree | compare written as a subtraction, which maps to a carry chain | 87.39 MHz | 18,048 |
+| child count written back later (`8d8ee16`) | UP-table read, child-count increment and write in one cycle | count written back in the third cycle of the record from registers | 95.07 MHz | 18,048 |
+| buffer bank register (`af222db`) | sort buffer block RAM output (5.05 ns) through the bank select into `read_q` | bank-select output registered, leaf FIFOs 16 deep so the open threshold stays at five | not run alone (the whole unit stopped at the map at 90.32 MHz) | 18,077 |
+
+The figures move by several MHz from placement alone, so a step that fixed
+its path did not always raise the total. For example, the sorter head step
+removed the merger path, and the run then stopped at the group-bound path,
+which had been hidden before.
+
+The first attempt at the row read ahead came out at 58 MHz. The critical path
+ran from the event-slot count through the phase select into the isolate
+chain, because yosys shares `$shl` cells whose uses never overlap. The fix
+writes the event's slot decode as compares.
+
+```
+start        clk-to-q 0.46  0.46 pre_go_..._TRELLIS_FF_Q
+             logic    0.21  3.44 act_row.0.3_DO_LUT4_B_Z_LUT4_Z.F
+             setup    0.00 11.75 min_walk.0.2$DPRAM_COMB3.WD
+8d8ee16      clk-to-q 5.05  5.05 sorter.buffer_b.0.3.DOB7
+             setup    0.00 10.52 sorter.read_q_TRELLIS_FF_Q_12.DI
+```
+
+## Engines and map, second round
+
+| Module | Before | After |
+|---|---|---|
+| `vsw_route_up`, speed 8 | 111.32 MHz | 122.91 MHz |
+| `vsw_route_up`, speed 7 | not run | 109.18 MHz |
+| `vsw_route_down`, speed 8 | not run | 131.04 MHz |
+| `vsw_route_down`, speed 7 | not run | 114.74 MHz |
+| `vsw_route_map`, speed 7 | 108.04 MHz (`runs/route-ooc.md`) | 103.86 MHz |
+
+The upstream engine's own-window compare (four 44-bit compares on the
+registered header) sat in front of the decision FIFO write. The compare now
+runs in the cycle the lookup returns, from the registered context head and
+the registered port-table read, and only its result is registered with the
+decision inputs. Both engines decode the header type as it is taken and keep
+a registered context head, which the lookup reaches at least five cycles
+later.
+
+The map lost 5 % at speed 7 when L1 moved into block RAM, because the root
+count now drives the RAM's address pins directly:
+
+```
+clk-to-q 0.46  0.46 up_level1.raddr_..._CCU2C ...
+routing  2.27  9.44 up_l1_addr[0]
+setup    0.19  9.63 up_level1.mem.0.3.ADB5
+```
+
+## Whole unit, second round
+
+`synth_ecp5 -nowidelut -top vsw_route`, placed and routed alone on seed 1
+at both speeds where a column has a figure:
+
+| RTL | Speed 8 | Speed 7 | LUT-sized cells | Limiting path |
+|---|---|---|---|---|
+| start (`da48235`) | 94.15 MHz | not run | 21,207 | sorter leaf FIFO read, merger compare, fetch arbiter |
+| chain position read ahead (between `ed44d6f` and `b3f6478`) | 99.65 MHz | not run | 19,603 | link-copy and chain-position reads in series |
+| `b3f6478` | 97.46 MHz | not run | | root compares to the L1 block RAM address |
+| `8d8ee16` | 102.32 MHz | not run | 19,390 | root compares to the L1 block RAM address |
+| `8d8ee16` with L1 back in distributed RAM (not committed) | 99.84 MHz | not run | 21,880 | painter claim hit to the bus-map write |
+| `af222db` | 105.02 MHz | 90.32 MHz | 19,450 | root compares to the L1 block RAM address |
+| `059cf49`, L1 address code | 106.18 MHz | 90.03 MHz | 19,433 | DP event: new row, lowest-bit isolate, min-table write |
+
+Moving L1 back into distributed RAM did not help, because the painter then
+limited the unit. `895ddde` registers the painter's hit, and `059cf49`
+replaces the binary root count on the L1 address with a code whose bits are
+each one LUT, which took that path off the top at both speeds. The unit is
+now limited by the compiler's DP event again, whose slot-bit decode still
+costs two LUT levels in front of the isolate chain.
+
+```
+af222db, speed 8   clk-to-q 0.40  0.40 map.up_level1.raddr_..._CCU2C ...
+                   logic    0.18  6.43 map.up_level1.raddr_LUT4_Z_2.F
+                   routing  2.91  9.35 map.up_l1_addr[0]
+                   setup    0.17  9.52 map.up_level1.mem.0.3.ADB5
+059cf49, speed 8   clk-to-q 0.40  0.40 compiler.act_row..._TRELLIS_FF_Q (row read ahead)
+                   setup    0.00  9.42 compiler.min_walk.0.6$DPRAM_COMB1.WD
+059cf49, speed 7   setup    0.00 11.11 compiler.min_up.0.3$DPRAM_COMB0.WD
+```
+
+## Tests, second round
+
+`python3 -m pytest -q tests/unit/route` on `059cf49` (Icarus 13, cocotb 2.1):
+4 pytest files and 13 cocotb tests, all passed in 320 s, among them
+`peer_reads_under_partner_rules`.
+
+```
+22300 host and 13654 SoC TLPs checked over 4 map flips
+UR issue after header accept: min 8 max 16 cycles over 111 requests
+random tree of 64 UPs: 2304 window boundaries, 1377 map entries, compile 18077 cycles (241.0 us at 75 MHz)
+chain of 64 UPs: 2304 window boundaries, 1801 map entries, compile 17609 cycles (234.8 us at 75 MHz)
+```
+
+The lookup keeps its length. A UR is still issued 8 cycles after its header
+is taken at best, as before. The sort passes 0 to 2 were not timed on their
+own. The spec's figure of about 9,900 cycles for them is the 9,480 measured
+before plus the 414 cycles that the whole compile grew by, which all come
+from the registered fetch stages.
+
+## Planted faults, second round
+
+Each fault was put into a copy of the RTL (`ROUTE_RTL_ROOT` points the
+runner at it), the named test was run and failed, and the committed RTL was
+left as it is.
+
+| Fault | Test | Failure |
+|---|---|---|
+| row prefetch never forwards the event applied in the same cycle | `test_map` | `leaf entries differ from the model intervals` |
+| arbiter may pick a leaf whose registered pick takes its end token | `test_sort` | sort does not end within 20,000 cycles (`assert cycles < 20000`) |
+| leaf head refilled from the entry after the right one | `test_sort` | sort does not end within 20,000 cycles (`assert cycles < 20000`) |
+| upstream own-window result forced to miss | `test_route.random_hierarchy_with_rewrites` | `SoC TLP 32 MWr from port 94 own window: trace decision 2, model ur` |
+| L1 read from the inactive bank | `test_map` | `key 0xb20: label 0x400, model 0x220` |
+| painter's registered link hit never set | `test_map` | `bus map not written in full` |
+| L1 read at the binary count instead of its code | `test_compile` | `key 0x1b0: label 0x400, model 0x34e` |
+
+`test_map` passes with the last fault in, because its tables have fewer than
+80 boundaries and every lookup stays in L1 node 0, whose code is 0.
+
 ## Not met, not run
 
-- Neither target is met. The compiler stops at 95.65 MHz at speed 8 and
-  85.12 MHz at speed 7 against 120 and 100 MHz. Both are above the core clock
-  (90 and 75 MHz), with 6 % and 13 % to spare instead of the third that the
-  full device needs.
+- Neither target is met for the whole unit. It stops at 106.18 MHz at speed 8
+  and 90.03 MHz at speed 7 against 120 and 100 MHz. That is about a fifth
+  above the core clock at both grades (90 and 75 MHz), against the third
+  that the full device needs. The next step is a one-hot slot bit carried
+  in the event slots, which takes two LUT levels off the DP event.
+- Only seed 1 was run, so the figures carry several MHz of placement noise.
+  The compiler alone was timed at speed 7 only in the second round.
+- The downstream engine's registered context head and decode-on-intake were
+  checked by the route tests, but no fault was planted in them.
 - The sweep's walk and the bus painter were checked only against the model's
   outcomes, never against tables built to make the walk slow.
-- Speed 7 was not run before the event-table step, and only seed 1 was run
-  throughout.

@@ -61,7 +61,7 @@ upstream port in cycles that the upstream pipeline leaves free. The map went
 from 66 to 50 block RAMs. The label select lost its multiplier in the same
 round (see `runs/route-ooc.md`).
 
-## Whole unit, final
+## Whole unit, first round
 
 `synth_ecp5 -nowidelut -top vsw_route`, flattened, no multiplier cells:
 
@@ -85,3 +85,22 @@ estimate of 14,000 LUTs and 56 block RAMs. Not done: sharing one sort buffer
 with the inactive leaf bank, a 15-way root with an 8-way L1 (about 440 fewer
 carry cells), and a bus painter that keeps its owners in RAM and paints only
 the claimed range.
+
+## Second round
+
+The same synthesis of the whole unit, before and after the timing work of
+`runs/route-compiler-timing.md`, with the placed cell counts from the
+out-of-context runs at speed 8:
+
+| RTL | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | LUT-sized cells (placed) |
+|---|---|---|---|---|---|---|
+| before (`da48235`) | 10,089 | 2,643 | 841 | 12,392 | 72 | 21,207 |
+| after (`059cf49`) | 9,793 | 2,664 | 587 | 13,602 | 80 | 19,433 |
+
+Moving the L1 nodes from two-read-port distributed RAM into one block RAM
+copy per pipeline did most of the saving. The map alone went from 2,066 to
+1,273 LUT4 and from 373 to 109 DPR16X4, for 8 more block RAMs (50 to 58).
+The flip-flops grew by 1,210. The registered leaf heads and group bounds of
+the sorter take about 750 of them and the engines' registered context heads
+about 340. Nothing else moved into block RAM. The 15-way root with an 8-way
+L1 would need 18 block RAMs for L1 instead of 8 and was not built.
