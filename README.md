@@ -42,94 +42,88 @@ machines). Every stage reruns only when the content of its inputs changes.
 
 ## Status
 
-Figures below come from commit db99271 unless a row names another run. Every
-figure names its run record in `runs/`.
+Figures below name the commit and the run record in `runs/` they come from.
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
+| Top-level testbench against the reference model | smoke (6 DPs) and minimum-frame stream pass in CI; the long configuration passes with 128 DPs (3,498-read scan, 1,200 host requests with link faults, receive resets) and with 512 DPs (6,941-read scan, 11.5 ms simulated) on 7539b61; enumeration through the router passes on 89dce0b | `runs/toptb-integration.md` |
+| Idle read pin to pin, at most 500 ns | 414 to 424 ns at 90 MHz, 457 to 466 ns at 75 MHz (4c4a84f) | `runs/toptb-integration.md` |
+| UR pin to pin, at most 500 ns | 432 to 433 ns at 75 MHz with the SoC link down, also right behind a 256-byte write (4c4a84f) | `runs/toptb-integration.md` |
+| Minimum frames through the whole path | 59.59 ns a frame out at the SoC pins for 59.38 ns in at the host pins (48990c5) | `runs/toptb-integration.md` |
 | Unit testbenches | every unit's tests pass against the reference model or its own checker | `runs/*-tests.md`, `runs/*-tb.md` |
 | Reference model and its tests | 204 tests written from the hierarchy chapter pass, planted fault caught | `runs/refmodel-tests.md` |
-| Murphi models | link replay 2.85 M states in 48 s, queue select 1.05 M states in 126 s, 8 planted faults caught | `runs/models.md` |
+| Murphi models | link replay 2.85 M states in 48 s; queue select with the three-stage record loop 1.29 M states in 165 s at five TLPs; 8 planted faults caught | `runs/models.md` |
 | Route-map compile of a full table | 17,663 cycles against 18,750 (250 us at 75 MHz) | `runs/route-compiler-timing.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
 | Trace dropped count equals the index gap | every packet of every trace test | `runs/trace-planted-faults.md` |
 | Pin plan | 100 ports located with their I/O standards, checked against iodb.json | `runs/phy-pins-and-timing.md` |
 | Clock crossings (structural) | every crossing of the synthesized design synchronized or on the written allow list | `runs/cdc-top-structural.md` |
+| Full place and route | routed at grade 8 (89dce0b netlist, seed 1), no hold violation reported, bitstream packed | `runs/pnr-full.md` |
 | Planted faults in CI | 5 of 5 caught (3 RTL, 1 constraint, 1 flow setting) | `tests/mutants.csv` |
 
 ### Open
 
-See the known issues below. The main open items are timing closure, the
-top-level testbench on the full design, and the size of two units.
+Timing does not close at either grade, and routing of the full design does
+not converge on every placement. The details are in the known issues.
 
 ## Known issues
 
 Each item is open, with its reason. Figures name their run record.
 
 Timing and size:
-- The core clock does not close. The ordering queue reads its port record from
-  block RAM and charges, checks and lists in the next cycle, which reaches
-  53.6 MHz (speed 8) and 46.7 MHz (speed 7) out of context against 90 and
-  75 MHz (`runs/queues-ooc.md`). Closing it needs a registered record output and
-  a two-cycle record loop, so a single queue could issue only every third
-  cycle. That still covers minimum-size TLPs at grade 7 (one per 3.1 cycles)
-  but changes the plan's every-second-cycle rule, so the queue-select model
-  and the plan must change first. Not attempted.
-- The route-map compiler reaches 95.7 MHz (speed 8) and 85.1 MHz (speed 7),
-  the whole route unit 99.4 and 85.2 MHz: above the core clock but without
-  the third of margin (`runs/route-compiler-timing.md`).
-- At speed 7 the link transmit clock reaches 139 to 148 MHz and the SoC
-  receive clock 136 to 150 MHz against an aim of 160 MHz
-  (`runs/link-timing-fix.md`). The PHY receive clock reaches 158.5 MHz
-  (`runs/phy-pins-and-timing.md`).
+- The core clock does not close. Routed at grade 8 on the 89dce0b netlist it
+  reaches 37.2 MHz against 90 MHz (`runs/pnr-full.md`). The worst path crossed
+  the tracker, both route engines and the downstream queue's input choice and
+  admission in one cycle, four fifths of it routing. The queue now takes its
+  input choice and admission from registers (48990c5), which cuts that path,
+  but no later netlist has finished routing, so the new core figure is not
+  known. Out of context the ordering queue reaches 93 to 102 MHz at speed 8
+  and 81 to 86 MHz at speed 7 (`runs/queues-loop.md`), without the third of
+  margin.
+- The receive word clocks reach 98.9 MHz (SoC) and 103.1 MHz (host) against
+  120 MHz in the same routed run. Their paths went from the receiver's word
+  register through the CRC check into the NAK decision. The CRC verdict is now
+  registered and no reset gates a word-clock enable (5bc68a5 onward), but out
+  of context the receive clocks still reach only 175 to 187 MHz at speed 8
+  and 147 to 169 MHz at speed 7 against the 200 and 170 MHz now aimed at
+  (`runs/link-timing-fix.md`), and the transmit FIFO's block RAM output holds
+  transmit near 150 MHz at speed 7.
+- Routing of the full design is marginal. With the default router2 settings
+  no run finished. With an 8-tile bounding-box margin and doubled history cost
+  one placement of the 89dce0b netlist routed in 17 to 20 minutes, but the
+  placements of the later netlists that were tried did not converge within
+  the session (`runs/pnr-full.md`). The design packs into 61,191 LUT-sized
+  cells (73 %) and 165 EBR (79 %) at 059cf49.
 - Several units are over their estimates: the route unit about 21,400 LUT-sized
-  cells and 72 EBR (14,000 and 56), the trace unit 5,916 LUT4 (4,500), the two
-  link endpoints 6,365 LUT4 (6,000), the queue pair 60 EBR (40). The whole
-  design packs into 61,310 LUT-sized cells (73 %) and 165 EBR (79 %) at
-  db99271, against 57 % and 71 % planned.
-- Full place and route of the whole design at grade 8 and grade 7
-  (db99271, `runs/pnr-full.md`) placed (73 % of LUT-sized cells, 79 % of EBR)
-  but did not finish routing within the session: the default router stalled,
-  and router2 was still reducing overuse at grade 8 and not converging at
-  grade 7. Placement estimates: core clock 35.8 MHz (grade 8) and 26.9 MHz
-  (grade 7) against 90 and 75 MHz, receive word clocks 82 to 96 MHz against
-  120 MHz. There is therefore no routed Fmax, hold figure or bitstream yet.
-- Hold is only what nextpnr-ecp5 reports (it prints hold violations when it
-  finds any). Only seed 1 was run, not the four seeds of a release.
+  cells and 72 EBR (14,000 and 56), the trace unit 5,916 LUT4 (4,500), the queue
+  pair 10,000 LUT-sized cells and 60 EBR (40).
+- Only grade 8 has a routed run, and only seed 1. Hold is what nextpnr-ecp5
+  reports; it prints a count of hold violations only when there are any.
 
 Function and verification:
-- The top-level smoke test is a listed miss (`tests/top/test_top.py`, expected
-  failure). Bring-up, firmware programming, the host scan of 165
-  configuration reads and most of the mixed traffic with link faults pass
-  (156 TLPs dispatched to the SoC, 117 completions back to the host), but after
-  an injected framing error the host link comes back with a clean restart
-  instead of a resume, and the scoreboard then finds an unexpected completion.
-  The cause is not found. Before the last queue fix the run stopped earlier,
-  with the SoC formatter and the downstream queue each waiting for the other
-  (`runs/toptb-integration.md`). The ordering, window-rewrite and receive-reset
-  tests of the top level have therefore not passed on `vsw_top`, and the
-  enumeration through the router and a 512-DP top-level run were not run.
-- Idle pin-to-pin read latency measured in simulation is 480 ns at 90 MHz but
-  524 ns at 75 MHz, over the 500 ns bound (`runs/toptb-integration.md`). The
-  queue bypass takes about 4 cycles where the budget gives 2, and the stages
-  were not broken down. UR latency with the SoC link down is 400 to 408 ns at
-  90 MHz and 431 to 440 ns at 75 MHz, also right behind a 256-byte write.
+- A single queue issues every third core cycle, which covers the shortest TLPs
+  at grade 7 with about 4 % to spare (`doc/spec/budgets.rst`). The queue-select
+  model runs five TLPs, not six, and leaves out the upstream class credits, so
+  a bypass that passes a grant in the fetch stage upstream is not caught by it.
+- A local completion and a completion grant in the same cycle can both use the
+  last upstream Cpl credit. Hosts normally advertise infinite completion
+  credit; this case is not tested.
 - Early start word: if the far end sends its start-of-data word before the
   router, the SoC link session never opens (`link_tests.training_early_start`,
   expected failure).
 - Each route-map compile takes about 14,650 core cycles even for a small
-  table, and host enumeration makes about seven routing writes per bridge, so
-  enumeration of a large tree takes about 0.6 s and is too slow to simulate.
+  table, so enumerating a large tree through the router takes about 0.6 s and
+  is simulated only for 3 DPs.
 - Completions from the SoC dispatch at most once per four cycles (one tracker
   match outstanding), and the upstream engine pauses up to five cycles per
   node the compiler writes.
 - The INTx wires are not rescanned when a compile changes a port's swizzle or
   takes its path down.
-- Local completions now charge host Cpl credit but are not gated by it; they
-  rely on the host keeping room for completions of its own requests.
+- Local completions charge host Cpl credit but are not gated by it; they rely
+  on the host keeping room for completions of its own requests.
 - The peer-to-peer reserve is tested at unit level (reserve and credit
   return); the full hang scenario of the review is not run.
 - Only the receive domains can be reset alone in the top-level testbench; the
@@ -137,9 +131,12 @@ Function and verification:
   the testbench does not drive.
 - The PHY's DELAYF direction, MOVE edge and ALIGNWD slip are assumptions, not
   checked against the high-speed I/O guide, whose delay section was not read.
+- A planted fault in the parser's frame-lost term (header-written branch) is
+  not caught by the unit tests, because the link's strobe timing masks it
+  (`runs/link-timing-fix.md`).
 - Not done: line coverage, the smoke test on the synthesized netlist, a
   four-state run of the whole design (the trace unit has its own), and the
   request-rate policing of the later change.
 - The clock-crossing check recognizes gray codes by name and qualifies
   handshakes structurally; the routed bound of crossings on the whole design
-  depends on the full run above.
+  was not computed.
