@@ -237,13 +237,18 @@ at both speeds where a column has a figure:
 | `8d8ee16` with L1 back in distributed RAM (not committed) | 99.84 MHz | not run | 21,880 | painter claim hit to the bus-map write |
 | `af222db` | 105.02 MHz | 90.32 MHz | 19,450 | root compares to the L1 block RAM address |
 | `059cf49`, L1 address code | 106.18 MHz | 90.03 MHz | 19,433 | DP event: new row, lowest-bit isolate, min-table write |
+| `059cf49` with a one-hot slot bit in the event slots (not committed) | 102.97 MHz | 89.23 MHz | | row read ahead (speed 8), upstream dispatch into the wire-table write (speed 7) |
 
 Moving L1 back into distributed RAM did not help, because the painter then
 limited the unit. `895ddde` registers the painter's hit, and `059cf49`
 replaces the binary root count on the L1 address with a code whose bits are
 each one LUT, which took that path off the top at both speeds. The unit is
 now limited by the compiler's DP event again, whose slot-bit decode still
-costs two LUT levels in front of the isolate chain.
+costs two LUT levels in front of the isolate chain. Carrying the slot bit
+one-hot in the event slots took that path off the top too, but the unit
+came out slower at both speeds (the read-ahead select of the row at speed 8,
+the upstream dispatch at speed 7), so it was not committed. All route tests
+passed on it, and an off-by-one slot decode planted in it failed `test_map`.
 
 ```
 af222db, speed 8   clk-to-q 0.40  0.40 map.up_level1.raddr_..._CCU2C ...
@@ -298,8 +303,9 @@ left as it is.
 - Neither target is met for the whole unit. It stops at 106.18 MHz at speed 8
   and 90.03 MHz at speed 7 against 120 and 100 MHz. That is about a fifth
   above the core clock at both grades (90 and 75 MHz), against the third
-  that the full device needs. The next step is a one-hot slot bit carried
-  in the event slots, which takes two LUT levels off the DP event.
+  that the full device needs. With one seed per run, the remaining paths
+  (DP event, row read ahead, upstream dispatch) sit within about 5 % of
+  each other, so further single-path fixes move the figure little.
 - Only seed 1 was run, so the figures carry several MHz of placement noise.
   The compiler alone was timed at speed 7 only in the second round.
 - The downstream engine's registered context head and decode-on-intake were
