@@ -91,7 +91,7 @@ Serious and moderate findings
      - The route-map compile does not fit 200 us or its EBR budget.
      - moderate
      - 250 us at 75 MHz for a full table, 24 EBR for the unit.
-     - route ``test_compile`` full-table tree and chain (576 functions, 2,304 boundaries, about 17,400 cycles against 18,750)
+     - route ``test_compile`` full-table tree and chain (576 functions, 2,304 boundaries, 18,077 cycles for the random tree and 17,609 for the chain against 18,750 at 059cf49)
      - passed
    * - R13
      - One 36-bit EBR per parser cannot feed the 64-bit core.

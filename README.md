@@ -56,7 +56,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Unit testbenches | every unit's tests pass against the reference model or its own checker | `runs/*-tests.md`, `runs/*-tb.md` |
 | Reference model and its tests | 204 tests written from the hierarchy chapter pass, planted fault caught | `runs/refmodel-tests.md` |
 | Murphi models | link replay 2.85 M states in 48 s; queue select with the three-stage record loop 1.29 M states in 165 s at five TLPs; 8 planted faults caught | `runs/models.md` |
-| Route-map compile of a full table | 17,663 cycles against 18,750 (250 us at 75 MHz) | `runs/route-compiler-timing.md` |
+| Route-map compile of a full table | 18,077 cycles against 18,750 (250 us at 75 MHz), 059cf49 | `runs/route-compiler-timing.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
 | Trace dropped count equals the index gap | every packet of every trace test | `runs/trace-planted-faults.md` |
 | Pin plan | 100 ports located with their I/O standards, checked against iodb.json | `runs/phy-pins-and-timing.md` |
@@ -97,8 +97,11 @@ Timing and size:
   placements of the later netlists that were tried did not converge within
   the session (`runs/pnr-full.md`). The design packs into 61,191 LUT-sized
   cells (73 %) and 165 EBR (79 %) at 059cf49.
-- Several units are over their estimates: the route unit about 21,400 LUT-sized
-  cells and 72 EBR (14,000 and 56), the trace unit 5,916 LUT4 (4,500), the queue
+- The route unit reaches 106.2 MHz (speed 8) and 90.0 MHz (speed 7) out of
+  context at 059cf49, about a fifth above the core clock instead of a third
+  (`runs/route-compiler-timing.md`).
+- Several units are over their estimates: the route unit 19,433 LUT-sized
+  cells and 80 EBR (14,000 and 56), the trace unit 5,916 LUT4 (4,500), the queue
   pair 10,000 LUT-sized cells and 60 EBR (40).
 - Only grade 8 has a routed run, and only seed 1. Hold is what nextpnr-ecp5
   reports; it prints a count of hold violations only when there are any.
