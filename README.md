@@ -50,9 +50,9 @@ Figures below name the commit and the run record in `runs/` they come from.
 |---|---|---|
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
 | Top-level testbench against the reference model | smoke (6 DPs) and minimum-frame stream pass in CI; the long configuration passes with 128 DPs (3,498-read scan, 1,200 host requests with link faults, receive resets) and with 512 DPs (6,941-read scan, 11.5 ms simulated) on 7539b61; enumeration through the router passes on 89dce0b | `runs/toptb-integration.md` |
-| Idle read pin to pin, at most 500 ns | 414 to 424 ns at 90 MHz, 457 to 466 ns at 75 MHz (4c4a84f) | `runs/toptb-integration.md` |
-| UR pin to pin, at most 500 ns | 432 to 433 ns at 75 MHz with the SoC link down, also right behind a 256-byte write (4c4a84f) | `runs/toptb-integration.md` |
-| Minimum frames through the whole path | 59.59 ns a frame out at the SoC pins for 59.38 ns in at the host pins (48990c5) | `runs/toptb-integration.md` |
+| Idle read pin to pin, at most 500 ns | 422 to 430 ns at 90 MHz, 457 to 466 ns at 75 MHz (c563d2e) | `runs/toptb-integration.md` |
+| UR pin to pin, at most 500 ns | 432 to 441 ns at 75 MHz with the SoC link down, 432 to 433 ns right behind a 256-byte write (c563d2e) | `runs/toptb-integration.md` |
+| Minimum frames through the whole path | 59.59 ns a frame out at the SoC pins for 59.38 ns in at the host pins at 90 MHz (48990c5), 62.39 for 62.04 ns at 75 MHz (c563d2e) | `runs/toptb-integration.md` |
 | Unit testbenches | every unit's tests pass against the reference model or its own checker | `runs/*-tests.md`, `runs/*-tb.md` |
 | Reference model and its tests | 204 tests written from the hierarchy chapter pass, planted fault caught | `runs/refmodel-tests.md` |
 | Murphi models | link replay 2.85 M states in 48 s; queue select with the three-stage record loop 1.29 M states in 165 s at five TLPs; 8 planted faults caught | `runs/models.md` |

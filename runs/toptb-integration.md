@@ -299,3 +299,19 @@ measures the path rather than the credit returns. On 48990c5 at 90 MHz:
 |---|---|---|
 | span of 120 frames | 7,066.2 ns | 7,091.7 ns |
 | per frame | 59.38 ns | 59.59 ns |
+
+## Figures on c563d2e
+
+The tree of the last full place-and-route runs (queue input chosen a cycle
+ahead, the word-clock and route-unit timing work). Smoke at 90 MHz passed
+(822 us simulated), latency at 75 MHz passed, and the minimum-frame stream
+passed at 75 MHz.
+
+| Figure | 90 MHz | 75 MHz |
+|---|---|---|
+| idle read, min to max | 421.9 to 430.1 ns | 457.2 to 466.3 ns |
+| read behind a 64-byte write | 631.8 to 682.1 ns | 741.5 to 750.7 ns |
+| read behind a 256-byte write | 1,342.0 to 1,350.0 ns | 1,467.8 to 1,476.4 ns |
+| UR, SoC link down | not run in the smoke test | 432.2 to 441.3 ns |
+| UR right behind a 256-byte write | not run in the smoke test | 432.3 to 433.1 ns |
+| minimum frames, host pins to SoC pins | | 62.04 to 62.39 ns a frame (120 writes) |
