@@ -885,7 +885,8 @@ def event_clock(event):
     edge, _, clock = event.partition(" ")
     if edge not in ("posedge", "negedge") or not clock:
         return None
-    return re.sub(r"\$glbnet$", "", clock)
+    clock = re.sub(r"^\$glbnet\$", "", clock)
+    return re.sub(r"\$TRELLIS_IO_IN$", "", clock)
 
 
 def routed_delay(design, clocks, crossing, nets, problems):
