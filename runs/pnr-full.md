@@ -149,3 +149,60 @@ A second placement of the netlist of 4c4a84f (which adds the three-stage queue
 loop) routed more slowly: after 13 iterations at grade 8 and 19 at grade 7 it
 still had 7,338 and 6,595 overused wires, and we stopped it for the next
 netlist.
+
+## Routed run, c563d2e, grade 8
+
+`make seeds GRADE=8` on a clean export of c563d2e (queue input chosen a cycle
+ahead, the word-clock work and the route unit's timing work), with the flow of
+the settings section. The four seeds ran side by side, with three grade-7 runs
+beside them. Seed 4 routed. Router2 took 486 s, placement and routing 1,582 s
+in all. nextpnr printed no hold or min-delay violation, and the bitstream
+packed.
+
+| Seed | Static placement (SA refinement) | Router2 |
+|---|---|---|
+| 1 | 680 s | stopped at iteration 16, 2,747 overused wires |
+| 2 | 642 s | stopped at iteration 11, 5,370 overused wires |
+| 3 | 626 s | stopped at iteration 35, 974 overused wires, rising |
+| 4 | 612 s | routed at iteration 49 |
+
+| Clock | Target (MHz) | 89dce0b, seed 1 | c563d2e, seed 4 | Worst path on c563d2e (logic + routing, ns) |
+|---|---|---|---|---|
+| core_clk | 90 | 37.16 | 43.08 | 5.49 + 17.16, host TX formatter to host arbiter to tracker UR FIFO to upstream queue select and buffer address |
+| host_rxc | 120 | 103.06 | 116.92 | 2.11 + 6.05, PHY training state |
+| soc_rxc | 120 | 98.86 | 109.31 | 0.90 + 7.85, SoC parser header decode |
+| host_txc | 120 | 133.39 | 123.37 | 1.26 + 6.45, transmitter word select |
+| soc_txc | 120 | 127.21 | 123.69 | 1.08 + 6.61, transmitter word select |
+| sdram_domain_clk | 100 | 123.27 | 93.64 | 0 + 10.0, SDRAM-domain reset to the trace controller's DQ output flops (recovery) |
+| ref_clk | 100 | 143.39 | 121.82 | |
+
+| Resource | Used | Available |
+|---|---|---|
+| TRELLIS_COMB | 61,191 (73 %) | 83,640 |
+| TRELLIS_FF | 37,926 (45 %) | 83,640 |
+| TRELLIS_RAMW | 1,171 | 10,455 |
+| DP16KD | 173 (83 %) | 208 |
+| EHXPLLL | 4 | 4 |
+| TRELLIS_IO | 100 | 365 |
+| MULT18X18D, ALU54B | 0 | |
+
+The core path no longer runs through the queue's input choice. It now runs
+from the host formatter's ready through the host arbiter and the tracker's UR
+FIFO into the upstream queue's select and buffer address, again across units
+and mostly routing. The receive word clocks gained 10 to 14 MHz but still miss
+120 MHz. The SDRAM clock fails on the recovery of its domain reset at the
+trace controller's DQ output flops beside the pins, a path of routing alone.
+
+The routed crossing check (`scripts/cdc_report.py` with this report) found
+every crossing synchronized or allowed, and three problems:
+
+    unmatched routed net: tx_locked_left -> host_phy_tx.lock_sync.meta_TRELLIS_FF_Q
+    unmatched routed net: tx_locked_right -> soc_phy_tx.lock_sync.meta_TRELLIS_FF_Q
+    over bound core_clk -> sdram_clk [logic from several registers into a synchronizer]: trace.close_fifo.sync_wr_rst.meta 12.63 ns > 9.50 ns
+
+The PLL lock outputs have no launching clock, so nextpnr's report has no
+arrival for them and the check cannot bound them. The trace FIFO's core-side
+reset (core_rst or down_fifo) reaches the SDRAM-side synchronizer in 12.63 ns
+against a bound of 9.50 ns.
+
+The placement picture of this run is `pnr-c563d2e-g8-placement.png`.
