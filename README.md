@@ -49,7 +49,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Item | Figure | Record |
 |---|---|---|
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
-| Top-level testbench against the reference model | smoke (6 DPs) and minimum-frame stream pass in CI; the long configuration passes with 128 DPs (3,498-read scan, 1,200 host requests with link faults, receive resets) and with 512 DPs (6,941-read scan, 11.5 ms simulated) on 7539b61; enumeration through the router passes on 89dce0b | `runs/toptb-integration.md` |
+| Top-level testbench against the reference model | smoke (6 DPs) and minimum-frame stream pass in CI; the long configuration passes with 128 DPs (3,498-read scan, 1,200 host requests with link faults, receive resets) on c563d2e and with 512 DPs (6,941-read scan, 11.5 ms simulated) on 7539b61; enumeration through the router passes on 89dce0b | `runs/toptb-integration.md` |
 | Idle read pin to pin, at most 500 ns | 422 to 430 ns at 90 MHz, 457 to 466 ns at 75 MHz (c563d2e) | `runs/toptb-integration.md` |
 | UR pin to pin, at most 500 ns | 432 to 441 ns at 75 MHz with the SoC link down, 432 to 433 ns right behind a 256-byte write (c563d2e) | `runs/toptb-integration.md` |
 | Minimum frames through the whole path | 59.59 ns a frame out at the SoC pins for 59.38 ns in at the host pins at 90 MHz (48990c5), 62.39 for 62.04 ns at 75 MHz (c563d2e) | `runs/toptb-integration.md` |
@@ -61,7 +61,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Trace dropped count equals the index gap | every packet of every trace test | `runs/trace-planted-faults.md` |
 | Pin plan | 100 ports located with their I/O standards, checked against iodb.json | `runs/phy-pins-and-timing.md` |
 | Clock crossings (structural) | every crossing of the synthesized design synchronized or on the written allow list | `runs/cdc-top-structural.md` |
-| Full place and route | routed at grade 8 (89dce0b netlist, seed 1), no hold violation reported, bitstream packed | `runs/pnr-full.md` |
+| Full place and route | routed at grade 8 on c563d2e (seed 4 of four) and on the 89dce0b netlist (seed 1), no hold violation reported, bitstreams packed; timing not met | `runs/pnr-full.md` |
 | Planted faults in CI | 5 of 5 caught (3 RTL, 1 constraint, 1 flow setting) | `tests/mutants.csv` |
 
 ### Open

@@ -315,3 +315,9 @@ passed at 75 MHz.
 | UR, SoC link down | not run in the smoke test | 432.2 to 441.3 ns |
 | UR right behind a 256-byte write | not run in the smoke test | 432.3 to 433.1 ns |
 | minimum frames, host pins to SoC pins | | 62.04 to 62.39 ns a frame (120 writes) |
+
+The long configuration (128 DPs) also passed on c563d2e, in 5,128 us
+simulated: 2,897 TLPs dispatched to the SoC and checked in order, 2,337 SoC
+completions, 1,631 local completions and 480 URs matched, receive clock and
+framing loss resumed with nothing lost. Idle read 417.0 to 455.9 ns over 24
+reads at 90 MHz, UR with the SoC link down 383.8 to 397.5 ns.
