@@ -74,37 +74,42 @@ not converge on every placement. The details are in the known issues.
 Each item is open, with its reason. Figures name their run record.
 
 Timing and size:
-- The core clock does not close. Routed at grade 8 on the 89dce0b netlist it
-  reaches 37.2 MHz against 90 MHz (`runs/pnr-full.md`). The worst path crossed
-  the tracker, both route engines and the downstream queue's input choice and
-  admission in one cycle, four fifths of it routing. The queue now takes its
-  input choice and admission from registers (48990c5), which cuts that path,
-  but no later netlist has finished routing, so the new core figure is not
-  known. Out of context the ordering queue reaches 93 to 102 MHz at speed 8
-  and 81 to 86 MHz at speed 7 (`runs/queues-loop.md`), without the third of
-  margin.
-- The receive word clocks reach 98.9 MHz (SoC) and 103.1 MHz (host) against
-  120 MHz in the same routed run. Their paths went from the receiver's word
-  register through the CRC check into the NAK decision. The CRC verdict is now
-  registered and no reset gates a word-clock enable (5bc68a5 onward), but out
-  of context the receive clocks still reach only 175 to 187 MHz at speed 8
-  and 147 to 169 MHz at speed 7 against the 200 and 170 MHz now aimed at
-  (`runs/link-timing-fix.md`), and the transmit FIFO's block RAM output holds
-  transmit near 150 MHz at speed 7.
+- The core clock does not close. Routed at grade 8 it reaches 43.1 MHz on
+  c563d2e against 90 MHz (37.2 MHz on the 89dce0b netlist,
+  `runs/pnr-full.md`). The worst path of c563d2e runs from the host TX
+  formatter's ready through the host arbiter and the tracker's UR FIFO into the
+  upstream queue's select and buffer address, about three quarters of it
+  routing. The worst path of 89dce0b, through the downstream queue's input
+  choice, was cut by choosing that input a cycle ahead (48990c5). Out of
+  context the ordering queue reaches 93 to 102 MHz at speed 8 and 81 to 86 MHz
+  at speed 7 (`runs/queues-loop.md`), without the third of margin.
+- The receive word clocks reach 116.9 MHz (host) and 109.3 MHz (SoC) against
+  120 MHz on c563d2e (103.1 and 98.9 MHz on 89dce0b). The CRC verdict is now
+  registered and no reset gates a word-clock enable, but out of context the
+  receive clocks reach only 175 to 187 MHz at speed 8 and 147 to 169 MHz at
+  speed 7 against the 200 and 170 MHz aimed at (`runs/link-timing-fix.md`),
+  and the transmit FIFO's block RAM output holds transmit near 150 MHz at
+  speed 7.
+- The SDRAM clock reaches 93.6 MHz against 100 MHz on c563d2e, on the recovery
+  of its domain reset at the trace controller's DQ output flops beside the
+  pins (10 ns of routing).
 - Routing of the full design is marginal. With the default router2 settings
   no run finished. With an 8-tile bounding-box margin and doubled history cost
-  one placement of the 89dce0b netlist routed in 17 to 20 minutes, but the
-  placements of the later netlists that were tried did not converge within
-  the session (`runs/pnr-full.md`). The design packs into 61,191 LUT-sized
-  cells (73 %) and 165 EBR (79 %) at 059cf49.
+  one of four grade-8 placements of c563d2e routed, and one placement of the
+  89dce0b netlist (`runs/pnr-full.md`). The design packs into 61,191 LUT-sized
+  cells (73 %) and 173 EBR (83 %) at c563d2e.
+- The routed crossing check on c563d2e bounds every crossing but two: the PLL
+  lock inputs of the transmit PHYs, which have no launching clock in nextpnr's
+  report. The trace FIFO's core-side reset reaches its SDRAM-side synchronizer
+  in 12.63 ns against a bound of 9.50 ns.
 - The route unit reaches 106.2 MHz (speed 8) and 90.0 MHz (speed 7) out of
   context at 059cf49, about a fifth above the core clock instead of a third
   (`runs/route-compiler-timing.md`).
 - Several units are over their estimates: the route unit 19,433 LUT-sized
   cells and 80 EBR (14,000 and 56), the trace unit 5,916 LUT4 (4,500), the queue
   pair 10,000 LUT-sized cells and 60 EBR (40).
-- Only grade 8 has a routed run, and only seed 1. Hold is what nextpnr-ecp5
-  reports; it prints a count of hold violations only when there are any.
+- Hold is what nextpnr-ecp5 reports; it prints a count of hold violations
+  only when there are any.
 
 Function and verification:
 - A single queue issues every third core cycle, which covers the shortest TLPs
@@ -141,5 +146,4 @@ Function and verification:
   four-state run of the whole design (the trace unit has its own), and the
   request-rate policing of the later change.
 - The clock-crossing check recognizes gray codes by name and qualifies
-  handshakes structurally; the routed bound of crossings on the whole design
-  was not computed.
+  handshakes structurally.
