@@ -102,9 +102,12 @@ Timing and size:
   lock inputs of the transmit PHYs, which have no launching clock in nextpnr's
   report. The trace FIFO's core-side reset reaches its SDRAM-side synchronizer
   in 12.63 ns against a bound of 9.50 ns.
-- The route unit reaches 106.2 MHz (speed 8) and 90.0 MHz (speed 7) out of
-  context at 059cf49, about a fifth above the core clock instead of a third
-  (`runs/route-compiler-timing.md`).
+- Out of context at c563d2e (`runs/ooc-all.md`, `make ooc`) the route unit
+  (95.9 and 89.0 MHz at speed 8 and 7), both queues (93 to 95 and 84 to 88 MHz)
+  and the tracker at speed 8 (118.3 MHz) miss the aims of 120 and 100 MHz, and
+  the link word clocks reach 146 to 159 MHz at speed 7 against 160 MHz. The
+  route unit's own record gives 106.2 and 90.0 MHz for the same RTL
+  synthesized from its own file list (`runs/route-compiler-timing.md`).
 - Several units are over their estimates: the route unit 19,433 LUT-sized
   cells and 80 EBR (14,000 and 56), the trace unit 5,916 LUT4 (4,500), the queue
   pair 10,000 LUT-sized cells and 60 EBR (40).
