@@ -186,6 +186,19 @@ packed.
 | TRELLIS_IO | 100 | 365 |
 | MULT18X18D, ALU54B | 0 | |
 
+From the routing log of seed 4:
+
+    Info:     iter=49 wires=1231494 overused=0 overuse=0 archfail=0
+    Info: Router2 time 485.50s
+    Info: Routing complete.
+    Info: Max frequency for clock               '$glbnet$soc_txc': 123.69 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock '$glbnet$ref_clk$TRELLIS_IO_IN': 121.82 MHz (PASS at 100.00 MHz)
+    ERROR: Max frequency for clock      '$glbnet$sdram_domain_clk': 93.64 MHz (FAIL at 100.00 MHz)
+    ERROR: Max frequency for clock               '$glbnet$soc_rxc': 109.31 MHz (FAIL at 120.00 MHz)
+    Info: Max frequency for clock              '$glbnet$host_txc': 123.37 MHz (PASS at 120.00 MHz)
+    ERROR: Max frequency for clock              '$glbnet$host_rxc': 116.92 MHz (FAIL at 120.00 MHz)
+    ERROR: Max frequency for clock              '$glbnet$core_clk': 43.08 MHz (FAIL at 90.00 MHz)
+
 The core path no longer runs through the queue's input choice. It now runs
 from the host formatter's ready through the host arbiter and the tracker's UR
 FIFO into the upstream queue's select and buffer address, again across units
