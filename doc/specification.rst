@@ -60,6 +60,8 @@ interfaces, and the register-level view of the whole device is in
 
 .. include:: spec/pins.rst
 
+.. include:: spec/flow.rst
+
 .. include:: spec/models.rst
 
 .. include:: spec/testbench.rst

@@ -34,6 +34,7 @@ Other targets:
 | `make pnr GRADE=8 SEED=1` | Full place and route, timing report and bitstream (outside CI) |
 | `make seeds GRADE=8` | The committed seed and three others side by side |
 | `make model` | The Murphi models (outside CI) |
+| `make ooc` | Every unit placed and routed alone at speed 8 and 7 (`flow/ooc_units.txt`) |
 | `make results` | Every result from committed files: models, per-unit timing, both grades on four seeds |
 | `make mutants` | Planted faults from `tests/mutants.csv`, each of which must be caught |
 
