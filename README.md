@@ -19,7 +19,10 @@ make test
 ```
 
 This runs the reference-model tests, every unit testbench and the top-level
-smoke test (pytest with cocotb 2.1 on Icarus and Verilator). CI runs
+smoke and minimum-frame tests (pytest with cocotb 2.1 on Icarus and
+Verilator). `VSW_LONG=1 make test` adds the long top-level configuration
+(128 DPs, grade-7 latency and frames, enumeration through the router), and
+`VSW_DPS` sets the number of DPs of the smoke hierarchy. CI runs
 `bash .ci/run`, which installs what it needs and then runs `make ci`: lint, the
 tests, synthesis and packing of the whole design for the device, and the
 planted-fault check.
