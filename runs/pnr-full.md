@@ -9,7 +9,7 @@ from a clean export of that commit. Place and route with `flow/pnr.sh` (nextpnr
 session, so there is no routed timing, no hold figure and no bitstream. What
 follows is what the runs reached.
 
-## Utilization after packing
+### Utilization after packing
 
 | Resource | Grade 8 | Grade 7 | Available |
 |---|---|---|---|
@@ -21,7 +21,7 @@ follows is what the runs reached.
 | TRELLIS_IO | 100 | 100 | 365 |
 | MULT18X18D, ALU54B | 0 | 0 | |
 
-## Timing estimated after placement
+### Timing estimated after placement
 
 These are the placer's estimates, not routed figures.
 
@@ -38,7 +38,7 @@ These are the placer's estimates, not routed figures.
 Static placement plus annealing refinement took 751 s at grade 8 and 504 s at
 grade 7 (`SA placement time`).
 
-## Routing
+### Routing
 
 The first grade-8 attempt used nextpnr's default router:
 
@@ -55,7 +55,7 @@ ripping up, so it was stopped and `flow/pnr.sh` moved to `--router router2`
 At grade 8 the overuse was still falling slowly, and at grade 7 it had turned
 upward. Both runs were still routing when the session had to end.
 
-## Cause and what follows
+### Cause and what follows
 
 The core clock estimate (36 MHz against 90 MHz) agrees with the out-of-context
 figure of the ordering queue (53.6 MHz at speed 8, `runs/queues-ooc.md`), whose
