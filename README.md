@@ -70,8 +70,10 @@ Figures below name the commit and the run record in `runs/` they come from.
 
 ### Open
 
-Timing does not close at either grade, and routing of the full design does
-not converge on every placement. The details are in the known issues.
+Timing does not close at either grade. Routing of the full design converges
+only on some placements: grade 8 routed on one of four seeds of c563d2e, and
+grade 7 on none of six seeds tried in the session. The details are in the
+known issues.
 
 ## Known issues
 
@@ -100,7 +102,9 @@ Timing and size:
 - Routing of the full design is marginal. With the default router2 settings
   no run finished. With an 8-tile bounding-box margin and doubled history cost
   one of four grade-8 placements of c563d2e routed, and one placement of the
-  89dce0b netlist (`runs/pnr-full.md`). The design packs into 61,191 LUT-sized
+  89dce0b netlist. None of six grade-7 placements of c563d2e routed; the best
+  oscillated between 130 and 190 overused wires after 80 iterations
+  (`runs/pnr-full.md`). The design packs into 61,191 LUT-sized
   cells (73 %) and 173 EBR (83 %) at c563d2e.
 - The routed crossing check on c563d2e bounds every crossing but two: the PLL
   lock inputs of the transmit PHYs, which have no launching clock in nextpnr's

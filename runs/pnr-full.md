@@ -219,3 +219,25 @@ reset (core_rst or down_fifo) reaches the SDRAM-side synchronizer in 12.63 ns
 against a bound of 9.50 ns.
 
 The placement picture of this run is `pnr-c563d2e-g8-placement.png`.
+
+## Grade 7, c563d2e
+
+Six seeds of the grade-7 netlist of c563d2e (`make pnr GRADE=7 SEED=1` to 6,
+three beside the grade-8 seeds and three after them), with the same flow. None
+routed within the session, and each was stopped:
+
+| Seed | Static placement (SA refinement) | Router2 when stopped |
+|---|---|---|
+| 1 | 728 s | iteration 103, 1,061 overused wires (106 at its best, iteration 64, then rising) |
+| 2 | 647 s | iteration 24, 4,139 |
+| 3 | 609 s | iteration 12, 5,271 |
+| 4 | 674 s | iteration 18, 7,605, rising |
+| 5 | 567 s | iteration 27, 7,015, rising |
+| 6 | 532 s | iteration 16, 7,379, rising |
+
+Seed 1 came closest: it stayed between 106 and 170 overused wires from
+iteration 60 to 80 and then diverged, as the present-congestion cost doubles
+every iteration and pushes nets into ever longer detours. There is therefore
+no routed grade-7 figure. The grade-7 netlist differs from grade 8 only in
+`CORE_MHZ` (75), which sets counters and dividers, so the congestion is the
+placement's.
