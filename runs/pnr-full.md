@@ -238,6 +238,6 @@ routed within the session, and each was stopped:
 Seed 1 came closest: it stayed between 106 and 170 overused wires from
 iteration 60 to 80 and then diverged, as the present-congestion cost doubles
 every iteration and pushes nets into ever longer detours. There is therefore
-no routed grade-7 figure. The grade-7 netlist differs from grade 8 only in
-`CORE_MHZ` (75), which sets counters and dividers, so the congestion is the
-placement's.
+no routed grade-7 figure. The grade-7 netlist differs from grade 8 in
+`CORE_MHZ` (75), which sets the core PLL and the timers, and the placer sees
+the slower delays of speed 7, so its placements differ from those of grade 8.
