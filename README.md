@@ -103,7 +103,7 @@ Timing and size:
   no run finished. With an 8-tile bounding-box margin and doubled history cost
   one of four grade-8 placements of c563d2e routed, and one placement of the
   89dce0b netlist. None of six grade-7 placements of c563d2e routed; the best
-  oscillated between 130 and 190 overused wires after 80 iterations
+  came down to 106 overused wires at iteration 64 and then diverged
   (`runs/pnr-full.md`). The design packs into 61,191 LUT-sized
   cells (73 %) and 173 EBR (83 %) at c563d2e.
 - The routed crossing check on c563d2e bounds every crossing but two: the PLL
