@@ -358,12 +358,16 @@ was measured.
 Engines
 -------
 
-Each engine takes a header from its RX header FIFO into the lookup pipeline
-and a context FIFO, at most eight in flight. The context FIFO has a registered
-head that is loaded long before the lookup returns, and the header's type,
-credit and accept flags are decoded as that head is loaded.
-Lookup results come back in order six cycles later, and a decision is formed
-with the header and queued. The upstream engine compares the source port's own
+Each engine takes a header from its RX header FIFO into the lookup pipeline,
+at most eight in flight. The whole NH waits in an NH FIFO until the
+dispatch, and only the fields that the decision reads (type, length, flags,
+requester or configuration ID, and upstream the address key and source port)
+go into a context FIFO. The context FIFO has a registered head that is loaded
+long before the lookup returns, and the header's type, credit and accept flags
+are decoded as that head is loaded. Lookup results come back in order six
+cycles later, and a decision is formed and queued without the NH. The dispatch
+reads the NH from the NH FIFO, which pops with the decision, and a Type 1
+request for an endpoint on the SoC has its type bit cleared there. The upstream engine compares the source port's own
 windows as the result returns and registers everything once more before its
 decode. The dispatch handles one TLP at a time. It presents the header to its
 destination, then moves the payload words (or discards them) up to

@@ -91,23 +91,37 @@ module vsw_route_down #(
     assign lk_bus    = rxh_nh[63:56];
     assign lk_dev    = rxh_nh[55:51];
 
+    // The NH waits in its own FIFO from intake to dispatch, and only the
+    // fields that the decision reads travel through the context and decision
+    // FIFOs, so the 152-bit header is stored once.
+    wire [151:0] nh_head;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    vsw_route_fifo #(.WIDTH(152), .DEPTH_LOG2(3)) nh_fifo (
+        .clk(clk), .rst(rst), .push(accept), .push_data(rxh_nh),
+        .pop(q_pop), .head(nh_head), .empty(), .count());
+    /* verilator lint_on PINCONNECTEMPTY */
+
     // Context FIFO with a registered head, decoded as the head is loaded. The
     // head is loaded at least four cycles before the leaf pick, so the
     // decision starts from flip-flops.
-    wire [151:0] ctx_next;
-    wire         ctx_empty;
-    reg          ctx_valid;
-    reg  [169:0] ctx_q;
-    wire         ctx_load = !ctx_empty && (!ctx_valid || lk_pick_valid);
+    localparam CW = 36;
+    wire [CW-1:0] ctx_next;
+    wire          ctx_empty;
+    reg           ctx_valid;
+    reg  [37:0]   ctx_q;
+    wire          ctx_load = !ctx_empty && (!ctx_valid || lk_pick_valid);
 
     /* verilator lint_off PINCONNECTEMPTY */
-    vsw_route_fifo #(.WIDTH(152), .DEPTH_LOG2(3)) context_fifo (
-        .clk(clk), .rst(rst), .push(accept), .push_data(rxh_nh),
+    vsw_route_fifo #(.WIDTH(CW), .DEPTH_LOG2(3)) context_fifo (
+        .clk(clk), .rst(rst), .push(accept),
+        .push_data({rxh_nh[151:150], rxh_nh[127:120], rxh_nh[`VSW_NH_LEN], rxh_nh[63:48]}),
         .pop(ctx_load), .head(ctx_next), .empty(ctx_empty), .count());
     /* verilator lint_on PINCONNECTEMPTY */
 
     // header decode
-    wire [7:0]  in_ft      = ctx_next[127:120];
+    wire        in_malformed = ctx_next[35];
+    wire [7:0]  in_ft      = ctx_next[33:26];
     wire        in_mrd     = in_ft == `VSW_FT_MRD32 || in_ft == `VSW_FT_MRD64;
     wire        in_mwr     = in_ft == `VSW_FT_MWR32 || in_ft == `VSW_FT_MWR64;
     wire        in_io      = in_ft == `VSW_FT_IORD  || in_ft == `VSW_FT_IOWR;
@@ -116,13 +130,14 @@ module vsw_route_down #(
     wire        in_cpl     = in_ft == `VSW_FT_CPL || in_ft == `VSW_FT_CPLD;
     wire        in_msg     = (in_ft & 8'hB8) == 8'h30;
     wire        in_known   = in_mrd || in_mwr || in_io || in_cfg0 || in_cfg1 || in_cpl || in_msg;
-    wire [9:0]  in_len     = ctx_next[`VSW_NH_LEN];
+    wire [9:0]  in_len     = ctx_next[25:16];
+    wire [4:0]  in_dev     = ctx_next[7:3];
+    wire [2:0]  in_fn      = ctx_next[2:0];
     wire [8:0]  in_dcred   = !in_ft[6] ? 9'd0 : (in_len == 10'd0) ? 9'd256 :
                              {1'b0, in_len[9:2]} + {8'd0, |in_len[1:0]};
     wire [17:0] in_flags   = {in_dcred, in_mrd, in_mwr, in_io, in_cfg0, in_cfg1, in_cpl, in_msg,
-                              in_known && !ctx_next[`VSW_NH_MALFORMED],
-                              in_cfg0 && ctx_next[`VSW_NH_CFG_DEV] == 5'd0 &&
-                              ctx_next[`VSW_NH_CFG_FN] == 3'd0};
+                              in_known && !in_malformed,
+                              in_cfg0 && in_dev == 5'd0 && in_fn == 3'd0};
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -134,27 +149,27 @@ module vsw_route_down #(
 
     always @(posedge clk)
         if (ctx_load)
-            ctx_q <= {in_flags, ctx_next};
+            ctx_q <= {in_flags, ctx_next[34], in_ft[2:0], ctx_next[15:0]};
 
     // decision
-    wire [151:0] ctx_nh   = ctx_q[151:0];
-    wire [2:0]  ft        = ctx_nh[122:120];
-    wire [8:0]  dcred     = ctx_q[169:161];
-    wire        is_mrd    = ctx_q[160];
-    wire        is_mwr    = ctx_q[159];
-    wire        is_io     = ctx_q[158];
-    wire        is_cfg0   = ctx_q[157];
-    wire        is_cfg1   = ctx_q[156];
-    wire        is_cpl    = ctx_q[155];
-    wire        is_msg    = ctx_q[154];
-    wire        accepted  = ctx_q[153];
-    wire        cfg0_self = ctx_q[152];
+    wire        h_pay_in  = ctx_q[19];
+    wire [2:0]  ft        = ctx_q[18:16];
+    wire [8:0]  dcred     = ctx_q[37:29];
+    wire        is_mrd    = ctx_q[28];
+    wire        is_mwr    = ctx_q[27];
+    wire        is_io     = ctx_q[26];
+    wire        is_cfg0   = ctx_q[25];
+    wire        is_cfg1   = ctx_q[24];
+    wire        is_cpl    = ctx_q[23];
+    wire        is_msg    = ctx_q[22];
+    wire        accepted  = ctx_q[21];
+    wire        cfg0_self = ctx_q[20];
     wire        request   = is_mrd || is_mwr || is_io || is_cfg0 || is_cfg1;
     wire [1:0]  tclass    = (is_mwr || is_msg) ? `VSW_CLASS_P : is_cpl ? `VSW_CLASS_CPL : `VSW_CLASS_NP;
 
-    wire [4:0]  c_dev   = ctx_nh[`VSW_NH_CFG_DEV];
-    wire [2:0]  c_fn    = ctx_nh[`VSW_NH_CFG_FN];
-    wire [15:0] req_bdf = ctx_nh[63:48];
+    wire [4:0]  c_dev   = ctx_q[7:3];
+    wire [2:0]  c_fn    = ctx_q[2:0];
+    wire [15:0] req_bdf = ctx_q[15:0];
     wire [15:0] top_id  = {lk_pick_top_pri, 8'h00};
 
     wire [1:0]  lab_type  = lk_pick_label[10:9];
@@ -176,7 +191,7 @@ module vsw_route_down #(
     reg  [9:0]   d_func;
     reg          d_alloc;
     reg          d_ur_np;
-    reg  [151:0] d_nh;
+    reg          d_type0;
 
     always @(*) begin
         d_action = `VSW_RD_DROP;
@@ -185,7 +200,7 @@ module vsw_route_down #(
         d_func   = 10'd0;
         d_alloc  = 1'b0;
         d_ur_np  = 1'b0;
-        d_nh     = ctx_nh;
+        d_type0  = 1'b0;
 
         if (!accepted) begin
             d_action = `VSW_RD_DROP;
@@ -217,7 +232,7 @@ module vsw_route_down #(
                     d_action = `VSW_RD_SOC;
                     d_port   = bm_dp;
                     d_alloc  = 1'b1;
-                    d_nh[120] = 1'b0;
+                    d_type0  = 1'b1;
                 end
             end
         end else if (is_cpl || (is_msg && ft[2:0] == 3'd2)) begin
@@ -239,34 +254,37 @@ module vsw_route_down #(
     wire [15:0] d_cplid = (is_cfg0 || is_cfg1) ? req_bdf : top_id;
 
     // decision FIFO
-    localparam DW = 152 + 3 + 9 + 2 + 10 + 16 + 1 + 1 + 1 + 2 + 9 + 11;
+    localparam DW = 3 + 9 + 2 + 10 + 16 + 1 + 1 + 1 + 1 + 1 + 2 + 9 + 11;
     wire [DW-1:0] q_head;
     wire          q_empty;
     wire          q_valid;
 
     vsw_route_head_fifo #(.WIDTH(DW), .DEPTH_LOG2(3)) decision_fifo (
         .clk(clk), .rst(rst), .push(lk_pick_valid && ctx_valid),
-        .push_data({d_nh, d_action, d_port, d_class, d_func, d_cplid, d_alloc, d_ur_np,
-                    is_cfg1, tclass, dcred, by_label, port_hit, lab_port}),
+        .push_data({d_action, d_port, d_class, d_func, d_cplid, d_alloc, d_ur_np, d_type0,
+                    h_pay_in, is_cfg1, tclass, dcred, by_label, port_hit, lab_port}),
         .head_valid(q_valid), .head(q_head), .pop(q_pop));
 
     assign q_empty = !q_valid;
 
-    wire [151:0] h_nh       = q_head[DW-1 -: 152];
-    wire [2:0]   h_decided  = q_head[DW-153 -: 3];
-    wire [8:0]   h_port_bm  = q_head[DW-156 -: 9];
-    wire [1:0]   h_class    = q_head[DW-165 -: 2];
-    wire [9:0]   h_func     = q_head[DW-167 -: 10];
-    wire [15:0]  h_cplid    = q_head[DW-177 -: 16];
-    wire         h_alloc_bm = q_head[DW-193];
-    wire         h_ur_np_bm = q_head[DW-194];
+    wire [2:0]   h_decided  = q_head[DW-1 -: 3];
+    wire [8:0]   h_port_bm  = q_head[DW-4 -: 9];
+    wire [1:0]   h_class    = q_head[DW-13 -: 2];
+    wire [9:0]   h_func     = q_head[DW-15 -: 10];
+    wire [15:0]  h_cplid    = q_head[DW-25 -: 16];
+    wire         h_alloc_bm = q_head[DW-41];
+    wire         h_ur_np_bm = q_head[DW-42];
+    wire         h_type0    = q_head[DW-43];
+    wire         h_pay      = q_head[DW-44];
     wire         h_type1    = q_head[22];
     wire [1:0]   h_tclass   = q_head[21:20];
     wire [8:0]   h_dcred    = q_head[19:11];
     wire         h_by_label = q_head[10];
     wire         h_hit      = q_head[9];
     wire [8:0]   h_lab_port = q_head[8:0];
-    wire         h_pay      = h_nh[`VSW_NH_PAYLOAD];
+
+    // A Type 1 request for an endpoint on the SoC goes out as Type 0.
+    wire [151:0] h_nh = {nh_head[151:121], nh_head[120] && !h_type0, nh_head[119:0]};
 
     // label outcome: a port label goes to the SoC (a read with a tracker
     // entry), anything else is UR (a completion for a read only)

@@ -106,23 +106,37 @@ module vsw_route_up #(
     assign lk_bus    = rxh_nh[63:56];
     assign lk_port   = rxh_nh[`VSW_NH_PORT];
 
+    // The NH waits in its own FIFO from intake to dispatch, and only the
+    // fields that the decision reads travel through the context and decision
+    // FIFOs, so the 152-bit header is stored once.
+    wire [151:0] h_nh;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    vsw_route_fifo #(.WIDTH(152), .DEPTH_LOG2(3)) nh_fifo (
+        .clk(clk), .rst(rst), .push(accept), .push_data(rxh_nh),
+        .pop(q_pop), .head(h_nh), .empty(), .count());
+    /* verilator lint_on PINCONNECTEMPTY */
+
     // Context FIFO with a registered head, decoded as the head is loaded. The
     // head is loaded at least five cycles before the lookup returns, so the
     // own-window compares below start from flip-flops.
-    wire [151:0] ctx_next;
-    wire         ctx_empty;
-    reg          ctx_valid;
-    reg  [168:0] ctx_q;
-    wire         ctx_load = !ctx_empty && (!ctx_valid || lk_out_valid);
+    wire [77:0] ctx_next;
+    wire        ctx_empty;
+    reg         ctx_valid;
+    reg  [73:0] ctx_q;
+    wire        ctx_load = !ctx_empty && (!ctx_valid || lk_out_valid);
 
     /* verilator lint_off PINCONNECTEMPTY */
-    vsw_route_fifo #(.WIDTH(152), .DEPTH_LOG2(3)) context_fifo (
-        .clk(clk), .rst(rst), .push(accept), .push_data(rxh_nh),
+    vsw_route_fifo #(.WIDTH(78), .DEPTH_LOG2(3)) context_fifo (
+        .clk(clk), .rst(rst), .push(accept),
+        .push_data({rxh_nh[151:150], rxh_nh[`VSW_NH_PORT], rxh_nh[127:120], rxh_nh[`VSW_NH_LEN],
+                    rxh_nh[71:67], rxh_nh[63:20]}),
         .pop(ctx_load), .head(ctx_next), .empty(ctx_empty), .count());
     /* verilator lint_on PINCONNECTEMPTY */
 
     // header decode
-    wire [7:0]  in_ft    = ctx_next[127:120];
+    wire        in_malformed = ctx_next[77];
+    wire [7:0]  in_ft    = ctx_next[66:59];
     wire        in_mrd   = in_ft == `VSW_FT_MRD32 || in_ft == `VSW_FT_MRD64;
     wire        in_mwr   = in_ft == `VSW_FT_MWR32 || in_ft == `VSW_FT_MWR64;
     wire        in_io    = in_ft == `VSW_FT_IORD  || in_ft == `VSW_FT_IOWR;
@@ -130,13 +144,13 @@ module vsw_route_up #(
                            in_ft == `VSW_FT_CFGRD1 || in_ft == `VSW_FT_CFGWR1;
     wire        in_cpl   = in_ft == `VSW_FT_CPL || in_ft == `VSW_FT_CPLD;
     wire        in_msg   = (in_ft & 8'hB8) == 8'h30;
-    wire        in_intx  = in_msg && !in_ft[6] && ctx_next[71:67] == 5'b00100;
+    wire        in_intx  = in_msg && !in_ft[6] && ctx_next[48:44] == 5'b00100;
     wire        in_known = in_mrd || in_mwr || in_io || in_cfg || in_cpl || in_msg;
-    wire [9:0]  in_len   = ctx_next[`VSW_NH_LEN];
+    wire [9:0]  in_len   = ctx_next[58:49];
     wire [8:0]  in_dcred = !in_ft[6] ? 9'd0 : (in_len == 10'd0) ? 9'd256 :
                            {1'b0, in_len[9:2]} + {8'd0, |in_len[1:0]};
     wire [16:0] in_flags = {in_dcred, in_mrd, in_mwr, in_io, in_cfg, in_cpl, in_msg, in_intx,
-                            in_known && !ctx_next[`VSW_NH_MALFORMED]};
+                            in_known && !in_malformed};
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -148,10 +162,10 @@ module vsw_route_up #(
 
     always @(posedge clk)
         if (ctx_load)
-            ctx_q <= {in_flags, ctx_next};
+            ctx_q <= {in_flags, ctx_next[76:67], in_ft[2:0], ctx_next[43:0]};
 
     // own windows of the source port, compared as the lookup returns
-    wire [43:0] ctx_key = ctx_q[63:20];
+    wire [43:0] ctx_key = ctx_q[43:0];
     wire [43:0] mem_b   = {32'd0, lk_out_pt[28:17]};
     wire [43:0] mem_l   = {32'd0, lk_out_pt[40:29]};
     wire [43:0] pf_b    = lk_out_pt[84:41];
@@ -162,7 +176,7 @@ module vsw_route_up #(
     // header and lookup result are registered before the decision, which gives
     // the decode a cycle of its own
     reg          dec_valid;
-    reg  [168:0] dec_ctx;
+    reg  [73:44] dec_ctx;
     reg          dec_map_valid;
     reg  [10:0]  dec_label;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -180,7 +194,7 @@ module vsw_route_up #(
 
     always @(posedge clk)
         if (lk_out_valid) begin
-            dec_ctx       <= ctx_q;
+            dec_ctx       <= ctx_q[73:44];
             dec_map_valid <= lk_out_map_valid;
             dec_label     <= lk_out_label;
             dec_bm        <= lk_out_bm;
@@ -190,19 +204,19 @@ module vsw_route_up #(
         end
 
     // decision
-    wire [151:0] dec_nh = dec_ctx[151:0];
-    wire [2:0]  ft      = dec_nh[122:120];
-    wire [8:0]  dcred   = dec_ctx[168:160];
-    wire        is_mrd  = dec_ctx[159];
-    wire        is_mwr  = dec_ctx[158];
-    wire        is_io   = dec_ctx[157];
-    wire        is_cfg  = dec_ctx[156];
-    wire        is_cpl  = dec_ctx[155];
-    wire        is_msg  = dec_ctx[154];
-    wire        is_intx = dec_ctx[153];
-    wire        accepted = dec_ctx[152];
+    wire [8:0]  dcred   = dec_ctx[73:65];
+    wire        is_mrd  = dec_ctx[64];
+    wire        is_mwr  = dec_ctx[63];
+    wire        is_io   = dec_ctx[62];
+    wire        is_cfg  = dec_ctx[61];
+    wire        is_cpl  = dec_ctx[60];
+    wire        is_msg  = dec_ctx[59];
+    wire        is_intx = dec_ctx[58];
+    wire        accepted = dec_ctx[57];
+    wire        dec_pay = dec_ctx[56];
+    wire [8:0]  src     = dec_ctx[55:47];
+    wire [2:0]  ft      = dec_ctx[46:44];
     wire [1:0]  tclass  = (is_mwr || is_msg) ? `VSW_CLASS_P : is_cpl ? `VSW_CLASS_CPL : `VSW_CLASS_NP;
-    wire [8:0]  src     = dec_nh[`VSW_NH_PORT];
 
     wire        pt_ok   = dec_pt[0];
     wire        pt_bme  = dec_pt[1];
@@ -260,31 +274,30 @@ module vsw_route_up #(
     end
 
     // decision FIFO
-    localparam DW = 152 + 3 + 9 + 3 + 16 + 2 + 1 + 8 + 2 + 9;
+    localparam DW = 3 + 9 + 3 + 16 + 2 + 1 + 8 + 1 + 9 + 2 + 9;
     wire [DW-1:0] q_head;
     wire          q_empty;
     wire          q_valid;
 
     vsw_route_head_fifo #(.WIDTH(DW), .DEPTH_LOG2(3)) decision_fifo (
         .clk(clk), .rst(rst), .push(dec_valid),
-        .push_data({dec_nh, d_kind, d_port, id_action, dp_id, pt_swz, pt_ok,
-                    dec_top_pri, tclass, dcred}),
+        .push_data({d_kind, d_port, id_action, dp_id, pt_swz, pt_ok,
+                    dec_top_pri, dec_pay, src, tclass, dcred}),
         .head_valid(q_valid), .head(q_head), .pop(q_pop));
 
     assign q_empty = !q_valid;
 
-    wire [151:0] h_nh     = q_head[DW-1 -: 152];
-    wire [2:0]   h_kind   = q_head[DW-153 -: 3];
-    wire [8:0]   h_port   = q_head[DW-156 -: 9];
-    wire [2:0]   h_id     = q_head[DW-165 -: 3];
-    wire [15:0]  h_dp_id  = q_head[DW-168 -: 16];
-    wire [1:0]   h_swz    = q_head[DW-184 -: 2];
-    wire         h_ok     = q_head[DW-186];
-    wire [7:0]   top_pri  = q_head[DW-187 -: 8];
+    wire [2:0]   h_kind   = q_head[DW-1 -: 3];
+    wire [8:0]   h_port   = q_head[DW-4 -: 9];
+    wire [2:0]   h_id     = q_head[DW-13 -: 3];
+    wire [15:0]  h_dp_id  = q_head[DW-16 -: 16];
+    wire [1:0]   h_swz    = q_head[DW-32 -: 2];
+    wire         h_ok     = q_head[DW-34];
+    wire [7:0]   top_pri  = q_head[DW-35 -: 8];
+    wire         h_pay    = q_head[DW-43];
+    wire [8:0]   h_src    = q_head[DW-44 -: 9];
     wire [1:0]   h_tclass = q_head[10:9];
     wire [8:0]   h_dcred  = q_head[8:0];
-    wire         h_pay    = h_nh[`VSW_NH_PAYLOAD];
-    wire [8:0]   h_src    = h_nh[`VSW_NH_PORT];
 
     // UR completion back to the SoC
     wire        rq_memrd;
