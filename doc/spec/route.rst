@@ -87,41 +87,51 @@ the pipeline every cycle.
    * - root
      - registers (live copy)
      - 1
-     - 28
+     - 14
      - compared as the header is taken, child registered at edge 1
    * - L1
      - block RAM, one copy per pipeline
-     - 29
-     - 3
+     - 15
+     - 7
      - addressed by a code of the root compares at edge 1, node registered at
        edge 2, L2 address at edge 3
    * - L2
      - block RAM
-     - 116
+     - 120
      - 3
      - node registered at edge 4, leaf address at edge 5
    * - leaf
      - block RAM
-     - 464
+     - 480
      - 5 (key and label)
      - node registered at edge 6, label at edge 7
 
-The capacity is 29 x 4 x 4 x 5 = 2,320 entries. Root key *r* (1 to 28) is the
-first key of leaf node 16 *r*, L1 node *q* holds the first keys of leaf nodes
-16 *q* + 4, + 8 and + 12, and L2 node *m* those of leaf nodes 4 *m* + 1 to
-4 *m* + 3. Unused entries are filled with the all-ones key and the last label,
-so a search never needs a count, and an address whose key is all ones still
-finds the right label.
+The capacity is 15 x 8 x 4 x 5 = 2,400 entries. Root key *r* (1 to 14) is the
+first key of leaf node 32 *r*, L1 node *q* holds the first keys of leaf nodes
+32 *q* + 4, + 8 and so on up to + 28, and L2 node *m* those of leaf nodes
+4 *m* + 1 to 4 *m* + 3. Unused entries are filled with the all-ones key and
+the last label, so a search never needs a count, and an address whose key is
+all ones still finds the right label. A leaf's first key is never compared,
+because the levels above only send a key to a leaf whose first key lies at or
+below it, so the leaf RAM holds four keys and five labels (231 bits).
+
+The split between the root and L1 sets the size of the pipelines. Every root
+key is a 44-bit compare on a carry chain in each pipeline, while an L1 key
+costs a compare and 44 bits of block RAM width. With 14 root keys and 7 L1
+keys each pipeline has 14 + 7 + 3 + 4 = 28 compares, against 28 + 3 + 3 + 4 =
+38 with 28 root keys and 3 L1 keys, and each L1 copy takes 9 block RAMs
+(308 bits) instead of 4.
 
 The L1 RAMs are addressed straight from the root compares, before the root
 count is registered, so the address must be cheap to form. Instead of the
-binary count *c* (0 to 28) it is an 8-bit code in which bit *b* is the XOR
+binary count *c* (0 to 14) it is a 4-bit code in which bit *b* is the XOR
 of the root hits selected by mask *b* of ``L1_CODE`` in ``vsw_route_map``.
 Each mask holds at most four hits, so every address bit is one LUT. Going
-from *c* to *c* + 1 flips exactly one code bit, and the 29 codes are
-distinct, for example 0, 1, 3 and 7 for counts 0 to 3 and 255, 254 for
-counts 8 and 9. The map writes L1 node *q* at the code of *q*, and the L2
-and leaf addresses keep the binary count.
+from *c* to *c* + 1 flips exactly one code bit, and the 15 codes are
+distinct: 0, 1, 3, 2, 6, 7, 15, 11, 9, 13, 5, 4, 12, 14 and 10 for counts
+0 to 14. The map writes L1 node *q* at the code of *q*, and the L2 and leaf
+addresses keep the binary counts, {root count, L1 count} for L2 and
+{L2 node, L2 count} for the leaf.
 
 Every node is registered before its compare, because a RAM read, a 44-bit
 compare and the route to the next RAM do not fit one cycle at the target
@@ -281,23 +291,36 @@ so when a walk puts a UP at a level it clears the flag of the UP that it
 displaces, in its next read cycle. The lowest active slot after a DP event is
 found by isolating the lowest set bit on a carry chain.
 
-Two reads of the event cycle are made a cycle early, for the event that will
+Two values of the event cycle are ready a cycle early, for the event that will
 sit in the first slot: its UP's active row and its UP's chain position. Which
-event that is depends on the pop, which settles late, so both tables are kept
-three times and read for all three candidates (the second slot, the entry
-waiting behind the slots and the present first slot), and only the choice
-among the results waits for the pop. A DP
-event applied to the same UP in that cycle forwards its new row, because its
-write lands only at the edge. The chain position needs no forwarding, because
-only the walk writes it and no event is applied while the walk runs. The walk
-reads the lowest slot of ``step_up``, a register that every dirtying event and
-every step loads, so the walk's read also starts from a flip-flop.
+event that is depends on the pop, which settles late, so both are prepared for
+all three candidates (the second slot, the entry waiting behind the slots and
+the present first slot), and only the choice among them waits for the pop.
+
+The rows travel with the events. Each event reads its UP's row from the
+single row table as it enters the output register, and every held event
+(output register, second slot, first slot) replaces its copy whenever the
+table is written at its UP, in the same cycle as the write. A DP event
+therefore finds its row current in a register, also right after an event of
+the same UP. For example, two events of UP 5 in a row: the first writes its new
+row at the edge, and the second, waiting in the output register, takes the
+same value at that edge.
+
+The chain position is kept three times and read for the three candidates,
+because its write address comes from the walk, late in the cycle, and
+comparing it with three held events would lengthen that path. It needs no
+forwarding, because only the walk writes it and no event is applied while the
+walk runs. The walk reads the lowest slot of ``step_up``, a register that every
+dirtying event and every step loads, so the walk's read also starts from a
+flip-flop. The child matches of a step are encoded in groups of eight as they
+are registered, so the next UP, which addresses the chain-position writes, is
+an eight-way OR in the second cycle.
 
 Labels then pass through the child-info read (registered twice), and a writer
 keeps one boundary back so that equal labels merge. One register separates
 that merge from the node writer. It fills leaf nodes of five and writes the
 separators to L2, L1 and the root staging registers, then pads the tree to
-2,320 entries. The bank flips when the tree is complete and the sort has
+2,400 entries. The bank flips when the tree is complete and the sort has
 drained.
 
 Compile time
@@ -323,7 +346,7 @@ The limit is 250 us at 75 MHz, 18,750 core cycles, for a full table.
    * - sweep clear
      - 64
    * - pass 3 and sweep
-     - 2,304 events plus two cycles per walk step, at least 2,320 for the
+     - 2,304 events plus two cycles per walk step, at least 2,400 for the
        tree writer
    * - flip
      - 1

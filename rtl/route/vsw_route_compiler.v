@@ -35,9 +35,9 @@ module vsw_route_compiler (
     output reg  [6:0]    l2_addr,
     output reg  [131:0]  l2_data,
     output reg           l1_we,
-    output reg  [4:0]    l1_addr,
-    output reg  [131:0]  l1_data,
-    output reg  [1231:0] root_stage,
+    output reg  [3:0]    l1_addr,
+    output reg  [307:0]  l1_data,
+    output reg  [615:0]  root_stage,
     output reg  [7:0]    top_pri_stage,
     output reg           bm_we,
     output reg  [7:0]    bm_addr,
@@ -614,33 +614,30 @@ module vsw_route_compiler (
     wire [5:0]  ms_wdata = clearing ? 6'd0 : ev_row_min;
 
     // active slots per UP
-    reg  [31:0] act_row        [0:63];
-    reg  [31:0] act_row_second [0:63];
-    reg  [31:0] act_row_fresh  [0:63];
+    reg  [31:0] act_row [0:63];
     wire [31:0] act_wdata = clearing ? 32'd0 : ev_row_new;
 
     always @(posedge clk)
-        if (ms_we) begin
-            act_row[sweep_waddr]        <= act_wdata;
-            act_row_second[sweep_waddr] <= act_wdata;
-            act_row_fresh[sweep_waddr]  <= act_wdata;
-        end
+        if (ms_we)
+            act_row[sweep_waddr] <= act_wdata;
 
-    // Row prefetch. The row of the event that will sit in the first slot is
-    // read a cycle ahead, and an event applied to the same UP in this cycle
-    // is forwarded, because its write lands only at the edge. The read
-    // repeats every cycle, so the rows cleared before the sweep are seen.
-    wire        same_second = ev_slot1[10:5] == ev_u;
-    wire        same_fresh  = pre_entry[10:5] == ev_u;
-    wire        row_forward = applying && !ev_is_up &&
-                              (take_second ? same_second : !take_fresh || same_fresh);
+    // Row copies. Each held event carries its UP's row, read from the table
+    // as the event enters the output register and kept current by watching
+    // every table write, so the row of the next first-slot event is ready in
+    // a register and only the choice waits for the pop.
+    reg  [31:0] row_pre;
+    reg  [31:0] row_second;
+    wire [5:0]  so_u         = so_data[10:5];
+    wire [31:0] row_fetch    = ms_we && sweep_waddr == so_u ? act_wdata : act_row[so_u];
+    wire [31:0] row_pre_now  = ms_we && sweep_waddr == pre_entry[10:5] ? act_wdata : row_pre;
+    wire [31:0] row_sec_now  = ms_we && sweep_waddr == ev_slot1[10:5] ? act_wdata : row_second;
+    wire [31:0] row_first    = ms_we && sweep_waddr == ev_u ? act_wdata : row_read;
 
-    always @(posedge clk)
-        if (row_forward)
-            row_read <= ev_row_new;
-        else
-            row_read <= take_second ? act_row_second[ev_slot1[10:5]] :
-                        take_fresh  ? act_row_fresh[pre_entry[10:5]] : act_row[ev_u];
+    always @(posedge clk) begin
+        row_pre    <= pre_load ? row_fetch : row_pre_now;
+        row_second <= !ev_pop && ev_push && ev_count != 2'd0 ? row_pre_now : row_sec_now;
+        row_read   <= take_second ? row_sec_now : take_fresh ? row_pre_now : row_first;
+    end
 
     // lowest active slot per UP {valid, slot}, read by the walk and by UP events
     reg  [5:0]  min_walk [0:63];
@@ -659,15 +656,32 @@ module vsw_route_compiler (
     // Descent step, two cycles: the first reads the lowest slot and matches
     // every child UP's link against it, the second picks the child. A child
     // UP sits on one DP, so at most one matches and the pick is an OR of the
-    // indices.
+    // indices. The matches are encoded in groups of eight as they are
+    // registered, so the pick that feeds the chain write address is only an
+    // eight-way OR.
     wire        reading  = descending && !deciding;
     reg  [5:0]  step_min;
     reg  [5:0]  step_at;
     reg  [5:0]  step_lvl_q;
     reg         step_top_off;
-    reg  [63:1] step_match;
+    reg  [63:0] match_now;
+    reg  [7:0]  group_hit;
+    reg  [23:0] group_index;
     reg  [5:0]  step_next;
-    integer v;
+    integer v, group;
+
+    reg  [23:0] index_now;
+
+    always @(*) begin
+        match_now[0] = 1'b0;
+        for (v = 1; v < 64; v = v + 1)
+            match_now[v] = link_valid[v] && up_act[v] && link_slot[v][10:5] == step_up &&
+                           link_slot[v][4:0] == ms_read[4:0];
+        index_now = 24'd0;
+        for (v = 0; v < 64; v = v + 1)
+            if (match_now[v])
+                index_now[(v / 8) * 3 +: 3] = index_now[(v / 8) * 3 +: 3] | v[2:0];
+    end
 
     always @(posedge clk) begin
         if (reading) begin
@@ -675,9 +689,9 @@ module vsw_route_compiler (
             step_at      <= step_up;
             step_lvl_q   <= step_lvl;
             step_top_off <= step_lvl == 6'd0 && (!up_act[0] || !up0_mse);
-            for (v = 1; v < 64; v = v + 1)
-                step_match[v] <= link_valid[v] && up_act[v] && link_slot[v][10:5] == step_up &&
-                                 link_slot[v][4:0] == ms_read[4:0];
+            for (group = 0; group < 8; group = group + 1)
+                group_hit[group] <= |match_now[group * 8 +: 8];
+            group_index  <= index_now;
         end
     end
 
@@ -685,11 +699,12 @@ module vsw_route_compiler (
 
     always @(*) begin
         step_next = 6'd0;
-        for (k = 1; k < 64; k = k + 1)
-            step_next = step_next | (step_match[k] ? k[5:0] : 6'd0);
+        for (k = 0; k < 8; k = k + 1)
+            if (group_hit[k])
+                step_next = step_next | {k[2:0], group_index[k * 3 +: 3]};
     end
 
-    wire step_cont = !step_top_off && step_min[5] && |step_match;
+    wire step_cont = !step_top_off && step_min[5] && |group_hit;
     wire [5:0] step_new_level = step_lvl_q + 6'd1;
 
     reg         displace;
@@ -852,7 +867,7 @@ module vsw_route_compiler (
     reg  [8:0]  node_index;
     reg  [219:0] node_buf;
     reg  [87:0] l2_buf;
-    reg  [87:0] l1_buf;
+    reg  [263:0] l1_buf;
     reg  [11:0] real_count;
     reg         padding;
     reg         tree_done;
@@ -999,7 +1014,7 @@ module vsw_route_compiler (
             node_index    <= 9'd0;
             node_buf      <= 220'd0;
             l2_buf        <= 88'd0;
-            l1_buf        <= 88'd0;
+            l1_buf        <= 264'd0;
             real_count    <= 12'd0;
             padding       <= 1'b0;
             tree_done     <= 1'b0;
@@ -1010,9 +1025,9 @@ module vsw_route_compiler (
             l2_addr       <= 7'd0;
             l2_data       <= 132'd0;
             l1_we         <= 1'b0;
-            l1_addr       <= 5'd0;
-            l1_data       <= 132'd0;
-            root_stage    <= {28{KEY_MAX}};
+            l1_addr       <= 4'd0;
+            l1_data       <= 308'd0;
+            root_stage    <= {14{KEY_MAX}};
         end else begin
             flip        <= 1'b0;
             sort_start  <= 1'b0;
@@ -1273,18 +1288,16 @@ module vsw_route_compiler (
 
                 if (node_slot == 3'd0 && node_index != 9'd0) begin
                     // root keys come in order, so they shift in from the top
-                    // and key 1 ends at the bottom after the 28th
-                    if (node_index[3:0] == 4'd0) begin
-                        root_stage <= {em_key, root_stage[1231:44]};
+                    // and key 1 ends at the bottom after the 14th
+                    if (node_index[4:0] == 5'd0) begin
+                        root_stage <= {em_key, root_stage[615:44]};
                     end else if (node_index[1:0] == 2'd0) begin
-                        if (node_index[3:2] == 2'd3) begin
+                        if (node_index[4:2] == 3'd7) begin
                             l1_we   <= 1'b1;
-                            l1_addr <= node_index[8:4];
+                            l1_addr <= node_index[8:5];
                             l1_data <= {em_key, l1_buf};
-                        end else if (node_index[3:2] == 2'd2) begin
-                            l1_buf[87:44] <= em_key;
                         end else begin
-                            l1_buf[43:0] <= em_key;
+                            l1_buf <= {em_key, l1_buf[263:44]};
                         end
                     end else begin
                         if (node_index[1:0] == 2'd3) begin
@@ -1305,7 +1318,7 @@ module vsw_route_compiler (
                     lf_data    <= {em_label, em_key, node_buf};
                     node_slot  <= 3'd0;
                     node_index <= node_index + 9'd1;
-                    if (node_index == 9'd463)
+                    if (node_index == 9'd479)
                         tree_done <= 1'b1;
                 end else begin
                     case (node_slot)

@@ -14,14 +14,17 @@ module vsw_route_map (
     input  wire          flip,
     input  wire          lf_we,
     input  wire [8:0]    lf_addr,
+    // the first key of a leaf is not stored
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [274:0]  lf_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire          l2_we,
     input  wire [6:0]    l2_addr,
     input  wire [131:0]  l2_data,
     input  wire          l1_we,
-    input  wire [4:0]    l1_addr,
-    input  wire [131:0]  l1_data,
-    input  wire [1231:0] root_stage,
+    input  wire [3:0]    l1_addr,
+    input  wire [307:0]  l1_data,
+    input  wire [615:0]  root_stage,
     input  wire [7:0]    top_pri_stage,
     input  wire          bm_we,
     input  wire [7:0]    bm_addr,
@@ -63,12 +66,12 @@ module vsw_route_map (
     wire wr_bank = ~active_bank;
 
     // live root and top UP bus
-    reg  [1231:0] root_live;
+    reg  [615:0]  root_live;
     reg  [7:0]    top_pri_live;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            root_live    <= {1232{1'b1}};
+            root_live    <= {616{1'b1}};
             top_pri_live <= 8'd0;
         end else if (flip) begin
             root_live    <= root_stage;
@@ -80,32 +83,31 @@ module vsw_route_map (
     // compares address it directly, so the node arrives with the same timing
     // as from a registered address into distributed RAM. Node q sits at the
     // code of q: bit b of the code flips where the count passes a threshold
-    // in mask b, and the code walks 29 distinct values with at most four
+    // in mask b, and the code walks 15 distinct values with at most four
     // flips per bit.
-    localparam [255:0] L1_CODE = {32'h00400080, 32'h00804040, 32'h00102020, 32'h08081010,
-                                  32'h04040808, 32'h02020404, 32'h01010202, 32'h00208101};
+    localparam [63:0] L1_CODE = {16'h0a20, 16'h2148, 16'h1082, 16'h0415};
 
-    function [7:0] l1_code_of(input [4:0] node);
-        reg [31:0] below;
+    function [3:0] l1_code_of(input [3:0] node);
+        reg [15:0] below;
         integer    b;
         begin
-            below = (32'd1 << node) - 32'd1;
-            for (b = 0; b < 8; b = b + 1)
-                l1_code_of[b] = ^(below & L1_CODE[b * 32 +: 32]);
+            below = (16'd1 << node) - 16'd1;
+            for (b = 0; b < 4; b = b + 1)
+                l1_code_of[b] = ^(below & L1_CODE[b * 16 +: 16]);
         end
     endfunction
 
-    wire [8:0]   l1_waddr = {wr_bank, l1_code_of(l1_addr)};
-    wire [8:0]   dn_l1_addr;
-    wire [8:0]   up_l1_addr;
-    wire [131:0] dn_l1_data;
-    wire [131:0] up_l1_data;
+    wire [4:0]   l1_waddr = {wr_bank, l1_code_of(l1_addr)};
+    wire [4:0]   dn_l1_addr;
+    wire [4:0]   up_l1_addr;
+    wire [307:0] dn_l1_data;
+    wire [307:0] up_l1_data;
 
-    vsw_route_sdp #(.WIDTH(132), .ADDR_W(9)) down_level1 (
+    vsw_route_sdp #(.WIDTH(308), .ADDR_W(5)) down_level1 (
         .clk(clk), .we(l1_we), .waddr(l1_waddr), .wdata(l1_data),
         .raddr(dn_l1_addr), .rdata(dn_l1_data));
 
-    vsw_route_sdp #(.WIDTH(132), .ADDR_W(9)) up_level1 (
+    vsw_route_sdp #(.WIDTH(308), .ADDR_W(5)) up_level1 (
         .clk(clk), .we(l1_we), .waddr(l1_waddr), .wdata(l1_data),
         .raddr(up_l1_addr), .rdata(up_l1_data));
 
@@ -122,11 +124,11 @@ module vsw_route_map (
     wire         dn_l2_busy, dn_leaf_busy, dn_bm_busy;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [131:0] dn_l2_data,   up_l2_data;
-    wire [274:0] dn_leaf_data, up_leaf_data;
+    wire [230:0] dn_leaf_data, up_leaf_data;
     wire [39:0]  dn_bm_data,   up_bm_data;
 
     wire         lf_empty, l2_empty, bm_empty;
-    wire [283:0] lf_head;
+    wire [239:0] lf_head;
     wire [138:0] l2_head;
     wire [47:0]  bm_head;
     wire         lf_go = !lf_empty && !up_leaf_busy;
@@ -134,8 +136,8 @@ module vsw_route_map (
     wire         bm_go = !bm_empty && !up_bm_busy;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    vsw_route_fifo #(.WIDTH(284), .DEPTH_LOG2(2)) leaf_writes (
-        .clk(clk), .rst(rst), .push(lf_we), .push_data({lf_addr, lf_data}),
+    vsw_route_fifo #(.WIDTH(240), .DEPTH_LOG2(2)) leaf_writes (
+        .clk(clk), .rst(rst), .push(lf_we), .push_data({lf_addr, lf_data[274:44]}),
         .pop(lf_go), .head(lf_head), .empty(lf_empty), .count());
     vsw_route_fifo #(.WIDTH(139), .DEPTH_LOG2(2)) level2_writes (
         .clk(clk), .rst(rst), .push(l2_we), .push_data({l2_addr, l2_data}),
@@ -150,11 +152,14 @@ module vsw_route_map (
     assign writes_pending = !lf_empty || !l2_empty || !bm_empty;
     assign up_hold        = writes_pending;
 
-    vsw_route_ram #(.WIDTH(275), .ADDR_W(10)) leaf (
+    // A leaf's first key is never compared, because the levels above only
+    // send an address to a leaf whose first key lies at or below it, so the
+    // leaf RAM does not store it.
+    vsw_route_ram #(.WIDTH(231), .ADDR_W(10)) leaf (
         .clk(clk),
         .a_addr(dn_leaf_addr), .a_rdata(dn_leaf_data),
-        .b_we(lf_go), .b_addr(lf_go ? {wr_bank, lf_head[283:275]} : up_leaf_addr),
-        .b_wdata(lf_head[274:0]), .b_rdata(up_leaf_data));
+        .b_we(lf_go), .b_addr(lf_go ? {wr_bank, lf_head[239:231]} : up_leaf_addr),
+        .b_wdata(lf_head[230:0]), .b_rdata(up_leaf_data));
 
     vsw_route_ram #(.WIDTH(132), .ADDR_W(8)) level2 (
         .clk(clk),

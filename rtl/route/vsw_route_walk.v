@@ -4,7 +4,7 @@
 `include "vsw_defs.vh"
 
 module vsw_route_walk #(
-    parameter [255:0] L1_CODE = 256'd0
+    parameter [63:0] L1_CODE = 64'd0
 ) (
     input  wire          clk,
     input  wire          rst,
@@ -15,17 +15,17 @@ module vsw_route_walk #(
     input  wire [8:0]    in_aux,
     input  wire          bank_now,
     input  wire          map_now,
-    input  wire [1231:0] root,
+    input  wire [615:0]  root,
 
-    output wire [8:0]    l1_addr,
-    input  wire [131:0]  l1_data,
+    output wire [4:0]    l1_addr,
+    input  wire [307:0]  l1_data,
     // block RAM addresses carry the bank on top; each is in use when its valid is
     output wire [7:0]    l2_addr,
     output wire          l2_busy,
     input  wire [131:0]  l2_data,
     output wire [9:0]    leaf_addr,
     output wire          leaf_busy,
-    input  wire [274:0]  leaf_data,
+    input  wire [230:0]  leaf_data,
     output wire [8:0]    bm_addr,
     output wire          bm_busy,
     input  wire [39:0]   bm_data,
@@ -62,19 +62,19 @@ module vsw_route_walk #(
     // Root: count of keys at or below the address. The keys are sorted, so the
     // compares form a thermometer code and each count bit is an OR of its edges,
     // which is much shallower than a priority chain.
-    reg  [31:0] root_hits;
-    reg  [4:0]  root_count;
+    reg  [15:0] root_hits;
+    reg  [3:0]  root_count;
     integer i, k;
 
     always @(*) begin
-        root_hits = 32'd0;
-        for (i = 0; i < 28; i = i + 1)
+        root_hits = 16'd0;
+        for (i = 0; i < 14; i = i + 1)
             root_hits[i] = at_or_below(root[i * 44 +: 44], in_key);
-        for (i = 0; i < 5; i = i + 1) begin
+        for (i = 0; i < 4; i = i + 1) begin
             root_count[i] = 1'b0;
-            for (k = 0; k < 32; k = k + (2 << i))
+            for (k = 0; k < 16; k = k + (2 << i))
                 root_count[i] = root_count[i] ||
-                    (root_hits[k + (1 << i) - 1] && (k + (2 << i) - 1 > 31 || !root_hits[k + (2 << i) - 1]));
+                    (root_hits[k + (1 << i) - 1] && (k + (2 << i) - 1 > 15 || !root_hits[k + (2 << i) - 1]));
         end
     end
 
@@ -85,32 +85,43 @@ module vsw_route_walk #(
     reg  [43:0]  s1_key,   s2_key,   s3_key,   s4_key,   s5_key,   s6_key;
     reg  [7:0]   s1_bus,   s2_bus;
     reg  [8:0]   s1_aux,   s2_aux,   s3_aux,   s4_aux,   s5_aux;
-    reg  [4:0]   s1_r,     s2_r;
+    reg  [3:0]   s1_r,     s2_r;
     reg  [6:0]   s3_m,     s4_m;
-    reg  [131:0] s2_l1,    s4_l2;
+    reg  [307:0] s2_l1;
+    reg  [131:0] s4_l2;
     reg  [39:0]  s4_bm,    s5_bm,    s6_bm;
-    reg  [274:0] s6_leaf;
+    reg  [230:0] s6_leaf;
 
-    // L1, three keys. The block RAM is addressed from the root compares
+    // L1, seven keys. The block RAM is addressed from the root compares
     // before edge 1 and its output registered at edge 2, so the compare
     // starts from flip-flops. The address is not the binary root count but
-    // an 8-bit code in which every bit is the XOR of at most four root hits
-    // (L1_CODE, one 32-bit mask per bit), so it takes one LUT level.
-    reg  [7:0] l1_code;
+    // a 4-bit code in which every bit is the XOR of at most four root hits
+    // (L1_CODE, one 16-bit mask per bit), so it takes one LUT level.
+    reg  [3:0] l1_code;
     integer    b;
 
     always @(*)
-        for (b = 0; b < 8; b = b + 1)
-            l1_code[b] = ^(root_hits & L1_CODE[b * 32 +: 32]);
+        for (b = 0; b < 4; b = b + 1)
+            l1_code[b] = ^(root_hits & L1_CODE[b * 16 +: 16]);
 
     assign l1_addr = {bank_now, l1_code};
-    reg [1:0] l1_count;
+
+    // the L1 compares form a thermometer too
+    reg  [7:0] l1_hits;
+    reg  [2:0] l1_count;
+
     always @(*) begin
-        l1_count = 2'd0;
-        for (i = 0; i < 3; i = i + 1)
-            if (at_or_below(s2_l1[i * 44 +: 44], s2_key))
-                l1_count = i[1:0] + 2'd1;
+        l1_hits = 8'd0;
+        for (i = 0; i < 7; i = i + 1)
+            l1_hits[i] = at_or_below(s2_l1[i * 44 +: 44], s2_key);
+        for (i = 0; i < 3; i = i + 1) begin
+            l1_count[i] = 1'b0;
+            for (k = 0; k < 8; k = k + (2 << i))
+                l1_count[i] = l1_count[i] ||
+                    (l1_hits[k + (1 << i) - 1] && (k + (2 << i) - 1 > 7 || !l1_hits[k + (2 << i) - 1]));
+        end
     end
+
     wire [6:0] l2_node = {s2_r, l1_count};
     assign l2_addr = {s2_bank, l2_node};
     assign l2_busy = s2_valid;
@@ -128,23 +139,24 @@ module vsw_route_walk #(
     assign leaf_addr = {s4_bank, s4_m, l2_count};
     assign leaf_busy = s4_valid;
 
-    // leaf, five entries {label, key}; entry 0 never lies above the address
+    // leaf, five entries {label, key} without the first key, which never
+    // lies above the address
     reg [2:0]  leaf_pick;
     always @(*) begin
         leaf_pick = 3'd0;
         for (i = 1; i < 5; i = i + 1)
-            if (at_or_below(s6_leaf[i * 55 +: 44], s6_key))
+            if (at_or_below(s6_leaf[i * 55 - 44 +: 44], s6_key))
                 leaf_pick = i[2:0];
     end
 
     reg  [10:0] leaf_label;
     always @(*) begin
         case (leaf_pick)
-            3'd0:    leaf_label = s6_leaf[54:44];
-            3'd1:    leaf_label = s6_leaf[109:99];
-            3'd2:    leaf_label = s6_leaf[164:154];
-            3'd3:    leaf_label = s6_leaf[219:209];
-            default: leaf_label = s6_leaf[274:264];
+            3'd0:    leaf_label = s6_leaf[10:0];
+            3'd1:    leaf_label = s6_leaf[65:55];
+            3'd2:    leaf_label = s6_leaf[120:110];
+            3'd3:    leaf_label = s6_leaf[175:165];
+            default: leaf_label = s6_leaf[230:220];
         endcase
     end
 

@@ -54,9 +54,9 @@ module tb_route_map (
     wire [274:0] lf_data;
     wire [6:0]   l2_addr;
     wire [131:0] l2_data;
-    wire [4:0]   l1_addr;
-    wire [131:0] l1_data;
-    wire [1231:0] root_stage;
+    wire [3:0]   l1_addr;
+    wire [307:0] l1_data;
+    wire [615:0] root_stage;
     wire [7:0]   top_pri_stage;
     wire [7:0]   bm_addr;
     wire [39:0]  bm_data;
