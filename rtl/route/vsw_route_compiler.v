@@ -28,6 +28,7 @@ module vsw_route_compiler (
     output reg  [15:0]   live_gen,
 
     // writes to the inactive bank
+    output wire          leaf_soon,
     output reg           lf_we,
     output reg  [8:0]    lf_addr,
     output reg  [274:0]  lf_data,
@@ -897,6 +898,9 @@ module vsw_route_compiler (
             e_key   = KEY_MAX;
         end
     end
+
+    // a leaf write follows in the next cycle
+    assign leaf_soon = em_valid && !tree_done && node_slot == 3'd4;
 
     // ---------------------------------------------------------------
     // table write ports

@@ -12,6 +12,7 @@ module vsw_route_map (
     input  wire          active_bank,
     input  wire          map_valid,
     input  wire          flip,
+    input  wire          leaf_soon,
     input  wire          lf_we,
     input  wire [8:0]    lf_addr,
     // the first key of a leaf is not stored
@@ -114,8 +115,7 @@ module vsw_route_map (
     // Both banks share each block RAM, the bank on top of the address. Port A
     // serves the downstream pipeline and port B the upstream one, and the
     // compiler's writes take port B in cycles that the upstream pipeline leaves
-    // free. A write waits in a short queue, and while one waits the upstream
-    // engine takes no new header, so the queue drains within four cycles.
+    // free. While a write waits the upstream engine takes no new header.
     wire [7:0]   dn_l2_addr,   up_l2_addr;
     wire [9:0]   dn_leaf_addr, up_leaf_addr;
     wire [8:0]   dn_bm_addr,   up_bm_addr;
@@ -127,30 +127,46 @@ module vsw_route_map (
     wire [230:0] dn_leaf_data, up_leaf_data;
     wire [39:0]  dn_bm_data,   up_bm_data;
 
-    wire         lf_empty, l2_empty, bm_empty;
-    wire [239:0] lf_head;
-    wire [138:0] l2_head;
+    // Leaf and L2 writes are taken from the compiler's output registers,
+    // which hold a node until its next write, at least five cycles later for
+    // a leaf and twenty for an L2 node. The compiler announces a leaf write a
+    // cycle ahead, so the upstream engine stops taking headers early enough
+    // for the last lookup to pass the leaf RAM within that time. Bus map
+    // writes can come every cycle and keep their queue.
+    reg          lf_pending, l2_pending;
+    wire         lf_want = lf_we || lf_pending;
+    wire         l2_want = l2_we || l2_pending;
+    wire         lf_go   = lf_want && !up_leaf_busy;
+    wire         l2_go   = l2_want && !up_l2_busy;
+    wire         bm_empty;
     wire [47:0]  bm_head;
-    wire         lf_go = !lf_empty && !up_leaf_busy;
-    wire         l2_go = !l2_empty && !up_l2_busy;
-    wire         bm_go = !bm_empty && !up_bm_busy;
+    wire         bm_go   = !bm_empty && !up_bm_busy;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            lf_pending <= 1'b0;
+            l2_pending <= 1'b0;
+        end else begin
+            lf_pending <= lf_want && !lf_go;
+            l2_pending <= l2_want && !l2_go;
+        end
+
+`ifdef VSW_ASSERT
+    always @(posedge clk)
+        if (!rst && ((lf_we && lf_pending) || (l2_we && l2_pending)))
+            $fatal(1, "vsw_route_map: tree write before the last one of its level");
+`endif
 
     /* verilator lint_off PINCONNECTEMPTY */
-    vsw_route_fifo #(.WIDTH(240), .DEPTH_LOG2(2)) leaf_writes (
-        .clk(clk), .rst(rst), .push(lf_we), .push_data({lf_addr, lf_data[274:44]}),
-        .pop(lf_go), .head(lf_head), .empty(lf_empty), .count());
-    vsw_route_fifo #(.WIDTH(139), .DEPTH_LOG2(2)) level2_writes (
-        .clk(clk), .rst(rst), .push(l2_we), .push_data({l2_addr, l2_data}),
-        .pop(l2_go), .head(l2_head), .empty(l2_empty), .count());
     vsw_route_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) bus_map_writes (
         .clk(clk), .rst(rst), .push(bm_we), .push_data({bm_addr, bm_data}),
         .pop(bm_go), .head(bm_head), .empty(bm_empty), .count());
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // the bank is the one inactive when the write was queued, and a flip waits
-    // for the queues to empty
-    assign writes_pending = !lf_empty || !l2_empty || !bm_empty;
-    assign up_hold        = writes_pending;
+    // the bank is the one inactive when the write was taken, and a flip waits
+    // for every write to land
+    assign writes_pending = lf_want || l2_want || !bm_empty;
+    assign up_hold        = writes_pending || leaf_soon;
 
     // A leaf's first key is never compared, because the levels above only
     // send an address to a leaf whose first key lies at or below it, so the
@@ -158,14 +174,14 @@ module vsw_route_map (
     vsw_route_ram #(.WIDTH(231), .ADDR_W(10)) leaf (
         .clk(clk),
         .a_addr(dn_leaf_addr), .a_rdata(dn_leaf_data),
-        .b_we(lf_go), .b_addr(lf_go ? {wr_bank, lf_head[239:231]} : up_leaf_addr),
-        .b_wdata(lf_head[230:0]), .b_rdata(up_leaf_data));
+        .b_we(lf_go), .b_addr(lf_go ? {wr_bank, lf_addr} : up_leaf_addr),
+        .b_wdata(lf_data[274:44]), .b_rdata(up_leaf_data));
 
     vsw_route_ram #(.WIDTH(132), .ADDR_W(8)) level2 (
         .clk(clk),
         .a_addr(dn_l2_addr), .a_rdata(dn_l2_data),
-        .b_we(l2_go), .b_addr(l2_go ? {wr_bank, l2_head[138:132]} : up_l2_addr),
-        .b_wdata(l2_head[131:0]), .b_rdata(up_l2_data));
+        .b_we(l2_go), .b_addr(l2_go ? {wr_bank, l2_addr} : up_l2_addr),
+        .b_wdata(l2_data), .b_rdata(up_l2_data));
 
     vsw_route_ram #(.WIDTH(40), .ADDR_W(9)) bus_map (
         .clk(clk),

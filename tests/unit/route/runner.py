@@ -41,7 +41,8 @@ def run(top, module, sources=None, parameters=None, simulator=None, extra_env=No
     build_args = ['-Wno-fatal'] if simulator == 'verilator' else []
     runner.build(sources=sources, hdl_toplevel=top,
                  includes=[os.path.join(rtl_root, 'rtl', 'include')],
-                 parameters=parameters or {}, build_dir=build_dir, always=True,
+                 parameters=parameters or {}, defines={'VSW_ASSERT': 1},
+                 build_dir=build_dir, always=True,
                  build_args=build_args, timescale=('1ns', '1ps'))
     if extra_env:
         os.environ.update(extra_env)

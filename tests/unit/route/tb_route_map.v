@@ -49,7 +49,7 @@ module tb_route_map (
     wire         active_bank;
     wire [1:0]   bank_busy;
     wire         writes_pending;
-    wire         lf_we, l2_we, l1_we, bm_we, dt_we, pt_we;
+    wire         leaf_soon, lf_we, l2_we, l1_we, bm_we, dt_we, pt_we;
     wire [8:0]   lf_addr;
     wire [274:0] lf_data;
     wire [6:0]   l2_addr;
@@ -73,7 +73,7 @@ module tb_route_map (
         .bank_busy(bank_busy), .writes_pending(writes_pending),
         .active_bank(active_bank), .map_valid(map_valid),
         .flip(flip), .live_gen(live_gen),
-        .lf_we(lf_we), .lf_addr(lf_addr), .lf_data(lf_data),
+        .leaf_soon(leaf_soon), .lf_we(lf_we), .lf_addr(lf_addr), .lf_data(lf_data),
         .l2_we(l2_we), .l2_addr(l2_addr), .l2_data(l2_data),
         .l1_we(l1_we), .l1_addr(l1_addr), .l1_data(l1_data),
         .root_stage(root_stage), .top_pri_stage(top_pri_stage),
@@ -113,7 +113,7 @@ module tb_route_map (
     vsw_route_map map (
         .clk(clk), .rst(rst),
         .active_bank(active_bank), .map_valid(map_valid), .flip(flip),
-        .lf_we(lf_we), .lf_addr(lf_addr), .lf_data(lf_data),
+        .leaf_soon(leaf_soon), .lf_we(lf_we), .lf_addr(lf_addr), .lf_data(lf_data),
         .l2_we(l2_we), .l2_addr(l2_addr), .l2_data(l2_data),
         .l1_we(l1_we), .l1_addr(l1_addr), .l1_data(l1_data),
         .root_stage(root_stage), .top_pri_stage(top_pri_stage),
