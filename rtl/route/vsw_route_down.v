@@ -374,13 +374,13 @@ module vsw_route_down #(
     reg        pay_credit_pending;
     wire       pay_credit_due = (pay_last && held_credit) || pay_credit_pending;
 
+    // the queue and trace outputs load in every cycle, because they are only
+    // read with their valid
     always @(posedge clk) begin
-        if (soc_go) begin
-            dq_enq_nh    <= soc_nh;
-            dq_enq_port  <= h_port;
-            dq_enq_class <= h_class;
-        end
-        dq_pay_word <= pw_word;
+        dq_enq_nh    <= soc_nh;
+        dq_enq_port  <= h_port;
+        dq_enq_class <= h_class;
+        dq_pay_word  <= pw_word;
         if (cfg_go) begin
             cfg_req_nh   <= h_nh;
             cfg_req_func <= h_func;
@@ -458,12 +458,10 @@ module vsw_route_down #(
                 cr_data  <= {3'd0, held_dcred};
             end
 
-            tr_valid <= fire;
-            if (fire) begin
-                tr_nh       <= to_soc ? soc_nh : h_nh;
-                tr_port     <= h_port;
-                tr_decision <= eff_action;
-            end
+            tr_valid    <= fire;
+            tr_nh       <= to_soc ? soc_nh : h_nh;
+            tr_port     <= h_port;
+            tr_decision <= eff_action;
 
             event_pulse <= {fire && down_drop,
                             fire && down_ur,

@@ -96,7 +96,7 @@ module vsw_route_up #(
     reg  [3:0] pending;
     reg        rxh_ready_q;
     wire       accept = rxh_valid && rxh_ready_q;
-    wire       q_pop;
+    reg        q_pop;
     wire [3:0] pending_left = pending - {3'd0, q_pop};
     wire [3:0] pending_more = pending_left + 4'd1;
 
@@ -378,7 +378,7 @@ module vsw_route_up #(
     // the wire state is cleared after reset before the first TLP leaves
     reg  [9:0] clear_index;
     wire       clearing  = !clear_index[9];
-    wire       head_live = !q_empty && !in_payload && !clearing &&
+    wire       head_live = !q_empty && !q_pop && !in_payload && !clearing &&
                            (h_kind != A_INTX || intx_read);
 
     wire [2:0] eff_kind = h_kind == A_CPL ? (cm_state == 2'd2 ? cpl_kind : A_CPL) :
@@ -419,19 +419,20 @@ module vsw_route_up #(
     reg [8:0] held_dcred;
     reg       held_credit;
 
-    assign q_pop = (fire && !h_pay) || pay_last;
+    // The FIFO pop is registered, so the heads move on a cycle after the
+    // dispatch and the old head is not live in that cycle. A header-only TLP
+    // then leaves at most every second cycle, and the dispatch decision
+    // drives no FIFO state. The queue outputs load in every cycle, because
+    // they are only read with their valid.
+    wire pop_now = (fire && !h_pay) || pay_last;
 
     always @(posedge clk) begin
-        if (host_go) begin
-            uq_enq_nh    <= host_nh;
-            uq_enq_port  <= h_src;
-            uq_enq_class <= h_tclass;
-        end
-        if (peer_go) begin
-            pq_enq_nh    <= peer_nh;
-            pq_enq_port  <= ur_soc ? h_src : h_port;
-            pq_enq_class <= ur_soc ? `VSW_CLASS_CPL : h_tclass;
-        end
+        uq_enq_nh    <= host_nh;
+        uq_enq_port  <= h_src;
+        uq_enq_class <= h_tclass;
+        pq_enq_nh    <= peer_nh;
+        pq_enq_port  <= ur_soc ? h_src : h_port;
+        pq_enq_class <= ur_soc ? `VSW_CLASS_CPL : h_tclass;
         uq_pay_word <= pw_word;
         pq_pay_word <= pw_word;
         if (cm_go)
@@ -455,6 +456,7 @@ module vsw_route_up #(
         if (rst) begin
             pending     <= 4'd0;
             rxh_ready_q <= 1'b0;
+            q_pop       <= 1'b0;
             uq_enq_valid <= 1'b0;
             uq_pay_valid <= 1'b0;
             pq_enq_valid <= 1'b0;
@@ -489,6 +491,7 @@ module vsw_route_up #(
             pending     <= accept ? pending_more : pending_left;
             rxh_ready_q <= !hold && (accept ? pending_left < PENDING_MAX - 4'd1 :
                                               pending_left < PENDING_MAX);
+            q_pop       <= pop_now;
 
             uq_enq_valid <= host_go;
             pq_enq_valid <= peer_go;
@@ -499,7 +502,8 @@ module vsw_route_up #(
                 clear_index <= clear_index + 10'd1;
 
             // first cycles of an INTx message at the head
-            if (!q_empty && !in_payload && !clearing && h_kind == A_INTX && intx_step == 2'd0) begin
+            if (!q_empty && !q_pop && !in_payload && !clearing && h_kind == A_INTX &&
+                intx_step == 2'd0) begin
                 intx_step <= 2'd1;
                 port_old  <= wires[h_src];
             end
@@ -557,13 +561,11 @@ module vsw_route_up #(
                 cr_data  <= {3'd0, held_dcred};
             end
 
-            tr_valid <= fire;
-            if (fire) begin
-                tr_nh       <= to_host ? host_nh : (to_peer || ur_soc) ? peer_nh : h_nh;
-                tr_port     <= to_peer ? h_port : h_src;
-                tr_decision <= to_host ? `VSW_RD_HOST : to_peer ? `VSW_RD_PEER :
-                               (ur_soc || eff_kind == A_UR) ? `VSW_RD_UR : `VSW_RD_DROP;
-            end
+            tr_valid    <= fire;
+            tr_nh       <= to_host ? host_nh : (to_peer || ur_soc) ? peer_nh : h_nh;
+            tr_port     <= to_peer ? h_port : h_src;
+            tr_decision <= to_host ? `VSW_RD_HOST : to_peer ? `VSW_RD_PEER :
+                           (ur_soc || eff_kind == A_UR) ? `VSW_RD_UR : `VSW_RD_DROP;
 
             event_pulse <= {fire && h_kind == A_INTX && to_host,
                             fire && h_kind == A_CPL && !cm_hit,
