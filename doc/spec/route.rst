@@ -160,13 +160,26 @@ lookups by construction.
 The L1 copies take the compiler's writes on their own write ports. For the
 other map RAMs, port A serves the downstream pipeline and port B the upstream
 one, and the compiler writes the inactive bank through port B in cycles that the
-upstream pipeline does not use. Its writes wait in short queues, and while a
-write waits the upstream engine takes no new header, so the queue empties
-within five cycles. This costs the upstream engine a few cycles per written
-node during a compile and nothing otherwise. It halves the map's block RAMs,
+upstream pipeline does not use. While a write waits the upstream engine takes
+no new header. This costs the upstream engine a few cycles per written node
+during a compile and nothing otherwise. It halves the map's block RAMs,
 because each bank fills less than half of a RAM's depth. A compile writes
 nothing until no stage of either pipeline holds a lookup of the inactive bank,
-and it flips only when its write queues are empty.
+and it flips only when every write has landed.
+
+Leaf and L2 nodes are written straight from the compiler's output registers,
+which hold a node until the next write of the same level. That comes at least
+five cycles later for a leaf (five entries) and twenty for an L2 node. The
+compiler raises ``leaf_soon`` in the cycle before a leaf write, so the
+upstream engine, whose ready follows the hold a cycle late, takes its last
+header in that cycle. That lookup reads the leaf RAM three cycles after the
+write is raised, and the write lands in the fourth cycle at the latest, while
+the register still holds the node. For example, with ``lf_we`` in cycle *t*
+and headers taken up to *t* - 1, the leaf port is busy until *t* + 3 and the
+node is written at *t* + 4, before the next leaf write at *t* + 5 at the
+earliest. Simulation stops on a write that finds the last one of its level
+still waiting (``VSW_ASSERT``). Bus-map writes can come every cycle and keep a
+queue of eight.
 
 Compile handshake
 ~~~~~~~~~~~~~~~~~
@@ -306,15 +319,15 @@ the same UP. For example, two events of UP 5 in a row: the first writes its new
 row at the edge, and the second, waiting in the output register, takes the
 same value at that edge.
 
-The chain position is kept three times and read for the three candidates,
-because its write address comes from the walk, late in the cycle, and
-comparing it with three held events would lengthen that path. It needs no
-forwarding, because only the walk writes it and no event is applied while the
-walk runs. The walk reads the lowest slot of ``step_up``, a register that every
-dirtying event and every step loads, so the walk's read also starts from a
-flip-flop. The child matches of a step are encoded in groups of eight as they
-are registered, so the next UP, which addresses the chain-position writes, is
-an eight-way OR in the second cycle.
+The chain position is kept three times and read for the three candidates.
+Only the walk writes it, and no event is applied while the walk runs. Its
+writes are registered and land a cycle late, so the step's pick (a 63-way OR
+of the one-hot matches) ends at a register instead of the distributed-RAM
+write address, and each of the three reads forwards the write that waits in
+that register. The walk's last write waits there in the cycle that the walk
+ends at the latest, which is the cycle of the read for the next event. The
+walk reads the lowest slot of ``step_up``, a register that every dirtying event
+and every step loads, so the walk's read also starts from a flip-flop.
 
 Labels then pass through the child-info read (registered twice), and a writer
 keeps one boundary back so that equal labels merge. One register separates
@@ -390,9 +403,13 @@ long before the lookup returns, and the header's type, credit and accept flags
 are decoded as that head is loaded. Lookup results come back in order six
 cycles later, and a decision is formed and queued without the NH. The dispatch
 reads the NH from the NH FIFO, which pops with the decision, and a Type 1
-request for an endpoint on the SoC has its type bit cleared there. The upstream engine compares the source port's own
-windows as the result returns and registers everything once more before its
-decode. The dispatch handles one TLP at a time. It presents the header to its
+request for an endpoint on the SoC has its type bit cleared there. The
+upstream engine compares the source port's own windows as the result returns
+and registers everything once more before its decode. The dispatch handles
+one TLP at a time. The upstream engine's FIFOs pop a cycle after its dispatch,
+and the old head is not live in that cycle, so header-only TLPs from the SoC
+leave at most every second cycle (37.5 million a second at 75 MHz, against
+20 million 24-byte frames a second on the link). It presents the header to its
 destination, then moves the payload words (or discards them) up to
 ``VSW_PW_LAST``, and
 returns the link credit when the TLP has left both RX FIFOs. The trace tap and

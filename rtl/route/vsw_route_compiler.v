@@ -564,8 +564,9 @@ module vsw_route_compiler (
     //
     // The position of the UP that the next first-slot event touches is read
     // a cycle ahead, like its row. Only the walk writes chain_pos, no event
-    // is applied while it runs, and its last write comes at least a cycle
-    // before it ends, so the read that precedes the next event is current.
+    // is applied while it runs, and its last write waits in the write
+    // register in the cycle that the walk ends at the latest, where the read
+    // that precedes the next event forwards it.
     //
     // Each read ahead reads for all three events that can sit in the first
     // slot next, from its own copy of the table, and only the choice among
@@ -581,9 +582,17 @@ module vsw_route_compiler (
     wire        take_fresh  = !take_second && (ev_pop || ev_count == 2'd0);
     wire [5:0]  lv_read  = pos_read[5:0];
 
+    reg         pos_we_q;
+    reg  [5:0]  pos_addr_q;
+    reg  [6:0]  pos_data_q;
+    wire [6:0]  pos_second = pos_we_q && pos_addr_q == ev_slot1[78:73] ? pos_data_q :
+                             chain_pos_second[ev_slot1[78:73]];
+    wire [6:0]  pos_fresh  = pos_we_q && pos_addr_q == pre_entry[78:73] ? pos_data_q :
+                             chain_pos_fresh[pre_entry[78:73]];
+    wire [6:0]  pos_first  = pos_we_q && pos_addr_q == ev_t ? pos_data_q : chain_pos[ev_t];
+
     always @(posedge clk)
-        pos_read <= take_second ? chain_pos_second[ev_slot1[78:73]] :
-                    take_fresh  ? chain_pos_fresh[pre_entry[78:73]] : chain_pos[ev_t];
+        pos_read <= take_second ? pos_second : take_fresh ? pos_fresh : pos_first;
 
     wire        on_chain = pos_read[6] && lv_read <= chain_len;
 
@@ -657,32 +666,15 @@ module vsw_route_compiler (
     // Descent step, two cycles: the first reads the lowest slot and matches
     // every child UP's link against it, the second picks the child. A child
     // UP sits on one DP, so at most one matches and the pick is an OR of the
-    // indices. The matches are encoded in groups of eight as they are
-    // registered, so the pick that feeds the chain write address is only an
-    // eight-way OR.
+    // indices.
     wire        reading  = descending && !deciding;
     reg  [5:0]  step_min;
     reg  [5:0]  step_at;
     reg  [5:0]  step_lvl_q;
     reg         step_top_off;
-    reg  [63:0] match_now;
-    reg  [7:0]  group_hit;
-    reg  [23:0] group_index;
+    reg  [63:1] step_match;
     reg  [5:0]  step_next;
-    integer v, group;
-
-    reg  [23:0] index_now;
-
-    always @(*) begin
-        match_now[0] = 1'b0;
-        for (v = 1; v < 64; v = v + 1)
-            match_now[v] = link_valid[v] && up_act[v] && link_slot[v][10:5] == step_up &&
-                           link_slot[v][4:0] == ms_read[4:0];
-        index_now = 24'd0;
-        for (v = 0; v < 64; v = v + 1)
-            if (match_now[v])
-                index_now[(v / 8) * 3 +: 3] = index_now[(v / 8) * 3 +: 3] | v[2:0];
-    end
+    integer v;
 
     always @(posedge clk) begin
         if (reading) begin
@@ -690,9 +682,9 @@ module vsw_route_compiler (
             step_at      <= step_up;
             step_lvl_q   <= step_lvl;
             step_top_off <= step_lvl == 6'd0 && (!up_act[0] || !up0_mse);
-            for (group = 0; group < 8; group = group + 1)
-                group_hit[group] <= |match_now[group * 8 +: 8];
-            group_index  <= index_now;
+            for (v = 1; v < 64; v = v + 1)
+                step_match[v] <= link_valid[v] && up_act[v] && link_slot[v][10:5] == step_up &&
+                                 link_slot[v][4:0] == ms_read[4:0];
         end
     end
 
@@ -700,12 +692,11 @@ module vsw_route_compiler (
 
     always @(*) begin
         step_next = 6'd0;
-        for (k = 0; k < 8; k = k + 1)
-            if (group_hit[k])
-                step_next = step_next | {k[2:0], group_index[k * 3 +: 3]};
+        for (k = 1; k < 64; k = k + 1)
+            step_next = step_next | (step_match[k] ? k[5:0] : 6'd0);
     end
 
-    wire step_cont = !step_top_off && step_min[5] && |group_hit;
+    wire step_cont = !step_top_off && step_min[5] && |step_match;
     wire [5:0] step_new_level = step_lvl_q + 6'd1;
 
     reg         displace;
@@ -724,10 +715,24 @@ module vsw_route_compiler (
             chain_up[clear_row[5:0]] <= 6'd0;
         else if (deciding && step_cont)
             chain_up[step_new_level] <= step_next;
-        if (pos_we) begin
-            chain_pos[pos_addr]        <= pos_data;
-            chain_pos_second[pos_addr] <= pos_data;
-            chain_pos_fresh[pos_addr]  <= pos_data;
+    end
+
+    // The position writes are registered and land a cycle late, so the step's
+    // pick does not reach the distributed-RAM write address. Reads forward
+    // the waiting write.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            pos_we_q <= 1'b0;
+        else
+            pos_we_q <= pos_we;
+
+    always @(posedge clk) begin
+        pos_addr_q <= pos_addr;
+        pos_data_q <= pos_data;
+        if (pos_we_q) begin
+            chain_pos[pos_addr_q]        <= pos_data_q;
+            chain_pos_second[pos_addr_q] <= pos_data_q;
+            chain_pos_fresh[pos_addr_q]  <= pos_data_q;
         end
     end
 
