@@ -464,7 +464,11 @@ module vsw_route_compiler (
     wire         ev_end   = ev_slot0[59];
     wire [44:0]  ev_eff   = ev_slot0[58:14];
     wire         ev_null  = ev_slot0[13];
-    wire [12:0]  ev_data  = ev_slot0[12:0];
+    wire [12:5]  ev_data  = ev_slot0[12:5];
+    // the first slot's DP slot number is used in its decoded copy, hot_first
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0]   ev_slot_unused = ev_slot0[4:0];
+    /* verilator lint_on UNUSEDSIGNAL */
     wire         ev_pop   = ev_take && ev_valid;
     wire         ev_push  = pre_valid && ev_count != 2'd2;
     wire         pre_load = so_valid && so_ready;
@@ -516,7 +520,6 @@ module vsw_route_compiler (
     wire        ev_set   = !ev_data[12];
     wire        ev_is_up = ev_data[11];
     wire [5:0]  ev_u     = ev_data[10:5];
-    wire [4:0]  ev_s     = ev_data[4:0];
     wire [10:0] ev_link  = ev_slot0[71:61];
     wire        ev_lv    = ev_slot0[72];
     wire [5:0]  ev_t     = ev_slot0[78:73];
@@ -596,16 +599,28 @@ module vsw_route_compiler (
 
     wire        on_chain = pos_read[6] && lv_read <= chain_len;
 
-    // New row on a DP event. The slot bit is decoded with compares, not a
-    // shift, because yosys otherwise shares one shifter with the record
-    // pass's device decode and puts the phase select in front of this path.
+    // New row on a DP event. Each held event carries its slot half decoded,
+    // {one-hot of bits 4:2, one-hot of bits 1:0}, so a slot bit is an AND of
+    // two flip-flops and the new row bit takes a single LUT.
     reg  [31:0] row_read;
+    reg  [11:0] hot_pre, hot_second, hot_first;
     reg  [31:0] ev_slot_bit;
     integer     slot;
 
+    always @(posedge clk) begin
+        if (pre_load)
+            hot_pre <= {8'd1 << so_data[4:2], 4'd1 << so_data[1:0]};
+        if (ev_pop)
+            hot_first <= ev_count == 2'd2 ? hot_second : hot_pre;
+        else if (ev_push && ev_count == 2'd0)
+            hot_first <= hot_pre;
+        if (!ev_pop && ev_push && ev_count != 2'd0)
+            hot_second <= hot_pre;
+    end
+
     always @(*)
         for (slot = 0; slot < 32; slot = slot + 1)
-            ev_slot_bit[slot] = ev_s == slot[4:0];
+            ev_slot_bit[slot] = hot_first[4 + slot / 4] && hot_first[slot % 4];
 
     wire [31:0] ev_row_new = ev_set ? (row_read | ev_slot_bit) : (row_read & ~ev_slot_bit);
 

@@ -188,7 +188,6 @@ module vsw_route_sort #(
 
     // Pass 0 may start while the loader is still writing, so each of its
     // groups opens only once all of its entries are in.
-    wire [15:0] group_end  = group_base + (16'd8 << run_shift);
     reg         group_in;
 
     // The leaf bounds of the next group are registered, so a group opens no
@@ -349,7 +348,9 @@ module vsw_route_sort #(
         end else begin
             write_en <= 1'b0;
             bounds_ready <= !base_moves && !pass_done;
-            group_in <= pass != 2'd0 || {4'd0, load_level} >= (group_end < N ? group_end : N);
+            // A pass 0 group is eight runs of four, and the buffer holds a
+            // whole number of such groups, so its end needs no cut at N.
+            group_in <= pass != 2'd0 || {4'd0, load_level} >= group_base + 16'd32;
             if (start && !busy)
                 group_in <= 1'b0;
 
