@@ -129,9 +129,13 @@ of the root hits selected by mask *b* of ``L1_CODE`` in ``vsw_route_map``.
 Each mask holds at most four hits, so every address bit is one LUT. Going
 from *c* to *c* + 1 flips exactly one code bit, and the 15 codes are
 distinct: 0, 1, 3, 2, 6, 7, 15, 11, 9, 13, 5, 4, 12, 14 and 10 for counts
-0 to 14. The map writes L1 node *q* at the code of *q*, and the L2 and leaf
-addresses keep the binary counts, {root count, L1 count} for L2 and
-{L2 node, L2 count} for the leaf.
+0 to 14. The map writes L1 node *q* at the code of *q*. The L2 address is
+{root count, Gray code of the L1 count}, because each Gray bit of a
+thermometer of seven hits is an XOR of at most four of them (bit 0 is
+hits 0, 2, 4 and 6), one LUT before the RAM address. The leaf address is
+{L2 address, L2 count}. The map applies the same Gray code to the
+compiler's node numbers when it writes, so L2 node 8 *q* + *c* and its leaves
+sit under {*q*, *c* XOR (*c* >> 1)}.
 
 Every node is registered before its compare, because a RAM read, a 44-bit
 compare and the route to the next RAM do not fit one cycle at the target

@@ -126,8 +126,19 @@ module vsw_route_compiler (
     // A DP reads its UP in the first cycle of its record, the UP on its link
     // in the second, and writes its UP's child count back in the third, from
     // registers, so no cycle both reads the table and adds to what it read.
-    wire [5:0]   ui_addr = (rphase == 2'd0 && rec_up) ? rec_v :
-                           rphase == 2'd1 ? f_child : f_parent;
+    // The address is registered, worked out a cycle ahead from the next
+    // record (the bridge table's read data) and the next phase.
+    reg  [5:0]   ui_addr;
+
+    always @(posedge clk)
+        if (!rec_live)
+            ui_addr <= 6'd0;
+        else case (rphase)
+            2'd0:    ui_addr <= f_child;
+            2'd3:    ui_addr <= rnum < 10'd63 ? rnum[5:0] + 6'd1 : br_rd_data[`VSW_BR_PARENT_UP];
+            default: ui_addr <= f_parent;
+        endcase
+
     wire [27:0]  ui      = up_info[ui_addr];
     wire         ui_present = ui[0];
     wire         ui_bme     = ui[1];

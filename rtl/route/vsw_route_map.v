@@ -127,6 +127,12 @@ module vsw_route_map (
     wire [230:0] dn_leaf_data, up_leaf_data;
     wire [39:0]  dn_bm_data,   up_bm_data;
 
+    // The pipelines address L2 node {q, c} and its leaves by the Gray code
+    // of c, the L1 count.
+    function [2:0] gray3(input [2:0] count);
+        gray3 = count ^ {1'b0, count[2:1]};
+    endfunction
+
     // Leaf and L2 writes are taken from the compiler's output registers,
     // which hold a node until its next write, at least five cycles later for
     // a leaf and twenty for an L2 node. The compiler announces a leaf write a
@@ -174,13 +180,14 @@ module vsw_route_map (
     vsw_route_ram #(.WIDTH(231), .ADDR_W(10)) leaf (
         .clk(clk),
         .a_addr(dn_leaf_addr), .a_rdata(dn_leaf_data),
-        .b_we(lf_go), .b_addr(lf_go ? {wr_bank, lf_addr} : up_leaf_addr),
+        .b_we(lf_go),
+        .b_addr(lf_go ? {wr_bank, lf_addr[8:5], gray3(lf_addr[4:2]), lf_addr[1:0]} : up_leaf_addr),
         .b_wdata(lf_data[274:44]), .b_rdata(up_leaf_data));
 
     vsw_route_ram #(.WIDTH(132), .ADDR_W(8)) level2 (
         .clk(clk),
         .a_addr(dn_l2_addr), .a_rdata(dn_l2_data),
-        .b_we(l2_go), .b_addr(l2_go ? {wr_bank, l2_addr} : up_l2_addr),
+        .b_we(l2_go), .b_addr(l2_go ? {wr_bank, l2_addr[6:3], gray3(l2_addr[2:0])} : up_l2_addr),
         .b_wdata(l2_data), .b_rdata(up_l2_data));
 
     vsw_route_ram #(.WIDTH(40), .ADDR_W(9)) bus_map (

@@ -106,21 +106,18 @@ module vsw_route_walk #(
 
     assign l1_addr = {bank_now, l1_code};
 
-    // the L1 compares form a thermometer too
-    reg  [7:0] l1_hits;
-    reg  [2:0] l1_count;
+    // The L1 compares form a thermometer, and the L2 address takes the Gray
+    // code of its count, which is an XOR of at most four hits per bit. The
+    // map stores L2 node {q, c} and the leaves below it at {q, Gray(c)}.
+    reg  [6:0] l1_hits;
+    wire [2:0] l1_count;
 
-    always @(*) begin
-        l1_hits = 8'd0;
+    always @(*)
         for (i = 0; i < 7; i = i + 1)
             l1_hits[i] = at_or_below(s2_l1[i * 44 +: 44], s2_key);
-        for (i = 0; i < 3; i = i + 1) begin
-            l1_count[i] = 1'b0;
-            for (k = 0; k < 8; k = k + (2 << i))
-                l1_count[i] = l1_count[i] ||
-                    (l1_hits[k + (1 << i) - 1] && (k + (2 << i) - 1 > 7 || !l1_hits[k + (2 << i) - 1]));
-        end
-    end
+
+    assign l1_count = {l1_hits[3], l1_hits[1] ^ l1_hits[5],
+                       l1_hits[0] ^ l1_hits[2] ^ l1_hits[4] ^ l1_hits[6]};
 
     wire [6:0] l2_node = {s2_r, l1_count};
     assign l2_addr = {s2_bank, l2_node};
