@@ -122,6 +122,9 @@ module vsw_route_compiler (
     /* verilator lint_on UNUSEDSIGNAL */
 
     // per-UP table {children, sub, sec, swz, bme path, live path, bme, present}
+    // Kept in distributed RAM, because yosys would take the registered
+    // address into a block RAM and put its clock-to-output in the record pass.
+    (* ram_style = "distributed" *)
     reg  [27:0]  up_info [0:63];
     // A DP reads its UP in the first cycle of its record, the UP on its link
     // in the second, and writes its UP's child count back in the third, from

@@ -109,13 +109,26 @@ module vsw_route_up #(
     // The NH waits in its own FIFO from intake to dispatch, and only the
     // fields that the decision reads travel through the context and decision
     // FIFOs, so the 152-bit header is stored once.
-    wire [151:0] h_nh;
+    // It needs no count, because the intake limit keeps at most eight
+    // headers in flight and the pop comes only with a live decision.
+    reg  [151:0] nh_store [0:7];
+    reg  [2:0]   nh_wr_ptr, nh_rd_ptr;
+    wire [151:0] h_nh = nh_store[nh_rd_ptr];
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    vsw_route_fifo #(.WIDTH(152), .DEPTH_LOG2(3)) nh_fifo (
-        .clk(clk), .rst(rst), .push(accept), .push_data(rxh_nh),
-        .pop(q_pop), .head(h_nh), .empty(), .count());
-    /* verilator lint_on PINCONNECTEMPTY */
+    always @(posedge clk)
+        if (accept)
+            nh_store[nh_wr_ptr] <= rxh_nh;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            nh_wr_ptr <= 3'd0;
+            nh_rd_ptr <= 3'd0;
+        end else begin
+            if (accept)
+                nh_wr_ptr <= nh_wr_ptr + 3'd1;
+            if (q_pop)
+                nh_rd_ptr <= nh_rd_ptr + 3'd1;
+        end
 
     // Context FIFO with a registered head, decoded as the head is loaded. The
     // head is loaded at least five cycles before the lookup returns, so the
