@@ -368,7 +368,7 @@ The limit is 250 us at 75 MHz, 18,750 core cycles, for a full table.
    * - flip
      - 1
 
-.. list-table:: Measured compiles (``runs/route-compiler-timing.md``)
+.. list-table:: Measured compiles (cycles on ``c6e66f5``, ``runs/route-size-timing.md``; walk steps from ``runs/route-compiler-timing.md``)
    :header-rows: 1
    :widths: 46 14 14 13 13
 
@@ -381,16 +381,18 @@ The limit is 250 us at 75 MHz, 18,750 core cycles, for a full table.
      - 2,304
      - 1,377
      - 2,430
-     - 18,077
+     - 18,156
    * - chain of 64 UPs (eight DPs each), nested windows
      - 2,304
      - 1,801
      - 2,430
-     - 17,609
+     - 17,688
 
-Everything but the walk steps is fixed at about 13,200 cycles for a full
-table, which leaves about 5,550 cycles, or 2,770 walk steps at two cycles
-each. The random tree took 2,430 steps. A table built to restart a deep walk
+Everything but the walk steps is fixed at about 13,300 cycles for a full
+table, which leaves about 5,450 cycles, or 2,720 walk steps at two cycles
+each. The tree of 2,400 entries costs about 80 cycles more than the earlier
+one of 2,320 (79 on the random tree), because the writer pads it after the
+sweep. The random tree took 2,430 steps. A table built to restart a deep walk
 at almost every boundary can exceed the limit, because a group can cost as
 many steps as the chain is deep. No bound for such tables is derived, and none
 was measured.
@@ -562,16 +564,25 @@ Known issues
 ------------
 
 - The unit is over its estimate of 14,000 LUTs and 56 block RAMs. On
-  ``f0fc521`` it synthesizes to 9,198 LUT4, 2,690 carry cells,
-  696 distributed-RAM blocks and 13,717 flip-flops, and takes 66 block
-  RAMs, 23 of them in the compiler (sorter 18, claim list 3, child info 2).
-  Placed alone it fills 19,572 LUT-sized cells (``runs/route-boundary.md``).
-- The unit does not meet its timing target. Routed alone on ``f0fc521`` it
-  reaches 107.1 MHz at speed 8 and 94.4 MHz at speed 7 against 120 and
-  100 MHz (``runs/route-boundary.md``). At speed 8 the upstream
-  dispatch limits it (head, completion-match state and credits into the pop,
-  which steers the decision FIFO's head), and at speed 7 the compiler's walk
-  step into the write address of the chain-position copies.
+  ``c6e66f5`` it synthesizes to 9,111 LUT4, 2,232 carry cells,
+  490 distributed-RAM blocks and 12,642 flip-flops, and takes 75 block
+  RAMs. Packed alone it fills 17,261 LUT-sized cells,
+  against 19,617 on ``aabc25f`` (``runs/route-size-timing.md``).
+- The unit does not meet its timing target. Routed alone on ``c6e66f5`` it
+  reaches 112.4 MHz at speed 8 and 96.1 MHz at speed 7 against 120 and
+  100 MHz, limited at both by the sorter's merger compare into a leaf FIFO
+  refill. The best run, on ``c57e30e``, gave 115.9 and 99.7 MHz. Between
+  runs the limiting path moves among several paths of about the same length
+  (the sorter's mergers, the walk step's decision, the record pass, the
+  upstream L2 address and the downstream dispatch's pop), most of whose delay
+  is routing (``runs/route-size-timing.md``).
+- The early hold of the upstream engine before a leaf write (``leaf_soon``)
+  is not reached by the unit tests: a copy without it passed the first four
+  tests of ``test_route``. The five-cycle margin rests on the reasoning under
+  bank select and on the assertion, which was seen to stop ``test_map`` on a
+  copy whose write flag never clears (``runs/route-size-timing.md``).
+- The upstream engine dispatches header-only TLPs at most every second cycle.
+  This was worked out against the link rate and not measured.
 - The lookup key of each engine runs from its RX header FIFO's output straight
   into the root compares and the L1 RAM address, which is more than two LUT
   levels. Registering it costs a cycle on the read and UR paths, and neither
