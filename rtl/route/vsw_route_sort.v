@@ -237,16 +237,20 @@ module vsw_route_sort #(
             wire          direct    = pushed && !behind && (!head_full || pop[8 + g]);
             wire          refill    = pop[8 + g] && behind;
 
+            // The head's source and both of its load conditions come from
+            // registers, so the merger's pop only picks between them.
+            wire [EW-1:0] head_next = behind ? fifo[leaf_rd[g]] : push_word;
+            wire          head_load = pop[8 + g] ? behind || pushed :
+                                                   pushed && !behind && !head_full;
+
             assign head_data[8 + g]  = head;
             assign head_valid[8 + g] = head_full;
 
             always @(posedge clk) begin
                 if (pushed && !direct)
                     fifo[leaf_wr[g]] <= push_word;
-                if (direct)
-                    head <= push_word;
-                else if (refill)
-                    head <= fifo[leaf_rd[g]];
+                if (head_load)
+                    head <= head_next;
             end
 
             always @(posedge clk or posedge rst)
