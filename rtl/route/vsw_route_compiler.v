@@ -664,26 +664,13 @@ module vsw_route_compiler (
     // as the event enters the output register and kept current by watching
     // every table write, so the row of the next first-slot event is ready in
     // a register and only the choice waits for the pop.
-    //
-    // The table is written by the clear loop or by the applied DP event, never
-    // both, so each copy is worked out both ways from registers and only
-    // applying, which settles late, chooses.
     reg  [31:0] row_pre;
     reg  [31:0] row_second;
-    wire [5:0]  so_u      = so_data[10:5];
-    wire [31:0] row_fetch = ms_we && sweep_waddr == so_u ? act_wdata : act_row[so_u];
-    wire        dp_event  = !ev_is_up;
-
-    wire [31:0] pre_applied   = dp_event && pre_entry[10:5] == ev_u ? ev_row_new : row_pre;
-    wire [31:0] sec_applied   = dp_event && ev_slot1[10:5] == ev_u ? ev_row_new : row_second;
-    wire [31:0] first_applied = dp_event ? ev_row_new : row_read;
-    wire [31:0] pre_cleared   = clearing && clear_row[5:0] == pre_entry[10:5] ? 32'd0 : row_pre;
-    wire [31:0] sec_cleared   = clearing && clear_row[5:0] == ev_slot1[10:5] ? 32'd0 : row_second;
-    wire [31:0] first_cleared = clearing && clear_row[5:0] == ev_u ? 32'd0 : row_read;
-
-    wire [31:0] row_pre_now = applying ? pre_applied : pre_cleared;
-    wire [31:0] row_sec_now = applying ? sec_applied : sec_cleared;
-    wire [31:0] row_first   = applying ? first_applied : first_cleared;
+    wire [5:0]  so_u         = so_data[10:5];
+    wire [31:0] row_fetch    = ms_we && sweep_waddr == so_u ? act_wdata : act_row[so_u];
+    wire [31:0] row_pre_now  = ms_we && sweep_waddr == pre_entry[10:5] ? act_wdata : row_pre;
+    wire [31:0] row_sec_now  = ms_we && sweep_waddr == ev_slot1[10:5] ? act_wdata : row_second;
+    wire [31:0] row_first    = ms_we && sweep_waddr == ev_u ? act_wdata : row_read;
 
     always @(posedge clk) begin
         row_pre    <= pre_load ? row_fetch : row_pre_now;
