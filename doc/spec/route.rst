@@ -564,18 +564,18 @@ Known issues
 ------------
 
 - The unit is over its estimate of 14,000 LUTs and 56 block RAMs. On
-  ``c6e66f5`` it synthesizes to 9,111 LUT4, 2,232 carry cells,
+  ``0a18f86`` it synthesizes to 8,959 LUT4, 2,232 carry cells,
   490 distributed-RAM blocks and 12,642 flip-flops, and takes 75 block
-  RAMs. Packed alone it fills 17,261 LUT-sized cells,
-  against 19,617 on ``aabc25f`` (``runs/route-size-timing.md``).
-- The unit does not meet its timing target. Routed alone on ``c6e66f5`` it
-  reaches 112.4 MHz at speed 8 and 96.1 MHz at speed 7 against 120 and
-  100 MHz, limited at both by the sorter's merger compare into a leaf FIFO
-  refill. The best run, on ``c57e30e``, gave 115.9 and 99.7 MHz. Between
-  runs the limiting path moves among several paths of about the same length
-  (the sorter's mergers, the walk step's decision, the record pass, the
-  upstream L2 address and the downstream dispatch's pop), most of whose delay
-  is routing (``runs/route-size-timing.md``).
+  RAMs. Packed alone it fills 17,109 LUT-sized cells, against 19,617 on
+  ``aabc25f`` (``runs/route-size-timing.md``).
+- The unit does not meet its timing target at speed 7. Routed alone on
+  ``0a18f86`` it reaches 120.8 MHz at speed 8, which meets the 120 MHz aim,
+  and 96.7 MHz at speed 7 against 100 MHz, limited there by the sweep's row
+  copies (the pop and the table write watch into the next row register).
+  Between runs the limiting path moves among several paths of about the same
+  length (the sweep's row copies, the sorter's mergers, the walk step's
+  decision, the record pass and the downstream dispatch's pop), most of whose
+  delay is routing (``runs/route-size-timing.md``).
 - The early hold of the upstream engine before a leaf write (``leaf_soon``)
   is not reached by the unit tests: a copy without it passed the first four
   tests of ``test_route``. The five-cycle margin rests on the reasoning under

@@ -35,7 +35,7 @@ The fixes, in order:
 | `2cb9a76` | the NH waits in one FIFO per engine from intake to dispatch; the context and decision FIFOs carry only what the decision reads (36 and 67 bits downstream, 78 and 63 upstream) |
 | `7ccce09` | 14 root keys over L1 nodes of 7 keys (2,400 entries, 28 compares per pipeline instead of 38); leaf RAM without the first key; one active-row table, with each held event carrying its row |
 | `19e5b06` | leaf and L2 writes taken from the compiler's output registers, with a one-cycle early hold of the upstream engine, instead of queues |
-| `41f85ff` to `c57e30e` | timing work below, which moved a few hundred LUT4 either way |
+| `41f85ff`, `889afbc`, `c57e30e`, `0a18f86` | timing work below, which moved a few hundred LUT4 either way |
 | `4ea5282`, `c6e66f5` | UP table address registered (in a block RAM on `4ea5282`, back in distributed RAM on `c6e66f5`); NH store without a count |
 
 Synthesized cells, and LUT-sized cells (`TRELLIS_COMB`) after packing:
@@ -49,15 +49,16 @@ Synthesized cells, and LUT-sized cells (`TRELLIS_COMB`) after packing:
 | `c57e30e` | 8,967 | 2,229 | 490 | 12,644 | 75 | 14,405 | 17,107 |
 | `4ea5282` | 8,899 | 2,232 | 462 | 12,679 | 76 | 14,287 | 16,881 |
 | `c6e66f5` | 9,111 | 2,232 | 490 | 12,642 | 75 | 14,555 | 17,261 |
+| `0a18f86` | 8,959 | 2,232 | 490 | 12,642 | 75 | 14,403 | 17,109 |
 
-From `aabc25f` to `c6e66f5` the carry cells fell by 458 (the root compares),
-the distributed-RAM blocks by 206, the flip-flops by 1,092 and the LUT4 by
-132. Counted as LUT4 + 2 CCU2C + 2 DPR16X4 that is 1,460 fewer, short of the
-2,000 we aimed for. Counted as packed LUT-sized cells it is 2,356 fewer, and
-counting six LUT positions for each DPR16X4 it is 2,284 fewer (18,799 to
-16,515). The unit takes 9 more block RAMs in all (66 to 75). The L1 copies
-grow from 4 to 9 each (308 bits), and the leaf RAM is 13 on `c6e66f5`
-(`synth_ecp5 -noflatten`). Dropping the first leaf key from the leaf RAM
+From `aabc25f` to `0a18f86`, the RTL at the end, the carry cells fell by 458
+(the root compares), the distributed-RAM blocks by 206, the flip-flops by
+1,092 and the LUT4 by 284. Counted as LUT4 + 2 CCU2C + 2 DPR16X4 that is
+1,612 fewer, short of the 2,000 we aimed for. Counted as packed LUT-sized
+cells it is 2,508 fewer, and counting six LUT positions for each DPR16X4 it
+is 2,436 fewer (18,799 to 16,363). The unit takes 9 more block RAMs in all
+(66 to 75). The L1 copies grow from 4 to 9 each (308 bits), and the leaf RAM
+is 13 on `c6e66f5` (`synth_ecp5 -noflatten`). Dropping the first leaf key from the leaf RAM
 gained nothing in the flat synthesis, because yosys had already trimmed
 those unread bits, but it narrowed the write path. By the hierarchical
 synthesis (`-noflatten`) of `aabc25f` and `c6e66f5`, the distributed RAM went
@@ -75,6 +76,8 @@ write queues and from 216 to 152 in the compiler.
 | `c57e30e` | 115.9 MHz | 99.7 MHz | record pass UP table read and write (8), upstream L1 compare into the L2 RAM address (7) |
 | `4ea5282` | 108.0 MHz | 95.5 MHz | downstream dispatch's pop into the NH FIFO pointer (8), walk step decision into the step registers (7) |
 | `c6e66f5` | 112.4 MHz | 96.1 MHz | sorter merger compare into a leaf FIFO refill, at both |
+| `0a18f86` | 120.8 MHz, meets the aim | 96.7 MHz | sweep row copies into the next row register, at both |
+| `043c5d3` (reverted by `437f9e1`) | 104.7 MHz | 93.3 MHz | not read |
 
 The first run after the size work was slower. With the narrow decision FIFO
 the upstream dispatch still decided the pop from the completion-match state
@@ -151,13 +154,32 @@ c6e66f5, speed 7  clk-to-q  0.46   0.46 compiler.sorter.leaves[3].head_TRELLIS_F
                   setup     0.00  10.40 compiler.sorter.leaves[2].head_TRELLIS_FF_Q_14.CE
 ```
 
-Neither aim is met. The best run, `c57e30e`, is 3.4 % short at speed 8 and
-0.3 % short at speed 7, and the last, `c6e66f5`, 6.4 % and 3.9 % short. Over
-the last three runs about five paths (sorter mergers, walk decision, record
-pass, upstream L2 address, downstream pop) each led the report once, all
-within about half a nanosecond of one another at speed 7 and mostly routing,
-so a change to one mainly hands the lead to another. The sorter's merger and
-leaf FIFO path was not worked on.
+`0a18f86` forms a leaf FIFO's next head (the FIFO entry when entries wait
+behind it, else the pushed word) and its load conditions with and without a
+pop from registers, so the merger's pop only chooses between two enables.
+That run meets the speed 8 aim at 120.8 MHz. At speed 7 it reaches 96.7 MHz,
+limited by the sweep's row copies, where the applied event's table write and
+the pop, both late, come before two levels of muxes into the next row
+register:
+
+```
+0a18f86, speed 7  clk-to-q  0.46   0.46 compiler.reading_..._TRELLIS_FF_Q.Q
+                  logic     0.21   6.49 compiler.sweep_waddr_LUT4_Z_2_B_LUT4_A_Z_LUT4_Z.F
+                  logic     0.21   8.75 compiler.act_row.0.3_DO_2_LUT4_D_Z_LUT4_C_Z_LUT4_Z.F
+                  setup     0.00  10.34 compiler.row_read_TRELLIS_FF_Q_14.DI
+```
+
+`043c5d3` worked each copy out from registers for a clear and for an applied
+event, with only applying choosing. It routed slower at both speeds (104.7 and
+93.3 MHz) with 142 more LUT4, and `437f9e1` takes it out again, so the RTL at
+the end is that of `0a18f86`.
+
+The speed 7 aim is not met: `0a18f86` is 3.3 % short, and the best speed 7
+run, `c57e30e`, was 0.3 % short. Over the last runs about six paths (sweep
+row copies, sorter mergers, walk decision, record pass, upstream L2 address,
+downstream pop) each led the report once, all within about half a nanosecond
+of one another at speed 7 and mostly routing, so a change to one mainly hands
+the lead to another.
 
 ## Other figures
 
@@ -190,7 +212,9 @@ FATAL: .../rtl/route/vsw_route_map.v:163: vsw_route_map: tree write before the l
 ## Not done or not checked
 
 - Seeds other than 1 were not run, and the whole design was not placed with
-  these changes.
+  these changes. The latency checks and `test_route` above ran on
+  `c6e66f5`; the later commits change only the compiler and its sorter, and
+  `tests/unit/route` was run again in full on `437f9e1`.
 - The size of `2cb9a76` alone was not synthesized; its figures are inside
   those of `7ccce09`.
 - A copy without the early hold (`leaf_soon`) passed the first four tests of
