@@ -292,20 +292,43 @@ module vsw_regs #(
         .clk(clk), .rst(rst), .status(soc_retrain), .stale(soc_retrain_stale));
 
     // decode
-    wire [7:0] block  = rb_addr[19:12];
-    wire [9:0] offset = rb_addr[11:2];
-    wire       mine   = block == `VSW_RB_ID || block == `VSW_RB_HOSTLINK ||
-                        block == `VSW_RB_SOCLINK || block == `VSW_RB_COUNTERS ||
-                        block == `VSW_RB_TRACKER;
+    // The address is decoded into flops a cycle after the request starts, so
+    // the compares stay out of the counter engine's fold enable. The address
+    // holds for the whole request, and requests are at least three cycles apart.
+    wire [7:0] rb_block  = rb_addr[19:12];
+    wire [9:0] rb_offset = rb_addr[11:2];
+    wire       rb_link   = rb_block == `VSW_RB_HOSTLINK || rb_block == `VSW_RB_SOCLINK;
+
+    reg  [7:0] block;
+    reg  [9:0] offset;
+    reg        decoded;
+    reg        mine;
+    reg        counter_hit;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            block       <= 8'd0;
+            offset      <= 10'd0;
+            decoded     <= 1'b0;
+            mine        <= 1'b0;
+            counter_hit <= 1'b0;
+        end else begin
+            block       <= rb_block;
+            offset      <= rb_offset;
+            decoded     <= rb_valid;
+            mine        <= rb_block == `VSW_RB_ID || rb_link ||
+                           rb_block == `VSW_RB_COUNTERS || rb_block == `VSW_RB_TRACKER;
+            counter_hit <= (rb_block == `VSW_RB_COUNTERS && rb_offset < NUM_COUNTERS) ||
+                           (rb_link && rb_offset >= 10'h004 && rb_offset <= 10'h007);
+        end
+    end
+
     reg        counter_wait;
-    wire       access = rb_valid && mine && !local_ack && !counter_wait;
+    wire       access = rb_valid && decoded && mine && !local_ack && !counter_wait;
     wire       write  = access && rb_write;
 
     // counters, also read through the link blocks
-    wire       link_block   = block == `VSW_RB_HOSTLINK || block == `VSW_RB_SOCLINK;
-    wire       counter_read = access && !rb_write &&
-                              ((block == `VSW_RB_COUNTERS && offset < NUM_COUNTERS) ||
-                               (link_block && offset >= 10'h004 && offset <= 10'h007));
+    wire       counter_read = access && !rb_write && counter_hit;
     wire [4:0] counter_index = block == `VSW_RB_COUNTERS ? offset[4:0] :
                                {2'b11, block == `VSW_RB_SOCLINK, offset[1:0]};
     wire       counter_valid;
