@@ -63,7 +63,8 @@ pnr: $(SYNTH_JSON)
 	@mkdir -p $(PNR_DIR)
 	-$(STAGE) --name pnr_g$(GRADE)_s$(SEED)_f$(FLOORPLAN) --out $(PNR_DIR)/report.json \
 	    --inputs $(SYNTH_JSON) $(LPF) flow/pnr.sh flow/floorplan.py scripts/route_settings.py \
-	    scripts/region_report.py scripts/placement_png.py -- \
+	    scripts/region_report.py scripts/placement_png.py flow/arc_dump.py \
+	    scripts/placed_paths.py -- \
 	    sh flow/pnr.sh $(GRADE) $(SEED) $(SYNTH_JSON) $(PNR_DIR) $(FLOORPLAN)
 	python3 scripts/pnr_summary.py $(PNR_DIR); timing=$$?; \
 	python3 scripts/cdc_report.py $(SYNTH_JSON) --report $(PNR_DIR)/report.json \

@@ -89,6 +89,41 @@ UNITS = [
     ("clocks.sdram_reset", "North resets", "North"),
 ]
 
+# Block RAM anchors: each unit's block RAMs are locked to the free block RAM
+# sites of its region nearest this tile, units taken in this order, so its
+# logic gathers around them instead of following RAMs spread over the die.
+# Units next to the link pins go first and sit at the pin edge.
+EBR_ANCHORS = [
+    ("host link", (2, 82)),
+    ("host parser", (8, 70)),
+    ("tracker", (14, 58)),
+    ("upstream queue", (18, 34)),
+    ("SoC link", (124, 82)),
+    ("SoC parser", (118, 70)),
+    ("downstream queue", (108, 34)),
+    ("route search tree", (60, 76)),
+    ("route lookup", (60, 76)),
+    ("route-map compiler", (60, 34)),
+    ("bridge configuration", (88, 34)),
+    ("trace", (37, 22)),
+    ("register bus", (37, 22)),
+]
+
+# Reset synchronizers, by the net that their last flip-flop drives, are locked
+# beside the middle of the logic they reset, because the placers leave a
+# high-fanout driver wherever its few other nets pull it.
+RESET_ANCHORS = [
+    ("core_rst_west", "clocks.core_reset_west.", (14, 56)),
+    ("core_rst_east", "clocks.core_reset_east.", (112, 56)),
+    ("core_rst_centre", "clocks.core_reset_centre.", (60, 72)),
+    ("core_rst_compiler", "clocks.core_reset_compiler.", (66, 36)),
+    ("core_rst_north", "clocks.core_reset_north.", (60, 10)),
+    ("ref_rst_left", "clocks.ref_reset_left.", (6, 70)),
+    ("ref_rst_right", "clocks.ref_reset_right.", (120, 70)),
+    ("ref_rst_north", "clocks.ref_reset_north.", (60, 10)),
+    ("sdram_rst", "clocks.sdram_reset.", (60, 4)),
+]
+
 # Cells that yosys named after a top-level net, by the start of the name
 TOP_LEVEL = [
     ("sdram_", "trace"),
@@ -370,6 +405,64 @@ def label(ctx, units):
         cell = ctx.cells[name]
         cell.setAttr("VSW_UNIT", unit)
         cell.setAttr("VSW_REGION", region_of_unit(unit))
+
+
+def anchor_ebr(ctx, units, bels):
+    """Lock every unit's block RAMs to its region's sites nearest its anchor."""
+    order = [unit for unit, _ in EBR_ANCHORS]
+    rams = collections.defaultdict(list)
+    for name, unit in units.items():
+        if ctx.cells[name].type == "DP16KD":
+            if unit not in order:
+                raise RuntimeError(f"floorplan: block RAM {name} of {unit} has no anchor")
+            rams[unit].append(name)
+    sites = {region: [bel for bel in bels[region] if ctx.getBelType(bel) == "DP16KD"
+                      and ctx.checkBelAvail(bel)] for region in REGIONS}
+    locked = 0
+    for unit, (x, y) in EBR_ANCHORS:
+        region = region_of_unit(unit)
+        free = sites[region]
+        if len(rams[unit]) > len(free):
+            raise RuntimeError(f"floorplan: {unit} needs {len(rams[unit])} block RAMs, "
+                               f"{region} has {len(free)} left")
+
+        # block RAM rows are 12 to 24 tiles apart, so a row counts half
+        def distance(bel):
+            loc = ctx.getBelLocation(bel)
+            return 2 * abs(loc.x - x) + abs(loc.y - y), loc.y, loc.x
+        free.sort(key=distance)
+        for name in sorted(rams[unit]):
+            bel = free.pop(0)
+            ctx.bindBel(bel, ctx.cells[name], STRENGTH_LOCKED)  # noqa: F821
+            locked += 1
+    print(f"floorplan: {locked} block RAMs locked beside their anchors")
+
+
+def anchor_resets(ctx):
+    """Lock each reset synchronizer's flip-flops at its anchor."""
+    tiles = collections.defaultdict(list)
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_FF" and ctx.checkBelAvail(bel):
+            loc = ctx.getBelLocation(bel)
+            tiles[(loc.x, loc.y)].append(bel)
+    locked = 0
+    for out_net, chain, (x, y) in RESET_ANCHORS:
+        names = []
+        for name, cell in ctx.cells:
+            if cell.type != "TRELLIS_FF":
+                continue
+            for port, net in cell_ports(cell):
+                if port == "Q" and (net.name == out_net or net.name.startswith(chain)):
+                    names.append(name)
+        if len(names) < 2:
+            raise RuntimeError(f"floorplan: reset synchronizer of {out_net} not found")
+        for name in sorted(names):
+            cell = ctx.cells[name]
+            bel = take_bel(ctx, tiles, cell, x, y)
+            ctx.unbindBel(bel)
+            ctx.bindBel(bel, cell, STRENGTH_LOCKED)  # noqa: F821
+            locked += 1
+    print(f"floorplan: {locked} reset synchronizer flip-flops locked at their anchors")
 
 
 def bel_xy(bel):
@@ -671,9 +764,9 @@ def settle(ctx, units):
 
 
 def main(ctx, mode):
-    if mode not in ("measure", "label", "place", "constrain"):
-        raise RuntimeError(f"floorplan: VSW_FLOORPLAN must be measure, label, place or constrain, "
-                           f"not {mode!r}")
+    if mode not in ("measure", "label", "anchor", "place", "constrain"):
+        raise RuntimeError(f"floorplan: VSW_FLOORPLAN must be measure, label, anchor, place or "
+                           f"constrain, not {mode!r}")
     if mode == "measure":
         ctx.pack()
     units, how, missing = assign(ctx)
@@ -699,6 +792,11 @@ def main(ctx, mode):
         print(f"floorplan: {len(units)} cells placed in {len(REGIONS)} regions")
     elif mode == "label":
         label(ctx, units)
+        print(f"floorplan: {len(units)} cells labelled with their regions")
+    elif mode == "anchor":
+        label(ctx, units)
+        anchor_ebr(ctx, units, bels)
+        anchor_resets(ctx)
         print(f"floorplan: {len(units)} cells labelled with their regions")
     elif mode == "constrain":
         constrain(ctx, units, bels)

@@ -11,8 +11,9 @@ rm -f "$out/report.json" "$out/exit_status" "$out/vsw_top.bit" "$out/vsw_top.con
     "$out/free.json" "$out/released.json"
 start=$(date +%s)
 
-# placement without regions, every cell labelled with its unit
-VSW_FLOORPLAN=label VSW_FLOORPLAN_RECORD="$out/floorplan.json" \
+# placement with every block RAM and reset synchronizer locked in its region,
+# every cell labelled with its unit
+VSW_FLOORPLAN=anchor VSW_FLOORPLAN_RECORD="$out/floorplan.json" \
 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
     --json "$netlist" \
     --lpf constraints/vsw_pins.lpf \
@@ -60,6 +61,20 @@ if [ "$status" -eq 0 ] && [ "$floorplan" = 1 ]; then
 fi
 if [ "$status" -eq 0 ]; then
     python3 scripts/placement_png.py "$out/placed.json" "$out/floorplan.json" "$out/placed.png"
+fi
+
+# longest core paths of the placement, by the placer's delay estimates
+if [ "$status" -eq 0 ]; then
+    VSW_ARCS_OUT="$out/arcs.json" \
+    nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" --no-pack --no-place --no-route \
+        --json "$out/placed.json" \
+        --lpf constraints/vsw_pins.lpf --lpf "$out/route.lpf" \
+        --run flow/arc_dump.py \
+        --log "$out/arcs.log" &&
+    python3 scripts/placed_paths.py "$out/arcs.json" '$glbnet$core_clk' --paths 20 \
+        > "$out/placed_paths.txt"
+    status=$?
+    rm -f "$out/arcs.json"
 fi
 
 # router settings

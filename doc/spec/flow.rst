@@ -5,8 +5,10 @@ Synthesis is yosys ``synth_ecp5 -nowidelut`` over every file of ``rtl/``, with
 ``CORE_MHZ`` set to 90 for grade 8 and 75 for grade 7. Place and route is
 nextpnr-ecp5 in two steps (``flow/pnr.sh``):
 
-1. Placement in the regions of the floorplan (section Floorplan below),
-   written out as a placed design.
+1. Placement with every block RAM and reset synchronizer locked in its
+   region of the floorplan (section Floorplan below), written out as a placed
+   design. With ``FLOORPLAN=1`` every other cell is then moved into its
+   region as well.
 2. Routing of that design with router2, after ``scripts/route_settings.py``
    has written two router settings into it and an LPF that constrains every
    global clock net.
@@ -362,6 +364,26 @@ region, which is a limit of the table. Each region reset synchronizer of the
 clock unit (``clocks.core_reset_west`` and so on) goes to the region it
 resets, and the SDRAM reset to North.
 
+Block RAM and reset anchors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without any constraint the static placer spreads a unit over the die with
+its block RAMs. On the netlist of aabc25f (``runs/pnr-anchors.md``) the
+downstream queue's control logic sat between x 22 and x 91, and its worst
+path crossed the die three times, 24 ns of nets in 28 ns. The five core reset
+synchronizers, each driving 2,000 to 6,200 cells, were left near the bottom
+right corner whatever region they reset.
+
+So in every run ``flow/floorplan.py`` (``VSW_FLOORPLAN=anchor``) locks, before
+placement, each unit's block RAMs to the free sites of its region nearest an
+anchor tile of that unit (``EBR_ANCHORS``), and the three flip-flops of each
+reset synchronizer to the tile nearest its anchor (``RESET_ANCHORS``). Units
+next to the link pins are taken first and anchored at the pin edge, so the
+link FIFOs sit beside their pins and the queues fill the block RAM columns
+behind them. Every other cell is free, and the logic gathers around its block
+RAMs. The anchors are a distance of twice the column difference plus the row
+difference, because block RAM rows are 12 to 24 tiles apart.
+
 Placement with regions
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -383,9 +405,10 @@ not finish its first iteration in 20 minutes (26 s per iteration without
 regions). With the route unit alone split over two boxes, the static placer's
 legalisation took longer than its whole unconstrained placement (57 s).
 
-``flow/pnr.sh`` therefore places in three steps, all inside nextpnr:
+With ``FLOORPLAN=1``, ``flow/pnr.sh`` therefore places in three steps, all
+inside nextpnr:
 
-1. The static placer places the design without regions, and
+1. The static placer places the design with the anchors only, and
    ``flow/floorplan.py`` labels every cell with its unit and region
    (``VSW_UNIT``, ``VSW_REGION`` attributes).
 2. ``floorplan.py release`` unplaces every cell outside its region, with its
@@ -415,6 +438,17 @@ as for routing, because a loaded design skips packing.
 
 Checks
 ~~~~~~
+
+nextpnr reports critical paths only after routing. So that a placement that
+does not route still shows where its time goes, ``flow/pnr.sh`` loads the
+placed design once more with ``flow/arc_dump.py``, which writes every arc
+with the placer's predicted delay, and ``scripts/placed_paths.py`` walks the
+core clock's paths with fixed cell delays for speed 8 (LUT 0.40 ns, carry
+step 0.06 ns, flip-flop clock to output 0.45 ns, block RAM clock to output
+3.8 ns without its output register). It prints the worst path for each pair
+of start and end units into ``placed_paths.txt``. These are estimates to find
+the unit and the distance, not timing results, and they run a few percent
+from nextpnr's own estimate (35.7 MHz against 38.4 MHz on one placement).
 
 ``scripts/region_report.py`` reads the placed design and prints each region's
 LUT cells, flip-flops, distributed RAM and EBR against its capacity, and each
