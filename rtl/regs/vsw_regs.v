@@ -295,6 +295,7 @@ module vsw_regs #(
     // The address is decoded into flops a cycle after the request starts, so
     // the compares stay out of the counter engine's fold enable. The address
     // holds for the whole request, and requests are at least three cycles apart.
+    // An access starts in the request's third cycle (read_ready).
     wire [7:0] rb_block  = rb_addr[19:12];
     wire [9:0] rb_offset = rb_addr[11:2];
     wire       rb_link   = rb_block == `VSW_RB_HOSTLINK || rb_block == `VSW_RB_SOCLINK;
@@ -302,6 +303,7 @@ module vsw_regs #(
     reg  [7:0] block;
     reg  [9:0] offset;
     reg        decoded;
+    reg        read_ready;
     reg        mine;
     reg        counter_hit;
 
@@ -310,12 +312,14 @@ module vsw_regs #(
             block       <= 8'd0;
             offset      <= 10'd0;
             decoded     <= 1'b0;
+            read_ready  <= 1'b0;
             mine        <= 1'b0;
             counter_hit <= 1'b0;
         end else begin
             block       <= rb_block;
             offset      <= rb_offset;
             decoded     <= rb_valid;
+            read_ready  <= decoded && rb_valid;
             mine        <= rb_block == `VSW_RB_ID || rb_link ||
                            rb_block == `VSW_RB_COUNTERS || rb_block == `VSW_RB_TRACKER;
             counter_hit <= (rb_block == `VSW_RB_COUNTERS && rb_offset < NUM_COUNTERS) ||
@@ -324,7 +328,7 @@ module vsw_regs #(
     end
 
     reg        counter_wait;
-    wire       access = rb_valid && decoded && mine && !local_ack && !counter_wait;
+    wire       access = rb_valid && read_ready && mine && !local_ack && !counter_wait;
     wire       write  = access && rb_write;
 
     // counters, also read through the link blocks
@@ -468,6 +472,13 @@ module vsw_regs #(
         endcase
     end
 
+    // The read word is registered once more before it is answered, because
+    // its multiplexer spans every block. Accesses wait for it (read_ready).
+    reg [31:0] read_word_q;
+
+    always @(posedge clk)
+        read_word_q <= read_word;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             local_ack   <= 1'b0;
@@ -475,7 +486,7 @@ module vsw_regs #(
         end else begin
             local_ack   <= (access && !counter_read) || counter_valid;
             local_rdata <= counter_valid ? counter_value :
-                           access && !rb_write && !counter_read ? read_word : 32'd0;
+                           access && !rb_write && !counter_read ? read_word_q : 32'd0;
         end
     end
 endmodule
