@@ -53,11 +53,16 @@ if [ "$status" -eq 0 ] && [ "$floorplan" = 1 ]; then
 fi
 date +%s > "$out/placed_at"
 
-# every cell inside its region, and the picture by unit
+# every cell inside its region (block RAM only when anchored), and the picture by unit
 if [ "$status" -eq 0 ] && [ "$floorplan" = 1 ]; then
     python3 scripts/region_report.py "$out/placed.json" "$out/floorplan.json" > "$out/regions.md"
     status=$?
     cat "$out/regions.md"
+fi
+if [ "$status" -eq 0 ] && [ "$floorplan" != 1 ]; then
+    python3 scripts/region_report.py --anchored "$out/placed.json" "$out/floorplan.json" \
+        > "$out/regions.md"
+    status=$?
 fi
 if [ "$status" -eq 0 ]; then
     python3 scripts/placement_png.py "$out/placed.json" "$out/floorplan.json" "$out/placed.png"

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Use of each placement region, from a placed design: region_report.py DESIGN RECORD"""
+"""Use of each placement region, from a placed design.
+
+usage: region_report.py [--anchored] DESIGN RECORD
+
+With --anchored only block RAM must lie inside its region, and the report
+gives the share of each unit's logic that the free placement put there.
+"""
 import collections
 import json
 import re
@@ -19,24 +25,28 @@ def inside(x, y, rects):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: region_report.py DESIGN RECORD")
+    args = sys.argv[1:]
+    anchored = "--anchored" in args
+    args = [a for a in args if a != "--anchored"]
+    if len(args) != 2:
+        fail("usage: region_report.py [--anchored] DESIGN RECORD")
     try:
-        design = json.load(open(sys.argv[1]))
-        record = json.load(open(sys.argv[2]))
+        design = json.load(open(args[0]))
+        record = json.load(open(args[1]))
     except (OSError, ValueError) as error:
         fail(str(error))
     regions = record.get("regions")
     capacity = record.get("capacity")
     if not regions or not capacity:
-        fail(f"{sys.argv[2]} has no regions or capacity")
+        fail(f"{args[1]} has no regions or capacity")
     tops = [m for m in design.get("modules", {}).values() if "settings" in m]
     if len(tops) != 1:
-        fail(f"{sys.argv[1]}: expected one top module, found {len(tops)}")
+        fail(f"{args[0]}: expected one top module, found {len(tops)}")
     cells = tops[0]["cells"]
 
     use = {region: collections.Counter() for region in regions}
     units = collections.defaultdict(collections.Counter)
+    units_in = collections.defaultdict(collections.Counter)
     outside, unplaced, loose = [], [], []
     for name, cell in cells.items():
         kind = cell["type"]
@@ -53,10 +63,13 @@ def main():
             unplaced.append(name)
             continue
         x, y = int(match.group(1)), int(match.group(2))
-        if not inside(x, y, regions[region]):
+        unit = (region, attrs.get("VSW_UNIT", "?"))
+        if inside(x, y, regions[region]):
+            units_in[unit][kind] += 1
+        elif not anchored or kind == "DP16KD":
             outside.append(f"{name} ({kind}) at X{x}/Y{y}, region {region}")
         use[region][kind] += 1
-        units[(region, attrs.get("VSW_UNIT", "?"))][kind] += 1
+        units[unit][kind] += 1
 
     total = sum(sum(n.values()) for n in use.values())
     if total == 0:
@@ -74,10 +87,16 @@ def main():
             figures.append(f"{used} / {available}{share}")
         print(f"| {region} | " + " | ".join(figures) + " |")
     print()
-    print("| Region | Unit | " + " | ".join(label for _, label in KINDS) + " |")
-    print("|---" * (len(KINDS) + 2) + "|")
+    print("| Region | Unit | " + " | ".join(label for _, label in KINDS) +
+          (" | LUT cells inside |" if anchored else " |"))
+    print("|---" * (len(KINDS) + 2 + anchored) + "|")
     for (region, unit), counts in sorted(units.items()):
-        print(f"| {region} | {unit} | " + " | ".join(str(counts[k]) for k, _ in KINDS) + " |")
+        line = f"| {region} | {unit} | " + " | ".join(str(counts[k]) for k, _ in KINDS) + " |"
+        if anchored:
+            comb = counts["TRELLIS_COMB"]
+            share = 100 * units_in[(region, unit)]["TRELLIS_COMB"] / comb if comb else 100.0
+            line += f" {share:.0f} % |"
+        print(line)
     print()
 
     problems = []
@@ -91,7 +110,10 @@ def main():
         print(f"region_report: {line}", file=sys.stderr)
     if problems:
         fail(", ".join(problems))
-    print(f"Every one of {total} cells is inside its region.")
+    if anchored:
+        print(f"Every block RAM of the {total} labelled cells is inside its region.")
+    else:
+        print(f"Every one of {total} cells is inside its region.")
 
 
 if __name__ == "__main__":

@@ -457,7 +457,11 @@ if a logic or RAM cell carries no region, if the number of labelled cells
 differs from what the floorplan labelled, or if either file cannot be read.
 It was seen to fail on a design with one flip-flop's region changed, on a
 design placed without the floorplan, on a truncated file and on a missing
-one. ``flow/pnr.sh`` stops before routing when it fails.
+one. ``flow/pnr.sh`` stops before routing when it fails. In the default
+anchored flow it runs with ``--anchored``, where only a block RAM outside its
+region fails (seen to fail with one upstream queue EBR relabelled to East),
+and the table adds the share of each unit's LUT cells that the placer left
+inside the unit's region.
 
 ``scripts/placement_png.py`` draws the placed design with each tile in the
 colour of the unit that has most cells in it, paler where the tile is less
