@@ -295,7 +295,7 @@ module vsw_regs #(
     // The address is decoded into flops a cycle after the request starts, so
     // the compares stay out of the counter engine's fold enable. The address
     // holds for the whole request, and requests are at least three cycles apart.
-    // An access starts in the request's third cycle (read_ready).
+    // An access starts in the request's fourth cycle (read_ready).
     wire [7:0] rb_block  = rb_addr[19:12];
     wire [9:0] rb_offset = rb_addr[11:2];
     wire       rb_link   = rb_block == `VSW_RB_HOSTLINK || rb_block == `VSW_RB_SOCLINK;
@@ -303,6 +303,7 @@ module vsw_regs #(
     reg  [7:0] block;
     reg  [9:0] offset;
     reg        decoded;
+    reg        word_ready;
     reg        read_ready;
     reg        mine;
     reg        counter_hit;
@@ -312,6 +313,7 @@ module vsw_regs #(
             block       <= 8'd0;
             offset      <= 10'd0;
             decoded     <= 1'b0;
+            word_ready  <= 1'b0;
             read_ready  <= 1'b0;
             mine        <= 1'b0;
             counter_hit <= 1'b0;
@@ -319,7 +321,8 @@ module vsw_regs #(
             block       <= rb_block;
             offset      <= rb_offset;
             decoded     <= rb_valid;
-            read_ready  <= decoded && rb_valid;
+            word_ready  <= decoded && rb_valid;
+            read_ready  <= word_ready && rb_valid;
             mine        <= rb_block == `VSW_RB_ID || rb_link ||
                            rb_block == `VSW_RB_COUNTERS || rb_block == `VSW_RB_TRACKER;
             counter_hit <= (rb_block == `VSW_RB_COUNTERS && rb_offset < NUM_COUNTERS) ||
@@ -432,48 +435,59 @@ module vsw_regs #(
         end
     endfunction
 
-    reg [31:0] read_word;
+    // block words by offset, then the block select
+    reg [31:0] id_word;
+    reg [31:0] host_word;
+    reg [31:0] soc_word;
+    reg [31:0] counter_word;
+    reg [31:0] tracker_word;
 
-    always @(*) begin
-        read_word = 32'd0;
-        case (block)
-            `VSW_RB_ID: begin
-                case (offset)
-                    10'h000: read_word = MAGIC;
-                    10'h001: read_word = VERSION;
-                    10'h002: read_word = {16'd0, CORE_MHZ[7:0], 4'd0, SPEED_GRADE[3:0]};
-                    10'h003: read_word = {16'd`VSW_NUM_UPS, 16'd`VSW_NUM_DPS};
-                    10'h004: read_word = {16'd2304, 16'd`VSW_TRK_ENTRIES};
-                    10'h005: read_word = scratch;
-                    default: read_word = 32'd0;
-                endcase
-            end
-            `VSW_RB_HOSTLINK: read_word = link_word(host_train, host_train_stale, host_retrain,
-                                                    host_retrain_stale, offset);
-            `VSW_RB_SOCLINK:  read_word = link_word(soc_train, soc_train_stale, soc_retrain,
-                                                    soc_retrain_stale, offset);
-            `VSW_RB_COUNTERS: begin
-                if (offset == 10'h041)
-                    read_word = {stall_seen, 22'd0, last_stall_port};
-            end
-            `VSW_RB_TRACKER: begin
-                case (offset)
-                    10'h000: read_word = {22'd0, timeout_setting};
-                    10'h001: read_word = TICK_LOG2[31:0];
-                    10'h002: read_word = {16'd0, cplid_setting};
-                    10'h003: read_word = {22'd0, outstanding};
-                    10'h004: read_word = {22'd0, quarantined};
-                    10'h005: read_word = {31'd0, release_busy};
-                    10'h006: read_word = {29'd0, flushing, drop_soc, soc_down};
-                    default: read_word = 32'd0;
-                endcase
-            end
-            default: read_word = 32'd0;
+    always @(posedge clk) begin
+        case (offset)
+            10'h000: id_word <= MAGIC;
+            10'h001: id_word <= VERSION;
+            10'h002: id_word <= {16'd0, CORE_MHZ[7:0], 4'd0, SPEED_GRADE[3:0]};
+            10'h003: id_word <= {16'd`VSW_NUM_UPS, 16'd`VSW_NUM_DPS};
+            10'h004: id_word <= {16'd2304, 16'd`VSW_TRK_ENTRIES};
+            10'h005: id_word <= scratch;
+            default: id_word <= 32'd0;
+        endcase
+
+        host_word <= link_word(host_train, host_train_stale, host_retrain, host_retrain_stale,
+                               offset);
+        soc_word  <= link_word(soc_train, soc_train_stale, soc_retrain, soc_retrain_stale,
+                               offset);
+
+        counter_word <= offset == 10'h041 ? {stall_seen, 22'd0, last_stall_port} : 32'd0;
+
+        case (offset)
+            10'h000: tracker_word <= {22'd0, timeout_setting};
+            10'h001: tracker_word <= TICK_LOG2[31:0];
+            10'h002: tracker_word <= {16'd0, cplid_setting};
+            10'h003: tracker_word <= {22'd0, outstanding};
+            10'h004: tracker_word <= {22'd0, quarantined};
+            10'h005: tracker_word <= {31'd0, release_busy};
+            10'h006: tracker_word <= {29'd0, flushing, drop_soc, soc_down};
+            default: tracker_word <= 32'd0;
         endcase
     end
 
-    // The read word is registered once more before it is answered, because
-    // its multiplexer spans every block. Accesses wait for it (read_ready).
+    reg [31:0] read_word;
+
+    always @(*) begin
+        case (block)
+            `VSW_RB_ID:       read_word = id_word;
+            `VSW_RB_HOSTLINK: read_word = host_word;
+            `VSW_RB_SOCLINK:  read_word = soc_word;
+            `VSW_RB_COUNTERS: read_word = counter_word;
+            `VSW_RB_TRACKER:  read_word = tracker_word;
+            default:          read_word = 32'd0;
+        endcase
+    end
+
+    // The read word is registered twice, by offset within each block and then
+    // by block, because its multiplexer spans every block. Accesses wait for
+    // it (read_ready).
     reg [31:0] read_word_q;
 
     always @(posedge clk)

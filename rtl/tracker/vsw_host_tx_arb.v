@@ -253,23 +253,27 @@ module vsw_host_tx_arb #(
     // starts within RX_QUIET cycles of a header leaving the host RX FIFO. The
     // UR that the header may become then finds host TX free, which keeps the
     // link-down UR within its bound.
+    // The hold is a flop of its own, loaded from the next values of its
+    // terms, so it reaches the frame selection without logic in front.
     reg        rx_seen;
     reg        rx_was_valid;
     reg  [4:0] rx_quiet;
-    wire       local_hold = drop_soc_q && (rx_seen || rx_quiet != 5'd0);
+    reg        local_hold;
+    wire       rx_seen_next  = (host_rx_valid && host_rx_ready) || (host_rx_valid && !rx_was_valid);
+    wire [4:0] rx_quiet_next = rx_seen ? RX_QUIET[4:0] :
+                               rx_quiet != 5'd0 ? rx_quiet - 1'b1 : 5'd0;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             rx_seen      <= 1'b0;
             rx_was_valid <= 1'b0;
             rx_quiet     <= 5'd0;
+            local_hold   <= 1'b0;
         end else begin
-            rx_seen      <= (host_rx_valid && host_rx_ready) || (host_rx_valid && !rx_was_valid);
+            rx_seen      <= rx_seen_next;
             rx_was_valid <= host_rx_valid;
-            if (rx_seen)
-                rx_quiet <= RX_QUIET[4:0];
-            else if (rx_quiet != 5'd0)
-                rx_quiet <= rx_quiet - 1'b1;
+            rx_quiet     <= rx_quiet_next;
+            local_hold   <= drop_soc && (rx_seen_next || rx_quiet_next != 5'd0);
         end
     end
 
@@ -291,18 +295,20 @@ module vsw_host_tx_arb #(
     // cycles and the registered count shows no word.
     reg       tx_empty_seen;
     reg [1:0] format_idle_age;
-    wire      tx_idle = tx_empty_seen && format_idle_age == 2'd3;
+    reg       tx_idle;
+    wire      tx_empty_next = host_tx_free >= TX_DEPTH[TX_FREE_W-1:0] - IDLE_SLACK[TX_FREE_W-1:0];
+    wire [1:0] idle_age_next = (!fh_ready || fh_valid) ? 2'd0 :
+                               format_idle_age != 2'd3 ? format_idle_age + 1'b1 : 2'd3;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             tx_empty_seen   <= 1'b0;
             format_idle_age <= 2'd0;
+            tx_idle         <= 1'b0;
         end else begin
-            tx_empty_seen <= host_tx_free >= TX_DEPTH[TX_FREE_W-1:0] - IDLE_SLACK[TX_FREE_W-1:0];
-            if (!fh_ready || fh_valid)
-                format_idle_age <= 2'd0;
-            else if (format_idle_age != 2'd3)
-                format_idle_age <= format_idle_age + 1'b1;
+            tx_empty_seen   <= tx_empty_next;
+            format_idle_age <= idle_age_next;
+            tx_idle         <= tx_empty_next && idle_age_next == 2'd3;
         end
     end
     wire uq_wanted   = uqh_valid && !drop_soc_q;
