@@ -15,7 +15,7 @@ beside its queue as ``down_queue_in_a``, ``down_queue_in_b`` and
 ``up_queue_in_a``. The engine sends a header or a payload word only while it
 holds a credit for it, and the FIFO takes everything that arrives and returns
 one credit for every entry that the queue takes. The queue sees the FIFO's head
-registers with its own valid/ready ports unchanged.
+with its own valid/ready ports unchanged.
 
 Ports
 -----
@@ -238,8 +238,8 @@ two more again.
 The configuration and UR outputs take a new request only when they are empty,
 so they pass at most one request every two cycles. The credit outputs pass one
 header or payload word a cycle. The input FIFOs hold 16 headers and 16 payload
-words behind their head registers (17 credits each), which covers the credit
-round trip with a relay each way. A run of 256-byte writes leaves the engine at
+words, the head included (16 credits each), which covers the credit round
+trip with a relay each way. A run of 256-byte writes leaves the engine at
 0.973 payload words a cycle (``test_route.full_rate_through_credits``).
 
 Queue input FIFO
@@ -260,16 +260,18 @@ Queue input FIFO
      - Payload word from the engine. Taken whenever valid.
    * - ``hdr_grant``, ``pay_grant``
      - out
-     - One credit per cycle high. After its reset the FIFO grants 17 of each,
+     - One credit per cycle high. After its reset the FIFO grants 16 of each,
        one a cycle, then one for every entry that the queue takes.
    * - ``enq_valid/hdr/ready``
      - out/out/in
-     - Head register of the header FIFO, to the queue's ``a_enq`` or ``b_enq``
-       port
+     - Head of the header FIFO, to the queue's ``a_enq`` or ``b_enq`` port.
+       ``enq_valid`` and the top 13 bits of ``enq_hdr`` (class, port, NH
+       malformed and payload bits) are registers, reset to zero. The other
+       150 bits are read from the FIFO's LUT RAM.
    * - ``pay_valid/word/ready``
      - out/out/in
-     - Head register of the payload FIFO, to the queue's ``a_pay`` or ``b_pay``
-       port
+     - Head of the payload FIFO, to the queue's ``a_pay`` or ``b_pay`` port.
+       ``pay_valid`` is a register and ``pay_word`` is read from the LUT RAM.
 
 The grants reach the engine through one relay register (``vsw_relay``). The
 peer and upstream paths also relay the header and payload on their way out.

@@ -398,11 +398,11 @@ on the way out, is written into the FIFO and offered to the queue at
 *t* + 2 + *f*. The grant for its slot leaves the FIFO two cycles after the queue
 takes it, crosses *b* relays, and the count's available flag follows a cycle
 later, so the slot can carry a new word at *t* + 5 + *f* + *b*. One relay each
-way gives 7 cycles, and a FIFO of 16 entries behind its head register gives
-17 slots, which also absorbs a queue that stops for a while. For example, a
-queue whose write port is held by a 256-byte peer-to-peer write for 34 cycles
-stops the reads behind it after 17 headers, and they all arrive once the port
-is free (``test_route.reads_behind_held_queue``).
+way gives 7 cycles, and the FIFO's 16 entries, the head included, also absorb
+a queue that stops for a while. For example, a queue whose write port is held
+by a 256-byte peer-to-peer write for 34 cycles stops the reads behind it after
+16 headers, and they all arrive once the port is free
+(``test_route.reads_behind_held_queue``).
 
 The relays sit in the top level, between the route unit and each FIFO. The
 grants take one relay on every path, and the peer and upstream TLPs take one on

@@ -1,16 +1,19 @@
 // FIFO in distributed RAM with a head register. A push into an empty FIFO
-// goes straight to the head register, so an entry is offered in the cycle
-// after it arrives.
+// reaches the head in the cycle after it arrives. With HEAD_W below WIDTH,
+// only the upper HEAD_W bits are held in the head register, which is reset,
+// and the rest are read from the head's own RAM slot. The FIFO then holds
+// 2**DEPTH_LOG2 entries instead of one more.
 module vsw_route_head_fifo #(
     parameter WIDTH      = 72,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2 = 4,
+    parameter HEAD_W     = WIDTH
 ) (
     input  wire             clk,
     input  wire             rst,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     output reg              head_valid,
-    output reg  [WIDTH-1:0] head,
+    output wire [WIDTH-1:0] head,
     input  wire             pop
 );
     reg [WIDTH-1:0]      mem [0:(1 << DEPTH_LOG2) - 1];
@@ -29,9 +32,44 @@ module vsw_route_head_fifo #(
         if (push)
             mem[wr_ptr] <= push_data;
 
-    always @(posedge clk)
-        if (head_free)
-            head <= stored != 0 ? mem[rd_ptr] : push_data;
+    generate
+        if (HEAD_W == WIDTH) begin : whole_head
+            reg [WIDTH-1:0] head_q;
+
+            always @(posedge clk)
+                if (head_free)
+                    head_q <= stored != 0 ? mem[rd_ptr] : push_data;
+
+            assign head = head_q;
+        end else begin : split_head
+            // The head keeps its RAM slot until it is popped, so the low bits
+            // are read from there.
+            reg [DEPTH_LOG2-1:0] head_slot;
+
+            always @(posedge clk)
+                if (take)
+                    head_slot <= rd_ptr;
+
+            if (HEAD_W == 0) begin : ram_only
+                assign head = mem[head_slot];
+            end else begin : top_bits
+                localparam LOW_W = WIDTH - HEAD_W;
+
+                reg [HEAD_W-1:0] head_top;
+
+                // Loaded on a take only, so that an idle input with unknown
+                // data never reaches it.
+                always @(posedge clk or posedge rst)
+                    if (rst)
+                        head_top <= {HEAD_W{1'b0}};
+                    else if (take)
+                        head_top <= stored != 0 ? mem[rd_ptr][WIDTH-1 -: HEAD_W] :
+                                                  push_data[WIDTH-1 -: HEAD_W];
+
+                assign head = {head_top, mem[head_slot][LOW_W-1:0]};
+            end
+        end
+    endgenerate
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -51,8 +89,11 @@ module vsw_route_head_fifo #(
     end
 
 `ifdef VSW_ASSERT
+    localparam SLOTS = (1 << DEPTH_LOG2) + (HEAD_W == WIDTH ? 1 : 0);
+
     always @(posedge clk)
-        if (!rst && push && stored == (1 << DEPTH_LOG2) && !take)
+        if (!rst && push && stored + {{DEPTH_LOG2{1'b0}}, head_valid && !pop} == SLOTS[DEPTH_LOG2:0] &&
+            !take)
             $error("vsw_route_head_fifo: push without room");
 `endif
 endmodule

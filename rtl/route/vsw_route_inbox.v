@@ -2,8 +2,10 @@
 //
 // The route engine sends headers and payload words only against credits, so
 // both FIFOs take whatever arrives and never push back. Every entry that the
-// queue takes returns one credit. The outputs come from the head registers, so
-// the queue sees flops beside it.
+// queue takes returns one credit. The class, port and flag bits of the header
+// come from a reset register, because the queue's ready is worked out from
+// them whether or not a header is offered. The other header bits and the
+// payload word are read straight from the FIFO RAM.
 module vsw_route_inbox #(
     parameter HDR_W      = 163,
     parameter PAY_W      = 72,
@@ -29,13 +31,16 @@ module vsw_route_inbox #(
     output wire [PAY_W-1:0] pay_word,
     input  wire             pay_ready
 );
-    localparam HDR_SLOTS = (1 << HDR_LOG2) + 1;
-    localparam PAY_SLOTS = (1 << PAY_LOG2) + 1;
+    localparam HDR_SLOTS = 1 << HDR_LOG2;
+    localparam PAY_SLOTS = 1 << PAY_LOG2;
+
+    // class, port, malformed and payload flags at the top of the header
+    localparam HDR_HEAD_W = HDR_W - 150;
 
     // headers
     wire hdr_freed = enq_valid && enq_ready;
 
-    vsw_route_head_fifo #(.WIDTH(HDR_W), .DEPTH_LOG2(HDR_LOG2)) headers (
+    vsw_route_head_fifo #(.WIDTH(HDR_W), .DEPTH_LOG2(HDR_LOG2), .HEAD_W(HDR_HEAD_W)) headers (
         .clk(clk), .rst(rst),
         .push(in_hdr_valid), .push_data(in_hdr),
         .head_valid(enq_valid), .head(enq_hdr), .pop(hdr_freed));
@@ -46,7 +51,7 @@ module vsw_route_inbox #(
     // payload words
     wire pay_freed = pay_valid && pay_ready;
 
-    vsw_route_head_fifo #(.WIDTH(PAY_W), .DEPTH_LOG2(PAY_LOG2)) words (
+    vsw_route_head_fifo #(.WIDTH(PAY_W), .DEPTH_LOG2(PAY_LOG2), .HEAD_W(0)) words (
         .clk(clk), .rst(rst),
         .push(in_pay_valid), .push_data(in_pay),
         .head_valid(pay_valid), .head(pay_word), .pop(pay_freed));

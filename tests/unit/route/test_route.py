@@ -194,7 +194,7 @@ async def reads_behind_held_queue(dut):
     await tb.drain()
     tb.check_down()
     assert len(tb.dq.headers) == 80, len(tb.dq.headers)
-    assert most == 17, f'queue input FIFO held {most} headers, its size is 17'
+    assert most == 16, f'queue input FIFO held {most} headers, its size is 16'
     dut._log.info('80 reads through a queue held for 300 cycles, at most %d in its input FIFO', most)
 
 

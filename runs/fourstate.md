@@ -55,6 +55,32 @@ register, or a ready that also waits for valid. The run stays failing and is
 listed under known issues. The watch was not relaxed to skip a ready while
 its valid is low.
 
+## Fix
+
+The route inbox now keeps only the top 13 header bits (class, port, and the
+NH malformed and payload flags) in its head register, and that register is
+reset and loaded only when an entry is taken, so an idle input with unknown
+data never reaches it. The other 150 header bits and the payload word are read
+from the FIFO's LUT RAM at the head's slot, which is not reset and decides no
+control output. The queue's ready and the select loop are unchanged.
+
+`make fourstate` on the working tree of the inbox change (the queue timing
+changes of the same branch included) gave:
+
+| Run | Unknown |
+|---|---|
+| planted copy (reset of `map_ever_live` removed) | `led` from 2.18 us (12,927 samples), nothing else |
+| committed tree | none (15,554 core, 82,959 pin, 20,742 word-clock and 17,283 SDRAM samples) |
+
+```
+fourstate: links up at 139.0 us, watch armed at 2.2 us, 0 unknown samples
+four-state run with the LED reset removed: 1 of 1 tests failed, unknown: led
+```
+
+What the section "Not covered" lists still holds. The run still has no TLP
+traffic, so the inbox's RAM-read header bits were never seen with a header in
+them here.
+
 ## Planted fault
 
 `python3 tests/top/run_fourstate.py --plant` (the first step of `make
