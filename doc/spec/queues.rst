@@ -36,7 +36,16 @@ next cycle and accepted in the cycle after. A source B header is accepted at
 once if its pool has room for the largest TLP, or two cells and the TLP
 carries at most 6 DWs, and otherwise a cycle after it reaches the head of its
 FIFO. These compares assume that a header is held while valid is high and
-ready low.
+ready low. Both compare against the room of the cycle before, which can only
+be smaller than the present room unless an accept has landed in that pool
+since, and a compare is not trusted in that case.
+
+The flags that these decisions read (room for 129 cells, room for two, and a
+cell in every source A pool) are registered. They are compared on the room
+before a returned cell is added, and the returned cell is counted in
+afterwards (for example, room for 129 cells is a room of at least 129, or of
+128 with a cell coming back), so each flag follows one carry chain. Pools that
+cannot be used (class 3, and source B upstream) are constants.
 
 .. list-table:: Cell quotas (parameters ``POOL_*`` and ``RES_*``)
    :header-rows: 1
@@ -76,7 +85,8 @@ words left), and the two contexts share the buffer's single write port. Source
 A is the route engine of this direction and comes straight to its context.
 Source B, the peer-to-peer input, first passes a FIFO that holds two headers
 and 15 payload words (``vsw_queue_fifo`` with 3 and ``P2P_WORDS`` 16 entries,
-in LUT RAM), so its readies are registers. The FIFO works out its ready as if
+in LUT RAM), so its readies are registers. The header FIFO keeps only the
+153 bits that the buffer stores, with the port and class. The FIFO works out its ready as if
 the transfer of the cycle were taken, which keeps the input's valid out of it
 and leaves one entry unused, and its count and valid take the push as their
 last select. An input valid therefore passes two LUT levels, where the shared
@@ -86,13 +96,16 @@ The owner of the write port is chosen one cycle ahead (``own_b``). A context
 that takes a header keeps the port for the second header word. Otherwise, when
 both contexts have a word to write, the port alternates between them, and when
 only one has, that one gets it. Cells come from the one free list, and since
-only the owner writes, at most one cell is taken per cycle. Source A always
-holds one free cell for its next header or payload cell, so a take never
-reaches into the free list. Source B may use that cell when the list is empty,
-since the quotas count it as free. The owner writes in every cycle that it
-could take a word, whether or not one comes, so the write enables do not wait
-for the inputs. A write without a word lands in a free cell or in the next word
-of the current cell, which is written again when the word comes.
+only the owner writes, at most one cell is taken per cycle. Two free cells wait
+in registers in front of the free list, and both contexts take their next
+header or payload cell from there, so a take never reaches into the free list.
+The free list refills an empty register whenever it has a cell. The quotas
+count both cells as free. The owner writes in every cycle that it could take a
+word, whether or not one comes, so the write enables do not wait for the
+inputs. A write without a word lands in a free cell or in the next word of the
+current cell, which is written again when the word comes. An idle context
+copies the offered header, port and class into its registers in every cycle,
+so the take itself reaches only the context's state.
 
 For example, with a 256-byte peer-to-peer write (2 header and 32 payload words)
 in progress and reads arriving on source A, the port runs A, A, B, A, A, B and
@@ -137,18 +150,23 @@ copies the block RAM output into a fabric register in the fetch cycle and
 computes the new record in the execute cycle. The record is written a cycle
 later from a register, so neither the EBR output nor its write data ends a long
 path. The operation in the fetch stage takes the newest pending record of its
-port: the execute stage's result when both have one port, else the delayed
-write, else the write that landed at the edge of its own read, else the block
-RAM output. Each case is found by comparing registered ports in the fetch
-cycle. The node read for a charge is
-forwarded in the same way. Because every such collision is forwarded, and the
+port: the delayed write, else the write that landed at the edge of its own
+read, else the block RAM output. Each case is found by comparing registered
+ports in the fetch cycle. When the operation ahead of it in the execute stage
+has the same port, that result is taken at the execute stage's input instead,
+from the register of the delayed write, so the new record goes straight into a
+register and no path runs from the execute stage back into the fetch
+register. The node read for a charge is forwarded as before. Because every such collision is forwarded, and the
 buffer, link and list RAMs never read an address in the cycle it is written,
 all of them carry the ``no_rw_check`` attribute. Without it yosys builds
 read-first logic behind each EBR, which cost about 550 LUTs and 1,000 flip-flops
 in the downstream instance.
 
 The class lists and the free list are FIFOs in block RAM (one DP16KD each). A
-push is registered first and is visible at the list head in the next cycle. The
+push is registered first and is visible at the list head in the next cycle.
+The entry that a list push carries (port, head cell and size) is chosen by the
+operation alone, and an arrival writes the node RAM whenever its queue is not
+empty, which also rules out a bypass. Neither waits for the credit checks. The
 head is a fabric register, loaded from the push register when nothing older
 waits and from the RAM read register otherwise. Because the RAM read register
 is written only from the RAM, yosys maps it onto the EBR read port. Each list
@@ -171,7 +189,13 @@ second cycle when the formatter takes them at once.
 
 A bypassed TLP finds the readout idle. Its header is loaded into ``out_nh``
 from the arrival register in the execute cycle, without reading the buffer,
-and its payload, if any, is read from the buffer as usual. The link pointer of
+and its payload, if any, is read from the buffer as usual. The readout's data
+registers load by state alone, from the arrival register while the readout is
+idle and from the stored header in the header state, whenever the output
+register is empty. The bypass decision, which comes late in the execute cycle,
+therefore reaches only the state, the valid flags and the freed-cell and
+credit-return strobes. The posted count for the flush is updated a cycle
+later for the same reason. The link pointer of
 a payload cell is copied out of the EBR read register before it is used, which
 leaves at least two cycles between moving to a cell and needing its link.
 
@@ -181,12 +205,14 @@ Unit boundaries
 Every output of the queue comes from a flip-flop, and the readies it gives back
 are flip-flops except on source A. Every input except source A's passes at
 most two LUT levels before a flip-flop. The route engine's header and payload reach
-source A through a receiving FIFO placed beside the queue, whose head is a
-register, so a combinational ready toward that FIFO stays local. Source A's
-logic is arranged so that its inputs meet registers or multiplexers early (the
+source A through a receiving FIFO placed beside the queue, so a combinational
+ready toward that FIFO stays local. The FIFO holds the header's class, port
+and flag bits in a reset register and gives the other header bits and the
+payload word straight from its LUT RAM (``vsw_route_inbox``). Source A's logic
+is arranged so that its inputs meet registers or multiplexers early (the
 record address takes the input port at its last multiplexer, the write port's
-enables do not wait for valid, and a spare free cell keeps the free list out of
-the take), but the admission still selects its pool's flags by class.
+enables do not wait for valid, and two spare free cells keep the free list out
+of the take), but the admission still selects its pool's flags by class.
 
 .. list-table::
    :header-rows: 1

@@ -198,7 +198,10 @@ module vsw_order_queue #(
         .pop(free_pop),
         .head(free_head),
         .head_valid(free_valid),
-        .maybe_full()
+        .maybe_full(),
+        .head_held(),
+        .held_data(),
+        .pending_data()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -247,7 +250,8 @@ module vsw_order_queue #(
     localparam W_PAY  = 2'd2;
 
     // peer-to-peer FIFO
-    localparam BH_W = 2 + 9 + `VSW_NH_W;
+    // class, port, NH[150:137] and NH[127:0], as the buffer stores them
+    localparam BH_W = 2 + 9 + 14 + 128;
 
     wire                 bh_valid;
     wire [BH_W-1:0]      bh_data;
@@ -262,7 +266,7 @@ module vsw_order_queue #(
                 .clk(clk),
                 .rst(rst),
                 .in_valid(b_enq_valid),
-                .in_data({b_enq_class, b_enq_port, b_enq_nh}),
+                .in_data({b_enq_class, b_enq_port, b_enq_nh[150:137], b_enq_nh[127:0]}),
                 .in_ready(b_enq_ready),
                 .out_valid(bh_valid),
                 .out_data(bh_data),
@@ -292,14 +296,15 @@ module vsw_order_queue #(
         end
     endgenerate
 
-    wire [`VSW_NH_W-1:0] bh_nh    = bh_data[`VSW_NH_W-1:0];
-    wire [8:0]           bh_port  = bh_data[`VSW_NH_W +: 9];
-    wire [1:0]           bh_class = bh_data[`VSW_NH_W + 9 +: 2];
+    wire [`VSW_NH_W-1:0] bh_nh    = {1'b0, bh_data[141:128], 9'd0, bh_data[127:0]};
+    wire [8:0]           bh_port  = bh_data[142 +: 9];
+    wire [1:0]           bh_class = bh_data[151 +: 2];
 
     // The port comes on its own input and the route engine never queues a
     // malformed TLP, so these NH bits are not stored.
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused_nh = a_enq_nh[`VSW_NH_MALFORMED] ^ (^a_enq_nh[`VSW_NH_PORT]) ^
+                     b_enq_nh[`VSW_NH_MALFORMED] ^ (^b_enq_nh[`VSW_NH_PORT]) ^
                      bh_nh[`VSW_NH_MALFORMED] ^ (^bh_nh[`VSW_NH_PORT]);
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -344,14 +349,13 @@ module vsw_order_queue #(
     wire [142:0] a_store = {1'b0, a_enq_nh[150:137], a_enq_nh[127:0]};
     wire [142:0] b_store = {1'b1, bh_nh[150:137], bh_nh[127:0]};
 
-    // Context A always holds one free cell (a_spare) for its next header or
-    // payload cell, so taking a word never reaches into the free list. When
-    // the free list is empty, context B may use that cell, because the quotas
-    // count it as free.
-    reg                  a_spare_valid;
-    reg  [CELL_W-1:0]    a_spare;
-    wire                 b_cell_valid = free_valid || a_spare_valid;
-    wire [CELL_W-1:0]    b_new_cell   = free_valid ? free_head : a_spare;
+    // Two free cells wait in registers in front of the free list, and both
+    // contexts take their next header or payload cell from there, so taking a
+    // word never reaches into the free list. The quotas count both as free.
+    reg                  spare0_valid, spare1_valid;
+    reg  [CELL_W-1:0]    spare0, spare1;
+    wire                 cell_valid = spare0_valid || spare1_valid;
+    wire [CELL_W-1:0]    new_cell   = spare0_valid ? spare0 : spare1;
 
     // Admission. Source A is taken at once when it is header-only and every
     // source A pool has a cell (all_one), or its pool has room for the largest
@@ -364,8 +368,7 @@ module vsw_order_queue #(
     reg  [7:0]           room_two;
     reg                  all_one;
     reg                  probe_valid;
-    reg                  probe_payload;
-    reg  [9:0]           probe_len;
+    reg  [CELL_W:0]      probe_cells;
     reg  [1:0]           probe_class;
     reg                  held_ok;
     reg                  b_held;
@@ -399,14 +402,14 @@ module vsw_order_queue #(
                        (!b_recent && b_held && b_fits));
 
     wire w_open   = !init && !flush_seen && !flush_wait && !arr_valid;
-    wire a_open   = !own_b && wa_state == W_IDLE && w_open && a_spare_valid;
+    wire a_open   = !own_b && wa_state == W_IDLE && w_open && cell_valid;
 
     // context A
     assign a_enq_ready = a_open && a_ok;
     wire   a_take      = a_enq_valid && a_enq_ready;
     wire   a_hdr1      = wa_state == W_HDR1;
     wire   a_need_cell = wa_off == 2'd0;
-    assign a_pay_ready = !own_b && wa_state == W_PAY && (!a_need_cell || a_spare_valid) &&
+    assign a_pay_ready = !own_b && wa_state == W_PAY && (!a_need_cell || cell_valid) &&
                          (wa_left != 10'd1 || arr_free);
     wire   a_pay_take  = a_pay_valid && a_pay_ready;
     wire   a_last_open = a_pay_ready && wa_left == 10'd1;
@@ -418,10 +421,10 @@ module vsw_order_queue #(
     wire   in_direct   = a_enq_valid && !a_payload && a_enq_class != 2'd3 && all_one && a_open;
 
     // context B
-    wire   b_take      = own_b && wb_state == W_IDLE && w_open && b_cell_valid && bh_valid && b_fits_now;
+    wire   b_take      = own_b && wb_state == W_IDLE && w_open && cell_valid && bh_valid && b_fits_now;
     wire   b_hdr1      = wb_state == W_HDR1;
     wire   b_need_cell = wb_off == 2'd0;
-    wire   b_pay_take  = own_b && wb_state == W_PAY && bw_valid && (!b_need_cell || b_cell_valid) &&
+    wire   b_pay_take  = own_b && wb_state == W_PAY && bw_valid && (!b_need_cell || cell_valid) &&
                          (wb_left != 10'd1 || arr_free);
     wire   b_end       = (b_hdr1 && wb_left == 10'd0) || (b_pay_take && wb_left == 10'd1);
     wire   b_cell_use  = b_take || (b_pay_take && b_need_cell);
@@ -435,9 +438,9 @@ module vsw_order_queue #(
     wire own_b_next = b_take || (!a_take && b_wants && (!a_wants || !own_b));
 
     // free cells
-    wire a_spare_use = a_take || (a_pay_take && a_need_cell);
-    wire a_refill    = !init && !a_spare_valid && free_valid && !b_cell_use;
-    assign free_pop  = !init && ((b_cell_use && free_valid) || a_refill);
+    wire cell_use    = a_take || (a_pay_take && a_need_cell) || b_cell_use;
+    wire refill      = !init && free_valid && !(spare0_valid && spare1_valid);
+    assign free_pop  = refill;
 
     // Write port. The owner writes in every cycle that it could take a word,
     // whether or not one comes, so the enables do not wait for the inputs'
@@ -452,12 +455,12 @@ module vsw_order_queue #(
     always @(*) begin
         link_we = 1'b0;
         link_wa = wa_cell;
-        link_wd = a_spare;
+        link_wd = new_cell;
         if (!own_b) begin
             case (wa_state)
                 W_IDLE: begin
-                    wr_en   = a_spare_valid;
-                    wr_addr = {a_spare, 2'd0};
+                    wr_en   = cell_valid;
+                    wr_addr = {new_cell, 2'd0};
                     wr_data = a_store[142:71];
                 end
                 W_HDR1: begin
@@ -466,19 +469,19 @@ module vsw_order_queue #(
                     wr_data = {1'b0, wa_hdr};
                 end
                 default: begin
-                    wr_en   = wa_state == W_PAY && (!a_need_cell || a_spare_valid);
-                    wr_addr = {a_need_cell ? a_spare : wa_cell, wa_off};
+                    wr_en   = wa_state == W_PAY && (!a_need_cell || cell_valid);
+                    wr_addr = {a_need_cell ? new_cell : wa_cell, wa_off};
                     wr_data = a_pay_word;
                     link_we = wr_en && a_need_cell;
                 end
             endcase
         end else begin
             link_wa = wb_cell;
-            link_wd = b_new_cell;
+            link_wd = new_cell;
             case (wb_state)
                 W_IDLE: begin
-                    wr_en   = b_cell_valid;
-                    wr_addr = {b_new_cell, 2'd0};
+                    wr_en   = cell_valid;
+                    wr_addr = {new_cell, 2'd0};
                     wr_data = b_store[142:71];
                 end
                 W_HDR1: begin
@@ -487,8 +490,8 @@ module vsw_order_queue #(
                     wr_data = {1'b0, wb_hdr};
                 end
                 default: begin
-                    wr_en   = wb_state == W_PAY && (!b_need_cell || b_cell_valid);
-                    wr_addr = {b_need_cell ? b_new_cell : wb_cell, wb_off};
+                    wr_en   = wb_state == W_PAY && (!b_need_cell || cell_valid);
+                    wr_addr = {b_need_cell ? new_cell : wb_cell, wb_off};
                     wr_data = bw_word;
                     link_we = wr_en && b_need_cell;
                 end
@@ -505,8 +508,7 @@ module vsw_order_queue #(
 
     // registered compare for a held source A header
     always @(posedge clk) begin
-        probe_payload <= a_payload;
-        probe_len     <= a_enq_nh[`VSW_NH_LEN];
+        probe_cells   <= tlp_cells(a_payload, a_enq_nh[`VSW_NH_LEN]);
         probe_class   <= a_enq_class;
     end
 
@@ -518,7 +520,8 @@ module vsw_order_queue #(
             own_b         <= 1'b0;
             arr_valid     <= 1'b0;
             arr_took      <= 1'b0;
-            a_spare_valid <= 1'b0;
+            spare0_valid  <= 1'b0;
+            spare1_valid  <= 1'b0;
             probe_valid   <= 1'b0;
         end else begin
             own_b       <= UPSTREAM == 0 && own_b_next;
@@ -532,10 +535,19 @@ module vsw_order_queue #(
             else if (arr_take)
                 arr_valid <= 1'b0;
 
-            if (init || flush_start || a_spare_use || (b_cell_use && !free_valid))
-                a_spare_valid <= 1'b0;
-            else if (a_refill)
-                a_spare_valid <= 1'b1;
+            if (init || flush_start) begin
+                spare0_valid <= 1'b0;
+                spare1_valid <= 1'b0;
+            end else begin
+                if (refill && !spare0_valid)
+                    spare0_valid <= 1'b1;
+                else if (cell_use && spare0_valid)
+                    spare0_valid <= 1'b0;
+                if (refill && spare0_valid)
+                    spare1_valid <= 1'b1;
+                else if (cell_use && !spare0_valid)
+                    spare1_valid <= 1'b0;
+            end
 
             case (wa_state)
                 W_IDLE: if (a_take) wa_state <= W_HDR1;
@@ -558,8 +570,10 @@ module vsw_order_queue #(
     always @(posedge clk) begin
         if (a_take)
             wa_issued <= arr_direct;
-        if (a_refill)
-            a_spare <= free_head;
+        if (refill && !spare0_valid)
+            spare0 <= free_head;
+        if (refill && spare0_valid)
+            spare1 <= free_head;
 
         // arrival register
         if (a_end) begin
@@ -576,41 +590,42 @@ module vsw_order_queue #(
             arr_hdr   <= {wb_hdr0, wb_hdr};
         end
 
-        // context A
-        if (a_take) begin
+        // Context A. An idle context copies the offered header in every
+        // cycle, so the take reaches only the state register.
+        if (wa_state == W_IDLE) begin
             wa_hdr0  <= a_store[142:71];
             wa_hdr   <= a_store[70:0];
             wa_port  <= a_enq_port;
             wa_class <= a_enq_class;
-            wa_first <= a_spare;
+            wa_first <= new_cell;
         end
         if (a_hdr1)
             wa_left <= payload_words(wa_payload, wa_hdr0[34:25]);
         else if (a_pay_take)
             wa_left <= wa_left - 10'd1;
-        if (a_take || (a_pay_take && a_need_cell))
-            wa_cell <= a_spare;
-        if (a_take)
+        if (wa_state == W_IDLE || (a_pay_take && a_need_cell))
+            wa_cell <= new_cell;
+        if (wa_state == W_IDLE)
             wa_off <= 2'd2;
         else if (a_pay_take)
             wa_off <= wa_off + 2'd1;
 
-        // context B
-        if (b_take) begin
+        // context B, in the same way
+        if (wb_state == W_IDLE) begin
             wb_hdr0  <= b_store[142:71];
             wb_hdr   <= b_store[70:0];
             wb_port  <= bh_port;
             wb_class <= bh_class;
             wb_size  <= data_credits(bh_nh[126], bh_nh[`VSW_NH_LEN]);
-            wb_first <= b_new_cell;
+            wb_first <= new_cell;
         end
-        if (b_take)
+        if (wb_state == W_IDLE)
             wb_left <= payload_words(bh_nh[`VSW_NH_PAYLOAD], bh_nh[`VSW_NH_LEN]);
         else if (b_pay_take)
             wb_left <= wb_left - 10'd1;
-        if (b_take || (b_pay_take && b_need_cell))
-            wb_cell <= b_new_cell;
-        if (b_take)
+        if (wb_state == W_IDLE || (b_pay_take && b_need_cell))
+            wb_cell <= new_cell;
+        if (wb_state == W_IDLE)
             wb_off <= 2'd2;
         else if (b_pay_take)
             wb_off <= wb_off + 2'd1;
@@ -625,6 +640,12 @@ module vsw_order_queue #(
     wire [3*L_W-1:0]       list_head;
     wire [2:0]             list_valid;
     wire [2:0]             list_maybe;
+    wire [2:0]             list_held;
+    // only the size fields are checked, upstream
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3*L_W-1:0]       list_held_data;
+    wire [3*L_W-1:0]       list_pending_data;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     genvar g;
     generate
@@ -638,7 +659,10 @@ module vsw_order_queue #(
                 .pop(list_pop[g]),
                 .head(list_head[g*L_W +: L_W]),
                 .head_valid(list_valid[g]),
-                .maybe_full(list_maybe[g])
+                .maybe_full(list_maybe[g]),
+                .head_held(list_held[g]),
+                .held_data(list_held_data[g*L_W +: L_W]),
+                .pending_data(list_pending_data[g*L_W +: L_W])
             );
         end
     endgenerate
@@ -711,32 +735,42 @@ module vsw_order_queue #(
         for (g = 0; g < 3; g = g + 1) begin : class_any
             assign any[g] = list_valid[g];
             if (UPSTREAM) begin : credited
-                assign has_credit[g] = up_credit_ok(up_hav[g], up_dav[g],
-                                                    list_head[g*L_W + PORT_W + CELL_W +: SIZE_W]);
+                // Both candidates for the list head are checked, so the
+                // head multiplexer comes after the carry chains.
+                wire held_fits    = up_credit_ok(up_hav[g], up_dav[g],
+                                                 list_held_data[g*L_W + PORT_W + CELL_W +: SIZE_W]);
+                wire pending_fits = up_credit_ok(up_hav[g], up_dav[g],
+                                                 list_pending_data[g*L_W + PORT_W + CELL_W +: SIZE_W]);
+                assign has_credit[g] = list_held[g] ? held_fits : pending_fits;
                 localparam [1:0] CLASS = g;
                 assign gate[g] = has_credit[g] && !(g_valid && g_class == CLASS) &&
                                  !(up_bypass && up_bypass_class == CLASS) &&
                                  !(ext_q && CLASS == CC);
             end else begin : free_flow
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire unused_held = list_held[g];
+                /* verilator lint_on UNUSEDSIGNAL */
                 assign has_credit[g] = 1'b1;
                 assign gate[g] = 1'b1;
             end
         end
     endgenerate
 
+    // NP first unless the guard is used up, then P and Cpl by turns. The
+    // grant is one-hot, and whether any class goes at all needs only the OR
+    // of the requests.
     wire [2:0] can = any & gate;
     wire       np_first = can[1] && (!(can[0] || can[2]) || np_run < GUARD);
-    wire [1:0] take = np_first ? CNP :
-                      can[pc_turn] ? pc_turn :
-                      can[0] ? CP : CC;
-    wire       sel_go = out_ready && (|can) && list_valid[take];
-    wire [L_W-1:0] sel_entry = (take == CP)  ? list_head[0 +: L_W] :
-                               (take == CNP) ? list_head[L_W +: L_W] : list_head[2*L_W +: L_W];
-    wire [PORT_W-1:0] sel_port = sel_entry[PORT_W-1:0];
+    wire       take_p   = !np_first && can[0] && (pc_turn != CC || !can[2]);
+    wire       take_c   = !np_first && can[2] && (pc_turn == CC || !can[0]);
+    wire [1:0] take     = np_first ? CNP : take_p ? CP : CC;
+    wire       sel_go   = out_ready && (|can);
+    wire [L_W-1:0] sel_entry = np_first ? list_head[L_W +: L_W] :
+                               take_p ? list_head[0 +: L_W] : list_head[2*L_W +: L_W];
     wire [CELL_W-1:0] sel_cell = sel_entry[PORT_W +: CELL_W];
     wire [SIZE_W-1:0] sel_size = sel_entry[PORT_W+CELL_W +: SIZE_W];
 
-    assign list_pop = sel_go ? (3'b001 << take) : 3'b000;
+    assign list_pop = {3{out_ready}} & {take_c, np_first, take_p};
 
     // ------------------------------------------------------------------
     // Record pipeline: issue, fetch, execute
@@ -776,7 +810,7 @@ module vsw_order_queue #(
     wire [1:0] next_op = (init || flush_start) ? OP_NONE :
                          sel_go ? OP_CHARGE : free_op;
     wire [PORT_W-1:0] next_port = slot_to_a ? a_enq_port[PORT_W-1:0] :
-                                  sel_go ? sel_port :
+                                  sel_go ? sel_entry[PORT_W-1:0] :
                                   credit_issue ? fcq_port[PORT_W-1:0] : arr_port[PORT_W-1:0];
 
     assign arr_take   = next_op == OP_ARRIVE && arr_valid;
@@ -794,12 +828,9 @@ module vsw_order_queue #(
     reg  [5:0]        x_fc_hdr;
     reg  [9:0]        x_fc_data;
 
-    // writes of the execute stage, the record write one cycle later
+    // node write of the execute stage, the record write one cycle later
     // (rec_w_*), and the record write that landed at the last edge for a read
     // that met it there
-    reg               rec_we;
-    reg  [PORT_W-1:0] rec_wa;
-    reg  [REC_W-1:0]  rec_wd;
     reg               node_we;
     reg  [CELL_W-1:0] node_wa;
     reg  [CELL_W+SIZE_W+TAG_W-1:0] node_wd;
@@ -838,18 +869,22 @@ module vsw_order_queue #(
 
     // The execute stage works only from registers. A record that the fetch
     // stage's port has pending is forwarded, newest first: the execute
-    // stage's write data, the delayed write, and the write that landed at the
-    // edge of the read. For the node the write to forward is an append to the
-    // queue that the fetch stage charges, which then has exactly one entry.
+    // stage's own result of the cycle before (x_same, taken at the execute
+    // stage's input so that the result goes straight into a register), the
+    // delayed write, and the write that landed at the edge of the read. For
+    // the node the write to forward is an append to the queue that the fetch
+    // stage charges, which then has exactly one entry.
     wire same_port = fop != OP_NONE && op != OP_NONE && fop_port == op_port;
     wire rec_w_hit = rec_w_we && rec_w_wa == fop_port;
     wire rec_fwd   = rec_fwd_we && rec_fwd_wa == fop_port;
+    reg  x_same;
+    wire [REC_W-1:0]  rec_cur = x_same ? rec_w_wd : rec_in;
     wire [FULL_W-1:0] rec_x;
     generate
         if (UPSTREAM) begin : record_narrow
-            assign rec_x = {rec_in[REC_W-1 -: 2*TAG_W], {2*C_W{1'b0}}, rec_in[3*Q_W-1:0]};
+            assign rec_x = {rec_cur[REC_W-1 -: 2*TAG_W], {2*C_W{1'b0}}, rec_cur[3*Q_W-1:0]};
         end else begin : record_full
-            assign rec_x = rec_in;
+            assign rec_x = rec_cur;
         end
     endgenerate
 
@@ -860,9 +895,7 @@ module vsw_order_queue #(
                     x_count == {{CNT_W-1{1'b0}}, 1'b1};
 
     always @(posedge clk) begin
-        if (same_port)
-            rec_in <= rec_wd;
-        else if (rec_w_hit)
+        if (rec_w_hit)
             rec_in <= rec_w_wd;
         else if (rec_fwd)
             rec_in <= rec_fwd_d;
@@ -899,30 +932,26 @@ module vsw_order_queue #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            fop      <= OP_NONE;
-            f_direct <= 1'b0;
-            op       <= OP_NONE;
-            fc_busy  <= 1'b0;
+            fop        <= OP_NONE;
+            f_direct   <= 1'b0;
+            op         <= OP_NONE;
+            fc_busy    <= 1'b0;
+            x_same     <= 1'b0;
             rec_w_we   <= 1'b0;
             rec_fwd_we <= 1'b0;
-            node_fwd <= 1'b0;
+            node_fwd   <= 1'b0;
         end else begin
             fop        <= next_op;
-            fop_port   <= next_port;
             f_direct   <= arr_direct;
             op         <= fop;
-            op_port    <= fop_port;
             fc_busy    <= next_op == OP_CREDIT;
-            rec_w_we   <= rec_we;
-            rec_w_wa   <= rec_wa;
-            rec_w_wd   <= rec_wd;
+            x_same     <= same_port;
+            rec_w_we   <= op != OP_NONE || init;
             rec_fwd_we <= rec_w_we;
-            rec_fwd_wa <= rec_w_wa;
-            rec_fwd_d  <= rec_w_wd;
             node_fwd   <= node_we && node_wa == sel_cell;
-            node_fwd_d <= node_wd;
         end
     end
+
 
     // ------------------------------------------------------------------
     // Execute stage
@@ -1004,9 +1033,9 @@ module vsw_order_queue #(
     reg [CELL_W+SIZE_W+TAG_W-1:0] head_next;
     reg              head_next_free;
     reg [2:0]        own_fits;
+    reg [2:0]        up_fits;
     reg [1:0]        next_fits;
     reg [1:0]        limit_fits;
-    reg [2:0]        up_fits;
     reg              ready;
 
     // Every class is worked out side by side and the class of the operation
@@ -1015,9 +1044,6 @@ module vsw_order_queue #(
         push_v    = 3'b000;
         bypass    = 1'b0;
         ready     = 1'b0;
-        node_we   = 1'b0;
-        node_wa   = arr_cell;
-        node_wd   = {CELL_W+SIZE_W+TAG_W{1'b0}};
         stall_cls = 3'b000;
         stall_p   = 1'b0;
         penq      = rec_x[R_PENQ +: TAG_W];
@@ -1162,9 +1188,6 @@ module vsw_order_queue #(
                                     stall_p = k[1:0] == CP;
                                 end
                             end else begin
-                                node_we = 1'b1;
-                                node_wa = qf[k][Q_TAIL +: CELL_W];
-                                node_wd = {arr_cell, arr_size, penq};
                                 qf[k][Q_CNT +: CNT_W]   = qf[k][Q_CNT +: CNT_W] + 1'b1;
                                 qf[k][Q_TAIL +: CELL_W] = arr_cell;
                             end
@@ -1176,8 +1199,24 @@ module vsw_order_queue #(
         endcase
 
         rec_new = {pdeq_next, penq_next, cf[1], cf[0], qf[2], qf[1], qf[0]};
+
+        // An arrival appends to its queue whenever the queue is not empty,
+        // which also rules out a bypass, so the node write waits for neither
+        // the bypass nor the credit checks.
+        node_we = op == OP_ARRIVE && x_count != {CNT_W{1'b0}};
+        node_wa = (x_oc == CP)  ? rec_x[Q_TAIL +: CELL_W] :
+                  (x_oc == CNP) ? rec_x[Q_W + Q_TAIL +: CELL_W] : rec_x[2*Q_W + Q_TAIL +: CELL_W];
+        node_wd = {arr_cell, arr_size, penq};
+
+        // The entry of a list push is chosen by the operation alone: the new
+        // head after a charge, the arrival itself, or the head as it stands.
         for (k = 0; k < 3; k = k + 1)
-            push_d[k*L_W +: L_W] = {qf[k][Q_SIZE +: SIZE_W], qf[k][Q_HEAD +: CELL_W], op_port};
+            if (op == OP_CHARGE && hit[k])
+                push_d[k*L_W +: L_W] = {node_in[TAG_W +: SIZE_W], node_in[TAG_W+SIZE_W +: CELL_W], op_port};
+            else if (op == OP_ARRIVE)
+                push_d[k*L_W +: L_W] = {arr_size, arr_cell, op_port};
+            else
+                push_d[k*L_W +: L_W] = {rec_x[k*Q_W + Q_SIZE +: SIZE_W], rec_x[k*Q_W + Q_HEAD +: CELL_W], op_port};
     end
 
     generate
@@ -1193,14 +1232,21 @@ module vsw_order_queue #(
 
     wire bypass_go = op == OP_ARRIVE && bypass;
 
+    // The initial clearing enters at the delayed write, where it is a
+    // synchronous reset of the write data.
+    always @(posedge clk) begin
+        fop_port   <= next_port;
+        op_port    <= fop_port;
+        rec_w_wa   <= init ? init_count[PORT_W-1:0] : op_port;
+        rec_w_wd   <= init ? {REC_W{1'b0}} : rec_store;
+        rec_fwd_wa <= rec_w_wa;
+        rec_fwd_d  <= rec_w_wd;
+        node_fwd_d <= node_wd;
+    end
+
     assign list_push = push_v;
     assign list_data = push_d;
 
-    always @(*) begin
-        rec_we = op != OP_NONE || init;
-        rec_wa = init ? init_count[PORT_W-1:0] : op_port;
-        rec_wd = init ? {REC_W{1'b0}} : rec_store;
-    end
 
     // port widened to the 9-bit field; a zero-width replication is not legal
     wire [8:0] op_port9;
@@ -1429,7 +1475,7 @@ module vsw_order_queue #(
             if (f_cell_done) begin
                 rd_free_cell <= f_done_cell;
                 rd_free_pool <= {f_state == F_NH ? f_store[142] : f_src, f_class};
-            end else if (bypass_go) begin
+            end else begin
                 rd_free_cell <= arr_cell;
                 rd_free_pool <= {arr_hdr[142], arr_class};
             end
@@ -1458,22 +1504,16 @@ module vsw_order_queue #(
 
             // payload words land two cycles after the read is issued
             p_inflight <= f_issue;
-            if (p_inflight) begin
-                p_buf[p_wr] <= word_q;
+            if (p_inflight)
                 p_wr <= p_wr + 2'd1;
-            end
             p_count <= p_move ? p_count_less : p_count_kept;
             p_any   <= p_move ? p_count_less != 3'd0 : p_count_kept != 3'd0;
             if (p_move)
                 p_rd <= p_rd + 2'd1;
 
-            if (p_head_free) begin
+            if (p_head_free)
                 out_pvalid <= p_spare_valid || p_move;
-                out_pword  <= p_spare_valid ? p_spare : p_buf[p_rd];
-            end
             p_spare_valid <= !p_head_free && (p_spare_valid || p_move);
-            if (!p_head_free && p_move)
-                p_spare <= p_buf[p_rd];
 
             case (f_state)
                 F_W1: begin
@@ -1482,73 +1522,99 @@ module vsw_order_queue #(
                 end
                 F_NH: if (nh_load) begin
                     out_hvalid <= 1'b1;
-                    out_nh     <= {1'b0, f_store[141:128], f_port, f_store[127:0]};
-                    f_src      <= f_store[142];
-                    f_size     <= data_credits(f_store[126], f_store[105:96]);
-                    f_left     <= f_words;
-                    f_off      <= 2'd2;
                     if (f_words != 10'd0)
                         f_state <= F_PAY;
                     else
                         f_state <= F_IDLE;
-                    if (f_words == 10'd0 && f_store[142]) begin
-                        cr_valid <= 1'b1;
-                        cr_class <= f_class;
-                        cr_hdr   <= 8'd1;
-                        cr_data  <= {2'd0, data_credits(f_store[126], f_store[105:96])};
-                    end
+                    cr_valid <= f_words == 10'd0 && f_store[142];
                 end
-                F_PAY: if (f_issue) begin
-                    if (f_off == 2'd0)
-                        f_cell <= f_next;
-                    f_off  <= f_off + 2'd1;
-                    f_left <= f_left - 10'd1;
-                    if (f_left == 10'd1) begin
-                        f_state <= F_IDLE;
-                        if (f_src) begin
-                            cr_valid <= 1'b1;
-                            cr_class <= f_class;
-                            cr_hdr   <= 8'd1;
-                            cr_data  <= {2'd0, f_size};
-                        end
-                    end
+                F_PAY: if (f_issue && f_left == 10'd1) begin
+                    f_state  <= F_IDLE;
+                    cr_valid <= f_src;
                 end
                 default: ;
             endcase
 
-            if (f_start) begin
+            if (f_start)
                 f_state <= F_W1;
-                f_cell  <= f_start_cell;
-                f_class <= f_start_class;
-                f_port  <= f_start_port;
-            end
 
             // direct start of a bypass
             if (bypass_go) begin
                 out_hvalid <= 1'b1;
-                out_nh     <= {1'b0, arr_hdr[141:128], op_port9, arr_hdr[127:0]};
                 f_state    <= (direct_words != 10'd0) ? F_PAY : F_IDLE;
-                f_cell     <= arr_cell;
-                f_class    <= arr_class;
-                f_port     <= op_port9;
-                f_src      <= arr_hdr[142];
-                f_size     <= arr_size;
-                f_left     <= direct_words;
-                f_off      <= 2'd2;
-                if (direct_words == 10'd0 && arr_hdr[142]) begin
-                    cr_valid <= 1'b1;
-                    cr_class <= arr_class;
-                    cr_hdr   <= 8'd1;
-                    cr_data  <= {2'd0, arr_size};
-                end
+                cr_valid   <= direct_words == 10'd0 && arr_hdr[142];
             end
         end
+    end
+
+    // Readout data. A header is loaded by the state alone, from the stored
+    // copy in F_NH and from the arrival register when idle, so the late
+    // bypass decision reaches only the state and valid flags above. What an
+    // idle load leaves behind is never offered.
+    wire f_head_load = !out_hvalid && (f_state == F_IDLE || f_state == F_NH);
+    wire f_from_arr  = f_state == F_IDLE;
+
+    always @(posedge clk) begin
+        if (f_head_load) begin
+            out_nh <= f_from_arr ? {1'b0, arr_hdr[141:128], op_port9, arr_hdr[127:0]} :
+                                   {1'b0, f_store[141:128], f_port, f_store[127:0]};
+            f_src  <= f_from_arr ? arr_hdr[142] : f_store[142];
+            f_size <= f_from_arr ? arr_size : data_credits(f_store[126], f_store[105:96]);
+        end
+
+        if (f_state == F_PAY) begin
+            if (f_issue) begin
+                f_off  <= f_off + 2'd1;
+                f_left <= f_left - 10'd1;
+            end
+        end else begin
+            f_off  <= 2'd2;
+            f_left <= f_from_arr ? direct_words : f_words;
+        end
+
+        if (fetch_free) begin
+            f_cell  <= (op == OP_ARRIVE && !desc_any) ? arr_cell : f_start_cell;
+            f_class <= (op == OP_ARRIVE && !desc_any) ? arr_class : f_start_class;
+            f_port  <= (op == OP_ARRIVE && !desc_any) ? op_port9 : f_start_port;
+        end else if (f_issue && f_off == 2'd0) begin
+            f_cell <= f_next;
+        end
+
+        // The payload buffer is written outside the reset block, so it maps
+        // to LUT RAM.
+        if (p_inflight)
+            p_buf[p_wr] <= word_q;
+        if (p_head_free)
+            out_pword <= p_spare_valid ? p_spare : p_buf[p_rd];
+        if (!p_head_free && p_move)
+            p_spare <= p_buf[p_rd];
+
+        // returned credit of the TLP that ends in this cycle
+        cr_class <= (f_state == F_IDLE) ? arr_class : f_class;
+        cr_hdr   <= 8'd1;
+        cr_data  <= (f_state == F_IDLE) ? {2'd0, arr_size} :
+                    (f_state == F_NH) ? {2'd0, data_credits(f_store[126], f_store[105:96])} : {2'd0, f_size};
     end
 
     // ------------------------------------------------------------------
     // Pool use, initialization and flush
 
     reg [CELL_W:0] posted_held;
+
+    // Posted TLPs that enter and leave the lists are counted a cycle late, so
+    // the bypass decision does not reach the counter. A flush waits for an
+    // idle pipeline first, which leaves that cycle.
+    reg            posted_in;
+    reg            posted_out;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            posted_in  <= 1'b0;
+            posted_out <= 1'b0;
+        end else begin
+            posted_in  <= op == OP_ARRIVE && arr_class == CP && !bypass;
+            posted_out <= op == OP_CHARGE && x_class == CP;
+        end
 
     // An accepted TLP is taken from its pool's room one or two cycles late,
     // which is safe because the write port takes two cycles for every header.
@@ -1557,24 +1623,36 @@ module vsw_order_queue #(
     reg [CELL_W:0] acc_cells;
     reg [CELL_W:0] room_next [0:7];
     reg [CELL_W:0] room_now  [0:7];
+    reg [CELL_W:0] room_base [0:7];
     reg [CELL_W:0] room_q    [0:7];
+    reg [7:0]      room_inc;
+    reg [7:0]      big_next;
+    reg [7:0]      two_next;
 
+    // The flags compare the room before a returned cell is added and take
+    // that cell in afterwards, so they follow one carry chain rather than two.
     always @(*) begin
         for (k = 0; k < 8; k = k + 1) begin
             room_now[k]  = room[k] - ((acc_valid && {29'd0, acc_pool} == k) ? acc_cells : {(CELL_W+1){1'b0}});
-            room_next[k] = room_now[k]
-                         + ((rd_free && {29'd0, rd_free_pool} == k) ? {{CELL_W{1'b0}}, 1'b1} : {(CELL_W+1){1'b0}});
-            if (init || flush_wait)
-                room_next[k] = room[k];
-            if (flush_start)
+            room_base[k] = (init || flush_wait) ? room[k] : room_now[k];
+            room_inc[k]  = rd_free && {29'd0, rd_free_pool} == k && !init && !flush_wait;
+            room_next[k] = room_base[k] + {{CELL_W{1'b0}}, room_inc[k]};
+            big_next[k]  = room_base[k] >= 129 || (room_inc[k] && room_base[k] == 128);
+            two_next[k]  = room_base[k] >= 2 || (room_inc[k] && room_base[k] == 1);
+
+            // no class 3, and no source B upstream, so these pools stay constant
+            if (flush_start || k == 3 || k == 7 || (UPSTREAM != 0 && k >= 4)) begin
                 room_next[k] = pool_size(k[2:0]);
+                big_next[k]  = pool_size(k[2:0]) >= 129;
+                two_next[k]  = pool_size(k[2:0]) >= 2;
+            end
         end
     end
 
-    // Source B's compare uses room_q, which lags by a cycle, so its result is
-    // not trusted in the second cycle after a source B accept. Source A's
-    // compare takes the header registered a cycle before and the present room,
-    // and no source A accept lands in between because the header was not taken.
+    // Both compares use room_q, which lags by a cycle and misses at most an
+    // accept of that cycle, since returned cells only add room. Source B's
+    // result is not trusted in the second cycle after a source B accept, and
+    // source A's not in a cycle where an accept lands in its pool.
     always @(posedge clk) begin
         for (k = 0; k < 8; k = k + 1)
             room_q[k] <= room_now[k];
@@ -1606,13 +1684,16 @@ module vsw_order_queue #(
         end else begin
             b_held  <= bh_valid && !b_take;
             held_ok <= probe_valid && a_enq_valid && !a_take && probe_class != 2'd3 &&
-                       tlp_cells(probe_payload, probe_len) <= room_now[{1'b0, probe_class}];
-            all_one <= room_next[0] != 0 && room_next[1] != 0 && room_next[2] != 0;
+                       probe_cells <= room_q[{1'b0, probe_class}] &&
+                       !(acc_valid && acc_pool == {1'b0, probe_class});
+            all_one <= flush_start ? POOL_P != 0 && POOL_NP != 0 && POOL_CPL != 0 :
+                       (room_base[0] != 0 || room_inc[0]) && (room_base[1] != 0 || room_inc[1]) &&
+                       (room_base[2] != 0 || room_inc[2]);
             busy    <= init || flush_wait;
             for (k = 0; k < 8; k = k + 1) begin
                 room[k]     <= room_next[k];
-                room_big[k] <= room_next[k] >= 129;
-                room_two[k] <= room_next[k] >= 2;
+                room_big[k] <= big_next[k];
+                room_two[k] <= two_next[k];
             end
             ev_posted_dropped <= 1'b0;
             flush_seen <= flush;
@@ -1635,6 +1716,7 @@ module vsw_order_queue #(
                     ev_posted_dropped <= 1'b1;
                 end
             end else if (flush_wait) begin
+                posted_held <= posted_held + {{CELL_W{1'b0}}, posted_in} - {{CELL_W{1'b0}}, posted_out};
                 if (idle_all) begin
                     flush_wait <= 1'b0;
                     init       <= 1'b1;
@@ -1646,9 +1728,7 @@ module vsw_order_queue #(
                 // survive into the new session.
                 if (flush && !flush_seen)
                     flush_wait <= 1'b1;
-                posted_held <= posted_held
-                             + {{CELL_W{1'b0}}, op == OP_ARRIVE && arr_class == CP && !bypass}
-                             - {{CELL_W{1'b0}}, op == OP_CHARGE && x_class == CP};
+                posted_held <= posted_held + {{CELL_W{1'b0}}, posted_in} - {{CELL_W{1'b0}}, posted_out};
             end
         end
     end

@@ -16,7 +16,12 @@ module vsw_queue_list #(
     input  wire                  pop,
     output wire [WIDTH-1:0]      head,
     output wire                  head_valid,
-    output wire                  maybe_full
+    output wire                  maybe_full,
+
+    // the two registers that head chooses between, for a check made on both
+    output wire                  head_held,
+    output wire [WIDTH-1:0]      held_data,
+    output wire [WIDTH-1:0]      pending_data
 );
     localparam DEPTH = 1 << DEPTH_LOG2;
 
@@ -43,6 +48,9 @@ module vsw_queue_list #(
     wire older        = ram_valid || ram_used;
     assign head_valid = held_valid || (pending_valid && !older);
     assign head       = held_valid ? held : pending;
+    assign head_held    = held_valid;
+    assign held_data    = held;
+    assign pending_data = pending;
 
     // set whenever the list holds an entry, and for a cycle after its RAM part empties
     assign maybe_full = held_valid || pending_valid || older;
