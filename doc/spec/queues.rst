@@ -354,9 +354,10 @@ ports and goes through a second loss and recovery.
 Figures
 -------
 
-From the out-of-context runs of 1147595 in ``runs/queues-boundaries.md``
+From the out-of-context runs of ff38e03 in ``runs/queue-timing-size.md``
 (``--placer static``, 120 MHz requested at speed 8 and 100 MHz at speed 7,
-figures after packing and routing):
+seeds 1 to 3, figures after packing and routing). A placement whose block RAM
+overlap stayed at 26.7 % was stopped and has no figure.
 
 .. list-table::
    :header-rows: 1
@@ -368,30 +369,36 @@ figures after packing and routing):
      - Fmax speed 8
      - Fmax speed 7
    * - downstream (``UPSTREAM`` 0)
-     - 6,020
-     - 2,819
+     - 5,822
+     - 2,556
      - 30
-     - 99.81 MHz (seed 2)
-     - 83.99 and 86.14 MHz (seeds 1 and 2)
+     - 98.55 to 108.74 MHz (3 seeds)
+     - 88.68 and 91.97 MHz (seeds 3 and 2)
    * - upstream (``UPSTREAM`` 1)
-     - 4,493
-     - 2,492
+     - 4,445
+     - 2,251
      - 29
-     - 97.77 and 105.16 MHz (seeds 1 and 2)
-     - 84.41 and 88.83 MHz (seeds 1 and 2)
+     - 100.10 to 109.24 MHz (3 seeds)
+     - 80.29 to 91.52 MHz (3 seeds)
 
-The peer-to-peer and credit FIFOs use LUT RAM, and no multiplier is used. The
-pair takes 10,513 cells against the specification's 10,000 and 59 EBR against
-its 40. The EBR arithmetic is in the run record. Both instances pass the core
-clock (90 and 75 MHz) out of context, but miss 120 and 100 MHz.
+The peer-to-peer, credit and payload FIFOs use LUT RAM, and no multiplier is
+used. The pair takes 10,267 cells against the specification's 10,000 and 59
+EBR against its 40. The EBR arithmetic is in ``runs/queues-boundaries.md``.
+Both instances pass the core clock (90 and 75 MHz) out of context, but miss
+120 and 100 MHz.
 
 Not built
 ---------
 
-- Timing margin. Alone the queues reach 98 to 105 MHz at speed 8 and 84 to
-  89 MHz at speed 7. The worst paths are single stages, mostly routing: the
-  execute stage into the forwarded fetch register and, upstream, the class
-  credit check of a list head in the select.
+- Timing margin. Alone the downstream queue reaches 98.6 to 108.7 MHz at speed
+  8 and 88.7 to 92.0 MHz at speed 7, and the upstream queue 100.1 to 109.2 MHz
+  at speed 8 and 80.3 to 91.5 MHz at speed 7. The downstream limit is the
+  execute stage, from the forwarded record through the credit checks and the
+  bypass into the new record, about eight LUT levels with three quarters of
+  the delay in routing. The upstream limit is the select, from a list head
+  through the class credit carry chain and the grant into the record block
+  RAM's address. Taking the credit check out of that cycle would add a cycle
+  to the select loop.
 - Block RAM. The pair uses 59 EBR against 40. The buffer, record, node, link,
   list and free-list RAMs cannot shrink without cutting the buffer size, the
   port count or a field.

@@ -87,6 +87,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Units timed alone at their aims (120 / 100 MHz core, 133 MHz SDRAM) | tracker 125.8 / 114.7, host TX arbiter 136.8 / 121.8, formatter 170.9 / 152.6, allocation port 279.5 / 229.2 MHz (85f828c); bridge 126.5 / 112.8 MHz (c5e70a9); trace core 128.4 / 114.3, trace SDRAM side 167.7 / 143.0, register unit 137.1 / 117.6 MHz (eb0acd0); parser 177.7 to 188.0 MHz at speed 7 against 160 (5952b93) | `runs/west-boundaries.md`, `runs/config-boundary.md`, `runs/trace-ooc.md`, `runs/regs-ooc.md`, `runs/link-word-clocks-g7.md` |
 | SDRAM reset and trace FIFO reset crossing | `sdram_rst` reaches 2 flops instead of 261, pin registers without reset; the trace FIFO reset crossing is one flop into its synchronizer, 1.11 ns routed out of context against 9.50 ns (eb0acd0) | `runs/trace-sdram-reset.md` |
 | Per-region core resets and per-copy transmit resets (F4) | region synchronizers released a cycle apart both ways, each transmit copy reset alone, at the top level | `runs/link-resets-boundary.md` |
+| Four-state run after reset | no unknown pin or handshake from the end of reset through link-up (175 us), planted unreset flop caught (ff38e03) | `runs/fourstate.md` |
 | Peer-to-peer FIFO and the relayed-ready case (F2) | every TLP accounted for with one and two relays, one-entry skid seen to fail (unit level) | `runs/queues-boundaries.md` |
 | Region sizing, report and picture (F3) | five regions at 77 to 79 % of their LUTs, EBR for the policing kept free, region report fails on a cell outside its region | `runs/floorplan-c73f2ef-g8.md` |
 | Side channel at 120 MB/s | 120.00 MB/s on the side lanes (119.07 MB/s of trace data) at 90 and 75 MHz with the 1,024-entry side ring (12263fa); 93.8 MB/s before | `runs/toptb-rates.md` |
@@ -101,8 +102,8 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Grade 8 timing closure, every clock and hold on two of four seeds | not met. Last routed run c563d2e: core 43.1 MHz against 90, receive word clocks 116.9 and 109.3 MHz against 120, SDRAM 93.6 against 100. The four seeds of 287f98f placed (core estimate 54.4 to 60.5 MHz) but routing diverged after its lowest overuse of 7,290 to 23,216 wires (iterations 8 to 14, against 252 at iteration 18 for the c563d2e seed that routed) and was stopped, so there is no routed figure | `runs/pnr-287f98f.md`, `runs/pnr-full.md` |
 | Grade 7 routed figures | none: seeds 1 and 2 of 287f98f placed (core estimate 41.8 and 40.1 MHz against 75), and routing diverged after 11,523 and 18,350 overused wires and was stopped | `runs/pnr-287f98f.md` |
 | Floorplanned placement | regions are enforced by `make pnr FLOORPLAN=1`, but no region placement has routed; the settled placement has 2.1 times the free wirelength and is not refined, so the default flow routes the free placement | `runs/floorplan-c73f2ef-g8.md` |
-| Units timed alone | route unit 107.1 / 94.4 MHz (f0fc521), queues 97.8 to 105.2 / 84.0 to 88.8 MHz (1147595) against 120 / 100; link transmit 145.9 to 151.2 MHz and link receive 148.6 to 167.9 MHz at speed 7 against 160 (5952b93) | `runs/route-boundary.md`, `runs/queues-boundaries.md`, `runs/link-word-clocks-g7.md` |
-| Capture at the cap beside readout, netlist smoke test, four-state run | see the known issues | |
+| Units timed alone | route unit 107.1 / 94.4 MHz (f0fc521), queues 98.6 to 109.2 / 80.3 to 92.0 MHz (ff38e03, three seeds) against 120 / 100; link transmit 145.9 to 151.2 MHz and link receive 148.6 to 167.9 MHz at speed 7 against 160 (5952b93) | `runs/route-boundary.md`, `runs/queue-timing-size.md`, `runs/link-word-clocks-g7.md` |
+| Capture at the cap beside readout, netlist smoke test | see the known issues | |
 
 ## Known issues
 
@@ -133,9 +134,12 @@ Timing and size:
 - Out of context the route unit reaches 107.1 and 94.4 MHz at speed 8 and 7
   (f0fc521; limits: the upstream dispatch into the decision FIFO's head
   register, and the compiler's walk step into the chain-position write
-  address), and the queues 97.8 to 105.2 and 84.0 to 88.8 MHz (1147595; the
-  upstream limit runs through the class-credit check in the select), against
-  120 and 100 MHz. Only seed 1 or 2 was run per step.
+  address), against 120 and 100 MHz. Only seed 1 or 2 was run per step. The
+  queues reach 98.6 to 109.2 MHz at speed 8 and 80.3 to 92.0 MHz at speed 7
+  on seeds 1 to 3 (ff38e03). The downstream limit is the execute stage of the
+  record pipeline, the upstream limit the class credit check in the select,
+  which cannot leave that cycle without slowing one queue below the shortest
+  TLPs' rate at grade 7 (`runs/queue-timing-size.md`).
 - The link word clocks at speed 7 out of context reach 148.6 to 158.6 MHz
   (host receive), 150.9 to 167.9 MHz (SoC receive) and 145.9 to 151.2 MHz
   (transmit) against 160 MHz (5952b93). The transmit FIFO's block RAM
@@ -151,13 +155,15 @@ Timing and size:
   and the routed crossing check has not run on the new PLL lock handling.
 - Several units are over their estimates: the route unit 19,572 LUT-sized
   cells and 66 EBR (14,000 and 56) at f0fc521, the trace unit 5,916 LUT4
-  (4,500), the queue pair 10,513 LUT-sized cells and 59 EBR (10,000 and 40) at
-  1147595. The queues cannot give up EBR without a cut, so the 6 EBR for the
+  (4,500), the queue pair 10,267 LUT-sized cells and 59 EBR (10,000 and 40) at
+  ff38e03. The queues cannot give up EBR without a cut, so the 6 EBR for the
   request-rate policing must come from the regions beside them.
 - `make ooc` now gives each placement a time limit (`OOC_LIMIT`, 2,400 s) and
-  fails a unit whose placement hits it. The downstream queue of c413375 and
-  later did not finish placing at speed 8 with seed 1 before that limit was
-  added; `make ooc` has not been rerun on the final tree.
+  fails a unit whose placement hits it. The static placer stops making
+  progress on the downstream queue (RAM overlap fixed at 26.7 %) on about
+  half of its runs, at either speed and seed, on aabc25f as on ff38e03, so
+  that line can fail `make ooc` (`runs/queue-timing-size.md`). `make ooc` has
+  not been rerun on the final tree.
 - Hold is what nextpnr-ecp5 reports; it prints a count of hold violations
   only when there are any.
 
@@ -261,11 +267,5 @@ Function and verification:
   exists, but Verilator took 50 minutes to convert the flat netlist into
   2.0 GB of C++, whose build was stopped after it had produced nothing in five
   minutes (`runs/netlist-smoke.md`).
-- The four-state run (`make fourstate`) fails. Both queue inputs' ready
-  (`dqi_enq_ready`, `uqi_enq_ready`) is unknown from SoC link-up on, because
-  the queue computes it from the header bits of the route inbox's head
-  register, which has no reset and holds X until the first header. Valid is
-  low whenever this happens in the run, so nothing takes the X, but the rule of
-  no unknown handshake after reset is not met (`runs/fourstate.md`).
 - The clock-crossing check recognizes gray codes by name and qualifies
   handshakes structurally.

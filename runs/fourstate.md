@@ -64,8 +64,8 @@ data never reaches it. The other 150 header bits and the payload word are read
 from the FIFO's LUT RAM at the head's slot, which is not reset and decides no
 control output. The queue's ready and the select loop are unchanged.
 
-`make fourstate` on the working tree of the inbox change (the queue timing
-changes of the same branch included) gave:
+`make fourstate` gave the same on the tree of the inbox change with the queue
+timing changes beside it, and again on ff38e03:
 
 | Run | Unknown |
 |---|---|
