@@ -66,14 +66,14 @@ TLP's size against its pool first and accept it up to two cycles later. Payload
 words follow in order on ``*_pay_*``. A credit update is taken when
 ``fc_valid`` and ``fc_ready`` are both high.
 
-Every output is a register. ``fc_ready``, ``b_enq_ready`` and ``b_pay_ready``
-are registers as well, low while the buffer behind them has fewer than two
-free entries. The credit buffer holds two updates, and the source B FIFO two
-headers and 15 payload words.
-``a_enq_ready`` and ``a_pay_ready`` are combinational and are meant for a
+Every output is a register. ``fc_ready`` is a register as well, low while the
+credit buffer behind it, which holds two updates, has fewer than two free
+entries. The readies of both sources are combinational and are meant for a
 receiving FIFO placed beside the queue. ``a_pay_ready`` depends on the queue's
 registers only, and ``a_enq_ready`` also on the offered header's class and
-payload bit.
+payload bit. ``b_enq_ready`` depends on ``b_enq_valid`` and on the offered
+header's class, payload bit and length, and ``b_pay_ready`` on
+``b_pay_valid``.
 
 Timing. A header-only TLP whose queue is empty and idle, with credit, is offered
 on ``out_*`` three cycles after the cycle in which its header was taken (the

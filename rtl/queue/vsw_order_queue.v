@@ -19,8 +19,7 @@ module vsw_order_queue #(
     parameter POOL_CPL = 304,
     parameter RES_P    = 80,    // cells per class for source B (peer to peer)
     parameter RES_NP   = 16,
-    parameter RES_CPL  = 80,
-    parameter P2P_WORDS = 16    // peer-to-peer payload FIFO
+    parameter RES_CPL  = 80
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -242,15 +241,15 @@ module vsw_order_queue #(
     // write port. The owner of the next cycle is chosen a cycle ahead
     // (own_b). A context that takes a header keeps the port for its second
     // header word, and otherwise the port alternates while both have words to
-    // write. Source B reaches its context through the peer-to-peer FIFO, so a
-    // long peer-to-peer write and the main input take turns word by word.
+    // write. Source B, like source A, comes from a receiving FIFO placed beside
+    // the queue, so a long peer-to-peer write and the main input take turns
+    // word by word.
 
     localparam W_IDLE = 2'd0;
     localparam W_HDR1 = 2'd1;
     localparam W_PAY  = 2'd2;
 
-    // peer-to-peer FIFO
-    // class, port, NH[150:137] and NH[127:0], as the buffer stores them
+    // source B: class, port, NH[150:137] and NH[127:0], as the buffer stores them
     localparam BH_W = 2 + 9 + 14 + 128;
 
     wire                 bh_valid;
@@ -262,26 +261,12 @@ module vsw_order_queue #(
 
     generate
         if (UPSTREAM == 0) begin : peer
-            vsw_queue_fifo #(.WIDTH(BH_W), .DEPTH(3)) header_fifo (
-                .clk(clk),
-                .rst(rst),
-                .in_valid(b_enq_valid),
-                .in_data({b_enq_class, b_enq_port, b_enq_nh[150:137], b_enq_nh[127:0]}),
-                .in_ready(b_enq_ready),
-                .out_valid(bh_valid),
-                .out_data(bh_data),
-                .out_ready(bh_pop)
-            );
-            vsw_queue_fifo #(.WIDTH(`VSW_PW_W), .DEPTH(P2P_WORDS)) payload_fifo (
-                .clk(clk),
-                .rst(rst),
-                .in_valid(b_pay_valid),
-                .in_data(b_pay_word),
-                .in_ready(b_pay_ready),
-                .out_valid(bw_valid),
-                .out_data(bw_word),
-                .out_ready(bw_pop)
-            );
+            assign bh_valid    = b_enq_valid;
+            assign bh_data     = {b_enq_class, b_enq_port, b_enq_nh[150:137], b_enq_nh[127:0]};
+            assign b_enq_ready = bh_pop;
+            assign bw_valid    = b_pay_valid;
+            assign bw_word     = b_pay_word;
+            assign b_pay_ready = bw_pop;
         end else begin : no_peer
             /* verilator lint_off UNUSEDSIGNAL */
             wire unused_b = ^{b_enq_valid, b_enq_nh, b_enq_port, b_enq_class, b_pay_valid, b_pay_word,

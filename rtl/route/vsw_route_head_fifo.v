@@ -28,6 +28,11 @@ module vsw_route_head_fifo #(
     wire head_free = !head_valid || pop;
     wire take      = head_free && (stored != 0 || push);
 
+    // Both counts are ready before the push arrives, so the input's valid
+    // passes two LUT levels only.
+    wire [DEPTH_LOG2:0] stored_up   = stored + 1'b1;
+    wire [DEPTH_LOG2:0] stored_down = stored - 1'b1;
+
     always @(posedge clk)
         if (push)
             mem[wr_ptr] <= push_data;
@@ -47,7 +52,7 @@ module vsw_route_head_fifo #(
             reg [DEPTH_LOG2-1:0] head_slot;
 
             always @(posedge clk)
-                if (take)
+                if (head_free)
                     head_slot <= rd_ptr;
 
             if (HEAD_W == 0) begin : ram_only
@@ -82,7 +87,10 @@ module vsw_route_head_fifo #(
                 wr_ptr <= wr_ptr + 1'b1;
             if (take)
                 rd_ptr <= rd_ptr + 1'b1;
-            stored <= stored + {{DEPTH_LOG2{1'b0}}, push} - {{DEPTH_LOG2{1'b0}}, take};
+            if (push && !take)
+                stored <= stored_up;
+            else if (take && !push)
+                stored <= stored_down;
             if (head_free)
                 head_valid <= take;
         end
