@@ -82,15 +82,13 @@ Writer and write port
 
 Each source has its own writer context (state, current cell, word offset and
 words left), and the two contexts share the buffer's single write port. Source
-A is the route engine of this direction and comes straight to its context.
-Source B, the peer-to-peer input, first passes a FIFO that holds two headers
-and 15 payload words (``vsw_queue_fifo`` with 3 and ``P2P_WORDS`` 16 entries,
-in LUT RAM), so its readies are registers. The header FIFO keeps only the
-153 bits that the buffer stores, with the port and class. The FIFO works out its ready as if
-the transfer of the cycle were taken, which keeps the input's valid out of it
-and leaves one entry unused, and its count and valid take the push as their
-last select. An input valid therefore passes two LUT levels, where the shared
-``vsw_skid`` takes three to four.
+A is the route engine of this direction. Source B is the peer-to-peer input
+from the other route engine. Both come straight to their contexts from the
+receiving FIFOs placed beside the queue (``down_queue_in_a`` and
+``down_queue_in_b``), which hold 16 headers and 16 payload words each and
+serve as the peer-to-peer FIFO in front of the write port. The queue had a
+FIFO of its own for source B before (two headers and 15 words in 59 LUT RAM
+blocks), which only repeated what the receiving FIFO already does.
 
 The owner of the write port is chosen one cycle ahead (``own_b``). A context
 that takes a header keeps the port for the second header word. Otherwise, when
@@ -203,10 +201,10 @@ Unit boundaries
 ---------------
 
 Every output of the queue comes from a flip-flop, and the readies it gives back
-are flip-flops except on source A. Every input except source A's passes at
-most two LUT levels before a flip-flop. The route engine's header and payload reach
-source A through a receiving FIFO placed beside the queue, so a combinational
-ready toward that FIFO stays local. The FIFO holds the header's class, port
+are flip-flops except on sources A and B. Every input except those of the two
+sources passes at most two LUT levels before a flip-flop. The route engines'
+headers and payload reach both sources through receiving FIFOs placed beside
+the queue, so a combinational ready toward such a FIFO stays local. The FIFO holds the header's class, port
 and flag bits in a reset register and gives the other header bits and the
 payload word straight from its LUT RAM (``vsw_route_inbox``). Source A's logic
 is arranged so that its inputs meet registers or multiplexers early (the
@@ -227,12 +225,14 @@ of the take), but the admission still selects its pool's flags by class.
      - Constants
    * - ``fc_ready``
      - Register of the credit-limit FIFO (``vsw_queue_fifo``, two updates)
-   * - ``b_enq_ready``, ``b_pay_ready``
-     - Registers of the peer-to-peer FIFO
    * - ``a_enq_ready``, ``a_pay_ready``
      - Combinational toward the local receiving FIFO. ``a_pay_ready`` depends
        on registers only, ``a_enq_ready`` also on the header's class and
        payload bit.
+   * - ``b_enq_ready``, ``b_pay_ready``
+     - Combinational toward the local receiving FIFO. ``b_enq_ready`` depends
+       on ``b_enq_valid`` and the header's class, payload bit and length,
+       ``b_pay_ready`` on ``b_pay_valid`` and registers.
    * - ``ext_cpl_valid``, ``ext_cpl_data``
      - Registered on entry (upstream)
 
@@ -250,8 +250,9 @@ Flush and reset
 After reset, and after a rising edge of ``flush`` (the tracker's ``soc_down``
 downstream, ``drop_soc`` upstream), the queue clears all 512 records and fills
 the free list, which takes 1,024 cycles. ``busy`` is high meanwhile, and the buffer
-takes no TLP. The credit and peer-to-peer FIFOs take transfers from the end of
-reset and hold them until the clearing is over. A flush first stops new TLPs, lets the TLP in the
+takes no TLP. The credit FIFO takes transfers from the end of reset and holds
+them until the clearing is over, and the receiving FIFOs hold the TLPs that
+arrive meanwhile. A flush first stops new TLPs, lets the TLP in the
 writer, the arrival register and the readout finish, and then drops everything
 queued. Each dropped posted TLP pulses ``ev_posted_dropped``. The tracker
 answers the dropped NP requests.
@@ -354,10 +355,10 @@ ports and goes through a second loss and recovery.
 Figures
 -------
 
-From the out-of-context runs of ff38e03 in ``runs/queue-timing-size.md``
-(``--placer static``, 120 MHz requested at speed 8 and 100 MHz at speed 7,
-seeds 1 to 3, figures after packing and routing). A placement whose block RAM
-overlap stayed at 26.7 % was stopped and has no figure.
+From the out-of-context runs of 1b7b21b (downstream) and ff38e03 (upstream, the
+same logic) in ``runs/queue-timing-size.md`` (``--placer static``, 120 MHz
+requested at speed 8 and 100 MHz at speed 7, seeds 1 to 3, figures after
+packing and routing).
 
 .. list-table::
    :header-rows: 1
@@ -369,11 +370,11 @@ overlap stayed at 26.7 % was stopped and has no figure.
      - Fmax speed 8
      - Fmax speed 7
    * - downstream (``UPSTREAM`` 0)
-     - 5,822
-     - 2,556
+     - 5,445
+     - 2,533
      - 30
-     - 98.55 to 108.74 MHz (3 seeds)
-     - 88.68 and 91.97 MHz (seeds 3 and 2)
+     - 102.93 to 106.86 MHz (3 seeds)
+     - 89.37 to 94.87 MHz (3 seeds)
    * - upstream (``UPSTREAM`` 1)
      - 4,445
      - 2,251
@@ -381,8 +382,8 @@ overlap stayed at 26.7 % was stopped and has no figure.
      - 100.10 to 109.24 MHz (3 seeds)
      - 80.29 to 91.52 MHz (3 seeds)
 
-The peer-to-peer, credit and payload FIFOs use LUT RAM, and no multiplier is
-used. The pair takes 10,267 cells against the specification's 10,000 and 59
+The credit FIFO and the payload buffer use LUT RAM, and no multiplier is
+used. The pair takes 9,890 cells against the specification's 10,000 and 59
 EBR against its 40. The EBR arithmetic is in ``runs/queues-boundaries.md``.
 Both instances pass the core clock (90 and 75 MHz) out of context, but miss
 120 and 100 MHz.
@@ -390,8 +391,8 @@ Both instances pass the core clock (90 and 75 MHz) out of context, but miss
 Not built
 ---------
 
-- Timing margin. Alone the downstream queue reaches 98.6 to 108.7 MHz at speed
-  8 and 88.7 to 92.0 MHz at speed 7, and the upstream queue 100.1 to 109.2 MHz
+- Timing margin. Alone the downstream queue reaches 102.9 to 106.9 MHz at speed
+  8 and 89.4 to 94.9 MHz at speed 7, and the upstream queue 100.1 to 109.2 MHz
   at speed 8 and 80.3 to 91.5 MHz at speed 7. The downstream limit is the
   execute stage, from the forwarded record through the credit checks and the
   bypass into the new record, about eight LUT levels with three quarters of

@@ -83,7 +83,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Trace dropped count equals the index gap | every packet of every trace test | `runs/trace-planted-faults.md` |
 | Pin plan | 100 ports located with their I/O standards, checked against iodb.json | `runs/phy-pins-and-timing.md` |
 | Clock crossings (structural) | every crossing of the synthesized design synchronized or on the written allow list | `runs/cdc-top-structural.md` |
-| Unit boundary rule checked | every signal between units from a flop and at most two LUT levels at the receiver: findings cut from 1,896 on 350 ports (c73f2ef) to 357 on 70 ports (287f98f); CI fails on any finding not in `flow/boundary_known.txt` | `doc/spec/boundaries.rst` |
+| Unit boundary rule checked | every signal between units from a flop and at most two LUT levels at the receiver: findings cut from 1,896 on 350 ports (c73f2ef) to 357 on 70 ports (287f98f) and 356 on 69 ports (1b7b21b); CI fails on any finding not in `flow/boundary_known.txt` | `doc/spec/boundaries.rst` |
 | Units timed alone at their aims (120 / 100 MHz core, 133 MHz SDRAM) | tracker 125.8 / 114.7, host TX arbiter 136.8 / 121.8, formatter 170.9 / 152.6, allocation port 279.5 / 229.2 MHz (85f828c); bridge 126.5 / 112.8 MHz (c5e70a9); trace core 128.4 / 114.3, trace SDRAM side 167.7 / 143.0, register unit 137.1 / 117.6 MHz (eb0acd0); parser 177.7 to 188.0 MHz at speed 7 against 160 (5952b93) | `runs/west-boundaries.md`, `runs/config-boundary.md`, `runs/trace-ooc.md`, `runs/regs-ooc.md`, `runs/link-word-clocks-g7.md` |
 | SDRAM reset and trace FIFO reset crossing | `sdram_rst` reaches 2 flops instead of 261, pin registers without reset; the trace FIFO reset crossing is one flop into its synchronizer, 1.11 ns routed out of context against 9.50 ns (eb0acd0) | `runs/trace-sdram-reset.md` |
 | Per-region core resets and per-copy transmit resets (F4) | region synchronizers released a cycle apart both ways, each transmit copy reset alone, at the top level | `runs/link-resets-boundary.md` |
@@ -102,7 +102,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Grade 8 timing closure, every clock and hold on two of four seeds | not met. Last routed run c563d2e: core 43.1 MHz against 90, receive word clocks 116.9 and 109.3 MHz against 120, SDRAM 93.6 against 100. The four seeds of 287f98f placed (core estimate 54.4 to 60.5 MHz) but routing diverged after its lowest overuse of 7,290 to 23,216 wires (iterations 8 to 14, against 252 at iteration 18 for the c563d2e seed that routed) and was stopped, so there is no routed figure | `runs/pnr-287f98f.md`, `runs/pnr-full.md` |
 | Grade 7 routed figures | none: seeds 1 and 2 of 287f98f placed (core estimate 41.8 and 40.1 MHz against 75), and routing diverged after 11,523 and 18,350 overused wires and was stopped | `runs/pnr-287f98f.md` |
 | Floorplanned placement | regions are enforced by `make pnr FLOORPLAN=1`, but no region placement has routed; the settled placement has 2.1 times the free wirelength and is not refined, so the default flow routes the free placement | `runs/floorplan-c73f2ef-g8.md` |
-| Units timed alone | route unit 107.1 / 94.4 MHz (f0fc521), queues 98.6 to 109.2 / 80.3 to 92.0 MHz (ff38e03, three seeds) against 120 / 100; link transmit 145.9 to 151.2 MHz and link receive 148.6 to 167.9 MHz at speed 7 against 160 (5952b93) | `runs/route-boundary.md`, `runs/queue-timing-size.md`, `runs/link-word-clocks-g7.md` |
+| Units timed alone | route unit 107.1 / 94.4 MHz (f0fc521), queues 100.1 to 109.2 / 80.3 to 94.9 MHz (1b7b21b, three seeds) against 120 / 100; link transmit 145.9 to 151.2 MHz and link receive 148.6 to 167.9 MHz at speed 7 against 160 (5952b93) | `runs/route-boundary.md`, `runs/queue-timing-size.md`, `runs/link-word-clocks-g7.md` |
 | Capture at the cap beside readout, netlist smoke test | see the known issues | |
 
 ## Known issues
@@ -135,8 +135,8 @@ Timing and size:
   (f0fc521; limits: the upstream dispatch into the decision FIFO's head
   register, and the compiler's walk step into the chain-position write
   address), against 120 and 100 MHz. Only seed 1 or 2 was run per step. The
-  queues reach 98.6 to 109.2 MHz at speed 8 and 80.3 to 92.0 MHz at speed 7
-  on seeds 1 to 3 (ff38e03). The downstream limit is the execute stage of the
+  queues reach 100.1 to 109.2 MHz at speed 8 and 80.3 to 94.9 MHz at speed 7
+  on seeds 1 to 3 (1b7b21b). The downstream limit is the execute stage of the
   record pipeline, the upstream limit the class credit check in the select,
   which cannot leave that cycle without slowing one queue below the shortest
   TLPs' rate at grade 7 (`runs/queue-timing-size.md`).
@@ -155,13 +155,14 @@ Timing and size:
   and the routed crossing check has not run on the new PLL lock handling.
 - Several units are over their estimates: the route unit 19,572 LUT-sized
   cells and 66 EBR (14,000 and 56) at f0fc521, the trace unit 5,916 LUT4
-  (4,500), the queue pair 10,267 LUT-sized cells and 59 EBR (10,000 and 40) at
-  ff38e03. The queues cannot give up EBR without a cut, so the 6 EBR for the
-  request-rate policing must come from the regions beside them.
+  (4,500), and the queue pair 59 EBR against 40 (its 9,890 LUT-sized cells
+  at 1b7b21b are within the 10,000). The queues cannot give up EBR without a
+  cut, so the 6 EBR for the request-rate policing must come from the regions
+  beside them.
 - `make ooc` now gives each placement a time limit (`OOC_LIMIT`, 2,400 s) and
   fails a unit whose placement hits it. The static placer stops making
-  progress on the downstream queue (RAM overlap fixed at 26.7 %) on about
-  half of its runs, at either speed and seed, on aabc25f as on ff38e03, so
+  progress on the downstream queue (RAM overlap fixed at 26.7 %) on some
+  runs, at either speed and seed (2 of 6 on aabc25f, none of 6 on 1b7b21b), so
   that line can fail `make ooc` (`runs/queue-timing-size.md`). `make ooc` has
   not been rerun on the final tree.
 - Hold is what nextpnr-ecp5 reports; it prints a count of hold violations

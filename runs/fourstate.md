@@ -65,7 +65,7 @@ from the FIFO's LUT RAM at the head's slot, which is not reset and decides no
 control output. The queue's ready and the select loop are unchanged.
 
 `make fourstate` gave the same on the tree of the inbox change with the queue
-timing changes beside it, and again on ff38e03:
+timing changes beside it, and again on ff38e03 and on 1b7b21b:
 
 | Run | Unknown |
 |---|---|

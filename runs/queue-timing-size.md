@@ -6,7 +6,9 @@ other parameters at their defaults) and placed and routed with `nextpnr-ecp5
 --85k --package CABGA554 --out-of-context --placer static` at 120 MHz (speed 8)
 and 100 MHz (speed 7), as `flow/ooc_unit.sh` does, with `--report` and
 `--detailed-timing-report`. The starting point is main at aabc25f, whose queue
-RTL is that of 1147595. The finished RTL is ff38e03 (queue) with 7b14f34 (inbox).
+RTL is that of 1147595. The timing work is in 7b14f34 (inbox) and ff38e03
+(queue), and 1b7b21b then dropped the queue's own source B FIFO and kept the
+inbox's valid inputs within two LUT levels.
 
 ## Cause
 
@@ -20,11 +22,12 @@ the new record back into `rec_in` in the same cycle:
 upstream, speed 8, 97.77 MHz:  rec_in -> credit check -> bypass_go -> new record -> rec_in
   11 LUT levels, 2.19 ns logic, 8.03 ns routing
 upstream, speed 7, 84.41 MHz:  rec_in -> x_up_fits -> bypass_go -> new record -> rec_in
-downstream, speed 7, 83.99 MHz: x_need -> credit carry chain -> new record -> rec_in, 2.86 ns logic, 9.05 ns routing
+downstream, speed 7, 83.99 MHz: x_need -> credit carry chain -> new record -> rec_in
+  2.86 ns logic, 9.05 ns routing
 ```
 
 The downstream instance did not finish placing at speed 8 with seed 1 (see
-below), so its speed 8 figure is the 99.81 MHz of seed 2 from
+below), so its speed 8 figure is that of seed 2, 99.81 MHz, as in
 `runs/queues-boundaries.md`.
 
 ## Fix
@@ -64,16 +67,24 @@ the select loop, the bypass or the record pipeline.
    are constants.
 
 For size, the readout's four-word payload buffer moved out of the reset block
-and now maps to LUT RAM (288 flip-flops and about 250 LUT4 for 18 DPR16X4), and
-the peer-to-peer header FIFO keeps only the 153 bits that the buffer stores.
+and now maps to LUT RAM (288 flip-flops and about 250 LUT4 for 18 DPR16X4).
+In 1b7b21b the downstream queue lost its own source B FIFO (two headers and 15
+words in 57 DPR16X4). Source B now takes its TLPs straight from the
+`down_queue_in_b` inbox beside it, which already holds 16 headers and 16 words
+on credits, as source A does from `down_queue_in_a`. Its readies are now
+combinational toward that inbox, and the boundary check counts the inbox as
+part of the queue.
 
 The route inbox's header FIFO keeps only its top 13 bits (class, port, NH
 malformed and payload flags) in the head register, which is reset and loaded
 only on a take. The other 150 bits and the payload word are read from the LUT
 RAM at the head's slot, which the head keeps until it is popped. That fixed the
-four-state run and removed 214 LUT4 and 206 flip-flops per inbox. The FIFOs
+four-state run and removed 217 LUT4 and 206 flip-flops per inbox. The FIFOs
 now hold 16 entries instead of 17 and grant 16 credits. The credit round trip
-takes 7 cycles with a relay each way.
+takes 7 cycles with a relay each way. `make boundary` then found the inboxes'
+`in_pay_valid` at 3 LUT levels, because the FIFO's count added the push and
+took the pop off in two carry chains in a row, so 1b7b21b works out the count
+one up and one down from the register and lets the push choose.
 
 Two variants were tried and dropped. Deciding the bypass on both record
 sources before the forwarding select (86 more LUT4) gave 109.64 and 95.66 MHz
@@ -93,13 +104,18 @@ iterations and was stopped.
 |---|---|---|---|
 | downstream (`UPSTREAM` 0) | 8 | stopped / 99.81 / stopped | 108.74 / 98.55 / 108.57 |
 | downstream | 7 | 83.99 / 86.14 / 84.20 | stopped / 91.97 / 88.68 |
+| downstream, 1b7b21b | 8 | | 103.98 / 102.93 / 106.86 |
+| downstream, 1b7b21b | 7 | | 90.99 / 89.37 / 94.87 |
 | upstream (`UPSTREAM` 1) | 8 | 97.77 / 105.16 / 92.95 | 109.24 / 100.10 / 100.95 |
 | upstream | 7 | 84.41 / 88.83 / 85.87 | 91.52 / 80.29 / 85.19 |
 
 The downstream instance gained 5 to 7 % at speed 7 on the two seeds that placed
 both times, and reached 108.6 to 108.7 MHz at speed 8 on two of three seeds
-(seed 2 gave 98.55 against 99.81 MHz). The upstream
-instance gained at speed 8 on seeds 1 and 3 and lost on seed 2, and at speed 7
+(seed 2 gave 98.55 against 99.81 MHz). Without its source B FIFO (1b7b21b) it
+placed on all six runs and gained 4 to 13 % at speed 7 on every seed against
+aabc25f, and 3 % at speed 8 on the one seed where aabc25f placed. The
+upstream instance, the same logic in ff38e03 and 1b7b21b, gained at speed 8
+on seeds 1 and 3 and lost on seed 2, and at speed 7
 it is no better, with a median of 85.2 against 85.9 MHz. Single runs of nearly
 the same logic moved by up to 15 % while we worked (upstream speed 8, seed 1:
 110.79 MHz with the pool room change, 96.00 MHz after the source A size
@@ -129,13 +145,13 @@ Cells after synthesis of each module alone (`stat` of `synth_ecp5
 
 | Module | Figure | aabc25f | ff38e03 / 7b14f34 |
 |---|---|---|---|
-| downstream queue | LUT4 | 4,402 | 4,132 |
-| | CCU2C | 439 | 425 |
-| | DPR16X4 | 65 | 83 |
-| | FF | 2,819 | 2,556 |
+| downstream queue | LUT4 | 4,402 | 4,132, then 4,117 (1b7b21b) |
+| | CCU2C | 439 | 425, then 419 |
+| | DPR16X4 | 65 | 83, then 26 |
+| | FF | 2,819 | 2,556, then 2,533 |
 | | DP16KD | 30 | 30 |
-| | LUT-equivalents | 5,410 | 5,148 |
-| | cells after packing | 6,020 | 5,822 |
+| | LUT-equivalents | 5,410 | 5,148, then 5,007 |
+| | cells after packing | 6,020 | 5,822, then 5,445 |
 | upstream queue | LUT4 | 3,477 | 3,287 |
 | | CCU2C | 352 | 365 |
 | | DPR16X4 | 7 | 25 |
@@ -143,18 +159,18 @@ Cells after synthesis of each module alone (`stat` of `synth_ecp5
 | | DP16KD | 29 | 29 |
 | | LUT-equivalents | 4,195 | 4,067 |
 | | cells after packing | 4,493 | 4,445 |
-| one inbox | LUT4 | 293 | 79 |
-| | CCU2C | 12 | 12 |
+| one inbox | LUT4 | 293 | 79, then 76 (1b7b21b) |
+| | CCU2C | 12 | 12, then 18 |
 | | DPR16X4 | 59 | 60 |
 | | FF | 277 | 71 |
-| | LUT-equivalents | 435 | 223 |
+| | LUT-equivalents | 435 | 223, then 232 |
 
-Over the two queues and three inboxes that is 10,910 LUT-equivalents before
-and 9,884 after (9 % less), and 1,122 fewer flip-flops. The queues gained 36
-DPR16X4 for the payload buffers, and since each DPR16X4 blocks six LUT
-positions, they take 216 LUT positions of that saving back. Much of the saving that
-the timing work bought in one place (spare cells, upstream checks on both head
-registers) it spent in another.
+At 1b7b21b the two queues and three inboxes take 9,770 LUT-equivalents against
+10,910 on aabc25f (10 % less), with 1,145 fewer flip-flops and 18 fewer
+DPR16X4. After packing, the queue pair takes 9,890 cells (5,445 and 4,445)
+against 10,513 before and the specification's 10,000. Some of what the timing
+work saved in one place it spent in another (spare cells, upstream checks on
+both head registers).
 
 The inbox figures are for one instance of `vsw_route_inbox` with its default
 parameters (163-bit header, 72-bit word, 16 entries each), and the design has
@@ -171,8 +187,11 @@ header (`f2_relay1`). The review cases R1 (`same_port_write_then_read`,
 fail) pass with the rest of `tests/unit/queue` (6 builds). The route unit test
 passes with the inbox change, with `reads_behind_held_queue` now expecting 16
 headers. The top-level smoke test (`test_top[90-tests0]`) passed in 339 s on
-the tree of ff38e03, and `make lint` is clean. `make fourstate` passes on the
-same tree and still fails on its planted fault (`runs/fourstate.md`). Note
+the tree of ff38e03 and in 290 s on 1b7b21b, and `make lint` is clean. `make
+boundary` on 1b7b21b finds nothing outside `flow/boundary_known.txt` (356
+findings on 69 ports), and the queue's reset line left the list. `make
+fourstate` passes on both trees and still fails on its planted fault
+(`runs/fourstate.md`). Note
 that `pytest tests/top/test_top.py -k smoke` selects no test, because the
 test ids are `test_top[90-tests0]` and `test_top[90-tests1]`.
 
@@ -181,10 +200,10 @@ test ids are `test_top[90-tests0]` and `test_top[90-tests1]`.
 - The aim of 120 MHz at speed 8 and 100 MHz at speed 7 is met by neither
   instance on any seed.
 - The static placer stopped making progress on the downstream netlist (RAM
-  overlap fixed at 26.7 %) on 3 of 6 runs of aabc25f and 2 of 6 of ff38e03,
-  and we stopped those runs after 1,200 iterations. `flow/ooc_unit.sh` uses
-  seed 1 with a 2,400 s limit, so `make ooc` can miss the downstream line at
-  either speed.
+  overlap fixed at 26.7 %) on 2 of 6 runs of aabc25f, 1 of 6 of ff38e03, none
+  of 6 of 1b7b21b and five runs of the steps between, and we stopped those runs
+  after 1,200 or more iterations. `flow/ooc_unit.sh` uses seed 1 with a
+  2,400 s limit, so `make ooc` can miss the downstream line at either speed.
 - The model was not rerun, because no cycle of the select loop changed. The
   spare cells, the room flags and the delayed posted count lie below its
   level, and the unit tests cover them.
@@ -192,7 +211,6 @@ test ids are `test_top[90-tests0]` and `test_top[90-tests1]`.
   Input paths are not timed out of context, and the inbox's header bits now
   reach the queue from LUT RAM instead of a register, which only a full
   placement can judge.
-- A further size step would be to drop the queue's own peer-to-peer FIFO
-  (the 59 DPR16X4 of its header and payload parts) and let source B take its
-  TLPs from the `down_queue_in_b` inbox beside it, as source A does. Its
-  readies would then no longer be registers. We did not try it.
+- Source B's path from the `down_queue_in_b` inbox into the queue's
+  admission, and back to the inbox's pop, now lies within the unit like
+  source A's. Out of context it is not timed, because it starts at an input.
