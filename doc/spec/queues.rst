@@ -87,7 +87,7 @@ from the other route engine. Both come straight to their contexts from the
 receiving FIFOs placed beside the queue (``down_queue_in_a`` and
 ``down_queue_in_b``), which hold 16 headers and 16 payload words each and
 serve as the peer-to-peer FIFO in front of the write port. The queue had a
-FIFO of its own for source B before (two headers and 15 words in 59 LUT RAM
+FIFO of its own for source B before (two headers and 15 words in 57 LUT RAM
 blocks), which only repeated what the receiving FIFO already does.
 
 The owner of the write port is chosen one cycle ahead (``own_b``). A context
