@@ -94,6 +94,15 @@ checks (119 more LUT4) gave 99.50 MHz at speed 8, and the routed path still
 had five LUT levels after the checks. An AND-OR form of the record address
 gave 95.73 MHz upstream against 102.24 MHz before it.
 
+A third variant was measured on 1b7b21b. Making an arrival's own credit check
+on both records that the execute stage may take, with `x_same` choosing after
+the carry chains (61 LUT4 and 32 CCU2C more), moved the downstream worst path
+off `x_same` and gave stopped / 108.73 / 105.78 MHz at speed 8 and 96.15 /
+92.27 / 92.46 MHz at speed 7 on seeds 1 to 3, against 103.98 / 102.93 / 106.86
+and 90.99 / 89.37 / 94.87 MHz without it. That is 1.6 % on the median at speed
+7, and it took the queue pair to 10,047 cells after packing, over the
+specification's 10,000, so we left it out.
+
 ## Results
 
 Fmax in MHz after routing, seeds of the static placer as listed. "stopped"
