@@ -200,9 +200,14 @@ the tree of ff38e03 and in 290 s on 1b7b21b, and `make lint` is clean. `make
 boundary` on 1b7b21b finds nothing outside `flow/boundary_known.txt` (356
 findings on 69 ports), and the queue's reset line left the list. `make
 fourstate` passes on both trees and still fails on its planted fault
-(`runs/fourstate.md`). Note
-that `pytest tests/top/test_top.py -k smoke` selects no test, because the
-test ids are `test_top[90-tests0]` and `test_top[90-tests1]`.
+(`runs/fourstate.md`). On 1b7b21b we also ran
+`test_top[90-tests1]` (minimum frames), `test_review.py` (the peer-to-peer
+read of S1), `test_resets.py` and `test_reset_plan.py`, which pass, and
+`test_review_credit.py` and `test_review_intx.py`, which fail as their strict
+expected-failure marks require. The planted fault M1 in the queue's readout is
+still caught (`scripts/mutate.py run --ids M1`). Note that `pytest
+tests/top/test_top.py -k smoke` selects no test, because the test ids are
+`test_top[90-tests0]` and `test_top[90-tests1]`.
 
 ## Not met and not checked
 
