@@ -293,7 +293,6 @@ module vsw_host_tx_arb #(
     // the formatter writes its last word the cycle after it turns idle. The TX
     // FIFO counts as idle only once the formatter has been idle for three
     // cycles and the registered count shows no word.
-    reg       tx_empty_seen;
     reg [1:0] format_idle_age;
     reg       tx_idle;
     wire      tx_empty_next = host_tx_free >= TX_DEPTH[TX_FREE_W-1:0] - IDLE_SLACK[TX_FREE_W-1:0];
@@ -302,11 +301,9 @@ module vsw_host_tx_arb #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            tx_empty_seen   <= 1'b0;
             format_idle_age <= 2'd0;
             tx_idle         <= 1'b0;
         end else begin
-            tx_empty_seen   <= tx_empty_next;
             format_idle_age <= idle_age_next;
             tx_idle         <= tx_empty_next && idle_age_next == 2'd3;
         end
