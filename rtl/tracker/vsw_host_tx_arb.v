@@ -262,6 +262,7 @@ module vsw_host_tx_arb #(
     wire       rx_seen_next  = (host_rx_valid && host_rx_ready) || (host_rx_valid && !rx_was_valid);
     wire [4:0] rx_quiet_next = rx_seen ? RX_QUIET[4:0] :
                                rx_quiet != 5'd0 ? rx_quiet - 1'b1 : 5'd0;
+    wire       quiet_after   = (rx_seen && RX_QUIET != 0) || rx_quiet[4:1] != 4'd0;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -273,7 +274,7 @@ module vsw_host_tx_arb #(
             rx_seen      <= rx_seen_next;
             rx_was_valid <= host_rx_valid;
             rx_quiet     <= rx_quiet_next;
-            local_hold   <= drop_soc && (rx_seen_next || rx_quiet_next != 5'd0);
+            local_hold   <= drop_soc && (rx_seen_next || quiet_after);
         end
     end
 
