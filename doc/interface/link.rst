@@ -83,7 +83,7 @@ PHY side
    * - tx_freeze, tx_frozen
      - in, out
      - tx_clk
-     - Freeze request and its answer. ``tx_frozen`` rises at most 73 cycles
+     - Freeze request and its answer. ``tx_frozen`` rises at most 74 cycles
        after ``tx_freeze``, once the framer is between frames, and from then on
        no retained transmit state is written. ``tx_rst`` may be asserted after
        ``tx_frozen``.

@@ -60,8 +60,8 @@ Receive
 
 The receiver registers each word and runs one state machine over it: hunt,
 header, DW0, body and CRC. Every DW of a frame passes through the CRC update.
-Each half of the CRC word is compared with the running CRC and with its
-inverse into flops, and the verdict is taken from them in the next cycle:
+The CRC word is compared whole with the running CRC and with its inverse into
+two flops, and the verdict is taken from them in the next cycle:
 
 * good, when the word equals the inverted CRC,
 * nullified, when it equals the CRC itself,
@@ -146,8 +146,15 @@ Transmit and replay
 The core writes whole frames into the TX FIFO (512 words of 72 bits, two
 EBR) after checking ``txf_free``. A three-word prefetch in registers sits
 between the FIFO and the framer, so no logic follows the block RAM output. The
-framer starts a frame once three of its words are in hand, or the whole frame
-if it is shorter, and then sends one DW per cycle. The core clock writes one word every 11.1 or 13.3 ns, while the framer
+FIFO is read through the EBR's own output register, because the unregistered
+clock-to-out of an EBR (5.05 ns at speed 7) leaves almost nothing of a 160 MHz
+cycle. A word therefore reaches the prefetch two cycles after it is taken, and
+the prefetch counts the words on their way as in hand. The framer starts a
+frame once three of its words are in hand, or the whole frame if it is
+shorter, and then sends one DW per cycle. Counting the words on their way
+keeps the start of a frame in the same cycle as with a one-cycle read, because
+the last word of a short frame is seen in the FIFO at least a cycle after the
+one before it. The core clock writes one word every 11.1 or 13.3 ns, while the framer
 needs one every 16.7 ns, so a frame that started with three words in hand
 cannot run dry. If the core breaks the whole-frame rule anyway, the framer pads
 the frame with zero DWs, nullifies it and counts ``ev_underrun``.
@@ -165,7 +172,7 @@ between the last acknowledged number and the last frame sent. It frees the
 ring up to the start of frame ``s + 1``. A NAK also requests a replay, as do
 the replay timer (2,048 cycles without progress while frames are unacknowledged)
 and a resume. At the next frame boundary the framer sends three idle words while
-its two-stage ring read fills, and then the ring from the oldest
+its two-stage ring read (the EBR latch and output register) fills, and then the ring from the oldest
 unacknowledged frame up to the last committed one. Short frames may go out
 between replayed frames, each followed by three more idle words. A NAK that
 arrives during a replay restarts it from the new oldest frame at the next
@@ -297,7 +304,8 @@ Side channel
 The SoC link sends side-channel frames on its two extra lanes, one byte per
 word-clock cycle, most significant byte of each DW first. The core writes each
 frame (header, body, with its length in the header) into a 512-entry FIFO
-that publishes whole frames only. A copy engine moves frames at one DW per
+that publishes whole frames only and is read, like the TX FIFO, through the
+EBR output register. A copy engine moves frames at one DW per
 cycle into a 1,024-entry ring, writing the side-channel sequence number into the
 header and appending the CRC. A serializer sends the ring. The ring is also
 the replay buffer, with the same rules as the main link: SIDE_ACK frees it up
@@ -384,8 +392,9 @@ only with whole entries, so a domain reset never leaves a fragment.
        nothing.
    * - ``tx_rst`` alone
      - ``tx_freeze`` must be raised first and ``tx_rst`` asserted only after
-       ``tx_frozen``, which rises once the framer is between frames (at most
-       71 cycles, plus two). The side-channel copy keeps all of its state in
+       ``tx_frozen``, which rises once the framer is between frames and the
+       words already read from the TX FIFOs have landed in their prefetches
+       (at most 71 cycles, plus three). The side-channel copy keeps all of its state in
        retained registers and simply stops where it is. The DLLP scheduling,
        timers and serializer restart, the FC limits are all sent again, and
        after the resume the rings are replayed. Our receiver stays up, and

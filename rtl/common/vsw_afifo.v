@@ -14,7 +14,8 @@ module vsw_afifo #(
     parameter WIDTH  = 72,
     parameter DEPTH_LOG2 = 9,
     parameter COMMIT = 0,
-    parameter RD_DECODE_REG = 0
+    parameter RD_DECODE_REG = 0,
+    parameter RD_OUTREG = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -28,7 +29,7 @@ module vsw_afifo #(
     input  wire             rd_clk,
     input  wire             rd_rst,
     input  wire             rd_en,
-    output reg  [WIDTH-1:0] rd_data,
+    output wire [WIDTH-1:0] rd_data,
     output wire             rd_empty,
     output reg  [DEPTH_LOG2:0] rd_count
 );
@@ -38,8 +39,6 @@ module vsw_afifo #(
 
     // a write pointer one lap ahead differs from the read pointer in the top two gray bits
     localparam [PW-1:0] FULL_MASK = {PW{1'b1}} << (PW - 2);
-
-    reg [WIDTH-1:0] storage [0:DEPTH-1];
 
     function [PW-1:0] bin2gray(input [PW-1:0] b);
         bin2gray = b ^ (b >> 1);
@@ -72,11 +71,6 @@ module vsw_afifo #(
     // from another unit passes two LUT levels at most (wr_take, then a select).
     (* keep *) wire [PW-1:0] ptr_after_two  = wr_ptr_plus1 + ONE;
     (* keep *) wire [PW-1:0] gray_after_two = bin2gray(ptr_after_two);
-
-    always @(posedge wr_clk) begin
-        if (wr_take)
-            storage[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
-    end
 
     // published pointer
     // With COMMIT=0 these registers repeat the write pointer and synthesis merges them.
@@ -216,10 +210,29 @@ module vsw_afifo #(
         end
     end
 
-    // registered read, first word fall-through is left to the user
-    always @(posedge rd_clk)
-        if (rd_take)
-            rd_data <= storage[rd_ptr[DEPTH_LOG2-1:0]];
+    // storage
+    // With RD_OUTREG=1 the data of a take shows two cycles later, from the
+    // EBR's own output register. First word fall-through is left to the user.
+    generate
+        if (RD_OUTREG != 0) begin : outreg_ram
+            vsw_link_ram #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) ram (
+                .wr_clk(wr_clk), .wr_en(wr_take), .wr_addr(wr_ptr[DEPTH_LOG2-1:0]), .wr_data(wr_data),
+                .rd_clk(rd_clk), .rd_en(rd_take), .rd_addr(rd_ptr[DEPTH_LOG2-1:0]), .rd_data(rd_data));
+        end else begin : plain_ram
+            reg [WIDTH-1:0] storage [0:DEPTH-1];
+            reg [WIDTH-1:0] read_data;
+
+            always @(posedge wr_clk)
+                if (wr_take)
+                    storage[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+
+            always @(posedge rd_clk)
+                if (rd_take)
+                    read_data <= storage[rd_ptr[DEPTH_LOG2-1:0]];
+
+            assign rd_data = read_data;
+        end
+    endgenerate
 
     // pointer crossings
     vsw_sync2 #(.WIDTH(PW)) sync_rd_ptr (

@@ -123,23 +123,28 @@ module vsw_link #(
     vsw_reset_sync tx_dl_reset (.clk(tx_clk), .rst_in(core_rst), .rst_out(tx_dl_rst));
 
     // Freeze: the main framer first reaches a frame boundary (at most 71
-    // cycles), writes to the retained state stop at the next edge, and
-    // tx_frozen follows a cycle later. The side-channel copy keeps all of its
-    // state in retained registers, so it may stop in mid-frame.
+    // cycles), and writes to the retained state stop at the next edge. The
+    // TX FIFO words already read still land in the prefetch for two more
+    // cycles, so tx_frozen follows two cycles after the stop. The side-channel
+    // copy keeps all of its state in retained registers, so it may stop in
+    // mid-frame.
     wire tx_boundary;
     reg  tx_writes_off;
+    reg  tx_writes_off_q;
     wire tx_retained_write = !tx_writes_off;
 
     always @(posedge tx_clk or posedge tx_dl_rst)
         if (tx_dl_rst) begin
-            tx_writes_off <= 1'b0;
-            tx_frozen     <= 1'b0;
+            tx_writes_off   <= 1'b0;
+            tx_writes_off_q <= 1'b0;
+            tx_frozen       <= 1'b0;
         end else begin
             if (!tx_freeze)
                 tx_writes_off <= 1'b0;
             else if (tx_boundary)
                 tx_writes_off <= 1'b1;
-            tx_frozen <= tx_writes_off && tx_freeze;
+            tx_writes_off_q <= tx_writes_off && tx_freeze;
+            tx_frozen       <= tx_writes_off_q && tx_writes_off && tx_freeze;
         end
 
     // receiver
@@ -335,7 +340,7 @@ module vsw_link #(
     wire        txf_take;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    vsw_afifo #(.WIDTH(72), .DEPTH_LOG2(9), .RD_DECODE_REG(1)) tx_fifo (
+    vsw_afifo #(.WIDTH(72), .DEPTH_LOG2(9), .RD_DECODE_REG(1), .RD_OUTREG(1)) tx_fifo (
         .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(txf_wr_en), .wr_data(txf_wr_data),
         .wr_commit(1'b0), .wr_rollback(1'b0), .wr_full(txf_full), .wr_free(txf_free),
         .rd_clk(tx_clk), .rd_rst(tx_dl_rst), .rd_en(txf_take), .rd_data(txf_rd_data),

@@ -1,6 +1,8 @@
 // Three-word registered read port on a vsw_afifo, so no logic follows the block RAM
 module vsw_link_prefetch #(
-    parameter WIDTH = 72
+    parameter WIDTH = 72,
+    // cycles from a take to its data, 2 for a FIFO with RD_OUTREG=1
+    parameter READ_CYCLES = 1
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -17,15 +19,26 @@ module vsw_link_prefetch #(
     reg [WIDTH-1:0] word1;
     reg [WIDTH-1:0] word2;
     reg [1:0]       count;
+    // count != 0 as a flop of its own, so the framer's selects start from a register
+    reg             valid;
+    reg             pending;
     reg             arriving;
 
-    assign fifo_take  = enable && !fifo_empty && ({1'b0, count} + {2'b0, arriving}) < 3'd3;
-    assign head_valid = count != 2'd0;
+    // words held or on their way, at most three
+    wire [2:0] in_hand = {1'b0, count} + {2'b0, pending} + {2'b0, arriving};
+
+    assign fifo_take  = enable && !fifo_empty && in_hand < 3'd3;
+    assign head_valid = valid;
     assign head       = word0;
-    assign held       = (count == 2'd3 || (count == 2'd2 && arriving)) ? 2'd3 : count + {1'b0, arriving};
+    assign held       = in_hand[1:0] | {2{in_hand[2]}};
 
     wire       take_head = pop && head_valid && enable;
     wire [1:0] kept      = count - {1'b0, take_head};
+
+    // With two read cycles the words already taken still land while enable
+    // is low. The EBR output register moves on every cycle, so a word that
+    // waited for enable would be overwritten by the one behind it.
+    wire advance = enable || READ_CYCLES == 2;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -33,9 +46,16 @@ module vsw_link_prefetch #(
             word1    <= {WIDTH{1'b0}};
             word2    <= {WIDTH{1'b0}};
             count    <= 2'd0;
+            valid    <= 1'b0;
+            pending  <= 1'b0;
             arriving <= 1'b0;
-        end else if (enable) begin
-            arriving <= fifo_take;
+        end else if (advance) begin
+            if (READ_CYCLES == 2) begin
+                pending  <= fifo_take;
+                arriving <= pending;
+            end else begin
+                arriving <= fifo_take;
+            end
 
             if (take_head) begin
                 word0 <= word1;
@@ -48,6 +68,17 @@ module vsw_link_prefetch #(
                 default: word2 <= fifo_data;
                 endcase
             end
+
+            // The head reads as zero while it is not valid, so a user may
+            // send it as a pad without testing head_valid.
+            if (kept == 2'd0 && !arriving)
+                word0 <= {WIDTH{1'b0}};
             count <= kept + {1'b0, arriving};
+            valid <= kept != 2'd0 || arriving;
         end
+`ifdef VSW_ASSERT
+    always @(posedge clk)
+        if (!rst && !valid && word0 != {WIDTH{1'b0}})
+            $display("ERROR vsw_link_prefetch: head not zero while invalid at %0t", $time);
+`endif
 endmodule

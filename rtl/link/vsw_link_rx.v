@@ -113,8 +113,7 @@ module vsw_link_rx #(
     reg        head_tlp;
     reg        head_rr;
     reg        head_dllp;
-    // next state after a header, and whether a TLP has two DWs after DW0
-    reg  [2:0] head_state;
+    // whether a TLP has two DWs after DW0
     reg        in_len_two;
 
     // sequence state, retained
@@ -128,20 +127,23 @@ module vsw_link_rx #(
     // can arrive one or two cycles after the CRC. Such a header is compared
     // as if the step will happen, and the frame is poisoned if it does not.
 
-    // The CRC word is compared in two halves into flops, and the verdict is
-    // one LUT from them in the next cycle. A single registered verdict put the
-    // 64-input compare and the state terms in one cycle, six LUT levels deep.
-    reg  [1:0] good_half;
-    reg  [1:0] null_half;
+    // The CRC word is compared whole into two flops, so every verdict is one
+    // LUT of three flops in the next cycle. A single registered verdict put
+    // the 64-input compare and the state terms in one cycle, six LUT levels
+    // deep, and halves left the bad verdict two LUTs deep.
+    reg        good_word;
+    reg        null_word;
     reg        at_crc_q;
     reg        at_crc_steps_q;
-    wire       check_good    = at_crc_q && &good_half;
-    wire       check_null    = at_crc_q && &null_half;
-    wire       check_bad     = at_crc_q && !(&good_half) && !(&null_half);
-    wire       check_advance = at_crc_steps_q && &good_half;
+    wire       check_good    = at_crc_q && good_word;
+    wire       check_null    = at_crc_q && null_word;
+    wire       check_bad     = at_crc_q && !good_word && !null_word;
+    wire       check_advance = at_crc_steps_q && good_word;
     reg        st_tlp_in_seq;
     reg        st_rr;
-    wire       publish     = st_tlp_in_seq && rxs_accept && retained_write;
+    // The strobe flops are clear in the cycle after rst, so the steps test
+    // freeze alone and live stays off the sequence and credit enables.
+    wire       publish     = st_tlp_in_seq && rxs_accept && !freeze;
     wire       seq_step    = publish || rr_push;
     wire       step_failed = (st_tlp_in_seq || st_rr) && !seq_step;
     wire       seq_ahead_one = st_tlp_in_seq || st_rr || check_advance;
@@ -179,7 +181,6 @@ module vsw_link_rx #(
             head_tlp  <= 1'b0;
             head_rr   <= 1'b0;
             head_dllp <= 1'b0;
-            head_state <= S_HUNT;
             in_len_two <= 1'b0;
             in_tlp_dws_less1 <= 11'd0;
             in_bad_length    <= 1'b0;
@@ -194,9 +195,6 @@ module vsw_link_rx #(
             head_tlp  <= head_type == `VSW_FT_TLP;
             head_rr   <= head_type == `VSW_FT_REGREQ && SOC != 0;
             head_dllp <= head_type == `VSW_FT_DLLP;
-            head_state <= head_type == `VSW_FT_TLP ? S_DW0 :
-                          head_type == `VSW_FT_REGREQ && SOC != 0 ? S_BODY :
-                          head_type == `VSW_FT_DLLP ? S_CRC : S_HUNT;
             in_len_two <= dw0_dws_less1 == 11'd2;
             in_tlp_dws_less1 <= dw0_dws_less1;
             in_bad_length    <= dw0_bad;
@@ -207,6 +205,9 @@ module vsw_link_rx #(
         end
 
     // frame state
+    // Every assignment is a constant, so synthesis recodes the state one-hot
+    // and each state flop gets a shallow next-state term.
+    (* fsm_encoding = "one-hot" *)
     reg [2:0]  state;
     reg [1:0]  kind;
     reg [10:0] remaining;
@@ -247,14 +248,17 @@ module vsw_link_rx #(
     reg [8:0]  st_data_cr;
     reg        poisoned;
 
-    // NAK requests act a cycle after they are raised
+    // NAK requests act a cycle after they are raised, one flop per source
     reg        nak_request;
+    reg        nak_request_length;
     reg        nak_clear;
+
+    // Only equality tests of the state, so synthesis can recode it.
+    wire in_frame = state == S_DW0 || state == S_BODY || state == S_CRC;
 
     // The case below takes its last branch on these terms. A bad verdict and
     // the CRC state never meet, because the verdict follows the CRC word.
-    wire at_crc       = link_up && !freeze && in_valid &&
-                        state != S_HUNT && state != S_HEAD && state != S_DW0 && state != S_BODY;
+    wire at_crc       = link_up && !freeze && in_valid && state == S_CRC;
     wire at_crc_steps = at_crc && !poisoned &&
                         ((kind == K_TLP && delivering) || (kind == K_REGREQ && in_seq));
 
@@ -268,7 +272,7 @@ module vsw_link_rx #(
 
     assign rxs_good = st_good && !freeze;
     assign rxs_bad  = st_bad || (st_good && freeze);
-    assign rr_push  = st_rr && !rr_full && retained_write;
+    assign rr_push  = st_rr && !rr_full && !freeze;
     assign rr_data  = {rr_word1, rr_word2};
 
     always @(posedge clk or posedge rst)
@@ -287,13 +291,12 @@ module vsw_link_rx #(
             rr_word2       <= 32'd0;
             frame_class    <= 2'd0;
             frame_data_cr  <= 9'd0;
-            crc            <= 32'hFFFFFFFF;
             rxs_valid      <= 1'b0;
             rxs_dw         <= 32'd0;
             rxs_sop        <= 1'b0;
             rxs_eop        <= 1'b0;
-            good_half        <= 2'b00;
-            null_half        <= 2'b00;
+            good_word        <= 1'b0;
+            null_word        <= 1'b0;
             at_crc_q         <= 1'b0;
             at_crc_steps_q   <= 1'b0;
             check_tlp        <= 1'b0;
@@ -314,6 +317,7 @@ module vsw_link_rx #(
             st_data_cr     <= 9'd0;
             poisoned       <= 1'b0;
             nak_request    <= 1'b0;
+            nak_request_length <= 1'b0;
             nak_clear      <= 1'b0;
             ack_push       <= 1'b0;
             ack_data       <= 10'd0;
@@ -338,6 +342,7 @@ module vsw_link_rx #(
             fin_bad          <= 1'b0;
             nak_event        <= 1'b0;
             nak_request      <= 1'b0;
+            nak_request_length <= 1'b0;
             nak_clear        <= 1'b0;
             ev_crc_error     <= 1'b0;
             ev_framing_error <= 1'b0;
@@ -347,8 +352,8 @@ module vsw_link_rx #(
             rxs_dw           <= in_word;
 
             // CRC compare, registered on every word
-            good_half      <= {in_word[31:16] == ~crc[31:16], in_word[15:0] == ~crc[15:0]};
-            null_half      <= {in_word[31:16] == crc[31:16], in_word[15:0] == crc[15:0]};
+            good_word      <= in_word == ~crc;
+            null_word      <= in_word == crc;
             at_crc_q       <= at_crc;
             at_crc_steps_q <= at_crc_steps;
 
@@ -399,20 +404,20 @@ module vsw_link_rx #(
             if (step_failed) begin
                 nak_request <= 1'b1;
                 ev_rejected <= 1'b1;
-                if (delivering || (state != S_HEAD && state != S_HUNT))
+                if (delivering || in_frame)
                     poisoned <= 1'b1;
             end
 
             // NAK, a cycle after its request
-            if (nak_request)
+            if (nak_request || nak_request_length)
                 nak_event <= !nak_scheduled;
             if (nak_clear)
                 nak_scheduled <= 1'b0;
-            else if (nak_request)
+            else if (nak_request || nak_request_length)
                 nak_scheduled <= 1'b1;
 
             if (!link_up || freeze) begin
-                if (delivering && state != S_HEAD && state != S_HUNT)
+                if (delivering && in_frame)
                     fin_bad <= 1'b1;
                 delivering <= 1'b0;
                 state      <= S_HUNT;
@@ -424,12 +429,10 @@ module vsw_link_rx #(
                         state <= S_HEAD;
                     else
                         state <= S_HUNT;
-                    crc <= 32'hFFFFFFFF;
                 end
 
                 if (in_valid) case (state)
                 S_HUNT: begin
-                    crc <= 32'hFFFFFFFF;
                     if (&hunt_count)
                         framing_lost <= 1'b1;
                     if (in_zero)
@@ -438,23 +441,25 @@ module vsw_link_rx #(
 
                 S_HEAD: if (!in_zero && !check_bad) begin
                     poisoned  <= step_failed;
-                    crc       <= crc_step;
                     head_word <= in_word[28:0];
                     in_seq    <= seq_match;
                     dup       <= seq_dup;
-                    state     <= head_state;
+                    state     <= S_HUNT;
                     if (head_tlp) begin
+                        state      <= S_DW0;
                         kind       <= K_TLP;
                         delivering <= seq_match;
                         rxs_valid  <= seq_match;
                         rxs_sop    <= seq_match;
                     end else if (head_rr) begin
+                        state         <= S_BODY;
                         kind          <= K_REGREQ;
                         remaining     <= 11'd2;
                         remaining_one <= 1'b0;
                         remaining_two <= 1'b1;
                         delivering    <= 1'b0;
                     end else if (head_dllp) begin
+                        state      <= S_CRC;
                         kind       <= K_DLLP;
                         delivering <= 1'b0;
                     end else begin
@@ -463,7 +468,6 @@ module vsw_link_rx #(
                 end
 
                 S_DW0: begin
-                    crc           <= crc_step;
                     remaining     <= in_tlp_dws_less1;
                     remaining_one <= 1'b0;
                     remaining_two <= in_len_two;
@@ -475,7 +479,7 @@ module vsw_link_rx #(
                         fin_bad          <= delivering;
                         delivering       <= 1'b0;
                         ev_framing_error <= 1'b1;
-                        nak_request      <= 1'b1;
+                        nak_request_length <= 1'b1;
                     end else begin
                         state     <= S_BODY;
                         rxs_valid <= delivering;
@@ -483,7 +487,6 @@ module vsw_link_rx #(
                 end
 
                 S_BODY: begin
-                    crc       <= crc_step;
                     remaining     <= remaining - 11'd1;
                     remaining_one <= remaining_two;
                     remaining_two <= remaining == 11'd3;
@@ -501,7 +504,6 @@ module vsw_link_rx #(
                 default: begin
                     state      <= S_HEAD;
                     delivering <= 1'b0;
-                    crc        <= 32'hFFFFFFFF;
                 end
                 endcase
             end
@@ -531,6 +533,25 @@ module vsw_link_rx #(
             end
         end
 
+    // running CRC
+    // The load and the preset are kept as nets, so synthesis builds them
+    // beside the CRC tree and they reach the flops as enables. A word after
+    // a bad verdict still loads the CRC, which keeps the verdict out of the
+    // load. The receiver hunts after such a word, and every way out of the
+    // hunt presets the CRC.
+    (* keep *) wire crc_load = link_up && !freeze && in_valid &&
+                               (state == S_DW0 || state == S_BODY || (state == S_HEAD && !in_zero));
+    (* keep *) wire crc_preset = link_up && !freeze &&
+                                 (check_bad || (in_valid && (state == S_HUNT || state == S_CRC)));
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            crc <= 32'hFFFFFFFF;
+        else if (crc_load)
+            crc <= crc_step;
+        else if (crc_preset)
+            crc <= 32'hFFFFFFFF;
+
     // retained: expected sequence number, consumed credits, state-kept flag
     reg [7:0]  consumed_hdr  [0:2];
     reg [11:0] consumed_data [0:2];
@@ -551,12 +572,14 @@ module vsw_link_rx #(
                 consumed_hdr[c]  <= 8'd0;
                 consumed_data[c] <= 12'd0;
             end
-        end else if (retained_write) begin
-            down_seen <= declared_down;
-            if (declared_down && !down_seen)
-                dl_state_kept <= 1'b0;
+        end else begin
+            if (retained_write) begin
+                down_seen <= declared_down;
+                if (declared_down && !down_seen)
+                    dl_state_kept <= 1'b0;
+            end
 
-            if (link_restart) begin
+            if (retained_write && link_restart) begin
                 next_rcv_seq     <= 8'd0;
                 next_rcv_plus1   <= 8'd1;
                 next_rcv_plus2   <= 8'd2;
@@ -578,10 +601,15 @@ module vsw_link_rx #(
                 end
                 // one adder per class, each enabled by its own flop
                 for (c = 0; c < 3; c = c + 1)
-                    if (st_tlp_class[c] && rxs_accept) begin
+                    if (st_tlp_class[c] && rxs_accept && !freeze) begin
                         consumed_hdr[c]  <= consumed_hdr[c] + 8'd1;
                         consumed_data[c] <= consumed_data[c] + {3'd0, st_data_cr};
                     end
             end
         end
+`ifdef VSW_ASSERT
+    always @(posedge clk)
+        if (!rst && !live && (st_tlp_in_seq || st_rr || |st_tlp_class))
+            $display("ERROR vsw_link_rx: a step strobe before live at %0t", $time);
+`endif
 endmodule

@@ -52,7 +52,7 @@ module vsw_link_side #(
 
     // Whole frames are committed, so the count output is not needed.
     /* verilator lint_off PINCONNECTEMPTY */
-    vsw_afifo #(.WIDTH(33), .DEPTH_LOG2(9), .COMMIT(1), .RD_DECODE_REG(1)) source_fifo (
+    vsw_afifo #(.WIDTH(33), .DEPTH_LOG2(9), .COMMIT(1), .RD_DECODE_REG(1), .RD_OUTREG(1)) source_fifo (
         .wr_clk(core_clk), .wr_rst(core_rst),
         .wr_en(sc_move), .wr_data({sc_last, sc_dw}),
         .wr_commit(sc_move && sc_last), .wr_rollback(1'b0),
@@ -76,12 +76,7 @@ module vsw_link_side #(
     assign sc_ready = ready_q;
 
     // ring
-    // Replay reads never use an entry in the cycle it is written, so the
-    // read-during-write bypass that synthesis would put after the block RAM
-    // is left out (no_rw_check).
-    (* no_rw_check *)
-    reg  [32:0] ring [0:RING-1];
-    reg  [32:0] ring_q;
+    wire [32:0] ring_q2;
     reg  [PW-1:0] wr_ptr;
     reg  [PW-1:0] commit_ptr;
     reg  [PW-1:0] ack_ptr;
@@ -106,7 +101,7 @@ module vsw_link_side #(
     reg         ring_take;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    vsw_link_prefetch #(.WIDTH(33)) prefetch (
+    vsw_link_prefetch #(.WIDTH(33), .READ_CYCLES(2)) prefetch (
         .clk(tx_clk), .rst(tx_dl_rst), .enable(retained_write),
         .fifo_empty(fifo_empty), .fifo_data(fifo_rd_data), .fifo_take(fifo_take),
         .head_valid(head_valid), .head(fifo_data), .held(), .pop(ring_take));
@@ -115,13 +110,20 @@ module vsw_link_side #(
     localparam C_IDLE = 2'd0;
     localparam C_BODY = 2'd1;
     localparam C_CRC  = 2'd2;
+    localparam C_FOLD = 2'd3;
 
     wire [31:0] header_with_seq = {fifo_data[31:29], next_seq, fifo_data[20:0]};
     wire [31:0] copy_dw = (copy_state == C_IDLE) ? header_with_seq : fifo_data[31:0];
-    wire [31:0] crc_start = (copy_state == C_IDLE) ? 32'hFFFFFFFF : crc;
+
+    // Each copied DW is folded into the CRC a cycle later from a register, so
+    // the CRC tree starts from flops only. C_FOLD gives the last DW its cycle
+    // before the CRC word, one cycle a frame on an engine four times faster
+    // than the lanes.
+    reg  [31:0] fold_dw;
+    reg         fold_pending;
     wire [31:0] crc_after;
 
-    vsw_crc32_d32 crc_update (.crc(crc_start), .data(copy_dw), .next(crc_after));
+    vsw_crc32_d32 crc_update (.crc(crc), .data(fold_dw), .next(crc_after));
 
     // Space is counted from the ack pointer, or from the send pointer when an
     // ACK overtook a replay that is still being sent. Both differences are
@@ -208,9 +210,12 @@ module vsw_link_side #(
     wire        ring_we    = ring_take || (copy_state == C_CRC && retained_write);
     wire [32:0] ring_wdata = (copy_state == C_CRC) ? {1'b1, ~crc} : {1'b0, copy_dw};
 
-    always @(posedge tx_clk)
-        if (ring_we)
-            ring[wr_ptr[RING_LOG2-1:0]] <= ring_wdata;
+    // Replay reads never use an entry in the cycle it is written, so the
+    // RAM needs no read-during-write bypass. Its two read stages are the
+    // EBR latch and output register.
+    vsw_link_ram #(.WIDTH(33), .DEPTH_LOG2(RING_LOG2)) ring (
+        .wr_clk(tx_clk), .wr_en(ring_we), .wr_addr(wr_ptr[RING_LOG2-1:0]), .wr_data(ring_wdata),
+        .rd_clk(tx_clk), .rd_en(1'b1), .rd_addr(send_ptr[RING_LOG2-1:0]), .rd_data(ring_q2));
 
     always @(posedge tx_clk)
         if (copy_state == C_CRC && retained_write)
@@ -226,6 +231,8 @@ module vsw_link_side #(
             acked_seq     <= 8'hFF;
             outstanding   <= 8'd0;
             crc           <= 32'hFFFFFFFF;
+            fold_dw       <= 32'd0;
+            fold_pending  <= 1'b0;
             copy_state    <= C_IDLE;
             purge_pending <= 1'b0;
         end else if (retained_write) begin
@@ -233,16 +240,22 @@ module vsw_link_side #(
 
             if (ring_we)
                 wr_ptr <= wr_ptr + 1'b1;
-            if (ring_take)
+            fold_pending <= ring_take;
+            fold_dw      <= copy_dw;
+            if (ring_take && copy_state == C_IDLE)
+                crc <= 32'hFFFFFFFF;
+            else if (fold_pending)
                 crc <= crc_after;
 
             case (copy_state)
             C_IDLE:
                 if (ring_take)
-                    copy_state <= fifo_data[32] ? C_CRC : C_BODY;
+                    copy_state <= fifo_data[32] ? C_FOLD : C_BODY;
             C_BODY:
                 if (ring_take && fifo_data[32])
-                    copy_state <= C_CRC;
+                    copy_state <= C_FOLD;
+            C_FOLD:
+                copy_state <= C_CRC;
             default: begin
                 commit_ptr <= wr_ptr + 1'b1;
                 next_seq   <= next_seq + 8'd1;
@@ -275,14 +288,15 @@ module vsw_link_side #(
     reg         replay_req;
     reg  [PW-1:0] commit_seen;
     reg  [PW-1:0] commit_seen2;
-    reg  [32:0]   ring_q2;
     reg  [REPLAY_TIMEOUT_LOG2-1:0] replay_timer;
+    // Tests a cycle old, so no ten-bit compare or timer decode sits in front
+    // of the timer, the replay request or the shift.
+    reg         ring_empty_q;
+    reg         caught_up_q;
+    reg         more_q;
+    reg         expired_q;
 
-    // two-stage ring read, so the commit pointer is delayed by two to match
-    always @(posedge tx_clk) begin
-        ring_q  <= ring[send_ptr[RING_LOG2-1:0]];
-        ring_q2 <= ring_q;
-    end
+    // The ring read takes two cycles, so the commit pointer is delayed by two to match.
 
     always @(posedge tx_clk or posedge serial_rst)
         if (serial_rst) begin
@@ -296,6 +310,10 @@ module vsw_link_side #(
             commit_seen  <= {PW{1'b0}};
             commit_seen2 <= {PW{1'b0}};
             replay_timer <= {REPLAY_TIMEOUT_LOG2{1'b0}};
+            ring_empty_q <= 1'b1;
+            caught_up_q  <= 1'b0;
+            more_q       <= 1'b0;
+            expired_q    <= 1'b0;
             ev_replay    <= 1'b0;
         end else begin
             phase       <= phase + 2'd1;
@@ -308,16 +326,25 @@ module vsw_link_side #(
             if ((ack_ok && ack_nak_s2) || resume)
                 replay_req <= 1'b1;
 
-            // replay timer, restarted by every acknowledgement
-            if (ack_moves || ack_ptr == commit_ptr || !active)
+            // Replay timer, restarted by every acknowledgement. Its pointer
+            // tests are a cycle old, which moves the expiry by a cycle at most.
+            ring_empty_q <= ack_ptr == commit_ptr;
+            caught_up_q  <= send_known && send_ptr == commit_seen2;
+            if (ack_moves || ring_empty_q || !active)
                 replay_timer <= {REPLAY_TIMEOUT_LOG2{1'b0}};
-            else if (send_known && send_ptr == commit_seen2)
+            else if (caught_up_q)
                 replay_timer <= replay_timer + 1'b1;
-            if (&replay_timer)
+            expired_q <= &replay_timer;
+            if (expired_q)
                 replay_req <= 1'b1;
 
             if (restart)
                 send_known <= 1'b0;
+
+            // Sending waits on a commit pointer a cycle older still, which
+            // is safe for the ring read and holds a new frame back by one DW
+            // time at most. send_ptr is steady for three cycles before each step.
+            more_q <= send_ptr != commit_seen2;
 
             if (phase == 2'd3) begin
                 if (!active || purge_pending) begin
@@ -331,7 +358,7 @@ module vsw_link_side #(
                     send_known <= 1'b1;
                     replay_req <= 1'b0;
                     ev_replay  <= send_known;
-                end else if (send_ptr != commit_seen2) begin
+                end else if (more_q) begin
                     shift     <= ring_q2[31:0];
                     frame_end <= ring_q2[32];
                     send_ptr  <= send_ptr + 1'b1;

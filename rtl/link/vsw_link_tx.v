@@ -78,7 +78,7 @@ module vsw_link_tx #(
     wire [1:0]  head_held;
     wire        head_pop;
 
-    vsw_link_prefetch #(.WIDTH(72)) prefetch (
+    vsw_link_prefetch #(.WIDTH(72), .READ_CYCLES(2)) prefetch (
         .clk(clk), .rst(dl_rst), .enable(retained_write),
         .fifo_empty(fifo_empty), .fifo_data(fifo_data), .fifo_take(fifo_take),
         .head_valid(head_valid), .head(head), .held(head_held), .pop(head_pop));
@@ -113,13 +113,7 @@ module vsw_link_tx #(
     reg         ack_due_q;
 
     // ring
-    // Replay reads never use an entry in the cycle it is written, so the
-    // read-during-write bypass that synthesis would put after the block RAM
-    // is left out (no_rw_check).
-    (* no_rw_check *)
-    reg  [32:0] ring [0:RING-1];
-    reg  [32:0] ring_q;
-    reg  [32:0] ring_q2;
+    wire [32:0] ring_q2;
     reg  [PW-1:0] wr_ptr;
     reg  [PW-1:0] commit_ptr;
     reg  [PW-1:0] ack_ptr;
@@ -134,6 +128,9 @@ module vsw_link_tx #(
     reg  [7:0]  outstanding;
     reg         purge_pending;
     reg         room_q;
+    // ack_ptr == commit_ptr, kept as a flop because the replay start and the
+    // replay timer cannot afford the ten-bit compare
+    reg         ring_empty;
 
     // frame state
     reg  [2:0]  state;
@@ -159,13 +156,32 @@ module vsw_link_tx #(
 
     // words on the wire and their CRC
     wire [31:0] header_dw = {head[63:61], next_seq, (SOC != 0) ? head[52:32] : 21'd0};
-    wire [31:0] crc_header, crc_hi, crc_lo, crc_pad;
+    (* keep *) wire [31:0] crc_body;
+    wire [31:0] crc_header;
     wire [31:0] crc_of_nak, crc_of_ack, crc_of_fc;
 
-    vsw_crc32_d32 crc_a (.crc(32'hFFFFFFFF), .data(header_dw), .next(crc_header));
-    vsw_crc32_d32 crc_b (.crc(crc), .data(head[63:32]), .next(crc_hi));
-    vsw_crc32_d32 crc_c (.crc(crc), .data(head[31:0]), .next(crc_lo));
-    vsw_crc32_d32 crc_d (.crc(crc), .data(32'd0), .next(crc_pad));
+    // The body DW is picked before the CRC tree, so one tree serves T_HI, T_LO
+    // and the zero pad, and only the header choice follows it. The prefetch
+    // holds the head at zero while it is not valid, which is the pad.
+    wire [31:0] body_dw = (state == T_LO) ? head[31:0] : head[63:32];
+
+    vsw_crc32_d32 crc_b (.crc(crc), .data(body_dw), .next(crc_body));
+
+    // The header CRC is linear in its fields, so the head's share is taken a
+    // cycle early and only the sequence number's share is added at the start.
+    // The head cannot change in the cycle before a frame starts, because that
+    // cycle's frame_head_q required a head with no pop and at least one word.
+    wire [31:0] header_head_crc;
+    wire [31:0] header_seq_crc;
+    reg  [31:0] header_head_crc_q;
+
+    vsw_crc32_d32 crc_a (.crc(32'hFFFFFFFF), .data({head[63:61], 8'd0, header_dw[20:0]}), .next(header_head_crc));
+    vsw_crc32_d32 crc_s (.crc(32'd0), .data({3'd0, next_seq, 21'd0}), .next(header_seq_crc));
+
+    always @(posedge clk)
+        header_head_crc_q <= header_head_crc;
+
+    assign crc_header = header_head_crc_q ^ header_seq_crc;
 
     // Every short frame's CRC is worked out beside its header word and the
     // chosen one is registered, so T_DLLP sends a register.
@@ -221,24 +237,23 @@ module vsw_link_tx #(
         ring_we    <= ring_write;
         ring_waddr <= wr_ptr[RING_LOG2-1:0];
         case (state)
-        T_HI:    ring_wdata <= {1'b0, head_valid ? head[63:32] : 32'd0};
+        T_HI:    ring_wdata <= {1'b0, head[63:32]};
         T_LO:    ring_wdata <= {1'b0, head[31:0]};
         T_CRC:   ring_wdata <= {1'b1, ~crc};
         default: ring_wdata <= {1'b0, header_dw};
         endcase
-        if (ring_we)
-            ring[ring_waddr] <= ring_wdata;
     end
+
+    // Replay reads never use an entry in the cycle it is written, so the
+    // RAM needs no read-during-write bypass. Its two read stages are the
+    // EBR latch and output register.
+    vsw_link_ram #(.WIDTH(33), .DEPTH_LOG2(RING_LOG2)) ring (
+        .wr_clk(clk), .wr_en(ring_we), .wr_addr(ring_waddr), .wr_data(ring_wdata),
+        .rd_clk(clk), .rd_en(1'b1), .rd_addr(read_ptr[RING_LOG2-1:0]), .rd_data(ring_q2));
 
     always @(posedge clk)
         if (state == T_CRC && !nullify && retained_write)
             frame_start[next_seq[6:0]] <= wr_ptr[RING_LOG2-1:0] + 1'b1;
-
-    // two-stage ring read for replay
-    always @(posedge clk) begin
-        ring_q  <= ring[read_ptr[RING_LOG2-1:0]];
-        ring_q2 <= ring_q;
-    end
 
     // Far-end ACK and NAK take three cycles: capture with the span, compare
     // and table read, then apply. Only one is in flight at a time.
@@ -302,6 +317,7 @@ module vsw_link_tx #(
             outstanding   <= 8'd0;
             purge_pending <= 1'b0;
             room_q        <= 1'b0;
+            ring_empty    <= 1'b1;
         end else if (retained_write) begin
             // a cycle old, so one entry and one frame of margin are kept
             room_q      <= (used <= RING[PW-1:0] - 10'd73) && (outstanding < 8'd124);
@@ -327,7 +343,15 @@ module vsw_link_tx #(
             // a restart empties the ring once the framer is between frames
             if (restart)
                 purge_pending <= 1'b1;
+            // An ACK never passes the last commit and the ring is never full,
+            // so equal low bits mean equal pointers.
+            if (state == T_CRC && !nullify)
+                ring_empty <= 1'b0;
+            else if (ack_moves)
+                ring_empty <= ack_start_s2 == commit_ptr[RING_LOG2-1:0];
+
             if (purge_pending && at_idle) begin
+                ring_empty    <= 1'b1;
                 purge_pending <= 1'b0;
                 ack_ptr       <= wr_ptr;
                 commit_ptr    <= wr_ptr;
@@ -344,7 +368,7 @@ module vsw_link_tx #(
     wire        sel_ack    = start_ack && !start_nak;
     wire        sel_fc     = start_fc;
     wire        sel_header = start_frame;
-    wire        sel_hi     = state == T_HI && head_valid;
+    wire        sel_hi     = state == T_HI;
     wire        sel_lo     = state == T_LO;
     wire        sel_good   = state == T_CRC && !nullify;
     wire        sel_null   = state == T_CRC && nullify;
@@ -443,7 +467,7 @@ module vsw_link_tx #(
             end
 
             // replay timer, restarted by every acknowledgement that moves the tail
-            if (ack_moves || ack_ptr == commit_ptr || !active || replaying)
+            if (ack_moves || ring_empty || !active || replaying)
                 replay_timer <= {REPLAY_TIMEOUT_LOG2{1'b0}};
             else
                 replay_timer <= replay_timer + 1'b1;
@@ -471,10 +495,10 @@ module vsw_link_tx #(
                 start_replay: begin
                     ev_replay  <= 1'b1;
                     replay_req <= 1'b0;
-                    replaying  <= ack_ptr != commit_ptr;
+                    replaying  <= !ring_empty;
                     next_out   <= ack_ptr;
                     next_out_plus1 <= ack_ptr + 1'b1;
-                    if (ack_ptr != commit_ptr) begin
+                    if (!ring_empty) begin
                         read_ptr    <= ack_ptr;
                         prime_count <= 2'd0;
                         state       <= T_PRIME;
@@ -514,7 +538,7 @@ module vsw_link_tx #(
             end
 
             T_HI: begin
-                crc       <= head_valid ? crc_hi : crc_pad;
+                crc       <= crc_body;
                 word_last <= head_last;
                 if (!head_valid) begin
                     // the core broke the whole-frame rule: pad and nullify
@@ -527,7 +551,7 @@ module vsw_link_tx #(
             end
 
             T_LO: begin
-                crc     <= crc_lo;
+                crc     <= crc_body;
                 state   <= word_last ? T_CRC : T_HI;
             end
 
@@ -573,6 +597,17 @@ module vsw_link_tx #(
             endcase
         end
 `ifdef VSW_ASSERT
+    wire [31:0] header_crc_direct;
+    vsw_crc32_d32 crc_check (.crc(32'hFFFFFFFF), .data(header_dw), .next(header_crc_direct));
+
+    always @(posedge clk)
+        if (!framer_rst && start_frame && crc_header != header_crc_direct)
+            $display("ERROR vsw_link_tx: header CRC from a changed head at %0t", $time);
+
+    always @(posedge clk)
+        if (!dl_rst && ring_empty != (ack_ptr == commit_ptr))
+            $display("ERROR vsw_link_tx: ring_empty does not match the pointers at %0t", $time);
+
     always @(posedge clk)
         if (!framer_rst && at_idle &&
             ({2'b0, start_nak || start_ack} + start_gap + start_replay + start_fc +

@@ -20,6 +20,7 @@ LINK_RTL = [
     "rtl/link/vsw_link_credit.v",
     "rtl/link/vsw_link_fwft.v",
     "rtl/link/vsw_link_prefetch.v",
+    "rtl/link/vsw_link_ram.v",
     "rtl/link/vsw_link.v",
 ]
 

@@ -4,6 +4,7 @@ module tb_afifo;
     parameter DEPTH_LOG2 = 4;
     parameter COMMIT     = 1;
     parameter RD_DECODE_REG = 0;
+    parameter RD_OUTREG  = 0;
     parameter SEED       = 1;
     parameter STEPS      = 40;
 
@@ -20,7 +21,8 @@ module tb_afifo;
     wire [DEPTH_LOG2:0] wr_free, rd_count;
     wire [W-1:0] rd_data;
 
-    vsw_afifo #(.WIDTH(W), .DEPTH_LOG2(DEPTH_LOG2), .COMMIT(COMMIT), .RD_DECODE_REG(RD_DECODE_REG)) dut (
+    vsw_afifo #(.WIDTH(W), .DEPTH_LOG2(DEPTH_LOG2), .COMMIT(COMMIT), .RD_DECODE_REG(RD_DECODE_REG),
+                .RD_OUTREG(RD_OUTREG)) dut (
         .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_en(wr_en), .wr_data(wr_data),
         .wr_commit(wr_commit), .wr_rollback(wr_rollback), .wr_full(wr_full), .wr_free(wr_free),
         .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_en(rd_en), .rd_data(rd_data),
@@ -119,17 +121,24 @@ module tb_afifo;
         end
     end
 
-    // read side
-    reg took = 0;
-    reg [W-1:0] took_expect;
+    // read side, data checked RD_OUTREG + 1 cycles after its take
+    reg took = 0, took_late = 0;
+    reg [W-1:0] took_expect, took_late_expect;
     always @(posedge rd_clk) begin
         #0.2;
         for (k = LAG; k > 0; k = k - 1)
             pub_seen[k] = pub_seen[k - 1];
         pub_seen[0] = pub_pos;
 
-        if (took && !rd_rst && rd_data !== took_expect)
-            fail("read data", rd_data, took_expect);
+        if (RD_OUTREG == 0) begin
+            if (took && !rd_rst && rd_data !== took_expect)
+                fail("read data", rd_data, took_expect);
+        end else begin
+            if (took_late && !rd_rst && rd_data !== took_late_expect)
+                fail("read data", rd_data, took_late_expect);
+            took_late = took;
+            took_late_expect = took_expect;
+        end
         took = 0;
 
         if (rd_rst) begin
@@ -199,8 +208,8 @@ module tb_afifo;
             if (($random(seed) & 7) == 0)
                 reset_both;
         end
-        $display("SUMMARY depth=%0d commit=%0d rd_decode_reg=%0d writes=%0d reads=%0d full=%0d empty=%0d commits=%0d rollbacks=%0d resets=%0d errors=%0d",
-                 DEPTH, COMMIT, RD_DECODE_REG, n_writes, n_reads, n_full, n_empty, n_commits, n_rollbacks,
+        $display("SUMMARY depth=%0d commit=%0d rd_decode_reg=%0d rd_outreg=%0d writes=%0d reads=%0d full=%0d empty=%0d commits=%0d rollbacks=%0d resets=%0d errors=%0d",
+                 DEPTH, COMMIT, RD_DECODE_REG, RD_OUTREG, n_writes, n_reads, n_full, n_empty, n_commits, n_rollbacks,
                  n_resets, errors);
         if (errors == 0)
             $display("PASS");

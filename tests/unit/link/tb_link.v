@@ -910,7 +910,7 @@ module tb_link;
                 @(posedge clk_a);
                 freeze_wait = freeze_wait + 1;
             end
-            if (freeze_wait > 73) begin
+            if (freeze_wait > 74) begin
                 $display("ERROR %0t tx_frozen took %0d cycles", $time, freeze_wait);
                 errors = errors + 1;
             end

@@ -22,18 +22,26 @@ RUNS = {
     # both ends declare the link down and restart clean, credits re-based
     "host_outage": ([], ["+frames=600", "+corrupt_ppm=200", "+drop_ppm=100", "+outage_at=8000",
                          "+cycles=70000", "+seed=11"]),
+    # the synthesis branch of vsw_link_ram (DP16KD with its output register) on the
+    # TX FIFOs and both rings, with TX domain resets in mid-traffic
+    "soc_resets_ebr": (["SOC_DUT", "SYNTHESIS"], ["+frames=900", "+corrupt_ppm=500", "+drop_ppm=300",
+                                                  "+reset_every=7000", "+accept_ppm=2000", "+cycles=60000",
+                                                  "+seed=13"]),
 }
 
 
 def run(name, defines, plusargs):
     workdir = os.path.join(linksim.BUILD, "pytest", name)
     sources = [TB] + linksim.LINK_RTL
+    if "SYNTHESIS" in defines:
+        sources.append("tests/unit/link/dp16kd_model.v")
     out = linksim.run_iverilog("tb_link", sources, "tb_link", workdir,
                                list(defines) + ["VSW_ASSERT"], plusargs)
     summary = [line for line in out.splitlines() if line.startswith("SUMMARY")]
     assert summary, out[-3000:]
-    overlaps = [line for line in out.splitlines() if line.startswith("ERROR vsw_link_tx")]
-    assert not overlaps, "\n".join(overlaps[:5])
+    # checks inside the RTL, under VSW_ASSERT
+    rtl_errors = [line for line in out.splitlines() if line.startswith("ERROR vsw_link")]
+    assert not rtl_errors, "\n".join(rtl_errors[:5])
     return out
 
 
