@@ -150,7 +150,7 @@ Core side
      - in
      - core
      - Core-to-TX words (``VSW_TW_*``). A frame is written on consecutive
-       cycles once ``txf_free`` covers all of it.
+       cycles once ``txf_free`` covers all of it. Bit 64 is ignored.
    * - txf_full, txf_free[9:0]
      - out
      - core

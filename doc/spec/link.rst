@@ -143,21 +143,24 @@ stream that never gives us a place to resynchronize.
 Transmit and replay
 -------------------
 
-The core writes whole frames into the TX FIFO (512 words of 72 bits, two
-EBR) after checking ``txf_free``. A three-word prefetch in registers sits
-between the FIFO and the framer, so no logic follows the block RAM output. The
-FIFO is read through the EBR's own output register, because the unregistered
+The core writes whole frames into the TX FIFO (512 words of 72 bits, two EBR)
+after checking ``txf_free``. A three-word prefetch in registers sits between
+the FIFO and the framer, so no logic follows the block RAM output. The FIFO is
+read through the EBR's own output register, because the unregistered
 clock-to-out of an EBR (5.05 ns at speed 7) leaves almost nothing of a 160 MHz
 cycle. A word therefore reaches the prefetch two cycles after it is taken, and
 the prefetch counts the words on their way as in hand. The framer starts a
 frame once three of its words are in hand, or the whole frame if it is
-shorter, and then sends one DW per cycle. Counting the words on their way
-keeps the start of a frame in the same cycle as with a one-cycle read, because
-the last word of a short frame is seen in the FIFO at least a cycle after the
-one before it. The core clock writes one word every 11.1 or 13.3 ns, while the framer
+shorter, and then sends one DW per cycle. The start and discard decisions look
+at the word that lands in an empty prefetch (the early head), and the
+short-frame test is made as each word is written and kept in bit 64, which
+the core-to-TX word leaves free. With both, a frame starts in the same cycle
+as with a one-cycle read. For example, a two-word completion whose second word
+is seen in the FIFO one cycle after its first still starts two cycles after
+that. The core clock writes one word every 11.1 or 13.3 ns, while the framer
 needs one every 16.7 ns, so a frame that started with three words in hand
-cannot run dry. If the core breaks the whole-frame rule anyway, the framer pads
-the frame with zero DWs, nullifies it and counts ``ev_underrun``.
+cannot run dry. If the core breaks the whole-frame rule anyway, the framer
+pads the frame with zero DWs, nullifies it and counts ``ev_underrun``.
 
 Every DW of a sequenced frame (TLP or register request), and its CRC, is
 written to the replay ring as it is sent. The ring is one EBR of 512 entries,
@@ -303,20 +306,21 @@ Side channel
 
 The SoC link sends side-channel frames on its two extra lanes, one byte per
 word-clock cycle, most significant byte of each DW first. The core writes each
-frame (header, body, with its length in the header) into a 512-entry FIFO
-that publishes whole frames only and is read, like the TX FIFO, through the
-EBR output register. A copy engine moves frames at one DW per
-cycle into a 1,024-entry ring, writing the side-channel sequence number into the
-header and appending the CRC. A serializer sends the ring. The ring is also
-the replay buffer, with the same rules as the main link: SIDE_ACK frees it up
-to a frame, SIDE_NAK and a 4,096-cycle timer send the serializer back to the
-oldest unacknowledged frame, and an idle DW always goes ahead of a replay. A
-frame body may not exceed 256 DWs, and the copy engine starts a frame only with
-262 free entries (258 for the frame and a margin for a count that is three
-cycles old). The ring holds three such frames, so a trace frame can start
-while the one before waits for its acknowledgement. With 512 entries only one
-fitted, and the side lanes carried 93.8 MB/s instead of 120 MB/s
-(``runs/toptb-rates.md``).
+frame (header, body, with its length in the header) into a 512-entry FIFO that
+publishes whole frames only and is read, like the TX FIFO, through the EBR
+output register. A copy engine moves frames at one DW per cycle into a
+1,024-entry ring, writing the side-channel sequence number into the header and
+appending the CRC. It folds each DW into the CRC a cycle after copying it, so
+every frame takes one cycle more than its length. A serializer sends the ring.
+The ring is also the replay buffer, with the same rules as the main link:
+SIDE_ACK frees it up to a frame, SIDE_NAK and a 4,096-cycle timer send the
+serializer back to the oldest unacknowledged frame, and an idle DW always goes
+ahead of a replay. A frame body may not exceed 256 DWs, and the copy engine
+starts a frame only with 262 free entries (258 for the frame and a margin for
+a count that is three cycles old). The ring holds three such frames, so a
+trace frame can start while the one before waits for its acknowledgement. With
+512 entries only one fitted, and the side lanes carried 93.8 MB/s instead of
+120 MB/s (``runs/toptb-rates.md``).
 
 The side lanes carry zero bytes when idle. A receiver at the SoC finds a frame
 as the first non-zero byte after at least four zero bytes. That byte is the

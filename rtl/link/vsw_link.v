@@ -340,8 +340,18 @@ module vsw_link #(
     wire        txf_take;
 
     /* verilator lint_off PINCONNECTEMPTY */
+    // The frame start is decided on a word as it leaves the block RAM, so the
+    // short-frame test is made as the word is written and kept in bit 64,
+    // which the core-to-TX word leaves free.
+    wire        txf_short = txf_wr_data[63:61] == `VSW_FT_REGREQ ||
+                            (txf_wr_data[30:29] == 2'b00 && !txf_wr_data[15]);
+    wire [71:0] txf_word  = {txf_wr_data[71:65], txf_short, txf_wr_data[63:0]};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        txf_spare = txf_wr_data[64];
+    /* verilator lint_on UNUSEDSIGNAL */
+
     vsw_afifo #(.WIDTH(72), .DEPTH_LOG2(9), .RD_DECODE_REG(1), .RD_OUTREG(1)) tx_fifo (
-        .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(txf_wr_en), .wr_data(txf_wr_data),
+        .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(txf_wr_en), .wr_data(txf_word),
         .wr_commit(1'b0), .wr_rollback(1'b0), .wr_full(txf_full), .wr_free(txf_free),
         .rd_clk(tx_clk), .rd_rst(tx_dl_rst), .rd_en(txf_take), .rd_data(txf_rd_data),
         .rd_empty(txf_empty), .rd_count());

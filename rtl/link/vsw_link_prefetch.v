@@ -12,6 +12,9 @@ module vsw_link_prefetch #(
     output wire             fifo_take,
     output wire             head_valid,
     output wire [WIDTH-1:0] head,
+    // the head a cycle early, counting a word that lands in an empty prefetch
+    output wire             early_valid,
+    output wire [WIDTH-1:0] early_head,
     output wire [1:0]       held,
     input  wire             pop
 );
@@ -30,6 +33,11 @@ module vsw_link_prefetch #(
     assign fifo_take  = enable && !fifo_empty && in_hand < 3'd3;
     assign head_valid = valid;
     assign head       = word0;
+
+    // With two read cycles a word lands a cycle later, so decisions that a
+    // user takes a cycle ahead look at the landing word to keep their timing.
+    assign early_valid = valid || arriving;
+    assign early_head  = valid ? word0 : fifo_data;
     assign held       = in_hand[1:0] | {2{in_hand[2]}};
 
     wire       take_head = pop && head_valid && enable;

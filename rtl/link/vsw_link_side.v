@@ -104,7 +104,8 @@ module vsw_link_side #(
     vsw_link_prefetch #(.WIDTH(33), .READ_CYCLES(2)) prefetch (
         .clk(tx_clk), .rst(tx_dl_rst), .enable(retained_write),
         .fifo_empty(fifo_empty), .fifo_data(fifo_rd_data), .fifo_take(fifo_take),
-        .head_valid(head_valid), .head(fifo_data), .held(), .pop(ring_take));
+        .head_valid(head_valid), .head(fifo_data), .early_valid(), .early_head(), .held(),
+        .pop(ring_take));
     /* verilator lint_on PINCONNECTEMPTY */
 
     localparam C_IDLE = 2'd0;
@@ -295,6 +296,7 @@ module vsw_link_side #(
     reg         caught_up_q;
     reg         more_q;
     reg         expired_q;
+    reg         ack_moved_q;
 
     // The ring read takes two cycles, so the commit pointer is delayed by two to match.
 
@@ -314,6 +316,7 @@ module vsw_link_side #(
             caught_up_q  <= 1'b0;
             more_q       <= 1'b0;
             expired_q    <= 1'b0;
+            ack_moved_q  <= 1'b0;
             ev_replay    <= 1'b0;
         end else begin
             phase       <= phase + 2'd1;
@@ -326,15 +329,16 @@ module vsw_link_side #(
             if ((ack_ok && ack_nak_s2) || resume)
                 replay_req <= 1'b1;
 
-            // Replay timer, restarted by every acknowledgement. Its pointer
-            // tests are a cycle old, which moves the expiry by a cycle at most.
+            // Replay timer, restarted by every acknowledgement. Its tests are
+            // a cycle old, which moves the expiry by a cycle at most.
             ring_empty_q <= ack_ptr == commit_ptr;
             caught_up_q  <= send_known && send_ptr == commit_seen2;
-            if (ack_moves || ring_empty_q || !active)
+            ack_moved_q  <= ack_moves;
+            if (ack_moved_q || ring_empty_q || !active)
                 replay_timer <= {REPLAY_TIMEOUT_LOG2{1'b0}};
             else if (caught_up_q)
                 replay_timer <= replay_timer + 1'b1;
-            expired_q <= &replay_timer;
+            expired_q <= &replay_timer && !ack_moved_q;
             if (expired_q)
                 replay_req <= 1'b1;
 

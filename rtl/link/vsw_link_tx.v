@@ -75,13 +75,19 @@ module vsw_link_tx #(
     // core FIFO head, held in registers
     wire        head_valid;
     wire [71:0] head;
+    wire        early_valid;
+    // only the fields of the start and discard decisions are read
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [71:0] early_head;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [1:0]  head_held;
     wire        head_pop;
 
     vsw_link_prefetch #(.WIDTH(72), .READ_CYCLES(2)) prefetch (
         .clk(clk), .rst(dl_rst), .enable(retained_write),
         .fifo_empty(fifo_empty), .fifo_data(fifo_data), .fifo_take(fifo_take),
-        .head_valid(head_valid), .head(head), .held(head_held), .pop(head_pop));
+        .head_valid(head_valid), .head(head), .early_valid(early_valid), .early_head(early_head),
+        .held(head_held), .pop(head_pop));
 
     wire head_first  = head[`VSW_TW_FIRST];
     wire head_last   = head[`VSW_TW_LAST];
@@ -89,16 +95,24 @@ module vsw_link_tx #(
     wire head_rel    = head[`VSW_TW_RELEASE] && SOC == 0;
     wire head_soc    = head[`VSW_TW_SOC_SOURCED] && SOC == 0;
 
-    // The class bits are for counters kept in the core.
+    // The class bits are for counters kept in the core, and the short flag
+    // in bit 64 is read from the early head.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [2:0] head_unused = head[66:64];
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Start a frame only with three of its words in hand (two held and one in
     // the FIFO), or all of it when it is shorter, so the core writer never
-    // falls behind the cut-through.
-    wire        head_short = head[63:61] == `VSW_FT_REGREQ || (head[30:29] == 2'b00 && !head[15]);
-    wire        head_ready = head_valid && (head_last || head_held == 2'd3 || (head_held == 2'd2 && (head_short || !fifo_empty)));
+    // falls behind the cut-through. The start and discard decisions look at
+    // the early head, which keeps a two-word frame's start where a one-cycle
+    // FIFO read put it.
+    wire        early_first = early_head[`VSW_TW_FIRST];
+    wire        early_last  = early_head[`VSW_TW_LAST];
+    wire        early_soc   = early_head[`VSW_TW_SOC_SOURCED] && SOC == 0;
+    // bit 64 holds the short-frame test, made as the word was written
+    wire        early_short = early_head[64];
+    wire        head_ready  = early_valid && (early_last || head_held == 2'd3 ||
+                                              (head_held == 2'd2 && (early_short || !fifo_empty)));
 
     // A new frame or a discard is decided a cycle ahead. A pop in that cycle
     // holds it back, because the head is not trusted for one cycle after a
@@ -169,17 +183,25 @@ module vsw_link_tx #(
 
     // The header CRC is linear in its fields, so the head's share is taken a
     // cycle early and only the sequence number's share is added at the start.
-    // The head cannot change in the cycle before a frame starts, because that
-    // cycle's frame_head_q required a head with no pop and at least one word.
-    wire [31:0] header_head_crc;
+    // The start was decided on the early head in that cycle, with no pop, so
+    // the early head is the head that the frame starts with. Its two sources
+    // get a tree each and are picked after them, to keep the select out of
+    // the trees.
+    (* keep *) wire [31:0] held_head_crc;
+    (* keep *) wire [31:0] landing_head_crc;
     wire [31:0] header_seq_crc;
     reg  [31:0] header_head_crc_q;
 
-    vsw_crc32_d32 crc_a (.crc(32'hFFFFFFFF), .data({head[63:61], 8'd0, header_dw[20:0]}), .next(header_head_crc));
+    vsw_crc32_d32 crc_a (.crc(32'hFFFFFFFF),
+                         .data({head[63:61], 8'd0, (SOC != 0) ? head[52:32] : 21'd0}),
+                         .next(held_head_crc));
+    vsw_crc32_d32 crc_l (.crc(32'hFFFFFFFF),
+                         .data({fifo_data[63:61], 8'd0, (SOC != 0) ? fifo_data[52:32] : 21'd0}),
+                         .next(landing_head_crc));
     vsw_crc32_d32 crc_s (.crc(32'd0), .data({3'd0, next_seq, 21'd0}), .next(header_seq_crc));
 
     always @(posedge clk)
-        header_head_crc_q <= header_head_crc;
+        header_head_crc_q <= head_valid ? held_head_crc : landing_head_crc;
 
     assign crc_header = header_head_crc_q ^ header_seq_crc;
 
@@ -204,7 +226,7 @@ module vsw_link_tx #(
     wire pick_replay  = pick_open && active && replay_req;
     wire pick_fc      = pick_open && active && !replay_req && fc_req;
     wire pick_resume  = pick_open && active && !replay_req && !fc_req && replaying;
-    wire discard_head = head_valid && (!head_first || declared_down || (head_soc && drop_soc));
+    wire discard_head = early_valid && (!early_first || declared_down || (early_soc && drop_soc));
     wire pick_new     = !replaying && !hold && (!active || (pick_open && !replay_req && !fc_req));
     wire head_free    = !head_pop && !rel_full;
 
@@ -439,7 +461,7 @@ module vsw_link_tx #(
             ev_underrun  <= 1'b0;
 
             new_pick_q     <= pick_new;
-            frame_head_q   <= head_free && !discard_head && head_ready && head_first;
+            frame_head_q   <= head_free && !discard_head && head_ready && early_first;
             discard_head_q <= head_free && discard_head;
             go_gap       <= pick_gap;
             go_nak       <= pick_nak;
