@@ -384,6 +384,17 @@ module vsw_link_tx #(
 
     wire framer_rst = rst || dl_rst;
 
+    // Running CRC. It takes the header CRC on every idle cycle, which is
+    // harmless while no frame starts and keeps the start decision out of its
+    // select.
+    always @(posedge clk or posedge framer_rst)
+        if (framer_rst)
+            crc <= 32'hFFFFFFFF;
+        else if (at_idle)
+            crc <= crc_header;
+        else if (state == T_HI || state == T_LO)
+            crc <= crc_body;
+
     // Output word as an AND-OR of one-hot selects, which maps to two LUT
     // levels instead of a priority chain.
     wire        sel_nak    = start_nak;
@@ -418,7 +429,6 @@ module vsw_link_tx #(
     always @(posedge clk or posedge framer_rst)
         if (framer_rst) begin
             state         <= T_IDLE;
-            crc           <= 32'hFFFFFFFF;
             replaying     <= 1'b0;
             replay_req    <= 1'b0;
             gap_due       <= 1'b1;
@@ -547,7 +557,6 @@ module vsw_link_tx #(
                     end
                 end
                 start_frame: begin
-                    crc           <= crc_header;
                     frame_rel     <= head_rel;
                     frame_soc     <= head_soc;
                     frame_broken  <= 1'b0;
@@ -560,7 +569,6 @@ module vsw_link_tx #(
             end
 
             T_HI: begin
-                crc       <= crc_body;
                 word_last <= head_last;
                 if (!head_valid) begin
                     // the core broke the whole-frame rule: pad and nullify
@@ -573,7 +581,6 @@ module vsw_link_tx #(
             end
 
             T_LO: begin
-                crc     <= crc_body;
                 state   <= word_last ? T_CRC : T_HI;
             end
 
