@@ -173,14 +173,15 @@ sequence number's frame starts.
 An ACK or NAK carrying sequence number ``s`` is accepted only if ``s`` lies
 between the last acknowledged number and the last frame sent. It frees the
 ring up to the start of frame ``s + 1``. A NAK also requests a replay, as do
-the replay timer (2,048 cycles without progress while frames are unacknowledged)
-and a resume. At the next frame boundary the framer sends three idle words while
-its two-stage ring read (the EBR latch and output register) fills, and then the ring from the oldest
-unacknowledged frame up to the last committed one. Short frames may go out
-between replayed frames, each followed by three more idle words. A NAK that
-arrives during a replay restarts it from the new oldest frame at the next
-boundary. ACK and NAK frames are applied in a three-cycle pipeline, one at a
-time, which is far faster than they can arrive.
+the replay timer (2,048 cycles without progress while frames are
+unacknowledged) and a resume. At the next frame boundary the framer sends
+three idle words while its two-stage ring read (the EBR latch and output
+register) fills, and then the ring from the oldest unacknowledged frame up to
+the last committed one. Short frames may go out between replayed frames, each
+followed by three more idle words. A NAK that arrives during a replay restarts
+it from the new oldest frame at the next boundary. ACK and NAK frames are
+applied in a three-cycle pipeline, one at a time, which is far faster than
+they can arrive.
 
 A new frame is started only with 73 free ring entries, enough for the longest
 frame (71 DWs with a 64-DW payload and a digest) with a margin for a count that
