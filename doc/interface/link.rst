@@ -83,7 +83,7 @@ PHY side
    * - tx_freeze, tx_frozen
      - in, out
      - tx_clk
-     - Freeze request and its answer. ``tx_frozen`` rises at most 73 cycles
+     - Freeze request and its answer. ``tx_frozen`` rises at most 74 cycles
        after ``tx_freeze``, once the framer is between frames, and from then on
        no retained transmit state is written. ``tx_rst`` may be asserted after
        ``tx_frozen``.
@@ -150,7 +150,7 @@ Core side
      - in
      - core
      - Core-to-TX words (``VSW_TW_*``). A frame is written on consecutive
-       cycles once ``txf_free`` covers all of it.
+       cycles once ``txf_free`` covers all of it. Bit 64 is ignored.
    * - txf_full, txf_free[9:0]
      - out
      - core

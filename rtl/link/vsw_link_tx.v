@@ -75,13 +75,19 @@ module vsw_link_tx #(
     // core FIFO head, held in registers
     wire        head_valid;
     wire [71:0] head;
+    wire        early_valid;
+    // only the fields of the start and discard decisions are read
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [71:0] early_head;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [1:0]  head_held;
     wire        head_pop;
 
-    vsw_link_prefetch #(.WIDTH(72)) prefetch (
+    vsw_link_prefetch #(.WIDTH(72), .READ_CYCLES(2)) prefetch (
         .clk(clk), .rst(dl_rst), .enable(retained_write),
         .fifo_empty(fifo_empty), .fifo_data(fifo_data), .fifo_take(fifo_take),
-        .head_valid(head_valid), .head(head), .held(head_held), .pop(head_pop));
+        .head_valid(head_valid), .head(head), .early_valid(early_valid), .early_head(early_head),
+        .held(head_held), .pop(head_pop));
 
     wire head_first  = head[`VSW_TW_FIRST];
     wire head_last   = head[`VSW_TW_LAST];
@@ -89,16 +95,24 @@ module vsw_link_tx #(
     wire head_rel    = head[`VSW_TW_RELEASE] && SOC == 0;
     wire head_soc    = head[`VSW_TW_SOC_SOURCED] && SOC == 0;
 
-    // The class bits are for counters kept in the core.
+    // The class bits are for counters kept in the core, and the short flag
+    // in bit 64 is read from the early head.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [2:0] head_unused = head[66:64];
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Start a frame only with three of its words in hand (two held and one in
     // the FIFO), or all of it when it is shorter, so the core writer never
-    // falls behind the cut-through.
-    wire        head_short = head[63:61] == `VSW_FT_REGREQ || (head[30:29] == 2'b00 && !head[15]);
-    wire        head_ready = head_valid && (head_last || head_held == 2'd3 || (head_held == 2'd2 && (head_short || !fifo_empty)));
+    // falls behind the cut-through. The start and discard decisions look at
+    // the early head, which keeps a two-word frame's start where a one-cycle
+    // FIFO read put it.
+    wire        early_first = early_head[`VSW_TW_FIRST];
+    wire        early_last  = early_head[`VSW_TW_LAST];
+    wire        early_soc   = early_head[`VSW_TW_SOC_SOURCED] && SOC == 0;
+    // bit 64 holds the short-frame test, made as the word was written
+    wire        early_short = early_head[64];
+    wire        head_ready  = early_valid && (early_last || head_held == 2'd3 ||
+                                              (head_held == 2'd2 && (early_short || !fifo_empty)));
 
     // A new frame or a discard is decided a cycle ahead. A pop in that cycle
     // holds it back, because the head is not trusted for one cycle after a
@@ -113,13 +127,7 @@ module vsw_link_tx #(
     reg         ack_due_q;
 
     // ring
-    // Replay reads never use an entry in the cycle it is written, so the
-    // read-during-write bypass that synthesis would put after the block RAM
-    // is left out (no_rw_check).
-    (* no_rw_check *)
-    reg  [32:0] ring [0:RING-1];
-    reg  [32:0] ring_q;
-    reg  [32:0] ring_q2;
+    wire [32:0] ring_q2;
     reg  [PW-1:0] wr_ptr;
     reg  [PW-1:0] commit_ptr;
     reg  [PW-1:0] ack_ptr;
@@ -134,6 +142,9 @@ module vsw_link_tx #(
     reg  [7:0]  outstanding;
     reg         purge_pending;
     reg         room_q;
+    // ack_ptr == commit_ptr, kept as a flop because the replay start and the
+    // replay timer cannot afford the ten-bit compare
+    reg         ring_empty;
 
     // frame state
     reg  [2:0]  state;
@@ -159,13 +170,40 @@ module vsw_link_tx #(
 
     // words on the wire and their CRC
     wire [31:0] header_dw = {head[63:61], next_seq, (SOC != 0) ? head[52:32] : 21'd0};
-    wire [31:0] crc_header, crc_hi, crc_lo, crc_pad;
+    (* keep *) wire [31:0] crc_body;
+    wire [31:0] crc_header;
     wire [31:0] crc_of_nak, crc_of_ack, crc_of_fc;
 
-    vsw_crc32_d32 crc_a (.crc(32'hFFFFFFFF), .data(header_dw), .next(crc_header));
-    vsw_crc32_d32 crc_b (.crc(crc), .data(head[63:32]), .next(crc_hi));
-    vsw_crc32_d32 crc_c (.crc(crc), .data(head[31:0]), .next(crc_lo));
-    vsw_crc32_d32 crc_d (.crc(crc), .data(32'd0), .next(crc_pad));
+    // The body DW is picked before the CRC tree, so one tree serves T_HI, T_LO
+    // and the zero pad, and only the header choice follows it. The prefetch
+    // holds the head at zero while it is not valid, which is the pad.
+    wire [31:0] body_dw = (state == T_LO) ? head[31:0] : head[63:32];
+
+    vsw_crc32_d32 crc_b (.crc(crc), .data(body_dw), .next(crc_body));
+
+    // The header CRC is linear in its fields, so the head's share is taken a
+    // cycle early and only the sequence number's share is added at the start.
+    // The start was decided on the early head in that cycle, with no pop, so
+    // the early head is the head that the frame starts with. Its two sources
+    // get a tree each and are picked after them, to keep the select out of
+    // the trees.
+    (* keep *) wire [31:0] held_head_crc;
+    (* keep *) wire [31:0] landing_head_crc;
+    wire [31:0] header_seq_crc;
+    reg  [31:0] header_head_crc_q;
+
+    vsw_crc32_d32 crc_a (.crc(32'hFFFFFFFF),
+                         .data({head[63:61], 8'd0, (SOC != 0) ? head[52:32] : 21'd0}),
+                         .next(held_head_crc));
+    vsw_crc32_d32 crc_l (.crc(32'hFFFFFFFF),
+                         .data({fifo_data[63:61], 8'd0, (SOC != 0) ? fifo_data[52:32] : 21'd0}),
+                         .next(landing_head_crc));
+    vsw_crc32_d32 crc_s (.crc(32'd0), .data({3'd0, next_seq, 21'd0}), .next(header_seq_crc));
+
+    always @(posedge clk)
+        header_head_crc_q <= head_valid ? held_head_crc : landing_head_crc;
+
+    assign crc_header = header_head_crc_q ^ header_seq_crc;
 
     // Every short frame's CRC is worked out beside its header word and the
     // chosen one is registered, so T_DLLP sends a register.
@@ -188,7 +226,7 @@ module vsw_link_tx #(
     wire pick_replay  = pick_open && active && replay_req;
     wire pick_fc      = pick_open && active && !replay_req && fc_req;
     wire pick_resume  = pick_open && active && !replay_req && !fc_req && replaying;
-    wire discard_head = head_valid && (!head_first || declared_down || (head_soc && drop_soc));
+    wire discard_head = early_valid && (!early_first || declared_down || (early_soc && drop_soc));
     wire pick_new     = !replaying && !hold && (!active || (pick_open && !replay_req && !fc_req));
     wire head_free    = !head_pop && !rel_full;
 
@@ -221,24 +259,23 @@ module vsw_link_tx #(
         ring_we    <= ring_write;
         ring_waddr <= wr_ptr[RING_LOG2-1:0];
         case (state)
-        T_HI:    ring_wdata <= {1'b0, head_valid ? head[63:32] : 32'd0};
+        T_HI:    ring_wdata <= {1'b0, head[63:32]};
         T_LO:    ring_wdata <= {1'b0, head[31:0]};
         T_CRC:   ring_wdata <= {1'b1, ~crc};
         default: ring_wdata <= {1'b0, header_dw};
         endcase
-        if (ring_we)
-            ring[ring_waddr] <= ring_wdata;
     end
+
+    // Replay reads never use an entry in the cycle it is written, so the
+    // RAM needs no read-during-write bypass. Its two read stages are the
+    // EBR latch and output register.
+    vsw_link_ram #(.WIDTH(33), .DEPTH_LOG2(RING_LOG2)) ring (
+        .wr_clk(clk), .wr_en(ring_we), .wr_addr(ring_waddr), .wr_data(ring_wdata),
+        .rd_clk(clk), .rd_en(1'b1), .rd_addr(read_ptr[RING_LOG2-1:0]), .rd_data(ring_q2));
 
     always @(posedge clk)
         if (state == T_CRC && !nullify && retained_write)
             frame_start[next_seq[6:0]] <= wr_ptr[RING_LOG2-1:0] + 1'b1;
-
-    // two-stage ring read for replay
-    always @(posedge clk) begin
-        ring_q  <= ring[read_ptr[RING_LOG2-1:0]];
-        ring_q2 <= ring_q;
-    end
 
     // Far-end ACK and NAK take three cycles: capture with the span, compare
     // and table read, then apply. Only one is in flight at a time.
@@ -302,6 +339,7 @@ module vsw_link_tx #(
             outstanding   <= 8'd0;
             purge_pending <= 1'b0;
             room_q        <= 1'b0;
+            ring_empty    <= 1'b1;
         end else if (retained_write) begin
             // a cycle old, so one entry and one frame of margin are kept
             room_q      <= (used <= RING[PW-1:0] - 10'd73) && (outstanding < 8'd124);
@@ -327,7 +365,15 @@ module vsw_link_tx #(
             // a restart empties the ring once the framer is between frames
             if (restart)
                 purge_pending <= 1'b1;
+            // An ACK never passes the last commit and the ring is never full,
+            // so equal low bits mean equal pointers.
+            if (state == T_CRC && !nullify)
+                ring_empty <= 1'b0;
+            else if (ack_moves)
+                ring_empty <= ack_start_s2 == commit_ptr[RING_LOG2-1:0];
+
             if (purge_pending && at_idle) begin
+                ring_empty    <= 1'b1;
                 purge_pending <= 1'b0;
                 ack_ptr       <= wr_ptr;
                 commit_ptr    <= wr_ptr;
@@ -338,13 +384,24 @@ module vsw_link_tx #(
 
     wire framer_rst = rst || dl_rst;
 
+    // Running CRC. It takes the header CRC on every idle cycle, which is
+    // harmless while no frame starts and keeps the start decision out of its
+    // select.
+    always @(posedge clk or posedge framer_rst)
+        if (framer_rst)
+            crc <= 32'hFFFFFFFF;
+        else if (at_idle)
+            crc <= crc_header;
+        else if (state == T_HI || state == T_LO)
+            crc <= crc_body;
+
     // Output word as an AND-OR of one-hot selects, which maps to two LUT
     // levels instead of a priority chain.
     wire        sel_nak    = start_nak;
     wire        sel_ack    = start_ack && !start_nak;
     wire        sel_fc     = start_fc;
     wire        sel_header = start_frame;
-    wire        sel_hi     = state == T_HI && head_valid;
+    wire        sel_hi     = state == T_HI;
     wire        sel_lo     = state == T_LO;
     wire        sel_good   = state == T_CRC && !nullify;
     wire        sel_null   = state == T_CRC && nullify;
@@ -372,7 +429,6 @@ module vsw_link_tx #(
     always @(posedge clk or posedge framer_rst)
         if (framer_rst) begin
             state         <= T_IDLE;
-            crc           <= 32'hFFFFFFFF;
             replaying     <= 1'b0;
             replay_req    <= 1'b0;
             gap_due       <= 1'b1;
@@ -415,7 +471,7 @@ module vsw_link_tx #(
             ev_underrun  <= 1'b0;
 
             new_pick_q     <= pick_new;
-            frame_head_q   <= head_free && !discard_head && head_ready && head_first;
+            frame_head_q   <= head_free && !discard_head && head_ready && early_first;
             discard_head_q <= head_free && discard_head;
             go_gap       <= pick_gap;
             go_nak       <= pick_nak;
@@ -443,7 +499,7 @@ module vsw_link_tx #(
             end
 
             // replay timer, restarted by every acknowledgement that moves the tail
-            if (ack_moves || ack_ptr == commit_ptr || !active || replaying)
+            if (ack_moves || ring_empty || !active || replaying)
                 replay_timer <= {REPLAY_TIMEOUT_LOG2{1'b0}};
             else
                 replay_timer <= replay_timer + 1'b1;
@@ -471,10 +527,10 @@ module vsw_link_tx #(
                 start_replay: begin
                     ev_replay  <= 1'b1;
                     replay_req <= 1'b0;
-                    replaying  <= ack_ptr != commit_ptr;
+                    replaying  <= !ring_empty;
                     next_out   <= ack_ptr;
                     next_out_plus1 <= ack_ptr + 1'b1;
-                    if (ack_ptr != commit_ptr) begin
+                    if (!ring_empty) begin
                         read_ptr    <= ack_ptr;
                         prime_count <= 2'd0;
                         state       <= T_PRIME;
@@ -501,7 +557,6 @@ module vsw_link_tx #(
                     end
                 end
                 start_frame: begin
-                    crc           <= crc_header;
                     frame_rel     <= head_rel;
                     frame_soc     <= head_soc;
                     frame_broken  <= 1'b0;
@@ -514,7 +569,6 @@ module vsw_link_tx #(
             end
 
             T_HI: begin
-                crc       <= head_valid ? crc_hi : crc_pad;
                 word_last <= head_last;
                 if (!head_valid) begin
                     // the core broke the whole-frame rule: pad and nullify
@@ -527,7 +581,6 @@ module vsw_link_tx #(
             end
 
             T_LO: begin
-                crc     <= crc_lo;
                 state   <= word_last ? T_CRC : T_HI;
             end
 
@@ -573,6 +626,17 @@ module vsw_link_tx #(
             endcase
         end
 `ifdef VSW_ASSERT
+    wire [31:0] header_crc_direct;
+    vsw_crc32_d32 crc_check (.crc(32'hFFFFFFFF), .data(header_dw), .next(header_crc_direct));
+
+    always @(posedge clk)
+        if (!framer_rst && start_frame && crc_header != header_crc_direct)
+            $display("ERROR vsw_link_tx: header CRC from a changed head at %0t", $time);
+
+    always @(posedge clk)
+        if (!dl_rst && ring_empty != (ack_ptr == commit_ptr))
+            $display("ERROR vsw_link_tx: ring_empty does not match the pointers at %0t", $time);
+
     always @(posedge clk)
         if (!framer_rst && at_idle &&
             ({2'b0, start_nak || start_ack} + start_gap + start_replay + start_fc +
