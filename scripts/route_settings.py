@@ -11,12 +11,10 @@ import json
 import re
 import sys
 
-# router2 congestion settings, see runs/pnr-full.md
+# router1: router2 stalls at a few thousand overused wires on this design
+# (runs/pnr-anchors.md)
 ROUTER_SETTINGS = {
-    "router": "router2",
-    "router2/bbMargin/x": "8",
-    "router2/bbMargin/y": "8",
-    "router2/histCongWeight": "2.000000",
+    "router": "router1",
 }
 
 

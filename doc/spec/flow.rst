@@ -9,33 +9,27 @@ nextpnr-ecp5 in two steps (``flow/pnr.sh``):
    region of the floorplan (section Floorplan below), written out as a placed
    design. With ``FLOORPLAN=1`` every other cell is then moved into its
    region as well.
-2. Routing of that design with router2, after ``scripts/route_settings.py``
-   has written two router settings into it and an LPF that constrains every
+2. Routing of that design with router1, after ``scripts/route_settings.py``
+   has written the router choice into it and an LPF that constrains every
    global clock net.
 
-.. list-table:: Router settings
-   :header-rows: 1
-
-   * - Setting
-     - Value
-     - Reason
-   * - ``router2/bbMargin/x``, ``router2/bbMargin/y``
-     - 8 tiles (default 3)
-     - Congestion gathers in one patch of the die. A net inside it must be
-       allowed to leave the patch to find free wires.
-   * - ``router2/histCongWeight``
-     - 2.0 (default 1.0)
-     - Overuse that stays in the same place over many iterations must push
-       nets out of it, not only the overuse of the present iteration.
+router2 routed one placement of c563d2e (73 % of the LUT-sized cells) with a
+wider bounding box and a doubled history cost, but on every later netlist it
+stalled. Its overuse fell to a few thousand wires by iteration 10 to 15 and
+then rose again, on the free and the anchored placements, with those settings
+and with a slower growth of the present-congestion cost
+(``runs/pnr-anchors.md``). The heat map showed the 2-tile wires 64 % used over
+the middle of the die, so it is the fill of the general routing and not one
+patch. router1 rips up and reroutes arc by arc against a growing congestion
+cost and finished the same kind of placement in about 40 minutes, so the flow
+uses router1 with its defaults.
 
 The clock constraints are written again because loading a placed design skips
 packing, where nextpnr derives the PLL and divider outputs from the input
 clocks. The LPF holds the input clocks only.
 
-Routing is marginal at the present size (73 % of the LUT-sized cells). Not
-every placement routes, so ``make seeds`` runs four seeds, ``SEED_JOBS`` of
-them side by side (all four unless set), and the record keeps whichever
-routed (``runs/pnr-full.md``).
+``make seeds`` runs four seeds, ``SEED_JOBS`` of them side by side (all four
+unless set), and reports all four.
 
 Each unit is also timed alone, out of context, at about a third above the
 clock it runs at in the device, because the whole device takes that back in
