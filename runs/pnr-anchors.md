@@ -113,3 +113,44 @@ and outweighed the history cost by two orders:
 
 A slower weight only moved the plateau down by about a tenth, so the
 committed settings stay. The placement has to carry fewer wires.
+
+## The size work merged, and router1
+
+A trial merge of main 30c3be3 with the route unit at 4ea5282, the queues at
+ee604dd (RTL of ff38e03) and the links at fbbfe7f came to 61,019 LUT-sized
+cells (72 %), 40,111 flip-flops, 1,375 distributed RAMs and 169 EBR at
+grade 8. Its anchored placements estimated the core at 70.56 MHz (seed 1) and
+69.37 MHz (seed 2). router2 with the committed settings again stalled: seed 1
+reached 4,847 overused wires at iteration 15 and rose to 5,097, seed 2
+reached 4,262 at iteration 15 and rose to 5,422 by iteration 20.
+
+The placed design of seed 1 was then routed with `router1` and its defaults,
+from the same file. It routed in 2,564 s and met every clock:
+
+```
+Info:     585178 |   148908     429006 |   41   126 |         0|       2.54    2564.32|
+Info: Routing complete.
+Info: Max frequency for clock              '$glbnet$core_clk': 90.49 MHz (PASS at 90.00 MHz)
+```
+
+| Clock | Achieved (MHz) | Target (MHz) |
+|---|---|---|
+| core_clk | 90.49 | 90 |
+| host_rxc | 151.98 | 120 |
+| soc_rxc | 132.29 | 120 |
+| host_txc | 164.31 | 120 |
+| soc_txc | 150.08 | 120 |
+| sdram_domain_clk | 161.94 | 100 |
+| ref_clk | 223.31 | 100 |
+
+nextpnr reported no hold violation. The worst core path was the downstream
+queue's select (11.05 ns, 9.22 ns of it routing, 23 and 35 tiles on its two
+longest nets). The routed crossing check (`scripts/cdc_report.py` on the
+routed report) passed, with the trace FIFO's reset into its SDRAM-side
+synchronizer at 1.16 ns against 9.50 ns and both transmit PLL lock inputs
+listed as asynchronous status into a synchronizer. This tree is not a commit
+of main, so the flow switched to router1 (c76f74f) and the seeds were run
+again on the merged main (`runs/pnr-c76f74f.md`).
+
+The placement estimate was 22 % below the routed figure on this run, so the
+estimates in this record only rank placements.
