@@ -31,7 +31,6 @@ class WritePortProbe:
         self.a_head = top.down_queue_in_a.headers.head_valid
         self.b_inbox = top.down_queue_in_b.words.stored
         self.b_head = top.down_queue_in_b.words.head_valid
-        self.b_fifo = queue.peer.payload_fifo.count
         self.cycles = 0
         self.taken = 0
         self.wait = 0
@@ -57,7 +56,7 @@ class WritePortProbe:
             payload = int(self.b_state.value) == W_PAY
             depth = int(self.a_inbox.value) + int(self.a_head.value)
             self.deepest_inbox = max(self.deepest_inbox, depth)
-            words = int(self.b_inbox.value) + int(self.b_head.value) + int(self.b_fifo.value)
+            words = int(self.b_inbox.value) + int(self.b_head.value)
             self.deepest_peer_words = max(self.deepest_peer_words, words)
 
             # peer-to-peer payload phases
