@@ -32,20 +32,36 @@ def plant(path, old, new):
         handle.write(text.replace(old, new))
 
 
-def planted_owner():
-    """A copy of the RTL whose downstream queue takes a main-input header
-    while a peer-to-peer TLP owns the write port must fail the F2 test."""
-    rtl = os.path.join(top.BUILD, "f2_plant", "rtl")
+QUEUE = os.path.join("queue", "vsw_order_queue.v")
+INBOX = os.path.join("route", "vsw_route_inbox.v")
+TOP = os.path.join("top", "vsw_top.v")
+
+# The queue takes a main-input header while source B owns the write port.
+OWNER = [(QUEUE, "wire a_open   = !own_b && wa_state == W_IDLE", "wire a_open   = wa_state == W_IDLE")]
+
+# The peer-to-peer receiving FIFO holds 4 payload words and still grants 16.
+PEER_INBOX = [
+    (INBOX, "    parameter PAY_LOG2   = 4\n",
+     "    parameter PAY_LOG2   = 4,\n    parameter HELD_LOG2  = PAY_LOG2\n"),
+    (INBOX, ".DEPTH_LOG2(PAY_LOG2), .HEAD_W(0)) words (", ".DEPTH_LOG2(HELD_LOG2), .HEAD_W(0)) words ("),
+    (TOP, "vsw_route_inbox down_queue_in_b (", "vsw_route_inbox #(.HELD_LOG2(2)) down_queue_in_b ("),
+]
+
+
+def planted(name, edits):
+    """The F2 test on a copy of the RTL with a planted fault must fail."""
+    rtl = os.path.join(top.BUILD, f"f2_{name}", "rtl")
     shutil.rmtree(rtl, ignore_errors=True)
     shutil.copytree(os.path.join(top.ROOT, "rtl"), rtl)
-    plant(os.path.join(rtl, "queue", "vsw_order_queue.v"),
-          "wire a_open   = !own_b && wa_state == W_IDLE",
-          "wire a_open   = wa_state == W_IDLE")
+    for path, old, new in edits:
+        plant(os.path.join(rtl, path), old, new)
     total, failed = run(90, "f2_reads_behind_peer_write", rtl_root=rtl,
-                        name="review_f2_plant_90")
-    assert total == 1, "the planted build did not run"
-    assert failed == 1, "the F2 test passed with the write-port owner ignored"
+                        name=f"review_f2_{name}_90")
+    assert total == 1, f"the {name} build did not run"
+    assert failed == 1, f"the F2 test passed with the {name} fault planted"
 
 
 if top.LONG:
-    test_review_f2_planted_owner = planted_owner
+    @pytest.mark.parametrize("name", ["owner", "peer_inbox"])
+    def test_review_f2_planted(name):
+        planted(name, {"owner": OWNER, "peer_inbox": PEER_INBOX}[name])
