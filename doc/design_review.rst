@@ -161,8 +161,8 @@ Floorplan revision
      - The downstream queue drops ready while a 256-byte peer-to-peer write holds its write port. Behind a relayed ready, the read emitted in the next cycle finds the only skid entry full and is lost.
      - serious
      - A receiving buffer of 1 + 2\ *r* entries for *r* relays each way in front of the main input, and a peer-to-peer FIFO in front of the write port, which the two sources then share word by word.
-     - queue ``f2_reads_behind_peer_write`` with one and two relays (every TLP leaves, longest wait of a read header 5 cycles); the one-entry build loses 42 of 64 reads and is checked to fail. Not run at top level.
-     - passed at unit level; not run at top level
+     - queue ``f2_reads_behind_peer_write`` with one and two relays (every TLP leaves, longest wait of a read header 5 cycles); the one-entry build loses 42 of 64 reads and is checked to fail. Top-level ``f2_reads_behind_peer_write`` on 4b82668: 144 reads at 90 MHz (CI) and 512 at 75 MHz (long configuration), with 6 and 16 peer-to-peer writes, every TLP accounted for and every write seen at the queue input while reads arrived, longest wait of a read header 2 cycles. It fails on two planted faults (write-port owner ignored, peer FIFO smaller than its credits) and on a read kept from the checkers (``runs/toptb-f2.md``). The host link's 8 NP credits let the host send a read only every 83 ns, half the link rate, so the top-level reads do not reach full rate.
+     - passed at unit and top level; reads at full host-link rate not reached at top level
    * - F1
      - With the SoC link down a new UR finds a flush UR or a bridge configuration completion already on the host TX wire. One added forward cycle and the configuration completion put it at about 512 to 521 ns at grade 7.
      - serious
