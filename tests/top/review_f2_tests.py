@@ -247,9 +247,9 @@ async def f2_reads_behind_peer_write(dut):
 
 @cocotb.test()
 async def f2_checks_fail_on_bad_input(dut):
-    """The same rounds twice more on one bring-up. First the peer writes go
-    only after each round of reads has settled, so the overlap check must
-    fail. Then one read that reached the SoC pins is kept from the checkers,
+    """The rounds of the F2 test, twice on one bring-up. First the peer
+    writes go only after each round of reads has settled, so the overlap
+    check must fail. Then one read that reached the SoC pins is kept from the checkers,
     which must report it lost."""
     env = await bring_up(dut)
     try:
