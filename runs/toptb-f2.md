@@ -59,7 +59,9 @@ its own source B FIFO, so on the merged tree the peer-to-peer receiving FIFO
 | 4b82668 | 75 MHz | 512 | 16 of 16 | 128 | 1 cycle | 1 header | 14 words | 88.2 | 1,021.6 ns | passed | 3:08 |
 
 The wall times include the bring-up (about 330 us simulated) and not the
-Verilator build, which takes about three minutes on two cores.
+Verilator build, which takes about three minutes on two cores. The CI entry
+gave the same figures again on 7e0be11 (2:24), where `smoke` at 90 MHz
+(`test_top[90-tests0]`) also passed.
 
 Here is the summary line of the CI run on 4b82668:
 
