@@ -76,7 +76,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Unit testbenches | every unit's tests pass against the reference model or its own checker | `runs/*-tests.md`, `runs/*-tb.md` |
 | Reference model and its tests | 204 tests written from the hierarchy chapter pass, planted fault caught | `runs/refmodel-tests.md` |
 | Murphi models | link replay 2.85 M states in 48 s; queue select with the three-stage record loop 1.29 M states in 165 s at five TLPs; 8 planted faults caught | `runs/models.md` |
-| Route-map compile of a full table | 18,077 cycles against 18,750 (250 us at 75 MHz), also after the boundary work (f0fc521, F5) | `runs/route-boundary.md` |
+| Route-map compile of a full table | 18,156 cycles against 18,750 (250 us at 75 MHz) on 0a18f86, 18,077 before the search tree went to 14 root keys (f0fc521, F5) | `runs/route-size-timing.md`, `runs/route-boundary.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
 | Trace at the top level | one packet in CI at 90 and 75 MHz, every record matched to the model's TLPs and the capture-link control sequence checked; in `make trace-long` three packets with 709 staging-full drops and 1,110 records lost in an SDRAM-domain reset, each header's dropped count equal to the host's gap, no SDRAM timing violation (d6742ca, again on 9e2f58c) | `runs/toptb-trace.md` |
 | Registers and counters at the top level | every register read, every writable one read back, counters against the model and the injected link errors, one retrain after a clock stop (d346851, d6742ca) | `runs/toptb-regs.md` |
@@ -131,20 +131,22 @@ Timing and size:
   placement's, and no such placement finished its first router iteration
   within 9 to 32 minutes (`runs/floorplan-c73f2ef-g8.md`). A relay with
   several stages stays whole in one region.
-- Out of context the route unit reaches 107.1 and 94.4 MHz at speed 8 and 7
-  (f0fc521; limits: the upstream dispatch into the decision FIFO's head
-  register, and the compiler's walk step into the chain-position write
-  address), against 120 and 100 MHz. Only seed 1 or 2 was run per step. The
-  queues reach 100.1 to 109.2 MHz at speed 8 and 80.3 to 94.9 MHz at speed 7
-  on seeds 1 to 3 (1b7b21b). The downstream limit is the execute stage of the
-  record pipeline, the upstream limit the class credit check in the select,
-  which cannot leave that cycle without slowing one queue below the shortest
-  TLPs' rate at grade 7 (`runs/queue-timing-size.md`).
-- The link word clocks at speed 7 out of context reach 148.6 to 158.6 MHz
-  (host receive), 150.9 to 167.9 MHz (SoC receive) and 145.9 to 151.2 MHz
-  (transmit) against 160 MHz (5952b93). The transmit FIFO's block RAM
-  clock-to-out (5.05 ns) holds transmit, and a register behind it would add a
-  transmit cycle to the read and UR paths (`runs/link-word-clocks-g7.md`).
+- Out of context the route unit reaches 120.8 MHz at speed 8 and 96.7 MHz
+  at speed 7 (0a18f86, seed 1 only) against 100 MHz at speed 7. About six
+  paths sit within half a nanosecond of each other, mostly routing, and each
+  change moved the limit to another; the last is the sweep's row copies
+  (`runs/route-size-timing.md`). The queues reach 100.1 to 109.2 MHz at
+  speed 8 and 80.3 to 94.9 MHz at speed 7 on seeds 1 to 3 (1b7b21b). The
+  downstream limit is the execute stage of the record pipeline, the upstream
+  limit the class credit check in the select, which cannot leave that cycle
+  without slowing one queue below the shortest TLPs' rate at grade 7
+  (`runs/queue-timing-size.md`).
+- The link word clocks out of context meet 160 MHz at speed 7 on seed 2
+  (host transmit 169.3, receive 189.0; SoC transmit 162.6, receive
+  180.1 MHz) but not on seed 1, where SoC transmit reaches 155.3 MHz
+  (bd45b0a). Its remaining paths all run five LUT levels with 4.1 to 4.8 ns of
+  routing from the replay ring's output register through the output word
+  select (`runs/link-word-clocks-g7.md`).
 - The read path took its one allowed core cycle (the route to downstream
   queue boundary), so the idle read at 75 MHz is 467.0 to 476.0 ns. The UR path
   gained none. A further cycle on either path would leave little or no margin
@@ -153,10 +155,11 @@ Timing and size:
   only. No routed run confirms the SDRAM clock (93.6 MHz against 100 on
   c563d2e) or the crossing bound (12.63 ns against 9.50 ns on c563d2e) yet,
   and the routed crossing check has not run on the new PLL lock handling.
-- Several units are over their estimates: the route unit 19,572 LUT-sized
-  cells and 66 EBR (14,000 and 56) at f0fc521, the trace unit 5,916 LUT4
-  (4,500), and the queue pair 59 EBR against 40 (its 9,890 LUT-sized cells
-  at 1b7b21b are within the 10,000). The queues cannot give up EBR without a
+- Several units are over their estimates: the route unit 17,109 LUT-sized
+  cells and 75 EBR (14,000 and 56) at 0a18f86, down from 19,617 cells and
+  66 EBR at aabc25f, the trace unit 5,916 LUT4 (4,500), and the queue pair
+  59 EBR against 40 (its 9,890 LUT-sized cells at 1b7b21b are within the
+  10,000). The queues cannot give up EBR without a
   cut, so the 6 EBR for the request-rate policing must come from the regions
   beside them.
 - `make ooc` now gives each placement a time limit (`OOC_LIMIT`, 2,400 s) and
@@ -188,14 +191,17 @@ Function and verification:
 - While the SoC link is down, configuration completions and tracker URs wait
   until no host request has left the host RX FIFO for 24 core cycles, so a
   steady stream of host requests holds them back.
-- The boundary check lists 357 findings on 70 ports at 287f98f and 12263fa
+- The boundary check lists 359 findings on 72 ports at c76f74f
   (`flow/boundary_known.txt`). Most are on the word-clock chain from the PHY
   through the link layer to the parser inside one region, and on the
   formatters' and route unit's input headers, which are decoded within the
   cycle because the read and UR paths have no cycle to spare for an input
   register (`runs/west-boundaries.md`, `runs/route-boundary.md`,
-  `runs/link-resets-boundary.md`). The host arbiter still has 6 LUT levels
-  behind the formatter's registered readies.
+  `runs/link-resets-boundary.md`). The host arbiter still has 5 LUT levels
+  behind the formatter's registered readies. The size and timing work of
+  c76f74f added seven findings (the route unit's host header and SoC valid at
+  4 LUT levels, the SoC link's transmit ready and restart from its PHY, three
+  parser inputs) and removed four.
 - TLPs already in the downstream queue's receiving FIFO when the SoC link is
   declared down reach the queue after its flush, and leave after the link
   retrains. Before the credit boundary none could. Found by reasoning, not
@@ -208,10 +214,20 @@ Function and verification:
   24-header window that the host stops refreshing, the router sent 35
   completions (`cpl_credit_shared`, strict xfail).
 - The floorplan review's F2 case passes at unit level with one and two relays,
-  and its one-entry case is seen to fail (`runs/queues-boundaries.md`). It is
-  not run at the top level. With the receiving FIFOs in front of the queues,
-  the boundary check lists nothing on the queues' side at 09d60f5, but source
-  A's own paths from those FIFOs pass up to 7 LUT levels inside the unit.
+  and its one-entry case is seen to fail (`runs/queues-boundaries.md`). At
+  the top level (`test_review_f2`) every read and peer-to-peer write is
+  accounted for while 256-byte peer writes hold the queue's write port, but
+  the host sends reads only every 83 to 88 ns instead of at the link's
+  41.7 ns: the router grants the host 8 NP header credits, and for 56 to 58 %
+  of the time a read waited for credit. The full-rate pressure of F2 is
+  therefore reached only in the queue unit test (`runs/toptb-f2.md`).
+- The route engines' one-cycle early hold before a map write is not reached by
+  the unit tests. A copy without it passed the four `test_route` tests that ran
+  before it was stopped, so the margin rests on reasoning and the simulation
+  assertion that stops on an overrun write (`runs/route-size-timing.md`).
+- Upstream header-only TLPs now leave the upstream engine at most every
+  second cycle. This was checked against the link rate by arithmetic only,
+  not measured (`runs/route-size-timing.md`).
 - TLPs of one port from the two downstream sources are queued in the order
   their last words are written, so a short read from the host can pass a
   longer peer-to-peer write whose header came first. PCIe sets no order
