@@ -179,8 +179,8 @@ Floorplan revision
      - The main path needs 159 of the 208 EBR and the three lower EBR rows hold 156, so regions cut as thirds of the die leave the other units fewer EBR than they use and they scatter into the main regions.
      - moderate
      - Regions sized from the measured cells and EBR (at most about 80 % of LUTs, EBR as close to 85 % as the totals allow), the compiler with the bridge and the trace with the register bus kept in regions too, 3 EBR kept free beside each queue for the later policing.
-     - ``scripts/region_report.py`` on every ``FLOORPLAN=1`` placement (fails on a cell outside its region, seen failing on planted cases) and the placement picture by unit; regions at 77 to 79 % of their LUTs for the merged netlist (``runs/floorplan-c73f2ef-g8.md``, ``doc/spec/flow.rst``)
-     - region report passes on every region placement; no region placement has routed yet (timing closure, ``runs/pnr-287f98f.md``)
+     - ``scripts/region_report.py`` on every ``FLOORPLAN=1`` placement (fails on a cell outside its region, seen failing on planted cases) and the placement picture by unit; regions at 77 to 79 % of their LUTs for the merged netlist (``runs/floorplan-c73f2ef-g8.md``, ``doc/spec/flow.rst``). In the default flow every block RAM is locked inside its region and the report (``--anchored``) gives each region's use and the share of each unit's logic placed inside it, for every ``make pnr`` run (``runs/pnr-anchors.md``, ``runs/pnr-c76f74f.md``)
+     - passed for block RAM on every run, EBR kept free beside both queues; the logic is placed freely, because no placement with every cell in its region has routed (``runs/floorplan-c73f2ef-g8.md``)
    * - F5
      - The compile was listed as a path without a bound, but a full table must compile in 18,750 core cycles and its sort loop cannot take a relay without halving its rate.
      - moderate
