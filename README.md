@@ -66,8 +66,8 @@ Figures below name the commit and the run record in `runs/` they come from.
 |---|---|---|
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
 | Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, `reset_skew_late_sides`, `trace_short`, registers and the S1 hang scenario pass on the merged tree (364 tests on 47f5475); long: 128 DPs with 1,200 host requests and link faults on c563d2e, 512 DPs on 7539b61, every domain reset alone, link loss and drift, UR flood with the SoC link down, reset skew patterns, transmit copy resets, three-packet trace | `runs/toptb-integration.md`, `runs/toptb-resets.md`, `runs/toptb-linkloss.md`, `runs/toptb-trace.md`, `runs/toptb-review.md` |
-| Idle read pin to pin, at most 500 ns | 430.4 to 439.5 ns at 90 MHz, 467.0 to 476.0 ns at 75 MHz, 13 core cycles from parser to SoC TX FIFO (RTL of 287f98f) | `runs/latency-cycles-287f98f.md` |
-| UR pin to pin, at most 500 ns | SoC link down: 401.0 to 401.5 ns at 90 MHz, 425.2 to 442.1 ns at 75 MHz, 425.3 to 434.4 ns right behind a 256-byte write (287f98f); at most 438.5 ns with a flush UR ahead and 444.2 ns with a configuration completion ahead on the wire (1c6944c, F1) | `runs/latency-cycles-287f98f.md`, `runs/west-boundaries.md` |
+| Idle read pin to pin, at most 500 ns | 425.1 to 439.8 ns at 90 MHz, 467.0 to 484.9 ns at 75 MHz over 24 reads each, 13 core cycles from parser to SoC TX FIFO (RTL of c76f74f) | `runs/latency-cycles-c76f74f.md` |
+| UR pin to pin, at most 500 ns | SoC link down: 395.3 to 405.0 ns at 90 MHz, 427.8 to 438.9 ns at 75 MHz, 427.7 to 439.0 ns right behind a 256-byte write (c76f74f); at most 438.5 ns with a flush UR ahead and 444.2 ns with a configuration completion ahead on the wire (1c6944c, F1), and the same test passes on cf60d61 | `runs/latency-cycles-c76f74f.md`, `runs/west-boundaries.md` |
 | Each domain's reset alone in mid-traffic | host and SoC receive and transmit, SDRAM (PLL loss through the model), core PLL and board reset, each with the reset table's outcome, pass on dd2a303 | `runs/toptb-resets.md` |
 | UR with the SoC link declared down | 256 reads held at the loss, 16 behind the flush and a 512-read flood, worst 456.1 ns pin to pin at 90 MHz (dd2a303), and 470.7 ns at 75 MHz (b1c90f4) and 482.9 ns at 75 MHz on the merged 01937af, every UR counted | `runs/toptb-linkloss.md` |
 | Link loss and drift | clock and framing loss on each link and on both at 300 to 350 ppm both ways, each link retrains and resumes, all 16 lane windows match the skews (b1c90f4) | `runs/toptb-linkloss.md` |
@@ -82,27 +82,27 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Registers and counters at the top level | every register read, every writable one read back, counters against the model and the injected link errors, one retrain after a clock stop (d346851, d6742ca) | `runs/toptb-regs.md` |
 | Trace dropped count equals the index gap | every packet of every trace test | `runs/trace-planted-faults.md` |
 | Pin plan | 100 ports located with their I/O standards, checked against iodb.json | `runs/phy-pins-and-timing.md` |
-| Clock crossings (structural) | every crossing of the synthesized design synchronized or on the written allow list | `runs/cdc-top-structural.md` |
+| Clock crossings | every crossing of the synthesized design synchronized or on the written allow list; in the routed grade-8 runs of c76f74f every crossing is within its routed bound and both transmit PLL lock inputs are listed as asynchronous status into a synchronizer | `runs/cdc-top-structural.md`, `runs/pnr-c76f74f.md` |
 | Unit boundary rule checked | every signal between units from a flop and at most two LUT levels at the receiver: findings cut from 1,896 on 350 ports (c73f2ef) to 357 on 70 ports (287f98f) and 356 on 69 ports (1b7b21b); CI fails on any finding not in `flow/boundary_known.txt` | `doc/spec/boundaries.rst` |
-| Units timed alone at their aims (120 / 100 MHz core, 133 MHz SDRAM) | tracker 125.8 / 114.7, host TX arbiter 136.8 / 121.8, formatter 170.9 / 152.6, allocation port 279.5 / 229.2 MHz (85f828c); bridge 126.5 / 112.8 MHz (c5e70a9); trace core 128.4 / 114.3, trace SDRAM side 167.7 / 143.0, register unit 137.1 / 117.6 MHz (eb0acd0); parser 177.7 to 188.0 MHz at speed 7 against 160 (5952b93) | `runs/west-boundaries.md`, `runs/config-boundary.md`, `runs/trace-ooc.md`, `runs/regs-ooc.md`, `runs/link-word-clocks-g7.md` |
-| SDRAM reset and trace FIFO reset crossing | `sdram_rst` reaches 2 flops instead of 261, pin registers without reset; the trace FIFO reset crossing is one flop into its synchronizer, 1.11 ns routed out of context against 9.50 ns (eb0acd0) | `runs/trace-sdram-reset.md` |
+| Units timed alone at their aims (120 / 100 MHz core, 160 MHz word clocks, 133 MHz SDRAM) | `make ooc` on c76f74f, seed 1: tracker 122.3 / 115.0, host TX arbiter 125.7 / 121.4, formatter 170.9 / 152.6, allocation port 266.0 / 233.0, bridge 125.4 / 106.9, register unit 153.1 / 130.3, trace core 141.5 / 118.8 and SDRAM side 161.0 / 139.1 MHz; host link 188.6 / 167.2 transmit and 225.1 / 177.9 receive, SoC link receive 212.6 / 186.1, parser word clock 222.7 / 176.3 MHz; the SoC link meets 160 MHz at speed 7 on seed 2 of bd45b0a (transmit 162.6) | `runs/ooc-c76f74f.md`, `runs/link-word-clocks-g7.md` |
+| SDRAM reset and trace FIFO reset crossing | `sdram_rst` reaches 2 flops instead of 261, pin registers without reset (eb0acd0); routed at grade 8 on c76f74f the SDRAM clock reaches 156.7 to 157.1 MHz against 100 and the trace FIFO reset crossing is within its 9.50 ns bound (1.16 ns on the trial merge of `runs/pnr-anchors.md`) | `runs/trace-sdram-reset.md`, `runs/pnr-c76f74f.md` |
 | Per-region core resets and per-copy transmit resets (F4) | region synchronizers released a cycle apart both ways, each transmit copy reset alone, at the top level | `runs/link-resets-boundary.md` |
 | Four-state run after reset | no unknown pin or handshake from the end of reset through link-up (175 us), planted unreset flop caught (ff38e03) | `runs/fourstate.md` |
-| Peer-to-peer FIFO and the relayed-ready case (F2) | every TLP accounted for with one and two relays, one-entry skid seen to fail (unit level) | `runs/queues-boundaries.md` |
-| Region sizing, report and picture (F3) | five regions at 77 to 79 % of their LUTs, EBR for the policing kept free, region report fails on a cell outside its region | `runs/floorplan-c73f2ef-g8.md` |
+| Peer-to-peer FIFO and the relayed-ready case (F2) | every TLP accounted for with one and two relays, one-entry skid seen to fail (unit level); at the top level every read and peer write accounted for while 256-byte peer writes hold the queue's write port, overlap shown by a probe, planted faults caught, but the reads arrive at half the link rate (known issues) | `runs/queues-boundaries.md`, `runs/toptb-f2.md` |
+| Region sizing, report and picture (F3) | five regions at 77 to 79 % of their LUTs; every block RAM locked inside its region in the default flow, each region's use and each unit's share inside it reported for every run, 13 and 12 EBR free in West and East for the policing; placement picture by unit | `runs/pnr-c76f74f.md`, `runs/pnr-c76f74f-g8-s1-placement.png`, `runs/floorplan-c73f2ef-g8.md` |
 | Side channel at 120 MB/s | 120.00 MB/s on the side lanes (119.07 MB/s of trace data) at 90 and 75 MHz with the 1,024-entry side ring (12263fa); 93.8 MB/s before | `runs/toptb-rates.md` |
 | Line coverage under the top-level tests, aim 90 % | 94.3 % of 5,375 lines, lowest the bridge configuration at 81.1 % (fcd0851, RTL of 287f98f) | `runs/toptb-coverage.md` |
-| CI | dry run of `bash .ci/run` in a clean clone with an empty HOME on d1a2073: lint, 369 tests passed with 4 skipped (`make rates`) and 2 listed misses, synthesis, boundary and crossing checks, packing, constraints, 5 of 5 planted faults caught, 21 min 57 s |  |
+| CI | dry run of `bash .ci/run` in a clean clone with an empty HOME on 85928a5: lint, 377 tests passed with 4 skipped (`make rates`) and 2 listed misses, synthesis, boundary and crossing checks, packing, constraints, 5 of 5 planted faults caught, 25 min 58 s while six place-and-route runs shared the machine (21 min 57 s alone on d1a2073); later commits change only documents and run records |  |
 | Planted faults in CI | 5 of 5 caught (3 RTL, 1 constraint, 1 flow setting) | `tests/mutants.csv` |
 
 ### Open
 
 | Item | Figure | Record |
 |---|---|---|
-| Grade 8 timing closure, every clock and hold on two of four seeds | not met. Last routed run c563d2e: core 43.1 MHz against 90, receive word clocks 116.9 and 109.3 MHz against 120, SDRAM 93.6 against 100. The four seeds of 287f98f placed (core estimate 54.4 to 60.5 MHz) but routing diverged after its lowest overuse of 7,290 to 23,216 wires (iterations 8 to 14, against 252 at iteration 18 for the c563d2e seed that routed) and was stopped, so there is no routed figure | `runs/pnr-287f98f.md`, `runs/pnr-full.md` |
-| Grade 7 routed figures | none: seeds 1 and 2 of 287f98f placed (core estimate 41.8 and 40.1 MHz against 75), and routing diverged after 11,523 and 18,350 overused wires and was stopped | `runs/pnr-287f98f.md` |
-| Floorplanned placement | regions are enforced by `make pnr FLOORPLAN=1`, but no region placement has routed; the settled placement has 2.1 times the free wirelength and is not refined, so the default flow routes the free placement | `runs/floorplan-c73f2ef-g8.md` |
-| Units timed alone | route unit 107.1 / 94.4 MHz (f0fc521), queues 100.1 to 109.2 / 80.3 to 94.9 MHz (1b7b21b, three seeds) against 120 / 100; link transmit 145.9 to 151.2 MHz and link receive 148.6 to 167.9 MHz at speed 7 against 160 (5952b93) | `runs/route-boundary.md`, `runs/queue-timing-size.md`, `runs/link-word-clocks-g7.md` |
+| Grade 8 timing closure, every clock and hold on two of four seeds | not met. On c76f74f seeds 1, 3 and 4 routed with every clock but the core met and no hold violation, bitstream packed, routed crossing check clean: core 85.0, 88.2 and 85.1 MHz against 90 (worst paths the upstream engine's dispatch and the upstream queue's execute stage, four fifths routing). Seed 2 was not finished when its machine stopped. A trial merge of the same work routed at 90.49 MHz with every clock met (`runs/pnr-anchors.md`), so the core sits within a few percent of 90 MHz and the seed decides | `runs/pnr-c76f74f.md`, `runs/pnr-anchors.md` |
+| Grade 7 routed figures | none yet: the four seeds of c76f74f had 20,266 to 46,516 overused arcs left when their machine stopped | `runs/pnr-c76f74f.md` |
+| Floorplanned placement | the default flow locks every block RAM and reset synchronizer in its region and places the logic freely; `make pnr FLOORPLAN=1` still moves every cell into its region, but no such placement has routed (2.1 times the free wirelength, not refined) | `runs/pnr-anchors.md`, `runs/floorplan-c73f2ef-g8.md` |
+| Units timed alone | `make ooc` on c76f74f, seed 1: route unit 110.2 / 93.5 MHz, downstream queue 104.0 / 91.0, upstream queue 109.2 / 91.5 against 120 / 100; SoC link transmit 155.3 MHz and PHY receive 145.2 and 156.3 MHz at speed 7 against 160 (every other line meets its aim) | `runs/ooc-c76f74f.md`, `runs/route-size-timing.md`, `runs/queue-timing-size.md`, `runs/link-word-clocks-g7.md` |
 | Capture at the cap beside readout, netlist smoke test | see the known issues | |
 
 ## Known issues
@@ -110,27 +110,27 @@ Figures below name the commit and the run record in `runs/` they come from.
 Each item is open, with its reason. Figures name their run record.
 
 Timing and size:
-- Timing does not close at either grade. The last routed run with figures
-  (c563d2e, grade 8) reached 43.1 MHz on the core clock against 90 MHz, its
-  worst path a ready/valid chain through the host TX formatter, host arbiter,
-  tracker UR FIFO and upstream queue select. Every ready on that chain is now
-  a flop, and the unit boundary rule holds on all but 70 ports. The placement
-  estimate of 287f98f rose to 54 to 60 MHz at grade 8, but the design is now
-  78 % full (65,460 LUT-sized cells, 42,171 flip-flops) and none of its six
-  placements routed: at iteration 10 the best had four times the overuse of
-  the one c563d2e seed that routed (`runs/pnr-287f98f.md`). The boundary
-  buffers and relays cost about 4,300 cells and 4,200 flip-flops, and some
-  carry a full NH through a two-entry buffer where a register and a credit
-  would do.
-- No floorplanned placement has routed. `make pnr FLOORPLAN=1` places the
-  design freely, moves every cell outside its region next to its neighbours
-  inside it, and routes that. nextpnr's static placer kept the regions but did
-  not finish legalising the full design in 80 minutes, HeAP did not finish its
-  first iteration in 20 minutes, and the annealing refinement made no progress,
-  so the settled placement is not refined. Its wirelength is 2.1 times the free
-  placement's, and no such placement finished its first router iteration
-  within 9 to 32 minutes (`runs/floorplan-c73f2ef-g8.md`). A relay with
-  several stages stays whole in one region.
+- Timing does not close at either grade on the final tree. At grade 8 on
+  c76f74f the core clock routed at 85.0, 88.2 and 85.1 MHz on seeds 1, 3 and 4
+  against 90 MHz, every other clock and hold met. The worst paths are inside
+  the upstream engine's dispatch (9 LUT levels from the decision FIFO's pop to
+  the credit-return load) and the upstream queue's execute stage (9 levels),
+  with four fifths of each path in routing and nets of 20 to 48 tiles, because
+  the logic is placed freely around the anchored block RAMs. The upstream
+  engine's path has no latency bound and can take a register. The placement
+  estimates run about a fifth below the routed figures, so only a routed run
+  tells (`runs/pnr-c76f74f.md`).
+- Routing now uses router1, which took 51 to 86 minutes per seed with eight
+  runs sharing the machine. router2 stalled at a few thousand overused wires on
+  every placement of this design (`runs/pnr-anchors.md`).
+- No floorplanned placement has routed. The default flow locks the block
+  RAMs and reset synchronizers in their regions and leaves the logic free, so
+  58 % to 92 % of the main units' logic lands in its region and the register
+  bus none of it. `make pnr FLOORPLAN=1` moves every cell into its region
+  after a free placement, but nextpnr's placers do not finish with every cell
+  constrained, the settled placement is not refined, and it has 2.1 times the
+  free wirelength (`runs/floorplan-c73f2ef-g8.md`). A relay with several
+  stages stays whole in one region.
 - Out of context the route unit reaches 120.8 MHz at speed 8 and 96.7 MHz
   at speed 7 (0a18f86, seed 1 only) against 100 MHz at speed 7. About six
   paths sit within half a nanosecond of each other, mostly routing, and each
@@ -151,10 +151,6 @@ Timing and size:
   queue boundary), so the idle read at 75 MHz is 467.0 to 476.0 ns. The UR path
   gained none. A further cycle on either path would leave little or no margin
   at grade 7.
-- The SDRAM reset and trace FIFO crossing fixes are measured out of context
-  only. No routed run confirms the SDRAM clock (93.6 MHz against 100 on
-  c563d2e) or the crossing bound (12.63 ns against 9.50 ns on c563d2e) yet,
-  and the routed crossing check has not run on the new PLL lock handling.
 - Several units are over their estimates: the route unit 17,109 LUT-sized
   cells and 75 EBR (14,000 and 56) at 0a18f86, down from 19,617 cells and
   66 EBR at aabc25f, the trace unit 5,916 LUT4 (4,500), and the queue pair
@@ -162,12 +158,13 @@ Timing and size:
   10,000). The queues cannot give up EBR without a
   cut, so the 6 EBR for the request-rate policing must come from the regions
   beside them.
-- `make ooc` now gives each placement a time limit (`OOC_LIMIT`, 2,400 s) and
+- `make ooc` gives each placement a time limit (`OOC_LIMIT`, 2,400 s) and
   fails a unit whose placement hits it. The static placer stops making
   progress on the downstream queue (RAM overlap fixed at 26.7 %) on some
   runs, at either speed and seed (2 of 6 on aabc25f, none of 6 on 1b7b21b), so
-  that line can fail `make ooc` (`runs/queue-timing-size.md`). `make ooc` has
-  not been rerun on the final tree.
+  that line can fail `make ooc` (`runs/queue-timing-size.md`). On c76f74f
+  every line finished (`runs/ooc-c76f74f.md`). Only seed 1 runs, and single
+  runs of near-identical logic have moved by up to 15 %.
 - Hold is what nextpnr-ecp5 reports; it prints a count of hold violations
   only when there are any.
 
