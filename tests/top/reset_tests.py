@@ -195,7 +195,7 @@ async def full_reset(env, name, action):
     released = {}
 
     async def at_release():
-        await FallingEdge(env.dut.dut.core_rst)
+        await FallingEdge(env.dut.dut.core_rst_centre)
         released['us'] = round(get_sim_time('ns') / 1000, 2)
         env.host.on_completion = None
         env.soc.on_arrival = None
