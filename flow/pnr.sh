@@ -89,15 +89,25 @@ if [ "$status" -eq 0 ]; then
     status=$?
 fi
 
-# routing
+# routing, with the routed arcs dumped for the list of longest core paths
 if [ "$status" -eq 0 ]; then
+    VSW_ARCS_OUT="$out/routed_arcs.json" \
     nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" --no-pack --no-place \
         --json "$out/route.json" \
         --lpf constraints/vsw_pins.lpf --lpf "$out/route.lpf" \
+        --post-route flow/arc_dump.py \
         --report "$out/report.json" --detailed-timing-report \
         --textcfg "$out/vsw_top.config" \
         --log "$out/nextpnr.log"
     status=$?
+fi
+
+# the twenty longest core paths with their routed net delays; a routed run
+# without them fails
+if [ -f "$out/vsw_top.config" ]; then
+    python3 scripts/placed_paths.py "$out/routed_arcs.json" '$glbnet$core_clk' --paths 20 \
+        > "$out/routed_paths.txt" || status=1
+    rm -f "$out/routed_arcs.json"
 fi
 echo "$status" > "$out/exit_status"
 echo $(( $(date +%s) - start )) > "$out/seconds"

@@ -4,7 +4,10 @@
 nextpnr reports paths only after routing, and a design that does not route
 gives none, so this walks the placed netlist with the placer's predicted net
 delays and fixed cell delays for speed 8. The figures are estimates to find
-which unit a long path crosses, not timing results.
+which unit a long path crosses, not timing results. flow/pnr.sh also dumps the
+arcs after routing, where each net delay is the routed one; the cell delays
+stay the fixed speed-8 figures, so the list ranks paths and nextpnr's report
+stays the timing result.
 
 usage: placed_paths.py ARCS_JSON CLOCK_NET [--paths N]
 """

@@ -834,6 +834,7 @@ module vsw_order_queue #(
 
     // execute
     reg  [REC_W-1:0]  rec_in;
+    wire [REC_W-1:0]  rec_store;
     reg  [CELL_W+SIZE_W+TAG_W-1:0] node_in;
 
     assign fcq_pop = fc_slot ? fop == OP_CREDIT : fcq_valid;
@@ -853,17 +854,18 @@ module vsw_order_queue #(
     end
 
     // The execute stage works only from registers. A record that the fetch
-    // stage's port has pending is forwarded, newest first: the execute
-    // stage's own result of the cycle before (x_same, taken at the execute
-    // stage's input so that the result goes straight into a register), the
-    // delayed write, and the write that landed at the edge of the read. For
-    // the node the write to forward is an append to the queue that the fetch
-    // stage charges, which then has exactly one entry.
+    // stage's port has pending is forwarded into the execute stage's input
+    // register, newest first: the execute stage's own result of this cycle
+    // (same_port, decided from flops long before the result, so the result
+    // passes one LUT into the register beside it), the delayed write, and the
+    // write that landed at the edge of the read. The execute stage then starts
+    // from its input register with no select and no wide-fanout net in front.
+    // For the node the write to forward is an append to the queue that the
+    // fetch stage charges, which then has exactly one entry.
     wire same_port = fop != OP_NONE && op != OP_NONE && fop_port == op_port;
     wire rec_w_hit = rec_w_we && rec_w_wa == fop_port;
     wire rec_fwd   = rec_fwd_we && rec_fwd_wa == fop_port;
-    reg  x_same;
-    wire [REC_W-1:0]  rec_cur = x_same ? rec_w_wd : rec_in;
+    wire [REC_W-1:0]  rec_cur = rec_in;
     wire [FULL_W-1:0] rec_x;
     generate
         if (UPSTREAM) begin : record_narrow
@@ -880,7 +882,9 @@ module vsw_order_queue #(
                     x_count == {{CNT_W-1{1'b0}}, 1'b1};
 
     always @(posedge clk) begin
-        if (rec_w_hit)
+        if (same_port)
+            rec_in <= init ? {REC_W{1'b0}} : rec_store;
+        else if (rec_w_hit)
             rec_in <= rec_w_wd;
         else if (rec_fwd)
             rec_in <= rec_fwd_d;
@@ -921,7 +925,6 @@ module vsw_order_queue #(
             f_direct   <= 1'b0;
             op         <= OP_NONE;
             fc_busy    <= 1'b0;
-            x_same     <= 1'b0;
             rec_w_we   <= 1'b0;
             rec_fwd_we <= 1'b0;
             node_fwd   <= 1'b0;
@@ -930,7 +933,6 @@ module vsw_order_queue #(
             f_direct   <= arr_direct;
             op         <= fop;
             fc_busy    <= next_op == OP_CREDIT;
-            x_same     <= same_port;
             rec_w_we   <= op != OP_NONE || init;
             rec_fwd_we <= rec_w_we;
             node_fwd   <= node_we && node_wa == sel_cell;
@@ -942,7 +944,6 @@ module vsw_order_queue #(
     // Execute stage
 
     reg  [FULL_W-1:0] rec_new;
-    wire [REC_W-1:0]  rec_store;
     reg  [2:0]        push_v;
     reg  [3*L_W-1:0]  push_d;
     reg               bypass;

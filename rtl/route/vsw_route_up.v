@@ -286,29 +286,43 @@ module vsw_route_up #(
         end
     end
 
+    // The kind of dispatch travels one-hot, with the outcome of a completion
+    // by its ID route beside it, so the dispatch picks its queue from flops.
+    wire [8:0]  d_flags = {d_kind == A_HOST, d_kind == A_PEER, d_kind == A_URSOC,
+                           d_kind == A_UR, d_kind == A_CPL, d_kind == A_INTX,
+                           d_kind == A_PEER && tclass == `VSW_CLASS_NP,
+                           id_action == A_HOST, id_action == A_PEER};
+
     // decision FIFO
-    localparam DW = 3 + 9 + 3 + 16 + 2 + 1 + 8 + 1 + 9 + 2 + 9;
+    localparam DW = 9 + 9 + 16 + 2 + 1 + 8 + 1 + 9 + 2 + 9;
     wire [DW-1:0] q_head;
     wire          q_empty;
     wire          q_valid;
 
     vsw_route_head_fifo #(.WIDTH(DW), .DEPTH_LOG2(3)) decision_fifo (
         .clk(clk), .rst(rst), .push(dec_valid),
-        .push_data({d_kind, d_port, id_action, dp_id, pt_swz, pt_ok,
+        .push_data({d_flags, d_port, dp_id, pt_swz, pt_ok,
                     dec_top_pri, dec_pay, src, tclass, dcred}),
         .head_valid(q_valid), .head(q_head), .pop(q_pop));
 
     assign q_empty = !q_valid;
 
-    wire [2:0]   h_kind   = q_head[DW-1 -: 3];
-    wire [8:0]   h_port   = q_head[DW-4 -: 9];
-    wire [2:0]   h_id     = q_head[DW-13 -: 3];
-    wire [15:0]  h_dp_id  = q_head[DW-16 -: 16];
-    wire [1:0]   h_swz    = q_head[DW-32 -: 2];
-    wire         h_ok     = q_head[DW-34];
-    wire [7:0]   top_pri  = q_head[DW-35 -: 8];
-    wire         h_pay    = q_head[DW-43];
-    wire [8:0]   h_src    = q_head[DW-44 -: 9];
+    wire         k_host   = q_head[DW-1];
+    wire         k_peer   = q_head[DW-2];
+    wire         k_ursoc  = q_head[DW-3];
+    wire         k_ur     = q_head[DW-4];
+    wire         k_cpl    = q_head[DW-5];
+    wire         k_intx   = q_head[DW-6];
+    wire         k_peer_np = q_head[DW-7];
+    wire         id_host  = q_head[DW-8];
+    wire         id_peer  = q_head[DW-9];
+    wire [8:0]   h_port   = q_head[DW-10 -: 9];
+    wire [15:0]  h_dp_id  = q_head[DW-19 -: 16];
+    wire [1:0]   h_swz    = q_head[DW-35 -: 2];
+    wire         h_ok     = q_head[DW-37];
+    wire [7:0]   top_pri  = q_head[DW-38 -: 8];
+    wire         h_pay    = q_head[DW-46];
+    wire [8:0]   h_src    = q_head[DW-47 -: 9];
     wire [1:0]   h_tclass = q_head[10:9];
     wire [8:0]   h_dcred  = q_head[8:0];
 
@@ -337,7 +351,6 @@ module vsw_route_up #(
     reg  [9:0]  host_count [0:3];
     reg  [1:0]  intx_step;
     reg  [3:0]  port_old;
-    wire        intx_read = intx_step == 2'd2;
     reg  [3:0]  port_new;
     reg         wire_moved;
     reg         host_moves;
@@ -355,7 +368,10 @@ module vsw_route_up #(
     // completion match
     reg  [1:0] cm_state;        // 0 idle, 1 asked, 2 answered
     reg        cm_hit;
-    wire [2:0] cpl_kind = cm_hit ? h_id : A_DROP;
+    // answered, and where the completion goes; cleared as the head leaves
+    reg        cm_done;
+    reg        cpl_host;
+    reg        cpl_peer;
 
     // queue credits
     wire uq_hdr_avail, uq_pay_avail, pq_hdr_avail, pq_pay_avail;
@@ -387,22 +403,27 @@ module vsw_route_up #(
         .out_valid(pw_valid), .out_data(pw_word), .out_ready(pay_move));
 
     // effective dispatch
+    // The head's destination is an OR of flops: its kind, a completion's
+    // answered route and an INTx message's worked-out change, each of the
+    // last two cleared as the head leaves. A completion waits for its answer
+    // and an INTx message for its last step.
     reg        in_payload;
+    reg        intx_read;
     // the wire state is cleared after reset before the first TLP leaves
     reg  [9:0] clear_index;
     wire       clearing  = !clear_index[9];
-    wire       head_live = !q_empty && !q_pop && !in_payload && !clearing &&
-                           (h_kind != A_INTX || intx_read);
+    wire       head_at   = !q_empty && !q_pop && !in_payload && !clearing;
+    wire       head_wait = (k_intx && !intx_read) || (k_cpl && !cm_done);
+    wire       head_live = head_at && !head_wait;
 
-    wire [2:0] eff_kind = h_kind == A_CPL ? (cm_state == 2'd2 ? cpl_kind : A_CPL) :
-                          h_kind == A_INTX ? (host_moves ? A_HOST : A_DROP) : h_kind;
-    wire       to_host  = eff_kind == A_HOST;
-    wire       to_peer  = eff_kind == A_PEER;
-    wire       ur_soc   = eff_kind == A_URSOC;
-    wire       need_np  = to_peer && h_tclass == `VSW_CLASS_NP;
+    wire       to_host  = k_host || cpl_host || host_moves;
+    wire       to_peer  = k_peer || cpl_peer;
+    wire       ur_soc   = k_ursoc;
+    wire       need_np  = k_peer_np;
+    wire       to_drop  = !to_host && !to_peer && !ur_soc && !k_ur;
 
     // one tracker match outstanding, offered from a flop
-    wire       cm_go    = head_live && h_kind == A_CPL && cm_state == 2'd0;
+    wire       cm_go    = head_at && k_cpl && cm_state == 2'd0;
 
     // The tracker turns to us on alloc_want. alloc_valid waits for a peer
     // credit, so the entry and the enqueue happen in the same cycle.
@@ -410,16 +431,17 @@ module vsw_route_up #(
     assign alloc_valid = alloc_want && pq_hdr_avail;
     assign alloc_nh    = h_nh[127:0];
 
+    wire peer_ok = pq_hdr_avail && (!need_np || alloc_ready);
     assign host_go = head_live && to_host && uq_hdr_avail;
-    assign peer_go = head_live && (ur_soc || to_peer) && pq_hdr_avail && (!need_np || alloc_ready);
+    assign peer_go = head_live && (ur_soc || to_peer) && peer_ok;
 
-    wire [151:0] host_nh = h_kind == A_INTX ? msg_nh : h_nh;
+    wire [151:0] host_nh = k_intx ? msg_nh : h_nh;
     wire [151:0] peer_nh = ur_soc ? ur_nh :
                            need_np ? {h_nh[151:149], alloc_gen, alloc_index, h_port, h_nh[127:0]} :
                            {h_nh[151:137], h_port, h_nh[127:0]};
 
-    wire fire = head_live && eff_kind != A_CPL &&
-                (to_host ? host_go : (to_peer || ur_soc) ? peer_go : 1'b1);
+    wire fire = head_live &&
+                (to_host ? uq_hdr_avail : (to_peer || ur_soc) ? peer_ok : 1'b1);
 
     wire pay_ok   = pay_to == 2'd1 ? uq_pay_avail : pay_to == 2'd2 ? pq_pay_avail : 1'b1;
     assign pay_move = in_payload && pw_valid && pay_ok;
@@ -487,6 +509,10 @@ module vsw_route_up #(
             pay_to      <= 2'd0;
             cm_state    <= 2'd0;
             cm_hit      <= 1'b0;
+            cm_done     <= 1'b0;
+            cpl_host    <= 1'b0;
+            cpl_peer    <= 1'b0;
+            intx_read   <= 1'b0;
             held_class  <= 2'd0;
             held_dcred  <= 9'd0;
             held_credit <= 1'b0;
@@ -515,13 +541,13 @@ module vsw_route_up #(
                 clear_index <= clear_index + 10'd1;
 
             // first cycles of an INTx message at the head
-            if (!q_empty && !q_pop && !in_payload && !clearing && h_kind == A_INTX &&
-                intx_step == 2'd0) begin
+            if (head_at && k_intx && intx_step == 2'd0) begin
                 intx_step <= 2'd1;
                 port_old  <= wires[h_src];
             end
             if (intx_step == 2'd1) begin
                 intx_step  <= 2'd2;
+                intx_read  <= 1'b1;
                 wire_write <= h_ok;
                 wire_port  <= h_src;
                 port_new   <= wires_next;
@@ -529,8 +555,11 @@ module vsw_route_up #(
                 host_moves <= h_ok && wires_next != port_wires &&
                               (asserting ? host_cnt == 10'd0 : host_cnt == 10'd1);
             end
-            if (fire)
-                intx_step <= 2'd0;
+            if (fire) begin
+                intx_step  <= 2'd0;
+                intx_read  <= 1'b0;
+                host_moves <= 1'b0;
+            end
 
             // tracker answers in order, one request outstanding here
             if (cm_go) begin
@@ -542,11 +571,18 @@ module vsw_route_up #(
             if (cm_state == 2'd1 && cm_rsp_valid) begin
                 cm_state <= 2'd2;
                 cm_hit   <= cm_rsp_hit;
+                cm_done  <= 1'b1;
+                cpl_host <= cm_rsp_hit && id_host;
+                cpl_peer <= cm_rsp_hit && id_peer;
             end
-            if (fire)
+            if (fire) begin
                 cm_state <= 2'd0;
+                cm_done  <= 1'b0;
+                cpl_host <= 1'b0;
+                cpl_peer <= 1'b0;
+            end
 
-            if (fire && h_kind == A_INTX && wire_moved) begin
+            if (fire && k_intx && wire_moved) begin
                 host_count[host_wire] <= asserting ? host_cnt + 10'd1 : host_cnt - 10'd1;
             end
 
@@ -578,13 +614,13 @@ module vsw_route_up #(
             tr_nh       <= to_host ? host_nh : (to_peer || ur_soc) ? peer_nh : h_nh;
             tr_port     <= to_peer ? h_port : h_src;
             tr_decision <= to_host ? `VSW_RD_HOST : to_peer ? `VSW_RD_PEER :
-                           (ur_soc || eff_kind == A_UR) ? `VSW_RD_UR : `VSW_RD_DROP;
+                           (ur_soc || k_ur) ? `VSW_RD_UR : `VSW_RD_DROP;
 
-            event_pulse <= {fire && h_kind == A_INTX && to_host,
-                            fire && h_kind == A_CPL && !cm_hit,
+            event_pulse <= {fire && k_intx && to_host,
+                            fire && k_cpl && !cm_hit,
                             fire && h_nh[`VSW_NH_MALFORMED],
-                            fire && (eff_kind == A_DROP),
-                            fire && (ur_soc || eff_kind == A_UR),
+                            fire && to_drop,
+                            fire && (ur_soc || k_ur),
                             fire && to_peer,
                             fire && to_host,
                             fire};

@@ -128,7 +128,9 @@ module vsw_host_tx_arb #(
     wire                      local_take;
     wire                      local_write = du_valid && du_ready;
     wire [LOCAL_DEPTH_LOG2:0] local_count = local_wr - local_rd;
-    wire                      local_empty = local_wr == local_rd;
+    // emptiness is a flop of its own, so the frame selection starts from it
+    reg                       local_empty;
+    wire                      local_one   = local_count == {{LOCAL_DEPTH_LOG2{1'b0}}, 1'b1};
     wire [LOCAL_BITS-1:0]     local_head  = local_store[local_rd[LOCAL_DEPTH_LOG2-1:0]];
 
     always @(posedge clk)
@@ -141,12 +143,16 @@ module vsw_host_tx_arb #(
             local_wr <= {(LOCAL_DEPTH_LOG2 + 1){1'b0}};
             local_rd <= {(LOCAL_DEPTH_LOG2 + 1){1'b0}};
             du_ready <= 1'b0;
+            local_empty <= 1'b1;
         end else begin
             if (local_write)
                 local_wr <= local_wr + 1'b1;
             if (local_take)
                 local_rd <= local_rd + 1'b1;
             du_ready <= local_count < LOCAL_ROOM;
+            // empty after this cycle: nothing written, and nothing left or the
+            // last entry taken
+            local_empty <= !local_write && (local_empty || (local_one && local_take));
         end
 
     // input buffers

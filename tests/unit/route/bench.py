@@ -268,7 +268,7 @@ class RouteBench:
             engine = getattr(core, side)
             state[side] = {name: int(getattr(engine, name).value) for name in
                            ('pending', 'q_empty', 'in_payload')}
-        state['up_kind'] = int(core.up.h_kind.value)
+        state['up_wait'] = int(core.up.head_wait.value)
         state['up_cm'] = int(core.up.cm_state.value)
         state['down_action'] = int(core.down.h_action.value)
         raise AssertionError(f'traffic did not drain: {state}')
