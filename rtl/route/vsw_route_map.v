@@ -225,8 +225,33 @@ module vsw_route_map (
     end
 
     // pipelines
+    // The compiler sits far from the walkers, so which bank has a lookup in
+    // flight reaches it from a register. It reads the bank that has been
+    // inactive since the last flip, into which no lookup enters, so its busy
+    // bit only falls and a cycle-old low bit is still true.
     wire [1:0] dn_busy, up_busy;
-    assign bank_busy = dn_busy | up_busy;
+    wire [1:0] busy_now = dn_busy | up_busy;
+    reg  [1:0] busy_q;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            busy_q <= 2'b11;
+        else
+            busy_q <= busy_now;
+
+    assign bank_busy = busy_q;
+
+`ifdef VSW_ASSERT
+    // once the bank has stayed inactive for a cycle, a free register bit
+    // means a free bank
+    reg bank_was;
+
+    always @(posedge clk) begin
+        bank_was <= active_bank;
+        if (!rst && bank_was == active_bank && !busy_q[~active_bank] && busy_now[~active_bank])
+            $fatal(1, "vsw_route_map: registered bank busy low while the inactive bank has a lookup");
+    end
+`endif
 
     /* verilator lint_off PINCONNECTEMPTY */
     vsw_route_walk #(.L1_CODE(L1_CODE)) down_walk (
