@@ -266,29 +266,39 @@ module vsw_route_down #(
 
     wire [15:0] d_cplid = (is_cfg0 || is_cfg1) ? req_bdf : top_id;
 
+    // The decision also travels as flags of its own, so the dispatch picks
+    // its output from stored bits and the label flags only.
+    wire d_soc   = d_action == `VSW_RD_SOC;
+    wire d_ur_go = d_action == `VSW_RD_UR && d_ur_np;
+    wire d_local = d_action == `VSW_RD_LOCAL;
+    wire d_np    = d_class == `VSW_CLASS_NP;
+
     // decision FIFO
-    localparam DW = 3 + 9 + 2 + 10 + 16 + 1 + 1 + 1 + 1 + 1 + 2 + 9 + 11;
+    localparam DW = 4 + 3 + 9 + 2 + 10 + 16 + 1 + 1 + 1 + 1 + 2 + 9 + 11;
     wire [DW-1:0] q_head;
     wire          q_empty;
     wire          q_valid;
 
     vsw_route_head_fifo #(.WIDTH(DW), .DEPTH_LOG2(3)) decision_fifo (
         .clk(clk), .rst(rst), .push(lk_pick_valid && ctx_valid),
-        .push_data({d_action, d_port, d_class, d_func, d_cplid, d_alloc, d_ur_np, d_type0,
+        .push_data({d_soc, d_ur_go, d_local, d_np, d_action, d_port, d_class, d_func, d_cplid, d_alloc, d_type0,
                     h_pay_in, is_cfg1, tclass, dcred, by_label, port_hit, lab_port}),
         .head_valid(q_valid), .head(q_head), .pop(q_pop));
 
     assign q_empty = !q_valid;
 
-    wire [2:0]   h_decided  = q_head[DW-1 -: 3];
-    wire [8:0]   h_port_bm  = q_head[DW-4 -: 9];
-    wire [1:0]   h_class    = q_head[DW-13 -: 2];
-    wire [9:0]   h_func     = q_head[DW-15 -: 10];
-    wire [15:0]  h_cplid    = q_head[DW-25 -: 16];
-    wire         h_alloc_bm = q_head[DW-41];
-    wire         h_ur_np_bm = q_head[DW-42];
-    wire         h_type0    = q_head[DW-43];
-    wire         h_pay      = q_head[DW-44];
+    wire         h_soc_bm   = q_head[DW-1];
+    wire         h_ur_go_bm = q_head[DW-2];
+    wire         h_local_bm = q_head[DW-3];
+    wire         h_np       = q_head[DW-4];
+    wire [2:0]   h_decided  = q_head[DW-5 -: 3];
+    wire [8:0]   h_port_bm  = q_head[DW-8 -: 9];
+    wire [1:0]   h_class    = q_head[DW-17 -: 2];
+    wire [9:0]   h_func     = q_head[DW-19 -: 10];
+    wire [15:0]  h_cplid    = q_head[DW-29 -: 16];
+    wire         h_alloc_bm = q_head[DW-45];
+    wire         h_type0    = q_head[DW-46];
+    wire         h_pay      = q_head[DW-47];
     wire         h_type1    = q_head[22];
     wire [1:0]   h_tclass   = q_head[21:20];
     wire [8:0]   h_dcred    = q_head[19:11];
@@ -301,11 +311,9 @@ module vsw_route_down #(
 
     // label outcome: a port label goes to the SoC (a read with a tracker
     // entry), anything else is UR (a completion for a read only)
-    wire         h_np     = h_class == `VSW_CLASS_NP;
     wire [2:0]   h_action = !h_by_label ? h_decided : h_hit ? `VSW_RD_SOC : `VSW_RD_UR;
     wire [8:0]   h_port   = h_by_label ? h_lab_port : h_port_bm;
     wire         h_alloc  = h_by_label ? h_hit && h_np : h_alloc_bm;
-    wire         h_ur_np  = h_by_label ? !h_hit && h_np : h_ur_np_bm;
 
     // a TLP for the SoC becomes UR (NP) or a drop while the link is down
     reg          link_down;
@@ -316,11 +324,13 @@ module vsw_route_down #(
         else
             link_down <= soc_down;
 
-    wire         to_soc    = h_action == `VSW_RD_SOC && !link_down;
-    wire         down_ur   = h_action == `VSW_RD_SOC && link_down && h_class == `VSW_CLASS_NP;
-    wire         down_drop = h_action == `VSW_RD_SOC && link_down && h_class != `VSW_CLASS_NP;
-    wire         send_ur   = (h_action == `VSW_RD_UR && h_ur_np) || down_ur;
-    wire         local_cfg = h_action == `VSW_RD_LOCAL;
+    // the dispatch's terms from the stored flags, a LUT or two each
+    wire         is_soc    = h_by_label ? h_hit : h_soc_bm;
+    wire         to_soc    = is_soc && !link_down;
+    wire         down_ur   = is_soc && link_down && h_np;
+    wire         down_drop = is_soc && link_down && !h_np;
+    wire         send_ur   = (h_by_label ? !h_hit && h_np : h_ur_go_bm) || down_ur;
+    wire         local_cfg = !h_by_label && h_local_bm;
     wire [2:0]   eff_action = down_ur ? `VSW_RD_UR : down_drop ? `VSW_RD_DROP : h_action;
 
     // queue credits
