@@ -94,7 +94,9 @@ module vsw_order_queue #(
     // ------------------------------------------------------------------
     // Port record layout
 
-    // per class: count, head, tail, head size, head tag, eligible, ready
+    // per class: count, head, tail, head size, head tag, eligible, ready, and
+    // whether the count is non-zero, kept beside it so that the execute
+    // stage tests a stored bit instead of an 11-bit compare
     localparam Q_CNT  = 0;
     localparam Q_HEAD = Q_CNT + CNT_W;
     localparam Q_TAIL = Q_HEAD + CELL_W;
@@ -102,7 +104,8 @@ module vsw_order_queue #(
     localparam Q_TAG  = Q_SIZE + SIZE_W;
     localparam Q_ELIG = Q_TAG + TAG_W;
     localparam Q_RDY  = Q_ELIG + 1;
-    localparam Q_W    = Q_RDY + 1;
+    localparam Q_NZ   = Q_RDY + 1;
+    localparam Q_W    = Q_NZ + 1;
 
     // per credited class: header and data available, header and data consumed
     // Available (limit less consumed) is kept instead of the limit, so a credit
@@ -878,6 +881,8 @@ module vsw_order_queue #(
     wire [CNT_W-1:0] x_count = (x_oc == CP)  ? rec_x[Q_CNT +: CNT_W] :
                                (x_oc == CNP) ? rec_x[Q_W + Q_CNT +: CNT_W] :
                                                rec_x[2*Q_W + Q_CNT +: CNT_W];
+    wire x_nz = (x_oc == CP)  ? rec_x[Q_NZ] :
+                (x_oc == CNP) ? rec_x[Q_W + Q_NZ] : rec_x[2*Q_W + Q_NZ];
     wire node_hit = op == OP_ARRIVE && fop == OP_CHARGE && same_port && x_oc == g_class &&
                     x_count == {{CNT_W-1{1'b0}}, 1'b1};
 
@@ -1079,6 +1084,7 @@ module vsw_order_queue #(
                 for (k = 0; k < 3; k = k + 1)
                     if (hit[k]) begin
                         qf[k][Q_CNT +: CNT_W]   = qf[k][Q_CNT +: CNT_W] - 1'b1;
+                        qf[k][Q_NZ] = rec_x[k*Q_W + Q_CNT +: CNT_W] != {{CNT_W-1{1'b0}}, 1'b1};
                         qf[k][Q_HEAD +: CELL_W] = head_next[CELL_W+SIZE_W+TAG_W-1 -: CELL_W];
                         qf[k][Q_SIZE +: SIZE_W] = head_next[TAG_W +: SIZE_W];
                         qf[k][Q_TAG +: TAG_W]   = head_next[TAG_W-1:0];
@@ -1101,9 +1107,9 @@ module vsw_order_queue #(
                 // exactly when its tag is the posted TLP just sent.
                 if (x_oc == CP) begin
                     for (k = 1; k < 3; k = k + 1) begin
-                        if (qf[k][Q_CNT +: CNT_W] != {CNT_W{1'b0}} && !qf[k][Q_ELIG])
+                        if (qf[k][Q_NZ] && !qf[k][Q_ELIG])
                             qf[k][Q_ELIG] = qf[k][Q_TAG +: TAG_W] == pdeq_next;
-                        ready = !qf[k][Q_RDY] && qf[k][Q_CNT +: CNT_W] != {CNT_W{1'b0}} && qf[k][Q_ELIG] &&
+                        ready = !qf[k][Q_RDY] && qf[k][Q_NZ] && qf[k][Q_ELIG] &&
                                 (UPSTREAM != 0 || k[1:0] == CC ||
                                  (hdr_fits(cf[1][C_HAV +: 6], 6'd1) &&
                                   data_fits(cf[1][C_DAV +: 10], qf[k][Q_SIZE +: SIZE_W])));
@@ -1120,7 +1126,7 @@ module vsw_order_queue #(
                     if (cred_hit[k]) begin
                         cf[k][C_HAV +: 6]  = x_fc_hdr - cf[k][C_HCON +: 6];
                         cf[k][C_DAV +: 10] = x_fc_data - cf[k][C_DCON +: 10];
-                        ready = !qf[k][Q_RDY] && qf[k][Q_CNT +: CNT_W] != {CNT_W{1'b0}} &&
+                        ready = !qf[k][Q_RDY] && qf[k][Q_NZ] &&
                                 (k[1:0] == CP || qf[k][Q_ELIG]) && limit_fits[k];
                         if (ready) begin
                             qf[k][Q_RDY] = 1'b1;
@@ -1137,9 +1143,9 @@ module vsw_order_queue #(
                 for (k = 0; k < 3; k = k + 1)
                     if (hit[k])
                         bypass = bypass_room && lists_empty &&
-                                 qf[k][Q_CNT +: CNT_W] == {CNT_W{1'b0}} && !qf[k][Q_RDY] &&
+                                 !qf[k][Q_NZ] && !qf[k][Q_RDY] &&
                                  (UPSTREAM != 0 ? up_fits[k] : own_fits[k]) &&
-                                 (k[1:0] == CP || qf[0][Q_CNT +: CNT_W] == {CNT_W{1'b0}});
+                                 (k[1:0] == CP || !qf[0][Q_NZ]);
 
                 // a bypass is charged here, as its grant would have been
                 if (bypass) begin
@@ -1157,7 +1163,8 @@ module vsw_order_queue #(
                 end else begin
                     for (k = 0; k < 3; k = k + 1)
                         if (hit[k]) begin
-                            if (qf[k][Q_CNT +: CNT_W] == {CNT_W{1'b0}}) begin
+                            qf[k][Q_NZ] = 1'b1;
+                            if (!rec_x[k*Q_W + Q_NZ]) begin
                                 // new head: an NP or Cpl TLP is eligible
                                 // when no posted TLP of its port is pending
                                 qf[k][Q_CNT +: CNT_W]   = {{CNT_W-1{1'b0}}, 1'b1};
@@ -1189,7 +1196,7 @@ module vsw_order_queue #(
         // An arrival appends to its queue whenever the queue is not empty,
         // which also rules out a bypass, so the node write waits for neither
         // the bypass nor the credit checks.
-        node_we = op == OP_ARRIVE && x_count != {CNT_W{1'b0}};
+        node_we = op == OP_ARRIVE && x_nz;
         node_wa = (x_oc == CP)  ? rec_x[Q_TAIL +: CELL_W] :
                   (x_oc == CNP) ? rec_x[Q_W + Q_TAIL +: CELL_W] : rec_x[2*Q_W + Q_TAIL +: CELL_W];
         node_wd = {arr_cell, arr_size, penq};
@@ -1217,6 +1224,16 @@ module vsw_order_queue #(
     endgenerate
 
     wire bypass_go = op == OP_ARRIVE && bypass;
+
+`ifdef VSW_ASSERT
+    // the stored non-zero bit of every class agrees with its count
+    integer a;
+    always @(posedge clk)
+        if (!rst && op != OP_NONE)
+            for (a = 0; a < 3; a = a + 1)
+                if (rec_x[a*Q_W + Q_NZ] != (rec_x[a*Q_W + Q_CNT +: CNT_W] != {CNT_W{1'b0}}))
+                    $fatal(1, "vsw_order_queue: class %0d non-zero bit disagrees with its count", a);
+`endif
 
     // The initial clearing enters at the delayed write, where it is a
     // synchronous reset of the write data.

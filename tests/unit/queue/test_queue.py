@@ -65,6 +65,7 @@ def test_queue(config):
         includes=[os.path.join(ROOT, "rtl", "include")],
         hdl_toplevel=toplevel,
         parameters=params,
+        defines={"VSW_ASSERT": 1},
         build_dir=build_dir,
         timescale=("1ps", "1ps"),
         always=True,
