@@ -444,6 +444,15 @@ of start and end units into ``placed_paths.txt``. These are estimates to find
 the unit and the distance, not timing results, and they run a few percent
 from nextpnr's own estimate (35.7 MHz against 38.4 MHz on one placement).
 
+The routing step runs ``flow/arc_dump.py`` once more after routing
+(``--post-route``), where every arc has its routed delay, and the same walk
+writes the twenty worst core paths into ``routed_paths.txt``. A routed run
+without that list fails. The cell delays stay the fixed figures above, which
+are larger than nextpnr's own (it reports 0.18 ns for a LUT at speed 8), so
+the list ranks the routed paths and nextpnr's report stays the timing result:
+on seed 1 of 6fd6f4f the worst path is 14.17 ns in the list and 11.54 ns in
+nextpnr's report (`runs/pnr-6fd6f4f.md`).
+
 ``scripts/region_report.py`` reads the placed design and prints each region's
 LUT cells, flip-flops, distributed RAM and EBR against its capacity, and each
 unit's cells. It fails if any labelled cell is outside its region or unplaced,

@@ -130,10 +130,14 @@ Queues and records
 ------------------
 
 Each port has one record in block RAM with its three queues (count, head and
-tail cell, size and tag of the head TLP, eligibility latch and ready bit), its
-P and NP credits (downstream only, 248 bits in 7 EBR) and its posted counters
-(upstream 184 bits in 6 EBR, because the host link's class credits live in
-registers). A credited class keeps
+tail cell, size and tag of the head TLP, eligibility latch, ready bit and a
+non-zero bit that always equals "count is not zero"), its P and NP credits
+(downstream only, 251 bits in 7 EBR) and its posted counters (upstream 187 bits
+in 6 EBR, because the host link's class credits live in registers). The
+execute stage tests the non-zero bit instead of comparing the 11-bit count,
+which takes two LUT levels off its longest path; the bit is set by every append
+and cleared by the charge that takes the last entry, and an RTL assertion
+checks it against the count in the queue's tests. A credited class keeps
 its available credit (limit less consumed) and its consumed count, both for
 headers and data. A charge lowers the first and raises the second, and a new
 limit sets the available credit to the limit less the consumed count. The
@@ -151,10 +155,11 @@ path. The operation in the fetch stage takes the newest pending record of its
 port: the delayed write, else the write that landed at the edge of its own
 read, else the block RAM output. Each case is found by comparing registered
 ports in the fetch cycle. When the operation ahead of it in the execute stage
-has the same port, that result is taken at the execute stage's input instead,
-from the register of the delayed write, so the new record goes straight into a
-register and no path runs from the execute stage back into the fetch
-register. The node read for a charge is forwarded as before. Because every such collision is forwarded, and the
+has the same port, that operation's new record is loaded into the execute
+stage's input register at the same edge as into the delayed write. The port
+compare is ready long before the new record, so the record passes one LUT into
+a register beside it, and the execute stage starts from its input register
+with no select and no wide-fanout select net in front of it. The node read for a charge is forwarded as before. Because every such collision is forwarded, and the
 buffer, link and list RAMs never read an address in the cycle it is written,
 all of them carry the ``no_rw_check`` attribute. Without it yosys builds
 read-first logic behind each EBR, which cost about 550 LUTs and 1,000 flip-flops

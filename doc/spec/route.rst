@@ -169,7 +169,12 @@ no new header. This costs the upstream engine a few cycles per written node
 during a compile and nothing otherwise. It halves the map's block RAMs,
 because each bank fills less than half of a RAM's depth. A compile writes
 nothing until no stage of either pipeline holds a lookup of the inactive bank,
-and it flips only when every write has landed.
+and it flips only when every write has landed. The compiler sits about 60 rows
+from the walkers, so the per-bank busy flags reach it from a register, a cycle
+old. A compile starts at least two cycles after the flip, no lookup enters the
+inactive bank after the flip, and so that bank's busy flag only falls: a low
+registered flag means the bank is free. An RTL assertion in the route tests
+checks exactly this once the bank has been inactive for a cycle.
 
 Leaf and L2 nodes are written straight from the compiler's output registers,
 which hold a node until the next write of the same level. That comes at least
@@ -409,7 +414,14 @@ long before the lookup returns, and the header's type, credit and accept flags
 are decoded as that head is loaded. Lookup results come back in order six
 cycles later, and a decision is formed and queued without the NH. The dispatch
 reads the NH from the NH FIFO, which pops with the decision, and a Type 1
-request for an endpoint on the SoC has its type bit cleared there. The
+request for an endpoint on the SoC has its type bit cleared there. Each
+decision is queued with its outcome as separate bits (downstream: to the SoC,
+UR with a completion, local configuration and the NP class; upstream: one bit
+per kind of dispatch and the completion's ID route), and the upstream engine
+keeps a completion's answered route and an INTx message's worked-out change in
+flip-flops cleared as the head leaves. The dispatch therefore finds its
+destination one LUT from flip-flops and the label flags, not through a
+decoded action. The
 upstream engine compares the source port's own windows as the result returns
 and registers everything once more before its decode. The dispatch handles
 one TLP at a time. The upstream engine's FIFOs pop a cycle after its dispatch,

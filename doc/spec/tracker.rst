@@ -244,7 +244,8 @@ logic, and every ready that the arbiter gives back is a flop:
        passes at full rate while the head is taken in every cycle.
    * - dispatch UR
      - the 32-deep local queue, whose ``du_ready`` is registered from its
-       pointers and needs room for two
+       pointers and needs room for two; its emptiness is a flip-flop of its
+       own, so the frame selection starts from it
    * - release report from the host link
      - two-entry buffer, and the merged report to the tracker leaves from a
        register
