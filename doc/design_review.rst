@@ -185,7 +185,7 @@ Floorplan revision
      - The compile was listed as a path without a bound, but a full table must compile in 18,750 core cycles and its sort loop cannot take a relay without halving its rate.
      - moderate
      - The compiler and its sort buffers stay in one region, and only the writes into the map take relays.
-     - route compile tests ``full_table_tree`` and ``full_table_chain`` on the changed tree: 18,077 and 17,609 cycles on f0fc521 (``runs/route-boundary.md``), 18,156 and 17,688 cycles on 0a18f86 after the search tree went to 14 root keys (``runs/route-size-timing.md``)
+     - route compile tests ``full_table_tree`` and ``full_table_chain`` on the changed tree: 18,077 and 17,609 cycles on f0fc521 (``runs/route-boundary.md``), 18,156 and 17,688 cycles on 0a18f86 after the search tree went to 14 root keys (``runs/route-size-timing.md``), and the same 18,156 and 17,688 cycles on 805c243, where the walkers' bank-busy flags reach the compiler through a register (``runs/pnr-60ef671.md``)
      - passed
 
 Lesser points
