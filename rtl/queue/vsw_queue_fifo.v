@@ -1,7 +1,7 @@
 // Small input FIFO whose ready is a register that in_valid does not reach
 //
 // Ready is worked out as if this cycle's transfer were taken, so it needs no
-// input and one entry is never used. The count and valid registers choose
+// input. The count and valid registers choose
 // between two next values with the push as the last select, so in_valid
 // passes two LUT levels.
 module vsw_queue_fifo #(
@@ -32,8 +32,11 @@ module vsw_queue_fifo #(
     wire pop  = out_ready && out_valid;
 
     // next count without and with this cycle's push
+    // The count with a push is a bit wider than the count. At DEPTH 3 a full
+    // FIFO would otherwise wrap it to zero, raise in_ready and let the next
+    // push overwrite the head.
     wire [CNT_W-1:0] count_kept = count - {{(CNT_W-1){1'b0}}, pop};
-    wire [CNT_W-1:0] count_more = count_kept + {{(CNT_W-1){1'b0}}, 1'b1};
+    wire [CNT_W:0]   count_more = {1'b0, count_kept} + {{CNT_W{1'b0}}, 1'b1};
 
     assign out_data = entry[rd_ptr];
 
@@ -53,8 +56,8 @@ module vsw_queue_fifo #(
                 wr_ptr <= wr_ptr == LAST ? {PTR_W{1'b0}} : wr_ptr + 1'b1;
             if (pop)
                 rd_ptr <= rd_ptr == LAST ? {PTR_W{1'b0}} : rd_ptr + 1'b1;
-            count     <= push ? count_more : count_kept;
-            in_ready  <= count_more < SIZE;
+            count     <= push ? count_more[CNT_W-1:0] : count_kept;
+            in_ready  <= count_more < {1'b0, SIZE};
             out_valid <= push || count_kept != {CNT_W{1'b0}};
         end
 endmodule
