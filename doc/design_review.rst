@@ -167,7 +167,7 @@ Floorplan revision
      - With the SoC link down a new UR finds a flush UR or a bridge configuration completion already on the host TX wire. One added forward cycle and the configuration completion put it at about 512 to 521 ns at grade 7.
      - serious
      - The UR path keeps its cycle count. Link-down URs enter the host TX formatter directly, and no local frame starts while a request is between the host RX FIFO and the local queue.
-     - top-level ``ur_frames_ahead`` at 75 MHz (long configuration): at most 438.5 ns with a flush UR ahead and 444.2 ns with a configuration completion ahead on 1c6944c; with the hold removed and one cycle added it fails at 521.6 ns (``runs/west-boundaries.md``)
+     - top-level ``ur_frames_ahead`` at 75 MHz (long configuration): at most 438.5 ns with a flush UR ahead and 444.2 ns with a configuration completion ahead on 1c6944c; with the hold removed and one cycle added it fails at 521.6 ns (``runs/west-boundaries.md``); on 805c243 at most 438.5, 444.2 and 451.3 ns over the flush, configuration-completion and sweep cases (``runs/latency-cycles-805c243.md``)
      - passed
    * - F4
      - The two transmit word clock copies are 123 columns apart, and one reset released at both edges needs 7 to 9 ns of routing against 8.33 ns.
@@ -179,7 +179,7 @@ Floorplan revision
      - The main path needs 159 of the 208 EBR and the three lower EBR rows hold 156, so regions cut as thirds of the die leave the other units fewer EBR than they use and they scatter into the main regions.
      - moderate
      - Regions sized from the measured cells and EBR (at most about 80 % of LUTs, EBR as close to 85 % as the totals allow), the compiler with the bridge and the trace with the register bus kept in regions too, 3 EBR kept free beside each queue for the later policing.
-     - ``scripts/region_report.py`` on every ``FLOORPLAN=1`` placement (fails on a cell outside its region, seen failing on planted cases) and the placement picture by unit; regions at 77 to 79 % of their LUTs for the merged netlist (``runs/floorplan-c73f2ef-g8.md``, ``doc/spec/flow.rst``). In the default flow every block RAM is locked inside its region and the report (``--anchored``) gives each region's use and the share of each unit's logic placed inside it, for every ``make pnr`` run (``runs/pnr-anchors.md``, ``runs/pnr-c76f74f.md``)
+     - ``scripts/region_report.py`` on every ``FLOORPLAN=1`` placement (fails on a cell outside its region, seen failing on planted cases) and the placement picture by unit; regions at 77 to 79 % of their LUTs for the merged netlist (``runs/floorplan-c73f2ef-g8.md``, ``doc/spec/flow.rst``). In the default flow every block RAM is locked inside its region and the report (``--anchored``) gives each region's use and the share of each unit's logic placed inside it, for every ``make pnr`` run (``runs/pnr-anchors.md``, ``runs/pnr-c76f74f.md``, ``runs/pnr-60ef671.md``)
      - passed for block RAM on every run, EBR kept free beside both queues; the logic is placed freely, because no placement with every cell in its region has routed (``runs/floorplan-c73f2ef-g8.md``)
    * - F5
      - The compile was listed as a path without a bound, but a full table must compile in 18,750 core cycles and its sort loop cannot take a relay without halving its rate.
