@@ -65,44 +65,45 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Item | Figure | Record |
 |---|---|---|
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
-| Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, `reset_skew_late_sides`, `trace_short`, registers and the S1 hang scenario pass on the merged tree (364 tests on 47f5475); long: 128 DPs with 1,200 host requests and link faults on c563d2e, 512 DPs on 7539b61, every domain reset alone, link loss and drift, UR flood with the SoC link down, reset skew patterns, transmit copy resets, three-packet trace | `runs/toptb-integration.md`, `runs/toptb-resets.md`, `runs/toptb-linkloss.md`, `runs/toptb-trace.md`, `runs/toptb-review.md` |
-| Idle read pin to pin, at most 500 ns | 425.1 to 439.8 ns at 90 MHz, 467.0 to 484.9 ns at 75 MHz over 24 reads each, 13 core cycles from parser to SoC TX FIFO (RTL of c76f74f) | `runs/latency-cycles-c76f74f.md` |
-| UR pin to pin, at most 500 ns | SoC link down: 395.3 to 405.0 ns at 90 MHz, 427.8 to 438.9 ns at 75 MHz, 427.7 to 439.0 ns right behind a 256-byte write (c76f74f); at most 438.5 ns with a flush UR ahead and 444.2 ns with a configuration completion ahead on the wire (1c6944c, F1), and the same test passes on cf60d61 | `runs/latency-cycles-c76f74f.md`, `runs/west-boundaries.md` |
-| Each domain's reset alone in mid-traffic | host and SoC receive and transmit, SDRAM (PLL loss through the model), core PLL and board reset, each with the reset table's outcome, pass on dd2a303 | `runs/toptb-resets.md` |
+| Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, `reset_skew_late_sides`, `trace_short`, registers and the S1 hang scenario pass on the merged tree (364 tests on 47f5475); long: 128 DPs with 1,200 host requests and link faults on c563d2e and again on 805c243 with the queue FIFO fix of 625d2ad, 512 DPs on 7539b61, every domain reset alone, link loss and drift, UR flood with the SoC link down, reset skew patterns, transmit copy resets, three-packet trace | `runs/toptb-integration.md`, `runs/toptb-long-805c243.md`, `runs/toptb-resets.md`, `runs/toptb-linkloss.md`, `runs/toptb-trace.md`, `runs/toptb-review.md` |
+| Idle read pin to pin, at most 500 ns, latency test | 425.1 to 439.8 ns at 90 MHz, 467.0 to 484.9 ns at 75 MHz over 24 reads each, 13 core cycles from parser to SoC TX FIFO (805c243, the same as c76f74f); the full-size run misses it once at 75 MHz (open) | `runs/latency-cycles-805c243.md` |
+| UR pin to pin, at most 500 ns | SoC link down: 395.3 to 405.0 ns at 90 MHz, 427.8 to 438.9 ns at 75 MHz, 427.7 to 439.0 ns right behind a 256-byte write; at most 438.5 ns with a flush UR ahead, 444.2 ns with a configuration completion ahead on the wire and 451.3 ns over the configuration sweep (F1); 512-read flood at most 451.7 ns at 90 MHz and 499.5 ns at 75 MHz (all on 805c243) | `runs/latency-cycles-805c243.md`, `runs/toptb-long-805c243.md` |
+| Each domain's reset alone in mid-traffic | host and SoC receive and transmit, SDRAM (PLL loss through the model), core PLL and board reset, each with the reset table's outcome, pass on dd2a303 and again in `make toptb-resets` on 805c243 | `runs/toptb-resets.md`, `runs/toptb-long-805c243.md` |
 | UR with the SoC link declared down | 256 reads held at the loss, 16 behind the flush and a 512-read flood, worst 456.1 ns pin to pin at 90 MHz (dd2a303), and 470.7 ns at 75 MHz (b1c90f4) and 482.9 ns at 75 MHz on the merged 01937af, every UR counted | `runs/toptb-linkloss.md` |
 | Link loss and drift | clock and framing loss on each link and on both at 300 to 350 ppm both ways, each link retrains and resumes, all 16 lane windows match the skews (b1c90f4) | `runs/toptb-linkloss.md` |
-| 3.84 Gb/s per direction with 256-byte writes both ways | 400 writes each way, every output span within 221 ns of its input span, inputs 100 % busy on their lanes (3.626 and 3.645 Gb/s of TLP frames, the rest the other stream's DLLPs), at 90 and 75 MHz (97d25ad) | `runs/toptb-rates.md` |
+| 3.84 Gb/s per direction with 256-byte writes both ways | 400 writes each way, every output span within 221 ns of its input span, inputs 100 % busy on their lanes (3.626 and 3.645 Gb/s of TLP frames, the rest the other stream's DLLPs), at 90 and 75 MHz (97d25ad, again on 805c243) | `runs/toptb-rates.md`, `runs/toptb-long-805c243.md` |
 | Minimum frames through the whole path | 59.59 ns a frame out at the SoC pins for 59.38 ns in at the host pins at 90 MHz (48990c5), 62.39 for 62.04 ns at 75 MHz (c563d2e) | `runs/toptb-integration.md` |
 | Unit testbenches | every unit's tests pass against the reference model or its own checker | `runs/*-tests.md`, `runs/*-tb.md` |
 | Reference model and its tests | 204 tests written from the hierarchy chapter pass, planted fault caught | `runs/refmodel-tests.md` |
 | Murphi models | link replay 2.85 M states in 48 s; queue select with the three-stage record loop 1.29 M states in 165 s at five TLPs; 8 planted faults caught | `runs/models.md` |
-| Route-map compile of a full table | 18,156 cycles against 18,750 (250 us at 75 MHz) on 0a18f86, 18,077 before the search tree went to 14 root keys (f0fc521, F5) | `runs/route-size-timing.md`, `runs/route-boundary.md` |
+| Route-map compile of a full table | 18,156 cycles against 18,750 (250 us at 75 MHz) on 0a18f86 and again on 805c243, 18,077 before the search tree went to 14 root keys (f0fc521, F5) | `runs/route-size-timing.md`, `runs/pnr-60ef671.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
 | Trace at the top level | one packet in CI at 90 and 75 MHz, every record matched to the model's TLPs and the capture-link control sequence checked; in `make trace-long` three packets with 709 staging-full drops and 1,110 records lost in an SDRAM-domain reset, each header's dropped count equal to the host's gap, no SDRAM timing violation (d6742ca, again on 9e2f58c) | `runs/toptb-trace.md` |
 | Registers and counters at the top level | every register read, every writable one read back, counters against the model and the injected link errors, one retrain after a clock stop (d346851, d6742ca) | `runs/toptb-regs.md` |
 | Trace dropped count equals the index gap | every packet of every trace test | `runs/trace-planted-faults.md` |
 | Pin plan | 100 ports located with their I/O standards, checked against iodb.json | `runs/phy-pins-and-timing.md` |
-| Clock crossings | every crossing of the synthesized design synchronized or on the written allow list; in the routed grade-8 runs of c76f74f every crossing is within its routed bound and both transmit PLL lock inputs are listed as asynchronous status into a synchronizer | `runs/cdc-top-structural.md`, `runs/pnr-c76f74f.md` |
-| Unit boundary rule checked | every signal between units from a flop and at most two LUT levels at the receiver: findings cut from 1,896 on 350 ports (c73f2ef) to 357 on 70 ports (287f98f) and 356 on 69 ports (1b7b21b); CI fails on any finding not in `flow/boundary_known.txt` | `doc/spec/boundaries.rst` |
-| Units timed alone at their aims (120 / 100 MHz core, 160 MHz word clocks, 133 MHz SDRAM) | `make ooc` on c76f74f, seed 1: tracker 122.3 / 115.0, host TX arbiter 125.7 / 121.4, formatter 170.9 / 152.6, allocation port 266.0 / 233.0, bridge 125.4 / 106.9, register unit 153.1 / 130.3, trace core 141.5 / 118.8 and SDRAM side 161.0 / 139.1 MHz; host link 188.6 / 167.2 transmit and 225.1 / 177.9 receive, SoC link receive 212.6 / 186.1, parser word clock 222.7 / 176.3 MHz; the SoC link meets 160 MHz at speed 7 on seed 2 of bd45b0a (transmit 162.6) | `runs/ooc-c76f74f.md`, `runs/link-word-clocks-g7.md` |
-| SDRAM reset and trace FIFO reset crossing | `sdram_rst` reaches 2 flops instead of 261, pin registers without reset (eb0acd0); routed at grade 8 on c76f74f the SDRAM clock reaches 156.7 to 157.1 MHz against 100 and the trace FIFO reset crossing is within its 9.50 ns bound (1.16 ns on the trial merge of `runs/pnr-anchors.md`) | `runs/trace-sdram-reset.md`, `runs/pnr-c76f74f.md` |
+| Clock crossings | every crossing of the synthesized design synchronized or on the written allow list; in every routed run of c76f74f, 6fd6f4f and 60ef671, at both grades, every crossing is within its routed bound and both transmit PLL lock inputs are listed as asynchronous status into a synchronizer | `runs/cdc-top-structural.md`, `runs/pnr-60ef671.md` |
+| Unit boundary rule checked | every signal between units from a flop and at most two LUT levels at the receiver: findings cut from 1,896 on 350 ports (c73f2ef) to 357 on 70 ports (287f98f) and 359 on 72 ports (805c243); CI fails on any finding not in `flow/boundary_known.txt` | `doc/spec/boundaries.rst` |
+| Units timed alone at their aims (120 / 100 MHz core, 160 MHz word clocks, 133 MHz SDRAM) | `make ooc` on c76f74f, seed 1: tracker 122.3 / 115.0, host TX arbiter 140.4 / 126.2 (805c243), formatter 170.9 / 152.6, allocation port 266.0 / 233.0, bridge 125.4 / 106.9, register unit 153.1 / 130.3, trace core 141.5 / 118.8 and SDRAM side 161.0 / 139.1 MHz; host link 188.6 / 167.2 transmit and 225.1 / 177.9 receive, SoC link receive 212.6 / 186.1, parser word clock 222.7 / 176.3 MHz; the SoC link meets 160 MHz at speed 7 on seed 2 of bd45b0a (transmit 162.6) | `runs/ooc-c76f74f.md`, `runs/ooc-805c243.md`, `runs/link-word-clocks-g7.md` |
+| SDRAM reset and trace FIFO reset crossing | `sdram_rst` reaches 2 flops instead of 261, pin registers without reset (eb0acd0); routed at grade 8 on 60ef671 the SDRAM clock reaches 153.9 to 163.3 MHz against 100 (156.7 to 157.1 on c76f74f) and the trace FIFO reset crossing is within its 9.50 ns bound (1.16 ns on the trial merge of `runs/pnr-anchors.md`) | `runs/trace-sdram-reset.md`, `runs/pnr-60ef671.md` |
 | Per-region core resets and per-copy transmit resets (F4) | region synchronizers released a cycle apart both ways, each transmit copy reset alone, at the top level | `runs/link-resets-boundary.md` |
-| Four-state run after reset | no unknown pin or handshake from the end of reset through link-up (175 us), planted unreset flop caught (ff38e03) | `runs/fourstate.md` |
+| Four-state run after reset | no unknown pin or handshake from the end of reset through link-up (175 us), planted unreset flop caught (ff38e03, again on 805c243) | `runs/fourstate.md`, `runs/toptb-long-805c243.md` |
 | Peer-to-peer FIFO and the relayed-ready case (F2) | every TLP accounted for with one and two relays, one-entry skid seen to fail (unit level); at the top level every read and peer write accounted for while 256-byte peer writes hold the queue's write port, overlap shown by a probe, planted faults caught, but the reads arrive at half the link rate (known issues) | `runs/queues-boundaries.md`, `runs/toptb-f2.md` |
-| Region sizing, report and picture (F3) | five regions at 77 to 79 % of their LUTs; every block RAM locked inside its region in the default flow, each region's use and each unit's share inside it reported for every run, 13 and 12 EBR free in West and East for the policing; placement picture by unit | `runs/pnr-c76f74f.md`, `runs/pnr-c76f74f-g8-s1-placement.png`, `runs/floorplan-c73f2ef-g8.md` |
+| Region sizing, report and picture (F3) | five regions at 58 to 77 % of their LUTs on 60ef671; every block RAM locked inside its region in the default flow, each region's use and each unit's share inside it reported for every run, 13 and 12 EBR free in West and East for the policing; placement picture by unit | `runs/pnr-60ef671.md`, `runs/pnr-60ef671-g8-s1-placement.png`, `runs/floorplan-c73f2ef-g8.md` |
 | Side channel at 120 MB/s | 120.00 MB/s on the side lanes (119.07 MB/s of trace data) at 90 and 75 MHz with the 1,024-entry side ring (12263fa); 93.8 MB/s before | `runs/toptb-rates.md` |
-| Line coverage under the top-level tests, aim 90 % | 94.3 % of 5,375 lines, lowest the bridge configuration at 81.1 % (fcd0851, RTL of 287f98f) | `runs/toptb-coverage.md` |
-| CI | dry run of `bash .ci/run` in a clean clone with an empty HOME on 85928a5: lint, 377 tests passed with 4 skipped (`make rates`) and 2 listed misses, synthesis, boundary and crossing checks, packing, constraints, 5 of 5 planted faults caught, 25 min 58 s while six place-and-route runs shared the machine (21 min 57 s alone on d1a2073); later commits change only documents and run records |  |
+| Line coverage under the top-level tests, aim 90 % | 94.5 % of 5,496 lines on 805c243, lowest the bridge configuration at 81.1 % and the tracker at 91.2 %; 94.3 % of 5,375 lines on the RTL of 287f98f | `runs/toptb-long-805c243.md`, `runs/toptb-coverage.md` |
+| CI | dry run of `bash .ci/run` in a clean clone of 625d2ad with an empty HOME: lint, 380 tests passed with 4 skipped (`make rates`) and 2 listed misses, synthesis, boundary check (359 findings, none new) and crossing check, packing, constraints, 5 of 5 planted faults caught, 21 min 15 s with six test workers while four place-and-route runs and two full-size simulations shared the machine; later commits change only documents and run records |  |
 | Planted faults in CI | 5 of 5 caught (3 RTL, 1 constraint, 1 flow setting) | `tests/mutants.csv` |
 
 ### Open
 
 | Item | Figure | Record |
 |---|---|---|
-| Grade 8 timing closure, every clock and hold on two of four seeds | not met. On c76f74f seeds 1, 3 and 4 routed with every clock but the core met and no hold violation, bitstream packed, routed crossing check clean: core 85.0, 88.2 and 85.1 MHz against 90 (worst paths the upstream engine's dispatch and the upstream queue's execute stage, four fifths routing). Seed 2 was not finished when its machine stopped. A trial merge of the same work routed at 90.49 MHz with every clock met (`runs/pnr-anchors.md`), so the core sits within a few percent of 90 MHz and the seed decides | `runs/pnr-c76f74f.md`, `runs/pnr-anchors.md` |
-| Grade 7 routed figures | none yet: the four seeds of c76f74f had 20,266 to 46,516 overused arcs left when their machine stopped | `runs/pnr-c76f74f.md` |
+| Grade 8 timing closure, every clock and hold on the committed seed and one other | not met. On 60ef671 the committed seed 1 meets every clock (core 92.09 MHz against 90) with no hold violation, bitstream packed and every crossing within its routed bound; seeds 2 to 4 meet every clock but the core, at 80.52, 86.45 and 86.24 MHz, limited by the downstream queue's execute stage. Copies of the queue's size register did not move it (`runs/pnr-queue-copies-trial.md`). On 625d2ad, which adds the queue FIFO fix, the committed seed misses at 86.60 MHz, seed 2 at 84.84 and seed 4 at 85.66 MHz (seed 3 unfinished), every other clock and hold met, so on the final RTL grade 8 is met on no routed seed | `runs/pnr-625d2ad.md`, `runs/pnr-60ef671.md`, `runs/pnr-6fd6f4f.md` |
+| Grade 7 routed figures | every clock and hold met on seeds 1, 2 and 4 of 6fd6f4f (core 77.56, 77.80, 77.37 MHz against 75), seed 3 misses the SoC receive word clock (112.93 MHz against 120). On 60ef671 seed 2 meets every clock (core 75.22 MHz) and seeds 1, 3 and 4 miss the core at 73.32, 72.08 and 71.83 MHz, on the same downstream-queue path as grade 8. 625d2ad was not routed at grade 7 | `runs/pnr-6fd6f4f.md`, `runs/pnr-60ef671.md` |
+| Full-size configuration, 512 DPs | on 805c243 the run at 90 MHz left 12 host requests without a completion and at 75 MHz one idle read of 24 took 520.3 ns; the first is the queue FIFO fault fixed in 625d2ad, on which the long smoke (128 DPs) passes again. On 625d2ad the full-size run passes at 90 MHz (idle reads 426.5 to 467.0 ns) and at 75 MHz fails only on one idle read of 24 at 510.5 ns | `runs/toptb-long-805c243.md` |
 | Floorplanned placement | the default flow locks every block RAM and reset synchronizer in its region and places the logic freely; `make pnr FLOORPLAN=1` still moves every cell into its region, but no such placement has routed (2.1 times the free wirelength, not refined) | `runs/pnr-anchors.md`, `runs/floorplan-c73f2ef-g8.md` |
-| Units timed alone | `make ooc` on c76f74f, seed 1: route unit 110.2 / 93.5 MHz, downstream queue 104.0 / 91.0, upstream queue 109.2 / 91.5 against 120 / 100; SoC link transmit 155.3 MHz and PHY receive 145.2 and 156.3 MHz at speed 7 against 160 (every other line meets its aim) | `runs/ooc-c76f74f.md`, `runs/route-size-timing.md`, `runs/queue-timing-size.md`, `runs/link-word-clocks-g7.md` |
+| Units timed alone | on 805c243, seed 1: route unit 112.8 / 95.3 MHz, downstream queue 109.1 / 100.6, upstream queue 103.6 / 88.9 against 120 / 100 (host TX arbiter 140.4 / 126.2 meets); `make ooc` on c76f74f for the rest: SoC link transmit 155.3 MHz and PHY receive 145.2 and 156.3 MHz at speed 7 against 160 (every other line meets its aim) | `runs/ooc-805c243.md`, `runs/ooc-c76f74f.md`, `runs/queue-timing-size.md`, `runs/link-word-clocks-g7.md` |
 | Capture at the cap beside readout, netlist smoke test | see the known issues | |
 
 ## Known issues
@@ -110,19 +111,27 @@ Figures below name the commit and the run record in `runs/` they come from.
 Each item is open, with its reason. Figures name their run record.
 
 Timing and size:
-- Timing does not close at either grade on the final tree. At grade 8 on
-  c76f74f the core clock routed at 85.0, 88.2 and 85.1 MHz on seeds 1, 3 and 4
-  against 90 MHz, every other clock and hold met. The worst paths are inside
-  the upstream engine's dispatch (9 LUT levels from the decision FIFO's pop to
-  the credit-return load) and the upstream queue's execute stage (9 levels),
-  with four fifths of each path in routing and nets of 20 to 48 tiles, because
-  the logic is placed freely around the anchored block RAMs. The upstream
-  engine's path has no latency bound and can take a register. The placement
-  estimates run about a fifth below the routed figures, so only a routed run
-  tells (`runs/pnr-c76f74f.md`).
-- Routing now uses router1, which took 51 to 86 minutes per seed with eight
-  runs sharing the machine. router2 stalled at a few thousand overused wires on
-  every placement of this design (`runs/pnr-anchors.md`).
+- Grade 8 does not close on the final RTL. On 60ef671 the committed seed 1
+  routes at 92.09 MHz with every clock and hold met, and seeds 2 to 4 reach
+  80.52, 86.45 and 86.24 MHz. On 625d2ad, which adds the queue FIFO fix, the
+  committed seed reaches 86.60 MHz (`runs/pnr-625d2ad.md`). On each failing seed the worst path is the downstream queue's
+  execute stage: from the size register `x_need`, which drives the data-credit
+  carry chains of both credited classes, through the credit checks and the
+  bypass into the new record, nine LUT levels with four fifths routing and a
+  first hop of 1.9 to 2.3 ns. The same path limits grade 7 on 60ef671 (71.83
+  to 73.32 MHz against 75 on three seeds), where 6fd6f4f met 75 MHz on three seeds with a
+  longer upstream-queue path: one tree to the next and one seed to the next
+  move the core clock by 5 to 10 %, so a single routed run says little
+  (`runs/pnr-60ef671.md`, `runs/pnr-6fd6f4f.md`).
+  Copies of the size register did not help, because the consuming logic is
+  itself spread over about 30 tiles (`runs/pnr-queue-copies-trial.md`). What
+  is left is a shorter downstream execute stage, for example the credit
+  checks taken a cycle earlier with the forwarding that needs; it is not
+  done.
+- Routing uses router1, which took 39 to 89 minutes per seed with eight runs
+  and the long simulations sharing the machine. router2 stalled at a few
+  thousand overused wires on every placement of this design
+  (`runs/pnr-anchors.md`).
 - No floorplanned placement has routed. The default flow locks the block
   RAMs and reset synchronizers in their regions and leaves the logic free, so
   58 % to 92 % of the main units' logic lands in its region and the register
@@ -131,16 +140,15 @@ Timing and size:
   constrained, the settled placement is not refined, and it has 2.1 times the
   free wirelength (`runs/floorplan-c73f2ef-g8.md`). A relay with several
   stages stays whole in one region.
-- Out of context the route unit reaches 120.8 MHz at speed 8 and 96.7 MHz
-  at speed 7 (0a18f86, seed 1 only) against 100 MHz at speed 7. About six
-  paths sit within half a nanosecond of each other, mostly routing, and each
-  change moved the limit to another; the last is the sweep's row copies
-  (`runs/route-size-timing.md`). The queues reach 100.1 to 109.2 MHz at
-  speed 8 and 80.3 to 94.9 MHz at speed 7 on seeds 1 to 3 (1b7b21b). The
-  downstream limit is the execute stage of the record pipeline, the upstream
-  limit the class credit check in the select, which cannot leave that cycle
-  without slowing one queue below the shortest TLPs' rate at grade 7
-  (`runs/queue-timing-size.md`).
+- Out of context the route unit reaches 112.8 MHz at speed 8 and 95.3 MHz
+  at speed 7 on 805c243 (seed 1 only), and 120.8 / 96.7 MHz on 0a18f86. About
+  six paths sit within half a nanosecond of each other, mostly routing, and
+  each change moved the limit to another (`runs/route-size-timing.md`). The
+  queues reach 103.6 to 109.1 MHz at speed 8 and 88.9 to 100.6 MHz at speed 7
+  on 805c243 (`runs/ooc-805c243.md`). The downstream limit is the execute
+  stage of the record pipeline, the upstream limit the class credit check in
+  the select, which cannot leave that cycle without slowing one queue below
+  the shortest TLPs' rate at grade 7 (`runs/queue-timing-size.md`).
 - The link word clocks out of context meet 160 MHz at speed 7 on seed 2
   (host transmit 169.3, receive 189.0; SoC transmit 162.6, receive
   180.1 MHz) but not on seed 1, where SoC transmit reaches 155.3 MHz
@@ -148,9 +156,16 @@ Timing and size:
   routing from the replay ring's output register through the output word
   select (`runs/link-word-clocks-g7.md`).
 - The read path took its one allowed core cycle (the route to downstream
-  queue boundary), so the idle read at 75 MHz is 467.0 to 476.0 ns. The UR path
-  gained none. A further cycle on either path would leave little or no margin
-  at grade 7.
+  queue boundary), so the idle read at 75 MHz is 467.0 to 484.9 ns in the
+  latency test. The UR path gained none, and its 512-read flood reaches
+  499.5 ns at 75 MHz (`runs/toptb-long-805c243.md`). A further cycle on
+  either path would break the bound at grade 7.
+- In the full-size run at 75 MHz one idle read of 24 takes 510.5 ns on
+  625d2ad (520.3 ns on 805c243) against 500 ns, mean 477.5 ns, so
+  `make toptb-full` fails at 75 MHz. At 90 MHz the same configuration shows
+  one read at 467.0 ns. The cause was not found; a frame already on the SoC
+  transmit lanes when the read arrived would account for it, but the runs
+  kept no record of the transmitter to show it (`runs/toptb-long-805c243.md`).
 - Several units are over their estimates: the route unit 17,109 LUT-sized
   cells and 75 EBR (14,000 and 56) at 0a18f86, down from 19,617 cells and
   66 EBR at aabc25f, the trace unit 5,916 LUT4 (4,500), and the queue pair
@@ -188,14 +203,15 @@ Function and verification:
 - While the SoC link is down, configuration completions and tracker URs wait
   until no host request has left the host RX FIFO for 24 core cycles, so a
   steady stream of host requests holds them back.
-- The boundary check lists 359 findings on 72 ports at c76f74f
+- The boundary check lists 359 findings on 72 ports at 805c243
   (`flow/boundary_known.txt`). Most are on the word-clock chain from the PHY
   through the link layer to the parser inside one region, and on the
   formatters' and route unit's input headers, which are decoded within the
   cycle because the read and UR paths have no cycle to spare for an input
   register (`runs/west-boundaries.md`, `runs/route-boundary.md`,
-  `runs/link-resets-boundary.md`). The host arbiter still has 5 LUT levels
-  behind the formatter's registered readies. The size and timing work of
+  `runs/link-resets-boundary.md`). The host arbiter has 6 LUT levels
+  behind the formatter's registered header ready, one more than before its
+  local-queue emptiness became a flop. The size and timing work of
   c76f74f added seven findings (the route unit's host header and SoC valid at
   4 LUT levels, the SoC link's transmit ready and restart from its PHY, three
   parser inputs) and removed four.
@@ -264,16 +280,23 @@ Function and verification:
   a term.
 - No test or model run catches a bypass that passes a grant in the fetch stage
   upstream with class credits.
-- The full-size configuration (512 DPs, `make toptb-full`) has passed only at
-  90 MHz (7539b61). At 75 MHz it was stopped in the host scan after 51 minutes,
-  with nothing failed so far. In that run the SoC link model timed out five
-  times waiting for the router's acknowledgement of side-channel frames, with
-  no fault injected (`runs/toptb-review-fullsize.md`).
+- From the merge of the queue boundary work (d40f7b0) to 805c243 the
+  downstream queue's three-entry credit-limit buffer could overwrite its head
+  when full, so a port's credit limit was lost and its NP queue stalled. The
+  long smoke configuration (128 DPs) lost a configuration read on c76f74f and
+  805c243, and the full-size run at 90 MHz left 12 host requests without a
+  completion on 805c243. 625d2ad fixes the FIFO and adds a unit test that
+  fails on the old one; the long smoke passes with the fix, and so does the full-size run at 90 MHz
+  on 625d2ad. The
+  short CI configuration never filled the buffer, which is why CI did not
+  see it (`runs/toptb-long-805c243.md`). In the earlier 75 MHz full-size run
+  the SoC link model timed out five times waiting for the router's
+  acknowledgement of side-channel frames, with no fault injected
+  (`runs/toptb-review-fullsize.md`).
 - The side ring grew to 1,024 entries (12263fa) after the first
-  measurement, which costs the link unit one more EBR. The link unit's
-  out-of-context figures, the EBR totals above and the place-and-route record
-  of 287f98f are from before that change, and `max_writes` was not rerun on
-  it (`runs/toptb-rates.md`).
+  measurement, which costs the link unit one more EBR. The place-and-route
+  record of 287f98f is from before that change; `max_writes` passed on it
+  again on 805c243 (`runs/toptb-long-805c243.md`).
 - Trace capture at the 160 MB/s cap with readout running beside it has not
   been run at the top level.
 - Not done: the request-rate policing of the later change.
