@@ -10,7 +10,7 @@ simulations; grade 7 was not run on it.
 |---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 86.60 FAIL | 149.90 | 144.32 | 168.83 | 156.25 | 143.97 | 0 | 2,993 s | packed | pass |
 | 2 | 84.84 FAIL | 154.18 | 157.23 | 147.19 | 143.02 | 138.81 | 0 | 2,624 s | packed | pass |
-| 3 | still routing when this record was written (12,960 arcs left after about 70 minutes) | | | | | | | | | |
+| 3 | 87.41 FAIL | 148.57 | 136.76 | 156.54 | 142.51 | 137.44 | 0 | 4,362 s | packed | pass |
 | 4 | 85.66 FAIL | 146.97 | 141.00 | 154.56 | 155.47 | 161.37 | 0 | 3,984 s | packed | pass |
 
 61,113 LUT-sized cells, 40,196 flip-flops, 168 EBR.
@@ -29,7 +29,7 @@ over 33 tiles in the first hop).
 |---|---|---|
 | 1 | 92.09 | 86.60 |
 | 2 | 80.52 | 84.84 |
-| 3 | 86.45 | not finished |
+| 3 | 86.45 | 87.41 |
 | 4 | 86.24 | 85.66 |
 
 The placement picture of seed 1 is `runs/pnr-625d2ad-g8-s1-placement.png`.
