@@ -40,6 +40,58 @@ COLOURS = {
     "North resets": (0, 0, 0),
 }
 
+# 5x7 capitals for the legend, one row of five bits per entry
+GLYPHS = {
+    "A": (0x0E, 0x11, 0x11, 0x1F, 0x11, 0x11, 0x11), "B": (0x1E, 0x11, 0x11, 0x1E, 0x11, 0x11, 0x1E),
+    "C": (0x0E, 0x11, 0x10, 0x10, 0x10, 0x11, 0x0E), "D": (0x1E, 0x11, 0x11, 0x11, 0x11, 0x11, 0x1E),
+    "E": (0x1F, 0x10, 0x10, 0x1E, 0x10, 0x10, 0x1F), "F": (0x1F, 0x10, 0x10, 0x1E, 0x10, 0x10, 0x10),
+    "G": (0x0E, 0x11, 0x10, 0x17, 0x11, 0x11, 0x0F), "H": (0x11, 0x11, 0x11, 0x1F, 0x11, 0x11, 0x11),
+    "I": (0x0E, 0x04, 0x04, 0x04, 0x04, 0x04, 0x0E), "J": (0x07, 0x02, 0x02, 0x02, 0x02, 0x12, 0x0C),
+    "K": (0x11, 0x12, 0x14, 0x18, 0x14, 0x12, 0x11), "L": (0x10, 0x10, 0x10, 0x10, 0x10, 0x10, 0x1F),
+    "M": (0x11, 0x1B, 0x15, 0x15, 0x11, 0x11, 0x11), "N": (0x11, 0x11, 0x19, 0x15, 0x13, 0x11, 0x11),
+    "O": (0x0E, 0x11, 0x11, 0x11, 0x11, 0x11, 0x0E), "P": (0x1E, 0x11, 0x11, 0x1E, 0x10, 0x10, 0x10),
+    "Q": (0x0E, 0x11, 0x11, 0x11, 0x15, 0x12, 0x0D), "R": (0x1E, 0x11, 0x11, 0x1E, 0x14, 0x12, 0x11),
+    "S": (0x0F, 0x10, 0x10, 0x0E, 0x01, 0x01, 0x1E), "T": (0x1F, 0x04, 0x04, 0x04, 0x04, 0x04, 0x04),
+    "U": (0x11, 0x11, 0x11, 0x11, 0x11, 0x11, 0x0E), "V": (0x11, 0x11, 0x11, 0x11, 0x11, 0x0A, 0x04),
+    "W": (0x11, 0x11, 0x11, 0x15, 0x15, 0x15, 0x0A), "X": (0x11, 0x11, 0x0A, 0x04, 0x0A, 0x11, 0x11),
+    "Y": (0x11, 0x11, 0x11, 0x0A, 0x04, 0x04, 0x04), "Z": (0x1F, 0x01, 0x02, 0x04, 0x08, 0x10, 0x1F),
+    "-": (0x00, 0x00, 0x00, 0x1F, 0x00, 0x00, 0x00), " ": (0,) * 7,
+}
+TEXT_SCALE = 2
+LINE = 10 * TEXT_SCALE
+
+
+def legend_entries():
+    """One line per colour, naming every unit that has it"""
+    names = {}
+    for unit, colour in COLOURS.items():
+        names.setdefault(colour, []).append(unit)
+    entries = []
+    for colour, units in names.items():
+        if colour == (0, 0, 0):
+            units = ["clocks and resets"]
+        elif len(units) > 1:
+            units = [re.sub(r" to the .*", "", units[0])]
+        entries.append((colour, units[0]))
+    return entries
+
+
+def draw_legend(pixels, left, entries):
+    for line, (colour, name) in enumerate(entries):
+        top = 4 + line * LINE
+        for dy in range(7 * TEXT_SCALE):
+            for dx in range(7 * TEXT_SCALE):
+                pixels[top + dy][left + dx] = colour
+        x = left + 10 * TEXT_SCALE
+        for char in name.upper():
+            for row, bits in enumerate(GLYPHS[char]):
+                for col in range(5):
+                    if bits >> (4 - col) & 1:
+                        for dy in range(TEXT_SCALE):
+                            for dx in range(TEXT_SCALE):
+                                pixels[top + row * TEXT_SCALE + dy][x + col * TEXT_SCALE + dx] = (0, 0, 0)
+            x += 6 * TEXT_SCALE
+
 
 def write_png(path, rows):
     height, width = len(rows), len(rows[0]) // 3
@@ -84,7 +136,11 @@ def main():
 
     # A tile takes the colour of the unit with most cells in it, paler when
     # the tile is less than half full.
-    pixels = [[(255, 255, 255)] * (WIDTH * SCALE) for _ in range(HEIGHT * SCALE)]
+    entries = legend_entries()
+    legend_left = WIDTH * SCALE + 8
+    legend_width = 12 * TEXT_SCALE + 6 * TEXT_SCALE * max(len(name) for _, name in entries)
+    height = max(HEIGHT * SCALE, 8 + LINE * len(entries))
+    pixels = [[(255, 255, 255)] * (legend_left + legend_width) for _ in range(height)]
     for y in range(HEIGHT):
         for x in range(WIDTH):
             counts = tiles.get((x, y))
@@ -119,6 +175,7 @@ def main():
                 for dx in range(SCALE):
                     pixels[y * SCALE + SCALE - 1][x * SCALE + dx] = (0, 0, 0)
 
+    draw_legend(pixels, legend_left, entries)
     rows = [[channel for pixel in row for channel in pixel] for row in pixels]
     write_png(sys.argv[3], rows)
     print(f"{sys.argv[3]}: {len(tiles)} tiles with cells, {len(COLOURS)} unit colours")
