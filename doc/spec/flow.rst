@@ -468,7 +468,8 @@ inside the unit's region.
 
 ``scripts/placement_png.py`` draws the placed design with each tile in the
 colour of the unit that has most cells in it, paler where the tile is less
-than half full, and the region borders in black.
+than half full, and the region borders in black. A legend beside the map
+names the unit of each colour.
 
 .. list-table:: Unit colours
    :header-rows: 1
