@@ -1,7 +1,7 @@
 # Murphi protocol models (rumur), run outside CI
 
 BUILD   := ../build/models
-MODELS  := link_replay queue_select queue_select_up
+MODELS  := link_replay link_order queue_select queue_select_up
 THREADS := 2
 LIMIT   := 300
 CFLAGS  := -std=c11 -O2 -mcx16
@@ -9,11 +9,14 @@ CFLAGS  := -std=c11 -O2 -mcx16
 # The upstream queue model is the queue model with its class credits on, at
 # four TLPs a run because five take longer than the limit.
 SRC_link_replay      := murphi/link_replay.m
+SRC_link_order       := murphi/link_replay.m
+EDIT_link_order      := s/^  TIMED: *false;/  TIMED:     true;/
 SRC_queue_select     := murphi/queue_select.m
 SRC_queue_select_up  := murphi/queue_select.m
 EDIT_queue_select_up := s/^  UPSTREAM: *false;/  UPSTREAM:    true;/;s/^  TLPS: *5;/  TLPS:      4;/
 
 RUMUR_link_replay     :=
+RUMUR_link_order      :=
 RUMUR_queue_select    := --deadlock-detection off --pack-state off
 RUMUR_queue_select_up := $(RUMUR_queue_select)
 
@@ -46,8 +49,9 @@ planted:
 	    sh check.sh fail $(LIMIT) $$copy $$copy.log || fail=1; \
 	done < planted.txt; exit $$fail
 
-export RUMUR_link_replay RUMUR_queue_select RUMUR_queue_select_up
-export SRC_link_replay SRC_queue_select SRC_queue_select_up EDIT_queue_select_up
+export RUMUR_link_replay RUMUR_link_order RUMUR_queue_select RUMUR_queue_select_up
+export SRC_link_replay SRC_link_order SRC_queue_select SRC_queue_select_up
+export EDIT_link_order EDIT_queue_select_up
 
 clean:
 	rm -rf $(BUILD)

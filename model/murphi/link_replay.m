@@ -6,6 +6,28 @@ const
   CHAN:   3;   -- frames in flight each way
   TLPS:   6;   -- TLPs offered by the upper layer
 
+  -- Frame order and ACK timing, checked on an error-free link with its own
+  -- rules (TIMED). One tick is one word on the wire. The figures are scaled
+  -- down from the link's (ACK limit 128, FC limit 64, longest frame 71 words, replay timer
+  -- 2,048 cycles), keeping the order of their sizes.
+  TIMED:     false;
+  A_TLP_W:   2;   -- our frames towards the far end, shortest
+  B_TLP_W:   4;   -- the far end's frames, longest
+  SHORT_W:   2;   -- ACK and FC
+  FLIGHT:    2;   -- last word to its effect at the other end
+  ACK_LIMIT: 8;   -- an ACK this old goes ahead of a waiting TLP
+  FC_LIMIT:  4;   -- the same for an FC update
+  -- A late ACK or FC waits for the frame on the wire, one short frame and
+  -- the waiting TLP, plus the cycle of the choice.
+  ACK_BOUND: ACK_LIMIT + B_TLP_W + SHORT_W + 1;
+  FC_BOUND:  FC_LIMIT + 2 * B_TLP_W + SHORT_W + 2;
+  -- from the last word of our frame to its ACK applied here
+  ROUND_TRIP: FLIGHT + ACK_BOUND + SHORT_W + FLIGHT;
+  -- ring and timer just above what the round trip needs
+  RING_F:    (ROUND_TRIP + A_TLP_W - 1) / A_TLP_W + 1;
+  REPLAY_T:  ROUND_TRIP + 1;
+  T_SEQ:     2 * RING_F + 2;
+
 type
   seq_t:   0..SEQ_N-1;
   count_t: 0..WINDOW;
@@ -22,6 +44,12 @@ type
     seq:  seq_t;
   end;
   link_t: enum { L_ACTIVE, L_TRAINING };
+  tseq_t:  0..T_SEQ-1;
+  pipe_t: record
+    valid: boolean;
+    seq:   tseq_t;
+  end;
+  short_t: enum { S_NONE, S_TLP, S_ACK, S_FC };
 
 var
   link:       link_t;
@@ -46,6 +74,26 @@ var
   fwd_n: 0..CHAN;
   rev:   array [0..CHAN-1] of dllp_t;
   rev_n: 0..CHAN;
+
+  -- timed rules: we send TLPs at full load, the far end receives them and
+  -- sends its own TLPs, ACKs and FC updates on one wire
+  a_left:     0..A_TLP_W;       -- words of the frame on our wire
+  a_count:    0..RING_F;        -- frames held for replay
+  a_acked:    tseq_t;
+  a_timer:    0..REPLAY_T;
+  ab:         array [1..FLIGHT] of pipe_t;
+  ba:         array [1..FLIGHT] of pipe_t;
+  b_expect:   tseq_t;
+  b_ack_due:  boolean;
+  b_ack_wait: 0..ACK_BOUND;
+  b_left:     0..B_TLP_W;       -- words of the frame on the far wire
+  b_kind:     short_t;
+  b_ack_seq:  tseq_t;
+  b_tlp:      boolean;          -- a far-end TLP waiting at the framer
+  b_ahead:    0..2;             -- short frames ahead of it
+  b_fc:       boolean;
+  b_fc_wait:  0..FC_BOUND;
+  b_after_short: boolean;       -- the last frame started was a short one
 
 function seq_add(a: seq_t; b: 0..SEQ_N): seq_t;
 begin
@@ -172,6 +220,166 @@ begin
   end;
 end;
 
+
+-- Timed rules
+
+procedure timed_start();
+begin
+  a_left := 0;
+  a_count := 0;
+  a_acked := T_SEQ - 1;
+  a_timer := 0;
+  for k := 1 to FLIGHT do
+    ab[k].valid := false;
+    ab[k].seq := 0;
+    ba[k].valid := false;
+    ba[k].seq := 0;
+  end;
+  b_expect := 0;
+  b_ack_due := false;
+  b_ack_wait := 0;
+  b_left := 0;
+  b_kind := S_NONE;
+  b_ack_seq := 0;
+  b_tlp := false;
+  b_ahead := 0;
+  b_fc := false;
+  b_fc_wait := 0;
+  b_after_short := false;
+end;
+
+-- the far end's framer at a boundary, with the flags of the tick before
+procedure far_pick();
+var
+  waiting: boolean;
+  late_ack: boolean;
+  late_fc: boolean;
+begin
+  waiting := b_tlp;
+  late_ack := b_ack_due & b_ack_wait >= ACK_LIMIT & (!waiting | !b_after_short);
+  late_fc := b_fc & b_fc_wait >= FC_LIMIT & (!waiting | !b_after_short);
+
+  if late_ack then
+    b_kind := S_ACK;
+  elsif late_fc then
+    b_kind := S_FC;
+  elsif waiting then
+    b_kind := S_TLP;
+  elsif b_ack_due then
+    b_kind := S_ACK;
+  elsif b_fc then
+    b_kind := S_FC;
+  else
+    b_kind := S_NONE;
+  end;
+
+  if b_kind = S_ACK then
+    b_ack_seq := (b_expect + T_SEQ - 1) % T_SEQ;
+    b_ack_due := false;
+    b_ack_wait := 0;
+  elsif b_kind = S_FC then
+    b_fc := false;
+    b_fc_wait := 0;
+  elsif b_kind = S_TLP then
+    assert b_ahead <= 1 "more than one short frame ahead of a waiting TLP";
+    b_tlp := false;
+    b_ahead := 0;
+  end;
+
+  if b_kind = S_ACK | b_kind = S_FC then
+    b_left := SHORT_W;
+    b_after_short := true;
+    if waiting then
+      b_ahead := b_ahead + 1;
+    end;
+  elsif b_kind = S_TLP then
+    b_left := B_TLP_W;
+    b_after_short := false;
+  end;
+end;
+
+procedure tick(offer: boolean; raise_fc: boolean);
+var
+  d: 0..T_SEQ;
+  moved: boolean;
+begin
+  -- arrivals at both ends
+  moved := false;
+  if ab[FLIGHT].valid then
+    if ab[FLIGHT].seq = b_expect then
+      b_expect := (b_expect + 1) % T_SEQ;
+      b_ack_due := true;
+    end;
+  end;
+  if ba[FLIGHT].valid then
+    d := (ba[FLIGHT].seq + T_SEQ - a_acked) % T_SEQ;
+    assert d <= a_count "ACK of a frame never sent";
+    if d > 0 then
+      a_acked := ba[FLIGHT].seq;
+      a_count := a_count - d;
+      moved := true;
+    end;
+  end;
+  for k := FLIGHT to 2 by -1 do
+    ab[k] := ab[k-1];
+    ba[k] := ba[k-1];
+  end;
+  ab[1].valid := false;
+  ba[1].valid := false;
+
+  -- our framer, always with a TLP to send
+  if a_left = 0 then
+    assert a_count < RING_F "transmitter stalled on a full replay buffer";
+    a_left := A_TLP_W;
+  end;
+  a_left := a_left - 1;
+  if a_left = 0 then
+    ab[1].valid := true;
+    ab[1].seq := (a_acked + a_count + 1) % T_SEQ;
+    a_count := a_count + 1;
+  end;
+
+  if a_count = 0 | moved then
+    a_timer := 0;
+  else
+    assert a_timer + 1 < REPLAY_T "replay timer expired on an error-free link";
+    a_timer := a_timer + 1;
+  end;
+
+  -- the far end's framer
+  if b_left = 0 then
+    far_pick();
+  end;
+  if b_left > 0 then
+    b_left := b_left - 1;
+    if b_left = 0 & b_kind = S_ACK then
+      ba[1].valid := true;
+      ba[1].seq := b_ack_seq;
+    end;
+  end;
+
+  -- waits, then what turned up in this tick
+  if b_ack_due then
+    assert b_ack_wait < ACK_BOUND "ACK held past its bound";
+    b_ack_wait := b_ack_wait + 1;
+  end;
+  if b_fc then
+    assert b_fc_wait < FC_BOUND "FC update held past its bound";
+    b_fc_wait := b_fc_wait + 1;
+  end;
+  if offer & !b_tlp then
+    b_tlp := true;
+    if b_left > 0 & (b_kind = S_ACK | b_kind = S_FC) then
+      b_ahead := 1;
+    else
+      b_ahead := 0;
+    end;
+  end;
+  if raise_fc & !b_fc then
+    b_fc := true;
+  end;
+end;
+
 startstate
 begin
   link := L_ACTIVE;
@@ -184,12 +392,13 @@ begin
   rx_restart();
   rx_next_id := 0;
   clear_channels();
+  timed_start();
 end;
 
 -- Transmit a new TLP or the next replayed one
 
 rule "tx new TLP"
-  link = L_ACTIVE & tx_send = tx_count & tx_count < WINDOW &
+  !TIMED & link = L_ACTIVE & tx_send = tx_count & tx_count < WINDOW &
   tx_offered < TLPS & fwd_n < CHAN
 ==>
 var
@@ -205,7 +414,7 @@ begin
 end;
 
 rule "tx replay"
-  link = L_ACTIVE & tx_send < tx_count & fwd_n < CHAN
+  !TIMED & link = L_ACTIVE & tx_send < tx_count & fwd_n < CHAN
 ==>
 var
   f: frame_t;
@@ -219,7 +428,7 @@ end;
 
 -- The upper layer cancels a TLP after its frame started
 rule "tx nullified"
-  link = L_ACTIVE & tx_send = tx_count & tx_count < WINDOW &
+  !TIMED & link = L_ACTIVE & tx_send = tx_count & tx_count < WINDOW &
   tx_offered < TLPS & fwd_n < CHAN
 ==>
 var
@@ -232,7 +441,7 @@ begin
 end;
 
 rule "tx replay timer"
-  link = L_ACTIVE & tx_count > 0 & tx_send != 0
+  !TIMED & link = L_ACTIVE & tx_count > 0 & tx_send != 0
 ==>
 begin
   tx_send := 0;
@@ -240,7 +449,7 @@ end;
 
 ruleset i: 0..CHAN-1 do
   rule "tx receives DLLP"
-    link = L_ACTIVE & i = 0 & rev_n > 0
+    !TIMED & link = L_ACTIVE & i = 0 & rev_n > 0
   ==>
   var
     d: dllp_t;
@@ -254,21 +463,21 @@ ruleset i: 0..CHAN-1 do
   end;
 
   rule "DLLP lost"
-    link = L_ACTIVE & i < rev_n
+    !TIMED & link = L_ACTIVE & i < rev_n
   ==>
   begin
     rev_drop(i);
   end;
 
   rule "frame lost"
-    link = L_ACTIVE & i < fwd_n
+    !TIMED & link = L_ACTIVE & i < fwd_n
   ==>
   begin
     fwd_drop(i);
   end;
 
   rule "frame corrupted"
-    link = L_ACTIVE & i < fwd_n & fwd[i].kind != F_BAD
+    !TIMED & link = L_ACTIVE & i < fwd_n & fwd[i].kind != F_BAD
   ==>
   begin
     fwd[i].kind := F_BAD;
@@ -280,7 +489,7 @@ endruleset;
 -- Receiver
 
 rule "rx receives frame"
-  link = L_ACTIVE & fwd_n > 0
+  !TIMED & link = L_ACTIVE & fwd_n > 0
 ==>
 var
   f: frame_t;
@@ -291,7 +500,7 @@ begin
 end;
 
 rule "rx sends NAK"
-  link = L_ACTIVE & rx_nak_due & rev_n < CHAN
+  !TIMED & link = L_ACTIVE & rx_nak_due & rev_n < CHAN
 ==>
 var
   d: dllp_t;
@@ -304,7 +513,7 @@ begin
 end;
 
 rule "rx sends ACK"
-  link = L_ACTIVE & rx_ack_due & !rx_nak_due & rev_n < CHAN
+  !TIMED & link = L_ACTIVE & rx_ack_due & !rx_nak_due & rev_n < CHAN
 ==>
 var
   d: dllp_t;
@@ -318,7 +527,7 @@ end;
 -- Retraining
 
 rule "link retrains"
-  link = L_ACTIVE
+  !TIMED & link = L_ACTIVE
 ==>
 begin
   link := L_TRAINING;
@@ -354,6 +563,15 @@ ruleset tx_kept: boolean; rx_kept: boolean do
   end;
 endruleset;
 
+ruleset offer: boolean; raise_fc: boolean do
+  rule "word clock"
+    TIMED
+  ==>
+  begin
+    tick(offer, raise_fc);
+  end;
+endruleset;
+
 invariant "replay state in range"
   tx_send <= tx_count & tx_base + tx_count = tx_offered;
 
@@ -364,4 +582,4 @@ invariant "losses only from purged frames"
   tx_lost <= tx_offered;
 
 liveness "every offered TLP is settled"
-  tx_offered = TLPS & tx_count = 0;
+  TIMED | (tx_offered = TLPS & tx_count = 0);
