@@ -2,7 +2,9 @@
 // summed in the core clock and copied into the transmit clock by a toggle
 // handshake. The limit for a class is its base plus what came back, and a
 // clean restart lowers the base by what the far end had consumed, so frames
-// still in our receive FIFOs are never granted twice.
+// still in our receive FIFOs are never granted twice. An update goes out as
+// soon as a class's header limit has moved by HDR_STEP, and one that moved
+// only its data limit waits COALESCE cycles.
 
 `include "vsw_defs.vh"
 
@@ -14,6 +16,7 @@ module vsw_link_credit #(
     parameter [7:0]  INIT_CPL_HDR   = 8'd12,
     parameter [11:0] INIT_CPL_DATA  = 12'd124,
     parameter        COALESCE       = 32,
+    parameter [7:0]  HDR_STEP       = 8'd1,
     parameter        REFRESH_LOG2   = 12
 ) (
     // core side
@@ -99,6 +102,7 @@ module vsw_link_credit #(
     reg  [7:0]  sent_hdr   [0:2];
     reg  [11:0] sent_data  [0:2];
     reg  [2:0]  changed;
+    reg  [2:0]  hdr_moved;
     reg  [2:0]  force_class;
     reg  [5:0]  wait_count;
     reg  [REFRESH_LOG2-1:0] refresh_count;
@@ -106,7 +110,7 @@ module vsw_link_credit #(
     reg  [1:0]  pick;
     reg  [25:0] body;
 
-    wire [2:0] due = force_class | (changed & {3{wait_count >= COALESCE[5:0]}});
+    wire [2:0] due = force_class | hdr_moved | (changed & {3{wait_count >= COALESCE[5:0]}});
 
     assign fc_req  = due_any;
     assign fc_body = body;
@@ -120,6 +124,7 @@ module vsw_link_credit #(
                 sent_data[m]  <= 12'd0;
             end
             changed       <= 3'b000;
+            hdr_moved     <= 3'b000;
             force_class   <= 3'b111;
             wait_count    <= 6'd0;
             refresh_count <= {REFRESH_LOG2{1'b0}};
@@ -131,6 +136,7 @@ module vsw_link_credit #(
                 limit_hdr[m]  <= base[20*m+19 -: 8]  + returned_tx[20*m+19 -: 8];
                 limit_data[m] <= base[20*m+11 -: 12] + returned_tx[20*m+11 -: 12];
                 changed[m]    <= limit_hdr[m] != sent_hdr[m] || limit_data[m] != sent_data[m];
+                hdr_moved[m]  <= limit_hdr[m] - sent_hdr[m] >= HDR_STEP;
             end
 
             due_any <= |due && !fc_take;
@@ -148,6 +154,7 @@ module vsw_link_credit #(
                 sent_hdr[pick]    <= body[23:16];
                 sent_data[pick]   <= body[11:0];
                 changed[pick]     <= 1'b0;
+                hdr_moved[pick]   <= 1'b0;
                 force_class[pick] <= 1'b0;
                 if ((changed & ~(3'b001 << pick)) == 3'b000)
                     wait_count <= 6'd0;

@@ -1,16 +1,19 @@
 // Transmit side of the link layer. Frames from the core FIFO are cut through
 // to the wire with their sequence number and CRC, and every DW sent is kept in
 // a ring in block RAM until the far end acknowledges it. Short frames (ACK,
-// NAK, FC) go out between frames. A NAK, the replay timer or a resume sends the
-// ring again from the oldest unacknowledged frame, behind idle words that let
-// the receiver find the frame start.
+// NAK, FC) go out between frames, and a waiting TLP goes ahead of an ACK or FC
+// update until that has waited its limit. A NAK, the replay timer or a resume
+// sends the ring again from the oldest unacknowledged frame, behind idle words
+// that let the receiver find the frame start.
 
 `include "vsw_defs.vh"
 
 module vsw_link_tx #(
     parameter SOC                 = 0,
     parameter RING_LOG2           = 9,
-    parameter ACK_COALESCE        = 16,
+    // an ACK or FC update this many cycles old goes ahead of a waiting TLP
+    parameter ACK_LIMIT_LOG2      = 7,
+    parameter FC_LIMIT_LOG2       = 6,
     parameter REPLAY_TIMEOUT_LOG2 = 11
 ) (
     input  wire        clk,
@@ -164,7 +167,12 @@ module vsw_link_tx #(
     reg         nak_pending;
     reg         ack_force;
     reg  [7:0]  last_ack_sent;
-    reg  [4:0]  ack_wait;
+    // The top bit of each wait count is its limit flag, and the count stops
+    // there, so the frame choice reads a flop.
+    reg  [ACK_LIMIT_LOG2:0] ack_wait;
+    reg  [FC_LIMIT_LOG2:0]  fc_wait;
+    reg         after_short;
+    reg         head_blocked;
     reg  [REPLAY_TIMEOUT_LOG2-1:0] replay_timer;
     reg  [31:0] dllp_crc;
 
@@ -218,16 +226,32 @@ module vsw_link_tx #(
     // ahead from registered inputs and kept in go_*, then qualified by the
     // state and each source's own flag, so a source that turns up in between
     // waits one more boundary.
+    //
+    // A TLP, a replay or a replay to resume is waiting work. An ACK or FC
+    // update goes ahead of it only once it has reached its limit, and not
+    // straight after another short frame, so a waiting TLP has at most one
+    // short frame ahead of it. The late ACK goes before the late FC update.
+    // A TLP counts from the cycle its first word lands in the prefetch. One
+    // that cannot start (freeze, full release FIFO, no ring room) does not
+    // count, or the two ends could hold each other's ACKs.
+    wire ack_late     = ack_wait[ACK_LIMIT_LOG2];
+    wire fc_late      = fc_wait[FC_LIMIT_LOG2];
+    wire waiting      = replaying || replay_req || (early_valid && !head_blocked && room_q);
+    wire late_turn    = !waiting || !after_short;
+    wire ack_first    = ack_due && ack_late && late_turn;
+    wire fc_first     = fc_req && fc_late && late_turn;
+    wire fc_pick      = fc_first || (fc_req && !waiting);
+
     wire pick_gap     = active && gap_due;
     wire pick_nak     = active && !gap_due && nak_pending;
-    wire pick_ack     = active && !gap_due && !nak_pending && ack_due &&
-                        (ack_wait >= ACK_COALESCE[4:0] || !head_valid || ack_force);
+    wire pick_ack     = active && !gap_due && !nak_pending &&
+                        (ack_first || (ack_due && !waiting && !fc_first));
     wire pick_open    = !pick_gap && !pick_nak && !pick_ack;
     wire pick_replay  = pick_open && active && replay_req;
-    wire pick_fc      = pick_open && active && !replay_req && fc_req;
-    wire pick_resume  = pick_open && active && !replay_req && !fc_req && replaying;
+    wire pick_fc      = pick_open && active && !replay_req && fc_pick;
+    wire pick_resume  = pick_open && active && !replay_req && !fc_pick && replaying;
     wire discard_head = early_valid && (!early_first || declared_down || (early_soc && drop_soc));
-    wire pick_new     = !replaying && !hold && (!active || (pick_open && !replay_req && !fc_req));
+    wire pick_new     = !replaying && !hold && (!active || (pick_open && !replay_req && !fc_pick));
     wire head_free    = !head_pop && !rel_full;
 
     reg go_gap, go_nak, go_ack, go_replay, go_fc, go_resume;
@@ -454,7 +478,10 @@ module vsw_link_tx #(
             nak_pending   <= 1'b0;
             ack_force     <= 1'b0;
             last_ack_sent <= 8'hFF;
-            ack_wait      <= 5'd0;
+            ack_wait      <= {(ACK_LIMIT_LOG2+1){1'b0}};
+            fc_wait       <= {(FC_LIMIT_LOG2+1){1'b0}};
+            after_short   <= 1'b0;
+            head_blocked  <= 1'b0;
             replay_timer  <= {REPLAY_TIMEOUT_LOG2{1'b0}};
             dllp_crc      <= 32'd0;
             rel_push      <= 1'b0;
@@ -485,8 +512,11 @@ module vsw_link_tx #(
                 nak_pending <= 1'b1;
             if (ack_event)
                 ack_force <= 1'b1;
-            if (ack_due && ack_wait != 5'h1F)
-                ack_wait <= ack_wait + 5'd1;
+            if (ack_due && !ack_late)
+                ack_wait <= ack_wait + 1'b1;
+            if (fc_req && !fc_late)
+                fc_wait <= fc_wait + 1'b1;
+            head_blocked <= hold || rel_full;
 
             if ((ack_ok && ack_nak_s2) || resume)
                 replay_req <= 1'b1;
@@ -518,13 +548,15 @@ module vsw_link_tx #(
                     ack_due_q     <= 1'b0;
                     nak_pending   <= 1'b0;
                     ack_force     <= 1'b0;
-                    ack_wait      <= 5'd0;
+                    ack_wait      <= {(ACK_LIMIT_LOG2+1){1'b0}};
+                    after_short   <= 1'b1;
                     state         <= T_DLLP;
                 end
                 start_gap: begin
                     gap_due <= 1'b0;
                 end
                 start_replay: begin
+                    after_short <= 1'b0;
                     ev_replay  <= 1'b1;
                     replay_req <= 1'b0;
                     replaying  <= !ring_empty;
@@ -537,16 +569,20 @@ module vsw_link_tx #(
                     end
                 end
                 start_fc: begin
-                    dllp_crc  <= crc_of_fc;
-                    state     <= T_DLLP;
+                    dllp_crc    <= crc_of_fc;
+                    fc_wait     <= {(FC_LIMIT_LOG2+1){1'b0}};
+                    after_short <= 1'b1;
+                    state       <= T_DLLP;
                 end
                 resume_replay: begin
+                    after_short <= 1'b0;
                     read_ptr    <= next_out;
                     prime_count <= 2'd0;
                     state       <= T_PRIME;
                 end
                 start_discard: begin
                     // words that do not start a frame are dropped the same way
+                    after_short   <= 1'b0;
                     frame_rel     <= head_rel;
                     frame_tracker <= head[43:32];
                     state         <= T_DISCARD;
@@ -557,6 +593,7 @@ module vsw_link_tx #(
                     end
                 end
                 start_frame: begin
+                    after_short   <= 1'b0;
                     frame_rel     <= head_rel;
                     frame_soc     <= head_soc;
                     frame_broken  <= 1'b0;
@@ -610,11 +647,12 @@ module vsw_link_tx #(
                 next_out <= next_out_plus1;
                 next_out_plus1 <= next_out_plus1 + 1'b1;
                 if (ring_q2[32]) begin
-                    // stop between frames for short frames, or at the end
+                    // stop between frames for a NAK, a new replay or a late
+                    // short frame, or at the end
                     if (next_out_plus1 == commit_ptr) begin
                         replaying <= 1'b0;
                         state     <= T_IDLE;
-                    end else if (nak_pending || ack_due || fc_req || replay_req)
+                    end else if (nak_pending || replay_req || (ack_due && ack_late) || (fc_req && fc_late))
                         state <= T_IDLE;
                 end
             end

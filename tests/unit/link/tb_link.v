@@ -997,6 +997,32 @@ module tb_link;
         if (link_down_a && writers_on)
             down_seen_a = 1;
 
+    // replays and waits for ring room at both ends
+    integer replays_a = 0, replays_b = 0;
+    integer room_waits_a = 0, room_waits_b = 0;
+    integer busy_a = 0, busy_b = 0, span_a = 0, span_b = 0;
+    reg     load_on = 0;
+    always @(posedge clk_a) begin
+        if (load_on) begin
+            span_a = span_a + 1;
+            busy_a = busy_a + (tx_word_a != 32'd0);
+        end
+        if (dut_a.transmitter.ev_replay)
+            replays_a = replays_a + 1;
+        if (dut_a.transmitter.at_idle && dut_a.transmitter.frame_go && !dut_a.transmitter.room_q)
+            room_waits_a = room_waits_a + 1;
+    end
+    always @(posedge clk_b) begin
+        if (load_on) begin
+            span_b = span_b + 1;
+            busy_b = busy_b + (tx_word_b != 32'd0);
+        end
+        if (dut_b.transmitter.ev_replay)
+            replays_b = replays_b + 1;
+        if (dut_b.transmitter.at_idle && dut_b.transmitter.frame_go && !dut_b.transmitter.room_q)
+            room_waits_b = room_waits_b + 1;
+    end
+
     task case_check(input ok, input [8*64-1:0] what);
         if (!ok) begin
             $display("ERROR %0t case %0s: %0s", $time, case_name, what);
@@ -1072,6 +1098,31 @@ module tb_link;
                 block_ba = 0;
                 repeat (8000) @(posedge clk_a);
                 case_check(delivered_b == 200, "not all 200 frames delivered");
+            end else if (case_name == "full_load") begin
+                // longest TLPs both ways at once on a clean link, with credit
+                // returns so that FC updates compete for the wire too
+                b_off = 0;
+                returns_on = 1;
+                idle_gap = 0;
+                force_cat = 2;
+                force_len = 64;
+                repeat (200) @(posedge clk_a);
+                replays_a = 0;
+                replays_b = 0;
+                frames_limit = 400;
+                wait (delivered_b >= 50 && delivered_a >= 50);
+                load_on = 1;
+                wait (delivered_b >= 300 && delivered_a >= 300);
+                load_on = 0;
+                wait (delivered_b == 400 && delivered_a == 400);
+                returns_on = 0;
+                repeat (3000) @(posedge clk_a);
+                $display("full_load: replays %0d %0d, ring waits %0d %0d, wires busy %0d/1000 %0d/1000",
+                         replays_a, replays_b, room_waits_a, room_waits_b,
+                         busy_a * 1000 / span_a, busy_b * 1000 / span_b);
+                case_check(busy_a * 100 >= span_a * 98 && busy_b * 100 >= span_b * 98, "the load did not fill both wires");
+                case_check(replays_a == 0 && replays_b == 0, "a replay on an error-free link under load");
+                case_check(room_waits_a == 0 && room_waits_b == 0, "a transmitter waited for ring room");
             end else begin
                 $display("ERROR unknown case %0s", case_name);
                 errors = errors + 1;

@@ -63,11 +63,38 @@ def test_minimum_size_stream_at_full_rate():
     assert int(match.group(3)) >= 195
 
 
-# Every replay counterexample of the link model has a directed run here.
+ORDER_TB = "tests/unit/link/tb_link_order.v"
+ORDER_RTL = ["rtl/link/vsw_crc32_d32.v", "rtl/link/vsw_link_prefetch.v", "rtl/link/vsw_link_ram.v",
+             "rtl/link/vsw_link_tx.v"]
+
+
+def run_order(case):
+    workdir = os.path.join(linksim.BUILD, "pytest", "order_" + case)
+    out = linksim.run_iverilog("tb_link_order", [ORDER_TB] + ORDER_RTL, "tb_link_order", workdir,
+                               ["VSW_ASSERT"], ["+case=" + case])
+    assert [line for line in out.splitlines() if line.startswith("SUMMARY")], out[-3000:]
+    return out
+
+
+# Frame order at the transmitter: a waiting TLP ahead of a due FC update and
+# an ACK below its limit, late ACKs and FC updates under continuous load, and
+# a NAK or a far-end NAK meeting waiting TLPs.
+@pytest.mark.parametrize("case", ["order", "ack_limit", "turn", "nak"])
+def test_frame_order(case):
+    out = run_order(case)
+    errors = [line for line in out.splitlines() if line.startswith("ERROR")]
+    assert "PASS" in out.splitlines(), "\n".join(errors[:20]) or out[-2000:]
+
+
+# Every counterexample of the link models has a directed run here, in the
+# back-to-back bench unless the frame-order bench is named.
 CASE_RUNS = {
     "replay_cex_handshake": "handshake",
     "replay_cex_nullified": "nullified",
     "replay_cex_window": "window",
+    "replay_cex_ack_hold": "full_load",
+    "replay_cex_turn": ("order", "turn"),
+    "replay_cex_ack_limit": ("order", "turn"),
 }
 
 
@@ -91,6 +118,10 @@ def test_every_replay_case_has_a_run():
 
 @pytest.mark.parametrize("case", sorted(CASE_RUNS))
 def test_replay_counterexample(case):
-    out = run("case_" + CASE_RUNS[case], [], ["+case=" + CASE_RUNS[case]])
+    target = CASE_RUNS[case]
+    if isinstance(target, tuple):
+        out = run_order(target[1])
+    else:
+        out = run("case_" + target, [], ["+case=" + target])
     errors = [line for line in out.splitlines() if line.startswith("ERROR")]
     assert "PASS" in out.splitlines(), "\n".join(errors[:20]) or out[-2000:]
