@@ -6,7 +6,8 @@ link. On receive it finds frames in the word stream, checks their CRC and
 sequence number and passes good TLPs to the parser as a DW stream. On transmit
 it takes whole frames from the core FIFO, gives each a sequence number and a
 CRC, sends it and keeps a copy until the far end acknowledges it. Short frames
-(ACK, NAK and credit updates) go out between frames. The SoC flavour adds
+(ACK, NAK and credit updates) go out between frames, behind a waiting TLP
+until they have waited their limit. The SoC flavour adds
 register requests on receive and the side channel on transmit.
 
 The module is ``vsw_link`` with the submodules ``vsw_link_rx`` (receive,
@@ -191,12 +192,15 @@ register that can miss the frame of the last cycle, so the limit is tested as
 fewer than 124 in that register. The ACK fit test uses the same register,
 which is safe because no ACK can name a frame that ended a cycle ago.
 
-Ring size
-~~~~~~~~~
+Ring size and the ACK limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ring must hold everything sent during one acknowledgement round trip. We
 count that from the CRC word of a frame leaving our framer to its ACK being
-applied, in word-clock cycles, each of which sends one DW:
+applied, in word-clock cycles, each of which sends one DW. The far end holds
+its ACK behind its own TLPs for up to the ACK limit of 128 cycles (see the
+next section), and a late ACK then still waits for the frame on its wire, or
+for a short frame and one TLP:
 
 .. list-table::
    :header-rows: 1
@@ -209,42 +213,106 @@ applied, in word-clock cycles, each of which sends one DW:
      - 3
    * - Expected sequence number into the far transmit clock
      - 3
-   * - ACK coalescing at the far transmitter
-     - 16
-   * - Far frame in flight, longest frame
-     - 71
+   * - ACK limit at the far transmitter
+     - 128
+   * - Limit flag and the choice a cycle ahead
+     - 2
+   * - A short frame and the far frame in flight, longest frame
+     - 73
    * - ACK frame, PHY gearing and our alignment and deskew
      - 10
    * - Our receiver, ACK FIFO into ``tx_clk``, three-cycle ring update
      - 11
    * - Total
-     - 122
+     - 238
 
-With the 71 DWs of the frame itself, a ring of 192 DWs keeps the link busy at
-full rate with the longest frames both ways. The smallest block RAM gives 512,
-and after the 73 entries kept free for the next frame that still covers a
-round trip of 439 cycles (3.7 us), so a late ACK or a replay does not stall
-the link at once.
+The ACK covers every frame received before it starts, so one ACK per round
+trip is enough. With the 71 DWs of the oldest frame itself the ring holds at
+most 309 DWs when both directions carry the longest frames back to back. The
+smallest block RAM gives 512, and after the 73 entries kept free for the next
+frame 439 remain, so the transmitter never waits for ring room without a
+link error, with 130 cycles to spare. The replay timer restarts on every ACK
+that frees frames, and the longest time without one under load is the same
+309 cycles, against 2,048. An ACK limit of up to 258 cycles would still fit
+the ring. It must not drop below 73 cycles (the longest frame and a short
+frame), because the ACK would then be late again after every TLP and, since
+a late ACK goes before a late FC update, the FC updates would never go. A
+late ACK or a replay from a link error still does not stall the link at once,
+since the ring covers a round trip of 439 cycles (3.7 us).
+
+For example, with 256-byte writes back to back both ways, the far end
+publishes our frame *n* and its expected number moves, but its wire is busy
+with its own writes. 128 cycles later its ACK is late and goes at the end of
+the write on its wire, covering *n* and the frames that arrived after it. The
+testbench's full-load run (``full_load``) sends 400 such writes each way with
+both wires busy in every cycle and sees no replay and no wait for ring room.
 
 Short frames and their order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A TLP goes ahead of an ACK or FC update that is due, because the short frame
+loses little by waiting one frame more and the TLP is what the latency bounds
+count. A short frame that has waited its limit goes first, so that the far
+end still gets its ACKs and credits under full load. An ACK is due when our
+expected sequence number has moved since the last ACK or a duplicate asked
+for one, and its wait counts from then. An FC update's wait counts from its
+request (see flow control below).
 
 At every frame boundary the framer picks the first of these that applies:
 
 #. the idle word that must follow the link coming up
 #. a NAK that our receiver asked for
-#. an ACK, when our expected sequence number has moved since the last ACK and
-   either 16 cycles have passed, the core FIFO has nothing ready, or a
-   duplicate asked for it
+#. an ACK that has waited 128 cycles (``ACK_LIMIT_LOG2`` = 7)
 #. a replay
+#. an FC update that has waited 64 cycles (``FC_LIMIT_LOG2`` = 6)
+#. waiting work: the next frame from the core FIFO (or its discard, see
+   below), or the rest of a replay that stopped for a short frame
+#. an ACK
 #. an FC update
-#. the next frame from the core FIFO (or its discard, see below)
 #. an idle word.
+
+Waiting work is a replay that is asked for or in progress, or a core frame
+whose first word has landed in the prefetch and which can start (ring room,
+release FIFO not full, no freeze). A frame that cannot start does not count,
+or two ends with full rings could hold each other's ACKs. The late ACK and
+FC update (items 3 and 5) go ahead of waiting work only when the frame
+started last was not a short frame. After any ACK, NAK or FC frame, the
+waiting work therefore goes next unless a NAK or a replay is due.
 
 The choice is made a cycle ahead from registered inputs, so a source that
 turns up in that cycle waits for the next boundary. ACK and NAK carry our
-expected sequence number minus one, as seen in the transmit clock. That value only grows, so a NAK never acknowledges less than an
-earlier ACK did.
+expected sequence number minus one, as seen in the transmit clock. That value
+only grows, so a NAK never acknowledges less than an earlier ACK did. A
+replay in progress stops between frames only for a NAK, a new replay request
+or a late ACK or FC update.
+
+Without link errors a waiting TLP therefore has at most one short frame ahead
+of it, and the words that can go ahead of it are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - When the TLP's first word lands
+     - Ahead of it
+   * - transmitter idle, or sending a short frame
+     - that short frame, or one chosen in the same cycle, 2 words
+   * - another TLP on the wire
+     - the rest of that TLP, then one late ACK or FC update, 2 words
+   * - a run of TLPs back to back (the UR flood)
+     - one late short frame between any two of them, and at most one late
+       ACK and one late FC update in any 73 cycles
+
+A late ACK waits at most for a short frame and the longest frame, 73 cycles
+past its limit. A late FC update can wait for the frame on the wire, a late
+ACK and one more TLP, 146 cycles past its limit, 210 cycles in all. For
+example, with three TLPs waiting, an ACK due and an FC update requested while
+the first is on the wire, all three TLPs go back to back and the ACK and FC
+frames follow them, unless the run lasts 64 cycles more.
+
+These rules are checked by the ``link_order`` configuration of the link
+replay model and by the frame-order testbench (``tb_link_order``), see the
+verification section.
 
 Replay protocol decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,6 +335,31 @@ with retrains). These are its decisions as built:
 * A resume replays everything unacknowledged and clears the NAK flag. A
   restart empties the ring and starts both sequence numbers at zero.
 
+The ``link_order`` configuration of the same file checks the frame order on
+an error-free link, one tick per word, with figures scaled down from the
+link's (frames of 2 and 4 words, ACK limit 8, FC limit 4). We send TLPs at
+full load, and the far end's framer picks among its own TLPs, which may
+arrive in any tick, its ACKs and its FC updates, which may be requested in
+any tick. The model checks that our transmitter never waits for ring room and
+its replay timer never expires, that no ACK or FC update waits past the bounds
+above, and that a waiting TLP never has two short frames ahead of it. The
+ring and timer of the model are just above the round trip of its own figures.
+These are the decisions that it led to:
+
+* A late FC update goes ahead of a non-late ACK. With the ACK first, a far
+  end whose link receives a frame in every tick sent an ACK at every
+  boundary and its FC updates never went.
+* The ACK limit is more than the longest frame and a short frame. With a
+  limit of 5 ticks and 4-tick frames the late ACK went after every TLP, ahead
+  of the late FC update, which never went.
+* A late short frame goes ahead of a waiting TLP only when the last frame
+  started was not a short frame, so a TLP that arrives while an ACK is on the
+  wire is not held behind a late FC update too.
+
+The model does not cover link errors with this order (the lossy
+configuration above does, where the order between short frames and TLPs on
+one wire plays no part), and the far end's own replay.
+
 Flow control
 ------------
 
@@ -276,10 +369,19 @@ limit for a class is its base plus the credits that the core has returned on
 few cycles. The bases start at the ``INIT_*`` parameters, which match the
 parser's FIFOs (12 P, 8 NP and 12 Cpl headers, 124, 8 and 124 data credits).
 
-An FC frame for a class goes out when its limit has changed and has waited 32
-cycles, so a burst of returns costs one frame. All three classes are sent again
-every 4,096 cycles (34 us), after a resume and after a restart, which repairs
-any lost update.
+An FC update for a class is requested as soon as its header limit has moved,
+and after 32 cycles when only its data limit has moved. At the framer it waits behind TLPs for up to 64 cycles and takes the
+limit of the cycle it starts in, so under load the returns of a burst still
+cost one frame, while on an idle link the far end sees each header come back
+at once. All three classes are sent again every 4,096 cycles (34 us), after a
+resume and after a restart, which repairs any lost update.
+
+The Cpl loop of the SoC link is the tightest. The router advertises 12 Cpl
+headers, and 12 one-DW completions take 600 ns on the link, which must cover
+the completion's way into the core, the credit return and the FC frame back to
+the SoC. With the 32-cycle wait the loop took about 730 ns and completions
+reached the host at 16.47 M/s instead of 20 M/s (``runs/route-match-rate-intx.md``).
+The figures with the present rule are in ``runs/link-order.md``.
 
 A clean restart is where credits need care. The far end starts its consumed
 counters from zero, but TLPs it sent before the restart may still sit in our
@@ -495,3 +597,15 @@ seen by B with the returned and consumed totals, the last PORTFC, and every
 release report against what B received. Each counterexample of the replay
 model (``tests/cases/replay_*``) is also a directed run. The commands and
 results are in ``runs/link-tb.md``.
+
+The frame-order testbench (``tests/unit/link/tb_link_order.v``) drives one
+``vsw_link_tx`` with a FIFO model that has the block RAM's two read cycles,
+the ACK and FC requests and the far end's ACK and NAK. It checks that reads
+queued behind a frame go back to back ahead of a due ACK and FC update, that
+at most one short frame goes ahead of a read arriving as they become due,
+that under continuous 256-byte writes late ACKs go between the writes within
+their bound, that two short frames never go between two writes with ACKs and
+FC updates due in every cycle, and that a NAK of our receiver and a NAK from
+the far end go ahead of waiting TLPs. The back-to-back bench adds a run with
+400 longest TLPs each way at full load (``full_load``), which must see no
+replay and no wait for ring room. The results are in ``runs/link-order.md``.

@@ -3,8 +3,8 @@
 // handshake. The limit for a class is its base plus what came back, and a
 // clean restart lowers the base by what the far end had consumed, so frames
 // still in our receive FIFOs are never granted twice. An update goes out as
-// soon as a class's header limit has moved by HDR_STEP, and one that moved
-// only its data limit waits COALESCE cycles.
+// soon as a class's header limit has moved, and one that moved only its data
+// limit waits COALESCE cycles.
 
 `include "vsw_defs.vh"
 
@@ -16,7 +16,6 @@ module vsw_link_credit #(
     parameter [7:0]  INIT_CPL_HDR   = 8'd12,
     parameter [11:0] INIT_CPL_DATA  = 12'd124,
     parameter        COALESCE       = 32,
-    parameter [7:0]  HDR_STEP       = 8'd1,
     parameter        REFRESH_LOG2   = 12
 ) (
     // core side
@@ -136,7 +135,7 @@ module vsw_link_credit #(
                 limit_hdr[m]  <= base[20*m+19 -: 8]  + returned_tx[20*m+19 -: 8];
                 limit_data[m] <= base[20*m+11 -: 12] + returned_tx[20*m+11 -: 12];
                 changed[m]    <= limit_hdr[m] != sent_hdr[m] || limit_data[m] != sent_data[m];
-                hdr_moved[m]  <= limit_hdr[m] - sent_hdr[m] >= HDR_STEP;
+                hdr_moved[m]  <= limit_hdr[m] != sent_hdr[m];
             end
 
             due_any <= |due && !fc_take;
