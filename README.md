@@ -94,7 +94,7 @@ record it comes from.
 | Four-state run after reset | no unknown pin or handshake from reset through link-up (175 us), planted unreset flop caught (6c5c649) | `runs/fourstate.md`, `runs/release-1.0.md` |
 | PHY model readings | the link trains and reports its windows with every one of the eight readings of the DELAYF step edge, DIRECTION sense and ALIGNWD slip, 16 of 16 (6c5c649) | `runs/phy-model-alternatives.md`, `runs/release-1.0.md` |
 | Line coverage under the top-level tests, aim 90 % | 95.1 % of 5,284 lines on 6c5c649, lowest the bridge configuration at 81.1 % (its PCI Express capability dwords and the topology commit's refusal path), every other unit folder at 94.6 % or more; unreached lines by unit in the run record | `runs/release-1.0.md`, `runs/toptb-coverage.md` |
-| Murphi models | link replay, queue select with the check flags (five TLPs) and its upstream build with class credits (four TLPs) pass, 15 planted faults caught when run again with the machine less loaded (in the release run one of them hit the 300 s limit at a load of about 30) | `runs/models-queue-precompute.md`, `runs/release-1.0.md` |
+| Murphi models | link replay, queue select with the check flags (five TLPs) and its upstream build with class credits (four TLPs) pass, 15 planted faults caught when run again with the machine less loaded (in the release run one of them hit the 300 s limit at a load of about 30); the link's frame order (`link_order`, 44,483 states) passes and its three planted faults are caught, with all 18 caught on e2f474c | `runs/models-queue-precompute.md`, `runs/release-1.0.md`, `runs/link-order.md` |
 | Design review of the queue's check flags | six findings (Q1 to Q6), each with its failing case and test; Q2 to Q4 and Q6 fixed, Q1 and Q5 open | `doc/design_review.rst`, `runs/queue-precompute-review.md` |
 | Unit testbenches and reference model | every unit's tests pass against the reference model or its own checker; 204 reference-model tests pass | `runs/*-tests.md`, `runs/refmodel-tests.md` |
 | Route-map compile of a full table | 18,156 cycles against 18,750 (0a18f86, again on 805c243) | `runs/route-size-timing.md` |
@@ -112,7 +112,7 @@ record it comes from.
 | Grade 7 timing closure | not met on 6c5c649: the core reaches 73.56, 73.66, 73.36 and 72.56 MHz on seeds 1 to 4 against 75, with every other clock and hold met except the SoC receive word clock of seed 4 at 119.46 MHz against 120 (parser and link receive chain, six LUT levels), every crossing within its routed bound, every bitstream packed. With the PHY training control shortened, seed 3 of 91d5afd met every clock and hold (core 76.83 MHz), and 6fd6f4f met every clock on seeds 1, 2 and 4 | `runs/release-1.0.md`, `runs/phy-train-timing.md` |
 | Latency bounds derived for the worst case | the derivation keeps within 500 ns the idle read and the UR with their transmitter free at 90 and 75 MHz (450.8 / 494.9 and 420.3 / 455.6 ns), but not behind the links' own ACK and FC frames (idle read 544.9 ns, UR 505.6 ns at 75 MHz) nor in the 512-read flood (537.0 / 572.3 ns), and not the idle read at a routed grade-7 core clock below 75 MHz (504.0 ns at 72.64 MHz) | `doc/spec/latency.rst`, `runs/latency-bound-f880471.md` |
 | Units timed alone at 120 / 100 MHz | route unit 110.35 / 98.72 MHz (seed 1) and 115.54 / 97.50 (seed 2) on bf41286; downstream queue 107.1 to 111.3 / 94.3 MHz, upstream queue 111.5 to 114.2 / 89.6 to 97.0 MHz on fccfb28; in the release run's `make ooc` (6c5c649, seed 1) the route unit reaches 111.6 / 96.6 MHz, the downstream queue 109.1 / 97.5 and the upstream queue 98.3 MHz at speed 7, its speed-8 placement stopped by the time limit; the SoC link transmit clock reaches 155.3 and the parser 159.0 MHz at speed 7 against 160 | `runs/route-ooc-timing.md`, `runs/queue-precompute-ooc.md`, `runs/release-1.0.md` |
-| Minimum-size completions, SoC to host, at the link rate | 16.47 M/s at 90 MHz and 15.11 M/s at 75 MHz against 20 M/s (d359fda; 8.18 and 6.82 before), held by the SoC link's Cpl credit loop (`min_completions`, strict expected failure in `make rates`) | `runs/route-match-rate-intx.md` |
+| Minimum-size completions, SoC to host, at the link rate | met at 90 MHz, 19.65 M/s out for 19.73 M/s in with the SoC lanes busy and no credit wait; at 75 MHz the SoC input runs at the same rate but the host output reaches 18.66 M/s, four core cycles a completion in the host formatter (c53b3eb; 16.47 and 15.11 M/s on d359fda, held by the SoC link's Cpl credit loop) (`min_completions` at 75 MHz, strict expected failure in `make rates`) | `runs/link-order.md`, `runs/route-match-rate-intx.md` |
 | Size against the estimates | queue pair 13,045 LUT-sized cells against 10,000 and 59 EBR against 40 (fccfb28), route unit 17,109 cells and 75 EBR against 14,000 and 56 (0a18f86), trace unit 5,916 LUT4 against 4,500 | `runs/queue-precompute-ooc.md`, `runs/route-size-timing.md` |
 | Floorplanned placement | no placement with every unit inside its region has routed | `runs/pnr-anchors.md`, `runs/floorplan-c73f2ef-g8.md` |
 | Request-rate policing | not started | |
@@ -173,8 +173,11 @@ Timing and size:
   simulated flood reached 451.7 / 499.5 ns on 805c243, its slowest UR with
   five short frames ahead within its burst (`runs/toptb-flood-frames-f880471.md`).
   The idle read with the transmitter free is 504.0 ns at the routed 72.64 MHz
-  of the committed grade-7 seed of f880471. The TLP-first order on the framer
-  that would bound this is not built. `test_committed_bounds_within_500_ns` is
+  of the committed grade-7 seed of f880471. Since c53b3eb a waiting TLP goes
+  ahead of an ACK or FC update that has not waited its limit, with one short
+  frame at most ahead of it (2 words, 6 words over a flood burst), and the
+  simulated flood reached 400.8 / 435.1 ns (`runs/link-order.md`), but the
+  derivation and its inputs have not been redone for it. `test_committed_bounds_within_500_ns` is
   a strict expected failure (`doc/spec/latency.rst`,
   `runs/latency-bound-f880471.md`).
 - The read path took its one allowed core cycle (route to downstream queue),
@@ -212,14 +215,14 @@ Function and verification:
   worked out (`runs/queue-precompute-review.md`).
 - Review row Q5: the grant term in the upstream bypass's class credit flag can
   never act and can go with the next RTL change.
-- One-DW completions from the SoC reach the host at 16.47 / 15.11 M/s at
-  90 / 75 MHz against the link's 20 M/s. The route unit and tracker take a
-  completion every second cycle, but the SoC waits for Cpl header credit: the
-  router advertises 12, and the FC frame that returns them waits 32 word
-  clocks, so the credit loop is about 730 ns against the 600 ns that 12 frames
-  take. The link's FC wait or the parser's Cpl header FIFO must change
-  (`min_completions`, strict expected failure in `make rates`,
-  `runs/route-match-rate-intx.md`).
+- One-DW completions from the SoC reach the host at 18.66 M/s at 75 MHz
+  against the link's 20 M/s. The SoC link's credit loop no longer paces them
+  (FC update as soon as a header comes back, since c53b3eb), and the SoC
+  input runs at 19.73 M/s with no wait at both clocks, but the host formatter
+  takes four core cycles for each completion, since its payload word is not
+  valid in the cycle that its header is taken (53.3 ns against 50 ns on the
+  link). 90 MHz passes (`min_completions` at 75 MHz, strict expected failure
+  in `make rates`, `runs/link-order.md`).
 - A single queue issues every third core cycle, which covers the shortest
   TLPs at grade 7 with about 4 % to spare (`doc/spec/budgets.rst`). The
   queue-select model runs five TLPs downstream and four upstream, not six:
