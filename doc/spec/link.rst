@@ -245,7 +245,8 @@ publishes our frame *n* and its expected number moves, but its wire is busy
 with its own writes. 128 cycles later its ACK is late and goes at the end of
 the write on its wire, covering *n* and the frames that arrived after it. The
 testbench's full-load run (``full_load``) sends 400 such writes each way with
-both wires busy in every cycle and sees no replay and no wait for ring room.
+both wires busy in every cycle measured and sees no replay and no wait for
+ring room.
 
 Short frames and their order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,8 +8,8 @@ const
 
   -- Frame order and ACK timing, checked on an error-free link with its own
   -- rules (TIMED). One tick is one word on the wire. The figures are scaled
-  -- down from the link's (ACK limit 128, FC limit 64, longest frame 71 words, replay timer
-  -- 2,048 cycles), keeping the order of their sizes.
+  -- down from the link's (ACK limit 128, FC limit 64, longest frame 71
+  -- words, replay timer 2,048 cycles), keeping the order of their sizes.
   TIMED:     false;
   A_TLP_W:   2;   -- our frames towards the far end, shortest
   B_TLP_W:   4;   -- the far end's frames, longest
