@@ -177,9 +177,10 @@ Registers and counters
      - Reading the low half latches the high half, so low then high gives one
        consistent value.
    * - Reads of the two halves of ``NEXT_INDEX`` while capture runs
-     - Each half is read live. A carry out of the low half between the two
-       reads gives a value that never existed, so read it while capture is
-       stopped, or read high, low and high again.
+     - Reading the low half latches the high half, as for ``TIMESTAMP``, so
+       low then high gives one value of the count even when the low half
+       carries between the two reads. A high half read without a low half
+       read before it returns the half latched by the last low read.
 
 Trace control
 ~~~~~~~~~~~~~
@@ -242,8 +243,14 @@ the tracker's pipeline.
      - Dropped and counted as stale. The entry stays quarantined and its
        owed bytes shrink.
    * - QRELEASE and a new request that took the same entry
-     - QRELEASE names the entry by index, so it releases whatever request is
-       quarantined there when it is served. A BUSY entry is not touched.
+     - QRELEASE names the entry by index and generation, the two fields that
+       the request's frame header carried to the SoC. Once the entry has been
+       freed its generation has moved on, so a release written for the old
+       request finds no match and does nothing, whatever state the new
+       request is in. Only a release written after the entry has been freed
+       and taken eight more times can meet the same generation, and it then
+       releases the newer request only if that one is quarantined too. A
+       BUSY entry is never touched.
    * - A store, a release report and a completion match in one cycle
      - The store goes first, then the release report, then the match.
    * - Both allocation ports in one cycle

@@ -322,9 +322,9 @@ Tracker block (0x04000)
    * - 0x014
      - QRELEASE
      - RW
-     - Write [8:0] index to release that entry if it is quarantined, or
-       [31] = 1 to release every quarantined entry. Read [0] busy. A write
-       while busy is ignored.
+     - Write [8:0] index and [14:12] generation to release that entry if it
+       is quarantined with that generation, or [31] = 1 to release every
+       quarantined entry. Read [0] busy. A write while busy is ignored.
    * - 0x018
      - STATUS
      - RO
@@ -333,8 +333,11 @@ Tracker block (0x04000)
 
 The cancel handshake for a request that the SoC will never answer is:
 firmware has the SoC confirm that the request is abandoned, writes QRELEASE with
-its entry index, and polls QRELEASE until busy reads 0. A released entry whose
-UR was not yet sent still gets its UR before it is freed. Releasing an entry
+the entry index and generation that the request's frame header carried, and
+polls QRELEASE until busy reads 0. A released entry whose UR was not yet sent
+still gets its UR before it is freed. A release whose entry has since been
+freed (by the late completion, for example) and taken by a new request does
+nothing, because the new request has the next generation. Releasing an entry
 whose late completion can still arrive is not safe, because once its generation
 wraps the late completion would match a new request.
 
@@ -346,8 +349,10 @@ writes to the same register take effect in the order they were sent. A clear
 of a counter and an event for it in the same cycle leave the counter at 1. A
 QRELEASE write and a late completion for the same entry can meet. The entry is
 freed once, by whichever the tracker takes first, and the completion is
-dropped as stale in both orders (device-level cases in the interface
-document).
+dropped as stale in both orders. A QRELEASE names the entry's generation as
+well as its index, so a release that arrives after the entry was freed and
+taken by a new request finds another generation and leaves the new request
+alone (device-level cases in the interface document).
 
 vsw_regs ports
 --------------

@@ -213,7 +213,8 @@ Offsets are from 0x08000. Counters are 32 bits and wrap. Every counter except
    * - 0x040, 0x044
      - NEXT_INDEX
      - RO
-     - Records numbered in this session (the next index), bits 31:0 then 63:32
+     - Records numbered in this session (the next index), bits 31:0 then
+       63:32. Reading bits 31:0 latches bits 63:32 for the next read of 0x044.
    * - 0x048
      - ACCEPTED
      - RO

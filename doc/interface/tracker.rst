@@ -87,12 +87,13 @@ vsw_tracker
      - in
      - 10, 16
      - From the register unit
-   * - qrel_valid, qrel_all, qrel_index, qrel_busy
-     - in, in, in, out
-     - 1, 1, 9, 1
-     - Firmware release of quarantined entries, from the register unit.
-       ``qrel_busy`` rises in the cycle after a request and falls one cycle
-       after the release has finished.
+   * - qrel_valid, qrel_all, qrel_index, qrel_gen, qrel_busy
+     - in, in, in, in, out
+     - 1, 1, 9, 3, 1
+     - Firmware release of quarantined entries, from the register unit. A
+       single-entry release acts only if the entry's generation equals
+       ``qrel_gen``. ``qrel_busy`` rises in the cycle after a request and
+       falls one cycle after the release has finished.
    * - stat_outstanding, stat_quarantined, stat_flushing
      - out
      - 10, 10, 1
@@ -286,6 +287,8 @@ Where requests meet
   that matters, because the report only comes after the last completion.
 - A late completion and a firmware release for the same quarantined entry:
   the entry is freed once, by whichever is processed first.
+- A firmware release and a new request on the entry that the release meant:
+  the new request has the next generation, so the release does nothing.
 - A dispatch UR and a configuration completion at the same frame boundary:
   round robin. Either goes ahead of a waiting upstream frame, and both go
   ahead of a tracker UR. While ``drop_soc`` is asserted and a host request

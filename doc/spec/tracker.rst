@@ -57,7 +57,7 @@ its generation and a 10-bit allocation time stamp.
      - Quarantined. It leaves only when its late last completion arrives (the
        completion is dropped and counted as stale, and the entry is freed),
        when the SoC link restarts clean after being declared down, or by a
-       firmware release.
+       firmware release that names its index and generation.
 
 The generation advances each time an entry is freed. A completion whose
 generation differs from the entry's, or that finds the entry in any state but
@@ -71,6 +71,17 @@ generation 2 again, so A's late completion would be delivered as its data. With 
 come back. A firmware release skips that protection, so firmware must release
 an entry only after the SoC has confirmed that it will never answer the request
 (the cancel handshake).
+
+A firmware release names the generation as well as the index, as the SoC saw
+them in the request's frame header, and it acts only on an entry in QUAR or
+QUAR_PEND whose generation matches. This matters when the release comes late.
+For example, read A times out on entry 17 with generation 2, A's late
+completion frees the entry, and read B takes entry 17 with generation 3 and
+times out too. A release written for A finds generation 3 and does nothing,
+so B keeps its quarantine until its own late completion or a release of
+generation 3 (top-level test ``late_release``). A release of index alone
+would have freed B, and B's late completion could then have matched the next
+request on entry 17.
 
 A UR carries the bytes still owed and the lower address where they start, or a
 byte count of 4 and a lower address of 0 for requests other than memory reads.
@@ -601,7 +612,8 @@ the errors.
      - A configuration completion and a UR go ahead of queued upstream frames
        at the next boundary, and the UR returns its NP credit
    * - firmware_release
-     - Release of one quarantined entry and of all of them
+     - Release of one quarantined entry, first with another generation (no
+       effect) and then with its own, and of all of them
    * - random_stress_one_answer
      - About 450 to 600 random reads (seeded) with prompt, slow, late and
        missing answers, three link outages of 40 to 900 cycles, and back

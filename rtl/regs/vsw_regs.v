@@ -86,6 +86,7 @@ module vsw_regs #(
     output wire        trk_qrel_valid,
     output wire        trk_qrel_all,
     output wire [8:0]  trk_qrel_index,
+    output wire [2:0]  trk_qrel_gen,
     input  wire        trk_qrel_busy,
     input  wire [9:0]  trk_outstanding,
     input  wire [9:0]  trk_quarantined,
@@ -115,6 +116,7 @@ module vsw_regs #(
     reg         release_valid;
     reg         release_all;
     reg  [8:0]  release_index;
+    reg  [2:0]  release_gen;
 
     generate
         if (EVENT_STAGES > 0) begin : event_relays
@@ -132,18 +134,20 @@ module vsw_regs #(
                           trk_drop_soc, trk_soc_down}),
                 .out_data({qrel_busy, outstanding, quarantined, flushing, drop_soc, soc_down}));
 
-            vsw_relay #(.WIDTH(37), .STAGES(TRACKER_STAGES)) setting_relay (
+            vsw_relay #(.WIDTH(40), .STAGES(TRACKER_STAGES)) setting_relay (
                 .clk(clk),
                 .in_data({timeout_setting, cplid_setting, release_valid, release_all,
-                          release_index}),
+                          release_index, release_gen}),
                 .out_data({trk_timeout, trk_cplid, trk_qrel_valid, trk_qrel_all,
-                           trk_qrel_index}));
+                           trk_qrel_index, trk_qrel_gen}));
         end else begin : tracker_direct
             assign {qrel_busy, outstanding, quarantined, flushing, drop_soc, soc_down} =
                    {trk_qrel_busy, trk_outstanding, trk_quarantined, trk_flushing,
                     trk_drop_soc, trk_soc_down};
-            assign {trk_timeout, trk_cplid, trk_qrel_valid, trk_qrel_all, trk_qrel_index} =
-                   {timeout_setting, cplid_setting, release_valid, release_all, release_index};
+            assign {trk_timeout, trk_cplid, trk_qrel_valid, trk_qrel_all, trk_qrel_index,
+                    trk_qrel_gen} =
+                   {timeout_setting, cplid_setting, release_valid, release_all, release_index,
+                    release_gen};
         end
     endgenerate
 
@@ -386,6 +390,7 @@ module vsw_regs #(
             release_valid   <= 1'b0;
             release_all     <= 1'b0;
             release_index   <= 9'd0;
+            release_gen     <= 3'd0;
             release_wait    <= 5'd0;
         end else begin
             release_valid <= 1'b0;
@@ -404,6 +409,7 @@ module vsw_regs #(
                         release_valid <= 1'b1;
                         release_all   <= rb_wdata[31];
                         release_index <= rb_wdata[8:0];
+                        release_gen   <= rb_wdata[14:12];
                     end
                     default: ;
                 endcase

@@ -868,6 +868,7 @@ module vsw_top #(
     wire [15:0]            trk_cplid;
     wire                   trk_qrel_valid, trk_qrel_all, trk_qrel_busy;
     wire [8:0]             trk_qrel_index;
+    wire [2:0]             trk_qrel_gen;
     wire [9:0]             trk_outstanding, trk_quarantined;
     wire                   trk_flushing;
     wire [6:0]             trk_ev;
@@ -955,6 +956,7 @@ module vsw_top #(
         .qrel_valid(trk_qrel_valid),
         .qrel_all(trk_qrel_all),
         .qrel_index(trk_qrel_index),
+        .qrel_gen(trk_qrel_gen),
         .qrel_busy(trk_qrel_busy),
         .stat_outstanding(trk_outstanding),
         .stat_quarantined(trk_quarantined),
@@ -1423,6 +1425,7 @@ module vsw_top #(
         .trk_qrel_valid(trk_qrel_valid),
         .trk_qrel_all(trk_qrel_all),
         .trk_qrel_index(trk_qrel_index),
+        .trk_qrel_gen(trk_qrel_gen),
         .trk_qrel_busy(trk_qrel_busy),
         .trk_outstanding(trk_outstanding),
         .trk_quarantined(trk_quarantined),

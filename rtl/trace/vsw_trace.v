@@ -117,6 +117,7 @@ module vsw_trace #(
     reg [63:0] addr_high;
     reg [9:0]  bucket_depth;
     reg [31:0] timestamp_high;
+    reg [31:0] next_index_high;
 
     reg        sticky_rate;
     reg        sticky_full;
@@ -405,7 +406,7 @@ module vsw_trace #(
         10'h00B: read_value = addr_high[63:32];
         10'h00C: read_value = {22'd0, bucket_depth};
         10'h010: read_value = next_index[31:0];
-        10'h011: read_value = next_index[63:32];
+        10'h011: read_value = next_index_high;
         10'h012: read_value = accepted_count;
         10'h013: read_value = dropped_total;
         10'h014: read_value = rate_drop_count;
@@ -441,6 +442,7 @@ module vsw_trace #(
             addr_high      <= {64{1'b1}};
             bucket_depth   <= 10'd16;
             timestamp_high <= 32'd0;
+            next_index_high <= 32'd0;
         end else begin
             rb_ack   <= rb_hit;
             rb_rdata <= (rb_hit && !rb_write) ? read_value : 32'd0;
@@ -450,8 +452,11 @@ module vsw_trace #(
                 session       <= session + 32'd1;
             end
 
+            // a low-half read latches the high half, so the pair is one value
             if (rb_hit && !rb_write && rb_word == 10'h01C)
                 timestamp_high <= timestamp[63:32];
+            if (rb_hit && !rb_write && rb_word == 10'h010)
+                next_index_high <= next_index[63:32];
 
             if (rb_hit && rb_write) begin
                 case (rb_word)

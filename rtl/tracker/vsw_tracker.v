@@ -68,6 +68,7 @@ module vsw_tracker #(
     input  wire                      qrel_valid,
     input  wire                      qrel_all,
     input  wire [`VSW_TRK_IDX_W-1:0] qrel_index,
+    input  wire [`VSW_TRK_GEN_W-1:0] qrel_gen,
     output reg                       qrel_busy,
     output reg  [9:0]                stat_outstanding,
     output reg  [9:0]                stat_quarantined,
@@ -265,6 +266,7 @@ module vsw_tracker #(
     reg  [2:0]    scan_wait;
     reg           cancel_pending;
     reg  [IW-1:0] cancel_index;
+    reg  [GW-1:0] cancel_gen;
     reg           relall_request;
     reg           flush_request;
     reg  [IW-1:0] scan_index;
@@ -406,7 +408,8 @@ module vsw_tracker #(
 
     always @(posedge clk) begin
         s1_index      <= s0_index;
-        s1_gen        <= s0_op == OP_REL ? rel_head_gen : cpl_gen;
+        s1_gen        <= s0_op == OP_REL ? rel_head_gen :
+                         s0_op == OP_CANCEL ? cancel_gen : cpl_gen;
         s1_bytes      <= cpl_bytes;
         s1_sent       <= rel_head_sent;
         s1_flush      <= s0_flush;
@@ -562,13 +565,15 @@ module vsw_tracker #(
                 end
             end
 
+            // A release names the generation too, so one written after
+            // the entry was freed and taken again leaves the new request alone.
             OP_CANCEL: begin
-                if (cur_state == ST_QUAR) begin
+                if (gen_match && cur_state == ST_QUAR) begin
                     next_we         = 1'b1;
                     next_state      = ST_FREE;
                     next_free       = 1'b1;
                     next_fw_release = 1'b1;
-                end else if (cur_state == ST_QUAR_PEND) begin
+                end else if (gen_match && cur_state == ST_QUAR_PEND) begin
                     next_we         = 1'b1;
                     next_state      = ST_UR_PEND;
                     next_fw_release = 1'b1;
@@ -795,6 +800,7 @@ module vsw_tracker #(
     reg          qrel_q;
     reg          qrel_all_q;
     reg [IW-1:0] qrel_index_q;
+    reg [GW-1:0] qrel_gen_q;
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -805,6 +811,7 @@ module vsw_tracker #(
     always @(posedge clk) begin
         qrel_all_q   <= qrel_all;
         qrel_index_q <= qrel_index;
+        qrel_gen_q   <= qrel_gen;
     end
 
     // The busy flag we report rises with the request, so firmware never sees
@@ -826,6 +833,7 @@ module vsw_tracker #(
             sweep_relall   <= 1'b0;
             cancel_pending <= 1'b0;
             cancel_index   <= {IW{1'b0}};
+            cancel_gen     <= {GW{1'b0}};
             relall_request <= 1'b0;
             flush_request  <= 1'b0;
             flush_state    <= FL_IDLE;
@@ -860,6 +868,7 @@ module vsw_tracker #(
                 end else begin
                     cancel_pending <= 1'b1;
                     cancel_index   <= qrel_index_q;
+                    cancel_gen     <= qrel_gen_q;
                 end
             end
 

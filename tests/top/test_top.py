@@ -1,5 +1,6 @@
 """Top-level testbench entry: `pytest tests/top` runs the short configuration,
 VSW_LONG=1 the long one."""
+import fcntl
 import glob
 import os
 import pathlib
@@ -41,22 +42,26 @@ def run(core_mhz, tests, extra_env=None, rtl_root=None, name=None, includes=(), 
         name += "_cov"
         build_args.append("--coverage-line")
     build_dir = os.path.join(BUILD, name)
-    runner.build(
-        sources=sources(rtl_root),
-        includes=[os.path.join(rtl_root, "include")] + list(includes),
-        hdl_toplevel="tb_top",
-        parameters={"CORE_MHZ": core_mhz},
-        build_args=build_args,
-        build_dir=build_dir,
-        timescale=("1ps", "1ps"),
-    )
+    os.makedirs(BUILD, exist_ok=True)
+    # Test files that share a build may run side by side, so the build is
+    # made under a lock, and each run keeps a folder of its own.
+    with open(build_dir + ".lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        runner.build(
+            sources=sources(rtl_root),
+            includes=[os.path.join(rtl_root, "include")] + list(includes),
+            hdl_toplevel="tb_top",
+            parameters={"CORE_MHZ": core_mhz},
+            build_args=build_args,
+            build_dir=build_dir,
+            timescale=("1ps", "1ps"),
+        )
     results = os.path.join(BUILD, "results")
     os.makedirs(results, exist_ok=True)
     env = {"CORE_MHZ": str(core_mhz), "VSW_RESULTS": results, "VSW_LONG": "1" if LONG else "0"}
     env.update(extra_env or {})
     xml = os.path.join(results, name + "_" + "-".join(tests) + ".xml")
-    # each configuration keeps its own coverage file
-    test_dir = os.path.join(build_dir, "run_" + "-".join(tests) if COVERAGE else "run")
+    test_dir = os.path.join(build_dir, "run_" + "-".join(tests))
     if os.path.exists(xml):
         os.remove(xml)
     try:

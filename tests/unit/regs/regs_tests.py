@@ -358,10 +358,11 @@ async def tracker_block(dut):
             await RisingEdge(dut.clk)
             await ReadOnly()
             if int(dut.trk_qrel_valid.value):
-                seen.append((int(dut.trk_qrel_all.value), int(dut.trk_qrel_index.value)))
+                seen.append((int(dut.trk_qrel_all.value), int(dut.trk_qrel_index.value),
+                             int(dut.trk_qrel_gen.value)))
 
     watcher = cocotb.start_soon(watch())
-    await h.write(addr(RB_TRK, 0x14), 0x0000_01F3)
+    await h.write(addr(RB_TRK, 0x14), 0x0000_51F3)
     await h.write(addr(RB_TRK, 0x14), 0x8000_0000)
     await h.cycles(2)
     watcher.cancel()

@@ -105,7 +105,8 @@ class Harness:
                      "lk_rel_sent", "soc_link_down", "qrel_valid", "qrel_all"):
             getattr(d, name).value = 0
         for name in ("dn_alloc_nh", "up_alloc_nh", "cm_nh", "uq_nh", "uq_pword", "cc_nh",
-                     "cc_data", "du_nh", "du_cplid", "lk_rel_index", "lk_rel_gen", "qrel_index"):
+                     "cc_data", "du_nh", "du_cplid", "lk_rel_index", "lk_rel_gen", "qrel_index",
+                     "qrel_gen"):
             getattr(d, name).value = 0
         d.fh_ready.value = 1
         d.fp_ready.value = 1
@@ -141,8 +142,8 @@ class Harness:
         self.cc_queue.append(record)
         return record
 
-    def release_entries(self, index=0, all_entries=False):
-        self.qrel = (index, all_entries)
+    def release_entries(self, index=0, all_entries=False, gen=0):
+        self.qrel = (index, all_entries, gen)
 
     async def cycles(self, count):
         for _ in range(count):
@@ -212,6 +213,7 @@ class Harness:
                 d.qrel_valid.value = 1
                 d.qrel_index.value = self.qrel[0]
                 d.qrel_all.value = int(self.qrel[1])
+                d.qrel_gen.value = self.qrel[2]
                 self.qrel = None
             else:
                 d.qrel_valid.value = 0

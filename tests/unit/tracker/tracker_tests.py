@@ -358,7 +358,15 @@ async def firmware_release(dut):
     await h.cycles(4)
     assert int(dut.stat_quarantined.value) == 5
 
-    h.release_entries(records[2]["index"])
+    # a release names the generation as well, and another one does nothing
+    target = records[2]
+    h.release_entries(target["index"], gen=(target["gen"] + 1) % 8)
+    await h.cycles(2)
+    await h.wait_for(lambda: int(dut.qrel_busy.value) == 0)
+    await h.cycles(4)
+    assert int(dut.stat_quarantined.value) == 5, "release with another generation took effect"
+
+    h.release_entries(target["index"], gen=target["gen"])
     await h.cycles(2)
     await h.wait_for(lambda: int(dut.qrel_busy.value) == 0)
     await h.cycles(4)
