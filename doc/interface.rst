@@ -309,7 +309,7 @@ depends on where it is in that cycle.
      - UR from the local completion queue, counted as a UR decided for a
        host request (counter 2) and as a dispatch UR sent (counter 14).
    * - Host posted request or completion for the SoC not yet dispatched
-     - Dropped. No register counter counts it.
+     - Dropped by the downstream dispatch and counted (counter 18).
    * - Host non-posted request already given a tracker entry
      - Its entry is flushed (counter 7) and answered with a UR in idle host TX
        slots (counter 15). Allocation stops one cycle after ``soc_down``
@@ -318,17 +318,22 @@ depends on where it is in that cycle.
      - Dropped when the queue flushes. Posted TLPs are counted (counter 9),
        and non-posted ones are answered by the tracker's flush.
    * - TLP in the downstream queue's receiving FIFOs
-     - Enters the queue after the flush and is sent to the SoC once the link
-       has retrained and the SoC has sent credits. Its tracker entry has been
-       flushed and answered with UR, so the SoC may still carry out a request
-       that the host has seen fail.
+     - Discarded while ``soc_down`` is high, and its credit goes back to the
+       route engine. Posted TLPs and completions are counted (counter 18).
+       A non-posted request was given a tracker entry, which the flush
+       answers with a UR, so it never reaches the SoC after the retrain.
    * - Frame in the SoC TX FIFO or replay ring
      - Discarded. A retrain that ends in a restart empties the ring.
    * - SoC-sourced frame on the host TX wire or in the upstream queue
      - The frame on the wire is nullified, one being written is cut short
        and nullified, and queued ones are drained and counted (counter 8).
        A dropped completion that would have ended its request makes the
-       tracker send that request's UR (counter 10).
+       tracker send that request's UR (counter 10). A frame that waits for
+       host credit is drained when the credit comes, if ``drop_soc`` is
+       still asserted then, and is otherwise sent to the host.
+   * - SoC TLP in the upstream queue's receiving FIFO (``up_queue_in_a``)
+     - Kept, because the FIFO does not drop. It enters the upstream queue
+       as usual and then leaves as a frame of that queue (row above).
    * - Bridge configuration request
      - Served as usual. Its completion waits until no host request has left
        the host RX FIFO for 24 cycles, so that a UR is never queued behind it.

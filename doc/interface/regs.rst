@@ -218,7 +218,8 @@ event in the same cycle as the clear counts as 1.
      - host TX arbiter ``ev_soc_dropped``
    * - 0x024
      - 9
-     - Posted TLP to the SoC dropped at link loss
+     - Posted TLP to the SoC dropped at link loss by the downstream queue's
+       flush
      - downstream queue
    * - 0x028
      - 10
@@ -244,10 +245,15 @@ event in the same cycle as the clear counts as 1.
      - 15
      - Tracker UR (timeout or flush) sent to the host
      - host TX arbiter ``ev_tracker_ur``
-   * - 0x040 to 0x048
-     - 16 to 18
-     - Credit stall toward the SoC, P, NP, Cpl
+   * - 0x040, 0x044
+     - 16, 17
+     - Credit stall toward the SoC, P, NP
      - downstream queue
+   * - 0x048
+     - 18
+     - Posted TLP or completion to the SoC dropped at link loss ahead of the
+       downstream queue, by its receiving FIFOs or by the downstream dispatch
+     - ``down_queue_in_a``, ``down_queue_in_b``, downstream dispatch
    * - 0x04C to 0x054
      - 19 to 21
      - Credit stall toward the host, P, NP, Cpl

@@ -280,6 +280,10 @@ Queue input FIFO
      - Head of the payload FIFO, to the queue's ``a_pay`` or ``b_pay`` port,
        from registers, held back while words of discarded TLPs are ahead.
        ``pay_word`` is read from the LUT RAM.
+   * - ``ev_dropped``
+     - out
+     - One-cycle pulse from a flop for every discarded header of class P or
+       Cpl, a cycle after its discard. Toward counter 18 in the top level.
 
 The grants reach the engine through one relay register (``vsw_relay``). The
 peer and upstream paths also relay the header and payload on their way out.

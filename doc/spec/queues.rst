@@ -312,9 +312,22 @@ The top-level test ``inbox_flush`` fills the NP pool and the FIFO of one port
 and checks that all of them get exactly one UR and none reaches the SoC.
 
 Posted TLPs discarded by the receiving FIFO do not pulse
-``ev_posted_dropped``, which counts only what the queue itself drops. The
-upstream queue's receiving FIFO (``up_queue_in_a``) does not drop; what it
-holds at ``drop_soc`` enters the queue after the flush.
+``ev_posted_dropped``, which counts only what the queue itself drops. The FIFO
+pulses its own ``ev_dropped`` for every posted TLP or completion that it
+discards, and counter 18 counts these together with what the downstream
+dispatch drops while the link is down (register unit chapter).
+
+The upstream queue's receiving FIFO (``up_queue_in_a``) does not drop, and the
+upstream queue is not flushed. SoC TLPs that it holds at the declaration pass
+into the queue as the queue takes them, and the host TX arbiter drains and
+counts every frame that the queue offers while ``drop_soc`` is asserted
+(counter 8), with a ``dropped`` report for a completion that ends its request
+(tracker chapter). A frame that waits for host credit past the end of
+``drop_soc`` goes to the host instead. The top-level test
+``linkloss_accounting`` holds 150 SoC reads behind withheld host NP credit, the
+upstream queue's 128-cell NP pool full and 16 headers in its receiving FIFO,
+declares the SoC link down, returns the host's credit and requires all 150 to be
+counted in counter 8 and none to reach the host.
 
 Events
 ------

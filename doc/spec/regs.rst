@@ -164,6 +164,22 @@ flip-flop version took 4,165 LUTs against 2,191 for this one
 The last virtual port that stalled posted traffic toward the SoC is kept in a
 register beside the counters.
 
+Counter 18 counts posted TLPs and completions for the SoC that are dropped at
+a SoC link loss before they reach the downstream queue. Three sources feed it:
+the two receiving FIFOs of the downstream queue, which discard what the queue
+has not taken while ``soc_down`` is high, and the downstream dispatch, which
+drops such TLPs while the link is down. They can fire in one cycle, so a small
+merge in the top level (``vsw_event_merge``) keeps a pending count and passes
+one pulse per cycle. Each FIFO holds at most 16 headers, so a loss gives a burst
+of a few dozen events at most against a pending count of 255. Together with
+counter 9 (the queue's own flush) every posted TLP for the SoC that a loss
+drops is counted once. The counter used to count Cpl credit stalls toward the
+SoC, which cannot happen because the SoC link carries no Cpl credit.
+
+A QRELEASE write carries the entry's generation beside its index, and the
+tracker releases the entry only if it is quarantined with that generation.
+Firmware takes both from the request's frame header, as the SoC received it.
+
 Reset
 -----
 

@@ -222,7 +222,11 @@ a port that withholds NP credit. Its entry was granted before allocation
 stopped, so the flush sweep gives it a UR like any other. The FIFO drops such
 a TLP itself while ``soc_down`` is high (see the ordering queues chapter), so
 it never reaches the SoC after the link has trained again, and the SoC never
-sees a request for which the host already has its UR.
+sees a request for which the host already has its UR. Posted TLPs and
+completions that the FIFO drops, and those that the downstream dispatch drops
+while ``soc_down`` is high, are counted in counter 18. The upstream queue's
+receiving FIFO (``up_queue_in_a``) keeps its SoC TLPs, which pass into the
+upstream queue and are drained by the arbiter like the rest of it (see below).
 
 A loss that starts while an earlier one is still being handled (for example a
 40-cycle outage during the release-all sweep) is remembered, and the steps run

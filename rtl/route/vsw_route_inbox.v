@@ -6,8 +6,11 @@
 // come from a reset register, because the queue's ready is worked out from
 // them whether or not a header is offered. The other header bits and the
 // payload word are read straight from the FIFO RAM. While drop is high, every
-// header that the queue has not taken is discarded with its payload words, and
-// its credit is returned as if the queue had taken it.
+// header that the queue has not taken is discarded with its payload words and
+// its credit is returned as if the queue had taken it. A discarded posted TLP
+// or completion is reported on ev_dropped.
+`include "vsw_defs.vh"
+
 module vsw_route_inbox #(
     parameter HDR_W      = 163,
     parameter LEN_HEAD   = 0,   // 1: the length field from the head register too
@@ -33,7 +36,10 @@ module vsw_route_inbox #(
     input  wire             enq_ready,
     output wire             pay_valid,
     output wire [PAY_W-1:0] pay_word,
-    input  wire             pay_ready
+    input  wire             pay_ready,
+
+    // a posted TLP or completion discarded while drop is high
+    output reg              ev_dropped
 );
     localparam HDR_SLOTS = 1 << HDR_LOG2;
     localparam PAY_SLOTS = 1 << PAY_LOG2;
@@ -66,6 +72,7 @@ module vsw_route_inbox #(
 
     // headers
     wire hdr_freed = hdr_taken || hdr_dropped;
+    wire head_np   = enq_hdr[HDR_W-1:HDR_W-2] == `VSW_CLASS_NP;
 
     // header bits 105:96 are the length
     vsw_route_head_fifo #(.WIDTH(HDR_W), .DEPTH_LOG2(HDR_LOG2), .HEAD_W(HDR_HEAD_W),
@@ -97,8 +104,10 @@ module vsw_route_inbox #(
             owed       <= 1'b0;
             discard    <= {(HDR_LOG2 + 1){1'b0}};
             discarding <= 1'b0;
+            ev_dropped <= 1'b0;
         end else begin
             drop_q     <= drop;
+            ev_dropped <= hdr_dropped && !head_np;
             if (hdr_taken && head_pay)
                 owed <= 1'b1;
             else if (word_taken && pay_last)

@@ -762,6 +762,7 @@ module vsw_top #(
     wire [1:0]             dqi_enq_class;
     wire [`VSW_PW_W-1:0]   dqi_pay_word;
     wire [1:0]             dq_grant_far;
+    wire                   dqi_ev_dropped, pqi_ev_dropped;
 
     vsw_route_inbox down_queue_in_a (
         .clk(core_clk),
@@ -778,7 +779,8 @@ module vsw_top #(
         .enq_ready(dqi_enq_ready),
         .pay_valid(dqi_pay_valid),
         .pay_word(dqi_pay_word),
-        .pay_ready(dqi_pay_ready)
+        .pay_ready(dqi_pay_ready),
+        .ev_dropped(dqi_ev_dropped)
     );
 
     vsw_relay #(.WIDTH(2)) route_dq_grant_relay (
@@ -814,7 +816,8 @@ module vsw_top #(
         .enq_ready(pqi_enq_ready),
         .pay_valid(pqi_pay_valid),
         .pay_word(pqi_pay_word),
-        .pay_ready(pqi_pay_ready)
+        .pay_ready(pqi_pay_ready),
+        .ev_dropped(pqi_ev_dropped)
     );
 
     vsw_relay #(.WIDTH(2)) route_pq_grant_relay (
@@ -850,7 +853,8 @@ module vsw_top #(
         .enq_ready(uqi_enq_ready),
         .pay_valid(uqi_pay_valid),
         .pay_word(uqi_pay_word),
-        .pay_ready(uqi_pay_ready)
+        .pay_ready(uqi_pay_ready),
+        .ev_dropped()
     );
 
     vsw_relay #(.WIDTH(2)) route_uq_grant_relay (
@@ -1309,6 +1313,15 @@ module vsw_top #(
     // Register unit and counters
 
     wire [31:0] counter_events;
+    wire        linkloss_dropped;
+
+    // posted TLPs and completions for the SoC dropped ahead of the downstream queue
+    vsw_event_merge linkloss_drop_merge (
+        .clk(core_clk),
+        .rst(core_rst_east),
+        .ev({dn_event[7], pqi_ev_dropped, dqi_ev_dropped}),
+        .ev_out(linkloss_dropped)
+    );
 
     assign counter_events[0]  = dn_event[0];
     assign counter_events[1]  = up_event[0];
@@ -1326,7 +1339,8 @@ module vsw_top #(
     assign counter_events[13] = arb_ev[0];
     assign counter_events[14] = arb_ev[1];
     assign counter_events[15] = arb_ev[2];
-    assign counter_events[18:16] = dq_ev[2:0];
+    assign counter_events[17:16] = dq_ev[1:0];
+    assign counter_events[18] = linkloss_dropped;
     assign counter_events[21:19] = uq_ev[2:0];
     assign counter_events[22] = host_malformed;
     assign counter_events[23] = soc_malformed;
@@ -1448,7 +1462,7 @@ module vsw_top #(
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, host_link_down, host_st_rx_up, soc_st_rx_up, host_link_ev,
-                    soc_link_ev, dn_event, up_event};
+                    soc_link_ev, dn_event, up_event, dq_ev[2]};
     /* verilator lint_on UNUSEDSIGNAL */
     /* verilator lint_on PINCONNECTEMPTY */
 endmodule

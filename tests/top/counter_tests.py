@@ -452,7 +452,7 @@ async def link_loss(bench, reads=4, queued_down=3, queued_up=4, held_cpl=2):
     bench.figures['declared_down_after_us'] = round(declared_us, 1)
     await bench.phase('link_loss', {7: reads, 12: 1, 11: reads, 15: reads + held_cpl,
                                     9: queued_down, 8: queued_up + held_cpl, 10: held_cpl,
-                                    16: 1, 5: 0, 6: 0},
+                                    16: 1, 18: 0, 5: 0, 6: 0},
                       quiet=(3, 20, 22, 23))
     host.on_arrival = lambda tlp, now: env.board.host_receives(tlp)
     soc.on_answer = env.board.soc_answers

@@ -34,7 +34,7 @@ COUNTER_NAMES = ['host TLP routed', 'SoC TLP routed', 'UR for host request', 'UR
                  'tracker alloc', 'stale completion', 'timeout', 'flushed', 'SoC TLP dropped',
                  'posted to SoC dropped', 'release drop', 'quarantine release', 'SoC link down',
                  'config completion', 'dispatch UR sent', 'tracker UR sent',
-                 'stall to SoC P', 'stall to SoC NP', 'stall to SoC Cpl',
+                 'stall to SoC P', 'stall to SoC NP', 'dropped ahead of the queue at link loss',
                  'stall to host P', 'stall to host NP', 'stall to host Cpl',
                  'malformed from host', 'malformed from SoC',
                  'host CRC error', 'host NAK received', 'host replay', 'host framing lost',

@@ -56,7 +56,7 @@ def main():
     # and carry logic. With every net public the C++ ran to hundreds of MB.
     public = os.path.join(top.HERE, "hdl", "netlist_public.vlt")
     total, failed = top.run(90, tests, rtl_root=root, name=name, module="netlist_tests",
-                            extra_build_args=["--no-public-flat-rw", public])
+                            extra_build_args=["--no-public-flat-rw", "-DVSW_NETLIST", public])
     print(f"netlist smoke ({', '.join(tests)}): {failed} of {total} tests failed")
     return 0 if total == len(tests) and failed == 0 else 1
 

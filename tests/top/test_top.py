@@ -28,7 +28,8 @@ def sources(rtl_root):
     rtl = sorted(glob.glob(os.path.join(rtl_root, "**", "*.v"), recursive=True))
     prims = sorted(glob.glob(os.path.join(ROOT, "sim", "prims", "*.v")))
     bench = [os.path.join(HERE, "hdl", name + ".v")
-             for name in ("vsw_tb_delay", "vsw_tb_far_tx", "vsw_tb_far_rx", "tb_top")]
+             for name in ("vsw_tb_delay", "vsw_tb_far_tx", "vsw_tb_far_rx", "vsw_tb_ur_delay",
+                          "tb_top")]
     return rtl + prims + bench + [os.path.join(ROOT, "tests", "models", "sdr_sdram.v")]
 
 

@@ -69,4 +69,12 @@ module tb_top #(
         .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
         .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dq(sdram_dq), .sdram_dqm(sdram_dqm),
         .led(led));
+
+    // The synthesized netlist keeps none of these nets.
+`ifndef VSW_NETLIST
+    vsw_tb_ur_delay ur_delay (
+        .clk(dut.core_clk),
+        .rx_take(dut.host_rxh_valid && dut.host_rxh_ready), .rx_nh(dut.host_rxh_nh),
+        .du_take(dut.du_valid && dut.du_ready), .du_nh(dut.du_nh));
+`endif
 endmodule
