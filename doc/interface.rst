@@ -284,10 +284,15 @@ Link transmitters and the side channel
        is asserted, then a tracker UR, and that only into an empty host TX
        FIFO.
    * - Local completions and the host's Cpl credit
-     - Local completions are charged against the host's Cpl credit but not
-       held back by it, and one can take the last credit in the same cycle
-       as an upstream completion. A host that advertises a finite completion
-       window can be sent more completions than it allows.
+     - Each local completion spends a Cpl header (and a data credit for a
+       CplD) that the host TX arbiter reserved ahead from the host's window.
+       A reservation and an upstream completion can count on the same last
+       credit, and the reservation then waits for the host's next update, so
+       no completion leaves beyond the host's limit. The reservation keeps up
+       to four headers and four data credits, so the host must advertise at
+       least 5 Cpl headers and 20 data credits (the four, and one 256-byte
+       completion). A smaller first Cpl limit after reset sets tracker
+       ``STATUS`` bit 3, and SoC completions can then wait for good.
    * - Register response and trace frame on the side channel
      - Responses go one at a time, in request order, and each waits at most
        for the trace frame already on the side lanes.

@@ -335,7 +335,9 @@ Tracker block (0x04000)
      - STATUS
      - RO
      - [0] SoC link down (synchronized), [1] ``drop_soc``, [2] link-loss
-       handling in progress
+       handling in progress, [3] the host's first Cpl limit after reset was
+       below 5 headers or 20 data credits, the smallest window that the
+       local completion reservation supports
 
 The cancel handshake for a request that the SoC will never answer is:
 firmware has the SoC confirm that the request is abandoned, writes QRELEASE with
@@ -438,15 +440,21 @@ register bus output come from flops.
      - out
      - 10, 16
      - To the tracker's ``cfg_*``
-   * - trk_qrel_valid, trk_qrel_all, trk_qrel_index, trk_qrel_busy
+   * - trk_qrel_valid, trk_qrel_all, trk_qrel_index, trk_qrel_gen,
+       trk_qrel_busy
      - out, in
-     - 1, 1, 9, 1
+     - 1, 1, 9, 3, 1
      - To the tracker's ``qrel_*``
    * - trk_outstanding, trk_quarantined, trk_flushing, trk_drop_soc,
        trk_soc_down
      - in
      - 10, 10, 1, 1, 1
      - From the tracker
+   * - host_cpl_short
+     - in
+     - 1
+     - From ``vsw_cpl_window``, tracker ``STATUS`` bit 3. It travels with the
+       tracker status through the same relay.
 
 Register bus relays
 -------------------

@@ -167,6 +167,40 @@ cycles later, so eight slots sustain a grant in every cycle. Each relay stage
 added between the port and the tracker adds two cycles to that loop and needs
 two more slots.
 
+vsw_cpl_window
+--------------
+
+Core clock, reset with the West region's core reset. Placed beside the
+upstream queue, where the host link's credit limits arrive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - fc_valid, fc_ready
+     - in
+     - 1, 1
+     - The host link's credit-limit handshake with the upstream queue. A
+       limit counts in the cycle that both are high.
+   * - fc_per_port, fc_class, fc_hdr, fc_data
+     - in
+     - 1, 2, 8, 12
+     - The limit's fields
+   * - short
+     - out
+     - 1
+     - The first class FC for Cpl after reset was below ``LOCAL_CREDIT`` + 1
+       headers or ``LOCAL_CREDIT`` + ``MAX_CPL_DATA`` data credits (5 and 20).
+       A flop, held until reset. To the register unit's ``host_cpl_short``.
+
+Every input is registered before any logic. ``LOCAL_CREDIT`` (4) must
+equal the arbiter's, and ``MAX_CPL_DATA`` (16) is the data credits of a
+256-byte completion.
+
 vsw_host_tx_arb
 ---------------
 

@@ -224,8 +224,9 @@ Tests
        stale, retrain counts still refreshed, refresh after the reset), and the
        host reference domain held in reset
    * - tracker_block
-     - Timeout and completer ID registers, both forms of the release request,
-       the status inputs
+     - Timeout and completer ID registers, both forms of the release request
+       with the index and generation passed on, the status inputs including
+       the host Cpl window flag
    * - response_priority_over_trace
      - Responses wait only for the trace frame in flight, frames never
        interleave, with a stalling side channel

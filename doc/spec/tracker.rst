@@ -413,8 +413,21 @@ and the configuration completion goes.
 The stock is taken from the host's window, so the queue sees four headers
 fewer than the host grants. The host must therefore advertise at least five
 Cpl headers, and four data credits more than the largest completion the SoC
-returns, or SoC completions could wait for good behind a stock that no local
-frame uses. The host model advertises 64 headers and 1,024 data credits.
+returns, which is 20 with the 256-byte Max Payload Size. A smaller window can
+leave SoC completions waiting for good behind a stock that no local frame
+uses. The stock cannot be handed back, because the queue's charge input only
+adds to its consumed count, so we state this as the smallest window the design
+supports and report a smaller one. ``vsw_cpl_window`` looks at the first
+class FC for Cpl that the host sends after reset, which is its whole window
+because nothing has been consumed yet, and sets tracker ``STATUS`` bit 3 if it
+is below 5 headers or 20 data credits. Later limits are not looked at, since
+they move with the host's returns and a link restart lowers them to the
+host's free space for a while. The top-level tests ``cpl_window_smallest``
+(5 and 20, 256-byte SoC completions and configuration completions all pass,
+none beyond the limit) and ``cpl_window_below`` (4 headers, the bit set, a
+configuration read answered and a SoC read still waiting after 40 us) cover
+both sides. The host model advertises 64 headers and 1,024 data credits
+elsewhere.
 
 A reservation costs a local frame nothing while the stock lasts. Refilling one
 header takes six cycles from the frame that used it, so four headers sustain a

@@ -92,7 +92,8 @@ module vsw_regs #(
     input  wire [9:0]  trk_quarantined,
     input  wire        trk_flushing,
     input  wire        trk_drop_soc,
-    input  wire        trk_soc_down
+    input  wire        trk_soc_down,
+    input  wire        host_cpl_short
 );
     localparam NUM_COUNTERS = 32;
     localparam TRAIN_W      = 3 + 1 + 56 + 64;
@@ -111,6 +112,7 @@ module vsw_regs #(
     wire        flushing;
     wire        drop_soc;
     wire        soc_down;
+    wire        cpl_short;
     reg  [9:0]  timeout_setting;
     reg  [15:0] cplid_setting;
     reg         release_valid;
@@ -128,11 +130,12 @@ module vsw_regs #(
         end
 
         if (TRACKER_STAGES > 0) begin : tracker_relays
-            vsw_relay #(.WIDTH(24), .STAGES(TRACKER_STAGES)) status_relay (
+            vsw_relay #(.WIDTH(25), .STAGES(TRACKER_STAGES)) status_relay (
                 .clk(clk),
                 .in_data({trk_qrel_busy, trk_outstanding, trk_quarantined, trk_flushing,
-                          trk_drop_soc, trk_soc_down}),
-                .out_data({qrel_busy, outstanding, quarantined, flushing, drop_soc, soc_down}));
+                          trk_drop_soc, trk_soc_down, host_cpl_short}),
+                .out_data({qrel_busy, outstanding, quarantined, flushing, drop_soc, soc_down,
+                           cpl_short}));
 
             vsw_relay #(.WIDTH(40), .STAGES(TRACKER_STAGES)) setting_relay (
                 .clk(clk),
@@ -141,9 +144,10 @@ module vsw_regs #(
                 .out_data({trk_timeout, trk_cplid, trk_qrel_valid, trk_qrel_all,
                            trk_qrel_index, trk_qrel_gen}));
         end else begin : tracker_direct
-            assign {qrel_busy, outstanding, quarantined, flushing, drop_soc, soc_down} =
+            assign {qrel_busy, outstanding, quarantined, flushing, drop_soc, soc_down,
+                    cpl_short} =
                    {trk_qrel_busy, trk_outstanding, trk_quarantined, trk_flushing,
-                    trk_drop_soc, trk_soc_down};
+                    trk_drop_soc, trk_soc_down, host_cpl_short};
             assign {trk_timeout, trk_cplid, trk_qrel_valid, trk_qrel_all, trk_qrel_index,
                     trk_qrel_gen} =
                    {timeout_setting, cplid_setting, release_valid, release_all, release_index,
@@ -473,7 +477,7 @@ module vsw_regs #(
             10'h003: tracker_word <= {22'd0, outstanding};
             10'h004: tracker_word <= {22'd0, quarantined};
             10'h005: tracker_word <= {31'd0, release_busy};
-            10'h006: tracker_word <= {29'd0, flushing, drop_soc, soc_down};
+            10'h006: tracker_word <= {28'd0, cpl_short, flushing, drop_soc, soc_down};
             default: tracker_word <= 32'd0;
         endcase
     end

@@ -1194,6 +1194,21 @@ module vsw_top #(
         .busy()
     );
 
+    // a host Cpl window too small for the local reservation, seen at link-up
+    wire host_cpl_short;
+
+    vsw_cpl_window host_cpl_window (
+        .clk(core_clk),
+        .rst(core_rst_west),
+        .fc_valid(host_fc_valid),
+        .fc_ready(host_fc_ready),
+        .fc_per_port(host_fc_per_port),
+        .fc_class(host_fc_class),
+        .fc_hdr(host_fc_hdr),
+        .fc_data(host_fc_data),
+        .short(host_cpl_short)
+    );
+
     vsw_tlp_format #(.HOST(0)) soc_format (
         .clk(core_clk),
         .rst(core_rst_east),
@@ -1445,7 +1460,8 @@ module vsw_top #(
         .trk_quarantined(trk_quarantined),
         .trk_flushing(trk_flushing),
         .trk_drop_soc(drop_soc),
-        .trk_soc_down(soc_down)
+        .trk_soc_down(soc_down),
+        .host_cpl_short(host_cpl_short)
     );
 
     // ------------------------------------------------------------------

@@ -309,7 +309,8 @@ module tb_link_pair #(
         .ev(32'd0), .stall_valid(1'b0), .stall_port(9'd0),
         .trk_timeout(), .trk_cplid(), .trk_qrel_valid(), .trk_qrel_all(), .trk_qrel_index(),
         .trk_qrel_gen(), .trk_qrel_busy(1'b0), .trk_outstanding(10'd0), .trk_quarantined(10'd0),
-        .trk_flushing(1'b0), .trk_drop_soc(1'b0), .trk_soc_down(1'b0));
+        .trk_flushing(1'b0), .trk_drop_soc(1'b0), .trk_soc_down(1'b0),
+        .host_cpl_short(1'b0));
 
     vsw_bridge_cfg bridge (
         .clk(core_clk), .rst(core_rst),

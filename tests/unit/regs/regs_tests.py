@@ -44,7 +44,7 @@ class RegHarness:
         for name in ("rr_valid", "rr_write", "rr_tag", "rr_addr", "rr_wdata", "rb_ack", "rb_rdata",
                      "ts_valid", "ts_dw", "ts_last", "ev", "stall_valid", "stall_port",
                      "trk_qrel_busy", "trk_outstanding", "trk_quarantined", "trk_flushing",
-                     "trk_drop_soc", "trk_soc_down"):
+                     "trk_drop_soc", "trk_soc_down", "host_cpl_short"):
             getattr(d, name).value = 0
         d.sc_ready.value = 1
         self.set_link("hl", 0)
@@ -366,13 +366,14 @@ async def tracker_block(dut):
     await h.write(addr(RB_TRK, 0x14), 0x8000_0000)
     await h.cycles(2)
     watcher.cancel()
-    assert seen == [(0, 0x1F3), (1, 0)], f"release requests {seen}"
+    assert seen == [(0, 0x1F3, 5), (1, 0, 0)], f"release requests {seen}"
 
     dut.trk_outstanding.value = 300
     dut.trk_quarantined.value = 7
     dut.trk_qrel_busy.value = 1
     dut.trk_flushing.value = 1
     dut.trk_soc_down.value = 1
+    dut.host_cpl_short.value = 1
     # tracker status reaches the registers through up to two relay stages
     await h.cycles(4)
     r = await h.read(addr(RB_TRK, 0xC))
@@ -382,7 +383,7 @@ async def tracker_block(dut):
     r = await h.read(addr(RB_TRK, 0x14))
     assert r["rdata"] == 1
     r = await h.read(addr(RB_TRK, 0x18))
-    assert r["rdata"] == 0b101
+    assert r["rdata"] == 0b1101
 
 
 @cocotb.test()
