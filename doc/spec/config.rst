@@ -189,6 +189,12 @@ a random delay. ``tests/unit/config/run_full_size.py`` builds a random tree of
 512 DPs the same way. It takes about four minutes and is run outside CI
 (runs/config-tests.md).
 
+At the top level, ``pcie_capability_dwords`` reads and writes the PCI Express
+capability of every bridge through the router, and ``topology_commit_refusals``
+drives each refusal of the register block, a failed END check with rows to put
+back, ABORT and a full undo log through the SoC link's register requests
+(``tests/top/bridge_cfg_tests.py``, testbench chapter).
+
 .. list-table:: Bridge unit tests
    :header-rows: 1
    :widths: 34 66

@@ -351,6 +351,76 @@ with its own build (``tests/top/linkdown_tests.py``, at 90 MHz), and
        view must fall to -1 at least once, which shows a reservation and a
        queue grant counting on the same last header.
 
+Further cases share one build at 90 MHz (``misc_90``), and
+``linkloss_accounting`` runs at 75 MHz as well. ``tests/top/test_top.py`` makes
+a shared build under a file lock, so the files can run side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Test
+     - What it runs
+   * - ``late_release`` (``release_tests``)
+     - Read A times out (``TIMEOUT`` 1) and its late completion frees its
+       entry. Reads answered at once follow until read B takes that entry
+       again (512 reads after reset), and B is left to time out. A
+       ``QRELEASE`` with A's index and generation must leave B quarantined
+       and count nothing, one with B's generation frees it (counter 11 by 1),
+       and B's late completion is stale (counter 5 by 1).
+   * - ``next_index_halves`` (``release_tests``)
+     - Capture runs with the trace unit's record count set through the
+       simulator to six below a carry out of its low half. ``NEXT_INDEX`` low
+       is read, traced writes carry the count over, and the high half must
+       still read 0. A second pair must read the count after the carry.
+   * - ``linkloss_accounting`` (``linkloss_count_tests``)
+     - One port withholds P credit while host writes fill its posted pool in
+       the downstream queue, its receiving FIFO (16 headers) and the host RX
+       FIFO. The SoC link is declared down, 10 writes and 12 reads follow.
+       Every write that did not reach the SoC must be counted once, in
+       counter 9 or 18, counter 18 by at least 26, nothing may reach the SoC
+       after the declaration, and each read gets one UR. The testbench module
+       ``vsw_tb_ur_delay`` checks every dispatch UR against 8 cycles from its
+       header leaving the host RX FIFO, and the test fails if it checked none
+       or any differed.
+   * - ``upstream_inbox_at_loss`` (``linkloss_count_tests``)
+     - 180 SoC reads with host NP credit withheld: 32 reach the host, the
+       upstream queue's NP pool and its receiving FIFO fill. The SoC link is
+       declared down and the host raises its NP limit in steps of 50. Every
+       held read must be counted in counter 8 and none may reach the host.
+   * - ``upstream_credit_after_drain`` (``linkloss_count_tests``)
+     - 72 SoC writes against a 32-header host P window with the credit
+       withheld (32 reach the host), the SoC link declared down and the
+       credit returned, the link back, then 32 new SoC writes, which must all
+       reach the host. Strict expected failure: the 32 writes drained at the
+       loss were charged and never sent, so the host never counts them, the
+       queue's view of the window stays used up and none of the new writes
+       arrives.
+   * - ``cpl_window_smallest`` (``cpl_window_tests``)
+     - The host advertises 5 Cpl headers and 20 data credits. Tracker
+       ``STATUS`` bit 3 must stay clear, and 24 256-byte SoC reads and 24
+       bridge configuration reads, six of each outstanding at a time, must
+       all complete without a completion beyond the host's limit.
+   * - ``cpl_window_below`` (``cpl_window_tests``)
+     - The host advertises 4 Cpl headers. Bit 3 must be set, a configuration
+       read is answered, and a SoC read must still be waiting after 40 us.
+   * - ``pcie_capability_dwords`` (``bridge_cfg_tests``)
+     - Every bridge's PCI Express capability (0x40 to 0x50) read against the
+       hierarchy chapter's values, Device Control and Link Control written
+       with all byte enables and with one, the read-only dwords written, each
+       read back, all completions also checked by the scoreboard.
+   * - ``topology_commit_refusals`` (``bridge_cfg_tests``)
+     - Firmware commands that must be refused: a command while busy
+       (overrun), INDEX 600 (reason 2), ``parent_dp`` on a DP (1), a batch
+       whose END check finds a device number given twice (8) while a host
+       Interrupt Line write lands in the open batch, ABORT (13), a 17th
+       commit (3) and a lone commit of a DP on an absent UP (6). LOAD of every
+       row must match the rows before, the host's write must stay, and mixed
+       traffic afterwards is checked against the model.
+
+``VSW_UR_DELAY_EXPECT=7`` plants a wrong figure in the UR delay check, and
+``linkloss_accounting`` must then fail.
+
 Counters
 --------
 
@@ -396,15 +466,16 @@ injected, and that the counters it cannot touch have not moved.
        withheld SoC credit, 4 SoC writes and 2 completions held in the
        upstream queue by withheld host credit, the SoC clock stopped until
        LED 2 rises, the host's credit returned, the link back
-     - 7 by 4, 12 by 1, 9 by 3, 8 by 6, 10 by 2, 15 by 6, 11 by 4 (the
-       release-all sweep); every held read gets one UR and no held SoC write
-       reaches the host
+     - 7 by 4, 12 by 1, 9 by 3, 18 by 0, 8 by 6, 10 by 2, 15 by 6, 11 by 4
+       (the release-all sweep); every held read gets one UR and no held SoC
+       write reaches the host
 
 Downstream, a stall counts once each time a head is found without credit, so
 one stalled burst counts one. Upstream it counts every cycle in which a class
 waits, and the gap between the last TLP before the stall and the first after
-it at the host pins measures the same interval. The SoC link carries no Cpl
-credit, so counter 18 never moves.
+it at the host pins measures the same interval. Counter 18 must stay at zero
+here, because no step drops a TLP ahead of the downstream queue.
+``linkloss_accounting`` below provokes it.
 
 Running
 -------
