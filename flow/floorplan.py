@@ -64,6 +64,8 @@ UNITS = [
     ("down_queue_in_a", "downstream queue", "East"),
     ("down_queue_in_b", "downstream queue", "East"),
     ("up_queue_in_a", "upstream queue", "West"),
+    ("host_cpl_window", "upstream queue", "West"),
+    ("linkloss_drop_merge", "downstream queue", "East"),
 
     # relays, in the region that holds the middle of their path
     ("route_dq_grant_relay", "route relays", "Centre"),

@@ -170,8 +170,8 @@ two more slots.
 vsw_cpl_window
 --------------
 
-Core clock, reset with the West region's core reset. Placed beside the
-upstream queue, where the host link's credit limits arrive.
+Core clock, reset with the West region's core reset. It watches the host
+link's credit limits on their way into the upstream queue.
 
 .. list-table::
    :header-rows: 1

@@ -170,8 +170,9 @@ the two receiving FIFOs of the downstream queue, which discard what the queue
 has not taken while ``soc_down`` is high, and the downstream dispatch, which
 drops such TLPs while the link is down. They can fire in one cycle, so a small
 merge in the top level (``vsw_event_merge``) keeps a pending count and passes
-one pulse per cycle. Each FIFO holds at most 16 headers, so a loss gives a burst
-of a few dozen events at most against a pending count of 255. Together with
+one pulse per cycle. The FIFOs hold 16 headers each and the dispatch drops at
+most one TLP a cycle, so the pending count stays below about 40 against its
+limit of 255. Together with
 counter 9 (the queue's own flush) every posted TLP for the SoC that a loss
 drops is counted once. The counter used to count Cpl credit stalls toward the
 SoC, which cannot happen because the SoC link carries no Cpl credit.

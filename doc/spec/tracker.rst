@@ -444,6 +444,14 @@ returning Cpl credit ends its read with a UR once the credit returns during
 the outage, and counters 8, 10 and 15 each count it. A flush would drop it
 without a report, and its read would never be answered.
 
+Each drained frame was charged against the host's credit when the queue
+granted it, and the host never receives it, so the queue's view of the host
+window stays short by every drained frame, which the host's later updates
+do not repair. Once
+a window's worth has been drained, that class toward the host stops for good
+(``upstream_credit_after_drain``, a listed miss). Closing this needs a credit
+return from the arbiter into the upstream queue for every frame it drains.
+
 UR latency at link loss
 -----------------------
 

@@ -24,8 +24,12 @@ minimum frames, domain resets, both region reset skew patterns, trace with the
 SDRAM model, registers, the counters of rare events provoked, the S1 review
 case, host Cpl credit shared with local completions, SoC link loss with reads
 in the downstream receiving FIFO and local frames under a host stream with the
-SoC link down. One listed miss is kept as a strict expected failure (the
-committed latency bounds, see the known issues). `VSW_LONG=1 make test` adds
+SoC link down, and on one shared build the late tracker release, NEXT_INDEX
+across a carry, link-loss accounting (also at 75 MHz) with the upstream
+receiving FIFO, the smallest host Cpl window and one below it, and the bridge
+configuration's PCI Express capability and commit refusals. Listed misses are
+kept as strict expected failures (the committed latency bounds and host credit
+after a drain at link loss, see the known issues). `VSW_LONG=1 make test` adds
 the long top-level configuration (128 DPs, grade-7 latency and frames, UR with
 frames ahead on the wire, enumeration through the router, the other reset skew
 patterns and each transmit copy reset alone) and the runs of
@@ -93,7 +97,7 @@ record it comes from.
 | Smoke test on the synthesized netlist | passes on the grade-8 netlist turned into generic logic by yosys, idle reads 430.6 to 438.7 ns, 61 minutes with the build (6c5c649); one inverted LUT planted in the netlist fails it (2cd7e9e) | `runs/netlist-smoke.md`, `runs/release-1.0.md` |
 | Four-state run after reset | no unknown pin or handshake from reset through link-up (175 us), planted unreset flop caught (6c5c649) | `runs/fourstate.md`, `runs/release-1.0.md` |
 | PHY model readings | the link trains and reports its windows with every one of the eight readings of the DELAYF step edge, DIRECTION sense and ALIGNWD slip, 16 of 16 (6c5c649) | `runs/phy-model-alternatives.md`, `runs/release-1.0.md` |
-| Line coverage under the top-level tests, aim 90 % | 95.1 % of 5,284 lines on 6c5c649, lowest the bridge configuration at 81.1 % (its PCI Express capability dwords and the topology commit's refusal path), every other unit folder at 94.6 % or more; unreached lines by unit in the run record | `runs/release-1.0.md`, `runs/toptb-coverage.md` |
+| Line coverage under the top-level tests, aim 90 % | 95.1 % of 5,284 lines on 6c5c649, lowest the bridge configuration at 81.1 % (its PCI Express capability dwords and the topology commit's refusal path), every other unit folder at 94.6 % or more; unreached lines by unit in the run record. The bridge configuration reaches 97.3 % under `smoke` and the two bridge tests of 947be2b alone (the full suite not rerun) | `runs/release-1.0.md`, `runs/toptb-coverage.md`, `runs/toptb-tracker-linkloss-window.md` |
 | Murphi models | link replay, queue select with the check flags (five TLPs) and its upstream build with class credits (four TLPs) pass, 15 planted faults caught when run again with the machine less loaded (in the release run one of them hit the 300 s limit at a load of about 30) | `runs/models-queue-precompute.md`, `runs/release-1.0.md` |
 | Design review of the queue's check flags | six findings (Q1 to Q6), each with its failing case and test; Q2 to Q4 and Q6 fixed, Q1 and Q5 open | `doc/design_review.rst`, `runs/queue-precompute-review.md` |
 | Unit testbenches and reference model | every unit's tests pass against the reference model or its own checker; 204 reference-model tests pass | `runs/*-tests.md`, `runs/refmodel-tests.md` |
@@ -228,29 +232,38 @@ Function and verification:
   issues a credit update ahead of an arrival, where the RTL issues a direct
   header-only arrival first.
 - Local completions spend host Cpl credit that the host arbiter reserves
-  ahead (four headers), so a host that advertises fewer than five Cpl headers,
-  or fewer data credits than four more than the largest SoC completion needs,
-  can leave SoC completions waiting for good (`runs/toptb-linkdown-credit.md`).
+  ahead (four headers and four data credits), and the reservation cannot be
+  handed back, so the smallest host Cpl window the design supports is 5
+  headers and 20 data credits. A smaller first limit after reset only sets
+  tracker `STATUS` bit 3, and SoC completions can then wait for good
+  (`cpl_window_below`, `runs/toptb-tracker-linkloss-window.md`).
 - While the SoC link is down, a configuration completion or tracker UR waits
   at most 48 core cycles under the hold that keeps it out of the way of new
   URs. A flood whose non-posted headers come closer than 10 cycles apart still
   holds these frames back until it pauses. The window rests on the 8 cycles
-  from RX FIFO to local queue measured at 75 MHz, which nothing checks
-  (`runs/toptb-linkdown-credit.md`).
-- Posted TLPs that the downstream receiving FIFOs discard at SoC link loss, and
-  posted TLPs and completions that the downstream dispatch drops while the SoC
-  link is down, reach no counter; counter 9 counts only the queue's own flush.
-  The upstream receiving FIFO does not drop at `drop_soc`.
+  from RX FIFO to local queue, which a testbench check (`vsw_tb_ur_delay`)
+  holds every dispatch UR of `linkloss_accounting` to at 90 and 75 MHz, 12
+  URs per clock; floods and the other tests do not read the check
+  (`runs/toptb-tracker-linkloss-window.md`).
+- SoC TLPs that the host TX arbiter drains at a SoC link loss were charged
+  against the host's credit when the upstream queue granted them, and the host
+  never counts them, so the queue's view of the host window shrinks by each
+  one, which the host's later updates do not repair. Once a window's worth has
+  been drained the class stops for good: 0 of 32 SoC writes reached the host
+  after the link came back (`upstream_credit_after_drain`, strict expected
+  failure). The fix needs a credit return from the arbiter into the upstream
+  queue.
+- Completions for the SoC dropped by the downstream queue's own flush reach
+  no counter (counter 9 counts posted TLPs only). Counter 18 counts the
+  posted TLPs and completions dropped ahead of the queue.
 - SoC TLPs that wait in the upstream queue for host credit through a whole SoC
   link outage are sent to the host once it returns credit after the link is
   back, although they come from before the SoC's restart
   (`runs/toptb-counters-faults.md`).
-- QRELEASE names a tracker entry by index alone, so a release written after
-  the entry was freed by its late completion and taken again releases the new
-  request. The two halves of `NEXT_INDEX` are read live, so a carry between
-  the reads gives a value that never existed (`doc/interface.rst`).
-- Counter 18 can never move, because the SoC link carries no completion
-  credit. The counters test runs at 90 MHz with one hierarchy only.
+- A QRELEASE carries the entry's 3-bit generation, so a release written
+  after the entry has been freed and taken eight more times can meet the same
+  generation, and it then frees that newer request if it is quarantined too.
+  The counters test runs at 90 MHz with one hierarchy only.
 - Each route-map compile takes about 14,650 core cycles even for a small
   table, so enumerating a large tree through the router takes about 0.6 s and
   is simulated only for 3 DPs. The upstream engine pauses up to five cycles
