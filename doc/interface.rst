@@ -177,9 +177,10 @@ Registers and counters
      - Reading the low half latches the high half, so low then high gives one
        consistent value.
    * - Reads of the two halves of ``NEXT_INDEX`` while capture runs
-     - Each half is read live. A carry out of the low half between the two
-       reads gives a value that never existed, so read it while capture is
-       stopped, or read high, low and high again.
+     - Reading the low half latches the high half, as for ``TIMESTAMP``, so
+       low then high gives one value of the count even when the low half
+       carries between the two reads. A high half read without a low half
+       read before it returns the half latched by the last low read.
 
 Trace control
 ~~~~~~~~~~~~~
@@ -242,8 +243,14 @@ the tracker's pipeline.
      - Dropped and counted as stale. The entry stays quarantined and its
        owed bytes shrink.
    * - QRELEASE and a new request that took the same entry
-     - QRELEASE names the entry by index, so it releases whatever request is
-       quarantined there when it is served. A BUSY entry is not touched.
+     - QRELEASE names the entry by index and generation, the two fields that
+       the request's frame header carried to the SoC. Once the entry has been
+       freed its generation has moved on, so a release written for the old
+       request finds no match and does nothing, whatever state the new
+       request is in. Only a release written after the entry has been freed
+       and taken eight more times can meet the same generation, and it then
+       releases the newer request only if that one is quarantined too. A
+       BUSY entry is never touched.
    * - A store, a release report and a completion match in one cycle
      - The store goes first, then the release report, then the match.
    * - Both allocation ports in one cycle
@@ -277,10 +284,15 @@ Link transmitters and the side channel
        is asserted, then a tracker UR, and that only into an empty host TX
        FIFO.
    * - Local completions and the host's Cpl credit
-     - Local completions are charged against the host's Cpl credit but not
-       held back by it, and one can take the last credit in the same cycle
-       as an upstream completion. A host that advertises a finite completion
-       window can be sent more completions than it allows.
+     - Each local completion spends a Cpl header (and a data credit for a
+       CplD) that the host TX arbiter reserved ahead from the host's window.
+       A reservation and an upstream completion can count on the same last
+       credit, and the reservation then waits for the host's next update, so
+       no completion leaves beyond the host's limit. The reservation keeps up
+       to four headers and four data credits, so the host must advertise at
+       least 5 Cpl headers and 20 data credits (the four, and one 256-byte
+       completion). A smaller first Cpl limit after reset sets tracker
+       ``STATUS`` bit 3, and SoC completions can then wait for good.
    * - Register response and trace frame on the side channel
      - Responses go one at a time, in request order, and each waits at most
        for the trace frame already on the side lanes.
@@ -302,7 +314,7 @@ depends on where it is in that cycle.
      - UR from the local completion queue, counted as a UR decided for a
        host request (counter 2) and as a dispatch UR sent (counter 14).
    * - Host posted request or completion for the SoC not yet dispatched
-     - Dropped. No register counter counts it.
+     - Dropped by the downstream dispatch and counted (counter 18).
    * - Host non-posted request already given a tracker entry
      - Its entry is flushed (counter 7) and answered with a UR in idle host TX
        slots (counter 15). Allocation stops one cycle after ``soc_down``
@@ -311,17 +323,22 @@ depends on where it is in that cycle.
      - Dropped when the queue flushes. Posted TLPs are counted (counter 9),
        and non-posted ones are answered by the tracker's flush.
    * - TLP in the downstream queue's receiving FIFOs
-     - Enters the queue after the flush and is sent to the SoC once the link
-       has retrained and the SoC has sent credits. Its tracker entry has been
-       flushed and answered with UR, so the SoC may still carry out a request
-       that the host has seen fail.
+     - Discarded while ``soc_down`` is high, and its credit goes back to the
+       route engine. Posted TLPs and completions are counted (counter 18).
+       A non-posted request was given a tracker entry, which the flush
+       answers with a UR, so it never reaches the SoC after the retrain.
    * - Frame in the SoC TX FIFO or replay ring
      - Discarded. A retrain that ends in a restart empties the ring.
    * - SoC-sourced frame on the host TX wire or in the upstream queue
      - The frame on the wire is nullified, one being written is cut short
        and nullified, and queued ones are drained and counted (counter 8).
        A dropped completion that would have ended its request makes the
-       tracker send that request's UR (counter 10).
+       tracker send that request's UR (counter 10). A frame that waits for
+       host credit is drained when the credit comes, if ``drop_soc`` is
+       still asserted then, and is otherwise sent to the host.
+   * - SoC TLP in the upstream queue's receiving FIFO (``up_queue_in_a``)
+     - Kept, because the FIFO does not drop. It enters the upstream queue
+       as usual and then leaves as a frame of that queue (row above).
    * - Bridge configuration request
      - Served as usual. Its completion waits until no host request has left
        the host RX FIFO for 24 cycles, so that a UR is never queued behind it.

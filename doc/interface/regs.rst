@@ -218,7 +218,8 @@ event in the same cycle as the clear counts as 1.
      - host TX arbiter ``ev_soc_dropped``
    * - 0x024
      - 9
-     - Posted TLP to the SoC dropped at link loss
+     - Posted TLP to the SoC dropped at link loss by the downstream queue's
+       flush
      - downstream queue
    * - 0x028
      - 10
@@ -244,10 +245,15 @@ event in the same cycle as the clear counts as 1.
      - 15
      - Tracker UR (timeout or flush) sent to the host
      - host TX arbiter ``ev_tracker_ur``
-   * - 0x040 to 0x048
-     - 16 to 18
-     - Credit stall toward the SoC, P, NP, Cpl
+   * - 0x040, 0x044
+     - 16, 17
+     - Credit stall toward the SoC, P, NP
      - downstream queue
+   * - 0x048
+     - 18
+     - Posted TLP or completion to the SoC dropped at link loss ahead of the
+       downstream queue, by its receiving FIFOs or by the downstream dispatch
+     - ``down_queue_in_a``, ``down_queue_in_b``, downstream dispatch
    * - 0x04C to 0x054
      - 19 to 21
      - Credit stall toward the host, P, NP, Cpl
@@ -322,19 +328,24 @@ Tracker block (0x04000)
    * - 0x014
      - QRELEASE
      - RW
-     - Write [8:0] index to release that entry if it is quarantined, or
-       [31] = 1 to release every quarantined entry. Read [0] busy. A write
-       while busy is ignored.
+     - Write [8:0] index and [14:12] generation to release that entry if it
+       is quarantined with that generation, or [31] = 1 to release every
+       quarantined entry. Read [0] busy. A write while busy is ignored.
    * - 0x018
      - STATUS
      - RO
      - [0] SoC link down (synchronized), [1] ``drop_soc``, [2] link-loss
-       handling in progress
+       handling in progress, [3] the host's first Cpl limit after reset was
+       below 5 headers or 20 data credits, the smallest window that the
+       local completion reservation supports
 
 The cancel handshake for a request that the SoC will never answer is:
 firmware has the SoC confirm that the request is abandoned, writes QRELEASE with
-its entry index, and polls QRELEASE until busy reads 0. A released entry whose
-UR was not yet sent still gets its UR before it is freed. Releasing an entry
+the entry index and generation that the request's frame header carried, and
+polls QRELEASE until busy reads 0. A released entry whose UR was not yet sent
+still gets its UR before it is freed. A release whose entry has since been
+freed (by the late completion, for example) and taken by a new request does
+nothing, because the new request has the next generation. Releasing an entry
 whose late completion can still arrive is not safe, because once its generation
 wraps the late completion would match a new request.
 
@@ -346,8 +357,10 @@ writes to the same register take effect in the order they were sent. A clear
 of a counter and an event for it in the same cycle leave the counter at 1. A
 QRELEASE write and a late completion for the same entry can meet. The entry is
 freed once, by whichever the tracker takes first, and the completion is
-dropped as stale in both orders (device-level cases in the interface
-document).
+dropped as stale in both orders. A QRELEASE names the entry's generation as
+well as its index, so a release that arrives after the entry was freed and
+taken by a new request finds another generation and leaves the new request
+alone (device-level cases in the interface document).
 
 vsw_regs ports
 --------------
@@ -427,15 +440,21 @@ register bus output come from flops.
      - out
      - 10, 16
      - To the tracker's ``cfg_*``
-   * - trk_qrel_valid, trk_qrel_all, trk_qrel_index, trk_qrel_busy
+   * - trk_qrel_valid, trk_qrel_all, trk_qrel_index, trk_qrel_gen,
+       trk_qrel_busy
      - out, in
-     - 1, 1, 9, 1
+     - 1, 1, 9, 3, 1
      - To the tracker's ``qrel_*``
    * - trk_outstanding, trk_quarantined, trk_flushing, trk_drop_soc,
        trk_soc_down
      - in
      - 10, 10, 1, 1, 1
      - From the tracker
+   * - host_cpl_short
+     - in
+     - 1
+     - From ``vsw_cpl_window``, tracker ``STATUS`` bit 3. It travels with the
+       tracker status through the same relay.
 
 Register bus relays
 -------------------

@@ -87,12 +87,13 @@ vsw_tracker
      - in
      - 10, 16
      - From the register unit
-   * - qrel_valid, qrel_all, qrel_index, qrel_busy
-     - in, in, in, out
-     - 1, 1, 9, 1
-     - Firmware release of quarantined entries, from the register unit.
-       ``qrel_busy`` rises in the cycle after a request and falls one cycle
-       after the release has finished.
+   * - qrel_valid, qrel_all, qrel_index, qrel_gen, qrel_busy
+     - in, in, in, in, out
+     - 1, 1, 9, 3, 1
+     - Firmware release of quarantined entries, from the register unit. A
+       single-entry release acts only if the entry's generation equals
+       ``qrel_gen``. ``qrel_busy`` rises in the cycle after a request and
+       falls one cycle after the release has finished.
    * - stat_outstanding, stat_quarantined, stat_flushing
      - out
      - 10, 10, 1
@@ -165,6 +166,40 @@ allocation and completion-match interface. Every output is a flop.
 cycles later, so eight slots sustain a grant in every cycle. Each relay stage
 added between the port and the tracker adds two cycles to that loop and needs
 two more slots.
+
+vsw_cpl_window
+--------------
+
+Core clock, reset with the West region's core reset. It watches the host
+link's credit limits on their way into the upstream queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - fc_valid, fc_ready
+     - in
+     - 1, 1
+     - The host link's credit-limit handshake with the upstream queue. A
+       limit counts in the cycle that both are high.
+   * - fc_per_port, fc_class, fc_hdr, fc_data
+     - in
+     - 1, 2, 8, 12
+     - The limit's fields
+   * - short
+     - out
+     - 1
+     - The first class FC for Cpl after reset was below ``LOCAL_CREDIT`` + 1
+       headers or ``LOCAL_CREDIT`` + ``MAX_CPL_DATA`` data credits (5 and 20).
+       A flop, held until reset. To the register unit's ``host_cpl_short``.
+
+Every input is registered before any logic. ``LOCAL_CREDIT`` (4) must
+equal the arbiter's, and ``MAX_CPL_DATA`` (16) is the data credits of a
+256-byte completion.
 
 vsw_host_tx_arb
 ---------------
@@ -286,6 +321,8 @@ Where requests meet
   that matters, because the report only comes after the last completion.
 - A late completion and a firmware release for the same quarantined entry:
   the entry is freed once, by whichever is processed first.
+- A firmware release and a new request on the entry that the release meant:
+  the new request has the next generation, so the release does nothing.
 - A dispatch UR and a configuration completion at the same frame boundary:
   round robin. Either goes ahead of a waiting upstream frame, and both go
   ahead of a tracker UR. While ``drop_soc`` is asserted and a host request

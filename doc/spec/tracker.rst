@@ -57,7 +57,7 @@ its generation and a 10-bit allocation time stamp.
      - Quarantined. It leaves only when its late last completion arrives (the
        completion is dropped and counted as stale, and the entry is freed),
        when the SoC link restarts clean after being declared down, or by a
-       firmware release.
+       firmware release that names its index and generation.
 
 The generation advances each time an entry is freed. A completion whose
 generation differs from the entry's, or that finds the entry in any state but
@@ -71,6 +71,17 @@ generation 2 again, so A's late completion would be delivered as its data. With 
 come back. A firmware release skips that protection, so firmware must release
 an entry only after the SoC has confirmed that it will never answer the request
 (the cancel handshake).
+
+A firmware release names the generation as well as the index, as the SoC saw
+them in the request's frame header, and it acts only on an entry in QUAR or
+QUAR_PEND whose generation matches. This matters when the release comes late.
+For example, read A times out on entry 17 with generation 2, A's late
+completion frees the entry, and read B takes entry 17 with generation 3 and
+times out too. A release written for A finds generation 3 and does nothing,
+so B keeps its quarantine until its own late completion or a release of
+generation 3 (top-level test ``late_release``). A release of index alone
+would have freed B, and B's late completion could then have matched the next
+request on entry 17.
 
 A UR carries the bytes still owed and the lower address where they start, or a
 byte count of 4 and a lower address of 0 for requests other than memory reads.
@@ -211,7 +222,11 @@ a port that withholds NP credit. Its entry was granted before allocation
 stopped, so the flush sweep gives it a UR like any other. The FIFO drops such
 a TLP itself while ``soc_down`` is high (see the ordering queues chapter), so
 it never reaches the SoC after the link has trained again, and the SoC never
-sees a request for which the host already has its UR.
+sees a request for which the host already has its UR. Posted TLPs and
+completions that the FIFO drops, and those that the downstream dispatch drops
+while ``soc_down`` is high, are counted in counter 18. The upstream queue's
+receiving FIFO (``up_queue_in_a``) keeps its SoC TLPs, which pass into the
+upstream queue and are drained by the arbiter like the rest of it (see below).
 
 A loss that starts while an earlier one is still being handled (for example a
 40-cycle outage during the release-all sweep) is remembered, and the steps run
@@ -398,8 +413,21 @@ and the configuration completion goes.
 The stock is taken from the host's window, so the queue sees four headers
 fewer than the host grants. The host must therefore advertise at least five
 Cpl headers, and four data credits more than the largest completion the SoC
-returns, or SoC completions could wait for good behind a stock that no local
-frame uses. The host model advertises 64 headers and 1,024 data credits.
+returns, which is 20 with the 256-byte Max Payload Size. A smaller window can
+leave SoC completions waiting for good behind a stock that no local frame
+uses. The stock cannot be handed back, because the queue's charge input only
+adds to its consumed count, so we state this as the smallest window the design
+supports and report a smaller one. ``vsw_cpl_window`` looks at the first
+class FC for Cpl that the host sends after reset, which is its whole window
+because nothing has been consumed yet, and sets tracker ``STATUS`` bit 3 if it
+is below 5 headers or 20 data credits. Later limits are not looked at, since
+they move with the host's returns and a link restart lowers them to the
+host's free space for a while. The top-level tests ``cpl_window_smallest``
+(5 and 20, 256-byte SoC completions and configuration completions all pass,
+none beyond the limit) and ``cpl_window_below`` (4 headers, the bit set, a
+configuration read answered and a SoC read still waiting after 40 us) cover
+both sides. The host model advertises 64 headers and 1,024 data credits
+elsewhere.
 
 A reservation costs a local frame nothing while the stock lasts. Refilling one
 header takes six cycles from the frame that used it, so four headers sustain a
@@ -415,6 +443,14 @@ the link is back by then. For example, a completion held by a host that stops
 returning Cpl credit ends its read with a UR once the credit returns during
 the outage, and counters 8, 10 and 15 each count it. A flush would drop it
 without a report, and its read would never be answered.
+
+Each drained frame was charged against the host's credit when the queue
+granted it, and the host never receives it, so the queue's view of the host
+window stays short by every drained frame, which the host's later updates
+do not repair. Once
+a window's worth has been drained, that class toward the host stops for good
+(``upstream_credit_after_drain``, a listed miss). Closing this needs a credit
+return from the arbiter into the upstream queue for every frame it drains.
 
 UR latency at link loss
 -----------------------
@@ -601,7 +637,8 @@ the errors.
      - A configuration completion and a UR go ahead of queued upstream frames
        at the next boundary, and the UR returns its NP credit
    * - firmware_release
-     - Release of one quarantined entry and of all of them
+     - Release of one quarantined entry, first with another generation (no
+       effect) and then with its own, and of all of them
    * - random_stress_one_answer
      - About 450 to 600 random reads (seeded) with prompt, slow, late and
        missing answers, three link outages of 40 to 900 cycles, and back

@@ -86,12 +86,14 @@ module vsw_regs #(
     output wire        trk_qrel_valid,
     output wire        trk_qrel_all,
     output wire [8:0]  trk_qrel_index,
+    output wire [2:0]  trk_qrel_gen,
     input  wire        trk_qrel_busy,
     input  wire [9:0]  trk_outstanding,
     input  wire [9:0]  trk_quarantined,
     input  wire        trk_flushing,
     input  wire        trk_drop_soc,
-    input  wire        trk_soc_down
+    input  wire        trk_soc_down,
+    input  wire        host_cpl_short
 );
     localparam NUM_COUNTERS = 32;
     localparam TRAIN_W      = 3 + 1 + 56 + 64;
@@ -110,11 +112,13 @@ module vsw_regs #(
     wire        flushing;
     wire        drop_soc;
     wire        soc_down;
+    wire        cpl_short;
     reg  [9:0]  timeout_setting;
     reg  [15:0] cplid_setting;
     reg         release_valid;
     reg         release_all;
     reg  [8:0]  release_index;
+    reg  [2:0]  release_gen;
 
     generate
         if (EVENT_STAGES > 0) begin : event_relays
@@ -126,24 +130,28 @@ module vsw_regs #(
         end
 
         if (TRACKER_STAGES > 0) begin : tracker_relays
-            vsw_relay #(.WIDTH(24), .STAGES(TRACKER_STAGES)) status_relay (
+            vsw_relay #(.WIDTH(25), .STAGES(TRACKER_STAGES)) status_relay (
                 .clk(clk),
                 .in_data({trk_qrel_busy, trk_outstanding, trk_quarantined, trk_flushing,
-                          trk_drop_soc, trk_soc_down}),
-                .out_data({qrel_busy, outstanding, quarantined, flushing, drop_soc, soc_down}));
+                          trk_drop_soc, trk_soc_down, host_cpl_short}),
+                .out_data({qrel_busy, outstanding, quarantined, flushing, drop_soc, soc_down,
+                           cpl_short}));
 
-            vsw_relay #(.WIDTH(37), .STAGES(TRACKER_STAGES)) setting_relay (
+            vsw_relay #(.WIDTH(40), .STAGES(TRACKER_STAGES)) setting_relay (
                 .clk(clk),
                 .in_data({timeout_setting, cplid_setting, release_valid, release_all,
-                          release_index}),
+                          release_index, release_gen}),
                 .out_data({trk_timeout, trk_cplid, trk_qrel_valid, trk_qrel_all,
-                           trk_qrel_index}));
+                           trk_qrel_index, trk_qrel_gen}));
         end else begin : tracker_direct
-            assign {qrel_busy, outstanding, quarantined, flushing, drop_soc, soc_down} =
+            assign {qrel_busy, outstanding, quarantined, flushing, drop_soc, soc_down,
+                    cpl_short} =
                    {trk_qrel_busy, trk_outstanding, trk_quarantined, trk_flushing,
-                    trk_drop_soc, trk_soc_down};
-            assign {trk_timeout, trk_cplid, trk_qrel_valid, trk_qrel_all, trk_qrel_index} =
-                   {timeout_setting, cplid_setting, release_valid, release_all, release_index};
+                    trk_drop_soc, trk_soc_down, host_cpl_short};
+            assign {trk_timeout, trk_cplid, trk_qrel_valid, trk_qrel_all, trk_qrel_index,
+                    trk_qrel_gen} =
+                   {timeout_setting, cplid_setting, release_valid, release_all, release_index,
+                    release_gen};
         end
     endgenerate
 
@@ -386,6 +394,7 @@ module vsw_regs #(
             release_valid   <= 1'b0;
             release_all     <= 1'b0;
             release_index   <= 9'd0;
+            release_gen     <= 3'd0;
             release_wait    <= 5'd0;
         end else begin
             release_valid <= 1'b0;
@@ -404,6 +413,7 @@ module vsw_regs #(
                         release_valid <= 1'b1;
                         release_all   <= rb_wdata[31];
                         release_index <= rb_wdata[8:0];
+                        release_gen   <= rb_wdata[14:12];
                     end
                     default: ;
                 endcase
@@ -467,7 +477,7 @@ module vsw_regs #(
             10'h003: tracker_word <= {22'd0, outstanding};
             10'h004: tracker_word <= {22'd0, quarantined};
             10'h005: tracker_word <= {31'd0, release_busy};
-            10'h006: tracker_word <= {29'd0, flushing, drop_soc, soc_down};
+            10'h006: tracker_word <= {28'd0, cpl_short, flushing, drop_soc, soc_down};
             default: tracker_word <= 32'd0;
         endcase
     end
