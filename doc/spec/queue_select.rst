@@ -70,7 +70,8 @@ or execute stage or waiting for the readout. It looks only at whether each class
 list has a head. NP is taken if its list is not empty and either P and Cpl both
 have empty lists or ``np_run`` is below ``GUARD``. Otherwise ``pc_turn`` chooses
 between P and Cpl, falling back to whichever of the two is not empty. The first
-entry of the chosen list is popped and issued as a charge. After an NP grant
+entry of the chosen list is popped and issued as a charge, unless the issue hold
+below stops it. After an NP grant
 ``np_run`` counts up, saturating at ``GUARD``, if P or Cpl had a ready queue,
 and is cleared if not. After a P or Cpl grant ``np_run`` is cleared and
 ``pc_turn`` points at the other of the two classes. The popped queue keeps its
@@ -78,14 +79,19 @@ ready bit.
 
 Issue. One operation per cycle is issued, in this priority:
 
-1. **Charge** of the grant made by the select stage in the same cycle.
-2. **Direct arrival** of a header-only TLP from source A in the cycle its
+1. **Late arrival** from the arrival register, once it has waited four cycles
+   there (see Issue hold).
+2. **Charge** of the grant made by the select stage in the same cycle.
+3. **Direct arrival** of a header-only TLP from source A in the cycle its
    header is taken, with the port from the input.
-3. **Credit update**, a new limit from the link. It is taken from the link's
+4. **Credit update**, a new limit from the link. It is taken from the link's
    FIFO in the fetch stage, and the next one is not issued in that cycle.
-4. **Arrival** of one TLP from the arrival register, where every other TLP
+5. **Arrival** of one TLP from the arrival register, where every other TLP
    waits after its last word is written, and a header-only TLP that found
    the slot taken.
+
+An operation of the same port as the one in the fetch stage is held back (see
+Issue hold).
 
 The direct arrival goes ahead of a credit update because PORTFC updates come
 in long runs (after link-up and whenever the SoC returns credit for many ports
@@ -117,12 +123,14 @@ Execute (cycle *t*\ +2), by operation:
   NP or Cpl TLP records ``penq`` as its tag, and a posted TLP increments
   ``penq`` after that.
 
-Every operation sees the record as all earlier operations left it. An operation
-in the fetch stage whose port equals that of the operation in the execute stage
-takes the execute stage's write data instead of the block RAM output, and one
-whose read met a write at the same edge takes a copy of that write. The node
-read for a charge is forwarded the same way when an arrival appends to the
-queue that is being charged, which then has exactly one entry.
+Every operation sees the record as all earlier operations left it. Because
+two operations of one port are never in the fetch and execute stages together,
+the fetch stage takes its record from the delayed write register when the
+operation two cycles ahead had its port, from a copy of the write that landed
+at the edge of its read when the one three cycles ahead had it, and from the
+block RAM otherwise. The node read for a charge takes a copy of the node write
+that landed at its edge when an arrival two cycles ahead appended to the
+queue being charged, which then has exactly one entry.
 
 A single queue can issue every third cycle:
 
@@ -198,16 +206,14 @@ picked at the end, so the bypass decision reaches only the last multiplexers.
      - charge, and the node forward
      - The queue's count is 1
 
-The fetch stage works each flag out twice, once from the block RAM read and
-once from a register copy of the record, and the execute stage picks one of
-the two. The choice, like the record copy itself, is made at issue from the
-ports of the stages ahead and registered:
+The fetch stage works each flag out from the block RAM read and from a
+register copy of the record, and registers the one that applies. The choice,
+like the record copy itself, is made at issue from the ports of the stages
+ahead and registered:
 
-1. The fetch stage's port equals the execute stage's port: the execute stage's
-   input registers, with the effect of its operation (below).
-2. Else the delayed write has the port: the delayed write.
-3. Else the write that landed at the edge of the read: its copy.
-4. Else the block RAM read.
+1. The delayed write has the port: the delayed write.
+2. Else the write that landed at the edge of the read: its copy.
+3. Else the block RAM read.
 
 From the block RAM read a flag passes at most one carry-save step and one
 carry chain, or a short LUT tree for an equality, and goes into a flop. Where
@@ -223,75 +229,83 @@ Where ``x`` comes from a register, ``x`` + 1 is worked out from the registers
 first. Only the own-credit flag, which feeds the bypass, is picked between
 the block RAM and the register version in the fetch stage.
 
-The node read for a charge has its own sources: the node block RAM read, the
-execute stage's node write when an arrival appends to the queue being charged
-(decided from the last-entry flag), and the node write that landed at the
-read's edge. Flags that read the new head come in one version for the node
-block RAM read and one for the register sources.
+The node read for a charge has two sources: the node block RAM read and the
+node write that landed at the read's edge. The second occurs only together
+with the first record source, so a flag that reads the new head comes in
+three versions (record and node from block RAM, record from a register and
+node from block RAM, both from registers).
 
-Forwarding cases
-----------------
+Issue hold
+----------
 
-When the execute stage works on the same port and class, the fetch stage never
-waits for its result. It applies the effect of the operation to the execute
-stage's input registers arithmetically. An arrival in the execute stage is
-taken as bypassed when the fetch stage holds an arrival, and as appended
-otherwise. That is exact wherever the flag is used. After an append the queue
-is not empty, so a following arrival of its class neither bypasses nor becomes
-the head and does not read its own-credit flag. A bypass needs no grant in the
-fetch stage, so a charge in the fetch stage always follows an append. A credit
-update in the fetch stage reads its limit flag only for a non-empty queue,
-which a bypass leaves empty.
+No operation is issued while the fetch stage holds an operation of the same
+port. The execute stage's new record therefore goes only into registers (the
+delayed write ``rec_w_wd`` and the list push) and never back into the fetch
+stage. When the held operation issues a cycle later, the operation ahead of it
+is in the execute stage, and in the next cycle the fetch stage finds its
+record in the delayed write register. Every check flag is worked out from a
+block RAM output or from flops.
+
+At issue in cycle *t*, each candidate's port is compared with ``fop_port``
+whenever the fetch stage holds an operation. The compares run from registers,
+side by side and beside the select, and a candidate whose port matches is
+held:
 
 .. list-table::
    :header-rows: 1
 
-   * - Execute stage (same port, class *k*)
-     - Fetch stage
-     - What the flags of class *k* see
-   * - charge
-     - arrival
-     - Available header credit less 2, data credit less both TLPs' sizes
-   * - charge
-     - credit update
-     - Consumed header count plus 1, consumed data plus the charged size, and
-       the new head's size from the execute stage's node input
-   * - charge
-     - charge
-     - Cannot occur: a queue is off its list between grant and charge
-   * - credit update
-     - arrival
-     - Available credit is the new limit less the consumed count
-   * - credit update
-     - charge
-     - As above, less the TLP and the next head (a four-operand check)
-   * - credit update
-     - credit update
-     - Cannot occur: no credit update issues in the cycle after one
-   * - arrival
-     - arrival
-     - As a charge (taken as bypassed)
-   * - arrival
-     - charge or credit update
-     - Credit unchanged. If the queue was empty, the arrival is its head (its
-       size, and ``penq`` as its tag), and its count grows by one
+   * - Candidate
+     - When its port equals the fetch stage's
+   * - Grant
+     - No grant is made in *t*. The select picks its class as usual (NP first,
+       guard, turn), and when the head of the picked list matches, that list is
+       not popped, ``np_run`` and ``pc_turn`` stay as they are and the slot goes
+       to the next candidate below. The select does not fall back to another
+       class.
+   * - Direct arrival
+     - The writer still takes the header, but the TLP is not issued. It enters
+       through the arrival register when its second header word is written, as
+       a header-only TLP that found the slot taken does.
+   * - Credit update
+     - It stays at the head of the credit FIFO, and nothing else is issued in
+       *t*.
+   * - Arrival from the arrival register
+     - It stays in the register, and nothing else is issued in *t*.
 
-Any other operation in the execute stage leaves class *k* alone, and the flags
-of class *k* come from the execute stage's input register as it stands. The
-posted counters follow the same rules: a posted charge raises ``pdeq``, a
-posted arrival raises ``penq``, and a posted bypass raises both. The window
-flag of a charge is then the stored window with ``pdeq`` + 1 taken out or
-``penq`` + 1 added. For the no-posted-pending flag of an arrival behind a
-posted arrival, and for the last-entry flag behind an arrival, the execute
-stage's own bypass decision is picked in at the end of the fetch cycle, which
-is early enough because the bypass now comes from flags.
+An operation that issues in place of a held grant was compared with the same
+port, so it has another port, and in *t*\ +1 the grant finds the fetch stage
+empty or holding another port. A grant is therefore held for one cycle at the
+most, and it is made in *t*\ +1 if the select picks its class again. Charges of
+one queue are at least three cycles apart (select, fetch, execute and push), so
+a queue never holds back its own next grant. A grant is held when the fetch
+stage has an arrival or a credit update of its port, or the charge of another
+class of its port.
 
-For example, port 3 has two posted TLPs queued and ``pdeq`` = 5, ``penq`` = 7.
-A P charge of port 3 is in the execute stage while an NP charge of port 3 is in
-the fetch stage, and the NP queue's next head has tag 6. The stored window
-(5, 7] holds 6, but the P charge moves ``pdeq`` to 6, and the fetch stage sees
-tag 6 equal to ``pdeq`` + 1 and so outside the window (6, 7]. The new NP head is
-latched eligible.
+Upstream, a held grant is simply not made, so the class credit that it would
+have charged is untouched. The charge of every grant still lands in the fetch
+stage one cycle after the select, which is what the select's class credit
+flags and class masks assume, and they need no change. The upstream bypass's
+class credit flag has no term for a grant in the fetch stage, because the
+fetch stage holds one operation and a grant there is a charge, never the
+arrival that the flag is for.
+
+Late arrival. The arrival register counts the cycles that its TLP has waited
+since it could first issue (``arr_wait``, saturating at four). From the fifth
+cycle on the arrival goes first: the select makes no grant and no credit update
+is issued. If its port equals the fetch stage's in that cycle nothing is
+issued, so the fetch stage is empty in the next cycle and the arrival issues
+then. An arrival in the register therefore issues at most five cycles after
+the first cycle in which it could have issued, however the grants and credit
+updates fall.
+
+Rates. A single loaded queue still issues every third cycle, since its own
+charges never meet the hold. Two loaded queues on two ports issue every second
+cycle. Two loaded queues of one port take turns with one grant every second
+cycle as well: each grant waits a cycle for the other queue's charge to leave
+the fetch stage, which the readout's two cycles per header hide. The cost is on
+one port that has a backlog. A TLP that cannot bypass needs an arrival and a
+charge, and on one port these are now at least two cycles apart, so such a port
+takes one TLP per four cycles instead of three (see What the rate covers).
 
 Under ``VSW_ASSERT`` the execute stage works the flags of the record out again
 from its input registers, as the execute stage did before the flags, and stops
@@ -307,23 +321,26 @@ What the rate covers
 
 The smallest TLP frame (a 3DW read or a completion without data) takes
 3.1 core cycles on the link at 75 MHz and 3.8 at 90 MHz, and a 4DW read 3.8
-and 4.5. A queue that issues every third cycle therefore keeps up with a single
-port receiving minimum-size TLPs at the full link rate, with about 4 % to spare
-at 75 MHz. A 64-byte write takes 13.1 cycles and a 256-byte write 43.1, so for
+and 4.5. A 64-byte write takes 13.1 cycles and a 256-byte write 43.1, so for
 payload TLPs the readout and the link set the rate, not the select loop. The
 record pipeline takes one operation per cycle, and a TLP needs two (arrival and
 charge) or one (bypass). The readout takes a header-only TLP every second cycle.
 
-Arrivals get only the slots that charges and credit updates leave. A credit
-update can issue in every second cycle, so while two loaded queues are charged
-every second cycle, a steady stream of credit updates leaves no slot for an
-arrival. The arrival then waits in the arrival register, and neither source
-takes a header, until the updates stop or the queues drain. For example, with 24 reads loaded
-on two ports and one credit update offered in every cycle for 30 cycles, a read
-to a third port was taken at once but its arrival executed 37 cycles later
-(test ``review_credit_stream_arrivals``, an expected failure). With one loaded
-queue every third slot is left for arrivals. The SoC batches its per-port
-credit updates (rates and budgets chapter), which keeps such streams short.
+A port whose queue is empty takes each TLP by the bypass in one operation and
+keeps up with the link. A port with a backlog needs an arrival and a charge per
+TLP, which the issue hold keeps two cycles apart, so it takes one TLP per four
+cycles. Against minimum-size TLPs at the full link rate, all for that one port,
+that is 5 % short at 90 MHz and 22 % short at 75 MHz (3.8 and 3.1 cycles per
+TLP), and the backlog then grows until the SoC link's credit stops the host.
+Before the issue hold the same port took one TLP per three cycles. TLPs for two
+or more ports interleave, and the link rate is kept.
+
+Arrivals get the slots that charges and credit updates leave, and a late
+arrival takes one ahead of them (Issue hold). For example, with 24 reads loaded
+on two ports, which are charged every second cycle, and a credit update offered
+in every cycle, a read to a third port issues from the arrival register within
+five cycles (test ``review_credit_stream_arrivals``). Before the late arrival it
+waited 37 cycles there, and neither source took a header meanwhile.
 
 Latency
 -------
@@ -413,12 +430,10 @@ Where the RTL differs from the model
 ------------------------------------
 
 - Both compute the check flags in the fetch stage from the record as the
-  operation in the execute stage leaves it, and both count an arrival in the
-  execute stage as bypassed only for an arrival of its class behind it. The
-  model works each flag out once, from that record. The RTL works it out from
-  the block RAM read and from the register copy and picks one in the execute
-  stage, and it splits some flags into parts that the execute stage ANDs (see
-  Check flags).
+  operations ahead of it leave it. The model works each flag out once, from
+  that record. The RTL works it out from the block RAM read and from the
+  register copy and registers the one that applies, and it splits some flags
+  into parts that the execute stage ANDs (see Check flags).
 - Upstream, both select from a flag registered a cycle earlier. The model's
   flag takes the class credit after every change at that edge. The RTL's flag
   takes only the charge of the grant in the fetch stage. It masks the class
@@ -432,8 +447,7 @@ Where the RTL differs from the model
   cycle after a list has emptied, so it may decline a bypass that the model
   would take. The TLP is then appended, which is the model's other branch.
 - A bypass needs no grant in the fetch stage. Downstream this keeps the readout
-  order equal to the charge order, and the check flags depend on it (see
-  Forwarding cases). Upstream it keeps a bypass and a grant from charging the
+  order equal to the charge order. Upstream it keeps a bypass and a grant from charging the
   same class credit, and the upstream model fails without it.
 - Upstream the RTL masks a class for one cycle after a bypass or local
   completion charge, and sees a new class limit one cycle late. Both can only
