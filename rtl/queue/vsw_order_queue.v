@@ -341,6 +341,10 @@ module vsw_order_queue #(
     wire                 arr_direct;
     wire                 arr_free = !arr_valid && !arr_took;
 
+    // cycles the arrival register has waited, and from four on it goes first
+    reg  [2:0]           arr_wait;
+    wire                 arr_late = arr_wait[2];
+
     // stored header: source, NH[150:137], NH[127:0]; the port travels with the grant
     wire [142:0] a_store = {1'b0, a_enq_nh[150:137], a_enq_nh[127:0]};
     wire [142:0] b_store = {1'b1, bh_nh[150:137], bh_nh[127:0]};
@@ -516,12 +520,17 @@ module vsw_order_queue #(
             own_b         <= 1'b0;
             arr_valid     <= 1'b0;
             arr_took      <= 1'b0;
+            arr_wait      <= 3'd0;
             spare0_valid  <= 1'b0;
             spare1_valid  <= 1'b0;
             probe_valid   <= 1'b0;
         end else begin
             own_b       <= UPSTREAM == 0 && own_b_next;
             arr_took    <= arr_take;
+            if (!arr_valid || arr_take)
+                arr_wait <= 3'd0;
+            else if (!arr_late)
+                arr_wait <= arr_wait + 3'd1;
             probe_valid <= a_enq_valid && !a_take;
 
             if (a_end)
@@ -765,20 +774,24 @@ module vsw_order_queue #(
     endgenerate
 
     // NP first unless the guard is used up, then P and Cpl by turns. The
-    // grant is one-hot, and whether any class goes at all needs only the OR
-    // of the requests.
+    // pick is one-hot, and whether any class goes at all needs only the OR
+    // of the requests. No grant is made when the picked head has the fetch
+    // stage's port (head_held) or a late arrival goes first, and then the
+    // list keeps its head and the guard and turn stay.
     wire [2:0] can = any & gate;
     wire       np_first = can[1] && (!(can[0] || can[2]) || np_run < GUARD);
     wire       take_p   = !np_first && can[0] && (pc_turn != CC || !can[2]);
     wire       take_c   = !np_first && can[2] && (pc_turn == CC || !can[0]);
     wire [1:0] take     = np_first ? CNP : take_p ? CP : CC;
-    wire       sel_go   = out_ready && (|can);
+    wire [2:0] pick     = {take_c, np_first, take_p};
+    wire [2:0] head_held;
+    wire       sel_go   = out_ready && !arr_late && (|(pick & ~head_held));
     wire [L_W-1:0] sel_entry = np_first ? list_head[L_W +: L_W] :
                                take_p ? list_head[0 +: L_W] : list_head[2*L_W +: L_W];
     wire [CELL_W-1:0] sel_cell = sel_entry[PORT_W +: CELL_W];
     wire [SIZE_W-1:0] sel_size = sel_entry[PORT_W+CELL_W +: SIZE_W];
 
-    assign list_pop = {3{out_ready}} & {take_c, np_first, take_p};
+    assign list_pop = {3{sel_go}} & pick;
 
     // ------------------------------------------------------------------
     // Record pipeline: issue, fetch, execute
@@ -868,40 +881,12 @@ module vsw_order_queue #(
     wire fc_slot = fcq_valid && UPSTREAM == 0 && fcq_per_port && !fcq_class[1];
     reg  fc_busy;
 
-    // issue
-    // Credit updates wait while a flush drains, so the pipeline empties and
-    // no record write lands in the clearing.
-    // The main input's port enters at the last multiplexer, since the slot is
-    // its own whenever no grant, credit update or waiting arrival takes it.
-    // A header-only TLP taken straight from the main input goes ahead of a
-    // credit update, which waits a cycle. PORTFC updates come in long runs,
-    // and a read that met one went through the arrival register, three
-    // cycles later. A direct take needs an idle context, so it can win at
-    // most every second cycle and the updates still flow.
-    wire       credit_issue = fc_slot && !fc_busy && !flush_wait && !in_direct;
-    wire       slot_to_a    = !sel_go && !credit_issue && !arr_valid;
-    wire [1:0] free_op = credit_issue ? OP_CREDIT :
-                         (arr_valid || in_direct) ? OP_ARRIVE : OP_NONE;
-    wire [1:0] next_op = (init || flush_start) ? OP_NONE :
-                         sel_go ? OP_CHARGE : free_op;
-    wire [PORT_W-1:0] next_port = slot_to_a ? a_enq_port[PORT_W-1:0] :
-                                  sel_go ? sel_entry[PORT_W-1:0] :
-                                  credit_issue ? fcq_port[PORT_W-1:0] : arr_port[PORT_W-1:0];
-
-    assign arr_take   = next_op == OP_ARRIVE && arr_valid;
-    assign arr_direct = next_op == OP_ARRIVE && !arr_valid;
-
-    // fetch
+    // fetch stage
     reg  [1:0]        fop;
     reg  [PORT_W-1:0] fop_port;
     reg               f_direct;
     reg  [REC_W-1:0]  rec_q;
     reg  [CELL_W+SIZE_W+TAG_W-1:0] node_q;
-    reg  [1:0]        x_oc;
-    reg  [SIZE_W-1:0] x_need;
-    reg               x_up_fits;
-    reg  [5:0]        x_fc_hdr;
-    reg  [9:0]        x_fc_data;
 
     // node write of the execute stage, the record write one cycle later
     // (rec_w_*), and the record write that landed at the last edge for a read
@@ -916,14 +901,87 @@ module vsw_order_queue #(
     reg               node_fwd;
     reg  [CELL_W+SIZE_W+TAG_W-1:0] node_fwd_d;
 
+    // issue
+    // Each candidate's port is compared with the ports of the fetch stage,
+    // the delayed write and the write landing at this edge, beside the
+    // select. A candidate of the fetch stage's port is held back, so the
+    // execute stage's result goes only into registers.
+    function [2:0] port_match;
+        input [PORT_W-1:0] port;
+        input [PORT_W-1:0] fetch_at;
+        input [PORT_W-1:0] write_at;
+        input [PORT_W-1:0] landed_at;
+        port_match = {port == landed_at, port == write_at, port == fetch_at};
+    endfunction
+
+    wire              fetch_busy = fop != OP_NONE;
+    wire [PORT_W-1:0] write_at   = init ? init_count[PORT_W-1:0] : op_port;
+    wire [2:0]        head_hits [0:2];
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : head_port
+            assign head_hits[g] = port_match(list_head[g*L_W +: PORT_W], fop_port, write_at, rec_w_wa);
+            assign head_held[g] = fetch_busy && head_hits[g][0];
+        end
+    endgenerate
+    wire [2:0] a_hits   = port_match(a_enq_port[PORT_W-1:0], fop_port, write_at, rec_w_wa);
+    wire [2:0] fc_hits  = port_match(fcq_port[PORT_W-1:0], fop_port, write_at, rec_w_wa);
+    wire [2:0] arr_hits = port_match(arr_port[PORT_W-1:0], fop_port, write_at, rec_w_wa);
+
+    // Credit updates wait while a flush drains, so the pipeline empties and
+    // no record write lands in the clearing.
+    // The main input's port enters at the last multiplexer, since the slot is
+    // its own whenever no grant, credit update or waiting arrival takes it.
+    // A header-only TLP taken straight from the main input goes ahead of a
+    // credit update, which waits a cycle. PORTFC updates come in long runs,
+    // and a read that met one went through the arrival register, three
+    // cycles later. A direct take needs an idle context, so it can win at
+    // most every second cycle and the updates still flow. A held credit
+    // update or arrival leaves the slot empty, which keeps the hold out of
+    // the record address.
+    wire       credit_issue = fc_slot && !fc_busy && !flush_wait && !in_direct && !arr_late;
+    wire       slot_to_a    = !sel_go && !credit_issue && !arr_valid;
+    wire       slot_held    = fetch_busy && (credit_issue ? fc_hits[0] : arr_valid ? arr_hits[0] : a_hits[0]);
+    wire [1:0] free_op = credit_issue ? OP_CREDIT :
+                         (arr_valid || in_direct) ? OP_ARRIVE : OP_NONE;
+    wire [1:0] next_op = (init || flush_start) ? OP_NONE :
+                         sel_go ? OP_CHARGE : slot_held ? OP_NONE : free_op;
+    wire [PORT_W-1:0] next_port = slot_to_a ? a_enq_port[PORT_W-1:0] :
+                                  sel_go ? sel_entry[PORT_W-1:0] :
+                                  credit_issue ? fcq_port[PORT_W-1:0] : arr_port[PORT_W-1:0];
+
+    assign arr_take   = next_op == OP_ARRIVE && arr_valid;
+    assign arr_direct = next_op == OP_ARRIVE && !arr_valid;
+
+    // record source of the issued operation
+    wire [2:1] issue_hits = slot_to_a ? a_hits[2:1] :
+                            sel_go ? (np_first ? head_hits[1][2:1] : take_p ? head_hits[0][2:1] : head_hits[2][2:1]) :
+                            credit_issue ? fc_hits[2:1] : arr_hits[2:1];
+    wire issue_w   = (op != OP_NONE || init) && issue_hits[1];
+    wire issue_fwd = rec_w_we && issue_hits[2];
+    reg  rec_w_hit;
+    reg  rec_ram;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            rec_w_hit <= 1'b0;
+            rec_ram   <= 1'b1;
+        end else begin
+            rec_w_hit <= issue_w;
+            rec_ram   <= !issue_w && !issue_fwd;
+        end
+
     wire [1:0]        fetch_class = (fop == OP_CHARGE) ? g_class : (fop == OP_CREDIT) ? fcq_class :
                                     f_direct ? wa_class : arr_class;
     wire [SIZE_W-1:0] fetch_need  = (fop == OP_CHARGE) ? g_size : f_direct ? wa_size : arr_size;
 
-    // execute
+    // execute stage
     reg  [REC_W-1:0]  rec_in;
     wire [REC_W-1:0]  rec_store;
     reg  [CELL_W+SIZE_W+TAG_W-1:0] node_in;
+    reg  [1:0]        x_oc;
+    reg  [SIZE_W-1:0] x_need;
+    reg  [5:0]        x_fc_hdr;
+    reg  [9:0]        x_fc_data;
 
     assign fcq_pop = fc_slot ? fop == OP_CREDIT : fcq_valid;
 
@@ -1063,66 +1121,18 @@ module vsw_order_queue #(
     endfunction
 
     // ------------------------------------------------------------------
-    // Fetch stage: forwarded record and check flags
+    // Fetch stage: record source and check flags
 
-    // The record is forwarded into the execute stage's input register,
-    // newest first: the execute stage's own result of this cycle, the
-    // delayed write, and the write that landed at the edge of the read. Which
-    // one applies is found at issue from the ports of the stages ahead and
-    // registered, so the fetch stage starts from flops. For the node the
-    // write to forward is an append to the queue that the fetch stage
-    // charges, which then has exactly one entry.
-    // Each source of the issued port is compared on its own and the match
-    // is picked like the port, so the compares run beside the select.
-    function [2:0] port_match;
-        input [PORT_W-1:0] port;
-        input [PORT_W-1:0] fetch_at;
-        input [PORT_W-1:0] write_at;
-        input [PORT_W-1:0] landed_at;
-        port_match = {port == landed_at, port == write_at, port == fetch_at};
-    endfunction
-
-    reg  [PORT_W-1:0] write_at;
-    reg  [2:0]        issue_hits;
-    always @(*) begin
-        write_at = init ? init_count[PORT_W-1:0] : op_port;
-        if (slot_to_a)
-            issue_hits = port_match(a_enq_port[PORT_W-1:0], fop_port, write_at, rec_w_wa);
-        else if (sel_go)
-            issue_hits = np_first ? port_match(list_head[L_W +: PORT_W], fop_port, write_at, rec_w_wa) :
-                         take_p   ? port_match(list_head[0 +: PORT_W], fop_port, write_at, rec_w_wa) :
-                                    port_match(list_head[2*L_W +: PORT_W], fop_port, write_at, rec_w_wa);
-        else if (credit_issue)
-            issue_hits = port_match(fcq_port[PORT_W-1:0], fop_port, write_at, rec_w_wa);
-        else
-            issue_hits = port_match(arr_port[PORT_W-1:0], fop_port, write_at, rec_w_wa);
-    end
-
-    wire issue_same = next_op != OP_NONE && fop != OP_NONE && issue_hits[0];
-    wire issue_w    = (op != OP_NONE || init) && issue_hits[1];
-    wire issue_fwd  = rec_w_we && issue_hits[2];
-    reg  same_port;
-    reg  rec_w_hit;
-    reg  rec_fwd;
-    reg  rec_ram;
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            same_port <= 1'b0;
-            rec_w_hit <= 1'b0;
-            rec_fwd   <= 1'b0;
-            rec_ram   <= 1'b1;
-        end else begin
-            same_port <= issue_same;
-            rec_w_hit <= !issue_same && issue_w;
-            rec_fwd   <= !issue_same && !issue_w && issue_fwd;
-            rec_ram   <= !issue_same && !issue_w && !issue_fwd;
-        end
-
-    wire [REC_W-1:0] rec_reg = same_port ? rec_in : rec_w_hit ? rec_w_wd : rec_fwd_d;
+    // The fetch stage takes the newest record of its port: the delayed
+    // write, else the write that landed at the edge of its read, else the
+    // block RAM read. The choice was made at issue and registered. For the
+    // node the register copy is the write that landed at the read's edge,
+    // an append to the queue being charged, whose record then comes from
+    // the delayed write.
+    wire [REC_W-1:0] rec_reg = rec_w_hit ? rec_w_wd : rec_fwd_d;
 
     // full-width views of the execute input, the block RAM read and the
-    // newest register copy
+    // register copy
     wire [FULL_W-1:0] rec_x;
     wire [FULL_W-1:0] fq_x;
     wire [FULL_W-1:0] fr_x;
@@ -1138,96 +1148,61 @@ module vsw_order_queue #(
         end
     endgenerate
 
-    reg        x_rec_ram;
-    reg  [2:0] xq_last;
-    reg  [2:0] xr_last;
-    wire [2:0] x_last = x_rec_ram ? xq_last : xr_last;
-    wire x_nz = (x_oc == CP)  ? rec_x[Q_NZ] :
-                (x_oc == CNP) ? rec_x[Q_W + Q_NZ] : rec_x[2*Q_W + Q_NZ];
-    wire node_hit = op == OP_ARRIVE && fop == OP_CHARGE && same_port && x_oc == g_class &&
-                    x_last[x_oc];
-    wire node_ram = !node_hit && !node_fwd;
-    wire [SIZE_W+TAG_W-1:0] node_reg = node_hit ? node_wd[SIZE_W+TAG_W-1:0] : node_fwd_d[SIZE_W+TAG_W-1:0];
-
-    // The flags are worked out from the block RAM read and, separately,
-    // from the register copy or from the execute stage's input registers with
-    // the effect of its operation where it works on the same port and class.
-    // The execute stage picks one of the two, so the slow EBR output meets
-    // its carry chain and then a flop, and the same-port case never waits
-    // for the execute stage's result. An arrival there is taken as bypassed
-    // for a following arrival and as appended otherwise. That is exact
-    // wherever the flag is used: after an append the queue is not empty, so
-    // a following arrival of its class neither bypasses nor becomes the
-    // head, and a charge in the fetch stage rules out a bypass.
-    wire posted_take   = same_port && x_oc == CP && op == OP_CHARGE;
-    wire posted_append = same_port && x_oc == CP && op == OP_ARRIVE;
-
     wire [TAG_W-1:0]  fq_pdeq  = fq_x[R_PDEQ +: TAG_W];
     wire [TAG_W-1:0]  fq_penq  = fq_x[R_PENQ +: TAG_W];
     wire [TAG_W-1:0]  fr_pdeq  = fr_x[R_PDEQ +: TAG_W];
     wire [TAG_W-1:0]  fr_penq  = fr_x[R_PENQ +: TAG_W];
-    wire [TAG_W-1:0]  fr_pdeq_next = fr_pdeq + 1'b1;
-    wire [TAG_W-1:0]  fr_penq_next = fr_penq + 1'b1;
-    wire [TAG_W-1:0]  x_pdeq   = rec_x[R_PDEQ +: TAG_W];
-    wire [TAG_W-1:0]  x_penq   = rec_x[R_PENQ +: TAG_W];
     wire [SIZE_W-1:0] fq_nsize = node_q[TAG_W +: SIZE_W];
-    wire [SIZE_W-1:0] fr_nsize = node_reg[TAG_W +: SIZE_W];
+    wire [SIZE_W-1:0] fr_nsize = node_fwd_d[TAG_W +: SIZE_W];
     wire [TAG_W-1:0]  fq_ntag  = node_q[TAG_W-1:0];
-    wire [TAG_W-1:0]  fr_ntag  = node_reg[TAG_W-1:0];
+    wire [TAG_W-1:0]  fr_ntag  = node_fwd_d[TAG_W-1:0];
+
+    // class of the fetch stage, one-hot
+    wire f_p   = fetch_class == CP;
+    wire f_np  = fetch_class == CNP;
+    wire f_cpl = fetch_class == CC;
+
+    // A flag with two block RAM versions b0 and b1 is registered through one
+    // LUT after their carry chains: s1 set gives s0, else s0 picks b1 over
+    // b0. The selects come from flops and register-side flags.
+    function pick2;
+        input b0;
+        input b1;
+        input s1;
+        input s0;
+        pick2 = s1 ? s0 : (s0 ? b1 : b0);
+    endfunction
 
     integer k;
-    reg              bypass;
-    reg              f_mine;
 
-    // from the block RAM read, header and data parts apart
-    reg [1:0]        q_hdr1;
-    reg [1:0]        q_hdr2;
-    reg [1:0]        q_own;
-    reg [1:0]        q_next_nq;
-    reg [1:0]        q_next_nr;
-    reg [1:0]        q_limit_hdr;
-    reg [1:0]        q_limit;
-    reg              q_np;
-    reg [2:1]        q_tag_next;
-    reg [2:0]        q_last;
+    // from the block RAM read (q_) and from the register copy (r_)
+    reg [2:0] q_last, r_last;
+    reg [2:0] q_empty, r_empty;
+    reg [2:0] q_nz, r_nz;
+    reg [1:0] q_hdr1, q_own_d, r_own;
+    reg [1:0] q_hdr2, r_hdr2;
+    reg [1:0] q_next_qq, q_next_rq, r_next_rr;
+    reg [1:0] q_lim_h, q_lim_d, r_limit;
+    reg       q_np_d, r_np;
+    reg [2:1] q_tag_next, r_tag_next;
+    reg       q_plain, q_penq_low, r_plain, r_nopp;
+    reg       qq_above, qq_below, rq_above, rq_below, rr_above, rr_below;
 
-    // from the register copy and the execute stage's input
-    reg [1:0]        f_own;
-    reg [1:0]        f_nq_cr;
-    reg [1:0]        f_nq_hdr;
-    reg [1:0]        f_nq_cr_data;
-    reg [1:0]        f_nq_data;
-    reg [1:0]        f_next_nr;
-    reg [1:0]        f_limit;
-    reg              f_np;
-    reg [2:1]        f_tag_next;
-    reg              f_nopp;
-    reg [2:0]        f_last;
-
-    reg [5:0]        q_hav, r_hav, x_hav;
-    reg [9:0]        q_dav, r_dav, x_dav;
-    reg [5:0]        q_hcon, r_hcon, x_hcon;
-    reg [9:0]        q_dcon, r_dcon, x_dcon;
-    reg [SIZE_W-1:0] x_head_size;
-    reg              own_x, next_x_nr, limit_x, np_x;
+    reg [5:0] q_hav, r_hav, q_hcon, r_hcon;
+    reg [9:0] q_dav, r_dav, q_dcon, r_dcon;
 
     always @(*) begin
         for (k = 0; k < 3; k = k + 1) begin
-            f_mine    = same_port && x_oc == k[1:0];
-            q_last[k] = fq_x[k*Q_W + Q_CNT +: CNT_W] == {{CNT_W-1{1'b0}}, 1'b1};
-            if (f_mine && op == OP_CHARGE)
-                f_last[k] = rec_x[k*Q_W + Q_CNT +: CNT_W] == {{CNT_W-2{1'b0}}, 2'd2};
-            else if (f_mine && op == OP_ARRIVE && !bypass)
-                f_last[k] = !rec_x[k*Q_W + Q_NZ];
-            else
-                f_last[k] = fr_x[k*Q_W + Q_CNT +: CNT_W] == {{CNT_W-1{1'b0}}, 1'b1};
+            q_last[k]  = fq_x[k*Q_W + Q_CNT +: CNT_W] == {{CNT_W-1{1'b0}}, 1'b1};
+            r_last[k]  = fr_x[k*Q_W + Q_CNT +: CNT_W] == {{CNT_W-1{1'b0}}, 1'b1};
+            q_nz[k]    = fq_x[k*Q_W + Q_NZ];
+            r_nz[k]    = fr_x[k*Q_W + Q_NZ];
+            // empty and not ready, and for NP and Cpl no posted TLP queued
+            q_empty[k] = !fq_x[k*Q_W + Q_NZ] && !fq_x[k*Q_W + Q_RDY] && (k == 0 || !fq_x[Q_NZ]);
+            r_empty[k] = !fr_x[k*Q_W + Q_NZ] && !fr_x[k*Q_W + Q_RDY] && (k == 0 || !fr_x[Q_NZ]);
         end
 
-        // credit checks of every credited class
-        f_np = 1'b0;
-        q_np = 1'b0;
         for (k = 0; k < 2; k = k + 1) begin
-            f_mine = same_port && x_oc == k[1:0];
             q_hav  = fq_x[R_CRED + k*C_W + C_HAV +: 6];
             q_dav  = fq_x[R_CRED + k*C_W + C_DAV +: 10];
             q_hcon = fq_x[R_CRED + k*C_W + C_HCON +: 6];
@@ -1236,191 +1211,124 @@ module vsw_order_queue #(
             r_dav  = fr_x[R_CRED + k*C_W + C_DAV +: 10];
             r_hcon = fr_x[R_CRED + k*C_W + C_HCON +: 6];
             r_dcon = fr_x[R_CRED + k*C_W + C_DCON +: 10];
-            x_hav  = rec_x[R_CRED + k*C_W + C_HAV +: 6];
-            x_dav  = rec_x[R_CRED + k*C_W + C_DAV +: 10];
-            x_hcon = rec_x[R_CRED + k*C_W + C_HCON +: 6];
-            x_dcon = rec_x[R_CRED + k*C_W + C_DCON +: 10];
-            x_head_size = rec_x[k*Q_W + Q_NZ] ? rec_x[k*Q_W + Q_SIZE +: SIZE_W] : arr_size;
 
-            q_hdr1[k]      = hdr_fits(q_hav, 6'd1);
-            q_hdr2[k]      = hdr_fits(q_hav, 6'd2);
-            q_own[k]       = data_fits(q_dav, fetch_need);
-            q_next_nq[k]   = fits3(q_dav, fetch_need, fq_nsize);
-            q_next_nr[k]   = fits3(q_dav, fetch_need, fr_nsize);
-            q_limit_hdr[k] = limit_room(fcq_hdr[5:0], q_hcon);
-            q_limit[k]     = fits3(fcq_data[9:0], q_dcon, fq_x[k*Q_W + Q_SIZE +: SIZE_W]);
+            // own credit of an arrival
+            q_hdr1[k]  = hdr_fits(q_hav, 6'd1);
+            q_own_d[k] = data_fits(q_dav, fetch_need);
+            r_own[k]   = hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fetch_need);
 
-            // same port and class in the execute stage
-            own_x     = op == OP_CREDIT ?
-                        limit_room(x_fc_hdr, x_hcon) && fits3(x_fc_data, x_dcon, fetch_need) :
-                        hdr_fits(x_hav, 6'd2) && fits3(x_dav, x_need, fetch_need);
-            next_x_nr = op == OP_CREDIT ?
-                        hdr_fits(x_fc_hdr + ~x_hcon, 6'd1) && fits4(x_fc_data, x_dcon, fetch_need, fr_nsize) :
-                        hdr_fits(x_hav, 6'd2) && fits3(x_dav, fetch_need, fr_nsize);
-            limit_x   = op == OP_CHARGE ?
-                        hdr_fits(fcq_hdr[5:0] + ~x_hcon, 6'd1) &&
-                        fits4(fcq_data[9:0], x_dcon, x_need, node_in[TAG_W +: SIZE_W]) :
-                        limit_room(fcq_hdr[5:0], x_hcon) && fits3(fcq_data[9:0], x_dcon, x_head_size);
-            np_x      = op == OP_CHARGE ?
-                        hdr_fits(x_hav, 6'd2) && fits3(x_dav, x_need, node_in[TAG_W +: SIZE_W]) :
-                        op == OP_CREDIT ?
-                        limit_room(x_fc_hdr, x_hcon) && fits3(x_fc_data, x_dcon, rec_x[k*Q_W + Q_SIZE +: SIZE_W]) :
-                        hdr_fits(x_hav, 6'd1) && data_fits(x_dav, x_head_size);
+            // credit of the new head after a charge, for each node source
+            q_hdr2[k]    = hdr_fits(q_hav, 6'd2);
+            r_hdr2[k]    = hdr_fits(r_hav, 6'd2);
+            q_next_qq[k] = fits3(q_dav, fetch_need, fq_nsize);
+            q_next_rq[k] = fits3(r_dav, fetch_need, fq_nsize);
+            r_next_rr[k] = fits3(r_dav, fetch_need, fr_nsize);
 
-            f_own[k]     = f_mine ? own_x : hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fetch_need);
-            // With the node from the block RAM the data parts go to flops
-            // apart and are picked in the execute stage.
-            f_nq_cr[k]      = f_mine && op == OP_CREDIT;
-            f_nq_hdr[k]     = f_nq_cr[k] ? hdr_fits(x_fc_hdr + ~x_hcon, 6'd1) : hdr_fits(r_hav, 6'd2);
-            f_nq_cr_data[k] = fits4(x_fc_data, x_dcon, fetch_need, fq_nsize);
-            f_nq_data[k]    = fits3(r_dav, fetch_need, fq_nsize);
-            f_next_nr[k] = f_mine && op == OP_CREDIT ? next_x_nr :
-                           hdr_fits(r_hav, 6'd2) && fits3(r_dav, fetch_need, fr_nsize);
-            f_limit[k]   = f_mine ? limit_x :
-                           limit_room(fcq_hdr[5:0], r_hcon) && fits3(fcq_data[9:0], r_dcon, fr_x[k*Q_W + Q_SIZE +: SIZE_W]);
+            // a new limit covers the head
+            q_lim_h[k] = limit_room(fcq_hdr[5:0], q_hcon);
+            q_lim_d[k] = fits3(fcq_data[9:0], q_dcon, fq_x[k*Q_W + Q_SIZE +: SIZE_W]);
+            r_limit[k] = limit_room(fcq_hdr[5:0], r_hcon) &&
+                         fits3(fcq_data[9:0], r_dcon, fr_x[k*Q_W + Q_SIZE +: SIZE_W]);
 
             // NP head after a posted charge
             if (k == 1) begin
-                q_np = data_fits(q_dav, fq_x[Q_W + Q_SIZE +: SIZE_W]);
-                f_np = f_mine ? np_x : hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fr_x[Q_W + Q_SIZE +: SIZE_W]);
+                q_np_d = data_fits(q_dav, fq_x[Q_W + Q_SIZE +: SIZE_W]);
+                r_np   = hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fr_x[Q_W + Q_SIZE +: SIZE_W]);
             end
         end
 
-        // posted window; a posted charge there moves pdeq past one tag and a
-        // posted append moves penq over one more
         for (k = 1; k < 3; k = k + 1) begin
-            f_mine        = same_port && x_oc == k[1:0];
             q_tag_next[k] = eq_inc(fq_x[k*Q_W + Q_TAG +: TAG_W], fq_pdeq);
-            if (f_mine && op == OP_CHARGE)
-                f_tag_next[k] = eq_inc(node_in[TAG_W-1:0], x_pdeq);
-            else if (f_mine && op == OP_ARRIVE && !rec_x[k*Q_W + Q_NZ])
-                f_tag_next[k] = eq_inc(x_penq, x_pdeq);
-            else
-                f_tag_next[k] = eq_inc(fr_x[k*Q_W + Q_TAG +: TAG_W], fr_pdeq);
+            r_tag_next[k] = eq_inc(fr_x[k*Q_W + Q_TAG +: TAG_W], fr_pdeq);
         end
 
-        // A posted arrival in the execute stage raises penq, and pdeq too if
-        // it bypasses. Its bypass comes early enough to pick the result here.
-        if (posted_take)
-            f_nopp = eq_inc(fr_penq, fr_pdeq);
-        else if (posted_append && !bypass)
-            f_nopp = eq_inc(fr_pdeq, fr_penq);
-        else
-            f_nopp = fr_penq == fr_pdeq;
+        // posted window and no posted pending, each compare the borrow of a
+        // subtraction
+        q_plain    = !tag_above(fq_pdeq, fq_penq);
+        q_penq_low = !tag_above(fq_penq, fq_pdeq);
+        r_plain    = !tag_above(fr_pdeq, fr_penq);
+        r_nopp     = fr_penq == fr_pdeq;
+        qq_above   = tag_above(fq_ntag, fq_pdeq);
+        qq_below   = !tag_above(fq_ntag, fq_penq);
+        rq_above   = tag_above(fq_ntag, fr_pdeq);
+        rq_below   = !tag_above(fq_ntag, fr_penq);
+        rr_above   = tag_above(fr_ntag, fr_pdeq);
+        rr_below   = !tag_above(fr_ntag, fr_penq);
     end
 
-    // check flags beside the execute input
-    reg        xq_hdr1;
-    reg [1:0]  xq_hdr2;
-    reg [1:0]  x_own;
-    reg [1:0]  xq_next_nq;
-    reg [1:0]  xq_next_nr;
-    reg [1:0]  xq_limit_hdr;
-    reg [1:0]  xq_limit;
-    reg        xq_np;
-    reg [2:1]  xq_tag_next;
-    reg        xq_penq_low;
-    reg        xq_above_nq;
-    reg        xq_above_nr;
-    reg        xq_below_nq;
-    reg        xq_below_nr;
-    reg        xq_plain;
-    reg [1:0]  xr_nq_cr;
-    reg [1:0]  xr_nq_hdr;
-    reg [1:0]  xr_nq_cr_data;
-    reg [1:0]  xr_nq_data;
-    reg [1:0]  xr_next_nr;
-    reg [1:0]  xr_limit;
-    reg        xr_np;
-    reg [2:1]  xr_tag_next;
-    reg        xr_nopp;
-    reg        xr_above_nr;
-    reg        xr_below_nr;
-    reg        xr_pdeq_nr;
-    reg        xr_penq_nr;
-    reg        xr_above_nq;
-    reg        xr_below_nq;
-    reg        xr_plain;
-    reg        xr_pdeq_nq;
-    reg        xr_penq_nq;
-    reg        x_posted_take;
-    reg        x_posted_append;
-    reg        x_node_ram;
+    // selects of the flags, from flops and the register side
+    wire       node_s0  = node_fwd || !rec_ram;
+    wire       own_s1   = !rec_ram || f_cpl;
+    wire       own_s0   = rec_ram ? !f_p : f_cpl || (f_np ? r_own[1] : r_own[0]);
+    wire       hdr1_s0  = rec_ram ? !f_p : 1'b1;
+
+    // check flags beside the execute input, each picked by class where one
+    // decision reads it and by its source
+    reg        x_nz;
+    reg        x_empty;
+    reg        x_own_h;
+    reg        x_own_d;
+    reg [2:0]  x_last;
+    reg [1:0]  x_next_h;
+    reg [1:0]  x_next_d;
+    reg [1:0]  x_limit;
+    reg        x_np;
+    reg [2:1]  x_tag_next;
+    reg        x_nopp;
+    reg        x_plain;
+    reg        x_above;
+    reg        x_below;
+    reg        x_up_fits;
+
+    // operation decodes, one-hot by class
+    reg [2:0]  x_charge;
+    reg [2:0]  x_credit;
+    reg [2:0]  x_arrive;
+    reg        x_is_arrive;
+    reg        x_is_cpl;
 
     always @(posedge clk) begin
-        if (same_port)
-            rec_in <= init ? {REC_W{1'b0}} : rec_store;
-        else if (rec_w_hit)
-            rec_in <= rec_w_wd;
-        else if (rec_fwd)
-            rec_in <= rec_fwd_d;
-        else
+        if (rec_ram)
             rec_in <= rec_q;
-
-        if (node_hit)
-            node_in <= node_wd;
-        else if (node_fwd)
-            node_in <= node_fwd_d;
         else
-            node_in <= node_q;
+            rec_in <= rec_reg;
+        node_in <= node_fwd ? node_fwd_d : node_q;
 
-        x_rec_ram    <= rec_ram;
-        x_node_ram   <= node_ram;
+        x_nz    <= rec_ram ? (f_p ? q_nz[0] : f_np ? q_nz[1] : q_nz[2]) :
+                             (f_p ? r_nz[0] : f_np ? r_nz[1] : r_nz[2]);
+        x_empty <= rec_ram ? (f_p ? q_empty[0] : f_np ? q_empty[1] : q_empty[2]) :
+                             (f_p ? r_empty[0] : f_np ? r_empty[1] : r_empty[2]);
+        x_own_h <= pick2(q_hdr1[0], q_hdr1[1], own_s1, hdr1_s0);
+        x_own_d <= pick2(q_own_d[0], q_own_d[1], own_s1, own_s0);
+        x_last  <= rec_ram ? q_last : r_last;
+        for (k = 0; k < 2; k = k + 1) begin
+            x_next_h[k] <= rec_ram ? q_hdr2[k] : r_hdr2[k];
+            x_next_d[k] <= pick2(q_next_qq[k], q_next_rq[k], node_fwd, node_fwd ? r_next_rr[k] : node_s0);
+            x_limit[k]  <= rec_ram ? q_lim_h[k] && q_lim_d[k] : r_limit[k];
+        end
+        x_np       <= rec_ram ? q_hdr1[1] && q_np_d : r_np;
+        x_tag_next <= rec_ram ? q_tag_next : r_tag_next;
+        x_nopp     <= rec_ram ? q_plain && q_penq_low : r_nopp;
+        x_plain    <= rec_ram ? q_plain : r_plain;
+        x_above    <= pick2(qq_above, rq_above, node_fwd, node_fwd ? rr_above : node_s0);
+        x_below    <= pick2(qq_below, rq_below, node_fwd, node_fwd ? rr_below : node_s0);
 
-        // Flags of a block RAM read go to flops in parts, the window as its
-        // three compares, so that the EBR output meets one carry chain only.
-        xq_hdr1      <= q_hdr1[1];
-        xq_hdr2      <= q_hdr2;
-        xq_next_nq   <= q_next_nq;
-        xq_next_nr   <= q_next_nr;
-        xq_limit_hdr <= q_limit_hdr;
-        xq_limit     <= q_limit;
-        xq_np        <= q_np;
-        xq_tag_next  <= q_tag_next;
-        xq_last      <= q_last;
-        xq_penq_low  <= !tag_above(fq_penq, fq_pdeq);
-        xq_above_nq  <= tag_above(fq_ntag, fq_pdeq);
-        xq_above_nr  <= tag_above(fr_ntag, fq_pdeq);
-        xq_below_nq  <= !tag_above(fq_ntag, fq_penq);
-        xq_below_nr  <= !tag_above(fr_ntag, fq_penq);
-        xq_plain     <= !tag_above(fq_pdeq, fq_penq);
-
-        // window of a node read against the register copy, with the tags
-        // that a posted charge or append in the execute stage moves
-        xr_above_nq  <= tag_above(fq_ntag, fr_pdeq);
-        xr_below_nq  <= !tag_above(fq_ntag, fr_penq);
-        xr_plain     <= !tag_above(fr_pdeq, fr_penq);
-        xr_pdeq_nq   <= fq_ntag == fr_pdeq_next;
-        xr_penq_nq   <= fq_ntag == fr_penq_next;
-        xr_above_nr  <= tag_above(fr_ntag, fr_pdeq);
-        xr_below_nr  <= !tag_above(fr_ntag, fr_penq);
-        xr_pdeq_nr   <= eq_inc(fr_ntag, fr_pdeq);
-        xr_penq_nr   <= eq_inc(fr_ntag, fr_penq);
-        x_posted_take   <= posted_take;
-        x_posted_append <= posted_append;
-
-        // The own-credit flag feeds the bypass, so it is picked here.
-        x_own        <= rec_ram ? q_hdr1 & q_own : f_own;
-        xr_nq_cr      <= f_nq_cr;
-        xr_nq_hdr     <= f_nq_hdr;
-        xr_nq_cr_data <= f_nq_cr_data;
-        xr_nq_data    <= f_nq_data;
-        xr_next_nr   <= f_next_nr;
-        xr_limit     <= f_limit;
-        xr_np        <= f_np;
-        xr_tag_next  <= f_tag_next;
-        xr_last      <= f_last;
-        xr_nopp      <= f_nopp;
+        x_charge    <= {3{fop == OP_CHARGE}} & {f_cpl, f_np, f_p};
+        x_credit    <= {3{fop == OP_CREDIT}} & {f_cpl, f_np, f_p};
+        x_arrive    <= {3{fop == OP_ARRIVE}} & {f_cpl, f_np, f_p};
+        x_is_arrive <= fop == OP_ARRIVE;
+        x_is_cpl    <= f_cpl;
 
         x_oc   <= fetch_class;
         x_need <= fetch_need;
 
-        // An upstream bypass checks the class credit here. A charge of the
-        // same class landing in this cycle or the next makes the result stale,
-        // and the TLP then takes the list instead. A local completion reported
-        // in the fetch cycle is caught in the execute cycle through ext_q.
+        // An upstream bypass checks the class credit here. A bypass or
+        // local completion charged at this edge makes it stale, and the TLP
+        // then takes the list instead. A local completion reported in the
+        // fetch cycle is caught in the execute cycle through ext_q. No grant
+        // is in the fetch stage beside an arrival, since a grant there is
+        // the fetch stage's operation.
         x_up_fits <= up_credit_ok(up_hav[fetch_class], up_dav[fetch_class], fetch_need) &&
-                     !(g_valid && g_class == fetch_class) &&
                      !(up_bypass && up_bypass_class == fetch_class) &&
                      !(ext_q && fetch_class == CC);
         if (fop == OP_CREDIT) begin
@@ -1432,23 +1340,6 @@ module vsw_order_queue #(
             x_cell  <= g_cell;
         end
     end
-
-    // a flag from the block RAM read or from the register side
-    wire [1:0] x_next_nq;
-    wire [1:0] x_next_nr;
-    wire [1:0] x_limit;
-    genvar cls;
-    generate
-        for (cls = 0; cls < 2; cls = cls + 1) begin : flag_pick
-            assign x_next_nq[cls] = x_rec_ram ? xq_hdr2[cls] && xq_next_nq[cls] :
-                                    xr_nq_hdr[cls] && (xr_nq_cr[cls] ? xr_nq_cr_data[cls] : xr_nq_data[cls]);
-            assign x_next_nr[cls] = x_rec_ram ? xq_hdr2[cls] && xq_next_nr[cls] : xr_next_nr[cls];
-            assign x_limit[cls]   = x_rec_ram ? xq_limit_hdr[cls] && xq_limit[cls] : xr_limit[cls];
-        end
-    endgenerate
-    wire       x_np       = x_rec_ram ? xq_hdr1 && xq_np : xr_np;
-    wire [2:1] x_tag_next = x_rec_ram ? xq_tag_next : xr_tag_next;
-    wire       x_nopp     = x_rec_ram ? xq_plain && xq_penq_low : xr_nopp;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -1470,15 +1361,18 @@ module vsw_order_queue #(
         end
     end
 
-
     // ------------------------------------------------------------------
     // Execute stage
 
-    // Decisions come from the check flags, stored bits and registered
-    // strobes. The arithmetic of the new record runs beside them and is
-    // picked at the end, so the bypass reaches only the last multiplexers.
+    // Decisions come from the check flags, the registered decodes and the
+    // stored bits of the input register. The arithmetic of the new record
+    // runs beside them, and the bypass picks between the appended and the
+    // bypassed record only at the end.
     reg  [FULL_W-1:0] rec_new;
+    reg  [FULL_W-1:0] rec_kept;
+    reg  [FULL_W-1:0] rec_bypassed;
     reg  [2:0]        push_v;
+    reg  [2:0]        push_kept;
     reg  [3*L_W-1:0]  push_d;
     wire              bypass_room;
     wire              lists_empty = !(|list_maybe);
@@ -1487,204 +1381,163 @@ module vsw_order_queue #(
 
     reg [Q_W-1:0]    qf [0:2];
     reg [C_W-1:0]    cf [0:1];
-    reg [2:0]        hit;
-    reg              cred_hit [0:1];
+    reg [C_W-1:0]    cf_charged [0:1];
     reg [TAG_W-1:0]  penq;
     reg [TAG_W-1:0]  pdeq;
-    reg [TAG_W-1:0]  pdeq_next;
-    reg [TAG_W-1:0]  penq_next;
-    reg              no_posted_pending;
-    reg              head_next_free;
-    reg              head_above;
-    reg              head_below;
-    reg [2:0]        own_fits;
-    reg [2:0]        up_fits;
-    reg [1:0]        next_fits;
+    reg              bypass;
     reg              ready;
+    reg              head_next_free;
 
     always @(*) begin
-        push_v    = 3'b000;
-        bypass    = 1'b0;
-        ready     = 1'b0;
-        stall_cls = 3'b000;
-        stall_p   = 1'b0;
-        penq      = rec_x[R_PENQ +: TAG_W];
-        pdeq      = rec_x[R_PDEQ +: TAG_W];
-        pdeq_next = pdeq;
-        penq_next = penq;
-        no_posted_pending = x_nopp;
-        head_above = x_node_ram ? xq_above_nq : xq_above_nr;
-        head_below = x_node_ram ? xq_below_nq : xq_below_nr;
-        if (x_rec_ram) begin
-            head_next_free = !(xq_plain ? head_above && head_below : head_above || head_below);
-        end else begin
-            head_above = x_node_ram ? xr_above_nq : xr_above_nr;
-            head_below = x_node_ram ? xr_below_nq : xr_below_nr;
-            head_next_free = !(((xr_plain ? head_above && head_below : head_above || head_below) &&
-                                !(x_posted_take && (x_node_ram ? xr_pdeq_nq : xr_pdeq_nr))) ||
-                               (x_posted_append && (x_node_ram ? xr_penq_nq : xr_penq_nr)));
-        end
-        for (k = 0; k < 3; k = k + 1) begin
-            qf[k]  = rec_x[k*Q_W +: Q_W];
-            hit[k] = x_oc == k[1:0];
-        end
+        ready = 1'b0;
+        penq = rec_x[R_PENQ +: TAG_W];
+        pdeq = rec_x[R_PDEQ +: TAG_W];
+        head_next_free = !(x_plain ? x_above && x_below : x_above || x_below);
+
+        // bypass: the readout and the lists are idle, and the TLP could go
+        bypass = x_is_arrive && bypass_room && lists_empty && x_empty &&
+                 (UPSTREAM != 0 ? x_up_fits && !(ext_q && x_is_cpl) : x_own_h && x_own_d);
+
+        // credit fields after a charge, for a grant or a bypass
         for (k = 0; k < 2; k = k + 1) begin
             cf[k] = rec_x[R_CRED + k*C_W +: C_W];
-            cred_hit[k] = x_oc == k[1:0];
-            own_fits[k]  = x_own[k];
-            next_fits[k] = x_node_ram ? x_next_nq[k] : x_next_nr[k];
+            cf_charged[k] = cf[k];
+            cf_charged[k][C_HCON +: 6]  = cf[k][C_HCON +: 6] + 6'd1;
+            cf_charged[k][C_DCON +: 10] = cf[k][C_DCON +: 10] + x_need;
+            cf_charged[k][C_HAV +: 6]   = cf[k][C_HAV +: 6] - 6'd1;
+            cf_charged[k][C_DAV +: 10]  = cf[k][C_DAV +: 10] - x_need;
         end
-        own_fits[2] = 1'b1;
         for (k = 0; k < 3; k = k + 1)
-            up_fits[k] = x_up_fits && x_oc == k[1:0] && !(ext_q && k[1:0] == CC);
+            qf[k] = rec_x[k*Q_W +: Q_W];
 
-        case (op)
-            OP_CHARGE: begin
-                if (UPSTREAM == 0) begin
-                    for (k = 0; k < 2; k = k + 1)
-                        if (cred_hit[k]) begin
-                            cf[k][C_HCON +: 6]  = cf[k][C_HCON +: 6] + 6'd1;
-                            cf[k][C_DCON +: 10] = cf[k][C_DCON +: 10] + x_need;
-                            cf[k][C_HAV +: 6]   = cf[k][C_HAV +: 6] - 6'd1;
-                            cf[k][C_DAV +: 10]  = cf[k][C_DAV +: 10] - x_need;
-                        end
-                end
-                if (x_oc == CP)
-                    pdeq_next = pdeq + 1'b1;
+        push_kept = 3'b000;
+        stall_cls = 3'b000;
+        stall_p   = 1'b0;
 
-                // pop, and push the queue back if its new head can go
-                for (k = 0; k < 3; k = k + 1)
-                    if (hit[k]) begin
-                        qf[k][Q_CNT +: CNT_W]   = qf[k][Q_CNT +: CNT_W] - 1'b1;
-                        qf[k][Q_NZ] = !x_last[k];
-                        qf[k][Q_HEAD +: CELL_W] = node_in[CELL_W+SIZE_W+TAG_W-1 -: CELL_W];
-                        qf[k][Q_SIZE +: SIZE_W] = node_in[TAG_W +: SIZE_W];
-                        qf[k][Q_TAG +: TAG_W]   = node_in[TAG_W-1:0];
-                        qf[k][Q_ELIG] = k[1:0] != CP && !x_last[k] && head_next_free;
-                        ready = !x_last[k] && (k[1:0] == CP || qf[k][Q_ELIG]) &&
-                                (UPSTREAM != 0 || k[1:0] == CC || next_fits[k[0]]);
-                        qf[k][Q_RDY] = ready;
-                        push_v[k] = ready;
-                        if (!ready && !x_last[k] && (k[1:0] == CP || qf[k][Q_ELIG])) begin
-                            stall_cls[k] = 1'b1;
-                            stall_p = k[1:0] == CP;
-                        end
-                    end
-
-                // After a posted TLP, an NP or Cpl head that was still
-                // blocked has a tag inside the window, so it becomes eligible
-                // exactly when its tag is the posted TLP just sent.
-                if (x_oc == CP) begin
-                    for (k = 1; k < 3; k = k + 1) begin
-                        if (qf[k][Q_NZ] && !qf[k][Q_ELIG])
-                            qf[k][Q_ELIG] = x_tag_next[k];
-                        ready = !qf[k][Q_RDY] && qf[k][Q_NZ] && qf[k][Q_ELIG] &&
-                                (UPSTREAM != 0 || k[1:0] == CC || x_np);
-                        if (ready) begin
-                            qf[k][Q_RDY] = 1'b1;
-                            push_v[k] = 1'b1;
-                        end
-                    end
+        for (k = 0; k < 3; k = k + 1) begin
+            // charge: pop, and push the queue back if its new head can go
+            if (x_charge[k]) begin
+                qf[k][Q_CNT +: CNT_W]   = qf[k][Q_CNT +: CNT_W] - 1'b1;
+                qf[k][Q_NZ]             = !x_last[k];
+                qf[k][Q_HEAD +: CELL_W] = node_in[CELL_W+SIZE_W+TAG_W-1 -: CELL_W];
+                qf[k][Q_SIZE +: SIZE_W] = node_in[TAG_W +: SIZE_W];
+                qf[k][Q_TAG +: TAG_W]   = node_in[TAG_W-1:0];
+                qf[k][Q_ELIG] = k != 0 && !x_last[k] && head_next_free;
+                ready = !x_last[k] && (k == 0 || head_next_free) &&
+                        (UPSTREAM != 0 || k == 2 || (x_next_h[k[0]] && x_next_d[k[0]]));
+                qf[k][Q_RDY] = ready;
+                push_kept[k] = ready;
+                if (!ready && !x_last[k] && (k == 0 || head_next_free)) begin
+                    stall_cls[k] = 1'b1;
+                    stall_p = k == 0;
                 end
             end
 
-            OP_CREDIT: begin
-                for (k = 0; k < 2; k = k + 1)
-                    if (cred_hit[k]) begin
-                        cf[k][C_HAV +: 6]  = x_fc_hdr - cf[k][C_HCON +: 6];
-                        cf[k][C_DAV +: 10] = x_fc_data - cf[k][C_DCON +: 10];
-                        ready = !qf[k][Q_RDY] && qf[k][Q_NZ] &&
-                                (k[1:0] == CP || qf[k][Q_ELIG]) && x_limit[k];
-                        if (ready) begin
-                            qf[k][Q_RDY] = 1'b1;
-                            push_v[k] = 1'b1;
-                        end
-                    end
+            // After a posted TLP, an NP or Cpl head that was still blocked
+            // has a tag inside the window, so it becomes eligible exactly
+            // when its tag is the posted TLP just sent.
+            if (x_charge[0] && k != 0) begin
+                if (qf[k][Q_NZ] && !qf[k][Q_ELIG])
+                    qf[k][Q_ELIG] = x_tag_next[k];
+                ready = !qf[k][Q_RDY] && qf[k][Q_NZ] && qf[k][Q_ELIG] &&
+                        (UPSTREAM != 0 || k == 2 || x_np);
+                if (ready) begin
+                    qf[k][Q_RDY] = 1'b1;
+                    push_kept[k] = 1'b1;
+                end
             end
 
-            OP_ARRIVE: begin
-                if (x_oc == CP)
-                    penq_next = penq + 1'b1;
+            // credit update: store the limit, push a queue whose head now fits
+            if (k < 2 && x_credit[k]) begin
+                cf[k][C_HAV +: 6]  = x_fc_hdr - cf[k][C_HCON +: 6];
+                cf[k][C_DAV +: 10] = x_fc_data - cf[k][C_DCON +: 10];
+                ready = !qf[k][Q_RDY] && qf[k][Q_NZ] && (k == 0 || qf[k][Q_ELIG]) && x_limit[k];
+                if (ready) begin
+                    qf[k][Q_RDY] = 1'b1;
+                    push_kept[k] = 1'b1;
+                end
+            end
 
-                // bypass: the readout and the lists are idle, and the TLP could go
-                for (k = 0; k < 3; k = k + 1)
-                    if (hit[k])
-                        bypass = bypass_room && lists_empty &&
-                                 !qf[k][Q_NZ] && !qf[k][Q_RDY] &&
-                                 (UPSTREAM != 0 ? up_fits[k] : own_fits[k]) &&
-                                 (k[1:0] == CP || !qf[0][Q_NZ]);
-
-                // a bypass is charged here, as its grant would have been
-                if (bypass) begin
-                    if (UPSTREAM == 0) begin
-                        for (k = 0; k < 2; k = k + 1)
-                            if (cred_hit[k]) begin
-                                cf[k][C_HCON +: 6]  = cf[k][C_HCON +: 6] + 6'd1;
-                                cf[k][C_DCON +: 10] = cf[k][C_DCON +: 10] + x_need;
-                                cf[k][C_HAV +: 6]   = cf[k][C_HAV +: 6] - 6'd1;
-                                cf[k][C_DAV +: 10]  = cf[k][C_DAV +: 10] - x_need;
-                            end
+            // arrival, appended: a new head of NP or Cpl is eligible when no
+            // posted TLP of its port is pending
+            if (x_arrive[k]) begin
+                qf[k][Q_NZ] = 1'b1;
+                qf[k][Q_TAIL +: CELL_W] = arr_cell;
+                if (!rec_x[k*Q_W + Q_NZ]) begin
+                    qf[k][Q_CNT +: CNT_W]   = {{CNT_W-1{1'b0}}, 1'b1};
+                    qf[k][Q_HEAD +: CELL_W] = arr_cell;
+                    qf[k][Q_SIZE +: SIZE_W] = arr_size;
+                    qf[k][Q_TAG +: TAG_W]   = penq;
+                    qf[k][Q_ELIG] = k != 0 && x_nopp;
+                    ready = (k == 0 || x_nopp) && (UPSTREAM != 0 || (x_own_h && x_own_d));
+                    qf[k][Q_RDY] = ready;
+                    push_kept[k] = ready;
+                    if (!ready && (k == 0 || x_nopp)) begin
+                        stall_cls[k] = 1'b1;
+                        stall_p = k == 0;
                     end
-                    if (x_oc == CP)
-                        pdeq_next = pdeq + 1'b1;
                 end else begin
-                    for (k = 0; k < 3; k = k + 1)
-                        if (hit[k]) begin
-                            qf[k][Q_NZ] = 1'b1;
-                            if (!rec_x[k*Q_W + Q_NZ]) begin
-                                // new head: an NP or Cpl TLP is eligible
-                                // when no posted TLP of its port is pending
-                                qf[k][Q_CNT +: CNT_W]   = {{CNT_W-1{1'b0}}, 1'b1};
-                                qf[k][Q_HEAD +: CELL_W] = arr_cell;
-                                qf[k][Q_TAIL +: CELL_W] = arr_cell;
-                                qf[k][Q_SIZE +: SIZE_W] = arr_size;
-                                qf[k][Q_TAG +: TAG_W]   = penq;
-                                qf[k][Q_ELIG] = k[1:0] != CP && no_posted_pending;
-                                ready = (k[1:0] == CP || no_posted_pending) && (UPSTREAM != 0 || own_fits[k]);
-                                qf[k][Q_RDY] = ready;
-                                push_v[k] = ready;
-                                if (!ready && (k[1:0] == CP || no_posted_pending)) begin
-                                    stall_cls[k] = 1'b1;
-                                    stall_p = k[1:0] == CP;
-                                end
-                            end else begin
-                                qf[k][Q_CNT +: CNT_W]   = qf[k][Q_CNT +: CNT_W] + 1'b1;
-                                qf[k][Q_TAIL +: CELL_W] = arr_cell;
-                            end
-                        end
+                    qf[k][Q_CNT +: CNT_W] = qf[k][Q_CNT +: CNT_W] + 1'b1;
                 end
             end
+        end
 
-            default: ;
-        endcase
+        for (k = 0; k < 2; k = k + 1)
+            if (x_charge[k])
+                cf[k] = cf_charged[k];
 
-        rec_new = {pdeq_next, penq_next, cf[1], cf[0], qf[2], qf[1], qf[0]};
+        rec_kept = {x_charge[0] ? pdeq + 1'b1 : pdeq,
+                    x_arrive[0] ? penq + 1'b1 : penq,
+                    cf[1], cf[0], qf[2], qf[1], qf[0]};
+
+        // a bypass is charged here, as its grant would have been, and leaves
+        // its queue as it was
+        rec_bypassed = rec_x;
+        for (k = 0; k < 2; k = k + 1)
+            if (x_arrive[k])
+                rec_bypassed[R_CRED + k*C_W +: C_W] = cf_charged[k];
+        if (x_arrive[0]) begin
+            rec_bypassed[R_PDEQ +: TAG_W] = pdeq + 1'b1;
+            rec_bypassed[R_PENQ +: TAG_W] = penq + 1'b1;
+        end
+
+        rec_new = bypass ? rec_bypassed : rec_kept;
+        push_v  = bypass ? 3'b000 : push_kept;
 
         // An arrival appends to its queue whenever the queue is not empty,
         // which also rules out a bypass, so the node write waits for neither
         // the bypass nor the credit checks.
-        node_we = op == OP_ARRIVE && x_nz;
-        node_wa = (x_oc == CP)  ? rec_x[Q_TAIL +: CELL_W] :
-                  (x_oc == CNP) ? rec_x[Q_W + Q_TAIL +: CELL_W] : rec_x[2*Q_W + Q_TAIL +: CELL_W];
+        node_we = x_is_arrive && x_nz;
+        node_wa = x_arrive[0] ? rec_x[Q_TAIL +: CELL_W] :
+                  x_arrive[1] ? rec_x[Q_W + Q_TAIL +: CELL_W] : rec_x[2*Q_W + Q_TAIL +: CELL_W];
         node_wd = {arr_cell, arr_size, penq};
 
         // The entry of a list push is chosen by the operation alone: the new
         // head after a charge, the arrival itself, or the head as it stands.
         for (k = 0; k < 3; k = k + 1)
-            if (op == OP_CHARGE && hit[k])
+            if (x_charge[k])
                 push_d[k*L_W +: L_W] = {node_in[TAG_W +: SIZE_W], node_in[TAG_W+SIZE_W +: CELL_W], op_port};
-            else if (op == OP_ARRIVE)
+            else if (x_is_arrive)
                 push_d[k*L_W +: L_W] = {arr_size, arr_cell, op_port};
             else
                 push_d[k*L_W +: L_W] = {rec_x[k*Q_W + Q_SIZE +: SIZE_W], rec_x[k*Q_W + Q_HEAD +: CELL_W], op_port};
     end
 
 `ifdef VSW_ASSERT
+    reg x_rec_ram;
+    reg x_node_fwd;
+    always @(posedge clk) begin
+        x_rec_ram  <= rec_ram;
+        x_node_fwd <= node_fwd;
+    end
+
     // Every check flag that the execute stage uses is worked out again here
     // from its input registers, as the execute stage once did itself.
     wire [CNT_W-1:0] x_count = (x_oc == CP)  ? rec_x[Q_CNT +: CNT_W] :
                                (x_oc == CNP) ? rec_x[Q_W + Q_CNT +: CNT_W] :
                                                rec_x[2*Q_W + Q_CNT +: CNT_W];
+    wire [Q_W-1:0]   x_queue = (x_oc == CP)  ? rec_x[0 +: Q_W] :
+                               (x_oc == CNP) ? rec_x[Q_W +: Q_W] : rec_x[2*Q_W +: Q_W];
     integer c;
     reg     old_last;
     reg     old_hnf;
@@ -1694,11 +1547,20 @@ module vsw_order_queue #(
             old_hnf  = !in_window(node_in[TAG_W-1:0], pdeq, penq);
             if (op != OP_NONE && x_last[x_oc] != old_last)
                 $fatal(1, "vsw_order_queue: last-entry flag of class %0d is wrong", x_oc);
+            if (op != OP_NONE && x_nz != x_queue[Q_NZ])
+                $fatal(1, "vsw_order_queue: non-zero flag of class %0d is wrong", x_oc);
+            if (op == OP_CHARGE && x_node_fwd && x_rec_ram)
+                $fatal(1, "vsw_order_queue: node copy without a record copy");
+            if (op != OP_NONE && fop != OP_NONE && op_port == fop_port)
+                $fatal(1, "vsw_order_queue: port %0d in the fetch and execute stages", op_port);
             case (op)
                 OP_ARRIVE: begin
-                    if (UPSTREAM == 0 && x_oc != CC && !x_nz &&
-                        own_fits[x_oc[0]] != (hdr_fits(hdr_in(x_oc[0], C_HAV), 6'd1) &&
-                                              data_fits(data_in(x_oc[0], C_DAV), x_need)))
+                    if (x_empty != (!x_queue[Q_NZ] && !x_queue[Q_RDY] && (x_oc == CP || !rec_x[Q_NZ])))
+                        $fatal(1, "vsw_order_queue: empty-queue flag of class %0d is wrong", x_oc);
+                    if (UPSTREAM == 0 && !x_nz &&
+                        (x_own_h && x_own_d) != (x_oc == CC ||
+                                                 (hdr_fits(hdr_in(x_oc[0], C_HAV), 6'd1) &&
+                                                  data_fits(data_in(x_oc[0], C_DAV), x_need))))
                         $fatal(1, "vsw_order_queue: own credit flag of class %0d is wrong", x_oc);
                     if (x_oc != CP && !x_nz && x_nopp != (penq == pdeq))
                         $fatal(1, "vsw_order_queue: posted-pending flag is wrong");
@@ -1707,8 +1569,9 @@ module vsw_order_queue #(
                     if (!old_last && x_oc != CP && head_next_free != old_hnf)
                         $fatal(1, "vsw_order_queue: next head window flag is wrong");
                     if (UPSTREAM == 0 && !old_last && x_oc != CC &&
-                        next_fits[x_oc[0]] != (hdr_fits(hdr_in(x_oc[0], C_HAV), 6'd2) &&
-                                               fits3(data_in(x_oc[0], C_DAV), x_need, node_in[TAG_W +: SIZE_W])))
+                        (x_next_h[x_oc[0]] && x_next_d[x_oc[0]]) !=
+                        (hdr_fits(hdr_in(x_oc[0], C_HAV), 6'd2) &&
+                         fits3(data_in(x_oc[0], C_DAV), x_need, node_in[TAG_W +: SIZE_W])))
                         $fatal(1, "vsw_order_queue: next head credit flag of class %0d is wrong", x_oc);
                     if (x_oc == CP) begin
                         for (c = 1; c < 3; c = c + 1)
@@ -1722,10 +1585,10 @@ module vsw_order_queue #(
                     end
                 end
                 OP_CREDIT: begin
-                    if (UPSTREAM == 0 && x_oc != CC && x_nz && !rec_x[x_oc*Q_W + Q_RDY] &&
+                    if (UPSTREAM == 0 && x_oc != CC && x_nz && !x_queue[Q_RDY] &&
                         x_limit[x_oc[0]] != (((x_fc_hdr + ~hdr_in(x_oc[0], C_HCON)) < 6'd32) &&
                                              fits3(x_fc_data, data_in(x_oc[0], C_DCON),
-                                                   rec_x[x_oc*Q_W + Q_SIZE +: SIZE_W])))
+                                                   x_queue[Q_SIZE +: SIZE_W])))
                         $fatal(1, "vsw_order_queue: credit limit flag of class %0d is wrong", x_oc);
                 end
                 default: ;

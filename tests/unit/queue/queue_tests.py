@@ -471,6 +471,64 @@ async def two_queue_rate(dut):
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
+async def same_port_queue_rate(dut):
+    """Loaded NP and Cpl queues of one port take turns. Each grant waits a
+    cycle for the other queue's charge to leave the fetch stage, and headers
+    still leave every second cycle."""
+    h = Harness(dut)
+    await h.start()
+    h.hready = False
+    for i in range(8):
+        await h.enqueue(Tlp(f"R{i}", 5, CNP, 0))
+        await h.enqueue(Tlp(f"C{i}", 5, CC, 0))
+    await h.credit(5, CNP, 8, 8)
+    await h.idle(10)
+    h.out_order.clear()
+    h.out_times.clear()
+    h.hready = True
+    await h.idle(60)
+    assert len(h.out_order) == 16, h.out_order
+    gaps = [b - a for a, b in zip(h.out_times, h.out_times[1:])]
+    dut._log.info("one port, two queues: order %s, gaps %s", h.out_order, gaps)
+    # once one queue has drained the other goes alone, every third cycle
+    turns = [gap for gap, a, b in zip(gaps, h.out_order, h.out_order[1:]) if a[0] != b[0]]
+    assert max(turns) <= 2, f"gaps {gaps}"
+    h.finish()
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def same_port_backlog_rate(dut):
+    """Reads stream into one port whose queue has a backlog. Every read
+    needs an arrival and a charge, which the issue hold keeps two cycles
+    apart, so the port takes one read per four cycles."""
+    h = Harness(dut)
+    await h.start()
+    h.hready = False
+    for i in range(6):
+        await h.enqueue(Tlp(f"Q{i}", 5, CNP, 0))
+    await h.credit(5, CNP, 30, 0)
+    await h.idle(4)
+    h.out_order.clear()
+    h.out_times.clear()
+    h.hready = True
+    feeder = cocotb.start_soon(stream_reads(h, 5, 24))
+    await feeder
+    await h.idle(60)
+    assert len(h.out_order) == 30, h.out_order
+    gaps = [b - a for a, b in zip(h.out_times, h.out_times[1:])]
+    spacing = (h.out_times[-1] - h.out_times[0]) / (len(h.out_times) - 1)
+    dut._log.info("one port with a backlog: %.2f cycles per read, gaps %s", spacing, gaps)
+    assert spacing <= 4.5, f"{spacing:.2f} cycles per read"
+    h.finish()
+
+
+async def stream_reads(h, port, count):
+    """Offers header-only reads on source A in every cycle that it is ready."""
+    for i in range(count):
+        await h.enqueue(Tlp(f"S{i}", port, CNP, 0))
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
 async def back_to_back_charges(dut):
     """Charges of one port's NP and Cpl queues and of a second port follow
     each other in consecutive cycles while credit updates for the same
@@ -968,25 +1026,31 @@ OP_NAMES = {1: "charge", 2: "credit", 3: "arrival"}
 
 
 async def pair_probe(dut, seen):
-    """Counts the same-port pairs of operations in the execute and fetch
-    stages: operations, classes, whether the execute stage's arrival
-    bypassed, and the count of the fetch stage's queue before the execute
-    stage's operation (0, 1 or 2 and more)."""
+    """Counts the same-port pairs of an operation in the fetch stage and the
+    one that was in the execute stage in the cycle before, whose result is
+    then in the delayed write register: operations, classes, whether the
+    earlier arrival bypassed, and the count of the fetch stage's queue before
+    the earlier operation (0, 1 or 2 and more). The issue hold keeps two
+    operations of one port out of the fetch and execute stages together."""
+    ahead = None
     while True:
         await RisingEdge(dut.clk)
         await ReadOnly()
         op = int(dut.op.value)
         fop = int(dut.fop.value)
-        if not op or not fop or not int(dut.same_port.value):
-            continue
-        x_class = int(dut.x_oc.value)
-        f_class = int(dut.fetch_class.value)
-        bits = str(dut.rec_in.value).lower().replace("x", "0").replace("z", "0")
-        record = int(bits, 2)
-        count = (record >> (f_class * Q_W)) & ((1 << Q_CNT_W) - 1)
-        bypass = str(dut.bypass.value) == "1" if op == 3 else None
-        key = (OP_NAMES[op], x_class, OP_NAMES[fop], f_class, min(count, 2), bypass)
-        seen[key] = seen.get(key, 0) + 1
+        if op and fop and int(dut.op_port.value) == int(dut.fop_port.value):
+            seen[("hold broken",)] = seen.get(("hold broken",), 0) + 1
+        if fop and ahead and ahead[0] == int(dut.fop_port.value):
+            _, x_op, x_class, record, bypass = ahead
+            f_class = int(dut.fetch_class.value)
+            count = (record >> (f_class * Q_W)) & ((1 << Q_CNT_W) - 1)
+            key = (OP_NAMES[x_op], x_class, OP_NAMES[fop], f_class, min(count, 2), bypass)
+            seen[key] = seen.get(key, 0) + 1
+        ahead = None
+        if op:
+            bits = str(dut.rec_in.value).lower().replace("x", "0").replace("z", "0")
+            bypass = str(dut.bypass.value) == "1" if op == 3 else None
+            ahead = (int(dut.op_port.value), op, int(dut.x_oc.value), int(bits, 2), bypass)
 
 
 async def same_port_stress(dut, seed, count, ports, dws_choices, ample=False, clock=True):
@@ -1078,6 +1142,7 @@ async def review_same_port_pairs(dut):
         seen[key] = seen.get(key, 0) + number
     for key in sorted(seen, key=str):
         dut._log.info("pairs total %s: %d", key, seen[key])
+    assert ("hold broken",) not in seen, "an operation issued behind one of its port in the fetch stage"
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
@@ -1326,7 +1391,8 @@ async def review_credit_stream_arrivals(dut):
     """Two loaded queues are charged every second cycle while credit updates
     for another port come in as fast as the queue takes them. Credit updates
     issue ahead of arrivals and fill every slot the charges leave, so a read
-    offered meanwhile is not taken until the credit updates stop."""
+    that reaches the arrival register must go ahead of them once it has
+    waited four cycles, and issue within five."""
     h = Harness(dut)
     await h.start()
     h.hready = False
@@ -1357,12 +1423,16 @@ async def review_credit_stream_arrivals(dut):
     start = h.cycle
     taken = {}
 
+    waits = {"register": 0}
+
     async def watch():
         while True:
             await RisingEdge(dut.clk)
             await ReadOnly()
             if int(dut.op.value) == 3 and int(dut.op_port.value) == 7:
                 taken.setdefault("cycle", h.cycle)
+            if int(dut.arr_valid.value) and int(dut.arr_port.value) == 7 and not int(dut.arr_take.value):
+                waits["register"] += 1
 
     watcher = cocotb.start_soon(watch())
     read = cocotb.start_soon(h.enqueue(Tlp("X", 7, CNP, 0)))
@@ -1375,10 +1445,11 @@ async def review_credit_stream_arrivals(dut):
     watcher.kill()
     before = sum(1 for n in h.out_order[:h.out_order.index("X")] if n[0] in "RS")
     waited = taken["cycle"] - start
-    dut._log.info("read X offered in cycle %d, its arrival executed %d cycles later, credit updates "
-                  "stopped after %d cycles, %d loaded reads left before it", start, waited,
-                  stopped - start, before)
-    assert waited <= 20, f"the arrival of read X waited {waited} cycles behind the credit updates"
+    dut._log.info("read X offered in cycle %d, its arrival executed %d cycles later after %d cycles in the "
+                  "arrival register, credit updates stopped after %d cycles, %d loaded reads left before it",
+                  start, waited, waits["register"], stopped - start, before)
+    assert waits["register"], "read X did not go through the arrival register"
+    assert waits["register"] <= 5, f"read X waited {waits['register']} cycles in the arrival register"
     h.finish()
 
 
@@ -1386,8 +1457,9 @@ async def review_credit_stream_arrivals(dut):
 async def review_bypass_then_arrival(dut):
     """A read from each source reaches one empty NP queue with one header
     credit, the source A read up to eight cycles after the source B read. The
-    first takes the bypass, and where the second is in the fetch stage then,
-    its own-credit flag must count the bypass as charged."""
+    first takes the bypass, and where the second reaches the fetch stage as
+    the bypass leaves the execute stage, its own-credit flag must count the
+    bypass as charged."""
     misses = []
     met = 0
     for number, shift in enumerate(range(9)):

@@ -28,6 +28,8 @@ DOWN_TESTS = [
     "cex_posted_bit",
     "single_queue_rate",
     "two_queue_rate",
+    "same_port_queue_rate",
+    "same_port_backlog_rate",
     "back_to_back_charges",
     "append_behind_grant",
     "bypass_latency",
@@ -45,6 +47,7 @@ DOWN_TESTS = [
     "review_window_behind",
     "review_flush_credit_stall",
     "review_bypass_then_arrival",
+    "review_credit_stream_arrivals",
 ]
 LATCH_TESTS = ["cex_latch", "window_wrap"]
 UP_TESTS = ["class_credit_gate", "random_traffic", "local_completions_charged", "cex_select_flag",
@@ -71,15 +74,6 @@ CONFIGS = {
 def test_queue(config):
     toplevel, params, tests, failure = CONFIGS[config]
     run_build(config, toplevel, params, tests, failure)
-
-
-# Credit updates issue ahead of arrivals, so while two loaded queues are
-# charged every second cycle a stream of updates leaves an arrival no slot.
-@pytest.mark.xfail(strict=True, reason="credit updates take every issue slot that the charges of two loaded "
-                   "queues leave, so an arrival waits until the updates stop")
-def test_queue_credit_stream():
-    run_build("down_credit_stream", "vsw_order_queue", {"UPSTREAM": 0}, ["review_credit_stream_arrivals"],
-              None)
 
 
 def run_build(config, toplevel, params, tests, failure):
