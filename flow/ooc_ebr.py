@@ -1,0 +1,31 @@
+"""Block RAM anchor of an out-of-context run (nextpnr-ecp5 --pre-place).
+
+The unit's block RAMs are locked to the free sites nearest one tile, in the
+order of their names, as the full flow locks each unit's block RAMs beside
+its anchor (flow/floorplan.py). The static placer otherwise spreads a unit
+with many block RAMs over the die and, on the queues, stops converging with
+the block RAM overlap stuck above a quarter.
+"""
+
+# between the block RAM rows 22 and 46, as the queues sit in the full flow
+ANCHOR = (64, 34)
+
+
+def main(ctx):
+    x, y = ANCHOR
+    rams = sorted(name for name, cell in ctx.cells if cell.type == "DP16KD")
+    sites = [bel for bel in ctx.getBels() if ctx.getBelType(bel) == "DP16KD" and ctx.checkBelAvail(bel)]
+    if len(rams) > len(sites):
+        raise RuntimeError(f"ooc_ebr: {len(rams)} block RAMs, {len(sites)} sites")
+
+    # block RAM rows are 12 to 24 tiles apart, so a row counts half
+    def distance(bel):
+        loc = ctx.getBelLocation(bel)
+        return 2 * abs(loc.x - x) + abs(loc.y - y), loc.y, loc.x
+    sites.sort(key=distance)
+    for name, bel in zip(rams, sites):
+        ctx.bindBel(bel, ctx.cells[name], STRENGTH_LOCKED)  # noqa: F821
+    print(f"ooc_ebr: {len(rams)} block RAMs locked beside tile {x}, {y}")
+
+
+main(ctx)  # noqa: F821
