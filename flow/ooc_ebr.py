@@ -13,8 +13,15 @@ ANCHOR = (64, 34)
 
 def main(ctx):
     x, y = ANCHOR
-    rams = sorted(name for name, cell in ctx.cells if cell.type == "DP16KD")
-    sites = [bel for bel in ctx.getBels() if ctx.getBelType(bel) == "DP16KD" and ctx.checkBelAvail(bel)]
+    rams = []
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD":
+            rams.append(name)
+    rams.sort()
+    sites = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD" and ctx.checkBelAvail(bel):
+            sites.append(bel)
     if len(rams) > len(sites):
         raise RuntimeError(f"ooc_ebr: {len(rams)} block RAMs, {len(sites)} sites")
 
