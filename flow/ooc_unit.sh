@@ -29,11 +29,15 @@ yosys -q -p "read_verilog -Irtl/include $sources; $chparam synth_ecp5 -nowidelut
 
 # A placement that does not converge would hold the whole run, so each has a
 # time limit and leaves no report when it is hit, which the summary fails on.
+# The routed arcs go to scripts/placed_paths.py for the worst path into each
+# register.
 for speed in 8 7; do
     if [ "$speed" = 8 ]; then freq=$freq8; else freq=$freq7; fi
+    VSW_ARCS_OUT=$out/${name}_s$speed.arcs.json \
     timeout "${OOC_LIMIT:-2400}" nextpnr-ecp5 --85k --package CABGA554 --speed $speed $placement \
         --json $out/$name.json --freq "$freq" --placer static --seed "${OOC_SEED:-1}" \
         --report $out/${name}_s$speed.json --log $out/${name}_s$speed.log \
+        --post-route flow/arc_dump.py \
         --timing-allow-fail || rm -f $out/${name}_s$speed.json
     echo "$freq" > $out/${name}_s$speed.aim
 done

@@ -9,7 +9,10 @@ arcs after routing, where each net delay is the routed one; the cell delays
 stay the fixed speed-8 figures, so the list ranks paths and nextpnr's report
 stays the timing result.
 
-usage: placed_paths.py ARCS_JSON CLOCK_NET [--paths N]
+usage: placed_paths.py ARCS_JSON CLOCK_NET [--paths N] [--by-end]
+
+--by-end gives the worst path into each register or block RAM instead of each
+pair of units, with its LUT levels, for a unit timed alone.
 """
 import argparse
 import collections
@@ -99,11 +102,21 @@ def unit_of(name):
     return name.split(".")[0] if "." in name else name.split("_")[0]
 
 
+def register_of(name):
+    """A flip-flop or block RAM by the register or memory that yosys named it after."""
+    for mark in ("_TRELLIS_FF", "_DP16KD", "_TRELLIS_RAMW", "_TRELLIS_COMB"):
+        if mark in name:
+            return name.split(mark)[0]
+    return name.rsplit(".", 2)[0] if name.count(".") >= 2 else name
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("arcs")
     parser.add_argument("clock")
     parser.add_argument("--paths", type=int, default=10)
+    parser.add_argument("--by-end", action="store_true",
+                        help="worst path into each register or block RAM, with its LUT levels")
     args = parser.parse_args()
 
     design = json.load(open(args.arcs))
@@ -158,13 +171,19 @@ def main():
             path.append(came_from[path[-1]][0])
         path.reverse()
         pair = (unit_of(path[0][0]), unit_of(end[0]))
+        if args.by_end:
+            pair = (register_of(path[0][0]), register_of(end[0]))
         if pair in pairs:
             continue
         pairs.add(pair)
         shown += 1
         wire = sum(came_from[p][1] for p in path[1:] if came_from[p][2] == "net")
+        levels = sum(1 for p in path[1:] if came_from[p][2] == "cell" and cells[p[0]]["type"] == "TRELLIS_COMB"
+                     and "CCU2" not in cells[p[0]]["params"].get("MODE", "") and p[1] in ("F", "OFX"))
+        chains = len({p[0] for p in path if cells[p[0]]["type"] == "TRELLIS_COMB"
+                      and "CCU2" in cells[p[0]]["params"].get("MODE", "")})
         print(f"## {total:.2f} ns ({1000 / total:.1f} MHz), {wire:.2f} ns in nets, "
-              f"{pair[0]} -> {pair[1]}")
+              f"{pair[0]} -> {pair[1]}, {levels} LUT levels, {chains} carry cells")
         for point in path:
             step = came_from.get(point)
             kind, delay = (step[2], step[1]) if step else ("start", 0.0)

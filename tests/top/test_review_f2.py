@@ -32,7 +32,7 @@ def plant(path, old, new):
         handle.write(text.replace(old, new))
 
 
-QUEUE = os.path.join("queue", "vsw_order_queue.v")
+QUEUE = os.path.join("queue", "vsw_queue_writer.v")
 INBOX = os.path.join("route", "vsw_route_inbox.v")
 TOP = os.path.join("top", "vsw_top.v")
 

@@ -1037,20 +1037,20 @@ async def pair_probe(dut, seen):
         await RisingEdge(dut.clk)
         await ReadOnly()
         op = int(dut.op.value)
-        fop = int(dut.fop.value)
-        if op and fop and int(dut.op_port.value) == int(dut.fop_port.value):
+        fop = int(dut.records.fop.value)
+        if op and fop and int(dut.op_port.value) == int(dut.records.fop_port.value):
             seen[("hold broken",)] = seen.get(("hold broken",), 0) + 1
-        if fop and ahead and ahead[0] == int(dut.fop_port.value):
+        if fop and ahead and ahead[0] == int(dut.records.fop_port.value):
             _, x_op, x_class, record, bypass = ahead
-            f_class = int(dut.fetch_class.value)
+            f_class = int(dut.records.fetch_class.value)
             count = (record >> (f_class * Q_W)) & ((1 << Q_CNT_W) - 1)
             key = (OP_NAMES[x_op], x_class, OP_NAMES[fop], f_class, min(count, 2), bypass)
             seen[key] = seen.get(key, 0) + 1
         ahead = None
         if op:
-            bits = str(dut.rec_in.value).lower().replace("x", "0").replace("z", "0")
-            bypass = str(dut.bypass.value) == "1" if op == 3 else None
-            ahead = (int(dut.op_port.value), op, int(dut.x_oc.value), int(bits, 2), bypass)
+            bits = str(dut.records.rec_in.value).lower().replace("x", "0").replace("z", "0")
+            bypass = str(dut.records.bypass.value) == "1" if op == 3 else None
+            ahead = (int(dut.op_port.value), op, int(dut.records.x_oc.value), int(bits, 2), bypass)
 
 
 async def same_port_stress(dut, seed, count, ports, dws_choices, ample=False, clock=True):
@@ -1274,7 +1274,7 @@ async def review_local_completion_edge(dut):
                 await RisingEdge(dut.clk)
                 await ReadOnly()
                 cycle += 1
-                if int(dut.sel_go.value) and int(dut.take.value) == CC:
+                if int(dut.records.sel_go.value) and int(dut.records.take.value) == CC:
                     marks.setdefault("grant", cycle)
                 if int(dut.ext_cpl_valid.value):
                     marks.setdefault("local", cycle)

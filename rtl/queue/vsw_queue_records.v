@@ -1,0 +1,1252 @@
+// Record pipeline of the ordering queue, with the class lists and the select
+// A queue whose head TLP can leave sits on the list of its class, and the
+// select pops a list by NP priority with a guard, so list order is the round
+// robin over ports. One operation per cycle enters a three-stage
+// read-modify-write pipeline on the port record (issue, fetch, execute): the
+// charge of a grant, a credit update or an arrival, which may also charge
+// itself at once and go straight to the readout. No operation issues behind
+// one of its port in the fetch stage, so the execute stage's new record only
+// ever reaches registers.
+`include "vsw_defs.vh"
+
+module vsw_queue_records #(
+    parameter UPSTREAM = 0,     // 1: class credits gate every port
+    parameter PORT_W   = 9,
+    parameter CELL_W   = 10,    // 32-byte cells
+    parameter TAG_W    = 11,
+    parameter GUARD    = 4
+) (
+    input  wire                   clk,
+    input  wire                   rst,
+
+    // initialization and flush
+    input  wire                   init,
+    input  wire [PORT_W-1:0]      init_port,
+    input  wire                   flush_wait,
+    input  wire                   flush_start,
+
+    // arrivals: the arrival register and a header-only TLP on source A
+    input  wire                   arr_valid,
+    input  wire [8:0]             arr_port,
+    input  wire [1:0]             arr_class,
+    input  wire [CELL_W-1:0]      arr_cell,
+    input  wire [9:0]             arr_size,
+    input  wire                   arr_late,
+    output wire                   arr_take,
+    input  wire                   in_direct,
+    input  wire [8:0]             a_enq_port,
+    output wire                   arr_direct,
+    input  wire [1:0]             wa_class,
+    input  wire [9:0]             wa_size,
+
+    // completions sent on the same link by the local completion queue
+    input  wire                   ext_cpl_valid,
+    input  wire [11:0]            ext_cpl_data,
+
+    // credit limits from the far end
+    input  wire                   fc_valid,
+    input  wire                   fc_per_port,
+    input  wire [8:0]             fc_port,
+    input  wire [1:0]             fc_class,
+    input  wire [7:0]             fc_hdr,
+    input  wire [11:0]            fc_data,
+    output wire                   fc_ready,
+
+    // the readout: charged TLPs it has not started, and idle for a bypass
+    input  wire [1:0]             desc_count,
+    input  wire                   readout_idle,
+
+    // the execute stage's operation, its grant and its bypass
+    output reg  [1:0]             op,
+    output reg  [PORT_W-1:0]      op_port,
+    output wire [8:0]             x_port,
+    output reg  [1:0]             x_class,
+    output reg  [CELL_W-1:0]      x_cell,
+    output wire                   bypass_go,
+
+    // posted TLPs entering and leaving the lists, and the pipeline empty
+    output reg                    posted_in,
+    output reg                    posted_out,
+    output wire                   records_idle,
+
+    // upstream Cpl class credit left (limit less consumed), for the host arbiter
+    output wire [7:0]             cpl_hdr_left,
+    output wire [11:0]            cpl_data_left,
+
+    output reg  [2:0]             ev_credit_stall,
+    output reg                    stall_valid,
+    output reg  [8:0]             stall_port
+);
+    localparam PORTS  = 1 << PORT_W;
+    localparam CELLS  = 1 << CELL_W;
+    localparam CNT_W  = CELL_W + 1;
+    localparam SIZE_W = 10;
+
+    localparam [1:0] CP  = 2'd0;
+    localparam [1:0] CNP = 2'd1;
+    localparam [1:0] CC  = 2'd2;
+
+    // port record layout
+
+    // per class: count, head, tail, head size, head tag, eligible, ready, and
+    // whether the count is non-zero, kept beside it so that the execute
+    // stage tests a stored bit instead of an 11-bit compare
+    localparam Q_CNT  = 0;
+    localparam Q_HEAD = Q_CNT + CNT_W;
+    localparam Q_TAIL = Q_HEAD + CELL_W;
+    localparam Q_SIZE = Q_TAIL + CELL_W;
+    localparam Q_TAG  = Q_SIZE + SIZE_W;
+    localparam Q_ELIG = Q_TAG + TAG_W;
+    localparam Q_RDY  = Q_ELIG + 1;
+    localparam Q_NZ   = Q_RDY + 1;
+    localparam Q_W    = Q_NZ + 1;
+
+    // per credited class: header and data available, header and data consumed
+    // Available (limit less consumed) is kept instead of the limit, so a credit
+    // check is one subtraction behind the record read rather than two.
+    localparam C_HAV  = 0;
+    localparam C_DAV  = 6;
+    localparam C_HCON = 16;
+    localparam C_DCON = 22;
+    localparam C_W    = 32;
+
+    localparam R_CRED = 3 * Q_W;
+    localparam R_PENQ = R_CRED + 2 * C_W;
+    localparam R_PDEQ = R_PENQ + TAG_W;
+    localparam FULL_W = R_PDEQ + TAG_W;
+
+    // Upstream credits are per class and live in registers, so the stored
+    // record leaves out the credit fields (one EBR fewer).
+    localparam REC_W  = UPSTREAM ? FULL_W - 2 * C_W : FULL_W;
+
+    // list entry: port, head cell, head size
+    localparam L_W = PORT_W + CELL_W + SIZE_W;
+
+    // The record and node reads are never used when they meet a write at
+    // the same edge, since the fetch stage takes a register copy then, so
+    // no_rw_check keeps yosys from adding collision logic behind the EBRs.
+    (* no_rw_check *) reg [CELL_W+SIZE_W+TAG_W-1:0] node   [0:CELLS-1];
+    (* no_rw_check *) reg [REC_W-1:0]               record [0:PORTS-1];
+
+    // ------------------------------------------------------------------
+    // Class lists and select
+
+    wire [2:0]             list_push;
+    wire [3*L_W-1:0]       list_data;
+    wire [2:0]             list_pop;
+    wire [3*L_W-1:0]       list_head;
+    wire [2:0]             list_valid;
+    wire [2:0]             list_maybe;
+    wire [2:0]             list_held;
+    // only the size fields are checked, upstream
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3*L_W-1:0]       list_held_data;
+    wire [3*L_W-1:0]       list_pending_data;
+    wire [3*L_W-1:0]       list_ram_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [2:0]             list_from_ram;
+    wire [2:0]             list_from_pending;
+
+    genvar g;
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : class_list
+            vsw_queue_list #(.WIDTH(L_W), .DEPTH_LOG2(PORT_W)) fifo (
+                .clk(clk),
+                .rst(rst),
+                .clear(init),
+                .push(list_push[g]),
+                .push_data(list_data[g*L_W +: L_W]),
+                .pop(list_pop[g]),
+                .head(list_head[g*L_W +: L_W]),
+                .head_valid(list_valid[g]),
+                .maybe_full(list_maybe[g]),
+                .head_held(list_held[g]),
+                .held_data(list_held_data[g*L_W +: L_W]),
+                .pending_data(list_pending_data[g*L_W +: L_W]),
+                .ram_data(list_ram_data[g*L_W +: L_W]),
+                .held_from_ram(list_from_ram[g]),
+                .held_from_pending(list_from_pending[g])
+            );
+        end
+    endgenerate
+
+    // upstream class credits
+    reg  [7:0]  up_hlim [0:2];
+    reg  [11:0] up_dlim [0:2];
+    reg  [7:0]  up_hcon [0:2];
+    reg  [11:0] up_dcon [0:2];
+    reg  [7:0]  up_hav  [0:2];     // limit less consumed
+    reg  [11:0] up_dav  [0:2];
+
+    // Local completions are charged a cycle after they are reported, and
+    // the Cpl class is not selected while one is on its way.
+    reg         ext_q;
+    reg  [11:0] ext_data_q;
+
+    assign cpl_hdr_left  = up_hav[CC];
+    assign cpl_data_left = up_dav[CC];
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    function up_credit_ok;
+        input [7:0]  hav;
+        input [11:0] dav;
+        input [SIZE_W-1:0] size;
+        reg   [7:0]  hleft;
+        reg   [11:0] dleft;
+        begin
+            hleft = hav - 8'd1;
+            dleft = dav - {2'd0, size};
+            up_credit_ok = !hleft[7] && !dleft[11];
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // grant in the fetch stage, charged in the execute stage a cycle later
+    reg                  g_valid;
+    reg  [1:0]           g_class;
+    reg  [CELL_W-1:0]    g_cell;
+    reg  [SIZE_W-1:0]    g_size;
+
+    reg  [GUARD > 1 ? 3 : 1:0] np_run;
+    reg  [1:0]           pc_turn;
+
+    localparam OP_NONE   = 2'd0;
+    localparam OP_CHARGE = 2'd1;
+    localparam OP_CREDIT = 2'd2;
+    localparam OP_ARRIVE = 2'd3;
+
+    // Two descriptor slots hold every grant that the readout has not started,
+    // so a grant is made only while fewer than two are in flight or waiting.
+    wire [1:0] in_flight = desc_count + {1'b0, g_valid} + {1'b0, op == OP_CHARGE};
+    wire out_ready = in_flight < 2'd2 && !init && !flush_wait;
+
+    // Upstream the class credit is charged in the fetch stage of a grant and
+    // in the cycle after a bypass, so a class with a charge still on its way
+    // is not selected in that cycle.
+    reg        up_bypass;
+    reg  [1:0] up_bypass_class;
+    reg  [SIZE_W-1:0] up_bypass_size;
+    wire [2:0] any;
+    wire [2:0] has_credit;
+    wire [2:0] gate;
+    wire [2:0] held_fits;
+    wire [2:0] pending_fits;
+    wire [2:0] credit_stale;
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : class_any
+            assign any[g] = list_valid[g];
+            if (UPSTREAM) begin : credited
+                // Both candidates for the list head were checked a cycle
+                // earlier, so only the head multiplexer is left here.
+                assign has_credit[g] = list_held[g] ? held_fits[g] : pending_fits[g];
+                localparam [1:0] CLASS = g;
+                assign gate[g] = has_credit[g] && !credit_stale[g] && !(g_valid && g_class == CLASS) &&
+                                 !(up_bypass && up_bypass_class == CLASS) &&
+                                 !(ext_q && CLASS == CC);
+            end else begin : free_flow
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire unused_held = list_held[g] ^ held_fits[g] ^ pending_fits[g] ^ credit_stale[g] ^
+                                   list_from_ram[g] ^ list_from_pending[g];
+                /* verilator lint_on UNUSEDSIGNAL */
+                assign has_credit[g] = 1'b1;
+                assign gate[g] = 1'b1;
+            end
+        end
+    endgenerate
+
+    // NP first unless the guard is used up, then P and Cpl by turns. The
+    // pick is one-hot, and whether any class goes at all needs only the OR
+    // of the requests. No grant is made when the picked head has the fetch
+    // stage's port (head_held) or a late arrival goes first, and then the
+    // list keeps its head and the guard and turn stay.
+    wire [2:0] can = any & gate;
+    wire       np_first = can[1] && (!(can[0] || can[2]) || np_run < GUARD);
+    wire       take_p   = !np_first && can[0] && (pc_turn != CC || !can[2]);
+    wire       take_c   = !np_first && can[2] && (pc_turn == CC || !can[0]);
+    wire [1:0] take     = np_first ? CNP : take_p ? CP : CC;
+    wire [2:0] pick     = {take_c, np_first, take_p};
+    wire [2:0] head_held;
+    wire       sel_go   = out_ready && !arr_late && (|(pick & ~head_held));
+    wire [L_W-1:0] sel_entry = np_first ? list_head[L_W +: L_W] :
+                               take_p ? list_head[0 +: L_W] : list_head[2*L_W +: L_W];
+    wire [CELL_W-1:0] sel_cell = sel_entry[PORT_W +: CELL_W];
+    wire [SIZE_W-1:0] sel_size = sel_entry[PORT_W+CELL_W +: SIZE_W];
+
+    assign list_pop = {3{sel_go}} & pick;
+
+    // ------------------------------------------------------------------
+    // Record pipeline: issue, fetch, execute
+
+    // credit limits, through an input buffer so that fc_ready is a flop
+    wire        fcq_valid;
+    wire        fcq_per_port;
+    wire [8:0]  fcq_port;
+    wire [1:0]  fcq_class;
+    wire [7:0]  fcq_hdr;
+    wire [11:0] fcq_data;
+    wire        fcq_pop;
+
+    vsw_queue_fifo #(.WIDTH(32), .DEPTH(3)) fc_buffer (
+        .clk(clk),
+        .rst(rst),
+        .in_valid(fc_valid),
+        .in_data({fc_per_port, fc_port, fc_class, fc_hdr, fc_data}),
+        .in_ready(fc_ready),
+        .out_valid(fcq_valid),
+        .out_data({fcq_per_port, fcq_port, fcq_class, fcq_hdr, fcq_data}),
+        .out_ready(fcq_pop)
+    );
+
+    // (a - b - c) mod 2^12 < 2^11, carry-save as in fits3 below
+    /* verilator lint_off UNUSEDSIGNAL */
+    function class_fits;
+        input [11:0] a;
+        input [11:0] b;
+        input [11:0] c;
+        reg   [11:0] sum;
+        reg   [10:0] carry;
+        reg   [12:0] total;
+        begin
+            sum   = a ^ ~b ^ ~c;
+            carry = (a[10:0] & ~b[10:0]) | (a[10:0] & ~c[10:0]) | (~b[10:0] & ~c[10:0]);
+            total = {sum, 1'b1} + {carry, 1'b1, 1'b1};
+            class_fits = !total[12];
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Class credit of each list head candidate for the next cycle's select.
+    // The credit is taken from this cycle's registers less the charge of the
+    // grant in the fetch stage, which lands at this edge. A bypass or local
+    // completion charged at this edge masks the class for a cycle instead. A
+    // new limit landing at this edge is seen a cycle late, which is safe
+    // because a limit only grows. The held candidate is checked for every
+    // register it may load, and the multiplexer follows the carry chains.
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : class_next
+            if (UPSTREAM) begin : credited
+                localparam [1:0] CLASS = g;
+                localparam SIZE_AT = g*L_W + PORT_W + CELL_W;
+
+                wire        charge_now = g_valid && g_class == CLASS;
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire [7:0]  hdr_left   = up_hav[g] - (charge_now ? 8'd2 : 8'd1);
+                /* verilator lint_on UNUSEDSIGNAL */
+                wire [11:0] charge     = charge_now ? {2'd0, g_size} : 12'd0;
+                wire        held_room    = class_fits(up_dav[g], charge, {2'd0, list_held_data[SIZE_AT +: SIZE_W]});
+                wire        ram_room     = class_fits(up_dav[g], charge, {2'd0, list_ram_data[SIZE_AT +: SIZE_W]});
+                wire        pending_room = class_fits(up_dav[g], charge, {2'd0, list_pending_data[SIZE_AT +: SIZE_W]});
+                wire        push_room    = class_fits(up_dav[g], charge, {2'd0, list_data[SIZE_AT +: SIZE_W]});
+                reg         held_q;
+                reg         pending_q;
+                reg         stale_q;
+
+                always @(posedge clk) begin
+                    held_q    <= !hdr_left[7] &&
+                                 (list_from_ram[g] ? ram_room : list_from_pending[g] ? pending_room : held_room);
+                    pending_q <= !hdr_left[7] && push_room;
+                    stale_q   <= (up_bypass && up_bypass_class == CLASS) || (ext_q && CLASS == CC);
+                end
+
+                assign held_fits[g]    = held_q;
+                assign pending_fits[g] = pending_q;
+                assign credit_stale[g] = stale_q;
+            end else begin : free_flow
+                assign held_fits[g]    = 1'b1;
+                assign pending_fits[g] = 1'b1;
+                assign credit_stale[g] = 1'b0;
+            end
+        end
+    endgenerate
+
+    wire fc_slot = fcq_valid && UPSTREAM == 0 && fcq_per_port && !fcq_class[1];
+    reg  fc_busy;
+
+    // fetch stage
+    reg  [1:0]        fop;
+    reg  [PORT_W-1:0] fop_port;
+    reg               f_direct;
+    reg  [REC_W-1:0]  rec_q;
+    reg  [CELL_W+SIZE_W+TAG_W-1:0] node_q;
+
+    // node write of the execute stage, the record write one cycle later
+    // (rec_w_*), and the record write that landed at the last edge for a read
+    // that met it there
+    reg               node_we;
+    reg  [CELL_W-1:0] node_wa;
+    reg  [CELL_W+SIZE_W+TAG_W-1:0] node_wd;
+    reg               rec_w_we;
+    reg  [PORT_W-1:0] rec_w_wa;
+    reg  [REC_W-1:0]  rec_w_wd;
+    reg  [REC_W-1:0]  rec_fwd_d;
+    reg               node_fwd;
+    reg  [CELL_W+SIZE_W+TAG_W-1:0] node_fwd_d;
+
+    // issue
+    // Each candidate's port is compared with the ports of the fetch stage,
+    // the delayed write and the write landing at this edge, beside the
+    // select. A candidate of the fetch stage's port is held back, so the
+    // execute stage's result goes only into registers.
+    function [2:0] port_match;
+        input [PORT_W-1:0] port;
+        input [PORT_W-1:0] fetch_at;
+        input [PORT_W-1:0] write_at;
+        input [PORT_W-1:0] landed_at;
+        port_match = {port == landed_at, port == write_at, port == fetch_at};
+    endfunction
+
+    wire              fetch_busy = fop != OP_NONE;
+    wire [PORT_W-1:0] write_at   = init ? init_port : op_port;
+    wire [2:0]        head_hits [0:2];
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : head_port
+            assign head_hits[g] = port_match(list_head[g*L_W +: PORT_W], fop_port, write_at, rec_w_wa);
+            assign head_held[g] = fetch_busy && head_hits[g][0];
+        end
+    endgenerate
+    wire [2:0] a_hits   = port_match(a_enq_port[PORT_W-1:0], fop_port, write_at, rec_w_wa);
+    wire [2:0] fc_hits  = port_match(fcq_port[PORT_W-1:0], fop_port, write_at, rec_w_wa);
+    wire [2:0] arr_hits = port_match(arr_port[PORT_W-1:0], fop_port, write_at, rec_w_wa);
+
+    // Credit updates wait while a flush drains, so the pipeline empties and
+    // no record write lands in the clearing.
+    // The main input's port enters at the last multiplexer, since the slot is
+    // its own whenever no grant, credit update or waiting arrival takes it.
+    // A header-only TLP taken straight from the main input goes ahead of a
+    // credit update, which waits a cycle. PORTFC updates come in long runs,
+    // and a read that met one went through the arrival register, three
+    // cycles later. A direct take needs an idle context, so it can win at
+    // most every second cycle and the updates still flow. A held credit
+    // update or arrival leaves the slot empty, which keeps the hold out of
+    // the record address.
+    wire       credit_issue = fc_slot && !fc_busy && !flush_wait && !in_direct && !arr_late;
+    wire       slot_to_a    = !sel_go && !credit_issue && !arr_valid;
+    wire       slot_held    = fetch_busy && (credit_issue ? fc_hits[0] : arr_valid ? arr_hits[0] : a_hits[0]);
+    wire [1:0] free_op = credit_issue ? OP_CREDIT :
+                         (arr_valid || in_direct) ? OP_ARRIVE : OP_NONE;
+    wire [1:0] next_op = (init || flush_start) ? OP_NONE :
+                         sel_go ? OP_CHARGE : slot_held ? OP_NONE : free_op;
+    wire [PORT_W-1:0] next_port = slot_to_a ? a_enq_port[PORT_W-1:0] :
+                                  sel_go ? sel_entry[PORT_W-1:0] :
+                                  credit_issue ? fcq_port[PORT_W-1:0] : arr_port[PORT_W-1:0];
+
+    assign arr_take   = next_op == OP_ARRIVE && arr_valid;
+    assign arr_direct = next_op == OP_ARRIVE && !arr_valid;
+
+    // record source of the issued operation
+    wire [2:1] issue_hits = slot_to_a ? a_hits[2:1] :
+                            sel_go ? (np_first ? head_hits[1][2:1] : take_p ? head_hits[0][2:1] : head_hits[2][2:1]) :
+                            credit_issue ? fc_hits[2:1] : arr_hits[2:1];
+    wire issue_w   = (op != OP_NONE || init) && issue_hits[1];
+    wire issue_fwd = rec_w_we && issue_hits[2];
+    reg  rec_w_hit;
+    reg  rec_ram;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            rec_w_hit <= 1'b0;
+            rec_ram   <= 1'b1;
+        end else begin
+            rec_w_hit <= issue_w;
+            rec_ram   <= !issue_w && !issue_fwd;
+        end
+
+    wire [1:0]        fetch_class = (fop == OP_CHARGE) ? g_class : (fop == OP_CREDIT) ? fcq_class :
+                                    f_direct ? wa_class : arr_class;
+    wire [SIZE_W-1:0] fetch_need  = (fop == OP_CHARGE) ? g_size : f_direct ? wa_size : arr_size;
+
+    // execute stage
+    reg  [REC_W-1:0]  rec_in;
+    wire [REC_W-1:0]  rec_store;
+    reg  [CELL_W+SIZE_W+TAG_W-1:0] node_in;
+    reg  [1:0]        x_oc;
+    reg  [SIZE_W-1:0] x_need;
+    reg  [5:0]        x_fc_hdr;
+    reg  [9:0]        x_fc_data;
+
+    assign fcq_pop = fc_slot ? fop == OP_CREDIT : fcq_valid;
+
+    always @(posedge clk) begin
+        rec_q  <= record[next_port];
+        node_q <= node[sel_cell];
+    end
+
+    // The record is written a cycle after the execute stage, so the long route
+    // to the EBR row starts at a register.
+    always @(posedge clk) begin
+        if (rec_w_we)
+            record[rec_w_wa] <= rec_w_wd;
+        if (node_we)
+            node[node_wa] <= node_wd;
+    end
+
+    // ------------------------------------------------------------------
+    // Credit and window arithmetic
+
+    // A tag is still blocked while it lies in the window (pdeq, penq] of
+    // posted TLPs not yet sent. Three compares side by side replace the
+    // subtract-then-compare of the modular rule.
+    function in_window;
+        input [TAG_W-1:0] tag;
+        input [TAG_W-1:0] pdeq;
+        input [TAG_W-1:0] penq;
+        reg above, below, plain;
+        begin
+            above = tag > pdeq;
+            below = tag <= penq;
+            plain = pdeq <= penq;
+            in_window = plain ? (above && below) : (above || below);
+        end
+    endfunction
+
+    // (a - b - c) mod 2^10 < 2^9, with a carry-save step so that only one
+    // carry chain follows the registers
+    /* verilator lint_off UNUSEDSIGNAL */
+    function fits3;
+        input [9:0] a;
+        input [9:0] b;
+        input [9:0] c;
+        reg   [9:0]  sum;
+        reg   [8:0]  carry;
+        reg   [10:0] total;
+        begin
+            sum   = a ^ ~b ^ ~c;
+            carry = (a[8:0] & ~b[8:0]) | (a[8:0] & ~c[8:0]) | (~b[8:0] & ~c[8:0]);
+            total = {sum, 1'b1} + {carry, 1'b1, 1'b1};
+            fits3 = !total[10];
+        end
+    endfunction
+
+    // (a - b - c - d) mod 2^10 < 2^9 with two carry-save steps. The spare
+    // low bit of each carry word takes one of the three +1 of the negations,
+    // and d enters last, so a block RAM output there passes one LUT only.
+    function fits4;
+        input [9:0] a;
+        input [9:0] b;
+        input [9:0] c;
+        input [9:0] d;
+        reg   [9:0]  sum1, sum2, carry1, carry2;
+        reg   [10:0] total;
+        begin
+            sum1   = a ^ ~b ^ ~c;
+            carry1 = {(a[8:0] & ~b[8:0]) | (a[8:0] & ~c[8:0]) | (~b[8:0] & ~c[8:0]), 1'b1};
+            sum2   = sum1 ^ carry1 ^ ~d;
+            carry2 = {(sum1[8:0] & carry1[8:0]) | (sum1[8:0] & ~d[8:0]) | (carry1[8:0] & ~d[8:0]), 1'b1};
+            total  = {sum2, 1'b1} + {carry2, 1'b1};
+            fits4  = !total[10];
+        end
+    endfunction
+
+    // header credit of n TLPs, available count less n
+    function hdr_fits;
+        input [5:0] avail;
+        input [5:0] n;
+        reg   [5:0] left;
+        begin
+            left = avail - n;
+            hdr_fits = !left[5];
+        end
+    endfunction
+
+    // a new header limit covers the consumed count and one more TLP
+    function limit_room;
+        input [5:0] limit;
+        input [5:0] consumed;
+        reg   [5:0] left;
+        begin
+            left = limit + ~consumed;
+            limit_room = !left[5];
+        end
+    endfunction
+
+    function data_fits;
+        input [9:0] avail;
+        input [9:0] need;
+        reg   [9:0] left;
+        begin
+            left = avail - need;
+            data_fits = !left[9];
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // a > b as the borrow of b - a, so that the carry chain's last sum
+    // output is the result and no LUT follows it
+    /* verilator lint_off UNUSEDSIGNAL */
+    function tag_above;
+        input [TAG_W-1:0] a;
+        input [TAG_W-1:0] b;
+        reg   [TAG_W:0]   diff;
+        begin
+            diff      = {1'b0, b} - {1'b0, a};
+            tag_above = diff[TAG_W];
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // a == b + 1 (mod 2^TAG_W) without a carry chain: a ^ b must be the
+    // run of ones that the increment flips, which is one LUT per bit
+    function eq_inc;
+        input [TAG_W-1:0] a;
+        input [TAG_W-1:0] b;
+        reg   [TAG_W-1:0] flip;
+        reg   [TAG_W-1:0] match;
+        integer i;
+        begin
+            flip     = a ^ b;
+            match[0] = flip[0];
+            for (i = 1; i < TAG_W; i = i + 1)
+                match[i] = flip[i] == (flip[i-1] && b[i-1]);
+            eq_inc = &match;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Fetch stage: record source and check flags
+
+    // The fetch stage takes the newest record of its port: the delayed
+    // write, else the write that landed at the edge of its read, else the
+    // block RAM read. The choice was made at issue and registered. For the
+    // node the register copy is the write that landed at the read's edge,
+    // an append to the queue being charged, whose record then comes from
+    // the delayed write.
+    wire [REC_W-1:0] rec_reg = rec_w_hit ? rec_w_wd : rec_fwd_d;
+
+    // full-width views of the execute input, the block RAM read and the
+    // register copy
+    wire [FULL_W-1:0] rec_x;
+    wire [FULL_W-1:0] fq_x;
+    wire [FULL_W-1:0] fr_x;
+    generate
+        if (UPSTREAM) begin : record_narrow
+            assign rec_x = {rec_in[REC_W-1 -: 2*TAG_W], {2*C_W{1'b0}}, rec_in[3*Q_W-1:0]};
+            assign fq_x  = {rec_q[REC_W-1 -: 2*TAG_W], {2*C_W{1'b0}}, rec_q[3*Q_W-1:0]};
+            assign fr_x  = {rec_reg[REC_W-1 -: 2*TAG_W], {2*C_W{1'b0}}, rec_reg[3*Q_W-1:0]};
+        end else begin : record_full
+            assign rec_x = rec_in;
+            assign fq_x  = rec_q;
+            assign fr_x  = rec_reg;
+        end
+    endgenerate
+
+    wire [TAG_W-1:0]  fq_pdeq  = fq_x[R_PDEQ +: TAG_W];
+    wire [TAG_W-1:0]  fq_penq  = fq_x[R_PENQ +: TAG_W];
+    wire [TAG_W-1:0]  fr_pdeq  = fr_x[R_PDEQ +: TAG_W];
+    wire [TAG_W-1:0]  fr_penq  = fr_x[R_PENQ +: TAG_W];
+    wire [SIZE_W-1:0] fq_nsize = node_q[TAG_W +: SIZE_W];
+    wire [SIZE_W-1:0] fr_nsize = node_fwd_d[TAG_W +: SIZE_W];
+    wire [TAG_W-1:0]  fq_ntag  = node_q[TAG_W-1:0];
+    wire [TAG_W-1:0]  fr_ntag  = node_fwd_d[TAG_W-1:0];
+
+    // class of the fetch stage, one-hot
+    wire f_p   = fetch_class == CP;
+    wire f_np  = fetch_class == CNP;
+    wire f_cpl = fetch_class == CC;
+
+    // A flag with two block RAM versions b0 and b1 is registered through one
+    // LUT after their carry chains: s1 set gives s0, else s0 picks b1 over
+    // b0. The selects come from flops and register-side flags.
+    function pick2;
+        input b0;
+        input b1;
+        input s1;
+        input s0;
+        pick2 = s1 ? s0 : (s0 ? b1 : b0);
+    endfunction
+
+    integer k;
+
+    // from the block RAM read (q_) and from the register copy (r_)
+    reg [2:0] q_last, r_last;
+    reg [2:0] q_empty, r_empty;
+    reg [2:0] q_nz, r_nz;
+    reg [1:0] q_hdr1, q_own_d, r_own;
+    reg [1:0] q_hdr2, r_hdr2;
+    reg [1:0] q_next_qq, q_next_rq, r_next_rr;
+    reg [1:0] q_lim_h, q_lim_d, r_limit;
+    reg       q_np_d, r_np;
+    reg [2:1] q_tag_next, r_tag_next;
+    reg       q_plain, q_penq_low, r_plain, r_nopp;
+    reg       qq_above, qq_below, rq_above, rq_below, rr_above, rr_below;
+
+    reg [5:0] q_hav, r_hav, q_hcon, r_hcon;
+    reg [9:0] q_dav, r_dav, q_dcon, r_dcon;
+
+    always @(*) begin
+        for (k = 0; k < 3; k = k + 1) begin
+            q_last[k]  = fq_x[k*Q_W + Q_CNT +: CNT_W] == {{CNT_W-1{1'b0}}, 1'b1};
+            r_last[k]  = fr_x[k*Q_W + Q_CNT +: CNT_W] == {{CNT_W-1{1'b0}}, 1'b1};
+            q_nz[k]    = fq_x[k*Q_W + Q_NZ];
+            r_nz[k]    = fr_x[k*Q_W + Q_NZ];
+            // empty and not ready, and for NP and Cpl no posted TLP queued
+            q_empty[k] = !fq_x[k*Q_W + Q_NZ] && !fq_x[k*Q_W + Q_RDY] && (k == 0 || !fq_x[Q_NZ]);
+            r_empty[k] = !fr_x[k*Q_W + Q_NZ] && !fr_x[k*Q_W + Q_RDY] && (k == 0 || !fr_x[Q_NZ]);
+        end
+
+        for (k = 0; k < 2; k = k + 1) begin
+            q_hav  = fq_x[R_CRED + k*C_W + C_HAV +: 6];
+            q_dav  = fq_x[R_CRED + k*C_W + C_DAV +: 10];
+            q_hcon = fq_x[R_CRED + k*C_W + C_HCON +: 6];
+            q_dcon = fq_x[R_CRED + k*C_W + C_DCON +: 10];
+            r_hav  = fr_x[R_CRED + k*C_W + C_HAV +: 6];
+            r_dav  = fr_x[R_CRED + k*C_W + C_DAV +: 10];
+            r_hcon = fr_x[R_CRED + k*C_W + C_HCON +: 6];
+            r_dcon = fr_x[R_CRED + k*C_W + C_DCON +: 10];
+
+            // own credit of an arrival
+            q_hdr1[k]  = hdr_fits(q_hav, 6'd1);
+            q_own_d[k] = data_fits(q_dav, fetch_need);
+            r_own[k]   = hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fetch_need);
+
+            // credit of the new head after a charge, for each node source
+            q_hdr2[k]    = hdr_fits(q_hav, 6'd2);
+            r_hdr2[k]    = hdr_fits(r_hav, 6'd2);
+            q_next_qq[k] = fits3(q_dav, fetch_need, fq_nsize);
+            q_next_rq[k] = fits3(r_dav, fetch_need, fq_nsize);
+            r_next_rr[k] = fits3(r_dav, fetch_need, fr_nsize);
+
+            // a new limit covers the head
+            q_lim_h[k] = limit_room(fcq_hdr[5:0], q_hcon);
+            q_lim_d[k] = fits3(fcq_data[9:0], q_dcon, fq_x[k*Q_W + Q_SIZE +: SIZE_W]);
+            r_limit[k] = limit_room(fcq_hdr[5:0], r_hcon) &&
+                         fits3(fcq_data[9:0], r_dcon, fr_x[k*Q_W + Q_SIZE +: SIZE_W]);
+
+            // NP head after a posted charge
+            if (k == 1) begin
+                q_np_d = data_fits(q_dav, fq_x[Q_W + Q_SIZE +: SIZE_W]);
+                r_np   = hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fr_x[Q_W + Q_SIZE +: SIZE_W]);
+            end
+        end
+
+        for (k = 1; k < 3; k = k + 1) begin
+            q_tag_next[k] = eq_inc(fq_x[k*Q_W + Q_TAG +: TAG_W], fq_pdeq);
+            r_tag_next[k] = eq_inc(fr_x[k*Q_W + Q_TAG +: TAG_W], fr_pdeq);
+        end
+
+        // posted window and no posted pending, each compare the borrow of a
+        // subtraction
+        q_plain    = !tag_above(fq_pdeq, fq_penq);
+        q_penq_low = !tag_above(fq_penq, fq_pdeq);
+        r_plain    = !tag_above(fr_pdeq, fr_penq);
+        r_nopp     = fr_penq == fr_pdeq;
+        qq_above   = tag_above(fq_ntag, fq_pdeq);
+        qq_below   = !tag_above(fq_ntag, fq_penq);
+        rq_above   = tag_above(fq_ntag, fr_pdeq);
+        rq_below   = !tag_above(fq_ntag, fr_penq);
+        rr_above   = tag_above(fr_ntag, fr_pdeq);
+        rr_below   = !tag_above(fr_ntag, fr_penq);
+    end
+
+    // selects of the flags, from flops and the register side
+    wire       node_s0  = node_fwd || !rec_ram;
+    wire       own_s1   = !rec_ram || f_cpl;
+    wire       own_s0   = rec_ram ? !f_p : f_cpl || (f_np ? r_own[1] : r_own[0]);
+    wire       hdr1_s0  = rec_ram ? !f_p : 1'b1;
+
+    // check flags beside the execute input, each picked by class where one
+    // decision reads it and by its source
+    reg        x_nz;
+    reg        x_empty;
+    reg        x_own_h;
+    reg        x_own_d;
+    reg [2:0]  x_last;
+    reg [1:0]  x_next_h;
+    reg [1:0]  x_next_d;
+    reg [1:0]  x_limit;
+    reg        x_np;
+    reg [2:1]  x_tag_next;
+    reg        x_nopp;
+    reg        x_plain;
+    reg        x_above;
+    reg        x_below;
+    reg        x_up_fits;
+
+    // operation decodes, one-hot by class
+    reg [2:0]  x_charge;
+    reg [2:0]  x_credit;
+    reg [2:0]  x_arrive;
+    reg        x_is_arrive;
+    reg        x_is_cpl;
+
+    always @(posedge clk) begin
+        if (rec_ram)
+            rec_in <= rec_q;
+        else
+            rec_in <= rec_reg;
+        node_in <= node_fwd ? node_fwd_d : node_q;
+
+        x_nz    <= rec_ram ? (f_p ? q_nz[0] : f_np ? q_nz[1] : q_nz[2]) :
+                             (f_p ? r_nz[0] : f_np ? r_nz[1] : r_nz[2]);
+        x_empty <= rec_ram ? (f_p ? q_empty[0] : f_np ? q_empty[1] : q_empty[2]) :
+                             (f_p ? r_empty[0] : f_np ? r_empty[1] : r_empty[2]);
+        x_own_h <= pick2(q_hdr1[0], q_hdr1[1], own_s1, hdr1_s0);
+        x_own_d <= pick2(q_own_d[0], q_own_d[1], own_s1, own_s0);
+        x_last  <= rec_ram ? q_last : r_last;
+        for (k = 0; k < 2; k = k + 1) begin
+            x_next_h[k] <= rec_ram ? q_hdr2[k] : r_hdr2[k];
+            x_next_d[k] <= pick2(q_next_qq[k], q_next_rq[k], node_fwd, node_fwd ? r_next_rr[k] : node_s0);
+            x_limit[k]  <= rec_ram ? q_lim_h[k] && q_lim_d[k] : r_limit[k];
+        end
+        x_np       <= rec_ram ? q_hdr1[1] && q_np_d : r_np;
+        x_tag_next <= rec_ram ? q_tag_next : r_tag_next;
+        x_nopp     <= rec_ram ? q_plain && q_penq_low : r_nopp;
+        x_plain    <= rec_ram ? q_plain : r_plain;
+        x_above    <= pick2(qq_above, rq_above, node_fwd, node_fwd ? rr_above : node_s0);
+        x_below    <= pick2(qq_below, rq_below, node_fwd, node_fwd ? rr_below : node_s0);
+
+        x_charge    <= {3{fop == OP_CHARGE}} & {f_cpl, f_np, f_p};
+        x_credit    <= {3{fop == OP_CREDIT}} & {f_cpl, f_np, f_p};
+        x_arrive    <= {3{fop == OP_ARRIVE}} & {f_cpl, f_np, f_p};
+        x_is_arrive <= fop == OP_ARRIVE;
+        x_is_cpl    <= f_cpl;
+
+        x_oc   <= fetch_class;
+        x_need <= fetch_need;
+
+        // An upstream bypass checks the class credit here. A bypass or
+        // local completion charged at this edge makes it stale, and the TLP
+        // then takes the list instead. A local completion reported in the
+        // fetch cycle is caught in the execute cycle through ext_q. No grant
+        // is in the fetch stage beside an arrival, since a grant there is
+        // the fetch stage's operation.
+        x_up_fits <= up_credit_ok(up_hav[fetch_class], up_dav[fetch_class], fetch_need) &&
+                     !(up_bypass && up_bypass_class == fetch_class) &&
+                     !(ext_q && fetch_class == CC);
+        if (fop == OP_CREDIT) begin
+            x_fc_hdr  <= fcq_hdr[5:0];
+            x_fc_data <= fcq_data[9:0];
+        end
+        if (g_valid) begin
+            x_class <= g_class;
+            x_cell  <= g_cell;
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            fop        <= OP_NONE;
+            f_direct   <= 1'b0;
+            op         <= OP_NONE;
+            fc_busy    <= 1'b0;
+            rec_w_we   <= 1'b0;
+            node_fwd   <= 1'b0;
+        end else begin
+            fop        <= next_op;
+            f_direct   <= arr_direct;
+            op         <= fop;
+            fc_busy    <= next_op == OP_CREDIT;
+            rec_w_we   <= op != OP_NONE || init;
+            node_fwd   <= node_we && (np_first ? node_wa == list_head[L_W + PORT_W +: CELL_W] :
+                                          take_p ? node_wa == list_head[PORT_W +: CELL_W] :
+                                                   node_wa == list_head[2*L_W + PORT_W +: CELL_W]);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Execute stage
+
+    // Decisions come from the check flags, the registered decodes and the
+    // stored bits of the input register. The arithmetic of the new record
+    // runs beside them, and the bypass picks between the appended and the
+    // bypassed record only at the end.
+    reg  [FULL_W-1:0] rec_new;
+    reg  [FULL_W-1:0] rec_kept;
+    reg  [FULL_W-1:0] rec_bypassed;
+    reg  [2:0]        push_v;
+    reg  [2:0]        push_kept;
+    reg  [3*L_W-1:0]  push_d;
+    // A bypass finds the readout idle and no grant in the fetch stage.
+    wire              bypass_room = !g_valid && readout_idle && !init && !flush_wait;
+    wire              lists_empty = !(|list_maybe);
+    reg  [2:0]        stall_cls;
+    reg               stall_p;
+
+    reg [Q_W-1:0]    qf [0:2];
+    reg [C_W-1:0]    cf [0:1];
+    reg [C_W-1:0]    cf_charged [0:1];
+    reg [TAG_W-1:0]  penq;
+    reg [TAG_W-1:0]  pdeq;
+    reg              bypass;
+    reg              ready;
+    reg              head_next_free;
+
+    always @(*) begin
+        ready = 1'b0;
+        penq = rec_x[R_PENQ +: TAG_W];
+        pdeq = rec_x[R_PDEQ +: TAG_W];
+        head_next_free = !(x_plain ? x_above && x_below : x_above || x_below);
+
+        // bypass: the readout and the lists are idle, and the TLP could go
+        bypass = x_is_arrive && bypass_room && lists_empty && x_empty &&
+                 (UPSTREAM != 0 ? x_up_fits && !(ext_q && x_is_cpl) : x_own_h && x_own_d);
+
+        // credit fields after a charge, for a grant or a bypass
+        for (k = 0; k < 2; k = k + 1) begin
+            cf[k] = rec_x[R_CRED + k*C_W +: C_W];
+            cf_charged[k] = cf[k];
+            cf_charged[k][C_HCON +: 6]  = cf[k][C_HCON +: 6] + 6'd1;
+            cf_charged[k][C_DCON +: 10] = cf[k][C_DCON +: 10] + x_need;
+            cf_charged[k][C_HAV +: 6]   = cf[k][C_HAV +: 6] - 6'd1;
+            cf_charged[k][C_DAV +: 10]  = cf[k][C_DAV +: 10] - x_need;
+        end
+        for (k = 0; k < 3; k = k + 1)
+            qf[k] = rec_x[k*Q_W +: Q_W];
+
+        push_kept = 3'b000;
+        stall_cls = 3'b000;
+        stall_p   = 1'b0;
+
+        for (k = 0; k < 3; k = k + 1) begin
+            // charge: pop, and push the queue back if its new head can go
+            if (x_charge[k]) begin
+                qf[k][Q_CNT +: CNT_W]   = qf[k][Q_CNT +: CNT_W] - 1'b1;
+                qf[k][Q_NZ]             = !x_last[k];
+                qf[k][Q_HEAD +: CELL_W] = node_in[CELL_W+SIZE_W+TAG_W-1 -: CELL_W];
+                qf[k][Q_SIZE +: SIZE_W] = node_in[TAG_W +: SIZE_W];
+                qf[k][Q_TAG +: TAG_W]   = node_in[TAG_W-1:0];
+                qf[k][Q_ELIG] = k != 0 && !x_last[k] && head_next_free;
+                ready = !x_last[k] && (k == 0 || head_next_free) &&
+                        (UPSTREAM != 0 || k == 2 || (x_next_h[k[0]] && x_next_d[k[0]]));
+                qf[k][Q_RDY] = ready;
+                push_kept[k] = ready;
+                if (!ready && !x_last[k] && (k == 0 || head_next_free)) begin
+                    stall_cls[k] = 1'b1;
+                    stall_p = k == 0;
+                end
+            end
+
+            // After a posted TLP, an NP or Cpl head that was still blocked
+            // has a tag inside the window, so it becomes eligible exactly
+            // when its tag is the posted TLP just sent.
+            if (x_charge[0] && k != 0) begin
+                if (qf[k][Q_NZ] && !qf[k][Q_ELIG])
+                    qf[k][Q_ELIG] = x_tag_next[k];
+                ready = !qf[k][Q_RDY] && qf[k][Q_NZ] && qf[k][Q_ELIG] &&
+                        (UPSTREAM != 0 || k == 2 || x_np);
+                if (ready) begin
+                    qf[k][Q_RDY] = 1'b1;
+                    push_kept[k] = 1'b1;
+                end
+            end
+
+            // credit update: store the limit, push a queue whose head now fits
+            if (k < 2 && x_credit[k]) begin
+                cf[k][C_HAV +: 6]  = x_fc_hdr - cf[k][C_HCON +: 6];
+                cf[k][C_DAV +: 10] = x_fc_data - cf[k][C_DCON +: 10];
+                ready = !qf[k][Q_RDY] && qf[k][Q_NZ] && (k == 0 || qf[k][Q_ELIG]) && x_limit[k];
+                if (ready) begin
+                    qf[k][Q_RDY] = 1'b1;
+                    push_kept[k] = 1'b1;
+                end
+            end
+
+            // arrival, appended: a new head of NP or Cpl is eligible when no
+            // posted TLP of its port is pending
+            if (x_arrive[k]) begin
+                qf[k][Q_NZ] = 1'b1;
+                qf[k][Q_TAIL +: CELL_W] = arr_cell;
+                if (!rec_x[k*Q_W + Q_NZ]) begin
+                    qf[k][Q_CNT +: CNT_W]   = {{CNT_W-1{1'b0}}, 1'b1};
+                    qf[k][Q_HEAD +: CELL_W] = arr_cell;
+                    qf[k][Q_SIZE +: SIZE_W] = arr_size;
+                    qf[k][Q_TAG +: TAG_W]   = penq;
+                    qf[k][Q_ELIG] = k != 0 && x_nopp;
+                    ready = (k == 0 || x_nopp) && (UPSTREAM != 0 || (x_own_h && x_own_d));
+                    qf[k][Q_RDY] = ready;
+                    push_kept[k] = ready;
+                    if (!ready && (k == 0 || x_nopp)) begin
+                        stall_cls[k] = 1'b1;
+                        stall_p = k == 0;
+                    end
+                end else begin
+                    qf[k][Q_CNT +: CNT_W] = qf[k][Q_CNT +: CNT_W] + 1'b1;
+                end
+            end
+        end
+
+        for (k = 0; k < 2; k = k + 1)
+            if (x_charge[k])
+                cf[k] = cf_charged[k];
+
+        rec_kept = {x_charge[0] ? pdeq + 1'b1 : pdeq,
+                    x_arrive[0] ? penq + 1'b1 : penq,
+                    cf[1], cf[0], qf[2], qf[1], qf[0]};
+
+        // a bypass is charged here, as its grant would have been, and leaves
+        // its queue as it was
+        rec_bypassed = rec_x;
+        for (k = 0; k < 2; k = k + 1)
+            if (x_arrive[k])
+                rec_bypassed[R_CRED + k*C_W +: C_W] = cf_charged[k];
+        if (x_arrive[0]) begin
+            rec_bypassed[R_PDEQ +: TAG_W] = pdeq + 1'b1;
+            rec_bypassed[R_PENQ +: TAG_W] = penq + 1'b1;
+        end
+
+        rec_new = bypass ? rec_bypassed : rec_kept;
+        push_v  = bypass ? 3'b000 : push_kept;
+
+        // An arrival appends to its queue whenever the queue is not empty,
+        // which also rules out a bypass, so the node write waits for neither
+        // the bypass nor the credit checks.
+        node_we = x_is_arrive && x_nz;
+        node_wa = x_arrive[0] ? rec_x[Q_TAIL +: CELL_W] :
+                  x_arrive[1] ? rec_x[Q_W + Q_TAIL +: CELL_W] : rec_x[2*Q_W + Q_TAIL +: CELL_W];
+        node_wd = {arr_cell, arr_size, penq};
+
+        // The entry of a list push is chosen by the operation alone: the new
+        // head after a charge, the arrival itself, or the head as it stands.
+        for (k = 0; k < 3; k = k + 1)
+            if (x_charge[k])
+                push_d[k*L_W +: L_W] = {node_in[TAG_W +: SIZE_W], node_in[TAG_W+SIZE_W +: CELL_W], op_port};
+            else if (x_is_arrive)
+                push_d[k*L_W +: L_W] = {arr_size, arr_cell, op_port};
+            else
+                push_d[k*L_W +: L_W] = {rec_x[k*Q_W + Q_SIZE +: SIZE_W], rec_x[k*Q_W + Q_HEAD +: CELL_W], op_port};
+    end
+
+`ifdef VSW_ASSERT
+    reg x_rec_ram;
+    reg x_node_fwd;
+    always @(posedge clk) begin
+        x_rec_ram  <= rec_ram;
+        x_node_fwd <= node_fwd;
+    end
+
+    // Every check flag that the execute stage uses is worked out again here
+    // from its input registers, as the execute stage once did itself.
+    wire [CNT_W-1:0] x_count = (x_oc == CP)  ? rec_x[Q_CNT +: CNT_W] :
+                               (x_oc == CNP) ? rec_x[Q_W + Q_CNT +: CNT_W] :
+                                               rec_x[2*Q_W + Q_CNT +: CNT_W];
+    wire [Q_W-1:0]   x_queue = (x_oc == CP)  ? rec_x[0 +: Q_W] :
+                               (x_oc == CNP) ? rec_x[Q_W +: Q_W] : rec_x[2*Q_W +: Q_W];
+    integer c;
+    reg     old_last;
+    reg     old_hnf;
+    always @(posedge clk)
+        if (!rst && !init) begin
+            old_last = x_count == {{CNT_W-1{1'b0}}, 1'b1};
+            old_hnf  = !in_window(node_in[TAG_W-1:0], pdeq, penq);
+            if (op != OP_NONE && x_last[x_oc] != old_last)
+                $fatal(1, "vsw_order_queue: last-entry flag of class %0d is wrong", x_oc);
+            if (op != OP_NONE && x_nz != x_queue[Q_NZ])
+                $fatal(1, "vsw_order_queue: non-zero flag of class %0d is wrong", x_oc);
+            if (op == OP_CHARGE && x_node_fwd && x_rec_ram)
+                $fatal(1, "vsw_order_queue: node copy without a record copy");
+            if (op != OP_NONE && fop != OP_NONE && op_port == fop_port)
+                $fatal(1, "vsw_order_queue: port %0d in the fetch and execute stages", op_port);
+            case (op)
+                OP_ARRIVE: begin
+                    if (x_empty != (!x_queue[Q_NZ] && !x_queue[Q_RDY] && (x_oc == CP || !rec_x[Q_NZ])))
+                        $fatal(1, "vsw_order_queue: empty-queue flag of class %0d is wrong", x_oc);
+                    if (UPSTREAM == 0 && !x_nz &&
+                        (x_own_h && x_own_d) != (x_oc == CC ||
+                                                 (hdr_fits(hdr_in(x_oc[0], C_HAV), 6'd1) &&
+                                                  data_fits(data_in(x_oc[0], C_DAV), x_need))))
+                        $fatal(1, "vsw_order_queue: own credit flag of class %0d is wrong", x_oc);
+                    if (x_oc != CP && !x_nz && x_nopp != (penq == pdeq))
+                        $fatal(1, "vsw_order_queue: posted-pending flag is wrong");
+                end
+                OP_CHARGE: begin
+                    if (!old_last && x_oc != CP && head_next_free != old_hnf)
+                        $fatal(1, "vsw_order_queue: next head window flag is wrong");
+                    if (UPSTREAM == 0 && !old_last && x_oc != CC &&
+                        (x_next_h[x_oc[0]] && x_next_d[x_oc[0]]) !=
+                        (hdr_fits(hdr_in(x_oc[0], C_HAV), 6'd2) &&
+                         fits3(data_in(x_oc[0], C_DAV), x_need, node_in[TAG_W +: SIZE_W])))
+                        $fatal(1, "vsw_order_queue: next head credit flag of class %0d is wrong", x_oc);
+                    if (x_oc == CP) begin
+                        for (c = 1; c < 3; c = c + 1)
+                            if (rec_x[c*Q_W + Q_NZ] && !rec_x[c*Q_W + Q_ELIG] &&
+                                x_tag_next[c] != (rec_x[c*Q_W + Q_TAG +: TAG_W] == pdeq + 1'b1))
+                                $fatal(1, "vsw_order_queue: class %0d tag flag is wrong", c);
+                        if (UPSTREAM == 0 && rec_x[Q_W + Q_NZ] && !rec_x[Q_W + Q_RDY] &&
+                            x_np != (hdr_fits(hdr_in(1, C_HAV), 6'd1) &&
+                                     data_fits(data_in(1, C_DAV), rec_x[Q_W + Q_SIZE +: SIZE_W])))
+                            $fatal(1, "vsw_order_queue: NP head credit flag is wrong");
+                    end
+                end
+                OP_CREDIT: begin
+                    if (UPSTREAM == 0 && x_oc != CC && x_nz && !x_queue[Q_RDY] &&
+                        x_limit[x_oc[0]] != (((x_fc_hdr + ~hdr_in(x_oc[0], C_HCON)) < 6'd32) &&
+                                             fits3(x_fc_data, data_in(x_oc[0], C_DCON),
+                                                   x_queue[Q_SIZE +: SIZE_W])))
+                        $fatal(1, "vsw_order_queue: credit limit flag of class %0d is wrong", x_oc);
+                end
+                default: ;
+            endcase
+        end
+
+    // credit fields of a class as the execute stage reads them
+    function [5:0] hdr_in;
+        input integer cls;
+        input integer field;
+        hdr_in = rec_x[R_CRED + cls*C_W + field +: 6];
+    endfunction
+
+    function [9:0] data_in;
+        input integer cls;
+        input integer field;
+        data_in = rec_x[R_CRED + cls*C_W + field +: 10];
+    endfunction
+`endif
+
+    generate
+        if (UPSTREAM) begin : store_narrow
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_credit = ^rec_new[R_CRED +: 2*C_W];
+            /* verilator lint_on UNUSEDSIGNAL */
+            assign rec_store = {rec_new[FULL_W-1 -: 2*TAG_W], rec_new[3*Q_W-1:0]};
+        end else begin : store_full
+            assign rec_store = rec_new;
+        end
+    endgenerate
+
+    assign bypass_go = op == OP_ARRIVE && bypass;
+
+`ifdef VSW_ASSERT
+    // the stored non-zero bit of every class agrees with its count
+    integer a;
+    always @(posedge clk)
+        if (!rst && op != OP_NONE)
+            for (a = 0; a < 3; a = a + 1)
+                if (rec_x[a*Q_W + Q_NZ] != (rec_x[a*Q_W + Q_CNT +: CNT_W] != {CNT_W{1'b0}}))
+                    $fatal(1, "vsw_order_queue: class %0d non-zero bit disagrees with its count", a);
+`endif
+
+    // The initial clearing enters at the delayed write, where it is a
+    // synchronous reset of the write data.
+    always @(posedge clk) begin
+        fop_port   <= next_port;
+        op_port    <= fop_port;
+        rec_w_wa   <= init ? init_port : op_port;
+        rec_w_wd   <= init ? {REC_W{1'b0}} : rec_store;
+        rec_fwd_d  <= rec_w_wd;
+        node_fwd_d <= node_wd;
+    end
+
+    assign list_push = push_v;
+    assign list_data = push_d;
+
+
+    // port widened to the 9-bit field; a zero-width replication is not legal
+    wire [8:0] op_port9;
+    assign x_port = op_port9;
+    generate
+        if (PORT_W == 9) begin : port_full
+            assign op_port9 = op_port;
+        end else begin : port_cut
+            assign op_port9 = {{(9-PORT_W){1'b0}}, op_port};
+        end
+    endgenerate
+
+    // grant, guard and events
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            g_valid           <= 1'b0;
+            np_run            <= 0;
+            pc_turn           <= CP;
+            ev_credit_stall   <= 3'b000;
+            stall_valid       <= 1'b0;
+            stall_port        <= 9'd0;
+        end else begin
+            g_valid <= sel_go;
+            if (sel_go) begin
+                g_class  <= take;
+                g_cell   <= sel_cell;
+                g_size   <= sel_size;
+                if (take == CNP) begin
+                    if (can[0] || can[2]) begin
+                        if (np_run < GUARD)
+                            np_run <= np_run + 1'b1;
+                    end else begin
+                        np_run <= 0;
+                    end
+                end else begin
+                    np_run  <= 0;
+                    pc_turn <= (take == CP) ? CC : CP;
+                end
+            end
+
+            if (UPSTREAM)
+                ev_credit_stall <= any & ~has_credit;
+            else
+                ev_credit_stall <= stall_cls;
+            stall_valid <= UPSTREAM == 0 && stall_p;
+            if (stall_p)
+                stall_port <= op_port9;
+        end
+    end
+
+    // upstream class credits
+    reg [7:0]  up_hlim_next [0:2];
+    reg [11:0] up_dlim_next [0:2];
+    reg [7:0]  up_hcon_next [0:2];
+    reg [11:0] up_dcon_next [0:2];
+
+    // The host counts every completion it receives when it returns Cpl
+    // credit, so the router's own completions are charged here too. Without
+    // them the consumed count falls behind the limit and, after 65 local
+    // completions, reads as no credit for good.
+    always @(*) begin
+        for (k = 0; k < 3; k = k + 1) begin
+            up_hlim_next[k] = up_hlim[k];
+            up_dlim_next[k] = up_dlim[k];
+            if (fcq_valid && !fcq_per_port && fcq_class == k[1:0]) begin
+                up_hlim_next[k] = fcq_hdr;
+                up_dlim_next[k] = fcq_data;
+            end
+            up_hcon_next[k] = up_hcon[k]
+                            + ((g_valid && g_class == k[1:0]) ? 8'd1 : 8'd0)
+                            + ((up_bypass && up_bypass_class == k[1:0]) ? 8'd1 : 8'd0)
+                            + ((ext_q && k[1:0] == CC) ? 8'd1 : 8'd0);
+            up_dcon_next[k] = up_dcon[k]
+                            + ((g_valid && g_class == k[1:0]) ? {2'd0, g_size} : 12'd0)
+                            + ((up_bypass && up_bypass_class == k[1:0]) ? {2'd0, up_bypass_size} : 12'd0)
+                            + ((ext_q && k[1:0] == CC) ? ext_data_q : 12'd0);
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            up_bypass <= 1'b0;
+            ext_q     <= 1'b0;
+            for (k = 0; k < 3; k = k + 1) begin
+                up_hlim[k] <= 8'd0;
+                up_dlim[k] <= 12'd0;
+                up_hcon[k] <= 8'd0;
+                up_dcon[k] <= 12'd0;
+                up_hav[k]  <= 8'd0;
+                up_dav[k]  <= 12'd0;
+            end
+        end else if (UPSTREAM) begin
+            up_bypass       <= bypass_go;
+            ext_q           <= ext_cpl_valid;
+            ext_data_q      <= ext_cpl_data;
+            up_bypass_class <= x_oc;
+            up_bypass_size  <= x_need;
+            for (k = 0; k < 3; k = k + 1) begin
+                up_hlim[k] <= up_hlim_next[k];
+                up_dlim[k] <= up_dlim_next[k];
+                up_hcon[k] <= up_hcon_next[k];
+                up_dcon[k] <= up_dcon_next[k];
+                up_hav[k]  <= up_hlim_next[k] - up_hcon_next[k];
+                up_dav[k]  <= up_dlim_next[k] - up_dcon_next[k];
+            end
+        end
+    end
+
+    // Posted TLPs that enter and leave the lists are counted a cycle late, so
+    // the bypass decision does not reach the counter. A flush waits for an
+    // idle pipeline first, which leaves that cycle.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            posted_in  <= 1'b0;
+            posted_out <= 1'b0;
+        end else begin
+            posted_in  <= op == OP_ARRIVE && arr_class == CP && !bypass;
+            posted_out <= op == OP_CHARGE && x_class == CP;
+        end
+
+    assign records_idle = fop == OP_NONE && op == OP_NONE;
+endmodule
