@@ -1,11 +1,13 @@
 """Block RAM anchor of an out-of-context run (nextpnr-ecp5 --pre-place).
 
-The unit's block RAMs are locked to the free sites nearest one tile, in the
-order of their names, as the full flow locks each unit's block RAMs beside
-its anchor (flow/floorplan.py). The static placer otherwise spreads a unit
-with many block RAMs over the die and, on the queues, stops converging with
-the block RAM overlap stuck above a quarter.
+The unit's block RAMs are locked to the free sites nearest one tile, as the
+full flow locks each unit's block RAMs beside its anchor (flow/floorplan.py).
+The static placer otherwise spreads a unit with many block RAMs over the die
+and, on the queues, stops converging with the block RAM overlap stuck above a
+quarter. Memories of fewer block RAMs go nearest and a memory's blocks stay
+together, so a wide buffer does not push the small pipeline memories out.
 """
+import collections
 
 # between the block RAM rows 22 and 46, as the queues sit in the full flow
 ANCHOR = (64, 34)
@@ -13,11 +15,14 @@ ANCHOR = (64, 34)
 
 def main(ctx):
     x, y = ANCHOR
-    rams = []
+    # a memory's blocks share the name before their ".column.row" suffix
+    memories = collections.defaultdict(list)
     for name, cell in ctx.cells:
         if cell.type == "DP16KD":
-            rams.append(name)
-    rams.sort()
+            memories[name.rsplit(".", 2)[0]].append(name)
+    rams = []
+    for memory in sorted(memories, key=lambda m: (len(memories[m]), m)):
+        rams.extend(sorted(memories[memory]))
     sites = []
     for bel in ctx.getBels():
         if ctx.getBelType(bel) == "DP16KD" and ctx.checkBelAvail(bel):

@@ -266,13 +266,14 @@ module vsw_queue_records #(
     wire [1:0] take     = np_first ? CNP : take_p ? CP : CC;
     wire [2:0] pick     = {take_c, np_first, take_p};
     wire [2:0] head_held;
-    wire       sel_go   = out_ready && !arr_late && (|(pick & ~head_held));
+    wire [2:0] sel_pop  = {3{out_ready && !arr_late}} & pick & ~head_held;
+    wire       sel_go   = |sel_pop;
     wire [L_W-1:0] sel_entry = np_first ? list_head[L_W +: L_W] :
                                take_p ? list_head[0 +: L_W] : list_head[2*L_W +: L_W];
     wire [CELL_W-1:0] sel_cell = sel_entry[PORT_W +: CELL_W];
     wire [SIZE_W-1:0] sel_size = sel_entry[PORT_W+CELL_W +: SIZE_W];
 
-    assign list_pop = {3{sel_go}} & pick;
+    assign list_pop = sel_pop;
 
     // ------------------------------------------------------------------
     // Record pipeline: issue, fetch, execute
@@ -410,8 +411,8 @@ module vsw_queue_records #(
 
     // Credit updates wait while a flush drains, so the pipeline empties and
     // no record write lands in the clearing.
-    // The main input's port enters at the last multiplexer, since the slot is
-    // its own whenever no grant, credit update or waiting arrival takes it.
+    // The grant's port enters at the last multiplexer, since the hold makes
+    // the grant late, and the main input's port at the one before.
     // A header-only TLP taken straight from the main input goes ahead of a
     // credit update, which waits a cycle. PORTFC updates come in long runs,
     // and a read that met one went through the arrival register, three
@@ -420,23 +421,23 @@ module vsw_queue_records #(
     // update or arrival leaves the slot empty, which keeps the hold out of
     // the record address.
     wire       credit_issue = fc_slot && !fc_busy && !flush_wait && !in_direct && !arr_late;
-    wire       slot_to_a    = !sel_go && !credit_issue && !arr_valid;
+    wire       slot_to_a    = !credit_issue && !arr_valid;
     wire       slot_held    = fetch_busy && (credit_issue ? fc_hits[0] : arr_valid ? arr_hits[0] : a_hits[0]);
     wire [1:0] free_op = credit_issue ? OP_CREDIT :
                          (arr_valid || in_direct) ? OP_ARRIVE : OP_NONE;
     wire [1:0] next_op = (init || flush_start) ? OP_NONE :
                          sel_go ? OP_CHARGE : slot_held ? OP_NONE : free_op;
-    wire [PORT_W-1:0] next_port = slot_to_a ? a_enq_port[PORT_W-1:0] :
-                                  sel_go ? sel_entry[PORT_W-1:0] :
+    wire [PORT_W-1:0] free_port = slot_to_a ? a_enq_port[PORT_W-1:0] :
                                   credit_issue ? fcq_port[PORT_W-1:0] : arr_port[PORT_W-1:0];
+    wire [PORT_W-1:0] next_port = sel_go ? sel_entry[PORT_W-1:0] : free_port;
 
     assign arr_take   = next_op == OP_ARRIVE && arr_valid;
     assign arr_direct = next_op == OP_ARRIVE && !arr_valid;
 
     // record source of the issued operation
-    wire [2:1] issue_hits = slot_to_a ? a_hits[2:1] :
-                            sel_go ? (np_first ? head_hits[1][2:1] : take_p ? head_hits[0][2:1] : head_hits[2][2:1]) :
-                            credit_issue ? fc_hits[2:1] : arr_hits[2:1];
+    wire [2:1] free_hits  = slot_to_a ? a_hits[2:1] : credit_issue ? fc_hits[2:1] : arr_hits[2:1];
+    wire [2:1] issue_hits = sel_go ? (np_first ? head_hits[1][2:1] : take_p ? head_hits[0][2:1] :
+                                      head_hits[2][2:1]) : free_hits;
     wire issue_w   = (op != OP_NONE || init) && issue_hits[1];
     wire issue_fwd = rec_w_we && issue_hits[2];
     reg  rec_w_hit;
@@ -656,18 +657,20 @@ module vsw_queue_records #(
 
     integer k;
 
-    // from the block RAM read (q_) and from the register copy (r_)
-    reg [2:0] q_last, r_last;
-    reg [2:0] q_empty, r_empty;
-    reg [2:0] q_nz, r_nz;
-    reg [1:0] q_hdr1, q_own_d, r_own;
-    reg [1:0] q_hdr2, r_hdr2;
-    reg [1:0] q_next_qq, q_next_rq, r_next_rr;
-    reg [1:0] q_lim_h, q_lim_d, r_limit;
-    reg       q_np_d, r_np;
-    reg [2:1] q_tag_next, r_tag_next;
-    reg       q_plain, q_penq_low, r_plain, r_nopp;
-    reg       qq_above, qq_below, rq_above, rq_below, rr_above, rr_below;
+    // From the block RAM read (q_) and from the register copy (r_). They are
+    // kept as nets, so that synthesis leaves one LUT between a carry chain
+    // and its flag register instead of folding the selects in behind it.
+    (* keep *) reg [2:0] q_last, r_last;
+    (* keep *) reg [2:0] q_empty, r_empty;
+    (* keep *) reg [2:0] q_nz, r_nz;
+    (* keep *) reg [1:0] q_hdr1, q_own_d, r_own;
+    (* keep *) reg [1:0] q_hdr2, r_hdr2;
+    (* keep *) reg [1:0] q_next_qq, q_next_rq, r_next_rr;
+    (* keep *) reg [1:0] q_lim_h, q_lim_d, r_limit;
+    (* keep *) reg       q_np_d, r_np;
+    (* keep *) reg [2:1] q_tag_next, r_tag_next;
+    (* keep *) reg       q_plain, q_penq_low, r_plain, r_nopp;
+    (* keep *) reg       qq_above, qq_below, rq_above, rq_below, rr_above, rr_below;
 
     reg [5:0] q_hav, r_hav, q_hcon, r_hcon;
     reg [9:0] q_dav, r_dav, q_dcon, r_dcon;
@@ -738,10 +741,13 @@ module vsw_queue_records #(
     end
 
     // selects of the flags, from flops and the register side
-    wire       node_s0  = node_fwd || !rec_ram;
-    wire       own_s1   = !rec_ram || f_cpl;
-    wire       own_s0   = rec_ram ? !f_p : f_cpl || (f_np ? r_own[1] : r_own[0]);
-    wire       hdr1_s0  = rec_ram ? !f_p : 1'b1;
+    wire            node_s0  = node_fwd || !rec_ram;
+    (* keep *) wire own_s1   = !rec_ram || f_cpl;
+    (* keep *) wire own_s0   = rec_ram ? !f_p : f_cpl || (f_np ? r_own[1] : r_own[0]);
+    (* keep *) wire hdr1_s0  = rec_ram ? !f_p : 1'b1;
+    (* keep *) wire [1:0] next_s0 = node_fwd ? r_next_rr : {2{node_s0}};
+    (* keep *) wire above_s0 = node_fwd ? rr_above : node_s0;
+    (* keep *) wire below_s0 = node_fwd ? rr_below : node_s0;
 
     // check flags beside the execute input, each picked by class where one
     // decision reads it and by its source
@@ -784,15 +790,15 @@ module vsw_queue_records #(
         x_last  <= rec_ram ? q_last : r_last;
         for (k = 0; k < 2; k = k + 1) begin
             x_next_h[k] <= rec_ram ? q_hdr2[k] : r_hdr2[k];
-            x_next_d[k] <= pick2(q_next_qq[k], q_next_rq[k], node_fwd, node_fwd ? r_next_rr[k] : node_s0);
+            x_next_d[k] <= pick2(q_next_qq[k], q_next_rq[k], node_fwd, next_s0[k]);
             x_limit[k]  <= rec_ram ? q_lim_h[k] && q_lim_d[k] : r_limit[k];
         end
         x_np       <= rec_ram ? q_hdr1[1] && q_np_d : r_np;
         x_tag_next <= rec_ram ? q_tag_next : r_tag_next;
         x_nopp     <= rec_ram ? q_plain && q_penq_low : r_nopp;
         x_plain    <= rec_ram ? q_plain : r_plain;
-        x_above    <= pick2(qq_above, rq_above, node_fwd, node_fwd ? rr_above : node_s0);
-        x_below    <= pick2(qq_below, rq_below, node_fwd, node_fwd ? rr_below : node_s0);
+        x_above    <= pick2(qq_above, rq_above, node_fwd, above_s0);
+        x_below    <= pick2(qq_below, rq_below, node_fwd, below_s0);
 
         x_charge    <= {3{fop == OP_CHARGE}} & {f_cpl, f_np, f_p};
         x_credit    <= {3{fop == OP_CREDIT}} & {f_cpl, f_np, f_p};
@@ -867,11 +873,12 @@ module vsw_queue_records #(
     reg [TAG_W-1:0]  penq;
     reg [TAG_W-1:0]  pdeq;
     reg              bypass;
-    reg              ready;
     reg              head_next_free;
+    reg [Q_W-1:0]    old, q_charge, q_posted, q_credit, q_append;
+    reg [C_W-1:0]    cf_limit;
+    reg              go_charge, go_posted, go_credit, go_append;
 
     always @(*) begin
-        ready = 1'b0;
         penq = rec_x[R_PENQ +: TAG_W];
         pdeq = rec_x[R_PDEQ +: TAG_W];
         head_next_free = !(x_plain ? x_above && x_below : x_above || x_below);
@@ -896,77 +903,83 @@ module vsw_queue_records #(
         stall_cls = 3'b000;
         stall_p   = 1'b0;
 
+        // Each operation's effect on class k is worked out from the input
+        // register alone and picked by the one-hot decodes, so no decision
+        // waits for another operation's result.
         for (k = 0; k < 3; k = k + 1) begin
+            old = rec_x[k*Q_W +: Q_W];
+
             // charge: pop, and push the queue back if its new head can go
-            if (x_charge[k]) begin
-                qf[k][Q_CNT +: CNT_W]   = qf[k][Q_CNT +: CNT_W] - 1'b1;
-                qf[k][Q_NZ]             = !x_last[k];
-                qf[k][Q_HEAD +: CELL_W] = node_in[CELL_W+SIZE_W+TAG_W-1 -: CELL_W];
-                qf[k][Q_SIZE +: SIZE_W] = node_in[TAG_W +: SIZE_W];
-                qf[k][Q_TAG +: TAG_W]   = node_in[TAG_W-1:0];
-                qf[k][Q_ELIG] = k != 0 && !x_last[k] && head_next_free;
-                ready = !x_last[k] && (k == 0 || head_next_free) &&
+            q_charge = old;
+            q_charge[Q_CNT +: CNT_W]   = old[Q_CNT +: CNT_W] - 1'b1;
+            q_charge[Q_NZ]             = !x_last[k];
+            q_charge[Q_HEAD +: CELL_W] = node_in[CELL_W+SIZE_W+TAG_W-1 -: CELL_W];
+            q_charge[Q_SIZE +: SIZE_W] = node_in[TAG_W +: SIZE_W];
+            q_charge[Q_TAG +: TAG_W]   = node_in[TAG_W-1:0];
+            q_charge[Q_ELIG]           = k != 0 && !x_last[k] && head_next_free;
+            go_charge = !x_last[k] && (k == 0 || head_next_free) &&
                         (UPSTREAM != 0 || k == 2 || (x_next_h[k[0]] && x_next_d[k[0]]));
-                qf[k][Q_RDY] = ready;
-                push_kept[k] = ready;
-                if (!ready && !x_last[k] && (k == 0 || head_next_free)) begin
-                    stall_cls[k] = 1'b1;
-                    stall_p = k == 0;
-                end
-            end
+            q_charge[Q_RDY] = go_charge;
 
             // After a posted TLP, an NP or Cpl head that was still blocked
             // has a tag inside the window, so it becomes eligible exactly
             // when its tag is the posted TLP just sent.
-            if (x_charge[0] && k != 0) begin
-                if (qf[k][Q_NZ] && !qf[k][Q_ELIG])
-                    qf[k][Q_ELIG] = x_tag_next[k];
-                ready = !qf[k][Q_RDY] && qf[k][Q_NZ] && qf[k][Q_ELIG] &&
+            q_posted = old;
+            q_posted[Q_ELIG] = old[Q_ELIG] || (old[Q_NZ] && x_tag_next[k == 2 ? 2 : 1]);
+            go_posted = k != 0 && !old[Q_RDY] && old[Q_NZ] && q_posted[Q_ELIG] &&
                         (UPSTREAM != 0 || k == 2 || x_np);
-                if (ready) begin
-                    qf[k][Q_RDY] = 1'b1;
-                    push_kept[k] = 1'b1;
-                end
-            end
+            q_posted[Q_RDY] = old[Q_RDY] || go_posted;
 
-            // credit update: store the limit, push a queue whose head now fits
-            if (k < 2 && x_credit[k]) begin
-                cf[k][C_HAV +: 6]  = x_fc_hdr - cf[k][C_HCON +: 6];
-                cf[k][C_DAV +: 10] = x_fc_data - cf[k][C_DCON +: 10];
-                ready = !qf[k][Q_RDY] && qf[k][Q_NZ] && (k == 0 || qf[k][Q_ELIG]) && x_limit[k];
-                if (ready) begin
-                    qf[k][Q_RDY] = 1'b1;
-                    push_kept[k] = 1'b1;
-                end
-            end
+            // credit update: push a queue whose head now fits
+            q_credit = old;
+            go_credit = k < 2 && !old[Q_RDY] && old[Q_NZ] && (k == 0 || old[Q_ELIG]) && x_limit[k[0]];
+            q_credit[Q_RDY] = old[Q_RDY] || go_credit;
 
             // arrival, appended: a new head of NP or Cpl is eligible when no
             // posted TLP of its port is pending
-            if (x_arrive[k]) begin
-                qf[k][Q_NZ] = 1'b1;
-                qf[k][Q_TAIL +: CELL_W] = arr_cell;
-                if (!rec_x[k*Q_W + Q_NZ]) begin
-                    qf[k][Q_CNT +: CNT_W]   = {{CNT_W-1{1'b0}}, 1'b1};
-                    qf[k][Q_HEAD +: CELL_W] = arr_cell;
-                    qf[k][Q_SIZE +: SIZE_W] = arr_size;
-                    qf[k][Q_TAG +: TAG_W]   = penq;
-                    qf[k][Q_ELIG] = k != 0 && x_nopp;
-                    ready = (k == 0 || x_nopp) && (UPSTREAM != 0 || (x_own_h && x_own_d));
-                    qf[k][Q_RDY] = ready;
-                    push_kept[k] = ready;
-                    if (!ready && (k == 0 || x_nopp)) begin
-                        stall_cls[k] = 1'b1;
-                        stall_p = k == 0;
-                    end
-                end else begin
-                    qf[k][Q_CNT +: CNT_W] = qf[k][Q_CNT +: CNT_W] + 1'b1;
-                end
+            q_append = old;
+            q_append[Q_NZ] = 1'b1;
+            q_append[Q_TAIL +: CELL_W] = arr_cell;
+            go_append = !old[Q_NZ] && (k == 0 || x_nopp) && (UPSTREAM != 0 || (x_own_h && x_own_d));
+            if (!old[Q_NZ]) begin
+                q_append[Q_CNT +: CNT_W]   = {{CNT_W-1{1'b0}}, 1'b1};
+                q_append[Q_HEAD +: CELL_W] = arr_cell;
+                q_append[Q_SIZE +: SIZE_W] = arr_size;
+                q_append[Q_TAG +: TAG_W]   = penq;
+                q_append[Q_ELIG]           = k != 0 && x_nopp;
+                q_append[Q_RDY]            = go_append;
+            end else begin
+                q_append[Q_CNT +: CNT_W]   = old[Q_CNT +: CNT_W] + 1'b1;
+            end
+
+            if (x_charge[k]) begin
+                qf[k] = q_charge;
+                push_kept[k] = go_charge;
+                stall_cls[k] = !go_charge && !x_last[k] && (k == 0 || head_next_free);
+            end else if (x_charge[0] && k != 0) begin
+                qf[k] = q_posted;
+                push_kept[k] = go_posted;
+            end else if (x_credit[k]) begin
+                qf[k] = q_credit;
+                push_kept[k] = go_credit;
+            end else if (x_arrive[k]) begin
+                qf[k] = q_append;
+                push_kept[k] = go_append;
+                stall_cls[k] = !go_append && !old[Q_NZ] && (k == 0 || x_nopp);
             end
         end
+        stall_p = stall_cls[0];
 
-        for (k = 0; k < 2; k = k + 1)
+        // credit fields: charged, or set from a new limit
+        for (k = 0; k < 2; k = k + 1) begin
+            cf_limit = cf[k];
+            cf_limit[C_HAV +: 6]  = x_fc_hdr - cf[k][C_HCON +: 6];
+            cf_limit[C_DAV +: 10] = x_fc_data - cf[k][C_DCON +: 10];
             if (x_charge[k])
                 cf[k] = cf_charged[k];
+            else if (x_credit[k])
+                cf[k] = cf_limit;
+        end
 
         rec_kept = {x_charge[0] ? pdeq + 1'b1 : pdeq,
                     x_arrive[0] ? penq + 1'b1 : penq,
