@@ -422,17 +422,17 @@ module vsw_queue_records #(
     // the record address.
     wire       credit_issue = fc_slot && !fc_busy && !flush_wait && !in_direct && !arr_late;
     wire       slot_to_a    = !credit_issue && !arr_valid;
-    wire       slot_held    = fetch_busy && (credit_issue ? fc_hits[0] : arr_valid ? arr_hits[0] : a_hits[0]);
-    wire [1:0] free_op = credit_issue ? OP_CREDIT :
-                         (arr_valid || in_direct) ? OP_ARRIVE : OP_NONE;
-    wire [1:0] next_op = (init || flush_start) ? OP_NONE :
-                         sel_go ? OP_CHARGE : slot_held ? OP_NONE : free_op;
+    wire       issue_open   = !(init || flush_start) && !sel_go;
+    wire       credit_go    = issue_open && credit_issue && !(fetch_busy && fc_hits[0]);
+    assign     arr_take     = issue_open && !credit_issue && arr_valid && !(fetch_busy && arr_hits[0]);
+    assign     arr_direct   = issue_open && !credit_issue && !arr_valid && in_direct &&
+                              !(fetch_busy && a_hits[0]);
+    wire [1:0] next_op = (init || flush_start) ? OP_NONE : sel_go ? OP_CHARGE :
+                         credit_go ? OP_CREDIT : (arr_take || arr_direct) ? OP_ARRIVE : OP_NONE;
     wire [PORT_W-1:0] free_port = slot_to_a ? a_enq_port[PORT_W-1:0] :
                                   credit_issue ? fcq_port[PORT_W-1:0] : arr_port[PORT_W-1:0];
     wire [PORT_W-1:0] next_port = sel_go ? sel_entry[PORT_W-1:0] : free_port;
 
-    assign arr_take   = next_op == OP_ARRIVE && arr_valid;
-    assign arr_direct = next_op == OP_ARRIVE && !arr_valid;
 
     // record source of the issued operation
     wire [2:1] free_hits  = slot_to_a ? a_hits[2:1] : credit_issue ? fc_hits[2:1] : arr_hits[2:1];
@@ -586,20 +586,25 @@ module vsw_queue_records #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     // a == b + 1 (mod 2^TAG_W) without a carry chain: a ^ b must be the
-    // run of ones that the increment flips, which is one LUT per bit
-    function eq_inc;
+    // run of ones that the increment flips, which is one LUT per bit, and
+    // all of them must hold
+    function [TAG_W-1:0] inc_match;
         input [TAG_W-1:0] a;
         input [TAG_W-1:0] b;
         reg   [TAG_W-1:0] flip;
-        reg   [TAG_W-1:0] match;
         integer i;
         begin
-            flip     = a ^ b;
-            match[0] = flip[0];
+            flip         = a ^ b;
+            inc_match[0] = flip[0];
             for (i = 1; i < TAG_W; i = i + 1)
-                match[i] = flip[i] == (flip[i-1] && b[i-1]);
-            eq_inc = &match;
+                inc_match[i] = flip[i] == (flip[i-1] && b[i-1]);
         end
+    endfunction
+
+    function eq_inc;
+        input [TAG_W-1:0] a;
+        input [TAG_W-1:0] b;
+        eq_inc = &inc_match(a, b);
     endfunction
 
     // ------------------------------------------------------------------
@@ -675,6 +680,12 @@ module vsw_queue_records #(
     reg [5:0] q_hav, r_hav, q_hcon, r_hcon;
     reg [9:0] q_dav, r_dav, q_dcon, r_dcon;
 
+    // the per-bit terms of a block RAM tag compare are kept as nets, so that
+    // the AND of them is a balanced tree of two levels
+    (* keep *) wire [TAG_W-1:0] q_tag_match [1:2];
+    assign q_tag_match[1] = inc_match(fq_x[Q_W + Q_TAG +: TAG_W], fq_pdeq);
+    assign q_tag_match[2] = inc_match(fq_x[2*Q_W + Q_TAG +: TAG_W], fq_pdeq);
+
     always @(*) begin
         for (k = 0; k < 3; k = k + 1) begin
             q_last[k]  = fq_x[k*Q_W + Q_CNT +: CNT_W] == {{CNT_W-1{1'b0}}, 1'b1};
@@ -722,7 +733,7 @@ module vsw_queue_records #(
         end
 
         for (k = 1; k < 3; k = k + 1) begin
-            q_tag_next[k] = eq_inc(fq_x[k*Q_W + Q_TAG +: TAG_W], fq_pdeq);
+            q_tag_next[k] = &q_tag_match[k];
             r_tag_next[k] = eq_inc(fr_x[k*Q_W + Q_TAG +: TAG_W], fr_pdeq);
         end
 
@@ -840,7 +851,7 @@ module vsw_queue_records #(
             fop        <= next_op;
             f_direct   <= arr_direct;
             op         <= fop;
-            fc_busy    <= next_op == OP_CREDIT;
+            fc_busy    <= credit_go;
             rec_w_we   <= op != OP_NONE || init;
             node_fwd   <= node_we && (np_first ? node_wa == list_head[L_W + PORT_W +: CELL_W] :
                                           take_p ? node_wa == list_head[PORT_W +: CELL_W] :
@@ -872,7 +883,12 @@ module vsw_queue_records #(
     reg [C_W-1:0]    cf_charged [0:1];
     reg [TAG_W-1:0]  penq;
     reg [TAG_W-1:0]  pdeq;
-    reg              bypass;
+    // The bypass is kept as a net, so that it reaches the record only at its
+    // last multiplexer, and each posted counter has one incrementer whose
+    // result the multiplexers pick.
+    (* keep *) reg   bypass;
+    wire [TAG_W-1:0] pdeq_inc = rec_x[R_PDEQ +: TAG_W] + 1'b1;
+    wire [TAG_W-1:0] penq_inc = rec_x[R_PENQ +: TAG_W] + 1'b1;
     reg              head_next_free;
     reg [Q_W-1:0]    old, q_charge, q_posted, q_credit, q_append;
     reg [C_W-1:0]    cf_limit;
@@ -981,8 +997,8 @@ module vsw_queue_records #(
                 cf[k] = cf_limit;
         end
 
-        rec_kept = {x_charge[0] ? pdeq + 1'b1 : pdeq,
-                    x_arrive[0] ? penq + 1'b1 : penq,
+        rec_kept = {x_charge[0] ? pdeq_inc : pdeq,
+                    x_arrive[0] ? penq_inc : penq,
                     cf[1], cf[0], qf[2], qf[1], qf[0]};
 
         // a bypass is charged here, as its grant would have been, and leaves
@@ -992,8 +1008,8 @@ module vsw_queue_records #(
             if (x_arrive[k])
                 rec_bypassed[R_CRED + k*C_W +: C_W] = cf_charged[k];
         if (x_arrive[0]) begin
-            rec_bypassed[R_PDEQ +: TAG_W] = pdeq + 1'b1;
-            rec_bypassed[R_PENQ +: TAG_W] = penq + 1'b1;
+            rec_bypassed[R_PDEQ +: TAG_W] = pdeq_inc;
+            rec_bypassed[R_PENQ +: TAG_W] = penq_inc;
         end
 
         rec_new = bypass ? rec_bypassed : rec_kept;
