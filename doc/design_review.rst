@@ -210,9 +210,9 @@ unit tests (``runs/queue-precompute-review.md``).
    * - Q1
      - Two ports have 24 reads loaded and are charged every second cycle while a credit update is offered in every cycle for 30 cycles. Credit updates issue ahead of arrivals and fill every slot that the charges leave, so a read to a third port is taken into the arrival register at once but its arrival executes 37 cycles later, and neither source takes a header meanwhile. The chapter promised one TLP per two cycles at the least.
      - moderate
-     - None in the RTL here. The queue select chapter now states the behaviour. An arrival slot after every credit update would bound the wait.
-     - queue ``review_credit_stream_arrivals`` (strict expected failure)
-     - open
+     - A late arrival goes first: once the arrival register has waited four cycles, no grant is made and no credit update issues until it has issued, so it issues within five cycles (queue select chapter, Issue hold).
+     - queue ``review_credit_stream_arrivals``: 4 cycles in the arrival register, and 33 with the late arrival planted out (``runs/queue-loop-cut-ooc.md``)
+     - fixed
    * - Q2
      - Five forwarding cases of the flags were reached by no test. A fault planted in each (the own data credit of a write behind the charge of its queue's last entry without the charged size, the limit behind a charge without the charged size, the tag behind an NP charge taken from the old head, the window behind a posted charge without the step of ``pdeq``, and the own credit of a read behind a bypass of its class taken as appended) passes all 20 downstream tests of 0b6c0a9.
      - moderate
@@ -234,9 +234,9 @@ unit tests (``runs/queue-precompute-review.md``).
    * - Q5
      - The grant term of the upstream bypass's class credit flag can never act. The flag is used only for an arrival in the fetch stage, and a grant issues as a charge ahead of any arrival, so no grant is in the fetch stage then. With the term removed in a copy, ``cex_bypass_grant`` and ``review_class_credit_edges`` pass.
      - minor
-     - None here. The term and its comment can go with the next RTL change.
-     - ``cex_bypass_grant`` and ``review_class_credit_edges`` on the copy
-     - open
+     - Term removed. Under the issue hold a grant is still made only when it issues, so a grant in the fetch stage is the fetch stage's one operation and never beside the arrival that the flag is for.
+     - ``cex_bypass_grant`` and ``review_class_credit_edges`` pass without it
+     - fixed
    * - Q6
      - The README said that a local completion and a Cpl grant race only in one cycle. With the last Cpl header, a grant in cycle 19 and a local reservation on ``ext_cpl_valid`` in cycle 20, 21 or 22 both count on that header, because the grant's charge reaches ``cpl_hdr_left`` two cycles after the grant and the arbiter registers it. The tracker chapter's rule (the reservation waits unbacked) covers every such case.
      - minor

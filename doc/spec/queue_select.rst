@@ -167,12 +167,17 @@ the readout, which needs two cycles for a header-only TLP, sets the rate.
 Check flags
 -----------
 
-The execute stage makes no arithmetic comparison of its own. Every decision term that
-needs a carry chain is worked out in the fetch stage and registered beside the
-execute stage's input register, and the execute stage combines these flags
-with the stored bits (non-zero, ready, eligible) and registered strobes. The
-new counts, credits and posted counters are computed beside the decision and
-picked at the end, so the bypass decision reaches only the last multiplexers.
+The execute stage makes no arithmetic comparison of its own. Every decision
+term that needs a carry chain is worked out in the fetch stage and registered
+beside the execute stage's input register, already picked by the operation's
+class where one decision reads it and by its source, so the execute stage
+reads one flag (or its header and data parts) per use. The fetch stage also
+registers the stored bits that the shared decisions read (non-zero of the
+operation's class, and "empty" for the bypass: not non-zero, not ready and,
+for NP and Cpl, no posted TLP queued) and one-hot decodes of operation and
+class. Each operation's effect on a class is worked out from the input
+register alone and picked by the decodes, and the bypass picks between the
+appended and the bypassed record at the last multiplexer.
 
 .. list-table::
    :header-rows: 1
@@ -180,10 +185,15 @@ picked at the end, so the bypass decision reaches only the last multiplexers.
    * - Flag
      - Used by
      - Meaning, for the record the operation will see
-   * - own credit, per credited class
+   * - empty (picked by class)
      - arrival
-     - Available credit covers one header and the TLP's data credits
-   * - next-head credit, per credited class
+     - The queue is empty and not ready, and for NP and Cpl the posted queue
+       of its port is empty
+   * - own credit (picked by class, header and data parts)
+     - arrival
+     - Available credit covers one header and the TLP's data credits (always
+       set for Cpl)
+   * - next-head credit, per credited class (header and data parts)
      - charge
      - Credit left after this TLP covers one more header and the new head's
        data credits (the new head comes from the node read)
@@ -196,14 +206,14 @@ picked at the end, so the bypass decision reaches only the last multiplexers.
    * - tag is next, for NP and Cpl
      - posted charge
      - The head's tag equals ``pdeq`` + 1
-   * - next head outside the window
+   * - next head outside the window (three parts)
      - charge
      - The new head's tag is not in (``pdeq``, ``penq``]
    * - no posted pending
      - arrival
      - ``penq`` equals ``pdeq``
    * - last entry, per class
-     - charge, and the node forward
+     - charge
      - The queue's count is 1
 
 The fetch stage works each flag out from the block RAM read and from a
@@ -215,25 +225,46 @@ ahead and registered:
 2. Else the write that landed at the edge of the read: its copy.
 3. Else the block RAM read.
 
-From the block RAM read a flag passes at most one carry-save step and one
-carry chain, or a short LUT tree for an equality, and goes into a flop. Where
-a flag needs a header and a data compare, the two are registered apart and
-ANDed in the execute stage. The window compare is registered as its three
+The node read for a charge has two sources: the node block RAM read and the
+node write that landed at the read's edge. The second occurs only together
+with the first record source (the arrival that wrote the node is the one two
+cycles ahead, on the same port), so a flag that reads the new head comes in
+three versions: record and node from block RAM, record from a register and
+node from block RAM, and both from registers.
+
+From a block RAM output a flag passes at most one carry-save step and one
+carry chain, or a LUT tree of two levels for an equality, and then one LUT
+that picks it by class and source. That LUT has four inputs: the one or two
+block RAM versions and two selects worked out from flops and from the
+register version, which arrive long before the block RAM data. When the first
+select is set the second is the flag, otherwise the second picks one of the
+two block RAM versions. For example, the own data credit of an arrival is
+picked from the P and NP block RAM versions with the selects (0, class is NP)
+when the record comes from the block RAM, and with (1, the register version)
+otherwise. The block RAM versions and the selects are kept as nets in the
+RTL, because synthesis otherwise folds the selects in behind the carry chain
+and adds a level there.
+
+Where a flag needs a header and a data compare, the two are registered apart
+and ANDed in the execute stage. The window compare is registered as its three
 compares (tag above ``pdeq``, tag at most ``penq``, ``pdeq`` at most ``penq``),
 each the borrow of a subtraction, and no posted pending as ``pdeq`` at most
 ``penq`` and ``penq`` at most ``pdeq``. Three- and four-operand credit checks
-use carry-save steps in front of one carry chain, with the block RAM operand
-entering last. A compare of a block RAM field with a block RAM ``x`` + 1 is
-made without a carry chain, from ``a`` xor ``b`` and the run of ones in ``b``.
-Where ``x`` comes from a register, ``x`` + 1 is worked out from the registers
-first. Only the own-credit flag, which feeds the bypass, is picked between
-the block RAM and the register version in the fetch stage.
+use a carry-save step in front of one carry chain. A compare of a tag with
+``pdeq`` + 1 is made without a carry chain, from ``a`` xor ``b`` and the run
+of ones in ``b``, one LUT per bit and a two-level AND.
 
-The node read for a charge has two sources: the node block RAM read and the
-node write that landed at the read's edge. The second occurs only together
-with the first record source, so a flag that reads the new head comes in
-three versions (record and node from block RAM, record from a register and
-node from block RAM, both from registers).
+One more per-port check, such as the request-rate policing of a later
+change, fits beside these without a level more in the execute stage. It would
+be worked out in the fetch stage like the limit flag (block RAM and register
+versions) and ANDed into the header part of the next-head credit before that
+part is registered. Its picking LUT has three inputs (two versions and the
+source), so the fourth takes the block RAM version of the new flag, and the
+register versions are ANDed before it. The charge's ready term in the
+execute stage then stays as it is. For arrivals and the bypass the same goes
+into the header part of the own credit, once that part is registered per
+class like the next-head one, because while it is picked by class its LUT
+has no input to spare.
 
 Issue hold
 ----------
@@ -308,13 +339,15 @@ charge, and on one port these are now at least two cycles apart, so such a port
 takes one TLP per four cycles instead of three (see What the rate covers).
 
 Under ``VSW_ASSERT`` the execute stage works the flags of the record out again
-from its input registers, as the execute stage did before the flags, and stops
-with ``$fatal`` on a difference. This covers the last-entry, own-credit,
-next-head credit, window, tag, NP head credit, no-posted-pending and limit
-flags wherever the execute stage uses them. The upstream bypass's class credit
-flag and the select's class credit flags are not worked out again, so a wrong
-value there shows only as a credit overrun or a lost grant in the testbench.
-The queue unit tests run with it.
+from its input registers and stops with ``$fatal`` on a difference. This
+covers the last-entry, non-zero, empty, own-credit, next-head credit, window,
+tag, NP head credit, no-posted-pending and limit flags wherever the execute
+stage uses them. It also stops when the fetch and execute stages hold one
+port, which the issue hold rules out, and when a charge's node comes from the
+register copy while its record comes from the block RAM. The upstream
+bypass's class credit flag and the select's class credit flags are not worked
+out again, so a wrong value there shows only as a credit overrun or a lost
+grant in the testbench. The queue unit tests run with it.
 
 What the rate covers
 --------------------

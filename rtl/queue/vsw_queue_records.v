@@ -662,29 +662,30 @@ module vsw_queue_records #(
 
     integer k;
 
-    // From the block RAM read (q_) and from the register copy (r_). They are
-    // kept as nets, so that synthesis leaves one LUT between a carry chain
-    // and its flag register instead of folding the selects in behind it.
-    (* keep *) reg [2:0] q_last, r_last;
-    (* keep *) reg [2:0] q_empty, r_empty;
-    (* keep *) reg [2:0] q_nz, r_nz;
-    (* keep *) reg [1:0] q_hdr1, q_own_d, r_own;
-    (* keep *) reg [1:0] q_hdr2, r_hdr2;
-    (* keep *) reg [1:0] q_next_qq, q_next_rq, r_next_rr;
-    (* keep *) reg [1:0] q_lim_h, q_lim_d, r_limit;
-    (* keep *) reg       q_np_d, r_np;
-    (* keep *) reg [2:1] q_tag_next, r_tag_next;
-    (* keep *) reg       q_plain, q_penq_low, r_plain, r_nopp;
-    (* keep *) reg       qq_above, qq_below, rq_above, rq_below, rr_above, rr_below;
+    // From the block RAM read (q_) and from the register copy (r_). The
+    // register versions are kept as nets, like the selects below, so that
+    // synthesis does not fold them in behind a block RAM carry chain.
+    reg [2:0] q_last, q_empty, q_nz;
+    reg [1:0] q_hdr1, q_own_d, q_hdr2, q_next_qq, q_next_rq, q_lim_h, q_lim_d;
+    reg       q_np_d, q_plain, q_penq_low, qq_above, qq_below, rq_above, rq_below;
+    reg [2:1] q_tag_next;
+    (* keep *) reg [2:0] r_last, r_empty, r_nz;
+    (* keep *) reg [1:0] r_own, r_hdr2, r_next_rr, r_limit;
+    (* keep *) reg       r_np, r_plain, r_nopp, rr_above, rr_below;
+    (* keep *) reg [2:1] r_tag_next;
 
     reg [5:0] q_hav, r_hav, q_hcon, r_hcon;
     reg [9:0] q_dav, r_dav, q_dcon, r_dcon;
 
-    // the per-bit terms of a block RAM tag compare are kept as nets, so that
-    // the AND of them is a balanced tree of two levels
+    // The per-bit terms of a block RAM tag compare are kept as nets and ANDed
+    // as the carry of an increment, since a carry chain is faster than the
+    // LUT tree that synthesis builds for the AND.
     (* keep *) wire [TAG_W-1:0] q_tag_match [1:2];
     assign q_tag_match[1] = inc_match(fq_x[Q_W + Q_TAG +: TAG_W], fq_pdeq);
     assign q_tag_match[2] = inc_match(fq_x[2*Q_W + Q_TAG +: TAG_W], fq_pdeq);
+    wire [TAG_W:0] q_tag_all [1:2];
+    assign q_tag_all[1] = {1'b0, q_tag_match[1]} + 1'b1;
+    assign q_tag_all[2] = {1'b0, q_tag_match[2]} + 1'b1;
 
     always @(*) begin
         for (k = 0; k < 3; k = k + 1) begin
@@ -733,7 +734,7 @@ module vsw_queue_records #(
         end
 
         for (k = 1; k < 3; k = k + 1) begin
-            q_tag_next[k] = &q_tag_match[k];
+            q_tag_next[k] = q_tag_all[k][TAG_W];
             r_tag_next[k] = eq_inc(fr_x[k*Q_W + Q_TAG +: TAG_W], fr_pdeq);
         end
 
