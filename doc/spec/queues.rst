@@ -8,6 +8,29 @@ The upstream instance takes the SoC's TLPs from the upstream route engine and
 sends to the host under the host link's class credits. The select loop is
 described in the queue select chapter.
 
+The queue is three modules under a top that only connects them, each of which
+can be simulated and timed alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contains
+   * - ``vsw_queue_writer``
+     - Both writer contexts, admission and pool quotas, the free list and its
+       spare cells, the arrival register, and the clearing after reset and
+       flush
+   * - ``vsw_queue_records``
+     - Class lists, select, record pipeline (record and node RAMs, check
+       flags), class credits upstream, the credit-limit FIFO and the events
+   * - ``vsw_queue_readout``
+     - Buffer and link RAMs, descriptor slots, header and payload readout,
+       and the credit return
+
+The writer drives the buffer's write port and offers arrivals, the record
+pipeline takes them and hands each charge or bypass to the readout, and the
+readout returns freed cells to the writer's free list.
+
 Buffer
 ------
 
@@ -155,13 +178,14 @@ path. The operation in the fetch stage takes the newest pending record of its
 port: the delayed write, else the write that landed at the edge of its own
 read, else the block RAM output. Which case applies is found at issue, by
 comparing the issued port with the ports of the stages ahead, and registered.
-When the operation ahead of it in the execute stage has the same port, that
-operation's new record is loaded into the execute stage's input register at the
-same edge as into the delayed write. The choice is ready long before the new
-record, so the record passes one LUT into a register beside it. The fetch stage
+No operation is issued while the fetch stage holds one of its port (queue
+select chapter, Issue hold), so the execute stage's new record goes only into
+the delayed write and never back into its own input register. The fetch stage
 also works out the credit, window and last-entry checks of the operation as
 registered flags, so the execute stage decides from flags and stored bits
-only (see the queue select chapter, Check flags). The node read for a charge is forwarded as before. Because every such collision is forwarded, and the
+only (see the queue select chapter, Check flags). The node read for a charge
+takes a copy of the node write that landed at its edge. Because every such
+collision is taken from a register copy, and the
 buffer, link and list RAMs never read an address in the cycle it is written,
 all of them carry the ``no_rw_check`` attribute. Without it yosys builds
 read-first logic behind each EBR, which cost about 550 LUTs and 1,000 flip-flops
@@ -336,7 +360,7 @@ Verification
 ------------
 
 ``tests/unit/queue`` runs the queue in Icarus with cocotb (``pytest
-tests/unit/queue``) in three builds of the queue alone: downstream, downstream
+tests/unit/queue``), with ``VSW_ASSERT`` set, in three builds of the queue alone: downstream, downstream
 with 2-bit posted counters and a 3-cell posted pool, and upstream. Three more
 builds place the downstream queue behind relayed source A headers
 (``tests/unit/queue/hdl/tb_queue_f2.v``). Throughout it checks per-port,
@@ -365,8 +389,9 @@ exactly once.
        class, each over a sweep of offsets
    * - ``review_same_port_pairs``
      - 3,600 TLPs on two ports under credit that moves a little at a time, with
-       a probe that counts which operations of one port meet in the fetch and
-       execute stages
+       a probe that counts which operations of one port follow each other two
+       cycles apart (the fetch stage and the delayed write) and fails if two
+       are ever in the fetch and execute stages together
    * - ``review_flush_credit_stall``
      - A formatter stall, a credit update and the rising edge of ``flush`` in one
        cycle
@@ -376,13 +401,18 @@ exactly once.
        bypasses, a local reservation around a completion's arrival, and the
        rates of one and two loaded queues
    * - ``review_credit_stream_arrivals``
-     - Expected failure: an arrival waits behind a stream of credit updates
-       while two loaded queues are charged (queue select chapter, What the rate
-       covers)
+     - An arrival in the arrival register, while two loaded queues are charged
+       and a credit update is offered in every cycle, issues within five
+       cycles (queue select chapter, Issue hold)
    * - ``single_queue_rate``
      - A loaded queue issues a header-only TLP at least every third cycle
    * - ``two_queue_rate``
      - Two loaded queues issue header-only TLPs every second cycle
+   * - ``same_port_queue_rate``
+     - Loaded NP and Cpl queues of one port take turns every second cycle
+   * - ``same_port_backlog_rate``
+     - Reads streaming into one port with a backlog leave one per four cycles
+       at most (3.83 measured, 3.00 before the issue hold)
    * - ``back_to_back_charges``
      - NP and Cpl queues of one port and an NP queue of another are charged in
        consecutive cycles while credit updates for the same records come in

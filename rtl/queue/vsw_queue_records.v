@@ -342,9 +342,15 @@ module vsw_queue_records #(
                 reg         pending_q;
                 reg         stale_q;
 
+                // the RAM read register's check is the block RAM path
+                (* keep *) wire other_room = !hdr_left[7] && (list_from_pending[g] ? pending_room : held_room);
+                wire        held_next;
+                vsw_queue_pick #(.AND_MODE(1)) room_pick (.b0(ram_room), .b1(!hdr_left[7]),
+                                                          .s1(!list_from_ram[g]), .s0(other_room),
+                                                          .flag(held_next));
+
                 always @(posedge clk) begin
-                    held_q    <= !hdr_left[7] &&
-                                 (list_from_ram[g] ? ram_room : list_from_pending[g] ? pending_room : held_room);
+                    held_q    <= held_next;
                     pending_q <= !hdr_left[7] && push_room;
                     stale_q   <= (up_bypass && up_bypass_class == CLASS) || (ext_q && CLASS == CC);
                 end
@@ -649,16 +655,9 @@ module vsw_queue_records #(
     wire f_np  = fetch_class == CNP;
     wire f_cpl = fetch_class == CC;
 
-    // A flag with two block RAM versions b0 and b1 is registered through one
-    // LUT after their carry chains: s1 set gives s0, else s0 picks b1 over
-    // b0. The selects come from flops and register-side flags.
-    function pick2;
-        input b0;
-        input b1;
-        input s1;
-        input s0;
-        pick2 = s1 ? s0 : (s0 ? b1 : b0);
-    endfunction
+    // A flag with block RAM versions is registered through one LUT after
+    // their carry chains (vsw_queue_pick), whose selects come from flops and
+    // the register versions.
 
     integer k;
 
@@ -761,6 +760,25 @@ module vsw_queue_records #(
     (* keep *) wire above_s0 = node_fwd ? rr_above : node_s0;
     (* keep *) wire below_s0 = node_fwd ? rr_below : node_s0;
 
+    wire       p_own_h, p_own_d, p_above, p_below, p_np, p_nopp;
+    wire [1:0] p_next_d, p_limit;
+
+    vsw_queue_pick own_h_pick (.b0(q_hdr1[0]), .b1(q_hdr1[1]), .s1(own_s1), .s0(hdr1_s0), .flag(p_own_h));
+    vsw_queue_pick own_d_pick (.b0(q_own_d[0]), .b1(q_own_d[1]), .s1(own_s1), .s0(own_s0), .flag(p_own_d));
+    vsw_queue_pick above_pick (.b0(qq_above), .b1(rq_above), .s1(node_fwd), .s0(above_s0), .flag(p_above));
+    vsw_queue_pick below_pick (.b0(qq_below), .b1(rq_below), .s1(node_fwd), .s0(below_s0), .flag(p_below));
+    vsw_queue_pick #(.AND_MODE(1)) np_pick (.b0(q_hdr1[1]), .b1(q_np_d), .s1(!rec_ram), .s0(r_np), .flag(p_np));
+    vsw_queue_pick #(.AND_MODE(1)) nopp_pick (.b0(q_plain), .b1(q_penq_low), .s1(!rec_ram), .s0(r_nopp),
+                                             .flag(p_nopp));
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : class_pick
+            vsw_queue_pick next_pick (.b0(q_next_qq[g]), .b1(q_next_rq[g]), .s1(node_fwd), .s0(next_s0[g]),
+                                      .flag(p_next_d[g]));
+            vsw_queue_pick #(.AND_MODE(1)) limit_pick (.b0(q_lim_h[g]), .b1(q_lim_d[g]), .s1(!rec_ram),
+                                                       .s0(r_limit[g]), .flag(p_limit[g]));
+        end
+    endgenerate
+
     // check flags beside the execute input, each picked by class where one
     // decision reads it and by its source
     reg        x_nz;
@@ -797,20 +815,20 @@ module vsw_queue_records #(
                              (f_p ? r_nz[0] : f_np ? r_nz[1] : r_nz[2]);
         x_empty <= rec_ram ? (f_p ? q_empty[0] : f_np ? q_empty[1] : q_empty[2]) :
                              (f_p ? r_empty[0] : f_np ? r_empty[1] : r_empty[2]);
-        x_own_h <= pick2(q_hdr1[0], q_hdr1[1], own_s1, hdr1_s0);
-        x_own_d <= pick2(q_own_d[0], q_own_d[1], own_s1, own_s0);
+        x_own_h <= p_own_h;
+        x_own_d <= p_own_d;
         x_last  <= rec_ram ? q_last : r_last;
         for (k = 0; k < 2; k = k + 1) begin
             x_next_h[k] <= rec_ram ? q_hdr2[k] : r_hdr2[k];
-            x_next_d[k] <= pick2(q_next_qq[k], q_next_rq[k], node_fwd, next_s0[k]);
-            x_limit[k]  <= rec_ram ? q_lim_h[k] && q_lim_d[k] : r_limit[k];
+            x_next_d[k] <= p_next_d[k];
+            x_limit[k]  <= p_limit[k];
         end
-        x_np       <= rec_ram ? q_hdr1[1] && q_np_d : r_np;
+        x_np       <= p_np;
         x_tag_next <= rec_ram ? q_tag_next : r_tag_next;
-        x_nopp     <= rec_ram ? q_plain && q_penq_low : r_nopp;
+        x_nopp     <= p_nopp;
         x_plain    <= rec_ram ? q_plain : r_plain;
-        x_above    <= pick2(qq_above, rq_above, node_fwd, above_s0);
-        x_below    <= pick2(qq_below, rq_below, node_fwd, below_s0);
+        x_above    <= p_above;
+        x_below    <= p_below;
 
         x_charge    <= {3{fop == OP_CHARGE}} & {f_cpl, f_np, f_p};
         x_credit    <= {3{fop == OP_CREDIT}} & {f_cpl, f_np, f_p};
