@@ -1,10 +1,12 @@
 // Check flag pick of the queue's fetch stage, kept as its own module so that
 // synthesis leaves it one LUT behind the carry chains of its block RAM inputs.
 // With s1 set the flag is s0. Otherwise it is b1 or b0 as s0 picks (AND_MODE
-// 0), or b0 and b1 (AND_MODE 1).
+// 0), or b0 and b1 (AND_MODE 1), each inverted first with INVERT, so that a
+// borrow comes straight from its carry chain.
 (* keep_hierarchy *)
 module vsw_queue_pick #(
-    parameter AND_MODE = 0
+    parameter AND_MODE = 0,
+    parameter INVERT   = 0
 ) (
     input  wire b0,
     input  wire b1,
@@ -12,11 +14,14 @@ module vsw_queue_pick #(
     input  wire s0,
     output wire flag
 );
+    wire c0 = INVERT ? !b0 : b0;
+    wire c1 = INVERT ? !b1 : b1;
+
     generate
         if (AND_MODE) begin : both
-            assign flag = s1 ? s0 : b0 && b1;
+            assign flag = s1 ? s0 : c0 && c1;
         end else begin : one
-            assign flag = s1 ? s0 : (s0 ? b1 : b0);
+            assign flag = s1 ? s0 : (s0 ? c1 : c0);
         end
     endgenerate
 endmodule

@@ -86,38 +86,7 @@ module vsw_queue_records #(
     localparam [1:0] CNP = 2'd1;
     localparam [1:0] CC  = 2'd2;
 
-    // port record layout
-
-    // per class: count, head, tail, head size, head tag, eligible, ready, and
-    // whether the count is non-zero, kept beside it so that the execute
-    // stage tests a stored bit instead of an 11-bit compare
-    localparam Q_CNT  = 0;
-    localparam Q_HEAD = Q_CNT + CNT_W;
-    localparam Q_TAIL = Q_HEAD + CELL_W;
-    localparam Q_SIZE = Q_TAIL + CELL_W;
-    localparam Q_TAG  = Q_SIZE + SIZE_W;
-    localparam Q_ELIG = Q_TAG + TAG_W;
-    localparam Q_RDY  = Q_ELIG + 1;
-    localparam Q_NZ   = Q_RDY + 1;
-    localparam Q_W    = Q_NZ + 1;
-
-    // per credited class: header and data available, header and data consumed
-    // Available (limit less consumed) is kept instead of the limit, so a credit
-    // check is one subtraction behind the record read rather than two.
-    localparam C_HAV  = 0;
-    localparam C_DAV  = 6;
-    localparam C_HCON = 16;
-    localparam C_DCON = 22;
-    localparam C_W    = 32;
-
-    localparam R_CRED = 3 * Q_W;
-    localparam R_PENQ = R_CRED + 2 * C_W;
-    localparam R_PDEQ = R_PENQ + TAG_W;
-    localparam FULL_W = R_PDEQ + TAG_W;
-
-    // Upstream credits are per class and live in registers, so the stored
-    // record leaves out the credit fields (one EBR fewer).
-    localparam REC_W  = UPSTREAM ? FULL_W - 2 * C_W : FULL_W;
+`include "vsw_queue_record.vh"
 
     // list entry: port, head cell, head size
     localparam L_W = PORT_W + CELL_W + SIZE_W;
@@ -335,7 +304,7 @@ module vsw_queue_records #(
                 /* verilator lint_on UNUSEDSIGNAL */
                 wire [11:0] charge     = charge_now ? {2'd0, g_size} : 12'd0;
                 wire        held_room    = class_fits(up_dav[g], charge, {2'd0, list_held_data[SIZE_AT +: SIZE_W]});
-                wire        ram_room     = class_fits(up_dav[g], charge, {2'd0, list_ram_data[SIZE_AT +: SIZE_W]});
+                wire        ram_short    = !class_fits(up_dav[g], charge, {2'd0, list_ram_data[SIZE_AT +: SIZE_W]});
                 wire        pending_room = class_fits(up_dav[g], charge, {2'd0, list_pending_data[SIZE_AT +: SIZE_W]});
                 wire        push_room    = class_fits(up_dav[g], charge, {2'd0, list_data[SIZE_AT +: SIZE_W]});
                 reg         held_q;
@@ -345,7 +314,7 @@ module vsw_queue_records #(
                 // the RAM read register's check is the block RAM path
                 (* keep *) wire other_room = !hdr_left[7] && (list_from_pending[g] ? pending_room : held_room);
                 wire        held_next;
-                vsw_queue_pick #(.AND_MODE(1)) room_pick (.b0(ram_room), .b1(!hdr_left[7]),
+                vsw_queue_pick #(.AND_MODE(1), .INVERT(1)) room_pick (.b0(ram_short), .b1(hdr_left[7]),
                                                           .s1(!list_from_ram[g]), .s0(other_room),
                                                           .flag(held_next));
 
@@ -379,9 +348,9 @@ module vsw_queue_records #(
     // node write of the execute stage, the record write one cycle later
     // (rec_w_*), and the record write that landed at the last edge for a read
     // that met it there
-    reg               node_we;
-    reg  [CELL_W-1:0] node_wa;
-    reg  [CELL_W+SIZE_W+TAG_W-1:0] node_wd;
+    wire              node_we;
+    wire [CELL_W-1:0] node_wa;
+    wire [CELL_W+SIZE_W+TAG_W-1:0] node_wd;
     reg               rec_w_we;
     reg  [PORT_W-1:0] rec_w_wa;
     reg  [REC_W-1:0]  rec_w_wd;
@@ -665,8 +634,11 @@ module vsw_queue_records #(
     // register versions are kept as nets, like the selects below, so that
     // synthesis does not fold them in behind a block RAM carry chain.
     reg [2:0] q_last, q_empty, q_nz;
-    reg [1:0] q_hdr1, q_own_d, q_hdr2, q_next_qq, q_next_rq, q_lim_h, q_lim_d;
-    reg       q_np_d, q_plain, q_penq_low, qq_above, qq_below, rq_above, rq_below;
+    // The block RAM versions that go to a pick are the borrows themselves
+    // (set when the check fails), which the pick inverts, so no LUT stands
+    // between a carry chain and the pick.
+    reg [1:0] q_hdr1_n, q_own_d_n, q_hdr2, q_next_qq_n, q_next_rq_n, q_lim_h_n, q_lim_d_n;
+    reg       q_np_d_n, q_plain_n, q_penq_low_n, qq_above, qq_below_n, rq_above, rq_below_n;
     reg [2:1] q_tag_next;
     (* keep *) reg [2:0] r_last, r_empty, r_nz;
     (* keep *) reg [1:0] r_own, r_hdr2, r_next_rr, r_limit;
@@ -708,26 +680,26 @@ module vsw_queue_records #(
             r_dcon = fr_x[R_CRED + k*C_W + C_DCON +: 10];
 
             // own credit of an arrival
-            q_hdr1[k]  = hdr_fits(q_hav, 6'd1);
-            q_own_d[k] = data_fits(q_dav, fetch_need);
+            q_hdr1_n[k]  = !hdr_fits(q_hav, 6'd1);
+            q_own_d_n[k] = !data_fits(q_dav, fetch_need);
             r_own[k]   = hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fetch_need);
 
             // credit of the new head after a charge, for each node source
             q_hdr2[k]    = hdr_fits(q_hav, 6'd2);
             r_hdr2[k]    = hdr_fits(r_hav, 6'd2);
-            q_next_qq[k] = fits3(q_dav, fetch_need, fq_nsize);
-            q_next_rq[k] = fits3(r_dav, fetch_need, fq_nsize);
+            q_next_qq_n[k] = !fits3(q_dav, fetch_need, fq_nsize);
+            q_next_rq_n[k] = !fits3(r_dav, fetch_need, fq_nsize);
             r_next_rr[k] = fits3(r_dav, fetch_need, fr_nsize);
 
             // a new limit covers the head
-            q_lim_h[k] = limit_room(fcq_hdr[5:0], q_hcon);
-            q_lim_d[k] = fits3(fcq_data[9:0], q_dcon, fq_x[k*Q_W + Q_SIZE +: SIZE_W]);
+            q_lim_h_n[k] = !limit_room(fcq_hdr[5:0], q_hcon);
+            q_lim_d_n[k] = !fits3(fcq_data[9:0], q_dcon, fq_x[k*Q_W + Q_SIZE +: SIZE_W]);
             r_limit[k] = limit_room(fcq_hdr[5:0], r_hcon) &&
                          fits3(fcq_data[9:0], r_dcon, fr_x[k*Q_W + Q_SIZE +: SIZE_W]);
 
             // NP head after a posted charge
             if (k == 1) begin
-                q_np_d = data_fits(q_dav, fq_x[Q_W + Q_SIZE +: SIZE_W]);
+                q_np_d_n = !data_fits(q_dav, fq_x[Q_W + Q_SIZE +: SIZE_W]);
                 r_np   = hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fr_x[Q_W + Q_SIZE +: SIZE_W]);
             end
         end
@@ -739,14 +711,14 @@ module vsw_queue_records #(
 
         // posted window and no posted pending, each compare the borrow of a
         // subtraction
-        q_plain    = !tag_above(fq_pdeq, fq_penq);
-        q_penq_low = !tag_above(fq_penq, fq_pdeq);
+        q_plain_n    = tag_above(fq_pdeq, fq_penq);
+        q_penq_low_n = tag_above(fq_penq, fq_pdeq);
         r_plain    = !tag_above(fr_pdeq, fr_penq);
         r_nopp     = fr_penq == fr_pdeq;
         qq_above   = tag_above(fq_ntag, fq_pdeq);
-        qq_below   = !tag_above(fq_ntag, fq_penq);
+        qq_below_n = tag_above(fq_ntag, fq_penq);
         rq_above   = tag_above(fq_ntag, fr_pdeq);
-        rq_below   = !tag_above(fq_ntag, fr_penq);
+        rq_below_n = tag_above(fq_ntag, fr_penq);
         rr_above   = tag_above(fr_ntag, fr_pdeq);
         rr_below   = !tag_above(fr_ntag, fr_penq);
     end
@@ -763,19 +735,24 @@ module vsw_queue_records #(
     wire       p_own_h, p_own_d, p_above, p_below, p_np, p_nopp;
     wire [1:0] p_next_d, p_limit;
 
-    vsw_queue_pick own_h_pick (.b0(q_hdr1[0]), .b1(q_hdr1[1]), .s1(own_s1), .s0(hdr1_s0), .flag(p_own_h));
-    vsw_queue_pick own_d_pick (.b0(q_own_d[0]), .b1(q_own_d[1]), .s1(own_s1), .s0(own_s0), .flag(p_own_d));
+    vsw_queue_pick #(.INVERT(1)) own_h_pick (.b0(q_hdr1_n[0]), .b1(q_hdr1_n[1]), .s1(own_s1), .s0(hdr1_s0),
+                                             .flag(p_own_h));
+    vsw_queue_pick #(.INVERT(1)) own_d_pick (.b0(q_own_d_n[0]), .b1(q_own_d_n[1]), .s1(own_s1), .s0(own_s0),
+                                             .flag(p_own_d));
     vsw_queue_pick above_pick (.b0(qq_above), .b1(rq_above), .s1(node_fwd), .s0(above_s0), .flag(p_above));
-    vsw_queue_pick below_pick (.b0(qq_below), .b1(rq_below), .s1(node_fwd), .s0(below_s0), .flag(p_below));
-    vsw_queue_pick #(.AND_MODE(1)) np_pick (.b0(q_hdr1[1]), .b1(q_np_d), .s1(!rec_ram), .s0(r_np), .flag(p_np));
-    vsw_queue_pick #(.AND_MODE(1)) nopp_pick (.b0(q_plain), .b1(q_penq_low), .s1(!rec_ram), .s0(r_nopp),
-                                             .flag(p_nopp));
+    vsw_queue_pick #(.INVERT(1)) below_pick (.b0(qq_below_n), .b1(rq_below_n), .s1(node_fwd), .s0(below_s0),
+                                             .flag(p_below));
+    vsw_queue_pick #(.AND_MODE(1), .INVERT(1)) np_pick (.b0(q_hdr1_n[1]), .b1(q_np_d_n), .s1(!rec_ram),
+                                                        .s0(r_np), .flag(p_np));
+    vsw_queue_pick #(.AND_MODE(1), .INVERT(1)) nopp_pick (.b0(q_plain_n), .b1(q_penq_low_n), .s1(!rec_ram),
+                                                          .s0(r_nopp), .flag(p_nopp));
     generate
         for (g = 0; g < 2; g = g + 1) begin : class_pick
-            vsw_queue_pick next_pick (.b0(q_next_qq[g]), .b1(q_next_rq[g]), .s1(node_fwd), .s0(next_s0[g]),
-                                      .flag(p_next_d[g]));
-            vsw_queue_pick #(.AND_MODE(1)) limit_pick (.b0(q_lim_h[g]), .b1(q_lim_d[g]), .s1(!rec_ram),
-                                                       .s0(r_limit[g]), .flag(p_limit[g]));
+            vsw_queue_pick #(.INVERT(1)) next_pick (.b0(q_next_qq_n[g]), .b1(q_next_rq_n[g]), .s1(node_fwd),
+                                                    .s0(next_s0[g]), .flag(p_next_d[g]));
+            vsw_queue_pick #(.AND_MODE(1), .INVERT(1)) limit_pick (.b0(q_lim_h_n[g]), .b1(q_lim_d_n[g]),
+                                                                   .s1(!rec_ram), .s0(r_limit[g]),
+                                                                   .flag(p_limit[g]));
         end
     endgenerate
 
@@ -826,7 +803,7 @@ module vsw_queue_records #(
         x_np       <= p_np;
         x_tag_next <= rec_ram ? q_tag_next : r_tag_next;
         x_nopp     <= p_nopp;
-        x_plain    <= rec_ram ? q_plain : r_plain;
+        x_plain    <= rec_ram ? !q_plain_n : r_plain;
         x_above    <= p_above;
         x_below    <= p_below;
 
@@ -881,179 +858,70 @@ module vsw_queue_records #(
     // ------------------------------------------------------------------
     // Execute stage
 
-    // Decisions come from the check flags, the registered decodes and the
-    // stored bits of the input register. The arithmetic of the new record
-    // runs beside them, and the bypass picks between the appended and the
-    // bypassed record only at the end.
-    reg  [FULL_W-1:0] rec_new;
-    reg  [FULL_W-1:0] rec_kept;
-    reg  [FULL_W-1:0] rec_bypassed;
-    reg  [2:0]        push_v;
-    reg  [2:0]        push_kept;
-    reg  [3*L_W-1:0]  push_d;
+    wire [FULL_W-1:0] rec_new;
+    wire [2:0]        push_v;
+    wire [3*L_W-1:0]  push_d;
+    wire [2:0]        stall_cls;
+    wire              stall_p;
+    wire              bypass;
+    // the window flag as the execute stage reads it, for the assertions
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire              head_next_free;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     // A bypass finds the readout idle and no grant in the fetch stage.
-    wire              bypass_room = !g_valid && readout_idle && !init && !flush_wait;
-    wire              lists_empty = !(|list_maybe);
-    reg  [2:0]        stall_cls;
-    reg               stall_p;
+    wire bypass_room = !g_valid && readout_idle && !init && !flush_wait;
+    wire lists_empty = !(|list_maybe);
 
-    reg [Q_W-1:0]    qf [0:2];
-    reg [C_W-1:0]    cf [0:1];
-    reg [C_W-1:0]    cf_charged [0:1];
-    reg [TAG_W-1:0]  penq;
-    reg [TAG_W-1:0]  pdeq;
-    // The bypass is kept as a net, so that it reaches the record only at its
-    // last multiplexer, and each posted counter has one incrementer whose
-    // result the multiplexers pick.
-    (* keep *) reg   bypass;
-    wire [TAG_W-1:0] pdeq_inc = rec_x[R_PDEQ +: TAG_W] + 1'b1;
-    wire [TAG_W-1:0] penq_inc = rec_x[R_PENQ +: TAG_W] + 1'b1;
-    reg              head_next_free;
-    reg [Q_W-1:0]    old, q_charge, q_posted, q_credit, q_append;
-    reg [C_W-1:0]    cf_limit;
-    reg              go_charge, go_posted, go_credit, go_append;
-
-    always @(*) begin
-        penq = rec_x[R_PENQ +: TAG_W];
-        pdeq = rec_x[R_PDEQ +: TAG_W];
-        head_next_free = !(x_plain ? x_above && x_below : x_above || x_below);
-
-        // bypass: the readout and the lists are idle, and the TLP could go
-        bypass = x_is_arrive && bypass_room && lists_empty && x_empty &&
-                 (UPSTREAM != 0 ? x_up_fits && !(ext_q && x_is_cpl) : x_own_h && x_own_d);
-
-        // credit fields after a charge, for a grant or a bypass
-        for (k = 0; k < 2; k = k + 1) begin
-            cf[k] = rec_x[R_CRED + k*C_W +: C_W];
-            cf_charged[k] = cf[k];
-            cf_charged[k][C_HCON +: 6]  = cf[k][C_HCON +: 6] + 6'd1;
-            cf_charged[k][C_DCON +: 10] = cf[k][C_DCON +: 10] + x_need;
-            cf_charged[k][C_HAV +: 6]   = cf[k][C_HAV +: 6] - 6'd1;
-            cf_charged[k][C_DAV +: 10]  = cf[k][C_DAV +: 10] - x_need;
-        end
-        for (k = 0; k < 3; k = k + 1)
-            qf[k] = rec_x[k*Q_W +: Q_W];
-
-        push_kept = 3'b000;
-        stall_cls = 3'b000;
-        stall_p   = 1'b0;
-
-        // Each operation's effect on class k is worked out from the input
-        // register alone and picked by the one-hot decodes, so no decision
-        // waits for another operation's result.
-        for (k = 0; k < 3; k = k + 1) begin
-            old = rec_x[k*Q_W +: Q_W];
-
-            // charge: pop, and push the queue back if its new head can go
-            q_charge = old;
-            q_charge[Q_CNT +: CNT_W]   = old[Q_CNT +: CNT_W] - 1'b1;
-            q_charge[Q_NZ]             = !x_last[k];
-            q_charge[Q_HEAD +: CELL_W] = node_in[CELL_W+SIZE_W+TAG_W-1 -: CELL_W];
-            q_charge[Q_SIZE +: SIZE_W] = node_in[TAG_W +: SIZE_W];
-            q_charge[Q_TAG +: TAG_W]   = node_in[TAG_W-1:0];
-            q_charge[Q_ELIG]           = k != 0 && !x_last[k] && head_next_free;
-            go_charge = !x_last[k] && (k == 0 || head_next_free) &&
-                        (UPSTREAM != 0 || k == 2 || (x_next_h[k[0]] && x_next_d[k[0]]));
-            q_charge[Q_RDY] = go_charge;
-
-            // After a posted TLP, an NP or Cpl head that was still blocked
-            // has a tag inside the window, so it becomes eligible exactly
-            // when its tag is the posted TLP just sent.
-            q_posted = old;
-            q_posted[Q_ELIG] = old[Q_ELIG] || (old[Q_NZ] && x_tag_next[k == 2 ? 2 : 1]);
-            go_posted = k != 0 && !old[Q_RDY] && old[Q_NZ] && q_posted[Q_ELIG] &&
-                        (UPSTREAM != 0 || k == 2 || x_np);
-            q_posted[Q_RDY] = old[Q_RDY] || go_posted;
-
-            // credit update: push a queue whose head now fits
-            q_credit = old;
-            go_credit = k < 2 && !old[Q_RDY] && old[Q_NZ] && (k == 0 || old[Q_ELIG]) && x_limit[k[0]];
-            q_credit[Q_RDY] = old[Q_RDY] || go_credit;
-
-            // arrival, appended: a new head of NP or Cpl is eligible when no
-            // posted TLP of its port is pending
-            q_append = old;
-            q_append[Q_NZ] = 1'b1;
-            q_append[Q_TAIL +: CELL_W] = arr_cell;
-            go_append = !old[Q_NZ] && (k == 0 || x_nopp) && (UPSTREAM != 0 || (x_own_h && x_own_d));
-            if (!old[Q_NZ]) begin
-                q_append[Q_CNT +: CNT_W]   = {{CNT_W-1{1'b0}}, 1'b1};
-                q_append[Q_HEAD +: CELL_W] = arr_cell;
-                q_append[Q_SIZE +: SIZE_W] = arr_size;
-                q_append[Q_TAG +: TAG_W]   = penq;
-                q_append[Q_ELIG]           = k != 0 && x_nopp;
-                q_append[Q_RDY]            = go_append;
-            end else begin
-                q_append[Q_CNT +: CNT_W]   = old[Q_CNT +: CNT_W] + 1'b1;
-            end
-
-            if (x_charge[k]) begin
-                qf[k] = q_charge;
-                push_kept[k] = go_charge;
-                stall_cls[k] = !go_charge && !x_last[k] && (k == 0 || head_next_free);
-            end else if (x_charge[0] && k != 0) begin
-                qf[k] = q_posted;
-                push_kept[k] = go_posted;
-            end else if (x_credit[k]) begin
-                qf[k] = q_credit;
-                push_kept[k] = go_credit;
-            end else if (x_arrive[k]) begin
-                qf[k] = q_append;
-                push_kept[k] = go_append;
-                stall_cls[k] = !go_append && !old[Q_NZ] && (k == 0 || x_nopp);
-            end
-        end
-        stall_p = stall_cls[0];
-
-        // credit fields: charged, or set from a new limit
-        for (k = 0; k < 2; k = k + 1) begin
-            cf_limit = cf[k];
-            cf_limit[C_HAV +: 6]  = x_fc_hdr - cf[k][C_HCON +: 6];
-            cf_limit[C_DAV +: 10] = x_fc_data - cf[k][C_DCON +: 10];
-            if (x_charge[k])
-                cf[k] = cf_charged[k];
-            else if (x_credit[k])
-                cf[k] = cf_limit;
-        end
-
-        rec_kept = {x_charge[0] ? pdeq_inc : pdeq,
-                    x_arrive[0] ? penq_inc : penq,
-                    cf[1], cf[0], qf[2], qf[1], qf[0]};
-
-        // a bypass is charged here, as its grant would have been, and leaves
-        // its queue as it was
-        rec_bypassed = rec_x;
-        for (k = 0; k < 2; k = k + 1)
-            if (x_arrive[k])
-                rec_bypassed[R_CRED + k*C_W +: C_W] = cf_charged[k];
-        if (x_arrive[0]) begin
-            rec_bypassed[R_PDEQ +: TAG_W] = pdeq_inc;
-            rec_bypassed[R_PENQ +: TAG_W] = penq_inc;
-        end
-
-        rec_new = bypass ? rec_bypassed : rec_kept;
-        push_v  = bypass ? 3'b000 : push_kept;
-
-        // An arrival appends to its queue whenever the queue is not empty,
-        // which also rules out a bypass, so the node write waits for neither
-        // the bypass nor the credit checks.
-        node_we = x_is_arrive && x_nz;
-        node_wa = x_arrive[0] ? rec_x[Q_TAIL +: CELL_W] :
-                  x_arrive[1] ? rec_x[Q_W + Q_TAIL +: CELL_W] : rec_x[2*Q_W + Q_TAIL +: CELL_W];
-        node_wd = {arr_cell, arr_size, penq};
-
-        // The entry of a list push is chosen by the operation alone: the new
-        // head after a charge, the arrival itself, or the head as it stands.
-        for (k = 0; k < 3; k = k + 1)
-            if (x_charge[k])
-                push_d[k*L_W +: L_W] = {node_in[TAG_W +: SIZE_W], node_in[TAG_W+SIZE_W +: CELL_W], op_port};
-            else if (x_is_arrive)
-                push_d[k*L_W +: L_W] = {arr_size, arr_cell, op_port};
-            else
-                push_d[k*L_W +: L_W] = {rec_x[k*Q_W + Q_SIZE +: SIZE_W], rec_x[k*Q_W + Q_HEAD +: CELL_W], op_port};
-    end
+    vsw_queue_execute #(
+        .UPSTREAM(UPSTREAM), .PORT_W(PORT_W), .CELL_W(CELL_W), .TAG_W(TAG_W)
+    ) execute (
+        .rec_x(rec_x),
+        .node_in(node_in),
+        .x_charge(x_charge),
+        .x_credit(x_credit),
+        .x_arrive(x_arrive),
+        .x_is_arrive(x_is_arrive),
+        .x_is_cpl(x_is_cpl),
+        .x_need(x_need),
+        .x_fc_hdr(x_fc_hdr),
+        .x_fc_data(x_fc_data),
+        .x_nz(x_nz),
+        .x_empty(x_empty),
+        .x_own_h(x_own_h),
+        .x_own_d(x_own_d),
+        .x_last(x_last),
+        .x_next_h(x_next_h),
+        .x_next_d(x_next_d),
+        .x_limit(x_limit),
+        .x_np(x_np),
+        .x_tag_next(x_tag_next),
+        .x_nopp(x_nopp),
+        .x_plain(x_plain),
+        .x_above(x_above),
+        .x_below(x_below),
+        .x_up_fits(x_up_fits),
+        .ext_q(ext_q),
+        .bypass_room(bypass_room),
+        .lists_empty(lists_empty),
+        .arr_cell(arr_cell),
+        .arr_size(arr_size),
+        .op_port(op_port),
+        .rec_new(rec_new),
+        .push_v(push_v),
+        .push_d(push_d),
+        .node_we(node_we),
+        .node_wa(node_wa),
+        .node_wd(node_wd),
+        .bypass(bypass),
+        .head_next_free(head_next_free),
+        .stall_cls(stall_cls),
+        .stall_p(stall_p)
+    );
 
 `ifdef VSW_ASSERT
+    wire [TAG_W-1:0] penq = rec_x[R_PENQ +: TAG_W];
+    wire [TAG_W-1:0] pdeq = rec_x[R_PDEQ +: TAG_W];
     reg x_rec_ram;
     reg x_node_fwd;
     always @(posedge clk) begin

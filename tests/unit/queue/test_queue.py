@@ -14,6 +14,7 @@ if HERE not in sys.path:
     sys.path.insert(0, HERE)
 
 SOURCES = ["rtl/queue/vsw_queue_fifo.v", "rtl/queue/vsw_queue_list.v", "rtl/queue/vsw_queue_pick.v",
+           "rtl/queue/vsw_queue_execute.v",
            "rtl/queue/vsw_queue_writer.v",
            "rtl/queue/vsw_queue_records.v", "rtl/queue/vsw_queue_readout.v", "rtl/queue/vsw_order_queue.v"]
 F2_SOURCES = ["rtl/common/vsw_relay.v", "rtl/common/vsw_skid.v", "tests/unit/queue/hdl/tb_queue_f2.v"]
