@@ -255,6 +255,14 @@ module vsw_queue_execute #(
         rec_new = bypass ? rec_bypassed : rec_kept;
         push_v  = bypass ? 3'b000 : push_kept;
 
+        // Upstream the record has no credit fields and no stall is reported,
+        // and since this module is kept whole their logic is cut here.
+        if (UPSTREAM != 0) begin
+            rec_new[R_CRED +: 2*C_W] = {2*C_W{1'b0}};
+            stall_cls = 3'b000;
+            stall_p   = 1'b0;
+        end
+
         // An arrival appends to its queue whenever the queue is not empty,
         // which also rules out a bypass, so the node write waits for neither
         // the bypass nor the credit checks.
