@@ -127,9 +127,31 @@ module vsw_queue_execute #(
     reg [C_W-1:0]    cf_charged [0:1];
     reg [TAG_W-1:0]  penq;
     reg [TAG_W-1:0]  pdeq;
-    // each posted counter has one incrementer whose result the multiplexers pick
-    wire [TAG_W-1:0] pdeq_inc = rec_x[R_PDEQ +: TAG_W] + 1'b1;
-    wire [TAG_W-1:0] penq_inc = rec_x[R_PENQ +: TAG_W] + 1'b1;
+    // Every sum of the new record is its own kept net, which the multiplexers
+    // pick. Synthesis otherwise merges sums that a multiplexer chooses
+    // between into one adder with chosen operands, and the bypass then
+    // reaches a carry chain.
+    (* keep *) wire [TAG_W-1:0] pdeq_inc = rec_x[R_PDEQ +: TAG_W] + 1'b1;
+    (* keep *) wire [TAG_W-1:0] penq_inc = rec_x[R_PENQ +: TAG_W] + 1'b1;
+    (* keep *) wire [CNT_W-1:0] cnt_dec [0:2];
+    (* keep *) wire [CNT_W-1:0] cnt_inc [0:2];
+    (* keep *) wire [C_W-1:0]   cred_charged [0:1];
+    (* keep *) wire [C_W-1:0]   cred_limit [0:1];
+    genvar g;
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : count_sums
+            assign cnt_dec[g] = rec_x[g*Q_W + Q_CNT +: CNT_W] - 1'b1;
+            assign cnt_inc[g] = rec_x[g*Q_W + Q_CNT +: CNT_W] + 1'b1;
+        end
+        for (g = 0; g < 2; g = g + 1) begin : credit_sums
+            // fields from the top: data consumed, header consumed, data and header available
+            wire [C_W-1:0] cred = rec_x[R_CRED + g*C_W +: C_W];
+            assign cred_charged[g] = {cred[C_DCON +: 10] + x_need, cred[C_HCON +: 6] + 6'd1,
+                                      cred[C_DAV +: 10] - x_need, cred[C_HAV +: 6] - 6'd1};
+            assign cred_limit[g]   = {cred[C_W-1:C_DAV+10],
+                                      x_fc_data - cred[C_DCON +: 10], x_fc_hdr - cred[C_HCON +: 6]};
+        end
+    endgenerate
     reg [Q_W-1:0]    old, q_charge, q_posted, q_credit, q_append;
     reg [C_W-1:0]    cf_limit;
     reg              go_charge, go_posted, go_credit, go_append;
@@ -146,11 +168,7 @@ module vsw_queue_execute #(
         // credit fields after a charge, for a grant or a bypass
         for (k = 0; k < 2; k = k + 1) begin
             cf[k] = rec_x[R_CRED + k*C_W +: C_W];
-            cf_charged[k] = cf[k];
-            cf_charged[k][C_HCON +: 6]  = cf[k][C_HCON +: 6] + 6'd1;
-            cf_charged[k][C_DCON +: 10] = cf[k][C_DCON +: 10] + x_need;
-            cf_charged[k][C_HAV +: 6]   = cf[k][C_HAV +: 6] - 6'd1;
-            cf_charged[k][C_DAV +: 10]  = cf[k][C_DAV +: 10] - x_need;
+            cf_charged[k] = cred_charged[k];
         end
         for (k = 0; k < 3; k = k + 1)
             qf[k] = rec_x[k*Q_W +: Q_W];
@@ -167,7 +185,7 @@ module vsw_queue_execute #(
 
             // charge: pop, and push the queue back if its new head can go
             q_charge = old;
-            q_charge[Q_CNT +: CNT_W]   = old[Q_CNT +: CNT_W] - 1'b1;
+            q_charge[Q_CNT +: CNT_W]   = cnt_dec[k];
             q_charge[Q_NZ]             = !x_last[k];
             q_charge[Q_HEAD +: CELL_W] = node_in[CELL_W+SIZE_W+TAG_W-1 -: CELL_W];
             q_charge[Q_SIZE +: SIZE_W] = node_in[TAG_W +: SIZE_W];
@@ -205,7 +223,7 @@ module vsw_queue_execute #(
                 q_append[Q_ELIG]           = k != 0 && x_nopp;
                 q_append[Q_RDY]            = go_append;
             end else begin
-                q_append[Q_CNT +: CNT_W]   = old[Q_CNT +: CNT_W] + 1'b1;
+                q_append[Q_CNT +: CNT_W]   = cnt_inc[k];
             end
 
             if (x_charge[k]) begin
@@ -228,9 +246,7 @@ module vsw_queue_execute #(
 
         // credit fields: charged, or set from a new limit
         for (k = 0; k < 2; k = k + 1) begin
-            cf_limit = cf[k];
-            cf_limit[C_HAV +: 6]  = x_fc_hdr - cf[k][C_HCON +: 6];
-            cf_limit[C_DAV +: 10] = x_fc_data - cf[k][C_DCON +: 10];
+            cf_limit = cred_limit[k];
             if (x_charge[k])
                 cf[k] = cf_charged[k];
             else if (x_credit[k])
