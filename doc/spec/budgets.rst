@@ -57,7 +57,10 @@ A single queue can issue every third core cycle (the three-stage record loop
 of the queue select chapter), which covers the shortest TLPs at 3.1 cycles at
 75 MHz with about 4 % to spare. Two or more loaded queues issue header-only
 TLPs every second cycle, and every other stage of the core must accept one
-header per two cycles at the least. Short
+header per two cycles at the least. A port whose queue has a backlog while its
+TLPs keep arriving takes one TLP per four cycles, because its arrival and
+charge are held two cycles apart (queue select chapter, Issue hold), which is
+short of the shortest TLPs of one port at the full link rate at both clocks. Short
 frames (ACK, NAK, credit updates) are two words. One PORTFC frame per TLP would
 take 8 of every 28 bytes on the SoC inbound lanes at minimum-size rates, so the
 SoC batches its per-port credit updates.

@@ -54,7 +54,7 @@ module vsw_queue_readout #(
 
     // charged TLPs not started, idle for a bypass, and empty for a flush
     output reg  [1:0]             desc_count,
-    output wire                   readout_idle,
+    output reg                    readout_idle,
     output wire                   readout_empty
 );
     localparam CELLS  = 1 << CELL_W;
@@ -144,8 +144,27 @@ module vsw_queue_readout #(
     // A bypass finds the readout idle and presents its header from the
     // arrival register in the next cycle, without reading the buffer.
     wire [9:0]        direct_words  = payload_words(arr_hdr[141], arr_hdr[105:96]);
-    assign readout_idle  = desc_count == 2'd0 && f_state == F_IDLE && !out_hvalid;
-    assign readout_empty = readout_idle && p_count == 3'd0 && !p_inflight && !out_pvalid && !p_spare_valid;
+    // Idle for a bypass: no descriptor, no state and no header offered. The
+    // flag is registered from the next state, so the bypass decision starts
+    // at a flop. A charge or a bypass in this cycle always ends the idle, and
+    // otherwise only a payload end or a header taken can begin it.
+    wire idle_now  = desc_count == 2'd0 && f_state == F_IDLE && !out_hvalid;
+    wire idle_next = !charge && !bypass_go && desc_count == 2'd0 &&
+                     (f_state == F_IDLE || (f_state == F_PAY && f_issue && f_left == 10'd1)) &&
+                     (!out_hvalid || out_hready);
+    assign readout_empty = idle_now && p_count == 3'd0 && !p_inflight && !out_pvalid && !p_spare_valid;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            readout_idle <= 1'b1;
+        else
+            readout_idle <= idle_next;
+
+`ifdef VSW_ASSERT
+    always @(posedge clk)
+        if (!rst && readout_idle != idle_now)
+            $fatal(1, "vsw_queue_readout: registered idle flag %0d, readout state says %0d", readout_idle, idle_now);
+`endif
 
     reg  [CELL_W+1:0] f_addr;
     always @(*) begin

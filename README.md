@@ -95,7 +95,7 @@ record it comes from.
 | PHY model readings | the link trains and reports its windows with every one of the eight readings of the DELAYF step edge, DIRECTION sense and ALIGNWD slip, 16 of 16 (6c5c649) | `runs/phy-model-alternatives.md`, `runs/release-1.0.md` |
 | Line coverage under the top-level tests, aim 90 % | 95.1 % of 5,284 lines on 6c5c649, lowest the bridge configuration at 81.1 % (its PCI Express capability dwords and the topology commit's refusal path), every other unit folder at 94.6 % or more; unreached lines by unit in the run record | `runs/release-1.0.md`, `runs/toptb-coverage.md` |
 | Murphi models | link replay, queue select with the check flags (five TLPs) and its upstream build with class credits (four TLPs) pass, 15 planted faults caught when run again with the machine less loaded (in the release run one of them hit the 300 s limit at a load of about 30) | `runs/models-queue-precompute.md`, `runs/release-1.0.md` |
-| Design review of the queue's check flags | six findings (Q1 to Q6), each with its failing case and test; Q2 to Q4 and Q6 fixed, Q1 and Q5 open | `doc/design_review.rst`, `runs/queue-precompute-review.md` |
+| Design review of the queue's check flags | six findings (Q1 to Q6), each with its failing case and test, all fixed (Q1 and Q5 with the issue hold) | `doc/design_review.rst`, `runs/queue-precompute-review.md`, `runs/queue-loop-cut-ooc.md` |
 | Unit testbenches and reference model | every unit's tests pass against the reference model or its own checker; 204 reference-model tests pass | `runs/*-tests.md`, `runs/refmodel-tests.md` |
 | Route-map compile of a full table | 18,156 cycles against 18,750 (0a18f86, again on 805c243) | `runs/route-size-timing.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
@@ -202,16 +202,16 @@ Timing and size:
   non-posted headers (`runs/toptb-linkdown-credit.md`).
 
 Function and verification:
-- Review row Q1: with grants taking every second issue slot and a credit
-  update offered in every cycle, credit updates fill the other slots and an
-  arrival waiting in the arrival register can wait about as long as the run
-  of updates (37 cycles in `review_credit_stream_arrivals`, strict expected
-  failure). A header-only TLP taken straight from the input goes ahead of a
-  credit update since f413318, which fixed the idle case, but a TLP in the
-  arrival register does not. How long a run the SoC link can deliver was not
-  worked out (`runs/queue-precompute-review.md`).
-- Review row Q5: the grant term in the upstream bypass's class credit flag can
-  never act and can go with the next RTL change.
+- A port whose queue has a backlog while minimum-size TLPs keep arriving for
+  it takes one TLP per four core cycles (3.83 measured in
+  `same_port_backlog_rate`, 3.00 before the issue hold), 5 % short of the
+  link rate at 90 MHz and 22 % at 75 MHz. The issue hold keeps the port's
+  arrival and charge two cycles apart so that no record goes back from the
+  execute stage into the fetch stage. TLPs for two or more ports interleave at
+  the full rate (`runs/queue-loop-cut-ooc.md`).
+- The issue hold and the late arrival (queue select chapter) change the
+  record pipeline's architecture and have not had a design review of their
+  own, and the queue-select model does not model them yet.
 - One-DW completions from the SoC reach the host at 16.47 / 15.11 M/s at
   90 / 75 MHz against the link's 20 M/s. The route unit and tracker take a
   completion every second cycle, but the SoC waits for Cpl header credit: the
