@@ -21,11 +21,14 @@ localparam C_HCON = 16;
 localparam C_DCON = 22;
 localparam C_W    = 32;
 
-localparam R_CRED = 3 * Q_W;
-localparam R_PENQ = R_CRED + 2 * C_W;
+// The posted counters sit right after the queues, so that they share a block
+// RAM with the Cpl head tag and lie one block RAM from the NP head tag, which
+// the fetch stage compares with them.
+localparam R_PENQ = 3 * Q_W;
 localparam R_PDEQ = R_PENQ + TAG_W;
-localparam FULL_W = R_PDEQ + TAG_W;
+localparam R_CRED = R_PDEQ + TAG_W;
+localparam FULL_W = R_CRED + 2 * C_W;
 
 // Upstream credits are per class and live in registers, so the stored
-// record leaves out the credit fields (one EBR fewer).
+// record leaves out the credit fields at its top (one EBR fewer).
 localparam REC_W  = UPSTREAM ? FULL_W - 2 * C_W : FULL_W;

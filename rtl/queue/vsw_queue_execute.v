@@ -253,9 +253,10 @@ module vsw_queue_execute #(
                 cf[k] = cf_limit;
         end
 
-        rec_kept = {x_charge[0] ? pdeq_inc : pdeq,
+        rec_kept = {cf[1], cf[0],
+                    x_charge[0] ? pdeq_inc : pdeq,
                     x_arrive[0] ? penq_inc : penq,
-                    cf[1], cf[0], qf[2], qf[1], qf[0]};
+                    qf[2], qf[1], qf[0]};
 
         // a bypass is charged here, as its grant would have been, and leaves
         // its queue as it was

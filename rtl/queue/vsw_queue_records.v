@@ -600,9 +600,9 @@ module vsw_queue_records #(
     wire [FULL_W-1:0] fr_x;
     generate
         if (UPSTREAM) begin : record_narrow
-            assign rec_x = {rec_in[REC_W-1 -: 2*TAG_W], {2*C_W{1'b0}}, rec_in[3*Q_W-1:0]};
-            assign fq_x  = {rec_q[REC_W-1 -: 2*TAG_W], {2*C_W{1'b0}}, rec_q[3*Q_W-1:0]};
-            assign fr_x  = {rec_reg[REC_W-1 -: 2*TAG_W], {2*C_W{1'b0}}, rec_reg[3*Q_W-1:0]};
+            assign rec_x = {{2*C_W{1'b0}}, rec_in};
+            assign fq_x  = {{2*C_W{1'b0}}, rec_q};
+            assign fr_x  = {{2*C_W{1'b0}}, rec_reg};
         end else begin : record_full
             assign rec_x = rec_in;
             assign fq_x  = rec_q;
@@ -1012,7 +1012,7 @@ module vsw_queue_records #(
             /* verilator lint_off UNUSEDSIGNAL */
             wire unused_credit = ^rec_new[R_CRED +: 2*C_W];
             /* verilator lint_on UNUSEDSIGNAL */
-            assign rec_store = {rec_new[FULL_W-1 -: 2*TAG_W], rec_new[3*Q_W-1:0]};
+            assign rec_store = rec_new[REC_W-1:0];
         end else begin : store_full
             assign rec_store = rec_new;
         end
