@@ -8,7 +8,7 @@ DEVICE   := --85k --package CABGA554
 export TMPDIR := /tmp
 
 RTL      := $(shell find rtl -name '*.v' | sort)
-INCLUDES := rtl/include/vsw_defs.vh
+INCLUDES := rtl/include/vsw_defs.vh rtl/include/vsw_queue_record.vh rtl/include/vsw_queue_sizes.vh
 LPF      := constraints/vsw_pins.lpf
 STAGE    := python3 scripts/run_stage.py
 
@@ -47,7 +47,8 @@ $(UNITS_JSON): FORCE
 	$(STAGE) --name units_g$(GRADE) --out $@ --inputs $(RTL) $(INCLUDES) -- \
 	    yosys -q -l build/synth/$(TOP)_units_g$(GRADE).log -p "read_verilog -lib +/ecp5/cells_bb.v; \
 	    read_verilog -Irtl/include $(RTL); chparam -set CORE_MHZ $(CORE_MHZ) $(TOP); \
-	    hierarchy -top $(TOP); setattr -mod -set keep_hierarchy 1 $(TOP)/t:* %M; \
+	    hierarchy -top $(TOP); setattr -mod -unset keep_hierarchy; \
+	    setattr -mod -set keep_hierarchy 1 $(TOP)/t:* %M; \
 	    synth_ecp5 -nowidelut -top $(TOP) -json $@"
 
 boundary: $(UNITS_JSON)

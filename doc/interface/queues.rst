@@ -91,7 +91,9 @@ header's class, payload bit and length, and ``b_pay_ready`` on
 Timing. A header-only TLP whose queue is empty and idle, with credit, is offered
 on ``out_*`` three cycles after the cycle in which its header was taken (the
 bypass). One queue issues at most one TLP every third cycle. Two or more
-loaded queues issue header-only TLPs every second cycle.
+loaded queues issue header-only TLPs every second cycle, also when they belong
+to one port. A port whose queue has a backlog while its TLPs keep arriving
+takes one TLP per four cycles.
 
 Ordering. Within a port and source, a posted TLP may pass NP and Cpl TLPs, and
 no TLP passes an earlier posted TLP. Each class queue is in order for each

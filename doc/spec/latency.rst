@@ -201,9 +201,10 @@ routed clocks:
   ``runs/toptb-full-idle-read.md``). Since f413318 the direct arrival goes
   ahead of a credit update, and ``bypass_latency_under_credit_run`` checks
   the two-cycle bypass at six phases of a credit run. A read that finds the
-  issue slot taken by a grant still waits in the arrival register, where
-  credit updates go first (design review row Q1), so a loaded queue can
-  still delay it.
+  issue slot taken by a grant, or the fetch stage holding an operation of its
+  port, waits in the arrival register, where credit updates go first for at
+  most four cycles (queue select chapter, Issue hold), so a loaded queue can
+  still delay it by up to five cycles there.
 - A UR with the SoC link down, alone or behind a flush, can take 505.6 ns at
   grade 7 when the 34 us refresh of the host link's credits meets an ACK, and
   488.9 ns when only the NP update and an ACK are due. At grade 8 it is within

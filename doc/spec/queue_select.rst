@@ -245,6 +245,16 @@ otherwise. The block RAM versions and the selects are kept as nets in the
 RTL, because synthesis otherwise folds the selects in behind the carry chain
 and adds a level there.
 
+The execute stage is a module of its own (``vsw_queue_execute``) that
+synthesis keeps whole. Yosys maps logic for the depth of the deepest path it
+sees and lets every other path grow to that depth, and it does not know that
+a block RAM output arrives late, so inside the record module the execute
+stage grew to the depth of the select and issue logic (nine LUT levels). On
+its own it has four from its flag registers. Every sum of the new record is
+a kept net for the same reason, because synthesis otherwise merges sums that
+a multiplexer chooses between into one adder with chosen operands, which put
+the bypass in front of a carry chain.
+
 Where a flag needs a header and a data compare, the two are registered apart
 and ANDed in the execute stage. The window compare is registered as its three
 compares (tag above ``pdeq``, tag at most ``penq``, ``pdeq`` at most ``penq``),
@@ -343,8 +353,9 @@ from its input registers and stops with ``$fatal`` on a difference. This
 covers the last-entry, non-zero, empty, own-credit, next-head credit, window,
 tag, NP head credit, no-posted-pending and limit flags wherever the execute
 stage uses them. It also stops when the fetch and execute stages hold one
-port, which the issue hold rules out, and when a charge's node comes from the
-register copy while its record comes from the block RAM. The upstream
+port, which the issue hold rules out, when a charge's node comes from the
+register copy while its record comes from the block RAM, and when the
+readout's registered idle flag differs from the readout's state. The upstream
 bypass's class credit flag and the select's class credit flags are not worked
 out again, so a wrong value there shows only as a credit overrun or a lost
 grant in the testbench. The queue unit tests run with it.
@@ -488,6 +499,8 @@ Where the RTL differs from the model
 - The model issues a credit update ahead of an arrival. The RTL issues a
   header-only arrival taken straight from the input first. Both orders occur
   in the model, since either operation can be offered alone in a cycle.
+- The issue hold and the late arrival (Issue hold) are not in the model, whose
+  record is still forwarded from the execute stage.
 - The model reports a local completion only in a cycle without a Cpl grant or
   bypass and with host room for it. How the RTL keeps local completions within
   the host's Cpl credit is described in the tracker chapter.

@@ -22,7 +22,10 @@ can be simulated and timed alone:
        flush
    * - ``vsw_queue_records``
      - Class lists, select, record pipeline (record and node RAMs, check
-       flags), class credits upstream, the credit-limit FIFO and the events
+       flags), class credits upstream, the credit-limit FIFO and the events.
+       Its execute stage is ``vsw_queue_execute`` and its flag picks are
+       ``vsw_queue_pick``, both kept whole through synthesis (queue select
+       chapter, Check flags).
    * - ``vsw_queue_readout``
      - Buffer and link RAMs, descriptor slots, header and payload readout,
        and the credit return
@@ -209,7 +212,9 @@ The readout starts a TLP in its charge cycle, or from one of two descriptor
 slots that hold charged TLPs it could not start yet. It reads the two header
 words and presents the normalized header on ``out_*`` with the port restored.
 A header is loaded only into an empty output register, so ``out_hready``
-reaches nothing but ``out_hvalid``. Payload words follow through a four-word
+reaches nothing but ``out_hvalid`` and the readout's idle flag. That flag
+tells the record pipeline that a bypass can start, and it is registered from
+the readout's next state, so the bypass decision starts at flops. Payload words follow through a four-word
 buffer, the output register and a spare register behind it. A word leaves the
 buffer whenever the spare is empty, so ``out_pready`` reaches only those two
 registers, and a word still streams every cycle. A cell goes back
@@ -252,7 +257,8 @@ of the take), but the admission still selects its pool's flags by class.
    * - Port
      - At the boundary
    * - ``out_hvalid``, ``out_nh``, ``out_pvalid``, ``out_pword``
-     - Registers. ``out_hready`` reaches only ``out_hvalid``.
+     - Registers. ``out_hready`` reaches only ``out_hvalid`` and the
+       readout's idle flag, each through one LUT.
    * - ``cr_*``, ``ev_*``, ``stall_*``, ``busy``
      - Registers (``busy`` one cycle behind the clearing)
    * - ``res_hdr``, ``res_data``
@@ -379,11 +385,12 @@ exactly once.
        ``cex_bypass_grant`` (upstream)
      - Replay the counterexamples of the check flags and the upstream select
        flag, most of them once per offset of a sweep so that the two operations
-       meet in the fetch and execute stages
+       follow each other as closely as the issue hold lets them
    * - ``review_charge_data``, ``review_charge_limit``, ``review_tag_behind``,
        ``review_window_behind``, ``review_bypass_then_arrival`` (downstream)
-     - The same-port forwarding cases of the check flags with a credit or a
-       tag at its limit: a write behind the charge of its queue's last entry,
+     - Same-port pairs of operations, two cycles apart under the issue hold,
+       with a credit or a tag at its limit: a write behind the charge of its
+       queue's last entry,
        a limit update behind a charge, a posted charge behind an NP charge, an
        NP charge behind a posted charge and a read behind a bypass of its
        class, each over a sweep of offsets
@@ -461,10 +468,10 @@ ports and goes through a second loss and recovery.
 Figures
 -------
 
-From the out-of-context runs of fccfb28 in ``runs/queue-precompute-ooc.md``
-(``flow/ooc_unit.sh``, ``--placer static``, 120 MHz requested at speed 8 and
-100 MHz at speed 7, figures after packing and routing). The downstream run of
-seed 3 at speed 7 did not finish placing.
+From the out-of-context runs of b85c2b7 in ``runs/queue-loop-cut-ooc.md``
+(``flow/ooc_unit.sh`` with ``EBR=1``, ``--placer static``, 120 MHz requested
+at speed 8 and 100 MHz at speed 7, figures after packing and routing, seeds 1
+and 2).
 
 .. list-table::
    :header-rows: 1
@@ -476,40 +483,38 @@ seed 3 at speed 7 did not finish placing.
      - Fmax speed 8
      - Fmax speed 7
    * - downstream (``UPSTREAM`` 0)
-     - 7,420
-     - 2,602
+     - 5,853
+     - 2,594
      - 30
-     - 107.07 and 111.30 MHz (seeds 2, 3)
-     - 94.34 MHz (seed 2)
+     - 113.02 and 110.14 MHz (seeds 1, 2)
+     - 94.12 and 96.61 MHz
    * - upstream (``UPSTREAM`` 1)
-     - 5,625
-     - 2,290
+     - 5,167
+     - 2,329
      - 29
-     - 111.48 and 114.22 MHz (seeds 1, 2)
-     - 96.99 and 89.57 MHz (seeds 1, 2)
+     - 115.62 and 115.57 MHz
+     - 97.88 and 97.87 MHz
 
 The credit FIFO and the payload buffer use LUT RAM, and no multiplier is used.
-The pair takes 13,045 cells against the specification's 10,000 and 59 EBR
-against its 40. The check flags of the fetch stage, each worked out from the
-block RAM read and from the register copy, and the upstream select's flags
-per head candidate account for the growth from 9,838 cells on f880471. The EBR
-arithmetic is in ``runs/queues-boundaries.md``. Both instances pass the core
-clock (90 and 75 MHz) out of context, but miss 120 and 100 MHz.
+The pair takes 11,020 cells against the specification's 10,000 and 59 EBR
+against its 40. It was 13,045 cells with the same-port forwarding of the
+check flags (fccfb28), which the issue hold made unneeded. The EBR arithmetic
+is in ``runs/queues-boundaries.md``. Both instances pass the core clock (90
+and 75 MHz) out of context, but miss 120 and 100 MHz.
 
 Not built
 ---------
 
-- Timing margin. Alone the downstream queue reaches 107.1 to 111.3 MHz at
-  speed 8 and 94.3 MHz at speed 7, and the upstream queue 111.5 to 114.2 MHz at speed 8 and 89.6 to 97.0 MHz at
-  speed 7. The execute
-  stage now decides from flags. The fetch stage starts at the record and node
-  block RAM outputs (4.26 ns clock-to-output at speed 8, 5.05 ns at speed 7,
-  and a first hop of 1.4 to 2.3 ns), so a flag from a block RAM read has room
-  for one carry-save step and one carry chain only. The remaining limits are
-  those checks, the same-port effects on the register side, and upstream the
-  class credit check of a list's RAM read register in the cycle before the
-  select. The static placer stalls on many downstream runs (see the run
-  record).
+- Timing margin. Alone the downstream queue reaches 110.1 to 113.0 MHz at
+  speed 8 and 94.1 to 96.6 MHz at speed 7, and the upstream queue 115.6 and
+  97.9 MHz. The execute stage has four LUT levels from its flag registers
+  and six from the lists' flags, and the limit is now the fetch stage: a flag
+  from a block RAM read starts with the EBR's clock-to-output (4.26 ns at
+  speed 8, 5.05 ns at speed 7) and a hop of 1.9 to 2.8 ns to its carry chain.
+  The posted counters sit beside the queues in the record so that the tag
+  compare reads neighbouring block RAMs, which did not shorten that hop on the
+  seeds run. Placing the compare logic beside its block RAMs, or an output
+  register on the record and node RAMs with a longer pipeline, is not built.
 - Block RAM. The pair uses 59 EBR against 40. The buffer, record, node, link,
   list and free-list RAMs cannot shrink without cutting the buffer size, the
   port count or a field.

@@ -111,9 +111,9 @@ record it comes from.
 | Grade 8 timing closure | not met on 6c5c649: core 82.47, 82.64, 83.35 and 84.09 MHz on seeds 1 to 4 against 90, every other clock met with 20 MHz or more to spare, no hold violation, every crossing within its routed bound, every bitstream packed. 625d2ad reached 84.84 to 87.41 MHz and 60ef671 met 92.09 MHz on seed 1 only. The limit is the downstream queue's execute stage (known issues) | `runs/release-1.0.md` |
 | Grade 7 timing closure | not met on 6c5c649: the core reaches 73.56, 73.66, 73.36 and 72.56 MHz on seeds 1 to 4 against 75, with every other clock and hold met except the SoC receive word clock of seed 4 at 119.46 MHz against 120 (parser and link receive chain, six LUT levels), every crossing within its routed bound, every bitstream packed. With the PHY training control shortened, seed 3 of 91d5afd met every clock and hold (core 76.83 MHz), and 6fd6f4f met every clock on seeds 1, 2 and 4 | `runs/release-1.0.md`, `runs/phy-train-timing.md` |
 | Latency bounds derived for the worst case | the derivation keeps within 500 ns the idle read and the UR with their transmitter free at 90 and 75 MHz (450.8 / 494.9 and 420.3 / 455.6 ns), but not behind the links' own ACK and FC frames (idle read 544.9 ns, UR 505.6 ns at 75 MHz) nor in the 512-read flood (537.0 / 572.3 ns), and not the idle read at a routed grade-7 core clock below 75 MHz (504.0 ns at 72.64 MHz) | `doc/spec/latency.rst`, `runs/latency-bound-f880471.md` |
-| Units timed alone at 120 / 100 MHz | route unit 110.35 / 98.72 MHz (seed 1) and 115.54 / 97.50 (seed 2) on bf41286; downstream queue 107.1 to 111.3 / 94.3 MHz, upstream queue 111.5 to 114.2 / 89.6 to 97.0 MHz on fccfb28; in the release run's `make ooc` (6c5c649, seed 1) the route unit reaches 111.6 / 96.6 MHz, the downstream queue 109.1 / 97.5 and the upstream queue 98.3 MHz at speed 7, its speed-8 placement stopped by the time limit; the SoC link transmit clock reaches 155.3 and the parser 159.0 MHz at speed 7 against 160 | `runs/route-ooc-timing.md`, `runs/queue-precompute-ooc.md`, `runs/release-1.0.md` |
+| Units timed alone at 120 / 100 MHz | route unit 110.35 / 98.72 MHz (seed 1) and 115.54 / 97.50 (seed 2) on bf41286; downstream queue 110.1 to 113.0 / 94.1 to 96.6 MHz and upstream queue 115.6 / 97.9 MHz on b85c2b7 (seeds 1 and 2, block RAMs anchored, `EBR=1`), 108.2 to 110.4 / 92.6 to 94.9 MHz for the release RTL in the same flow; in the release run's `make ooc` (6c5c649, seed 1) the route unit reaches 111.6 / 96.6 MHz, the downstream queue 109.1 / 97.5 and the upstream queue 98.3 MHz at speed 7, its speed-8 placement stopped by the time limit; the SoC link transmit clock reaches 155.3 and the parser 159.0 MHz at speed 7 against 160 | `runs/route-ooc-timing.md`, `runs/queue-loop-cut-ooc.md`, `runs/release-1.0.md` |
 | Minimum-size completions, SoC to host, at the link rate | 16.47 M/s at 90 MHz and 15.11 M/s at 75 MHz against 20 M/s (d359fda; 8.18 and 6.82 before), held by the SoC link's Cpl credit loop (`min_completions`, strict expected failure in `make rates`) | `runs/route-match-rate-intx.md` |
-| Size against the estimates | queue pair 13,045 LUT-sized cells against 10,000 and 59 EBR against 40 (fccfb28), route unit 17,109 cells and 75 EBR against 14,000 and 56 (0a18f86), trace unit 5,916 LUT4 against 4,500 | `runs/queue-precompute-ooc.md`, `runs/route-size-timing.md` |
+| Size against the estimates | queue pair 11,020 LUT-sized cells against 10,000 and 59 EBR against 40 (b85c2b7, 13,045 on fccfb28), route unit 17,109 cells and 75 EBR against 14,000 and 56 (0a18f86), trace unit 5,916 LUT4 against 4,500 | `runs/queue-loop-cut-ooc.md`, `runs/route-size-timing.md` |
 | Floorplanned placement | no placement with every unit inside its region has routed | `runs/pnr-anchors.md`, `runs/floorplan-c73f2ef-g8.md` |
 | Request-rate policing | not started | |
 
@@ -136,14 +136,15 @@ Timing and size:
   small placement region for the stage are the next steps, not built. The
   grade-7 SoC receive miss is a routing spread on the parser's payload FIFO
   write pointer, behind the link receiver's framing flag.
-- The queues' check flags (fccfb28) move the credit, window and last-entry
-  checks a cycle earlier with forwarding, so the execute stage decides from
-  flops. Out of context this helped the upstream queue (111.5 to 114.2 MHz at
-  speed 8 against 103.6) but not the downstream queue (107.1 to 111.3 against
-  109.1), whose fetch stage now starts at the record and node block RAM
-  outputs (4.26 ns of clock-to-output at speed 8 and 5.05 ns at speed 7 before
-  a first hop of up to 2.3 ns), and the pair grew from 9,838 to 13,045
-  LUT-sized cells (`runs/queue-precompute-ooc.md`).
+- The queue's record loop is cut on b85c2b7 (issue hold, flags picked per
+  class and source in the fetch stage, execute stage as its own module): the
+  worst path into the execute stage's result is six LUT levels alone, against
+  nine for the release RTL alone and twelve in the release's full-device runs.
+  Alone the downstream queue reaches 110.1 to 113.0 / 94.1 to 96.6 MHz and
+  the upstream queue 115.6 / 97.9 MHz against 120 / 100, limited by the hop
+  from the record and node block RAMs to their carry chains in the fetch
+  stage. No full-device run has been made with it
+  (`runs/queue-loop-cut-ooc.md`).
 - Out of context the route unit reaches 110.35 / 98.72 MHz on bf41286 with
   seed 1 and 115.54 / 97.50 with seed 2, against 120 / 100. The limit moves
   among half a dozen compiler paths (the sorter's fetch arbiter, the walk
@@ -186,10 +187,12 @@ Timing and size:
   cut, so the 6 EBR for the request-rate policing must come from the regions
   beside them.
 - `make ooc` gives each placement a time limit (`OOC_LIMIT`, 2,400 s). The
-  static placer stops making progress on the downstream queue (block RAM
-  overlap fixed at 26.7 %) on most runs since a2af91e, so that line can fail
-  (`runs/queue-precompute-ooc.md`). Single runs of near-identical logic have
-  moved by up to 15 %.
+  static placer stopped making progress on the queues (block RAM overlap
+  fixed at 26.7 to 27.6 %) on most runs since a2af91e. The queue lines now
+  lock their block RAMs beside one tile (`EBR=1`, `flow/ooc_ebr.py`), and all
+  88 such runs placed in one to three minutes; other units with block RAMs
+  still place freely (`runs/queue-loop-cut-ooc.md`). A full `make ooc` was
+  not run. Single runs of near-identical logic have moved by up to 15 %.
 - Hold is what nextpnr-ecp5 reports; it prints a count of hold violations
   only when there are any.
 - The boundary check lists 359 findings on 72 ports at 2075036
