@@ -146,11 +146,12 @@ A single queue can issue every third cycle:
      -
      -
    * - *t*\ +1
-     - (port 7 is off the list)
+     - (port 7 is off the list, and nothing of port 7 issues)
      - port 7
      -
    * - *t*\ +2
-     - free for another queue, a credit update or an arrival
+     - free for another queue, a credit update or an arrival (one of port 7
+       holds the grant of *t*\ +3 for a cycle)
      -
      - charges port 7, pushes it back because its next head has credit
    * - *t*\ +3

@@ -148,10 +148,11 @@ module vsw_queue_readout #(
     // flag is registered from the next state, so the bypass decision starts
     // at a flop. A charge or a bypass in this cycle always ends the idle, and
     // otherwise only a payload end or a header taken can begin it.
+    // out_hready enters at the flag's last LUT, as the unit boundary allows.
     wire idle_now  = desc_count == 2'd0 && f_state == F_IDLE && !out_hvalid;
-    wire idle_next = !charge && !bypass_go && desc_count == 2'd0 &&
-                     (f_state == F_IDLE || (f_state == F_PAY && f_issue && f_left == 10'd1)) &&
-                     (!out_hvalid || out_hready);
+    (* keep *) wire idle_rest = !charge && !bypass_go && desc_count == 2'd0 &&
+                                (f_state == F_IDLE || (f_state == F_PAY && f_issue && f_left == 10'd1));
+    wire idle_next = idle_rest && (!out_hvalid || out_hready);
     assign readout_empty = idle_now && p_count == 3'd0 && !p_inflight && !out_pvalid && !p_spare_valid;
 
     always @(posedge clk or posedge rst)
