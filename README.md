@@ -190,7 +190,7 @@ Timing and size:
   static placer stopped making progress on the queues (block RAM overlap
   fixed at 26.7 to 27.6 %) on most runs since a2af91e. The queue lines now
   lock their block RAMs beside one tile (`EBR=1`, `flow/ooc_ebr.py`), and all
-  88 such runs placed in one to three minutes; other units with block RAMs
+  96 such runs placed in one to three minutes; other units with block RAMs
   still place freely (`runs/queue-loop-cut-ooc.md`). A full `make ooc` was
   not run. Single runs of near-identical logic have moved by up to 15 %.
 - Hold is what nextpnr-ecp5 reports; it prints a count of hold violations

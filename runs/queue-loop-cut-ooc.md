@@ -36,6 +36,7 @@ Fmax in MHz, seed 1 / seed 2, LUT-sized cells after packing.
 | 1241007, upstream dead logic cut, every sum a kept net | 113.38 / 112.83 | 98.45 / 97.81 | 5,862 | 111.10 / 112.85 | 97.13 / 96.55 | 5,166 |
 | 8d4e19e, readout idle flag registered | 104.50 / 107.99 | 97.58 / 96.49 | 5,858 | 111.79 / 113.82 | 98.76 / 97.81 | 5,189 |
 | b85c2b7, posted counters beside the queues in the record | 113.02 / 110.14 | 94.12 / 96.61 | 5,853 | 115.62 / 115.57 | 97.88 / 97.87 | 5,167 |
+| 8a5abb6, `out_hready` at the idle flag's last LUT | 110.64 / 108.41 | 94.87 / 97.72 | 5,869 | 113.16 / 113.93 | 96.75 / 98.78 | 5,172 |
 
 | Worst path into the execute stage's result | LUT levels |
 |---|---|
@@ -113,8 +114,9 @@ stage longer, are what remains; neither was tried.
 
 ## Placement stall
 
-With `EBR=1` every one of the 80 queue runs above (ten trees, two instances,
-two seeds, two speeds) and the eight runs of the parts placed and routed, the
+With `EBR=1` every one of the 96 queue runs above (twelve trees, two
+instances, two seeds, two speeds) and the 16 runs of the parts (on 1241007
+and b85c2b7) placed and routed, the
 upstream queue at speed 8 too, where the release run had stopped at the
 2,400 s limit with the block RAM overlap stuck at 27.6 % (the log of that run
 shows 68,000 iterations at the same overlap). Runs took one to three minutes
@@ -125,7 +127,13 @@ each.
 On b85c2b7 `pytest -n 3 tests/unit/queue` passes (9 builds, 31 downstream
 tests with `VSW_ASSERT`), with `review_credit_stream_arrivals` no longer an
 expected failure: the read waits 4 cycles in the arrival register (37 before).
-`make lint` passes, and the top-level smoke and `min_frames` (`tests/top/test_top.py`) pass.
+`make lint` passes, and the top-level smoke and `min_frames`
+(`tests/top/test_top.py`) pass on b85c2b7. `make boundary GRADE=8` on
+b85c2b7 found the upstream queue's `out_hready` passing 3 LUT levels into
+the readout's new idle flag. 8a5abb6 brings it in at the flag's last LUT, and
+there `make boundary GRADE=8` reports 0 findings not in
+`flow/boundary_known.txt` (360 on 73 ports, as before). The unit tests pass
+on 8a5abb6 as well.
 
 Faults planted in copies of the tree, each caught by the downstream build and
 removed: the own-credit pick taking the other class (`$fatal` own credit flag
