@@ -3,6 +3,8 @@
 const
   UPSTREAM:    false; -- class credits at the select instead of port credits
   CHECK_FLAGS: true;  -- execute stage recomputes every check flag it uses
+  CHECK_PORTS: true;  -- fetch and execute stages never hold one port
+  HOLD:        true;  -- an operation on the fetch stage's port waits at issue
   PORTS:     2;
   POOL_P:    2;   -- entries per class pool, shared by the ports
   POOL_NP:   2;
@@ -15,13 +17,13 @@ const
   GUARD:     2;   -- NP grants in a row while P or Cpl waits
   TLPS:      5;   -- TLPs the route engine offers in one run
   LOCALS:    1;   -- local completions in one run, upstream
+  LATE:      4;   -- cycles an arrival waits before it goes first
 
 type
   port_t:  scalarset(PORTS);
   class_t: 0..2;        -- 0 P, 1 NP, 2 Cpl
   depth_t: 0..DEPTH;
   cred_t:  0..BUF_P;
-  diff_t:  -BUF_P..BUF_P;
   tag_t:   0..TAG_N-1;
   size_t:  1..2;
   entry_t: record
@@ -38,10 +40,11 @@ type
     port: array [0..PORTS-1] of port_t;
   end;
   arrival_t: record
-    valid: boolean;
-    port:  port_t;
-    class: class_t;
-    e:     entry_t;
+    valid:  boolean;
+    port:   port_t;
+    class:  class_t;
+    e:      entry_t;
+    waited: 0..LATE;    -- cycles since it could first issue, saturating
   end;
   update_t: record
     valid: boolean;
@@ -101,6 +104,7 @@ var
   -- checks only
   np_streak: 0..GUARD+1;
   delivered: 0..TLPS;
+  arr_age:   0..LATE+2;
 
 function pool_size(c: class_t): depth_t;
 begin
@@ -268,83 +272,13 @@ begin
   end;
 end;
 
--- Fetch stage. The record of a port as the operation in the execute stage
--- will leave it, worked out from that operation's inputs, never from its
--- result.
+-- Fetch stage. The hold keeps the execute stage off the fetch stage's port,
+-- so the record as the earlier operations left it is the delayed write or the
+-- block RAM read, and nothing of the execute stage is forwarded.
 
-function x_on(p: port_t; k: class_t): boolean;
+function on_fetch_port(p: port_t): boolean;
 begin
-  return exec.kind != 0 & exec.port = p & exec.class = k;
-end;
-
--- An arrival in the execute stage is counted as charged only where
--- assume_bypass is set.
-function fwd_avail(p: port_t; k: class_t; assume_bypass: boolean): diff_t;
-var
-  a: diff_t;
-begin
-  a := avail[p][k];
-  if x_on(p, k) then
-    if exec.kind = 1 then
-      a := a - exec.e.size;
-    elsif exec.kind = 3 then
-      a := exec.space - exec.since;
-    elsif assume_bypass then
-      a := a - exec.e.size;
-    end;
-  end;
-  return a;
-end;
-
--- queue length and head with an arrival in the execute stage appended
-function fwd_count(p: port_t; k: class_t): 0..DEPTH+1;
-begin
-  if x_on(p, k) & exec.kind = 1 then
-    return q[p][k].n - 1;
-  elsif x_on(p, k) & exec.kind = 2 then
-    return q[p][k].n + 1;
-  end;
-  return q[p][k].n;
-end;
-
-function x_entry(p: port_t): entry_t;
-var
-  e: entry_t;
-begin
-  e := exec.e;
-  if exec.class != 0 then
-    e.tag := penq[p];
-  end;
-  return e;
-end;
-
-function fwd_head(p: port_t; k: class_t): entry_t;
-begin
-  if x_on(p, k) & exec.kind = 1 then
-    return q[p][k].e[1];
-  elsif x_on(p, k) & exec.kind = 2 & q[p][k].n = 0 then
-    return x_entry(p);
-  end;
-  return q[p][k].e[0];
-end;
-
--- the node read of a charge, with the append of the execute stage
-function fwd_next(p: port_t; k: class_t): entry_t;
-begin
-  if x_on(p, k) & exec.kind = 2 & q[p][k].n = 1 then
-    return x_entry(p);
-  end;
-  return q[p][k].e[1];
-end;
-
-function fwd_penq(p: port_t): tag_t;
-begin
-  return (penq[p] + (x_on(p, 0) & exec.kind = 2 ? 1 : 0)) % TAG_N;
-end;
-
-function fwd_pdeq(p: port_t): tag_t;
-begin
-  return (pdeq[p] + (x_on(p, 0) & exec.kind = 1 ? 1 : 0)) % TAG_N;
+  return HOLD & fetch.kind != 0 & fetch.port = p;
 end;
 
 procedure precompute(var f: op_t);
@@ -362,46 +296,35 @@ begin
     if UPSTREAM then
       f.own_fits := up_avail[j] >= f.e.size & !(bypassed & byp_class = j) & !(ext_q & j = 2);
     else
-      f.own_fits := j = 2 | fwd_avail(p, j, true) >= f.e.size;
+      f.own_fits := j = 2 | avail[p][j] >= f.e.size;
     end;
-    -- a posted arrival ahead counts as bypassed here, and its bypass bit
-    -- is ANDed in at the end of the cycle
-    if x_on(p, 0) & exec.kind = 2 then
-      f.no_posted := penq[p] = pdeq[p];
-    else
-      f.no_posted := fwd_penq(p) = fwd_pdeq(p);
-    end;
+    f.no_posted := penq[p] = pdeq[p];
 
-  -- charge: the next head's credit and eligibility. An arrival ahead of a
-  -- charge has appended, because a bypass needs no grant in the fetch stage.
+  -- charge: the next head's credit and eligibility
   elsif f.kind = 1 then
-    assert !x_on(p, j) | exec.kind != 1 "queue charged in two cycles in a row";
-    if fwd_count(p, j) >= 2 then
-      next := fwd_next(p, j);
-      f.next_fits := UPSTREAM | j = 2 | fwd_avail(p, j, false) - f.e.size >= next.size;
+    if q[p][j].n >= 2 then
+      next := q[p][j].e[1];
+      f.next_fits := UPSTREAM | j = 2 | avail[p][j] - f.e.size >= next.size;
       if j != 0 then
-        f.next_free := tag_free(next.tag, fwd_pdeq(p), fwd_penq(p));
+        f.next_free := tag_free(next.tag, pdeq[p], penq[p]);
       end;
     end;
     if j = 0 then
       for k := 1 to 2 do
-        if fwd_count(p, k) > 0 then
-          head := fwd_head(p, k);
-          f.match[k] := head.tag = (fwd_pdeq(p) + 1) % TAG_N;
+        if q[p][k].n > 0 then
+          head := q[p][k].e[0];
+          f.match[k] := head.tag = (pdeq[p] + 1) % TAG_N;
           if k = 1 & !UPSTREAM then
-            f.np_fits := fwd_avail(p, 1, false) >= head.size;
+            f.np_fits := avail[p][1] >= head.size;
           end;
         end;
       end;
     end;
 
-  -- credit update: new limit against the head. An arrival ahead counts as
-  -- appended, because after a bypass the queue is empty and the flag unused.
+  -- credit update: new limit against the head
   elsif f.kind = 3 then
-    if fwd_count(p, j) > 0 then
-      head := fwd_head(p, j);
-      f.limit_fits := update.space - update.since -
-                      (x_on(p, j) & exec.kind = 1 ? exec.e.size : 0) >= head.size;
+    if q[p][j].n > 0 then
+      f.limit_fits := update.space - update.since >= q[p][j].e[0].size;
     end;
   end;
 end;
@@ -523,6 +446,7 @@ begin
   locals := 0;
   np_streak := 0;
   delivered := 0;
+  arr_age := 0;
 end;
 
 -- One core cycle. The route engine may offer one TLP to port ap (kind 0
@@ -546,10 +470,13 @@ ruleset ap: port_t; kind: 0..4; out_ready: boolean; local_cpl: boolean do
     pre:   boolean;
     bypass_ok: boolean;
     oc:    class_t;
+    late:  boolean;
   begin
     -- select: class by NP priority and the guard, port by list order.
     -- Upstream a class also needs its registered credit flag and no charge
-    -- of its own on the way.
+    -- of its own on the way. A late arrival stops the select, and a list head
+    -- on the fetch stage's port is left on its list for the next cycle.
+    late := arr.valid & arr.waited = LATE;
     for k: class_t do
       any[k] := list[k].n > 0;
       can[k] := any[k];
@@ -560,7 +487,7 @@ ruleset ap: port_t; kind: 0..4; out_ready: boolean; local_cpl: boolean do
                   !(ext_q & k = 2);
       end;
     end;
-    gv := out_ready & (can[0] | can[1] | can[2]);
+    gv := !late & out_ready & (can[0] | can[1] | can[2]);
     if gv then
       if can[1] & (!(can[0] | can[2]) | np_run < GUARD) then
         gc := 1;
@@ -571,8 +498,10 @@ ruleset ap: port_t; kind: 0..4; out_ready: boolean; local_cpl: boolean do
       else
         gc := 2;
       end;
+      gv := !on_fetch_port(list[gc].port[0]);
+    end;
+    if gv then
       gp := pop_list(gc);
-
       if gc = 1 & (can[0] | can[2]) then
         np_streak := np_streak + 1;
         assert np_streak <= GUARD "P or Cpl starved by NP";
@@ -581,27 +510,42 @@ ruleset ap: port_t; kind: 0..4; out_ready: boolean; local_cpl: boolean do
       end;
     end;
 
-    -- issue: the grant, then a credit update, then an arrival
+    -- issue: a late arrival, the grant, a credit update, then an arrival.
+    -- A credit update or arrival on the fetch stage's port is held and
+    -- nothing is issued in its place.
     clear_op(issue);
     if gv then
       issue.kind := 1;
       issue.port := gp;
       issue.class := gc;
       issue.e.size := q[gp][gc].e[0].size;
-    elsif !UPSTREAM & update.valid & fetch.kind != 3 then
-      issue.kind := 3;
-      issue.port := update.port;
-      issue.class := update.class;
+    elsif !late & !UPSTREAM & update.valid & fetch.kind != 3 then
+      if !on_fetch_port(update.port) then
+        issue.kind := 3;
+        issue.port := update.port;
+        issue.class := update.class;
+      end;
     elsif arr.valid then
-      issue.kind := 2;
-      issue.port := arr.port;
-      issue.class := arr.class;
-      issue.e := arr.e;
-      undefine arr;
-      arr.valid := false;
+      if !on_fetch_port(arr.port) then
+        issue.kind := 2;
+        issue.port := arr.port;
+        issue.class := arr.class;
+        issue.e := arr.e;
+        undefine arr;
+        arr.valid := false;
+        arr_age := 0;
+      end;
+    end;
+    if arr.valid then
+      if arr.waited < LATE then
+        arr.waited := arr.waited + 1;
+      end;
+      if arr_age <= LATE + 1 then
+        arr_age := arr_age + 1;
+      end;
     end;
 
-    -- fetch: check flags from the record as the execute stage leaves it
+    -- fetch: check flags from the record as the operations ahead left it
     if fetch.kind != 0 then
       precompute(fetch);
     end;
@@ -661,11 +605,6 @@ ruleset ap: port_t; kind: 0..4; out_ready: boolean; local_cpl: boolean do
         end;
         relist(p, c, exec.limit_fits);
       end;
-    end;
-
-    -- the bypass bit of a posted arrival completes the flag behind it
-    if fetch.kind = 2 & exec.kind = 2 & exec.port = fetch.port & exec.class = 0 then
-      fetch.no_posted := fetch.no_posted & bypass_ok;
     end;
 
     -- upstream class credits: charges landing at the end of this cycle
@@ -751,6 +690,7 @@ ruleset ap: port_t; kind: 0..4; out_ready: boolean; local_cpl: boolean do
         arr.port := ap;
         arr.class := oc;
         arr.e.wait := 0;
+        arr.waited := 0;
         if kind = 2 then
           arr.e.size := 2;
         else
@@ -823,6 +763,12 @@ invariant "a queue that can go is ready"
   forall p: port_t do forall c: class_t do
     head_ready(p, c) -> listed[p][c]
   endforall endforall;
+
+invariant "an arrival issues within LATE + 1 cycles"
+  arr.valid -> arr_age <= LATE + 1;
+
+invariant "the fetch and execute stages never share a port"
+  CHECK_PORTS & fetch.kind != 0 & exec.kind != 0 -> fetch.port != exec.port;
 
 liveness "every queue drains"
   fetch.kind = 0 & exec.kind = 0 & !arr.valid &
