@@ -339,9 +339,12 @@ Verification
 tests/unit/queue``) in three builds of the queue alone: downstream, downstream
 with 2-bit posted counters and a 3-cell posted pool, and upstream. Three more
 builds place the downstream queue behind relayed source A headers
-(``tests/unit/queue/hdl/tb_queue_f2.v``). Throughout it checks per-port,
-per-source ordering, credit limits, payload contents and that every TLP leaves
-exactly once.
+(``tests/unit/queue/hdl/tb_queue_f2.v``), and one more downstream build runs
+the tests of the issue hold (``test_queue_hold.py``). Throughout it checks
+per-port, per-source ordering, credit limits, payload contents and that every
+TLP leaves exactly once. The issue hold tests also log every operation in the
+execute stage, and two operations of one port in consecutive cycles mean that
+the two were in the fetch and execute stages together.
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +366,36 @@ exactly once.
        a limit update behind a charge, a posted charge behind an NP charge, an
        NP charge behind a posted charge and a read behind a bypass of its
        class, each over a sweep of offsets
+   * - ``cex_hold_bypass``, ``cex_hold_charge``, ``cex_hold_grant``,
+       ``cex_hold_credit``, ``cex_hold_posted``
+     - Replay the counterexamples of the model with the issue hold left out,
+       each over a sweep in which some round brings two operations of one port
+       within two cycles of each other
+   * - ``hold_single_queue_rate``, ``hold_two_port_rate``,
+       ``hold_one_port_two_queues_rate``
+     - Under the hold one loaded queue still issues every third cycle, and two
+       loaded queues, on two ports or of one port, every second cycle
+   * - ``hold_backlog_port_rate``, ``budget_backlog_port_link_rate``
+     - One port with a backlog while reads for it come in as fast as the input
+       takes them takes one TLP per four cycles. The second test requires the
+       3.1 cycles of minimum-size TLPs at the link rate at 75 MHz and is a
+       strict expected failure.
+   * - ``hold_bypass_latency``
+     - An idle read bypasses in two cycles, also right behind a credit update
+       of another port
+   * - ``hold_credit_behind_op``, ``hold_arrival_behind_op``,
+       ``hold_direct_arrival_behind_op``, ``hold_grant_behind_op``
+     - A credit update, a write from the arrival register, a read taken
+       straight from the input and a grant right behind an operation of their
+       port, against the same run with that operation on another port. They
+       wait one, one, two and one cycles, and no cycle in any other round.
+   * - ``late_arrival_bound``
+     - A write waits in the arrival register while two loaded queues are
+       charged every second cycle and a credit update is offered in every cycle,
+       and issues within five cycles, also when its port is a loaded queue's
+   * - ``hold_ports_apart``
+     - 720 random TLPs on two ports under credit that moves a little at a time,
+       and no two operations of one port in consecutive execute cycles
    * - ``review_same_port_pairs``
      - 3,600 TLPs on two ports under credit that moves a little at a time, with
        a probe that counts which operations of one port meet in the fetch and
