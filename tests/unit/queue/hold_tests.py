@@ -79,7 +79,7 @@ async def sweep_case(dut, name):
         for step in case["steps"]:
             await run_step(h, step, shift)
         await h.idle(40)
-        probe.kill()
+        probe.cancel()
         h.stop()
         if h.out_order not in orders:
             misses.append(f"shift {shift}: order {h.out_order}, expected {orders[0]}")
@@ -138,7 +138,7 @@ async def loaded_run(dut, queues, credits):
     h.out_times.clear()
     h.hready = True
     await h.idle(80)
-    probe.kill()
+    probe.cancel()
     h.finish()
     return h, log
 
@@ -216,8 +216,8 @@ async def backlog_stream(dut, count=48, backlog=20):
         await h.enqueue(Tlp(f"R{i}", 5, CNP, 0))
         taken.append(h.cycle)
     await h.idle(200)
-    credits.kill()
-    probe.kill()
+    credits.cancel()
+    probe.cancel()
     h.finish()
     assert len(h.out_order) == count + backlog, h.out_order
     times = h.out_times
@@ -308,7 +308,7 @@ async def pair_rounds(dut, first, second, shifts, other_port):
             for task in tasks:
                 await task
             await h.idle(30)
-            probe.kill()
+            probe.cancel()
             h.stop()
             h.finish()
             cycles[label] = (log, start)
@@ -404,7 +404,7 @@ async def hold_grant_behind_op(dut):
             await h.idle(shift)
             await h.credit(port, CP, 12, 96)
             await h.idle(30)
-            probe.kill()
+            probe.cancel()
             h.stop()
             h.finish()
             runs[label] = (log, start)
@@ -478,7 +478,7 @@ async def late_arrival_bound(dut):
         stop["now"] = True
         await stream
         await h.idle(60)
-        watcher.kill()
+        watcher.cancel()
         h.stop()
         dut._log.info("shift %d, port %d: the write waited %d cycles in the arrival register", shift, port,
                       waits[0])
@@ -544,7 +544,7 @@ async def hold_ports_apart(dut):
     await side
     await h.idle(100)
     for task in tasks:
-        task.kill()
+        task.cancel()
     h.hready = True
     for _ in range(6):
         for port in ports:
@@ -556,7 +556,7 @@ async def hold_ports_apart(dut):
                 sent[(port, cls)] = (max(hl, hc_abs + 28), max(dl, dc_abs + 400))
                 await h.credit(port, cls, sent[(port, cls)][0] % 64, sent[(port, cls)][1] % 1024)
         await h.idle(600)
-    probe.kill()
+    probe.cancel()
     h.stop()
     pairs = shared_ports(log)
     dut._log.info("%d operations executed, %d pairs of one port in consecutive cycles", len(log), len(pairs))
