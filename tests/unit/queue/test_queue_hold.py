@@ -13,7 +13,7 @@ BUILD = os.path.join(ROOT, "build", "queue_hold")
 if HERE not in sys.path:
     sys.path.insert(0, HERE)
 
-SOURCES = ["rtl/queue/vsw_queue_fifo.v", "rtl/queue/vsw_queue_list.v", "rtl/queue/vsw_order_queue.v"]
+from test_queue import SOURCES  # noqa: E402
 
 HOLD_TESTS = [
     "cex_hold_bypass",
