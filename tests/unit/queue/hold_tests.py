@@ -188,7 +188,8 @@ async def backlog_stream(dut, count=48, backlog=20):
     """One port with a backlog of reads while more reads for it come in as
     fast as the input takes them. Returns the mean and the median of the
     cycles between headers that leave while at least two more TLPs of the
-    port wait, after the first eight."""
+    port wait, after the first eight, and the operations of one port in
+    consecutive execute cycles."""
     h = Harness(dut)
     await h.start()
     log = []
@@ -233,16 +234,16 @@ async def backlog_stream(dut, count=48, backlog=20):
     mean = sum(steady) / len(steady)
     median = sorted(steady)[len(steady) // 2]
     dut._log.info("one port with a backlog, %.2f cycles per TLP, median %d", mean, median)
-    assert not shared_ports(log), shared_ports(log)
-    return mean, median
+    return mean, median, shared_ports(log)
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def hold_backlog_port_rate(dut):
     """A port with a backlog takes one TLP per four cycles, since its arrival
     and charge are at least two cycles apart."""
-    _, median = await backlog_stream(dut)
+    _, median, pairs = await backlog_stream(dut)
     assert median <= 4, f"{median} cycles per TLP"
+    assert not pairs, pairs
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
@@ -250,7 +251,7 @@ async def budget_backlog_port_link_rate(dut):
     """The rates chapter's single queue covers minimum-size TLPs at the full
     link rate, 3.1 core cycles each at 75 MHz, also for a port with a
     backlog."""
-    mean, _ = await backlog_stream(dut)
+    mean, _, _ = await backlog_stream(dut)
     assert mean <= 3.1, f"{mean:.2f} cycles per TLP, the link brings one per 3.1"
 
 
