@@ -101,6 +101,56 @@ a case in `tests/cases/`:
 | `posted_bit` | W1 appends (readout refused), R1 right behind finds no posted pending and leaves first | `queue_cex_hold_posted` |
 | `late_update` | an arrival waits in the register behind two grants, the hold and a credit update, and has not issued after five cycles | test `late_arrival_bound` |
 
+## Unit tests
+
+`tests/unit/queue/test_queue_hold.py` runs `hold_tests.py` in one more
+downstream build. They were written from the queue select chapter's issue hold
+section and rates, and run on the RTL of ccd5597 (before the hold, from an
+archive of that commit with these test files) and on the merge 71cb33d with the
+hold RTL (6c73da3). `pytest -q -n 3 tests/unit/queue tests/test_docs.py` on
+71cb33d: 14 passed, 1 expected failure, in 48 s.
+
+| Test | ccd5597, no hold | 71cb33d, hold |
+|---|---|---|
+| `cex_hold_bypass`, `_charge`, `_grant`, `_credit`, `_posted` | pass | pass |
+| `hold_single_queue_rate` | gaps at most 3, ports shared: fail | gaps 3, pass |
+| `hold_two_port_rate` | gaps 2, ports shared: fail | gaps 2, pass |
+| `hold_one_port_two_queues_rate` | gaps 2, ports shared: fail | gaps 2, pass |
+| `hold_backlog_port_rate` | 3.00 cycles per TLP, ports shared: fail | median 4, mean 4.03, pass |
+| `budget_backlog_port_link_rate` (strict expected failure) | 3.00: passes, so the mark fails | 4.03 against 3.1: expected failure |
+| `hold_bypass_latency` | 2 cycles at all six phases | 2 cycles, pass |
+| `hold_credit_behind_op` | not delayed right behind: fail | 1 cycle right behind (one phase of ten), pass |
+| `hold_arrival_behind_op` | not delayed: fail | 1 cycle (two phases), pass |
+| `hold_direct_arrival_behind_op` | not delayed: fail | 2 cycles (one phase), pass |
+| `hold_grant_behind_op` | not delayed: fail | 1 cycle (two phases of eight), pass |
+| `late_arrival_bound` | 32 to 35 cycles in the register: fail | 4 or 5 cycles, pass |
+| `hold_ports_apart` | 719 pairs of one port in consecutive execute cycles: fail | 0 pairs in 2,408 operations, pass |
+
+On ccd5597 the counterexample cases pass, since that RTL forwarded the execute
+stage into the fetch stage. Each case has some round in which two operations of
+port 3 execute in consecutive cycles there and two cycles apart on 71cb33d,
+which shows that the sweep meets the collision. To see the cases fail once, the
+hold was tied off in a copy of the RTL of e842f14 (`head_held` and `slot_held`
+zero) and the tests were run one by one without `VSW_ASSERT`, whose new check
+stops at the first shared port. Every case failed: R2 overdrew NP credit
+(bypass), W2 never left (charge, grant), W1 never left (credit), R1 passed W1
+(posted). At first the charge case passed on that copy, because it expected W2
+to stay queued, which a lost queue also gives. It and the bypass case now end
+with a limit that covers the TLP kept back. Tying off only `head_held` failed
+`cex_hold_grant`, `hold_one_port_two_queues_rate`, `hold_backlog_port_rate`,
+`hold_grant_behind_op`, `late_arrival_bound` and `hold_ports_apart`. Tying off
+the late arrival failed `late_arrival_bound` alone, and holding every operation
+behind any one failed `hold_bypass_latency` (4 cycles at one phase).
+
+Two results differ from a plain reading of the rule. A header-only read taken
+straight from the input that meets the hold enters through the arrival register
+with its second header word, so it waits two cycles, not one. A port with a
+backlog takes one TLP per four cycles, while the rates and budgets chapter
+counts on one per three for a single queue against 3.1 cycles per minimum-size
+TLP at 75 MHz (3.8 at 90 MHz), so a single port receiving minimum-size TLPs at
+the link rate falls behind by 22 % at 75 MHz and 5 % at 90 MHz. The hold costs
+nothing measurable on two ports or on two queues of one port.
+
 ## Not checked
 
 - Six TLPs downstream and five upstream.
@@ -109,3 +159,6 @@ a case in `tests/cases/`:
 - That a held grant waits one cycle at the most. It follows from the rule (the
   operation issued in its place has another port, or nothing issues), and no
   invariant states it.
+- The hold tests run downstream only. Upstream the existing queue tests run
+  with the RTL's own check of the two stages' ports under `VSW_ASSERT`.
+- The link rate of one port in the top-level rate runs.
