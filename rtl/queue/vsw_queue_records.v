@@ -342,9 +342,15 @@ module vsw_queue_records #(
                 reg         pending_q;
                 reg         stale_q;
 
+                // the RAM read register's check is the block RAM path
+                (* keep *) wire other_room = !hdr_left[7] && (list_from_pending[g] ? pending_room : held_room);
+                wire        held_next;
+                vsw_queue_pick #(.AND_MODE(1)) room_pick (.b0(ram_room), .b1(!hdr_left[7]),
+                                                          .s1(!list_from_ram[g]), .s0(other_room),
+                                                          .flag(held_next));
+
                 always @(posedge clk) begin
-                    held_q    <= !hdr_left[7] &&
-                                 (list_from_ram[g] ? ram_room : list_from_pending[g] ? pending_room : held_room);
+                    held_q    <= held_next;
                     pending_q <= !hdr_left[7] && push_room;
                     stale_q   <= (up_bypass && up_bypass_class == CLASS) || (ext_q && CLASS == CC);
                 end
@@ -422,17 +428,17 @@ module vsw_queue_records #(
     // the record address.
     wire       credit_issue = fc_slot && !fc_busy && !flush_wait && !in_direct && !arr_late;
     wire       slot_to_a    = !credit_issue && !arr_valid;
-    wire       slot_held    = fetch_busy && (credit_issue ? fc_hits[0] : arr_valid ? arr_hits[0] : a_hits[0]);
-    wire [1:0] free_op = credit_issue ? OP_CREDIT :
-                         (arr_valid || in_direct) ? OP_ARRIVE : OP_NONE;
-    wire [1:0] next_op = (init || flush_start) ? OP_NONE :
-                         sel_go ? OP_CHARGE : slot_held ? OP_NONE : free_op;
+    wire       issue_open   = !(init || flush_start) && !sel_go;
+    wire       credit_go    = issue_open && credit_issue && !(fetch_busy && fc_hits[0]);
+    assign     arr_take     = issue_open && !credit_issue && arr_valid && !(fetch_busy && arr_hits[0]);
+    assign     arr_direct   = issue_open && !credit_issue && !arr_valid && in_direct &&
+                              !(fetch_busy && a_hits[0]);
+    wire [1:0] next_op = (init || flush_start) ? OP_NONE : sel_go ? OP_CHARGE :
+                         credit_go ? OP_CREDIT : (arr_take || arr_direct) ? OP_ARRIVE : OP_NONE;
     wire [PORT_W-1:0] free_port = slot_to_a ? a_enq_port[PORT_W-1:0] :
                                   credit_issue ? fcq_port[PORT_W-1:0] : arr_port[PORT_W-1:0];
     wire [PORT_W-1:0] next_port = sel_go ? sel_entry[PORT_W-1:0] : free_port;
 
-    assign arr_take   = next_op == OP_ARRIVE && arr_valid;
-    assign arr_direct = next_op == OP_ARRIVE && !arr_valid;
 
     // record source of the issued operation
     wire [2:1] free_hits  = slot_to_a ? a_hits[2:1] : credit_issue ? fc_hits[2:1] : arr_hits[2:1];
@@ -586,20 +592,25 @@ module vsw_queue_records #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     // a == b + 1 (mod 2^TAG_W) without a carry chain: a ^ b must be the
-    // run of ones that the increment flips, which is one LUT per bit
-    function eq_inc;
+    // run of ones that the increment flips, which is one LUT per bit, and
+    // all of them must hold
+    function [TAG_W-1:0] inc_match;
         input [TAG_W-1:0] a;
         input [TAG_W-1:0] b;
         reg   [TAG_W-1:0] flip;
-        reg   [TAG_W-1:0] match;
         integer i;
         begin
-            flip     = a ^ b;
-            match[0] = flip[0];
+            flip         = a ^ b;
+            inc_match[0] = flip[0];
             for (i = 1; i < TAG_W; i = i + 1)
-                match[i] = flip[i] == (flip[i-1] && b[i-1]);
-            eq_inc = &match;
+                inc_match[i] = flip[i] == (flip[i-1] && b[i-1]);
         end
+    endfunction
+
+    function eq_inc;
+        input [TAG_W-1:0] a;
+        input [TAG_W-1:0] b;
+        eq_inc = &inc_match(a, b);
     endfunction
 
     // ------------------------------------------------------------------
@@ -644,36 +655,36 @@ module vsw_queue_records #(
     wire f_np  = fetch_class == CNP;
     wire f_cpl = fetch_class == CC;
 
-    // A flag with two block RAM versions b0 and b1 is registered through one
-    // LUT after their carry chains: s1 set gives s0, else s0 picks b1 over
-    // b0. The selects come from flops and register-side flags.
-    function pick2;
-        input b0;
-        input b1;
-        input s1;
-        input s0;
-        pick2 = s1 ? s0 : (s0 ? b1 : b0);
-    endfunction
+    // A flag with block RAM versions is registered through one LUT after
+    // their carry chains (vsw_queue_pick), whose selects come from flops and
+    // the register versions.
 
     integer k;
 
-    // From the block RAM read (q_) and from the register copy (r_). They are
-    // kept as nets, so that synthesis leaves one LUT between a carry chain
-    // and its flag register instead of folding the selects in behind it.
-    (* keep *) reg [2:0] q_last, r_last;
-    (* keep *) reg [2:0] q_empty, r_empty;
-    (* keep *) reg [2:0] q_nz, r_nz;
-    (* keep *) reg [1:0] q_hdr1, q_own_d, r_own;
-    (* keep *) reg [1:0] q_hdr2, r_hdr2;
-    (* keep *) reg [1:0] q_next_qq, q_next_rq, r_next_rr;
-    (* keep *) reg [1:0] q_lim_h, q_lim_d, r_limit;
-    (* keep *) reg       q_np_d, r_np;
-    (* keep *) reg [2:1] q_tag_next, r_tag_next;
-    (* keep *) reg       q_plain, q_penq_low, r_plain, r_nopp;
-    (* keep *) reg       qq_above, qq_below, rq_above, rq_below, rr_above, rr_below;
+    // From the block RAM read (q_) and from the register copy (r_). The
+    // register versions are kept as nets, like the selects below, so that
+    // synthesis does not fold them in behind a block RAM carry chain.
+    reg [2:0] q_last, q_empty, q_nz;
+    reg [1:0] q_hdr1, q_own_d, q_hdr2, q_next_qq, q_next_rq, q_lim_h, q_lim_d;
+    reg       q_np_d, q_plain, q_penq_low, qq_above, qq_below, rq_above, rq_below;
+    reg [2:1] q_tag_next;
+    (* keep *) reg [2:0] r_last, r_empty, r_nz;
+    (* keep *) reg [1:0] r_own, r_hdr2, r_next_rr, r_limit;
+    (* keep *) reg       r_np, r_plain, r_nopp, rr_above, rr_below;
+    (* keep *) reg [2:1] r_tag_next;
 
     reg [5:0] q_hav, r_hav, q_hcon, r_hcon;
     reg [9:0] q_dav, r_dav, q_dcon, r_dcon;
+
+    // The per-bit terms of a block RAM tag compare are kept as nets and ANDed
+    // as the carry of an increment, since a carry chain is faster than the
+    // LUT tree that synthesis builds for the AND.
+    (* keep *) wire [TAG_W-1:0] q_tag_match [1:2];
+    assign q_tag_match[1] = inc_match(fq_x[Q_W + Q_TAG +: TAG_W], fq_pdeq);
+    assign q_tag_match[2] = inc_match(fq_x[2*Q_W + Q_TAG +: TAG_W], fq_pdeq);
+    wire [TAG_W:0] q_tag_all [1:2];
+    assign q_tag_all[1] = {1'b0, q_tag_match[1]} + 1'b1;
+    assign q_tag_all[2] = {1'b0, q_tag_match[2]} + 1'b1;
 
     always @(*) begin
         for (k = 0; k < 3; k = k + 1) begin
@@ -722,7 +733,7 @@ module vsw_queue_records #(
         end
 
         for (k = 1; k < 3; k = k + 1) begin
-            q_tag_next[k] = eq_inc(fq_x[k*Q_W + Q_TAG +: TAG_W], fq_pdeq);
+            q_tag_next[k] = q_tag_all[k][TAG_W];
             r_tag_next[k] = eq_inc(fr_x[k*Q_W + Q_TAG +: TAG_W], fr_pdeq);
         end
 
@@ -748,6 +759,25 @@ module vsw_queue_records #(
     (* keep *) wire [1:0] next_s0 = node_fwd ? r_next_rr : {2{node_s0}};
     (* keep *) wire above_s0 = node_fwd ? rr_above : node_s0;
     (* keep *) wire below_s0 = node_fwd ? rr_below : node_s0;
+
+    wire       p_own_h, p_own_d, p_above, p_below, p_np, p_nopp;
+    wire [1:0] p_next_d, p_limit;
+
+    vsw_queue_pick own_h_pick (.b0(q_hdr1[0]), .b1(q_hdr1[1]), .s1(own_s1), .s0(hdr1_s0), .flag(p_own_h));
+    vsw_queue_pick own_d_pick (.b0(q_own_d[0]), .b1(q_own_d[1]), .s1(own_s1), .s0(own_s0), .flag(p_own_d));
+    vsw_queue_pick above_pick (.b0(qq_above), .b1(rq_above), .s1(node_fwd), .s0(above_s0), .flag(p_above));
+    vsw_queue_pick below_pick (.b0(qq_below), .b1(rq_below), .s1(node_fwd), .s0(below_s0), .flag(p_below));
+    vsw_queue_pick #(.AND_MODE(1)) np_pick (.b0(q_hdr1[1]), .b1(q_np_d), .s1(!rec_ram), .s0(r_np), .flag(p_np));
+    vsw_queue_pick #(.AND_MODE(1)) nopp_pick (.b0(q_plain), .b1(q_penq_low), .s1(!rec_ram), .s0(r_nopp),
+                                             .flag(p_nopp));
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : class_pick
+            vsw_queue_pick next_pick (.b0(q_next_qq[g]), .b1(q_next_rq[g]), .s1(node_fwd), .s0(next_s0[g]),
+                                      .flag(p_next_d[g]));
+            vsw_queue_pick #(.AND_MODE(1)) limit_pick (.b0(q_lim_h[g]), .b1(q_lim_d[g]), .s1(!rec_ram),
+                                                       .s0(r_limit[g]), .flag(p_limit[g]));
+        end
+    endgenerate
 
     // check flags beside the execute input, each picked by class where one
     // decision reads it and by its source
@@ -785,20 +815,20 @@ module vsw_queue_records #(
                              (f_p ? r_nz[0] : f_np ? r_nz[1] : r_nz[2]);
         x_empty <= rec_ram ? (f_p ? q_empty[0] : f_np ? q_empty[1] : q_empty[2]) :
                              (f_p ? r_empty[0] : f_np ? r_empty[1] : r_empty[2]);
-        x_own_h <= pick2(q_hdr1[0], q_hdr1[1], own_s1, hdr1_s0);
-        x_own_d <= pick2(q_own_d[0], q_own_d[1], own_s1, own_s0);
+        x_own_h <= p_own_h;
+        x_own_d <= p_own_d;
         x_last  <= rec_ram ? q_last : r_last;
         for (k = 0; k < 2; k = k + 1) begin
             x_next_h[k] <= rec_ram ? q_hdr2[k] : r_hdr2[k];
-            x_next_d[k] <= pick2(q_next_qq[k], q_next_rq[k], node_fwd, next_s0[k]);
-            x_limit[k]  <= rec_ram ? q_lim_h[k] && q_lim_d[k] : r_limit[k];
+            x_next_d[k] <= p_next_d[k];
+            x_limit[k]  <= p_limit[k];
         end
-        x_np       <= rec_ram ? q_hdr1[1] && q_np_d : r_np;
+        x_np       <= p_np;
         x_tag_next <= rec_ram ? q_tag_next : r_tag_next;
-        x_nopp     <= rec_ram ? q_plain && q_penq_low : r_nopp;
+        x_nopp     <= p_nopp;
         x_plain    <= rec_ram ? q_plain : r_plain;
-        x_above    <= pick2(qq_above, rq_above, node_fwd, above_s0);
-        x_below    <= pick2(qq_below, rq_below, node_fwd, below_s0);
+        x_above    <= p_above;
+        x_below    <= p_below;
 
         x_charge    <= {3{fop == OP_CHARGE}} & {f_cpl, f_np, f_p};
         x_credit    <= {3{fop == OP_CREDIT}} & {f_cpl, f_np, f_p};
@@ -840,7 +870,7 @@ module vsw_queue_records #(
             fop        <= next_op;
             f_direct   <= arr_direct;
             op         <= fop;
-            fc_busy    <= next_op == OP_CREDIT;
+            fc_busy    <= credit_go;
             rec_w_we   <= op != OP_NONE || init;
             node_fwd   <= node_we && (np_first ? node_wa == list_head[L_W + PORT_W +: CELL_W] :
                                           take_p ? node_wa == list_head[PORT_W +: CELL_W] :
@@ -872,7 +902,12 @@ module vsw_queue_records #(
     reg [C_W-1:0]    cf_charged [0:1];
     reg [TAG_W-1:0]  penq;
     reg [TAG_W-1:0]  pdeq;
-    reg              bypass;
+    // The bypass is kept as a net, so that it reaches the record only at its
+    // last multiplexer, and each posted counter has one incrementer whose
+    // result the multiplexers pick.
+    (* keep *) reg   bypass;
+    wire [TAG_W-1:0] pdeq_inc = rec_x[R_PDEQ +: TAG_W] + 1'b1;
+    wire [TAG_W-1:0] penq_inc = rec_x[R_PENQ +: TAG_W] + 1'b1;
     reg              head_next_free;
     reg [Q_W-1:0]    old, q_charge, q_posted, q_credit, q_append;
     reg [C_W-1:0]    cf_limit;
@@ -981,8 +1016,8 @@ module vsw_queue_records #(
                 cf[k] = cf_limit;
         end
 
-        rec_kept = {x_charge[0] ? pdeq + 1'b1 : pdeq,
-                    x_arrive[0] ? penq + 1'b1 : penq,
+        rec_kept = {x_charge[0] ? pdeq_inc : pdeq,
+                    x_arrive[0] ? penq_inc : penq,
                     cf[1], cf[0], qf[2], qf[1], qf[0]};
 
         // a bypass is charged here, as its grant would have been, and leaves
@@ -992,8 +1027,8 @@ module vsw_queue_records #(
             if (x_arrive[k])
                 rec_bypassed[R_CRED + k*C_W +: C_W] = cf_charged[k];
         if (x_arrive[0]) begin
-            rec_bypassed[R_PDEQ +: TAG_W] = pdeq + 1'b1;
-            rec_bypassed[R_PENQ +: TAG_W] = penq + 1'b1;
+            rec_bypassed[R_PDEQ +: TAG_W] = pdeq_inc;
+            rec_bypassed[R_PENQ +: TAG_W] = penq_inc;
         end
 
         rec_new = bypass ? rec_bypassed : rec_kept;
