@@ -108,7 +108,9 @@ downstream build. They were written from the queue select chapter's issue hold
 section and rates, and run on the RTL of ccd5597 (before the hold, from an
 archive of that commit with these test files) and on the merge 71cb33d with the
 hold RTL (6c73da3). `pytest -q -n 3 tests/unit/queue tests/test_docs.py` on
-71cb33d: 14 passed, 1 expected failure, in 48 s.
+71cb33d: 14 passed, 1 expected failure, in 48 s. The same on the merge 3f77eb3
+with the later fetch-stage changes of e158568 (47 s), with every figure of the
+hold tests below unchanged.
 
 | Test | ccd5597, no hold | 71cb33d, hold |
 |---|---|---|
