@@ -707,16 +707,16 @@ module vsw_route_compiler (
     reg  [5:0]  step_next;
     integer v;
 
+    // The step registers load in every cycle and are read only in the
+    // cycle after a read, so the walk's read flag drives none of them.
     always @(posedge clk) begin
-        if (reading) begin
-            step_min     <= ms_read;
-            step_at      <= step_up;
-            step_lvl_q   <= step_lvl;
-            step_top_off <= step_lvl == 6'd0 && (!up_act[0] || !up0_mse);
-            for (v = 1; v < 64; v = v + 1)
-                step_match[v] <= link_valid[v] && up_act[v] && link_slot[v][10:5] == step_up &&
-                                 link_slot[v][4:0] == ms_read[4:0];
-        end
+        step_min     <= ms_read;
+        step_at      <= step_up;
+        step_lvl_q   <= step_lvl;
+        step_top_off <= step_lvl == 6'd0 && (!up_act[0] || !up0_mse);
+        for (v = 1; v < 64; v = v + 1)
+            step_match[v] <= link_valid[v] && up_act[v] && link_slot[v][10:5] == step_up &&
+                             link_slot[v][4:0] == ms_read[4:0];
     end
 
     integer k;
@@ -730,9 +730,14 @@ module vsw_route_compiler (
     wire step_cont = !step_top_off && step_min[5] && |step_match;
     wire [5:0] step_new_level = step_lvl_q + 6'd1;
 
-    reg         displace;
+    // A step that continues is applied to chain_up and checked for a
+    // displaced UP in the next cycle, from step_up and cur_level, which then
+    // hold the new UP and its level. The next read of chain_up is two cycles
+    // after the step, so the late write is never missed.
+    reg         stepped;
     reg  [5:0]  displaced;
     wire [5:0]  old_occupant = chain_up[step_new_level];
+    wire        displace     = stepped && displaced != 6'd0 && displaced != step_up;
 
     wire        pos_we   = clearing || (deciding && step_cont) || displace;
     wire [5:0]  pos_addr = clearing ? clear_row[5:0] : (deciding && step_cont) ? step_next : displaced;
@@ -740,13 +745,18 @@ module vsw_route_compiler (
                            (deciding && step_cont) ? {1'b1, step_new_level} : 7'd0;
 
     always @(posedge clk) begin
-        displace  <= deciding && step_cont && old_occupant != 6'd0 && old_occupant != step_next;
         displaced <= old_occupant;
         if (clearing)
             chain_up[clear_row[5:0]] <= 6'd0;
-        else if (deciding && step_cont)
-            chain_up[step_new_level] <= step_next;
+        else if (stepped)
+            chain_up[cur_level] <= step_up;
     end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            stepped <= 1'b0;
+        else
+            stepped <= deciding && step_cont;
 
     // The position writes are registered and land a cycle late, so the step's
     // pick does not reach the distributed-RAM write address. Reads forward
@@ -1283,13 +1293,15 @@ module vsw_route_compiler (
                     dirty        <= 1'b0;
                     chain_len    <= step_lvl_q;
                     lab_valid    <= 1'b1;
-                    lab_eff      <= group_eff;
-                    lab_up       <= step_at;
-                    lab_slot     <= step_min[4:0];
-                    lab_slot_ref <= !step_top_off && step_min[5];
-                    lab_type     <= step_top_off && !up_act[0] ? L_OUTSIDE : L_UR;
                 end
             end
+
+            // the label fields load in every cycle and count only with lab_valid
+            lab_eff      <= group_eff;
+            lab_up       <= step_at;
+            lab_slot     <= step_min[4:0];
+            lab_slot_ref <= !step_top_off && step_min[5];
+            lab_type     <= step_top_off && !up_act[0] ? L_OUTSIDE : L_UR;
 
             if (sweep_on && !stepping && ev_valid && ev_stop && !group_open) begin
                 sweep_done <= 1'b1;
