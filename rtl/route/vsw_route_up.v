@@ -86,15 +86,6 @@ module vsw_route_up #(
 );
     localparam PENDING_MAX = 4'd8;
 
-    // dispatch kinds
-    localparam [2:0] A_HOST  = 3'd0;
-    localparam [2:0] A_PEER  = 3'd1;
-    localparam [2:0] A_URSOC = 3'd2;
-    localparam [2:0] A_UR    = 3'd3;
-    localparam [2:0] A_DROP  = 3'd4;
-    localparam [2:0] A_CPL   = 3'd5;
-    localparam [2:0] A_INTX  = 3'd6;
-
     // intake
     // The ready we give back is a flop, exact from the next pending count.
     // It follows the map's write hold a cycle late, which is harmless because
@@ -222,15 +213,47 @@ module vsw_route_up #(
     // header and lookup result are registered before the decision, which gives
     // the decode a cycle of its own
     reg          dec_valid;
-    reg  [73:44] dec_ctx;
-    reg          dec_map_valid;
-    reg  [10:0]  dec_label;
     /* verilator lint_off UNUSEDSIGNAL */
+    reg  [73:44] dec_ctx;
     reg  [39:0]  dec_bm;
-    /* verilator lint_on UNUSEDSIGNAL */
     reg  [16:0]  dec_pt;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [8:0]   dec_label;
     reg          dec_own;
     reg  [7:0]   dec_top_pri;
+
+    // Outcome terms, worked out from the context head and the lookup result
+    // as they are registered. Only the own-window hit, a carry chain of this
+    // stage, is left to combine, so each dispatch kind is one LUT after the
+    // decision registers.
+    wire        c_accepted = ctx_q[57];
+    wire        c_mrd   = ctx_q[64];
+    wire        c_mwr   = ctx_q[63];
+    wire        c_io    = ctx_q[62];
+    wire        c_cfg   = c_accepted && ctx_q[61];
+    wire        c_cpl   = ctx_q[60];
+    wire        c_msg   = ctx_q[59];
+    wire        c_intx  = ctx_q[58];
+    wire [8:0]  c_src   = ctx_q[55:47];
+    wire [2:0]  c_ft    = ctx_q[46:44];
+    wire        c_addr  = c_accepted && !c_cfg &&
+                          (c_mrd || c_mwr || c_io || (c_msg && c_ft == 3'd1 && !c_intx));
+    wire        c_other = c_accepted && !c_cfg && !c_addr;
+    wire        c_id    = c_other && !c_cpl && !c_intx && c_msg && c_ft == 3'd2;
+    wire        c_hmsg  = c_other && !c_cpl && !c_intx && c_msg &&
+                          (c_ft == 3'd0 || c_ft == 3'd5);
+    wire        c_nomap = c_accepted && !c_cfg && (c_mrd || c_mwr || c_io);
+
+    wire        l_map   = lk_out_map_valid;
+    wire        l_lab0  = lk_out_label[10:9] == 2'd0;
+    wire        l_lab1  = lk_out_label[10:9] == 2'd1;
+    wire        l_ptbad = !lk_out_pt[0] || !lk_out_pt[1];
+    wire        l_bus_port = lk_out_bm[1:0] == 2'd2 && lk_out_bm[12:11] == `VSW_LINK_EP;
+    wire        l_id_host  = !l_bus_port;
+    wire        l_id_peer  = l_bus_port && lk_out_bm[10:2] != c_src && lk_out_bm[14];
+
+    reg         t_host, t_host_addr, t_peer, t_peer_addr, t_ur, t_ur_own, t_cpl, t_intx;
+    reg         t_io, t_id_host, t_id_peer;
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -241,91 +264,53 @@ module vsw_route_up #(
     always @(posedge clk)
         if (lk_out_valid) begin
             dec_ctx       <= ctx_q[73:44];
-            dec_map_valid <= lk_out_map_valid;
-            dec_label     <= lk_out_label;
+            dec_label     <= lk_out_label[8:0];
             dec_bm        <= lk_out_bm;
             dec_pt        <= lk_out_pt[16:0];
             dec_own       <= own_hit;
             dec_top_pri   <= lk_out_top_pri;
+
+            t_host      <= l_map && (c_hmsg || (c_id && l_id_host));
+            t_host_addr <= l_map && c_addr && !l_ptbad && (c_io || l_lab0);
+            t_peer      <= l_map && c_id && l_id_peer;
+            t_peer_addr <= l_map && c_addr && !l_ptbad && !c_io && l_lab1;
+            t_ur        <= c_cfg || (!l_map && c_nomap) ||
+                           (l_map && c_addr && (l_ptbad || (!c_io && !l_lab0 && !l_lab1)));
+            t_ur_own    <= l_map && c_addr && !c_io && !l_ptbad && (l_lab0 || l_lab1);
+            t_cpl       <= l_map && c_other && c_cpl;
+            t_intx      <= l_map && c_other && !c_cpl && c_intx;
+            t_io        <= c_io;
+            t_id_host   <= l_id_host;
+            t_id_peer   <= l_id_peer;
         end
 
     // decision
     wire [8:0]  dcred   = dec_ctx[73:65];
-    wire        is_mrd  = dec_ctx[64];
     wire        is_mwr  = dec_ctx[63];
-    wire        is_io   = dec_ctx[62];
-    wire        is_cfg  = dec_ctx[61];
     wire        is_cpl  = dec_ctx[60];
     wire        is_msg  = dec_ctx[59];
-    wire        is_intx = dec_ctx[58];
-    wire        accepted = dec_ctx[57];
     wire        dec_pay = dec_ctx[56];
     wire [8:0]  src     = dec_ctx[55:47];
-    wire [2:0]  ft      = dec_ctx[46:44];
     wire [1:0]  tclass  = (is_mwr || is_msg) ? `VSW_CLASS_P : is_cpl ? `VSW_CLASS_CPL : `VSW_CLASS_NP;
 
-    wire        pt_ok   = dec_pt[0];
-    wire        pt_bme  = dec_pt[1];
-    wire [1:0]  pt_swz  = dec_pt[3:2];
-    wire [15:0] dp_id   = {dec_pt[11:4], dec_pt[16:12], 3'd0};
-    wire [1:0]  lab_type = dec_label[10:9];
+    wire        pt_ok    = dec_pt[0];
+    wire [1:0]  pt_swz   = dec_pt[3:2];
+    wire [15:0] dp_id    = {dec_pt[11:4], dec_pt[16:12], 3'd0};
     wire [8:0]  lab_port = dec_label[8:0];
-    wire [1:0]  bm_kind  = dec_bm[1:0];
     wire [8:0]  bm_dp    = dec_bm[10:2];
-    wire [1:0]  bm_link  = dec_bm[12:11];
-    wire        bm_live  = dec_bm[14];
-    wire        bus_port = bm_kind == 2'd2 && bm_link == `VSW_LINK_EP;
 
-    // ID routing of completions and messages: {kind, port}
-    reg  [2:0]  id_action;
-    always @(*) begin
-        if (!bus_port)
-            id_action = A_HOST;
-        else if (bm_dp == src || !bm_live)
-            id_action = A_DROP;
-        else
-            id_action = A_PEER;
-    end
-
-    reg  [2:0]   d_kind;
-    reg  [8:0]   d_port;
-    always @(*) begin
-        d_kind = A_DROP;
-        d_port = bm_dp;
-        if (!accepted) begin
-            d_kind = A_DROP;
-        end else if (is_cfg) begin
-            d_kind = A_URSOC;
-        end else if (!dec_map_valid) begin
-            d_kind = (is_mrd || is_mwr || is_io) ? ((is_mwr) ? A_UR : A_URSOC) : A_DROP;
-        end else if (is_mrd || is_mwr || is_io || (is_msg && ft[2:0] == 3'd1 && !is_intx)) begin
-            if (!pt_ok || !pt_bme || (!is_io && dec_own))
-                d_kind = tclass == `VSW_CLASS_NP ? A_URSOC : A_UR;
-            else if (is_io || lab_type == 2'd0)
-                d_kind = A_HOST;
-            else if (lab_type == 2'd1) begin
-                d_kind = A_PEER;
-                d_port = lab_port;
-            end else
-                d_kind = tclass == `VSW_CLASS_NP ? A_URSOC : A_UR;
-        end else if (is_cpl) begin
-            d_kind = A_CPL;
-        end else if (is_intx) begin
-            d_kind = A_INTX;
-        end else if (is_msg && (ft[2:0] == 3'd0 || ft[2:0] == 3'd5)) begin
-            d_kind = A_HOST;
-        end else if (is_msg && ft[2:0] == 3'd2) begin
-            d_kind = id_action;
-        end
-    end
+    // A memory key in the source port's own window is UR, and an I/O request
+    // ignores the windows.
+    wire        d_host = t_host || (t_host_addr && (t_io || !dec_own));
+    wire        d_peer = t_peer || (t_peer_addr && !dec_own);
+    wire        d_ur   = t_ur || (t_ur_own && dec_own);
+    wire        d_np   = tclass == `VSW_CLASS_NP;
+    wire [8:0]  d_port = t_peer_addr && !dec_own ? lab_port : bm_dp;
 
     // The kind of dispatch travels one-hot, with the outcome of a completion
     // by its ID route beside it, so the dispatch picks its queue from flops.
-    wire [8:0]  d_flags = {d_kind == A_HOST, d_kind == A_PEER, d_kind == A_URSOC,
-                           d_kind == A_UR, d_kind == A_CPL, d_kind == A_INTX,
-                           d_kind == A_PEER && tclass == `VSW_CLASS_NP,
-                           d_kind == A_CPL && id_action == A_HOST,
-                           d_kind == A_CPL && id_action == A_PEER};
+    wire [8:0]  d_flags = {d_host, d_peer, d_ur && d_np, d_ur && !d_np, t_cpl, t_intx,
+                           d_peer && d_np, t_cpl && t_id_host, t_cpl && t_id_peer};
 
     // decision FIFO
     localparam DW = 9 + 9 + 16 + 2 + 1 + 8 + 1 + 9 + 2 + 9;
@@ -403,11 +388,22 @@ module vsw_route_up #(
     always @(posedge clk)
         wires_q <= wires[scan_mode ? scan_port : h_src];
 
-    wire [1:0]  wire_in    = h_nh[65:64];
-    wire        asserting  = !h_nh[66];
+    // The message's wire fields are registered from the NH store in every
+    // cycle. A message stays at the head for two cycles before it is used,
+    // so the registers hold its own fields by then, and the wire change and
+    // the host count start from flops.
+    reg  [1:0]  wire_in;
+    reg         asserting;
+    reg  [1:0]  host_wire;
+
+    always @(posedge clk) begin
+        wire_in   <= h_nh[65:64];
+        asserting <= !h_nh[66];
+        host_wire <= h_nh[65:64] + h_swz;
+    end
+
     wire [3:0]  wire_bit   = 4'd1 << wire_in;
     wire [3:0]  wires_next = asserting ? (port_wires | wire_bit) : (port_wires & ~wire_bit);
-    wire [1:0]  host_wire  = wire_in + h_swz;
     wire [9:0]  host_cnt   = host_count[host_wire];
     wire [7:0]  msg_code   = {5'b00100, !asserting, host_wire};
     wire [151:0] msg_nh    = {3'b001, 3'd0, 9'd0, h_src, 8'h34, 24'd0,
