@@ -78,8 +78,21 @@ module vsw_route_compiler (
     reg  [15:0] sampled_gen;
     reg  [31:0] cycle_count;
 
-    wire start_compile = phase == P_IDLE &&
-        (!first_done || (cfg_route_dirty && cfg_write_gen != live_gen));
+    // The compile request is registered, and it is taken only after a whole
+    // cycle in idle, because the flip moves live_gen as the phase returns to
+    // idle and the request of that cycle is stale.
+    reg  start_want;
+    reg  idle_before;
+    wire start_compile = phase == P_IDLE && idle_before && start_want;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            start_want  <= 1'b0;
+            idle_before <= 1'b0;
+        end else begin
+            start_want  <= !first_done || (cfg_route_dirty && cfg_write_gen != live_gen);
+            idle_before <= phase == P_IDLE;
+        end
 
     // table clear, 64 rows, before reading and again before the sweep
     reg  [6:0]  clear_row;
@@ -664,21 +677,78 @@ module vsw_route_compiler (
 
     // Row copies. Each held event carries its UP's row, read from the table
     // as the event enters the output register and kept current by watching
-    // every table write, so the row of the next first-slot event is ready in
-    // a register and only the choice waits for the pop.
+    // the applied event's write, so the row of the next first-slot event is
+    // ready in a register and only the choice waits for the pop.
+    //
+    // The copies are held at zero until the sweep runs, because the table is
+    // all zero by then, so they need not watch the clear. Whether a held
+    // event has the applied event's UP is kept in flags (same_pre,
+    // same_second, and same_pair between the two), which follow the moves
+    // of the entries, so no UP compare sits between the write and a copy.
     reg  [31:0] row_pre;
     reg  [31:0] row_second;
+    reg         same_pre, same_second, same_pair;
+    wire        row_write    = applying && !ev_is_up;
     wire [5:0]  so_u         = so_data[10:5];
-    wire [31:0] row_fetch    = ms_we && sweep_waddr == so_u ? act_wdata : act_row[so_u];
-    wire [31:0] row_pre_now  = ms_we && sweep_waddr == pre_entry[10:5] ? act_wdata : row_pre;
-    wire [31:0] row_sec_now  = ms_we && sweep_waddr == ev_slot1[10:5] ? act_wdata : row_second;
-    wire [31:0] row_first    = ms_we && sweep_waddr == ev_u ? act_wdata : row_read;
+    wire [5:0]  pre_u        = pre_entry[10:5];
+    wire [5:0]  second_u     = ev_slot1[10:5];
+    wire [31:0] row_fetch    = row_write && ev_u == so_u ? ev_row_new : act_row[so_u];
+    wire [31:0] row_pre_now  = row_write && same_pre ? ev_row_new : row_pre;
+    wire [31:0] row_sec_now  = row_write && same_second ? ev_row_new : row_second;
+    wire [31:0] row_first    = row_write ? ev_row_new : row_read;
+    wire        load_second  = !ev_pop && ev_push && ev_count != 2'd0;
 
     always @(posedge clk) begin
-        row_pre    <= pre_load ? row_fetch : row_pre_now;
-        row_second <= !ev_pop && ev_push && ev_count != 2'd0 ? row_pre_now : row_sec_now;
-        row_read   <= take_second ? row_sec_now : take_fresh ? row_pre_now : row_first;
+        if (!sweep_on) begin
+            row_pre    <= 32'd0;
+            row_second <= 32'd0;
+            row_read   <= 32'd0;
+        end else begin
+            row_pre    <= pre_load ? row_fetch : row_pre_now;
+            row_second <= load_second ? row_pre_now : row_sec_now;
+            row_read   <= take_second ? row_sec_now : take_fresh ? row_pre_now : row_first;
+        end
     end
+
+    // UP flags of the held entries, from the same moves as the entries
+    wire        first_from_second = ev_pop && ev_count == 2'd2;
+    wire        first_from_pre    = ev_pop ? ev_count != 2'd2 : ev_push && ev_count == 2'd0;
+    wire        so_first  = ev_u == so_u;
+    wire        so_second = second_u == so_u;
+    wire        so_pre    = pre_u == so_u;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            same_pre    <= 1'b1;
+            same_second <= 1'b1;
+            same_pair   <= 1'b1;
+        end else begin
+            if (first_from_second)
+                same_pre <= pre_load ? so_second : same_pair;
+            else if (first_from_pre)
+                same_pre <= pre_load ? so_pre : 1'b1;
+            else
+                same_pre <= pre_load ? so_first : same_pre;
+
+            if (first_from_second)
+                same_second <= load_second ? same_pair : 1'b1;
+            else if (first_from_pre)
+                same_second <= load_second ? 1'b1 : same_pair;
+            else
+                same_second <= load_second ? same_pre : same_second;
+
+            if (load_second)
+                same_pair <= pre_load ? so_pre : 1'b1;
+            else
+                same_pair <= pre_load ? so_second : same_pair;
+        end
+
+`ifdef VSW_ASSERT
+    always @(posedge clk)
+        if (!rst && (same_pre != (ev_u == pre_u) || same_second != (ev_u == second_u) ||
+                     same_pair != (second_u == pre_u)))
+            $fatal(1, "vsw_route_compiler: held UP flags differ from the entries");
+`endif
 
     // lowest active slot per UP {valid, slot}, read by the walk and by UP events
     reg  [5:0]  min_walk [0:63];
@@ -964,15 +1034,15 @@ module vsw_route_compiler (
                 ui_we    = 1'b1;
                 ui_wdata = {6'd0, f_sub, f_sec, 2'd0, rec_v == 6'd0 && f_bme, rec_v == 6'd0,
                             f_bme, f_present};
-            end else if (!rec_up && rphase == 2'd0) begin
-                sm_we    = f_present;
-                sm_wdata = sm_row | (32'd1 << f_device);
             end else if (!rec_up && rphase == 2'd2) begin
                 ui_we    = slot_ok_q;
                 ui_wdata = {rec_slot_raw + 6'd1, parent_info};
             end else if (!rec_up && rphase == 2'd1) begin
                 ui_we    = dp_holds_up && slot_ok_q;
                 ui_wdata = {ui[27:6], rec_swz, ui_bme && rec_bme_path, rec_live_path, ui[1:0]};
+                // the device row read in the first cycle goes back a cycle later
+                sm_we    = f_present;
+                sm_wdata = row_before | (32'd1 << f_device);
             end
         end else if (applying && !ev_is_up) begin
             ms_we    = 1'b1;
