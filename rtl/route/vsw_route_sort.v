@@ -54,7 +54,6 @@ module vsw_route_sort #(
     // select, because the RAM's output alone takes half the cycle. A fetch is
     // five cycles in flight. A leaf FIFO holds up to 16 entries, a head
     // register and 15 in one distributed-RAM column, which is 16 deep anyway.
-    reg  [2:0]  pick_leaf;
     reg  [7:0]  pick_hot;
     reg         pick_valid;
     reg         addr_valid;
@@ -101,6 +100,21 @@ module vsw_route_sort #(
     reg  [3:0]  leaf_rd   [0:7];
     reg  [3:0]  leaf_wr   [0:7];
     reg  [3:0]  leaf_cnt  [0:7];
+    reg  [7:0]  leaf_room;
+
+    // the registered pick's leaf, as an index and as its read pointer
+    reg  [2:0]  pick_index;
+    reg  [11:0] pick_ptr;
+    integer     k;
+
+    always @(*) begin
+        pick_index = 3'd0;
+        pick_ptr   = 12'd0;
+        for (k = 0; k < 8; k = k + 1) begin
+            pick_index = pick_index | (pick_hot[k] ? k[2:0] : 3'd0);
+            pick_ptr   = pick_ptr | (pick_hot[k] ? leaf_ptr[k][11:0] : 12'd0);
+        end
+    end
 
     // fetch slot in flight
     reg         fetch_valid;
@@ -164,9 +178,10 @@ module vsw_route_sort #(
     // because its done flag is set only a cycle later.
     // The leaves after the last pick sit below the others in one 16-bit word,
     // and its lowest set bit is isolated on a carry chain, which is much
-    // shallower than a priority chain.
-    reg  [2:0] pick;
-    reg        pick_any;
+    // shallower than a priority chain. The pick stays one-hot, and the mask
+    // of the leaves after it comes from a second chain beside the first
+    // (c ^ (c - 1) covers the lowest set bit and everything below it), so
+    // neither needs an encoder.
     reg  [7:0] rr_mask;
 
     wire [7:0]  leaf_open;
@@ -174,17 +189,12 @@ module vsw_route_sort #(
     wire [7:0]  open_after = leaf_open & rr_mask;
     wire [15:0] candidates = {leaf_open, open_after};
     wire [15:0] lowest     = candidates & (~candidates + 16'd1);
+    wire [15:0] up_to      = candidates ^ (candidates - 16'd1);
     wire [7:0]  pick_one   = lowest[7:0] | lowest[15:8];
+    wire [7:0]  mask_next  = up_to[8] ? ~up_to[15:8] : ~up_to[7:0];
 
-    integer k;
-
-    always @(*) begin
-        pick_any = |leaf_open;
-        pick     = 3'd0;
-        for (k = 0; k < 8; k = k + 1)
-            pick = pick | (pick_one[k] ? k[2:0] : 3'd0);
-        fetch_go = group_live && pick_any;
-    end
+    always @(*)
+        fetch_go = group_live && |leaf_open;
 
     // Pass 0 may start while the loader is still writing, so each of its
     // groups opens only once all of its entries are in.
@@ -221,8 +231,9 @@ module vsw_route_sort #(
             wire fetched = pick_hot[g];
             wire pushed  = fetch_valid && fetch_leaf == IDX[2:0];
 
+            // the room flag is the count's compare, registered with the count
             assign leaf_open[g]   = !leaf_done[g] && !(pick_hot[g] && leaf_at_end[g]) &&
-                                    leaf_cnt[g] < 4'd5;
+                                    leaf_room[g];
             assign leaf_at_end[g] = at_end;
 
             // Leaf FIFO: a head register in front of a distributed-RAM store,
@@ -268,6 +279,7 @@ module vsw_route_sort #(
                     leaf_rd[g]   <= 4'd0;
                     leaf_wr[g]   <= 4'd0;
                     leaf_cnt[g]  <= 4'd0;
+                    leaf_room[g] <= 1'b1;
                 end else begin
                     if (group_open) begin
                         leaf_ptr[g]  <= first_q;
@@ -287,7 +299,8 @@ module vsw_route_sort #(
                         leaf_wr[g] <= leaf_wr[g] + 4'd1;
                     if (refill)
                         leaf_rd[g] <= leaf_rd[g] + 4'd1;
-                    leaf_cnt[g] <= leaf_cnt[g] + {3'd0, pushed} - {3'd0, pop[8 + g]};
+                    leaf_cnt[g]  <= leaf_cnt[g] + {3'd0, pushed} - {3'd0, pop[8 + g]};
+                    leaf_room[g] <= leaf_cnt[g] + {3'd0, pushed} - {3'd0, pop[8 + g]} < 4'd5;
                 end
             end
         end
@@ -347,7 +360,6 @@ module vsw_route_sort #(
             addr_reg    <= 12'd0;
             rr_mask     <= 8'hFF;
             pick_valid  <= 1'b0;
-            pick_leaf   <= 3'd0;
             pick_hot    <= 8'd0;
         end else begin
             write_en <= 1'b0;
@@ -381,7 +393,7 @@ module vsw_route_sort #(
             end
 
             pick_valid  <= fetch_go;
-            pick_hot    <= fetch_go ? 8'd1 << pick : 8'd0;
+            pick_hot    <= group_live ? pick_one : 8'd0;
             addr_valid  <= pick_valid;
             data_valid  <= addr_valid;
             data_leaf   <= addr_leaf;
@@ -392,14 +404,12 @@ module vsw_route_sort #(
             fetch_valid <= bank_valid;
             fetch_leaf  <= bank_leaf;
             fetch_end   <= bank_end;
-            if (fetch_go) begin
-                pick_leaf <= pick;
-                rr_mask   <= 8'hFE << pick;
-            end
+            if (fetch_go)
+                rr_mask <= mask_next;
             if (pick_valid) begin
-                addr_leaf <= pick_leaf;
-                addr_end  <= leaf_at_end[pick_leaf];
-                addr_reg  <= leaf_ptr[pick_leaf][11:0];
+                addr_leaf <= pick_index;
+                addr_end  <= |(pick_hot & leaf_at_end);
+                addr_reg  <= pick_ptr;
             end
 
             if (pop[1]) begin
