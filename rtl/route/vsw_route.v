@@ -200,6 +200,8 @@ module vsw_route #(
     wire [43:0]   dn_lk_key, up_lk_key;
     wire [7:0]    dn_lk_bus, up_lk_bus;
     wire [4:0]    dn_lk_dev;
+    wire [2:0]    dn_lk_fn;
+    wire          dn_pick_dev_hit, dn_pick_fn_hit;
     wire [8:0]    up_lk_port;
     wire          dn_pick_valid, up_out_valid;
     wire          dn_pick_map_valid, up_out_map_valid;
@@ -220,9 +222,10 @@ module vsw_route #(
         .dt_we(dt_we), .dt_addr(dt_addr), .dt_data(dt_data),
         .pt_we(pt_we), .pt_addr(pt_addr), .pt_data(pt_data),
         .bank_busy(bank_busy), .writes_pending(writes_pending), .up_hold(up_hold),
-        .dn_valid(dn_lk_valid), .dn_key(dn_lk_key), .dn_bus(dn_lk_bus), .dn_dev(dn_lk_dev),
+        .dn_valid(dn_lk_valid), .dn_key(dn_lk_key), .dn_bus(dn_lk_bus), .dn_dev(dn_lk_dev), .dn_fn(dn_lk_fn),
         .dn_pick_valid(dn_pick_valid), .dn_pick_map_valid(dn_pick_map_valid),
         .dn_pick_label(dn_pick_label), .dn_pick_bm(dn_pick_bm), .dn_pick_dp(dn_pick_dp),
+        .dn_pick_dev_hit(dn_pick_dev_hit), .dn_pick_fn_hit(dn_pick_fn_hit),
         .dn_pick_top_pri(dn_pick_top_pri),
         .up_valid(up_lk_valid), .up_key(up_lk_key), .up_bus(up_lk_bus), .up_port(up_lk_port),
         .up_out_valid(up_out_valid), .up_out_map_valid(up_out_map_valid),
@@ -237,9 +240,10 @@ module vsw_route #(
         .clk(clk), .rst(rst), .soc_down(soc_down),
         .rxh_valid(host_rxh_valid), .rxh_nh(host_rxh_nh), .rxh_ready(host_rxh_ready),
         .rxp_valid(host_rxp_valid), .rxp_word(host_rxp_word), .rxp_ready(host_rxp_ready),
-        .lk_valid(dn_lk_valid), .lk_key(dn_lk_key), .lk_bus(dn_lk_bus), .lk_dev(dn_lk_dev),
+        .lk_valid(dn_lk_valid), .lk_key(dn_lk_key), .lk_bus(dn_lk_bus), .lk_dev(dn_lk_dev), .lk_fn(dn_lk_fn),
         .lk_pick_valid(dn_pick_valid), .lk_pick_map_valid(dn_pick_map_valid),
         .lk_pick_label(dn_pick_label), .lk_pick_bm(dn_pick_bm), .lk_pick_dp(dn_pick_dp),
+        .lk_pick_dev_hit(dn_pick_dev_hit), .lk_pick_fn_hit(dn_pick_fn_hit),
         .lk_pick_top_pri(dn_pick_top_pri),
         .dq_enq_valid(dq_enq_valid), .dq_enq_nh(dq_enq_nh), .dq_enq_port(dq_enq_port),
         .dq_enq_class(dq_enq_class), .dq_hdr_grant(dq_hdr_grant),

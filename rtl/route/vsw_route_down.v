@@ -27,11 +27,17 @@ module vsw_route_down #(
     output wire [43:0]  lk_key,
     output wire [7:0]   lk_bus,
     output wire [4:0]   lk_dev,
+    output wire [2:0]   lk_fn,
     input  wire         lk_pick_valid,
     input  wire         lk_pick_map_valid,
     input  wire [10:0]  lk_pick_label,
+    // the device and function bits of the entry arrive selected, below
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [39:0]  lk_pick_bm,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [8:0]   lk_pick_dp,
+    input  wire         lk_pick_dev_hit,
+    input  wire         lk_pick_fn_hit,
     input  wire [7:0]   lk_pick_top_pri,
 
     // downstream queue input, on credits
@@ -90,6 +96,7 @@ module vsw_route_down #(
     assign lk_key    = rxh_nh[63:20];
     assign lk_bus    = rxh_nh[63:56];
     assign lk_dev    = rxh_nh[55:51];
+    assign lk_fn     = rxh_nh[50:48];
 
     // The NH waits in its own FIFO from intake to dispatch, and only the
     // fields that the decision reads travel through the context and decision
@@ -188,75 +195,44 @@ module vsw_route_down #(
     wire [1:0]  lab_type  = lk_pick_label[10:9];
     wire [8:0]  lab_port  = lk_pick_label[8:0];
     wire [1:0]  bm_kind   = lk_pick_bm[1:0];
-    wire [31:0] bm_devs   = lk_pick_bm[39:8];
     wire [8:0]  bm_dp     = lk_pick_bm[10:2];
     wire [1:0]  bm_link   = lk_pick_bm[12:11];
     wire        bm_up_ok  = lk_pick_bm[13];
     wire        bm_live   = lk_pick_bm[14];
     wire [5:0]  bm_child  = lk_pick_bm[20:15];
-    wire [7:0]  bm_mask   = lk_pick_bm[28:21];
     wire        port_hit  = lab_type == 2'd1;
     wire        id_to_soc = bm_kind == 2'd2 && bm_link == `VSW_LINK_EP && bm_live;
 
-    reg  [2:0]   d_action;
-    reg  [8:0]   d_port;
-    reg  [1:0]   d_class;
-    reg  [9:0]   d_func;
-    reg          d_alloc;
-    reg          d_ur_np;
-    reg          d_type0;
+    // The outcome is formed as flags straight from the stored header flags
+    // and the lookup. The bus map's device and function bits are selected
+    // by the request's device and function in the lookup pipeline a cycle
+    // early (lk_pick_dev_hit, lk_pick_fn_hit), so no wide select follows the
+    // pick.
+    wire        c_fn0     = c_fn == 3'd0;
+    wire        c_dev0    = c_dev == 5'd0;
+    wire        mapped    = accepted && lk_pick_map_valid;
+    wire        bm_link_ok = bm_kind == 2'd2 && bm_up_ok && c_dev0;
+    wire        cfg1_dp    = bm_kind == 2'd1 && c_fn0 && lk_pick_dev_hit;
+    wire        cfg1_up    = bm_link_ok && bm_link == `VSW_LINK_UP && c_fn0;
+    wire        cfg1_soc   = bm_link_ok && bm_link == `VSW_LINK_EP && lk_pick_fn_hit;
+    wire        by_id      = is_cpl || (is_msg && ft[2:0] == 3'd2);
 
-    always @(*) begin
-        d_action = `VSW_RD_DROP;
-        d_port   = 9'd0;
-        d_class  = tclass;
-        d_func   = 10'd0;
-        d_alloc  = 1'b0;
-        d_ur_np  = 1'b0;
-        d_type0  = 1'b0;
-
-        if (!accepted) begin
-            d_action = `VSW_RD_DROP;
-        end else if (!lk_pick_map_valid) begin
-            d_action = request ? `VSW_RD_UR : `VSW_RD_DROP;
-            d_ur_np  = tclass == `VSW_CLASS_NP;
-        end else if (is_mrd || is_mwr) begin
-            d_action = `VSW_RD_UR;
-        end else if (is_io) begin
-            d_action = `VSW_RD_UR;
-            d_ur_np  = 1'b1;
-        end else if (is_cfg0) begin
-            d_action = cfg0_self ? `VSW_RD_LOCAL : `VSW_RD_UR;
-            d_func   = 10'h200;
-            d_ur_np  = 1'b1;
-        end else if (is_cfg1) begin
-            d_action = `VSW_RD_UR;
-            d_ur_np  = 1'b1;
-            if (bm_kind == 2'd1) begin
-                if (c_fn == 3'd0 && bm_devs[c_dev]) begin
-                    d_action = `VSW_RD_LOCAL;
-                    d_func   = {1'b0, lk_pick_dp};
-                end
-            end else if (bm_kind == 2'd2 && bm_up_ok && c_dev == 5'd0) begin
-                if (bm_link == `VSW_LINK_UP && c_fn == 3'd0) begin
-                    d_action = `VSW_RD_LOCAL;
-                    d_func   = {4'b1000, bm_child};
-                end else if (bm_link == `VSW_LINK_EP && bm_mask[c_fn]) begin
-                    d_action = `VSW_RD_SOC;
-                    d_port   = bm_dp;
-                    d_alloc  = 1'b1;
-                    d_type0  = 1'b1;
-                end
-            end
-        end else if (is_cpl || (is_msg && ft[2:0] == 3'd2)) begin
-            if (id_to_soc) begin
-                d_action = `VSW_RD_SOC;
-                d_port   = bm_dp;
-            end
-        end else if (is_msg && ft[2:0] == 3'd1) begin
-            d_action = `VSW_RD_UR;
-        end
-    end
+    wire        d_soc   = mapped && ((is_cfg1 && cfg1_soc) || (by_id && id_to_soc));
+    wire        d_local = mapped && ((is_cfg0 && cfg0_self) || (is_cfg1 && (cfg1_dp || cfg1_up)));
+    wire        d_ur    = (accepted && !lk_pick_map_valid && request) ||
+                          (mapped && (is_mrd || is_mwr || is_io || (is_cfg0 && !cfg0_self) ||
+                                      (is_cfg1 && !cfg1_dp && !cfg1_up && !cfg1_soc) ||
+                                      (is_msg && ft[2:0] == 3'd1)));
+    wire        d_ur_np = lk_pick_map_valid ? is_io || is_cfg0 || is_cfg1 : tclass == `VSW_CLASS_NP;
+    wire [2:0]  d_action = d_soc ? `VSW_RD_SOC : d_local ? `VSW_RD_LOCAL :
+                           d_ur ? `VSW_RD_UR : `VSW_RD_DROP;
+    wire [8:0]  d_port   = d_soc ? bm_dp : 9'd0;
+    wire [1:0]  d_class  = tclass;
+    wire [9:0]  d_func   = !mapped ? 10'd0 : is_cfg0 ? 10'h200 :
+                           is_cfg1 && cfg1_dp ? {1'b0, lk_pick_dp} :
+                           is_cfg1 && cfg1_up ? {4'b1000, bm_child} : 10'd0;
+    wire        d_alloc  = mapped && is_cfg1 && cfg1_soc;
+    wire        d_type0  = d_alloc;
 
     // Requests routed by address take their outcome from the label at the
     // dispatch. Only the label's port flag and port are queued, so nothing
@@ -268,9 +244,7 @@ module vsw_route_down #(
 
     // The decision also travels as flags of its own, so the dispatch picks
     // its output from stored bits and the label flags only.
-    wire d_soc   = d_action == `VSW_RD_SOC;
-    wire d_ur_go = d_action == `VSW_RD_UR && d_ur_np;
-    wire d_local = d_action == `VSW_RD_LOCAL;
+    wire d_ur_go = d_ur && d_ur_np;
     wire d_np    = d_class == `VSW_CLASS_NP;
 
     // decision FIFO

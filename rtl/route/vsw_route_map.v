@@ -40,15 +40,18 @@ module vsw_route_map (
     output wire          writes_pending,
     output wire          up_hold,
 
-    // downstream lookup: address key, bus, device
+    // downstream lookup: address key, bus, device, function
     input  wire          dn_valid,
     input  wire [43:0]   dn_key,
     input  wire [7:0]    dn_bus,
     input  wire [4:0]    dn_dev,
+    input  wire [2:0]    dn_fn,
     output wire          dn_pick_valid,
     output wire          dn_pick_map_valid,
     output wire [10:0]   dn_pick_label,
     output wire [39:0]   dn_pick_bm,
+    output wire          dn_pick_dev_hit,
+    output wire          dn_pick_fn_hit,
     output wire [8:0]    dn_pick_dp,
     output wire [7:0]    dn_pick_top_pri,
 
@@ -276,7 +279,7 @@ module vsw_route_map (
     /* verilator lint_off PINCONNECTEMPTY */
     vsw_route_walk #(.L1_CODE(L1_CODE)) down_walk (
         .clk(clk), .rst(rst),
-        .in_valid(dn_valid), .in_key(dn_key), .in_bus(dn_bus), .in_aux({4'd0, dn_dev}),
+        .in_valid(dn_valid), .in_key(dn_key), .in_bus(dn_bus), .in_aux({1'b0, dn_fn, dn_dev}),
         .bank_now(active_bank), .map_now(map_valid), .root(root_live),
         .l1_addr(dn_l1_addr), .l1_data(dn_l1_data),
         .l2_addr(dn_l2_addr), .l2_busy(dn_l2_busy), .l2_data(dn_l2_data),
@@ -288,6 +291,7 @@ module vsw_route_map (
         .bank_busy(dn_busy),
         .pick_valid(dn_pick_valid), .pick_map_valid(dn_pick_map_valid),
         .pick_label(dn_pick_label), .pick_bm(dn_pick_bm),
+        .pick_dev_hit(dn_pick_dev_hit), .pick_fn_hit(dn_pick_fn_hit),
         .out_valid(), .out_map_valid(), .out_label(), .out_bm());
 
     vsw_route_walk #(.L1_CODE(L1_CODE)) up_walk (
@@ -303,6 +307,7 @@ module vsw_route_map (
         .aux_early_bm(up_aux_early_bm),
         .bank_busy(up_busy),
         .pick_valid(), .pick_map_valid(), .pick_label(), .pick_bm(),
+        .pick_dev_hit(), .pick_fn_hit(),
         .out_valid(up_out_valid), .out_map_valid(up_out_map_valid),
         .out_label(up_out_label), .out_bm(up_out_bm));
     /* verilator lint_on PINCONNECTEMPTY */

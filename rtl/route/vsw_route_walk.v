@@ -46,6 +46,9 @@ module vsw_route_walk #(
     output wire          pick_map_valid,
     output wire [10:0]   pick_label,
     output wire [39:0]   pick_bm,
+    // bus-map device and function bits selected by aux {function, device}
+    output reg           pick_dev_hit,
+    output reg           pick_fn_hit,
 
     output reg           out_valid,
     output reg           out_map_valid,
@@ -172,6 +175,9 @@ module vsw_route_walk #(
     assign pick_label     = s6_map ? leaf_label : 11'h400;
     assign pick_bm        = s6_bm;
 
+    wire [31:0] s5_devs = s5_bm[39:8];
+    wire [7:0]  s5_fns  = s5_bm[28:21];
+
     // side tables are read from stage 5, so their data lines up with the label
     assign aux_bank  = s5_bank;
     assign aux_field = s5_aux;
@@ -244,6 +250,9 @@ module vsw_route_walk #(
         s6_key  <= s5_key;
         s6_bm   <= s5_bm;
         s6_leaf <= leaf_data;
+
+        pick_dev_hit <= s5_devs[s5_aux[4:0]];
+        pick_fn_hit  <= s5_fns[s5_aux[7:5]];
 
         out_map_valid <= s6_map;
         out_label     <= pick_label;
