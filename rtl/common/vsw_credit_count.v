@@ -12,16 +12,17 @@ module vsw_credit_count #(
 
     reg [CNT_W-1:0] held;
 
-    wire [CNT_W-1:0] held_next = held + {{(CNT_W-1){1'b0}}, grant}
-                                      - {{(CNT_W-1){1'b0}}, take};
+    // The take comes late, so both next counts are ready and it only picks.
+    wire [CNT_W-1:0] held_kept  = held + {{(CNT_W-1){1'b0}}, grant};
+    wire [CNT_W-1:0] held_taken = held_kept - {{(CNT_W-1){1'b0}}, 1'b1};
 
     always @(posedge clk)
         if (rst) begin
             held  <= {CNT_W{1'b0}};
             avail <= 1'b0;
         end else begin
-            held  <= held_next;
-            avail <= held_next != 0;
+            held  <= take ? held_taken : held_kept;
+            avail <= take ? held_taken != 0 : held_kept != 0;
         end
 
 `ifdef VSW_ASSERT
