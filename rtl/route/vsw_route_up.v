@@ -554,16 +554,26 @@ module vsw_route_up #(
     reg  [9:0] scan_count [0:3];
     reg  [7:0] scan_top_pri;
     reg  [3:0] scan_sent_wires;
-    wire       scan_counted = scan_got[9] && !scan_valid && !apply_valid;
+    // The level compares are registered, so the counts must have rested for
+    // a cycle after the last result was added (apply_rest) before a message
+    // is sent from them. Neither count moves while the messages go out.
+    reg        apply_rest;
+    reg  [3:0] level_apart;
+    wire       scan_counted = scan_got[9] && !scan_valid && !apply_valid && !apply_rest;
     reg  [3:0] level_moved;
     reg  [1:0] moved_wire;
     reg  [3:0] scan_hits;
 
     integer w;
+    always @(posedge clk) begin
+        apply_rest <= apply_valid;
+        for (w = 0; w < 4; w = w + 1)
+            level_apart[w] <= (host_count[w] != 10'd0) != (scan_count[w] != 10'd0);
+    end
+
     always @(*) begin
         for (w = 0; w < 4; w = w + 1)
-            level_moved[w] = (host_count[w] != 10'd0) != (scan_count[w] != 10'd0) &&
-                             !scan_sent_wires[w];
+            level_moved[w] = level_apart[w] && !scan_sent_wires[w];
         moved_wire = level_moved[0] ? 2'd0 : level_moved[1] ? 2'd1 :
                      level_moved[2] ? 2'd2 : 2'd3;
         // host wire (wire + swizzle) mod 4
