@@ -698,6 +698,13 @@ module vsw_route_compiler (
     wire [31:0] row_first    = row_write ? ev_row_new : row_read;
     wire        load_second  = !ev_pop && ev_push && ev_count != 2'd0;
 
+    // While the sweep runs, an event leaves the slots only by being applied
+    // (the drain comes after it), so the copies select on applying and not
+    // on the pop, which also carries the drain's phase terms.
+    wire        row_take_second = applying && ev_count == 2'd2;
+    wire        row_take_fresh  = !row_take_second && (applying || ev_count == 2'd0);
+    wire        row_load_second = !applying && ev_push && ev_count != 2'd0;
+
     always @(posedge clk) begin
         if (!sweep_on) begin
             row_pre    <= 32'd0;
@@ -705,8 +712,8 @@ module vsw_route_compiler (
             row_read   <= 32'd0;
         end else begin
             row_pre    <= pre_load ? row_fetch : row_pre_now;
-            row_second <= load_second ? row_pre_now : row_sec_now;
-            row_read   <= take_second ? row_sec_now : take_fresh ? row_pre_now : row_first;
+            row_second <= row_load_second ? row_pre_now : row_sec_now;
+            row_read   <= row_take_second ? row_sec_now : row_take_fresh ? row_pre_now : row_first;
         end
     end
 
@@ -990,8 +997,37 @@ module vsw_route_compiler (
     reg         tree_done;
     reg         sweep_init;
 
+    // The flush waits a cycle for a registered view of the end of the
+    // sweep, so the phase decode stays out of the merge.
     wire pipe_empty = !stepping && !lab_valid && !mid_valid && !tr_valid;
-    wire flushing   = phase == P_SWEEP && sweep_done && pipe_empty && held_valid;
+    reg  flush_ready;
+    wire flushing   = flush_ready && held_valid;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            flush_ready <= 1'b0;
+        else
+            flush_ready <= phase == P_SWEEP && sweep_done && pipe_empty;
+
+    // The merge's 44-bit key compare is made a cycle early, as the label
+    // moves into the last translation register, against the boundary that
+    // the merge of the label ahead of it leaves. The label itself is known
+    // only in that register, behind the child-info RAM, so its compare stays.
+    reg         tr_same_key;
+    wire        tr_new_label = tr_label != held_label;
+    wire        merge_same = tr_in && tr_same_key;
+    wire        merge_new  = tr_in && !tr_same_key && tr_new_label;
+    wire        held_valid_next = merge_new || (held_valid && !flushing);
+
+    always @(posedge clk)
+        tr_same_key <= held_valid_next &&
+                       (merge_new ? mid_eff[43:0] == tr_eff[43:0] : mid_eff[43:0] == held_key);
+
+`ifdef VSW_ASSERT
+    always @(posedge clk)
+        if (!rst && tr_in && tr_same_key != (held_valid && tr_eff[43:0] == held_key))
+            $fatal(1, "vsw_route_compiler: early key compare differs from the held boundary");
+`endif
 
     reg         do_emit;
     reg  [43:0] e_key;
@@ -1005,7 +1041,7 @@ module vsw_route_compiler (
         do_emit = 1'b0;
         e_key   = held_key;
         e_label = held_label;
-        if (tr_in && !(held_valid && tr_eff[43:0] == held_key) && tr_label != held_label)
+        if (merge_new)
             do_emit = held_valid;
         if (flushing)
             do_emit = 1'b1;
@@ -1389,14 +1425,12 @@ module vsw_route_compiler (
             tr_slot_ref  <= mid_slot_ref;
 
             // one boundary is held back so that equal labels merge
-            if (tr_in) begin
-                if (held_valid && tr_eff[43:0] == held_key) begin
-                    held_label <= tr_label;
-                end else if (tr_label != held_label) begin
-                    held_valid <= 1'b1;
-                    held_key   <= tr_eff[43:0];
-                    held_label <= tr_label;
-                end
+            if (merge_same) begin
+                held_label <= tr_label;
+            end else if (merge_new) begin
+                held_valid <= 1'b1;
+                held_key   <= tr_eff[43:0];
+                held_label <= tr_label;
             end
             if (flushing) begin
                 held_valid <= 1'b0;
