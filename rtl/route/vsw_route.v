@@ -201,7 +201,7 @@ module vsw_route #(
     wire [7:0]    dn_lk_bus, up_lk_bus;
     wire [4:0]    dn_lk_dev;
     wire [2:0]    dn_lk_fn;
-    wire          dn_pick_dev_hit, dn_pick_fn_hit;
+    wire          dn_pick_dev_hit, dn_pick_fn_hit, dn_pick_port;
     wire [8:0]    up_lk_port;
     wire          dn_pick_valid, up_out_valid;
     wire          dn_pick_map_valid, up_out_map_valid;
@@ -225,7 +225,7 @@ module vsw_route #(
         .dn_valid(dn_lk_valid), .dn_key(dn_lk_key), .dn_bus(dn_lk_bus), .dn_dev(dn_lk_dev), .dn_fn(dn_lk_fn),
         .dn_pick_valid(dn_pick_valid), .dn_pick_map_valid(dn_pick_map_valid),
         .dn_pick_label(dn_pick_label), .dn_pick_bm(dn_pick_bm), .dn_pick_dp(dn_pick_dp),
-        .dn_pick_dev_hit(dn_pick_dev_hit), .dn_pick_fn_hit(dn_pick_fn_hit),
+        .dn_pick_dev_hit(dn_pick_dev_hit), .dn_pick_fn_hit(dn_pick_fn_hit), .dn_pick_port(dn_pick_port),
         .dn_pick_top_pri(dn_pick_top_pri),
         .up_valid(up_lk_valid), .up_key(up_lk_key), .up_bus(up_lk_bus), .up_port(up_lk_port),
         .up_out_valid(up_out_valid), .up_out_map_valid(up_out_map_valid),
@@ -243,7 +243,7 @@ module vsw_route #(
         .lk_valid(dn_lk_valid), .lk_key(dn_lk_key), .lk_bus(dn_lk_bus), .lk_dev(dn_lk_dev), .lk_fn(dn_lk_fn),
         .lk_pick_valid(dn_pick_valid), .lk_pick_map_valid(dn_pick_map_valid),
         .lk_pick_label(dn_pick_label), .lk_pick_bm(dn_pick_bm), .lk_pick_dp(dn_pick_dp),
-        .lk_pick_dev_hit(dn_pick_dev_hit), .lk_pick_fn_hit(dn_pick_fn_hit),
+        .lk_pick_dev_hit(dn_pick_dev_hit), .lk_pick_fn_hit(dn_pick_fn_hit), .lk_pick_port(dn_pick_port),
         .lk_pick_top_pri(dn_pick_top_pri),
         .dq_enq_valid(dq_enq_valid), .dq_enq_nh(dq_enq_nh), .dq_enq_port(dq_enq_port),
         .dq_enq_class(dq_enq_class), .dq_hdr_grant(dq_hdr_grant),

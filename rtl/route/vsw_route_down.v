@@ -30,14 +30,16 @@ module vsw_route_down #(
     output wire [2:0]   lk_fn,
     input  wire         lk_pick_valid,
     input  wire         lk_pick_map_valid,
-    input  wire [10:0]  lk_pick_label,
-    // the device and function bits of the entry arrive selected, below
+    // the label's port flag and the entry's device and function bits
+    // arrive as flags of their own
     /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [10:0]  lk_pick_label,
     input  wire [39:0]  lk_pick_bm,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [8:0]   lk_pick_dp,
+    input  wire         lk_pick_port,
     input  wire         lk_pick_dev_hit,
     input  wire         lk_pick_fn_hit,
+    input  wire [8:0]   lk_pick_dp,
     input  wire [7:0]   lk_pick_top_pri,
 
     // downstream queue input, on credits
@@ -192,7 +194,6 @@ module vsw_route_down #(
     wire [15:0] req_bdf = ctx_q[15:0];
     wire [15:0] top_id  = {lk_pick_top_pri, 8'h00};
 
-    wire [1:0]  lab_type  = lk_pick_label[10:9];
     wire [8:0]  lab_port  = lk_pick_label[8:0];
     wire [1:0]  bm_kind   = lk_pick_bm[1:0];
     wire [8:0]  bm_dp     = lk_pick_bm[10:2];
@@ -200,7 +201,8 @@ module vsw_route_down #(
     wire        bm_up_ok  = lk_pick_bm[13];
     wire        bm_live   = lk_pick_bm[14];
     wire [5:0]  bm_child  = lk_pick_bm[20:15];
-    wire        port_hit  = lab_type == 2'd1;
+    // the label's port flag arrives beside the label, from its own select
+    wire        port_hit  = lk_pick_port;
     wire        id_to_soc = bm_kind == 2'd2 && bm_link == `VSW_LINK_EP && bm_live;
 
     // The outcome is formed as flags straight from the stored header flags

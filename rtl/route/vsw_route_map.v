@@ -49,6 +49,7 @@ module vsw_route_map (
     output wire          dn_pick_valid,
     output wire          dn_pick_map_valid,
     output wire [10:0]   dn_pick_label,
+    output wire          dn_pick_port,
     output wire [39:0]   dn_pick_bm,
     output wire          dn_pick_dev_hit,
     output wire          dn_pick_fn_hit,
@@ -290,7 +291,7 @@ module vsw_route_map (
         .aux_early_bm(dn_aux_bm),
         .bank_busy(dn_busy),
         .pick_valid(dn_pick_valid), .pick_map_valid(dn_pick_map_valid),
-        .pick_label(dn_pick_label), .pick_bm(dn_pick_bm),
+        .pick_label(dn_pick_label), .pick_port(dn_pick_port), .pick_bm(dn_pick_bm),
         .pick_dev_hit(dn_pick_dev_hit), .pick_fn_hit(dn_pick_fn_hit),
         .out_valid(), .out_map_valid(), .out_label(), .out_bm());
 
@@ -306,7 +307,7 @@ module vsw_route_map (
         .aux_early_bank(up_aux_early_bank), .aux_early_field(up_aux_early_field),
         .aux_early_bm(up_aux_early_bm),
         .bank_busy(up_busy),
-        .pick_valid(), .pick_map_valid(), .pick_label(), .pick_bm(),
+        .pick_valid(), .pick_map_valid(), .pick_label(), .pick_port(), .pick_bm(),
         .pick_dev_hit(), .pick_fn_hit(),
         .out_valid(up_out_valid), .out_map_valid(up_out_map_valid),
         .out_label(up_out_label), .out_bm(up_out_bm));

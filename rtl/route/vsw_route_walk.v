@@ -45,6 +45,7 @@ module vsw_route_walk #(
     output wire          pick_valid,
     output wire          pick_map_valid,
     output wire [10:0]   pick_label,
+    output wire          pick_port,
     output wire [39:0]   pick_bm,
     // bus-map device and function bits selected by aux {function, device}
     output reg           pick_dev_hit,
@@ -150,29 +151,33 @@ module vsw_route_walk #(
     assign leaf_busy = s4_valid;
 
     // leaf, five entries {label, key} without the first key, which never
-    // lies above the address
-    reg [2:0]  leaf_pick;
-    always @(*) begin
-        leaf_pick = 3'd0;
+    // lies above the address. The compares form a thermometer, so the label
+    // is a tree of two-way selects on the hits, and the map-valid mask and
+    // the port flag of each stored label are worked out from the flops
+    // beside the compares.
+    reg  [4:1]  leaf_hit;
+    always @(*)
         for (i = 1; i < 5; i = i + 1)
-            if (at_or_below(s6_leaf[i * 55 - 44 +: 44], s6_key))
-                leaf_pick = i[2:0];
-    end
+            leaf_hit[i] = at_or_below(s6_leaf[i * 55 - 44 +: 44], s6_key);
 
-    reg  [10:0] leaf_label;
-    always @(*) begin
-        case (leaf_pick)
-            3'd0:    leaf_label = s6_leaf[10:0];
-            3'd1:    leaf_label = s6_leaf[65:55];
-            3'd2:    leaf_label = s6_leaf[120:110];
-            3'd3:    leaf_label = s6_leaf[175:165];
-            default: leaf_label = s6_leaf[230:220];
-        endcase
-    end
+    wire [10:0] leaf_lab0 = s6_map ? s6_leaf[10:0]    : 11'h400;
+    wire [10:0] leaf_lab1 = s6_map ? s6_leaf[65:55]   : 11'h400;
+    wire [10:0] leaf_lab2 = s6_map ? s6_leaf[120:110] : 11'h400;
+    wire [10:0] leaf_lab3 = s6_map ? s6_leaf[175:165] : 11'h400;
+    wire [10:0] leaf_lab4 = s6_map ? s6_leaf[230:220] : 11'h400;
+    wire [4:0]  leaf_port = {leaf_lab4[10:9] == 2'd1, leaf_lab3[10:9] == 2'd1,
+                             leaf_lab2[10:9] == 2'd1, leaf_lab1[10:9] == 2'd1,
+                             leaf_lab0[10:9] == 2'd1};
+
+    assign pick_label = leaf_hit[2] ?
+                        (leaf_hit[3] ? (leaf_hit[4] ? leaf_lab4 : leaf_lab3) : leaf_lab2) :
+                        (leaf_hit[1] ? leaf_lab1 : leaf_lab0);
+    assign pick_port  = leaf_hit[2] ?
+                        (leaf_hit[3] ? (leaf_hit[4] ? leaf_port[4] : leaf_port[3]) : leaf_port[2]) :
+                        (leaf_hit[1] ? leaf_port[1] : leaf_port[0]);
 
     assign pick_valid     = s6_valid;
     assign pick_map_valid = s6_map;
-    assign pick_label     = s6_map ? leaf_label : 11'h400;
     assign pick_bm        = s6_bm;
 
     wire [31:0] s5_devs = s5_bm[39:8];
