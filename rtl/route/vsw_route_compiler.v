@@ -653,16 +653,34 @@ module vsw_route_compiler (
 
     wire [31:0] ev_row_new = ev_set ? (row_read | ev_slot_bit) : (row_read & ~ev_slot_bit);
 
-    // lowest active slot: isolate the lowest set bit on a carry chain, then
-    // encode the one-hot word
-    wire [31:0] ev_row_low = ev_row_new & (~ev_row_new + 32'd1);
+    // Lowest active slot, as a tree over the row's nibbles: the first
+    // non-empty nibble and its own lowest bit. It takes no carry chain and
+    // no encoder behind it, because the index is built while the nibbles
+    // are chosen.
+    reg  [7:0]  nib_any;
+    reg  [1:0]  nib_low  [0:7];
+    reg  [3:0]  pair_any;
+    reg  [2:0]  pair_low [0:3];
+    reg  [1:0]  quad_any;
+    reg  [3:0]  quad_low [0:1];
     reg  [5:0]  ev_row_min;
-    integer b;
+    integer     b;
 
     always @(*) begin
-        ev_row_min = {|ev_row_new, 5'd0};
-        for (b = 0; b < 32; b = b + 1)
-            ev_row_min[4:0] = ev_row_min[4:0] | (ev_row_low[b] ? b[4:0] : 5'd0);
+        for (b = 0; b < 8; b = b + 1) begin
+            nib_any[b] = |ev_row_new[4 * b +: 4];
+            nib_low[b] = ev_row_new[4 * b] ? 2'd0 : ev_row_new[4 * b + 1] ? 2'd1 :
+                         ev_row_new[4 * b + 2] ? 2'd2 : 2'd3;
+        end
+        for (b = 0; b < 4; b = b + 1) begin
+            pair_any[b] = nib_any[2 * b] || nib_any[2 * b + 1];
+            pair_low[b] = nib_any[2 * b] ? {1'b0, nib_low[2 * b]} : {1'b1, nib_low[2 * b + 1]};
+        end
+        for (b = 0; b < 2; b = b + 1) begin
+            quad_any[b] = pair_any[2 * b] || pair_any[2 * b + 1];
+            quad_low[b] = pair_any[2 * b] ? {1'b0, pair_low[2 * b]} : {1'b1, pair_low[2 * b + 1]};
+        end
+        ev_row_min = quad_any[0] ? {2'b10, quad_low[0]} : quad_any[1] ? {2'b11, quad_low[1]} : 6'd0;
     end
 
     wire [5:0]  ms_wdata = clearing ? 6'd0 : ev_row_min;
