@@ -30,26 +30,12 @@ module vsw_route_head_fifo #(
     // push alone, and the head loads whenever it is free, so the pop reaches
     // neither. What the head loads with nothing to take is never valid.
     wire head_free = !head_valid || pop;
-    wire avail     = stored != 0 || push;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire take      = head_free && avail;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire take      = head_free && (stored != 0 || push);
 
-    // The pop of a reader comes late, so every count and pointer has its
-    // next value worked out for both cases and the pop only picks one. The
-    // two cases are kept as nets of their own, because synthesis would
-    // otherwise fold the pop back into the enables of the counts.
     // Both counts are ready before the push arrives, so the input's valid
     // passes two LUT levels only.
-    wire                             take_idle   = !head_valid && avail;
-    wire [DEPTH_LOG2:0]              stored_up   = stored + 1'b1;
-    wire [DEPTH_LOG2:0]              stored_down = stored - 1'b1;
-    (* keep *) wire [DEPTH_LOG2:0]   stored_idle = push && !take_idle ? stored_up :
-                                                   take_idle && !push ? stored_down : stored;
-    (* keep *) wire [DEPTH_LOG2:0]   stored_pop  = push || !avail ? stored : stored_down;
-    wire [DEPTH_LOG2-1:0]            rd_next     = rd_ptr + 1'b1;
-    (* keep *) wire [DEPTH_LOG2-1:0] rd_idle     = take_idle ? rd_next : rd_ptr;
-    (* keep *) wire [DEPTH_LOG2-1:0] rd_pop      = avail ? rd_next : rd_ptr;
+    wire [DEPTH_LOG2:0] stored_up   = stored + 1'b1;
+    wire [DEPTH_LOG2:0] stored_down = stored - 1'b1;
 
     always @(posedge clk)
         if (push)
@@ -120,9 +106,14 @@ module vsw_route_head_fifo #(
         end else begin
             if (push)
                 wr_ptr <= wr_ptr + 1'b1;
-            rd_ptr     <= pop ? rd_pop : rd_idle;
-            stored     <= pop ? stored_pop : stored_idle;
-            head_valid <= pop ? avail : head_valid || avail;
+            if (take)
+                rd_ptr <= rd_ptr + 1'b1;
+            if (push && !take)
+                stored <= stored_up;
+            else if (take && !push)
+                stored <= stored_down;
+            if (head_free)
+                head_valid <= take;
         end
     end
 
