@@ -909,7 +909,10 @@ module vsw_route_compiler (
 
     wire [10:0] tr_label = !tr_slot_ref ? {tr_type, 9'd0} :
                            child_q[9] ? {L_PORT, child_q[8:0]} : {L_UR, 9'd0};
-    wire        tr_in    = tr_valid && !tr_eff[44];
+    reg         ts_valid;
+    reg  [44:0] ts_eff;
+    reg  [10:0] ts_label;
+    wire        ts_in    = ts_valid && !ts_eff[44];
 
     // painter control and bus map writes
     always @(posedge clk or posedge rst) begin
@@ -1017,7 +1020,7 @@ module vsw_route_compiler (
 
     // The flush waits a cycle for a registered view of the end of the
     // sweep, so the phase decode stays out of the merge.
-    wire pipe_empty = !stepping && !lab_valid && !mid_valid && !tr_valid;
+    wire pipe_empty = !stepping && !lab_valid && !mid_valid && !tr_valid && !ts_valid;
     reg  flush_ready;
     wire flushing   = flush_ready && held_valid;
 
@@ -1027,24 +1030,28 @@ module vsw_route_compiler (
         else
             flush_ready <= phase == P_SWEEP && sweep_done && pipe_empty;
 
-    // The merge's 44-bit key compare is made a cycle early, as the label
-    // moves into the last translation register, against the boundary that
-    // the merge of the label ahead of it leaves. The label itself is known
-    // only in that register, behind the child-info RAM, so its compare stays.
-    reg         tr_same_key;
-    wire        tr_new_label = tr_label != held_label;
-    wire        merge_same = tr_in && tr_same_key;
-    wire        merge_new  = tr_in && !tr_same_key && tr_new_label;
+    // The merge takes its labels from one more register, and both of its
+    // compares against the held boundary (44-bit key, label) are made as a
+    // label moves into it, against the boundary that the merge of the label
+    // ahead leaves. The merge then decides from flip-flops.
+    reg         ts_same_key;
+    reg         ts_new_label;
+    wire        merge_same = ts_in && ts_same_key;
+    wire        merge_new  = ts_in && !ts_same_key && ts_new_label;
     wire        held_valid_next = merge_new || (held_valid && !flushing);
+    wire [10:0] held_label_next = merge_same || merge_new ? ts_label : held_label;
 
-    always @(posedge clk)
-        tr_same_key <= held_valid_next &&
-                       (merge_new ? mid_eff[43:0] == tr_eff[43:0] : mid_eff[43:0] == held_key);
+    always @(posedge clk) begin
+        ts_same_key  <= held_valid_next &&
+                        (merge_new ? tr_eff[43:0] == ts_eff[43:0] : tr_eff[43:0] == held_key);
+        ts_new_label <= tr_label != held_label_next;
+    end
 
 `ifdef VSW_ASSERT
     always @(posedge clk)
-        if (!rst && tr_in && tr_same_key != (held_valid && tr_eff[43:0] == held_key))
-            $fatal(1, "vsw_route_compiler: early key compare differs from the held boundary");
+        if (!rst && ts_in && (ts_same_key != (held_valid && ts_eff[43:0] == held_key) ||
+                              ts_new_label != (ts_label != held_label)))
+            $fatal(1, "vsw_route_compiler: early merge compares differ from the held boundary");
 `endif
 
     reg         do_emit;
@@ -1176,6 +1183,9 @@ module vsw_route_compiler (
             mid_slot_ref  <= 1'b0;
             tr_valid      <= 1'b0;
             tr_eff        <= 45'd0;
+            ts_valid      <= 1'b0;
+            ts_eff        <= 45'd0;
+            ts_label      <= 11'd0;
             tr_type       <= 2'd0;
             tr_slot_ref   <= 1'b0;
             em_valid      <= 1'b0;
@@ -1441,14 +1451,17 @@ module vsw_route_compiler (
             tr_eff       <= mid_eff;
             tr_type      <= mid_type;
             tr_slot_ref  <= mid_slot_ref;
+            ts_valid     <= tr_valid;
+            ts_eff       <= tr_eff;
+            ts_label     <= tr_label;
 
             // one boundary is held back so that equal labels merge
             if (merge_same) begin
-                held_label <= tr_label;
+                held_label <= ts_label;
             end else if (merge_new) begin
                 held_valid <= 1'b1;
-                held_key   <= tr_eff[43:0];
-                held_label <= tr_label;
+                held_key   <= ts_eff[43:0];
+                held_label <= ts_label;
             end
             if (flushing) begin
                 held_valid <= 1'b0;
