@@ -150,7 +150,14 @@ map to carry chains. The downstream engine decides from the leaf pick itself,
 before the label is registered, and queues its decision at edge 7. For a
 request routed by address it queues only the label's port flag and port
 beside everything else, and the dispatch turns them into the outcome, so the
-leaf compare reaches the FIFO through the pick alone. The dispatch
+leaf compare reaches the FIFO through the pick alone. The leaf's four hits
+form a thermometer, so the label is a tree of two-way selects on them, and
+the port flag has a select of its own over flags formed from the stored
+labels, which come from flip-flops. The bus-map bits that a Type 1 request
+needs (its device's bit of the device mask and its function's bit of the
+function mask) are selected in the cycle before the pick, from the stage 5
+bus-map entry and the device and function that travel with the lookup. The
+dispatch
 loads the TLP into the engine's output flops at edge 8, so a header-only read is
 offered to the UR queue 8 cycles after its header is taken, and to the
 downstream queue from its input FIFO's head register one cycle later, when
@@ -214,7 +221,11 @@ Compile handshake
 ~~~~~~~~~~~~~~~~~
 
 A compile starts when no map is live yet, or when ``cfg_route_dirty`` is high
-and ``cfg_write_gen`` differs from the live generation. The generation is
+and ``cfg_write_gen`` differs from the live generation. That request is
+registered, so a compile starts a cycle after it, and never in the first idle
+cycle after a flip, because the flip moves the live generation as the
+compiler returns to idle and the request of that cycle is stale. The
+generation is
 sampled at the start, and at the flip ``map_live`` pulses with that generation
 on ``map_live_gen``. Writes that arrive during a compile may or may not be in
 it, and the next compile picks them up, so a routing write completes within
@@ -237,7 +248,8 @@ written in the four cycles after its compares. For a DP the record pass also:
 - writes its child-info entry {forwards to an endpoint, DP index} at
   {UP, slot};
 - writes its port-table entry and, if the device is not yet taken on that UP,
-  its device-table entry (so the lower index wins, as in the model);
+  its device-table entry (so the lower index wins, as in the model), and sets
+  its device in its UP's device row a cycle after reading the row;
 - passes down to its child UP the path state: link up all the way, BME all the
   way and the INTx swizzle (sum of device numbers mod 4).
 
@@ -286,10 +298,13 @@ which sort last). A merge tree of seven two-way mergers merges eight runs at
 a time at one entry per cycle, fed by a fetch arbiter that reads one entry per
 cycle into the leaf FIFOs. The arbiter takes the lowest open leaf after its
 last pick, else the lowest open leaf, by isolating the lowest set bit of both
-masks side by side on a carry chain. The arbiter's pick and the fetch address
+masks side by side on a carry chain. The pick stays one-hot, and the mask of
+the leaves after it comes from a second chain beside the first, so no encoder
+follows either. The arbiter's pick and the fetch address
 are registered, and the buffer data is registered behind the block RAM bank select
 and again behind the buffer select, so a fetch is five cycles in flight. A leaf
-is open for a new fetch while it holds fewer than five entries. Each leaf FIFO
+is open for a new fetch while it holds fewer than five entries, which a flag
+registered with the leaf's count tells the arbiter. Each leaf FIFO
 is a head register in front of 15 entries of distributed RAM, and each merger
 keeps two registers, so every merger compare starts from flip-flops. The
 bounds of a group's runs are registered too, so a group opens no sooner than
@@ -331,7 +346,9 @@ table is kept twice, one copy for the walk and one for UP events, and each UP
 keeps an on-chain flag beside its level. A UP's level is its depth in the tree,
 so when a walk puts a UP at a level it clears the flag of the UP that it
 displaces, in its next read cycle. The lowest active slot after a DP event is
-found by isolating the lowest set bit on a carry chain.
+found by a tree over the row's eight nibbles, which picks the first non-empty
+nibble and its lowest bit together, so no carry chain or encoder lies between
+the row and the tables.
 
 Two values of the event cycle are ready a cycle early, for the event that will
 sit in the first slot: its UP's active row and its UP's chain position. Which
@@ -346,7 +363,12 @@ table is written at its UP, in the same cycle as the write. A DP event
 therefore finds its row current in a register, also right after an event of
 the same UP. For example, two events of UP 5 in a row: the first writes its new
 row at the edge, and the second, waiting in the output register, takes the
-same value at that edge.
+same value at that edge. Whether a held event has the applied event's UP is
+kept in three flags (output register and second slot against the first slot,
+and against each other), which follow the moves of the entries, so no UP
+compare lies between the write and a copy. The copies are held at zero until
+the sweep runs, since the table is all zero by then, and while it runs they
+follow the applied event rather than the pop, which also carries the drain.
 
 The chain position is kept three times and read for the three candidates.
 Only the walk writes it, and no event is applied while the walk runs. Its
@@ -356,12 +378,22 @@ write address, and each of the three reads forwards the write that waits in
 that register. The walk's last write waits there in the cycle that the walk
 ends at the latest, which is the cycle of the read for the next event. The
 walk reads the lowest slot of ``step_up``, a register that every dirtying event
-and every step loads, so the walk's read also starts from a flip-flop.
+and every step loads, so the walk's read also starts from a flip-flop. The
+step registers load in every cycle, since they are read only in the cycle
+after a read, and a step that continues is written into ``chain_up`` and
+checked for a displaced UP a cycle later, from ``step_up`` and
+``cur_level``. The next read of ``chain_up`` comes two cycles after the
+step.
 
 Labels then pass through the child-info read (registered twice), and a writer
-keeps one boundary back so that equal labels merge. One register separates
-that merge from the node writer. It fills leaf nodes of five and writes the
-separators to L2, L1 and the root staging registers, then pads the tree to
+keeps one boundary back so that equal labels merge. The merge takes its
+labels from one more register, and both of its compares (the 44-bit key and
+the label) are made as a label moves into that register, against the
+boundary that the merge of the label ahead leaves, so the merge decides from
+flip-flops. The writer is flushed a cycle after a registered end of the
+sweep. One register separates that merge from the node writer. It fills leaf
+nodes of five and writes the separators to L2, L1 and the root staging
+registers, then pads the tree to
 2,400 entries. The bank flips when the tree is complete and the sort has
 drained.
 
@@ -393,7 +425,7 @@ The limit is 250 us at 75 MHz, 18,750 core cycles, for a full table.
    * - flip
      - 1
 
-.. list-table:: Measured compiles (cycles on ``c6e66f5``, ``runs/route-size-timing.md``; walk steps from ``runs/route-compiler-timing.md``)
+.. list-table:: Measured compiles (cycles on ``5de555c``, ``runs/route-ooc-120.md``; walk steps from ``runs/route-compiler-timing.md``)
    :header-rows: 1
    :widths: 46 14 14 13 13
 
@@ -406,18 +438,21 @@ The limit is 250 us at 75 MHz, 18,750 core cycles, for a full table.
      - 2,304
      - 1,377
      - 2,430
-     - 18,156
+     - 18,158
    * - chain of 64 UPs (eight DPs each), nested windows
      - 2,304
      - 1,801
      - 2,430
-     - 17,688
+     - 17,690
 
 Everything but the walk steps is fixed at about 13,300 cycles for a full
 table, which leaves about 5,450 cycles, or 2,720 walk steps at two cycles
 each. The tree of 2,400 entries costs about 80 cycles more than the earlier
 one of 2,320 (79 on the random tree), because the writer pads it after the
-sweep. The random tree took 2,430 steps. A table built to restart a deep walk
+sweep, and the merge's extra register and the flush a cycle after a
+registered end of the sweep add two more (18,156 and 17,688 cycles on
+``ccd5597``). The random tree took 2,430 steps. A table built to restart a
+deep walk
 at almost every boundary can exceed the limit, because a group can cost as
 many steps as the chain is deep. No bound for such tables is derived, and none
 was measured.
@@ -441,9 +476,12 @@ per kind of dispatch and the completion's ID route), and the upstream engine
 keeps a completion's answered route and an INTx message's worked-out change in
 flip-flops cleared as the head leaves. The dispatch therefore finds its
 destination one LUT from flip-flops and the label flags, not through a
-decoded action. The
-upstream engine compares the source port's own windows as the result returns
-and registers everything once more before its decode. The dispatch handles
+decoded action. Both engines form these bits as flags straight from the
+context head's flags and the lookup result, with no action code in between.
+The upstream engine compares the source port's own windows as the result
+returns and registers everything once more before its decode, and it works
+out its outcome terms as those registers load, so only the own-window hit is
+left to combine and each dispatch kind is one LUT after them. The dispatch handles
 one TLP at a time. The upstream engine's FIFOs pop a cycle after its dispatch,
 and the old head is not live in that cycle, so header-only TLPs from the SoC
 leave at most every second cycle (37.5 million a second at 75 MHz, against
@@ -592,7 +630,9 @@ INTx virtual wires
 Each DP has four wire bits (distributed RAM, cleared in the 512 cycles after
 reset) and the unit keeps a count of asserted port wires per host wire. An
 INTx message spends two extra cycles at the head of the dispatch, one to read
-its port's wires and one to work out the change. A
+its port's wires and one to work out the change, and its wire fields are
+registered from the NH store in the first, so the change starts from
+flip-flops. A
 message from a live SoC port sets or clears its bit. A change moves the count
 of host wire (wire + swizzle) mod 4, and when that count leaves or reaches zero
 an Assert or Deassert message goes to the host through the upstream queue,
@@ -606,7 +646,9 @@ looks up each of the 512 ports' port-table entries in turn through its own
 lookup pipeline, under the same hold rule as headers. Each result is
 registered, the port's wires are read into a register, and the next cycle
 adds them at (wire + swizzle) mod 4 into four new counts if the port is
-still a live SoC port, or clears them if it is not. The new counts then
+still a live SoC port, or clears them if it is not. Whether a host wire's
+level moved is registered, so the messages wait a cycle after the last result
+is added. The new counts then
 replace the old ones, and for each host wire whose level moved an Assert or
 Deassert goes to the host, lowest wire first, as the reference model sends
 them. The message carries port 0 in the queue entry, is not traced and
@@ -636,14 +678,13 @@ Known issues
   490 distributed-RAM blocks and 12,642 flip-flops, and takes 75 block
   RAMs. Packed alone it fills 17,109 LUT-sized cells, against 19,617 on
   ``aabc25f`` (``runs/route-size-timing.md``).
-- The unit does not meet its timing targets. Routed alone on ``bf41286``
-  it reaches 110.35 MHz at speed 8 and 98.72 MHz at speed 7 with seed 1, and
-  115.54 and 97.50 MHz with seed 2, against 120 and 100 MHz, limited by the
-  sorter's fetch arbiter, the walk step's decision and the sweep's row
-  copies, most of whose delay is routing. The upstream L2 address
-  that limited ``f880471`` at both speeds is gone. Between runs the limit
-  moves among the sweep's row copies, the sorter, the walk step and the
-  engines' decisions (``runs/route-ooc-timing.md``).
+- Routed alone on ``5de555c`` the unit meets its aims on seeds 1 and 2
+  (124.13 / 124.13 MHz at speed 8, 104.74 / 109.76 MHz at speed 7), but with
+  little to spare. On ``cba96ed``, one commit before, seed 2 missed by 0.6 %
+  and 0.25 %, and between netlists the limit moves among the sweep's row
+  copies, the sorter's mergers, the UP event's lowest-slot read and the
+  engines' dispatch, most of whose delay is routing. Seeds 3 and 4 were not
+  run (``runs/route-ooc-120.md``).
 - The lookup key of each engine runs from its RX header FIFO's output straight
   into the root compares and the L1 RAM address, which is more than two LUT
   levels. Registering it costs a cycle on the read and UR paths, and neither

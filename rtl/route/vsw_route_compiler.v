@@ -696,7 +696,7 @@ module vsw_route_compiler (
     // Row copies. Each held event carries its UP's row, read from the table
     // as the event enters the output register and kept current by watching
     // the applied event's write, so the row of the next first-slot event is
-    // ready in a register and only the choice waits for the pop.
+    // ready in a register and only the choice waits for the event's apply.
     //
     // The copies are held at zero until the sweep runs, because the table is
     // all zero by then, so they need not watch the clear. Whether a held

@@ -97,7 +97,7 @@ record it comes from.
 | Murphi models | link replay, queue select with the check flags (five TLPs) and its upstream build with class credits (four TLPs) pass, 15 planted faults caught when run again with the machine less loaded (in the release run one of them hit the 300 s limit at a load of about 30) | `runs/models-queue-precompute.md`, `runs/release-1.0.md` |
 | Design review of the queue's check flags | six findings (Q1 to Q6), each with its failing case and test; Q2 to Q4 and Q6 fixed, Q1 and Q5 open | `doc/design_review.rst`, `runs/queue-precompute-review.md` |
 | Unit testbenches and reference model | every unit's tests pass against the reference model or its own checker; 204 reference-model tests pass | `runs/*-tests.md`, `runs/refmodel-tests.md` |
-| Route-map compile of a full table | 18,156 cycles against 18,750 (0a18f86, again on 805c243) | `runs/route-size-timing.md` |
+| Route-map compile of a full table | 18,158 cycles against 18,750 (5de555c; 18,156 on 0a18f86 and 805c243) | `runs/route-ooc-120.md`, `runs/route-size-timing.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
 | Pin plan and hand-off | 100 port bits with ball, bank, VCCIO, standard and termination from iodb.json; clock and reset plan, floorplan, interface timing budgets and routed crossing bounds in `doc/handoff.rst` | `runs/handoff-tables-f880471.md` |
 | Clock crossings | every crossing synchronized or on the allow list; in every routed run of 6c5c649 at both grades every crossing is within its routed bound | `runs/release-1.0.md`, `runs/pnr-f880471.md` |
@@ -111,7 +111,7 @@ record it comes from.
 | Grade 8 timing closure | not met on 6c5c649: core 82.47, 82.64, 83.35 and 84.09 MHz on seeds 1 to 4 against 90, every other clock met with 20 MHz or more to spare, no hold violation, every crossing within its routed bound, every bitstream packed. 625d2ad reached 84.84 to 87.41 MHz and 60ef671 met 92.09 MHz on seed 1 only. The limit is the downstream queue's execute stage (known issues) | `runs/release-1.0.md` |
 | Grade 7 timing closure | not met on 6c5c649: the core reaches 73.56, 73.66, 73.36 and 72.56 MHz on seeds 1 to 4 against 75, with every other clock and hold met except the SoC receive word clock of seed 4 at 119.46 MHz against 120 (parser and link receive chain, six LUT levels), every crossing within its routed bound, every bitstream packed. With the PHY training control shortened, seed 3 of 91d5afd met every clock and hold (core 76.83 MHz), and 6fd6f4f met every clock on seeds 1, 2 and 4 | `runs/release-1.0.md`, `runs/phy-train-timing.md` |
 | Latency bounds derived for the worst case | the derivation keeps within 500 ns the idle read and the UR with their transmitter free at 90 and 75 MHz (450.8 / 494.9 and 420.3 / 455.6 ns), but not behind the links' own ACK and FC frames (idle read 544.9 ns, UR 505.6 ns at 75 MHz) nor in the 512-read flood (537.0 / 572.3 ns), and not the idle read at a routed grade-7 core clock below 75 MHz (504.0 ns at 72.64 MHz) | `doc/spec/latency.rst`, `runs/latency-bound-f880471.md` |
-| Units timed alone at 120 / 100 MHz | route unit 110.35 / 98.72 MHz (seed 1) and 115.54 / 97.50 (seed 2) on bf41286; downstream queue 107.1 to 111.3 / 94.3 MHz, upstream queue 111.5 to 114.2 / 89.6 to 97.0 MHz on fccfb28; in the release run's `make ooc` (6c5c649, seed 1) the route unit reaches 111.6 / 96.6 MHz, the downstream queue 109.1 / 97.5 and the upstream queue 98.3 MHz at speed 7, its speed-8 placement stopped by the time limit; the SoC link transmit clock reaches 155.3 and the parser 159.0 MHz at speed 7 against 160 | `runs/route-ooc-timing.md`, `runs/queue-precompute-ooc.md`, `runs/release-1.0.md` |
+| Units timed alone at 120 / 100 MHz | route unit 124.13 / 104.74 MHz (seed 1) and 124.13 / 109.76 (seed 2) on 5de555c, both aims met; downstream queue 107.1 to 111.3 / 94.3 MHz, upstream queue 111.5 to 114.2 / 89.6 to 97.0 MHz on fccfb28; in the release run's `make ooc` (6c5c649, seed 1) the route unit reaches 111.6 / 96.6 MHz, the downstream queue 109.1 / 97.5 and the upstream queue 98.3 MHz at speed 7, its speed-8 placement stopped by the time limit; the SoC link transmit clock reaches 155.3 and the parser 159.0 MHz at speed 7 against 160 | `runs/route-ooc-120.md`, `runs/queue-precompute-ooc.md`, `runs/release-1.0.md` |
 | Minimum-size completions, SoC to host, at the link rate | 16.47 M/s at 90 MHz and 15.11 M/s at 75 MHz against 20 M/s (d359fda; 8.18 and 6.82 before), held by the SoC link's Cpl credit loop (`min_completions`, strict expected failure in `make rates`) | `runs/route-match-rate-intx.md` |
 | Size against the estimates | queue pair 13,045 LUT-sized cells against 10,000 and 59 EBR against 40 (fccfb28), route unit 17,109 cells and 75 EBR against 14,000 and 56 (0a18f86), trace unit 5,916 LUT4 against 4,500 | `runs/queue-precompute-ooc.md`, `runs/route-size-timing.md` |
 | Floorplanned placement | no placement with every unit inside its region has routed | `runs/pnr-anchors.md`, `runs/floorplan-c73f2ef-g8.md` |
@@ -144,10 +144,11 @@ Timing and size:
   outputs (4.26 ns of clock-to-output at speed 8 and 5.05 ns at speed 7 before
   a first hop of up to 2.3 ns), and the pair grew from 9,838 to 13,045
   LUT-sized cells (`runs/queue-precompute-ooc.md`).
-- Out of context the route unit reaches 110.35 / 98.72 MHz on bf41286 with
-  seed 1 and 115.54 / 97.50 with seed 2, against 120 / 100. The limit moves
-  among half a dozen compiler paths (the sorter's fetch arbiter, the walk
-  step, the sweep's row copies), mostly routing (`runs/route-ooc-timing.md`).
+- Out of context the route unit meets 120 / 100 MHz on 5de555c with seeds 1
+  and 2 (124.13 / 104.74 and 124.13 / 109.76 MHz), but with about 3 % to
+  spare at speed 8; on cba96ed, one commit before, seed 2 missed by 0.6 % and
+  0.25 %. Seeds 3 and 4 and the whole design were not routed with these
+  changes (`runs/route-ooc-120.md`).
 - The link word clocks out of context meet 160 MHz at speed 7 on seed 2 but
   not on seed 1, where SoC transmit reaches 155.3 MHz (bd45b0a), from the
   replay ring's output register through the output word select
