@@ -145,6 +145,18 @@ The trial on `b4b1b48` gave each sorter leaf its next count for both values
 of the merger's pop. It shortened the leaf room path of seed 2 at speed 7 but
 routed seed 1 at speed 8 at 117.44 MHz, so it was not committed.
 
+`5de555c` was then run with the unit's own command, `OOC_SEED=1` and `2 sh
+flow/ooc_unit.sh vsw_route 120 100`, each seed in its own export of the
+commit so that the outputs did not collide. Both gave the figures above
+exactly, and `scripts/ooc_summary.py` reads:
+
+```
+| vsw_route | 8 | 17596 | 12719 | 75 | clk | 124.1 | 120 |    (seed 1)
+| vsw_route | 7 | 17596 | 12719 | 75 | clk | 104.7 | 100 |    (seed 1)
+| vsw_route | 8 | 17596 | 12719 | 75 | clk | 124.1 | 120 |    (seed 2)
+| vsw_route | 7 | 17596 | 12719 | 75 | clk | 109.8 | 100 |    (seed 2)
+```
+
 ## Before and after
 
 | RTL | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | LUT-sized cells | Speed 8, seeds 1 / 2 (MHz) | Speed 7, seeds 1 / 2 (MHz) |
@@ -185,6 +197,20 @@ cycle as before. The compile grows by one cycle on `b4b1b48` (the writer's
 flush) and by one more on `5de555c` (the merge's label register), against
 the limit of 18,750. The wire rescan sends its messages a cycle later than
 before, and a compile starts a cycle after its request.
+
+The top-level test (`python3 -m pytest -q -n 3 --dist loadfile
+tests/top/test_top.py`, smoke and minimum frames at 90 MHz) passed on
+`e670463`, whose RTL is that of `5de555c` with one comment changed. The
+smoke's six idle reads took 430.6 to 438.7 ns pin to pin at 90 MHz
+(429.6 to 437.7 ns on `c6e66f5`, `runs/route-size-timing.md`). Without
+`--dist loadfile` the two 90 MHz configurations run on two workers and share
+one Verilator build directory: one run lost its compiler to a kill signal
+while the other rebuilt, and a second failed with "Text file busy" on the
+simulator binary, each time with the other configuration passing.
+
+`make boundary` on `5de555c` ends with "0 findings not in
+flow/boundary_known.txt, 0 listed findings gone", so the route unit's
+boundary findings are unchanged and the known list was not regenerated.
 
 ## Not done or not checked
 
