@@ -44,4 +44,6 @@ async def full_table_chain(dut):
 
 
 def test_compile():
-    runner.run('tb_route_map', 'test_compile', sources=test_map.MAP_RTL)
+    # its own build directory, because test_map builds the same top beside it
+    runner.run('tb_route_map', 'test_compile', sources=test_map.MAP_RTL,
+               build_name='tb_route_map_compile_icarus')

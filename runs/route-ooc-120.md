@@ -27,8 +27,8 @@ were known as well. The figures in the tables are nextpnr's.
 | `8d1bc2c` with the row flags of `0bed046` | 2 | 112.21 | 92.44 | wire rescan into the host credit, at both |
 | `2b033e8` | 1 | 117.19 | 101.24 | lowest-slot write / downstream dispatch into its FIFO count |
 | `2b033e8` | 2 | 97.35 | 85.05 | row copy select / lowest-slot write, placement spread over 70 columns |
-| `1b02123` with the row select of `66d303f` | 1 | 108.61 | 96.45 | tree writer merge / the same |
-| `1b02123` with the row select of `66d303f` | 2 | 108.41 | 96.66 | not read |
+| `1b02123` with the row select of `66d303f` | 1 | 108.61 | 96.45 | tree writer merge / a sweep event into `step_up` |
+| `1b02123` with the row select of `66d303f` | 2 | 108.41 | 96.66 | downstream leaf compare into its FIFO / walk step into the position write |
 | `d6794c0` with the label compare one cycle early (trial) | 1 | 96.09 | 91.27 | child-info RAM output into the early label compare, at both |
 | `d6794c0` with the label compare one cycle early (trial) | 2 | 101.65 | 92.14 | the same |
 | `d6794c0` | 1 | 115.74 | 102.54 | lowest-slot write / sorter merger into the leaf room flag |
@@ -37,7 +37,7 @@ were known as well. The figures in the tables are nextpnr's.
 | `b4b1b48` | 2 | 121.23 | 101.46 | INTx wire read / sorter merger into the leaf room flag |
 | `b4b1b48` with the leaf count ready both ways (trial) | 1 | 117.44 | 105.49 | UP event's lowest-slot read, at both |
 | `b4b1b48` with the leaf count ready both ways (trial) | 2 | 120.48 | 100.52 | walk step into the position write / tree writer merge |
-| `cba96ed` | 1 | 121.76 | 106.02 | sorter output into the row fetch, at both |
+| `cba96ed` | 1 | 121.76 | 106.02 | sorter output into the row fetch / into the event register |
 | `cba96ed` | 2 | 119.29 | 99.75 | downstream dispatch into the credit return / tree writer merge |
 | `5de555c` | 1 | 124.13 | 104.74 | row copy select / upstream root compares into the L1 address |
 | `5de555c` | 2 | 124.13 | 109.76 | sorter fetch address into the buffer RAM / sorter output into the row fetch |
@@ -197,6 +197,12 @@ cycle as before. The compile grows by one cycle on `b4b1b48` (the writer's
 flush) and by one more on `5de555c` (the merge's label register), against
 the limit of 18,750. The wire rescan sends its messages a cycle later than
 before, and a compile starts a cycle after its request.
+
+On `d1a1d8b` the route tests with three workers failed twice, in `test_map`
+and `test_compile`, with hundreds of "unresolved functor reference" lines
+from Icarus: both build the same top into one build directory, and with
+three workers they ran at once. The commit after gives `test_compile` a
+directory of its own, and all four files then passed with three workers.
 
 The top-level test (`python3 -m pytest -q -n 3 --dist loadfile
 tests/top/test_top.py`, smoke and minimum frames at 90 MHz) passed on
