@@ -78,8 +78,21 @@ module vsw_route_compiler (
     reg  [15:0] sampled_gen;
     reg  [31:0] cycle_count;
 
-    wire start_compile = phase == P_IDLE &&
-        (!first_done || (cfg_route_dirty && cfg_write_gen != live_gen));
+    // The compile request is registered, and it is taken only after a whole
+    // cycle in idle, because the flip moves live_gen as the phase returns to
+    // idle and the request of that cycle is stale.
+    reg  start_want;
+    reg  idle_before;
+    wire start_compile = phase == P_IDLE && idle_before && start_want;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            start_want  <= 1'b0;
+            idle_before <= 1'b0;
+        end else begin
+            start_want  <= !first_done || (cfg_route_dirty && cfg_write_gen != live_gen);
+            idle_before <= phase == P_IDLE;
+        end
 
     // table clear, 64 rows, before reading and again before the sweep
     reg  [6:0]  clear_row;
@@ -640,16 +653,34 @@ module vsw_route_compiler (
 
     wire [31:0] ev_row_new = ev_set ? (row_read | ev_slot_bit) : (row_read & ~ev_slot_bit);
 
-    // lowest active slot: isolate the lowest set bit on a carry chain, then
-    // encode the one-hot word
-    wire [31:0] ev_row_low = ev_row_new & (~ev_row_new + 32'd1);
+    // Lowest active slot, as a tree over the row's nibbles: the first
+    // non-empty nibble and its own lowest bit. It takes no carry chain and
+    // no encoder behind it, because the index is built while the nibbles
+    // are chosen.
+    reg  [7:0]  nib_any;
+    reg  [1:0]  nib_low  [0:7];
+    reg  [3:0]  pair_any;
+    reg  [2:0]  pair_low [0:3];
+    reg  [1:0]  quad_any;
+    reg  [3:0]  quad_low [0:1];
     reg  [5:0]  ev_row_min;
-    integer b;
+    integer     b;
 
     always @(*) begin
-        ev_row_min = {|ev_row_new, 5'd0};
-        for (b = 0; b < 32; b = b + 1)
-            ev_row_min[4:0] = ev_row_min[4:0] | (ev_row_low[b] ? b[4:0] : 5'd0);
+        for (b = 0; b < 8; b = b + 1) begin
+            nib_any[b] = |ev_row_new[4 * b +: 4];
+            nib_low[b] = ev_row_new[4 * b] ? 2'd0 : ev_row_new[4 * b + 1] ? 2'd1 :
+                         ev_row_new[4 * b + 2] ? 2'd2 : 2'd3;
+        end
+        for (b = 0; b < 4; b = b + 1) begin
+            pair_any[b] = nib_any[2 * b] || nib_any[2 * b + 1];
+            pair_low[b] = nib_any[2 * b] ? {1'b0, nib_low[2 * b]} : {1'b1, nib_low[2 * b + 1]};
+        end
+        for (b = 0; b < 2; b = b + 1) begin
+            quad_any[b] = pair_any[2 * b] || pair_any[2 * b + 1];
+            quad_low[b] = pair_any[2 * b] ? {1'b0, pair_low[2 * b]} : {1'b1, pair_low[2 * b + 1]};
+        end
+        ev_row_min = quad_any[0] ? {2'b10, quad_low[0]} : quad_any[1] ? {2'b11, quad_low[1]} : 6'd0;
     end
 
     wire [5:0]  ms_wdata = clearing ? 6'd0 : ev_row_min;
@@ -664,21 +695,85 @@ module vsw_route_compiler (
 
     // Row copies. Each held event carries its UP's row, read from the table
     // as the event enters the output register and kept current by watching
-    // every table write, so the row of the next first-slot event is ready in
-    // a register and only the choice waits for the pop.
+    // the applied event's write, so the row of the next first-slot event is
+    // ready in a register and only the choice waits for the event's apply.
+    //
+    // The copies are held at zero until the sweep runs, because the table is
+    // all zero by then, so they need not watch the clear. Whether a held
+    // event has the applied event's UP is kept in flags (same_pre,
+    // same_second, and same_pair between the two), which follow the moves
+    // of the entries, so no UP compare sits between the write and a copy.
     reg  [31:0] row_pre;
     reg  [31:0] row_second;
+    reg         same_pre, same_second, same_pair;
+    wire        row_write    = applying && !ev_is_up;
     wire [5:0]  so_u         = so_data[10:5];
-    wire [31:0] row_fetch    = ms_we && sweep_waddr == so_u ? act_wdata : act_row[so_u];
-    wire [31:0] row_pre_now  = ms_we && sweep_waddr == pre_entry[10:5] ? act_wdata : row_pre;
-    wire [31:0] row_sec_now  = ms_we && sweep_waddr == ev_slot1[10:5] ? act_wdata : row_second;
-    wire [31:0] row_first    = ms_we && sweep_waddr == ev_u ? act_wdata : row_read;
+    wire [5:0]  pre_u        = pre_entry[10:5];
+    wire [5:0]  second_u     = ev_slot1[10:5];
+    wire [31:0] row_fetch    = row_write && ev_u == so_u ? ev_row_new : act_row[so_u];
+    wire [31:0] row_pre_now  = row_write && same_pre ? ev_row_new : row_pre;
+    wire [31:0] row_sec_now  = row_write && same_second ? ev_row_new : row_second;
+    wire [31:0] row_first    = row_write ? ev_row_new : row_read;
+    wire        load_second  = !ev_pop && ev_push && ev_count != 2'd0;
+
+    // While the sweep runs, an event leaves the slots only by being applied
+    // (the drain comes after it), so the copies select on applying and not
+    // on the pop, which also carries the drain's phase terms.
+    wire        row_take_second = applying && ev_count == 2'd2;
+    wire        row_take_fresh  = !row_take_second && (applying || ev_count == 2'd0);
+    wire        row_load_second = !applying && ev_push && ev_count != 2'd0;
 
     always @(posedge clk) begin
-        row_pre    <= pre_load ? row_fetch : row_pre_now;
-        row_second <= !ev_pop && ev_push && ev_count != 2'd0 ? row_pre_now : row_sec_now;
-        row_read   <= take_second ? row_sec_now : take_fresh ? row_pre_now : row_first;
+        if (!sweep_on) begin
+            row_pre    <= 32'd0;
+            row_second <= 32'd0;
+            row_read   <= 32'd0;
+        end else begin
+            row_pre    <= pre_load ? row_fetch : row_pre_now;
+            row_second <= row_load_second ? row_pre_now : row_sec_now;
+            row_read   <= row_take_second ? row_sec_now : row_take_fresh ? row_pre_now : row_first;
+        end
     end
+
+    // UP flags of the held entries, from the same moves as the entries
+    wire        first_from_second = ev_pop && ev_count == 2'd2;
+    wire        first_from_pre    = ev_pop ? ev_count != 2'd2 : ev_push && ev_count == 2'd0;
+    wire        so_first  = ev_u == so_u;
+    wire        so_second = second_u == so_u;
+    wire        so_pre    = pre_u == so_u;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            same_pre    <= 1'b1;
+            same_second <= 1'b1;
+            same_pair   <= 1'b1;
+        end else begin
+            if (first_from_second)
+                same_pre <= pre_load ? so_second : same_pair;
+            else if (first_from_pre)
+                same_pre <= pre_load ? so_pre : 1'b1;
+            else
+                same_pre <= pre_load ? so_first : same_pre;
+
+            if (first_from_second)
+                same_second <= load_second ? same_pair : 1'b1;
+            else if (first_from_pre)
+                same_second <= load_second ? 1'b1 : same_pair;
+            else
+                same_second <= load_second ? same_pre : same_second;
+
+            if (load_second)
+                same_pair <= pre_load ? so_pre : 1'b1;
+            else
+                same_pair <= pre_load ? so_second : same_pair;
+        end
+
+`ifdef VSW_ASSERT
+    always @(posedge clk)
+        if (!rst && (same_pre != (ev_u == pre_u) || same_second != (ev_u == second_u) ||
+                     same_pair != (second_u == pre_u)))
+            $fatal(1, "vsw_route_compiler: held UP flags differ from the entries");
+`endif
 
     // lowest active slot per UP {valid, slot}, read by the walk and by UP events
     reg  [5:0]  min_walk [0:63];
@@ -707,16 +802,16 @@ module vsw_route_compiler (
     reg  [5:0]  step_next;
     integer v;
 
+    // The step registers load in every cycle and are read only in the
+    // cycle after a read, so the walk's read flag drives none of them.
     always @(posedge clk) begin
-        if (reading) begin
-            step_min     <= ms_read;
-            step_at      <= step_up;
-            step_lvl_q   <= step_lvl;
-            step_top_off <= step_lvl == 6'd0 && (!up_act[0] || !up0_mse);
-            for (v = 1; v < 64; v = v + 1)
-                step_match[v] <= link_valid[v] && up_act[v] && link_slot[v][10:5] == step_up &&
-                                 link_slot[v][4:0] == ms_read[4:0];
-        end
+        step_min     <= ms_read;
+        step_at      <= step_up;
+        step_lvl_q   <= step_lvl;
+        step_top_off <= step_lvl == 6'd0 && (!up_act[0] || !up0_mse);
+        for (v = 1; v < 64; v = v + 1)
+            step_match[v] <= link_valid[v] && up_act[v] && link_slot[v][10:5] == step_up &&
+                             link_slot[v][4:0] == ms_read[4:0];
     end
 
     integer k;
@@ -730,9 +825,14 @@ module vsw_route_compiler (
     wire step_cont = !step_top_off && step_min[5] && |step_match;
     wire [5:0] step_new_level = step_lvl_q + 6'd1;
 
-    reg         displace;
+    // A step that continues is applied to chain_up and checked for a
+    // displaced UP in the next cycle, from step_up and cur_level, which then
+    // hold the new UP and its level. The next read of chain_up is two cycles
+    // after the step, so the late write is never missed.
+    reg         stepped;
     reg  [5:0]  displaced;
     wire [5:0]  old_occupant = chain_up[step_new_level];
+    wire        displace     = stepped && displaced != 6'd0 && displaced != step_up;
 
     wire        pos_we   = clearing || (deciding && step_cont) || displace;
     wire [5:0]  pos_addr = clearing ? clear_row[5:0] : (deciding && step_cont) ? step_next : displaced;
@@ -740,13 +840,18 @@ module vsw_route_compiler (
                            (deciding && step_cont) ? {1'b1, step_new_level} : 7'd0;
 
     always @(posedge clk) begin
-        displace  <= deciding && step_cont && old_occupant != 6'd0 && old_occupant != step_next;
         displaced <= old_occupant;
         if (clearing)
             chain_up[clear_row[5:0]] <= 6'd0;
-        else if (deciding && step_cont)
-            chain_up[step_new_level] <= step_next;
+        else if (stepped)
+            chain_up[cur_level] <= step_up;
     end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            stepped <= 1'b0;
+        else
+            stepped <= deciding && step_cont;
 
     // The position writes are registered and land a cycle late, so the step's
     // pick does not reach the distributed-RAM write address. Reads forward
@@ -804,7 +909,10 @@ module vsw_route_compiler (
 
     wire [10:0] tr_label = !tr_slot_ref ? {tr_type, 9'd0} :
                            child_q[9] ? {L_PORT, child_q[8:0]} : {L_UR, 9'd0};
-    wire        tr_in    = tr_valid && !tr_eff[44];
+    reg         ts_valid;
+    reg  [44:0] ts_eff;
+    reg  [10:0] ts_label;
+    wire        ts_in    = ts_valid && !ts_eff[44];
 
     // painter control and bus map writes
     always @(posedge clk or posedge rst) begin
@@ -910,8 +1018,41 @@ module vsw_route_compiler (
     reg         tree_done;
     reg         sweep_init;
 
-    wire pipe_empty = !stepping && !lab_valid && !mid_valid && !tr_valid;
-    wire flushing   = phase == P_SWEEP && sweep_done && pipe_empty && held_valid;
+    // The flush waits a cycle for a registered view of the end of the
+    // sweep, so the phase decode stays out of the merge.
+    wire pipe_empty = !stepping && !lab_valid && !mid_valid && !tr_valid && !ts_valid;
+    reg  flush_ready;
+    wire flushing   = flush_ready && held_valid;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            flush_ready <= 1'b0;
+        else
+            flush_ready <= phase == P_SWEEP && sweep_done && pipe_empty;
+
+    // The merge takes its labels from one more register, and both of its
+    // compares against the held boundary (44-bit key, label) are made as a
+    // label moves into it, against the boundary that the merge of the label
+    // ahead leaves. The merge then decides from flip-flops.
+    reg         ts_same_key;
+    reg         ts_new_label;
+    wire        merge_same = ts_in && ts_same_key;
+    wire        merge_new  = ts_in && !ts_same_key && ts_new_label;
+    wire        held_valid_next = merge_new || (held_valid && !flushing);
+    wire [10:0] held_label_next = merge_same || merge_new ? ts_label : held_label;
+
+    always @(posedge clk) begin
+        ts_same_key  <= held_valid_next &&
+                        (merge_new ? tr_eff[43:0] == ts_eff[43:0] : tr_eff[43:0] == held_key);
+        ts_new_label <= tr_label != held_label_next;
+    end
+
+`ifdef VSW_ASSERT
+    always @(posedge clk)
+        if (!rst && ts_in && (ts_same_key != (held_valid && ts_eff[43:0] == held_key) ||
+                              ts_new_label != (ts_label != held_label)))
+            $fatal(1, "vsw_route_compiler: early merge compares differ from the held boundary");
+`endif
 
     reg         do_emit;
     reg  [43:0] e_key;
@@ -925,7 +1066,7 @@ module vsw_route_compiler (
         do_emit = 1'b0;
         e_key   = held_key;
         e_label = held_label;
-        if (tr_in && !(held_valid && tr_eff[43:0] == held_key) && tr_label != held_label)
+        if (merge_new)
             do_emit = held_valid;
         if (flushing)
             do_emit = 1'b1;
@@ -954,15 +1095,15 @@ module vsw_route_compiler (
                 ui_we    = 1'b1;
                 ui_wdata = {6'd0, f_sub, f_sec, 2'd0, rec_v == 6'd0 && f_bme, rec_v == 6'd0,
                             f_bme, f_present};
-            end else if (!rec_up && rphase == 2'd0) begin
-                sm_we    = f_present;
-                sm_wdata = sm_row | (32'd1 << f_device);
             end else if (!rec_up && rphase == 2'd2) begin
                 ui_we    = slot_ok_q;
                 ui_wdata = {rec_slot_raw + 6'd1, parent_info};
             end else if (!rec_up && rphase == 2'd1) begin
                 ui_we    = dp_holds_up && slot_ok_q;
                 ui_wdata = {ui[27:6], rec_swz, ui_bme && rec_bme_path, rec_live_path, ui[1:0]};
+                // the device row read in the first cycle goes back a cycle later
+                sm_we    = f_present;
+                sm_wdata = row_before | (32'd1 << f_device);
             end
         end else if (applying && !ev_is_up) begin
             ms_we    = 1'b1;
@@ -1042,6 +1183,9 @@ module vsw_route_compiler (
             mid_slot_ref  <= 1'b0;
             tr_valid      <= 1'b0;
             tr_eff        <= 45'd0;
+            ts_valid      <= 1'b0;
+            ts_eff        <= 45'd0;
+            ts_label      <= 11'd0;
             tr_type       <= 2'd0;
             tr_slot_ref   <= 1'b0;
             em_valid      <= 1'b0;
@@ -1283,13 +1427,15 @@ module vsw_route_compiler (
                     dirty        <= 1'b0;
                     chain_len    <= step_lvl_q;
                     lab_valid    <= 1'b1;
-                    lab_eff      <= group_eff;
-                    lab_up       <= step_at;
-                    lab_slot     <= step_min[4:0];
-                    lab_slot_ref <= !step_top_off && step_min[5];
-                    lab_type     <= step_top_off && !up_act[0] ? L_OUTSIDE : L_UR;
                 end
             end
+
+            // the label fields load in every cycle and count only with lab_valid
+            lab_eff      <= group_eff;
+            lab_up       <= step_at;
+            lab_slot     <= step_min[4:0];
+            lab_slot_ref <= !step_top_off && step_min[5];
+            lab_type     <= step_top_off && !up_act[0] ? L_OUTSIDE : L_UR;
 
             if (sweep_on && !stepping && ev_valid && ev_stop && !group_open) begin
                 sweep_done <= 1'b1;
@@ -1305,16 +1451,17 @@ module vsw_route_compiler (
             tr_eff       <= mid_eff;
             tr_type      <= mid_type;
             tr_slot_ref  <= mid_slot_ref;
+            ts_valid     <= tr_valid;
+            ts_eff       <= tr_eff;
+            ts_label     <= tr_label;
 
             // one boundary is held back so that equal labels merge
-            if (tr_in) begin
-                if (held_valid && tr_eff[43:0] == held_key) begin
-                    held_label <= tr_label;
-                end else if (tr_label != held_label) begin
-                    held_valid <= 1'b1;
-                    held_key   <= tr_eff[43:0];
-                    held_label <= tr_label;
-                end
+            if (merge_same) begin
+                held_label <= ts_label;
+            end else if (merge_new) begin
+                held_valid <= 1'b1;
+                held_key   <= ts_eff[43:0];
+                held_label <= ts_label;
             end
             if (flushing) begin
                 held_valid <= 1'b0;
