@@ -204,7 +204,7 @@ applied, in word-clock cycles, each of which sends one DW:
    * - Step
      - Cycles
    * - Our framer register, PHY gearing and far receive alignment and deskew
-     - 8
+     - 5
    * - Far receiver: input register, CRC verdict, publish
      - 3
    * - Expected sequence number into the far transmit clock
@@ -214,11 +214,11 @@ applied, in word-clock cycles, each of which sends one DW:
    * - Far frame in flight, longest frame
      - 71
    * - ACK frame, PHY gearing and our alignment and deskew
-     - 10
+     - 7
    * - Our receiver, ACK FIFO into ``tx_clk``, three-cycle ring update
      - 11
    * - Total
-     - 122
+     - 116
 
 With the 71 DWs of the frame itself, a ring of 192 DWs keeps the link busy at
 full rate with the longest frames both ways. The smallest block RAM gives 512,

@@ -328,9 +328,13 @@ All counts are in word-clock cycles (8.33 ns) with ``SWEEP_WORDS`` at 32.
 
 The word path has a fixed latency once trained. A word taken from ``tx_word``
 at a ``tx_clk`` edge is loaded into the ODDRX2F cells at the next edge, and its
-first bit leaves then. At the far end, ``rx_word`` follows the IDDRX2F outputs
-by 4 ``rx_clk`` cycles (input register, deskew, word compares, output
-register), plus the lane's deskew delay, which is 0 for the latest lane.
+first bit leaves then. At the far end, ``rx_word`` is the deskew register,
+which loads the latest lane straight from the IDDRX2F outputs and the others
+from one to three nibble registers behind them. The link layer's input
+register is the next stage, so the word compares of the training run beside
+the data rather than in front of it. Because of that, ``rx_word_valid`` looks
+at the state of the next cycle, and the stream still starts with the word
+after SDS.
 
 The tap is about 25 ps (ECP5 and ECP5-5G High-Speed I/O Interface, section on
 input and output delay), so 128 taps span 3.2 ns, more than one 2,083 ps bit.

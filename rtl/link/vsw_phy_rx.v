@@ -24,8 +24,8 @@ module vsw_phy_rx #(
     output wire        rx_freeze,
 
     // link layer
-    output reg  [31:0] rx_word,
-    output reg         rx_word_valid,
+    output wire [31:0] rx_word,
+    output wire        rx_word_valid,
     output reg         rx_link_up,
     output reg         link_resume,
     output reg         link_restart,
@@ -273,7 +273,6 @@ module vsw_phy_rx #(
     reg  [4*LANES-1:0] nibble;
     reg  [4*LANES-1:0] nibble_1;
     reg  [4*LANES-1:0] nibble_2;
-    reg  [4*LANES-1:0] nibble_3;
     reg  [2*LANES-1:0] skew;
     reg  [31:0] aligned_word;
 
@@ -314,19 +313,19 @@ module vsw_phy_rx #(
             nibble       <= {4*LANES{1'b0}};
             nibble_1     <= {4*LANES{1'b0}};
             nibble_2     <= {4*LANES{1'b0}};
-            nibble_3     <= {4*LANES{1'b0}};
             aligned_word <= 32'd0;
         end else begin
             nibble   <= gear_out;
             nibble_1 <= nibble;
             nibble_2 <= nibble_1;
-            nibble_3 <= nibble_2;
+            // The latest lane takes the gearing outputs straight, which saves
+            // a word of latency. The IDDRX2F outputs are registers on rx_clk.
             for (i = 0; i < LANES; i = i + 1)
                 case (skew[2*i +: 2])
-                    2'd0: aligned_word[4*i +: 4] <= nibble[4*i +: 4];
-                    2'd1: aligned_word[4*i +: 4] <= nibble_1[4*i +: 4];
-                    2'd2: aligned_word[4*i +: 4] <= nibble_2[4*i +: 4];
-                    default: aligned_word[4*i +: 4] <= nibble_3[4*i +: 4];
+                    2'd0: aligned_word[4*i +: 4] <= gear_out[4*i +: 4];
+                    2'd1: aligned_word[4*i +: 4] <= nibble[4*i +: 4];
+                    2'd2: aligned_word[4*i +: 4] <= nibble_1[4*i +: 4];
+                    default: aligned_word[4*i +: 4] <= nibble_2[4*i +: 4];
                 endcase
         end
     end
@@ -387,7 +386,6 @@ module vsw_phy_rx #(
     // ------------------------------------------------------------------
     // Word detection, registered one stage behind aligned_word
 
-    reg  [31:0] checked_word;
     reg  [28:0] previous_word;
     reg         word_mark0;
     reg         word_status;
@@ -410,7 +408,6 @@ module vsw_phy_rx #(
 
     always @(posedge rx_clk or posedge rx_rst) begin
         if (rx_rst) begin
-            checked_word    <= 32'd0;
             previous_word   <= 29'd0;
             word_mark0      <= 1'b0;
             word_status     <= 1'b0;
@@ -426,7 +423,6 @@ module vsw_phy_rx #(
             ack_history     <= 2'd0;
             kept_history    <= 2'd0;
         end else begin
-            checked_word  <= aligned_word;
             previous_word <= aligned_word[28:0];
             word_mark0    <= aligned_word == HANDSHAKE_MARK0;
             word_status   <= aligned_word[31:8] == HANDSHAKE_STATUS_TAG &&
@@ -692,8 +688,6 @@ module vsw_phy_rx #(
             train_send_data    <= 1'b0;
             train_ack          <= 1'b0;
             train_kept         <= 1'b0;
-            rx_word            <= 32'd0;
-            rx_word_valid      <= 1'b0;
             rx_link_up         <= 1'b0;
             link_resume        <= 1'b0;
             link_restart       <= 1'b0;
@@ -719,8 +713,6 @@ module vsw_phy_rx #(
             link_restart   <= 1'b0;
             acks_sent_seen <= acks_sent_at_rx;
 
-            rx_word       <= checked_word;
-            rx_word_valid <= (state == S_UP) && !rx_framing_lost;
 
             // peer handshake blocks, counted in every state
             if (block_end) begin
@@ -983,6 +975,18 @@ module vsw_phy_rx #(
 
         end
     end
+
+    // Words to the link layer
+    // The link layer registers aligned_word itself, so the valid is worked out
+    // for the state of the next cycle: a word is passed when the state will be
+    // S_UP after it. The stream still starts with the word after SDS.
+    wire enter_from_handshake = state == S_HANDSHAKE && peer_acked && acks_sent_seen &&
+                                !train_send_pattern && (peer_started || start_seen);
+    wire enter_from_start     = state == S_START && start_seen;
+    wire stay_up              = state == S_UP && !rx_framing_lost;
+
+    assign rx_word       = aligned_word;
+    assign rx_word_valid = stay_up || enter_from_handshake || enter_from_start;
 
 `ifdef VSW_ASSERT
     // every decoded flop against the value it stands for
