@@ -24,6 +24,16 @@ The link layer can also cut a frame short, when it freezes or the link drops,
 and then sends ``rxs_bad`` before the last DW. The parser closes such a frame
 as a bad one and rolls it back (``frames_cut_by_the_link``).
 
+A commit reaches the FIFOs in the cycle of the verdict, because the header
+FIFO's published pointer is on the read path. A rollback reaches them a cycle
+later, from a flop, so the verdict stays out of the write pointers. That is
+safe because the next frame writes at the earliest three cycles after a
+verdict: a frame cut on the next frame's header cycle is judged two cycles
+later, and a 3DW read behind it writes its header one cycle after that. A
+rollback three cycles late fails ``frames_cut_by_the_link``, and one four
+cycles late also fails ``bad_frames_back_to_back``, which sends the smallest
+bad frames with good ones right behind them at every strobe timing.
+
 We keep headers and payload in separate FIFOs so that a read queued behind a
 long write is routed without waiting for the write's payload. The test
 ``header_passes_long_write`` holds the payload port and shows both headers
@@ -319,6 +329,10 @@ the host flavour at grade 8 clocks, and the formatter for both links.
    * - frames_cut_by_the_link
      - frames ended by ``rxs_bad`` before their last DW, also on the next
        frame's header cycle
+   * - bad_frames_back_to_back
+     - 150 header-only and one- or two-DW frames, most with a bad CRC, at gaps
+       of zero to two cycles: only the good ones come out, whole, and only
+       they count credits
    * - random_frames, four_dw_below_4g_goes_out_3dw, full_rate_minimum_frames
      - formatter words against the model's wire form with a 40-word TX FIFO
        that drains at random, the 3DW rule, and one 3DW read every two cycles

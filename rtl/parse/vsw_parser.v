@@ -305,6 +305,21 @@ module vsw_parser #(
     wire hdr_rollback = after_reset || (publish_ready && !hdr_commit);
     wire pay_rollback = hdr_rollback || (publish_ready && frame_malformed);
 
+    // Both rollbacks reach the FIFOs a cycle late, which keeps the frame
+    // verdict out of the write pointers. The next frame writes at least three
+    // cycles after a verdict, and the reset presets both flops.
+    reg  hdr_rollback_q;
+    reg  pay_rollback_q;
+
+    always @(posedge rx_clk or posedge rx_rst)
+        if (rx_rst) begin
+            hdr_rollback_q <= 1'b1;
+            pay_rollback_q <= 1'b1;
+        end else begin
+            hdr_rollback_q <= hdr_rollback;
+            pay_rollback_q <= pay_rollback;
+        end
+
     always @(posedge rx_clk or posedge rx_rst) begin
         if (rx_rst) begin
             end_seen           <= 1'b0;
@@ -410,7 +425,7 @@ module vsw_parser #(
     vsw_afifo #(.WIDTH(`VSW_NH_W), .DEPTH_LOG2(HDR_DEPTH_LOG2), .COMMIT(1)) header_fifo (
         .wr_clk(rx_clk), .wr_rst(fifo_wr_rst),
         .wr_en(hdr_wr_en), .wr_data(hdr_wr_data),
-        .wr_commit(hdr_commit), .wr_rollback(hdr_rollback),
+        .wr_commit(hdr_commit), .wr_rollback(hdr_rollback_q),
         .wr_full(hdr_full), .wr_free(hdr_free),
         .rd_clk(core_clk), .rd_rst(core_rst),
         .rd_en(hdr_rd_en), .rd_data(hdr_rd_data),
@@ -430,7 +445,7 @@ module vsw_parser #(
     vsw_afifo #(.WIDTH(`VSW_PW_W), .DEPTH_LOG2(PAY_DEPTH_LOG2), .COMMIT(1)) payload_fifo (
         .wr_clk(rx_clk), .wr_rst(fifo_wr_rst),
         .wr_en(pay_wr_en), .wr_data(pay_wr_data),
-        .wr_commit(pay_commit), .wr_rollback(pay_rollback),
+        .wr_commit(pay_commit), .wr_rollback(pay_rollback_q),
         .wr_full(pay_full), .wr_free(pay_free),
         .rd_clk(core_clk), .rd_rst(core_rst),
         .rd_en(pay_rd_en), .rd_data(pay_rd_data),

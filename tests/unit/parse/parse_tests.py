@@ -599,3 +599,40 @@ async def frames_cut_by_the_link(dut):
     await bench.drain(800)
     bench.check()
     assert bench.lost == 0
+
+
+@cocotb.test()
+async def bad_frames_back_to_back(dut):
+    """Bad frames of the smallest kinds with good ones right behind them, with the
+    strobe on the last DW, a cycle later and at the link layer's own timing. No bad
+    frame may come out, leave payload behind or count credits, and every good
+    frame behind one must come out whole."""
+    rng = random.Random(31)
+    bench = Bench(dut)
+    await bench.start(ready_prob=0.9)
+    kinds = [lambda n: Tlp.mwr(0x8000_0000 + 0x40 * n, [rng.getrandbits(32)], 0x0100),
+             lambda n: Tlp.mwr(0x1_8000_0000 + 0x40 * n, [rng.getrandbits(32) for _ in range(2)],
+                               0x0100),
+             lambda n: Tlp.mrd(0x8000_0000 + 4 * n, 1, 0x0100, n & 0xFF),
+             lambda n: Tlp.mrd(0x1_8000_0000 + 4 * n, 1, 0x0100, n & 0xFF),
+             lambda n: Tlp.cpl(0x0200, 0x0100, n & 0xFF, 1, 4, 0)]
+    want_hdr = {0: 0, 1: 0, 2: 0}
+    good_count = 0
+    for n in range(150):
+        tlp = kinds[rng.randrange(len(kinds))](n)
+        good = n % 3 == 2 or rng.random() < 0.3
+        timing = rng.randrange(3)
+        options = ({}, {"strobe_late": True}, {"strobe_delay": 2})[timing]
+        bench.frame(tlp, good=good, gap=rng.randrange(0, 2) if timing < 2 else 2, **options,
+                    **side(rng))
+        if good:
+            good_count += 1
+            want_hdr[CLASS[tlp.credits()[0]]] += 1
+    await bench.play()
+    await bench.drain(1500)
+    bench.check()
+    assert bench.done == good_count, f"{bench.done} published for {good_count} good frames"
+    assert bench.lost == 0
+    hdr = int(dut.cr_rcvd_hdr.value)
+    for c in range(3):
+        assert (hdr >> (8 * c)) & 0xFF == want_hdr[c] % 256, f"class {c} header credits"

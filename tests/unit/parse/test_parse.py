@@ -31,13 +31,14 @@ ALL_TESTS = [
     "full_payload_fifo_refuses_frame",
     "late_strobe_refuses_lost_frame",
     "frames_cut_by_the_link",
+    "bad_frames_back_to_back",
 ]
 
 # (link, FROM_SOC, core clock period in ps, tests)
 RUNS = [
     ("soc_g7", 1, 13334, ALL_TESTS),
     ("host_g8", 0, 11112, ["random_traffic_with_bad_crc", "malformed_tlps",
-                           "back_to_back_max_writes"]),
+                           "back_to_back_max_writes", "bad_frames_back_to_back"]),
     ("host_g7", 0, 13334, ["back_to_back_max_writes"]),
 ]
 
