@@ -149,7 +149,10 @@ the FIFO and the framer, so no logic follows the block RAM output. The FIFO is
 read through the EBR's own output register, because the unregistered
 clock-to-out of an EBR (5.05 ns at speed 7) leaves almost nothing of a 160 MHz
 cycle. A word therefore reaches the prefetch two cycles after it is taken, and
-the prefetch counts the words on their way as in hand. The framer starts a
+the prefetch counts the words on their way as in hand. The empty test compares
+the synchronized write pointer directly, with no decode register behind the
+synchronizer, so a word can be taken in the first cycle in which its pointer
+has passed both synchronizer flops. The framer starts a
 frame once three of its words are in hand, or the whole frame if it is
 shorter, and then sends one DW per cycle. The start and discard decisions look
 at the word that lands in an empty prefetch (the early head), and the
