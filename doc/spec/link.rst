@@ -163,7 +163,25 @@ is seen in the FIFO one cycle after its first still starts two cycles after
 that. The core clock writes one word every 11.1 or 13.3 ns, while the framer
 needs one every 16.7 ns, so a frame that started with three words in hand
 cannot run dry. If the core breaks the whole-frame rule anyway, the framer
-pads the frame with zero DWs, nullifies it and counts ``ev_underrun``.
+pads the frame with zero DWs, nullifies it and counts ``ev_underrun``, and
+the RTL prints an error under ``VSW_ASSERT``.
+
+A TLP without data (Fmt bit 1 of DW0 clear, bit 30 of the first word) starts
+with two words in hand. Its words come from the formatter's header states,
+which write on consecutive core cycles, so for a 4DW read the third word is
+written two core cycles after the first. The framer sends that word five
+cycles after its start decision, so the word must be seen in the FIFO by the
+second cycle after the decision. The decision comes two cycles after the
+first word is seen if the second word was seen one cycle after the first,
+and three cycles after it otherwise. At 75 MHz the third word follows the
+first by 26.7 ns, 3.2 word cycles, and is seen three or four cycles after
+the first: three when the second was seen one cycle after the first, which
+leaves one cycle to spare in every case. At 90 MHz (22.2 ns) it is seen two
+or three cycles after the first, again with at least one cycle to spare.
+The spare cycle covers a pointer that is sampled a cycle late. A frame with
+payload keeps the three-word rule, because its words wait for the queue's
+payload port. The link testbench shows the error when its core writer
+pauses for four cycles after a header-only frame's second word.
 
 Every DW of a sequenced frame (TLP or register request), and its CRC, is
 written to the replay ring as it is sent. The ring is one EBR of 512 entries,

@@ -103,16 +103,21 @@ module vsw_link_tx #(
 
     // Start a frame only with three of its words in hand (two held and one in
     // the FIFO), or all of it when it is shorter, so the core writer never
-    // falls behind the cut-through. The start and discard decisions look at
-    // the early head, which keeps a two-word frame's start where a one-cycle
-    // FIFO read put it.
+    // falls behind the cut-through. A TLP without data (Fmt bit 1 of DW0
+    // clear) starts with two. Its words come from the formatter's header
+    // states, which write on consecutive core cycles, and the third then lands
+    // in time at either core clock even when its pointer is sampled a cycle
+    // late. The start and discard decisions look at the early head, which
+    // keeps a two-word frame's start where a one-cycle FIFO read put it.
     wire        early_first = early_head[`VSW_TW_FIRST];
     wire        early_last  = early_head[`VSW_TW_LAST];
     wire        early_soc   = early_head[`VSW_TW_SOC_SOURCED] && SOC == 0;
     // bit 64 holds the short-frame test, made as the word was written
     wire        early_short = early_head[64];
+    wire        early_bare  = !early_head[30];
     wire        head_ready  = early_valid && (early_last || head_held == 2'd3 ||
-                                              (head_held == 2'd2 && (early_short || !fifo_empty)));
+                                              (head_held == 2'd2 &&
+                                               (early_short || early_bare || !fifo_empty)));
 
     // A new frame or a discard is decided a cycle ahead. A pop in that cycle
     // holds it back, because the head is not trusted for one cycle after a
@@ -626,6 +631,10 @@ module vsw_link_tx #(
             endcase
         end
 `ifdef VSW_ASSERT
+    always @(posedge clk)
+        if (!framer_rst && state == T_HI && !head_valid)
+            $display("ERROR vsw_link_tx: underrun, frame padded and nullified at %0t", $time);
+
     wire [31:0] header_crc_direct;
     vsw_crc32_d32 crc_check (.crc(32'hFFFFFFFF), .data(header_dw), .next(header_crc_direct));
 
