@@ -287,7 +287,10 @@ The parser figures are from commit 5952b93, seed 1, as ``make ooc`` runs it
 (runs/link-word-clocks-g7.md). The receive side aims at 160 MHz on both
 speeds. Each header DW has its own flag beside the count (``at_dw``), so the
 DW captures and the 4 KB test start from one flop rather than from a count
-compare. The core side is limited by the payload FIFO's block RAM
+compare. The length check is made a cycle before the header write, from the
+count that the frame will have (``size_bad``), so the malformed flag in the
+header word is one LUT of four flops. The testbench compares ``size_bad`` with
+the final count at every header write. The core side is limited by the payload FIFO's block RAM
 clock-to-out into the payload register, far above the core aims. The
 formatter meets its 120 and 100 MHz targets.
 

@@ -95,6 +95,9 @@ module vsw_parser #(
     reg        bad_length;
     reg        crosses_4k;
     reg        payload_to_fifo;
+    // The frame's DW count is judged a cycle early from the count it will
+    // have, so the header write sees one flop instead of two compares.
+    reg        size_bad;
 
     // DW0 decode, combinational on the arriving word
     wire [7:0]  ft_in     = rxs_dw[31:24];
@@ -189,8 +192,11 @@ module vsw_parser #(
             pay_wr_en       <= 1'b0;
             pay_wr_data     <= 72'd0;
             frame_lost      <= 1'b0;
+            size_bad        <= 1'b1;
         end else begin
             pay_wr_en <= 1'b0;
+            size_bad  <= tlp_dw ? (count_plus1 < 11'd3) || (count_plus1 != data_end) :
+                                  (count < 11'd3) || (count != data_end);
 
             // frame header
             if (rxs_valid && rxs_sop) begin
@@ -279,8 +285,7 @@ module vsw_parser #(
 
     wire ended_now = rxs_valid && rxs_eop && in_frame;
 
-    wire malformed_now = reserved_type || bad_length || crosses_4k ||
-                         (count < 11'd3) || (count != data_end);
+    wire malformed_now = reserved_type || bad_length || crosses_4k || size_bad;
 
     wire [63:0] q_value = kind_mem && four_dw ? {dw2, dw3[31:2], 2'b00} :
                           kind_mem || kind_io ? {32'd0, dw2[31:2], 2'b00} :

@@ -67,6 +67,8 @@ class Bench:
         self.carry_strobe = None
         self.accepts = []
         self.malformed_events = 0
+        self.size_flags = 0
+        self.size_errors = 0
 
     async def start(self, ready_prob=1.0):
         dut = self.dut
@@ -86,8 +88,18 @@ class Bench:
         cocotb.start_soon(self.rx_events())
 
     async def rx_events(self):
+        dut = self.dut
         while True:
-            await RisingEdge(self.dut.rx_clk)
+            await RisingEdge(dut.rx_clk)
+            # The size flag is worked out a cycle before the header write, from
+            # the count the frame will have. A frame cut by the link may end on
+            # the next header, whose count is then gone, so those are skipped.
+            if dut.end_seen.value and not dut.hdr_written.value and \
+                    not (dut.strobe_seen.value and not dut.strobe_good.value):
+                count, end = int(dut.count.value), int(dut.data_end.value)
+                self.size_flags += 1
+                if int(dut.size_bad.value) != int(count < 3 or count != end):
+                    self.size_errors += 1
             if self.dut.pub_lost.value:
                 self.lost += 1
             if self.dut.pub_done.value:
@@ -177,6 +189,8 @@ class Bench:
 
     def check(self):
         """Published frames must come out exactly, in order, and nothing else."""
+        assert self.size_flags > 0, "no header write was seen"
+        assert self.size_errors == 0, f"size flag wrong at {self.size_errors} header writes"
         good = [s for s in self.sent if s.good]
         assert len(self.got_nh) == len(good), f"{len(self.got_nh)} headers for {len(good)} good frames"
         words = list(self.got_words)
