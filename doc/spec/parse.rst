@@ -289,8 +289,12 @@ speeds. Each header DW has its own flag beside the count (``at_dw``), so the
 DW captures and the 4 KB test start from one flop rather than from a count
 compare. The length check is made a cycle before the header write, from the
 count that the frame will have (``size_bad``), so the malformed flag in the
-header word is one LUT of four flops. The testbench compares ``size_bad`` with
-the final count at every header write. The core side is limited by the payload FIFO's block RAM
+header word is one LUT of four flops. The commit takes ``accept_ready`` in
+place of the header written, header lost and frame lost flags, whose
+conjunction it holds, so the commit is two LUTs from flops on its way into
+the published pointers. The testbench checks ``size_bad`` against the final
+count at every header write, and ``accept_ready`` against the three flags in
+every cycle. The core side is limited by the payload FIFO's block RAM
 clock-to-out into the payload register, far above the core aims. The
 formatter meets its 120 and 100 MHz targets.
 

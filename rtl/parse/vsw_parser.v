@@ -304,8 +304,10 @@ module vsw_parser #(
     wire pay_lost_now = pay_wr_en && pay_full;
     assign rxs_accept = accept_ready && !pay_lost_now;
 
-    wire hdr_commit   = publish_ready && publish_good && frame_is_tlp && !frame_hdr_lost &&
-                        !frame_lost;
+    // accept_ready stands for hdr_written && !frame_hdr_lost && !frame_lost
+    // here, which keeps the commit two LUTs from flops on its way into the
+    // published pointers
+    wire hdr_commit   = accept_ready && publish_good && frame_is_tlp;
     wire pay_commit   = hdr_commit && !frame_malformed;
     wire hdr_rollback = after_reset || (publish_ready && !hdr_commit);
     wire pay_rollback = hdr_rollback || (publish_ready && frame_malformed);

@@ -68,7 +68,6 @@ class Bench:
         self.accepts = []
         self.malformed_events = 0
         self.size_flags = 0
-        self.size_errors = 0
 
     async def start(self, ready_prob=1.0):
         dut = self.dut
@@ -98,8 +97,12 @@ class Bench:
                     not (dut.strobe_seen.value and not dut.strobe_good.value):
                 count, end = int(dut.count.value), int(dut.data_end.value)
                 self.size_flags += 1
-                if int(dut.size_bad.value) != int(count < 3 or count != end):
-                    self.size_errors += 1
+                assert int(dut.size_bad.value) == int(count < 3 or count != end), \
+                    f"size flag wrong at a header write, count {count}, end {end}"
+            # accept_ready stands for these three flags in the commit
+            flags = int(dut.hdr_written.value and not dut.frame_hdr_lost.value and
+                        not dut.frame_lost.value)
+            assert int(dut.accept_ready.value) == flags, "accept_ready differs from its flags"
             if self.dut.pub_lost.value:
                 self.lost += 1
             if self.dut.pub_done.value:
@@ -190,7 +193,6 @@ class Bench:
     def check(self):
         """Published frames must come out exactly, in order, and nothing else."""
         assert self.size_flags > 0, "no header write was seen"
-        assert self.size_errors == 0, f"size flag wrong at {self.size_errors} header writes"
         good = [s for s in self.sent if s.good]
         assert len(self.got_nh) == len(good), f"{len(self.got_nh)} headers for {len(good)} good frames"
         words = list(self.got_words)
