@@ -80,6 +80,11 @@ class TopEnv:
         cocotb.start_soon(self._heartbeat())
         if os.environ.get('VSW_WATCH'):
             cocotb.start_soon(self._watch(os.environ['VSW_WATCH'].split(',')))
+        # VSW_WATCH_CLOCKS adds groups sampled on other clocks, as
+        # clock=qualifier,signal,... with the groups separated by semicolons
+        for group in filter(None, os.environ.get('VSW_WATCH_CLOCKS', '').split(';')):
+            clock, names = group.split('=', 1)
+            cocotb.start_soon(self._watch(names.split(','), clock))
 
     def _probe(self, path):
         handle = self.dut
@@ -87,10 +92,13 @@ class TopEnv:
             handle = getattr(handle, name)
         return int(handle.value)
 
-    async def _watch(self, paths):
+    async def _watch(self, paths, clock_path='dut.core_clk'):
         # VSW_WATCH names internal signals to log on every change, sampled at
         # the core clock; the first name is a qualifier that must read 1
-        clock = self.dut.dut.core_clk
+        clock = self.dut
+        for name in clock_path.split('.'):
+            clock = getattr(clock, name)
+        tag = '' if clock_path == 'dut.core_clk' else ' ' + clock_path.split('.')[-1]
         last = None
         while True:
             await RisingEdge(clock)
@@ -98,7 +106,7 @@ class TopEnv:
                 continue
             values = tuple(self._probe(p) for p in paths[1:])
             if values != last:
-                self.log.info("watch %s", {p: hex(v) for p, v in zip(paths[1:], values)})
+                self.log.info("watch%s %s", tag, {p: hex(v) for p, v in zip(paths[1:], values)})
                 last = values
 
     async def _heartbeat(self, every_us=50):
