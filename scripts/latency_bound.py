@@ -32,26 +32,27 @@ def number(table, key, where, low=None):
 
 
 def flood_words(link):
-    """Words of other frames that can go out ahead of the last UR of a burst.
+    """Words of short frames that can go out ahead of the last UR of a burst.
 
     The host may send as many back-to-back minimum reads as it holds NP header
     credits, and each UR takes exactly as long on host TX as its read took on
     host RX, so every short frame that the framer puts ahead of a waiting UR in
-    that burst delays the rest of the burst. ACKs are at least coalesce + 2
-    words apart, NP credit updates at least their coalesce wait + 2, and the
-    periodic refresh adds the two other classes once.
+    that burst delays the rest of the burst. A waiting TLP goes ahead of FC
+    updates and of an ACK below its wait limit, so the frames ahead are the one
+    already on the wire when the first UR is ready and the ACKs that reach
+    their limit, at least limit + 2 words apart. No UR has more than one
+    short frame started ahead of it.
     """
     where = "link"
     credits = int(number(link, "np_header_credits", where, 1))
     ur = number(link, "ur_frame_words", where, 1)
     short = number(link, "short_frame_words", where, 1)
-    ack_gap = number(link, "ack_coalesce", where, 0) + short
-    fc_gap = number(link, "fc_coalesce", where, 0) + short
-    extra = number(link, "refresh_extra_classes", where, 0)
+    on_wire = number(link, "short_frames_on_wire", where, 0)
+    ack_gap = number(link, "ack_wait_limit", where, 0) + short
     ahead = 0.0
     for _ in range(100):
         span = (credits - 1) * ur + ahead
-        frames = (1 + math.floor(span / ack_gap)) + (1 + math.floor(span / fc_gap)) + extra
+        frames = min(on_wire + math.floor(span / ack_gap), credits)
         if frames * short == ahead:
             return ahead
         ahead = frames * short
@@ -59,9 +60,9 @@ def flood_words(link):
 
 
 def housekeeping_words(link):
-    # FC, ACK, FC: after an FC the request flag is low for a cycle, so a
-    # waiting frame goes next unless an ACK has been due for its full wait
-    return 3 * number(link, "short_frame_words", "link", 1)
+    # a waiting TLP goes ahead of every short frame that has not started, so
+    # only the one already on the wire is ahead of it
+    return number(link, "short_frames_on_wire", "link", 0) * number(link, "short_frame_words", "link", 1)
 
 
 def allowance_words(kind, link):

@@ -49,9 +49,6 @@ def test_committed_table_is_current():
         assert f.read() == module.table_text(rows)
 
 
-@pytest.mark.xfail(strict=True, reason="the flood and short-frame bounds are over 500 ns at both "
-                   "grades, and at grade 7 the idle read during a credit burst and at the "
-                   "committed seed's routed clock")
 def test_committed_bounds_within_500_ns(tmp_path):
     result = run(tmp_path, committed())
     assert result.returncode == 0, result.stderr
@@ -64,7 +61,7 @@ def test_within_bound_passes(tmp_path):
 
 def test_bound_over_500_ns_fails(tmp_path):
     data = idle_read_only(committed())
-    data["paths"]["read"]["measured"]["8"]["min"] += 60.0
+    data["paths"]["read"]["measured"]["8"]["min"] += 100.0
     result = run(tmp_path, data)
     assert result.returncode == 1
     assert "over 500 ns" in result.stderr
@@ -92,3 +89,29 @@ def test_missing_field_cannot_run(tmp_path):
     result = run(tmp_path, data)
     assert result.returncode == 2
     assert "routed_core_mhz" in result.stderr
+
+
+def test_flood_allowance_follows_the_transmit_order():
+    module = load_script()
+    link = committed()["link"]
+    # the frame on the wire and the ACKs that reach their limit over the burst
+    assert module.flood_words(link) == 6
+    # with no ACK wait every UR could have a short frame ahead of it
+    no_wait = dict(link, ack_wait_limit=0)
+    assert module.flood_words(no_wait) == 2 * link["np_header_credits"]
+
+
+def test_flood_without_ack_wait_is_over_500_ns(tmp_path):
+    data = committed()
+    data["link"]["ack_wait_limit"] = 0
+    result = run(tmp_path, data)
+    assert result.returncode == 1
+    assert "UR in the 512-read flood" in result.stderr
+
+
+def test_missing_short_frame_count_cannot_run(tmp_path):
+    data = committed()
+    del data["link"]["short_frames_on_wire"]
+    result = run(tmp_path, data)
+    assert result.returncode == 2
+    assert "short_frames_on_wire" in result.stderr

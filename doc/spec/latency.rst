@@ -31,47 +31,83 @@ clock, and everything outside them on a 120 MHz word clock, so the latency is a
 fixed word-clock part, a number of core cycles, and the phase at each crossing.
 
 The testbench logs the valid at each unit boundary on the read path every core
-cycle (``VSW_WATCH`` in the top-level latency test). On 805c243 every idle read
-at both core clocks gave the same counts (``runs/latency-cycles-805c243.md``).
+cycle (``VSW_WATCH`` in the top-level latency test), and the receive, parser
+and transmit signals on their own word clocks (``VSW_WATCH_CLOCKS``). The table
+follows the first idle read of the run on 78f5d4e at 90 MHz
+(``runs/latency-cycles-78f5d4e.md``). Every idle read at both core clocks
+gave the same core-cycle counts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 16 38
+   :widths: 52 16 32
 
    * - Step
-     - Core cycles
+     - Cycles
      - Source
+   * - Host pins to the deskew register, for the frame header word: its last
+       bit, the IDDRX2F and the deskew register
+     - 3 word
+     - testbench (25.0 ns)
+   * - The other five words of the 64-bit read's frame
+     - 5 word
+     - frame length
+   * - CRC word to the published header pointer: link input register, CRC
+       compare, verdict, publish
+     - 4 word
+     - testbench
    * - Header FIFO write pointer through ``vsw_sync2``, then the parser's
        header register (``host_rxh_valid``)
-     - 2, and the phase
+     - 2 core, and the phase
      - RTL (``vsw_afifo``, ``vsw_parser``)
    * - Route unit to the downstream queue's inbox (``dq_enq_valid``)
-     - 8
+     - 8 core
      - testbench
    * - Inbox to the queue (``dqi_enq_valid``)
-     - 1
+     - 1 core
      - testbench
    * - Queue to the SoC formatter (``dq_out_hvalid``)
-     - 3
+     - 3 core
      - testbench
-   * - Formatter's first write into the SoC TX FIFO (``soc_txf_wr_en``)
-     - 1
+   * - Formatter's first write (``soc_txf_wr_en``), then the edge that
+       publishes its pointer
+     - 2 core
      - testbench
-   * - The frame's other two words, because the framer starts a three-word
-       frame only with all of it in hand
-     - 2
-     - RTL (``vsw_tlp_format``, ``vsw_link_tx``)
+   * - TX FIFO write pointer through ``vsw_sync2`` to the first take
+     - 1 word, and the phase
+     - RTL (``vsw_afifo``)
+   * - Take, two read cycles, start decision, frame header on ``tx_word``
+     - 4 word
+     - testbench
+   * - The other five words of the frame
+     - 5 word
+     - frame length
+   * - PHY transmitter to the last bit at the SoC pins
+     - 3 word
+     - testbench (25.0 ns)
 
-That is 17 core cycles from the first core edge that samples the write pointer
-to the write of the frame's last word. The same path measured at both core
-clocks implies more. The fastest reads differ by 41.9 ns between 90 and
-75 MHz, which is 18.9 cycles of the 2.22 ns period difference, and the slowest
-differ by 45.1 ns, which is 19.3 cycles once the core-clock phase is taken
-out. The difference of about two cycles was not traced. We take 20 cycles,
-because a larger count can only make the bound at a slower routed clock
-larger. The UR path was measured only from pin to pin, and its two clocks imply
-14.9 cycles, so we take 16. The script refuses a cycle count below the one the
-two clocks imply.
+That is 16 core cycles and 25 word cycles (208.3 ns) besides the two phases,
+397.1 ns for that read. A header-only frame starts with two words in hand
+(link layer chapter, transmit and replay), so the framer needs the second word
+by the time the first has landed. The second word is written one core cycle
+after the first, which the two read cycles of the first word hide at 90 MHz
+and which can cost one word cycle at 75 MHz. The fastest reads differ by
+38.4 ns between the two core clocks, which is 17.3 cycles of the 2.22 ns
+period difference, so the phases and that word cycle account for about 1.3
+cycles. We take 18 cycles, because a larger count can only make the bound at
+a slower routed clock larger. The UR path has the same receive part, 11 core
+cycles from the parser's header register to the host formatter's first write
+(``host_txf_wr_en``) at both clocks, and the two-word completion, which gives
+14 core cycles. Its two clocks imply 14.5 cycles, so we take 15. The script
+refuses a cycle count below the one the two clocks imply.
+
+Counted the same way, the read took 16 core cycles and 29 word cycles on
+c972ca6 (``runs/latency-cycles-c972ca6.md``), and at 75 MHz the framer also
+waited for the third word, written two core cycles after the first. Since
+then the PHY receiver's nibble, checked-word and output registers have gone
+(3 word cycles), the TX FIFO's empty test has lost its decode register
+(1 word cycle), and a header-only frame starts with two words in hand. The
+wait for the third word was most of the two cycles that the two clocks
+implied beyond the count of that time.
 
 Terms that vary
 ---------------
@@ -90,20 +126,19 @@ Four things can make one request slower than the fastest one measured.
    far end's words land on the receive word clock, and the number of slips
    decides how late a word is complete. A later training can therefore add up
    to three bit times, 6.25 ns, to every request that the measured run saw.
-   The UR behind the flush in the reset runs (389.2 ns at 90 MHz) came in
-   5.4 ns under the fastest UR of the latency test, which is a difference of
-   this kind.
-#. Frames that the transmitter sends first. At every frame boundary the framer
-   prefers a NAK, an ACK that has waited its 16 cycles, a replay and an FC
-   update to the next TLP frame (link layer chapter, short frames and their
-   order). After an FC frame the request flag is low for one cycle, so a
-   waiting TLP frame goes next unless an ACK is due. The most that can go
-   ahead of one waiting frame without link errors is therefore an FC, an ACK
-   and an FC, 6 words or 50.0 ns. Two FC frames are due at once when two
-   classes have changed, and always at the refresh that resends all three
-   classes every 4,096 cycles (34 us). With a single class due, as for the NP
-   credits on the host link while the SoC link is down, the most is an ACK and
-   an FC, 4 words.
+   On 805c243 the UR behind the flush in the reset runs (389.2 ns at 90 MHz)
+   came in 5.4 ns under the fastest UR of the latency test, which is a
+   difference of this kind.
+#. Frames that the transmitter sends first. The bounds take the transmit
+   order in which a waiting TLP frame goes ahead of every FC update and of an
+   ACK that has not reached its wait limit of 16 cycles, so the only short
+   frame ahead of a waiting TLP is the one already on the wire, 2 words or
+   16.7 ns. That order is not in the RTL of the runs above, whose framer
+   prefers an ACK that has waited its 16 cycles, a replay and an FC update to
+   the next TLP frame (link layer chapter, short frames and their order). With
+   that framer an FC, an ACK and an FC can be ahead of a waiting frame,
+   6 words, and the table does not hold. A NAK or a replay after a link error
+   is outside the bound.
 #. Earlier requests of the same burst, which matter only for the UR flood
    below.
 
@@ -136,12 +171,12 @@ cycles of a host request header reaching the head of the host RX FIFO
 (``RX_QUIET``). The request's own UR reaches the arbiter at least 10 core cycles
 after that, so a flush UR that started just before has had 111 ns at 90 MHz
 to cross the formatter and FIFO (about 50 ns) and leave (41.7 ns). With the
-short frames of item 3 ahead of the flush UR too it would be 142 ns, but the new
-UR needs the same 50 ns to reach the framer, at 161 ns. The flush UR is
-therefore gone before the new UR reaches the framer, and only the short frames
-of item 3 can be ahead of it. The top-level runs agree: 437.4 ns behind the
-flush and 438.5 ns with a flush UR counted ahead at 75 MHz, against 439.0 ns
-for the UR alone (``runs/toptb-long-805c243.md``,
+short frame of item 3 ahead of the flush UR too it would be 108 ns, and the
+new UR needs the same 50 ns to reach the framer, at 161 ns. The flush UR is
+therefore gone before the new UR reaches the framer, and only the short frame
+of item 3 can be ahead of it. The top-level runs on 805c243 agree: 437.4 ns
+behind the flush and 438.5 ns with a flush UR counted ahead at 75 MHz, against
+439.0 ns for the UR alone (``runs/toptb-long-805c243.md``,
 ``runs/latency-cycles-805c243.md``).
 
 Under the flood of minimum-size reads the host can send as many reads back to
@@ -152,18 +187,19 @@ after the first UR of a burst, and a burst is at most 8 reads. A 3DW read and
 its UR are both 5 words, so the URs leave exactly as fast as the reads came.
 Every short frame that the framer puts ahead of a waiting UR during the burst
 delays every later UR of that burst by its 2 words, and nothing gives the time
-back before the burst ends. The last UR of a burst of 8 starts at most
-:math:`35 + n` words after the first one was ready, where :math:`n` is the
-number of words of short frames in that span. It can hold one ACK per 18 words
-and one more at the start, one NP update per 34 words and one more at the
-start, and the two other classes of a refresh, so
-:math:`n = 2\,(1 + \lfloor(35+n)/18\rfloor) + 2\,(1 + \lfloor(35+n)/34\rfloor) + 4`,
-which settles at 14 words (116.7 ns). The count assumes that the URs reach the
-framer at exactly the reads' spacing. The phases at the two crossings can make
-one UR arrive a cycle late, and if the TX FIFO is empty in that cycle any due
-ACK goes at once, so 14 words is not a strict upper limit. Without those
-extra ACKs the flood is already over 500 ns, so they do not change the
-conclusion.
+back before the burst ends. With the order of item 3 no FC update goes ahead
+of a waiting UR, so the frames ahead are the one on the wire when the first
+UR is ready and the ACKs that reach their wait limit. After each ACK the
+next one waits 16 cycles, so ACKs start at least 18 words apart. The last UR
+of a burst of 8 starts at most :math:`35 + n` words after the first one was
+ready, where :math:`n` is the number of words of short frames in that span,
+so :math:`n = 2\,(1 + \lfloor(35+n)/18\rfloor)`, which settles at 6 words
+(50.0 ns), three frames for eight URs. No UR has more than one short frame
+started ahead of it, and the script caps the count at one frame per UR. The
+count assumes that the URs reach the framer at exactly the reads' spacing.
+The phases at the two crossings can make one UR arrive a cycle late, and an
+FC update that is due may then start in that cycle, so one more frame per
+such gap is possible. The simulated flood has not been run on this RTL.
 
 Results
 -------
@@ -174,57 +210,30 @@ The measured minimum and worst seen of each case name their run in the input
 file. The routed core clock is that of the committed seed on the RTL of
 625d2ad, 86.60 MHz at grade 8 and 72.64 MHz at grade 7
 (``runs/pnr-625d2ad.md``, ``runs/pnr-f880471.md``). Both runs passed the
-routed crossing check. These figures are refreshed by the release run.
+routed crossing check. The RTL of these measurements has not been routed, so
+those clocks stay until it is.
 
-The idle read with the SoC transmitter free, which is how the rates and
-budgets chapter defines it, and with no credit updates entering the
-downstream queue, is within 500 ns on both grades at the grades' clocks, with
-49.2 ns to spare at grade 8 and 5.1 ns at grade 7. At the routed
-clock of the committed grade-7 seed (72.64 MHz) it is 504.0 ns, 4.0 ns over,
-so at grade 7 the bound holds only on a placement that meets 75 MHz, such as
-seed 2 of 60ef671 (``runs/pnr-60ef671.md``).
+Every required case is within 500 ns on both grades at the grades' clocks and
+at the routed clocks of 625d2ad, with the transmit order of item 3. The
+slowest are the idle read behind a short frame on the wire, 472.5 ns at
+grade 7 (27.5 ns to spare, 19.3 ns at 72.64 MHz), and the UR in the flood,
+472.0 ns at grade 7 (21.1 ns to spare at 72.64 MHz). At grade 8 the idle read
+behind a short frame is 431.9 ns and the flood UR 437.6 ns. The idle read with
+the SoC transmitter free, which is how the rates and budgets chapter defines
+it, is 415.2 and 455.8 ns.
 
-The bounds that count the link's own short frames or the queue's credit
-updates are not within 500 ns. The figures below are at the grades' clocks,
-and the table's margin column takes the larger bound at the committed seeds'
-routed clocks:
-
-- An idle read behind an FC, an ACK and an FC on the SoC transmitter can take
-  544.9 ns at grade 7 and 500.8 ns at grade 8, 44.9 and 0.8 ns over. The
-  requirement does not exempt these frames.
-- An idle read that reached the downstream queue while the SoC's per-port
-  credit updates streamed into it lost three cycles before f413318, because a
-  credit update had priority over the read's direct arrival and the read went
-  through the arrival register. In the full-size run at 75 MHz two of 24 reads
-  spent 16 core cycles in the core instead of 13, and one of them was the
-  510.5 ns read (``runs/toptb-full-idle-f880471.md``,
-  ``runs/toptb-full-idle-read.md``). Since f413318 the direct arrival goes
-  ahead of a credit update, and ``bypass_latency_under_credit_run`` checks
-  the two-cycle bypass at six phases of a credit run. A read that finds the
-  issue slot taken by a grant still waits in the arrival register, where
-  credit updates go first (design review row Q1), so a loaded queue can
-  still delay it.
-- A UR with the SoC link down, alone or behind a flush, can take 505.6 ns at
-  grade 7 when the 34 us refresh of the host link's credits meets an ACK, and
-  488.9 ns when only the NP update and an ACK are due. At grade 8 it is within
-  500 ns with 29.7 ns to spare.
-- A UR in the flood can take 572.3 ns at grade 7 and 537.0 ns at grade 8,
-  72.3 and 37.0 ns over. The simulated flood reached 499.5 ns at 75 MHz and
-  451.7 ns at 90 MHz. The cause is the burst of 8 reads that the NP credits
-  allow, which meets the short frames of the host link's own ACK and credit
-  traffic with no idle time to absorb them. A run of the flood with the host
-  transmitter watched shows it: the slowest UR answered the 7th read of a
-  burst, had five short frames started ahead of it since the burst's first
-  UR, and came 80 ns after the fastest (``runs/toptb-flood-frames-f880471.md``). The UR latency section of the
-  tracker chapter counts only TLP frames ahead of a UR, so its argument that
-  URs never queue behind each other misses this.
+An idle read that reached the downstream queue while the SoC's per-port
+credit updates streamed into it lost three cycles before f413318, because a
+credit update had priority over the read's direct arrival and the read went
+through the arrival register (``runs/toptb-full-idle-f880471.md``,
+``runs/toptb-full-idle-read.md``). Since f413318 the direct arrival goes
+ahead of a credit update, and ``bypass_latency_under_credit_run`` checks the
+two-cycle bypass at six phases of a credit run. A read that finds the issue
+slot taken by a grant still waits in the arrival register, where credit
+updates go first (design review row Q1), so a loaded queue can still delay
+it. Three more core cycles would put the grade-7 idle read behind a short
+frame at 512.5 ns, over the bound.
 
 A UR for an absent target while the SoC link is up waits for the upstream frame
 already on the host TX wire, up to 69 words for a completion with 256 bytes of
 data. The requirements set no bound for it.
-
-What would bring these cases within 500 ns, none of it done: letting a waiting
-TLP frame go ahead of an FC update, which already waits 32 cycles and loses
-nothing by waiting one frame more, and ahead of an ACK that has not yet waited
-a fixed limit. Without FC frames ahead the idle read at grade 7 would be
-511.6 ns with an ACK, still over, so the ACK rule has to change as well.
