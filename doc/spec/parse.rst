@@ -271,11 +271,11 @@ Size and timing
      - speed 8
      - speed 7
    * - vsw_parser
-     - 911
-     - 1,028
+     - 922
+     - 1,031
      - 2
-     - 205.2 MHz receive, 193.8 MHz core
-     - 188.0 MHz receive, 162.8 MHz core
+     - 223.1 MHz receive, 191.4 MHz core
+     - 193.7 MHz receive, 161.0 MHz core
    * - vsw_tlp_format
      - 341
      - 177
@@ -283,8 +283,9 @@ Size and timing
      - 171.8 MHz
      - 151.8 MHz
 
-The parser figures are from commit 5952b93, seed 1, as ``make ooc`` runs it
-(runs/link-word-clocks-g7.md). The receive side aims at 160 MHz on both
+The parser figures are from commit dabf5cb, seed 1, as ``make ooc`` runs it
+(runs/soc-rx-ooc-dabf5cb.md, which also has seed 2 and the parser timed
+together with the SoC link). The receive side aims at 160 MHz on both
 speeds. Each header DW has its own flag beside the count (``at_dw``), so the
 DW captures and the 4 KB test start from one flop rather than from a count
 compare. The length check is made a cycle before the header write, from the
