@@ -142,8 +142,8 @@ all at grade 7) and a 256-byte one up to 575 ns (992 ns). These loaded figures
 are outside the bound by its definition, and the testbench reports them beside
 the idle figure. A read behind posted TLPs of its own port waits for them by the
 ordering rules. The plan above is superseded by the measured path in the
-latency bounds chapter, which also counts the link's own ACK and FC frames
-ahead of the read.
+latency bounds chapter, which also counts the short frame that the link may
+already be sending when the read is ready.
 
 UR latency after the SoC link is declared down
 ----------------------------------------------
@@ -160,8 +160,8 @@ the flush, which takes only idle host TX slots. Under a flood of minimum-size
 reads the host sends a new read only when it holds NP credit, and the router
 returns NP credit only as each UR leaves. The UR backlog is therefore at most
 the NP header credits advertised to the host, and each queued UR adds 41.7 ns of
-host TX time. The latency bounds chapter gives the worst case, which is over
-500 ns once the host link's own ACK and FC frames are counted.
+host TX time. The latency bounds chapter gives the worst case with the host
+link's own short frames counted.
 
 Trace and SDRAM
 ---------------

@@ -392,7 +392,8 @@ No directed test covers this case.
 The timing figures of the link layer are in runs/link-ooc.md and, after the
 receive and transmit work on the shared FIFO and the framer, in
 runs/link-timing-fix.md. Its last section has the figures against the present
-aims of 200 MHz (speed 8) and 170 MHz (speed 7) for both word clocks.
+aims of 200 MHz (speed 8) and 170 MHz (speed 7) for both word clocks. The SoC
+flavour on dabf5cb, alone and with its parser, is in runs/soc-rx-ooc-dabf5cb.md.
 
 Resets and retained state
 -------------------------

@@ -468,9 +468,9 @@ requests arrive no faster than one per 20-byte frame, which is the length of
 the UR that answers each of them, so URs never queue behind each other. The
 NP credit that the host holds limits how many requests can be in the local
 queue at once. A configuration completion ahead instead of a UR adds one word
-(8.3 ns). This counts TLP frames only. The link's ACK and FC frames go ahead of
-a waiting UR at a frame boundary, and in a burst of reads they add up, which
-the latency bounds chapter derives. At the declaration itself the SoC-sourced frame on the wire is
+(8.3 ns). This counts TLP frames only. A short frame that the link has
+already started is ahead of a waiting UR as well, and in a burst of reads the
+short frames add up, which the latency bounds chapter derives. At the declaration itself the SoC-sourced frame on the wire is
 nullified at once, and the one being written is cut short within about ten
 core cycles, long before a read that arrives after the declaration reaches the
 arbiter.

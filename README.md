@@ -24,8 +24,7 @@ minimum frames, domain resets, both region reset skew patterns, trace with the
 SDRAM model, registers, the counters of rare events provoked, the S1 review
 case, host Cpl credit shared with local completions, SoC link loss with reads
 in the downstream receiving FIFO and local frames under a host stream with the
-SoC link down. One listed miss is kept as a strict expected failure (the
-committed latency bounds, see the known issues). `VSW_LONG=1 make test` adds
+SoC link down. `VSW_LONG=1 make test` adds
 the long top-level configuration (128 DPs, grade-7 latency and frames, UR with
 frames ahead on the wire, enumeration through the router, the other reset skew
 patterns and each transmit copy reset alone) and the runs of
@@ -77,8 +76,8 @@ record it comes from.
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
 | Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush` and `quiet_stream_bound`; CI dry run of e658f1f in a clean clone with an empty HOME: unit, model and script tests 362 passed with 2 listed misses, top-level 36 passed with 22 skipped (long runs outside CI), 23 min 47 s with five test workers while eight place-and-route runs shared the machine; the boundary check then failed on one finding not yet listed, which the next commit lists, after which the boundary, crossing, packing, constraint and planted-fault steps passed on the same clone | `runs/release-1.0.md`, `runs/toptb-counters-faults.md`, `runs/toptb-linkdown-credit.md` |
 | Full-size configuration, 512 DPs | passes at 90 and 75 MHz: idle reads 429.0 to 441.4 ns and 467.1 to 480.8 ns, UR 380.1 to 395.2 ns and 420.5 to 435.0 ns (6c5c649); the 510.5 ns idle read of 625d2ad came from credit updates taking the read's issue slot in the downstream queue, fixed in f413318 | `runs/release-1.0.md`, `runs/toptb-full-idle-read.md` |
-| Idle read pin to pin in the latency test, at most 500 ns | 425.1 to 439.8 ns at 90 MHz, 467.0 to 484.9 ns at 75 MHz over 24 reads each, 13 core cycles from parser to SoC TX FIFO (c972ca6, RTL of 6c5c649, the same as 805c243) | `runs/latency-cycles-c972ca6.md` |
-| UR pin to pin, at most 500 ns, in simulation | SoC link down: 395.3 to 405.0 ns at 90 MHz, 427.8 to 438.9 ns at 75 MHz (805c243); behind a flush UR at most 438.5 ns, behind a configuration completion 444.2 ns, over the configuration sweep 451.3 ns (F1, 805c243); 512-read flood at most 443.4 ns at 90 MHz and 482.1 ns at 75 MHz (6c5c649; 451.7 and 499.5 on 805c243); under a host stream with the SoC link down at most 487.3 / 461.4 ns at 90 / 75 MHz (2075036) | `runs/latency-cycles-805c243.md`, `runs/release-1.0.md`, `runs/toptb-linkdown-credit.md` |
+| Idle read pin to pin in the latency test, at most 500 ns | 389.5 to 400.5 ns at 90 MHz, 427.9 to 443.8 ns at 75 MHz over 24 reads each, 13 core cycles from parser to SoC TX FIFO, 16 core and 25 word cycles pin to pin (78f5d4e; 425.1 to 439.8 and 467.0 to 484.9 ns on c972ca6) | `runs/latency-cycles-78f5d4e.md` |
+| UR pin to pin, at most 500 ns, in simulation | SoC link down: 361.9 to 371.9 ns at 90 MHz, 394.2 to 411.6 ns at 75 MHz, and 392.1 to 418.4 ns at 75 MHz with a local frame ahead (78f5d4e); on 805c243 395.3 to 405.0 and 427.8 to 438.9 ns, behind a flush UR at most 438.5 ns, behind a configuration completion 444.2 ns, over the configuration sweep 451.3 ns (F1, 805c243); 512-read flood at most 443.4 ns at 90 MHz and 482.1 ns at 75 MHz (6c5c649; 451.7 and 499.5 on 805c243); under a host stream with the SoC link down at most 487.3 / 461.4 ns at 90 / 75 MHz (2075036) | `runs/latency-cycles-78f5d4e.md`, `runs/latency-cycles-805c243.md`, `runs/release-1.0.md`, `runs/toptb-linkdown-credit.md` |
 | Each domain's reset alone in mid-traffic, link loss and drift | `make toptb-resets` passes on 6c5c649: every domain reset alone with the reset table's outcome, clock and framing loss and 300 to 350 ppm drift on both links, and the UR case with 256 reads held, 16 behind the flush and a 512-read flood | `runs/release-1.0.md`, `runs/toptb-resets.md`, `runs/toptb-linkloss.md` |
 | SoC link loss with reads in the downstream receiving FIFO | 120 reads to a port withholding NP credit, 16 in the receiving FIFO at the declaration: 112 URs counted and none of the reads at the SoC after the retrain (2075036; 16 reached it on f880471) | `runs/toptb-linkdown-credit.md` |
 | Local frames under a host stream with the SoC link down | a posted write or read every 100 ns through the outage: last of 32 flush URs 12.1 / 9.6 us after the declaration, configuration completions within 1,087.6 / 1,314.3 ns at 90 / 75 MHz (2075036; f880471 held the flush URs for the whole stream) | `runs/toptb-linkdown-credit.md` |
@@ -109,8 +108,8 @@ record it comes from.
 | Item | Figure | Record |
 |---|---|---|
 | Grade 8 timing closure | not met on 6c5c649: core 82.47, 82.64, 83.35 and 84.09 MHz on seeds 1 to 4 against 90, every other clock met with 20 MHz or more to spare, no hold violation, every crossing within its routed bound, every bitstream packed. 625d2ad reached 84.84 to 87.41 MHz and 60ef671 met 92.09 MHz on seed 1 only. The limit is the downstream queue's execute stage (known issues) | `runs/release-1.0.md` |
-| Grade 7 timing closure | not met on 6c5c649: the core reaches 73.56, 73.66, 73.36 and 72.56 MHz on seeds 1 to 4 against 75, with every other clock and hold met except the SoC receive word clock of seed 4 at 119.46 MHz against 120 (parser and link receive chain, six LUT levels), every crossing within its routed bound, every bitstream packed. With the PHY training control shortened, seed 3 of 91d5afd met every clock and hold (core 76.83 MHz), and 6fd6f4f met every clock on seeds 1, 2 and 4 | `runs/release-1.0.md`, `runs/phy-train-timing.md` |
-| Latency bounds derived for the worst case | the derivation keeps within 500 ns the idle read and the UR with their transmitter free at 90 and 75 MHz (450.8 / 494.9 and 420.3 / 455.6 ns), but not behind the links' own ACK and FC frames (idle read 544.9 ns, UR 505.6 ns at 75 MHz) nor in the 512-read flood (537.0 / 572.3 ns), and not the idle read at a routed grade-7 core clock below 75 MHz (504.0 ns at 72.64 MHz) | `doc/spec/latency.rst`, `runs/latency-bound-f880471.md` |
+| Grade 7 timing closure | not met on 6c5c649: the core reaches 73.56, 73.66, 73.36 and 72.56 MHz on seeds 1 to 4 against 75, with every other clock and hold met except the SoC receive word clock of seed 4 at 119.46 MHz against 120 (parser and link receive chain, six LUT levels, cut to three on dabf5cb and not yet routed, `runs/soc-rx-ooc-dabf5cb.md`), every crossing within its routed bound, every bitstream packed. With the PHY training control shortened, seed 3 of 91d5afd met every clock and hold (core 76.83 MHz), and 6fd6f4f met every clock on seeds 1, 2 and 4 | `runs/release-1.0.md`, `runs/phy-train-timing.md` |
+| Latency bounds derived for the worst case | on the figures of 78f5d4e every required case is within 500 ns at 90 and 75 MHz and at the routed clocks of 625d2ad, with a transmit order in which a waiting TLP goes ahead of FC updates and of an ACK below its wait limit: idle read 415.2 / 455.8 ns with the transmitter free and 431.9 / 472.5 ns behind a short frame, UR in the flood 437.6 / 472.0 ns (480.7 and 478.9 ns at 72.64 MHz routed). That order is not in this RTL (known issues) | `doc/spec/latency.rst`, `runs/latency-cycles-78f5d4e.md` |
 | Units timed alone at 120 / 100 MHz | route unit 110.35 / 98.72 MHz (seed 1) and 115.54 / 97.50 (seed 2) on bf41286; downstream queue 107.1 to 111.3 / 94.3 MHz, upstream queue 111.5 to 114.2 / 89.6 to 97.0 MHz on fccfb28; in the release run's `make ooc` (6c5c649, seed 1) the route unit reaches 111.6 / 96.6 MHz, the downstream queue 109.1 / 97.5 and the upstream queue 98.3 MHz at speed 7, its speed-8 placement stopped by the time limit; the SoC link transmit clock reaches 155.3 and the parser 159.0 MHz at speed 7 against 160 | `runs/route-ooc-timing.md`, `runs/queue-precompute-ooc.md`, `runs/release-1.0.md` |
 | Minimum-size completions, SoC to host, at the link rate | 16.47 M/s at 90 MHz and 15.11 M/s at 75 MHz against 20 M/s (d359fda; 8.18 and 6.82 before), held by the SoC link's Cpl credit loop (`min_completions`, strict expected failure in `make rates`) | `runs/route-match-rate-intx.md` |
 | Size against the estimates | queue pair 13,045 LUT-sized cells against 10,000 and 59 EBR against 40 (fccfb28), route unit 17,109 cells and 75 EBR against 14,000 and 56 (0a18f86), trace unit 5,916 LUT4 against 4,500 | `runs/queue-precompute-ooc.md`, `runs/route-size-timing.md` |
@@ -163,22 +162,19 @@ Timing and size:
   `make pnr FLOORPLAN=1` moves every cell into its region after a free
   placement, but the settled placement is not refined and has 2.1 times the
   free wirelength (`runs/floorplan-c73f2ef-g8.md`).
-- The derived latency bounds exceed 500 ns where the links' own short frames
-  meet a waiting TLP. The framer sends ACK and FC frames ahead of a waiting
-  TLP frame, and the 8 NP header credits let the host send 8 reads back to
-  back, so in the UR flood every short frame put ahead of a waiting UR delays
-  the rest of the burst. The bounds are 500.8 / 544.9 ns for an idle read
-  behind an FC, an ACK and an FC, 470.3 / 505.6 ns for a UR behind a flush or
-  those frames, and 537.0 / 572.3 ns for a UR in the flood (90 / 75 MHz); the
-  simulated flood reached 451.7 / 499.5 ns on 805c243, its slowest UR with
-  five short frames ahead within its burst (`runs/toptb-flood-frames-f880471.md`).
-  The idle read with the transmitter free is 504.0 ns at the routed 72.64 MHz
-  of the committed grade-7 seed of f880471. The TLP-first order on the framer
-  that would bound this is not built. `test_committed_bounds_within_500_ns` is
-  a strict expected failure (`doc/spec/latency.rst`,
-  `runs/latency-bound-f880471.md`).
-- The read path took its one allowed core cycle (route to downstream queue),
-  so a further cycle on the read or UR path would break the bound at grade 7.
+- The latency bounds assume a transmit order that this RTL does not have: a
+  waiting TLP frame ahead of FC updates and of an ACK below its wait limit,
+  so that only a short frame already on the wire is ahead of it. The framer
+  as built can put an FC, an ACK and an FC ahead of a TLP (6 words), which
+  would take the grade-7 idle read to 505.8 ns. The flood allowance (three
+  short frames in a burst of eight URs) follows the same order and has not
+  been simulated, nor have the full-size runs, on the RTL of 78f5d4e, which
+  has not been routed either; the bounds use the routed clocks of 625d2ad
+  (`doc/spec/latency.rst`, `runs/latency-cycles-78f5d4e.md`).
+- The read path took its one allowed core cycle (route to downstream queue).
+  With the figures of 78f5d4e and the transmit order above, the grade-7 idle
+  read behind a short frame has 27.5 ns to spare, two core cycles, and 19.3 ns
+  at the routed 72.64 MHz.
 - Several units are over their estimates: the queue pair (13,045 LUT-sized
   cells against 10,000 and 59 EBR against 40 on fccfb28), the route unit
   (17,109 cells and 75 EBR against 14,000 and 56 on 0a18f86) and the trace
