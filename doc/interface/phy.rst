@@ -32,10 +32,10 @@ Word interface
    * - ``rx_word[31:0]``, ``rx_word_valid``
      - out
      - ``rx_clk``
-     - One aligned word per cycle. Valid from the word after the far end's
-       SDS, which comes one cycle before ``rx_link_up`` rises, to the cycle
-       before ``rx_framing_lost`` is seen, and never while ``rx_freeze`` is
-       high. The link layer registers the word as it arrives.
+     - One aligned word per cycle. Valid exactly while ``rx_link_up`` is
+       high, from the second word after the far end's SDS, and never while
+       ``rx_freeze`` is high. The link layer registers the word as it
+       arrives.
    * - ``rx_link_up``
      - out
      - ``rx_clk``

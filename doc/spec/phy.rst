@@ -332,9 +332,11 @@ first bit leaves then. At the far end, ``rx_word`` is the deskew register,
 which loads the latest lane straight from the IDDRX2F outputs and the others
 from one to three nibble registers behind them. The link layer's input
 register is the next stage, so the word compares of the training run beside
-the data rather than in front of it. Because of that, ``rx_word_valid`` looks
-at the state of the next cycle, and the stream still starts with the word
-after SDS.
+the data rather than in front of it. ``rx_word_valid`` is ``rx_link_up``, which
+rises at the earliest two cycles after SDS has reached the deskew register, so
+the stream starts with the second word after SDS at the earliest. Our transmitter still sends idle words
+there, and the link layer hunts for an idle word before its first frame in
+any case.
 
 The tap is about 25 ps (ECP5 and ECP5-5G High-Speed I/O Interface, section on
 input and output delay), so 128 taps span 3.2 ns, more than one 2,083 ps bit.
@@ -628,7 +630,7 @@ Ports
    * - ``rx_word[31:0]``, ``rx_word_valid``
      - out
      - ``rx_clk``
-     - aligned words, valid in state 6 from the word after SDS
+     - aligned words, valid in state 6 from the second word after SDS
    * - ``rx_link_up``
      - out
      - ``rx_clk``

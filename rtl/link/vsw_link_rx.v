@@ -190,9 +190,7 @@ module vsw_link_rx #(
             dup_q     <= 2'b00;
         end else begin
             in_word   <= word;
-            // The PHY raises word_valid a cycle ahead of rx_link_up, for
-            // the word after SDS.
-            in_valid  <= word_valid;
+            in_valid  <= word_valid && link_up;
             in_zero   <= word == 32'd0;
             head_tlp  <= head_type == `VSW_FT_TLP;
             head_rr   <= head_type == `VSW_FT_REGREQ && SOC != 0;

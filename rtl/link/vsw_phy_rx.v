@@ -977,16 +977,11 @@ module vsw_phy_rx #(
     end
 
     // Words to the link layer
-    // The link layer registers aligned_word itself, so the valid is worked out
-    // for the state of the next cycle: a word is passed when the state will be
-    // S_UP after it. The stream still starts with the word after SDS.
-    wire enter_from_handshake = state == S_HANDSHAKE && peer_acked && acks_sent_seen &&
-                                !train_send_pattern && (peer_started || start_seen);
-    wire enter_from_start     = state == S_START && start_seen;
-    wire stay_up              = state == S_UP && !rx_framing_lost;
-
+    // The link layer registers aligned_word itself. rx_link_up marks S_UP,
+    // so the stream starts with the second word after SDS, where our
+    // transmitter still sends idle words.
     assign rx_word       = aligned_word;
-    assign rx_word_valid = stay_up || enter_from_handshake || enter_from_start;
+    assign rx_word_valid = rx_link_up;
 
 `ifdef VSW_ASSERT
     // every decoded flop against the value it stands for
