@@ -352,7 +352,6 @@ module vsw_link #(
 
     // The empty test reads the synchronized write pointer directly, without
     // the decode register, which takes a word cycle off every frame's start.
-
     vsw_afifo #(.WIDTH(72), .DEPTH_LOG2(9), .RD_OUTREG(1)) tx_fifo (
         .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(txf_wr_en), .wr_data(txf_word),
         .wr_commit(1'b0), .wr_rollback(1'b0), .wr_full(txf_full), .wr_free(txf_free),

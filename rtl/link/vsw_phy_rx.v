@@ -713,7 +713,6 @@ module vsw_phy_rx #(
             link_restart   <= 1'b0;
             acks_sent_seen <= acks_sent_at_rx;
 
-
             // peer handshake blocks, counted in every state
             if (block_end) begin
                 since_block <= 3'd0;
