@@ -87,13 +87,16 @@ gave the same core-cycle counts.
 
 That is 16 core cycles and 25 word cycles (208.3 ns) besides the two phases,
 397.1 ns for that read. A header-only frame starts with two words in hand
-(link layer chapter, transmit and replay), so the framer needs the second word
-by the time the first has landed. The second word is written one core cycle
-after the first, which the two read cycles of the first word hide at 90 MHz
-and which can cost one word cycle at 75 MHz. The fastest reads differ by
-38.4 ns between the two core clocks, which is 17.3 cycles of the 2.22 ns
-period difference, so the phases and that word cycle account for about 1.3
-cycles. We take 18 cycles, because a larger count can only make the bound at
+(link layer chapter, transmit and replay), so the start decision waits for
+the first word to land or for the second word, written one core cycle later,
+to be taken, whichever comes last. Worked through over every position of the
+two writes against the word clock, the decision comes 3.3 to 4.3 word cycles
+after the edge that publishes the first word at 90 MHz, and 3.6 to 4.6 at
+75 MHz. The spread is one word period in both cases, which the TX crossing's
+phase term below covers, and the traced read was at the fast end. The
+fastest reads differ by 38.4 ns between the two core clocks, which is 17.3
+cycles of the 2.22 ns period difference, so the phases at the two crossings
+account for about 1.3 cycles. We take 18 cycles, because a larger count can only make the bound at
 a slower routed clock larger. The UR path has the same receive part, 11 core
 cycles from the parser's header register to the host formatter's first write
 (``host_txf_wr_en``) at both clocks, and the two-word completion, which gives
