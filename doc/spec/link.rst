@@ -173,7 +173,7 @@ written two core cycles after the first. The framer sends that word five
 cycles after its start decision, so the word must be seen in the FIFO by the
 second cycle after the decision. The decision comes two cycles after the
 first word is seen if the second word was seen one cycle after the first,
-and three cycles after it otherwise. At 75 MHz the third word follows the
+and at least three cycles after it otherwise. At 75 MHz the third word follows the
 first by 26.7 ns, 3.2 word cycles, and is seen three or four cycles after
 the first: three when the second was seen one cycle after the first, which
 leaves one cycle to spare in every case. At 90 MHz (22.2 ns) it is seen two
