@@ -188,7 +188,7 @@ Timing and size:
   moved by up to 15 %.
 - Hold is what nextpnr-ecp5 reports; it prints a count of hold violations
   only when there are any.
-- The boundary check lists 359 findings on 72 ports at 2075036
+- The boundary check lists 358 findings on 70 ports at 4ea80ec
   (`flow/boundary_known.txt`), most on the word-clock chain from the PHY to
   the parser inside one region and on the formatters' and route unit's input
   headers, which are decoded within the cycle because the read and UR paths
