@@ -21,6 +21,12 @@ latency 90: 1 test, 0 failed
 latency 75: 1 test, 0 failed
 ```
 
+The same two runs on a9d3476, whose PHY again takes `rx_word_valid` from
+`rx_link_up` (d3575d4) and so drops the idle word right after SDS, gave every
+figure below to the tenth of a nanosecond and the same cycle counts.
+`make test` passed on a9d3476 with three workers (366 passed and 1 listed
+miss, top level 36 passed and 22 long runs skipped).
+
 `ur_frames_ahead` ran at 75 MHz the same way (`test_top.run(75,
 ['ur_frames_ahead'])`, no watch) and passed.
 
