@@ -150,7 +150,10 @@ the FIFO and the framer, so no logic follows the block RAM output. The FIFO is
 read through the EBR's own output register, because the unregistered
 clock-to-out of an EBR (5.05 ns at speed 7) leaves almost nothing of a 160 MHz
 cycle. A word therefore reaches the prefetch two cycles after it is taken, and
-the prefetch counts the words on their way as in hand. The framer starts a
+the prefetch counts the words on their way as in hand. The empty test compares
+the synchronized write pointer directly, with no decode register behind the
+synchronizer, so a word can be taken in the first cycle in which its pointer
+has passed both synchronizer flops. The framer starts a
 frame once three of its words are in hand, or the whole frame if it is
 shorter, and then sends one DW per cycle. The start and discard decisions look
 at the word that lands in an empty prefetch (the early head), and the
@@ -161,7 +164,25 @@ is seen in the FIFO one cycle after its first still starts two cycles after
 that. The core clock writes one word every 11.1 or 13.3 ns, while the framer
 needs one every 16.7 ns, so a frame that started with three words in hand
 cannot run dry. If the core breaks the whole-frame rule anyway, the framer
-pads the frame with zero DWs, nullifies it and counts ``ev_underrun``.
+pads the frame with zero DWs, nullifies it and counts ``ev_underrun``, and
+the RTL prints an error under ``VSW_ASSERT``.
+
+A TLP without data (Fmt bit 1 of DW0 clear, bit 30 of the first word) starts
+with two words in hand. Its words come from the formatter's header states,
+which write on consecutive core cycles, so for a 4DW read the third word is
+written two core cycles after the first. The framer sends that word five
+cycles after its start decision, so the word must be seen in the FIFO by the
+second cycle after the decision. The decision comes two cycles after the
+first word is seen if the second word was seen one cycle after the first,
+and at least three cycles after it otherwise. At 75 MHz the third word follows the
+first by 26.7 ns, 3.2 word cycles, and is seen three or four cycles after
+the first: three when the second was seen one cycle after the first, which
+leaves one cycle to spare in every case. At 90 MHz (22.2 ns) it is seen two
+or three cycles after the first, again with at least one cycle to spare.
+The spare cycle covers a pointer that is sampled a cycle late. A frame with
+payload keeps the three-word rule, because its words wait for the queue's
+payload port. The link testbench shows the error when its core writer
+pauses for four cycles after a header-only frame's second word.
 
 Every DW of a sequenced frame (TLP or register request), and its CRC, is
 written to the replay ring as it is sent. The ring is one EBR of 512 entries,
@@ -208,7 +229,7 @@ for a short frame and one TLP:
    * - Step
      - Cycles
    * - Our framer register, PHY gearing and far receive alignment and deskew
-     - 8
+     - 5
    * - Far receiver: input register, CRC verdict, publish
      - 3
    * - Expected sequence number into the far transmit clock
@@ -220,20 +241,20 @@ for a short frame and one TLP:
    * - A short frame and the far frame in flight, longest frame
      - 73
    * - ACK frame, PHY gearing and our alignment and deskew
-     - 10
+     - 7
    * - Our receiver, ACK FIFO into ``tx_clk``, three-cycle ring update
      - 11
    * - Total
-     - 238
+     - 232
 
 The ACK covers every frame received before it starts, so one ACK per round
 trip is enough. With the 71 DWs of the oldest frame itself the ring holds at
-most 309 DWs when both directions carry the longest frames back to back. The
+most 303 DWs when both directions carry the longest frames back to back. The
 smallest block RAM gives 512, and after the 73 entries kept free for the next
 frame 439 remain, so the transmitter never waits for ring room without a
-link error, with 130 cycles to spare. The replay timer restarts on every ACK
+link error, with 136 cycles to spare. The replay timer restarts on every ACK
 that frees frames, and the longest time without one under load is the same
-309 cycles, against 2,048. An ACK limit of up to 258 cycles would still fit
+303 cycles, against 2,048. An ACK limit of up to 264 cycles would still fit
 the ring. It must not drop below 73 cycles (the longest frame and a short
 frame), because the ACK would then be late again after every TLP and, since
 a late ACK goes before a late FC update, the FC updates would never go. A
@@ -474,7 +495,8 @@ No directed test covers this case.
 The timing figures of the link layer are in runs/link-ooc.md and, after the
 receive and transmit work on the shared FIFO and the framer, in
 runs/link-timing-fix.md. Its last section has the figures against the present
-aims of 200 MHz (speed 8) and 170 MHz (speed 7) for both word clocks.
+aims of 200 MHz (speed 8) and 170 MHz (speed 7) for both word clocks. The SoC
+flavour on dabf5cb, alone and with its parser, is in runs/soc-rx-ooc-dabf5cb.md.
 
 Resets and retained state
 -------------------------

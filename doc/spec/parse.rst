@@ -24,6 +24,16 @@ The link layer can also cut a frame short, when it freezes or the link drops,
 and then sends ``rxs_bad`` before the last DW. The parser closes such a frame
 as a bad one and rolls it back (``frames_cut_by_the_link``).
 
+A commit reaches the FIFOs in the cycle of the verdict, because the header
+FIFO's published pointer is on the read path. A rollback reaches them a cycle
+later, from a flop, so the verdict stays out of the write pointers. That is
+safe because the next frame writes at the earliest three cycles after a
+verdict: a frame cut on the next frame's header cycle is judged two cycles
+later, and a 3DW read behind it writes its header one cycle after that. A
+rollback three cycles late fails ``frames_cut_by_the_link``, and one four
+cycles late also fails ``bad_frames_back_to_back``, which sends the smallest
+bad frames with good ones right behind them at every strobe timing.
+
 We keep headers and payload in separate FIFOs so that a read queued behind a
 long write is routed without waiting for the write's payload. The test
 ``header_passes_long_write`` holds the payload port and shows both headers
@@ -261,11 +271,11 @@ Size and timing
      - speed 8
      - speed 7
    * - vsw_parser
-     - 911
-     - 1,028
+     - 922
+     - 1,031
      - 2
-     - 205.2 MHz receive, 193.8 MHz core
-     - 188.0 MHz receive, 162.8 MHz core
+     - 223.1 MHz receive, 191.4 MHz core
+     - 193.7 MHz receive, 161.0 MHz core
    * - vsw_tlp_format
      - 341
      - 177
@@ -273,11 +283,19 @@ Size and timing
      - 171.8 MHz
      - 151.8 MHz
 
-The parser figures are from commit 5952b93, seed 1, as ``make ooc`` runs it
-(runs/link-word-clocks-g7.md). The receive side aims at 160 MHz on both
+The parser figures are from commit dabf5cb, seed 1, as ``make ooc`` runs it
+(runs/soc-rx-ooc-dabf5cb.md, which also has seed 2 and the parser timed
+together with the SoC link). The receive side aims at 160 MHz on both
 speeds. Each header DW has its own flag beside the count (``at_dw``), so the
 DW captures and the 4 KB test start from one flop rather than from a count
-compare. The core side is limited by the payload FIFO's block RAM
+compare. The length check is made a cycle before the header write, from the
+count that the frame will have (``size_bad``), so the malformed flag in the
+header word is one LUT of four flops. The commit takes ``accept_ready`` in
+place of the header written, header lost and frame lost flags, whose
+conjunction it holds, so the commit is two LUTs from flops on its way into
+the published pointers. The testbench checks ``size_bad`` against the final
+count at every header write, and ``accept_ready`` against the three flags in
+every cycle. The core side is limited by the payload FIFO's block RAM
 clock-to-out into the payload register, far above the core aims. The
 formatter meets its 120 and 100 MHz targets.
 
@@ -319,6 +337,10 @@ the host flavour at grade 8 clocks, and the formatter for both links.
    * - frames_cut_by_the_link
      - frames ended by ``rxs_bad`` before their last DW, also on the next
        frame's header cycle
+   * - bad_frames_back_to_back
+     - 150 header-only and one- or two-DW frames, most with a bad CRC, at gaps
+       of zero to two cycles: only the good ones come out, whole, and only
+       they count credits
    * - random_frames, four_dw_below_4g_goes_out_3dw, full_rate_minimum_frames
      - formatter words against the model's wire form with a 40-word TX FIFO
        that drains at random, the 3DW rule, and one 3DW read every two cycles

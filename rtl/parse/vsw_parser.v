@@ -95,6 +95,9 @@ module vsw_parser #(
     reg        bad_length;
     reg        crosses_4k;
     reg        payload_to_fifo;
+    // The frame's DW count is judged a cycle early from the count it will
+    // have, so the header write sees one flop instead of two compares.
+    reg        size_bad;
 
     // DW0 decode, combinational on the arriving word
     wire [7:0]  ft_in     = rxs_dw[31:24];
@@ -189,8 +192,11 @@ module vsw_parser #(
             pay_wr_en       <= 1'b0;
             pay_wr_data     <= 72'd0;
             frame_lost      <= 1'b0;
+            size_bad        <= 1'b1;
         end else begin
             pay_wr_en <= 1'b0;
+            size_bad  <= tlp_dw ? (count_plus1 < 11'd3) || (count_plus1 != data_end) :
+                                  (count < 11'd3) || (count != data_end);
 
             // frame header
             if (rxs_valid && rxs_sop) begin
@@ -279,8 +285,7 @@ module vsw_parser #(
 
     wire ended_now = rxs_valid && rxs_eop && in_frame;
 
-    wire malformed_now = reserved_type || bad_length || crosses_4k ||
-                         (count < 11'd3) || (count != data_end);
+    wire malformed_now = reserved_type || bad_length || crosses_4k || size_bad;
 
     wire [63:0] q_value = kind_mem && four_dw ? {dw2, dw3[31:2], 2'b00} :
                           kind_mem || kind_io ? {32'd0, dw2[31:2], 2'b00} :
@@ -299,11 +304,28 @@ module vsw_parser #(
     wire pay_lost_now = pay_wr_en && pay_full;
     assign rxs_accept = accept_ready && !pay_lost_now;
 
-    wire hdr_commit   = publish_ready && publish_good && frame_is_tlp && !frame_hdr_lost &&
-                        !frame_lost;
+    // accept_ready stands for hdr_written && !frame_hdr_lost && !frame_lost
+    // here, which keeps the commit two LUTs from flops on its way into the
+    // published pointers
+    wire hdr_commit   = accept_ready && publish_good && frame_is_tlp;
     wire pay_commit   = hdr_commit && !frame_malformed;
     wire hdr_rollback = after_reset || (publish_ready && !hdr_commit);
     wire pay_rollback = hdr_rollback || (publish_ready && frame_malformed);
+
+    // Both rollbacks reach the FIFOs a cycle late, which keeps the frame
+    // verdict out of the write pointers. The next frame writes at least three
+    // cycles after a verdict, and the reset presets both flops.
+    reg  hdr_rollback_q;
+    reg  pay_rollback_q;
+
+    always @(posedge rx_clk or posedge rx_rst)
+        if (rx_rst) begin
+            hdr_rollback_q <= 1'b1;
+            pay_rollback_q <= 1'b1;
+        end else begin
+            hdr_rollback_q <= hdr_rollback;
+            pay_rollback_q <= pay_rollback;
+        end
 
     always @(posedge rx_clk or posedge rx_rst) begin
         if (rx_rst) begin
@@ -410,7 +432,7 @@ module vsw_parser #(
     vsw_afifo #(.WIDTH(`VSW_NH_W), .DEPTH_LOG2(HDR_DEPTH_LOG2), .COMMIT(1)) header_fifo (
         .wr_clk(rx_clk), .wr_rst(fifo_wr_rst),
         .wr_en(hdr_wr_en), .wr_data(hdr_wr_data),
-        .wr_commit(hdr_commit), .wr_rollback(hdr_rollback),
+        .wr_commit(hdr_commit), .wr_rollback(hdr_rollback_q),
         .wr_full(hdr_full), .wr_free(hdr_free),
         .rd_clk(core_clk), .rd_rst(core_rst),
         .rd_en(hdr_rd_en), .rd_data(hdr_rd_data),
@@ -430,7 +452,7 @@ module vsw_parser #(
     vsw_afifo #(.WIDTH(`VSW_PW_W), .DEPTH_LOG2(PAY_DEPTH_LOG2), .COMMIT(1)) payload_fifo (
         .wr_clk(rx_clk), .wr_rst(fifo_wr_rst),
         .wr_en(pay_wr_en), .wr_data(pay_wr_data),
-        .wr_commit(pay_commit), .wr_rollback(pay_rollback),
+        .wr_commit(pay_commit), .wr_rollback(pay_rollback_q),
         .wr_full(pay_full), .wr_free(pay_free),
         .rd_clk(core_clk), .rd_rst(core_rst),
         .rd_en(pay_rd_en), .rd_data(pay_rd_data),

@@ -67,6 +67,7 @@ class Bench:
         self.carry_strobe = None
         self.accepts = []
         self.malformed_events = 0
+        self.size_flags = 0
 
     async def start(self, ready_prob=1.0):
         dut = self.dut
@@ -86,8 +87,22 @@ class Bench:
         cocotb.start_soon(self.rx_events())
 
     async def rx_events(self):
+        dut = self.dut
         while True:
-            await RisingEdge(self.dut.rx_clk)
+            await RisingEdge(dut.rx_clk)
+            # The size flag is worked out a cycle before the header write, from
+            # the count the frame will have. A frame cut by the link may end on
+            # the next header, whose count is then gone, so those are skipped.
+            if dut.end_seen.value and not dut.hdr_written.value and \
+                    not (dut.strobe_seen.value and not dut.strobe_good.value):
+                count, end = int(dut.count.value), int(dut.data_end.value)
+                self.size_flags += 1
+                assert int(dut.size_bad.value) == int(count < 3 or count != end), \
+                    f"size flag wrong at a header write, count {count}, end {end}"
+            # accept_ready stands for these three flags in the commit
+            flags = int(dut.hdr_written.value and not dut.frame_hdr_lost.value and
+                        not dut.frame_lost.value)
+            assert int(dut.accept_ready.value) == flags, "accept_ready differs from its flags"
             if self.dut.pub_lost.value:
                 self.lost += 1
             if self.dut.pub_done.value:
@@ -177,6 +192,7 @@ class Bench:
 
     def check(self):
         """Published frames must come out exactly, in order, and nothing else."""
+        assert self.size_flags > 0, "no header write was seen"
         good = [s for s in self.sent if s.good]
         assert len(self.got_nh) == len(good), f"{len(self.got_nh)} headers for {len(good)} good frames"
         words = list(self.got_words)
@@ -599,3 +615,40 @@ async def frames_cut_by_the_link(dut):
     await bench.drain(800)
     bench.check()
     assert bench.lost == 0
+
+
+@cocotb.test()
+async def bad_frames_back_to_back(dut):
+    """Bad frames of the smallest kinds with good ones right behind them, with the
+    strobe on the last DW, a cycle later and at the link layer's own timing. No bad
+    frame may come out, leave payload behind or count credits, and every good
+    frame behind one must come out whole."""
+    rng = random.Random(31)
+    bench = Bench(dut)
+    await bench.start(ready_prob=0.9)
+    kinds = [lambda n: Tlp.mwr(0x8000_0000 + 0x40 * n, [rng.getrandbits(32)], 0x0100),
+             lambda n: Tlp.mwr(0x1_8000_0000 + 0x40 * n, [rng.getrandbits(32) for _ in range(2)],
+                               0x0100),
+             lambda n: Tlp.mrd(0x8000_0000 + 4 * n, 1, 0x0100, n & 0xFF),
+             lambda n: Tlp.mrd(0x1_8000_0000 + 4 * n, 1, 0x0100, n & 0xFF),
+             lambda n: Tlp.cpl(0x0200, 0x0100, n & 0xFF, 1, 4, 0)]
+    want_hdr = {0: 0, 1: 0, 2: 0}
+    good_count = 0
+    for n in range(150):
+        tlp = kinds[rng.randrange(len(kinds))](n)
+        good = n % 3 == 2 or rng.random() < 0.3
+        timing = rng.randrange(3)
+        options = ({}, {"strobe_late": True}, {"strobe_delay": 2})[timing]
+        bench.frame(tlp, good=good, gap=rng.randrange(0, 2) if timing < 2 else 2, **options,
+                    **side(rng))
+        if good:
+            good_count += 1
+            want_hdr[CLASS[tlp.credits()[0]]] += 1
+    await bench.play()
+    await bench.drain(1500)
+    bench.check()
+    assert bench.done == good_count, f"{bench.done} published for {good_count} good frames"
+    assert bench.lost == 0
+    hdr = int(dut.cr_rcvd_hdr.value)
+    for c in range(3):
+        assert (hdr >> (8 * c)) & 0xFF == want_hdr[c] % 256, f"class {c} header credits"
