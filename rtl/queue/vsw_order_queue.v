@@ -46,6 +46,10 @@ module vsw_order_queue #(
     // completions sent on the same link by the local completion queue
     input  wire                   ext_cpl_valid,
     input  wire [11:0]            ext_cpl_data,
+    // credit of TLPs that the consumer drained unsent
+    input  wire                   ret_valid,
+    input  wire [1:0]             ret_class,
+    input  wire [11:0]            ret_data,
 
     input  wire                   fc_valid,
     input  wire                   fc_per_port,
@@ -221,6 +225,9 @@ module vsw_order_queue #(
         .wa_size(wa_size),
         .ext_cpl_valid(ext_cpl_valid),
         .ext_cpl_data(ext_cpl_data),
+        .ret_valid(ret_valid),
+        .ret_class(ret_class),
+        .ret_data(ret_data),
         .fc_valid(fc_valid),
         .fc_per_port(fc_per_port),
         .fc_port(fc_port),

@@ -43,6 +43,11 @@ module vsw_queue_records #(
     input  wire                   ext_cpl_valid,
     input  wire [11:0]            ext_cpl_data,
 
+    // credit of TLPs that the consumer drained unsent (one header each)
+    input  wire                   ret_valid,
+    input  wire [1:0]             ret_class,
+    input  wire [11:0]            ret_data,
+
     // credit limits from the far end
     input  wire                   fc_valid,
     input  wire                   fc_per_port,
@@ -173,6 +178,7 @@ module vsw_queue_records #(
     // grant in the fetch stage, charged in the execute stage a cycle later
     reg                  g_valid;
     reg  [1:0]           g_class;
+    reg  [2:0]           g_hot;
     reg  [CELL_W-1:0]    g_cell;
     reg  [SIZE_W-1:0]    g_size;
 
@@ -1060,6 +1066,7 @@ module vsw_queue_records #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             g_valid           <= 1'b0;
+            g_hot             <= 3'b000;
             np_run            <= 0;
             pc_turn           <= CP;
             ev_credit_stall   <= 3'b000;
@@ -1067,6 +1074,7 @@ module vsw_queue_records #(
             stall_port        <= 9'd0;
         end else begin
             g_valid <= sel_go;
+            g_hot   <= sel_pop;
             if (sel_go) begin
                 g_class  <= take;
                 g_cell   <= sel_cell;
@@ -1094,6 +1102,36 @@ module vsw_queue_records #(
         end
     end
 
+    // Returned credit waits, negated, until its class has no grant in the
+    // fetch stage and then takes the grant's place in the consumed sum, so
+    // the sum keeps its operands. It only raises the available credit, which
+    // the select and the bypass may see a cycle late.
+    reg        ret_q;
+    reg [1:0]  ret_class_q;
+    reg [11:0] ret_data_q;
+    reg [23:0] back_hdr;
+    reg [35:0] back_data;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            ret_q     <= 1'b0;
+            back_hdr  <= 24'd0;
+            back_data <= 36'd0;
+        end else if (UPSTREAM) begin
+            ret_q <= ret_valid;
+            for (k = 0; k < 3; k = k + 1) begin
+                back_hdr[k*8 +: 8]    <= (g_hot[k] ? back_hdr[k*8 +: 8] : 8'd0) -
+                                         ((ret_q && ret_class_q == k[1:0]) ? 8'd1 : 8'd0);
+                back_data[k*12 +: 12] <= (g_hot[k] ? back_data[k*12 +: 12] : 12'd0) -
+                                         ((ret_q && ret_class_q == k[1:0]) ? ret_data_q : 12'd0);
+            end
+        end
+
+    always @(posedge clk) begin
+        ret_class_q <= ret_class;
+        ret_data_q  <= ret_data;
+    end
+
     // upstream class credits
     reg [7:0]  up_hlim_next [0:2];
     reg [11:0] up_dlim_next [0:2];
@@ -1113,11 +1151,11 @@ module vsw_queue_records #(
                 up_dlim_next[k] = fcq_data;
             end
             up_hcon_next[k] = up_hcon[k]
-                            + ((g_valid && g_class == k[1:0]) ? 8'd1 : 8'd0)
+                            + (g_hot[k] ? 8'd1 : back_hdr[k*8 +: 8])
                             + ((up_bypass && up_bypass_class == k[1:0]) ? 8'd1 : 8'd0)
                             + ((ext_q && k[1:0] == CC) ? 8'd1 : 8'd0);
             up_dcon_next[k] = up_dcon[k]
-                            + ((g_valid && g_class == k[1:0]) ? {2'd0, g_size} : 12'd0)
+                            + (g_hot[k] ? {2'd0, g_size} : back_data[k*12 +: 12])
                             + ((up_bypass && up_bypass_class == k[1:0]) ? {2'd0, up_bypass_size} : 12'd0)
                             + ((ext_q && k[1:0] == CC) ? ext_data_q : 12'd0);
         end

@@ -990,6 +990,9 @@ module vsw_top #(
     wire [11:0]            local_cpl_data;
     wire [7:0]             host_cpl_hdr_left;
     wire [11:0]            host_cpl_data_left;
+    wire                   uq_ret_valid;
+    wire [1:0]             uq_ret_class;
+    wire [11:0]            uq_ret_data;
 
     vsw_host_tx_arb host_arb (
         .clk(core_clk),
@@ -1001,6 +1004,9 @@ module vsw_top #(
         .uq_pvalid(uq_out_pvalid),
         .uq_pword(uq_out_pword),
         .uq_pready(uq_out_pready),
+        .uq_ret_valid(uq_ret_valid),
+        .uq_ret_class(uq_ret_class),
+        .uq_ret_data(uq_ret_data),
         .cc_valid(cfg_cpl_valid),
         .cc_nh(cfg_cpl_nh),
         .cc_data(cfg_cpl_data),
@@ -1103,6 +1109,9 @@ module vsw_top #(
         .b_pay_ready(pqi_pay_ready),
         .ext_cpl_valid(1'b0),
         .ext_cpl_data(12'd0),
+        .ret_valid(1'b0),
+        .ret_class(2'd0),
+        .ret_data(12'd0),
         .fc_valid(soc_fc_valid),
         .fc_per_port(soc_fc_per_port),
         .fc_port(soc_fc_port),
@@ -1166,6 +1175,9 @@ module vsw_top #(
         .b_pay_ready(),
         .ext_cpl_valid(local_cpl_valid),
         .ext_cpl_data(local_cpl_data),
+        .ret_valid(uq_ret_valid),
+        .ret_class(uq_ret_class),
+        .ret_data(uq_ret_data),
         .fc_valid(host_fc_valid),
         .fc_per_port(host_fc_per_port),
         .fc_port(host_fc_port),

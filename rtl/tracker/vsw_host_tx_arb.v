@@ -33,6 +33,10 @@ module vsw_host_tx_arb #(
     input  wire                      uq_pvalid,
     input  wire [`VSW_PW_W-1:0]      uq_pword,
     output wire                      uq_pready,
+    // credit of upstream frames drained unsent, back to the queue
+    output reg                       uq_ret_valid,
+    output reg  [1:0]                uq_ret_class,
+    output reg  [11:0]               uq_ret_data,
 
     // bridge configuration completions, payload bit rebuilt from Fmt
     input  wire                      cc_valid,
@@ -433,6 +437,18 @@ module vsw_host_tx_arb #(
                               uq_claimed <= uq_carried);
     wire        uq_frees   = uqh_release || uq_ends;
 
+    // Credit class and data credits of the upstream frame, as the queue
+    // charged them
+    wire [7:0]  uq_ft     = uqh_nh[127:120];
+    wire        uq_is_mem = !uq_ft[7] && uq_ft[4:0] == 5'b00000;
+    wire        uq_is_msg = !uq_ft[7] && uq_ft[5:3] == 3'b110;
+    wire [1:0]  uq_class  = uq_is_cpl ? `VSW_CLASS_CPL :
+                            (uq_is_mem && uq_ft[6]) || uq_is_msg ? `VSW_CLASS_P : `VSW_CLASS_NP;
+    wire [10:0] uq_dws    = {(uq_len == 10'd0), uq_len};
+    wire [9:0]  uq_credit = uqh_nh[126] ? {1'b0, uq_dws[10:2]} + {9'd0, |uq_dws[1:0]} : 10'd0;
+    reg  [1:0]  pass_class;
+    reg  [9:0]  pass_credit;
+
     // upstream payload, truncated once drop_soc has settled
     wire passing    = main_state == M_PASS_UQ;
     wire pass_word  = passing && uqp_valid && payload_free;
@@ -497,6 +513,8 @@ module vsw_host_tx_arb #(
                 fh_release <= uq_frees;
                 fh_src     <= SRC_UQ;
                 fh_credit  <= 1'b0;
+                pass_class  <= uq_class;
+                pass_credit <= uq_credit;
                 if (uqh_nh[`VSW_NH_PAYLOAD])
                     main_state <= M_PASS_UQ;
             end else if (pick_tu) begin
@@ -539,6 +557,21 @@ module vsw_host_tx_arb #(
             if (own_rel_valid && release_load)
                 own_rel_valid <= 1'b0;
         end
+    end
+
+    // The queue charged every frame drained here, and the host never counts
+    // it, so its credit goes back. A frame cut short is nullified and counts
+    // as drained too. The two never fall in one cycle, because the cut
+    // starts the drain of the frame's remaining words.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            uq_ret_valid <= 1'b0;
+        else
+            uq_ret_valid <= discard_header || (pass_word && cut_short);
+
+    always @(posedge clk) begin
+        uq_ret_class <= discard_header ? uq_class : pass_class;
+        uq_ret_data  <= {2'd0, discard_header ? uq_credit : pass_credit};
     end
 
     // release report merge, own drops first

@@ -74,7 +74,8 @@ class Harness:
         if clock:
             cocotb.start_soon(Clock(dut.clk, 10, unit="ns").start())
         for sig in ("a_enq_valid", "a_pay_valid", "b_enq_valid", "b_pay_valid", "fc_valid",
-                    "fc_per_port", "flush", "ext_cpl_valid", "ext_cpl_data"):
+                    "fc_per_port", "flush", "ext_cpl_valid", "ext_cpl_data", "ret_valid",
+                    "ret_class", "ret_data"):
             getattr(dut, sig).value = 0
         for sig in ("a_enq_nh", "a_enq_port", "a_enq_class", "a_pay_word", "b_enq_nh",
                     "b_enq_port", "b_enq_class", "b_pay_word", "fc_port", "fc_class",

@@ -33,6 +33,9 @@ module tb_tracker_top #(
     input  wire         uq_pvalid,
     input  wire [71:0]  uq_pword,
     output wire         uq_pready,
+    output wire         uq_ret_valid,
+    output wire [1:0]   uq_ret_class,
+    output wire [11:0]  uq_ret_data,
 
     input  wire         cc_valid,
     input  wire [151:0] cc_nh,
@@ -146,6 +149,7 @@ module tb_tracker_top #(
         .clk(clk), .rst(rst),
         .uq_hvalid(uq_hvalid), .uq_nh(uq_nh), .uq_release(uq_release), .uq_hready(uq_hready),
         .uq_pvalid(uq_pvalid), .uq_pword(uq_pword), .uq_pready(uq_pready),
+        .uq_ret_valid(uq_ret_valid), .uq_ret_class(uq_ret_class), .uq_ret_data(uq_ret_data),
         .cc_valid(cc_valid), .cc_nh(cc_nh), .cc_data(cc_data), .cc_ready(cc_ready),
         .du_valid(du_valid), .du_nh(du_nh), .du_cplid(du_cplid), .du_credit(du_credit),
         .du_ready(du_ready),
