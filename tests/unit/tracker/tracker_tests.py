@@ -209,6 +209,18 @@ async def link_loss_with_completions_in_flight(dut):
     await h.wait_for(lambda: all("hit" in m for *_, m in held) and "hit" in m3)
     assert all(m["last"] for *_, m in held) and m3["last"] and last3
 
+    # credit that the arbiter gives back to the upstream queue
+    returns = []
+
+    async def watch_returns():
+        while True:
+            await RisingEdge(dut.clk)
+            await ReadOnly()
+            if int(dut.uq_ret_valid.value):
+                returns.append((int(dut.uq_ret_class.value), int(dut.uq_ret_data.value)))
+
+    watcher = cocotb.start_soon(watch_returns())
+
     # the long frame is already flowing, slowly
     h.uq_stall = 0.7
     h.upstream(nh3, 1, payload_words(length3), note="long")
@@ -237,6 +249,10 @@ async def link_loss_with_completions_in_flight(dut):
     assert h.events[10] == 2, "queued completions were not dropped here"
     assert h.events[4] == 3, "dropped completions were not reported"
     assert h.events[3] == 5, "flush count"
+    # the cut-short frame and the two drained ones, as Cpl with their data credits
+    watcher.kill()
+    drained = sorted([(2, (length3 + 3) // 4)] + [(2, (length + 3) // 4) for _, _, length, _ in held])
+    assert sorted(returns) == drained, f"credit returned {returns}, drained {drained}"
 
     # restart: drop_soc clears once the flush is done, quarantined entries come back after one sweep
     h.link_down = 0
