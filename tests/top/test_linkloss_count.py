@@ -23,11 +23,5 @@ def test_upstream_inbox_at_loss():
     run(90, "upstream_inbox_at_loss")
 
 
-@pytest.mark.xfail(strict=True, reason="the upstream queue charges host credit for each SoC TLP "
-                   "that it grants, and the host TX arbiter drains those granted while drop_soc "
-                   "is asserted without sending them, so the host never counts them and the "
-                   "queue's view of the host window shrinks by every drained TLP, which the "
-                   "host's later updates do not repair; a window's worth drained stops the class "
-                   "for good")
 def test_upstream_credit_after_drain():
     run(90, "upstream_credit_after_drain")
