@@ -150,6 +150,13 @@ Ordering queues
      - The order is free. Within a class the ports are served in the order
        their queues became ready, NP first, and after 4 NP grants in a row
        while a P or Cpl queue waits, one P or Cpl TLP goes next.
+   * - Upstream, the credit return of a drained TLP, a grant and a local
+       completion reservation of one class in one cycle
+     - Each is counted exactly once. The grant and the reservation are
+       charged as usual, and the return waits until its class has no grant
+       in the fetch stage, so it is taken off the consumed count a cycle or
+       more later. Until then the class may look a TLP short of credit,
+       never over it.
 
 Registers and counters
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -335,7 +342,10 @@ depends on where it is in that cycle.
        A dropped completion that would have ended its request makes the
        tracker send that request's UR (counter 10). A frame that waits for
        host credit is drained when the credit comes, if ``drop_soc`` is
-       still asserted then, and is otherwise sent to the host.
+       still asserted then, and is otherwise sent to the host. Every frame
+       drained or cut short gives its host credit back to the upstream
+       queue. Frames already passed whole to the host TX FIFO and discarded
+       or nullified by the framer keep their charge (README, known issues).
    * - SoC TLP in the upstream queue's receiving FIFO (``up_queue_in_a``)
      - Kept, because the FIFO does not drop. It enters the upstream queue
        as usual and then leaves as a frame of that queue (row above).

@@ -435,7 +435,11 @@ register is worked out from the entry being pushed. The credit is the
 registered class credit less the charge of a grant in the fetch stage, which
 lands at the same edge. A bypass or a local completion charged at that edge
 masks the class for one cycle instead. A new limit landing at that edge is
-seen a cycle late, which is safe because a limit only grows. In steady state a
+seen a cycle late, which is safe because a limit only grows. The credit of a
+TLP that the host TX arbiter drained unsent comes back in the same way: it
+lands in a cycle without a grant of its class in the fetch stage and is seen
+a cycle late, which is safe because a return only raises the available credit
+(queues chapter, Credit of drained TLPs). In steady state a
 loaded queue with credit is granted in *t*, charged at the end of *t*\ +1,
 pushed at the end of *t*\ +2 with its flag worked out from the charged credit,
 and granted again in *t*\ +3, so it keeps one grant per three cycles.
@@ -502,6 +506,9 @@ Where the RTL differs from the model
   in the model, since either operation can be offered alone in a cycle.
 - The issue hold and the late arrival (Issue hold) are not in the model, whose
   record is still forwarded from the execute stage.
+- The model has no credit return for drained TLPs. The RTL's return only
+  raises a class credit, which the select sees a cycle late like a new limit,
+  so it can only delay a grant.
 - The model reports a local completion only in a cycle without a Cpl grant or
   bypass and with host room for it. How the RTL keeps local completions within
   the host's Cpl credit is described in the tracker chapter.

@@ -273,7 +273,8 @@ of the take), but the admission still selects its pool's flags by class.
      - Combinational toward the local receiving FIFO. ``b_enq_ready`` depends
        on ``b_enq_valid`` and the header's class, payload bit and length,
        ``b_pay_ready`` on ``b_pay_valid`` and registers.
-   * - ``ext_cpl_valid``, ``ext_cpl_data``
+   * - ``ext_cpl_valid``, ``ext_cpl_data``, ``ret_valid``, ``ret_class``,
+       ``ret_data``
      - Registered on entry (upstream)
    * - ``cpl_hdr_left``, ``cpl_data_left``
      - Registers (upstream Cpl credit left)
@@ -299,6 +300,53 @@ and a bypass that meets it is refused. The queue exports its Cpl credit left
 registers that its own checks use, and the arbiter decides from that view
 whether a reservation is covered (tracker chapter, local completion credit).
 The downstream instance leaves these ports unused.
+
+Credit of drained TLPs
+----------------------
+
+Every TLP that the upstream queue grants or bypasses is charged against the
+host's class credit at once. While ``drop_soc`` is asserted the host TX
+arbiter drains the queue's frames and never sends them, and it cuts short the
+frame it was passing, which the host framer nullifies. The host counts none of
+these, so the arbiter gives their credit back on ``ret_valid``, ``ret_class``
+and ``ret_data`` (one header and the TLP's data credits, at most one TLP a
+cycle), and the queue takes it off its consumed count again. Without the
+return the queue's view of the host window shrank by every drained TLP for
+good, and after a window's worth the class stopped (``upstream_credit_after_drain``
+in ``runs/queue-credit-return.md``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``ret_valid``
+     - 1
+     - One drained TLP's credit comes back
+   * - ``ret_class``
+     - 2
+     - Its class (P, NP or Cpl)
+   * - ``ret_data``
+     - 12
+     - Its data credits (0 for a TLP without data), with one header credit
+
+The return is registered on entry and then waits, negated, in a register of
+its class (``back_hdr`` and ``back_data``). In the first cycle in which its
+class has no grant in the fetch stage, it takes the grant's place as the
+operand of the consumed sum, so the sum keeps the same operands as before
+(count, grant or return, bypass, and for Cpl the local completion). Returns
+that come while a grant holds the slot add up in the register. The consumed
+count therefore moves by every grant, bypass, local completion and return
+exactly once, and a return lands two or more cycles after it arrives.
+
+That delay needs nothing more in the select or the bypass. Both check their
+class credit from registers, so they see a return at the edge where it lands
+a cycle late, in the same way as a new limit. A return can only raise the
+available credit, so a late view may hold a grant back for a cycle but never
+lets one overdraw. The arbiter's view of the Cpl credit (``cpl_hdr_left``)
+grows by the return as well, which only backs a waiting reservation sooner.
+The downstream instance ties the return inputs low.
 
 Flush and reset
 ---------------
@@ -352,7 +400,8 @@ upstream queue is not flushed. SoC TLPs that it holds at the declaration pass
 into the queue as the queue takes them, and the host TX arbiter drains and
 counts every frame that the queue offers while ``drop_soc`` is asserted
 (counter 8), with a ``dropped`` report for a completion that ends its request
-(tracker chapter). A frame that waits for host credit past the end of
+(tracker chapter), and gives each frame's host credit back to the queue
+(Credit of drained TLPs). A frame that waits for host credit past the end of
 ``drop_soc`` goes to the host instead. The top-level test
 ``linkloss_accounting`` holds 150 SoC reads behind withheld host NP credit, the
 upstream queue's 128-cell NP pool full and 16 headers in its receiving FIFO,
@@ -491,6 +540,15 @@ the two were in the fetch and execute stages together.
      - The queue as ``vsw_top`` drives it (below)
    * - ``class_credit_gate``, ``local_completions_charged``
      - Upstream class credits, including the router's own completions
+   * - ``return_meets_grant_and_reservation``,
+       ``return_meets_grant`` (``test_queue_credit_return.py``, upstream)
+     - One TLP is charged and returned as drained while 12 more of its class
+       wait behind a limit that covers 11 once the return is counted. The
+       new limit and the return come 0 to 35 cycles apart, and for Cpl a
+       local completion is reserved in the cycle of the return or the next.
+       Exactly 11 must leave, and for Cpl no credit may be left. A probe
+       requires some round in which the waiting return, a grant of its
+       class and (for Cpl) the local completion charge meet at one edge.
    * - ``f2_reads_behind_peer_write``
      - The floorplan review's F2 case (below)
 
@@ -547,6 +605,11 @@ against its 40. It was 13,045 cells with the same-port forwarding of the
 check flags (fccfb28), which the issue hold made unneeded. The EBR arithmetic
 is in ``runs/queues-boundaries.md``. Both instances pass the core clock (90
 and 75 MHz) out of context, but miss 120 and 100 MHz.
+
+The credit return for drained TLPs (75454a7, ``runs/queue-credit-return.md``,
+seed 1 in the same flow) takes the upstream instance to 5,399 cells and 2,407
+flip-flops, at 115.39 MHz at speed 8 and 97.17 MHz at speed 7, against 5,172
+cells and 113.16 and 96.75 MHz for the queue RTL before it (8a5abb6).
 
 Not built
 ---------

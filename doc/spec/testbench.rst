@@ -392,10 +392,10 @@ a shared build under a file lock, so the files can run side by side.
      - 72 SoC writes against a 32-header host P window with the credit
        withheld (32 reach the host), the SoC link declared down and the
        credit returned, the link back, then 32 new SoC writes, which must all
-       reach the host. Strict expected failure: the 32 writes drained at the
-       loss were charged and never sent, so the host never counts them, the
-       queue's view of the window stays used up and none of the new writes
-       arrives.
+       reach the host. The 32 writes drained at the loss were charged and
+       never sent, and the arbiter's credit return puts them back in the
+       queue's view of the window (without it none of the new writes
+       arrived).
    * - ``cpl_window_smallest`` (``cpl_window_tests``)
      - The host advertises 5 Cpl headers and 20 data credits. Tracker
        ``STATUS`` bit 3 must stay clear, and 24 256-byte SoC reads and 24

@@ -368,6 +368,15 @@ framer has seen its own synchronized ``drop_soc`` before the short frame can
 reach it, so the short frame is always nullified and never sent with a good
 CRC. The formatter ends a frame at the payload word marked last.
 
+The upstream queue charged every one of these frames against the host's class
+credit, and the host counts none of them, so the arbiter gives each one's
+credit back to the queue on ``uq_ret_valid``, ``uq_ret_class`` and
+``uq_ret_data``: one header and the frame's data credits, with the class and
+the data credits worked out from the header as the queue and the formatter
+do (see local completion credit below). A drained header and a cut-short
+frame never fall in one cycle, because the cut starts the drain of that
+frame's remaining words, so one registered return a cycle is enough.
+
 Local completion credit
 -----------------------
 
@@ -415,9 +424,9 @@ fewer than the host grants. The host must therefore advertise at least five
 Cpl headers, and four data credits more than the largest completion the SoC
 returns, which is 20 with the 256-byte Max Payload Size. A smaller window can
 leave SoC completions waiting for good behind a stock that no local frame
-uses. The stock cannot be handed back, because the queue's charge input only
-adds to its consumed count, so we state this as the smallest window the design
-supports and report a smaller one. ``vsw_cpl_window`` looks at the first
+uses. The arbiter does not hand the stock back (its credit return to the
+queue carries only drained frames), so we state this as the smallest window
+the design supports and report a smaller one. ``vsw_cpl_window`` looks at the first
 class FC for Cpl that the host sends after reset, which is its whole window
 because nothing has been consumed yet, and sets tracker ``STATUS`` bit 3 if it
 is below 5 headers or 20 data credits. Later limits are not looked at, since
@@ -445,12 +454,33 @@ the outage, and counters 8, 10 and 15 each count it. A flush would drop it
 without a report, and its read would never be answered.
 
 Each drained frame was charged against the host's credit when the queue
-granted it, and the host never receives it, so the queue's view of the host
-window stays short by every drained frame, which the host's later updates
-do not repair. Once
-a window's worth has been drained, that class toward the host stops for good
-(``upstream_credit_after_drain``, a listed miss). Closing this needs a credit
-return from the arbiter into the upstream queue for every frame it drains.
+granted it, and the host never receives it. The arbiter therefore returns its
+credit (host TX arbitration above), and the queue takes it off its consumed
+count in the first cycle without a grant of that class in its fetch stage
+(queues chapter, Credit of drained TLPs). A return only raises the available
+credit, so the queue's select, its bypass check and the arbiter's own Cpl view
+may all see it a cycle late. Before the return, the queue's view of the host
+window shrank by every drained frame, and once a window's worth had been
+drained that class toward the host stopped for good. In the top-level test
+``upstream_credit_after_drain`` 32 writes are drained against a 32-header P
+window, and after the link is back 32 of 32 new SoC writes reach the host (0
+of 32 without the return, ``runs/queue-credit-return.md``).
+
+We drain these frames rather than send them to the host. A SoC completion
+whose request the flush has answered with a UR would give the host a second
+completion for one request, which PCIe makes an Unexpected Completion at the
+requester, and a completion that ends its request is reported as dropped so
+that its request gets exactly one UR. Posted writes could legally be sent,
+but a write held in the queue through the outage would then reach the host
+after the SoC had restarted and lost the state it was written from, so the
+arbiter drains every class alike and only the credit had to come back.
+
+Frames that the arbiter had already passed on whole before ``drop_soc``
+reached it are not covered. The host framer discards those still in the host
+TX FIFO and nullifies the one on the wire, and their credit stays charged in
+the queue. At most the frames in the TX FIFO and the formatter at the
+declaration are lost this way, and they are bounded by the host's window. This
+follows from reading the framer and has not been measured.
 
 UR latency at link loss
 -----------------------
@@ -630,7 +660,9 @@ the errors.
    * - link_loss_with_completions_in_flight
      - Two completions queued upstream at the loss, one cut short while being
        passed on, one half answered, four unanswered: exactly one UR each, with
-       the right owed count, and no SoC frame sent after the loss
+       the right owed count, no SoC frame sent after the loss, and one Cpl
+       credit return with its data credits for each of the three drained
+       completions
    * - ur_latency_flush_256, ur_latency_read_flood
      - The latency figures above, run at 90 and 75 MHz
    * - local_priority_and_credit

@@ -27,9 +27,9 @@ in the downstream receiving FIFO and local frames under a host stream with the
 SoC link down, and on one shared build the late tracker release, NEXT_INDEX
 across a carry, link-loss accounting (also at 75 MHz) with the upstream
 receiving FIFO, the smallest host Cpl window and one below it, and the bridge
-configuration's PCI Express capability and commit refusals. Listed misses are
-kept as strict expected failures (the committed latency bounds and host credit
-after a drain at link loss, see the known issues). `VSW_LONG=1 make test` adds
+configuration's PCI Express capability and commit refusals, and host credit
+after a drain at link loss. Listed misses are kept as strict expected
+failures (the committed latency bounds, see the known issues). `VSW_LONG=1 make test` adds
 the long top-level configuration (128 DPs, grade-7 latency and frames, UR with
 frames ahead on the wire, enumeration through the router, the other reset skew
 patterns and each transmit copy reset alone) and the runs of
@@ -115,7 +115,7 @@ record it comes from.
 | Grade 8 timing closure | not met on 6c5c649: core 82.47, 82.64, 83.35 and 84.09 MHz on seeds 1 to 4 against 90, every other clock met with 20 MHz or more to spare, no hold violation, every crossing within its routed bound, every bitstream packed. 625d2ad reached 84.84 to 87.41 MHz and 60ef671 met 92.09 MHz on seed 1 only. The limit is the downstream queue's execute stage (known issues) | `runs/release-1.0.md` |
 | Grade 7 timing closure | not met on 6c5c649: the core reaches 73.56, 73.66, 73.36 and 72.56 MHz on seeds 1 to 4 against 75, with every other clock and hold met except the SoC receive word clock of seed 4 at 119.46 MHz against 120 (parser and link receive chain, six LUT levels), every crossing within its routed bound, every bitstream packed. With the PHY training control shortened, seed 3 of 91d5afd met every clock and hold (core 76.83 MHz), and 6fd6f4f met every clock on seeds 1, 2 and 4 | `runs/release-1.0.md`, `runs/phy-train-timing.md` |
 | Latency bounds derived for the worst case | the derivation keeps within 500 ns the idle read and the UR with their transmitter free at 90 and 75 MHz (450.8 / 494.9 and 420.3 / 455.6 ns), but not behind the links' own ACK and FC frames (idle read 544.9 ns, UR 505.6 ns at 75 MHz) nor in the 512-read flood (537.0 / 572.3 ns), and not the idle read at a routed grade-7 core clock below 75 MHz (504.0 ns at 72.64 MHz) | `doc/spec/latency.rst`, `runs/latency-bound-f880471.md` |
-| Units timed alone at 120 / 100 MHz | route unit 110.35 / 98.72 MHz (seed 1) and 115.54 / 97.50 (seed 2) on bf41286; downstream queue 110.1 to 113.0 / 94.1 to 96.6 MHz and upstream queue 115.6 / 97.9 MHz on b85c2b7 (seeds 1 and 2, block RAMs anchored, `EBR=1`), 108.2 to 110.4 / 92.6 to 94.9 MHz for the release RTL in the same flow; in the release run's `make ooc` (6c5c649, seed 1) the route unit reaches 111.6 / 96.6 MHz, the downstream queue 109.1 / 97.5 and the upstream queue 98.3 MHz at speed 7, its speed-8 placement stopped by the time limit; the SoC link transmit clock reaches 155.3 and the parser 159.0 MHz at speed 7 against 160 | `runs/route-ooc-timing.md`, `runs/queue-loop-cut-ooc.md`, `runs/release-1.0.md` |
+| Units timed alone at 120 / 100 MHz | route unit 110.35 / 98.72 MHz (seed 1) and 115.54 / 97.50 (seed 2) on bf41286; downstream queue 110.1 to 113.0 / 94.1 to 96.6 MHz and upstream queue 115.6 / 97.9 MHz on b85c2b7 (seeds 1 and 2, block RAMs anchored, `EBR=1`) and 115.4 / 97.2 MHz with the drained-TLP credit return (75454a7, seed 1), 108.2 to 110.4 / 92.6 to 94.9 MHz for the release RTL in the same flow; in the release run's `make ooc` (6c5c649, seed 1) the route unit reaches 111.6 / 96.6 MHz, the downstream queue 109.1 / 97.5 and the upstream queue 98.3 MHz at speed 7, its speed-8 placement stopped by the time limit; the SoC link transmit clock reaches 155.3 and the parser 159.0 MHz at speed 7 against 160 | `runs/route-ooc-timing.md`, `runs/queue-loop-cut-ooc.md`, `runs/queue-credit-return.md`, `runs/release-1.0.md` |
 | Minimum-size completions, SoC to host, at the link rate | met at 90 MHz, 19.65 M/s out for 19.73 M/s in with the SoC lanes busy and no credit wait; at 75 MHz the SoC input runs at the same rate but the host output reaches 18.66 M/s, four core cycles a completion in the host formatter (c53b3eb; 16.47 and 15.11 M/s on d359fda, held by the SoC link's Cpl credit loop) (`min_completions` at 75 MHz, strict expected failure in `make rates`) | `runs/link-order.md`, `runs/route-match-rate-intx.md` |
 | Size against the estimates | queue pair 11,020 LUT-sized cells against 10,000 and 59 EBR against 40 (b85c2b7, 13,045 on fccfb28), route unit 17,109 cells and 75 EBR against 14,000 and 56 (0a18f86), trace unit 5,916 LUT4 against 4,500 | `runs/queue-loop-cut-ooc.md`, `runs/route-size-timing.md` |
 | Floorplanned placement | no placement with every unit inside its region has routed | `runs/pnr-anchors.md`, `runs/floorplan-c73f2ef-g8.md` |
@@ -251,14 +251,15 @@ Function and verification:
   holds every dispatch UR of `linkloss_accounting` to at 90 and 75 MHz, 12
   URs per clock; floods and the other tests do not read the check
   (`runs/toptb-tracker-linkloss-window.md`).
-- SoC TLPs that the host TX arbiter drains at a SoC link loss were charged
-  against the host's credit when the upstream queue granted them, and the host
-  never counts them, so the queue's view of the host window shrinks by each
-  one, which the host's later updates do not repair. Once a window's worth has
-  been drained the class stops for good: 0 of 32 SoC writes reached the host
-  after the link came back (`upstream_credit_after_drain`, strict expected
-  failure). The fix needs a credit return from the arbiter into the upstream
-  queue.
+- SoC frames that the host TX arbiter had passed on whole before `drop_soc`
+  reached it, and that the host framer then discards from the host TX FIFO or
+  nullifies on the wire, stay charged against the host's credit in the
+  upstream queue, so each SoC link loss under upstream traffic can shrink the
+  queue's view of the host window by up to the frames in flight. Frames the
+  arbiter drains or cuts short give their credit back, and
+  `upstream_credit_after_drain` passes (32 of 32 SoC writes after the link
+  came back, `runs/queue-credit-return.md`). The framer's discards are found
+  by reading the RTL and have no test.
 - Completions for the SoC dropped by the downstream queue's own flush reach
   no counter (counter 9 counts posted TLPs only). Counter 18 counts the
   posted TLPs and completions dropped ahead of the queue.
