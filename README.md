@@ -202,13 +202,13 @@ Timing and size:
   not run. Single runs of near-identical logic have moved by up to 15 %.
 - Hold is what nextpnr-ecp5 reports; it prints a count of hold violations
   only when there are any.
-- The boundary check lists 359 findings on 72 ports at 2075036
+- The boundary check lists 360 findings on 72 ports at 75454a7
   (`flow/boundary_known.txt`), most on the word-clock chain from the PHY to
   the parser inside one region and on the formatters' and route unit's input
   headers, which are decoded within the cycle because the read and UR paths
-  have no cycle to spare. The host arbiter has 7 LUT levels behind the
-  formatter's registered header ready, one more than at 805c243, since the
-  frame selection also weighs the reserved Cpl credit and the window after
+  have no cycle to spare. The host arbiter has 6 LUT levels behind the
+  formatter's registered header ready (7 at 2075036), since the frame
+  selection also weighs the reserved Cpl credit and the window after
   non-posted headers (`runs/toptb-linkdown-credit.md`).
 
 Function and verification:
