@@ -431,8 +431,9 @@ Verification
 tests/unit/queue``), with ``VSW_ASSERT`` set, in three builds of the queue alone: downstream, downstream
 with 2-bit posted counters and a 3-cell posted pool, and upstream. Three more
 builds place the downstream queue behind relayed source A headers
-(``tests/unit/queue/hdl/tb_queue_f2.v``), and one more downstream build runs
-the tests of the issue hold (``test_queue_hold.py``). Throughout it checks
+(``tests/unit/queue/hdl/tb_queue_f2.v``), one more downstream build runs
+the tests of the issue hold (``test_queue_hold.py``), and one more upstream
+build the tests of the credit return (``test_queue_credit_return.py``). Throughout it checks
 per-port, per-source ordering, credit limits, payload contents and that every
 TLP leaves exactly once. The issue hold tests also log every operation in the
 execute stage, and two operations of one port in consecutive cycles mean that
