@@ -36,8 +36,8 @@ $(SYNTH_JSON): FORCE
 	$(STAGE) --name synth_g$(GRADE) --out $@ --inputs $(RTL) $(INCLUDES) -- \
 	    yosys -q -l build/synth/$(TOP)_g$(GRADE).log -p "read_verilog -Irtl/include $(RTL); \
 	    chparam -set CORE_MHZ $(CORE_MHZ) $(TOP); \
-	    synth_ecp5 -nowidelut -top $(TOP) -json $@; \
-	    tee -o build/synth/$(TOP)_g$(GRADE).stat stat"
+	    synth_ecp5 -nowidelut -top $(TOP); setattr -mod -unset keep_hierarchy; flatten; \
+	    write_json $@; tee -o build/synth/$(TOP)_g$(GRADE).stat stat"
 
 # unit boundaries: the design synthesized with every unit kept as a module
 UNITS_JSON := build/synth/$(TOP)_units_g$(GRADE).json
