@@ -5,8 +5,8 @@
 // read-modify-write pipeline on the port record (issue, fetch, execute): the
 // charge of a grant, a credit update or an arrival, which may also charge
 // itself at once and go straight to the readout. No operation issues behind
-// one of its port in the fetch stage, so the execute stage's new record only
-// ever reaches registers.
+// one of its port in the fetch stage, except an arrival behind a credit
+// update, so the execute stage's new record only ever reaches registers.
 `include "vsw_defs.vh"
 
 module vsw_queue_records #(
@@ -372,6 +372,7 @@ module vsw_queue_records #(
     endfunction
 
     wire              fetch_busy = fop != OP_NONE;
+    wire              fetch_credit = UPSTREAM == 0 && fop == OP_CREDIT;
     wire [PORT_W-1:0] write_at   = init ? init_port : op_port;
     wire [2:0]        head_hits [0:2];
     generate
@@ -394,14 +395,18 @@ module vsw_queue_records #(
     // cycles later. A direct take needs an idle context, so it can win at
     // most every second cycle and the updates still flow. A held credit
     // update or arrival leaves the slot empty, which keeps the hold out of
-    // the record address.
+    // the record address. An arrival may issue right behind a credit update
+    // of its port, because the update only changes limits and ready bits. A
+    // read met that in PORTFC runs and lost its bypass by two cycles.
     wire       credit_issue = fc_slot && !fc_busy && !flush_wait && !in_direct && !arr_late;
     wire       slot_to_a    = !credit_issue && !arr_valid;
     wire       issue_open   = !(init || flush_start) && !sel_go;
     wire       credit_go    = issue_open && credit_issue && !(fetch_busy && fc_hits[0]);
-    assign     arr_take     = issue_open && !credit_issue && arr_valid && !(fetch_busy && arr_hits[0]);
+    assign     arr_take     = issue_open && !credit_issue && arr_valid &&
+                              !(fetch_busy && arr_hits[0] && !fetch_credit);
     assign     arr_direct   = issue_open && !credit_issue && !arr_valid && in_direct &&
-                              !(fetch_busy && a_hits[0]);
+                              !(fetch_busy && a_hits[0] && !fetch_credit);
+    wire       behind_next  = fetch_credit && (arr_take ? arr_hits[0] : arr_direct && a_hits[0]);
     wire [1:0] next_op = (init || flush_start) ? OP_NONE : sel_go ? OP_CHARGE :
                          credit_go ? OP_CREDIT : (arr_take || arr_direct) ? OP_ARRIVE : OP_NONE;
     wire [PORT_W-1:0] free_port = slot_to_a ? a_enq_port[PORT_W-1:0] :
@@ -417,14 +422,17 @@ module vsw_queue_records #(
     wire issue_fwd = rec_w_we && issue_hits[2];
     reg  rec_w_hit;
     reg  rec_ram;
+    reg  f_behind;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             rec_w_hit <= 1'b0;
             rec_ram   <= 1'b1;
+            f_behind  <= 1'b0;
         end else begin
             rec_w_hit <= issue_w;
             rec_ram   <= !issue_w && !issue_fwd;
+            f_behind  <= behind_next;
         end
 
     wire [1:0]        fetch_class = (fop == OP_CHARGE) ? g_class : (fop == OP_CREDIT) ? fcq_class :
@@ -648,6 +656,15 @@ module vsw_queue_records #(
     reg [5:0] q_hav, r_hav, q_hcon, r_hcon;
     reg [9:0] q_dav, r_dav, q_dcon, r_dcon;
 
+    // An arrival right behind a credit update of its port checks its own
+    // credit against the update's limit (x_fc_*, still in its register)
+    // less the consumed count, in place of the available count. The operands
+    // are chosen ahead of one carry chain, from flops.
+    wire [1:0] lim_sel = {f_behind && x_oc == CNP, f_behind && x_oc == CP};
+    reg  [5:0] q_own_ha, q_own_hb;
+    reg  [9:0] q_own_da, q_own_db;
+    reg  [5:0] q_own_left;
+
     // The per-bit terms of a block RAM tag compare are kept as nets and ANDed
     // as the carry of an increment, since a carry chain is faster than the
     // LUT tree that synthesis builds for the AND.
@@ -680,9 +697,15 @@ module vsw_queue_records #(
             r_dcon = fr_x[R_CRED + k*C_W + C_DCON +: 10];
 
             // own credit of an arrival
-            q_hdr1_n[k]  = !hdr_fits(q_hav, 6'd1);
-            q_own_d_n[k] = !data_fits(q_dav, fetch_need);
-            r_own[k]   = hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fetch_need);
+            q_own_ha     = lim_sel[k] ? x_fc_hdr : q_hav;
+            q_own_hb     = lim_sel[k] ? ~q_hcon : 6'h3f;
+            q_own_left   = q_own_ha + q_own_hb;
+            q_hdr1_n[k]  = q_own_left[5];
+            q_own_da     = lim_sel[k] ? x_fc_data : q_dav;
+            q_own_db     = lim_sel[k] ? q_dcon : 10'd0;
+            q_own_d_n[k] = !fits3(q_own_da, q_own_db, fetch_need);
+            r_own[k]   = lim_sel[k] ? limit_room(x_fc_hdr, r_hcon) && fits3(x_fc_data, r_dcon, fetch_need) :
+                                      hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fetch_need);
 
             // credit of the new head after a charge, for each node source
             q_hdr2[k]    = hdr_fits(q_hav, 6'd2);
@@ -781,11 +804,32 @@ module vsw_queue_records #(
     reg        x_is_arrive;
     reg        x_is_cpl;
 
+    // An arrival right behind a credit update of its port takes the limits
+    // and ready bits from the update's result. Nothing else of the record
+    // changed, and without the ready bits the arrival would write back a
+    // ready bit of 0 over the update's push.
+    wire [REC_W-1:0] rec_source = rec_ram ? rec_q : rec_reg;
+    wire [REC_W-1:0] rec_fetched;
+    generate
+        if (UPSTREAM) begin : no_update
+            assign rec_fetched = rec_source;
+        end else begin : behind_update
+            reg [REC_W-1:0] patched;
+            always @(*) begin
+                patched = rec_source;
+                if (f_behind) begin
+                    patched[R_CRED +: 2*C_W] = rec_store[R_CRED +: 2*C_W];
+                    patched[Q_RDY]           = rec_store[Q_RDY];
+                    patched[Q_W + Q_RDY]     = rec_store[Q_W + Q_RDY];
+                    patched[2*Q_W + Q_RDY]   = rec_store[2*Q_W + Q_RDY];
+                end
+            end
+            assign rec_fetched = patched;
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (rec_ram)
-            rec_in <= rec_q;
-        else
-            rec_in <= rec_reg;
+        rec_in <= rec_fetched;
         node_in <= node_fwd ? node_fwd_d : node_q;
 
         x_nz    <= rec_ram ? (f_p ? q_nz[0] : f_np ? q_nz[1] : q_nz[2]) :
@@ -949,7 +993,7 @@ module vsw_queue_records #(
                 $fatal(1, "vsw_order_queue: non-zero flag of class %0d is wrong", x_oc);
             if (op == OP_CHARGE && x_node_fwd && x_rec_ram)
                 $fatal(1, "vsw_order_queue: node copy without a record copy");
-            if (op != OP_NONE && fop != OP_NONE && op_port == fop_port)
+            if (op != OP_NONE && fop != OP_NONE && op_port == fop_port && !(f_behind && op == OP_CREDIT))
                 $fatal(1, "vsw_order_queue: port %0d in the fetch and execute stages", op_port);
             case (op)
                 OP_ARRIVE: begin

@@ -24,8 +24,10 @@ async def execute_probe(dut, h, log):
 
 def shared_ports(log):
     """Operations of one port in consecutive execute cycles, which means they
-    were in the fetch and execute stages together."""
-    return [(a, b) for a, b in zip(log, log[1:]) if b[0] == a[0] + 1 and b[2] == a[2]]
+    were in the fetch and execute stages together. Only an arrival right
+    behind a credit update may do that."""
+    return [(a, b) for a, b in zip(log, log[1:]) if b[0] == a[0] + 1 and b[2] == a[2] and
+            (a[1], b[1]) != (OP_CREDIT, OP_ARRIVE)]
 
 
 def first_execute(log, op, port, after=0):
@@ -366,23 +368,22 @@ async def hold_credit_behind_op(dut):
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def hold_arrival_behind_op(dut):
-    """A write from the arrival register right behind an operation of its
-    port waits exactly one cycle."""
+    """A write from the arrival register right behind a credit update of its
+    port is not held."""
     rounds = await pair_rounds(dut, credit_of, write_of, range(-4, 6), 4)
     found = delays(rounds, OP_CREDIT, OP_ARRIVE)
     dut._log.info("write behind a credit update: %s", [(s, d, b) for s, d, b, _ in found])
-    check_delays(found, 1, "write")
+    check_delays(found, 0, "write")
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def hold_direct_arrival_behind_op(dut):
-    """A header-only read taken straight from the input right behind an
-    operation of its port is not issued then and enters through the arrival
-    register with its second header word, so it issues two cycles late."""
+    """A header-only read taken straight from the input right behind a credit
+    update of its port is issued at once, so it keeps the bypass."""
     rounds = await pair_rounds(dut, credit_of, read_of, range(-4, 6), 4)
     found = delays(rounds, OP_CREDIT, OP_ARRIVE)
     dut._log.info("read behind a credit update: %s", [(s, d, b) for s, d, b, _ in found])
-    check_delays(found, 2, "read")
+    check_delays(found, 0, "read")
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
@@ -565,3 +566,56 @@ async def hold_ports_apart(dut):
     assert not missing, f"{len(missing)} TLPs never left: {missing[:10]}"
     assert not pairs, f"{len(pairs)} pairs of one port in the fetch and execute stages, first {pairs[:3]}"
     h.finish()
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def arrival_behind_credit_push(dut):
+    """A credit update gives a waiting read its credit and pushes its queue,
+    and a second read of that queue issues right behind the update. Six
+    loaded reads of another port keep the queue waiting on its list while a
+    further update of the same class follows. The second read must keep the
+    ready bit that the update set, or the further update pushes the queue a
+    second time and the first read leaves twice."""
+    misses = []
+    met = 0
+    for number, shift in enumerate(range(-2, 6)):
+        h = Harness(dut)
+        await h.start(clock=number == 0)
+        log = []
+        probe = cocotb.start_soon(execute_probe(dut, h, log))
+        h.hready = False
+        await h.credit(4, CNP, 6, 0)
+        for i in range(6):
+            await h.enqueue(Tlp(f"X{i}", 4, CNP, 0))
+        await h.enqueue(Tlp("R1", 3, CNP, 0))
+        await h.idle(8)
+        start = h.cycle
+
+        async def later(action, cycles):
+            await h.idle(cycles)
+            await action
+
+        tasks = [cocotb.start_soon(later(h.credit(3, CNP, 1, 0), max(0, -shift))),
+                 cocotb.start_soon(later(h.enqueue(Tlp("R2", 3, CNP, 0)), max(0, shift)))]
+        for task in tasks:
+            await task
+        await h.idle(4)
+        await h.credit(3, CNP, 2, 0)
+        await h.idle(4)
+        h.hready = True
+        await h.idle(40)
+        probe.cancel()
+        h.stop()
+        update = first_execute(log, OP_CREDIT, 3, start)
+        arrival = first_execute(log, OP_ARRIVE, 3, start)
+        behind = update is not None and arrival == update + 1
+        met += behind
+        dut._log.info("shift %d: order %s%s", shift, h.out_order, ", read right behind the update" if behind else "")
+        if sorted(h.out_order) != ["R1", "R2"] + [f"X{i}" for i in range(6)]:
+            misses.append(f"shift {shift}: order {h.out_order}")
+        charges = sum(1 for cycle, op, port in log if op == OP_CHARGE and port == 3)
+        if charges != 2:
+            misses.append(f"shift {shift}: port 3 charged {charges} times")
+        misses.extend(f"shift {shift}: {error}" for error in h.errors)
+    assert met, "no shift put the read right behind the update"
+    assert not misses, "\n".join(misses[:20])

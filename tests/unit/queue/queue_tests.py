@@ -611,12 +611,17 @@ async def bypass_latency(dut):
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def bypass_latency_under_credit_run(dut):
-    """Idle reads offered while a long run of PORTFC updates for other ports
-    streams in, as at full size, must still take the bypass in its two
-    cycles. Each read is offered at a different phase of the run."""
+    """Idle reads offered while a long run of PORTFC updates streams in, as at
+    full size, must still take the bypass in its two cycles. Each read is
+    offered at a different phase of the run. In the later phases the run ends
+    with one or two updates of the read's own port, the first of them the
+    NP limit that gives the read its only header credit, and the read is
+    offered from zero to nine cycles after they enter."""
     h = Harness(dut)
     await h.start()
-    await h.credit(2, CNP, 16, 16)
+    await h.credit(2, CNP, 6, 16)
+    log = []
+    probe = cocotb.start_soon(operation_probe(dut, h, log))
     fifo = LinkCreditFifo(h)
     feeder = cocotb.start_soon(fifo.run())
     latencies = []
@@ -632,10 +637,67 @@ async def bypass_latency_under_credit_run(dut):
         while fifo.entries:
             await h.idle(1)
         await h.idle(8)
+
+    own_latencies = {1: [], 2: []}
+    behind = {1: set(), 2: set()}
+    misses = []
+    reads = 6
+    for own in (1, 2):
+        for delay in range(10):
+            start = h.cycle
+            for port in range(100 + 4 * delay, 102 + 4 * delay):
+                fifo.push(port, CP, 8, 64)
+            fifo.push(2, CNP, reads + 1, 16)
+            if own == 2:
+                fifo.push(2, CP, 8 + delay, 64)
+            while len([e for e in fifo.entries if e[0] == 2]):
+                await h.idle(1)
+            await h.idle(delay)
+            name = f"R{reads}"
+            reads += 1
+            await h.enqueue(Tlp(name, 2, CNP, 0))
+            taken = h.cycle
+            await h.idle(16)
+            updates = [c for c, op, port in log if c >= start and op == OP_CREDIT_CODE and port == 2]
+            arrival = [c for c, op, port in log if c >= start and op == OP_ARRIVE_CODE and port == 2]
+            if name not in h.out_order or len(updates) != own or len(arrival) != 1:
+                misses.append(f"{own} own updates, delay {delay}: order {h.out_order[-3:]}, "
+                              f"updates {updates}, arrival {arrival}")
+                continue
+            if arrival[0] < updates[0]:
+                continue
+            latency = h.out_times[h.out_order.index(name)] - taken
+            own_latencies[own].append(latency)
+            for index, cycle in enumerate(updates):
+                if arrival[0] == cycle + 1:
+                    behind[own].add(index)
+            if latency > BYPASS_CYCLES:
+                misses.append(f"{own} own updates, delay {delay}: bypass took {latency} cycles")
+            while fifo.entries:
+                await h.idle(1)
+            await h.idle(8)
     feeder.kill()
-    dut._log.info("bypass latencies under a credit run: %s", latencies)
+    probe.kill()
+    dut._log.info("bypass latencies under a credit run: %s, behind one own update %s, behind two %s",
+                  latencies, own_latencies[1], own_latencies[2])
     assert max(latencies) <= BYPASS_CYCLES, f"bypass took {latencies} cycles"
+    assert not misses, "\n".join(misses)
+    assert behind[1] == {0}, f"no read issued right behind its port's update ({behind[1]})"
+    assert behind[2] == {0, 1}, f"reads issued right behind update {behind[2]} of two"
     h.finish()
+
+
+OP_CREDIT_CODE, OP_ARRIVE_CODE = 2, 3
+
+
+async def operation_probe(dut, h, log):
+    """Logs (cycle, operation, port) of the execute stage."""
+    while True:
+        await RisingEdge(dut.clk)
+        await ReadOnly()
+        op = int(dut.op.value)
+        if op:
+            log.append((h.cycle, op, int(dut.op_port.value)))
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
@@ -1031,7 +1093,8 @@ async def pair_probe(dut, seen):
     then in the delayed write register: operations, classes, whether the
     earlier arrival bypassed, and the count of the fetch stage's queue before
     the earlier operation (0, 1 or 2 and more). The issue hold keeps two
-    operations of one port out of the fetch and execute stages together."""
+    operations of one port out of the fetch and execute stages together,
+    except an arrival right behind a credit update, which is counted apart."""
     ahead = None
     while True:
         await RisingEdge(dut.clk)
@@ -1039,7 +1102,8 @@ async def pair_probe(dut, seen):
         op = int(dut.op.value)
         fop = int(dut.records.fop.value)
         if op and fop and int(dut.op_port.value) == int(dut.records.fop_port.value):
-            seen[("hold broken",)] = seen.get(("hold broken",), 0) + 1
+            key = ("arrival behind credit",) if (op, fop) == (2, 3) else ("hold broken",)
+            seen[key] = seen.get(key, 0) + 1
         if fop and ahead and ahead[0] == int(dut.records.fop_port.value):
             _, x_op, x_class, record, bypass = ahead
             f_class = int(dut.records.fetch_class.value)
@@ -1143,6 +1207,7 @@ async def review_same_port_pairs(dut):
     for key in sorted(seen, key=str):
         dut._log.info("pairs total %s: %d", key, seen[key])
     assert ("hold broken",) not in seen, "an operation issued behind one of its port in the fetch stage"
+    assert seen.get(("arrival behind credit",), 0), "no arrival issued right behind a credit update of its port"
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")

@@ -32,6 +32,7 @@ HOLD_TESTS = [
     "hold_grant_behind_op",
     "late_arrival_bound",
     "hold_ports_apart",
+    "arrival_behind_credit_push",
 ]
 
 
