@@ -889,6 +889,78 @@ async def flush_counts_posted(dut):
     h.finish()
 
 
+async def clearing_probe(dut, h, trace):
+    """Logs per cycle whether an operation issued (it is in the fetch stage
+    in the next cycle), executed or pushed a list entry, and whether the
+    clearing ran."""
+    while True:
+        await RisingEdge(dut.clk)
+        await ReadOnly()
+        trace.append((h.cycle, int(dut.records.fop.value) != 0, int(dut.op.value) != 0,
+                      int(dut.records.list_push.value) != 0, int(dut.init.value)))
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def flush_behind_last_operation(dut):
+    """A flush rises while a write of port 0 or 1 (the first records that the
+    clearing writes) is still being taken, behind a posted write queued
+    without credit, so the last record operation is the write's arrival from
+    the arrival register, issued while the flush drains. The rising edge is
+    swept over the write's payload. No operation may still be in the fetch or
+    execute stage when the clearing starts, its record write must land before
+    the first cleared record, and after the clearing the port must carry
+    new TLPs with nothing left of the old ones."""
+    misses = []
+    gaps = []
+    for number, (port, shift) in enumerate([(p, s) for p in (0, 1) for s in range(3, 13)]):
+        h = Harness(dut)
+        await h.start(clock=number == 0)
+        trace = []
+        probe = cocotb.start_soon(clearing_probe(dut, h, trace))
+        await h.enqueue(Tlp("W0", port, CP, 4))
+        writer = cocotb.start_soon(h.enqueue(Tlp("W1", port, CP, 16)))
+        await h.idle(shift)
+        if h.tlps["W1"].enq_seq is None:
+            misses.append(f"port {port}, shift {shift}: the write's header was not taken before the flush")
+        dut.flush.value = 1
+        await h.idle(1)
+        dut.flush.value = 0
+        await writer
+        await h.idle(4)
+        await h.wait_idle_init()
+        probe.cancel()
+        start = next(i for i, (_, _, _, _, init) in enumerate(trace) if init)
+        issued = [i - 1 for i, (_, fetch, _, _, _) in enumerate(trace[:start]) if fetch]
+        executed = [i for i, (_, _, execute, _, init) in enumerate(trace) if execute and (init or i == start - 1)]
+        gap = start - issued[-1]
+        gaps.append(gap)
+        # the clearing's first record write lands at the end of its second cycle
+        if issued[-1] + 3 > start + 1:
+            misses.append(f"port {port}, shift {shift}: last record write lands after the first cleared record")
+        if executed:
+            misses.append(f"port {port}, shift {shift}: operation in the execute stage at the clearing")
+        if any(push and (init or i == start - 1) for i, (_, _, _, push, init) in enumerate(trace)):
+            misses.append(f"port {port}, shift {shift}: list push at the clearing")
+        if h.dropped != 2:
+            misses.append(f"port {port}, shift {shift}: {h.dropped} posted drops counted")
+        h.tlps.clear()
+        h.limits.clear()
+        h.consumed.clear()
+        h.out_order.clear()
+        await h.credit(port, CP, 2, 8)
+        await h.credit(port, CNP, 1, 0)
+        await h.enqueue(Tlp("W2", port, CP, 4))
+        await h.enqueue(Tlp("R2", port, CNP, 0))
+        await h.idle(30)
+        h.stop()
+        if h.out_order != ["W2", "R2"]:
+            misses.append(f"port {port}, shift {shift}: after the clearing {h.out_order}")
+        misses.extend(f"port {port}, shift {shift}: {error}" for error in h.errors)
+    dut._log.info("cycles from the last record operation's issue to the clearing: %s", gaps)
+    assert not misses, "\n".join(misses[:20])
+    assert min(gaps) == 4, f"no round put the last operation right before the clearing: {gaps}"
+
+
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def reset_mid_traffic_and_first_cycle(dut):
     h = Harness(dut)

@@ -41,6 +41,7 @@ DOWN_TESTS = [
     "peer_to_peer_credit_return",
     "random_traffic",
     "flush_counts_posted",
+    "flush_behind_last_operation",
     "reset_mid_traffic_and_first_cycle",
     "top_wiring_portfc",
     "review_same_port_pairs",
