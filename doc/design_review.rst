@@ -243,6 +243,24 @@ unit tests (``runs/queue-precompute-review.md``).
      - README line reworded.
      - queue ``review_local_completion_edge`` (a grant in or before the cycle of ``ext_cpl_valid`` may share the header, a later grant must leave it to the reservation)
      - fixed
+   * - Q7
+     - A header-only read of port 5 is taken in cycle *t* while a PORTFC update of port 5, issued in *t*-1, is in the fetch stage. The issue hold stops the read, its second header word sends it through the arrival register, and it bypasses in *t*\ +4, so its header reaches ``out_*`` two cycles late. With a second update of port 5 next in the credit FIFO it is four cycles late. At 75 MHz that is about 497 ns and 524 ns for the idle read against 500 ns.
+     - major
+     - An arrival may issue right behind a credit update of its port. Its own-credit flag is worked out from the update's limit (still in ``x_fc_*``) less the consumed count, with the operands chosen ahead of one carry chain, and its execute input takes the limits and ready bits from the update's result, so the update's push is not written over. Grants and credit updates are still held.
+     - queue ``bypass_latency_under_credit_run`` (phases with one and two updates of the read's own port, two cycles in each at d646c83, against 4 and 5 with the RTL of 355db79), hold ``arrival_behind_credit_push`` (fails with the ready bit left out), ``review_same_port_pairs`` (1,195 such pairs under the flag recompute at d646c83)
+     - fixed
+   * - Q8
+     - The queues chapter said only that no record operation issues in the cycle before a clearing. An operation issued at *k*-3 writes its record at *k*, one issued at *k*-2 pushes at *k* and writes at *k*\ +1, so with a clearing from *k* a cleared record could be overwritten.
+     - major (chapter)
+     - The RTL already waits: the clearing starts one cycle after ``flush_start``, which needs the fetch and execute stages empty, so the last operation was issued four cycles before the clearing at the latest, and its record write lands two cycles before the first cleared record, whose write enters at the same delayed write register. The chapter now gives this rule.
+     - queue ``flush_behind_last_operation`` (last issue four cycles ahead in all 20 rounds on ports 0 and 1 at aba174a; with the fetch stage left out of the idle test it is three cycles and a posted drop goes uncounted)
+     - chapter corrected
+   * - Q9
+     - PORTFC frames can arrive every two words at 120 MHz (60 M/s). The queue takes one update per two core cycles (37.5 M/s at 75 MHz) and none during the 1,024-cycle clearing. ``fc_ready`` back-pressures only the link's 16-entry credit FIFO, which drops an update when full and counts it (``ev_fc_dropped``). A run of 64 back to back updates at 75 MHz fills 16 + 3 entries and drops about 5, and any run beyond 19 entries during a clearing is dropped in part.
+     - major
+     - Open. The link chapter relies on the far end's refresh to repair a dropped limit, which this unit cannot check. A latest-limit table per port and class, or back-pressure to the frame, is needed.
+     - none yet
+     - open
 
 Lesser points
 -------------

@@ -90,8 +90,15 @@ Issue. One operation per cycle is issued, in this priority:
    waits after its last word is written, and a header-only TLP that found
    the slot taken.
 
-An operation of the same port as the one in the fetch stage is held back (see
-Issue hold).
+An operation of the same port as the one in the fetch stage is held back,
+except an arrival behind a credit update (see Issue hold).
+
+Credit updates issue at most every second cycle, and none while a flush
+drains or the records are cleared. ``fc_ready`` holds them back only as far as
+the link's 16-entry credit FIFO, which drops an update when it is full (see
+the link chapter). A run of PORTFC frames faster than one per two core cycles
+can therefore lose a limit until the far end sends it again. This is a known
+weakness.
 
 The direct arrival goes ahead of a credit update because PORTFC updates come
 in long runs (after link-up and whenever the SoC returns credit for many ports
@@ -100,8 +107,9 @@ reached the formatter three cycles later. That was the 510.5 ns idle read of
 the full-size run at 75 MHz (``runs/toptb-full-idle-read.md``). A direct take
 needs an idle writer context, which is busy for the second header word, so it
 wins at most every second cycle and the updates keep flowing. The unit test
-``bypass_latency_under_credit_run`` offers reads at six phases of such a run
-and requires the two-cycle bypass for each.
+``bypass_latency_under_credit_run`` offers reads at six phases of such a run,
+and then behind one and two updates of the read's own port, and requires the
+two-cycle bypass for each.
 
 Execute (cycle *t*\ +2), by operation:
 
@@ -281,9 +289,10 @@ Issue hold
 ----------
 
 No operation is issued while the fetch stage holds an operation of the same
-port. The execute stage's new record therefore goes only into registers (the
-delayed write ``rec_w_wd`` and the list push) and never back into the fetch
-stage. When the held operation issues a cycle later, the operation ahead of it
+port, except an arrival behind a credit update (below). The execute stage's
+new record therefore goes only into registers (the delayed write
+``rec_w_wd``, the list push and, behind a credit update, the execute input)
+and never back into the fetch stage's flags. When the held operation issues a cycle later, the operation ahead of it
 is in the execute stage, and in the next cycle the fetch stage finds its
 record in the delayed write register. Every check flag is worked out from a
 block RAM output or from flops.
@@ -307,12 +316,14 @@ held:
    * - Direct arrival
      - The writer still takes the header, but the TLP is not issued. It enters
        through the arrival register when its second header word is written, as
-       a header-only TLP that found the slot taken does.
+       a header-only TLP that found the slot taken does. Behind a credit
+       update it is not held.
    * - Credit update
      - It stays at the head of the credit FIFO, and nothing else is issued in
        *t*.
    * - Arrival from the arrival register
-     - It stays in the register, and nothing else is issued in *t*.
+     - It stays in the register, and nothing else is issued in *t*. Behind a
+       credit update it is not held.
 
 An operation that issues in place of a held grant was compared with the same
 port, so it has another port, and in *t*\ +1 the grant finds the fetch stage
@@ -322,6 +333,25 @@ one queue are at least three cycles apart (select, fetch, execute and push), so
 a queue never holds back its own next grant. A grant is held when the fetch
 stage has an arrival or a credit update of its port, or the charge of another
 class of its port.
+
+Arrival behind a credit update. A credit update changes only the limits of
+its class and may set that queue's ready bit and push it. An arrival issued
+right behind it in *t* therefore reads its record as usual (the record that
+the update also read) and corrects two things. In the fetch stage its
+own-credit flag of the update's class is worked out from the update's limit,
+still in ``x_fc_hdr`` and ``x_fc_data``, less the consumed count, so the
+header check is ``limit + ~consumed`` and the data check the three-operand
+``limit - consumed - need``. The operands are chosen from flops ahead of one
+carry chain. At the edge into the execute stage the arrival's input register
+takes the credit fields and the ready bits from the update's result
+(``rec_store``) instead of from the record. Without the ready bits the arrival
+would write a ready bit of 0 over the update's push, and a later update
+would push the queue a second time (test ``arrival_behind_credit_push``).
+Grants and credit updates are still held behind a credit update, and two
+credit updates are never issued in consecutive cycles. A header-only read of
+port *p* thus keeps the two-cycle bypass behind one or two PORTFC updates of
+*p*. Before this it lost two cycles behind one update and three behind two
+(test ``bypass_latency_under_credit_run``).
 
 Upstream, a held grant is simply not made, so the class credit that it would
 have charged is untouched. The charge of every grant still lands in the fetch
@@ -354,7 +384,8 @@ from its input registers and stops with ``$fatal`` on a difference. This
 covers the last-entry, non-zero, empty, own-credit, next-head credit, window,
 tag, NP head credit, no-posted-pending and limit flags wherever the execute
 stage uses them. It also stops when the fetch and execute stages hold one
-port, which the issue hold rules out, when a charge's node comes from the
+port, which the issue hold rules out except for an arrival behind a credit
+update, when a charge's node comes from the
 register copy while its record comes from the block RAM, and when the
 readout's registered idle flag differs from the readout's state. The upstream
 bypass's class credit flag and the select's class credit flags are not worked

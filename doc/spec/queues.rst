@@ -319,10 +319,12 @@ updates are taken and kept. This matters at link-up, because the SoC link
 receives the SoC's first PORTFC updates before it is declared up, so they reach
 the queue while ``soc_down`` is still high. A queue that flushed again for as
 long as ``flush`` was high lost those limits, and the port never got credit
-(test ``top_wiring_portfc``). Credit updates wait while a flush drains, and no
-record operation is issued in the cycle before a clearing, so the record
-pipeline is empty when the clearing starts and cannot overwrite a cleared
-record. A
+(test ``top_wiring_portfc``). Credit updates and grants wait while a flush
+drains, and the clearing starts only in the cycle after the fetch and execute
+stages were both empty (``flush_start``). The last record operation was
+therefore issued at least four cycles before the clearing, and its record
+write lands two cycles before the first cleared record, whose write enters
+the same delayed write register (test ``flush_behind_last_operation``). A
 rising edge during the clearing after reset is ignored, since the queue is
 empty at its end anyway.
 
