@@ -198,6 +198,46 @@ module vsw_order_queue #(
         .res_data(res_data)
     );
 
+    // Downstream the PORTFC limits pass the latest-limit table, which takes
+    // one in every cycle, so the link's credit FIFO never fills. Upstream the
+    // class limits are taken in every cycle already.
+    wire        q_fc_valid, q_fc_per_port, q_fc_ready;
+    wire [8:0]  q_fc_port;
+    wire [1:0]  q_fc_class;
+    wire [7:0]  q_fc_hdr;
+    wire [11:0] q_fc_data;
+
+    generate
+        if (UPSTREAM) begin : class_limits
+            assign q_fc_valid    = fc_valid;
+            assign q_fc_per_port = fc_per_port;
+            assign q_fc_port     = fc_port;
+            assign q_fc_class    = fc_class;
+            assign q_fc_hdr      = fc_hdr;
+            assign q_fc_data     = fc_data;
+            assign fc_ready      = q_fc_ready;
+        end else begin : port_limits
+            vsw_queue_fc_table limits (
+                .clk(clk),
+                .rst(rst),
+                .in_valid(fc_valid),
+                .in_per_port(fc_per_port),
+                .in_port(fc_port),
+                .in_class(fc_class),
+                .in_hdr(fc_hdr),
+                .in_data(fc_data),
+                .in_ready(fc_ready),
+                .out_valid(q_fc_valid),
+                .out_per_port(q_fc_per_port),
+                .out_port(q_fc_port),
+                .out_class(q_fc_class),
+                .out_hdr(q_fc_hdr),
+                .out_data(q_fc_data),
+                .out_ready(q_fc_ready)
+            );
+        end
+    endgenerate
+
     vsw_queue_records #(
         .UPSTREAM(UPSTREAM), .PORT_W(PORT_W), .CELL_W(CELL_W), .TAG_W(TAG_W), .GUARD(GUARD)
     ) records (
@@ -221,13 +261,13 @@ module vsw_order_queue #(
         .wa_size(wa_size),
         .ext_cpl_valid(ext_cpl_valid),
         .ext_cpl_data(ext_cpl_data),
-        .fc_valid(fc_valid),
-        .fc_per_port(fc_per_port),
-        .fc_port(fc_port),
-        .fc_class(fc_class),
-        .fc_hdr(fc_hdr),
-        .fc_data(fc_data),
-        .fc_ready(fc_ready),
+        .fc_valid(q_fc_valid),
+        .fc_per_port(q_fc_per_port),
+        .fc_port(q_fc_port),
+        .fc_class(q_fc_class),
+        .fc_hdr(q_fc_hdr),
+        .fc_data(q_fc_data),
+        .fc_ready(q_fc_ready),
         .desc_count(desc_count),
         .readout_idle(readout_idle),
         .op(op),

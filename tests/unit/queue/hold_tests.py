@@ -458,12 +458,16 @@ async def late_arrival_bound(dut):
         stop = {"now": False}
 
         async def updates():
+            # a new port in every cycle, since the latest-limit table merges
+            # repeated updates of one port and class
             dut.fc_per_port.value = 1
-            dut.fc_port.value = 9
             dut.fc_class.value = CP
             dut.fc_hdr.value = 0
             dut.fc_data.value = 0
+            port = 0
             while not stop["now"]:
+                dut.fc_port.value = 9 + port
+                port = (port + 1) % 64
                 dut.fc_valid.value = 1
                 await RisingEdge(dut.clk)
                 await Timer(1, unit="ns")

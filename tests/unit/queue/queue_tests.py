@@ -991,6 +991,94 @@ async def reset_mid_traffic_and_first_cycle(dut):
     h.finish()
 
 
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def portfc_run_back_to_back(dut):
+    """The SoC link delivers PORTFC frames every two words at 120 MHz, four
+    updates per five core cycles at 75 MHz, into the link's 16-entry credit
+    FIFO, which drops an update when full. A run of 64 updates, one NP header
+    credit for each of 64 ports, must lose none, and a read to each port must
+    then leave."""
+    h = Harness(dut)
+    await h.start()
+    fifo = LinkCreditFifo(h)
+    feeder = cocotb.start_soon(fifo.run())
+    ports = list(range(64, 128))
+    for number, port in enumerate(ports):
+        fifo.push(port, CNP, 1, 0)
+        await h.idle(2 if number % 4 == 3 else 1)
+    while fifo.entries:
+        await h.idle(1)
+    await h.idle(20)
+    for port in ports:
+        await h.enqueue(Tlp(f"R{port}", port, CNP, 0))
+    await h.idle(100)
+    feeder.kill()
+    missing = [t.name for t in h.tlps.values() if t.out_seq is None]
+    dut._log.info("%d of %d updates dropped at the link's credit FIFO, %d reads never left", fifo.dropped,
+                  len(ports), len(missing))
+    assert not fifo.dropped, f"{fifo.dropped} PORTFC updates dropped"
+    assert not missing, f"{len(missing)} reads never left: {missing[:10]}"
+    h.finish()
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def portfc_latest_limit(dut):
+    """Bursts of PORTFC updates on a few ports, one every cycle, P and NP
+    mixed so that one entry changes again while it is being sent. The second
+    burst arrives while a flush clears the records. After each burst every
+    port must have exactly its last NP limit: that many reads leave and one
+    more waits."""
+    h = Harness(dut)
+    await h.start()
+    rng = random.Random(5)
+    ports = list(range(64, 70))
+    misses = []
+    for burst in range(2):
+        if burst:
+            dut.flush.value = 1
+            await h.idle(1)
+            dut.flush.value = 0
+            await h.idle(3)
+        limits = {(port, cls): (0, 0) for port in ports for cls in (CP, CNP)}
+        dut.fc_per_port.value = 1
+        for _ in range(300):
+            port, cls = rng.choice(ports), rng.choice((CP, CNP))
+            hdr, data = limits[(port, cls)]
+            if rng.random() < 0.5 and hdr < 6:
+                hdr += 1
+            data = min(data + rng.randint(0, 3), 100)
+            limits[(port, cls)] = (hdr, data)
+            dut.fc_port.value = port
+            dut.fc_class.value = cls
+            dut.fc_hdr.value = hdr
+            dut.fc_data.value = data
+            dut.fc_valid.value = 1
+            await ReadOnly()
+            if not int(dut.fc_ready.value):
+                misses.append(f"burst {burst}: update not taken")
+            await RisingEdge(dut.clk)
+            await h._after_edge()
+        dut.fc_valid.value = 0
+        await h.wait_idle_init()
+        for key, value in limits.items():
+            h.limits[key] = value
+        await h.idle(40)
+        for port in ports:
+            for number in range(limits[(port, CNP)][0] + 1):
+                await h.enqueue(Tlp(f"R{burst}_{port}_{number}", port, CNP, 0))
+        await h.idle(120)
+        for port in ports:
+            left = [n for n in h.out_order if n.startswith(f"R{burst}_{port}_")]
+            if len(left) != limits[(port, CNP)][0]:
+                misses.append(f"burst {burst}, port {port}: {len(left)} reads left, limit "
+                              f"{limits[(port, CNP)][0]}")
+        h.tlps.clear()
+        h.consumed.clear()
+        h.out_order.clear()
+    misses.extend(h.errors)
+    assert not misses, "\n".join(misses[:20])
+
+
 class LinkCreditFifo:
     """Credit events as the link layer delivers them: a 16-deep FIFO that drops when full."""
 
@@ -1526,12 +1614,23 @@ async def review_up_rates(dut):
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def review_credit_stream_arrivals(dut):
     """Two loaded queues are charged every second cycle while credit updates
-    for another port come in as fast as the queue takes them. Credit updates
+    for other ports come in as fast as the queue takes them. Credit updates
     issue ahead of arrivals and fill every slot the charges leave, so a read
     that reaches the arrival register must go ahead of them once it has
-    waited four cycles, and issue within five."""
+    waited four cycles, and issue within five. The read is offered at two
+    phases of the charges, since in one of them it is taken straight from
+    the input."""
+    register_waits = []
+    for phase in range(2):
+        waits = await credit_stream_round(dut, phase)
+        register_waits.append(waits)
+    assert any(register_waits), f"read X never went through the arrival register: {register_waits}"
+    assert max(register_waits) <= 5, f"read X waited {register_waits} cycles in the arrival register"
+
+
+async def credit_stream_round(dut, phase):
     h = Harness(dut)
-    await h.start()
+    await h.start(clock=phase == 0)
     h.hready = False
     for i in range(12):
         await h.enqueue(Tlp(f"R{i}", 5, CNP, 0))
@@ -1542,12 +1641,16 @@ async def review_credit_stream_arrivals(dut):
     stop = {"now": False}
 
     async def updates():
+        # a new port in every cycle, since the latest-limit table merges
+        # repeated updates of one port and class
         dut.fc_per_port.value = 1
-        dut.fc_port.value = 9
         dut.fc_class.value = CP
         dut.fc_hdr.value = 0
         dut.fc_data.value = 0
+        port = 0
         while not stop["now"]:
+            dut.fc_port.value = 9 + port
+            port = (port + 1) % 64
             dut.fc_valid.value = 1
             await RisingEdge(dut.clk)
             await h._after_edge()
@@ -1556,7 +1659,7 @@ async def review_credit_stream_arrivals(dut):
     stream = cocotb.start_soon(updates())
     await h.idle(4)
     h.hready = True
-    await h.idle(2)
+    await h.idle(2 + phase)
     start = h.cycle
     taken = {}
 
@@ -1585,9 +1688,9 @@ async def review_credit_stream_arrivals(dut):
     dut._log.info("read X offered in cycle %d, its arrival executed %d cycles later after %d cycles in the "
                   "arrival register, credit updates stopped after %d cycles, %d loaded reads left before it",
                   start, waited, waits["register"], stopped - start, before)
-    assert waits["register"], "read X did not go through the arrival register"
-    assert waits["register"] <= 5, f"read X waited {waits['register']} cycles in the arrival register"
+    h.stop()
     h.finish()
+    return waits["register"]
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")

@@ -13,7 +13,7 @@ BUILD = os.path.join(ROOT, "build", "queue")
 if HERE not in sys.path:
     sys.path.insert(0, HERE)
 
-SOURCES = ["rtl/queue/vsw_queue_fifo.v", "rtl/queue/vsw_queue_list.v", "rtl/queue/vsw_queue_pick.v",
+SOURCES = ["rtl/queue/vsw_queue_fifo.v", "rtl/queue/vsw_queue_fc_table.v", "rtl/queue/vsw_queue_list.v", "rtl/queue/vsw_queue_pick.v",
            "rtl/queue/vsw_queue_execute.v",
            "rtl/queue/vsw_queue_writer.v",
            "rtl/queue/vsw_queue_records.v", "rtl/queue/vsw_queue_readout.v", "rtl/queue/vsw_order_queue.v"]
@@ -44,6 +44,8 @@ DOWN_TESTS = [
     "flush_behind_last_operation",
     "reset_mid_traffic_and_first_cycle",
     "top_wiring_portfc",
+    "portfc_run_back_to_back",
+    "portfc_latest_limit",
     "review_same_port_pairs",
     "review_charge_data",
     "review_charge_limit",
