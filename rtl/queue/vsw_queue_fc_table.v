@@ -16,8 +16,11 @@ module vsw_queue_fc_table (
     input  wire        in_per_port,
     input  wire [8:0]  in_port,
     input  wire [1:0]  in_class,
+    // PORTFC limits are 6 and 10 bits, zero-extended
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [7:0]  in_hdr,
     input  wire [11:0] in_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg         in_ready,
 
     output wire        out_valid,

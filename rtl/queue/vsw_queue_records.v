@@ -663,7 +663,9 @@ module vsw_queue_records #(
     wire [1:0] lim_sel = {f_behind && x_oc == CNP, f_behind && x_oc == CP};
     reg  [5:0] q_own_ha, q_own_hb;
     reg  [9:0] q_own_da, q_own_db;
+    /* verilator lint_off UNUSEDSIGNAL */
     reg  [5:0] q_own_left;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // The per-bit terms of a block RAM tag compare are kept as nets and ANDed
     // as the carry of an increment, since a carry chain is faster than the
