@@ -258,9 +258,9 @@ unit tests (``runs/queue-precompute-review.md``).
    * - Q9
      - PORTFC frames can arrive every two words at 120 MHz (60 M/s). The queue takes one update per two core cycles (37.5 M/s at 75 MHz) and none during the 1,024-cycle clearing. ``fc_ready`` back-pressures only the link's 16-entry credit FIFO, which drops an update when full and counts it (``ev_fc_dropped``). A run of 64 back to back updates at 75 MHz fills 16 + 3 entries and drops about 5, and any run beyond 19 entries during a clearing is dropped in part.
      - major
-     - Open. The link chapter relies on the far end's refresh to repair a dropped limit, which this unit cannot check. A latest-limit table per port and class, or back-pressure to the frame, is needed.
-     - none yet
-     - open
+     - PORTFC is an unsequenced frame, so it cannot be held at the link. The downstream queue's credit input is now a latest-limit table (``vsw_queue_fc_table``) that takes one update in every cycle, keeps the newest limit of each port and class until it is sent and sends one per cycle, so the link's FIFO drains faster than the link can fill it. It clears for 1,024 cycles after a reset, in which the link's FIFO holds 16 updates, as the credit FIFO held 19 before.
+     - queue ``portfc_run_back_to_back`` (64 updates at four per five cycles: 0 dropped, 8 with the RTL of 5d5c9e9), ``portfc_latest_limit`` (bursts of 300 on six ports, one during a flush), ``test_queue_fc_table`` against a model (five planted faults caught)
+     - fixed
 
 Lesser points
 -------------

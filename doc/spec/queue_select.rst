@@ -94,11 +94,17 @@ An operation of the same port as the one in the fetch stage is held back,
 except an arrival behind a credit update (see Issue hold).
 
 Credit updates issue at most every second cycle, and none while a flush
-drains or the records are cleared. ``fc_ready`` holds them back only as far as
-the link's 16-entry credit FIFO, which drops an update when it is full (see
-the link chapter). A run of PORTFC frames faster than one per two core cycles
-can therefore lose a limit until the far end sends it again. This is a known
-weakness.
+drains or the records are cleared, while the SoC link can deliver a PORTFC
+frame every two words (60 M/s). The link cannot hold such a frame, and its
+16-entry credit FIFO drops an update when full. The downstream queue therefore
+takes every update into a latest-limit table (``vsw_queue_fc_table``) in the
+cycle it is offered. A limit replaces the older one of its port and class,
+because a limit is absolute, and each changed entry is sent once to the credit
+FIFO in front of the record pipeline, one per cycle at most. The link's FIFO
+then never fills, except in the 1,024 cycles after a reset in which the table
+clears. The table keeps only per-port P and NP limits, the only ones that the
+downstream queue uses. Test ``portfc_run_back_to_back`` sends 64 updates at
+four per five cycles and requires every limit to take effect.
 
 The direct arrival goes ahead of a credit update because PORTFC updates come
 in long runs (after link-up and whenever the SoC returns credit for many ports

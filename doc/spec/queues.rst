@@ -264,7 +264,9 @@ of the take), but the admission still selects its pool's flags by class.
    * - ``res_hdr``, ``res_data``
      - Constants
    * - ``fc_ready``
-     - Register of the credit-limit FIFO (``vsw_queue_fifo``, two updates)
+     - Register. Downstream it is low only while the latest-limit table
+       clears after reset, upstream it is the credit-limit FIFO's
+       (``vsw_queue_fifo``)
    * - ``a_enq_ready``, ``a_pay_ready``
      - Combinational toward the local receiving FIFO. ``a_pay_ready`` depends
        on registers only, ``a_enq_ready`` also on the header's class and
@@ -307,8 +309,10 @@ After reset, and after a rising edge of ``flush`` (the tracker's ``soc_down``
 on the downstream queue, tied low on the upstream queue, whose frames the
 host TX arbiter drains instead), the queue clears all 512 records and fills
 the free list, which takes 1,024 cycles. ``busy`` is high meanwhile, and the buffer
-takes no TLP. The credit FIFO takes transfers from the end of reset and holds
-them until the clearing is over, and the receiving FIFOs hold the TLPs that
+takes no TLP. Upstream the credit FIFO takes transfers from the end of reset
+and holds them until the clearing is over. Downstream the latest-limit table
+takes none while it clears after reset, and from then on every one, which it
+keeps through a flush's clearing, and the receiving FIFOs hold the TLPs that
 arrive meanwhile. A flush first stops new TLPs, lets the TLP in the
 writer, the arrival register and the readout finish, and then drops everything
 queued. Each dropped posted TLP pulses ``ev_posted_dropped``. The tracker

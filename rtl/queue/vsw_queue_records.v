@@ -656,16 +656,16 @@ module vsw_queue_records #(
     reg [5:0] q_hav, r_hav, q_hcon, r_hcon;
     reg [9:0] q_dav, r_dav, q_dcon, r_dcon;
 
-    // An arrival right behind a credit update of its port checks its own
-    // credit against the update's limit (x_fc_*, still in its register)
-    // less the consumed count, in place of the available count. The operands
-    // are chosen ahead of one carry chain, from flops.
-    wire [1:0] lim_sel = {f_behind && x_oc == CNP, f_behind && x_oc == CP};
-    reg  [5:0] q_own_ha, q_own_hb;
-    reg  [9:0] q_own_da, q_own_db;
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg  [5:0] q_own_left;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // A credit update's new available credit (limit less consumed) for its
+    // class, worked out in its fetch stage and registered as x_new_*. An
+    // arrival right behind it checks its own credit against that, from
+    // flops, when it has the update's class.
+    reg  [5:0] q_new_hav, r_new_hav;
+    reg  [9:0] q_new_dav, r_new_dav;
+    reg  [5:0] x_new_hav;
+    reg  [9:0] x_new_dav;
+    wire       behind_same = f_behind && x_oc == fetch_class;
+    wire       lim_own = hdr_fits(x_new_hav, 6'd1) && data_fits(x_new_dav, fetch_need);
 
     // The per-bit terms of a block RAM tag compare are kept as nets and ANDed
     // as the carry of an increment, since a carry chain is faster than the
@@ -699,15 +699,9 @@ module vsw_queue_records #(
             r_dcon = fr_x[R_CRED + k*C_W + C_DCON +: 10];
 
             // own credit of an arrival
-            q_own_ha     = lim_sel[k] ? x_fc_hdr : q_hav;
-            q_own_hb     = lim_sel[k] ? ~q_hcon : 6'h3f;
-            q_own_left   = q_own_ha + q_own_hb;
-            q_hdr1_n[k]  = q_own_left[5];
-            q_own_da     = lim_sel[k] ? x_fc_data : q_dav;
-            q_own_db     = lim_sel[k] ? q_dcon : 10'd0;
-            q_own_d_n[k] = !fits3(q_own_da, q_own_db, fetch_need);
-            r_own[k]   = lim_sel[k] ? limit_room(x_fc_hdr, r_hcon) && fits3(x_fc_data, r_dcon, fetch_need) :
-                                      hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fetch_need);
+            q_hdr1_n[k]  = !hdr_fits(q_hav, 6'd1);
+            q_own_d_n[k] = !data_fits(q_dav, fetch_need);
+            r_own[k]   = hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fetch_need);
 
             // credit of the new head after a charge, for each node source
             q_hdr2[k]    = hdr_fits(q_hav, 6'd2);
@@ -728,6 +722,11 @@ module vsw_queue_records #(
                 r_np   = hdr_fits(r_hav, 6'd1) && data_fits(r_dav, fr_x[Q_W + Q_SIZE +: SIZE_W]);
             end
         end
+
+        q_new_hav = fcq_hdr[5:0] - (fcq_class[0] ? fq_x[R_CRED + C_W + C_HCON +: 6] : fq_x[R_CRED + C_HCON +: 6]);
+        q_new_dav = fcq_data[9:0] - (fcq_class[0] ? fq_x[R_CRED + C_W + C_DCON +: 10] : fq_x[R_CRED + C_DCON +: 10]);
+        r_new_hav = fcq_hdr[5:0] - (fcq_class[0] ? fr_x[R_CRED + C_W + C_HCON +: 6] : fr_x[R_CRED + C_HCON +: 6]);
+        r_new_dav = fcq_data[9:0] - (fcq_class[0] ? fr_x[R_CRED + C_W + C_DCON +: 10] : fr_x[R_CRED + C_DCON +: 10]);
 
         for (k = 1; k < 3; k = k + 1) begin
             q_tag_next[k] = q_tag_all[k][TAG_W];
@@ -750,9 +749,10 @@ module vsw_queue_records #(
 
     // selects of the flags, from flops and the register side
     wire            node_s0  = node_fwd || !rec_ram;
-    (* keep *) wire own_s1   = !rec_ram || f_cpl;
-    (* keep *) wire own_s0   = rec_ram ? !f_p : f_cpl || (f_np ? r_own[1] : r_own[0]);
-    (* keep *) wire hdr1_s0  = rec_ram ? !f_p : 1'b1;
+    (* keep *) wire own_s1   = !rec_ram || f_cpl || behind_same;
+    (* keep *) wire own_s0   = behind_same ? lim_own :
+                               rec_ram ? !f_p : f_cpl || (f_np ? r_own[1] : r_own[0]);
+    (* keep *) wire hdr1_s0  = rec_ram && !behind_same ? !f_p : 1'b1;
     (* keep *) wire [1:0] next_s0 = node_fwd ? r_next_rr : {2{node_s0}};
     (* keep *) wire above_s0 = node_fwd ? rr_above : node_s0;
     (* keep *) wire below_s0 = node_fwd ? rr_below : node_s0;
@@ -806,10 +806,10 @@ module vsw_queue_records #(
     reg        x_is_arrive;
     reg        x_is_cpl;
 
-    // An arrival right behind a credit update of its port takes the limits
-    // and ready bits from the update's result. Nothing else of the record
-    // changed, and without the ready bits the arrival would write back a
-    // ready bit of 0 over the update's push.
+    // An arrival right behind a credit update of its port takes the new
+    // available credit of the update's class and the ready bits from the
+    // update. Nothing else of the record changed, and without the ready bits
+    // the arrival would write back a ready bit of 0 over the update's push.
     wire [REC_W-1:0] rec_source = rec_ram ? rec_q : rec_reg;
     wire [REC_W-1:0] rec_fetched;
     generate
@@ -820,7 +820,13 @@ module vsw_queue_records #(
             always @(*) begin
                 patched = rec_source;
                 if (f_behind) begin
-                    patched[R_CRED +: 2*C_W] = rec_store[R_CRED +: 2*C_W];
+                    if (x_oc == CNP) begin
+                        patched[R_CRED + C_W + C_HAV +: 6]  = x_new_hav;
+                        patched[R_CRED + C_W + C_DAV +: 10] = x_new_dav;
+                    end else begin
+                        patched[R_CRED + C_HAV +: 6]  = x_new_hav;
+                        patched[R_CRED + C_DAV +: 10] = x_new_dav;
+                    end
                     patched[Q_RDY]           = rec_store[Q_RDY];
                     patched[Q_W + Q_RDY]     = rec_store[Q_W + Q_RDY];
                     patched[2*Q_W + Q_RDY]   = rec_store[2*Q_W + Q_RDY];
@@ -874,6 +880,8 @@ module vsw_queue_records #(
         if (fop == OP_CREDIT) begin
             x_fc_hdr  <= fcq_hdr[5:0];
             x_fc_data <= fcq_data[9:0];
+            x_new_hav <= rec_ram ? q_new_hav : r_new_hav;
+            x_new_dav <= rec_ram ? q_new_dav : r_new_dav;
         end
         if (g_valid) begin
             x_class <= g_class;

@@ -623,3 +623,44 @@ async def arrival_behind_credit_push(dut):
         misses.extend(f"shift {shift}: {error}" for error in h.errors)
     assert met, "no shift put the read right behind the update"
     assert not misses, "\n".join(misses[:20])
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def arrival_behind_credit_limit(dut):
+    """A posted write waits for credit, and a credit update gives exactly
+    enough for it and one more. A second write of that port issues right
+    behind the update and is appended. It must keep the update's limit in the
+    record it writes back, or the second write waits for credit that no later
+    update brings."""
+    misses = []
+    met = 0
+    for number, shift in enumerate(range(-2, 8)):
+        h = Harness(dut)
+        await h.start(clock=number == 0)
+        log = []
+        probe = cocotb.start_soon(execute_probe(dut, h, log))
+        await h.enqueue(Tlp("W1", 3, CP, 4))
+        await h.idle(8)
+        start = h.cycle
+
+        async def later(action, cycles):
+            await h.idle(cycles)
+            await action
+
+        tasks = [cocotb.start_soon(later(h.credit(3, CP, 2, 2), max(0, -shift))),
+                 cocotb.start_soon(later(h.enqueue(Tlp("W2", 3, CP, 4)), max(0, shift)))]
+        for task in tasks:
+            await task
+        await h.idle(40)
+        probe.cancel()
+        h.stop()
+        update = first_execute(log, OP_CREDIT, 3, start)
+        arrival = first_execute(log, OP_ARRIVE, 3, start)
+        behind = update is not None and arrival == update + 1
+        met += behind
+        dut._log.info("shift %d: order %s%s", shift, h.out_order, ", write right behind the update" if behind else "")
+        if h.out_order != ["W1", "W2"]:
+            misses.append(f"shift {shift}: order {h.out_order}")
+        misses.extend(f"shift {shift}: {error}" for error in h.errors)
+    assert met, "no shift put the write right behind the update"
+    assert not misses, "\n".join(misses[:20])

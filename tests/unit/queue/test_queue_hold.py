@@ -33,6 +33,7 @@ HOLD_TESTS = [
     "late_arrival_bound",
     "hold_ports_apart",
     "arrival_behind_credit_push",
+    "arrival_behind_credit_limit",
 ]
 
 
