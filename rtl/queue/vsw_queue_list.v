@@ -25,7 +25,12 @@ module vsw_queue_list #(
     output wire [WIDTH-1:0]      pending_data,
     output wire [WIDTH-1:0]      ram_data,
     output wire                  held_from_ram,
-    output wire                  held_from_pending
+    output wire                  held_from_pending,
+
+    // what the held register loads at the next edge when there is no pop:
+    // the RAM read register, else pending, else the push (the same from flops)
+    output wire                  ram_waiting,
+    output wire                  pending_next
 );
     localparam DEPTH = 1 << DEPTH_LOG2;
 
@@ -69,6 +74,8 @@ module vsw_queue_list #(
     wire to_ram       = pending_valid && !take_pending && !load_pending;
     assign held_from_ram     = load_ram;
     assign held_from_pending = load_pending;
+    assign ram_waiting       = ram_valid;
+    assign pending_next      = pending_valid && !older;
 
     always @(posedge clk) begin
         pending <= push_data;

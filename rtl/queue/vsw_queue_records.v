@@ -115,6 +115,8 @@ module vsw_queue_records #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [2:0]             list_from_ram;
     wire [2:0]             list_from_pending;
+    wire [2:0]             list_ram_waiting;
+    wire [2:0]             list_pending_next;
 
     genvar g;
     generate
@@ -134,7 +136,9 @@ module vsw_queue_records #(
                 .pending_data(list_pending_data[g*L_W +: L_W]),
                 .ram_data(list_ram_data[g*L_W +: L_W]),
                 .held_from_ram(list_from_ram[g]),
-                .held_from_pending(list_from_pending[g])
+                .held_from_pending(list_from_pending[g]),
+                .ram_waiting(list_ram_waiting[g]),
+                .pending_next(list_pending_next[g])
             );
         end
     endgenerate
@@ -375,10 +379,11 @@ module vsw_queue_records #(
     wire              fetch_credit = UPSTREAM == 0 && fop == OP_CREDIT;
     wire [PORT_W-1:0] write_at   = init ? init_port : op_port;
     wire [2:0]        head_hits [0:2];
+    reg  [2:0]        held_q;
     generate
         for (g = 0; g < 3; g = g + 1) begin : head_port
             assign head_hits[g] = port_match(list_head[g*L_W +: PORT_W], fop_port, write_at, rec_w_wa);
-            assign head_held[g] = fetch_busy && head_hits[g][0];
+            assign head_held[g] = held_q[g];
         end
     endgenerate
     wire [2:0] a_hits   = port_match(a_enq_port[PORT_W-1:0], fop_port, write_at, rec_w_wa);
@@ -412,6 +417,58 @@ module vsw_queue_records #(
     wire [PORT_W-1:0] free_port = slot_to_a ? a_enq_port[PORT_W-1:0] :
                                   credit_issue ? fcq_port[PORT_W-1:0] : arr_port[PORT_W-1:0];
     wire [PORT_W-1:0] next_port = sel_go ? sel_entry[PORT_W-1:0] : free_port;
+
+    // The hold's compare of each list head with the fetch stage's port is
+    // registered a cycle ahead, so it stays off the select path. Each list's
+    // next head, if it is not popped, is known from flops (held register,
+    // RAM read register, pending, or this cycle's push, whose port is the
+    // execute stage's), and it is compared with every port that may issue
+    // now. The late select and grant pick among the results. A popped list's
+    // next head never has the popped port, since a list holds a port once.
+    wire [PORT_W-1:0] head_cand [0:2];
+    wire [PORT_W-1:0] issue_cand [0:5];
+    assign issue_cand[0] = list_head[0 +: PORT_W];
+    assign issue_cand[1] = list_head[L_W +: PORT_W];
+    assign issue_cand[2] = list_head[2*L_W +: PORT_W];
+    assign issue_cand[3] = a_enq_port[PORT_W-1:0];
+    assign issue_cand[4] = fcq_port[PORT_W-1:0];
+    assign issue_cand[5] = arr_port[PORT_W-1:0];
+    reg  [2:0] held_next;
+    reg  [5:0] cand_eq [0:2];
+    integer    h, c2;
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : next_head
+            assign head_cand[g] = list_held[g] ? list_held_data[g*L_W +: PORT_W] :
+                                  list_ram_waiting[g] ? list_ram_data[g*L_W +: PORT_W] :
+                                  list_pending_next[g] ? list_pending_data[g*L_W +: PORT_W] : op_port;
+        end
+    endgenerate
+    always @(*) begin
+        for (h = 0; h < 3; h = h + 1) begin
+            for (c2 = 0; c2 < 6; c2 = c2 + 1)
+                cand_eq[h][c2] = head_cand[h] == issue_cand[c2];
+            held_next[h] = next_op != OP_NONE && !sel_pop[h] &&
+                           (sel_go ? (np_first ? cand_eq[h][1] : take_p ? cand_eq[h][0] : cand_eq[h][2]) :
+                            slot_to_a ? cand_eq[h][3] : credit_issue ? cand_eq[h][4] : cand_eq[h][5]);
+        end
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            held_q <= 3'b000;
+        else
+            held_q <= held_next;
+
+`ifdef VSW_ASSERT
+    // the registered hold equals the compare it replaces wherever a list has
+    // a head (an empty list shows its pending register)
+    integer hc;
+    always @(posedge clk)
+        if (!rst)
+            for (hc = 0; hc < 3; hc = hc + 1)
+                if (list_valid[hc] && held_q[hc] != (fetch_busy && head_hits[hc][0]))
+                    $fatal(1, "vsw_order_queue: registered hold of class list %0d is wrong", hc);
+`endif
 
 
     // record source of the issued operation

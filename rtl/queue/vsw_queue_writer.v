@@ -125,7 +125,9 @@ module vsw_queue_writer #(
         .pending_data(),
         .ram_data(),
         .held_from_ram(),
-        .held_from_pending()
+        .held_from_pending(),
+        .ram_waiting(),
+        .pending_next()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
