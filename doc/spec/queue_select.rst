@@ -298,15 +298,25 @@ No operation is issued while the fetch stage holds an operation of the same
 port, except an arrival behind a credit update (below). The execute stage's
 new record therefore goes only into registers (the delayed write
 ``rec_w_wd``, the list push and, behind a credit update, the execute input)
-and never back into the fetch stage's flags. When the held operation issues a cycle later, the operation ahead of it
-is in the execute stage, and in the next cycle the fetch stage finds its
-record in the delayed write register. Every check flag is worked out from a
+and never back into the fetch stage's flags. When the held operation issues
+a cycle later, the operation ahead of it is in the execute stage, and in the
+next cycle the fetch stage finds its record in the delayed write register. Every check flag is worked out from a
 block RAM output or from flops.
 
 At issue in cycle *t*, each candidate's port is compared with ``fop_port``
-whenever the fetch stage holds an operation. The compares run from registers,
-side by side and beside the select, and a candidate whose port matches is
-held:
+whenever the fetch stage holds an operation, and a candidate whose port
+matches is held. For a credit update and an arrival the compares run from
+registers, side by side and beside the select. For the grant the compare of
+each list head is registered in *t*-1 instead, so the select does not wait
+for it. In *t*-1 the head that each list will show in *t*, if it is not
+popped, is known from flops (the held register, the RAM read register, the
+pending register or the push of *t*-1, whose port is the execute stage's),
+and it is compared with every port that may issue in *t*-1 (the three list
+heads and the ports of the main input, the credit FIFO and the arrival
+register). The select and grant of *t*-1 pick the result. A popped list's
+next head never has the popped port, because a list holds a port at most
+once. Under ``VSW_ASSERT`` the registered result is checked against the
+compare wherever a list has a head.
 
 .. list-table::
    :header-rows: 1

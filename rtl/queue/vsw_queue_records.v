@@ -420,11 +420,13 @@ module vsw_queue_records #(
 
     // The hold's compare of each list head with the fetch stage's port is
     // registered a cycle ahead, so it stays off the select path. Each list's
-    // next head, if it is not popped, is known from flops (held register,
-    // RAM read register, pending, or this cycle's push, whose port is the
-    // execute stage's), and it is compared with every port that may issue
-    // now. The late select and grant pick among the results. A popped list's
-    // next head never has the popped port, since a list holds a port once.
+    // next head, if it is not popped, is known from fabric flops (held
+    // register, pending, or this cycle's push, whose port is the execute
+    // stage's), and it is compared with every port that may issue now. The
+    // late select and grant pick among the results. A popped list's next
+    // head never has the popped port, since a list holds a port once. A head
+    // that comes from the RAM read register, which is the EBR output, is
+    // held for a cycle without a compare, so no path starts at the EBR.
     wire [PORT_W-1:0] head_cand [0:2];
     wire [PORT_W-1:0] issue_cand [0:5];
     assign issue_cand[0] = list_head[0 +: PORT_W];
@@ -439,7 +441,6 @@ module vsw_queue_records #(
     generate
         for (g = 0; g < 3; g = g + 1) begin : next_head
             assign head_cand[g] = list_held[g] ? list_held_data[g*L_W +: PORT_W] :
-                                  list_ram_waiting[g] ? list_ram_data[g*L_W +: PORT_W] :
                                   list_pending_next[g] ? list_pending_data[g*L_W +: PORT_W] : op_port;
         end
     endgenerate
@@ -448,8 +449,9 @@ module vsw_queue_records #(
             for (c2 = 0; c2 < 6; c2 = c2 + 1)
                 cand_eq[h][c2] = head_cand[h] == issue_cand[c2];
             held_next[h] = next_op != OP_NONE && !sel_pop[h] &&
-                           (sel_go ? (np_first ? cand_eq[h][1] : take_p ? cand_eq[h][0] : cand_eq[h][2]) :
-                            slot_to_a ? cand_eq[h][3] : credit_issue ? cand_eq[h][4] : cand_eq[h][5]);
+                           ((!list_held[h] && list_ram_waiting[h]) ||
+                            (sel_go ? (np_first ? cand_eq[h][1] : take_p ? cand_eq[h][0] : cand_eq[h][2]) :
+                             slot_to_a ? cand_eq[h][3] : credit_issue ? cand_eq[h][4] : cand_eq[h][5]));
         end
     end
 
@@ -460,13 +462,20 @@ module vsw_queue_records #(
             held_q <= held_next;
 
 `ifdef VSW_ASSERT
-    // the registered hold equals the compare it replaces wherever a list has
-    // a head (an empty list shows its pending register)
+    reg [2:0] ram_head_q;
+    always @(posedge clk)
+        ram_head_q <= ~list_held & list_ram_waiting;
+`endif
+
+`ifdef VSW_ASSERT
+    // The registered hold covers every list head that the compare would
+    // hold, and it holds no other head except one from the RAM read register.
     integer hc;
     always @(posedge clk)
         if (!rst)
             for (hc = 0; hc < 3; hc = hc + 1)
-                if (list_valid[hc] && held_q[hc] != (fetch_busy && head_hits[hc][0]))
+                if (list_valid[hc] && held_q[hc] != (fetch_busy && head_hits[hc][0]) &&
+                    !(held_q[hc] && fetch_busy && ram_head_q[hc]))
                     $fatal(1, "vsw_order_queue: registered hold of class list %0d is wrong", hc);
 `endif
 
