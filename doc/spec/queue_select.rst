@@ -309,14 +309,17 @@ matches is held. For a credit update and an arrival the compares run from
 registers, side by side and beside the select. For the grant the compare of
 each list head is registered in *t*-1 instead, so the select does not wait
 for it. In *t*-1 the head that each list will show in *t*, if it is not
-popped, is known from flops (the held register, the RAM read register, the
-pending register or the push of *t*-1, whose port is the execute stage's),
-and it is compared with every port that may issue in *t*-1 (the three list
-heads and the ports of the main input, the credit FIFO and the arrival
-register). The select and grant of *t*-1 pick the result. A popped list's
-next head never has the popped port, because a list holds a port at most
-once. Under ``VSW_ASSERT`` the registered result is checked against the
-compare wherever a list has a head.
+popped, is known from fabric flops (the held register, the pending register
+or the push of *t*-1, whose port is the execute stage's), and it is compared
+with every port that may issue in *t*-1 (the three list heads and the ports
+of the main input, the credit FIFO and the arrival register). The select and
+grant of *t*-1 pick the result. A popped list's next head never has the
+popped port, because a list holds a port at most once. A head that comes
+from the RAM read register, which is the EBR output, is held for one cycle
+without a compare, so that no path starts at the block RAM. That happens only
+in the cycle after the held register emptied while the RAM read was still
+on its way, when the list shows no head. Under ``VSW_ASSERT`` the registered
+result is checked against the compare wherever a list has a head.
 
 .. list-table::
    :header-rows: 1
