@@ -548,6 +548,9 @@ and 2).
      - 97.88 and 97.87 MHz
 
 The credit FIFO and the payload buffer use LUT RAM, and no multiplier is used.
+The downstream queue's latest-limit table, added since, takes 4 more EBR
+(34 downstream, 63 for the pair) and about 400 LUTs, and the registered hold
+of the select about 170 cells upstream (``runs/queue-hold-review-q7-q9.md``).
 The pair takes 11,020 cells against the specification's 10,000 and 59 EBR
 against its 40. It was 13,045 cells with the same-port forwarding of the
 check flags (fccfb28), which the issue hold made unneeded. The EBR arithmetic

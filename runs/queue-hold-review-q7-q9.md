@@ -83,7 +83,7 @@ memories in LUT RAM took 135 DPR16X4 and was not kept.
 
 ## Tests and checks
 
-On 2e77ee7 `pytest -n 3 tests/unit/queue` passes (12 builds, 36 downstream
+On 2e77ee7 `pytest -n 3 tests/unit/queue` passes (12 builds, 34 downstream
 and 18 hold tests with `VSW_ASSERT`, one strict xfail as before),
 `tests/test_docs.py` passes and `make lint` is clean. `tests/top/test_top.py`
 passes on 1952659 (2 tests, 324 s). Before the fix `bypass_latency_under_credit_run` measured 4 and 5
