@@ -264,7 +264,9 @@ of the take), but the admission still selects its pool's flags by class.
    * - ``res_hdr``, ``res_data``
      - Constants
    * - ``fc_ready``
-     - Register of the credit-limit FIFO (``vsw_queue_fifo``, two updates)
+     - Register. Downstream it is low only while the latest-limit table
+       clears after reset, upstream it is the credit-limit FIFO's
+       (``vsw_queue_fifo``)
    * - ``a_enq_ready``, ``a_pay_ready``
      - Combinational toward the local receiving FIFO. ``a_pay_ready`` depends
        on registers only, ``a_enq_ready`` also on the header's class and
@@ -355,8 +357,10 @@ After reset, and after a rising edge of ``flush`` (the tracker's ``soc_down``
 on the downstream queue, tied low on the upstream queue, whose frames the
 host TX arbiter drains instead), the queue clears all 512 records and fills
 the free list, which takes 1,024 cycles. ``busy`` is high meanwhile, and the buffer
-takes no TLP. The credit FIFO takes transfers from the end of reset and holds
-them until the clearing is over, and the receiving FIFOs hold the TLPs that
+takes no TLP. Upstream the credit FIFO takes transfers from the end of reset
+and holds them until the clearing is over. Downstream the latest-limit table
+takes none while it clears after reset, and from then on every one, which it
+keeps through a flush's clearing, and the receiving FIFOs hold the TLPs that
 arrive meanwhile. A flush first stops new TLPs, lets the TLP in the
 writer, the arrival register and the readout finish, and then drops everything
 queued. Each dropped posted TLP pulses ``ev_posted_dropped``. The tracker
@@ -367,10 +371,12 @@ updates are taken and kept. This matters at link-up, because the SoC link
 receives the SoC's first PORTFC updates before it is declared up, so they reach
 the queue while ``soc_down`` is still high. A queue that flushed again for as
 long as ``flush`` was high lost those limits, and the port never got credit
-(test ``top_wiring_portfc``). Credit updates wait while a flush drains, and no
-record operation is issued in the cycle before a clearing, so the record
-pipeline is empty when the clearing starts and cannot overwrite a cleared
-record. A
+(test ``top_wiring_portfc``). Credit updates and grants wait while a flush
+drains, and the clearing starts only in the cycle after the fetch and execute
+stages were both empty (``flush_start``). The last record operation was
+therefore issued at least four cycles before the clearing, and its record
+write lands two cycles before the first cleared record, whose write enters
+the same delayed write register (test ``flush_behind_last_operation``). A
 rising edge during the clearing after reset is ignored, since the queue is
 empty at its end anyway.
 
@@ -601,6 +607,9 @@ and 2).
      - 97.88 and 97.87 MHz
 
 The credit FIFO and the payload buffer use LUT RAM, and no multiplier is used.
+The downstream queue's latest-limit table, added since, takes 4 more EBR
+(34 downstream, 63 for the pair) and about 400 LUTs, and the registered hold
+of the select about 170 cells upstream (``runs/queue-hold-review-q7-q9.md``).
 The pair takes 11,020 cells against the specification's 10,000 and 59 EBR
 against its 40. It was 13,045 cells with the same-port forwarding of the
 check flags (fccfb28), which the issue hold made unneeded. The EBR arithmetic

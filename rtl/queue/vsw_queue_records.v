@@ -5,8 +5,8 @@
 // read-modify-write pipeline on the port record (issue, fetch, execute): the
 // charge of a grant, a credit update or an arrival, which may also charge
 // itself at once and go straight to the readout. No operation issues behind
-// one of its port in the fetch stage, so the execute stage's new record only
-// ever reaches registers.
+// one of its port in the fetch stage, except an arrival behind a credit
+// update, so the execute stage's new record only ever reaches registers.
 `include "vsw_defs.vh"
 
 module vsw_queue_records #(
@@ -120,6 +120,8 @@ module vsw_queue_records #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [2:0]             list_from_ram;
     wire [2:0]             list_from_pending;
+    wire [2:0]             list_ram_waiting;
+    wire [2:0]             list_pending_next;
 
     genvar g;
     generate
@@ -139,7 +141,9 @@ module vsw_queue_records #(
                 .pending_data(list_pending_data[g*L_W +: L_W]),
                 .ram_data(list_ram_data[g*L_W +: L_W]),
                 .held_from_ram(list_from_ram[g]),
-                .held_from_pending(list_from_pending[g])
+                .held_from_pending(list_from_pending[g]),
+                .ram_waiting(list_ram_waiting[g]),
+                .pending_next(list_pending_next[g])
             );
         end
     endgenerate
@@ -378,12 +382,14 @@ module vsw_queue_records #(
     endfunction
 
     wire              fetch_busy = fop != OP_NONE;
+    wire              fetch_credit = UPSTREAM == 0 && fop == OP_CREDIT;
     wire [PORT_W-1:0] write_at   = init ? init_port : op_port;
     wire [2:0]        head_hits [0:2];
+    reg  [2:0]        held_q;
     generate
         for (g = 0; g < 3; g = g + 1) begin : head_port
             assign head_hits[g] = port_match(list_head[g*L_W +: PORT_W], fop_port, write_at, rec_w_wa);
-            assign head_held[g] = fetch_busy && head_hits[g][0];
+            assign head_held[g] = held_q[g];
         end
     endgenerate
     wire [2:0] a_hits   = port_match(a_enq_port[PORT_W-1:0], fop_port, write_at, rec_w_wa);
@@ -400,19 +406,84 @@ module vsw_queue_records #(
     // cycles later. A direct take needs an idle context, so it can win at
     // most every second cycle and the updates still flow. A held credit
     // update or arrival leaves the slot empty, which keeps the hold out of
-    // the record address.
+    // the record address. An arrival may issue right behind a credit update
+    // of its port, because the update only changes limits and ready bits. A
+    // read met that in PORTFC runs and lost its bypass by two cycles.
     wire       credit_issue = fc_slot && !fc_busy && !flush_wait && !in_direct && !arr_late;
     wire       slot_to_a    = !credit_issue && !arr_valid;
     wire       issue_open   = !(init || flush_start) && !sel_go;
     wire       credit_go    = issue_open && credit_issue && !(fetch_busy && fc_hits[0]);
-    assign     arr_take     = issue_open && !credit_issue && arr_valid && !(fetch_busy && arr_hits[0]);
+    assign     arr_take     = issue_open && !credit_issue && arr_valid &&
+                              !(fetch_busy && arr_hits[0] && !fetch_credit);
     assign     arr_direct   = issue_open && !credit_issue && !arr_valid && in_direct &&
-                              !(fetch_busy && a_hits[0]);
+                              !(fetch_busy && a_hits[0] && !fetch_credit);
+    wire       behind_next  = fetch_credit && (arr_take ? arr_hits[0] : arr_direct && a_hits[0]);
     wire [1:0] next_op = (init || flush_start) ? OP_NONE : sel_go ? OP_CHARGE :
                          credit_go ? OP_CREDIT : (arr_take || arr_direct) ? OP_ARRIVE : OP_NONE;
     wire [PORT_W-1:0] free_port = slot_to_a ? a_enq_port[PORT_W-1:0] :
                                   credit_issue ? fcq_port[PORT_W-1:0] : arr_port[PORT_W-1:0];
     wire [PORT_W-1:0] next_port = sel_go ? sel_entry[PORT_W-1:0] : free_port;
+
+    // The hold's compare of each list head with the fetch stage's port is
+    // registered a cycle ahead, so it stays off the select path. Each list's
+    // next head, if it is not popped, is known from fabric flops (held
+    // register, pending, or this cycle's push, whose port is the execute
+    // stage's), and it is compared with every port that may issue now. The
+    // late select and grant pick among the results. A popped list's next
+    // head never has the popped port, since a list holds a port once. A head
+    // that comes from the RAM read register, which is the EBR output, is
+    // held for a cycle without a compare, so no path starts at the EBR.
+    wire [PORT_W-1:0] head_cand [0:2];
+    wire [PORT_W-1:0] issue_cand [0:5];
+    assign issue_cand[0] = list_head[0 +: PORT_W];
+    assign issue_cand[1] = list_head[L_W +: PORT_W];
+    assign issue_cand[2] = list_head[2*L_W +: PORT_W];
+    assign issue_cand[3] = a_enq_port[PORT_W-1:0];
+    assign issue_cand[4] = fcq_port[PORT_W-1:0];
+    assign issue_cand[5] = arr_port[PORT_W-1:0];
+    reg  [2:0] held_next;
+    reg  [5:0] cand_eq [0:2];
+    integer    h, c2;
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : next_head
+            assign head_cand[g] = list_held[g] ? list_held_data[g*L_W +: PORT_W] :
+                                  list_pending_next[g] ? list_pending_data[g*L_W +: PORT_W] : op_port;
+        end
+    endgenerate
+    always @(*) begin
+        for (h = 0; h < 3; h = h + 1) begin
+            for (c2 = 0; c2 < 6; c2 = c2 + 1)
+                cand_eq[h][c2] = head_cand[h] == issue_cand[c2];
+            held_next[h] = next_op != OP_NONE && !sel_pop[h] &&
+                           ((!list_held[h] && list_ram_waiting[h]) ||
+                            (sel_go ? (np_first ? cand_eq[h][1] : take_p ? cand_eq[h][0] : cand_eq[h][2]) :
+                             slot_to_a ? cand_eq[h][3] : credit_issue ? cand_eq[h][4] : cand_eq[h][5]));
+        end
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            held_q <= 3'b000;
+        else
+            held_q <= held_next;
+
+`ifdef VSW_ASSERT
+    reg [2:0] ram_head_q;
+    always @(posedge clk)
+        ram_head_q <= ~list_held & list_ram_waiting;
+`endif
+
+`ifdef VSW_ASSERT
+    // The registered hold covers every list head that the compare would
+    // hold, and it holds no other head except one from the RAM read register.
+    integer hc;
+    always @(posedge clk)
+        if (!rst)
+            for (hc = 0; hc < 3; hc = hc + 1)
+                if (list_valid[hc] && held_q[hc] != (fetch_busy && head_hits[hc][0]) &&
+                    !(held_q[hc] && fetch_busy && ram_head_q[hc]))
+                    $fatal(1, "vsw_order_queue: registered hold of class list %0d is wrong", hc);
+`endif
 
 
     // record source of the issued operation
@@ -423,14 +494,17 @@ module vsw_queue_records #(
     wire issue_fwd = rec_w_we && issue_hits[2];
     reg  rec_w_hit;
     reg  rec_ram;
+    reg  f_behind;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             rec_w_hit <= 1'b0;
             rec_ram   <= 1'b1;
+            f_behind  <= 1'b0;
         end else begin
             rec_w_hit <= issue_w;
             rec_ram   <= !issue_w && !issue_fwd;
+            f_behind  <= behind_next;
         end
 
     wire [1:0]        fetch_class = (fop == OP_CHARGE) ? g_class : (fop == OP_CREDIT) ? fcq_class :
@@ -654,6 +728,17 @@ module vsw_queue_records #(
     reg [5:0] q_hav, r_hav, q_hcon, r_hcon;
     reg [9:0] q_dav, r_dav, q_dcon, r_dcon;
 
+    // A credit update's new available credit (limit less consumed) for its
+    // class, worked out in its fetch stage and registered as x_new_*. An
+    // arrival right behind it checks its own credit against that, from
+    // flops, when it has the update's class.
+    reg  [5:0] q_new_hav, r_new_hav;
+    reg  [9:0] q_new_dav, r_new_dav;
+    reg  [5:0] x_new_hav;
+    reg  [9:0] x_new_dav;
+    wire       behind_same = f_behind && x_oc == fetch_class;
+    wire       lim_own = hdr_fits(x_new_hav, 6'd1) && data_fits(x_new_dav, fetch_need);
+
     // The per-bit terms of a block RAM tag compare are kept as nets and ANDed
     // as the carry of an increment, since a carry chain is faster than the
     // LUT tree that synthesis builds for the AND.
@@ -710,6 +795,11 @@ module vsw_queue_records #(
             end
         end
 
+        q_new_hav = fcq_hdr[5:0] - (fcq_class[0] ? fq_x[R_CRED + C_W + C_HCON +: 6] : fq_x[R_CRED + C_HCON +: 6]);
+        q_new_dav = fcq_data[9:0] - (fcq_class[0] ? fq_x[R_CRED + C_W + C_DCON +: 10] : fq_x[R_CRED + C_DCON +: 10]);
+        r_new_hav = fcq_hdr[5:0] - (fcq_class[0] ? fr_x[R_CRED + C_W + C_HCON +: 6] : fr_x[R_CRED + C_HCON +: 6]);
+        r_new_dav = fcq_data[9:0] - (fcq_class[0] ? fr_x[R_CRED + C_W + C_DCON +: 10] : fr_x[R_CRED + C_DCON +: 10]);
+
         for (k = 1; k < 3; k = k + 1) begin
             q_tag_next[k] = q_tag_all[k][TAG_W];
             r_tag_next[k] = eq_inc(fr_x[k*Q_W + Q_TAG +: TAG_W], fr_pdeq);
@@ -731,9 +821,10 @@ module vsw_queue_records #(
 
     // selects of the flags, from flops and the register side
     wire            node_s0  = node_fwd || !rec_ram;
-    (* keep *) wire own_s1   = !rec_ram || f_cpl;
-    (* keep *) wire own_s0   = rec_ram ? !f_p : f_cpl || (f_np ? r_own[1] : r_own[0]);
-    (* keep *) wire hdr1_s0  = rec_ram ? !f_p : 1'b1;
+    (* keep *) wire own_s1   = !rec_ram || f_cpl || behind_same;
+    (* keep *) wire own_s0   = behind_same ? lim_own :
+                               rec_ram ? !f_p : f_cpl || (f_np ? r_own[1] : r_own[0]);
+    (* keep *) wire hdr1_s0  = rec_ram && !behind_same ? !f_p : 1'b1;
     (* keep *) wire [1:0] next_s0 = node_fwd ? r_next_rr : {2{node_s0}};
     (* keep *) wire above_s0 = node_fwd ? rr_above : node_s0;
     (* keep *) wire below_s0 = node_fwd ? rr_below : node_s0;
@@ -787,11 +878,38 @@ module vsw_queue_records #(
     reg        x_is_arrive;
     reg        x_is_cpl;
 
+    // An arrival right behind a credit update of its port takes the new
+    // available credit of the update's class and the ready bits from the
+    // update. Nothing else of the record changed, and without the ready bits
+    // the arrival would write back a ready bit of 0 over the update's push.
+    wire [REC_W-1:0] rec_source = rec_ram ? rec_q : rec_reg;
+    wire [REC_W-1:0] rec_fetched;
+    generate
+        if (UPSTREAM) begin : no_update
+            assign rec_fetched = rec_source;
+        end else begin : behind_update
+            reg [REC_W-1:0] patched;
+            always @(*) begin
+                patched = rec_source;
+                if (f_behind) begin
+                    if (x_oc == CNP) begin
+                        patched[R_CRED + C_W + C_HAV +: 6]  = x_new_hav;
+                        patched[R_CRED + C_W + C_DAV +: 10] = x_new_dav;
+                    end else begin
+                        patched[R_CRED + C_HAV +: 6]  = x_new_hav;
+                        patched[R_CRED + C_DAV +: 10] = x_new_dav;
+                    end
+                    patched[Q_RDY]           = rec_store[Q_RDY];
+                    patched[Q_W + Q_RDY]     = rec_store[Q_W + Q_RDY];
+                    patched[2*Q_W + Q_RDY]   = rec_store[2*Q_W + Q_RDY];
+                end
+            end
+            assign rec_fetched = patched;
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (rec_ram)
-            rec_in <= rec_q;
-        else
-            rec_in <= rec_reg;
+        rec_in <= rec_fetched;
         node_in <= node_fwd ? node_fwd_d : node_q;
 
         x_nz    <= rec_ram ? (f_p ? q_nz[0] : f_np ? q_nz[1] : q_nz[2]) :
@@ -834,6 +952,8 @@ module vsw_queue_records #(
         if (fop == OP_CREDIT) begin
             x_fc_hdr  <= fcq_hdr[5:0];
             x_fc_data <= fcq_data[9:0];
+            x_new_hav <= rec_ram ? q_new_hav : r_new_hav;
+            x_new_dav <= rec_ram ? q_new_dav : r_new_dav;
         end
         if (g_valid) begin
             x_class <= g_class;
@@ -955,7 +1075,7 @@ module vsw_queue_records #(
                 $fatal(1, "vsw_order_queue: non-zero flag of class %0d is wrong", x_oc);
             if (op == OP_CHARGE && x_node_fwd && x_rec_ram)
                 $fatal(1, "vsw_order_queue: node copy without a record copy");
-            if (op != OP_NONE && fop != OP_NONE && op_port == fop_port)
+            if (op != OP_NONE && fop != OP_NONE && op_port == fop_port && !(f_behind && op == OP_CREDIT))
                 $fatal(1, "vsw_order_queue: port %0d in the fetch and execute stages", op_port);
             case (op)
                 OP_ARRIVE: begin

@@ -612,12 +612,17 @@ async def bypass_latency(dut):
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def bypass_latency_under_credit_run(dut):
-    """Idle reads offered while a long run of PORTFC updates for other ports
-    streams in, as at full size, must still take the bypass in its two
-    cycles. Each read is offered at a different phase of the run."""
+    """Idle reads offered while a long run of PORTFC updates streams in, as at
+    full size, must still take the bypass in its two cycles. Each read is
+    offered at a different phase of the run. In the later phases the run ends
+    with one or two updates of the read's own port, the first of them the
+    NP limit that gives the read its only header credit, and the read is
+    offered from zero to nine cycles after they enter."""
     h = Harness(dut)
     await h.start()
-    await h.credit(2, CNP, 16, 16)
+    await h.credit(2, CNP, 6, 16)
+    log = []
+    probe = cocotb.start_soon(operation_probe(dut, h, log))
     fifo = LinkCreditFifo(h)
     feeder = cocotb.start_soon(fifo.run())
     latencies = []
@@ -633,10 +638,67 @@ async def bypass_latency_under_credit_run(dut):
         while fifo.entries:
             await h.idle(1)
         await h.idle(8)
+
+    own_latencies = {1: [], 2: []}
+    behind = {1: set(), 2: set()}
+    misses = []
+    reads = 6
+    for own in (1, 2):
+        for delay in range(10):
+            start = h.cycle
+            for port in range(100 + 4 * delay, 102 + 4 * delay):
+                fifo.push(port, CP, 8, 64)
+            fifo.push(2, CNP, reads + 1, 16)
+            if own == 2:
+                fifo.push(2, CP, 8 + delay, 64)
+            while len([e for e in fifo.entries if e[0] == 2]):
+                await h.idle(1)
+            await h.idle(delay)
+            name = f"R{reads}"
+            reads += 1
+            await h.enqueue(Tlp(name, 2, CNP, 0))
+            taken = h.cycle
+            await h.idle(16)
+            updates = [c for c, op, port in log if c >= start and op == OP_CREDIT_CODE and port == 2]
+            arrival = [c for c, op, port in log if c >= start and op == OP_ARRIVE_CODE and port == 2]
+            if name not in h.out_order or len(updates) != own or len(arrival) != 1:
+                misses.append(f"{own} own updates, delay {delay}: order {h.out_order[-3:]}, "
+                              f"updates {updates}, arrival {arrival}")
+                continue
+            if arrival[0] < updates[0]:
+                continue
+            latency = h.out_times[h.out_order.index(name)] - taken
+            own_latencies[own].append(latency)
+            for index, cycle in enumerate(updates):
+                if arrival[0] == cycle + 1:
+                    behind[own].add(index)
+            if latency > BYPASS_CYCLES:
+                misses.append(f"{own} own updates, delay {delay}: bypass took {latency} cycles")
+            while fifo.entries:
+                await h.idle(1)
+            await h.idle(8)
     feeder.kill()
-    dut._log.info("bypass latencies under a credit run: %s", latencies)
+    probe.kill()
+    dut._log.info("bypass latencies under a credit run: %s, behind one own update %s, behind two %s",
+                  latencies, own_latencies[1], own_latencies[2])
     assert max(latencies) <= BYPASS_CYCLES, f"bypass took {latencies} cycles"
+    assert not misses, "\n".join(misses)
+    assert behind[1] == {0}, f"no read issued right behind its port's update ({behind[1]})"
+    assert behind[2] == {0, 1}, f"reads issued right behind update {behind[2]} of two"
     h.finish()
+
+
+OP_CREDIT_CODE, OP_ARRIVE_CODE = 2, 3
+
+
+async def operation_probe(dut, h, log):
+    """Logs (cycle, operation, port) of the execute stage."""
+    while True:
+        await RisingEdge(dut.clk)
+        await ReadOnly()
+        op = int(dut.op.value)
+        if op:
+            log.append((h.cycle, op, int(dut.op_port.value)))
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
@@ -828,6 +890,78 @@ async def flush_counts_posted(dut):
     h.finish()
 
 
+async def clearing_probe(dut, h, trace):
+    """Logs per cycle whether an operation issued (it is in the fetch stage
+    in the next cycle), executed or pushed a list entry, and whether the
+    clearing ran."""
+    while True:
+        await RisingEdge(dut.clk)
+        await ReadOnly()
+        trace.append((h.cycle, int(dut.records.fop.value) != 0, int(dut.op.value) != 0,
+                      int(dut.records.list_push.value) != 0, int(dut.init.value)))
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def flush_behind_last_operation(dut):
+    """A flush rises while a write of port 0 or 1 (the first records that the
+    clearing writes) is still being taken, behind a posted write queued
+    without credit, so the last record operation is the write's arrival from
+    the arrival register, issued while the flush drains. The rising edge is
+    swept over the write's payload. No operation may still be in the fetch or
+    execute stage when the clearing starts, its record write must land before
+    the first cleared record, and after the clearing the port must carry
+    new TLPs with nothing left of the old ones."""
+    misses = []
+    gaps = []
+    for number, (port, shift) in enumerate([(p, s) for p in (0, 1) for s in range(3, 13)]):
+        h = Harness(dut)
+        await h.start(clock=number == 0)
+        trace = []
+        probe = cocotb.start_soon(clearing_probe(dut, h, trace))
+        await h.enqueue(Tlp("W0", port, CP, 4))
+        writer = cocotb.start_soon(h.enqueue(Tlp("W1", port, CP, 16)))
+        await h.idle(shift)
+        if h.tlps["W1"].enq_seq is None:
+            misses.append(f"port {port}, shift {shift}: the write's header was not taken before the flush")
+        dut.flush.value = 1
+        await h.idle(1)
+        dut.flush.value = 0
+        await writer
+        await h.idle(4)
+        await h.wait_idle_init()
+        probe.cancel()
+        start = next(i for i, (_, _, _, _, init) in enumerate(trace) if init)
+        issued = [i - 1 for i, (_, fetch, _, _, _) in enumerate(trace[:start]) if fetch]
+        executed = [i for i, (_, _, execute, _, init) in enumerate(trace) if execute and (init or i == start - 1)]
+        gap = start - issued[-1]
+        gaps.append(gap)
+        # the clearing's first record write lands at the end of its second cycle
+        if issued[-1] + 3 > start + 1:
+            misses.append(f"port {port}, shift {shift}: last record write lands after the first cleared record")
+        if executed:
+            misses.append(f"port {port}, shift {shift}: operation in the execute stage at the clearing")
+        if any(push and (init or i == start - 1) for i, (_, _, _, push, init) in enumerate(trace)):
+            misses.append(f"port {port}, shift {shift}: list push at the clearing")
+        if h.dropped != 2:
+            misses.append(f"port {port}, shift {shift}: {h.dropped} posted drops counted")
+        h.tlps.clear()
+        h.limits.clear()
+        h.consumed.clear()
+        h.out_order.clear()
+        await h.credit(port, CP, 2, 8)
+        await h.credit(port, CNP, 1, 0)
+        await h.enqueue(Tlp("W2", port, CP, 4))
+        await h.enqueue(Tlp("R2", port, CNP, 0))
+        await h.idle(30)
+        h.stop()
+        if h.out_order != ["W2", "R2"]:
+            misses.append(f"port {port}, shift {shift}: after the clearing {h.out_order}")
+        misses.extend(f"port {port}, shift {shift}: {error}" for error in h.errors)
+    dut._log.info("cycles from the last record operation's issue to the clearing: %s", gaps)
+    assert not misses, "\n".join(misses[:20])
+    assert min(gaps) == 4, f"no round put the last operation right before the clearing: {gaps}"
+
+
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def reset_mid_traffic_and_first_cycle(dut):
     h = Harness(dut)
@@ -856,6 +990,94 @@ async def reset_mid_traffic_and_first_cycle(dut):
     await h.idle(20)
     assert h.out_order == ["W1"], h.out_order
     h.finish()
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def portfc_run_back_to_back(dut):
+    """The SoC link delivers PORTFC frames every two words at 120 MHz, four
+    updates per five core cycles at 75 MHz, into the link's 16-entry credit
+    FIFO, which drops an update when full. A run of 64 updates, one NP header
+    credit for each of 64 ports, must lose none, and a read to each port must
+    then leave."""
+    h = Harness(dut)
+    await h.start()
+    fifo = LinkCreditFifo(h)
+    feeder = cocotb.start_soon(fifo.run())
+    ports = list(range(64, 128))
+    for number, port in enumerate(ports):
+        fifo.push(port, CNP, 1, 0)
+        await h.idle(2 if number % 4 == 3 else 1)
+    while fifo.entries:
+        await h.idle(1)
+    await h.idle(20)
+    for port in ports:
+        await h.enqueue(Tlp(f"R{port}", port, CNP, 0))
+    await h.idle(100)
+    feeder.kill()
+    missing = [t.name for t in h.tlps.values() if t.out_seq is None]
+    dut._log.info("%d of %d updates dropped at the link's credit FIFO, %d reads never left", fifo.dropped,
+                  len(ports), len(missing))
+    assert not fifo.dropped, f"{fifo.dropped} PORTFC updates dropped"
+    assert not missing, f"{len(missing)} reads never left: {missing[:10]}"
+    h.finish()
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def portfc_latest_limit(dut):
+    """Bursts of PORTFC updates on a few ports, one every cycle, P and NP
+    mixed so that one entry changes again while it is being sent. The second
+    burst arrives while a flush clears the records. After each burst every
+    port must have exactly its last NP limit: that many reads leave and one
+    more waits."""
+    h = Harness(dut)
+    await h.start()
+    rng = random.Random(5)
+    ports = list(range(64, 70))
+    misses = []
+    for burst in range(2):
+        if burst:
+            dut.flush.value = 1
+            await h.idle(1)
+            dut.flush.value = 0
+            await h.idle(3)
+        limits = {(port, cls): (0, 0) for port in ports for cls in (CP, CNP)}
+        dut.fc_per_port.value = 1
+        for _ in range(300):
+            port, cls = rng.choice(ports), rng.choice((CP, CNP))
+            hdr, data = limits[(port, cls)]
+            if rng.random() < 0.5 and hdr < 6:
+                hdr += 1
+            data = min(data + rng.randint(0, 3), 100)
+            limits[(port, cls)] = (hdr, data)
+            dut.fc_port.value = port
+            dut.fc_class.value = cls
+            dut.fc_hdr.value = hdr
+            dut.fc_data.value = data
+            dut.fc_valid.value = 1
+            await ReadOnly()
+            if not int(dut.fc_ready.value):
+                misses.append(f"burst {burst}: update not taken")
+            await RisingEdge(dut.clk)
+            await h._after_edge()
+        dut.fc_valid.value = 0
+        await h.wait_idle_init()
+        for key, value in limits.items():
+            h.limits[key] = value
+        await h.idle(40)
+        for port in ports:
+            for number in range(limits[(port, CNP)][0] + 1):
+                await h.enqueue(Tlp(f"R{burst}_{port}_{number}", port, CNP, 0))
+        await h.idle(120)
+        for port in ports:
+            left = [n for n in h.out_order if n.startswith(f"R{burst}_{port}_")]
+            if len(left) != limits[(port, CNP)][0]:
+                misses.append(f"burst {burst}, port {port}: {len(left)} reads left, limit "
+                              f"{limits[(port, CNP)][0]}")
+        h.tlps.clear()
+        h.consumed.clear()
+        h.out_order.clear()
+    misses.extend(h.errors)
+    assert not misses, "\n".join(misses[:20])
 
 
 class LinkCreditFifo:
@@ -1032,7 +1254,8 @@ async def pair_probe(dut, seen):
     then in the delayed write register: operations, classes, whether the
     earlier arrival bypassed, and the count of the fetch stage's queue before
     the earlier operation (0, 1 or 2 and more). The issue hold keeps two
-    operations of one port out of the fetch and execute stages together."""
+    operations of one port out of the fetch and execute stages together,
+    except an arrival right behind a credit update, which is counted apart."""
     ahead = None
     while True:
         await RisingEdge(dut.clk)
@@ -1040,7 +1263,8 @@ async def pair_probe(dut, seen):
         op = int(dut.op.value)
         fop = int(dut.records.fop.value)
         if op and fop and int(dut.op_port.value) == int(dut.records.fop_port.value):
-            seen[("hold broken",)] = seen.get(("hold broken",), 0) + 1
+            key = ("arrival behind credit",) if (op, fop) == (2, 3) else ("hold broken",)
+            seen[key] = seen.get(key, 0) + 1
         if fop and ahead and ahead[0] == int(dut.records.fop_port.value):
             _, x_op, x_class, record, bypass = ahead
             f_class = int(dut.records.fetch_class.value)
@@ -1144,6 +1368,7 @@ async def review_same_port_pairs(dut):
     for key in sorted(seen, key=str):
         dut._log.info("pairs total %s: %d", key, seen[key])
     assert ("hold broken",) not in seen, "an operation issued behind one of its port in the fetch stage"
+    assert seen.get(("arrival behind credit",), 0), "no arrival issued right behind a credit update of its port"
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
@@ -1390,12 +1615,23 @@ async def review_up_rates(dut):
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def review_credit_stream_arrivals(dut):
     """Two loaded queues are charged every second cycle while credit updates
-    for another port come in as fast as the queue takes them. Credit updates
+    for other ports come in as fast as the queue takes them. Credit updates
     issue ahead of arrivals and fill every slot the charges leave, so a read
     that reaches the arrival register must go ahead of them once it has
-    waited four cycles, and issue within five."""
+    waited four cycles, and issue within five. The read is offered at two
+    phases of the charges, since in one of them it is taken straight from
+    the input."""
+    register_waits = []
+    for phase in range(2):
+        waits = await credit_stream_round(dut, phase)
+        register_waits.append(waits)
+    assert any(register_waits), f"read X never went through the arrival register: {register_waits}"
+    assert max(register_waits) <= 5, f"read X waited {register_waits} cycles in the arrival register"
+
+
+async def credit_stream_round(dut, phase):
     h = Harness(dut)
-    await h.start()
+    await h.start(clock=phase == 0)
     h.hready = False
     for i in range(12):
         await h.enqueue(Tlp(f"R{i}", 5, CNP, 0))
@@ -1406,12 +1642,16 @@ async def review_credit_stream_arrivals(dut):
     stop = {"now": False}
 
     async def updates():
+        # a new port in every cycle, since the latest-limit table merges
+        # repeated updates of one port and class
         dut.fc_per_port.value = 1
-        dut.fc_port.value = 9
         dut.fc_class.value = CP
         dut.fc_hdr.value = 0
         dut.fc_data.value = 0
+        port = 0
         while not stop["now"]:
+            dut.fc_port.value = 9 + port
+            port = (port + 1) % 64
             dut.fc_valid.value = 1
             await RisingEdge(dut.clk)
             await h._after_edge()
@@ -1420,7 +1660,7 @@ async def review_credit_stream_arrivals(dut):
     stream = cocotb.start_soon(updates())
     await h.idle(4)
     h.hready = True
-    await h.idle(2)
+    await h.idle(2 + phase)
     start = h.cycle
     taken = {}
 
@@ -1449,9 +1689,9 @@ async def review_credit_stream_arrivals(dut):
     dut._log.info("read X offered in cycle %d, its arrival executed %d cycles later after %d cycles in the "
                   "arrival register, credit updates stopped after %d cycles, %d loaded reads left before it",
                   start, waited, waits["register"], stopped - start, before)
-    assert waits["register"], "read X did not go through the arrival register"
-    assert waits["register"] <= 5, f"read X waited {waits['register']} cycles in the arrival register"
+    h.stop()
     h.finish()
+    return waits["register"]
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")
