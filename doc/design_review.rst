@@ -262,6 +262,13 @@ unit tests (``runs/queue-precompute-review.md``).
      - queue ``portfc_run_back_to_back`` (64 updates at four per five cycles: 0 dropped, 8 with the RTL of 5d5c9e9), ``portfc_latest_limit`` (bursts of 300 on six ports, one during a flush), ``test_queue_fc_table`` against a model (five planted faults caught)
      - fixed
 
+   * - Q10
+     - The issue hold keeps two record operations of one port at least two cycles apart, so a port whose queue has a backlog while minimum-size TLPs keep arriving for it takes one TLP per four core cycles (arrival and charge each hold the other). A 3DW read or UR frame takes 3.125 core cycles at 75 MHz and 3.75 at 90 MHz, so such a port runs 22 % short of the link rate at grade 7 and 6 % at grade 8, and a 4DW read or one-DW completion (3.75 cycles at 75 MHz) 6 % short at grade 7. A queue that is not empty appends every arrival, so the port stays at that rate while its stream lasts; two or more ports interleave at the full rate.
+     - major
+     - None in this change. A merged charge-and-append operation for a grant whose port has an arrival waiting, or per-field write enables with the count split into enqueue and dequeue counts, would bring it back to one TLP per three cycles. Listed in the known issues.
+     - queue ``same_port_backlog_rate`` (3.83 cycles per TLP measured), ``budget_backlog_port_link_rate`` (strict expected failure)
+     - open
+
 Lesser points
 -------------
 
