@@ -2,8 +2,8 @@
 # Every full-size result from committed files, outside CI
 #
 # Place and route at both grades and the two 512-DP runs go first, side by
-# side, because they are the longest. The simulations follow, also side by
-# side, then the units out of context. Every stage runs even when an earlier
+# side, because they are the longest. The simulations and the units out of
+# context follow, also side by side. Every stage runs even when an earlier
 # one failed, and the summary lists each with its exit status and minutes.
 export TMPDIR=/tmp
 out=build/release
@@ -43,9 +43,9 @@ stage fourstate make fourstate &
 stage phy_models make phy-models &
 stage coverage make coverage &
 stage netlist_smoke make netlist-smoke &
+stage ooc env OOC_JOBS=4 make ooc &
 wait
 
-stage ooc env OOC_JOBS=6 make ooc
 stage latency_bound python3 scripts/latency_bound.py --check doc/spec/latency_table.rst
 
 cat "$out/summary.txt"
