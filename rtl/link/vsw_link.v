@@ -160,6 +160,7 @@ module vsw_link #(
     wire        ack_event_rx;
     wire        restart_toggle;
     wire [59:0] restart_consumed;
+    wire [59:0] consumed_rx;
     wire        down_at_rx;
     wire        framing_lost_rx;
     wire        ev_crc_error_rx, ev_framing_error_rx, ev_nullified_rx, ev_duplicate_rx, ev_rejected_rx;
@@ -174,7 +175,7 @@ module vsw_link #(
         .ack_push(ack_push), .ack_data(ack_push_data),
         .fc_push(fc_push), .fc_data(fc_push_data),
         .next_rcv_seq(next_rcv_seq), .nak_event(nak_event_rx), .ack_event(ack_event_rx),
-        .restart_toggle(restart_toggle), .restart_consumed(restart_consumed),
+        .restart_toggle(restart_toggle), .restart_consumed(restart_consumed), .consumed(consumed_rx),
         .declared_down(down_at_rx), .dl_state_kept(dl_state_kept),
         .ev_crc_error(ev_crc_error_rx), .ev_framing_error(ev_framing_error_rx),
         .ev_nullified(ev_nullified_rx), .ev_duplicate(ev_duplicate_rx), .ev_rejected(ev_rejected_rx));
@@ -378,6 +379,7 @@ module vsw_link #(
 
     // credits we advertise
     wire        fc_req;
+    wire        fc_late;
     wire [25:0] fc_body;
     wire        fc_take;
 
@@ -388,9 +390,10 @@ module vsw_link #(
     ) credit (
         .core_clk(core_clk), .core_rst(core_rst),
         .cr_valid(cr_valid_q), .cr_class(cr_class_q), .cr_hdr(cr_hdr_q), .cr_data(cr_data_q),
+        .rx_clk(rx_clk), .rx_dl_rst(rx_dl_rst), .consumed(consumed_rx),
         .tx_clk(tx_clk), .tx_rst(tx_rst), .tx_dl_rst(tx_dl_rst), .retained_write(tx_retained_write),
         .restart(restart_tx), .restart_consumed(restart_consumed), .resend_all(resumed_tx),
-        .fc_req(fc_req), .fc_body(fc_body), .fc_take(fc_take));
+        .fc_req(fc_req), .fc_late(fc_late), .fc_body(fc_body), .fc_take(fc_take));
 
     // transmitter
     wire        rel_push;
@@ -407,7 +410,7 @@ module vsw_link #(
         .rcv_ack_seq(rcv_ack_tx), .nak_event(nak_event_tx), .ack_event(ack_event_tx),
         .ack_valid(main_ack_valid), .ack_nak(ack_fifo_data[8]), .ack_seq(ack_fifo_data[7:0]),
         .ack_take(main_ack_take),
-        .fc_req(fc_req), .fc_body(fc_body), .fc_take(fc_take),
+        .fc_req(fc_req), .fc_late(fc_late), .fc_body(fc_body), .fc_take(fc_take),
         .rel_push(rel_push), .rel_data(rel_push_data), .rel_full(rel_free < 5'd3),
         .tx_word(tx_word),
         .ev_replay(ev_replay_tx), .ev_nullified(ev_nullified_tx),

@@ -4,7 +4,11 @@
 // clean restart lowers the base by what the far end had consumed, so frames
 // still in our receive FIFOs are never granted twice. An update goes out as
 // soon as a class's header limit has moved, and one that moved only its data
-// limit waits COALESCE cycles.
+// limit waits COALESCE cycles. The oldest due class is sent first, and an
+// update is late, so the framer puts it ahead of waiting TLPs, once it has
+// waited 2^FC_LIMIT_LOG2 cycles, or when the far end can see no more than
+// half of the advertised window and no update has started for
+// 2^URGENT_GAP_LOG2 cycles.
 
 `include "vsw_defs.vh"
 
@@ -16,7 +20,9 @@ module vsw_link_credit #(
     parameter [7:0]  INIT_CPL_HDR   = 8'd12,
     parameter [11:0] INIT_CPL_DATA  = 12'd124,
     parameter        COALESCE       = 32,
-    parameter        REFRESH_LOG2   = 12
+    parameter        REFRESH_LOG2   = 12,
+    parameter        FC_LIMIT_LOG2  = 6,
+    parameter        URGENT_GAP_LOG2 = 5
 ) (
     // core side
     input  wire        core_clk,
@@ -25,6 +31,11 @@ module vsw_link_credit #(
     input  wire [1:0]  cr_class,
     input  wire [7:0]  cr_hdr,
     input  wire [11:0] cr_data,
+
+    // receive side: what the far end sent us since the last restart
+    input  wire        rx_clk,
+    input  wire        rx_dl_rst,
+    input  wire [59:0] consumed,
 
     // transmit side
     input  wire        tx_clk,
@@ -35,6 +46,7 @@ module vsw_link_credit #(
     input  wire [59:0] restart_consumed,
     input  wire        resend_all,
     output wire        fc_req,
+    output wire        fc_late,
     output wire [25:0] fc_body,
     input  wire        fc_take
 );
@@ -95,23 +107,82 @@ module vsw_link_credit #(
             end
         end
 
+    // consumed counts into tx_clk, by the same handshake
+    reg  [59:0] consumed_hold;
+    reg         consumed_toggle;
+    reg         consumed_ack;
+    reg  [59:0] consumed_tx;
+    wire        consumed_ack_at_rx;
+    wire        consumed_req_at_tx;
+
+    always @(posedge rx_clk or posedge rx_dl_rst)
+        if (rx_dl_rst) begin
+            consumed_hold   <= 60'd0;
+            consumed_toggle <= 1'b0;
+        end else if (consumed_ack_at_rx == consumed_toggle) begin
+            consumed_hold   <= consumed;
+            consumed_toggle <= !consumed_toggle;
+        end
+
+    vsw_sync2 sync_consumed_req (.clk(tx_clk), .rst(tx_dl_rst), .d(consumed_toggle), .q(consumed_req_at_tx));
+    vsw_sync2 sync_consumed_ack (.clk(rx_clk), .rst(rx_dl_rst), .d(consumed_ack), .q(consumed_ack_at_rx));
+
+    always @(posedge tx_clk or posedge tx_dl_rst)
+        if (tx_dl_rst) begin
+            consumed_ack <= 1'b0;
+            consumed_tx  <= 60'd0;
+        end else if (consumed_req_at_tx != consumed_ack) begin
+            consumed_tx  <= consumed_hold;
+            consumed_ack <= consumed_req_at_tx;
+        end
+
+    // half of each advertised window
+    localparam [23:0]  HALF_HDR  = {INIT_CPL_HDR >> 1, INIT_NP_HDR >> 1, INIT_P_HDR >> 1};
+    localparam [35:0]  HALF_DATA = {INIT_CPL_DATA >> 1, INIT_NP_DATA >> 1, INIT_P_DATA >> 1};
+
     // limits and what was last sent, one register stage each
     reg  [7:0]  limit_hdr  [0:2];
     reg  [11:0] limit_data [0:2];
     reg  [7:0]  sent_hdr   [0:2];
     reg  [11:0] sent_data  [0:2];
+    reg  [7:0]  visible_hdr  [0:2];
+    reg  [11:0] visible_data [0:2];
+    reg  [2:0]  low;
     reg  [2:0]  changed;
     reg  [2:0]  hdr_moved;
     reg  [2:0]  force_class;
     reg  [5:0]  wait_count;
     reg  [REFRESH_LOG2-1:0] refresh_count;
+    reg  [FC_LIMIT_LOG2:0]  class_wait [0:2];
+    // cycles since the last update started, so that short TLPs do not each
+    // get an update ahead of them while credit is low
+    reg  [URGENT_GAP_LOG2:0] since_update;
+    reg  [2:0]  due_q;
+    reg  [2:0]  candidate;
+    reg         late_any;
+    // older01 set: class 0 became due before class 1, and so on
+    reg         older01, older02, older12;
     reg         due_any;
+    reg         late_q;
     reg  [1:0]  pick;
     reg  [25:0] body;
 
-    wire [2:0] due = force_class | hdr_moved | (changed & {3{wait_count >= COALESCE[5:0]}});
+    // A class with little credit left at the far end is due at once, even
+    // for a data-only change.
+    wire [2:0] due = force_class | hdr_moved | (changed & ({3{wait_count >= COALESCE[5:0]}} | low));
+    wire [2:0] waited = {class_wait[2][FC_LIMIT_LOG2], class_wait[1][FC_LIMIT_LOG2], class_wait[0][FC_LIMIT_LOG2]};
+    wire [2:0] late_due = due & (waited | (low & {3{since_update[URGENT_GAP_LOG2]}}));
+    wire [2:0] rise = due & ~due_q;
+    wire [2:0] taken = {3{fc_take}} & (3'b001 << pick);
+
+    // oldest candidate, one-hot
+    wire [2:0] oldest;
+    assign oldest[0] = candidate[0] && (!candidate[1] || older01) && (!candidate[2] || older02);
+    assign oldest[1] = candidate[1] && (!candidate[0] || !older01) && (!candidate[2] || older12);
+    assign oldest[2] = candidate[2] && (!candidate[0] || !older02) && (!candidate[1] || !older12);
 
     assign fc_req  = due_any;
+    assign fc_late = late_q;
     assign fc_body = body;
 
     always @(posedge tx_clk or posedge tx_rst)
@@ -121,13 +192,25 @@ module vsw_link_credit #(
                 limit_data[m] <= 12'd0;
                 sent_hdr[m]   <= 8'd0;
                 sent_data[m]  <= 12'd0;
+                visible_hdr[m]  <= 8'd0;
+                visible_data[m] <= 12'd0;
+                class_wait[m]   <= {(FC_LIMIT_LOG2+1){1'b0}};
             end
+            low           <= 3'b000;
+            since_update  <= {(URGENT_GAP_LOG2+1){1'b0}};
             changed       <= 3'b000;
             hdr_moved     <= 3'b000;
             force_class   <= 3'b111;
             wait_count    <= 6'd0;
             refresh_count <= {REFRESH_LOG2{1'b0}};
+            due_q         <= 3'b000;
+            candidate     <= 3'b000;
+            late_any      <= 1'b0;
+            older01       <= 1'b1;
+            older02       <= 1'b1;
+            older12       <= 1'b1;
             due_any       <= 1'b0;
+            late_q        <= 1'b0;
             pick          <= 2'd0;
             body          <= 26'd0;
         end else begin
@@ -136,13 +219,48 @@ module vsw_link_credit #(
                 limit_data[m] <= base[20*m+11 -: 12] + returned_tx[20*m+11 -: 12];
                 changed[m]    <= limit_hdr[m] != sent_hdr[m] || limit_data[m] != sent_data[m];
                 hdr_moved[m]  <= limit_hdr[m] != sent_hdr[m];
+                // credit the far end can still see, from counts a few cycles old
+                visible_hdr[m]  <= sent_hdr[m] - consumed_tx[20*m+19 -: 8];
+                visible_data[m] <= sent_data[m] - consumed_tx[20*m+11 -: 12];
+                low[m]          <= visible_hdr[m] <= HALF_HDR[8*m +: 8] || visible_data[m] <= HALF_DATA[12*m +: 12];
             end
 
-            due_any <= |due && !fc_take;
-            pick    <= due[0] ? 2'd0 : due[1] ? 2'd1 : 2'd2;
-            body    <= due[0] ? {2'd0, limit_hdr[0], 4'd0, limit_data[0]} :
-                       due[1] ? {2'd1, limit_hdr[1], 4'd0, limit_data[1]} :
-                                {2'd2, limit_hdr[2], 4'd0, limit_data[2]};
+            // Each class waits from the cycle it became due, and a class that
+            // becomes due is younger than every class already due. Equal
+            // starts rank the lower class older.
+            due_q     <= due & ~taken;
+            candidate <= (late_due | (due & {3{late_due == 3'b000}})) & ~taken;
+            late_any  <= |(late_due & ~taken);
+            for (m = 0; m < 3; m = m + 1) begin
+                if (!due_q[m])
+                    class_wait[m] <= {(FC_LIMIT_LOG2+1){1'b0}};
+                else if (!class_wait[m][FC_LIMIT_LOG2])
+                    class_wait[m] <= class_wait[m] + 1'b1;
+            end
+            if (fc_take)
+                since_update <= {(URGENT_GAP_LOG2+1){1'b0}};
+            else if (!since_update[URGENT_GAP_LOG2])
+                since_update <= since_update + 1'b1;
+            if (rise[1])
+                older01 <= 1'b1;
+            else if (rise[0])
+                older01 <= 1'b0;
+            if (rise[2])
+                older02 <= 1'b1;
+            else if (rise[0])
+                older02 <= 1'b0;
+            if (rise[2])
+                older12 <= 1'b1;
+            else if (rise[1])
+                older12 <= 1'b0;
+
+            // late classes first, the oldest of them
+            due_any <= |candidate && !fc_take;
+            late_q  <= late_any;
+            pick    <= oldest[1] ? 2'd1 : oldest[2] ? 2'd2 : 2'd0;
+            body    <= ({26{oldest[0]}} & {2'd0, limit_hdr[0], 4'd0, limit_data[0]}) |
+                       ({26{oldest[1]}} & {2'd1, limit_hdr[1], 4'd0, limit_data[1]}) |
+                       ({26{oldest[2]}} & {2'd2, limit_hdr[2], 4'd0, limit_data[2]});
 
             refresh_count <= refresh_count + 1'b1;
 

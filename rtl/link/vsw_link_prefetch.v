@@ -16,6 +16,8 @@ module vsw_link_prefetch #(
     output wire             early_valid,
     output wire [WIDTH-1:0] early_head,
     output wire [1:0]       held,
+    // a word lands in the next cycle
+    output wire             incoming,
     input  wire             pop
 );
     reg [WIDTH-1:0] word0;
@@ -39,6 +41,7 @@ module vsw_link_prefetch #(
     assign early_valid = valid || arriving;
     assign early_head  = valid ? word0 : fifo_data;
     assign held       = in_hand[1:0] | {2{in_hand[2]}};
+    assign incoming   = pending;
 
     wire       take_head = pop && head_valid && enable;
     wire [1:0] kept      = count - {1'b0, take_head};

@@ -104,7 +104,7 @@ module vsw_link_side #(
     vsw_link_prefetch #(.WIDTH(33), .READ_CYCLES(2)) prefetch (
         .clk(tx_clk), .rst(tx_dl_rst), .enable(retained_write),
         .fifo_empty(fifo_empty), .fifo_data(fifo_rd_data), .fifo_take(fifo_take),
-        .head_valid(head_valid), .head(fifo_data), .early_valid(), .early_head(), .held(),
+        .head_valid(head_valid), .head(fifo_data), .early_valid(), .early_head(), .held(), .incoming(),
         .pop(ring_take));
     /* verilator lint_on PINCONNECTEMPTY */
 

@@ -11,9 +11,8 @@
 module vsw_link_tx #(
     parameter SOC                 = 0,
     parameter RING_LOG2           = 9,
-    // an ACK or FC update this many cycles old goes ahead of a waiting TLP
+    // an ACK this many cycles old goes ahead of a waiting TLP
     parameter ACK_LIMIT_LOG2      = 7,
-    parameter FC_LIMIT_LOG2       = 6,
     parameter REPLAY_TIMEOUT_LOG2 = 11
 ) (
     input  wire        clk,
@@ -48,6 +47,7 @@ module vsw_link_tx #(
 
     // credit updates
     input  wire        fc_req,
+    input  wire        fc_late,
     input  wire [25:0] fc_body,
     output wire        fc_take,
 
@@ -84,13 +84,14 @@ module vsw_link_tx #(
     wire [71:0] early_head;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [1:0]  head_held;
+    wire        head_incoming;
     wire        head_pop;
 
     vsw_link_prefetch #(.WIDTH(72), .READ_CYCLES(2)) prefetch (
         .clk(clk), .rst(dl_rst), .enable(retained_write),
         .fifo_empty(fifo_empty), .fifo_data(fifo_data), .fifo_take(fifo_take),
         .head_valid(head_valid), .head(head), .early_valid(early_valid), .early_head(early_head),
-        .held(head_held), .pop(head_pop));
+        .held(head_held), .incoming(head_incoming), .pop(head_pop));
 
     wire head_first  = head[`VSW_TW_FIRST];
     wire head_last   = head[`VSW_TW_LAST];
@@ -167,10 +168,9 @@ module vsw_link_tx #(
     reg         nak_pending;
     reg         ack_force;
     reg  [7:0]  last_ack_sent;
-    // The top bit of each wait count is its limit flag, and the count stops
+    // The top bit of the wait count is its limit flag, and the count stops
     // there, so the frame choice reads a flop.
     reg  [ACK_LIMIT_LOG2:0] ack_wait;
-    reg  [FC_LIMIT_LOG2:0]  fc_wait;
     reg         after_short;
     reg         head_blocked;
     reg  [REPLAY_TIMEOUT_LOG2-1:0] replay_timer;
@@ -230,13 +230,14 @@ module vsw_link_tx #(
     // A TLP, a replay or a replay to resume is waiting work. An ACK or FC
     // update goes ahead of it only once it has reached its limit, and not
     // straight after another short frame, so a waiting TLP has at most one
-    // short frame ahead of it. The late ACK goes before the late FC update.
-    // A TLP counts from the cycle its first word lands in the prefetch. One
-    // that cannot start (freeze, full release FIFO, no ring room) does not
-    // count, or the two ends could hold each other's ACKs.
+    // short frame ahead of it. The late ACK goes before the late FC update,
+    // whose lateness the credit unit decides. A TLP counts from the cycle
+    // before its first word lands in the prefetch, so a short frame that is
+    // not late never starts as a TLP lands. One that cannot start (freeze,
+    // full release FIFO, no ring room) does not count, or the two ends could
+    // hold each other's ACKs.
     wire ack_late     = ack_wait[ACK_LIMIT_LOG2];
-    wire fc_late      = fc_wait[FC_LIMIT_LOG2];
-    wire waiting      = replaying || replay_req || (early_valid && !head_blocked && room_q);
+    wire waiting      = replaying || replay_req || ((early_valid || head_incoming) && !head_blocked && room_q);
     wire late_turn    = !waiting || !after_short;
     wire ack_first    = ack_due && ack_late && late_turn;
     wire fc_first     = fc_req && fc_late && late_turn;
@@ -479,7 +480,6 @@ module vsw_link_tx #(
             ack_force     <= 1'b0;
             last_ack_sent <= 8'hFF;
             ack_wait      <= {(ACK_LIMIT_LOG2+1){1'b0}};
-            fc_wait       <= {(FC_LIMIT_LOG2+1){1'b0}};
             after_short   <= 1'b0;
             head_blocked  <= 1'b0;
             replay_timer  <= {REPLAY_TIMEOUT_LOG2{1'b0}};
@@ -514,8 +514,6 @@ module vsw_link_tx #(
                 ack_force <= 1'b1;
             if (ack_due && !ack_late)
                 ack_wait <= ack_wait + 1'b1;
-            if (fc_req && !fc_late)
-                fc_wait <= fc_wait + 1'b1;
             head_blocked <= hold || rel_full;
 
             if ((ack_ok && ack_nak_s2) || resume)
@@ -570,7 +568,6 @@ module vsw_link_tx #(
                 end
                 start_fc: begin
                     dllp_crc    <= crc_of_fc;
-                    fc_wait     <= {(FC_LIMIT_LOG2+1){1'b0}};
                     after_short <= 1'b1;
                     state       <= T_DLLP;
                 end

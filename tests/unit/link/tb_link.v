@@ -82,13 +82,18 @@ module tb_link;
     // directed cases pick the frame kind and length
     integer force_cat = -1;
     integer force_len = 0;
+    // B's frames (ids from 10000h) may be forced apart from A's
+    integer force_cat_b = -1;
+    integer force_len_b = 0;
 
     function [2:0] cat(input [31:0] id);
-        cat = force_cat >= 0 ? force_cat[2:0] : min_size ? 3'd0 : mix(id, 32'd7) % 8;
+        cat = (id[16] && force_cat_b >= 0) ? force_cat_b[2:0] :
+              force_cat >= 0 ? force_cat[2:0] : min_size ? 3'd0 : mix(id, 32'd7) % 8;
     endfunction
 
     function [9:0] data_len(input [31:0] id);
-        data_len = force_len > 0 ? force_len[9:0] :
+        data_len = (id[16] && force_len_b > 0) ? force_len_b[9:0] :
+                   force_len > 0 ? force_len[9:0] :
                    (cat(id) == 3'd7) ? 10'd1 + mix(id, 32'd5) % 16 : 10'd1 + mix(id, 32'd99) % 64;
     endfunction
 
@@ -143,6 +148,7 @@ module tb_link;
     wire rxs_valid_b, rxs_sop_b, rxs_eop_b, rxs_good_b, rxs_bad_b;
     wire [31:0] rxs_dw_a, rxs_dw_b;
     reg  accept_a = 1, accept_b = 1;
+    reg  refuse_a = 0;
 
     reg         txf_wr_en_a = 0, txf_wr_en_b = 0;
     reg  [71:0] txf_wr_data_a = 0, txf_wr_data_b = 0;
@@ -412,6 +418,30 @@ module tb_link;
 
     integer frames_limit;
     integer drop_lo = 0, drop_hi = 0;
+
+    reg     load_on = 0;
+    integer returned_hdr_a [0:2];
+    integer returned_data_a [0:2];
+    integer seen_hdr_b [0:2];
+    integer seen_data_b [0:2];
+    integer seen_hdr_a [0:2];
+    integer portfc_sent = 0, portfc_seen = -1;
+    reg     returns_on = 0;
+
+    // credit loop: B sends Cpl only within the limit that A advertised, and
+    // A returns each header a fixed time after its parser took the frame
+    reg     loop_mode = 0;
+    integer cpl_sent_b = 0;
+    integer credit_waits_b = 0;
+    real    return_ns = 150.0;
+    real    return_at [0:4095];
+    integer return_head = 0, return_tail = 0;
+    // loop time: from B's write of a completion to the limit at B covering
+    // the header that it returned
+    real    written_at_b [0:4095];
+    integer loop_covered = 0, loop_count = 0;
+    real    loop_sum = 0.0, loop_worst = 0.0;
+
     reg     b_off = 0;
     reg     rate_mode = 0;
     reg [31:0] cur_id_a;
@@ -463,9 +493,16 @@ module tb_link;
             end
         end else if (gap_count[1] > 0) begin
             gap_count[1] = gap_count[1] - 1;
-        end else if (writers_on && !rate_mode && !b_off && !link_down_b && next_id_b < 32'h10000 + frames_limit &&
-                     txf_free_b >= 40 && !txf_full_b) begin
-            if (SOC != 0 && ($urandom % 6) == 0 && next_rr_b < frames_limit / 4) begin
+        end else if (loop_mode && (!writers_on || b_off || next_id_b >= 32'h10000 + 1000)) begin
+        end else if (loop_mode && (seen_hdr_b[2] < 0 || ((seen_hdr_b[2] - cpl_sent_b) & 255) == 0)) begin
+            credit_waits_b = credit_waits_b + 1;
+        end else if (writers_on && !rate_mode && !b_off && !link_down_b &&
+                     next_id_b < 32'h10000 + (loop_mode ? 1000 : frames_limit) && txf_free_b >= 40 && !txf_full_b) begin
+            if (loop_mode) begin
+                written_at_b[cpl_sent_b % 4096] = $realtime;
+                cpl_sent_b = cpl_sent_b + 1;
+            end
+            if (SOC != 0 && !loop_mode && ($urandom % 6) == 0 && next_rr_b < frames_limit / 4) begin
                 build_frame(1, next_rr_b, 1);
                 next_rr_b = next_rr_b + 1;
             end else begin
@@ -565,6 +602,10 @@ module tb_link;
                     restarts_seen_a = 0;
                     expect_a = id + 1;
                     delivered_a = delivered_a + 1;
+                    if (loop_mode) begin
+                        return_at[return_tail % 4096] = $realtime + return_ns;
+                        return_tail = return_tail + 1;
+                    end
                     consumed_session_hdr[tlp_class(id)] = consumed_session_hdr[tlp_class(id)] + 1;
                     consumed_session_data[tlp_class(id)] = consumed_session_data[tlp_class(id)] +
                         (dw0(id) & 32'h40000000 ? (dw0(id) % 1024 + 3) / 4 : 0);
@@ -606,7 +647,7 @@ module tb_link;
             got_a[n_got_a] = rxs_dw_a;
             n_got_a = n_got_a + 1;
         end
-        accept_a <= ($urandom % 1000000) >= accept_ppm;
+        accept_a <= !refuse_a && ($urandom % 1000000) >= accept_ppm;
         if (restart_a) begin
             for (i = 0; i < 3; i = i + 1) begin
                 consumed_done_hdr[i]  = consumed_done_hdr[i] + consumed_session_hdr[i];
@@ -645,25 +686,24 @@ module tb_link;
         end
         rr_ready_a <= ($urandom % 8) != 0;
         fc_ready_a <= ($urandom % 4) != 0;
-        fc_ready_b <= ($urandom % 4) != 0;
+        fc_ready_b <= loop_mode || ($urandom % 4) != 0;
         rel_ready_a <= ($urandom % 4) != 0;
     end
 
     // ------------------------------------------------------------------
     // credits: returns at A and B, limits seen at the far end
 
-    integer returned_hdr_a [0:2];
-    integer returned_data_a [0:2];
-    integer seen_hdr_b [0:2];
-    integer seen_data_b [0:2];
-    integer seen_hdr_a [0:2];
-    integer portfc_sent = 0, portfc_seen = -1;
-    reg     returns_on = 0;
 
     always @(posedge core_clk) begin
         cr_valid_a <= 0;
         cr_valid_b <= 0;
-        if (returns_on && !core_rst_a && ($urandom % 16) == 0) begin
+        if (loop_mode && return_head != return_tail && return_at[return_head % 4096] <= $realtime) begin
+            cr_valid_a <= 1;
+            cr_class_a <= `VSW_CLASS_CPL;
+            cr_hdr_a   <= 1;
+            cr_data_a  <= 1;
+            return_head = return_head + 1;
+        end else if (returns_on && !core_rst_a && ($urandom % 16) == 0) begin
             cr_valid_a <= 1;
             cr_class_a <= $urandom % 3;
             cr_hdr_a   <= 1;
@@ -676,6 +716,17 @@ module tb_link;
         if (fc_valid_b && fc_ready_b && !fc_per_port_b) begin
             seen_hdr_b[fc_class_b]  = fc_hdr_b;
             seen_data_b[fc_class_b] = fc_data_b;
+            if (loop_mode && fc_class_b == `VSW_CLASS_CPL && load_on)
+                while (((fc_hdr_b - 12 - loop_covered) & 255) > 0 && ((fc_hdr_b - 12 - loop_covered) & 255) < 128 &&
+                       loop_covered < cpl_sent_b) begin
+                    loop_sum = loop_sum + $realtime - written_at_b[loop_covered % 4096];
+                    if ($realtime - written_at_b[loop_covered % 4096] > loop_worst)
+                        loop_worst = $realtime - written_at_b[loop_covered % 4096];
+                    loop_count = loop_count + 1;
+                    loop_covered = loop_covered + 1;
+                end
+            else if (loop_mode && fc_class_b == `VSW_CLASS_CPL)
+                loop_covered = cpl_sent_b - ((cpl_sent_b - fc_hdr_b + 12) & 255);
         end
         if (fc_valid_a && fc_ready_a) begin
             if (fc_per_port_a) begin
@@ -1001,7 +1052,6 @@ module tb_link;
     integer replays_a = 0, replays_b = 0;
     integer room_waits_a = 0, room_waits_b = 0;
     integer busy_a = 0, busy_b = 0, span_a = 0, span_b = 0;
-    reg     load_on = 0;
     always @(posedge clk_a) begin
         if (load_on) begin
             span_a = span_a + 1;
@@ -1012,7 +1062,12 @@ module tb_link;
         if (dut_a.transmitter.at_idle && dut_a.transmitter.frame_go && !dut_a.transmitter.room_q)
             room_waits_a = room_waits_a + 1;
     end
+    integer naks_a = 0, timer_expiries_b = 0;
     always @(posedge clk_b) begin
+        if (dut_b.transmitter.replay_timer == {11{1'b1}})
+            timer_expiries_b = timer_expiries_b + 1;
+        if (dut_a.receiver.nak_event)
+            naks_a = naks_a + 1;
         if (load_on) begin
             span_b = span_b + 1;
             busy_b = busy_b + (tx_word_b != 32'd0);
@@ -1029,6 +1084,10 @@ module tb_link;
             errors = errors + 1;
         end
     endtask
+
+    integer load_len;
+    integer min_rate;
+    real    rate_t0, rate_t1;
 
     task run_case;
         integer n;
@@ -1123,12 +1182,64 @@ module tb_link;
                 case_check(busy_a * 100 >= span_a * 98 && busy_b * 100 >= span_b * 98, "the load did not fill both wires");
                 case_check(replays_a == 0 && replays_b == 0, "a replay on an error-free link under load");
                 case_check(room_waits_a == 0 && room_waits_b == 0, "a transmitter waited for ring room");
+            end else if (case_name == "refused") begin
+                // A's parser refuses every frame for 1,500 cycles, many replay
+                // round trips, and each replay gets a NAK of its own, so B
+                // never waits for its replay timer
+                force_cat_b = 0;
+                b_off = 0;
+                frames_limit = 300;
+                wait (delivered_a >= 20);
+                n = naks_a;
+                replays_b = 0;
+                refuse_a = 1;
+                repeat (1500) @(posedge clk_b);
+                refuse_a = 0;
+                wait (delivered_a == 300 && delivered_b == 300);
+                repeat (3000) @(posedge clk_a);
+                $display("refused: NAKs from A %0d, replays at B %0d, B replay timer expiries %0d",
+                         naks_a - n, replays_b, timer_expiries_b);
+                case_check(naks_a - n >= 10, "the refused replays did not each get a NAK");
+                case_check(timer_expiries_b == 0, "B waited for its replay timer");
+            end else if (case_name == "credit_loop") begin
+                // One-DW completions from B, paced by the Cpl credit that A
+                // advertises, while A's wire carries writes of load_len DWs
+                // back to back (none for 0). The rate is taken over the middle
+                // 600 completions.
+                if (!$value$plusargs("load_len=%d", load_len)) load_len = 64;
+                if (!$value$plusargs("min_rate=%d", min_rate)) min_rate = 0;
+                if (!$value$plusargs("return_ns=%f", return_ns)) return_ns = 150.0;
+                loop_mode = 1;
+                b_off = 0;
+                idle_gap = 0;
+                force_cat = 2;
+                force_len = load_len;
+                force_cat_b = 4;
+                force_len_b = 1;
+                frames_limit = load_len > 0 ? 5000 : 0;
+                wait (delivered_a >= 200);
+                rate_t0 = $realtime;
+                n = credit_waits_b;
+                load_on = 1;
+                wait (delivered_a >= 800);
+                rate_t1 = $realtime;
+                load_on = 0;
+                frames_limit = next_id_a;
+                $display("credit_loop: load %0d DWs, %0.2f M/s over 600 completions, %0d core cycles without credit, loop mean %0.1f ns worst %0.1f ns, A wire busy %0d/1000, replays %0d %0d",
+                         load_len, 600.0 * 1000.0 / (rate_t1 - rate_t0), credit_waits_b - n,
+                         loop_sum / loop_count, loop_worst, busy_a * 1000 / span_a, replays_a, replays_b);
+                case_check(600.0 * 1000.0 / (rate_t1 - rate_t0) >= min_rate / 100.0, "completion rate below its floor");
+                if (load_len > 0)
+                    case_check(busy_a * 100 >= span_a * 97, "the load did not fill A's wire");
+                wait (delivered_a == 1000);
+                repeat (3000) @(posedge clk_a);
             end else begin
                 $display("ERROR unknown case %0s", case_name);
                 errors = errors + 1;
             end
         end
     endtask
+
 
     // ------------------------------------------------------------------
     // scenario

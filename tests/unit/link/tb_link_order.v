@@ -1,5 +1,6 @@
 // Frame order of vsw_link_tx at its boundaries, with the FIFO, the credit
-// requests, our receiver's ACK state and the far end's ACK and NAK driven here
+// requests or vsw_link_credit, our receiver's ACK state and the far end's ACK
+// and NAK driven here
 `timescale 1ns/1ps
 `include "vsw_defs.vh"
 
@@ -11,6 +12,8 @@ module tb_link_order;
     // one TLP, plus the choice a cycle ahead and the limit flag's own cycle
     localparam ACK_BOUND = ACK_LIMIT + LONGEST + 2 + 4;
     localparam FC_BOUND  = FC_LIMIT + 2 * LONGEST + 2 + 4;
+    // each older late class ahead adds its frame, a TLP, a late ACK and a TLP
+    localparam CLASS_STEP = 2 * LONGEST + 4;
 
     reg clk = 0;
     always #4.1667 clk = !clk;
@@ -42,6 +45,36 @@ module tb_link_order;
     reg         fc_req = 0;
     reg  [25:0] fc_body = 0;
     wire        fc_take;
+
+    // FC requests from this bench, late after FC_LIMIT cycles as the credit
+    // unit makes them, or from vsw_link_credit itself (use_credit)
+    reg         use_credit = 0;
+    reg  [6:0]  fc_wait = 0;
+    wire        credit_req, credit_late;
+    wire [25:0] credit_body;
+    wire        dut_fc_req  = use_credit ? credit_req : fc_req;
+    wire        dut_fc_late = use_credit ? credit_late : fc_wait[6];
+    wire [25:0] dut_fc_body = use_credit ? credit_body : fc_body;
+
+    always @(posedge clk)
+        if (fc_take || !fc_req)
+            fc_wait <= 0;
+        else if (!fc_wait[6])
+            fc_wait <= fc_wait + 1;
+
+    reg         core_clk = 0;
+    always #6.6667 core_clk = !core_clk;
+    reg         cr_valid = 0;
+    reg  [1:0]  cr_class = 0;
+    reg  [59:0] consumed = 0;
+
+    vsw_link_credit credit (
+        .core_clk(core_clk), .core_rst(rst),
+        .cr_valid(cr_valid), .cr_class(cr_class), .cr_hdr(8'd1), .cr_data(12'd1),
+        .rx_clk(clk), .rx_dl_rst(rst), .consumed(consumed),
+        .tx_clk(clk), .tx_rst(rst), .tx_dl_rst(rst), .retained_write(1'b1),
+        .restart(1'b0), .restart_consumed(60'd0), .resend_all(1'b0),
+        .fc_req(credit_req), .fc_late(credit_late), .fc_body(credit_body), .fc_take(fc_take & use_credit));
     reg         ack_valid = 0;
     reg         ack_nak = 0;
     reg  [7:0]  ack_seq = 0;
@@ -55,13 +88,13 @@ module tb_link_order;
         .active(!rst), .resume(1'b0), .restart(1'b0), .drop_soc(1'b0), .declared_down(1'b0),
         .rcv_ack_seq(rcv_ack_seq), .nak_event(nak_event), .ack_event(1'b0),
         .ack_valid(ack_valid), .ack_nak(ack_nak), .ack_seq(ack_seq), .ack_take(ack_take),
-        .fc_req(fc_req), .fc_body(fc_body), .fc_take(fc_take),
+        .fc_req(dut_fc_req), .fc_late(dut_fc_late), .fc_body(dut_fc_body), .fc_take(fc_take),
         .rel_push(), .rel_data(), .rel_full(1'b0),
         .tx_word(tx_word),
         .ev_replay(ev_replay), .ev_nullified(), .ev_discarded(), .ev_underrun());
 
     always @(posedge clk)
-        if (fc_take)
+        if (fc_take && !use_credit)
             fc_req <= 0;
 
     // frames: a 3DW read (5 words on the wire) or a 3DW write of len DWs
@@ -205,6 +238,108 @@ module tb_link_order;
             fc_due_since = cycle;
     end
 
+    // delay from the cycle a read's first word lands in the empty prefetch to
+    // its start, and the short frames that start in between
+    integer landed_at = -1, land_delay = -1, shorts_after_landing = 0;
+    integer worst_land_delay = 0, most_after_landing = 0, landings = 0;
+    integer land_cycle = 0;
+    always @(posedge clk) begin
+        land_cycle = land_cycle + 1;
+        if (dut.prefetch.arriving && !dut.prefetch.valid && dut.fifo_data[`VSW_TW_FIRST] && landed_at < 0) begin
+            landed_at = land_cycle;
+            shorts_after_landing = 0;
+        end
+        if (landed_at >= 0 && (dut.start_ack || dut.start_nak || dut.start_fc))
+            shorts_after_landing = shorts_after_landing + 1;
+        if (landed_at >= 0 && dut.start_frame) begin
+            land_delay = land_cycle - landed_at;
+            if (land_delay > worst_land_delay)
+                worst_land_delay = land_delay;
+            if (shorts_after_landing > most_after_landing)
+                most_after_landing = shorts_after_landing;
+            landings = landings + 1;
+            landed_at = -1;
+        end
+    end
+
+    // per-class waits of the credit unit, from a class becoming due to its update
+    integer class_due_at [0:2];
+    integer class_worst [0:2];
+    integer class_sent [0:2];
+    integer class_wait_sum [0:2];
+    integer m;
+    initial
+        for (m = 0; m < 3; m = m + 1) begin
+            class_due_at[m] = -1;
+            class_worst[m] = 0;
+            class_sent[m] = 0;
+            class_wait_sum[m] = 0;
+        end
+    always @(posedge clk)
+        if (use_credit) begin
+            if (fc_take) begin
+                m = credit.pick;
+                if (class_due_at[m] >= 0 && cycle - class_due_at[m] > class_worst[m])
+                    class_worst[m] = cycle - class_due_at[m];
+                if (class_due_at[m] >= 0)
+                    class_wait_sum[m] = class_wait_sum[m] + cycle - class_due_at[m];
+                class_sent[m] = class_sent[m] + 1;
+                class_due_at[m] = -1;
+            end
+            for (m = 0; m < 3; m = m + 1)
+                if (credit.rise[m] && class_due_at[m] < 0)
+                    class_due_at[m] = cycle;
+        end
+
+    // credit returns for the classes in mask, one header and one data credit
+    // each, taking turns, and a far end that keeps visible credits below the
+    // limits (leaving visible_hdr headers of each class)
+    reg [2:0] return_mask = 0;
+    integer   visible_hdr = 8;
+    integer   turn_class = 0;
+    always @(posedge core_clk) begin
+        cr_valid <= 0;
+        if (return_mask != 0) begin
+            while (!return_mask[turn_class])
+                turn_class = (turn_class + 1) % 3;
+            cr_valid <= 1;
+            cr_class <= turn_class;
+            turn_class = (turn_class + 1) % 3;
+        end
+    end
+    always @(posedge clk)
+        for (m = 0; m < 3; m = m + 1) begin
+            consumed[20*m+19 -: 8]  <= credit.sent_hdr[m] - visible_hdr;
+            consumed[20*m+11 -: 12] <= credit.sent_data[m] - (m == 1 ? 6 : 100);
+        end
+
+    // the updates forced at reset go first, then the waits are counted
+    task start_credit;
+        begin
+            use_credit = 1;
+            repeat (300) @(posedge clk);
+            for (m = 0; m < 3; m = m + 1) begin
+                class_worst[m] = 0;
+                class_sent[m] = 0;
+                class_wait_sum[m] = 0;
+            end
+        end
+    endtask
+
+    // one ACK from the far end, applied before this returns
+    task far_ack(input [7:0] seq);
+        begin
+            @(posedge clk);
+            ack_nak <= 0;
+            ack_seq <= seq;
+            ack_valid <= 1;
+            @(posedge clk);
+            while (!ack_take) @(posedge clk);
+            ack_valid <= 0;
+            repeat (6) @(posedge clk);
+        end
+    endtask
+
     task check(input ok, input [8*72-1:0] what);
         if (!ok) begin
             $display("ERROR %0t case %0s: %0s", $time, case_name, what);
@@ -344,6 +479,104 @@ module tb_link_order;
             auto_ack = 1;
             wait (tlps >= 10 + 12 + 3);
             wait_idle;
+        end else if (case_name == "ack_wrap") begin
+            // ACKs are taken only for s with (s - last acked) mod 256 at
+            // most (last sent - last acked) mod 256, here across the wrap
+            auto_ack = 0;
+            for (n = 0; n < 250; n = n + 1) begin
+                push_tlp(0);
+                if (n % 50 == 49 && n < 200) begin
+                    wait_idle;
+                    far_ack(dut.next_seq - 1);
+                end
+            end
+            wait_idle;
+            far_ack(8'd247);
+            check(dut.acked_seq == 8'd247, "ACK 247 not taken");
+            for (n = 0; n < 9; n = n + 1)
+                push_tlp(0);
+            wait_idle;
+            check(dut.next_seq == 8'd3, "the sequence did not wrap to 3");
+            far_ack(8'd3);
+            check(dut.acked_seq == 8'd247, "ACK 3, beyond the last frame sent, was taken");
+            far_ack(8'd240);
+            check(dut.acked_seq == 8'd247, "ACK 240, behind the last ACK, was taken");
+            far_ack(8'd253);
+            check(dut.acked_seq == 8'd253, "ACK 253 not taken");
+            far_ack(8'd1);
+            check(dut.acked_seq == 8'd1, "ACK 1 across the wrap not taken");
+            far_ack(8'd2);
+            check(dut.acked_seq == 8'd2 && dut.ring_empty, "ACK 2, the last frame sent, not taken");
+            far_ack(8'd3);
+            check(dut.acked_seq == 8'd2, "ACK 3 taken with nothing outstanding");
+            $display("ack_wrap: last acked %0d, next sequence %0d", dut.acked_seq, dut.next_seq);
+        end else if (case_name == "landing") begin
+            // ACKs due in every cycle and FC updates requested again at once,
+            // none of them late, and single reads pushed at every phase of
+            // the short frames: a read starts one cycle after it lands, with
+            // no short frame starting in between
+            t = 0;
+            fork
+                begin
+                    while (t >= 0) begin
+                        @(posedge clk);
+                        rcv_ack_seq <= rcv_ack_seq + 1;
+                        if (!fc_req && !fc_take) begin
+                            fc_req <= 1;
+                            fc_body <= {2'd1, 8'd9, 4'd0, 12'd9};
+                        end
+                    end
+                end
+                begin
+                    repeat (100) @(posedge clk);
+                    for (n = 0; n < 24; n = n + 1) begin
+                        repeat (n + 7) @(posedge clk);
+                        push_tlp(0);
+                        wait_idle;
+                    end
+                    t = -1;
+                end
+            join
+            $display("landing: %0d reads, longest delay from landing to start %0d cycles, most short frames started in between %0d",
+                     landings, worst_land_delay, most_after_landing);
+            check(landings == 24, "not every read was seen landing");
+            check(worst_land_delay == 1, "a read started later than one cycle after landing");
+            check(most_after_landing == 0, "a short frame that was not late started after a read landed");
+        end else if (case_name == "classes") begin
+            // all three classes moving under continuous 256-byte writes, each
+            // class late by its wait alone: every class gets its updates, the
+            // oldest late class first
+            start_credit;
+            return_mask = 3'b111;
+            soak(300, 64, 20, 0);
+            return_mask = 0;
+            wait_idle;
+            $display("classes: tlps %0d, updates P %0d NP %0d Cpl %0d, longest waits %0d %0d %0d cycles (bound %0d), ACK worst %0d",
+                     tlps, class_sent[0], class_sent[1], class_sent[2], class_worst[0], class_worst[1], class_worst[2],
+                     FC_LIMIT + 3 * CLASS_STEP + 6, ack_worst);
+            for (m = 0; m < 3; m = m + 1) begin
+                check(class_sent[m] >= 300 * 73 / (3 * CLASS_STEP + 2 * FC_LIMIT), "a class got too few updates");
+                check(class_worst[m] <= FC_LIMIT + 3 * CLASS_STEP + 6, "a class waited past the three-class bound");
+            end
+            check(ack_worst <= ACK_BOUND, "an ACK waited past its bound");
+        end else if (case_name == "urgent") begin
+            // Cpl returns while the far end sees no Cpl credit, behind writes
+            // of 16 DWs: each update goes at the first boundary once 32 cycles
+            // have passed since the last one, long before its 64-cycle limit.
+            // The refresh every 4,096 cycles makes P and NP due as well, so
+            // the longest wait is that of the third class.
+            visible_hdr = 0;
+            start_credit;
+            return_mask = 3'b100;
+            soak(300, 16, 0, 0);
+            return_mask = 0;
+            wait_idle;
+            $display("urgent: tlps %0d, Cpl updates %0d, mean wait %0d cycles, longest %0d, most short frames between TLPs %0d",
+                     tlps, class_sent[2], class_wait_sum[2] / class_sent[2], class_worst[2], most_shorts_between);
+            check(class_wait_sum[2] < class_sent[2] * 48, "urgent updates waited as long as late ones");
+            check(class_worst[2] <= 32 + 3 * (2 * 21 + 4) + 6, "an urgent update waited past its bound");
+            check(class_sent[2] * 2 * 21 >= 300 * 21 * 9 / 10, "fewer urgent updates than one per two writes");
+            check(most_shorts_between <= 1, "two short frames between TLPs");
         end else begin
             $display("ERROR unknown case %0s", case_name);
             errors = errors + 1;

@@ -64,8 +64,8 @@ def test_minimum_size_stream_at_full_rate():
 
 
 ORDER_TB = "tests/unit/link/tb_link_order.v"
-ORDER_RTL = ["rtl/link/vsw_crc32_d32.v", "rtl/link/vsw_link_prefetch.v", "rtl/link/vsw_link_ram.v",
-             "rtl/link/vsw_link_tx.v"]
+ORDER_RTL = ["rtl/common/vsw_sync2.v", "rtl/link/vsw_crc32_d32.v", "rtl/link/vsw_link_prefetch.v",
+             "rtl/link/vsw_link_ram.v", "rtl/link/vsw_link_tx.v", "rtl/link/vsw_link_credit.v"]
 
 
 def run_order(case):
@@ -79,7 +79,7 @@ def run_order(case):
 # Frame order at the transmitter: a waiting TLP ahead of a due FC update and
 # an ACK below its limit, late ACKs and FC updates under continuous load, and
 # a NAK or a far-end NAK meeting waiting TLPs.
-@pytest.mark.parametrize("case", ["order", "ack_limit", "turn", "nak"])
+@pytest.mark.parametrize("case", ["order", "ack_limit", "turn", "nak", "ack_wrap", "landing", "classes", "urgent"])
 def test_frame_order(case):
     out = run_order(case)
     errors = [line for line in out.splitlines() if line.startswith("ERROR")]
@@ -124,4 +124,29 @@ def test_replay_counterexample(case):
     else:
         out = run("case_" + target, [], ["+case=" + target])
     errors = [line for line in out.splitlines() if line.startswith("ERROR")]
+    assert "PASS" in out.splitlines(), "\n".join(errors[:20]) or out[-2000:]
+
+
+# A parser that refuses every frame for 1,500 cycles: each refused replay gets
+# its own NAK, so the far end never waits for its replay timer.
+def test_refused_replays_get_naks():
+    out = run("case_refused", [], ["+case=refused"])
+    errors = [line for line in out.splitlines() if line.startswith("ERROR")]
+    assert "PASS" in out.splitlines(), "\n".join(errors[:20]) or out[-2000:]
+
+
+# One-DW completions from B paced by A's Cpl credit, with A's wire idle or
+# carrying writes back to back. The floors are the rates of this commit less
+# about 5 %, and the rule before the low-credit update gave 9.17 and 7.34 M/s
+# under the two loads (runs/link-credit-loop.md).
+LOOP_FLOORS = {0: 1800, 16: 1160, 64: 890}
+
+
+@pytest.mark.parametrize("load", sorted(LOOP_FLOORS))
+def test_credit_loop_rate(load):
+    out = run(f"case_credit_loop_{load}", [], ["+case=credit_loop", f"+load_len={load}",
+                                               f"+min_rate={LOOP_FLOORS[load]}", "+return_ns=150",
+                                               "+core_ps=11111"])
+    errors = [line for line in out.splitlines() if line.startswith("ERROR")]
+    assert re.search(r"credit_loop: load \d+ DWs, [\d.]+ M/s", out), out[-2000:]
     assert "PASS" in out.splitlines(), "\n".join(errors[:20]) or out[-2000:]
