@@ -244,6 +244,67 @@ unit tests (``runs/queue-precompute-review.md``).
      - queue ``review_local_completion_edge`` (a grant in or before the cycle of ``ext_cpl_valid`` may share the header, a later grant must leave it to the reservation)
      - fixed
 
+Link frame order
+----------------
+
+The frame order that puts TLPs ahead of short frames below their limits
+(c53b3eb) was reviewed against the link layer chapter and the RTL of 9ae90d6.
+The figures below were computed again from the chapter and measured in the
+link unit testbenches (``runs/link-credit-loop.md``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - One-DW completions while the opposite wire carries writes back to back. A returned Cpl header loses to waiting TLPs until its update has waited 64 cycles (533 ns) and then waits for the frame on the wire, so the loop is about 463 + 533 + 175 ns behind 64-byte writes, against 600 ns for 12 completions. In the back-to-back testbench the completions ran at 9.17 M/s behind 16-DW writes and 7.34 M/s behind 64-DW writes.
+     - major
+     - An update is late at once when the far end can see no more than half of the advertised window (limit last sent less what our receiver took since), at most once in 32 cycles. The chapter derives each loop's rate under load and the headers it needs. Behind long TLPs no loop reaches the link rate with the advertised headers (Cpl needs 21 behind 64-byte writes and 34 behind 256-byte writes, host NP 38), and the parser FIFOs and the queue reserve bound what can be advertised, so that is listed as a limit.
+     - link ``credit_loop`` at three loads: 12.43 and 9.39 M/s, floors 11.60 and 8.90; frame-order ``urgent`` (mean wait 40 cycles against 82 with the rule planted out)
+     - fixed, rate limit under load stays
+   * - L2
+     - All three classes due under full load. The credit unit took the lowest class that was due, so P, returning in every cycle, took every update, and in the frame-order testbench Cpl got one update in 300 writes and waited 21,074 cycles.
+     - major
+     - The oldest due class goes first, late classes first. The *k*-th class goes within 64 + 146\ *k* cycles of becoming due (210, 356, 502).
+     - frame-order ``classes`` (54 to 55 updates a class, longest wait 424 cycles); ``link_order_fc`` model configuration with two classes, which fails with the youngest class first
+     - fixed
+   * - L3
+     - A refused frame is NAKed once, the replay is refused again, and since the NAK flag was said to clear only on a published frame, the far end would wait for its replay timer (2,048 cycles).
+     - major with more than 16 register requests outstanding
+     - None needed in the RTL, which clears the flag when a good frame with the expected number arrives, published or not, so each refused replay gets one NAK. The chapter said otherwise and now gives the rule and its reason against PCIe's NAK_SCHEDULED.
+     - link ``refused`` (1,500 cycles of refusals: 22 NAKs, no replay-timer expiry; with the flag cleared only on a publish, one NAK and an expiry)
+     - chapter fixed, passed
+   * - L4
+     - A TLP whose first word lands as a short frame that is not late starts. The choice was made a cycle ahead without the landing word, so a second short frame went ahead of the TLP that the chapter did not count.
+     - minor
+     - A word on its way into the prefetch counts as waiting work. A TLP now starts one cycle after it lands unless a late short frame or a NAK was chosen the cycle before, which delays it by one word cycle.
+     - frame-order ``landing`` (24 reads at every phase: one cycle, no short frame between; 2 cycles and one short frame with the fix planted out)
+     - fixed
+   * - L5
+     - Item 4 of the order list read as any replay, but a replay that stopped for a short frame resumes as waiting work (item 6).
+     - minor
+     - Item 4 is the start of a replay only.
+     - read against ``pick_replay`` and ``pick_resume`` of the RTL
+     - fixed
+   * - L6
+     - Short frames and discards under ``drop_soc``: the chapter did not say how long a run of discards can hold them.
+     - minor
+     - Not changed in the RTL. A discard counts as waiting work one frame at a time, so a late ACK or FC update goes between discarded frames, and a run lasts at most 512 cycles (the TX FIFO). Letting every short frame go during a run would put one ahead of the UR that follows a flush.
+     - none
+     - documented
+   * - L7
+     - The chapter gave the ACK range only in words, said at most 124 frames unacknowledged (125 can be, with the count a cycle old), gave the lower ACK limit as 73 (the flag and the choice add 2, so at least 75) and a frame error rate of 1 in 500 for the framing-loss rule (one bad frame in 512 words, 1 in 100 minimum-size frames).
+     - minor
+     - Chapter corrected. The range is (*s* - last acknowledged) mod 256 <= (last sent - last acknowledged) mod 256, which is the RTL's compare with ``outstanding``.
+     - frame-order ``ack_wrap`` (ACKs beyond the last frame sent and behind the last ACK refused across the wrap; fails with the range one wider)
+     - fixed
+
 Lesser points
 -------------
 

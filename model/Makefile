@@ -1,7 +1,7 @@
 # Murphi protocol models (rumur), run outside CI
 
 BUILD   := ../build/models
-MODELS  := link_replay link_order queue_select queue_select_up
+MODELS  := link_replay link_order link_order_fc queue_select queue_select_up
 THREADS := 2
 LIMIT   := 300
 CFLAGS  := -std=c11 -O2 -mcx16
@@ -11,12 +11,15 @@ CFLAGS  := -std=c11 -O2 -mcx16
 SRC_link_replay      := murphi/link_replay.m
 SRC_link_order       := murphi/link_replay.m
 EDIT_link_order      := s/^  TIMED: *false;/  TIMED:     true;/
+SRC_link_order_fc    := murphi/link_replay.m
+EDIT_link_order_fc   := $(EDIT_link_order);s/^  FC_CLASSES: *1;/  FC_CLASSES: 2;/;s/^  URGENT: *false;/  URGENT:     true;/
 SRC_queue_select     := murphi/queue_select.m
 SRC_queue_select_up  := murphi/queue_select.m
 EDIT_queue_select_up := s/^  UPSTREAM: *false;/  UPSTREAM:    true;/;s/^  TLPS: *5;/  TLPS:      4;/
 
 RUMUR_link_replay     :=
 RUMUR_link_order      :=
+RUMUR_link_order_fc   :=
 RUMUR_queue_select    := --deadlock-detection off --pack-state off
 RUMUR_queue_select_up := $(RUMUR_queue_select)
 
@@ -49,9 +52,9 @@ planted:
 	    sh check.sh fail $(LIMIT) $$copy $$copy.log || fail=1; \
 	done < planted.txt; exit $$fail
 
-export RUMUR_link_replay RUMUR_link_order RUMUR_queue_select RUMUR_queue_select_up
-export SRC_link_replay SRC_link_order SRC_queue_select SRC_queue_select_up
-export EDIT_link_order EDIT_queue_select_up
+export RUMUR_link_replay RUMUR_link_order RUMUR_link_order_fc RUMUR_queue_select RUMUR_queue_select_up
+export SRC_link_replay SRC_link_order SRC_link_order_fc SRC_queue_select SRC_queue_select_up
+export EDIT_link_order EDIT_link_order_fc EDIT_queue_select_up
 
 clean:
 	rm -rf $(BUILD)

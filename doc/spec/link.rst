@@ -104,14 +104,16 @@ ACK, NAK and FC frames reach their FIFOs two cycles after their CRC word.
    * - Frame
      - Action
    * - good, expected sequence
-     - Publish (TLP to the parser, register request to its FIFO), step the
-       expected sequence, clear the NAK flag
+     - Clear the NAK flag, publish (TLP to the parser, register request to
+       its FIFO) and step the expected sequence
    * - good, already received
      - Discard, send an ACK even if nothing new arrived
    * - good, ahead of the sequence
      - Discard, NAK unless one is already outstanding
-   * - good, refused (parser or full register request FIFO)
-     - Treated as lost: NAK unless one is outstanding
+   * - good, expected sequence, refused (parser or full register request
+       FIFO)
+     - Treated as lost. Its arrival has cleared the NAK flag, so it gets a
+       NAK of its own
    * - nullified
      - Discard silently. Framing is intact and the sequence does not change.
    * - bad CRC or broken header
@@ -137,8 +139,9 @@ Framing is declared lost, and ``rx_framing_lost`` raised until the PHY drops
 * 8 bad frames (CRC or header) within one window of 4,096 received words
 * 4,096 words of hunting without an idle word.
 
-The first rule corresponds to a sustained frame error rate of about 1 in 500
-at full rate, far above what a working lane produces. The second covers a
+The first rule is one bad frame per 512 received words, which at full rate
+is about one in 100 minimum-size frames (5 words) or one in 7 of the longest
+(71 words), far above what a working lane produces. The second covers a
 stream that never gives us a place to resynchronize.
 
 Transmit and replay
@@ -171,9 +174,12 @@ back out of the ring, so its sequence number is used again by the next frame.
 A 128-entry table in distributed RAM holds the ring address at which each
 sequence number's frame starts.
 
-An ACK or NAK carrying sequence number ``s`` is accepted only if ``s`` lies
-between the last acknowledged number and the last frame sent. It frees the
-ring up to the start of frame ``s + 1``. A NAK also requests a replay, as do
+An ACK or NAK carrying sequence number ``s`` is accepted only if
+(``s`` - last acknowledged) mod 256 <= (last sent - last acknowledged) mod 256,
+where the right side is the ``outstanding`` register. It frees the ring up to
+the start of frame ``s + 1``. An ACK that repeats the last acknowledged number
+is accepted and frees nothing. The frame-order testbench checks the range
+across the wrap (``ack_wrap``). A NAK also requests a replay, as do
 the replay timer (2,048 cycles without progress while frames are
 unacknowledged) and a resume. At the next frame boundary the framer sends
 three idle words while its two-stage ring read (the EBR latch and output
@@ -186,10 +192,10 @@ they can arrive.
 
 A new frame is started only with 73 free ring entries, enough for the longest
 frame (71 DWs with a 64-DW payload and a digest) with a margin for a count that
-is a cycle old, and with at most 124 frames unacknowledged, so the sequence
-window never exceeds half of the 256 numbers. The unacknowledged count is a
-register that can miss the frame of the last cycle, so the limit is tested as
-fewer than 124 in that register. The ACK fit test uses the same register,
+is a cycle old, and only while the unacknowledged count is below 124. That
+count is a register that can miss the frame of the last cycle, so a frame can
+start with 124 frames unacknowledged and at most 125 are ever outstanding,
+which keeps the sequence window below half of the 256 numbers. The ACK fit test uses the same register,
 which is safe because no ACK can name a frame that ended a cycle ago.
 
 Ring size and the ACK limit
@@ -234,9 +240,10 @@ frame 439 remain, so the transmitter never waits for ring room without a
 link error, with 130 cycles to spare. The replay timer restarts on every ACK
 that frees frames, and the longest time without one under load is the same
 309 cycles, against 2,048. An ACK limit of up to 258 cycles would still fit
-the ring. It must not drop below 73 cycles (the longest frame and a short
-frame), because the ACK would then be late again after every TLP and, since
-a late ACK goes before a late FC update, the FC updates would never go. A
+the ring. It must be at least 75 cycles (the longest frame and a short frame,
+73 words, and the two cycles of the limit flag and the choice), because the
+ACK would otherwise be late again after every TLP and, since a late ACK goes
+before a late FC update, the FC updates would never go. A
 late ACK or a replay from a link error still does not stall the link at once,
 since the ring covers a round trip of 439 cycles (3.7 us).
 
@@ -256,16 +263,16 @@ loses little by waiting one frame more and the TLP is what the latency bounds
 count. A short frame that has waited its limit goes first, so that the far
 end still gets its ACKs and credits under full load. An ACK is due when our
 expected sequence number has moved since the last ACK or a duplicate asked
-for one, and its wait counts from then. An FC update's wait counts from its
-request (see flow control below).
+for one, and its wait counts from then. The credit unit decides when an FC
+update is late (see flow control below).
 
 At every frame boundary the framer picks the first of these that applies:
 
 #. the idle word that must follow the link coming up
 #. a NAK that our receiver asked for
 #. an ACK that has waited 128 cycles (``ACK_LIMIT_LOG2`` = 7)
-#. a replay
-#. an FC update that has waited 64 cycles (``FC_LIMIT_LOG2`` = 6)
+#. the start of a replay (asked for by a NAK, the replay timer or a resume)
+#. a late FC update
 #. waiting work: the next frame from the core FIFO (or its discard, see
    below), or the rest of a replay that stopped for a short frame
 #. an ACK
@@ -273,9 +280,12 @@ At every frame boundary the framer picks the first of these that applies:
 #. an idle word.
 
 Waiting work is a replay that is asked for or in progress, or a core frame
-whose first word has landed in the prefetch and which can start (ring room,
-release FIFO not full, no freeze). A frame that cannot start does not count,
-or two ends with full rings could hold each other's ACKs. The late ACK and
+whose first word has landed in the prefetch, or lands in the next cycle, and
+which can start (ring room, release FIFO not full, no freeze). A frame that
+cannot start does not count, or two ends with full rings could hold each
+other's ACKs. The word on its way counts because the choice is made a cycle
+ahead. Without it a short frame that is not late was chosen in the cycle
+before a TLP landed and started as it landed. The late ACK and
 FC update (items 3 and 5) go ahead of waiting work only when the frame
 started last was not a short frame. After any ACK, NAK or FC frame, the
 waiting work therefore goes next unless a NAK or a replay is due.
@@ -287,29 +297,51 @@ only grows, so a NAK never acknowledges less than an earlier ACK did. A
 replay in progress stops between frames only for a NAK, a new replay request
 or a late ACK or FC update.
 
-Without link errors a waiting TLP therefore has at most one short frame ahead
-of it, and the words that can go ahead of it are these:
+Without link errors no short frame starts between the landing of a TLP's
+first word and the TLP itself unless it is late, and then only one. On an idle
+transmitter a TLP starts in the cycle after its first word lands, and its
+header is on ``tx_word`` a cycle later. The table gives how much later than
+that it can start:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - When the TLP's first word lands
-     - Ahead of it
+     - Later start, in word cycles
    * - transmitter idle, or sending a short frame
-     - that short frame, or one chosen in the same cycle, 2 words
+     - 1, when a late ACK, a late FC update or a NAK was chosen in the cycle
+       before. A short frame that is not late adds nothing.
    * - another TLP on the wire
-     - the rest of that TLP, then one late ACK or FC update, 2 words
+     - the rest of that TLP, then 2 for one late short frame
    * - a run of TLPs back to back (the UR flood)
-     - one late short frame between any two of them, and at most one late
-       ACK and one late FC update in any 73 cycles
+     - 2 for each late short frame between two of them. An ACK is late at
+       most once in 128 cycles, a class late by its wait once in 64, and
+       updates late on low credit come at most once in 32 cycles over all
+       classes.
+
+The frame-order testbench pushes reads at every phase of a stream of short
+frames that are not late (``landing``) and sees every read start one cycle
+after it lands, with no short frame in between. Before the word on its way
+counted, the same run gave 2 cycles and one short frame.
 
 A late ACK waits at most for a short frame and the longest frame, 73 cycles
 past its limit. A late FC update can wait for the frame on the wire, a late
-ACK and one more TLP, 146 cycles past its limit, 210 cycles in all. For
-example, with three TLPs waiting, an ACK due and an FC update requested while
-the first is on the wire, all three TLPs go back to back and the ACK and FC
-frames follow them, unless the run lasts 64 cycles more.
+ACK and one more TLP, 146 cycles past the moment it became late. Each older
+late class ahead of it adds its own FC frame, a TLP, a late ACK and a TLP, 146
+cycles again, so the *k*-th of the three classes goes at most 64 + 146\ *k*
+cycles after it became due: 210, 356 and 502 cycles. For example, with three
+TLPs waiting, an ACK due and an FC update requested while the first is on the
+wire, all three TLPs go back to back and the ACK and FC frames follow them,
+unless the run lasts 64 cycles more.
+
+A discard of SoC-sourced frames under ``drop_soc`` counts as waiting work,
+one discarded frame (at most 36 core words, one a cycle) at a time. Late
+short frames go between discarded frames as they do between TLPs, and the
+others wait until the discards end. The TX FIFO holds at most 512 words, so a
+run of discards lasts at most 512 cycles (4.3 us). We keep short frames that
+are not late behind it, although the wire is idle, because the UR behind the
+flush would otherwise find one of them started at the end of the run.
 
 These rules are checked by the ``link_order`` configuration of the link
 replay model and by the frame-order testbench (``tb_link_order``), see the
@@ -323,8 +355,20 @@ The replay rules are the ones checked by the link replay model
 with retrains). These are its decisions as built:
 
 * One NAK per error burst. The receiver sets a flag when it sends a NAK and
-  clears it with the next in-sequence frame, so a burst of bad frames costs
-  one NAK. A lost NAK is recovered by the replay timer.
+  clears it when a good frame with the expected sequence number arrives, so
+  a burst of bad frames costs one NAK. A lost NAK is recovered by the replay
+  timer.
+* The flag clears on that arrival whether the frame is then published or
+  refused. PCIe clears NAK_SCHEDULED when the TLP with the expected sequence
+  number is taken, and its receiver never refuses one, because flow control
+  guarantees room. Our parser and register request FIFO can refuse, and the
+  arrival of the expected number shows that the far end has acted on the
+  last NAK, so a refused replay gets a NAK of its own at once instead of
+  waiting for the 2,048-cycle replay timer. That costs at most one NAK per
+  replay. The back-to-back testbench refuses every frame for 1,500 cycles
+  (``refused``) and sees 22 NAKs and no expiry of the far end's replay timer.
+  With the flag cleared only by a published frame the same run sends one NAK
+  and the timer expires.
 * A duplicate always gets an ACK, even when the expected number has not moved,
   because the far end is waiting for it.
 * A NAK first acknowledges up to its sequence number and then replays from the
@@ -357,6 +401,17 @@ These are the decisions that it led to:
   started was not a short frame, so a TLP that arrives while an ACK is on the
   wire is not held behind a late FC update too.
 
+The ``link_order_fc`` configuration gives the far end two credit classes
+with an update each, sent oldest first among the late ones, and lets a
+request be late at once (low credit) once 2 ticks have passed since the last
+update. It checks that every update goes within the FC limit and one step of
+a frame, a late ACK and a TLP for each class, as the link's bound above
+states. With the youngest late class first it fails at once. The third class
+is left out because it takes the model past five minutes (more than 12
+million states after 290 seconds on one thread). Each older class adds the
+same step, which the two-class model checks once, and the frame-order
+testbench's ``classes`` run checks three classes on the RTL.
+
 The model does not cover link errors with this order (the lossy
 configuration above does, where the order between short frames and TLPs on
 one wire plays no part), and the far end's own replay.
@@ -370,19 +425,140 @@ limit for a class is its base plus the credits that the core has returned on
 few cycles. The bases start at the ``INIT_*`` parameters, which match the
 parser's FIFOs (12 P, 8 NP and 12 Cpl headers, 124, 8 and 124 data credits).
 
-An FC update for a class is requested as soon as its header limit has moved,
-and after 32 cycles when only its data limit has moved. At the framer it waits behind TLPs for up to 64 cycles and takes the
-limit of the cycle it starts in, so under load the returns of a burst still
-cost one frame, while on an idle link the far end sees each header come back
-at once. All three classes are sent again every 4,096 cycles (34 us), after a
-resume and after a restart, which repairs any lost update.
+An FC update for a class is due as soon as its header limit has moved, and
+32 cycles after its data limit alone has moved. It takes the limit of the
+cycle it starts in, so under load the returns of a burst still cost one
+frame, while on an idle link the far end sees each header come back at once.
+All three classes are sent again every 4,096 cycles (34 us), after a resume
+and after a restart, which repairs any lost update. Each update carries one
+class, and the credit unit offers the framer one class at a time:
 
-The Cpl loop of the SoC link is the tightest. The router advertises 12 Cpl
-headers, and 12 one-DW completions take 600 ns on the link, which must cover
-the completion's way into the core, the credit return and the FC frame back to
-the SoC. With the 32-cycle wait the loop took about 730 ns and completions
-reached the host at 16.47 M/s instead of 20 M/s (``runs/route-match-rate-intx.md``).
-The figures with the present rule are in ``runs/link-order.md``.
+* the oldest late class, if any class is late, otherwise the oldest due one
+* a class is late once it has been due for 64 cycles (``FC_LIMIT_LOG2`` = 6),
+  or when the far end can see no more than half of the headers that we
+  advertise for it and no update has started for 32 cycles
+  (``URGENT_GAP_LOG2`` = 5)
+* a class that becomes due is younger than every class already due.
+
+The headers that the far end can see are the header limit we last sent less
+the headers our receiver has taken since. The receiver's consumed header
+counts reach ``tx_clk`` by a toggle handshake like the returns, so they are
+up to about ten cycles old, and TLPs still on the wire are not in them. The
+threshold is half of the ``INIT_*`` header window (6 P, 4 NP and 6 Cpl
+headers). Data credits are left out. The 124 data credits of P and Cpl cover
+seven 256-byte TLPs, 4.1 us of wire time and far more than any loop, so the
+TLPs that run short at the link rate are the small ones, and they run short
+of headers (NP has as many data credits as headers). A class that is low on
+headers is also due at once for a data-only change. The 32 cycles keep a run of short TLPs
+from getting an update ahead of each of them: in a UR flood burst (8 URs of 5
+words with their short frames, about 46 cycles) at most two go ahead of URs,
+and one late ACK, which is the 6 words counted before this rule.
+
+Oldest first matters under load. With a fixed order the class that came
+first in it took every turn while its returns kept coming, and in the
+frame-order testbench's ``classes`` run (256-byte writes back to back, all
+three classes returning a header every core cycle) the Cpl class got one
+update in 300 writes and waited 21,074 cycles. In age order each class got 54
+or 55 updates and waited at most 424 cycles, inside the 502 of the bound
+above (``runs/link-credit-loop.md``).
+
+Credit loops under load
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit loop runs from the far end sending a TLP to the credit of that TLP
+being visible to it again. Let *L* be the loop with the update sent at once,
+*I* the longest time that a returned credit can wait for the next update to
+start, and *t* the far end's time per TLP. The far end never waits for credit
+if its window *W* covers the loop, *W* >= (*L* + *I*) / *t*, and otherwise it
+gets at least *W* / (*L* + *I*) TLPs a second.
+
+On an idle link *I* is a few cycles. With the opposite direction fully
+loaded by frames of *T* words, an update can start only at a frame boundary,
+once per *T* + 2 cycles. When the far end is short of credit every update is
+late, but the next one must wait 32 cycles, and a late ACK (once per 128
+cycles) takes the boundary before it. For the longest frames (71 words) the
+ACK is late at every second boundary, so *I* = 146 cycles (1,217 ns). For
+64-byte writes (21 words) the updates take every second boundary and an ACK
+sometimes one more, so *I* = 69 cycles (575 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 14 12
+
+   * - Loop, opposite direction
+     - *W*
+     - *L* (ns)
+     - *I* (ns)
+     - At least (M/s)
+     - *W* needed for the link rate
+   * - SoC link Cpl, one-DW completions (*t* = 50 ns), idle
+     - 12
+     - 463
+     - 25
+     - 20.0 (link)
+     - 10
+   * - the same, 64-byte writes to the SoC
+     - 12
+     - 463
+     - 575
+     - 11.6
+     - 21
+   * - the same, 256-byte writes to the SoC
+     - 12
+     - 463
+     - 1,217
+     - 7.1
+     - 34
+   * - host link NP, 3DW reads (*t* = 41.7 ns), idle
+     - 8
+     - 400
+     - 25
+     - 18.8
+     - 11
+   * - the same, 256-byte completions to the host (69 words)
+     - 8
+     - 400
+     - 1,183
+     - 5.1
+     - 38
+
+Each *L* is a top-level loop measured with the earlier 32-cycle FC wait, less
+that wait (267 ns): 730 ns for the SoC link's Cpl loop
+(``runs/route-match-rate-intx.md``) and 670 ns for the host link's NP loop
+(``runs/toptb-f2.md``). Neither was measured again here. For the longest
+frames *I* is 142 cycles for 69-word completions.
+
+So with the opposite direction fully loaded no loop reaches the link rate for
+minimum-size TLPs with the headers that we advertise. The Cpl loop needs 21
+headers behind 64-byte writes and 34 behind 256-byte writes, and the host NP
+loop needs 11 on an idle link and 38 behind 256-byte completions. The advertised windows cannot grow
+without growing the parser FIFOs that they match and, on the SoC link, the
+queue reserve that must hold them (``res_hdr`` and ``res_data`` in the
+ordering queues chapter), so this is a limit of the design. The
+back-to-back testbench measures the loop of its own endpoints (``credit_loop``,
+one-DW completions from B against A's 12 Cpl headers, A returning each header
+150 ns after its parser takes it, core at 90 MHz, a loop of 645 ns on an
+idle link):
+
+.. list-table::
+   :header-rows: 1
+
+   * - A's wire
+     - Before (M/s)
+     - After (M/s)
+   * - idle
+     - 18.43
+     - 18.40
+   * - 16-DW writes back to back (21 words)
+     - 9.17
+     - 12.43
+   * - 64-DW writes back to back (71 words)
+     - 7.34
+     - 9.39
+
+"Before" is the rule of a single FC wait of 64 cycles and a fixed class
+order, run with this testbench on the RTL of 9ae90d6. The floors of the test
+are the figures after, less about 5 %.
 
 A clean restart is where credits need care. The far end starts its consumed
 counters from zero, but TLPs it sent before the restart may still sit in our
@@ -607,6 +783,11 @@ at most one short frame goes ahead of a read arriving as they become due,
 that under continuous 256-byte writes late ACKs go between the writes within
 their bound, that two short frames never go between two writes with ACKs and
 FC updates due in every cycle, and that a NAK of our receiver and a NAK from
-the far end go ahead of waiting TLPs. The back-to-back bench adds a run with
+the far end go ahead of waiting TLPs. With ``vsw_link_credit`` in the loop it
+checks the class order under load (``classes``) and updates that are late on
+low credit (``urgent``), and it checks the start of a read at every landing
+phase (``landing``) and the ACK range at the wrap (``ack_wrap``). The
+back-to-back bench adds the credit loop rates (``credit_loop``) and refused
+replays (``refused``). The back-to-back bench adds a run with
 400 longest TLPs each way at full load (``full_load``), which must see no
 replay and no wait for ring room. The results are in ``runs/link-order.md``.

@@ -17,10 +17,18 @@ const
   FLIGHT:    2;   -- last word to its effect at the other end
   ACK_LIMIT: 8;   -- an ACK this old goes ahead of a waiting TLP
   FC_LIMIT:  4;   -- the same for an FC update
-  -- A late ACK or FC waits for the frame on the wire, one short frame and
-  -- the waiting TLP, plus the cycle of the choice.
+  -- Credit classes with an FC update of their own, sent oldest first among
+  -- the late ones. With URGENT an update may be late at once (little credit
+  -- left at the far end), but only URGENT_GAP ticks after the last update.
+  FC_CLASSES: 1;
+  URGENT:     false;
+  URGENT_GAP: 2;
+  -- A late ACK waits for the frame on the wire and the waiting TLP, plus the
+  -- cycle of the choice. A late FC update also waits for a late ACK and one
+  -- more TLP, and for each older late class by as much again.
   ACK_BOUND: ACK_LIMIT + B_TLP_W + SHORT_W + 1;
-  FC_BOUND:  FC_LIMIT + 2 * B_TLP_W + SHORT_W + 2;
+  FC_STEP:   2 * B_TLP_W + SHORT_W + 2;
+  FC_BOUND:  FC_LIMIT + FC_CLASSES * FC_STEP;
   -- from the last word of our frame to its ACK applied here
   ROUND_TRIP: FLIGHT + ACK_BOUND + SHORT_W + FLIGHT;
   -- ring and timer just above what the round trip needs
@@ -91,8 +99,10 @@ var
   b_ack_seq:  tseq_t;
   b_tlp:      boolean;          -- a far-end TLP waiting at the framer
   b_ahead:    0..2;             -- short frames ahead of it
-  b_fc:       boolean;
-  b_fc_wait:  0..FC_BOUND;
+  b_fc_n:     0..FC_CLASSES;      -- classes with an update due
+  b_fc_wait:  array [0..FC_CLASSES-1] of 0..FC_BOUND;   -- oldest first
+  b_fc_low:   array [0..FC_CLASSES-1] of boolean;
+  b_since:    0..URGENT_GAP;      -- ticks since the last update started
   b_after_short: boolean;       -- the last frame started was a short one
 
 function seq_add(a: seq_t; b: 0..SEQ_N): seq_t;
@@ -243,9 +253,18 @@ begin
   b_ack_seq := 0;
   b_tlp := false;
   b_ahead := 0;
-  b_fc := false;
-  b_fc_wait := 0;
+  b_fc_n := 0;
+  for k := 0 to FC_CLASSES-1 do
+    b_fc_wait[k] := 0;
+    b_fc_low[k] := false;
+  end;
+  b_since := URGENT_GAP;
   b_after_short := false;
+end;
+
+function fc_late(k: 0..FC_CLASSES-1): boolean;
+begin
+  return k < b_fc_n & (b_fc_wait[k] >= FC_LIMIT | (b_fc_low[k] & b_since >= URGENT_GAP));
 end;
 
 -- the far end's framer at a boundary, with the flags of the tick before
@@ -254,10 +273,20 @@ var
   waiting: boolean;
   late_ack: boolean;
   late_fc: boolean;
+  any_late: boolean;
+  pick: 0..FC_CLASSES-1;
 begin
   waiting := b_tlp;
+  any_late := false;
+  pick := 0;
+  for k := FC_CLASSES-1 to 0 by -1 do
+    if fc_late(k) then
+      any_late := true;
+      pick := k;
+    end;
+  end;
   late_ack := b_ack_due & b_ack_wait >= ACK_LIMIT & (!waiting | !b_after_short);
-  late_fc := b_fc & b_fc_wait >= FC_LIMIT & (!waiting | !b_after_short);
+  late_fc := any_late & (!waiting | !b_after_short);
 
   if late_ack then
     b_kind := S_ACK;
@@ -267,7 +296,7 @@ begin
     b_kind := S_TLP;
   elsif b_ack_due then
     b_kind := S_ACK;
-  elsif b_fc then
+  elsif b_fc_n > 0 then
     b_kind := S_FC;
   else
     b_kind := S_NONE;
@@ -278,8 +307,16 @@ begin
     b_ack_due := false;
     b_ack_wait := 0;
   elsif b_kind = S_FC then
-    b_fc := false;
-    b_fc_wait := 0;
+    for k := 0 to FC_CLASSES-1 do
+      if k >= pick & k + 1 < FC_CLASSES then
+        b_fc_wait[k] := b_fc_wait[k+1];
+        b_fc_low[k] := b_fc_low[k+1];
+      end;
+    end;
+    b_fc_wait[FC_CLASSES-1] := 0;
+    b_fc_low[FC_CLASSES-1] := false;
+    b_fc_n := b_fc_n - 1;
+    b_since := 0;
   elsif b_kind = S_TLP then
     assert b_ahead <= 1 "more than one short frame ahead of a waiting TLP";
     b_tlp := false;
@@ -298,7 +335,7 @@ begin
   end;
 end;
 
-procedure tick(offer: boolean; raise_fc: boolean);
+procedure tick(offer: boolean; raise_fc: boolean; low: boolean);
 var
   d: 0..T_SEQ;
   moved: boolean;
@@ -363,9 +400,14 @@ begin
     assert b_ack_wait < ACK_BOUND "ACK held past its bound";
     b_ack_wait := b_ack_wait + 1;
   end;
-  if b_fc then
-    assert b_fc_wait < FC_BOUND "FC update held past its bound";
-    b_fc_wait := b_fc_wait + 1;
+  for k := 0 to FC_CLASSES-1 do
+    if k < b_fc_n then
+      assert b_fc_wait[k] < FC_BOUND "FC update held past its bound";
+      b_fc_wait[k] := b_fc_wait[k] + 1;
+    end;
+  end;
+  if b_since < URGENT_GAP then
+    b_since := b_since + 1;
   end;
   if offer & !b_tlp then
     b_tlp := true;
@@ -375,8 +417,9 @@ begin
       b_ahead := 0;
     end;
   end;
-  if raise_fc & !b_fc then
-    b_fc := true;
+  if raise_fc & b_fc_n < FC_CLASSES then
+    b_fc_low[b_fc_n] := low & URGENT;
+    b_fc_n := b_fc_n + 1;
   end;
 end;
 
@@ -563,12 +606,12 @@ ruleset tx_kept: boolean; rx_kept: boolean do
   end;
 endruleset;
 
-ruleset offer: boolean; raise_fc: boolean do
+ruleset offer: boolean; raise_fc: boolean; low: boolean do
   rule "word clock"
-    TIMED
+    TIMED & (URGENT | !low)
   ==>
   begin
-    tick(offer, raise_fc);
+    tick(offer, raise_fc, low);
   end;
 endruleset;
 

@@ -160,7 +160,7 @@ module vsw_link #(
     wire        ack_event_rx;
     wire        restart_toggle;
     wire [59:0] restart_consumed;
-    wire [59:0] consumed_rx;
+    wire [23:0] consumed_rx;
     wire        down_at_rx;
     wire        framing_lost_rx;
     wire        ev_crc_error_rx, ev_framing_error_rx, ev_nullified_rx, ev_duplicate_rx, ev_rejected_rx;
@@ -175,7 +175,7 @@ module vsw_link #(
         .ack_push(ack_push), .ack_data(ack_push_data),
         .fc_push(fc_push), .fc_data(fc_push_data),
         .next_rcv_seq(next_rcv_seq), .nak_event(nak_event_rx), .ack_event(ack_event_rx),
-        .restart_toggle(restart_toggle), .restart_consumed(restart_consumed), .consumed(consumed_rx),
+        .restart_toggle(restart_toggle), .restart_consumed(restart_consumed), .consumed_headers(consumed_rx),
         .declared_down(down_at_rx), .dl_state_kept(dl_state_kept),
         .ev_crc_error(ev_crc_error_rx), .ev_framing_error(ev_framing_error_rx),
         .ev_nullified(ev_nullified_rx), .ev_duplicate(ev_duplicate_rx), .ev_rejected(ev_rejected_rx));
@@ -390,7 +390,7 @@ module vsw_link #(
     ) credit (
         .core_clk(core_clk), .core_rst(core_rst),
         .cr_valid(cr_valid_q), .cr_class(cr_class_q), .cr_hdr(cr_hdr_q), .cr_data(cr_data_q),
-        .rx_clk(rx_clk), .rx_dl_rst(rx_dl_rst), .consumed(consumed_rx),
+        .rx_clk(rx_clk), .rx_dl_rst(rx_dl_rst), .consumed_hdr(consumed_rx),
         .tx_clk(tx_clk), .tx_rst(tx_rst), .tx_dl_rst(tx_dl_rst), .retained_write(tx_retained_write),
         .restart(restart_tx), .restart_consumed(restart_consumed), .resend_all(resumed_tx),
         .fc_req(fc_req), .fc_late(fc_late), .fc_body(fc_body), .fc_take(fc_take));

@@ -7,7 +7,7 @@
 // limit waits COALESCE cycles. The oldest due class is sent first, and an
 // update is late, so the framer puts it ahead of waiting TLPs, once it has
 // waited 2^FC_LIMIT_LOG2 cycles, or when the far end can see no more than
-// half of the advertised window and no update has started for
+// half of the headers that we advertise and no update has started for
 // 2^URGENT_GAP_LOG2 cycles.
 
 `include "vsw_defs.vh"
@@ -32,10 +32,10 @@ module vsw_link_credit #(
     input  wire [7:0]  cr_hdr,
     input  wire [11:0] cr_data,
 
-    // receive side: what the far end sent us since the last restart
+    // receive side: headers the far end sent us since the last restart
     input  wire        rx_clk,
     input  wire        rx_dl_rst,
-    input  wire [59:0] consumed,
+    input  wire [23:0] consumed_hdr,
 
     // transmit side
     input  wire        tx_clk,
@@ -107,20 +107,20 @@ module vsw_link_credit #(
             end
         end
 
-    // consumed counts into tx_clk, by the same handshake
-    reg  [59:0] consumed_hold;
+    // consumed header counts into tx_clk, by the same handshake
+    reg  [23:0] consumed_hold;
     reg         consumed_toggle;
     reg         consumed_ack;
-    reg  [59:0] consumed_tx;
+    reg  [23:0] consumed_tx;
     wire        consumed_ack_at_rx;
     wire        consumed_req_at_tx;
 
     always @(posedge rx_clk or posedge rx_dl_rst)
         if (rx_dl_rst) begin
-            consumed_hold   <= 60'd0;
+            consumed_hold   <= 24'd0;
             consumed_toggle <= 1'b0;
         end else if (consumed_ack_at_rx == consumed_toggle) begin
-            consumed_hold   <= consumed;
+            consumed_hold   <= consumed_hdr;
             consumed_toggle <= !consumed_toggle;
         end
 
@@ -130,15 +130,14 @@ module vsw_link_credit #(
     always @(posedge tx_clk or posedge tx_dl_rst)
         if (tx_dl_rst) begin
             consumed_ack <= 1'b0;
-            consumed_tx  <= 60'd0;
+            consumed_tx  <= 24'd0;
         end else if (consumed_req_at_tx != consumed_ack) begin
             consumed_tx  <= consumed_hold;
             consumed_ack <= consumed_req_at_tx;
         end
 
-    // half of each advertised window
+    // half of each advertised header window
     localparam [23:0]  HALF_HDR  = {INIT_CPL_HDR >> 1, INIT_NP_HDR >> 1, INIT_P_HDR >> 1};
-    localparam [35:0]  HALF_DATA = {INIT_CPL_DATA >> 1, INIT_NP_DATA >> 1, INIT_P_DATA >> 1};
 
     // limits and what was last sent, one register stage each
     reg  [7:0]  limit_hdr  [0:2];
@@ -146,7 +145,6 @@ module vsw_link_credit #(
     reg  [7:0]  sent_hdr   [0:2];
     reg  [11:0] sent_data  [0:2];
     reg  [7:0]  visible_hdr  [0:2];
-    reg  [11:0] visible_data [0:2];
     reg  [2:0]  low;
     reg  [2:0]  changed;
     reg  [2:0]  hdr_moved;
@@ -158,8 +156,10 @@ module vsw_link_credit #(
     // get an update ahead of them while credit is low
     reg  [URGENT_GAP_LOG2:0] since_update;
     reg  [2:0]  due_q;
-    reg  [2:0]  candidate;
-    reg         late_any;
+    reg  [2:0]  late_due_q;
+    reg  [2:0]  oldest_q;
+    reg         late_pick_q;
+    reg  [1:0]  took;
     // older01 set: class 0 became due before class 1, and so on
     reg         older01, older02, older12;
     reg         due_any;
@@ -173,9 +173,9 @@ module vsw_link_credit #(
     wire [2:0] waited = {class_wait[2][FC_LIMIT_LOG2], class_wait[1][FC_LIMIT_LOG2], class_wait[0][FC_LIMIT_LOG2]};
     wire [2:0] late_due = due & (waited | (low & {3{since_update[URGENT_GAP_LOG2]}}));
     wire [2:0] rise = due & ~due_q;
-    wire [2:0] taken = {3{fc_take}} & (3'b001 << pick);
 
-    // oldest candidate, one-hot
+    // late classes first, then the oldest of them, one-hot
+    wire [2:0] candidate = late_due_q | (due_q & {3{late_due_q == 3'b000}});
     wire [2:0] oldest;
     assign oldest[0] = candidate[0] && (!candidate[1] || older01) && (!candidate[2] || older02);
     assign oldest[1] = candidate[1] && (!candidate[0] || !older01) && (!candidate[2] || older12);
@@ -193,7 +193,6 @@ module vsw_link_credit #(
                 sent_hdr[m]   <= 8'd0;
                 sent_data[m]  <= 12'd0;
                 visible_hdr[m]  <= 8'd0;
-                visible_data[m] <= 12'd0;
                 class_wait[m]   <= {(FC_LIMIT_LOG2+1){1'b0}};
             end
             low           <= 3'b000;
@@ -204,8 +203,10 @@ module vsw_link_credit #(
             wait_count    <= 6'd0;
             refresh_count <= {REFRESH_LOG2{1'b0}};
             due_q         <= 3'b000;
-            candidate     <= 3'b000;
-            late_any      <= 1'b0;
+            late_due_q    <= 3'b000;
+            oldest_q      <= 3'b000;
+            late_pick_q   <= 1'b0;
+            took          <= 2'b00;
             older01       <= 1'b1;
             older02       <= 1'b1;
             older12       <= 1'b1;
@@ -219,18 +220,16 @@ module vsw_link_credit #(
                 limit_data[m] <= base[20*m+11 -: 12] + returned_tx[20*m+11 -: 12];
                 changed[m]    <= limit_hdr[m] != sent_hdr[m] || limit_data[m] != sent_data[m];
                 hdr_moved[m]  <= limit_hdr[m] != sent_hdr[m];
-                // credit the far end can still see, from counts a few cycles old
-                visible_hdr[m]  <= sent_hdr[m] - consumed_tx[20*m+19 -: 8];
-                visible_data[m] <= sent_data[m] - consumed_tx[20*m+11 -: 12];
-                low[m]          <= visible_hdr[m] <= HALF_HDR[8*m +: 8] || visible_data[m] <= HALF_DATA[12*m +: 12];
+                // headers the far end can still see, from counts a few cycles old
+                visible_hdr[m] <= sent_hdr[m] - consumed_tx[8*m +: 8];
+                low[m]         <= visible_hdr[m] <= HALF_HDR[8*m +: 8];
             end
 
             // Each class waits from the cycle it became due, and a class that
             // becomes due is younger than every class already due. Equal
             // starts rank the lower class older.
-            due_q     <= due & ~taken;
-            candidate <= (late_due | (due & {3{late_due == 3'b000}})) & ~taken;
-            late_any  <= |(late_due & ~taken);
+            due_q      <= due;
+            late_due_q <= late_due;
             for (m = 0; m < 3; m = m + 1) begin
                 if (!due_q[m])
                     class_wait[m] <= {(FC_LIMIT_LOG2+1){1'b0}};
@@ -254,13 +253,18 @@ module vsw_link_credit #(
             else if (rise[1])
                 older12 <= 1'b0;
 
-            // late classes first, the oldest of them
-            due_any <= |candidate && !fc_take;
-            late_q  <= late_any;
-            pick    <= oldest[1] ? 2'd1 : oldest[2] ? 2'd2 : 2'd0;
-            body    <= ({26{oldest[0]}} & {2'd0, limit_hdr[0], 4'd0, limit_data[0]}) |
-                       ({26{oldest[1]}} & {2'd1, limit_hdr[1], 4'd0, limit_data[1]}) |
-                       ({26{oldest[2]}} & {2'd2, limit_hdr[2], 4'd0, limit_data[2]});
+            // A taken class clears its flags at the take, but due_q, the
+            // choice and the body behind it are up to three cycles old, so no
+            // request is made for three cycles.
+            oldest_q    <= oldest;
+            late_pick_q <= |late_due_q;
+            took        <= {took[0], fc_take};
+            due_any     <= |oldest_q && !fc_take && took == 2'b00;
+            late_q      <= late_pick_q;
+            pick        <= oldest_q[1] ? 2'd1 : oldest_q[2] ? 2'd2 : 2'd0;
+            body        <= ({26{oldest_q[0]}} & {2'd0, limit_hdr[0], 4'd0, limit_data[0]}) |
+                           ({26{oldest_q[1]}} & {2'd1, limit_hdr[1], 4'd0, limit_data[1]}) |
+                           ({26{oldest_q[2]}} & {2'd2, limit_hdr[2], 4'd0, limit_data[2]});
 
             refresh_count <= refresh_count + 1'b1;
 

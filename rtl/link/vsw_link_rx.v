@@ -56,7 +56,7 @@ module vsw_link_rx #(
     // credits consumed by the far end since the last restart
     output reg         restart_toggle,
     output reg  [59:0] restart_consumed,
-    output wire [59:0] consumed,
+    output wire [23:0] consumed_headers,
     input  wire        declared_down,
     output reg         dl_state_kept,
 
@@ -559,8 +559,7 @@ module vsw_link_rx #(
     reg        down_seen;
     integer    c;
 
-    assign consumed = {consumed_hdr[2], consumed_data[2], consumed_hdr[1], consumed_data[1],
-                       consumed_hdr[0], consumed_data[0]};
+    assign consumed_headers = {consumed_hdr[2], consumed_hdr[1], consumed_hdr[0]};
 
     always @(posedge clk or posedge dl_rst)
         if (dl_rst) begin

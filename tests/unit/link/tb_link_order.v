@@ -66,12 +66,12 @@ module tb_link_order;
     always #6.6667 core_clk = !core_clk;
     reg         cr_valid = 0;
     reg  [1:0]  cr_class = 0;
-    reg  [59:0] consumed = 0;
+    reg  [23:0] consumed = 0;
 
     vsw_link_credit credit (
         .core_clk(core_clk), .core_rst(rst),
         .cr_valid(cr_valid), .cr_class(cr_class), .cr_hdr(8'd1), .cr_data(12'd1),
-        .rx_clk(clk), .rx_dl_rst(rst), .consumed(consumed),
+        .rx_clk(clk), .rx_dl_rst(rst), .consumed_hdr(consumed),
         .tx_clk(clk), .tx_rst(rst), .tx_dl_rst(rst), .retained_write(1'b1),
         .restart(1'b0), .restart_consumed(60'd0), .resend_all(1'b0),
         .fc_req(credit_req), .fc_late(credit_late), .fc_body(credit_body), .fc_take(fc_take & use_credit));
@@ -292,8 +292,8 @@ module tb_link_order;
         end
 
     // credit returns for the classes in mask, one header and one data credit
-    // each, taking turns, and a far end that keeps visible credits below the
-    // limits (leaving visible_hdr headers of each class)
+    // each, taking turns, and a far end that leaves itself visible_hdr headers
+    // of each class
     reg [2:0] return_mask = 0;
     integer   visible_hdr = 8;
     integer   turn_class = 0;
@@ -308,10 +308,8 @@ module tb_link_order;
         end
     end
     always @(posedge clk)
-        for (m = 0; m < 3; m = m + 1) begin
-            consumed[20*m+19 -: 8]  <= credit.sent_hdr[m] - visible_hdr;
-            consumed[20*m+11 -: 12] <= credit.sent_data[m] - (m == 1 ? 6 : 100);
-        end
+        for (m = 0; m < 3; m = m + 1)
+            consumed[8*m +: 8] <= credit.sent_hdr[m] - visible_hdr;
 
     // the updates forced at reset go first, then the waits are counted
     task start_credit;
