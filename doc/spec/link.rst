@@ -195,7 +195,8 @@ frame (71 DWs with a 64-DW payload and a digest) with a margin for a count that
 is a cycle old, and only while the unacknowledged count is below 124. That
 count is a register that can miss the frame of the last cycle, so a frame can
 start with 124 frames unacknowledged and at most 125 are ever outstanding,
-which keeps the sequence window below half of the 256 numbers. The ACK fit test uses the same register,
+which keeps the sequence window below half of the 256 numbers. The ACK fit
+test uses the same register,
 which is safe because no ACK can name a frame that ended a cycle ago.
 
 Ring size and the ACK limit
@@ -442,17 +443,18 @@ class, and the credit unit offers the framer one class at a time:
 
 The headers that the far end can see are the header limit we last sent less
 the headers our receiver has taken since. The receiver's consumed header
-counts reach ``tx_clk`` by a toggle handshake like the returns, so they are
-up to about ten cycles old, and TLPs still on the wire are not in them. The
+counts reach ``tx_clk`` by a toggle handshake like the returns, so they are up
+to about ten cycles old, and TLPs still on the wire are not in them. The
 threshold is half of the ``INIT_*`` header window (6 P, 4 NP and 6 Cpl
 headers). Data credits are left out. The 124 data credits of P and Cpl cover
 seven 256-byte TLPs, 4.1 us of wire time and far more than any loop, so the
-TLPs that run short at the link rate are the small ones, and they run short
-of headers (NP has as many data credits as headers). A class that is low on
-headers is also due at once for a data-only change. The 32 cycles keep a run of short TLPs
-from getting an update ahead of each of them: in a UR flood burst (8 URs of 5
-words with their short frames, about 46 cycles) at most two go ahead of URs,
-and one late ACK, which is the 6 words counted before this rule.
+TLPs that run short at the link rate are the small ones, and they run short of
+headers (NP has as many data credits as headers). A class that is low on
+headers is also due at once for a data-only change. The 32 cycles keep a run
+of short TLPs from getting an update ahead of each of them: in a UR flood
+burst (8 URs of 5 words with their short frames, about 46 cycles) at most two
+go ahead of URs, and one late ACK, which is the 6 words counted before this
+rule.
 
 Oldest first matters under load. With a fixed order the class that came
 first in it took every turn while its returns kept coming, and in the
@@ -531,14 +533,14 @@ frames *I* is 142 cycles for 69-word completions.
 So with the opposite direction fully loaded no loop reaches the link rate for
 minimum-size TLPs with the headers that we advertise. The Cpl loop needs 21
 headers behind 64-byte writes and 34 behind 256-byte writes, and the host NP
-loop needs 11 on an idle link and 38 behind 256-byte completions. The advertised windows cannot grow
-without growing the parser FIFOs that they match and, on the SoC link, the
-queue reserve that must hold them (``res_hdr`` and ``res_data`` in the
-ordering queues chapter), so this is a limit of the design. The
-back-to-back testbench measures the loop of its own endpoints (``credit_loop``,
-one-DW completions from B against A's 12 Cpl headers, A returning each header
-150 ns after its parser takes it, core at 90 MHz, a loop of 645 ns on an
-idle link):
+loop needs 11 on an idle link and 38 behind 256-byte completions. The
+advertised windows cannot grow without growing the parser FIFOs that they
+match and, on the SoC link, the queue reserve that must hold them (``res_hdr``
+and ``res_data`` in the ordering queues chapter), so this is a limit of the
+design. The back-to-back testbench measures the loop of its own endpoints
+(``credit_loop``, one-DW completions from B against A's 12 Cpl headers, A
+returning each header 150 ns after its parser takes it, core at 90 MHz, a loop
+of 645 ns on an idle link):
 
 .. list-table::
    :header-rows: 1
@@ -739,6 +741,9 @@ Clock crossings
    * - returned credit sums
      - core, tx
      - toggle handshake. The 60-bit copy is steady while the request is open.
+   * - consumed header counts
+     - rx, tx
+     - toggle handshake. The 24-bit copy is steady while the request is open.
    * - ``rx_link_up``
      - rx, tx and core
      - ``vsw_sync2``
