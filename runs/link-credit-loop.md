@@ -143,6 +143,7 @@ Other seeds on 4f139fb:
 | SoC | 2 | 164.5 | 180.8 | 180.7 |
 | SoC | 3 | 171.3 | 182.3 | 193.9 |
 | host | 2 | **159.8** | 189.5 | 197.2 |
+| host | 3 | 167.9 | 177.1 | 185.3 |
 
 The host flavour's miss on seed 2 is the framer's start choice (`go_fc`
 through `start_fc` into the release report), 5 LUTs and 4.76 ns of routing.
