@@ -146,7 +146,12 @@ module vsw_tlp_format #(
             pw_ready   <= state_next == PASS || state_next == SHIFT;
             room_short <= room_used >= 12'd4;
             room_long  <= room_used >= 12'd36;
-            held_fits  <= state == HOLD && room_used >= held_words + 12'd1;
+            // A frame that passed its room flag and waits only for its
+            // first payload word starts in the cycle that word arrives, as
+            // the FIFO can only have drained since the flag was taken. Later
+            // cycles in the hold use the exact check.
+            held_fits  <= state == IDLE ? fits :
+                          state == HOLD && room_used >= held_words + 12'd1;
         end
     end
 

@@ -62,6 +62,8 @@ class Bench:
         self.gaps = 0
         self.in_frame = False
         self.errors = []
+        self.cycle = 0
+        self.starts = []
 
     async def start(self):
         dut = self.dut
@@ -83,29 +85,36 @@ class Bench:
         self.items.append(item)
         self.expected += item.expected()
 
+    def sink(self):
+        """Transmit side, called once per cycle at the falling edge: what the
+        formatter writes in this cycle lands at the next rising edge."""
+        dut = self.dut
+        self.cycle += 1
+        if int(dut.tx_wr_en.value):
+            word = int(dut.tx_wr_data.value)
+            self.got.append(word)
+            self.occupancy += 1
+            if self.occupancy > FIFO_DEPTH:
+                self.errors.append("TX FIFO overflow")
+            first, last = word >> 69 & 1, word >> 71 & 1
+            if first:
+                self.in_frame = True
+                self.starts.append(self.cycle)
+            if last:
+                self.in_frame = False
+        elif self.in_frame:
+            self.gaps += 1
+        if self.occupancy and self.rng.random() < self.drain_prob:
+            self.occupancy -= 1
+        dut.tx_free.value = self.free
+        self.free = FIFO_DEPTH - self.occupancy
+
     async def run(self):
         dut = self.dut
         queue_words = []
         while True:
             await FallingEdge(dut.clk)
-            # transmit side: what the formatter wrote this cycle lands at the next edge
-            if int(dut.tx_wr_en.value):
-                word = int(dut.tx_wr_data.value)
-                self.got.append(word)
-                self.occupancy += 1
-                if self.occupancy > FIFO_DEPTH:
-                    self.errors.append("TX FIFO overflow")
-                first, last = word >> 69 & 1, word >> 71 & 1
-                if first:
-                    self.in_frame = True
-                if last:
-                    self.in_frame = False
-            elif self.in_frame:
-                self.gaps += 1
-            if self.occupancy and self.rng.random() < self.drain_prob:
-                self.occupancy -= 1
-            dut.tx_free.value = self.free
-            self.free = FIFO_DEPTH - self.occupancy
+            self.sink()
 
             # sources
             if self.items:
@@ -144,6 +153,66 @@ class Bench:
         assert len(self.got) == len(self.expected), f"{len(self.got)} words, want {len(self.expected)}"
         for n, (got, want) in enumerate(zip(self.got, self.expected)):
             assert got == want, f"word {n}: {got:018x} want {want:018x}"
+
+
+class HandoverBench(Bench):
+    """Source with the host arbiter's hand-over: one header register and one
+    payload register. A header is loaded once the register is free and the
+    previous frame's payload has been passed on, and its payload words follow
+    from the next cycle, each once the payload register is free. Upstream,
+    every header is there from its arrival cycle and its payload ``lag``
+    cycles later."""
+
+    def __init__(self, dut, rng, lag):
+        super().__init__(dut, rng)
+        self.lag = lag
+        self.upstream = []
+
+    def add_at(self, cycle, tlp, **fields):
+        self.add(tlp, **fields)
+        self.upstream.append((cycle, self.items[-1]))
+
+    async def run(self):
+        dut = self.dut
+        header = payload = None
+        passing, payload_from = [], 0
+        taken_header = taken_payload = False
+        picked = headers_taken = 0
+        while True:
+            await FallingEdge(dut.clk)
+            self.sink()
+            last = self.cycle - 1
+
+            # registers at this edge, from the state of the last cycle
+            selecting = not passing and (header is None or taken_header)
+            pass_word = passing and last >= payload_from and (payload is None or taken_payload)
+            if taken_header:
+                header = None
+            if taken_payload:
+                payload = None
+            if pass_word:
+                payload = (passing.pop(0), picked - 1)
+            if selecting and self.upstream and self.upstream[0][0] <= last:
+                arrival, header = self.upstream.pop(0)
+                picked += 1
+                passing = list(header.words)
+                payload_from = arrival + self.lag
+
+            dut.in_valid.value = int(header is not None)
+            if header is not None:
+                dut.in_nh.value = header.nh
+                dut.in_release.value = int(header.release)
+            dut.pw_valid.value = int(payload is not None)
+            if payload is not None:
+                dut.pw_word.value = payload[0]
+            await Timer(1, unit="ps")
+            taken_header = header is not None and bool(int(dut.in_ready.value))
+            taken_payload = payload is not None and bool(int(dut.pw_ready.value))
+            if taken_payload and payload[1] >= headers_taken:
+                self.errors.append("payload taken before its header")
+            if taken_header:
+                self.items.pop(0)
+                headers_taken += 1
 
 
 def side(rng):
@@ -246,3 +315,45 @@ async def reset_mid_frame_and_first_cycle(dut):
     bench.add(Tlp.mwr(0x8000_1000, [1, 2, 3], 0x0100), **side(rng))
     dut.rst.value = 0
     await bench.finish()
+
+
+@cocotb.test()
+async def one_dw_completions_at_link_pace(dut):
+    """One-DW completions through the arbiter's hand-over, whose payload register
+    loads a cycle after its header register, so a header that finds the
+    formatter idle is taken a cycle before its payload word. Arriving at the
+    link's rate, one 6-word frame per 50 ns (3.75 cycles at 75 MHz), they must
+    leave at that rate with no frame more than 4 cycles behind the previous
+    one, and arriving all at once they must leave one every 3 cycles."""
+    rng = random.Random(36)
+    bench = HandoverBench(dut, rng, lag=0)
+    count = 200
+
+    def completion(n):
+        return Tlp.cpl(make_id(0, 0, 0), make_id(1, 0, 0), n & 0xFF, 0, 4, 4 * n,
+                       data=[rng.getrandbits(32)])
+
+    arrivals = [n * 15 // 4 for n in range(count)]
+    for n in arrivals:
+        bench.add_at(n, completion(n), **side(rng))
+    await bench.start()
+    await bench.finish(cycles=20)
+    starts = bench.starts
+    paced = (starts[-1] - starts[0]) / (count - 1)
+    widest = max(b - a for a, b in zip(starts, starts[1:]))
+    dut._log.info("paced: %.3f cycles a completion (arrivals %.3f), widest gap %d cycles",
+                  paced, (arrivals[-1] - arrivals[0]) / (count - 1), widest)
+    assert widest <= 4, f"a completion started {widest} cycles after the previous one"
+    assert starts[-1] - starts[0] <= arrivals[-1] - arrivals[0] + 1, \
+        f"paced: {paced:.3f} cycles a completion"
+
+    first = len(starts)
+    burst = bench.cycle + 2
+    for n in range(count):
+        bench.add_at(burst, completion(n), **side(rng))
+    await bench.finish(cycles=20)
+    starts = bench.starts[first:]
+    assert len(starts) == count, f"{len(starts)} frames of {count}"
+    spacing = (starts[-1] - starts[0]) / (count - 1)
+    dut._log.info("back to back: %.3f cycles a completion", spacing)
+    assert spacing <= 3.0, f"back to back: {spacing:.3f} cycles a completion, want 3"

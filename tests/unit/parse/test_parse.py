@@ -78,7 +78,8 @@ def test_parser(name, from_soc, core_ps, tests):
 
 
 FORMAT_TESTS = ["random_frames", "four_dw_below_4g_goes_out_3dw", "full_rate_minimum_frames",
-                "slow_drain_short_frames", "reset_mid_frame_and_first_cycle"]
+                "slow_drain_short_frames", "reset_mid_frame_and_first_cycle",
+                "one_dw_completions_at_link_pace"]
 
 
 @pytest.mark.parametrize("host", [0, 1], ids=["soc_link", "host_link"])
