@@ -130,6 +130,33 @@ module vsw_tlp_format #(
         endcase
     end
 
+    // The readies are decoded per state rather than from state_next, so the
+    // payload valid and last flag reach them through as little logic as
+    // possible.
+    reg in_ready_next, pw_ready_next;
+
+    always @(*) begin
+        in_ready_next = 1'b0;
+        pw_ready_next = 1'b0;
+        case (state)
+            IDLE:  in_ready_next = !take;
+            WORD1: begin
+                in_ready_next = !has_payload && !frame_tail;
+                pw_ready_next = has_payload;
+            end
+            PASS:  begin
+                in_ready_next = pw_valid && pw_word[`VSW_PW_LAST];
+                pw_ready_next = !(pw_valid && pw_word[`VSW_PW_LAST]);
+            end
+            SHIFT: begin
+                in_ready_next = pw_valid && pw_word[`VSW_PW_LAST] && pw_word[`VSW_PW_SINGLE];
+                pw_ready_next = !(pw_valid && pw_word[`VSW_PW_LAST]);
+            end
+            HOLD:  ;
+            default: in_ready_next = 1'b1;
+        endcase
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             in_ready   <= 1'b0;
@@ -142,8 +169,8 @@ module vsw_tlp_format #(
         end else begin
             room_q     <= room;
             wr_en_q    <= tx_wr_en;
-            in_ready   <= state_next == IDLE;
-            pw_ready   <= state_next == PASS || state_next == SHIFT;
+            in_ready   <= in_ready_next;
+            pw_ready   <= pw_ready_next;
             room_short <= room_used >= 12'd4;
             room_long  <= room_used >= 12'd36;
             // A frame that passed its room flag and waits only for its

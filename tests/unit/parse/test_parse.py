@@ -45,7 +45,8 @@ RUNS = [
 
 def run_parser(name, from_soc, core_ps, tests):
     runner = get_runner("icarus")
-    build_dir = os.path.join(BUILD, f"sim_soc{from_soc}")
+    # one build per run, because two runs of one flavour may build side by side
+    build_dir = os.path.join(BUILD, f"sim_{name}")
     runner.build(
         sources=[os.path.join(ROOT, s) for s in SOURCES],
         includes=[os.path.join(ROOT, "rtl", "include")],
