@@ -304,8 +304,13 @@ module vsw_queue_writer #(
                       (room_big[b_pool] || (room_two[b_pool] && is_small(bh_nh[`VSW_NH_PAYLOAD], bh_nh[`VSW_NH_LEN])) ||
                        (!b_recent && b_held && b_fits));
 
-    wire w_open   = !init && !flush_seen && !flush_wait && !arr_valid;
-    wire a_open   = !own_b && wa_state == W_IDLE && w_open && cell_valid;
+    wire w_ready  = !init && !flush_seen && !flush_wait;
+    wire w_open   = w_ready && !arr_valid;
+    // A header with payload may be taken while the arrival register is still
+    // full, because its TLP ends two cycles later at the earliest and waits
+    // for the register there. A one-DW TLP then takes three cycles, not four.
+    wire a_open   = !own_b && wa_state == W_IDLE && w_ready && (!arr_valid || a_payload) &&
+                    cell_valid;
 
     // context A
     assign a_enq_ready = a_open && a_ok;

@@ -5,7 +5,7 @@ import random
 import cocotb
 import yaml
 from cocotb.clock import Clock
-from cocotb.triggers import ReadOnly, RisingEdge, Timer
+from cocotb.triggers import FallingEdge, ReadOnly, RisingEdge, Timer
 
 CP, CNP, CC = 0, 1, 2
 CLASS_NAMES = {"P": CP, "NP": CNP, "Cpl": CC}
@@ -1383,6 +1383,47 @@ async def review_up_rates(dut):
     assert len(h.out_order) == 16, h.out_order
     assert max(single[1:]) <= 3, f"one queue gaps {single}"
     assert max(double[2:]) <= 2, f"two queue gaps {double}"
+    h.finish()
+
+
+@cocotb.test()
+async def header_beside_full_arrival(dut):
+    """Upstream: one-DW completions for four ports offered on source A at the
+    link's rate, one per 3.75 cycles (50 ns at 75 MHz). The writer must take
+    a header with payload while the previous TLP still waits in the arrival
+    register, because its own end waits for the register anyway, and a one-DW
+    TLP then costs three cycles on source A rather than four. Every TLP leaves
+    in order."""
+    h = Harness(dut)
+    await h.start()
+    await h.credit(0, CC, 128, 128)
+    count = 80
+    beside = {"takes": 0}
+    done = {"now": False}
+
+    async def watch():
+        while not done["now"]:
+            await FallingEdge(dut.clk)
+            await ReadOnly()
+            if int(dut.a_enq_valid.value) and int(dut.a_enq_ready.value) and \
+                    int(dut.writer.arr_valid.value):
+                beside["takes"] += 1
+
+    cocotb.start_soon(watch())
+    first = h.cycle
+    late = 0
+    for i in range(count):
+        due = first + i * 15 // 4
+        while h.cycle < due:
+            await h.idle(1)
+        late = max(late, h.cycle - due)
+        await h.enqueue(Tlp(f"K{i}", 5 + i % 4, CC, 1))
+    await h.idle(100)
+    done["now"] = True
+    dut._log.info("%d of %d headers taken beside a full arrival register, offered up to %d "
+                  "cycles behind the 3.75-cycle slots", beside["takes"], count, late)
+    assert h.out_order == [f"K{i}" for i in range(count)], h.out_order
+    assert beside["takes"] > 0, "no header was taken while the arrival register was full"
     h.finish()
 
 

@@ -54,7 +54,8 @@ DOWN_TESTS = [
 ]
 LATCH_TESTS = ["cex_latch", "window_wrap"]
 UP_TESTS = ["class_credit_gate", "random_traffic", "local_completions_charged", "cex_select_flag",
-            "cex_bypass_grant", "review_class_credit_edges", "review_local_completion_edge", "review_up_rates"]
+            "cex_bypass_grant", "review_class_credit_edges", "review_local_completion_edge", "review_up_rates",
+            "header_beside_full_arrival"]
 
 F2_TESTS = ["f2_reads_behind_peer_write"]
 
