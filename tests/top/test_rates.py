@@ -13,19 +13,12 @@ from test_top import run  # noqa: E402
 RATES = os.environ.get('VSW_RATES', '0') == '1'
 
 
-# At 75 MHz the host formatter takes four core cycles for each one-DW
-# completion (53.3 ns against 50 ns on the link), because the header reaches
-# it a cycle before its payload word.
-FORMATTER_PACE = pytest.mark.xfail(strict=True, reason='the host formatter paces one-DW '
-                                                       'completions at 75 MHz (README known issues)')
-
-
 @pytest.mark.skipif(not RATES, reason='full-rate runs need VSW_RATES=1')
 @pytest.mark.parametrize('core_mhz,test', [
     (90, 'max_writes'), (90, 'side_channel'),
     (90, 'min_completions'),
     (75, 'max_writes'), (75, 'side_channel'),
-    pytest.param(75, 'min_completions', marks=FORMATTER_PACE)])
+    (75, 'min_completions')])
 def test_rates(core_mhz, test):
     total, failed = run(core_mhz, [test], name=f'rates_{core_mhz}', module='rate_tests')
     assert total == 1, f'{total} of 1 tests ran'
