@@ -40,6 +40,12 @@ both. The smallest frames set the packet rates.
      - 41.7
      - 3.1
      - 3.8
+   * - Completion with one DW
+     - 24
+     - 6
+     - 50.0
+     - 3.8
+     - 4.5
    * - 64-byte posted write, 3DW
      - 84
      - 21
@@ -60,10 +66,12 @@ TLPs every second cycle, and every other stage of the core must accept one
 header per two cycles at the least. A port whose queue has a backlog while its
 TLPs keep arriving takes one TLP per four cycles, because its arrival and
 charge are held two cycles apart (queue select chapter, Issue hold), which is
-short of the shortest TLPs of one port at the full link rate at both clocks. Short
-frames (ACK, NAK, credit updates) are two words. One PORTFC frame per TLP would
-take 8 of every 28 bytes on the SoC inbound lanes at minimum-size rates, so the
-SoC batches its per-port credit updates.
+short of the shortest TLPs of one port at the full link rate at both clocks.
+A one-DW completion takes three cycles in the upstream queue's writer and in
+the host formatter when it follows another, within the 3.75 cycles of its
+frame at 75 MHz. Short frames (ACK, NAK, credit updates) are two words. One
+PORTFC frame per TLP would take 8 of every 28 bytes on the SoC inbound lanes at
+minimum-size rates, so the SoC batches its per-port credit updates.
 
 Pin-to-pin latency
 ------------------

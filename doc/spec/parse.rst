@@ -191,8 +191,10 @@ write made in the current cycle is subtracted.
 
 Both readies are flops. ``in_ready`` is high in every cycle in which the
 formatter will be idle, whatever header is offered, and ``pw_ready`` is high
-exactly while a frame's payload is being written. A header therefore never
-waits in its sender for the room check. The room check itself uses two flags
+exactly while a frame's payload is being written. Each is decoded from the
+current state and the payload word's valid and last flags, not from the next
+state, which keeps ``pw_valid`` within four LUT levels of the flops. A header
+therefore never waits in its sender for the room check. The room check itself uses two flags
 registered from the previous cycle's free count, each with one word to spare,
 because the formatter writes at most one word a cycle:
 
@@ -210,12 +212,22 @@ because the formatter writes at most one word a cycle:
      - 35 words
      - at least 36 free words
 
-A frame that fits its flag and, with payload, has its first payload word
-present starts in the cycle its header is taken, as before, so idle latency is
-unchanged. Any other frame is held in the formatter until a registered exact
-check of its own length passes, which costs two extra cycles. The parser
-rejects payloads above 64 DW as malformed, so only a nearly full TX FIFO
-delays a frame.
+A frame that fits its flag starts in the cycle its header is taken when it
+has no payload or its first payload word is already there, so idle latency is
+unchanged. A frame that fits its flag but still waits for its first payload
+word is held in the formatter and starts in the cycle that word arrives, since
+the TX FIFO can only have drained in the meantime. Any other frame is held
+until a registered exact check of its own length passes, which costs two
+extra cycles. The parser rejects payloads above 64 DW as malformed, so only a
+nearly full TX FIFO delays a frame that way.
+
+The host arbiter loads its payload register a cycle after its header
+register. A one-DW completion that finds the formatter idle is therefore taken
+a cycle before its payload word and takes four cycles, and completions that
+queue behind one another take three, one per word. At 75 MHz the link has
+3.75 cycles for each such frame. Until the held frame started as soon as its
+word came, the wait cost two cycles, and completions left the host link every
+four cycles on average (runs/one-dw-completions.md).
 
 The first word is ``{frame header, DW0}``. A memory request whose address is
 below 4 GB goes out in the 3DW form, as PCIe requires, whatever form it
@@ -297,7 +309,9 @@ the published pointers. The testbench checks ``size_bad`` against the final
 count at every header write, and ``accept_ready`` against the three flags in
 every cycle. The core side is limited by the payload FIFO's block RAM
 clock-to-out into the payload register, far above the core aims. The
-formatter meets its 120 and 100 MHz targets.
+formatter meets its 120 and 100 MHz targets. Its figures predate the held
+frame's early start (7909c46) and the per-state readies (f51aea7), which
+were not timed alone.
 
 Verification
 ------------
@@ -350,3 +364,8 @@ the host flavour at grade 8 clocks, and the formatter for both links.
    * - reset_mid_frame_and_first_cycle
      - formatter takes and writes nothing in reset, and a header in the first
        cycle after it goes out whole
+   * - one_dw_completions_at_link_pace
+     - 200 one-DW completions through a model of the host arbiter's hand-over,
+       arriving one per 3.75 cycles: no frame starts more than 4 cycles after
+       the previous one and they leave at the arrival rate. 200 more arriving
+       at once leave one every 3 cycles

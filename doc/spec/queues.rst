@@ -144,7 +144,12 @@ written. A header-only TLP from source A can instead enter the record pipeline
 in the cycle its header is taken, which keeps the bypass at two cycles. The
 execute stage reads the arrival register two cycles after the arrival is
 issued, so a context ends a TLP only when the register is empty and was not
-taken in the cycle before.
+taken in the cycle before. Source A still takes a header with payload while
+the register is full, because that TLP cannot end before the register has
+been issued. A one-DW TLP then takes three cycles on source A (header, second
+header word, payload word). Waiting for the register before each header made
+it four, which is short of one-DW completions at the link rate at 75 MHz
+(3.75 cycles). ``header_beside_full_arrival`` checks that such takes happen.
 
 The two sources are different ingress links, so PCIe sets no order between
 them. Order is kept within each source, and TLPs of one port from the two
@@ -493,6 +498,9 @@ the two were in the fetch and execute stages together.
      - Upstream class credits, including the router's own completions
    * - ``f2_reads_behind_peer_write``
      - The floorplan review's F2 case (below)
+   * - ``header_beside_full_arrival`` (upstream)
+     - One-DW completions for four ports offered at one per 3.75 cycles, and
+       headers taken while the arrival register is still full
 
 The F2 test follows the floorplan review's case. A sender of minimum-size
 reads sees the queue's ready through *r* relay registers, emits in every cycle

@@ -524,11 +524,6 @@ Known misses
        checks host Cpl credit against a consumed count that does not include
        the local completion queue's frames, so limit minus consumed leaves the
        lower half of the 8-bit space. The scan alone sends 77 such completions.
-   * - ``rate_tests.min_completions`` (both clocks)
-     - The SoC waits for Cpl header credit, so its lanes are 83 % (90 MHz)
-       and 76 % (75 MHz) busy instead of 99 %. The host output follows the
-       SoC input. The SoC link's 12 Cpl header credits come back through an FC
-       frame that waits 32 word clocks, a loop longer than 12 frames take.
    * - ``top_tests.latency`` (75 MHz)
      - The idle read takes 523.5 to 524.3 ns from host pins to SoC pins, over
        the specification's 500 ns.

@@ -89,6 +89,7 @@ record it comes from.
 | Host Cpl window shared with local completions | 24-header window withheld: 24 of 48 requests completed, none beyond the limit; window raised one header at a time: one completion per step, a reservation and a queue grant on the same last header in 12 of 24 steps, none beyond the limit (2075036) | `runs/toptb-linkdown-credit.md` |
 | INTx wires recounted after a compile | `intx_path_down` passes: the host gets a Deassert when a port's path goes down (d359fda) | `runs/route-match-rate-intx.md` |
 | 3.84 Gb/s per direction with 256-byte writes both ways, side channel at 120 MB/s | 400 writes each way at 3.626 Gb/s of TLP frames in and out at 90 and 75 MHz (inputs 100 % busy, the rest the other stream's DLLPs), side channel 120.00 MB/s with 119.07 MB/s of trace data (6c5c649) | `runs/release-1.0.md`, `runs/toptb-rates.md` |
+| Minimum-size completions, SoC to host, at the link rate | 200 one-DW completions at 19.67 / 19.64 M/s out for 19.73 M/s in at 90 / 75 MHz, SoC lanes busy and no credit wait (53165b9, `min_completions` in `make rates`) | `runs/one-dw-completions.md` |
 | Minimum frames through the whole path | 59.59 ns a frame out at the SoC pins for 59.38 ns in at the host pins at 90 MHz (48990c5), 62.39 for 62.04 ns at 75 MHz (c563d2e) | `runs/toptb-integration.md` |
 | Completion dispatch at one header per two cycles | the upstream engine takes 56 DMA reads and 56 completions in 110 cycles once full, and 64 tracker matches are answered in 93 cycles (d359fda; a planted single outstanding match takes 378 and fails) | `runs/route-match-rate-intx.md` |
 | Counters of rare events at the top level | malformed TLPs, credit stalls both ways, timeouts, stale completions, quarantine releases, link loss and flushes provoked and each counter read against the injected count, planted counter swap caught (517a3ce, f62e5f5) | `runs/toptb-counters-faults.md` |
@@ -116,7 +117,6 @@ record it comes from.
 | Grade 7 timing closure | not met on 6c5c649: the core reaches 73.56, 73.66, 73.36 and 72.56 MHz on seeds 1 to 4 against 75, with every other clock and hold met except the SoC receive word clock of seed 4 at 119.46 MHz against 120 (parser and link receive chain, six LUT levels, cut to three on dabf5cb and not yet routed, `runs/soc-rx-ooc-dabf5cb.md`), every crossing within its routed bound, every bitstream packed. With the PHY training control shortened, seed 3 of 91d5afd met every clock and hold (core 76.83 MHz), and 6fd6f4f met every clock on seeds 1, 2 and 4 | `runs/release-1.0.md`, `runs/phy-train-timing.md` |
 | Latency bounds derived for the worst case | on the figures of 78f5d4e every required case is within 500 ns at 90 and 75 MHz and at the routed clocks of 625d2ad, with a transmit order in which a waiting TLP goes ahead of FC updates and of an ACK below its wait limit: idle read 415.2 / 455.8 ns with the transmitter free and 431.9 / 472.5 ns behind a short frame, UR in the flood 437.6 / 472.0 ns (480.7 and 478.9 ns at 72.64 MHz routed). That order is not in this RTL (known issues) | `doc/spec/latency.rst`, `runs/latency-cycles-78f5d4e.md` |
 | Units timed alone at 120 / 100 MHz | route unit 124.13 / 104.74 MHz (seed 1) and 124.13 / 109.76 (seed 2) on 5de555c, both aims met; downstream queue 110.1 to 113.0 / 94.1 to 96.6 MHz and upstream queue 115.6 / 97.9 MHz on b85c2b7 (seeds 1 and 2, block RAMs anchored, `EBR=1`), 108.2 to 110.4 / 92.6 to 94.9 MHz for the release RTL in the same flow; in the release run's `make ooc` (6c5c649, seed 1) the route unit reaches 111.6 / 96.6 MHz, the downstream queue 109.1 / 97.5 and the upstream queue 98.3 MHz at speed 7, its speed-8 placement stopped by the time limit; the SoC link transmit clock reaches 155.3 and the parser 159.0 MHz at speed 7 against 160 | `runs/route-ooc-120.md`, `runs/queue-loop-cut-ooc.md`, `runs/release-1.0.md` |
-| Minimum-size completions, SoC to host, at the link rate | met at 90 MHz, 19.65 M/s out for 19.73 M/s in with the SoC lanes busy and no credit wait; at 75 MHz the SoC input runs at the same rate but the host output reaches 18.66 M/s, four core cycles a completion in the host formatter (c53b3eb; 16.47 and 15.11 M/s on d359fda, held by the SoC link's Cpl credit loop) (`min_completions` at 75 MHz, strict expected failure in `make rates`) | `runs/link-order.md`, `runs/route-match-rate-intx.md` |
 | Size against the estimates | queue pair 11,020 LUT-sized cells against 10,000 and 59 EBR against 40 (b85c2b7, 13,045 on fccfb28), route unit 17,109 cells and 75 EBR against 14,000 and 56 (0a18f86), trace unit 5,916 LUT4 against 4,500 | `runs/queue-loop-cut-ooc.md`, `runs/route-size-timing.md` |
 | Floorplanned placement | no placement with every unit inside its region has routed | `runs/pnr-anchors.md`, `runs/floorplan-c73f2ef-g8.md` |
 | Request-rate policing | not started | |
@@ -213,14 +213,10 @@ Function and verification:
 - The issue hold and the late arrival (queue select chapter) change the
   record pipeline's architecture and have not had a design review of their
   own, and the queue-select model checks them (`runs/models-issue-hold.md`).
-- One-DW completions from the SoC reach the host at 18.66 M/s at 75 MHz
-  against the link's 20 M/s. The SoC link's credit loop no longer paces them
-  (FC update as soon as a header comes back, since c53b3eb), and the SoC
-  input runs at 19.73 M/s with no wait at both clocks, but the host formatter
-  takes four core cycles for each completion, since its payload word is not
-  valid in the cycle that its header is taken (53.3 ns against 50 ns on the
-  link). 90 MHz passes (`min_completions` at 75 MHz, strict expected failure
-  in `make rates`, `runs/link-order.md`).
+- A one-DW completion that finds the host formatter idle takes four core
+  cycles there, because the arbiter loads its payload register a cycle after
+  its header register. Completions that queue behind one another take three,
+  so the link rate is met (`runs/one-dw-completions.md`).
 - A single queue issues every third core cycle, which covers the shortest
   TLPs at grade 7 with about 4 % to spare (`doc/spec/budgets.rst`). The
   queue-select model runs five TLPs downstream and four upstream, not six:
