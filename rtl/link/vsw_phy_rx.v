@@ -393,6 +393,7 @@ module vsw_phy_rx #(
     reg         word_mark3;
     reg         word_start;
     reg  [3:0]  word_train;
+    reg         word_in_order;
     reg         word_ack;
     reg         word_kept;
     reg  [2:0]  mark0_history;
@@ -415,6 +416,7 @@ module vsw_phy_rx #(
             word_mark3      <= 1'b0;
             word_start      <= 1'b0;
             word_train      <= 4'd0;
+            word_in_order   <= 1'b0;
             word_ack        <= 1'b0;
             word_kept       <= 1'b0;
             mark0_history   <= 3'd0;
@@ -433,6 +435,14 @@ module vsw_phy_rx #(
             word_start    <= aligned_word == START_OF_DATA;
             word_train    <= {aligned_word == TRAIN_WORD3, aligned_word == TRAIN_WORD2,
                               aligned_word == TRAIN_WORD1, aligned_word == TRAIN_WORD0};
+            // Each check word must follow the one before it, where a word that
+            // is no training word counts as TW0. The deskew check reads this
+            // flop rather than muxing word_train by a phase register, to keep
+            // the word compares a single LUT from the count clear.
+            word_in_order <= aligned_word == TRAIN_WORD1 && !(|word_train[3:1]) ||
+                             aligned_word == TRAIN_WORD2 && word_train[1] ||
+                             aligned_word == TRAIN_WORD3 && word_train[2] ||
+                             aligned_word == TRAIN_WORD0 && word_train[3];
             word_ack      <= aligned_word[2];
             word_kept     <= aligned_word[1];
 
@@ -479,7 +489,6 @@ module vsw_phy_rx #(
     reg         check_end;
     reg         handshake_limit;
     reg  [3:0]  attempts;
-    reg  [1:0]  check_phase;
     reg  [13:0] hold_count;
     reg  [3:0]  block_count;
     reg  [3:0]  ack_count;
@@ -624,19 +633,24 @@ module vsw_phy_rx #(
         else if (direction_flip)
             delay_direction <= ~delay_direction;
 
-    task restart_count;
-        begin
-            count            <= 16'd0;
-            count_zero       <= 1'b1;
-            count_one        <= 1'b0;
-            count_below_four <= 1'b1;
-            wait_end         <= 1'b0;
-            settle_end       <= 1'b0;
-            measure_end      <= 1'b0;
-            check_end        <= 1'b0;
-            handshake_limit  <= 1'b0;
-        end
-    endtask
+    // Every restart of count is decoded here from flops as one flat sum of
+    // terms. Written as task calls inside the case, the clear became a
+    // priority chain eight LUT levels deep.
+    wire handshake_ready = peer_acked && acks_sent_seen && !train_send_pattern;
+    wire count_restart =
+        state == S_WAIT      && wait_end ||
+        state == S_SETTLE    && settle_end ||
+        state == S_MEASURE   && measure_end ||
+        state == S_RECORD ||
+        state == S_STEP      && (tap_last || count_one) ||
+        state == S_CENTRE    && tap_last && count[0] ||
+        state == S_ALIGN ||
+        state == S_SLIP      && settle_end ||
+        state == S_DESKEW ||
+        state == S_CHECK     && !count_below_four && (!word_in_order || check_end) ||
+        state == S_HANDSHAKE && handshake_limit && !handshake_ready ||
+        state == S_START     && handshake_limit && !start_seen ||
+        state == S_UP;
 
     integer l;
 
@@ -656,7 +670,6 @@ module vsw_phy_rx #(
             tap_last           <= 1'b0;
             hold_last          <= 1'b0;
             attempts           <= 4'd0;
-            check_phase        <= 2'd0;
             hold_count         <= 14'd0;
             block_count        <= 4'd0;
             ack_count          <= 4'd0;
@@ -693,15 +706,28 @@ module vsw_phy_rx #(
             link_restart       <= 1'b0;
             link_state         <= 3'd0;
         end else begin
-            count            <= count + 16'd1;
-            count_zero       <= count == 16'hFFFF;
-            count_one        <= count == 16'd0;
-            count_below_four <= count < 16'd3 || count == 16'hFFFF;
-            wait_end         <= count == WAIT_WORDS - 2;
-            settle_end       <= count == SETTLE_CYCLES - 2;
-            measure_end      <= count == SWEEP_WORDS - 2;
-            check_end        <= count == CHECK_WORDS + 2;
-            handshake_limit  <= count == 16'hFFFE;
+            // count and its decoded flops
+            if (count_restart) begin
+                count            <= 16'd0;
+                count_zero       <= 1'b1;
+                count_one        <= 1'b0;
+                count_below_four <= 1'b1;
+                wait_end         <= 1'b0;
+                settle_end       <= 1'b0;
+                measure_end      <= 1'b0;
+                check_end        <= 1'b0;
+                handshake_limit  <= 1'b0;
+            end else begin
+                count            <= count + 16'd1;
+                count_zero       <= count == 16'hFFFF;
+                count_one        <= count == 16'd0;
+                count_below_four <= count < 16'd3 || count == 16'hFFFF;
+                wait_end         <= count == WAIT_WORDS - 2;
+                settle_end       <= count == SETTLE_CYCLES - 2;
+                measure_end      <= count == SWEEP_WORDS - 2;
+                check_end        <= count == CHECK_WORDS + 2;
+                handshake_limit  <= count == 16'hFFFE;
+            end
 
             delay_move     <= {LANES{1'b0}};
             align_pulse    <= {LANES{1'b0}};
@@ -748,7 +774,6 @@ module vsw_phy_rx #(
                     train_send_data    <= 1'b0;
                     if (wait_end) begin
                         delay_loadn <= {LANES{1'b1}};
-                        restart_count;
                         state <= S_SETTLE;
                         link_state <= 3'd2;
                     end
@@ -757,14 +782,12 @@ module vsw_phy_rx #(
                 // sweep: settle, compare, rotate, record, step
                 S_SETTLE:
                     if (settle_end) begin
-                        restart_count;
                         measuring <= 1'b1;
                         state     <= S_MEASURE;
                     end
 
                 S_MEASURE:
                     if (measure_end) begin
-                        restart_count;
                         measuring   <= 1'b0;
                         rotating    <= 1'b1;
                         rotate_step <= 4'd0;
@@ -794,13 +817,11 @@ module vsw_phy_rx #(
                             run_length[8*l +: 8] <= 8'd0;
                         end
                     end
-                    restart_count;
                     state <= S_STEP;
                 end
 
                 S_STEP: begin
                     if (tap_last) begin
-                        restart_count;
                         tap      <= 8'd0;
                         tap_last <= 1'b0;
                         delay_loadn <= {LANES{1'b0}};
@@ -815,7 +836,6 @@ module vsw_phy_rx #(
                     end else if (count_one) begin
                         tap      <= tap + 8'd1;
                         tap_last <= tap == 8'd126;
-                        restart_count;
                         state <= S_SETTLE;
                     end
                 end
@@ -830,12 +850,10 @@ module vsw_phy_rx #(
                         tap_last   <= tap == 8'd126;
                     end
                     if (tap_last && count[0] == 1'b1) begin
-                        restart_count;
                         attempts <= 4'd0;
                         if (any_narrow || sweep_flat) begin
                             training_event <= 1'b1;
                             direction_flip <= sweep_flat;
-                            restart_count;
                             state <= S_WAIT;
                         end else begin
                             state <= S_SLIP;
@@ -846,19 +864,16 @@ module vsw_phy_rx #(
                 // settle after a slip, then rotate to find the bit offset
                 S_SLIP:
                     if (settle_end) begin
-                        restart_count;
                         rotating    <= 1'b1;
                         rotate_step <= 4'd0;
                         state       <= S_ROTATE;
                     end
 
                 S_ALIGN: begin
-                    restart_count;
                     if (all_aligned) begin
                         state <= S_DESKEW;
                     end else if (attempts == ALIGN_ATTEMPTS - 1 || !(&lane_found)) begin
                         training_event <= 1'b1;
-                        restart_count;
                         state <= S_WAIT;
                     end else begin
                         attempts    <= attempts + 4'd1;
@@ -868,32 +883,23 @@ module vsw_phy_rx #(
                 end
 
                 S_DESKEW: begin
-                    restart_count;
                     if (base_valid) begin
                         for (l = 0; l < LANES; l = l + 1)
                             skew[2*l +: 2] <= lane_phase[2*l +: 2] - base_phase;
                         state <= S_CHECK;
                     end else begin
                         training_event <= 1'b1;
-                        restart_count;
                         state <= S_WAIT;
                     end
                 end
 
                 // the assembled words must run TW0, TW1, TW2, TW3 in order
-                S_CHECK: begin
-                    if (count_below_four) begin
-                        check_phase <= word_train[1] ? 2'd2 :
-                                       word_train[2] ? 2'd3 :
-                                       word_train[3] ? 2'd0 : 2'd1;
-                    end else if (!word_train[check_phase]) begin
-                        training_event <= 1'b1;
-                        restart_count;
-                        state <= S_WAIT;
-                    end else begin
-                        check_phase <= check_phase + 2'd1;
-                        if (check_end) begin
-                            restart_count;
+                S_CHECK:
+                    if (!count_below_four) begin
+                        if (!word_in_order) begin
+                            training_event <= 1'b1;
+                            state <= S_WAIT;
+                        end else if (check_end) begin
                             hold_count <= 14'd0;
                             hold_last  <= 1'b0;
                             train_kept <= dl_state_kept;
@@ -901,7 +907,6 @@ module vsw_phy_rx #(
                             state      <= S_HANDSHAKE;
                         end
                     end
-                end
 
                 // Keep sending the pattern for HOLD_WORDS so a far end that
                 // started later can finish its own sweep.
@@ -920,7 +925,7 @@ module vsw_phy_rx #(
                     if (start_seen && peer_acked)
                         peer_started <= 1'b1;
 
-                    if (peer_acked && acks_sent_seen && !train_send_pattern) begin
+                    if (handshake_ready) begin
                         train_send_data <= 1'b1;
                         if (peer_started || (start_seen && peer_acked)) begin
                             state        <= S_UP;
@@ -934,7 +939,6 @@ module vsw_phy_rx #(
                         end
                     end else if (handshake_limit) begin
                         training_event <= 1'b1;
-                        restart_count;
                         state <= S_WAIT;
                     end
                 end
@@ -948,12 +952,10 @@ module vsw_phy_rx #(
                         link_restart <= ~(train_kept & peer_kept);
                     end else if (handshake_limit) begin
                         training_event <= 1'b1;
-                        restart_count;
                         state <= S_WAIT;
                     end
 
                 S_UP: begin
-                    restart_count;
                     if (rx_framing_lost) begin
                         rx_link_up    <= 1'b0;
                         freeze_active <= 1'b1;
@@ -1004,7 +1006,18 @@ module vsw_phy_rx #(
                         $display("ERROR vsw_phy_rx: lane %0d centre compare stale at %0t", a, $time);
             if (state == S_DESKEW && (base_valid != base_valid_now || base_phase != base_phase_now))
                 $display("ERROR vsw_phy_rx: base phase stale at %0t", $time);
+            if (state == S_CHECK && !count_below_four && word_in_order != word_train[check_phase])
+                $display("ERROR vsw_phy_rx: check word order flag disagrees at %0t", $time);
         end
+
+    // phase tracker that word_in_order stands for
+    reg [1:0] check_phase;
+    always @(posedge rx_clk)
+        if (state == S_CHECK)
+            check_phase <= !count_below_four ? check_phase + 2'd1 :
+                           word_train[1] ? 2'd2 :
+                           word_train[2] ? 2'd3 :
+                           word_train[3] ? 2'd0 : 2'd1;
 `endif
 
     // reset request, held long enough for the domain reset to land
