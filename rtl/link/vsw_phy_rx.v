@@ -392,7 +392,7 @@ module vsw_phy_rx #(
     reg         word_inverse;
     reg         word_mark3;
     reg         word_start;
-    reg  [3:0]  word_train;
+    reg  [3:1]  word_train;
     reg         word_in_order;
     reg         word_ack;
     reg         word_kept;
@@ -415,7 +415,7 @@ module vsw_phy_rx #(
             word_inverse    <= 1'b0;
             word_mark3      <= 1'b0;
             word_start      <= 1'b0;
-            word_train      <= 4'd0;
+            word_train      <= 3'd0;
             word_in_order   <= 1'b0;
             word_ack        <= 1'b0;
             word_kept       <= 1'b0;
@@ -434,7 +434,7 @@ module vsw_phy_rx #(
             word_mark3    <= aligned_word == HANDSHAKE_MARK3;
             word_start    <= aligned_word == START_OF_DATA;
             word_train    <= {aligned_word == TRAIN_WORD3, aligned_word == TRAIN_WORD2,
-                              aligned_word == TRAIN_WORD1, aligned_word == TRAIN_WORD0};
+                              aligned_word == TRAIN_WORD1};
             // Each check word must follow the one before it, where a word that
             // is no training word counts as TW0. The deskew check reads this
             // flop rather than muxing word_train by a phase register, to keep
@@ -985,6 +985,19 @@ module vsw_phy_rx #(
     assign rx_word_valid = rx_link_up;
 
 `ifdef VSW_ASSERT
+    // phase tracker that word_in_order stands for
+    reg       word_train0;
+    reg [1:0] check_phase;
+    wire [3:0] train_now = {word_train, word_train0};
+    always @(posedge rx_clk) begin
+        word_train0 <= aligned_word == TRAIN_WORD0;
+        if (state == S_CHECK)
+            check_phase <= !count_below_four ? check_phase + 2'd1 :
+                           word_train[1] ? 2'd2 :
+                           word_train[2] ? 2'd3 :
+                           word_train[3] ? 2'd0 : 2'd1;
+    end
+
     // every decoded flop against the value it stands for
     integer a;
     always @(posedge rx_clk)
@@ -1006,18 +1019,10 @@ module vsw_phy_rx #(
                         $display("ERROR vsw_phy_rx: lane %0d centre compare stale at %0t", a, $time);
             if (state == S_DESKEW && (base_valid != base_valid_now || base_phase != base_phase_now))
                 $display("ERROR vsw_phy_rx: base phase stale at %0t", $time);
-            if (state == S_CHECK && !count_below_four && word_in_order != word_train[check_phase])
+            if (state == S_CHECK && !count_below_four &&
+                word_in_order != train_now[check_phase])
                 $display("ERROR vsw_phy_rx: check word order flag disagrees at %0t", $time);
         end
-
-    // phase tracker that word_in_order stands for
-    reg [1:0] check_phase;
-    always @(posedge rx_clk)
-        if (state == S_CHECK)
-            check_phase <= !count_below_four ? check_phase + 2'd1 :
-                           word_train[1] ? 2'd2 :
-                           word_train[2] ? 2'd3 :
-                           word_train[3] ? 2'd0 : 2'd1;
 `endif
 
     // reset request, held long enough for the domain reset to land
