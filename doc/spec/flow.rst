@@ -4,8 +4,11 @@ Implementation flow
 Synthesis is yosys ``synth_ecp5 -nowidelut`` over every file of ``rtl/``, with
 ``CORE_MHZ`` set to 90 for grade 8 and 75 for grade 7. The queue's check-flag
 pick and execute stage carry ``keep_hierarchy``, so that synthesis does not
-merge their logic with the block RAM carry chains in front of them, and the
-mapped netlist is flattened before it is written, because the crossing check
+merge their logic with the block RAM carry chains in front of them. So does
+the link receiver ``vsw_phy_rx``, because LUT mapping inside the flat design
+left its training control eight LUT levels deep on the 120 MHz word clock,
+against five for the module mapped alone (``runs/phy-train-levels-g7.md``).
+The mapped netlist is flattened before it is written, because the crossing check
 reads a flat netlist. Place and route is
 nextpnr-ecp5 in two steps (``flow/pnr.sh``):
 

@@ -7,6 +7,9 @@
 
 `include "vsw_defs.vh"
 
+// Kept as its own module through LUT mapping. Mapped inside the flat design,
+// its training control came out eight LUT levels deep, against five alone.
+(* keep_hierarchy *)
 module vsw_phy_rx #(
     parameter SWEEP_WORDS = 32
 ) (
