@@ -115,7 +115,9 @@ it is a 32-bit word compare of the word detection (`aligned_word` to
 On e699b62: `pytest -n 3 tests/unit/phy`, 15 passed; `make phy-models`,
 16 passed in 4 min 22 s; `pytest -n 3 --dist loadfile tests/top/test_top.py`,
 2 passed in 7 min 11 s; `make lint` clean. The unit tests were also run on
-b226a37, 15 passed.
+b226a37, 15 passed. `scripts/cdc_report.py` on the whole-device grade-7
+netlist with the kept module (flattened after mapping) passes: every
+crossing is synchronized or allowed.
 
 ## Not checked
 
