@@ -132,16 +132,14 @@ Four things can make one request slower than the fastest one measured.
    On 805c243 the UR behind the flush in the reset runs (389.2 ns at 90 MHz)
    came in 5.4 ns under the fastest UR of the latency test, which is a
    difference of this kind.
-#. Frames that the transmitter sends first. The bounds take the transmit
-   order in which a waiting TLP frame goes ahead of every FC update and of an
-   ACK that has not reached its wait limit of 16 cycles, so the only short
-   frame ahead of a waiting TLP is the one already on the wire, 2 words or
-   16.7 ns. That order is not in the RTL of the runs above, whose framer
-   prefers an ACK that has waited its 16 cycles, a replay and an FC update to
-   the next TLP frame (link layer chapter, short frames and their order). With
-   that framer an FC, an ACK and an FC can be ahead of a waiting frame,
-   6 words, and the table does not hold. A NAK or a replay after a link error
-   is outside the bound.
+#. Frames that the transmitter sends first. A waiting TLP frame goes ahead of
+   every FC update and of an ACK until they have waited their limits (64 and
+   128 cycles), and a word that lands in the cycle of the frame choice counts
+   as waiting (link layer chapter, short frames and their order). The only
+   short frame ahead of a waiting TLP is then the one already on the wire,
+   and the link chapter bounds the delay at one word cycle more than on an
+   idle transmitter. The bound takes the whole short frame, 2 words or
+   16.7 ns. A NAK or a replay after a link error is outside the bound.
 #. Earlier requests of the same burst, which matter only for the UR flood
    below.
 
@@ -184,25 +182,23 @@ behind the flush and 438.5 ns with a flush UR counted ahead at 75 MHz, against
 
 Under the flood of minimum-size reads the host can send as many reads back to
 back as it holds NP header credits, which is 8. The NP credit comes back when
-each UR leaves the arbiter, but it reaches the host only in an FC frame that
-waits 32 word cycles, so a new read can follow at the earliest about 700 ns
-after the first UR of a burst, and a burst is at most 8 reads. A 3DW read and
-its UR are both 5 words, so the URs leave exactly as fast as the reads came.
-Every short frame that the framer puts ahead of a waiting UR during the burst
-delays every later UR of that burst by its 2 words, and nothing gives the time
-back before the burst ends. With the order of item 3 no FC update goes ahead
-of a waiting UR, so the frames ahead are the one on the wire when the first
-UR is ready and the ACKs that reach their wait limit. After each ACK the
-next one waits 16 cycles, so ACKs start at least 18 words apart. The last UR
-of a burst of 8 starts at most :math:`35 + n` words after the first one was
-ready, where :math:`n` is the number of words of short frames in that span,
-so :math:`n = 2\,(1 + \lfloor(35+n)/18\rfloor)`, which settles at 6 words
-(50.0 ns), three frames for eight URs. No UR has more than one short frame
-started ahead of it, and the script caps the count at one frame per UR. The
-count assumes that the URs reach the framer at exactly the reads' spacing.
-The phases at the two crossings can make one UR arrive a cycle late, and an
-FC update that is due may then start in that cycle, so one more frame per
-such gap is possible. The simulated flood has not been run on this RTL.
+each UR leaves the arbiter, and the FC update that returns it waits behind the
+URs until it is late, either after 64 cycles or at once when the host can see
+half or fewer of the 8 headers, with at most one such update every 32 cycles.
+A 3DW read and its UR are both 5 words, so the URs leave exactly as fast as
+the reads came. Every short frame that the framer puts ahead of a waiting UR
+during the burst delays every later UR of that burst by its 2 words, and
+nothing gives the time back before the burst ends. The frames ahead are the
+one on the wire when the first UR is ready and the FC updates and ACKs that
+become late. The last UR of a burst of 8 starts at most :math:`35 + n` words
+after the first one was ready, where :math:`n` is the number of words of
+short frames in that span, so with one update per 32 cycles and no ACK late
+within 128 cycles :math:`n = 2 + 2\,(1 + \lfloor(35+n)/32\rfloor)`, which
+settles at 6 words (50.0 ns), three frames for eight URs. No UR has more
+than one short frame started ahead of it, and the script caps the count at
+one frame per UR. The count assumes that the URs reach the framer at exactly
+the reads' spacing. The phases at the two crossings can make one UR arrive a
+cycle late, and a late frame may then start in that cycle.
 
 Results
 -------
