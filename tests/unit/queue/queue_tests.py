@@ -746,18 +746,32 @@ async def random_run(dut, seed, count, ports):
     rng = random.Random(seed)
     hlim = {}
 
+    # A limit never runs more than half the counter range ahead of what has
+    # been consumed, as a PCIe receiver advertises, or the modular compare
+    # reads it as no credit.
+    def raised(limit, step, consumed, mod):
+        ahead = (limit - consumed) % mod
+        room = mod // 2 - 1 - ahead if ahead < mod // 2 else 0
+        return (limit + min(step, max(room, 0))) % mod
+
     async def credit_loop():
         while True:
             await h.idle(rng.randint(5, 40))
             if h.upstream:
                 cls = rng.choice([CP, CNP, CC])
-                hl, dl = h.limits.get(("class", cls), (0, 0))
-                await h.credit(0, cls, (hl + rng.randint(0, 6)) % 256, (dl + rng.randint(0, 30)) % 4096)
+                key = ("class", cls)
+                hl, dl = h.limits.get(key, (0, 0))
+                hc, dc = h.consumed.get(key, (0, 0))
+                await h.credit(0, cls, raised(hl, rng.randint(0, 6), hc, 256),
+                               raised(dl, rng.randint(0, 30), dc, 4096))
             else:
                 port = rng.choice(ports)
                 cls = rng.choice([CP, CNP])
-                hl, dl = h.limits.get((port, cls), (0, 0))
-                await h.credit(port, cls, (hl + rng.randint(0, 4)) % 64, (dl + rng.randint(0, 24)) % 1024)
+                key = (port, cls)
+                hl, dl = h.limits.get(key, (0, 0))
+                hc, dc = h.consumed.get(key, (0, 0))
+                await h.credit(port, cls, raised(hl, rng.randint(0, 4), hc, 64),
+                               raised(dl, rng.randint(0, 24), dc, 1024))
 
     async def stall_loop():
         while True:
