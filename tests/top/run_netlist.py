@@ -55,7 +55,10 @@ def main():
     # Only the bench is public, so that Verilator can fold the netlist's LUT
     # and carry logic. With every net public the C++ ran to hundreds of MB.
     public = os.path.join(top.HERE, "hdl", "netlist_public.vlt")
+    # The bench's own modules take their field positions from the RTL's
+    # defines, which the netlist root does not hold.
     total, failed = top.run(90, tests, rtl_root=root, name=name, module="netlist_tests",
+                            includes=[os.path.join(top.ROOT, "rtl", "include")],
                             extra_build_args=["--no-public-flat-rw", "-DVSW_NETLIST", public])
     print(f"netlist smoke ({', '.join(tests)}): {failed} of {total} tests failed")
     return 0 if total == len(tests) and failed == 0 else 1
