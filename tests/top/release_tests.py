@@ -60,7 +60,10 @@ async def late_release(dut):
     host, soc = env.host, env.soc
     regs = Registers(soc, dut._log)
     checks = Checks(dut._log)
-    await regs.write(TRACKER + T_TIMEOUT, 1)
+    # The timeout is coarse by one tick, so at 1 a read taken just before a
+    # tick could time out before its answer came; 2 keeps every answered read
+    # clear of it while A and B still time out within about 140 us.
+    await regs.write(TRACKER + T_TIMEOUT, 2)
     await regs.write(TRACKER + T_CPLID, UR_CPLID)
     host.on_completion = None
     soc.on_arrival = None
@@ -111,8 +114,10 @@ async def late_release(dut):
     record('late_release', {'entry': entry, 'gen_a': gen_a, 'gen_b': gen_b, 'reads': len(reads)})
     checks.check(gen_b != gen_a, f'B has the generation of A ({gen_a})')
     answered = [r for r in reads if r is not record_b]
-    checks.check(all(len(r.completions) == 1 and r.completions[0].status == CPL_SC
-                     for r in answered), 'a read other than B was not answered once with SC')
+    wrong = [(n, [c.status for c in r.completions]) for n, r in enumerate(reads)
+             if r is not record_b and not (len(r.completions) == 1 and r.completions[0].status == CPL_SC)]
+    checks.check(not wrong, f'{len(wrong)} reads other than B not answered once with SC, '
+                            f'first (index, statuses): {wrong[:4]}')
 
     await wait_done([record_b], 300)
     check_ur(checks, record_b, 'read B')

@@ -25,8 +25,8 @@ class WritePortProbe:
         self.clock = top.core_clk
         self.a_valid = top.dqi_enq_valid
         self.a_ready = top.dqi_enq_ready
-        self.b_state = queue.wb_state
-        self.own_b = queue.own_b
+        self.b_state = queue.writer.wb_state
+        self.own_b = queue.writer.own_b
         self.a_inbox = top.down_queue_in_a.headers.stored
         self.a_head = top.down_queue_in_a.headers.head_valid
         self.b_inbox = top.down_queue_in_b.words.stored
