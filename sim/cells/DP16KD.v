@@ -1,6 +1,7 @@
 // Behavioural model of the ECP5 DP16KD for netlist simulation, since yosys
 // ships this cell as a black box. It covers the widths that synthesis and
-// vsw_link_ram produce (9, 18 and 36) and stops on any other.
+// vsw_link_ram produce (1, 2 and 4 on both ports alike, 9, 18 and 36) and stops
+// on any other.
 `timescale 1ps/1ps
 
 module DP16KD #(
@@ -95,6 +96,7 @@ module DP16KD #(
     output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
     localparam WIDE = DATA_WIDTH_A == 36;
+    localparam NARROW = DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4;
     localparam ASYNC = RESETMODE == "ASYNC";
 
     wire [17:0] dia = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
@@ -116,7 +118,7 @@ module DP16KD #(
     integer k;
 
     initial begin
-        if (!((DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) ||
+        if (!((DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) || (NARROW && DATA_WIDTH_B == DATA_WIDTH_A) ||
               ((DATA_WIDTH_A == 18 || DATA_WIDTH_A == 9) && (DATA_WIDTH_B == 18 || DATA_WIDTH_B == 9)))) begin
             $display("ERROR DP16KD model: widths %0d and %0d not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
             $finish;
@@ -316,9 +318,56 @@ module DP16KD #(
     wire [35:0] read_a = ((REGMODE_A == "OUTREG") ? out_a : latch_a) & MASK_A;
     wire [35:0] read_b = ((REGMODE_B == "OUTREG") ? out_b : latch_b) & MASK_B;
 
+    // Widths of 1, 2 and 4 bits on both ports: a plain array with the word
+    // address at the top of the address bus and the data on the low pins. The
+    // INITVAL strings are not applied, since no narrow memory of the design
+    // has them.
+    localparam NARROW_SHIFT = (DATA_WIDTH_A == 4) ? 2 : (DATA_WIDTH_A == 2) ? 1 : 0;
+    localparam NARROW_BITS = NARROW ? DATA_WIDTH_A : 1;
+    reg  [NARROW_BITS-1:0] narrow [0:(16384 >> NARROW_SHIFT) - 1];
+    reg  [NARROW_BITS-1:0] narrow_latch_a = 0, narrow_latch_b = 0;
+    reg  [NARROW_BITS-1:0] narrow_out_a = 0, narrow_out_b = 0;
+    wire [13:0] narrow_at_a = ada >> NARROW_SHIFT;
+    wire [13:0] narrow_at_b = adb >> NARROW_SHIFT;
+
+    initial
+        for (k = 0; k < (16384 >> NARROW_SHIFT); k = k + 1)
+            narrow[k] = 0;
+
+    always @(posedge clka)
+        if (NARROW) begin
+            if (write_en_a)
+                narrow[narrow_at_a] <= dia[NARROW_BITS-1:0];
+            if (RSTA && !ASYNC)
+                narrow_latch_a <= 0;
+            else if (CEA && sela)
+                narrow_latch_a <= (write_en_a && WRITEMODE_A == "WRITETHROUGH") ? dia[NARROW_BITS-1:0] :
+                                  (write_en_a && WRITEMODE_A == "NORMAL") ? narrow_latch_a : narrow[narrow_at_a];
+            if (OCEA)
+                narrow_out_a <= narrow_latch_a;
+        end
+
+    always @(posedge clkb)
+        if (NARROW) begin
+            if (CEB && WEB && selb && !(RSTB && !ASYNC))
+                narrow[narrow_at_b] <= dib[NARROW_BITS-1:0];
+            if (RSTB && !ASYNC)
+                narrow_latch_b <= 0;
+            else if (CEB && selb)
+                narrow_latch_b <= (WEB && WRITEMODE_B == "WRITETHROUGH") ? dib[NARROW_BITS-1:0] :
+                                  (WEB && WRITEMODE_B == "NORMAL") ? narrow_latch_b : narrow[narrow_at_b];
+            if (OCEB)
+                narrow_out_b <= narrow_latch_b;
+        end
+
+    wire [17:0] narrow_read_a = (REGMODE_A == "OUTREG") ? narrow_out_a : narrow_latch_a;
+    wire [17:0] narrow_read_b = (REGMODE_B == "OUTREG") ? narrow_out_b : narrow_latch_b;
+
     // the 36-bit read word leaves over the A pins then the B pins
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? read_b[17:0] : read_a[17:0];
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = NARROW ? narrow_read_a :
+                                                                    WIDE ? read_b[17:0] : read_a[17:0];
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE ? read_b[35:18] : read_b[17:0];
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = NARROW ? narrow_read_b :
+                                                                    WIDE ? read_b[35:18] : read_b[17:0];
 endmodule
