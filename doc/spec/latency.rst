@@ -206,20 +206,24 @@ Results
 .. include:: latency_table.rst
 
 The measured minimum and worst seen of each case name their run in the input
-file. The routed core clock is that of the committed seed on the RTL of
-625d2ad, 86.60 MHz at grade 8 and 72.64 MHz at grade 7
-(``runs/pnr-625d2ad.md``, ``runs/pnr-f880471.md``). Both runs passed the
-routed crossing check. The RTL of these measurements has not been routed, so
-those clocks stay until it is.
+file. At grade 8 the routed core clock is that of the committed seed of the
+release run of 5e0d3ec, 90.48 MHz, which is above the grade's clock, so the
+bound at the routed clock equals the bound at 90 MHz. The grade-7 routing of
+that run did not finish, so grade 7 keeps the slowest routed figure on
+record, 72.64 MHz on the RTL of 625d2ad (``runs/pnr-f880471.md``). Both runs
+passed the routed crossing check. The latency test on 5e0d3ec gave the same
+pin-to-pin figures and core cycles as the measured minima here
+(``runs/latency-cycles-5e0d3ec.md``).
 
 Every required case is within 500 ns on both grades at the grades' clocks and
-at the routed clocks of 625d2ad, with the transmit order of item 3. The
-slowest are the idle read behind a short frame on the wire, 472.5 ns at
-grade 7 (27.5 ns to spare, 19.3 ns at 72.64 MHz), and the UR in the flood,
-472.0 ns at grade 7 (21.1 ns to spare at 72.64 MHz). At grade 8 the idle read
-behind a short frame is 431.9 ns and the flood UR 437.6 ns. The idle read with
-the SoC transmitter free, which is how the rates and budgets chapter defines
-it, is 415.2 and 455.8 ns.
+at those routed clocks. The slowest are the idle read behind a short frame on
+the wire, 472.5 ns at grade 7 (27.5 ns to spare, 19.3 ns at 72.64 MHz), and
+the UR in the flood, 472.0 ns at grade 7 (21.1 ns to spare at 72.64 MHz). At
+grade 8 the idle read behind a short frame is 431.9 ns and the flood UR
+437.6 ns. The idle read with the SoC transmitter free, which is how the rates
+and budgets chapter defines it, is 415.2 and 455.8 ns. The simulated flood on
+5e0d3ec reached at most 377.4 ns at 90 MHz and 417.8 ns at 75 MHz
+(``runs/release-1.1.md``).
 
 An idle read that reached the downstream queue while the SoC's per-port
 credit updates streamed into it lost three cycles before f413318, because a
