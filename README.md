@@ -94,7 +94,7 @@ figure names the commit and the run record it comes from.
 | Minimum-size completions, SoC to host, at the link rate | 200 one-DW completions at 19.67 / 19.64 M/s out for 19.73 M/s in at 90 / 75 MHz, SoC lanes busy and no credit wait (5e0d3ec, `min_completions` in `make rates`) | `runs/release-1.1.md`, `runs/one-dw-completions.md` |
 | Minimum frames through the whole path | 59.59 ns a frame out at the SoC pins for 59.38 ns in at the host pins at 90 MHz (48990c5), 62.39 for 62.04 ns at 75 MHz (c563d2e) | `runs/toptb-integration.md` |
 | Link loss: tracker release, counts and host credit | a QRELEASE carries the entry's generation (a late release leaves the request that took the entry again quarantined), NEXT_INDEX reads as one value, posted TLPs and completions dropped ahead of the downstream queue at a SoC link loss are counted (counter 18), and the host credit of every drained SoC frame is returned (32 of 32 writes after the link came back, 0 before) | `runs/toptb-tracker-linkloss-window.md`, `runs/queue-credit-return.md` |
-| Trace at the top level | `make trace-long` (three packets with forced drops and an SDRAM-domain reset) and `make trace-cap` (10,230 records at the 160 MB/s cap beside readout, none dropped) pass on 5e0d3ec, readout at 118.78 MB/s beside the cap | `runs/release-1.1.md`, `runs/toptb-trace-cap.md` |
+| Trace at the top level | `make trace-long` (three packets with forced drops and an SDRAM-domain reset) and `make trace-cap` (capture at the 160 MB/s cap with readout beside it, at 90 and 75 MHz) pass on 5e0d3ec, capture 160.00 MB/s and readout 118.78 MB/s at 90 MHz | `runs/release-1.1.md`, `runs/toptb-trace-cap.md` |
 | Four-state run after reset | no unknown pin or handshake from reset through link-up (139 us), planted unreset flop caught (5e0d3ec) | `runs/release-1.1.md`, `runs/fourstate.md` |
 | PHY model readings | the link trains with every one of the eight readings of the DELAYF step edge, DIRECTION sense and ALIGNWD slip, 16 of 16 (5e0d3ec) | `runs/release-1.1.md`, `runs/phy-model-alternatives.md` |
 | Line coverage under the top-level tests, aim 90 % | 95.7 % of 3,947 lines on 5e0d3ec, bridge configuration 97.7 % (81.1 % on 6c5c649), lowest the queue folder at 90.8 %; two tests failed in that run and pass since f8ac29d, their lines counted from the failing runs | `runs/release-1.1.md` |
