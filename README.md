@@ -112,7 +112,7 @@ figure names the commit and the run record it comes from.
 
 | Item | Figure | Record |
 |---|---|---|
-| Grade 7 timing closure | not shown on 5e0d3ec: the grade-7 routing of all four seeds stalled at 30,000 to 63,000 overused wires after about 5,200 s and was stopped. The trial of 355db79 (loop cut, before the later merges) met every clock and hold at grade 7 on seed 1 (core 81.90 MHz) and every clock but the host receive word clock on seed 2 (core 79.22, host RX 115.05 MHz, shortened since in 5e0d3ec) | `runs/release-1.1.md`, `runs/pnr-trial-355db79.md` |
+| Grade 7 timing closure | not shown on 5e0d3ec: the grade-7 routing of all four seeds stalled at 25,000 to 63,000 overused wires after about 6,000 s of routing and was stopped. The trial of 355db79 (loop cut, before the later merges) met every clock and hold at grade 7 on seed 1 (core 81.90 MHz) and every clock but the host receive word clock on seed 2 (core 79.22, host RX 115.05 MHz, shortened since in 5e0d3ec) | `runs/release-1.1.md`, `runs/pnr-trial-355db79.md` |
 | Smoke test on the synthesized netlist | not shown on 5e0d3ec: the release run's build stopped on a missing include (4fe1bde fixes the include path), the rebuild then stopped on the 1-bit block RAMs of the latest-limit table, which our DP16KD model did not cover (c4ae032 adds them), and the rebuild after that was still compiling when the session ended; it passed on 6c5c649 | `runs/release-1.1.md`, `runs/netlist-smoke.md` |
 | Units timed alone at 120 / 100 MHz | in the release run's `make ooc` (5e0d3ec, seed 1) the route unit reaches 114.5 / 111.4 MHz (124.13 / 104.74 and 124.13 / 109.76 on 5de555c with seeds 1 and 2), the downstream queue 109.3 / 93.7, the upstream queue 112.1 / 99.5, the queue records part 113.7 / 97.9 and 116.2 / 97.7 (writer and readout meet), and the trace unit's core clock 111.1 MHz at speed 7 against 133; every other unit meets, the link and parser word clocks 161.0 MHz or more at speed 7 | `runs/release-1.1.md`, `runs/queue-loop-cut-ooc.md`, `runs/route-ooc-120.md` |
 | A backlogged port at the link rate | one port with a backlog takes a TLP per four core cycles under the issue hold (3.83 measured), 22 % short of the minimum-frame link rate at 75 MHz and 6 % at 90 MHz (review row Q10, `budget_backlog_port_link_rate` strict expected failure) | `runs/queue-loop-cut-ooc.md`, `runs/models-issue-hold.md` |
@@ -127,8 +127,8 @@ Each item is open, with its reason. Figures name their run record.
 
 Timing and size:
 - Grade 7 is not shown closed on the release commit: router1 stalled on all
-  four grade-7 placements of 5e0d3ec (30,000 to 63,000 overused wires after
-  about 5,200 s, the time per thousand arcs rising from 9 s to over 60 s) with
+  four grade-7 placements of 5e0d3ec (25,000 to 63,000 overused wires after
+  about 6,000 s of routing, the time per thousand arcs rising from 9 s to over 60 s) with
   eight runs and the release simulations sharing the machine, and the runs
   were stopped. Why this netlist congests at grade 7 when the trial netlist of
   355db79 routed in 2,477 to 4,299 s was not found; the later merges added the

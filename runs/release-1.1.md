@@ -67,8 +67,8 @@ among them.
 
 Grade 7 did not finish. The four placements estimated the core at 63.96 to
 69.05 MHz (the trial of 355db79 estimated 61.76 to 63.14 and routed 79.22 and
-81.90), but router1 stalled: after about 5,200 s of routing the overused wires
-stood at 29,605 to 62,678 on seeds 1 to 4, nearly flat for the last 30 minutes while the time
+81.90), but router1 stalled: during routing the overused wires
+stood at 62,783, 40,492, 25,398 and 30,026 on seeds 1 to 4 when they were stopped after 5,941 to 6,177 s of routing, nearly flat for the last 30 minutes while the time
 per thousand arcs grew from 9 s to over 60 s. The runs were stopped by hand
 before the end of the session, so no grade-7 figure of 5e0d3ec exists. The
 trial of 355db79, which had the queue's loop cut but not the later merges,
