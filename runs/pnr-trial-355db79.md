@@ -7,7 +7,7 @@ issue hold and the split queue, the link transmit order, the tracker and
 register changes, without the route unit's timing work (merged in 9ae90d6)
 and without the shorter receive path (68aeb5f). `make synth` for each grade,
 then `make pnr GRADE=8|7 SEED=1|2`, four nextpnr runs side by side
-(`--placer static`, router1), with helpers' simulations on the machine.
+(`--placer static`, router1), with other simulations on the machine.
 
 | Grade | Seed | Core | Host RX | SoC RX | Host TX | SoC TX | SDRAM | Hold | Bitstream | Seconds |
 |---|---|---|---|---|---|---|---|---|---|---|

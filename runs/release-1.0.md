@@ -11,7 +11,7 @@ simulator build: run side by side, `trace_long` failed to compile when
 when run again after it. The commits after 6c5c649 change no RTL, constraints
 or flow settings (`git diff 6c5c649 HEAD -- rtl sim constraints` is empty),
 so every figure here holds for the release commit named in README. The other
-helpers' simulations and a CI dry run shared the machine, so the minutes are
+other simulations and a CI dry run shared the machine, so the minutes are
 long.
 
 ```

@@ -8,7 +8,7 @@ commits after 5e0d3ec change no RTL, constraint or flow setting: they fix
 three tests that the merge of the session's branches had broken (the
 tracker-release test's timeout, the F2 probe's path into the split queue, the
 random-traffic credit loop) and the netlist smoke's include path and block
-RAM model, and they add documents and records. Helpers' simulations and the
+RAM model, and they add documents and records. Other simulations and the
 two netlist smoke reruns shared the machine, so the minutes are long.
 
 ```
