@@ -29,8 +29,11 @@ Device ports
    * - ``led[3:0]``
      - out
      - LVCMOS33
-     - Host link active, SoC link active, SoC link declared down, a route map
-       has gone live since reset
+     - LED 0 and LED 1 are lit while the host and the SoC link layer have a
+       session both ways. LED 2 is lit while the SoC link is declared down,
+       and LED 3 once a route map has gone live since reset. LED 1 may light
+       shortly after LED 2 goes out, and after a restart it can be lit during
+       the 2^10 core cycles for which LED 2 is held.
    * - ``host_rx_clk``, ``host_rx_d[7:0]``
      - in
      - LVDS
@@ -393,9 +396,10 @@ domain's reset falls (``runs/toptb-resets.md``).
        timestamp stops for the reset's length.
    * - Core PLL out of lock, or ``board_rst_n`` low
      - Every domain is reset. Both links restart, the bridge table is empty
-       (``LIVE_GEN`` 0, LED 3 off) until firmware builds it again, the trace
-       session is 1, and every request in flight is lost. A host read sent at
-       the release gets UR until the table has been built.
+       until firmware builds it again, the trace session is 1, and every
+       request in flight is lost. The first compile, of the empty table, goes
+       live by itself at generation 0 (``LIVE_GEN`` 0) and lights LED 3. A
+       host read sent at the release gets UR until the table has been built.
 
 .. include:: interface/regs.rst
 

@@ -65,7 +65,9 @@ Register block VSW_RB_BRIDGE
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Offsets are from the block base 0x05000. Staging registers read back what was
-written, masked to the field widths.
+written, masked to the field widths. COMMAND, BRIDGE_CONTROL, DEVICE_CONTROL
+and LINK_CONTROL read back only the bits listed as kept, and their other bits
+read 0.
 
 .. list-table::
    :header-rows: 1

@@ -225,7 +225,8 @@ core cycles can merge into one.
    * - Port
      - Event
    * - ev_crc_error
-     - Frame with a bad CRC (not a nullified one)
+     - Frame with a bad CRC (not a nullified one). A frame cut short by a
+       framing loss may count as one.
    * - ev_framing_error
      - Undefined frame type or TLP length
    * - ev_framing_lost

@@ -182,11 +182,13 @@ event in the same cycle as the clear counts as 1.
      - Source
    * - 0x000
      - 0
-     - TLP from the host routed
+     - TLP taken by the downstream dispatch, whatever its outcome
+       (forwarded, served, UR, dropped or malformed)
      - downstream dispatch
    * - 0x004
      - 1
-     - TLP from the SoC routed
+     - TLP taken by the upstream dispatch, whatever its outcome (forwarded,
+       UR, dropped or malformed)
      - upstream dispatch
    * - 0x008
      - 2
@@ -194,7 +196,7 @@ event in the same cycle as the clear counts as 1.
      - downstream dispatch
    * - 0x00C
      - 3
-     - UR returned to the SoC
+     - UR decided for a SoC request
      - upstream dispatch
    * - 0x010
      - 4
@@ -231,7 +233,8 @@ event in the same cycle as the clear counts as 1.
      - tracker ``ev_quar_release``
    * - 0x030
      - 12
-     - SoC link declared down
+     - SoC link declared down, counted at each rise of ``soc_down``. The
+       rise at reset counts too, so the counter reads 1 after a reset.
      - tracker ``ev_link_down``
    * - 0x034
      - 13

@@ -189,7 +189,8 @@ acknowledged and ignored. Other offsets in the block read 0.
      - Core cycles of the last compile, from its start to the flip
    * - 0x00C
      - MAP_ENTRIES
-     - Boundaries in the live map (at most 2,305)
+     - Boundaries in the live map (at most 2,305). A map of the empty table
+       has one boundary.
 
 Counter pulses
 --------------
