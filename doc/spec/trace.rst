@@ -39,7 +39,8 @@ bytes, sent as eight DWs in this order:
      - record index, bits 31:0
    * - 1
      - flags: [31] filler, [30] direction (0 host to SoC), [29:27] routing
-       decision (``VSW_RD_*``), [26:18] port, [17:0] zero
+       decision (``VSW_RD_*``: SOC 0, HOST 1, PEER 2, LOCAL 3, UR 4, DROP 5),
+       [26:18] port, [17:0] zero
    * - 2, 3
      - timestamp, bits 63:32 then 31:0
    * - 4 to 7
