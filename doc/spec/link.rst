@@ -502,86 +502,109 @@ late, but the next one must wait 32 cycles, and a late ACK (once per 128
 cycles) takes the boundary before it. For the longest frames (71 words) the
 ACK is late at every second boundary, so *I* = 146 cycles (1,217 ns). For
 64-byte writes (21 words) the updates take every second boundary and an ACK
-sometimes one more, so *I* = 69 cycles (575 ns).
+sometimes one more, so *I* = 69 cycles (575 ns). These are cycles of the
+120 MHz word clock, so *I* is the same on both grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 14 14 14 12
+   :widths: 30 6 14 10 16 24
 
    * - Loop, opposite direction
      - *W*
-     - *L* (ns)
+     - *L* at 90 / 75 MHz (ns)
      - *I* (ns)
-     - At least (M/s)
-     - *W* needed for the link rate
+     - At least at 90 / 75 MHz (M/s)
+     - *W* needed for the link rate at 90 / 75 MHz
    * - SoC link Cpl, one-DW completions (*t* = 50 ns), idle
      - 12
-     - 463
+     - 463 / 523
      - 25
-     - 20.0 (link)
-     - 10
+     - 20.0 / 20.0 (link)
+     - 10 / 11
    * - the same, 64-byte writes to the SoC
      - 12
-     - 463
+     - 463 / 523
      - 575
-     - 11.6
-     - 21
+     - 11.6 / 10.9
+     - 21 / 22
    * - the same, 256-byte writes to the SoC
      - 12
-     - 463
+     - 463 / 523
      - 1,217
-     - 7.1
-     - 34
+     - 7.1 / 6.9
+     - 34 / 35
    * - host link NP, 3DW reads (*t* = 41.7 ns), idle
      - 8
-     - 400
+     - 400 / 439
      - 25
-     - 18.8
-     - 11
+     - 18.8 / 17.2
+     - 11 / 12
    * - the same, 256-byte completions to the host (69 words)
      - 8
-     - 400
+     - 400 / 439
      - 1,183
-     - 5.1
-     - 38
+     - 5.1 / 4.9
+     - 38 / 39
 
 Each *L* is a top-level loop measured with the earlier 32-cycle FC wait, less
-that wait (267 ns): 730 ns for the SoC link's Cpl loop
-(``runs/route-match-rate-intx.md``) and 670 ns for the host link's NP loop
-(``runs/toptb-f2.md``). Neither was measured again here. For the longest
-frames *I* is 142 cycles for 69-word completions.
+that wait (267 ns): 730 ns at 90 MHz and 790 ns at 75 MHz for the SoC link's
+Cpl loop (``runs/route-match-rate-intx.md``, ``min_completions`` on d359fda),
+and 670 ns at 90 MHz and 706 ns at 75 MHz (eight reads every 83.4 and 88.2 ns)
+for the host link's NP loop (``runs/toptb-f2.md``, ``f2_reads_behind_peer_write``
+on 4b82668). The wait is in word-clock cycles and the rest of a loop partly in
+core cycles. The two clocks put 27 core cycles into the Cpl loop and 17 into
+the NP loop, and a core cycle is 2.22 ns longer at 75 MHz (60 and 38 ns in
+all). For the longest frames *I* is 142 cycles for 69-word completions.
+
+Neither *L* was measured again on the present credit unit, but the scaling
+was. On ae22d9c ``f2_reads_behind_peer_write`` (long configuration, 512 reads
+with their one-DW completions on the host wire) sent a read every 63.7 ns at
+90 MHz and every 68.1 ns at 75 MHz, so eight reads took 35 ns longer, 16 core
+cycles against the 17 above. On the same commit ``min_completions`` (200
+one-DW completions from the SoC back to back, ``VSW_RATES=1``) took
+19.73 M/s at the SoC pins with no credit wait at both clocks, as the idle Cpl
+row says.
 
 So with the opposite direction fully loaded no loop reaches the link rate for
-minimum-size TLPs with the headers that we advertise. The Cpl loop needs 21
+minimum-size TLPs with the headers that we advertise, and the host NP loop
+does not reach it even on an idle link. At 90 MHz the Cpl loop needs 21
 headers behind 64-byte writes and 34 behind 256-byte writes, and the host NP
-loop needs 11 on an idle link and 38 behind 256-byte completions. The
-advertised windows cannot grow without growing the parser FIFOs that they
-match and, on the SoC link, the queue reserve that must hold them (``res_hdr``
-and ``res_data`` in the ordering queues chapter), so this is a limit of the
-design. The back-to-back testbench measures the loop of its own endpoints
+loop needs 11 on an idle link and 38 behind 256-byte completions. At 75 MHz
+each needs one more (22, 35, 12 and 39), and the host NP loop on an idle link
+gets at least 17.2 M/s, below the 18.8 M/s at 90 MHz and the 24.0 M/s of 3DW
+reads at the link rate. The advertised windows cannot grow without growing
+the parser FIFOs that they match and, on the SoC link, the queue reserve that
+must hold them (``res_hdr`` and ``res_data`` in the ordering queues chapter),
+so this is a limit of the design.
+
+The back-to-back testbench measures the loop of its own endpoints
 (``credit_loop``, one-DW completions from B against A's 12 Cpl headers, A
-returning each header 150 ns after its parser takes it, core at 90 MHz, a loop
-of 645 ns on an idle link):
+returning each header 150 ns after its parser takes it). On ae22d9c
+``test_credit_loop_rate`` gave the 90 MHz column, and its cases run with
+``+core_ps=13333`` the 75 MHz column:
 
 .. list-table::
    :header-rows: 1
 
    * - A's wire
-     - Before (M/s)
-     - After (M/s)
+     - 90 MHz (M/s)
+     - 75 MHz (M/s)
    * - idle
-     - 18.43
      - 18.40
+     - 17.26
    * - 16-DW writes back to back (21 words)
-     - 9.17
-     - 12.43
+     - 12.14
+     - 12.41
    * - 64-DW writes back to back (71 words)
-     - 7.34
-     - 9.39
+     - 9.45
+     - 9.07
 
-"Before" is the rule of a single FC wait of 64 cycles and a fixed class
-order, run with this testbench on the RTL of 9ae90d6. The floors of the test
-are the figures after, less about 5 %.
+On an idle link the loop was 645 ns at 90 MHz and 676 ns at 75 MHz, where B's
+writer itself stops at 18.75 M/s (``runs/link-credit-loop.md``). Under load
+*I* sets the rate, so it hardly changes with the core clock. The rule of a single FC wait of 64 cycles and a
+fixed class order gave 9.17 and 7.34 M/s under the two loads at 90 MHz
+(``runs/link-credit-loop.md``, RTL of 9ae90d6). The test runs at 90 MHz with
+floors of 18.0, 11.6 and 8.9 M/s.
 
 A clean restart is where credits need care. The far end starts its consumed
 counters from zero, but TLPs it sent before the restart may still sit in our
@@ -627,9 +650,12 @@ trace frame can start while the one before waits for its acknowledgement. With
 
 The side lanes carry zero bytes when idle. A receiver at the SoC finds a frame
 as the first non-zero byte after at least four zero bytes. That byte is the
-top of the header, which is never zero because the type is not 000. It then
-takes the length from the header and checks the CRC. After a bad frame it must
-hunt for four zero bytes again.
+top of the header, which is never zero because the type is not 000. Frames
+follow each other with no idle bytes and bodies contain runs of zero bytes, so
+the receiver takes that byte as a header only if the DW it starts reads as
+type 001 with length 256 or type 010 with length 2, with the ten bits between
+sequence number and length zero, and otherwise goes on hunting. It then
+checks the CRC. After a bad frame it must hunt for four zero bytes again.
 
 Host link: tracker release and drop_soc
 ---------------------------------------
