@@ -120,8 +120,10 @@ the full link rate.
 The parser also counts the credits consumed per class as each frame is
 published (``cr_rcvd_hdr`` mod 256 and ``cr_rcvd_data`` mod 4096, in PCIe
 CREDITS_RECEIVED form). Configuration writes count one NP data credit although
-their data travels in the NH. Frames with a reserved type are not counted,
-because they have no class.
+their data travels in the NH. The class comes from the Type field alone, as in
+the link layer and in PCIe flow control, so a malformed TLP counts in the class
+its sender spent: Cpl for CplLk and CplDLk, P for a message with a 3DW header,
+and NP for MRdLk or an AtomicOp.
 
 If a frame does find a FIFO full, ``rxs_accept`` is low at its strobe. The link
 layer then does not step its expected sequence number, so the frame is
@@ -343,6 +345,9 @@ the host flavour at grade 8 clocks, and the formatter for both links.
      - 200 back-to-back 256-byte writes at grade 7 clocks, no loss
    * - credits_by_class
      - consumed credits per class against the model's ``credits()``
+   * - reserved_types_credited_by_type
+     - malformed CplLk, CplDLk, 3DW Msg and MsgD and MRdLk count as Cpl, Cpl,
+       P, P and NP with their data credits
    * - non_tlp_frames_ignored, full_fifo_refuses_frame
      - other frame types leave no trace, refused frames are replayed
    * - full_payload_fifo_refuses_frame

@@ -112,8 +112,12 @@ module vsw_parser #(
     wire in_msg = (ft_in[7] == 1'b0) && (ft_in[5:3] == 3'b110);
     wire in_data = ft_in[6];
     wire in_4dw  = ft_in[5];
-    wire [1:0] in_class = in_cpl ? `VSW_CLASS_CPL :
-                          (in_mem && in_data) || in_msg ? `VSW_CLASS_P : `VSW_CLASS_NP;
+    // The credit class follows the Type field alone, as the sender's does,
+    // so a malformed CplLk or 3DW message is counted as Cpl or P.
+    wire [4:0] in_type  = ft_in[4:0];
+    wire [1:0] in_class = in_type[4:1] == 4'b0101 ? `VSW_CLASS_CPL :
+                          (in_type == 5'd0 && in_data) || in_type[4:3] == 2'b10 ? `VSW_CLASS_P :
+                                                                                   `VSW_CLASS_NP;
 
     wire tlp_dw   = rxs_valid && in_frame && is_tlp && !rxs_sop;
     // Where the next DW falls is worked out one DW ahead, which keeps the
@@ -135,7 +139,6 @@ module vsw_parser #(
     reg [8:0]  frame_data_credits;
     reg        frame_is_tlp;
     reg        frame_hdr_lost;
-    reg        reserved_type_q;
 
     wire strobe_now    = rxs_good || rxs_bad;
     // The link layer ends a frame cut by a freeze or a link drop with rxs_bad
@@ -340,7 +343,6 @@ module vsw_parser #(
             frame_data_credits <= 9'd0;
             frame_is_tlp       <= 1'b0;
             frame_hdr_lost     <= 1'b0;
-            reserved_type_q    <= 1'b0;
             pub_done           <= 1'b0;
             pub_lost           <= 1'b0;
             accept_ready       <= 1'b0;
@@ -368,7 +370,6 @@ module vsw_parser #(
                 frame_class     <= tlp_class;
                 frame_data_credits <= has_data ? length[10:2] + {8'd0, |length[1:0]} : 9'd0;
                 frame_hdr_lost  <= frame_is_tlp && hdr_full;
-                reserved_type_q <= reserved_type;
                 if (frame_is_tlp && !hdr_full) begin
                     hdr_wr_en   <= 1'b1;
                     hdr_wr_data <= {malformed_now,
@@ -399,7 +400,7 @@ module vsw_parser #(
             end
 
             // consumed credits, counted for every frame that was published
-            if (hdr_commit && !reserved_type_q) begin
+            if (hdr_commit) begin
                 case (frame_class)
                     `VSW_CLASS_P: begin
                         cr_rcvd_hdr[7:0]   <= cr_rcvd_hdr[7:0] + 8'd1;

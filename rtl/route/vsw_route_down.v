@@ -131,7 +131,7 @@ module vsw_route_down #(
     wire [CW-1:0] ctx_next;
     wire          ctx_empty;
     reg           ctx_valid;
-    reg  [37:0]   ctx_q;
+    reg  [39:0]   ctx_q;
     wire          ctx_load = !ctx_empty && (!ctx_valid || lk_pick_valid);
 
     /* verilator lint_off PINCONNECTEMPTY */
@@ -160,6 +160,11 @@ module vsw_route_down #(
     wire [17:0] in_flags   = {in_dcred, in_mrd, in_mwr, in_io, in_cfg0, in_cfg1, in_cpl, in_msg,
                               in_known && !in_malformed,
                               in_cfg0 && in_dev == 5'd0 && in_fn == 3'd0};
+    // credit class from the Type field alone, whether or not the type is known
+    wire [4:0]  in_type    = in_ft[4:0];
+    wire [1:0]  in_tclass  = in_type[4:1] == 4'b0101 ? `VSW_CLASS_CPL :
+                             (in_type == 5'd0 && in_ft[6]) || in_type[4:3] == 2'b10 ? `VSW_CLASS_P :
+                                                                                     `VSW_CLASS_NP;
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -171,7 +176,7 @@ module vsw_route_down #(
 
     always @(posedge clk)
         if (ctx_load)
-            ctx_q <= {in_flags, ctx_next[34], in_ft[2:0], ctx_next[15:0]};
+            ctx_q <= {in_tclass, in_flags, ctx_next[34], in_ft[2:0], ctx_next[15:0]};
 
     // decision
     wire        h_pay_in  = ctx_q[19];
@@ -187,7 +192,7 @@ module vsw_route_down #(
     wire        accepted  = ctx_q[21];
     wire        cfg0_self = ctx_q[20];
     wire        request   = is_mrd || is_mwr || is_io || is_cfg0 || is_cfg1;
-    wire [1:0]  tclass    = (is_mwr || is_msg) ? `VSW_CLASS_P : is_cpl ? `VSW_CLASS_CPL : `VSW_CLASS_NP;
+    wire [1:0]  tclass    = ctx_q[39:38];
 
     wire [4:0]  c_dev   = ctx_q[7:3];
     wire [2:0]  c_fn    = ctx_q[2:0];

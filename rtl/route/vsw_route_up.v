@@ -140,7 +140,7 @@ module vsw_route_up #(
     wire [100:0] ctx_next;
     wire        ctx_empty;
     reg         ctx_valid;
-    reg  [73:0] ctx_q;
+    reg  [75:0] ctx_q;
     wire        ctx_load = !ctx_empty && (!ctx_valid || lk_out_valid);
 
     /* verilator lint_off PINCONNECTEMPTY */
@@ -170,6 +170,11 @@ module vsw_route_up #(
                            {1'b0, in_len[9:2]} + {8'd0, |in_len[1:0]};
     wire [16:0] in_flags = {in_dcred, in_mrd, in_mwr, in_io, in_cfg, in_cpl, in_msg, in_intx,
                             in_known && !in_malformed};
+    // credit class from the Type field alone, whether or not the type is known
+    wire [4:0]  in_type   = in_ft[4:0];
+    wire [1:0]  in_tclass = in_type[4:1] == 4'b0101 ? `VSW_CLASS_CPL :
+                            (in_type == 5'd0 && in_ft[6]) || in_type[4:3] == 2'b10 ? `VSW_CLASS_P :
+                                                                                    `VSW_CLASS_NP;
 
     // Tracker match, sent as the completion's context is decoded. It goes out
     // exactly for the completions whose decision will be a match: well formed
@@ -199,7 +204,7 @@ module vsw_route_up #(
 
     always @(posedge clk)
         if (ctx_load)
-            ctx_q <= {in_flags, ctx_next[76:67], in_ft[2:0], ctx_next[43:0]};
+            ctx_q <= {in_tclass, in_flags, ctx_next[76:67], in_ft[2:0], ctx_next[43:0]};
 
     // own windows of the source port, compared as the lookup returns
     wire [43:0] ctx_key = ctx_q[43:0];
@@ -214,7 +219,7 @@ module vsw_route_up #(
     // the decode a cycle of its own
     reg          dec_valid;
     /* verilator lint_off UNUSEDSIGNAL */
-    reg  [73:44] dec_ctx;
+    reg  [75:44] dec_ctx;
     reg  [39:0]  dec_bm;
     reg  [16:0]  dec_pt;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -263,7 +268,7 @@ module vsw_route_up #(
 
     always @(posedge clk)
         if (lk_out_valid) begin
-            dec_ctx       <= ctx_q[73:44];
+            dec_ctx       <= ctx_q[75:44];
             dec_label     <= lk_out_label[8:0];
             dec_bm        <= lk_out_bm;
             dec_pt        <= lk_out_pt[16:0];
@@ -286,12 +291,9 @@ module vsw_route_up #(
 
     // decision
     wire [8:0]  dcred   = dec_ctx[73:65];
-    wire        is_mwr  = dec_ctx[63];
-    wire        is_cpl  = dec_ctx[60];
-    wire        is_msg  = dec_ctx[59];
     wire        dec_pay = dec_ctx[56];
     wire [8:0]  src     = dec_ctx[55:47];
-    wire [1:0]  tclass  = (is_mwr || is_msg) ? `VSW_CLASS_P : is_cpl ? `VSW_CLASS_CPL : `VSW_CLASS_NP;
+    wire [1:0]  tclass  = dec_ctx[75:74];
 
     wire        pt_ok    = dec_pt[0];
     wire [1:0]  pt_swz   = dec_pt[3:2];

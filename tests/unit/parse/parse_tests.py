@@ -315,6 +315,38 @@ async def malformed_tlps(dut):
 
 
 @cocotb.test()
+async def reserved_types_credited_by_type(dut):
+    """Malformed locked completions and 3DW messages count in the class of their
+    Type field, as the link layer counts them: Cpl and P, never NP."""
+    rng = random.Random(14)
+    bench = Bench(dut)
+    await bench.start(ready_prob=0.9)
+    cases = [
+        ("CplLk", [0x0B000000, 0x01000004, 0x02000000], "Cpl", 0),
+        ("CplDLk", [0x4B000002, 0x01000008, 0x02000000, 0x11111111, 0x22222222], "Cpl", 1),
+        ("3DW Msg", [0x10000000, 0x0100007F, 0x00000000], "P", 0),
+        ("3DW MsgD", [0x50000001, 0x0100007F, 0x00000000, 0xAABBCCDD], "P", 1),
+        ("MRdLk", [0x01000001, 0x010000FF, 0x80000000], "NP", 0),
+    ]
+    want_hdr = {0: 0, 1: 0, 2: 0}
+    want_data = {0: 0, 1: 0, 2: 0}
+    for name, dws, cls, data in cases:
+        bench.frame(None, dws=dws, malformed=True, **side(rng))
+        want_hdr[CLASS[cls]] += 1
+        want_data[CLASS[cls]] += data
+    await bench.play()
+    await bench.drain(800)
+    bench.check()
+    assert bench.malformed_events == len(cases), f"{bench.malformed_events} malformed events"
+    hdr = int(dut.cr_rcvd_hdr.value)
+    data = int(dut.cr_rcvd_data.value)
+    got_hdr = {c: (hdr >> (8 * c)) & 0xFF for c in range(3)}
+    got_data = {c: (data >> (12 * c)) & 0xFFF for c in range(3)}
+    assert got_hdr == want_hdr and got_data == want_data, \
+        f"header credits {got_hdr}, data credits {got_data}, want {want_hdr} and {want_data}"
+
+
+@cocotb.test()
 async def bad_crc_rolls_back_mid_frame(dut):
     """A long write whose CRC fails, with a read behind it, leaves only the read."""
     rng = random.Random(3)

@@ -20,6 +20,7 @@ SOURCES = [
 ALL_TESTS = [
     "random_traffic_with_bad_crc",
     "malformed_tlps",
+    "reserved_types_credited_by_type",
     "bad_crc_rolls_back_mid_frame",
     "header_passes_long_write",
     "receive_reset_mid_frame",
@@ -38,7 +39,8 @@ ALL_TESTS = [
 RUNS = [
     ("soc_g7", 1, 13334, ALL_TESTS),
     ("host_g8", 0, 11112, ["random_traffic_with_bad_crc", "malformed_tlps",
-                           "back_to_back_max_writes", "bad_frames_back_to_back"]),
+                           "reserved_types_credited_by_type", "back_to_back_max_writes",
+                           "bad_frames_back_to_back"]),
     ("host_g7", 0, 13334, ["back_to_back_max_writes"]),
 ]
 

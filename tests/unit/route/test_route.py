@@ -406,5 +406,46 @@ async def leaf_hold_under_full_intake(dut):
     assert waits.get(4, 0) > 0, f'no leaf write waited the four cycles that the hold allows: {waits}'
 
 
+class RawHeader:
+    """A published NH that the reference model has no kind for."""
+
+    has_data = False
+
+    def __init__(self, dw0, dw1):
+        self.nh = (1 << 151) | (dw0 << 96) | (dw1 << 64)
+        self.extra = {}
+
+    def normalize(self, from_soc=False, **_):
+        return self.nh | (int(from_soc) << 149)
+
+
+# Fmt/Type, Length and the credit each returns: locked completions and 3DW
+# messages are malformed, and their credit follows the Type field
+RESERVED_TYPES = [(0x0B, 0, 'Cpl', 0), (0x4B, 2, 'Cpl', 1), (0x10, 0, 'P', 0),
+                  (0x50, 1, 'P', 1), (0x01, 1, 'NP', 0)]
+
+
+@cocotb.test()
+async def malformed_types_credit_class(dut):
+    """Malformed CplLk, CplDLk, 3DW messages and MRdLk from either link are
+    dropped, and each returns its credit in the class of its Type field."""
+    tb = await setup(dut, 20)
+    tb.expect_down = lambda tlp, gen, valid: {'tlp': tlp}
+    tb.expect_up = lambda tlp, port, gen, valid: {'tlp': tlp}
+    rng = tb.rng
+    ports = [p for p, d in sorted(tb.sw.topo.dps.items()) if d.link == 'ep']
+    host_start, soc_start = len(tb.host_credits), len(tb.soc_credits)
+    for ft, length, _, _ in RESERVED_TYPES:
+        tb.send_host(RawHeader((ft << 24) | length, 0x0100_0000 | rng.randrange(256)))
+        tb.send_soc(RawHeader((ft << 24) | length, 0x0100_0000 | rng.randrange(256)),
+                    rng.choice(ports))
+    await tb.drain()
+    want = [(bench.CLASS[cls], data) for _, _, cls, data in RESERVED_TYPES]
+    assert tb.host_credits[host_start:] == want, f'host credits {tb.host_credits[host_start:]}'
+    assert tb.soc_credits[soc_start:] == want, f'SoC credits {tb.soc_credits[soc_start:]}'
+    for sink in (tb.dq, tb.uq, tb.pq, tb.cfg, tb.du):
+        assert not sink.headers, 'a malformed TLP left the engine'
+
+
 def test_route():
     runner.run('tb_route', 'test_route', sources=ROUTE_TB)
