@@ -46,7 +46,8 @@ A header-only TLP therefore takes one cell, and a 256-byte write nine.
 
 Free cells sit in one list. The cells are shared, but each class and source has
 its own quota, so a full NP or Cpl pool never blocks posted traffic, and a
-source A TLP never uses the source B reserve. A TLP is accepted only when its
+source A TLP never uses the source B reserve. The upstream engine's UR
+completions on source B have a quota of their own. A TLP is accepted only when its
 whole size fits its quota, and it is written before it joins its queue.
 
 The writer keeps the free room of each quota and takes an accepted TLP's cells
@@ -89,9 +90,13 @@ cannot be used (class 3, and source B upstream) are constants.
      - 16
      - 128
    * - Cpl
-     - 304
+     - 288
      - 80
      - 384
+   * - UR completion (pool 7, ``RES_UR``)
+     - 0
+     - 16
+     - 0
 
 The reserve must hold every TLP that the SoC may send under the SoC-link class
 credits, because any of them may turn out to be peer to peer. A TLP with *D*
@@ -102,6 +107,25 @@ data credits that is 74 of the 80 P cells, 8 NP headers and 8 data credits need
 on ``res_hdr`` and ``res_data`` (12, 8 and 12 headers, 136, 16 and 136 data
 credits), and the link must not advertise more. Credit for a source B TLP is
 returned on ``cr_*`` when its last cell leaves the buffer.
+
+The upstream engine's UR completions also reach the SoC through source B, but
+the SoC spent no credit on them. Their requests' NP credit goes back at the
+dispatch, so nothing on the link bounds how many can wait in the queue. Such a
+completion has ``from_soc`` (stored header bit 140) clear, while every TLP from
+the SoC link has it set. The writer charges it to pool 7 instead of the Cpl
+reserve, and the readout returns its cell to pool 7 and sends no credit on
+``cr_*``. The 16 cells of pool 7 come out of the source A Cpl pool, so the
+quotas still add up to the 1,024 cells. For example, with 16 URs waiting for a
+stalled formatter the Cpl reserve still takes the SoC's whole Cpl window of 12
+headers and 124 data credits (74 cells), and further URs are taken only as
+URs leave the buffer (``peer_urs_outside_reserve``).
+
+A UR that finds pool 7 full waits at the head of ``down_queue_in_b``, and
+once that FIFO's slots are spent the upstream engine stops behind it. This
+cannot deadlock. Completions toward the SoC need no port credit, so a UR waits
+only for the posted TLPs of its port that are ahead of it, which already hold
+cells of their own pools and need only the port's P credit. Nothing that waits
+behind the UR is needed to drain pool 7.
 
 Writer and write port
 ---------------------
@@ -542,6 +566,10 @@ the two were in the fetch and execute stages together.
      - The design review's R1 case
    * - ``peer_to_peer_credit_return``
      - Source B TLPs use the reserve and return their credit on leaving
+   * - ``peer_urs_outside_reserve``
+     - 16 UR completions on source B leave room in the Cpl reserve for the
+       SoC's whole Cpl window, return no credit, and 40 more behind a stalled
+       formatter are held at 17 taken and then drain
    * - ``read_behind_other_port_write``
      - A read to one port right behind a 64-byte write to another
    * - ``random_traffic``

@@ -13,10 +13,11 @@ module vsw_order_queue #(
     parameter GUARD    = 4,
     parameter POOL_P   = 448,   // cells per class for source A
     parameter POOL_NP  = 96,
-    parameter POOL_CPL = 304,
+    parameter POOL_CPL = 288,
     parameter RES_P    = 80,    // cells per class for source B (peer to peer)
     parameter RES_NP   = 16,
-    parameter RES_CPL  = 80
+    parameter RES_CPL  = 80,
+    parameter RES_UR   = 16     // source B UR completions of the upstream engine
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -146,7 +147,7 @@ module vsw_order_queue #(
     vsw_queue_writer #(
         .UPSTREAM(UPSTREAM), .CELL_W(CELL_W),
         .POOL_P(POOL_P), .POOL_NP(POOL_NP), .POOL_CPL(POOL_CPL),
-        .RES_P(RES_P), .RES_NP(RES_NP), .RES_CPL(RES_CPL)
+        .RES_P(RES_P), .RES_NP(RES_NP), .RES_CPL(RES_CPL), .RES_UR(RES_UR)
     ) writer (
         .clk(clk),
         .rst(rst),

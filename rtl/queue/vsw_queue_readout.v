@@ -87,6 +87,7 @@ module vsw_queue_readout #(
     reg  [1:0]          f_off;
     reg  [9:0]          f_left;
     reg                 f_src;
+    reg                 f_ur;
     reg  [SIZE_W-1:0]   f_size;
     reg  [`VSW_PW_W-1:0] word_q;
     reg  [71:0]         f_w0;
@@ -105,6 +106,11 @@ module vsw_queue_readout #(
     reg                  p_inflight;
 
     wire [142:0] f_store = {f_w0, word_q[70:0]};
+    // A source B entry without from_soc (stored bit 140) is the upstream
+    // engine's UR completion. Its cells go back to pool 7, and it returns no
+    // SoC-link credit, because the SoC spent none on it.
+    wire         f_store_ur = f_store[142] && !f_store[140];
+    wire         arr_ur     = arr_hdr[142] && !arr_hdr[140];
     // stored header bit 141 is NH[150] (payload), and NH[127:0] sits in bits 127:0
     wire [9:0]   f_words = payload_words(f_store[141], f_store[105:96]);
     // A header is loaded only into an empty output register, so out_hready
@@ -212,10 +218,11 @@ module vsw_queue_readout #(
             cr_valid <= 1'b0;
             if (f_cell_done) begin
                 rd_free_cell <= f_done_cell;
-                rd_free_pool <= {f_state == F_NH ? f_store[142] : f_src, f_class};
+                rd_free_pool <= {f_state == F_NH ? f_store[142] : f_src,
+                                 (f_state == F_NH ? f_store_ur : f_ur) ? 2'd3 : f_class};
             end else begin
                 rd_free_cell <= arr_cell;
-                rd_free_pool <= {arr_hdr[142], arr_class};
+                rd_free_pool <= {arr_hdr[142], arr_ur ? 2'd3 : arr_class};
             end
 
             // descriptor slots
@@ -264,11 +271,11 @@ module vsw_queue_readout #(
                         f_state <= F_PAY;
                     else
                         f_state <= F_IDLE;
-                    cr_valid <= f_words == 10'd0 && f_store[142];
+                    cr_valid <= f_words == 10'd0 && f_store[142] && f_store[140];
                 end
                 F_PAY: if (f_issue && f_left == 10'd1) begin
                     f_state  <= F_IDLE;
-                    cr_valid <= f_src;
+                    cr_valid <= f_src && !f_ur;
                 end
                 default: ;
             endcase
@@ -280,7 +287,7 @@ module vsw_queue_readout #(
             if (bypass_go) begin
                 out_hvalid <= 1'b1;
                 f_state    <= (direct_words != 10'd0) ? F_PAY : F_IDLE;
-                cr_valid   <= direct_words == 10'd0 && arr_hdr[142];
+                cr_valid   <= direct_words == 10'd0 && arr_hdr[142] && arr_hdr[140];
             end
         end
     end
@@ -297,6 +304,7 @@ module vsw_queue_readout #(
             out_nh <= f_from_arr ? {1'b0, arr_hdr[141:128], x_port, arr_hdr[127:0]} :
                                    {1'b0, f_store[141:128], f_port, f_store[127:0]};
             f_src  <= f_from_arr ? arr_hdr[142] : f_store[142];
+            f_ur   <= f_from_arr ? arr_ur : f_store_ur;
             f_size <= f_from_arr ? arr_size : data_credits(f_store[126], f_store[105:96]);
         end
 

@@ -12,10 +12,11 @@ module vsw_queue_writer #(
     parameter CELL_W   = 10,
     parameter POOL_P   = 448,   // cells per class for source A
     parameter POOL_NP  = 96,
-    parameter POOL_CPL = 304,
+    parameter POOL_CPL = 288,
     parameter RES_P    = 80,    // cells per class for source B (peer to peer)
     parameter RES_NP   = 16,
-    parameter RES_CPL  = 80
+    parameter RES_CPL  = 80,
+    parameter RES_UR   = 16     // source B UR completions of the upstream engine
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -146,6 +147,7 @@ module vsw_queue_writer #(
                 3'd4:    pool_size = RES_P;
                 3'd5:    pool_size = RES_NP;
                 3'd6:    pool_size = RES_CPL;
+                3'd7:    pool_size = RES_UR;
                 default: pool_size = 0;
             endcase
         end
@@ -300,7 +302,10 @@ module vsw_queue_writer #(
 
     wire a_payload = a_enq_nh[`VSW_NH_PAYLOAD];
     wire [2:0] a_pool = {1'b0, a_enq_class};
-    wire [2:0] b_pool = {1'b1, bh_class};
+    // A source B TLP that did not come from the SoC link is the upstream
+    // engine's UR completion. It takes pool 7 rather than the reserve, which
+    // is sized for the SoC's credits.
+    wire [2:0] b_pool = {1'b1, bh_nh[`VSW_NH_FROM_SOC] ? bh_class : 2'd3};
     wire a_ok = a_enq_class != 2'd3 && ((!a_payload && all_one) || room_big[a_pool]) || held_ok;
     wire b_fits_now = bh_class != 2'd3 &&
                       (room_big[b_pool] || (room_two[b_pool] && is_small(bh_nh[`VSW_NH_PAYLOAD], bh_nh[`VSW_NH_LEN])) ||
@@ -564,8 +569,12 @@ module vsw_queue_writer #(
             big_next[k]  = room_base[k] >= 129 || (room_inc[k] && room_base[k] == 128);
             two_next[k]  = room_base[k] >= 2 || (room_inc[k] && room_base[k] == 1);
 
-            // no class 3, and no source B upstream, so these pools stay constant
-            if (flush_start || k == 3 || k == 7 || (UPSTREAM != 0 && k >= 4)) begin
+            // A pool smaller than the largest TLP never has room for it.
+            if (pool_size(k[2:0]) < 129)
+                big_next[k] = 1'b0;
+
+            // no class 3 on source A, and no source B upstream, so these pools stay constant
+            if (flush_start || k == 3 || (UPSTREAM != 0 && k >= 4)) begin
                 room_next[k] = pool_size(k[2:0]);
                 big_next[k]  = pool_size(k[2:0]) >= 129;
                 two_next[k]  = pool_size(k[2:0]) >= 2;

@@ -1148,7 +1148,8 @@ module vsw_top #(
         .POOL_CPL(384),
         .RES_P(0),
         .RES_NP(0),
-        .RES_CPL(0)
+        .RES_CPL(0),
+        .RES_UR(0)
     ) up_queue (
         .clk(core_clk),
         .rst(core_rst_west),

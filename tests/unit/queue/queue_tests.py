@@ -5,7 +5,7 @@ import random
 import cocotb
 import yaml
 from cocotb.clock import Clock
-from cocotb.triggers import FallingEdge, ReadOnly, RisingEdge, Timer
+from cocotb.triggers import FallingEdge, ReadOnly, RisingEdge, SimTimeoutError, Timer, with_timeout
 
 CP, CNP, CC = 0, 1, 2
 CLASS_NAMES = {"P": CP, "NP": CNP, "Cpl": CC}
@@ -37,12 +37,16 @@ def data_credits(cls, dws):
 
 
 class Tlp:
-    def __init__(self, name, port, cls, dws, src=0):
+    """A queue entry. A source B TLP came from the SoC link and is credited
+    there, unless it is the router's own UR completion (ur)."""
+
+    def __init__(self, name, port, cls, dws, src=0, ur=False):
         self.name = name
         self.port = port
         self.cls = cls
         self.dws = dws if cls != CNP else 0
         self.src = src
+        self.ur = ur
         self.ident = None
         self.enq_seq = None
         self.out_seq = None
@@ -192,7 +196,8 @@ class Harness:
         self.tlps[tlp.name] = tlp
         self.by_ident[ident] = tlp
         pre = "b_" if tlp.src else "a_"
-        getattr(dut, pre + "enq_nh").value = make_nh(tlp.cls, tlp.dws, ident, tlp.port)
+        from_soc = int(bool(tlp.src) and not tlp.ur)
+        getattr(dut, pre + "enq_nh").value = make_nh(tlp.cls, tlp.dws, ident, tlp.port) | (from_soc << 149)
         getattr(dut, pre + "enq_port").value = tlp.port
         getattr(dut, pre + "enq_class").value = tlp.cls
         getattr(dut, pre + "enq_valid").value = 1
@@ -737,6 +742,57 @@ async def peer_to_peer_credit_return(dut):
     await h.idle(200)
     assert h.out_order == names, h.out_order
     assert len(h.cr_returns) == 8 and all(r == (CP, 1, 8) for r in h.cr_returns), h.cr_returns
+    h.finish()
+
+
+@cocotb.test()
+async def peer_urs_outside_reserve(dut):
+    """UR completions on source B return no SoC-link credit and take their own
+    16-cell pool, so with 16 URs held the Cpl reserve still takes the SoC's
+    whole Cpl window (12 headers, 124 data credits). A 17th UR waits for a UR
+    to leave, and a run of URs behind a stalled formatter drains once it
+    takes headers again."""
+    h = Harness(dut)
+    await h.start()
+    h.hready = False
+    await h.idle(2)
+    names = []
+    for i in range(16):
+        await h.enqueue(Tlp(f"U{i}", 3, CC, 0, src=1, ur=True))
+        names.append(f"U{i}")
+    window = [Tlp(f"C{i}", 3, CC, 40, src=1) for i in range(11)] + [Tlp("C11", 3, CC, 56, src=1)]
+    for tlp in window:
+        try:
+            await with_timeout(h.enqueue(tlp), 2000, "ns")
+        except SimTimeoutError:
+            raise AssertionError(f"{tlp.name} of the SoC's Cpl window was refused behind 16 URs")
+        names.append(tlp.name)
+    await h.idle(20)
+    h.hready = True
+    await h.idle(600)
+    assert h.out_order == names, h.out_order
+    want = [(CC, 1, 10)] * 11 + [(CC, 1, 14)]
+    assert h.cr_returns == want, h.cr_returns
+
+    # source B full of URs behind a stalled formatter
+    h.hready = False
+    await h.idle(2)
+    urs = [Tlp(f"V{i}", 5, CC, 0, src=1, ur=True) for i in range(40)]
+
+    async def offer():
+        for tlp in urs:
+            await h.enqueue(tlp)
+
+    task = cocotb.start_soon(offer())
+    await h.idle(300)
+    taken = sum(1 for tlp in urs if tlp.enq_seq is not None)
+    # one UR's cell comes back as its header is loaded for the formatter
+    assert taken == 17, f"{taken} URs taken into a 16-cell pool"
+    h.hready = True
+    await with_timeout(task, 20000, "ns")
+    await h.idle(300)
+    assert h.out_order[len(names):] == [tlp.name for tlp in urs], h.out_order[len(names):]
+    assert len(h.cr_returns) == len(want), h.cr_returns
     h.finish()
 
 

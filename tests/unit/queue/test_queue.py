@@ -39,6 +39,7 @@ DOWN_TESTS = [
     "bypass_latency_under_credit_run",
     "same_port_write_then_read",
     "peer_to_peer_credit_return",
+    "peer_urs_outside_reserve",
     "random_traffic",
     "flush_counts_posted",
     "flush_behind_last_operation",
@@ -67,7 +68,7 @@ CONFIGS = {
     "down": ("vsw_order_queue", {"UPSTREAM": 0}, DOWN_TESTS, None),
     "down_tag2": ("vsw_order_queue", {"UPSTREAM": 0, "TAG_W": 2, "POOL_P": 3}, LATCH_TESTS, None),
     "up": ("vsw_order_queue", {"UPSTREAM": 1, "POOL_P": 512, "POOL_NP": 128, "POOL_CPL": 384,
-                               "RES_P": 0, "RES_NP": 0, "RES_CPL": 0}, UP_TESTS, None),
+                               "RES_P": 0, "RES_NP": 0, "RES_CPL": 0, "RES_UR": 0}, UP_TESTS, None),
     "f2_relay1": ("tb_queue_f2", {"RELAYS": 1}, F2_TESTS, None),
     "f2_relay2": ("tb_queue_f2", {"RELAYS": 2}, F2_TESTS, None),
     # the review's failing case: one entry whose ready knows nothing of the
