@@ -330,6 +330,36 @@ link unit testbenches (``runs/link-credit-loop.md``).
      - frame-order ``ack_wrap`` (ACKs beyond the last frame sent and behind the last ACK refused across the wrap; fails with the range one wider)
      - fixed
 
+Credit return
+-------------
+
+Two faults in the return of link credit were shown at the device pins of
+``vsw_top`` on ae22d9c. Each failing case below was then reproduced in the
+unit testbench named beside it, which fails on ae22d9c and passes with the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - SoC port A sends 150 requests that get UR on port A (memory reads in DP A's own window and Type 0 configuration reads) while the SoC-link Cpl header limit is 12 and the SoC sends no completion. The upstream engine's UR completion entered the downstream queue's source B, where every entry counted as SoC-credited, so each returned a Cpl header credit as it left and the limit rose to 162. After about 117 URs the limit runs more than 128 ahead, so a SoC that gates by PCIe's rule sees no Cpl credit and one that counts differences overruns the 12-entry Cpl FIFO. The URs also took cells of the Cpl reserve, which is sized for the SoC's own credits.
+     - serious
+     - A source B entry returns credit only if ``from_soc`` is set, which every TLP from the SoC link has and the UR completion has not. UR completions take a 16-cell pool of their own (pool 7, out of the source A Cpl pool, now 288 cells), and their cells go back there.
+     - queue ``peer_urs_outside_reserve`` (on ae22d9c the last Cpl of the SoC's window is refused behind 16 URs)
+     - fixed
+   * - C2
+     - A malformed CplLk, CplDLk or 3DW message from either link returned one NP header credit and none of Cpl or P, because both engines took the class from the known-type flags, which cover only Cpl, CplD and 4DW messages. After 12 CplLk from the host its Cpl window is gone for good, and the NP limit runs 12 ahead of the 8-entry NP FIFO.
+     - serious
+     - Both engines decode the credit class from the Type field alone as the context head is loaded, as the link layer does (Cpl, CplD, CplLk and CplDLk are Cpl, MWr and every message P, the rest NP). The parser's consumed counts use the same decode and now count reserved types too.
+     - route ``malformed_types_credit_class`` (NP for every case on ae22d9c); parse ``reserved_types_credited_by_type`` (nothing counted on ae22d9c)
+     - fixed
+
 Lesser points
 -------------
 

@@ -22,7 +22,9 @@ toward the SoC and 1 toward the host. All signals are in the core clock.
    * - ``b_*``
      - as ``a_*``
      -
-     - Peer-to-peer TLPs (downstream only, tie off upstream)
+     - Peer-to-peer TLPs and the upstream engine's UR completions
+       (downstream only, tie off upstream). ``b_enq_nh[149]`` (``from_soc``)
+       is set for a TLP from the SoC link and clear for a UR completion.
    * - ``fc_valid``, ``fc_per_port``, ``fc_port``, ``fc_class``, ``fc_hdr``, ``fc_data``, ``fc_ready``
      - in, out
      - 1, 1, 9, 2, 8, 12, 1
@@ -40,7 +42,8 @@ toward the SoC and 1 toward the host. All signals are in the core clock.
    * - ``cr_valid``, ``cr_class``, ``cr_hdr``, ``cr_data``
      - out
      - 1, 2, 8, 12
-     - SoC-link credit returned as a peer-to-peer TLP leaves the buffer
+     - SoC-link credit returned as a source B TLP with ``from_soc`` set
+       leaves the buffer, in its class. A UR completion returns none.
    * - ``res_hdr``, ``res_data``
      - out
      - 24, 36

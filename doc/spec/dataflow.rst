@@ -64,7 +64,12 @@ link the upstream dispatch returns credit for every TLP that is not peer to
 peer, and the downstream queue returns it for a peer-to-peer TLP only when that
 TLP leaves the downstream buffer. The downstream buffer keeps a per-class
 reserve for peer-to-peer TLPs equal to the SoC-link credits that the router
-advertises, so a TLP from the SoC never waits for downstream space.
+advertises, so a TLP from the SoC never waits for downstream space. The UR
+completions that the upstream engine sends back to the SoC through the same
+queue input cost the SoC no credit, so they return none and take a small pool
+of their own instead of the reserve (queues chapter, Buffer). Every credit goes
+back in the class that the TLP's Type field names, as PCIe flow control counts
+it, whether or not the router knows the type.
 
 Without this reserve the SoC link can hang. Host reads for port 7 fill the
 downstream NP pool while port 7 withholds NP credit until its own completions

@@ -47,8 +47,8 @@ A header-only TLP therefore takes one cell, and a 256-byte write nine.
 Free cells sit in one list. The cells are shared, but each class and source has
 its own quota, so a full NP or Cpl pool never blocks posted traffic, and a
 source A TLP never uses the source B reserve. The upstream engine's UR
-completions on source B have a quota of their own. A TLP is accepted only when its
-whole size fits its quota, and it is written before it joins its queue.
+completions on source B have a quota of their own. A TLP is accepted only when
+its whole size fits its quota, and it is written before it joins its queue.
 
 The writer keeps the free room of each quota and takes an accepted TLP's cells
 from it one cycle late (two for a source A TLP with payload, whose size is
@@ -105,8 +105,8 @@ need at most *H* + *D*/2 cells. With the link's advertised 12 P headers and 124
 data credits that is 74 of the 80 P cells, 8 NP headers and 8 data credits need
 12 of 16, and the Cpl figures match P. The queue exports what its reserve covers
 on ``res_hdr`` and ``res_data`` (12, 8 and 12 headers, 136, 16 and 136 data
-credits), and the link must not advertise more. Credit for a source B TLP is
-returned on ``cr_*`` when its last cell leaves the buffer.
+credits), and the link must not advertise more. Credit for a source B TLP from
+the SoC link is returned on ``cr_*`` when its last cell leaves the buffer.
 
 The upstream engine's UR completions also reach the SoC through source B, but
 the SoC spent no credit on them. Their requests' NP credit goes back at the
@@ -115,7 +115,7 @@ completion has ``from_soc`` (stored header bit 140) clear, while every TLP from
 the SoC link has it set. The writer charges it to pool 7 instead of the Cpl
 reserve, and the readout returns its cell to pool 7 and sends no credit on
 ``cr_*``. The 16 cells of pool 7 come out of the source A Cpl pool, so the
-quotas still add up to the 1,024 cells. For example, with 16 URs waiting for a
+quotas still add up to the buffer's 1,024 cells. For example, with 16 URs waiting for a
 stalled formatter the Cpl reserve still takes the SoC's whole Cpl window of 12
 headers and 124 data credits (74 cells), and further URs are taken only as
 URs leave the buffer (``peer_urs_outside_reserve``).

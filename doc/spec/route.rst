@@ -506,7 +506,13 @@ in order. The entry can then be LAST while its completion still waits in the
 engine, as it already could while waiting for queue credit. It presents the header to its
 destination, then moves the payload words (or discards them) up to
 ``VSW_PW_LAST``, and
-returns the link credit when the TLP has left both RX FIFOs. The trace tap and
+returns the link credit when the TLP has left both RX FIFOs. The credit goes
+back in the class that the sender spent, which is decoded from the Type field
+alone as the context head is loaded, as the link layer counts it: Cpl, CplD,
+CplLk and CplDLk are Cpl, MWr and every message with a 3DW or 4DW header are
+P, and the rest are NP. A malformed TLP or one of a type that the engine does
+not route therefore returns the right credit as it is dropped
+(``test_route.malformed_types_credit_class``). The trace tap and
 the counter pulses fire when a TLP is dispatched, with the decision that was
 carried out.
 
@@ -622,7 +628,10 @@ Upstream decisions
 A UR for an NP request goes back to the SoC on the peer port as a completion
 built here, with DP *p*'s ID as completer, the request's requester ID, tag,
 TC and attributes, the read's byte count and lower address (4 and 0 for the
-rest). A posted UR is dropped.
+rest). A posted UR is dropped. The request's own NP credit goes back at the
+dispatch. The completion has ``from_soc`` clear, so the downstream queue
+charges it to its UR pool rather than the peer-to-peer reserve and returns no
+SoC-link credit for it (queues chapter, Buffer).
 
 INTx virtual wires
 ~~~~~~~~~~~~~~~~~~
