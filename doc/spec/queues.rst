@@ -72,7 +72,8 @@ cell in every source A pool) are registered. They are compared on the room
 before a returned cell is added, and the returned cell is counted in
 afterwards (for example, room for 129 cells is a room of at least 129, or of
 128 with a cell coming back), so each flag follows one carry chain. Pools that
-cannot be used (class 3, and source B upstream) are constants.
+cannot be used (class 3 of source A, and source B upstream) are constants, and
+so is the room-for-129 flag of a pool smaller than 129 cells.
 
 .. list-table:: Cell quotas (parameters ``POOL_*`` and ``RES_*``)
    :header-rows: 1
