@@ -45,6 +45,11 @@ Core clock, reset with the core.
      - A routing change is not live yet. Held low while a firmware batch is
        open or being checked. Both come from registers, and the flag follows
        the generations a cycle late.
+   * - table_ready
+     - out
+     - 1
+     - Low from a reset until the reset sweep has written the last row, then
+       high. A register.
    * - map_live, map_live_gen
      - in
      - 1, 16

@@ -44,6 +44,10 @@ Ports
      - in
      - Count of routing writes so far. Both this and ``cfg_route_dirty`` are
        registered before the compiler sees them.
+   * - ``cfg_table_ready``
+     - in
+     - The bridge table's reset sweep has ended. Registered before the
+       compiler sees it, and the first compile after a reset waits for it.
    * - ``map_live``
      - out
      - One-cycle pulse when a new map becomes live

@@ -30,8 +30,9 @@ define that collision.
 
 The compiler must sample ``cfg_write_gen`` when it starts reading, report that
 value with ``map_live`` when its map is live, and read only while
-``cfg_route_dirty`` is asserted. It must not read one row on every cycle for
-long, or a write to that row waits.
+``cfg_route_dirty`` is asserted, or for its first compile after a reset, once
+``table_ready`` is high. It must not read one row on every cycle for long, or a
+write to that row waits.
 
 Host requests
 -------------
@@ -135,6 +136,17 @@ those 576 cycles the request port takes two requests into its input buffer and
 no more, and STATUS shows busy, while the register block answers at once. After the sweep every function reads as absent,
 ``cfg_route_dirty`` is low and ``cfg_write_gen`` is 0
 (``reset_mid_traffic_and_first_cycle``).
+
+The block RAM keeps its rows through a reset, so until the sweep has passed a
+row it still holds the table that firmware built before, or random bits after
+power-up. ``table_ready`` is low from the reset and rises with the write of row
+575, and nothing reads a row before it. Host requests and firmware commands
+wait for the engine's idle state, the topology check runs only inside a batch,
+and the compiler holds its first compile for ``table_ready``. The first map is
+then that of the empty table, with one boundary, no bus claimed and a primary
+bus of 0 for UP 0, which URs carry as completer ID 0x0000
+(``test_first_compile``, with a built table and then random rows left in the
+RAM across a reset).
 
 Choices not fixed by the hierarchy rules
 ----------------------------------------

@@ -665,7 +665,8 @@ Resets
 The unit has only the core reset. While it is asserted neither RX port is
 ready, nothing is presented downstream and every credit count is zero. After
 it, the map is invalid and every request gets UR (completions and messages are
-dropped) until the first compile, which starts by itself, is live. The RX FIFOs
+dropped) until the first compile is live. It starts by itself once the bridge
+table's reset sweep has ended (``cfg_table_ready``), so it maps the empty table. The RX FIFOs
 and the queue input FIFOs belong to the core domain and reset with it. An input
 FIFO grants its slots only after its own reset has ended, so the two sides of a
 credit boundary may leave reset a cycle apart.

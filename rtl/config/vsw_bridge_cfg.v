@@ -31,6 +31,7 @@ module vsw_bridge_cfg #(
     output wire [`VSW_BR_W-1:0]  br_rd_data,
     output wire                  cfg_route_dirty,
     output wire [15:0]           cfg_write_gen,
+    output reg                   table_ready,
     input  wire                  map_live,
     input  wire [15:0]           map_live_gen,
 
@@ -1110,6 +1111,15 @@ module vsw_bridge_cfg #(
             end
         end
     end
+
+    // Reset sweep end. It rises as the last reset row is written, and the
+    // compiler reads no row before it, because the RAM keeps its contents
+    // through a reset.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            table_ready <= 1'b0;
+        else if (state != S_INIT && !b_stuck)
+            table_ready <= 1'b1;
 
     // port A: the check owns it while a batch is open, since no compile runs then
     always @(*) begin

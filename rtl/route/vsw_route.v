@@ -16,6 +16,7 @@ module vsw_route #(
     input  wire [191:0] br_rd_data,
     input  wire         cfg_route_dirty,
     input  wire [15:0]  cfg_write_gen,
+    input  wire         cfg_table_ready,
     output wire         map_live,
     output wire [15:0]  map_live_gen,
 
@@ -166,20 +167,24 @@ module vsw_route #(
     // compile handshake from the bridge, registered
     reg           route_dirty;
     reg  [15:0]   write_gen;
+    reg           table_ready;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             route_dirty <= 1'b0;
             write_gen   <= 16'd0;
+            table_ready <= 1'b0;
         end else begin
             route_dirty <= cfg_route_dirty;
             write_gen   <= cfg_write_gen;
+            table_ready <= cfg_table_ready;
         end
 
     vsw_route_compiler compiler (
         .clk(clk), .rst(rst),
         .br_rd_en(br_rd_en), .br_rd_index(br_rd_index), .br_rd_data(br_rd_data),
         .cfg_route_dirty(route_dirty), .cfg_write_gen(write_gen),
+        .table_ready(table_ready),
         .bank_busy(bank_busy), .writes_pending(writes_pending),
         .active_bank(active_bank), .map_valid(map_valid),
         .flip(flip), .live_gen(map_live_gen),

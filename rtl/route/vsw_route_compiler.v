@@ -18,6 +18,7 @@ module vsw_route_compiler (
 
     input  wire          cfg_route_dirty,
     input  wire [15:0]   cfg_write_gen,
+    input  wire          table_ready,
 
     // bank state
     input  wire [1:0]    bank_busy,
@@ -80,7 +81,8 @@ module vsw_route_compiler (
 
     // The compile request is registered, and it is taken only after a whole
     // cycle in idle, because the flip moves live_gen as the phase returns to
-    // idle and the request of that cycle is stale.
+    // idle and the request of that cycle is stale. The first compile waits
+    // for the bridge table's reset sweep, so it maps the empty table.
     reg  start_want;
     reg  idle_before;
     wire start_compile = phase == P_IDLE && idle_before && start_want;
@@ -90,7 +92,8 @@ module vsw_route_compiler (
             start_want  <= 1'b0;
             idle_before <= 1'b0;
         end else begin
-            start_want  <= !first_done || (cfg_route_dirty && cfg_write_gen != live_gen);
+            start_want  <= (!first_done && table_ready) ||
+                           (cfg_route_dirty && cfg_write_gen != live_gen);
             idle_before <= phase == P_IDLE;
         end
 

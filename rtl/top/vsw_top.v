@@ -574,6 +574,7 @@ module vsw_top #(
     wire [`VSW_BR_W-1:0]   br_rd_data;
     wire                   cfg_route_dirty;
     wire [15:0]            cfg_write_gen;
+    wire                   cfg_table_ready;
     wire                   map_live;
     wire [15:0]            map_live_gen;
     wire                   cfg_req_valid, cfg_req_ready;
@@ -599,6 +600,7 @@ module vsw_top #(
         .br_rd_data(br_rd_data),
         .cfg_route_dirty(cfg_route_dirty),
         .cfg_write_gen(cfg_write_gen),
+        .table_ready(cfg_table_ready),
         .map_live(map_live),
         .map_live_gen(map_live_gen),
         .rb_valid(rb_valid_bridge),
@@ -662,6 +664,7 @@ module vsw_top #(
         .br_rd_data(br_rd_data),
         .cfg_route_dirty(cfg_route_dirty),
         .cfg_write_gen(cfg_write_gen),
+        .cfg_table_ready(cfg_table_ready),
         .map_live(map_live),
         .map_live_gen(map_live_gen),
         .soc_down(soc_down),

@@ -628,11 +628,14 @@ async def reset_mid_traffic_and_first_cycle(dut):
     dut.rst.value = 0
     # first cycle after reset: a status read and a host read
     key = bench.send(Tlp.cfgrd(False, 1, 0, 0, 0x00, 0, 0), "dp", 0)
+    assert not int(dut.table_ready.value), "table ready in the first cycle after reset"
     st = await bench.rb(REG_STATUS)
     assert st & 1, "busy while the table is cleared"
+    assert not int(dut.table_ready.value), "table ready while the table is cleared"
     nh, data = await bench.wait_completion(key)
     assert data == 0
     await bench.wait_not_busy()
+    assert int(dut.table_ready.value), "table not ready after the reset sweep"
     records = await bench.read_records()
     for index in range(576):
         want = (1 << 1) if index >= 512 else (1 << 4)

@@ -164,6 +164,7 @@ module tb_route (
         .rst(rst),
         .cfg_route_dirty(cfg_route_dirty),
         .cfg_write_gen(cfg_write_gen),
+        .cfg_table_ready(1'b1),
         .map_live(map_live),
         .map_live_gen(map_live_gen),
         .soc_down(soc_down),

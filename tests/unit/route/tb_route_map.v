@@ -70,6 +70,7 @@ module tb_route_map (
         .clk(clk), .rst(rst),
         .br_rd_en(br_rd_en), .br_rd_index(br_rd_index), .br_rd_data(read_2),
         .cfg_route_dirty(cfg_route_dirty), .cfg_write_gen(cfg_write_gen),
+        .table_ready(1'b1),
         .bank_busy(bank_busy), .writes_pending(writes_pending),
         .active_bank(active_bank), .map_valid(map_valid),
         .flip(flip), .live_gen(live_gen),
