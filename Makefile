@@ -23,9 +23,11 @@ all: test
 
 # lint
 ECP5_CELLS := /usr/local/share/yosys/ecp5/cells_bb.v
+# I/O registers and buffers that cells_bb.v leaves out
+IO_CELLS   := $(addprefix sim/prims/,OFS1P3BX.v OFS1P3DX.v IFS1P3DX.v BB.v)
 
 lint:
-	verilator --lint-only -Wall -Irtl/include $(RTL) $(ECP5_CELLS) sim/prims/lint.vlt \
+	verilator --lint-only -Wall -Irtl/include $(RTL) $(ECP5_CELLS) $(IO_CELLS) sim/prims/lint.vlt \
 	    --top-module $(TOP)
 
 # synthesis
@@ -54,10 +56,14 @@ $(UNITS_JSON): FORCE
 boundary: $(UNITS_JSON)
 	python3 scripts/boundary_check.py $(UNITS_JSON) --known flow/boundary_known.txt
 
-# pack for the device, every port placed by the constraints
+# pack for the device, every port placed by the constraints, and every SDRAM
+# pin register in its pad's IOLOGIC
+PACKED_JSON := build/synth/$(TOP)_packed_g$(GRADE).json
+
 pack: $(SYNTH_JSON)
 	nextpnr-ecp5 $(DEVICE) --speed $(GRADE) --json $(SYNTH_JSON) $(addprefix --lpf ,$(LPF)) \
-	    --pack-only --log build/synth/pack_g$(GRADE).log
+	    --pack-only --write $(PACKED_JSON) --log build/synth/pack_g$(GRADE).log
+	python3 scripts/check_io_registers.py $(PACKED_JSON)
 
 # full place and route, outside CI
 pnr: $(SYNTH_JSON)

@@ -3,9 +3,9 @@
 // that row, PRECHARGE. Every block closes its row, so a refresh never has to
 // wait for an open bank, and the refresh timer is checked between blocks.
 // Commands and write data are built in reset registers and copied a cycle
-// later into pin registers that have no reset. They leave on the rising edge
-// and the pin clock is the inverted sdram_clk, so the SDRAM samples half a
-// cycle after they change.
+// later into the pads' IOLOGIC registers, which have no reset. They leave on
+// the rising edge and the pin clock is the inverted sdram_clk, so the SDRAM
+// samples half a cycle after they change.
 `include "vsw_defs.vh"
 
 module vsw_trace_sdram #(
@@ -320,46 +320,102 @@ module vsw_trace_sdram #(
     // pin registers
     // No reset reaches them. While the controller is held in reset the
     // command registers give a deselect, the masks are set and DQ is released,
-    // so the pins are quiet one cycle later. The initial values are the
-    // configuration state of these and of the command registers, which keeps
-    // the pins quiet before the first reset as well.
-    reg        pin_cs_n;
-    reg        pin_ras_n;
-    reg        pin_cas_n;
-    reg        pin_we_n;
-    reg [1:0]  pin_ba;
-    reg [11:0] pin_a;
-    reg [3:0]  pin_dqm;
-    reg [31:0] dq_out;
-    reg        dq_enable;
+    // so the pins are quiet one cycle later. Each pin register's configuration
+    // state is that quiet state too, which covers the time before the first
+    // reset.
+    wire        pin_cs_n;
+    wire        pin_ras_n;
+    wire        pin_cas_n;
+    wire        pin_we_n;
+    wire [1:0]  pin_ba;
+    wire [11:0] pin_a;
+    wire [3:0]  pin_dqm;
+    wire [31:0] dq_out;
+    wire [31:0] dq_release;
+    wire [31:0] dq_captured;
+
+    wire [3:0]  dqm_next = ready ? 4'h0 : 4'hF;
 
     initial begin
         cmd_cs_n  = 1'b1;
         cmd_ras_n = 1'b1;
         cmd_cas_n = 1'b1;
         cmd_we_n  = 1'b1;
-        pin_cs_n  = 1'b1;
-        pin_ras_n = 1'b1;
-        pin_cas_n = 1'b1;
-        pin_we_n  = 1'b1;
-        pin_ba    = 2'd0;
-        pin_a     = 12'd0;
-        pin_dqm   = 4'hF;
-        dq_out    = 32'd0;
-        dq_enable = 1'b0;
     end
 
-    always @(posedge clk) begin
-        pin_cs_n  <= cmd_cs_n;
-        pin_ras_n <= cmd_ras_n;
-        pin_cas_n <= cmd_cas_n;
-        pin_we_n  <= cmd_we_n;
-        pin_ba    <= cmd_ba;
-        pin_a     <= cmd_a;
-        pin_dqm   <= ready ? 4'h0 : 4'hF;
-        dq_out    <= dq_word;
-        dq_enable <= dq_drive;
-    end
+    genvar pin;
+    generate
+        if (PINS != 0) begin : io_registers
+            // Every pin register is a flop of its pad's IOLOGIC, so the
+            // clock-to-pad and pad-to-flop delays are those of the I/O cell
+            // and no fabric route lies between. A tristate register drives
+            // one pad only, so each DQ pad has its own output-enable flop.
+            // Set types (BX) start high and clear types (DX) low.
+            wire [31:0] dq_in;
+
+            OFS1P3BX cs_reg (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(cmd_cs_n), .Q(pin_cs_n));
+            OFS1P3BX ras_reg (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(cmd_ras_n), .Q(pin_ras_n));
+            OFS1P3BX cas_reg (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(cmd_cas_n), .Q(pin_cas_n));
+            OFS1P3BX we_reg (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(cmd_we_n), .Q(pin_we_n));
+
+            for (pin = 0; pin < 2; pin = pin + 1) begin : ba
+                OFS1P3DX ba_reg (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(cmd_ba[pin]), .Q(pin_ba[pin]));
+            end
+
+            for (pin = 0; pin < 12; pin = pin + 1) begin : a
+                OFS1P3DX a_reg (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(cmd_a[pin]), .Q(pin_a[pin]));
+            end
+
+            for (pin = 0; pin < 4; pin = pin + 1) begin : dqm
+                OFS1P3BX dqm_reg (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(dqm_next[pin]),
+                                  .Q(pin_dqm[pin]));
+            end
+
+            for (pin = 0; pin < 32; pin = pin + 1) begin : dq
+                OFS1P3DX out_reg (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(dq_word[pin]),
+                                  .Q(dq_out[pin]));
+                OFS1P3BX release_reg (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(!dq_drive),
+                                      .Q(dq_release[pin]));
+                BB pad (.I(dq_out[pin]), .T(dq_release[pin]), .O(dq_in[pin]), .B(sdram_dq[pin]));
+                IFS1P3DX capture_reg (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(dq_in[pin]),
+                                      .Q(dq_captured[pin]));
+            end
+        end else begin : fabric_registers
+            // Out of context there are no pads, so the registers are fabric
+            // flops and DQ loops back.
+            reg [3:0]  command_q;
+            reg [13:0] address_q;
+            reg [3:0]  dqm_q;
+            reg [31:0] dq_out_q;
+            reg [31:0] dq_release_q;
+            reg [31:0] dq_captured_q;
+
+            initial begin
+                command_q    = 4'hF;
+                address_q    = 14'd0;
+                dqm_q        = 4'hF;
+                dq_out_q     = 32'd0;
+                dq_release_q = 32'hFFFF_FFFF;
+            end
+
+            always @(posedge clk) begin
+                command_q     <= {cmd_cs_n, cmd_ras_n, cmd_cas_n, cmd_we_n};
+                address_q     <= {cmd_ba, cmd_a};
+                dqm_q         <= dqm_next;
+                dq_out_q      <= dq_word;
+                dq_release_q  <= {32{!dq_drive}};
+                dq_captured_q <= sdram_dq;
+            end
+
+            assign {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} = command_q;
+            assign {pin_ba, pin_a} = address_q;
+            assign pin_dqm     = dqm_q;
+            assign dq_out      = dq_out_q;
+            assign dq_release  = dq_release_q;
+            assign dq_captured = dq_captured_q;
+            assign sdram_dq    = dq_out_q;
+        end
+    endgenerate
 
     assign sdram_cke   = 1'b1;
     assign sdram_cs_n  = pin_cs_n;
@@ -370,25 +426,14 @@ module vsw_trace_sdram #(
     assign sdram_a     = pin_a;
     assign sdram_dqm   = pin_dqm;
 
-    generate
-        if (PINS != 0) begin : dq_pins
-            assign sdram_dq = dq_enable ? dq_out : 32'bz;
-        end else begin : dq_loop
-            assign sdram_dq = dq_out;
-        end
-    endgenerate
-
-    // read capture, CAS latency plus the pin register and the pin round trip
+    // read capture, CAS latency plus one edges after the READ leaves its pin
+    // register, which is one edge after the sequencer sets it
     reg [3:0]  read_beats_left;
     reg        read_beat;
     reg [CAS_LATENCY+1:0] read_pipe;
-    reg [31:0] dq_captured;
     reg [31:0] high_half;
     reg        second_half;
     wire       read_lands = read_pipe[CAS_LATENCY+1];
-
-    always @(posedge clk)
-        dq_captured <= sdram_dq;
 
     always @(posedge clk or posedge reset) begin
         if (reset) begin

@@ -180,8 +180,8 @@ module tb_fourstate #(
         check("sdram_ba", bench.sdram_ba, 64'h3);
         check("sdram_a", bench.sdram_a, 64'hFFF);
         check("sdram_dqm", bench.sdram_dqm, 64'hF);
-        check("dq_enable", bench.dut.trace.controller.dq_enable, 1);
-        if (bench.dut.trace.controller.dq_enable === 1'b1)
+        check("dq_release", bench.dut.trace.controller.dq_release, 64'hFFFF_FFFF);
+        if (bench.dut.trace.controller.dq_release === 32'h0000_0000)
             check("sdram_dq", bench.sdram_dq, 64'hFFFF_FFFF);
     end
 endmodule

@@ -45,7 +45,7 @@ module tb_sdram #(
     assign #4.0 ck_pin = sdram_ck;
     assign #4.0 control_pin = {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
                                sdram_ba, sdram_a, sdram_dqm};
-    assign #4.0 dq_memory = dut.dq_enable ? dq_fpga : 32'bz;
+    assign #4.0 dq_memory = dut.dq_release[0] ? 32'bz : dq_fpga;
     assign #0.5 dq_fpga = memory.dq_drive ? dq_memory : 32'bz;
 
     sdram_model #(.MEM_LOG2(MEM_LOG2), .INIT_WAIT(INIT_CYCLES / 2),

@@ -18,8 +18,9 @@ RTL += [os.path.join(TRACE_RTL, name)
         for name in ("vsw_trace.v", "vsw_trace_capture.v", "vsw_trace_filter.v",
                      "vsw_trace_timebase.v", "vsw_trace_ring.v", "vsw_trace_sdram.v",
                      "vsw_trace_readout.v")]
-MODELS = [os.path.join(ROOT, "sim", "sdram", "sdram_model.v"),
-          os.path.join(ROOT, "sim", "prims", "ODDRX1F.v")]
+MODELS = [os.path.join(ROOT, "sim", "sdram", "sdram_model.v")]
+MODELS += [os.path.join(ROOT, "sim", "prims", name + ".v")
+           for name in ("ODDRX1F", "OFS1P3BX", "OFS1P3DX", "IFS1P3DX", "BB")]
 
 
 def run(toplevel, module, testcase, parameters, build_name, seed=5):
