@@ -330,6 +330,34 @@ link unit testbenches (``runs/link-credit-loop.md``).
      - frame-order ``ack_wrap`` (ACKs beyond the last frame sent and behind the last ACK refused across the wrap; fails with the range one wider)
      - fixed
 
+Faults seen at the device pins
+------------------------------
+
+These were found by driving ``vsw_top`` at its pins, after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P5
+     - A table built by firmware (UP 0 on primary bus 1), then ``board_rst_n`` low for 2 us, then host memory reads. The compiler started its first compile as its reset ended and read the UP rows while the bridge unit's reset sweep had not reached them, so the first map held the old table (MAP_ENTRIES 5, 3 at power-up) and the URs carried completer ID 0x0100 instead of 0x0000.
+     - serious
+     - The bridge unit drives ``table_ready``, which rises as the sweep writes the last row, and the compiler holds its first compile for it. Host requests, firmware commands and the topology check already waited for the sweep.
+     - route ``test_first_compile`` (built table, then random rows, across a reset: no row read during the sweep, one map entry, UP 0 primary bus 0; 128 rows read and 5 entries before the fix); config ``reset_mid_traffic_and_first_cycle``
+     - fixed
+   * - P8
+     - The SDRAM command, address, mask, data, output-enable and capture registers were fabric flops with free routes to and from the pads, which no constraint or report bounds, while only the pin clock left through an ODDRX1F. A route 1.5 ns longer than assumed misses tIS at the SDRAM. The trace chapter and the PHY chapter also gave two different read capture edges.
+     - serious
+     - Every SDRAM pin register is an instantiated IOLOGIC cell (OFS1P3BX, OFS1P3DX, IFS1P3DX, one output-enable register per DQ pad), on ``sdram_clk`` like the pin clock. The read capture edge is stated once, counted from the pins (m + CL + 1), and the budget is redone with I/O cell figures, marked assumed.
+     - ``make pack`` runs ``scripts/check_io_registers.py`` on the packed netlist (118 pin registers outside the IOLOGIC before the fix, none after, ``runs/pack-io-registers.md``); trace unit tests and SDRAM efficiency
+     - fixed, pad figures assumed
+
 Lesser points
 -------------
 

@@ -38,6 +38,12 @@ clocks. The LPF holds the input clocks only.
 ``make seeds`` runs four seeds, ``SEED_JOBS`` of them side by side (all four
 unless set), and reports all four.
 
+CI packs the grade-8 netlist for the device (``make pack``) without placing
+it, and ``scripts/check_io_registers.py`` then reads the packed netlist. It
+fails unless every SDRAM command, address, mask, DQ output, DQ output-enable
+and read-capture register sits in its pad's IOLOGIC, on the clock net of the
+pin clock's ODDRX1F (trace chapter, SDRAM pin timing).
+
 Each unit is also timed alone, out of context, at about a third above the
 clock it runs at in the device, because the whole device takes that back in
 routing (``flow/ooc_units.txt``, ``make ooc``). The PHYs' I/O cells need their

@@ -527,24 +527,18 @@ SDRAM clock phase
 
 The SDRAM pin clock leaves through an ODDRX1F clocked by ``sdram_clk`` with
 ``D0 = 0`` and ``D1 = 1``, so it is ``sdram_clk`` inverted (180 degrees). The
-commands, address and write data leave through the same kind of output register
-on the same clock, so the pad delay is common to both and cancels. The SDRAM
-then sees each command or data change 5 ns before its rising edge and holds it 5
-ns after, against the part's 1.5 ns setup and 0.8 ns hold (assumed typical
-data-sheet figures). A PLL phase shift instead would leave the margin to the
-difference between the PLL offset and the pad delay, which is not known until
-the board exists.
+commands, address, masks and write data leave through their pads' IOLOGIC
+output registers on the same clock, so the clock and the data take the same
+kind of path to the pads and its delay cancels. The SDRAM then sees each
+command or data change at least 4.5 ns before its rising edge and holds it at
+least 4.5 ns after, against the part's 1.5 ns setup and 0.8 ns hold (assumed
+figures, derived in the trace chapter, SDRAM pin timing). A PLL phase shift
+instead would leave the margin to the difference between the PLL offset and
+the pad delay, which is not known until the board exists.
 
-For reads the SDRAM edge that launches data is 5 ns plus the output pad delay
-after the ``sdram_clk`` edge that issued the command. With an access time of at
-most 5.5 ns at CAS latency 3, about 1 ns of board flight and 4 ns of output and
-1.5 ns of input pad delay (all assumed), the data reaches the capture register
-about 17 ns after the ``sdram_clk`` edge that matches the SDRAM's launching
-edge. The controller therefore captures the data of a READ issued at
-``sdram_clk`` edge ``n`` at edge ``n + CL + 2``, with about 3 ns of setup
-margin. The next SDRAM edge changes the data no earlier than 21.5 ns after the
-matching edge (a 2.5 ns output hold is assumed), which covers the capture
-register's hold.
+Read data is captured in the IOLOGIC input registers at the ``sdram_clk`` edge
+CAS latency plus one after the edge at which the READ leaves its pin register.
+The trace chapter gives the budget for that edge.
 
 Clock crossings
 ---------------

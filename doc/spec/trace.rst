@@ -381,11 +381,25 @@ and each slot adds a one-burst descriptor write, which costs about 0.1 % more.
 SDRAM pin timing
 ~~~~~~~~~~~~~~~~
 
-Commands, address and write data leave from pin registers on the rising edge
-of ``sdram_clk``. The pin clock ``sdram_ck`` is made by an ODDRX1F with D0=0 and
-D1=1, so it rises at the falling edge of ``sdram_clk``, and the SDRAM samples
-half a cycle after the outputs change. Read data is captured on the rising edge
-CAS latency plus one cycles after the READ command.
+Every SDRAM pin register is a flop of its pad's IOLOGIC. Commands, address,
+masks and write data leave from OFS1P3BX or OFS1P3DX output registers, each DQ
+pad has its own OFS1P3BX output-enable register (a tristate register drives
+only its own pad), and read data is captured in IFS1P3DX input registers. The
+pin clock ``sdram_ck`` leaves through an ODDRX1F in its own pad's IOLOGIC with
+D0=0 and D1=1, so it rises at the falling edge of ``sdram_clk``. All of them
+are clocked by ``sdram_clk`` at the I/O cells, so the outputs and the pin clock
+take the same kind of path to their pads, and the SDRAM samples half a cycle
+after the outputs change. ``make pack`` fails unless every one of these
+registers has been packed into the IOLOGIC (``scripts/check_io_registers.py``,
+``runs/pack-io-registers.md``).
+
+Read timing is counted from the pins. A READ that leaves its pin register at
+``sdram_clk`` edge m has the first beat of its burst captured at edge
+m + CL + 1, which is m + 4 at CAS latency 3. The sequencer sets the command an
+edge before m, which is why ``read_pipe`` is CL + 2 stages long.
+
+The figures below are taken from the ``sdram_clk`` edge at the I/O cells, so
+the clock's insertion delay is common to every path and drops out.
 
 .. list-table::
    :header-rows: 1
@@ -394,13 +408,19 @@ CAS latency plus one cycles after the READ command.
    * - Figure
      - Value
      - Source
-   * - fabric flop to pin, commands and data
-     - 4.0 to 6.0 ns
+   * - IOLOGIC output register or ODDRX1F to pad, LVCMOS33
+     - 3.0 to 4.5 ns
      - assumed
-   * - ODDRX1F to pin, clock
-     - 4.0 ns
+   * - difference between any two of those outputs
+     - at most 0.5 ns
      - assumed
-   * - board trace, each way
+   * - pad to IOLOGIC input register
+     - 1.0 to 2.0 ns
+     - assumed
+   * - input register setup / hold
+     - 0.2 / 0.2 ns
+     - assumed
+   * - board trace, each way, equal lengths
      - 0.5 ns
      - assumed
    * - SDRAM tIS / tIH
@@ -409,24 +429,29 @@ CAS latency plus one cycles after the READ command.
    * - SDRAM tAC (CL 3) / tOH
      - 5.4 / 2.5 ns
      - assumed
-   * - pin to capture flop, read data
-     - 1.0 to 2.0 ns
-     - assumed
 
-Outputs: the SDRAM's clock edge is at 5.0 + 4.0 + 0.5 = 9.5 ns after the
-launching edge, and the outputs settle at the SDRAM by 6.0 + 0.5 = 6.5 ns, which
-leaves 3.0 ns against tIS (1.5 ns margin). They change again at 14.5 ns at the
-earliest, 5.0 ns after the SDRAM's edge (4.2 ns margin against tIH).
+The I/O cell figures must be confirmed for both speed grades against the "ECP5
+and ECP5-5G Family Data Sheet", section External Switching Characteristics,
+and the SDRAM figures against the chosen part's data sheet.
 
-Inputs: for a READ launched at 0 ns, the SDRAM's edges are at 9.5 ns plus
-multiples of 10 ns. The first beat is driven from 9.5 + 20 + 5.4 = 34.9 ns and
-held until 9.5 + 30 + 2.5 = 42.0 ns. At the capture flop, with 0.5 ns of board
-and 1.0 to 2.0 ns of input delay, that is 36.4 to 43.5 ns, and the flop samples
-at 40 ns: 3.6 ns of setup and 3.5 ns of hold before the flop's own needs. The
-testbench uses 4.0 ns on every output and 0.5 ns on the way back, with the same
-tAC and tOH, so it checks this capture point. The real figures must come from
-the routed design and the datasheet, and the I/O registers should then be
-placed in the IOLOGIC.
+Outputs: a command or data change and the pin clock's next rising edge leave
+half a cycle apart through the same kind of path, so at the SDRAM the change
+leads the edge by at least 5.0 - 0.5 = 4.5 ns and the next change follows it by
+at least 4.5 ns. That leaves 3.0 ns of margin against tIS and 3.7 ns against
+tIH, whatever the common pad delay is.
+
+Inputs: for a READ launched at 0 ns (edge m), the SDRAM's clock edge is at
+5.0 + 3.0 + 0.5 = 8.5 ns to 5.0 + 4.5 + 0.5 = 10.0 ns, and its later edges
+follow 10 ns apart. The first beat is driven from 10.0 + 20 + 5.4 = 35.4 ns at
+the latest and held until 8.5 + 30 + 2.5 = 41.0 ns at the earliest. With 0.5 ns
+of board and 1.0 to 2.0 ns to the register, it is valid at the register from
+37.9 ns to 42.5 ns, and the register samples at 40 ns (edge m + 4): 1.9 ns of
+setup margin and 2.3 ns of hold margin after the register's own 0.2 ns. Edge
+m + 3 comes before the data and edge m + 5 after it has gone, so the figures
+leave one capture edge. The testbenches use 4.0 ns on every output and 0.5 ns
+on the way back, with the same tAC and tOH, so they check this capture edge.
+nextpnr does not time the pads, so no routed report covers these paths. The
+IOLOGIC keeps them fixed, which is what the budget needs.
 
 Clocks, crossings and resets
 ----------------------------
@@ -502,8 +527,8 @@ a two-flop chain in the controller (``vsw_reset_sync``), which resets the
 controller's state, and the pin registers (commands, address, masks, DQ and
 its output enable) take no reset at all. They copy the command registers one
 cycle later, and while the controller is held in reset those give a deselect,
-set masks and a released DQ. Their initial values give the same state from
-configuration. The data registers of the write and read paths need no reset
+set masks and a released DQ. Their register type, set (OFS1P3BX) or clear
+(OFS1P3DX), gives the same state from configuration. The data registers of the write and read paths need no reset
 either, because each has a valid flag that does. The copy costs one cycle
 between the sequencer and the pins, so the read capture waits one cycle more.
 Commands and write data move together, so the SDRAM sees the same sequence and
@@ -513,7 +538,8 @@ A reset flop replicated near each pin group would have served as well, but
 yosys merges identical flops. On a two-flop example ``synth_ecp5`` merged them
 with ``keep`` on the register declarations and kept them apart with ``keep``
 on their always blocks. With no reset on the pin side there is nothing to
-replicate.
+replicate. The 32 DQ output-enable registers are instantiated IOLOGIC cells,
+which yosys keeps apart although they share their input.
 
 The three FIFOs take their core-side reset from ``down_fifo`` alone. It is set
 by ``core_rst`` and follows ``down`` a cycle later, so an OR with ``core_rst``
@@ -656,8 +682,8 @@ Known limits
 * A wrong ``TAP_DELAY`` would shift every timestamp by the same few cycles,
   and the tests compare timestamps with tap times only relative to the first
   record, so they would not see it.
-* The SDRAM pin timing rests on the assumed figures above, and the I/O
-  registers are fabric flops, not IOLOGIC.
+* The SDRAM pin timing rests on the assumed figures above. nextpnr does not
+  time the pads, so no routed report bounds them.
 * A partial slot is closed only by a stop. At a low capture rate a packet is
   sent only once 2,046 records have arrived.
 * Records carry 32 bits of the index, so a jump of 2^32 or more between two

@@ -116,9 +116,11 @@ module vsw_clocks #(
 
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // The SDRAM pin clock is inverted through the same output register path
-    // as the commands and data, so its rising edge sits mid-way through their
-    // valid window whatever the pad delay.
+    // The SDRAM pin clock is inverted through this IOLOGIC register, and the
+    // commands and data leave through IOLOGIC output registers on the same
+    // clock, so its rising edge sits mid-way through their valid window
+    // whatever the pad delay. Read data is captured at the edge CAS latency
+    // plus one after the READ leaves its pin register.
     ODDRX1F sdram_clock_out (
         .SCLK(sdram_clk),
         .RST(sdram_rst),
