@@ -348,7 +348,7 @@ These were found by driving ``vsw_top`` at its pins, after the release.
    * - P5
      - A table built by firmware (UP 0 on primary bus 1), then ``board_rst_n`` low for 2 us, then host memory reads. The compiler started its first compile as its reset ended and read the UP rows while the bridge unit's reset sweep had not reached them, so the first map held the old table (MAP_ENTRIES 5, 3 at power-up) and the URs carried completer ID 0x0100 instead of 0x0000.
      - serious
-     - The bridge unit drives ``table_ready``, which rises as the sweep writes the last row, and the compiler holds its first compile for it. Host requests, firmware commands and the topology check already waited for the sweep.
+     - The bridge unit drives ``table_ready``, which rises as the sweep writes the last row, and the compiler holds its first compile for it. No other reader sees a row during the sweep: host requests wait for the engine's idle state, a firmware command during the sweep is ignored and sets the overrun flag, and the topology check runs only inside a batch.
      - route ``test_first_compile`` (built table, then random rows, across a reset: no row read during the sweep, one map entry, UP 0 primary bus 0; 128 rows read and 5 entries before the fix); config ``reset_mid_traffic_and_first_cycle``
      - fixed
    * - P8

@@ -140,9 +140,10 @@ no more, and STATUS shows busy, while the register block answers at once. After 
 The block RAM keeps its rows through a reset, so until the sweep has passed a
 row it still holds the table that firmware built before, or random bits after
 power-up. ``table_ready`` is low from the reset and rises with the write of row
-575, and nothing reads a row before it. Host requests and firmware commands
-wait for the engine's idle state, the topology check runs only inside a batch,
-and the compiler holds its first compile for ``table_ready``. The first map is
+575, and nothing reads a row before it. Host requests wait for the engine's
+idle state, a firmware command during the sweep is ignored and sets the
+overrun flag, the topology check runs only inside a batch, and the compiler
+holds its first compile for ``table_ready``. The first map is
 then that of the empty table, with one boundary, no bus claimed and a primary
 bus of 0 for UP 0, which URs carry as completer ID 0x0000
 (``test_first_compile``, with a built table and then random rows left in the
