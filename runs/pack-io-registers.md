@@ -33,6 +33,9 @@ io registers: 22 output pads, 32 DQ pads, 0 problems
 | ae22d9c | 1 | 41,264 | 64,329 | 118 problems |
 | 11e18be | 55 | 41,170 | 64,280 | 0 problems |
 
+`make pack GRADE=7` on fbf4275 (the RTL of 11e18be) gives the same: 0
+problems and SIOLOGIC 55/141.
+
 The 55 SIOLOGIC are the 22 command, address and mask outputs, the 32 DQ pads
 (output, output enable and capture in one IOLOGIC each) and the pin clock, all
 on the `sdram_clk` net. The clock-crossing check passes on the new netlist and
