@@ -330,12 +330,11 @@ link unit testbenches (``runs/link-credit-loop.md``).
      - frame-order ``ack_wrap`` (ACKs beyond the last frame sent and behind the last ACK refused across the wrap; fails with the range one wider)
      - fixed
 
-Credit return
--------------
+Faults seen at the device pins
+------------------------------
 
-Two faults in the return of link credit were shown at the device pins of
-``vsw_top`` on ae22d9c. Each failing case below was then reproduced in the
-unit testbench named beside it, which fails on ae22d9c and passes with the fix.
+These were found by driving ``vsw_top`` at its pins on ae22d9c. Each row's
+test fails on ae22d9c and passes with the fix.
 
 .. list-table::
    :header-rows: 1
@@ -347,18 +346,30 @@ unit testbench named beside it, which fails on ae22d9c and passes with the fix.
      - Fix
      - Test or run
      - Status
-   * - C1
+   * - P2
      - SoC port A sends 150 requests that get UR on port A (memory reads in DP A's own window and Type 0 configuration reads) while the SoC-link Cpl header limit is 12 and the SoC sends no completion. The upstream engine's UR completion entered the downstream queue's source B, where every entry counted as SoC-credited, so each returned a Cpl header credit as it left and the limit rose to 162. After about 117 URs the limit runs more than 128 ahead, so a SoC that gates by PCIe's rule sees no Cpl credit and one that counts differences overruns the 12-entry Cpl FIFO. The URs also took cells of the Cpl reserve, which is sized for the SoC's own credits.
      - serious
      - A source B entry returns credit only if ``from_soc`` is set, which every TLP from the SoC link has and the UR completion has not. UR completions take a 16-cell pool of their own (pool 7, out of the source A Cpl pool, now 288 cells), and their cells go back there.
      - queue ``peer_urs_outside_reserve`` (on ae22d9c the last Cpl of the SoC's window is refused behind 16 URs)
      - fixed
-   * - C2
+   * - P5
+     - A table built by firmware (UP 0 on primary bus 1), then ``board_rst_n`` low for 2 us, then host memory reads. The compiler started its first compile as its reset ended and read the UP rows while the bridge unit's reset sweep had not reached them, so the first map held the old table (MAP_ENTRIES 5, 3 at power-up) and the URs carried completer ID 0x0100 instead of 0x0000.
+     - serious
+     - The bridge unit drives ``table_ready``, which rises as the sweep writes the last row, and the compiler holds its first compile for it. No other reader sees a row during the sweep: host requests wait for the engine's idle state, a firmware command during the sweep is ignored and sets the overrun flag, and the topology check runs only inside a batch.
+     - route ``test_first_compile`` (built table, then random rows, across a reset: no row read during the sweep, one map entry, UP 0 primary bus 0; 128 rows read and 5 entries before the fix); config ``reset_mid_traffic_and_first_cycle``
+     - fixed
+   * - P6
      - A malformed CplLk, CplDLk or 3DW message from either link returned one NP header credit and none of Cpl or P, because both engines took the class from the known-type flags, which cover only Cpl, CplD and 4DW messages. After 12 CplLk from the host its Cpl window is gone for good, and the NP limit runs 12 ahead of the 8-entry NP FIFO.
      - serious
      - Both engines decode the credit class from the Type field alone as the context head is loaded, as the link layer does (Cpl, CplD, CplLk and CplDLk are Cpl, MWr and every message P, the rest NP). The parser's consumed counts use the same decode and now count reserved types too.
      - route ``malformed_types_credit_class`` (NP for every case on ae22d9c); parse ``reserved_types_credited_by_type`` (nothing counted on ae22d9c)
      - fixed
+   * - P8
+     - The SDRAM command, address, mask, data, output-enable and capture registers were fabric flops with free routes to and from the pads, which no constraint or report bounds, while only the pin clock left through an ODDRX1F. A route 1.5 ns longer than assumed misses tIS at the SDRAM. The trace chapter and the PHY chapter also gave two different read capture edges.
+     - serious
+     - Every SDRAM pin register is an instantiated IOLOGIC cell (OFS1P3BX, OFS1P3DX, IFS1P3DX, one output-enable register per DQ pad), on ``sdram_clk`` like the pin clock. The read capture edge is stated once, counted from the pins (m + CL + 1), and the budget is redone with I/O cell figures, marked assumed.
+     - ``make pack`` runs ``scripts/check_io_registers.py`` on the packed netlist (118 pin registers outside the IOLOGIC before the fix, none after, ``runs/pack-io-registers.md``); trace unit tests and SDRAM efficiency
+     - fixed, pad figures assumed
 
 Lesser points
 -------------
