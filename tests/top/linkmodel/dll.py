@@ -81,6 +81,11 @@ class LinkLayer:
         self.limit = {CLASS_P: None, CLASS_NP: None, CLASS_CPL: None}
         self.consumed = {c: [0, 0] for c in (CLASS_P, CLASS_NP, CLASS_CPL)}
         self.ignore_credits = False
+        # with passing on, a posted request or completion may go ahead of
+        # non-posted requests that wait for credit, as PCIe ordering allows
+        self.passing = False
+        # every FC update received: (ns, class, header limit, data limit)
+        self.fc_log = []
         self.replay_timeout_ns = 20000
         self.last_progress_ns = 0
 
@@ -190,8 +195,10 @@ class LinkLayer:
                 self.stats['errors_sent'] += 1
                 self.gap_words = max(self.gap_words, 2)
             return words
-        if self.pending and len(self.unacked) < 100 and self.credits_ok(self.pending[0]):
-            frame = self.pending.popleft()
+        index = self._next_ready() if len(self.unacked) < 100 else None
+        if index is not None:
+            frame = self.pending[index]
+            del self.pending[index]
             frame.build(self.next_seq)
             words = list(frame.words)
             if frame.truncate_at is not None:
@@ -199,13 +206,13 @@ class LinkLayer:
                 # is sent again in full from the replay buffer
                 frame.truncate_at, cut = None, frame.truncate_at
                 self.stats['short_sent'] += 1
-                self.pending.appendleft(frame)
+                self.pending.insert(index, frame)
                 return words[:cut] + [0, 0]
             if frame.nullify_once:
                 frame.nullify_once = False
                 words[-1] ^= 0xFFFFFFFF
                 self.stats['nullified_sent'] += 1
-                self.pending.appendleft(frame)
+                self.pending.insert(index, frame)
                 return words + [0]
             self.next_seq = (self.next_seq + 1) & 0xFF
             if frame.kind == 'tlp':
@@ -233,6 +240,15 @@ class LinkLayer:
                 words[index] = (words[index], mask)
                 self.stats['errors_sent'] += 1
             return words
+        return None
+
+    def _next_ready(self):
+        """Index of the waiting frame to send next, or None."""
+        for index, frame in enumerate(self.pending):
+            if self.credits_ok(frame):
+                return index
+            if not self.passing or frame.cls != CLASS_NP:
+                return None
         return None
 
     # ------------------------------------------------------------------
@@ -421,6 +437,7 @@ class LinkLayer:
             cls = (body >> 24) & 3
             if cls in self.limit:
                 self.limit[cls] = ((body >> 16) & 0xFF, body & 0xFFF)
+                self.fc_log.append((get_sim_time('ns'), cls) + self.limit[cls])
                 self.stats['fc_received'] += 1
                 self.phy.kick()
         else:
