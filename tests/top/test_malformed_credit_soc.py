@@ -1,0 +1,9 @@
+"""Malformed CplLk, CplDLk and 3DW message from the SoC: credit class and count."""
+import pytest
+
+from test_passing import GRADES, run
+
+
+@pytest.mark.parametrize("core_mhz", GRADES)
+def test_malformed_credit_soc(core_mhz):
+    run(core_mhz, "malformed_credit_soc", module="credit_class_tests")
