@@ -129,6 +129,13 @@ port's class, for the ordering tests. The SoC partner receives the side
 channel, checks its CRC and sequence numbers and answers with SIDE_ACK and
 SIDE_NAK.
 
+Each far end sends its frames in queue order unless a test sets ``passing``.
+Then a posted request, a completion or a register request may go ahead of
+non-posted requests that wait for the router's NP credit, as PCIe ordering
+allows a real controller to do. Every FC update that a far end receives is
+kept in ``fc_log`` with its time, class and limits, so a test can see in
+which class the router returned a credit.
+
 Faults are injected per frame: a bit error in a chosen DW, a nullified copy
 sent ahead of the frame, or a short frame (the header and DW0 followed by idle
 words, so the router reads the following words as body and fails the CRC).
@@ -420,6 +427,49 @@ a shared build under a file lock, so the files can run side by side.
 
 ``VSW_UR_DELAY_EXPECT=7`` plants a wrong figure in the UR delay check, and
 ``linkloss_accounting`` must then fail.
+
+The ordering and credit-class cases below run in CI on the shared
+``top_90`` and ``top_75`` builds, each file on its own worker.
+``np_full_down`` runs at both grades, and ``VSW_LONG=1`` runs the others at
+75 MHz as well. A case that fills an NP path sends one-DW reads until the far
+end has held one back for want of NP credit for 3 us. A TLP that may pass
+the reads must then reach the far pins within 1,500 ns of its first bit,
+which is the 500 ns read bound plus twelve frames ahead of it at the far
+link and the eight reads that the RX FIFO holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Test
+     - What it runs
+   * - ``np_full_down`` (``passing_tests``)
+     - Port A withholds NP credit and host reads to it fill the downstream
+       NP path. Four writes to port A, four to port B and the completion of
+       port B's read of host memory must pass.
+   * - ``np_full_up`` (``passing_tests``)
+     - The host withholds NP credit and port A's reads of host memory fill
+       the upstream NP path. The completions of four host reads and eight
+       writes to host memory must pass.
+   * - ``np_credit_after_read`` (``passing_tests``)
+     - As ``np_full_down``, but port A returns NP credit only when its own
+       read of host memory has completed. That completion must pass, and
+       every read must then complete.
+   * - ``ur_cpl_credit_soc`` (``credit_class_tests``)
+     - Port A sends 150 requests that get UR (memory reads inside its own
+       DP's window and Type 0 configuration reads) and no completion. The
+       SoC link's Cpl limit must stay at 12 headers in every FC update, and
+       150 NP headers must come back.
+   * - ``malformed_credit_host``, ``malformed_credit_soc``
+       (``credit_class_tests``)
+     - A CplLk, a CplDLk and a message with a 3DW header, one at a time.
+       Each must return its credit as Cpl, Cpl (with one data credit) and P,
+       with nothing in another class, and counter 22 or 23 must move by 3.
+   * - ``first_map_board_reset`` (``first_map_tests``)
+     - Firmware builds the table with UP 0 on primary bus 1, and
+       ``board_rst_n`` is held low for 2 us in mixed traffic. The first map
+       that goes live afterwards must hold one boundary (``MAP_ENTRIES`` 1),
+       and host memory reads must get UR with completer ID 0x0000.
 
 Counters
 --------
