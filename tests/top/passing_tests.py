@@ -11,9 +11,17 @@ from top_tests import CORE_MHZ, ready, record
 from vswref import OrderingChecker
 from vswref.tlp import Tlp
 
-# Reads are queued until the sender has held one back for want of the
-# router's NP credit for this long, which means the NP path is full.
+# Header-only reads that the NP path holds: downstream the port's PORTFC
+# window (8), the NP pool (96), the receiving FIFO (16) and the host RX FIFO
+# (8), upstream the host's NP window (32), the NP pool (128), the receiving
+# FIFO (16) and the SoC RX FIFO (8).
+DOWN_PATH_READS = 8 + 96 + 16 + 8
+UP_PATH_READS = 32 + 128 + 16 + 8
+# Reads are queued until at least that many have gone and the sender has held
+# one back for want of NP credit for BLOCKED_NS. At 75 MHz the router can
+# return no NP credit for 3 us with the path not yet full.
 BLOCKED_NS = 3000
+STUCK_NS = 30_000
 DOWN_READ_CAP = 240
 UP_READ_CAP = 320
 
@@ -86,16 +94,17 @@ def waiting_for_np(link):
     return frame is not None and not link.credits_ok(frame)
 
 
-async def fill_np(link, send_read, cap, what):
-    """Send one-DW reads, a few waiting at a time, until the sender has held
-    one back for want of NP credit for BLOCKED_NS."""
+async def fill_np(link, send_read, least, cap, what):
+    """Send one-DW reads, a few waiting at a time, until at least ``least``
+    have gone and the sender has held one back for want of NP credit for
+    BLOCKED_NS."""
     sent = 0
     since = None
     while True:
         now = get_sim_time('ns')
         if waiting_for_np(link):
             since = now if since is None else since
-            if now - since >= BLOCKED_NS:
+            if now - since >= (BLOCKED_NS if sent - 4 >= least else STUCK_NS):
                 return sent
         else:
             since = None
@@ -140,7 +149,8 @@ async def fill_down(env, port_a):
         records.append(env.host_send(Tlp.mrd(bar.address + 4 * (n % 256), 1, host.requester_id,
                                              host.next_tag()))[1])
 
-    reads = await fill_np(host.link, send_read, DOWN_READ_CAP, 'downstream fill')
+    reads = await fill_np(host.link, send_read, DOWN_PATH_READS, DOWN_READ_CAP,
+                        'downstream fill')
     env.log.info("downstream: %d reads to port %d, %d reached the SoC, the host holds %d",
                  reads, f.port, sum(1 for _, p, t, _ in env.soc.arrivals if p == f.port and
                                     t.kind == 'MRd'), len(host.link.pending))
@@ -217,7 +227,7 @@ async def np_full_up(dut):
     def send_read(n):
         env.soc_send(Tlp.mrd(0x1000_0000 + 4 * n, 1, rid, n & 0xFF), port)
 
-    reads = await fill_np(soc.link, send_read, UP_READ_CAP, 'upstream fill')
+    reads = await fill_np(soc.link, send_read, UP_PATH_READS, UP_READ_CAP, 'upstream fill')
     env.log.info("upstream: %d reads from port %d, the SoC holds %d", reads, port,
                  len(soc.link.pending))
 
