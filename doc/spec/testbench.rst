@@ -431,8 +431,11 @@ a shared build under a file lock, so the files can run side by side.
 The ordering and credit-class cases below run in CI on the shared
 ``top_90`` and ``top_75`` builds, each file on its own worker.
 ``np_full_down`` runs at both grades, and ``VSW_LONG=1`` runs the others at
-75 MHz as well. A case that fills an NP path sends one-DW reads until the far
-end has held one back for want of NP credit for 3 us. A TLP that may pass
+75 MHz as well. A case that fills an NP path sends one-DW reads until at
+least the path's depth has left the far end (128 reads downstream and 184
+upstream, from the PORTFC or host NP window, the NP pool, the receiving FIFO
+and the RX FIFO) and the far end has then held one back for want of NP credit
+for 3 us. A TLP that may pass
 the reads must then reach the far pins within 1,500 ns of its first bit,
 which is the 500 ns read bound plus twelve frames ahead of it at the far
 link and the eight reads that the RX FIFO holds.
