@@ -54,10 +54,14 @@ $(UNITS_JSON): FORCE
 boundary: $(UNITS_JSON)
 	python3 scripts/boundary_check.py $(UNITS_JSON) --known flow/boundary_known.txt
 
-# pack for the device, every port placed by the constraints
+# pack for the device, every port placed by the constraints, and every SDRAM
+# pin register in its IOLOGIC
+PACKED_JSON := build/synth/$(TOP)_packed_g$(GRADE).json
+
 pack: $(SYNTH_JSON)
 	nextpnr-ecp5 $(DEVICE) --speed $(GRADE) --json $(SYNTH_JSON) $(addprefix --lpf ,$(LPF)) \
-	    --pack-only --log build/synth/pack_g$(GRADE).log
+	    --pack-only --write $(PACKED_JSON) --log build/synth/pack_g$(GRADE).log
+	python3 scripts/iologic_check.py $(PACKED_JSON) $(addprefix --lpf ,$(LPF))
 
 # full place and route, outside CI
 pnr: $(SYNTH_JSON)

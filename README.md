@@ -45,7 +45,7 @@ Other targets:
 |---|---|
 | `make lint` | Verilator lint of the whole design |
 | `make synth GRADE=8` | Yosys synthesis of the full design (grade 8 or 7) |
-| `make pack GRADE=8` | nextpnr packing against the pin constraints |
+| `make pack GRADE=8` | nextpnr packing against the pin constraints, then `scripts/iologic_check.py`: every SDRAM command, address, mask, data, output-enable and capture register must sit in its pin's IOLOGIC |
 | `make pnr GRADE=8 SEED=1` | Full place and route, timing report and bitstream (outside CI); `FLOORPLAN=1` keeps every unit in its region |
 | `make seeds GRADE=8` | The committed seed and three others side by side |
 | `make model` | The Murphi models (outside CI) |
