@@ -76,6 +76,10 @@ class LinkLayer:
         self.ack_due = False
         self.frames_since_ack = 0
         self.last_ack_ns = 0
+        # ACKs held back leave the router's frames unacknowledged
+        self.hold_acks = False
+        self.acked_out = 0xFF
+        self.last_frame = None
         self.stall_until_ns = 0
         self.corrupt_until_ns = 0
         self.limit = {CLASS_P: None, CLASS_NP: None, CLASS_CPL: None}
@@ -114,6 +118,7 @@ class LinkLayer:
         frame = OutFrame('tlp', {'port': port, 'trk_idx': trk_idx, 'trk_gen': trk_gen},
                          dws, tlp_class(dws[0]))
         self.pending.append(frame)
+        self.last_frame = frame
         self.phy.kick()
         return frame
 
@@ -123,6 +128,7 @@ class LinkLayer:
         frame = OutFrame('rr', {}, body)
         frame.tag = tag
         self.pending.append(frame)
+        self.last_frame = frame
         self.phy.kick()
         return frame
 
@@ -165,14 +171,16 @@ class LinkLayer:
             self.ack_due = False
             self.frames_since_ack = 0
             self.stats['nak_sent'] += 1
-            return dllp(DL_NAK, (self.next_rcv - 1) & 0xFF)
-        if self.ack_due and (self.frames_since_ack >= 4 or now - self.last_ack_ns > 200 or
+            self.acked_out = (self.next_rcv - 1) & 0xFF
+            return dllp(DL_NAK, self.acked_out)
+        if self.ack_due and not self.hold_acks and (self.frames_since_ack >= 4 or now - self.last_ack_ns > 200 or
                              not (self.resend or self.pending)):
             self.ack_due = False
             self.frames_since_ack = 0
             self.last_ack_ns = now
             self.stats['ack_sent'] += 1
-            return dllp(DL_ACK, (self.next_rcv - 1) & 0xFF)
+            self.acked_out = (self.next_rcv - 1) & 0xFF
+            return dllp(DL_ACK, self.acked_out)
         if self.side_ack_due:
             self.side_ack_due = False
             return dllp(DL_SIDE_ACK, (self.side_next - 1) & 0xFF)
@@ -256,6 +264,7 @@ class LinkLayer:
             self.next_seq = 0
             self.acked_seq = 0xFF
             self.next_rcv = 0
+            self.acked_out = 0xFF
             self.side_next = 0
             self.unacked.clear()
             self.resend.clear()
