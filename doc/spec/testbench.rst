@@ -70,7 +70,17 @@ Files
        stream counts as full rate when its far end kept its lanes 99 % busy,
        because under load both ways each far end also sends the other
        stream's ACK and credit DLLPs. Each output span may exceed its input
-       span by 2 % plus 200 ns.
+       span by 2 % plus 200 ns. The one-DW runs send 200 3DW writes of one DW,
+       or 200 one-DW completions to SoC reads held at the host, back to back
+       from the host (6-word frames, one every 50.0 ns) to two SoC ports in
+       turn or to one. The ports grant 31 headers each and return PORTFC
+       credit in batches of 8. Over the middle three fifths of the run the
+       frames must leave the SoC pins at most 1 % further apart than they
+       arrived at 50.0 ns, and the time through the router may grow by at most
+       two frames. One port at 75 MHz is a strict expected failure, because
+       a port with a backlog takes one TLP per four core cycles (53.3 ns),
+       design review row Q10. ``test_one_dw_rate.py`` runs the two-port cases
+       at 75 MHz with 80 frames in CI.
    * - ``tests/top/link_tests.py``, ``fw_tests.py``, ``loopback_tests.py``
      - The link models against one link endpoint, firmware against the
        register and bridge configuration units, and the environment against a
@@ -417,6 +427,31 @@ a shared build under a file lock, so the files can run side by side.
        commit (3) and a lone commit of a DP on an absent UP (6). LOAD of every
        row must match the rows before, the host's write must stay, and mixed
        traffic afterwards is checked against the model.
+
+``link_resume_tests`` runs in its own build at each core clock
+(``test_link_resume.py``, ``test_framing_loss.py``). One far end sends
+single frames with a bad CRC, each after the replay of the one before, until
+the router loses framing and retrains, and the link resumes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Test
+     - What it runs
+   * - ``replay_first_host``, ``replay_first_soc``
+     - The far end holds its ACKs while 3 frames from the router reach it,
+       and a new TLP for it enters the router while the link trains. After
+       the resume the far end must see idle words, then the replay from the
+       oldest unacknowledged frame and the new TLP right behind it, short
+       frames aside.
+   * - ``framing_loss_counts``
+     - The host link with bad TLP frames, then the SoC link with bad register
+       requests. On the failing link ``RETRAIN_FRAMING`` and ``FRAMING_LOST``
+       (and counter 27 or 31) must move by exactly 1, ``CRC_ERRORS`` by the
+       number of bad frames sent, ``NAKS_RECEIVED`` by the NAKs the far end
+       sent, the other retrain counts not at all, and no counter of the other
+       link may move. ``REPLAYS`` is recorded only.
 
 ``VSW_UR_DELAY_EXPECT=7`` plants a wrong figure in the UR delay check, and
 ``linkloss_accounting`` must then fail.

@@ -7,12 +7,12 @@ import cocotb
 from cocotb.triggers import Timer
 from cocotb.utils import get_sim_time
 
-from linkmodel.frames import FT_TLP, SCT_TRACE
+from linkmodel.frames import CLASS_NP, CLASS_P, FT_TLP, SCT_TRACE
 from linkmodel.traffic import placed_bars
 from top_tests import ready, summary
 from trace_tests import PACKET_US, TraceBench
 from tracecheck import FRAMES_PER_PACKET, T_SESSION, Filter
-from vswref.tlp import Tlp
+from vswref.tlp import CPL_SC, Tlp
 
 CORE_MHZ = int(os.environ.get('CORE_MHZ', '90'))
 RESULTS = os.environ.get('VSW_RESULTS', 'results')
@@ -312,3 +312,215 @@ async def side_channel(dut):
     check = figures['side_link_mbps'] >= SIDE_FLOOR * SIDE_MBPS
     bench.check(check, f'side channel idle between trace frames: {figures}')
     bench.finish('side_channel', figures)
+
+
+# One-DW TLPs back to back: 6-word frames, one every 50.0 ns at the pins. The
+# SoC ports grant 31 headers each and return PORTFC credit in batches of 8.
+ONE_DW_FRAMES = int(os.environ.get('VSW_ONE_DW_FRAMES', '200'))
+FRAME_NS = 6 * 1000.0 / 120.0
+PORT_HEADERS = 31
+PORTFC_BATCH = 8
+# the steady window leaves out the first and the last fifth of the run
+RATE_SLACK = 1.01
+BACKLOG_NS = 2 * FRAME_NS
+
+
+def batched_credit(soc):
+    """Return PORTFC header credit only in whole batches, each sent as soon
+    as it is complete."""
+    soc.window = (PORT_HEADERS, 496)
+
+    def limit(port, cls):
+        hdr, data = soc.received[(port, cls)]
+        hdr -= hdr % PORTFC_BATCH
+        return (hdr + PORT_HEADERS) % 64, (data + 496) % 1024
+
+    soc.limit = limit
+    deliver = soc.link.on_tlp
+
+    def returned(fields, dws):
+        deliver(fields, dws)
+        port = fields['port']
+        for cls in (CLASS_P, CLASS_NP):
+            if (port, cls) in soc.advertised and soc.advertised[(port, cls)] != limit(port, cls):
+                soc._advertise(port, cls)
+
+    soc.link.on_tlp = returned
+
+
+def ports_with_bars(env, count):
+    """One BAR below 4 GB on each of ``count`` ports, so every write has a
+    3DW header."""
+    by_port = {}
+    for f, bar in placed_bars(env.enumeration):
+        if bar.address + bar.size <= 1 << 32:
+            by_port.setdefault(f.port, (f, bar))
+    assert len(by_port) >= count, f'{len(by_port)} ports with a BAR below 4 GB'
+    return [by_port[port] for port in sorted(by_port)[:count]]
+
+
+def steady_rate(name, starts_ps, ends_ps):
+    """Mean spacing of frames in and out over the steady window, and how much
+    the time through the router grew across it."""
+    count = len(starts_ps)
+    first, last = count // 5, count - count // 5 - 1
+    span = last - first
+    figures = {
+        'frames': count, 'window': [first, last],
+        'in_ns': round((starts_ps[last] - starts_ps[first]) / 1000.0 / span, 2),
+        'out_ns': round((ends_ps[last] - ends_ps[first]) / 1000.0 / span, 2),
+        'backlog_growth_ns': round(((ends_ps[last] - starts_ps[last]) -
+                                    (ends_ps[first] - starts_ps[first])) / 1000.0, 1),
+        'through_ns': round((ends_ps[first] - starts_ps[first]) / 1000.0, 1),
+    }
+    return figures
+
+
+def check_steady(name, figures):
+    assert figures['out_ns'] <= FRAME_NS * RATE_SLACK, \
+        f'{name}: frames left the SoC pins every {figures["out_ns"]} ns and arrived every ' \
+        f'{figures["in_ns"]} ns: {figures}'
+    assert figures['in_ns'] <= FRAME_NS * RATE_SLACK, \
+        f'{name}: the host sent a frame only every {figures["in_ns"]} ns: {figures}'
+    assert figures['backlog_growth_ns'] <= BACKLOG_NS, \
+        f'{name}: the backlog grew by {figures["backlog_growth_ns"]} ns: {figures}'
+
+
+async def one_dw_writes(dut, port_count):
+    """3DW writes of one DW from the host back to back, to ``port_count``
+    SoC ports in turn. They must leave the SoC pins as fast as they arrive."""
+    env = await ready(dut, 6, scan=False)
+    host, soc = env.host, env.soc
+    batched_credit(soc)
+    host_words = count_words(host.link)
+    targets = ports_with_bars(env, port_count)
+    await Timer(3, unit='us')
+
+    frames = []
+    for n in range(ONE_DW_FRAMES):
+        f, bar = targets[n % port_count]
+        env.host_send(Tlp.mwr(bar.address + 4 * (n % 256), [HOST_MARK | n], host.requester_id))
+        frames.append(host.last_frame)
+    await env.settle()
+    env.board.finish()
+
+    ends = {}
+    for _, port, tlp, fields in soc.arrivals:
+        if tlp.kind == 'MWr' and tlp.data and tlp.data[0] & 0xF0000000 == HOST_MARK:
+            ends.setdefault(tlp.data[0] & 0xFFFF, []).append(fields['end_ps'])
+    bad = [n for n in range(ONE_DW_FRAMES) if len(ends.get(n, [])) != 1]
+    assert not bad, f'{len(bad)} writes not delivered once, first {bad[:4]}'
+    starts = [frame.first_bit_ps for frame in frames]
+    name = f'one-DW writes to {port_count} port(s) at {CORE_MHZ} MHz'
+    figures = steady_rate(name, starts, [ends[n][0] for n in range(ONE_DW_FRAMES)])
+    figures['input_lanes'] = lane_use(host_words, min(starts), max(starts), 4 * host.phy.bit_ps)
+    figures.update({'core_mhz': CORE_MHZ, 'ports': port_count, 'soc_link': dict(soc.link.stats),
+                    'sim_us': get_sim_time('ns') / 1000})
+    dut._log.info("%s: %s", name, figures)
+    record(f'one_dw_writes_{port_count}', figures)
+    check_steady(name, figures)
+
+
+async def one_dw_completions(dut, port_count):
+    """SoC functions on ``port_count`` ports read one DW of host memory each
+    in turn. The host holds the reads until all are there and then answers
+    them back to back, and the completions must leave the SoC pins as fast
+    as they arrive."""
+    env = await ready(dut, 6, scan=False)
+    host, soc = env.host, env.soc
+    host.on_completion = host.on_arrival = host.on_answer = None
+    soc.on_arrival = soc.on_answer = soc.on_completion = None
+    host_words = count_words(host.link)
+    by_port = {}
+    for f in env.enumeration.functions:
+        if f.port is not None:
+            by_port.setdefault(f.port, f)
+    assert len(by_port) >= port_count, f'{len(by_port)} ports with a function'
+    sources = [by_port[port] for port in sorted(by_port)[:port_count]]
+
+    # the host counts each read for credit and answers none of them yet
+    held = []
+    deliver = host.link.on_tlp
+
+    def hold(fields, dws):
+        tlp = Tlp.from_dwords(dws)
+        if tlp.kind != 'MRd':
+            deliver(fields, dws)
+            return
+        hdr, data = host.received[CLASS_NP]
+        host.received[CLASS_NP] = [(hdr + 1) % 256, data]
+        held.append(tlp)
+
+    host.link.on_tlp = hold
+    ends = {}
+    arrive = soc.link.on_tlp
+
+    def tap(fields, dws):
+        tlp = Tlp.from_dwords(dws)
+        if tlp.kind == 'CplD' and tlp.data and tlp.data[0] & 0xF0000000 == SOC_MARK:
+            ends.setdefault(tlp.data[0] & 0xFFFF, []).append((fields['end_ps'], fields['port']))
+        arrive(fields, dws)
+
+    soc.link.on_tlp = tap
+    await Timer(3, unit='us')
+
+    owner = {}
+    for n in range(ONE_DW_FRAMES):
+        f = sources[n % port_count]
+        rid = env.model.requester_id(f.port, f.fn)
+        tag = n // port_count
+        owner[(rid, tag)] = (n, f.port)
+        soc.send(Tlp.mrd(DMA_BASE + 4 * n, 1, rid, tag), f.port)
+    start = get_sim_time('ns')
+    while len(held) < ONE_DW_FRAMES:
+        await Timer(1, unit='us')
+        assert get_sim_time('ns') - start < 400000, \
+            f'{len(held)} of {ONE_DW_FRAMES} reads reached the host'
+    await Timer(2, unit='us')
+
+    frames, ports = [], []
+    for read in held:
+        n, port = owner[(read.req_id, read.tag)]
+        cpl = Tlp.cpl(0x0000, read.req_id, read.tag, CPL_SC, 4, read.addr & 0x7F,
+                      data=[SOC_MARK | n])
+        frames.append((n, host.link.send_tlp(cpl.to_dwords())))
+        ports.append(port)
+    start = get_sim_time('ns')
+    while len(ends) < ONE_DW_FRAMES:
+        await Timer(2, unit='us')
+        assert get_sim_time('ns') - start < 200000, \
+            f'{len(ends)} of {ONE_DW_FRAMES} completions reached the SoC'
+    await Timer(5, unit='us')
+
+    wrong = [(n, ends.get(n)) for (n, _), port in zip(frames, ports)
+             if [p for _, p in ends.get(n, [])] != [port]]
+    assert not wrong, f'{len(wrong)} completions not delivered once to their port: {wrong[:4]}'
+    starts = [frame.first_bit_ps for _, frame in frames]
+    name = f'one-DW completions to {port_count} port(s) at {CORE_MHZ} MHz'
+    figures = steady_rate(name, starts, [ends[n][0][0] for n, _ in frames])
+    figures['input_lanes'] = lane_use(host_words, min(starts), max(starts), 4 * host.phy.bit_ps)
+    figures.update({'core_mhz': CORE_MHZ, 'ports': port_count, 'soc_link': dict(soc.link.stats),
+                    'sim_us': get_sim_time('ns') / 1000})
+    dut._log.info("%s: %s", name, figures)
+    record(f'one_dw_completions_{port_count}', figures)
+    check_steady(name, figures)
+
+
+@cocotb.test()
+async def one_dw_writes_two_ports(dut):
+    await one_dw_writes(dut, 2)
+
+
+@cocotb.test()
+async def one_dw_writes_one_port(dut):
+    await one_dw_writes(dut, 1)
+
+
+@cocotb.test()
+async def one_dw_completions_two_ports(dut):
+    await one_dw_completions(dut, 2)
+
+
+@cocotb.test()
+async def one_dw_completions_one_port(dut):
+    await one_dw_completions(dut, 1)
