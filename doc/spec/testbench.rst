@@ -447,11 +447,12 @@ the router loses framing and retrains, and the link resumes.
        frames aside.
    * - ``framing_loss_counts``
      - The host link with bad TLP frames, then the SoC link with bad register
-       requests. On the failing link ``RETRAIN_FRAMING`` and ``FRAMING_LOST``
+       requests, then the host link a second time. On the failing link ``RETRAIN_FRAMING`` and ``FRAMING_LOST``
        (and counter 27 or 31) must move by exactly 1, ``CRC_ERRORS`` by the
        number of bad frames sent, ``NAKS_RECEIVED`` by the NAKs the far end
-       sent, the other retrain counts not at all, and no counter of the other
-       link may move. ``REPLAYS`` is recorded only.
+       sent, ``REPLAYS`` by one more than that (the resume's replay), the
+       other retrain counts not at all, and no counter of the other link may
+       move.
 
 ``VSW_UR_DELAY_EXPECT=7`` plants a wrong figure in the UR delay check, and
 ``linkloss_accounting`` must then fail.

@@ -234,13 +234,14 @@ async def framing_loss_counts(dut):
     on the SoC link) make the router lose framing once and retrain once. Each
     link counter that counts once per event must count that loss and each bad
     frame exactly once across the retrain, and the other link must count
-    nothing."""
+    nothing. The resume starts one replay. The host link fails a second time
+    last, with one loss and one replay already counted."""
     env = await ready(dut, 6, scan=False)
     quiet(env)
     regs = Registers(env.soc, dut._log)
     problems = []
     figures = {}
-    for link in ('host', 'soc'):
+    for step, link in enumerate(('host', 'soc', 'host')):
         sides = Sides(env, link)
         partner = sides.partner
         other = 'soc' if link == 'host' else 'host'
@@ -254,24 +255,27 @@ async def framing_loss_counts(dut):
         delta = {name: {key: ([a - b for a, b in zip(after[name][key], before[name][key])]
                               if key == 'counters' else after[name][key] - before[name][key])
                         for key in after[name]} for name in after}
-        figures[link] = {'bad_frames': bad, 'deltas': delta}
-        dut._log.info("framing loss on the %s link at %d MHz: %s", link, CORE_MHZ, figures[link])
+        figures[step] = {'link': link, 'bad_frames': bad, 'before': before, 'deltas': delta}
+        dut._log.info("framing loss %d, on the %s link at %d MHz: %s", step + 1, link, CORE_MHZ,
+                      figures[step])
 
+        # the resume starts one replay, and each NAK from the far end another
+        naks = partner.link.stats['nak_sent'] - naks
         want = {'retrain_clock': 0, 'retrain_framing': 1, 'retrain_training': 0,
-                'crc_errors': bad, 'naks_received': partner.link.stats['nak_sent'] - naks,
-                'framing_lost': 1}
+                'crc_errors': bad, 'naks_received': naks, 'replays': 1 + naks, 'framing_lost': 1}
         for key, value in want.items():
             if delta[link][key] != value:
-                problems.append(f'{link} link {key.upper()} moved by {delta[link][key]}, '
-                                f'expected {value}')
-        crc, nak, replay, lost = delta[link]['counters']
-        if [crc, nak, lost] != [want['crc_errors'], want['naks_received'], 1]:
-            problems.append(f'{link} link counters {LINK_COUNTERS[link]} to '
+                problems.append(f'loss {step + 1}: {link} link {key.upper()} moved by '
+                                f'{delta[link][key]}, expected {value}')
+        counted = [want[key] for key in ('crc_errors', 'naks_received', 'replays', 'framing_lost')]
+        if delta[link]['counters'] != counted:
+            problems.append(f'loss {step + 1}: {link} link counters {LINK_COUNTERS[link]} to '
                             f'{LINK_COUNTERS[link] + 3} moved by {delta[link]["counters"]}, '
-                            f'expected {want["crc_errors"]}, {want["naks_received"]}, any, 1')
+                            f'expected {counted}')
         moved = {key: value for key, value in delta[other].items() if value not in (0, [0] * 4)}
         if moved:
-            problems.append(f'{other} link counted during the {link} link loss: {moved}')
+            problems.append(f'loss {step + 1}: {other} link counted during the {link} link '
+                            f'loss: {moved}')
 
     record('framing_loss_counts', figures)
     assert not problems, f'{len(problems)} problems: ' + '; '.join(problems)
