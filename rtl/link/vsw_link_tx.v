@@ -128,11 +128,15 @@ module vsw_link_tx #(
     // pop, and a frame always ends at least one cycle after its last pop. The
     // decision is kept as two flags, one from the pick and one from the head,
     // which are ANDed where they are used, so neither cone waits for the other.
-    reg         new_pick_q;
+    // Discards are also picked while the link is not active, but a frame only
+    // on a pick made while it was, so the idle word and a resume's replay are
+    // picked ahead of it in the first active cycle.
+    reg         frame_pick_q;
+    reg         discard_pick_q;
     reg         frame_head_q;
     reg         discard_head_q;
-    wire        frame_go   = new_pick_q && frame_head_q;
-    wire        discard_go = new_pick_q && discard_head_q;
+    wire        frame_go   = frame_pick_q && frame_head_q;
+    wire        discard_go = discard_pick_q && discard_head_q;
     reg         ack_due_q;
 
     // ring
@@ -257,7 +261,8 @@ module vsw_link_tx #(
     wire pick_fc      = pick_open && active && !replay_req && fc_pick;
     wire pick_resume  = pick_open && active && !replay_req && !fc_pick && replaying;
     wire discard_head = early_valid && (!early_first || declared_down || (early_soc && drop_soc));
-    wire pick_new     = !replaying && !hold && (!active || (pick_open && !replay_req && !fc_pick));
+    wire pick_discard = !replaying && !hold && (!active || (pick_open && !replay_req && !fc_pick));
+    wire pick_frame   = !replaying && !hold && active && pick_open && !replay_req && !fc_pick;
     wire head_free    = !head_pop && !rel_full;
 
     reg go_gap, go_nak, go_ack, go_replay, go_fc, go_resume;
@@ -471,7 +476,8 @@ module vsw_link_tx #(
             frame_broken  <= 1'b0;
             frame_tracker <= 12'd0;
             word_last     <= 1'b0;
-            new_pick_q     <= 1'b0;
+            frame_pick_q   <= 1'b0;
+            discard_pick_q <= 1'b0;
             frame_head_q   <= 1'b0;
             discard_head_q <= 1'b0;
             go_gap        <= 1'b0;
@@ -502,7 +508,8 @@ module vsw_link_tx #(
             ev_discarded <= 1'b0;
             ev_underrun  <= 1'b0;
 
-            new_pick_q     <= pick_new;
+            frame_pick_q   <= pick_frame;
+            discard_pick_q <= pick_discard;
             frame_head_q   <= head_free && !discard_head && head_ready && early_first;
             discard_head_q <= head_free && discard_head;
             go_gap       <= pick_gap;
@@ -672,6 +679,10 @@ module vsw_link_tx #(
 
     wire [31:0] header_crc_direct;
     vsw_crc32_d32 crc_check (.crc(32'hFFFFFFFF), .data(header_dw), .next(header_crc_direct));
+
+    always @(posedge clk)
+        if (!framer_rst && gap_due && (start_frame || start_replay || resume_replay))
+            $display("ERROR vsw_link_tx: a frame starts ahead of the idle word at %0t", $time);
 
     always @(posedge clk)
         if (!framer_rst && start_frame && crc_header != header_crc_direct)

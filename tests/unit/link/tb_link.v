@@ -1078,6 +1078,33 @@ module tb_link;
             room_waits_b = room_waits_b + 1;
     end
 
+    // what A's transmitter starts first once it is active again
+    reg     start_watch = 0;
+    reg     active_was_a = 0;
+    reg     first_watch = 0;
+    reg     frame_watch = 0;
+    reg     first_is_gap = 0;
+    reg     first_frame_replayed = 0;
+    always @(posedge clk_a) begin
+        if (start_watch && dut_a.transmitter.active && !active_was_a) begin
+            start_watch = 0;
+            first_watch = 1;
+            frame_watch = 1;
+        end
+        if (first_watch && (dut_a.transmitter.start_gap || dut_a.transmitter.start_nak ||
+                            dut_a.transmitter.start_ack || dut_a.transmitter.start_fc ||
+                            dut_a.transmitter.start_replay || dut_a.transmitter.resume_replay ||
+                            dut_a.transmitter.start_frame)) begin
+            first_watch = 0;
+            first_is_gap = dut_a.transmitter.start_gap;
+        end
+        if (frame_watch && (dut_a.transmitter.start_replay || dut_a.transmitter.start_frame)) begin
+            frame_watch = 0;
+            first_frame_replayed = dut_a.transmitter.start_replay;
+        end
+        active_was_a = dut_a.transmitter.active;
+    end
+
     task case_check(input ok, input [8*64-1:0] what);
         if (!ok) begin
             $display("ERROR %0t case %0s: %0s", $time, case_name, what);
@@ -1201,6 +1228,31 @@ module tb_link;
                          naks_a - n, replays_b, timer_expiries_b);
                 case_check(naks_a - n >= 10, "the refused replays did not each get a NAK");
                 case_check(timer_expiries_b == 0, "B waited for its replay timer");
+            end else if (case_name == "resume_order") begin
+                // three frames unacknowledged and a fourth waiting in the TX
+                // FIFO when the link resumes: the idle word, then the replay
+                force_cat = 0;
+                frames_limit = 20;
+                wait (delivered_b == 20);
+                repeat (300) @(posedge clk_a);
+                block_ba = 1;
+                frames_limit = 23;
+                wait (delivered_b == 23);
+                repeat (50) @(posedge clk_a);
+                n = resumes;
+                retrain_req = 1;
+                wait (!link_up);
+                start_watch = 1;
+                frames_limit = 24;
+                wait (link_up);
+                block_ba = 0;
+                wait (!in_retrain);
+                repeat (3000) @(posedge clk_a);
+                case_check(resumes == n + 1, "the link did not resume");
+                case_check(!start_watch && !first_watch && !frame_watch, "no frame after the resume");
+                case_check(first_is_gap, "the first start after the resume is not the idle word");
+                case_check(first_frame_replayed, "a new frame went ahead of the replay");
+                case_check(delivered_b == 24, "not all 24 frames delivered");
             end else if (case_name == "credit_loop") begin
                 // One-DW completions from B, paced by the Cpl credit that A
                 // advertises, while A's wire carries writes of load_len DWs

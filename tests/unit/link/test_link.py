@@ -150,3 +150,15 @@ def test_credit_loop_rate(load):
     errors = [line for line in out.splitlines() if line.startswith("ERROR")]
     assert re.search(r"credit_loop: load \d+ DWs, [\d.]+ M/s", out), out[-2000:]
     assert "PASS" in out.splitlines(), "\n".join(errors[:20]) or out[-2000:]
+
+
+# A resume with frames unacknowledged and a TLP waiting in the TX FIFO: the
+# first start is the idle word and the first frame is the replay, in both
+# flavours.
+@pytest.mark.parametrize("flavour", ["host", "soc"])
+def test_resume_sends_idle_and_replay_first(flavour):
+    defines = ["SOC_DUT"] if flavour == "soc" else []
+    out = run(f"case_resume_order_{flavour}", defines, ["+case=resume_order"])
+    errors = [line for line in out.splitlines() if line.startswith("ERROR")]
+    assert "PASS" in out.splitlines(), "\n".join(errors[:20]) or out[-2000:]
+
