@@ -209,19 +209,21 @@ module vsw_link #(
         else
             rcv_ack_tx <= next_rcv_bin - 8'd1;
 
-    // receive events into tx_clk
+    // Receive events into tx_clk. Both sides of every event toggle in this
+    // unit follow core_rst alone (rx_dl_rst, tx_dl_rst), because a toggle
+    // cleared on one side only reads as an event on the other.
     wire nak_event_tx;
     wire ack_event_tx;
     wire resume_tx;
     wire rx_up_tx;
     wire restart_toggle_tx;
 
-    vsw_pulse_sync sync_nak    (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(nak_event_rx),
-                                .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_pulse(nak_event_tx));
-    vsw_pulse_sync sync_ackreq (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(ack_event_rx),
-                                .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_pulse(ack_event_tx));
-    vsw_pulse_sync sync_resume (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(link_resume),
-                                .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_pulse(resume_tx));
+    vsw_pulse_sync sync_nak    (.src_clk(rx_clk), .src_rst(rx_dl_rst), .src_pulse(nak_event_rx),
+                                .dst_clk(tx_clk), .dst_rst(tx_dl_rst), .dst_pulse(nak_event_tx));
+    vsw_pulse_sync sync_ackreq (.src_clk(rx_clk), .src_rst(rx_dl_rst), .src_pulse(ack_event_rx),
+                                .dst_clk(tx_clk), .dst_rst(tx_dl_rst), .dst_pulse(ack_event_tx));
+    vsw_pulse_sync sync_resume (.src_clk(rx_clk), .src_rst(rx_dl_rst), .src_pulse(link_resume),
+                                .dst_clk(tx_clk), .dst_rst(tx_dl_rst), .dst_pulse(resume_tx));
     vsw_sync2 sync_rx_up       (.clk(tx_clk), .rst(tx_rst), .d(rx_link_up), .q(rx_up_tx));
     vsw_sync2 sync_restart_tx  (.clk(tx_clk), .rst(tx_dl_rst), .d(restart_toggle), .q(restart_toggle_tx));
 
@@ -584,31 +586,31 @@ module vsw_link #(
     wire [12:0] event_pulse;
     reg  [12:0] event_q;
 
-    vsw_pulse_sync ev0 (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(ev_crc_error_rx),
+    vsw_pulse_sync ev0 (.src_clk(rx_clk), .src_rst(rx_dl_rst), .src_pulse(ev_crc_error_rx),
                         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[0]));
-    vsw_pulse_sync ev1 (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(ev_framing_error_rx),
+    vsw_pulse_sync ev1 (.src_clk(rx_clk), .src_rst(rx_dl_rst), .src_pulse(ev_framing_error_rx),
                         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[1]));
-    vsw_pulse_sync ev2 (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(framing_lost_rise),
+    vsw_pulse_sync ev2 (.src_clk(rx_clk), .src_rst(rx_dl_rst), .src_pulse(framing_lost_rise),
                         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[2]));
-    vsw_pulse_sync ev3 (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(ev_nullified_rx),
+    vsw_pulse_sync ev3 (.src_clk(rx_clk), .src_rst(rx_dl_rst), .src_pulse(ev_nullified_rx),
                         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[3]));
-    vsw_pulse_sync ev4 (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(ev_duplicate_rx),
+    vsw_pulse_sync ev4 (.src_clk(rx_clk), .src_rst(rx_dl_rst), .src_pulse(ev_duplicate_rx),
                         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[4]));
-    vsw_pulse_sync ev5 (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(ev_rejected_rx),
+    vsw_pulse_sync ev5 (.src_clk(rx_clk), .src_rst(rx_dl_rst), .src_pulse(ev_rejected_rx),
                         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[5]));
-    vsw_pulse_sync ev6 (.src_clk(tx_clk), .src_rst(tx_rst), .src_pulse(nak_rx_tx),
+    vsw_pulse_sync ev6 (.src_clk(tx_clk), .src_rst(tx_dl_rst), .src_pulse(nak_rx_tx),
                         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[6]));
-    vsw_pulse_sync ev7 (.src_clk(tx_clk), .src_rst(tx_rst), .src_pulse(ev_replay_tx),
+    vsw_pulse_sync ev7 (.src_clk(tx_clk), .src_rst(tx_dl_rst), .src_pulse(ev_replay_tx),
                         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[7]));
-    vsw_pulse_sync ev8 (.src_clk(tx_clk), .src_rst(tx_rst), .src_pulse(ev_nullified_tx),
+    vsw_pulse_sync ev8 (.src_clk(tx_clk), .src_rst(tx_dl_rst), .src_pulse(ev_nullified_tx),
                         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[8]));
-    vsw_pulse_sync ev9 (.src_clk(tx_clk), .src_rst(tx_rst), .src_pulse(ev_discarded_tx),
+    vsw_pulse_sync ev9 (.src_clk(tx_clk), .src_rst(tx_dl_rst), .src_pulse(ev_discarded_tx),
                         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[9]));
-    vsw_pulse_sync ev10 (.src_clk(tx_clk), .src_rst(tx_rst), .src_pulse(ev_underrun_tx),
+    vsw_pulse_sync ev10 (.src_clk(tx_clk), .src_rst(tx_dl_rst), .src_pulse(ev_underrun_tx),
                          .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[10]));
-    vsw_pulse_sync ev11 (.src_clk(tx_clk), .src_rst(tx_rst), .src_pulse(ev_side_replay_tx),
+    vsw_pulse_sync ev11 (.src_clk(tx_clk), .src_rst(tx_dl_rst), .src_pulse(ev_side_replay_tx),
                          .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[11]));
-    vsw_pulse_sync ev12 (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(fc_drop_rx),
+    vsw_pulse_sync ev12 (.src_clk(rx_clk), .src_rst(rx_dl_rst), .src_pulse(fc_drop_rx),
                          .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(event_pulse[12]));
 
     always @(posedge core_clk or posedge core_rst)

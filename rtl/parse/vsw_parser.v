@@ -489,8 +489,9 @@ module vsw_parser #(
     assign rxh_nh   = hdr_rd_data;
     assign rxp_word = pay_word;
 
-    // lost frames reach the core counters
+    // Lost frames reach the core counters. The toggle follows the core reset
+    // only, like the counter, so a receive reset adds no count.
     vsw_pulse_sync lost_sync (
-        .src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(pub_lost),
+        .src_clk(rx_clk), .src_rst(fifo_wr_rst), .src_pulse(pub_lost),
         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(lost_pulse));
 endmodule

@@ -65,6 +65,7 @@ module tb_link;
     integer dropped = 0;
     reg     block_ab = 0;
     reg     block_ba = 0;
+    reg     corrupt_ba = 0;
 
     function [31:0] mix(input [31:0] a, input [31:0] b);
         reg [31:0] x;
@@ -184,6 +185,7 @@ module tb_link;
     wire [2:0]  rel_gen_a;
     reg         drop_soc_a = 0;
     wire        link_down_a, link_down_b;
+    wire        ev_framing_lost_a;
 
     // the down timeout is cut to 2^12 core cycles so that an outage fits the run
     vsw_link #(.SOC(SOC), .DOWN_TIMEOUT_LOG2(12)) dut_a (
@@ -206,7 +208,7 @@ module tb_link;
         .rel_valid(rel_valid_a), .rel_ready(rel_ready_a), .rel_index(rel_index_a), .rel_gen(rel_gen_a),
         .rel_dropped(rel_dropped_a),
         .drop_soc(drop_soc_a), .link_down(link_down_a), .st_rx_up(), .st_active(),
-        .ev_crc_error(), .ev_framing_error(), .ev_framing_lost(), .ev_rx_nullified(), .ev_duplicate(),
+        .ev_crc_error(), .ev_framing_error(), .ev_framing_lost(ev_framing_lost_a), .ev_rx_nullified(), .ev_duplicate(),
         .ev_rejected(), .ev_nak_received(), .ev_replay(), .ev_tx_nullified(), .ev_discarded(),
         .ev_underrun(), .ev_side_replay(), .ev_fc_dropped());
 
@@ -299,6 +301,8 @@ module tb_link;
             inject_head = inject_head + 1;
         end
         v_ba = link_up && !block_ba;
+        if (corrupt_ba && w_ba != 32'd0)
+            w_ba = flip(w_ba);
         if (link_up && ($urandom % 1000000) < corrupt_ppm) begin
             w_ba = flip(w_ba);
             corrupted = corrupted + 1;
@@ -1078,6 +1082,60 @@ module tb_link;
             room_waits_b = room_waits_b + 1;
     end
 
+    // Toggle synchronizers of A: events in and out. Events closer together
+    // than the destination can sample may merge, so more out than in is a
+    // phantom. A core reset may lose an event in flight.
+    integer sync_in [0:15];
+    integer sync_out [0:15];
+    integer framing_lost_core_a = 0;
+
+    initial
+        for (k = 0; k < 16; k = k + 1) begin
+            sync_in[k] = 0;
+            sync_out[k] = 0;
+        end
+
+`define COUNT_SYNC(inst, n) \
+    always @(posedge dut_a.inst.src_clk) \
+        if (!dut_a.inst.src_rst && dut_a.inst.src_pulse) sync_in[n] = sync_in[n] + 1; \
+    always @(posedge dut_a.inst.dst_clk) \
+        if (dut_a.inst.dst_pulse) sync_out[n] = sync_out[n] + 1;
+
+    `COUNT_SYNC(ev0, 0)
+    `COUNT_SYNC(ev1, 1)
+    `COUNT_SYNC(ev2, 2)
+    `COUNT_SYNC(ev3, 3)
+    `COUNT_SYNC(ev4, 4)
+    `COUNT_SYNC(ev5, 5)
+    `COUNT_SYNC(ev6, 6)
+    `COUNT_SYNC(ev7, 7)
+    `COUNT_SYNC(ev8, 8)
+    `COUNT_SYNC(ev9, 9)
+    `COUNT_SYNC(ev10, 10)
+    `COUNT_SYNC(ev11, 11)
+    `COUNT_SYNC(ev12, 12)
+    `COUNT_SYNC(sync_nak, 13)
+    `COUNT_SYNC(sync_ackreq, 14)
+    `COUNT_SYNC(sync_resume, 15)
+
+    always @(posedge core_rst_a)
+        for (rk = 0; rk < 16; rk = rk + 1)
+            sync_in[rk] = sync_out[rk];
+
+    always @(posedge core_clk)
+        if (core_rst_a)
+            framing_lost_core_a = 0;
+        else if (ev_framing_lost_a)
+            framing_lost_core_a = framing_lost_core_a + 1;
+
+    task check_sync_counts;
+        for (rk = 0; rk < 16; rk = rk + 1)
+            if (sync_out[rk] > sync_in[rk]) begin
+                $display("ERROR toggle synchronizer %0d of A gave %0d events for %0d", rk, sync_out[rk], sync_in[rk]);
+                errors = errors + 1;
+            end
+    endtask
+
     // what A's transmitter starts first once it is active again
     reg     start_watch = 0;
     reg     active_was_a = 0;
@@ -1253,6 +1311,31 @@ module tb_link;
                 case_check(first_is_gap, "the first start after the resume is not the idle word");
                 case_check(first_frame_replayed, "a new frame went ahead of the replay");
                 case_check(delivered_b == 24, "not all 24 frames delivered");
+            end else if (case_name == "event_resets") begin
+                // framing lost once, with a receive reset in its retrain, then
+                // a transmit reset alone: each event counts once
+                force_cat_b = 0;
+                b_off = 0;
+                frames_limit = 300;
+                wait (delivered_a >= 20);
+                corrupt_ba = 1;
+                wait (framing_lost_a);
+                corrupt_ba = 0;
+                reset_rx_a;
+                repeat (5) @(posedge clk_a);
+                wait (!in_retrain && link_up);
+                repeat (2000) @(posedge clk_a);
+                reset_tx_a;
+                retrain_req = 1;
+                repeat (5) @(posedge clk_a);
+                wait (!in_retrain && link_up);
+                wait (delivered_a == 300);
+                repeat (3000) @(posedge clk_a);
+                $display("event_resets: framing lost %0d at the core, resumes %0d in %0d out, NAK requests %0d in %0d out",
+                         framing_lost_core_a, sync_in[15], sync_out[15], sync_in[13], sync_out[13]);
+                case_check(sync_in[2] == 1, "framing was not lost exactly once");
+                case_check(framing_lost_core_a == 1, "one framing loss not counted once");
+                case_check(sync_out[15] == sync_in[15], "resumes in and out differ");
             end else if (case_name == "credit_loop") begin
                 // One-DW completions from B, paced by the Cpl credit that A
                 // advertises, while A's wire carries writes of load_len DWs
@@ -1465,6 +1548,8 @@ module tb_link;
                 errors = errors + 1;
             end
         end
+
+        check_sync_counts;
 
         $display("SUMMARY soc=%0d written_a=%0d delivered_b=%0d skipped_b=%0d written_b=%0d delivered_a=%0d skipped_a=%0d rr=%0d side=%0d/%0d side_bad=%0d releases=%0d dropped=%0d corrupted=%0d lost=%0d retrains=%0d resumes=%0d restarts=%0d outages=%0d rx_resets=%0d tx_resets=%0d core_resets=%0d",
                  SOC, written_a, delivered_b, skipped_b, written_b, delivered_a, skipped_a, got_rr,

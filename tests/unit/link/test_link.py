@@ -162,3 +162,13 @@ def test_resume_sends_idle_and_replay_first(flavour):
     errors = [line for line in out.splitlines() if line.startswith("ERROR")]
     assert "PASS" in out.splitlines(), "\n".join(errors[:20]) or out[-2000:]
 
+
+# Framing lost once with a receive-domain reset in its retrain, then a
+# transmit-domain reset alone: FRAMING_LOST counts one, and no toggle
+# synchronizer gives an event that did not enter it.
+@pytest.mark.parametrize("flavour", ["host", "soc"])
+def test_domain_resets_add_no_events(flavour):
+    defines = ["SOC_DUT"] if flavour == "soc" else []
+    out = run(f"case_event_resets_{flavour}", defines, ["+case=event_resets"])
+    errors = [line for line in out.splitlines() if line.startswith("ERROR")]
+    assert "PASS" in out.splitlines(), "\n".join(errors[:20]) or out[-2000:]

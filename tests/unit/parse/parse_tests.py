@@ -551,6 +551,49 @@ async def full_payload_fifo_refuses_frame(dut):
 
 
 @cocotb.test()
+async def receive_reset_adds_no_lost_event(dut):
+    """A frame lost to the full payload FIFO counts once in the core clock, and a
+    receive reset alone after it adds no second count."""
+    rng = random.Random(16)
+    bench = Bench(dut)
+    await bench.start(ready_prob=1.0)
+    events = []
+
+    async def count_lost_events():
+        while True:
+            await RisingEdge(dut.core_clk)
+            if int(dut.ev_lost.value):
+                events.append(1)
+
+    cocotb.start_soon(count_lost_events())
+    bench.pay_prob = 0.0
+    writes = [Tlp.mwr(0x8000_0000 + 0x100 * n, [rng.getrandbits(32) for _ in range(64)], 0x0100)
+              for n in range(20)]
+    for tlp in writes:
+        bench.frame(tlp, strobe_delay=2, gap=2, **side(rng))
+
+    async def open_payload_late():
+        while not int(dut.pay_full.value):
+            await RisingEdge(dut.rx_clk)
+        await ClockCycles(dut.rx_clk, 8)
+        bench.pay_prob = 1.0
+
+    cocotb.start_soon(open_payload_late())
+    await bench.play()
+    await bench.drain(800)
+    assert bench.lost == 1, f"{bench.lost} frames lost"
+    assert len(events) == 1, f"{len(events)} lost-frame events before the reset"
+
+    await FallingEdge(dut.rx_clk)
+    dut.rx_rst.value = 1
+    await ClockCycles(dut.rx_clk, 3)
+    await FallingEdge(dut.rx_clk)
+    dut.rx_rst.value = 0
+    await bench.drain(100)
+    assert len(events) == 1, f"{len(events)} lost-frame events for one lost frame"
+
+
+@cocotb.test()
 async def late_strobe_refuses_lost_frame(dut):
     """The strobe may come several cycles after the header is written. With the payload
     side stalled, frames that lose a word to the full payload FIFO must still be refused

@@ -30,6 +30,7 @@ ALL_TESTS = [
     "full_fifo_refuses_frame",
     "full_payload_fifo_refuses_frame",
     "late_strobe_refuses_lost_frame",
+    "receive_reset_adds_no_lost_event",
     "frames_cut_by_the_link",
     "bad_frames_back_to_back",
 ]
