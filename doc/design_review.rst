@@ -330,6 +330,36 @@ link unit testbenches (``runs/link-credit-loop.md``).
      - frame-order ``ack_wrap`` (ACKs beyond the last frame sent and behind the last ACK refused across the wrap; fails with the range one wider)
      - fixed
 
+Faults seen at the device pins
+------------------------------
+
+These faults show at the ports of ``vsw_top`` and are fixed in the RTL. Each
+row names the unit test that fails on the RTL before its fix and passes after
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P3
+     - The host link resumes with frames 63 to 65 unacknowledged and a TLP waiting in the TX FIFO. The first word after the resume is the header of a new frame 66, ahead of the idle word and the replay, so the far end drops it as ahead and NAKs, one extra replay on every resume with traffic. The frame pick was made while the link was not active (so that discards go on), and the start needed ``active`` only in its own cycle. A transmit reset's rejoin and a restart pass the same first active cycle.
+     - moderate
+     - Frames and discards are picked into separate flops. Discards are still picked while the link is not active, frames only while it is, so the idle word and then the replay go first. One ``tx_clk`` flop more, no logic level on the start path.
+     - link ``resume_order`` for both flavours (failed before the fix with the new frame first); the framer's ``VSW_ASSERT`` check of a start ahead of the idle word (fired before the fix in ``resume_order`` and ``host_resets``)
+     - fixed
+   * - P4
+     - Eight frames with a bad CRC on either link, so framing is lost once and the link retrains. RETRAIN_FRAMING reads 1 and FRAMING_LOST 2. The event toggles reset their source with the domain resets of the retrain and their destination with the core reset, so a source reset while a toggle was 1 read as one more event. The same held for every link counter event, for the NAK, forced-ACK and resume requests into the transmit clock, and for the parser's lost-frame event.
+     - moderate
+     - Both sides of every event toggle follow the core reset (the link's ``rx_dl_rst`` and ``tx_dl_rst``, the parser's FIFO write-side reset). A domain reset adds and loses no event, and an event in flight at a core reset is lost with the counters. The crossing check lists the same crossings as before.
+     - link ``event_resets`` for both flavours (FRAMING_LOST 2 before the fix) and the check in every back-to-back run that no toggle synchronizer gives more events than entered it; parser ``receive_reset_adds_no_lost_event`` (2 counts before the fix)
+     - fixed
+
 Lesser points
 -------------
 

@@ -216,7 +216,10 @@ Counter events
 Every event is a one-cycle pulse in the core clock, for the register unit's
 counters, and leaves the link from a flop. Each crosses from its own clock
 through a toggle synchronizer, so events in the same clock closer than three
-core cycles can merge into one.
+core cycles can merge into one. Both sides of each toggle are reset by
+``core_rst`` alone (the source side through its word clock's synchronizer),
+so a receive or transmit domain reset adds no event and loses none, and a framing loss counts once however its retrain resets the
+receive domain. An event in flight when ``core_rst`` is asserted is lost.
 
 .. list-table::
    :header-rows: 1

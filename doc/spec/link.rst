@@ -313,7 +313,11 @@ started last was not a short frame. After any ACK, NAK or FC frame, the
 waiting work therefore goes next unless a NAK or a replay is due.
 
 The choice is made a cycle ahead from registered inputs, so a source that
-turns up in that cycle waits for the next boundary. ACK and NAK carry our
+turns up in that cycle waits for the next boundary. Queued frames are still
+discarded while the transmitter is not active, but a frame is started only on
+a choice made while it was active. In the first active cycle after a resume or
+restart the idle word is therefore chosen, and then a resume's replay, ahead
+of the frame waiting in the TX FIFO. ACK and NAK carry our
 expected sequence number minus one, as seen in the transmit clock. That value
 only grows, so a NAK never acknowledges less than an earlier ACK did. A
 replay in progress stops between frames only for a NAK, a new replay request
@@ -684,7 +688,12 @@ their pointers, the sequence start tables, the credit bases and returned sums
 in ``tx_clk``, the consumed counts, and the read sides of the core-to-TX FIFOs.
 It is reset only by ``core_rst`` (synchronized into each link clock). Every
 FIFO of the link layer is also reset with the core only, and each is written
-only with whole entries, so a domain reset never leaves a fragment.
+only with whole entries, so a domain reset never leaves a fragment. The same
+holds for both sides of every event toggle (the counter events and the NAK,
+forced-ACK and resume requests into ``tx_clk``), because a toggle cleared on
+one side alone reads as one more event on the other. A domain reset therefore
+neither adds nor loses an event, and an event still in flight when
+``core_rst`` is asserted is lost together with the counters.
 
 .. list-table::
    :header-rows: 1
@@ -815,6 +824,13 @@ checks the class order under load (``classes``) and updates that are late on
 low credit (``urgent``), and it checks the start of a read at every landing
 phase (``landing``) and the ACK range at the wrap (``ack_wrap``). The
 back-to-back bench adds the credit loop rates (``credit_loop``) and refused
-replays (``refused``). The back-to-back bench adds a run with
+replays (``refused``). Its ``resume_order`` run resumes the link with three
+frames unacknowledged and a TLP waiting, and checks that the idle word goes
+first and the replay ahead of the TLP. Its ``event_resets`` run loses framing
+once with a receive reset in the retrain and then resets the transmit domain
+alone, and checks that framing loss counts once. Every back-to-back run checks
+that no toggle synchronizer of A gives more events than entered it, and under
+``VSW_ASSERT`` the framer reports a frame started ahead of the idle word. The
+back-to-back bench adds a run with
 400 longest TLPs each way at full load (``full_load``), which must see no
 replay and no wait for ring room. The results are in ``runs/link-order.md``.

@@ -157,7 +157,9 @@ Resets
 ~~~~~~
 
 The parser's own state follows ``rx_rst``. Both FIFOs' write sides follow the
-core reset only, through a reset synchronizer into the receive clock. A receive
+core reset only, through a reset synchronizer into the receive clock, and so
+does the receive side of the ``ev_lost`` toggle, whose core side is reset with
+the core. A receive
 reset in mid-frame leaves the write pointers wherever the frame stopped, so the
 parser rolls them back on every clock edge during the reset and on the first
 edge after it. A core reset empties both FIFOs, and frames that arrive while the
@@ -172,7 +174,8 @@ write side is still held in reset are refused and replayed.
    * - ``rx_rst``
      - The frame in progress is dropped and rolled back. Published frames stay
        in the FIFOs. The first frame after the reset is received whole
-       (``receive_reset_mid_frame``).
+       (``receive_reset_mid_frame``), and a frame lost before the reset is
+       counted once (``receive_reset_adds_no_lost_event``).
    * - ``core_rst``
      - Both FIFOs are emptied and the core side shows nothing valid. The write
        side reports full until its reset has passed, and the link replays what
@@ -348,6 +351,9 @@ the host flavour at grade 8 clocks, and the formatter for both links.
    * - full_payload_fifo_refuses_frame
      - 256-byte writes with only the payload side stalled, so the payload FIFO
        fills first, and the refused frames come through when replayed
+   * - receive_reset_adds_no_lost_event
+     - the same writes lose one frame, which ``ev_lost`` counts once, and a
+       receive reset alone after it adds no count
    * - frames_cut_by_the_link
      - frames ended by ``rxs_bad`` before their last DW, also on the next
        frame's header cycle
