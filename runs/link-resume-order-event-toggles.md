@@ -37,7 +37,15 @@ AssertionError: 2 lost-frame events for one lost frame
 ```
 
 The whole link unit suite (`tests/unit/link`, 51 tests) and the parser runs
-(`test_parser`, three runs, 15 tests in the SoC run) pass on 9ed9a46.
+(`test_parser`, three runs, 15 tests in the SoC run) pass on 9ed9a46, and so
+do these top-level tests on its RTL:
+
+| Tests | Result |
+|---|---|
+| `test_link_models.py`, `test_linkloss_count.py`, `test_counters.py`, `test_reset_plan.py` (`-n 2`) | 10 passed in 22.6 min |
+| `test_resets.py` (`resets_short`) | 1 passed in 6.3 min |
+| `VSW_LONG=1 test_resets.py -k "resets_all or link_loss"` (`-n 2`) | 2 passed in 24.6 min |
+| `tests/cdc` | 14 passed |
 
 ## Crossings
 
