@@ -130,6 +130,7 @@ module vsw_order_queue #(
     wire [8:0]             x_port;
     wire [1:0]             x_class;
     wire [CELL_W-1:0]      x_cell;
+    wire                   x_payload;
     wire                   bypass_go;
     wire                   posted_in;
     wire                   posted_out;
@@ -282,6 +283,7 @@ module vsw_order_queue #(
         .x_port(x_port),
         .x_class(x_class),
         .x_cell(x_cell),
+        .x_payload(x_payload),
         .bypass_go(bypass_go),
         .posted_in(posted_in),
         .posted_out(posted_out),
@@ -308,6 +310,7 @@ module vsw_order_queue #(
         .x_cell(x_cell),
         .x_class(x_class),
         .x_port(x_port),
+        .x_payload(x_payload),
         .arr_cell(arr_cell),
         .arr_class(arr_class),
         .arr_size(arr_size),

@@ -2,7 +2,9 @@
 // A charge from the record pipeline starts a TLP at once when the readout is
 // free and waits in one of two descriptor slots otherwise. The header is read
 // in two words and offered with its port, and payload words follow through a
-// small buffer. A bypassed TLP's header comes from the arrival register.
+// small buffer. For a TLP that the charge marks as carrying payload we read
+// its first payload word between the two header words, so a one-DW TLP takes
+// three cycles. A bypassed TLP's header comes from the arrival register.
 `include "vsw_defs.vh"
 
 module vsw_queue_readout #(
@@ -26,6 +28,7 @@ module vsw_queue_readout #(
     input  wire [CELL_W-1:0]      x_cell,
     input  wire [1:0]             x_class,
     input  wire [8:0]             x_port,
+    input  wire                   x_payload,
 
     // arrival register
     input  wire [CELL_W-1:0]      arr_cell,
@@ -75,12 +78,13 @@ module vsw_queue_readout #(
             link[link_wa] <= link_wd;
     end
 
-    localparam F_IDLE = 2'd0;
-    localparam F_W1   = 2'd1;
-    localparam F_NH   = 2'd2;
-    localparam F_PAY  = 2'd3;
+    localparam F_IDLE = 3'd0;
+    localparam F_W1   = 3'd1;
+    localparam F_NH   = 3'd2;
+    localparam F_PAY  = 3'd3;
+    localparam F_W2   = 3'd4;
 
-    reg  [1:0]          f_state;
+    reg  [2:0]          f_state;
     reg  [CELL_W-1:0]   f_cell;
     reg  [1:0]          f_class;
     reg  [8:0]          f_port;
@@ -92,10 +96,14 @@ module vsw_queue_readout #(
     reg  [71:0]         f_w0;
     reg  [CELL_W-1:0]   link_q;
     reg  [CELL_W-1:0]   f_next;
+    reg                 f_payload;
+    reg                 f_ahead;
+    reg                 f_none;
 
     reg  [CELL_W-1:0]   d_cell [0:1];
     reg  [1:0]          d_class [0:1];
     reg  [8:0]          d_port [0:1];
+    reg                 d_payload [0:1];
 
     // payload skid buffer
     reg  [`VSW_PW_W-1:0] p_buf [0:3];
@@ -114,8 +122,10 @@ module vsw_queue_readout #(
 
     // The formatter checks that the first payload word is there before it
     // takes a header, so payload words are offered as soon as they are in the
-    // buffer. While a header waits, the buffer holds only that TLP's payload,
-    // because the next header is not fetched before this one is taken.
+    // buffer. While a header waits, the buffer holds that TLP's payload and
+    // at most the first word of the next TLP, whose header is not loaded
+    // before this one is taken. Words stay in TLP order, so a header with
+    // payload always finds its own first word in front.
     // Words leave the buffer through the output register and a spare
     // register behind it. A word moves whenever the spare is empty, so the
     // buffer's count and read pointer never wait for out_pready, and a word
@@ -130,7 +140,13 @@ module vsw_queue_readout #(
     wire p_room  = (p_count + {2'd0, p_inflight}) < 3'd4;
     wire f_issue = f_state == F_PAY && p_room;
 
-    wire fetch_free = f_state == F_IDLE || (nh_load && f_words == 10'd0);
+    // First payload word ahead of the second header word. The read is made
+    // whenever the charge says payload, and the word is kept only if the
+    // buffer has room, so p_room stays out of the read address.
+    wire f_early = f_state == F_W1 && f_payload && p_room;
+
+    // f_none: no payload word is left to read once the header is loaded
+    wire fetch_free = f_state == F_IDLE || (nh_load && f_none);
 
     // start from the oldest waiting descriptor, or from this cycle's charge
     wire              desc_any      = desc_count != 2'd0;
@@ -138,6 +154,7 @@ module vsw_queue_readout #(
     wire [CELL_W-1:0] f_start_cell  = desc_any ? d_cell[0] : x_cell;
     wire [1:0]        f_start_class = desc_any ? d_class[0] : x_class;
     wire [8:0]        f_start_port  = desc_any ? d_port[0] : x_port;
+    wire              f_start_pay   = desc_any ? d_payload[0] : x_payload;
     wire              desc_push     = charge && !(fetch_free && !desc_any);
     wire              desc_pop      = f_start && desc_any;
 
@@ -165,13 +182,18 @@ module vsw_queue_readout #(
     always @(posedge clk)
         if (!rst && readout_idle != idle_now)
             $fatal(1, "vsw_queue_readout: registered idle flag %0d, readout state says %0d", readout_idle, idle_now);
+    always @(posedge clk)
+        if (!rst && f_state == F_W2 && !f_w0[70])
+            $fatal(1, "vsw_queue_readout: charge marked payload for a TLP without payload, cell %0d", f_cell);
 `endif
 
     reg  [CELL_W+1:0] f_addr;
     always @(*) begin
         if (f_start)
             f_addr = {f_start_cell, 2'd0};
-        else if (f_state == F_W1 || f_state == F_NH)
+        else if (f_state == F_W1 && f_payload)
+            f_addr = {f_cell, 2'd2};
+        else if (f_state == F_W1 || f_state == F_W2 || f_state == F_NH)
             f_addr = {f_cell, 2'd1};
         else
             f_addr = {(f_off == 2'd0) ? f_next : f_cell, f_off};
@@ -189,7 +211,7 @@ module vsw_queue_readout #(
     end
 
     // a cell goes back to the free list after its last word is read
-    wire f_cell_done = (f_state == F_NH && nh_load && f_words == 10'd0) ||
+    wire f_cell_done = (nh_load && f_none) ||
                        (f_issue && (f_off == 2'd3 || f_left == 10'd1));
     wire [CELL_W-1:0] f_done_cell = (f_state == F_PAY && f_off == 2'd0) ? f_next : f_cell;
 
@@ -223,16 +245,19 @@ module vsw_queue_readout #(
                 d_cell[0]  <= d_cell[1];
                 d_class[0] <= d_class[1];
                 d_port[0]  <= d_port[1];
+                d_payload[0] <= d_payload[1];
             end
             if (desc_push) begin
                 if (desc_count == (desc_pop ? 2'd1 : 2'd0)) begin
                     d_cell[0]  <= x_cell;
                     d_class[0] <= x_class;
                     d_port[0]  <= x_port;
+                    d_payload[0] <= x_payload;
                 end else begin
                     d_cell[1]  <= x_cell;
                     d_class[1] <= x_class;
                     d_port[1]  <= x_port;
+                    d_payload[1] <= x_payload;
                 end
             end
             desc_count <= desc_count + {1'b0, desc_push} - {1'b0, desc_pop};
@@ -241,7 +266,7 @@ module vsw_queue_readout #(
                 out_hvalid <= 1'b0;
 
             // payload words land two cycles after the read is issued
-            p_inflight <= f_issue;
+            p_inflight <= f_issue || f_early;
             if (p_inflight)
                 p_wr <= p_wr + 2'd1;
             p_count <= p_move ? p_count_less : p_count_kept;
@@ -254,17 +279,12 @@ module vsw_queue_readout #(
             p_spare_valid <= !p_head_free && (p_spare_valid || p_move);
 
             case (f_state)
-                F_W1: begin
-                    f_state <= F_NH;
-                    f_w0    <= word_q;
-                end
+                F_W1: f_state <= f_payload ? F_W2 : F_NH;
+                F_W2: f_state <= F_NH;
                 F_NH: if (nh_load) begin
                     out_hvalid <= 1'b1;
-                    if (f_words != 10'd0)
-                        f_state <= F_PAY;
-                    else
-                        f_state <= F_IDLE;
-                    cr_valid <= f_words == 10'd0 && f_store[142];
+                    f_state    <= f_none ? F_IDLE : F_PAY;
+                    cr_valid   <= f_none && f_store[142];
                 end
                 F_PAY: if (f_issue && f_left == 10'd1) begin
                     f_state  <= F_IDLE;
@@ -306,14 +326,25 @@ module vsw_queue_readout #(
                 f_left <= f_left - 10'd1;
             end
         end else begin
-            f_off  <= 2'd2;
-            f_left <= f_from_arr ? direct_words : f_words;
+            f_off  <= (f_ahead && !f_from_arr) ? 2'd3 : 2'd2;
+            f_left <= f_from_arr ? direct_words : f_ahead ? f_words - 10'd1 : f_words;
         end
+
+        // The payload bit of the first header word is the only field read
+        // straight from the block RAM, so f_none costs one LUT behind it.
+        if (f_state == F_W1) begin
+            f_w0    <= word_q;
+            f_ahead <= f_early;
+            f_none  <= !word_q[70];
+        end
+        if (f_state == F_W2)
+            f_none  <= f_none || (f_ahead && f_words == 10'd1);
 
         if (fetch_free) begin
             f_cell  <= (arrive && !desc_any) ? arr_cell : f_start_cell;
             f_class <= (arrive && !desc_any) ? arr_class : f_start_class;
             f_port  <= (arrive && !desc_any) ? x_port : f_start_port;
+            f_payload <= f_start_pay;
         end else if (f_issue && f_off == 2'd0) begin
             f_cell <= f_next;
         end

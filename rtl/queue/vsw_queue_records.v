@@ -67,6 +67,7 @@ module vsw_queue_records #(
     output wire [8:0]             x_port,
     output reg  [1:0]             x_class,
     output reg  [CELL_W-1:0]      x_cell,
+    output reg                    x_payload,
     output wire                   bypass_go,
 
     // posted TLPs entering and leaving the lists, and the pipeline empty
@@ -955,9 +956,12 @@ module vsw_queue_records #(
             x_new_hav <= rec_ram ? q_new_hav : r_new_hav;
             x_new_dav <= rec_ram ? q_new_dav : r_new_dav;
         end
+        // Outside NP, data credits mean payload words in the buffer. A
+        // configuration write keeps its data in the header.
         if (g_valid) begin
-            x_class <= g_class;
-            x_cell  <= g_cell;
+            x_class   <= g_class;
+            x_cell    <= g_cell;
+            x_payload <= g_size != {SIZE_W{1'b0}} && g_class != CNP;
         end
     end
 

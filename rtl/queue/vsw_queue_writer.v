@@ -246,9 +246,15 @@ module vsw_queue_writer #(
     reg                  arr_took;
     wire                 arr_free = !arr_valid && !arr_took;
 
-    // cycles the arrival register has waited, and from four on it goes first
+    // Cycles the arrival register has waited. It goes first in its first
+    // cycle and from the fifth on. The first cycle matters to source A,
+    // which ends its next one-DW TLP three cycles after the last and needs
+    // the register free by then, so a grant in that cycle would cost it a
+    // cycle. arr_late is a flop, worked out a cycle ahead, because it
+    // reaches the select.
     reg  [2:0]           arr_wait;
-    assign               arr_late = arr_wait[2];
+    reg                  arr_late_q;
+    assign               arr_late = arr_late_q;
 
     // stored header: source, NH[150:137], NH[127:0]; the port travels with the grant
     wire [142:0] a_store = {1'b0, a_enq_nh[150:137], a_enq_nh[127:0]};
@@ -418,6 +424,7 @@ module vsw_queue_writer #(
             arr_valid     <= 1'b0;
             arr_took      <= 1'b0;
             arr_wait      <= 3'd0;
+            arr_late_q    <= 1'b0;
             spare0_valid  <= 1'b0;
             spare1_valid  <= 1'b0;
             probe_valid   <= 1'b0;
@@ -426,8 +433,9 @@ module vsw_queue_writer #(
             arr_took    <= arr_take;
             if (!arr_valid || arr_take)
                 arr_wait <= 3'd0;
-            else if (!arr_late)
+            else if (!arr_wait[2])
                 arr_wait <= arr_wait + 3'd1;
+            arr_late_q <= a_end ? !wa_issued : b_end || (arr_valid && !arr_take && arr_wait >= 3'd3);
             probe_valid <= a_enq_valid && !a_take;
 
             if (a_end)

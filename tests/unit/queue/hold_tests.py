@@ -440,11 +440,13 @@ async def register_watch(dut, port, waits):
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def late_arrival_bound(dut):
     """Two loaded queues are charged every second cycle while a credit update
-    is offered in every cycle, and a write enters the arrival register. From
-    the fifth cycle it goes first, so it issues within five cycles of the
-    first cycle it could issue. The write's port is also that of a loaded
-    queue, so that it can meet the hold as it goes first."""
+    is offered in every cycle, and a write enters the arrival register. It
+    goes first in its first cycle and again from the fifth, so it issues
+    within five cycles of the first cycle it could issue. The write's port
+    is also that of a loaded queue, so that some round meets the hold in the
+    first cycle and the write waits for the fifth."""
     misses = []
+    waited = []
     for number, (shift, port) in enumerate([(s, p) for p in (7, 5) for s in range(4)]):
         h = Harness(dut)
         await h.start(clock=number == 0)
@@ -488,13 +490,14 @@ async def late_arrival_bound(dut):
         h.stop()
         dut._log.info("shift %d, port %d: the write waited %d cycles in the arrival register", shift, port,
                       waits[0])
-        if not waits[0]:
-            misses.append(f"shift {shift}, port {port}: the write did not wait in the arrival register")
+        waited.append(waits[0])
         if waits[0] > LATE_CYCLES:
             misses.append(f"shift {shift}, port {port}: the write waited {waits[0]} cycles")
         if "W" not in h.out_order:
             misses.append(f"shift {shift}, port {port}: the write never left")
         misses.extend(f"shift {shift}, port {port}: {error}" for error in h.errors)
+    if not any(waited):
+        misses.append("the write never waited in the arrival register")
     assert not misses, "\n".join(misses[:20])
 
 

@@ -529,6 +529,100 @@ async def stream_reads(h, port, count):
         await h.enqueue(Tlp(f"S{i}", port, CNP, 0))
 
 
+async def one_dw_stream(dut, ports, count=120, spacing=None):
+    """One-DW TLPs on source A, offered in every cycle the queue is ready,
+    round robin over ``ports``: posted writes downstream under per-port
+    credit that moves with what has left, completions upstream. Returns the
+    mean cycles per TLP taken at the input and offered at the output, both
+    after the first 16."""
+    h = Harness(dut)
+    await h.start()
+    cls = CC if h.upstream else CP
+    takes = []
+    done = {"now": False}
+
+    async def watch():
+        while not done["now"]:
+            await FallingEdge(dut.clk)
+            await ReadOnly()
+            if int(dut.a_enq_valid.value) and int(dut.a_enq_ready.value):
+                takes.append(h.cycle)
+
+    # a new limit per port whenever eight more have left, as a far end
+    # returns credit in batches
+    async def credit_loop():
+        sent = {port: 0 for port in ports}
+        while not done["now"]:
+            for port in ports:
+                consumed = h.consumed.get((port, CP), (0, 0))
+                if consumed[0] >= sent[port] + 8:
+                    sent[port] = consumed[0]
+                    await h.credit(port, CP, (consumed[0] + 24) % 64, (consumed[1] + 24) % 1024)
+            await h.idle(1)
+
+    if h.upstream:
+        await h.credit(0, CC, 127, 2047)
+    else:
+        for port in ports:
+            await h.credit(port, CP, 24, 24)
+        cocotb.start_soon(credit_loop())
+    await h.idle(4)
+    cocotb.start_soon(watch())
+    first = h.cycle
+    late = 0
+    for i in range(count):
+        if spacing:
+            due = first + int(i * spacing)
+            while h.cycle < due:
+                await h.idle(1)
+            late = max(late, h.cycle - due)
+        await h.enqueue(Tlp(f"W{i}", ports[i % len(ports)], cls, 1))
+    dut._log.info("offered up to %d cycles behind the slots", late)
+    assert late <= 1, f"a TLP was offered {late} cycles behind its slot"
+    await h.idle(100)
+    done["now"] = True
+    await h.idle(20)
+    assert h.out_order == [f"W{i}" for i in range(count)], h.out_order
+    h.finish()
+    steady_in = takes[16:]
+    steady_out = h.out_times[16:]
+    per_in = (steady_in[-1] - steady_in[0]) / (len(steady_in) - 1)
+    per_out = (steady_out[-1] - steady_out[0]) / (len(steady_out) - 1)
+    gaps = [b - a for a, b in zip(h.out_times, h.out_times[1:])]
+    dut._log.info("one-DW TLPs to ports %s: %.2f cycles per TLP in, %.2f out, output gaps %s",
+                  ports, per_in, per_out, gaps)
+    return per_in, per_out
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def one_dw_two_port_rate(dut):
+    """One-DW TLPs to two ports, back to back. The link brings one every 3.75
+    cycles at 75 MHz, so source A must take one and the readout offer one
+    every three cycles."""
+    per_in, per_out = await one_dw_stream(dut, [5, 6])
+    assert per_in <= 3.0 and per_out <= 3.0, \
+        f"{per_in:.2f} cycles per TLP in, {per_out:.2f} out, against 3"
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def one_dw_link_rate(dut):
+    """One-DW TLPs to two ports offered at the link rate at 75 MHz, one per
+    3.75 cycles, must each be taken within a cycle of its slot."""
+    await one_dw_stream(dut, [5, 6], spacing=3.75)
+
+
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def one_dw_one_port_rate(dut):
+    """One-DW TLPs to one port, back to back. The port builds a backlog, and
+    the issue hold then sets the rate at one TLP per four cycles, with one
+    cycle more for each of the port's credit updates downstream (one per
+    eight TLPs). That is short of the link at 75 MHz, as the strict
+    expected failure budget_backlog_port_link_rate records."""
+    per_in, per_out = await one_dw_stream(dut, [5])
+    assert per_in <= 4.2 and per_out <= 4.2, \
+        f"{per_in:.2f} cycles per TLP in, {per_out:.2f} out, against 4.2"
+
+
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def back_to_back_charges(dut):
     """Charges of one port's NP and Cpl queues and of a second port follow
@@ -1672,15 +1766,17 @@ async def review_credit_stream_arrivals(dut):
     """Two loaded queues are charged every second cycle while credit updates
     for other ports come in as fast as the queue takes them. Credit updates
     issue ahead of arrivals and fill every slot the charges leave, so a read
-    that reaches the arrival register must go ahead of them once it has
-    waited four cycles, and issue within five. The read is offered at two
-    phases of the charges, since in one of them it is taken straight from
-    the input."""
+    that reaches the arrival register goes ahead of them in its first cycle
+    or once it has waited four, and issues within five. The read is offered
+    at two phases of the charges, since in one of them it is taken straight
+    from the input."""
     register_waits = []
+    through = []
     for phase in range(2):
-        waits = await credit_stream_round(dut, phase)
+        waits, passed = await credit_stream_round(dut, phase)
         register_waits.append(waits)
-    assert any(register_waits), f"read X never went through the arrival register: {register_waits}"
+        through.append(passed)
+    assert any(through), "read X never went through the arrival register"
     assert max(register_waits) <= 5, f"read X waited {register_waits} cycles in the arrival register"
 
 
@@ -1719,7 +1815,7 @@ async def credit_stream_round(dut, phase):
     start = h.cycle
     taken = {}
 
-    waits = {"register": 0}
+    waits = {"register": 0, "through": False}
 
     async def watch():
         while True:
@@ -1727,8 +1823,10 @@ async def credit_stream_round(dut, phase):
             await ReadOnly()
             if int(dut.op.value) == 3 and int(dut.op_port.value) == 7:
                 taken.setdefault("cycle", h.cycle)
-            if int(dut.arr_valid.value) and int(dut.arr_port.value) == 7 and not int(dut.arr_take.value):
-                waits["register"] += 1
+            if int(dut.arr_valid.value) and int(dut.arr_port.value) == 7:
+                waits["through"] = True
+                if not int(dut.arr_take.value):
+                    waits["register"] += 1
 
     watcher = cocotb.start_soon(watch())
     read = cocotb.start_soon(h.enqueue(Tlp("X", 7, CNP, 0)))
@@ -1746,7 +1844,7 @@ async def credit_stream_round(dut, phase):
                   start, waited, waits["register"], stopped - start, before)
     h.stop()
     h.finish()
-    return waits["register"]
+    return waits["register"], waits["through"]
 
 
 @cocotb.test(timeout_time=3000, timeout_unit="us")

@@ -33,6 +33,9 @@ DOWN_TESTS = [
     "two_queue_rate",
     "same_port_queue_rate",
     "same_port_backlog_rate",
+    "one_dw_two_port_rate",
+    "one_dw_link_rate",
+    "one_dw_one_port_rate",
     "back_to_back_charges",
     "append_behind_grant",
     "bypass_latency",
@@ -58,7 +61,8 @@ DOWN_TESTS = [
 LATCH_TESTS = ["cex_latch", "window_wrap"]
 UP_TESTS = ["class_credit_gate", "random_traffic", "local_completions_charged", "cex_select_flag",
             "cex_bypass_grant", "review_class_credit_edges", "review_local_completion_edge", "review_up_rates",
-            "header_beside_full_arrival"]
+            "header_beside_full_arrival", "one_dw_two_port_rate", "one_dw_link_rate",
+            "one_dw_one_port_rate"]
 
 F2_TESTS = ["f2_reads_behind_peer_write"]
 
