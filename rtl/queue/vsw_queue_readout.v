@@ -78,13 +78,12 @@ module vsw_queue_readout #(
             link[link_wa] <= link_wd;
     end
 
-    localparam F_IDLE = 3'd0;
-    localparam F_W1   = 3'd1;
-    localparam F_NH   = 3'd2;
-    localparam F_PAY  = 3'd3;
-    localparam F_W2   = 3'd4;
+    localparam F_IDLE = 2'd0;
+    localparam F_W1   = 2'd1;
+    localparam F_NH   = 2'd2;
+    localparam F_PAY  = 2'd3;
 
-    reg  [2:0]          f_state;
+    reg  [1:0]          f_state;
     reg  [CELL_W-1:0]   f_cell;
     reg  [1:0]          f_class;
     reg  [8:0]          f_port;
@@ -99,6 +98,7 @@ module vsw_queue_readout #(
     reg                 f_payload;
     reg                 f_ahead;
     reg                 f_none;
+    reg                 f_second;
 
     reg  [CELL_W-1:0]   d_cell [0:1];
     reg  [1:0]          d_class [0:1];
@@ -118,7 +118,10 @@ module vsw_queue_readout #(
     // A header is loaded only into an empty output register, so out_hready
     // reaches nothing but out_hvalid. The readout needs two cycles per header
     // anyway, so a formatter that takes each header at once loses nothing.
-    wire         nh_load = f_state == F_NH && !out_hvalid;
+    // f_second marks the first F_NH cycle of a TLP whose first payload word
+    // was read ahead, in which the second header word is still being read.
+    // A flag rather than a fifth state keeps the idle test on two bits.
+    wire         nh_load = f_state == F_NH && !f_second && !out_hvalid;
 
     // The formatter checks that the first payload word is there before it
     // takes a header, so payload words are offered as soon as they are in the
@@ -183,7 +186,7 @@ module vsw_queue_readout #(
         if (!rst && readout_idle != idle_now)
             $fatal(1, "vsw_queue_readout: registered idle flag %0d, readout state says %0d", readout_idle, idle_now);
     always @(posedge clk)
-        if (!rst && f_state == F_W2 && !f_w0[70])
+        if (!rst && f_second && !f_w0[70])
             $fatal(1, "vsw_queue_readout: charge marked payload for a TLP without payload, cell %0d", f_cell);
 `endif
 
@@ -193,7 +196,7 @@ module vsw_queue_readout #(
             f_addr = {f_start_cell, 2'd0};
         else if (f_state == F_W1 && f_payload)
             f_addr = {f_cell, 2'd2};
-        else if (f_state == F_W1 || f_state == F_W2 || f_state == F_NH)
+        else if (f_state == F_W1 || f_state == F_NH)
             f_addr = {f_cell, 2'd1};
         else
             f_addr = {(f_off == 2'd0) ? f_next : f_cell, f_off};
@@ -229,6 +232,7 @@ module vsw_queue_readout #(
             p_inflight  <= 1'b0;
             rd_free     <= 1'b0;
             cr_valid    <= 1'b0;
+            f_second    <= 1'b0;
         end else begin
             rd_free  <= f_cell_done || (bypass_go && direct_words == 10'd0);
             cr_valid <= 1'b0;
@@ -278,9 +282,10 @@ module vsw_queue_readout #(
                 out_pvalid <= p_spare_valid || p_move;
             p_spare_valid <= !p_head_free && (p_spare_valid || p_move);
 
+            f_second <= f_state == F_W1 && f_payload;
+
             case (f_state)
-                F_W1: f_state <= f_payload ? F_W2 : F_NH;
-                F_W2: f_state <= F_NH;
+                F_W1: f_state <= F_NH;
                 F_NH: if (nh_load) begin
                     out_hvalid <= 1'b1;
                     f_state    <= f_none ? F_IDLE : F_PAY;
@@ -337,7 +342,7 @@ module vsw_queue_readout #(
             f_ahead <= f_early;
             f_none  <= !word_q[70];
         end
-        if (f_state == F_W2)
+        if (f_second)
             f_none  <= f_none || (f_ahead && f_words == 10'd1);
 
         if (fetch_free) begin
