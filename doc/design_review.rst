@@ -268,6 +268,12 @@ unit tests (``runs/queue-precompute-review.md``).
      - None in this change. A merged charge-and-append operation for a grant whose port has an arrival waiting, or per-field write enables with the count split into enqueue and dequeue counts, would bring it back to one TLP per three cycles. Listed in the known issues.
      - queue ``same_port_backlog_rate`` (3.83 cycles per TLP measured), ``budget_backlog_port_link_rate`` (strict expected failure)
      - open
+   * - Q11
+     - One-DW writes from the host, 6-word frames every 50.0 ns at the pins, alternately to two SoC ports at 75 MHz (3.75 core cycles a frame). The readout took four cycles for a stored TLP with payload (first header word, second header word, payload word, return to idle), and source A took one per 4.1 cycles, because the readout's pace put a grant in the first cycle of each arrival, and the next one-DW TLP cannot end before the arrival register has issued. Frames left the SoC pins every 53.9 ns and the backlog grew until host credit stopped the host. One-DW completions to SoC reads met the same.
+     - major
+     - The readout reads the first payload word between the two header words, chosen from ``x_payload`` of the charge, so a one-DW TLP takes three cycles and its word is offered with its header. The arrival register goes ahead of grants and credit updates in its first cycle as well as from its fifth. One port stays at the issue hold's rate (Q10).
+     - queue ``one_dw_two_port_rate`` (3.00 cycles per TLP in and out, 4.42 and 5.00 before), ``one_dw_link_rate`` (every TLP taken within a cycle of its 3.75-cycle slot, up to 70 behind before), ``one_dw_one_port_rate`` (4.13, 5.13 before), each downstream and upstream; top-level one-DW writes to two ports 50.29 ns out for 50.0 in at 75 MHz (``runs/queue-one-dw-rate.md``)
+     - fixed for two ports, one port open under Q10
 
 Link frame order
 ----------------

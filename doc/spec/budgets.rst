@@ -67,9 +67,9 @@ header per two cycles at the least. A port whose queue has a backlog while its
 TLPs keep arriving takes one TLP per four cycles, because its arrival and
 charge are held two cycles apart (queue select chapter, Issue hold), which is
 short of the shortest TLPs of one port at the full link rate at both clocks.
-A one-DW completion takes three cycles in the upstream queue's writer and in
-the host formatter when it follows another, within the 3.75 cycles of its
-frame at 75 MHz. Short frames (ACK, NAK, credit updates) are two words. One
+A one-DW write or completion takes three cycles in either queue's writer and
+readout, in the SoC formatter, and in the host formatter when it follows
+another, within the 3.75 cycles of its frame at 75 MHz. Short frames (ACK, NAK, credit updates) are two words. One
 PORTFC frame per TLP would take 8 of every 28 bytes on the SoC inbound lanes at
 minimum-size rates, so the SoC batches its per-port credit updates.
 

@@ -79,8 +79,8 @@ ready bit.
 
 Issue. One operation per cycle is issued, in this priority:
 
-1. **Late arrival** from the arrival register, once it has waited four cycles
-   there (see Issue hold).
+1. **First or late arrival** from the arrival register, in its first cycle
+   there or once it has waited four cycles (see Issue hold).
 2. **Charge** of the grant made by the select stage in the same cycle.
 3. **Direct arrival** of a header-only TLP from source A in the cycle its
    header is taken, with the port from the input.
@@ -381,13 +381,18 @@ fetch stage holds one operation and a grant there is a charge, never the
 arrival that the flag is for.
 
 Late arrival. The arrival register counts the cycles that its TLP has waited
-since it could first issue (``arr_wait``, saturating at four). From the fifth
-cycle on the arrival goes first: the select makes no grant and no credit update
-is issued. If its port equals the fetch stage's in that cycle nothing is
-issued, so the fetch stage is empty in the next cycle and the arrival issues
-then. An arrival in the register therefore issues at most five cycles after
-the first cycle in which it could have issued, however the grants and credit
-updates fall.
+since it could first issue (``arr_wait``, saturating at four). In the first
+cycle and from the fifth cycle on the arrival goes first: the select makes no
+grant and no credit update is issued. If its port equals the fetch stage's in
+that cycle nothing is issued. After a first cycle lost that way the arrival
+takes its turn behind grants and credit updates until it is late. After a
+fifth cycle lost that way the fetch stage is empty in the next cycle and the
+arrival issues then. An arrival in the register therefore issues at most five
+cycles after the first cycle in which it could have issued, however the grants
+and credit updates fall. The first cycle is for source A, whose next one-DW
+TLP ends three cycles after the last and needs the register free by then
+(queues chapter, Writer and write port). ``arr_late`` is a register, worked
+out a cycle ahead, because it reaches the select.
 
 Rates. A single loaded queue still issues every third cycle, since its own
 charges never meet the hold. Two loaded queues on two ports issue every second
@@ -419,7 +424,9 @@ The smallest TLP frame (a 3DW read or a completion without data) takes
 and 4.5. A 64-byte write takes 13.1 cycles and a 256-byte write 43.1, so for
 payload TLPs the readout and the link set the rate, not the select loop. The
 record pipeline takes one operation per cycle, and a TLP needs two (arrival and
-charge) or one (bypass). The readout takes a header-only TLP every second cycle.
+charge) or one (bypass). The readout takes a header-only TLP every second cycle
+and a one-DW TLP every third, whose frame takes 3.75 cycles at 75 MHz and 4.5
+at 90 MHz.
 
 A port whose queue is empty takes each TLP by the bypass in one operation and
 keeps up with the link. A port with a backlog needs an arrival and a charge per
@@ -427,8 +434,12 @@ TLP, which the issue hold keeps two cycles apart, so it takes one TLP per four
 cycles. Against minimum-size TLPs at the full link rate, all for that one port,
 that is 5 % short at 90 MHz and 22 % short at 75 MHz (3.8 and 3.1 cycles per
 TLP), and the backlog then grows until the SoC link's credit stops the host.
+For one-DW writes or completions to one port it is 6 % short at 75 MHz and
+keeps the rate at 90 MHz.
 Before the issue hold the same port took one TLP per three cycles. TLPs for two
-or more ports interleave, and the link rate is kept.
+or more ports interleave, and the link rate is kept: the writer takes a
+one-DW TLP every three cycles and the readout sends one every three cycles
+(queues chapter).
 
 Arrivals get the slots that charges and credit updates leave, and a late
 arrival takes one ahead of them (Issue hold). For example, with 24 reads loaded
@@ -446,7 +457,9 @@ stage in *t*\ +2, and its header is offered on ``out_*`` from *t*\ +3. That is
 two core cycles added to the path, as the latency budget allows (test
 ``bypass_latency``). A TLP that cannot bypass is pushed onto its list in *t*\ +2,
 selected in *t*\ +3 at the earliest and offered from *t*\ +8, after the readout
-has read its two header words.
+has read its two header words. A TLP with payload is offered from *t*\ +9,
+together with its first payload word, which the readout reads between the
+header words.
 
 Readiness
 ---------
@@ -554,8 +567,11 @@ Where the RTL differs from the model
 - The model issues a credit update ahead of an arrival. The RTL issues a
   header-only arrival taken straight from the input first. Both orders occur
   in the model, since either operation can be offered alone in a cycle.
-- The issue hold and the late arrival (Issue hold) are not in the model, whose
-  record is still forwarded from the execute stage.
+- Both have the issue hold and give an arrival priority in its first cycle
+  in the register and once it is late (Issue hold). The model issues every
+  arrival from the register, and a header-only TLP that the RTL takes
+  straight from the input is modelled as one offered a cycle later (protocol
+  models chapter).
 - The model has no credit return for drained TLPs. The RTL's return only
   raises a class credit, which the select sees a cycle late like a new limit,
   so it can only delay a grant.

@@ -151,6 +151,19 @@ header word, payload word). Waiting for the register before each header made
 it four, which is short of one-DW completions at the link rate at 75 MHz
 (3.75 cycles). ``header_beside_full_arrival`` checks that such takes happen.
 
+Three cycles also need the arrival to issue in its first cycle in the
+register. A TLP that ends in cycle *t* issues in *t*\ +1, the register is free
+again in *t*\ +3, and the next one-DW TLP ends there. A grant in *t*\ +1 would
+cost source A a cycle, and the readout's pace tends to put the grants
+exactly there, so an arrival goes ahead of grants and credit updates in its
+first cycle, as a late arrival does (queue select chapter, Issue hold). With
+the readout below, one-DW TLPs to two ports pass the queue every three
+cycles (``one_dw_two_port_rate``, upstream and downstream), and offered at
+the link rate of 75 MHz each is taken within a cycle of its slot
+(``one_dw_link_rate``). To one port the issue hold sets the pace instead, at
+4.0 cycles upstream and 4.1 downstream with a PORTFC update per eight TLPs
+(``one_dw_one_port_rate``).
+
 The two sources are different ingress links, so PCIe sets no order between
 them. Order is kept within each source, and TLPs of one port from the two
 sources are queued in the order their last words are written. A short read on
@@ -216,6 +229,13 @@ Readout
 The readout starts a TLP in its charge cycle, or from one of two descriptor
 slots that hold charged TLPs it could not start yet. It reads the two header
 words and presents the normalized header on ``out_*`` with the port restored.
+A TLP with payload has its first payload word read between its two header
+words, so a one-DW TLP leaves the buffer in three cycles, and its payload
+word is offered with its header, which is when the formatter can start the
+frame. The charge tells the readout which TLPs to read that way
+(``x_payload``, data credits outside the NP class, since a configuration
+write keeps its data in the header). The payload bit of the stored header,
+read with the first word, tells whether a word is left after the header.
 A header is loaded only into an empty output register, so ``out_hready``
 reaches nothing but ``out_hvalid`` and the readout's idle flag. That flag
 tells the record pipeline that a bypass can start, and it is registered from
@@ -224,7 +244,7 @@ buffer, the output register and a spare register behind it. A word leaves the
 buffer whenever the spare is empty, so ``out_pready`` reaches only those two
 registers, and a word still streams every cycle. A cell goes back
 to the free list after its last word is read. Header-only TLPs leave every
-second cycle when the formatter takes them at once.
+second cycle and one-DW TLPs every third when the formatter takes them at once.
 
 A bypassed TLP finds the readout idle. Its header is loaded into ``out_nh``
 from the arrival register in the execute cycle, without reading the buffer,
@@ -495,9 +515,10 @@ the two were in the fetch and execute stages together.
        port, against the same run with that operation on another port. They
        wait one, one, two and one cycles, and no cycle in any other round.
    * - ``late_arrival_bound``
-     - A write waits in the arrival register while two loaded queues are
-       charged every second cycle and a credit update is offered in every cycle,
-       and issues within five cycles, also when its port is a loaded queue's
+     - A write in the arrival register, while two loaded queues are charged
+       every second cycle and a credit update is offered in every cycle,
+       issues within five cycles, also when its port is a loaded queue's and
+       the hold stops it in its first cycle
    * - ``hold_ports_apart``
      - 720 random TLPs on two ports under credit that moves a little at a time,
        and no two operations of one port in consecutive execute cycles
@@ -527,6 +548,12 @@ the two were in the fetch and execute stages together.
    * - ``same_port_backlog_rate``
      - Reads streaming into one port with a backlog leave one per four cycles
        at most (3.83 measured, 3.00 before the issue hold)
+   * - ``one_dw_two_port_rate``, ``one_dw_link_rate``,
+       ``one_dw_one_port_rate`` (downstream and upstream)
+     - One-DW posted writes (completions upstream) on source A: to two ports
+       as fast as they are taken, three cycles per TLP in and out; to two
+       ports offered every 3.75 cycles, each taken within a cycle of its slot;
+       to one port, at most 4.2 cycles per TLP under the issue hold
    * - ``back_to_back_charges``
      - NP and Cpl queues of one port and an NP queue of another are charged in
        consecutive cycles while credit updates for the same records come in
@@ -628,6 +655,13 @@ The credit return for drained TLPs (75454a7, ``runs/queue-credit-return.md``,
 seed 1 in the same flow) takes the upstream instance to 5,399 cells and 2,407
 flip-flops, at 115.39 MHz at speed 8 and 97.17 MHz at speed 7, against 5,172
 cells and 113.16 and 96.75 MHz for the queue RTL before it (8a5abb6).
+
+The one-DW rate change (``runs/queue-one-dw-rate.md``, seed 1 in the same
+flow) took the downstream instance from 109.25 to 107.31 MHz at speed 8 and
+from 93.75 to 92.19 MHz at speed 7, and the upstream instance from 112.08 to
+113.78 and from 99.50 to 98.45 MHz. The worst paths before and after are the
+fetch stage's flags from the record block RAM, which the change does not
+touch, so the differences come from placement.
 
 Not built
 ---------

@@ -474,9 +474,10 @@ ruleset ap: port_t; kind: 0..4; out_ready: boolean; local_cpl: boolean do
   begin
     -- select: class by NP priority and the guard, port by list order.
     -- Upstream a class also needs its registered credit flag and no charge
-    -- of its own on the way. A late arrival stops the select, and a list head
-    -- on the fetch stage's port is left on its list for the next cycle.
-    late := arr.valid & arr.waited = LATE;
+    -- of its own on the way. An arrival in its first cycle in the register
+    -- or a late one stops the select, and a list head on the fetch stage's
+    -- port is left on its list for the next cycle.
+    late := arr.valid & (arr.waited = 0 | arr.waited = LATE);
     for k: class_t do
       any[k] := list[k].n > 0;
       can[k] := any[k];
@@ -510,7 +511,8 @@ ruleset ap: port_t; kind: 0..4; out_ready: boolean; local_cpl: boolean do
       end;
     end;
 
-    -- issue: a late arrival, the grant, a credit update, then an arrival.
+    -- issue: a first or late arrival, the grant, a credit update, then an
+    -- arrival.
     -- A credit update or arrival on the fetch stage's port is held and
     -- nothing is issued in its place.
     clear_op(issue);

@@ -233,10 +233,6 @@ Function and verification:
   the link's 16-entry credit FIFO holds PORTFC updates (19 before Q9). Its NP
   data-credit part of the Q7 patch is not reached by the queue testbench,
   which sends no NP TLP with data.
-- In the queue unit test a paced stream of one-DW completions can fall up to
-  70 cycles behind over 80 TLPs, because the arrival register is held two to
-  three cycles before it is taken; the top-level run takes them through the
-  bypass and meets the rate. The cause was not found.
 - The `vsw_route_inbox` assertion on a header with payload taken before the
   previous one's words fires many times in `test_route` (on ccd5597 as well)
   as an `$error` that does not fail the tests; its cause was not looked into.
