@@ -656,12 +656,14 @@ seed 1 in the same flow) takes the upstream instance to 5,399 cells and 2,407
 flip-flops, at 115.39 MHz at speed 8 and 97.17 MHz at speed 7, against 5,172
 cells and 113.16 and 96.75 MHz for the queue RTL before it (8a5abb6).
 
-The one-DW rate change (``runs/queue-one-dw-rate.md``, seed 1 in the same
-flow) took the downstream instance from 109.25 to 107.31 MHz at speed 8 and
-from 93.75 to 92.19 MHz at speed 7, and the upstream instance from 112.08 to
-113.78 and from 99.50 to 98.45 MHz. The worst paths before and after are the
-fetch stage's flags from the record block RAM, which the change does not
-touch, so the differences come from placement.
+With the one-DW rate change (5638248 against ae22d9c, same flow,
+``runs/queue-one-dw-rate.md``) the downstream instance reaches 109.72 and
+109.84 MHz at speed 8 (seeds 1 and 2, 109.25 and 109.42 before) and 91.56 and
+94.49 MHz at speed 7 (93.75 and 91.92). The upstream instance reaches 110.82,
+109.36 and 113.95 MHz at speed 8 (seeds 1 to 3, 112.08, 113.33 and 111.82
+before) and 95.90, 96.27 and 95.28 MHz at speed 7 (99.50, 95.37 and 97.86).
+Every worst path, before and after, lies in the record pipeline's select or
+fetch-stage flags, which the change leaves as they were.
 
 Not built
 ---------
