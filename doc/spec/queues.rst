@@ -162,7 +162,7 @@ cycles (``one_dw_two_port_rate``, upstream and downstream), and offered at
 the link rate of 75 MHz each is taken within a cycle of its slot
 (``one_dw_link_rate``). To one port the issue hold sets the pace instead, at
 4.0 cycles upstream and 4.1 downstream with a PORTFC update per eight TLPs
-(``one_dw_one_port_rate``).
+(``one_dw_one_port_rate``, figures of 5638248 in ``runs/queue-one-dw-rate.md``).
 
 The two sources are different ingress links, so PCIe sets no order between
 them. Order is kept within each source, and TLPs of one port from the two

@@ -99,7 +99,7 @@ figure names the commit and the run record it comes from.
 | PHY model readings | the link trains with every one of the eight readings of the DELAYF step edge, DIRECTION sense and ALIGNWD slip, 16 of 16 (5e0d3ec) | `runs/release-1.1.md`, `runs/phy-model-alternatives.md` |
 | Line coverage under the top-level tests, aim 90 % | 95.7 % of 3,947 lines on 5e0d3ec, bridge configuration 97.7 % (81.1 % on 6c5c649), lowest the queue folder at 90.8 %; two tests failed in that run and pass since f8ac29d, their lines counted from the failing runs | `runs/release-1.1.md` |
 | Murphi models | link replay, its timed frame order with two FC classes, queue select with the issue hold (five TLPs) and its upstream build (four TLPs) pass on 5e0d3ec; 24 planted faults caught (23 in the release run, where one hit the 300 s limit under load, all 24 when run again) | `runs/release-1.1.md`, `runs/models-issue-hold.md`, `runs/link-credit-loop.md` |
-| Design reviews | the queue's check flags and issue hold (Q1 to Q10) and the link's frame order, ACK rule and FC timing (L1 to L7), each finding with its failing case and test; all fixed except Q10 (per-port rate under the hold, known issues) | `doc/design_review.rst` |
+| Design reviews | the queue's check flags and issue hold (Q1 to Q10), one-DW TLPs at the link rate (Q11) and the link's frame order, ACK rule and FC timing (L1 to L7), each finding with its failing case and test; all fixed except Q10 (per-port rate under the hold, known issues), which also leaves Q11's one-port case open | `doc/design_review.rst` |
 | Unit testbenches and reference model | every unit's tests pass against the reference model or its own checker | `runs/*-tests.md`, `runs/refmodel-tests.md` |
 | Route-map compile of a full table | 18,158 cycles against 18,750 (5de555c) | `runs/route-ooc-120.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
