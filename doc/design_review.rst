@@ -143,6 +143,12 @@ Second reading
      - Separate header and payload FIFOs, both published after the CRC check, and a header-only UR may leave the dispatch during an earlier payload move.
      - parser ``header_passes_long_write``; route ``ur_passes_payload_move`` (UR 9 cycles after the header, 40 with the old dispatch)
      - fixed, passed
+   * - S6
+     - The downstream NP pool is full behind a port that withholds NP credit, and the next NP header waits at the head of the queue's input FIFO, so host writes and completions for every port wait behind it (upstream the same with SoC reads behind withheld host NP credit). A function that grants NP credit only after its own read of host memory completes deadlocks its port.
+     - serious
+     - The queue input FIFOs of source A (``vsw_route_lanes``) hold NP requests in a lane of their own, which is offered only when the NP head is older than every waiting P and Cpl and its pool has a cell. The link NP credit of a request handed to a queue returns when the queue takes it, so the 8-entry NP lane can always take the NP requests that the link's 8 NP credits let in.
+     - route ``test_lanes`` (``posted_and_completions_pass_full_np_pool``, ``read_waits_for_older_write``, ``np_with_data_returns_data_credit``, ``random_classes_and_pool``); top-level ordering tests of this case
+     - open: the route unit tests, the top-level tests and the timing runs have not been run on the change
 
 Floorplan revision
 ------------------

@@ -151,6 +151,34 @@ header word, payload word). Waiting for the register before each header made
 it four, which is short of one-DW completions at the link rate at 75 MHz
 (3.75 cycles). ``header_beside_full_arrival`` checks that such takes happen.
 
+Source A's receiving FIFO (``vsw_route_lanes``) keeps NP requests in a lane of
+their own (8 headers and 8 words) beside the lane of posted requests and
+completions (16 headers and 16 words), so an NP header whose pool is full
+never holds up the TLPs behind it. Each entry of the P and Cpl lane carries the
+number of NP headers pushed before it, and the NP head is offered only when it
+is older than the head of the other lane and the writer's registered
+``a_np_room`` says that the NP pool has a cell. Otherwise the other lane's head
+is offered. The lane offered is a register, and the offer is withdrawn for one
+cycle after every header that leaves and before any other change of lane,
+because the writer may take a held header on a room compare made for the
+header offered a cycle or two before. After a take the writer is busy with the
+second header word in that cycle, so this gap costs no cycle. A P or Cpl header
+therefore passes a waiting NP request, and an NP request never passes an older
+P or Cpl. A completion whose pool is full still holds the posted TLPs behind it
+in its lane, which PCIe allows.
+
+The route engine sends into each lane against that lane's credits. The link
+credit of an NP request that goes into a queue is returned when the queue takes
+it (``np_back_hdr``, or ``np_back_word`` for a request with its data word),
+through a relay into the link's credit merge, and not when it leaves the RX
+FIFOs. Every NP request between the link and the queue then holds a link NP
+credit, and the link advertises 8 NP headers in both directions, so at most 8
+can be in the RX FIFO, the engine (intake limit 8) and the NP lane together, and
+the NP lane (8 entries) has room whenever the engine has one to send. The NP
+credits that the engine counts for the lane therefore never run out while the
+link keeps its credits. The return is later than before by the engine's
+dispatch, the FIFO and the queue's take, a few cycles per NP request.
+
 The two sources are different ingress links, so PCIe sets no order between
 them. Order is kept within each source, and TLPs of one port from the two
 sources are queued in the order their last words are written. A short read on

@@ -31,6 +31,7 @@ module vsw_order_queue #(
     input  wire                   a_pay_valid,
     input  wire [`VSW_PW_W-1:0]   a_pay_word,
     output wire                   a_pay_ready,
+    output wire                   a_np_room,
 
     // source B: peer to peer from the other route engine
     input  wire                   b_enq_valid,
@@ -159,6 +160,7 @@ module vsw_order_queue #(
         .a_pay_valid(a_pay_valid),
         .a_pay_word(a_pay_word),
         .a_pay_ready(a_pay_ready),
+        .a_np_room(a_np_room),
         .b_enq_valid(b_enq_valid),
         .b_enq_nh(b_enq_nh),
         .b_enq_port(b_enq_port),

@@ -30,6 +30,7 @@ module vsw_queue_writer #(
     input  wire                   a_pay_valid,
     input  wire [`VSW_PW_W-1:0]   a_pay_word,
     output wire                   a_pay_ready,
+    output reg                    a_np_room,
 
     // source B: peer to peer from the other route engine
     input  wire                   b_enq_valid,
@@ -599,6 +600,7 @@ module vsw_queue_writer #(
             b_held      <= 1'b0;
             held_ok     <= 1'b0;
             all_one     <= 1'b0;
+            a_np_room   <= POOL_NP != 0;
             for (k = 0; k < 8; k = k + 1) begin
                 room[k]     <= pool_size(k[2:0]);
                 room_big[k] <= pool_size(k[2:0]) >= 129;
@@ -612,6 +614,8 @@ module vsw_queue_writer #(
             all_one <= flush_start ? POOL_P != 0 && POOL_NP != 0 && POOL_CPL != 0 :
                        (room_base[0] != 0 || room_inc[0]) && (room_base[1] != 0 || room_inc[1]) &&
                        (room_base[2] != 0 || room_inc[2]);
+            // for the receiving FIFO's choice of lane, which waits out a late charge
+            a_np_room <= room_next[1] != {(CELL_W+1){1'b0}};
             busy    <= init || flush_wait;
             for (k = 0; k < 8; k = k + 1) begin
                 room[k]     <= room_next[k];

@@ -42,9 +42,11 @@ module vsw_route #(
     output wire [8:0]   dq_enq_port,
     output wire [1:0]   dq_enq_class,
     input  wire         dq_hdr_grant,
+    input  wire         dq_np_hdr_grant,
     output wire         dq_pay_valid,
     output wire [71:0]  dq_pay_word,
     input  wire         dq_pay_grant,
+    input  wire         dq_np_pay_grant,
 
     // bridge configuration requests
     output wire         cfg_req_valid,
@@ -90,9 +92,11 @@ module vsw_route #(
     output wire [8:0]   uq_enq_port,
     output wire [1:0]   uq_enq_class,
     input  wire         uq_hdr_grant,
+    input  wire         uq_np_hdr_grant,
     output wire         uq_pay_valid,
     output wire [71:0]  uq_pay_word,
     input  wire         uq_pay_grant,
+    input  wire         uq_np_pay_grant,
 
     // downstream queue, peer-to-peer TLPs and UR completions to the SoC, on credits
     output wire         pq_enq_valid,
@@ -248,6 +252,7 @@ module vsw_route #(
         .dq_enq_valid(dq_enq_valid), .dq_enq_nh(dq_enq_nh), .dq_enq_port(dq_enq_port),
         .dq_enq_class(dq_enq_class), .dq_hdr_grant(dq_hdr_grant),
         .dq_pay_valid(dq_pay_valid), .dq_pay_word(dq_pay_word), .dq_pay_grant(dq_pay_grant),
+        .dq_np_hdr_grant(dq_np_hdr_grant), .dq_np_pay_grant(dq_np_pay_grant),
         .cfg_req_valid(cfg_req_valid), .cfg_req_nh(cfg_req_nh), .cfg_req_func(cfg_req_func),
         .cfg_req_ready(cfg_req_ready),
         .du_valid(du_valid), .du_nh(du_nh), .du_cplid(du_cplid), .du_credit(du_credit),
@@ -271,6 +276,7 @@ module vsw_route #(
         .uq_enq_valid(uq_enq_valid), .uq_enq_nh(uq_enq_nh), .uq_enq_port(uq_enq_port),
         .uq_enq_class(uq_enq_class), .uq_hdr_grant(uq_hdr_grant),
         .uq_pay_valid(uq_pay_valid), .uq_pay_word(uq_pay_word), .uq_pay_grant(uq_pay_grant),
+        .uq_np_hdr_grant(uq_np_hdr_grant), .uq_np_pay_grant(uq_np_pay_grant),
         .pq_enq_valid(pq_enq_valid), .pq_enq_nh(pq_enq_nh), .pq_enq_port(pq_enq_port),
         .pq_enq_class(pq_enq_class), .pq_hdr_grant(pq_hdr_grant),
         .pq_pay_valid(pq_pay_valid), .pq_pay_word(pq_pay_word), .pq_pay_grant(pq_pay_grant),

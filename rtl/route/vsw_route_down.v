@@ -48,9 +48,11 @@ module vsw_route_down #(
     output reg  [8:0]   dq_enq_port,
     output reg  [1:0]   dq_enq_class,
     input  wire         dq_hdr_grant,
+    input  wire         dq_np_hdr_grant,
     output reg          dq_pay_valid,
     output reg  [71:0]  dq_pay_word,
     input  wire         dq_pay_grant,
+    input  wire         dq_np_pay_grant,
 
     output reg          cfg_req_valid,
     output reg  [151:0] cfg_req_nh,
@@ -309,17 +311,26 @@ module vsw_route_down #(
     wire         local_cfg = !h_by_label && h_local_bm;
     wire [2:0]   eff_action = down_ur ? `VSW_RD_UR : down_drop ? `VSW_RD_DROP : h_action;
 
-    // queue credits
-    wire         hdr_avail;
-    wire         pay_avail;
+    // queue credits, one pair for each lane of the queue's input FIFO
+    wire         pc_hdr_avail, np_hdr_avail;
+    wire         pc_pay_avail, np_pay_avail;
     wire         hdr_take;
     wire         pay_take;
+    reg          pay_np;
+    wire         hdr_avail = h_np ? np_hdr_avail : pc_hdr_avail;
+    wire         pay_avail = pay_np ? np_pay_avail : pc_pay_avail;
 
     vsw_credit_count #(.SLOTS(HDR_SLOTS)) header_credit (
-        .clk(clk), .rst(rst), .grant(dq_hdr_grant), .take(hdr_take), .avail(hdr_avail));
+        .clk(clk), .rst(rst), .grant(dq_hdr_grant), .take(hdr_take && !h_np), .avail(pc_hdr_avail));
+
+    vsw_credit_count #(.SLOTS(HDR_SLOTS)) np_header_credit (
+        .clk(clk), .rst(rst), .grant(dq_np_hdr_grant), .take(hdr_take && h_np), .avail(np_hdr_avail));
 
     vsw_credit_count #(.SLOTS(PAY_SLOTS)) payload_credit (
-        .clk(clk), .rst(rst), .grant(dq_pay_grant), .take(pay_take), .avail(pay_avail));
+        .clk(clk), .rst(rst), .grant(dq_pay_grant), .take(pay_take && !pay_np), .avail(pc_pay_avail));
+
+    vsw_credit_count #(.SLOTS(PAY_SLOTS)) np_payload_credit (
+        .clk(clk), .rst(rst), .grant(dq_np_pay_grant), .take(pay_take && pay_np), .avail(np_pay_avail));
 
     // payload input buffer, so the RX FIFO sees a registered ready
     wire         pw_valid;
@@ -373,6 +384,11 @@ module vsw_route_down #(
     reg        pay_credit_pending;
     wire       pay_credit_due = (pay_last && held_credit) || pay_credit_pending;
 
+    // An NP request for the SoC gets its host credit back from the queue's
+    // input FIFO once the queue has taken it, so the host can never have more
+    // NP requests on their way to the queue than that FIFO's NP lane holds.
+    wire       credit_at_fire = !down_ur && !(to_soc && h_np);
+
     // the queue and trace outputs load in every cycle, because they are only
     // read with their valid
     always @(posedge clk) begin
@@ -401,6 +417,7 @@ module vsw_route_down #(
             du_valid    <= 1'b0;
             in_payload  <= 1'b0;
             pay_to_soc  <= 1'b0;
+            pay_np      <= 1'b0;
             held_class  <= 2'd0;
             held_dcred  <= 9'd0;
             held_credit <= 1'b0;
@@ -431,6 +448,7 @@ module vsw_route_down #(
             if (fire && h_pay) begin
                 in_payload <= 1'b1;
                 pay_to_soc <= to_soc;
+                pay_np     <= h_np;
             end
             if (pay_last)
                 in_payload <= 1'b0;
@@ -438,7 +456,7 @@ module vsw_route_down #(
             if (fire && h_pay) begin
                 held_class  <= h_tclass;
                 held_dcred  <= h_dcred;
-                held_credit <= !down_ur;
+                held_credit <= credit_at_fire;
             end
 
             // credit once the TLP has left both RX FIFOs
@@ -446,7 +464,7 @@ module vsw_route_down #(
             // credit follows a cycle later.
             cr_valid <= 1'b0;
             pay_credit_pending <= 1'b0;
-            if (fire && !h_pay && !down_ur) begin
+            if (fire && !h_pay && credit_at_fire) begin
                 cr_valid <= 1'b1;
                 cr_class <= h_tclass;
                 cr_data  <= {3'd0, h_dcred};

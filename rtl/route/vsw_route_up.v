@@ -45,9 +45,11 @@ module vsw_route_up #(
     output reg  [8:0]   uq_enq_port,
     output reg  [1:0]   uq_enq_class,
     input  wire         uq_hdr_grant,
+    input  wire         uq_np_hdr_grant,
     output reg          uq_pay_valid,
     output reg  [71:0]  uq_pay_word,
     input  wire         uq_pay_grant,
+    input  wire         uq_np_pay_grant,
 
     output reg          pq_enq_valid,
     output reg  [151:0] pq_enq_nh,
@@ -419,18 +421,30 @@ module vsw_route_up #(
         .clk(clk), .rst(rst), .push(cm_rsp_valid), .push_data(cm_rsp_hit),
         .head_valid(answer_valid), .head(answer_hit), .pop(answer_pop));
 
-    // queue credits
+    // queue credits, the upstream queue's per lane of its input FIFO
     wire uq_hdr_avail, uq_pay_avail, pq_hdr_avail, pq_pay_avail;
+    wire uq_np_hdr_avail, uq_np_pay_avail;
     wire host_go, peer_go;
     wire pay_move;
     reg  [1:0] pay_to;          // 0 discard, 1 host, 2 peer
+    reg        pay_np;
+    wire       h_np       = h_tclass == `VSW_CLASS_NP;
+    wire       host_avail = h_np ? uq_np_hdr_avail : uq_hdr_avail;
+    wire       host_np_go = host_go && h_np && !scan_mode;
 
     vsw_credit_count #(.SLOTS(HDR_SLOTS)) host_header_credit (
-        .clk(clk), .rst(rst), .grant(uq_hdr_grant), .take(host_go), .avail(uq_hdr_avail));
+        .clk(clk), .rst(rst), .grant(uq_hdr_grant), .take(host_go && !host_np_go), .avail(uq_hdr_avail));
+
+    vsw_credit_count #(.SLOTS(HDR_SLOTS)) host_np_header_credit (
+        .clk(clk), .rst(rst), .grant(uq_np_hdr_grant), .take(host_np_go), .avail(uq_np_hdr_avail));
 
     vsw_credit_count #(.SLOTS(PAY_SLOTS)) host_payload_credit (
-        .clk(clk), .rst(rst), .grant(uq_pay_grant), .take(pay_move && pay_to == 2'd1),
+        .clk(clk), .rst(rst), .grant(uq_pay_grant), .take(pay_move && pay_to == 2'd1 && !pay_np),
         .avail(uq_pay_avail));
+
+    vsw_credit_count #(.SLOTS(PAY_SLOTS)) host_np_payload_credit (
+        .clk(clk), .rst(rst), .grant(uq_np_pay_grant), .take(pay_move && pay_to == 2'd1 && pay_np),
+        .avail(uq_np_pay_avail));
 
     vsw_credit_count #(.SLOTS(HDR_SLOTS)) peer_header_credit (
         .clk(clk), .rst(rst), .grant(pq_hdr_grant), .take(peer_go), .avail(pq_hdr_avail));
@@ -476,7 +490,7 @@ module vsw_route_up #(
 
     wire peer_ok = pq_hdr_avail && (!need_np || alloc_ready);
     wire scan_go;
-    assign host_go = (head_live && to_host && uq_hdr_avail) || scan_go;
+    assign host_go = (head_live && to_host && host_avail) || scan_go;
     assign peer_go = head_live && (ur_soc || to_peer) && peer_ok;
 
     wire [151:0] host_nh = k_intx ? msg_nh : h_nh;
@@ -485,10 +499,11 @@ module vsw_route_up #(
                            {h_nh[151:137], h_port, h_nh[127:0]};
 
     wire fire = head_live &&
-                (to_host ? uq_hdr_avail : (to_peer || ur_soc) ? peer_ok : 1'b1);
+                (to_host ? host_avail : (to_peer || ur_soc) ? peer_ok : 1'b1);
     assign answer_pop = fire && k_cpl;
 
-    wire pay_ok   = pay_to == 2'd1 ? uq_pay_avail : pay_to == 2'd2 ? pq_pay_avail : 1'b1;
+    wire pay_ok   = pay_to == 2'd1 ? (pay_np ? uq_np_pay_avail : uq_pay_avail) :
+                    pay_to == 2'd2 ? pq_pay_avail : 1'b1;
     assign pay_move = in_payload && pw_valid && pay_ok;
     wire pay_last = pay_move && pw_word[`VSW_PW_LAST];
 
@@ -668,6 +683,7 @@ module vsw_route_up #(
             host_moves  <= 1'b0;
             in_payload  <= 1'b0;
             pay_to      <= 2'd0;
+            pay_np      <= 1'b0;
             intx_read   <= 1'b0;
             held_class  <= 2'd0;
             held_dcred  <= 9'd0;
@@ -733,18 +749,21 @@ module vsw_route_up #(
             if (fire && h_pay) begin
                 in_payload <= 1'b1;
                 pay_to     <= to_host ? 2'd1 : to_peer ? 2'd2 : 2'd0;
+                pay_np     <= h_np;
             end
             if (pay_last)
                 in_payload <= 1'b0;
 
-            // peer TLPs are credited by the downstream queue when they leave it
+            // Peer TLPs are credited by the downstream queue when they leave
+            // it, and NP requests for the host by the upstream queue's input
+            // FIFO when the queue takes them.
             if (fire) begin
                 held_class  <= h_tclass;
                 held_dcred  <= h_dcred;
-                held_credit <= !to_peer;
+                held_credit <= !to_peer && !(to_host && h_np);
             end
             cr_valid <= 1'b0;
-            if (fire && !h_pay && !to_peer) begin
+            if (fire && !h_pay && !to_peer && !(to_host && h_np)) begin
                 cr_valid <= 1'b1;
                 cr_class <= h_tclass;
                 cr_data  <= {3'd0, h_dcred};

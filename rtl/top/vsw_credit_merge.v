@@ -1,7 +1,9 @@
-// Two credit-return streams into one link port
-// Both sources are never refused, so returns are summed per class and sent
-// out one class per cycle. Nothing is lost when both fire in the same cycle.
-// Both streams are registered on arrival, since they come from other units.
+// Credit-return streams into one link port
+// No source is ever refused, so returns are summed per class and sent out one
+// class per cycle. Nothing is lost when several fire in the same cycle. Every
+// stream is registered on arrival, since they come from other units. The
+// third stream is the NP requests that a queue's input FIFO has handed over,
+// one header credit each, with one data credit for a request with data.
 module vsw_credit_merge (
     input  wire        clk,
     input  wire        rst,
@@ -16,6 +18,9 @@ module vsw_credit_merge (
     input  wire [7:0]  b_hdr,
     input  wire [11:0] b_data,
 
+    input  wire        np_hdr,
+    input  wire        np_word,
+
     output reg         out_valid,
     output reg  [1:0]  out_class,
     output reg  [7:0]  out_hdr,
@@ -26,14 +31,19 @@ module vsw_credit_merge (
     reg [1:0]  a_class_q, b_class_q;
     reg [7:0]  a_hdr_q, b_hdr_q;
     reg [11:0] a_data_q, b_data_q;
+    reg        np_hdr_q, np_word_q;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            a_seen <= 1'b0;
-            b_seen <= 1'b0;
+            a_seen    <= 1'b0;
+            b_seen    <= 1'b0;
+            np_hdr_q  <= 1'b0;
+            np_word_q <= 1'b0;
         end else begin
-            a_seen <= a_valid;
-            b_seen <= b_valid;
+            a_seen    <= a_valid;
+            b_seen    <= b_valid;
+            np_hdr_q  <= np_hdr;
+            np_word_q <= np_word;
         end
     end
 
@@ -67,6 +77,8 @@ module vsw_credit_merge (
             wire       taken = pick_valid && (pick == CLASS);
             wire       a_hit = a_seen && (a_class_q == CLASS);
             wire       b_hit = b_seen && (b_class_q == CLASS);
+            wire [1:0] np_count = g == 1 ? {1'b0, np_hdr_q} + {1'b0, np_word_q} : 2'd0;
+            wire       np_data  = g == 1 && np_word_q;
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -74,9 +86,9 @@ module vsw_credit_merge (
                     data_sum <= 12'd0;
                 end else begin
                     hdr_sum  <= (taken ? 8'd0 : hdr_sum) + (a_hit ? a_hdr_q : 8'd0)
-                                + (b_hit ? b_hdr_q : 8'd0);
+                                + (b_hit ? b_hdr_q : 8'd0) + {6'd0, np_count};
                     data_sum <= (taken ? 12'd0 : data_sum) + (a_hit ? a_data_q : 12'd0)
-                                + (b_hit ? b_data_q : 12'd0);
+                                + (b_hit ? b_data_q : 12'd0) + {11'd0, np_data};
                 end
             end
 

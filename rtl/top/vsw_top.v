@@ -653,6 +653,7 @@ module vsw_top #(
     wire [7:0]             dn_event, up_event;
     wire                   dq_hdr_grant, dq_pay_grant, pq_hdr_grant, pq_pay_grant;
     wire                   uq_hdr_grant, uq_pay_grant;
+    wire                   dq_np_hdr_grant, dq_np_pay_grant, uq_np_hdr_grant, uq_np_pay_grant;
 
     vsw_route route (
         .clk(core_clk),
@@ -683,6 +684,8 @@ module vsw_top #(
         .dq_pay_valid(dq_pay_valid),
         .dq_pay_word(dq_pay_word),
         .dq_pay_grant(dq_pay_grant),
+        .dq_np_hdr_grant(dq_np_hdr_grant),
+        .dq_np_pay_grant(dq_np_pay_grant),
         .cfg_req_valid(cfg_req_valid),
         .cfg_req_nh(cfg_req_nh),
         .cfg_req_func(cfg_req_func),
@@ -719,6 +722,8 @@ module vsw_top #(
         .uq_pay_valid(uq_pay_valid),
         .uq_pay_word(uq_pay_word),
         .uq_pay_grant(uq_pay_grant),
+        .uq_np_hdr_grant(uq_np_hdr_grant),
+        .uq_np_pay_grant(uq_np_pay_grant),
         .pq_enq_valid(pq_enq_valid),
         .pq_enq_nh(pq_enq_nh),
         .pq_enq_port(pq_enq_port),
@@ -761,10 +766,11 @@ module vsw_top #(
     wire [8:0]             dqi_enq_port;
     wire [1:0]             dqi_enq_class;
     wire [`VSW_PW_W-1:0]   dqi_pay_word;
-    wire [1:0]             dq_grant_far;
+    wire [3:0]             dq_grant_far;
     wire                   dqi_ev_dropped, pqi_ev_dropped;
+    wire                   dqi_np_room, dqi_np_back_hdr, dqi_np_back_word;
 
-    vsw_route_inbox down_queue_in_a (
+    vsw_route_lanes down_queue_in_a (
         .clk(core_clk),
         .rst(core_rst_east),
         .drop(soc_down),
@@ -774,17 +780,23 @@ module vsw_top #(
         .in_pay(dq_pay_word),
         .hdr_grant(dq_grant_far[0]),
         .pay_grant(dq_grant_far[1]),
+        .np_hdr_grant(dq_grant_far[2]),
+        .np_pay_grant(dq_grant_far[3]),
         .enq_valid(dqi_enq_valid),
         .enq_hdr({dqi_enq_class, dqi_enq_port, dqi_enq_nh}),
         .enq_ready(dqi_enq_ready),
         .pay_valid(dqi_pay_valid),
         .pay_word(dqi_pay_word),
         .pay_ready(dqi_pay_ready),
+        .np_room(dqi_np_room),
+        .np_back_hdr(dqi_np_back_hdr),
+        .np_back_word(dqi_np_back_word),
         .ev_dropped(dqi_ev_dropped)
     );
 
-    vsw_relay #(.WIDTH(2)) route_dq_grant_relay (
-        .clk(core_clk), .in_data(dq_grant_far), .out_data({dq_pay_grant, dq_hdr_grant}));
+    vsw_relay #(.WIDTH(4)) route_dq_grant_relay (
+        .clk(core_clk), .in_data(dq_grant_far),
+        .out_data({dq_np_pay_grant, dq_np_hdr_grant, dq_pay_grant, dq_hdr_grant}));
 
     wire                   pq_enq_near, pq_pay_near;
     wire [`VSW_NH_W+10:0]  pq_hdr_near;
@@ -831,14 +843,15 @@ module vsw_top #(
     wire [8:0]             uqi_enq_port;
     wire [1:0]             uqi_enq_class;
     wire [`VSW_PW_W-1:0]   uqi_pay_word;
-    wire [1:0]             uq_grant_far;
+    wire [3:0]             uq_grant_far;
+    wire                   uqi_np_room, uqi_np_back_hdr, uqi_np_back_word;
 
     vsw_relay #(.WIDTH(`VSW_NH_W + `VSW_PW_W + 13)) route_uq_relay (
         .clk(core_clk),
         .in_data({uq_enq_valid, uq_enq_class, uq_enq_port, uq_enq_nh, uq_pay_valid, uq_pay_word}),
         .out_data({uq_enq_near, uq_hdr_near, uq_pay_near, uq_word_near}));
 
-    vsw_route_inbox up_queue_in_a (
+    vsw_route_lanes up_queue_in_a (
         .clk(core_clk),
         .rst(core_rst_west),
         .drop(1'b0),
@@ -848,17 +861,34 @@ module vsw_top #(
         .in_pay(uq_word_near),
         .hdr_grant(uq_grant_far[0]),
         .pay_grant(uq_grant_far[1]),
+        .np_hdr_grant(uq_grant_far[2]),
+        .np_pay_grant(uq_grant_far[3]),
         .enq_valid(uqi_enq_valid),
         .enq_hdr({uqi_enq_class, uqi_enq_port, uqi_enq_nh}),
         .enq_ready(uqi_enq_ready),
         .pay_valid(uqi_pay_valid),
         .pay_word(uqi_pay_word),
         .pay_ready(uqi_pay_ready),
+        .np_room(uqi_np_room),
+        .np_back_hdr(uqi_np_back_hdr),
+        .np_back_word(uqi_np_back_word),
         .ev_dropped()
     );
 
-    vsw_relay #(.WIDTH(2)) route_uq_grant_relay (
-        .clk(core_clk), .in_data(uq_grant_far), .out_data({uq_pay_grant, uq_hdr_grant}));
+    vsw_relay #(.WIDTH(4)) route_uq_grant_relay (
+        .clk(core_clk), .in_data(uq_grant_far),
+        .out_data({uq_np_pay_grant, uq_np_hdr_grant, uq_pay_grant, uq_hdr_grant}));
+
+    // NP requests handed to a queue return their link credit, across the die
+    wire                   host_np_back_hdr, host_np_back_word, soc_np_back_hdr, soc_np_back_word;
+
+    vsw_relay #(.WIDTH(2)) host_np_back_relay (
+        .clk(core_clk), .in_data({dqi_np_back_hdr, dqi_np_back_word}),
+        .out_data({host_np_back_hdr, host_np_back_word}));
+
+    vsw_relay #(.WIDTH(2)) soc_np_back_relay (
+        .clk(core_clk), .in_data({uqi_np_back_hdr, uqi_np_back_word}),
+        .out_data({soc_np_back_hdr, soc_np_back_word}));
 
     // ------------------------------------------------------------------
     // Completion tracker and host TX arbitration
@@ -1099,6 +1129,7 @@ module vsw_top #(
         .a_pay_valid(dqi_pay_valid),
         .a_pay_word(dqi_pay_word),
         .a_pay_ready(dqi_pay_ready),
+        .a_np_room(dqi_np_room),
         .b_enq_valid(pqi_enq_valid),
         .b_enq_nh(pqi_enq_nh),
         .b_enq_port(pqi_enq_port),
@@ -1165,6 +1196,7 @@ module vsw_top #(
         .a_pay_valid(uqi_pay_valid),
         .a_pay_word(uqi_pay_word),
         .a_pay_ready(uqi_pay_ready),
+        .a_np_room(uqi_np_room),
         .b_enq_valid(1'b0),
         .b_enq_nh({`VSW_NH_W{1'b0}}),
         .b_enq_port(9'd0),
@@ -1251,6 +1283,8 @@ module vsw_top #(
         .b_class(arb_crd_class),
         .b_hdr(arb_crd_hdr),
         .b_data(arb_crd_data),
+        .np_hdr(host_np_back_hdr),
+        .np_word(host_np_back_word),
         .out_valid(host_cr_valid),
         .out_class(host_cr_class),
         .out_hdr(host_cr_hdr),
@@ -1268,6 +1302,8 @@ module vsw_top #(
         .b_class(dq_cr_class),
         .b_hdr(dq_cr_hdr),
         .b_data(dq_cr_data),
+        .np_hdr(soc_np_back_hdr),
+        .np_word(soc_np_back_word),
         .out_valid(soc_cr_valid),
         .out_class(soc_cr_class),
         .out_hdr(soc_cr_hdr),

@@ -96,6 +96,8 @@ class RouteBench:
         # while a header is offered
         self.partner_rules = False
         self.prefer_up = 0
+        # the queues' NP pools have a cell unless a test says otherwise
+        self.np_room = {'dq': 1, 'uq': 1}
 
     # setup
 
@@ -106,6 +108,8 @@ class RouteBench:
         for name in ('rst', 'tb_we', 'cfg_route_dirty', 'soc_down', 'host_rxh_valid',
                      'host_rxp_valid', 'soc_rxh_valid', 'soc_rxp_valid', 'rb_valid', 'rb_write'):
             getattr(dut, name).value = 0
+        dut.dq_np_room.value = 1
+        dut.uq_np_room.value = 1
         dut.rst.value = 1
         dut.cfg_write_gen.value = 0
         for name in ('host_rxh_nh', 'host_rxp_word', 'soc_rxh_nh', 'soc_rxp_word',
@@ -165,6 +169,8 @@ class RouteBench:
                            ('pq_enq_ready', self.pq), ('pq_pay_ready', self.pq),
                            ('cfg_req_ready', self.cfg), ('du_ready', self.du)):
             d[name] = sink.ready()
+        d['dq_np_room'] = self.np_room['dq']
+        d['uq_np_room'] = self.np_room['uq']
         # the tracker grants one side at a time
         side = self.rng.random()
         if self.partner_rules:
@@ -243,6 +249,12 @@ class RouteBench:
             self.host_credits.append((int(dut.host_cr_class.value), int(dut.host_cr_data.value)))
         if int(dut.soc_cr_valid.value):
             self.soc_credits.append((int(dut.soc_cr_class.value), int(dut.soc_cr_data.value)))
+        # NP requests that a queue took return their credit from its input FIFO
+        for prefix, credits in (('dq', self.host_credits), ('uq', self.soc_credits)):
+            if int(getattr(dut, f'{prefix}_np_back_hdr').value):
+                credits.append((CLASS['NP'], 0))
+            if int(getattr(dut, f'{prefix}_np_back_word').value):
+                credits.append((CLASS['NP'], 1))
         if int(dut.dn_tr_valid.value):
             self.dn_trace.append((int(dut.dn_tr_decision.value), int(dut.dn_tr_port.value),
                                   int(dut.dn_tr_nh.value) & MASK128))

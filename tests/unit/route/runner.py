@@ -16,6 +16,7 @@ ROUTE_RTL = [
     'rtl/route/vsw_route_map.v',
     'rtl/route/vsw_route_fifo.v',
     'rtl/route/vsw_route_inbox.v',
+    'rtl/route/vsw_route_lanes.v',
     'rtl/route/vsw_route_head_fifo.v',
     'rtl/common/vsw_skid.v',
     'rtl/common/vsw_relay.v',

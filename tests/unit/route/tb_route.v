@@ -27,6 +27,9 @@ module tb_route (
     output wire dq_pay_valid,
     output wire [71:0] dq_pay_word,
     input wire dq_pay_ready,
+    input wire dq_np_room,
+    output wire dq_np_back_hdr,
+    output wire dq_np_back_word,
     output wire cfg_req_valid,
     output wire [151:0] cfg_req_nh,
     output wire [9:0] cfg_req_func,
@@ -63,6 +66,9 @@ module tb_route (
     output wire uq_pay_valid,
     output wire [71:0] uq_pay_word,
     input wire uq_pay_ready,
+    input wire uq_np_room,
+    output wire uq_np_back_hdr,
+    output wire uq_np_back_word,
     output wire pq_enq_valid,
     output wire [151:0] pq_enq_nh,
     output wire [8:0] pq_enq_port,
@@ -116,18 +122,22 @@ module tb_route (
     wire [162:0]  dq_hdr, uq_hdr, pq_hdr, uq_hdr_near, pq_hdr_near;
     wire [71:0]   dq_word, uq_word, pq_word, uq_word_near, pq_word_near;
     wire          uq_hdr_near_valid, uq_word_near_valid, pq_hdr_near_valid, pq_word_near_valid;
-    wire [1:0]    dq_grant, uq_grant, pq_grant, dq_grant_far, uq_grant_far, pq_grant_far;
+    wire [3:0]    dq_grant, uq_grant, dq_grant_far, uq_grant_far;
+    wire [1:0]    pq_grant, pq_grant_far;
 
-    vsw_route_inbox down_queue_in_a (
+    vsw_route_lanes down_queue_in_a (
         .clk(clk), .rst(rst), .drop(1'b0),
         .in_hdr_valid(dq_hdr_valid), .in_hdr(dq_hdr),
         .in_pay_valid(dq_word_valid), .in_pay(dq_word),
         .hdr_grant(dq_grant_far[0]), .pay_grant(dq_grant_far[1]),
+        .np_hdr_grant(dq_grant_far[2]), .np_pay_grant(dq_grant_far[3]),
         .enq_valid(dq_enq_valid), .enq_hdr({dq_enq_class, dq_enq_port, dq_enq_nh}),
         .enq_ready(dq_enq_ready),
-        .pay_valid(dq_pay_valid), .pay_word(dq_pay_word), .pay_ready(dq_pay_ready));
+        .pay_valid(dq_pay_valid), .pay_word(dq_pay_word), .pay_ready(dq_pay_ready),
+        .np_room(dq_np_room), .np_back_hdr(dq_np_back_hdr), .np_back_word(dq_np_back_word),
+        .ev_dropped());
 
-    vsw_relay #(.WIDTH(2)) dq_grant_relay (.clk(clk), .in_data(dq_grant_far), .out_data(dq_grant));
+    vsw_relay #(.WIDTH(4)) dq_grant_relay (.clk(clk), .in_data(dq_grant_far), .out_data(dq_grant));
 
     vsw_relay #(.WIDTH(237)) pq_relay (
         .clk(clk), .in_data({pq_hdr_valid, pq_hdr, pq_word_valid, pq_word}),
@@ -148,16 +158,19 @@ module tb_route (
         .clk(clk), .in_data({uq_hdr_valid, uq_hdr, uq_word_valid, uq_word}),
         .out_data({uq_hdr_near_valid, uq_hdr_near, uq_word_near_valid, uq_word_near}));
 
-    vsw_route_inbox up_queue_in_a (
+    vsw_route_lanes up_queue_in_a (
         .clk(clk), .rst(rst), .drop(1'b0),
         .in_hdr_valid(uq_hdr_near_valid), .in_hdr(uq_hdr_near),
         .in_pay_valid(uq_word_near_valid), .in_pay(uq_word_near),
         .hdr_grant(uq_grant_far[0]), .pay_grant(uq_grant_far[1]),
+        .np_hdr_grant(uq_grant_far[2]), .np_pay_grant(uq_grant_far[3]),
         .enq_valid(uq_enq_valid), .enq_hdr({uq_enq_class, uq_enq_port, uq_enq_nh}),
         .enq_ready(uq_enq_ready),
-        .pay_valid(uq_pay_valid), .pay_word(uq_pay_word), .pay_ready(uq_pay_ready));
+        .pay_valid(uq_pay_valid), .pay_word(uq_pay_word), .pay_ready(uq_pay_ready),
+        .np_room(uq_np_room), .np_back_hdr(uq_np_back_hdr), .np_back_word(uq_np_back_word),
+        .ev_dropped());
 
-    vsw_relay #(.WIDTH(2)) uq_grant_relay (.clk(clk), .in_data(uq_grant_far), .out_data(uq_grant));
+    vsw_relay #(.WIDTH(4)) uq_grant_relay (.clk(clk), .in_data(uq_grant_far), .out_data(uq_grant));
 
     vsw_route dut (
         .clk(clk),
@@ -185,6 +198,8 @@ module tb_route (
         .dq_pay_valid(dq_word_valid),
         .dq_pay_word(dq_word),
         .dq_pay_grant(dq_grant[1]),
+        .dq_np_hdr_grant(dq_grant[2]),
+        .dq_np_pay_grant(dq_grant[3]),
         .cfg_req_valid(cfg_req_valid),
         .cfg_req_nh(cfg_req_nh),
         .cfg_req_func(cfg_req_func),
@@ -221,6 +236,8 @@ module tb_route (
         .uq_pay_valid(uq_word_valid),
         .uq_pay_word(uq_word),
         .uq_pay_grant(uq_grant[1]),
+        .uq_np_hdr_grant(uq_grant[2]),
+        .uq_np_pay_grant(uq_grant[3]),
         .pq_enq_valid(pq_hdr_valid),
         .pq_enq_nh(pq_hdr[151:0]),
         .pq_enq_port(pq_hdr[160:152]),

@@ -179,11 +179,11 @@ def soc_address(tb):
 async def reads_behind_held_queue(dut):
     """Minimum-size reads at full rate while the downstream queue takes
     nothing for 300 cycles, as when a 256-byte peer-to-peer write holds its
-    write port. The credits must stop the dispatch when the queue's input
-    FIFO is full, and every TLP must come out."""
+    write port. The credits must stop the dispatch when the NP lane of the
+    queue's input FIFO is full, and every TLP must come out."""
     tb = await setup(dut, 40)
     addr = soc_address(tb)
-    fifo = dut.down_queue_in_a.headers
+    fifo = dut.down_queue_in_a.np_headers
     tb.dq.ready_rate = 0.0
     most = 0
     for n in range(300):
@@ -195,8 +195,8 @@ async def reads_behind_held_queue(dut):
     await tb.drain()
     tb.check_down()
     assert len(tb.dq.headers) == 80, len(tb.dq.headers)
-    assert most == 16, f'queue input FIFO held {most} headers, its size is 16'
-    dut._log.info('80 reads through a queue held for 300 cycles, at most %d in its input FIFO', most)
+    assert most == 8, f'NP lane held {most} headers, its size is 8'
+    dut._log.info('80 reads through a queue held for 300 cycles, at most %d in its NP lane', most)
 
 
 @cocotb.test()
