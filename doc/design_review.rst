@@ -148,7 +148,7 @@ Second reading
      - serious
      - The queue input FIFOs of source A (``vsw_route_lanes``) hold NP requests in a lane of their own, which is offered only when the NP head is older than every waiting P and Cpl and its pool has a cell. The link NP credit of a request handed to a queue returns when the queue takes it, so the 8-entry NP lane can always take the NP requests that the link's 8 NP credits let in.
      - route ``test_lanes`` (``posted_and_completions_pass_full_np_pool``, ``read_waits_for_older_write``, ``np_with_data_returns_data_credit``, ``random_classes_and_pool``); top-level ordering tests of this case
-     - open: the route unit tests, the top-level tests and the timing runs have not been run on the change
+     - open: ``test_lanes`` passes, route ``reads_behind_held_queue``, ``ur_passes_payload_move`` and ``soc_link_down`` pass, the other route tests did not finish in 6 minutes and have no result, and the top-level tests and timing runs have not been run on the change
 
 Floorplan revision
 ------------------
