@@ -1,7 +1,7 @@
 """Posted writes and a completion passing host reads that fill the downstream
 NP path (passing_tests). Each case has its own file, so that CI runs them side
-by side. The short configuration runs this case at both grades and the others
-at 90 MHz, and VSW_LONG=1 runs every case at both."""
+by side. The short configuration runs every case at 90 MHz, and VSW_LONG=1 runs
+every case at both grades."""
 import pytest
 
 import test_top as top
@@ -15,6 +15,6 @@ def run(core_mhz, test, module="passing_tests"):
     assert failed == 0, f"{test} failed at {core_mhz} MHz"
 
 
-@pytest.mark.parametrize("core_mhz", [90, 75])
+@pytest.mark.parametrize("core_mhz", GRADES)
 def test_np_full_down(core_mhz):
     run(core_mhz, "np_full_down")
