@@ -278,7 +278,7 @@ unit tests (``runs/queue-precompute-review.md``).
      - One-DW writes from the host, 6-word frames every 50.0 ns at the pins, alternately to two SoC ports at 75 MHz (3.75 core cycles a frame). The readout took four cycles for a stored TLP with payload (first header word, second header word, payload word, return to idle), and source A took one per 4.1 cycles, because the readout's pace put a grant in the first cycle of each arrival, and the next one-DW TLP cannot end before the arrival register has issued. Frames left the SoC pins every 53.9 ns and the backlog grew until host credit stopped the host. One-DW completions to SoC reads met the same.
      - major
      - The readout reads the first payload word between the two header words, chosen from ``x_payload`` of the charge, so a one-DW TLP takes three cycles and its word is offered with its header. The arrival register goes ahead of grants and credit updates in its first cycle as well as from its fifth. One port stays at the issue hold's rate (Q10).
-     - queue ``one_dw_two_port_rate`` (3.00 cycles per TLP in and out, 4.42 and 5.00 before), ``one_dw_link_rate`` (every TLP taken within a cycle of its 3.75-cycle slot, up to 70 behind before), ``one_dw_one_port_rate`` (4.13, 5.13 before), each downstream and upstream; top-level one-DW writes to two ports 50.29 ns out for 50.0 in at 75 MHz (``runs/queue-one-dw-rate.md``)
+     - top-level ``test_one_dw_rate`` at 75 MHz (54.4 ns a frame on ae22d9c, ``make rates`` runs every case at both clocks); queue ``one_dw_two_port_rate`` (3.00 cycles per TLP in and out, 4.42 and 5.00 before), ``one_dw_link_rate`` (every TLP taken within a cycle of its 3.75-cycle slot, up to 70 behind before), ``one_dw_one_port_rate`` (4.13, 5.13 before), each downstream and upstream; top-level one-DW writes to two ports 50.29 ns out for 50.0 in at 75 MHz (``runs/queue-one-dw-rate.md``)
      - fixed for two ports, one port open under Q10
 
 Link frame order
@@ -363,37 +363,37 @@ fix.
      - SoC port A sends 150 requests that get UR on port A (memory reads in DP A's own window and Type 0 configuration reads) while the SoC-link Cpl header limit is 12 and the SoC sends no completion. The upstream engine's UR completion entered the downstream queue's source B, where every entry counted as SoC-credited, so each returned a Cpl header credit as it left and the limit rose to 162. After about 117 URs the limit runs more than 128 ahead, so a SoC that gates by PCIe's rule sees no Cpl credit and one that counts differences overruns the 12-entry Cpl FIFO. The URs also took cells of the Cpl reserve, which is sized for the SoC's own credits.
      - serious
      - A source B entry returns credit only if ``from_soc`` is set, which every TLP from the SoC link has and the UR completion has not. UR completions take a 16-cell pool of their own (pool 7, out of the source A Cpl pool, now 288 cells), and their cells go back there.
-     - queue ``peer_urs_outside_reserve`` (on ae22d9c the last Cpl of the SoC's window is refused behind 16 URs)
+     - top-level ``ur_cpl_credit_soc`` (Cpl limit 12 to 162 on ae22d9c); queue ``peer_urs_outside_reserve`` (on ae22d9c the last Cpl of the SoC's window is refused behind 16 URs)
      - fixed
    * - P3
      - The host link resumes with frames 63 to 65 unacknowledged and a TLP waiting in the TX FIFO. The first word after the resume is the header of a new frame 66, ahead of the idle word and the replay, so the far end drops it as ahead and NAKs, one extra replay on every resume with traffic. The frame pick was made while the link was not active (so that discards go on), and the start needed ``active`` only in its own cycle. A transmit reset's rejoin and a restart pass the same first active cycle.
      - moderate
      - Frames and discards are picked into separate flops. Discards are still picked while the link is not active, frames only while it is, so the idle word and then the replay go first. One ``tx_clk`` flop more, no logic level on the start path.
-     - link ``resume_order`` for both flavours (failed before the fix with the new frame first); the framer's ``VSW_ASSERT`` check of a start ahead of the idle word (fired before the fix in ``resume_order`` and ``host_resets``)
+     - top-level ``replay_first_after_resume`` (a new frame first on ae22d9c); link ``resume_order`` for both flavours (failed before the fix with the new frame first); the framer's ``VSW_ASSERT`` check of a start ahead of the idle word (fired before the fix in ``resume_order`` and ``host_resets``)
      - fixed
    * - P4
      - Eight frames with a bad CRC on either link, so framing is lost once and the link retrains. RETRAIN_FRAMING reads 1 and FRAMING_LOST 2. The event toggles reset their source with the domain resets of the retrain and their destination with the core reset, so a source reset while a toggle was 1 read as one more event. The same held for every link counter event, for the NAK, forced-ACK and resume requests into the transmit clock, and for the parser's lost-frame event.
      - moderate
      - Both sides of every event toggle follow the core reset (the link's ``rx_dl_rst`` and ``tx_dl_rst``, the parser's FIFO write-side reset). A domain reset adds and loses no event, and an event in flight at a core reset is lost with the counters. The crossing check lists the same crossings as before.
-     - link ``event_resets`` for both flavours (FRAMING_LOST 2 before the fix) and the check in every back-to-back run that no toggle synchronizer gives more events than entered it; parser ``receive_reset_adds_no_lost_event`` (2 counts before the fix)
+     - top-level ``framing_loss_counts`` (FRAMING_LOST moved by 2 on ae22d9c); link ``event_resets`` for both flavours (FRAMING_LOST 2 before the fix) and the check in every back-to-back run that no toggle synchronizer gives more events than entered it; parser ``receive_reset_adds_no_lost_event`` (2 counts before the fix)
      - fixed
    * - P5
      - A table built by firmware (UP 0 on primary bus 1), then ``board_rst_n`` low for 2 us, then host memory reads. The compiler started its first compile as its reset ended and read the UP rows while the bridge unit's reset sweep had not reached them, so the first map held the old table (MAP_ENTRIES 5, 3 at power-up) and the URs carried completer ID 0x0100 instead of 0x0000.
      - serious
      - The bridge unit drives ``table_ready``, which rises as the sweep writes the last row, and the compiler holds its first compile for it. No other reader sees a row during the sweep: host requests wait for the engine's idle state, a firmware command during the sweep is ignored and sets the overrun flag, and the topology check runs only inside a batch.
-     - route ``test_first_compile`` (built table, then random rows, across a reset: no row read during the sweep, one map entry, UP 0 primary bus 0; 128 rows read and 5 entries before the fix); config ``reset_mid_traffic_and_first_cycle``
+     - top-level ``first_map_board_reset`` (MAP_ENTRIES 5 and completer 0x0100 on ae22d9c); route ``test_first_compile`` (built table, then random rows, across a reset: no row read during the sweep, one map entry, UP 0 primary bus 0; 128 rows read and 5 entries before the fix); config ``reset_mid_traffic_and_first_cycle``
      - fixed
    * - P6
      - A malformed CplLk, CplDLk or 3DW message from either link returned one NP header credit and none of Cpl or P, because both engines took the class from the known-type flags, which cover only Cpl, CplD and 4DW messages. After 12 CplLk from the host its Cpl window is gone for good, and the NP limit runs 12 ahead of the 8-entry NP FIFO.
      - serious
      - Both engines decode the credit class from the Type field alone as the context head is loaded, as the link layer does (Cpl, CplD, CplLk and CplDLk are Cpl, MWr and every message P, the rest NP). The parser's consumed counts use the same decode and now count reserved types too.
-     - route ``malformed_types_credit_class`` (NP for every case on ae22d9c); parse ``reserved_types_credited_by_type`` (nothing counted on ae22d9c)
+     - top-level ``malformed_credit_host`` and ``malformed_credit_soc`` (NP credit on ae22d9c); route ``malformed_types_credit_class`` (NP for every case on ae22d9c); parse ``reserved_types_credited_by_type`` (nothing counted on ae22d9c)
      - fixed
    * - P8
      - The SDRAM command, address, mask, data, output-enable and capture registers were fabric flops with free routes to and from the pads, which no constraint or report bounds, while only the pin clock left through an ODDRX1F. A route 1.5 ns longer than assumed misses tIS at the SDRAM. The trace chapter and the PHY chapter also gave two different read capture edges.
      - serious
      - Every SDRAM pin register is an instantiated IOLOGIC cell (OFS1P3BX, OFS1P3DX, IFS1P3DX, one output-enable register per DQ pad), on ``sdram_clk`` like the pin clock. The read capture edge is stated once, counted from the pins (m + CL + 1), and the budget is redone with I/O cell figures, marked assumed.
-     - ``make pack`` runs ``scripts/check_io_registers.py`` on the packed netlist (118 pin registers outside the IOLOGIC before the fix, none after, ``runs/pack-io-registers.md``); trace unit tests and SDRAM efficiency
+     - ``scripts/iologic_check.py``, written apart from the change (54 findings on ae22d9c); ``make pack`` runs ``scripts/check_io_registers.py`` on the packed netlist (118 pin registers outside the IOLOGIC before the fix, none after, ``runs/pack-io-registers.md``); trace unit tests and SDRAM efficiency
      - fixed, pad figures assumed
 
 Lesser points
