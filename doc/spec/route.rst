@@ -506,7 +506,10 @@ in order. The entry can then be LAST while its completion still waits in the
 engine, as it already could while waiting for queue credit. It presents the header to its
 destination, then moves the payload words (or discards them) up to
 ``VSW_PW_LAST``, and
-returns the link credit when the TLP has left both RX FIFOs. The credit goes
+returns the link credit when the TLP has left both RX FIFOs. An NP request
+that goes into a queue is the exception: its credit comes back from the
+queue's input FIFO when the queue takes it, so that the NP lane of that FIFO
+never fills (queues chapter). The credit goes
 back in the class that the sender spent, which is decoded from the Type field
 alone as the context head is loaded, as the link layer counts it: Cpl, CplD,
 CplLk and CplDLk are Cpl, MWr and every message with a 3DW or 4DW header are

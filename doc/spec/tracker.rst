@@ -234,7 +234,7 @@ again for it once the first pass ends. Allocation is stopped from that loss
 until its own flush sweep has finished.
 
 Flush URs use only idle host TX slots, and the NP credit for them was returned
-to the host when the request first left the RX FIFOs. A link that retrains and
+to the host when the downstream queue took the request. A link that retrains and
 resumes never raises ``soc_link_down``, so the tracker does not see it.
 
 Host TX arbitration
