@@ -43,6 +43,9 @@ class Sink:
         self.headers = []
         self.cycles = []
         self.words = []
+        # The queue writer takes a header only once the last one's payload
+        # words are in, so a sink takes no header while words are owed.
+        self.owed = False
 
     def ready(self):
         return int(self.rng.random() < self.ready_rate)
@@ -169,6 +172,9 @@ class RouteBench:
                            ('pq_enq_ready', self.pq), ('pq_pay_ready', self.pq),
                            ('cfg_req_ready', self.cfg), ('du_ready', self.du)):
             d[name] = sink.ready()
+        for prefix, sink in (('dq', self.dq), ('uq', self.uq), ('pq', self.pq)):
+            if sink.owed:
+                d[f'{prefix}_enq_ready'] = 0
         d['dq_np_room'] = self.np_room['dq']
         d['uq_np_room'] = self.np_room['uq']
         # the tracker grants one side at a time
@@ -227,8 +233,12 @@ class RouteBench:
                                      int(getattr(dut, f'{prefix}_enq_port').value),
                                      int(getattr(dut, f'{prefix}_enq_class').value)))
                 sink.cycles.append(self.cycle)
+                if (sink.headers[-1][0] >> 150) & 1:
+                    sink.owed = True
             if int(getattr(dut, f'{prefix}_pay_valid').value) and d[f'{prefix}_pay_ready']:
                 sink.words.append(int(getattr(dut, f'{prefix}_pay_word').value))
+                if (sink.words[-1] >> 71) & 1:
+                    sink.owed = False
         if int(dut.cfg_req_valid.value) and d['cfg_req_ready']:
             self.cfg.headers.append((int(dut.cfg_req_nh.value), int(dut.cfg_req_func.value)))
         if int(dut.du_valid.value) and d['du_ready']:
