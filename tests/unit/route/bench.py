@@ -44,7 +44,8 @@ class Sink:
         self.cycles = []
         self.words = []
         # The queue writer takes a header only once the last one's payload
-        # words are in, so a sink takes no header while words are owed.
+        # words are in, so the sinks of the two-lane input FIFOs take no
+        # header while words are owed.
         self.owed = False
 
     def ready(self):
@@ -172,7 +173,7 @@ class RouteBench:
                            ('pq_enq_ready', self.pq), ('pq_pay_ready', self.pq),
                            ('cfg_req_ready', self.cfg), ('du_ready', self.du)):
             d[name] = sink.ready()
-        for prefix, sink in (('dq', self.dq), ('uq', self.uq), ('pq', self.pq)):
+        for prefix, sink in (('dq', self.dq), ('uq', self.uq)):
             if sink.owed:
                 d[f'{prefix}_enq_ready'] = 0
         d['dq_np_room'] = self.np_room['dq']
@@ -303,8 +304,13 @@ class RouteBench:
             state[side] = {name: int(getattr(engine, name).value) for name in
                            ('pending', 'q_empty', 'in_payload')}
         state['up_wait'] = int(core.up.head_wait.value)
-        state['up_cm'] = int(core.up.cm_state.value)
         state['down_action'] = int(core.down.h_action.value)
+        for lanes in ('down_queue_in_a', 'up_queue_in_a'):
+            fifo = getattr(self.dut, lanes)
+            state[lanes] = {name: int(getattr(fifo, name).value) for name in
+                            ('pc_valid', 'np_valid', 'pcw_valid', 'npw_valid', 'offer_np',
+                             'closed', 'owed', 'owed_np', 'np_room')}
+        state['owed'] = {'dq': self.dq.owed, 'uq': self.uq.owed}
         raise AssertionError(f'traffic did not drain: {state}')
 
     def quiet(self):
