@@ -539,16 +539,16 @@ sometimes one more, so *I* = 69 cycles (575 ns). These are cycles of the
      - 34 / 35
    * - host link NP, 3DW reads (*t* = 41.7 ns), idle
      - 8
-     - 400 / 439
+     - 437 / 499
      - 25
-     - 18.8 / 17.2
-     - 11 / 12
+     - 17.3 / 15.3
+     - 12 / 13
    * - the same, 256-byte completions to the host (69 words)
      - 8
-     - 400 / 439
+     - 437 / 499
      - 1,183
-     - 5.1 / 4.9
-     - 38 / 39
+     - 4.9 / 4.8
+     - 39 / 41
 
 Each *L* is a top-level loop measured with the earlier 32-cycle FC wait, less
 that wait (267 ns): 730 ns at 90 MHz and 790 ns at 75 MHz for the SoC link's
@@ -558,13 +558,18 @@ for the host link's NP loop (``runs/toptb-f2.md``, ``f2_reads_behind_peer_write`
 on 4b82668). The wait is in word-clock cycles and the rest of a loop partly in
 core cycles. The two clocks put 27 core cycles into the Cpl loop and 17 into
 the NP loop, and a core cycle is 2.22 ns longer at 75 MHz (60 and 38 ns in
-all). For the longest frames *I* is 142 cycles for 69-word completions.
+all). The NP credit of a request sent to the downstream queue now comes back
+when the queue takes it (queues chapter), which lengthens the NP loop by the
+added time of eight reads in ``f2_reads_behind_peer_write`` on 47ec05a
+against ae22d9c (below), 37 ns at 90 MHz and 60 ns at 75 MHz. For the longest
+frames *I* is 142 cycles for 69-word completions.
 
 Neither *L* was measured again on the present credit unit, but the scaling
 was. On ae22d9c ``f2_reads_behind_peer_write`` (long configuration, 512 reads
 with their one-DW completions on the host wire) sent a read every 63.7 ns at
 90 MHz and every 68.1 ns at 75 MHz, so eight reads took 35 ns longer, 16 core
-cycles against the 17 above. On the same commit ``min_completions`` (200
+cycles against the 17 above. On 47ec05a, with the later NP credit return, it
+sent one every 68.3 ns at 90 MHz and 75.6 ns at 75 MHz. On ae22d9c ``min_completions`` (200
 one-DW completions from the SoC back to back, ``VSW_RATES=1``) took
 19.73 M/s at the SoC pins with no credit wait at both clocks, as the idle Cpl
 row says.
@@ -573,10 +578,10 @@ So with the opposite direction fully loaded no loop reaches the link rate for
 minimum-size TLPs with the headers that we advertise, and the host NP loop
 does not reach it even on an idle link. At 90 MHz the Cpl loop needs 21
 headers behind 64-byte writes and 34 behind 256-byte writes, and the host NP
-loop needs 11 on an idle link and 38 behind 256-byte completions. At 75 MHz
-each needs one more (22, 35, 12 and 39), and the host NP loop on an idle link
-gets at least 17.2 M/s, below the 18.8 M/s at 90 MHz and the 24.0 M/s of 3DW
-reads at the link rate. The advertised windows cannot grow without growing
+loop needs 12 on an idle link and 39 behind 256-byte completions. At 75 MHz
+they need 22, 35, 13 and 41, and the host NP loop on an idle link gets at
+least 15.3 M/s, below the 17.3 M/s at 90 MHz and the 24.0 M/s of 3DW reads at
+the link rate. The advertised windows cannot grow without growing
 the parser FIFOs that they match and, on the SoC link, the queue reserve that
 must hold them (``res_hdr`` and ``res_data`` in the ordering queues chapter),
 so this is a limit of the design.

@@ -19,6 +19,8 @@ CORE_MHZ = int(os.environ.get('CORE_MHZ', '90'))
 UR_BOUND_NS = 500.0
 # headers each downstream receiving FIFO holds
 INBOX_SLOTS = 16
+# NP requests wait in a lane of their own in the receiving FIFO
+NP_LANE_SLOTS = 8
 # the hold on local frames lapses after this many core cycles
 HOLD_LIMIT = 48
 
@@ -54,8 +56,9 @@ def restore_checks(env):
 
 def inbox_count(dut):
     """Headers waiting in the downstream receiving FIFO of host TLPs."""
-    fifo = dut.dut.down_queue_in_a.headers
-    return int(fifo.stored.value) + int(fifo.head_valid.value)
+    fifo = dut.dut.down_queue_in_a
+    return sum(int(lane.stored.value) + int(lane.head_valid.value)
+               for lane in (fifo.pc_headers, fifo.np_headers))
 
 
 @cocotb.test()
@@ -86,7 +89,8 @@ async def inbox_flush(dut):
     waiting = inbox_count(dut)
     dut._log.info("before the loss: %d reads sent, %d at the SoC, %d headers in the receiving "
                   "FIFO", len(reads), sum(1 for a in soc.arrivals if a[1] == target), waiting)
-    assert waiting == INBOX_SLOTS, f'{waiting} headers in the receiving FIFO, not {INBOX_SLOTS}'
+    assert waiting == NP_LANE_SLOTS, \
+        f'{waiting} headers in the receiving FIFO, not {NP_LANE_SLOTS}'
 
     # the reads that the port's last NP window let through are answered
     soc.answer = False

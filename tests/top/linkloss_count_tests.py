@@ -26,11 +26,17 @@ AFTER_WRITES, AFTER_READS = 10, 12
 # upstream queue's 128-cell NP pool, its receiving FIFO and part of the SoC RX
 # FIFO
 HOST_NP_WINDOW = 32
-SOC_READS = HOST_NP_WINDOW + 128 + INBOX_SLOTS + 4
+# NP requests wait in a lane of their own in the receiving FIFO, and their SoC
+# credit comes back only when the queue takes them, so the SoC sends no more
+# than the host window, the NP pool and that lane.
+NP_LANE_SLOTS = 8
+SOC_READS = HOST_NP_WINDOW + 128 + NP_LANE_SLOTS
 
 
 def held_headers(fifo):
-    return int(fifo.headers.stored.value) + int(fifo.headers.head_valid.value)
+    """Headers in a receiving FIFO, both lanes of a two-lane one."""
+    lanes = [fifo.pc_headers, fifo.np_headers] if hasattr(fifo, 'pc_headers') else [fifo.headers]
+    return sum(int(lane.stored.value) + int(lane.head_valid.value) for lane in lanes)
 
 
 def grant(host, cls, headers):
@@ -196,8 +202,8 @@ async def upstream_inbox_at_loss(dut):
     at_host = len(host.arrivals) - first
     dut._log.info("before the loss: %d SoC reads, %d at the host, %d headers in the upstream "
                   "receiving FIFO", SOC_READS, at_host, up_inbox)
-    if up_inbox != INBOX_SLOTS:
-        problems.append(f'upstream receiving FIFO holds {up_inbox} headers, not {INBOX_SLOTS}')
+    if up_inbox != NP_LANE_SLOTS:
+        problems.append(f'upstream receiving FIFO holds {up_inbox} headers, not {NP_LANE_SLOTS}')
     if at_host != HOST_NP_WINDOW:
         problems.append(f'{at_host} SoC reads at the host with its NP credit held')
 

@@ -27,8 +27,7 @@ class WritePortProbe:
         self.a_ready = top.dqi_enq_ready
         self.b_state = queue.writer.wb_state
         self.own_b = queue.writer.own_b
-        self.a_inbox = top.down_queue_in_a.headers.stored
-        self.a_head = top.down_queue_in_a.headers.head_valid
+        self.a_lanes = [top.down_queue_in_a.pc_headers, top.down_queue_in_a.np_headers]
         self.b_inbox = top.down_queue_in_b.words.stored
         self.b_head = top.down_queue_in_b.words.head_valid
         self.cycles = 0
@@ -54,7 +53,8 @@ class WritePortProbe:
             valid = int(self.a_valid.value)
             ready = int(self.a_ready.value)
             payload = int(self.b_state.value) == W_PAY
-            depth = int(self.a_inbox.value) + int(self.a_head.value)
+            depth = sum(int(lane.stored.value) + int(lane.head_valid.value)
+                        for lane in self.a_lanes)
             self.deepest_inbox = max(self.deepest_inbox, depth)
             words = int(self.b_inbox.value) + int(self.b_head.value)
             self.deepest_peer_words = max(self.deepest_peer_words, words)

@@ -27,12 +27,18 @@ in the downstream receiving FIFO and local frames under a host stream with the
 SoC link down, and on one shared build the late tracker release, NEXT_INDEX
 across a carry, link-loss accounting (also at 75 MHz) with the upstream
 receiving FIFO, the smallest host Cpl window and one below it, and the bridge
-configuration's PCI Express capability and commit refusals, and host credit
-after a drain at link loss. Listed misses are kept as strict expected
+configuration's PCI Express capability and commit refusals, host credit
+after a drain at link loss, posted requests and completions passing a full NP
+path both ways (and a port that returns NP credit only after its own read of
+host memory), the credit class of SoC URs and of malformed TLPs, the first
+route map after a board reset, the frame order after a resume and the link
+counters across a framing loss, and one-DW TLPs to two ports at the link rate
+at 75 MHz. Listed misses are kept as strict expected
 failures (a backlogged port at the link rate, see the known issues). `VSW_LONG=1 make test` adds
 the long top-level configuration (128 DPs, grade-7 latency and frames, UR with
 frames ahead on the wire, enumeration through the router, the other reset skew
-patterns and each transmit copy reset alone) and the runs of
+patterns, each transmit copy reset alone, and the passing, credit-class,
+first-map, resume-order and framing-loss cases at 75 MHz as well) and the runs of
 `make toptb-resets`, and `VSW_DPS` sets the number of DPs of the smoke
 hierarchy. CI runs `bash .ci/run`, which installs what it needs and then runs
 `make ci`: lint, the tests, synthesis with the unit boundary check beside
@@ -116,7 +122,7 @@ figure names the commit and the run record it comes from.
 | Smoke test on the synthesized netlist | not shown on 5e0d3ec: the release run's build stopped on a missing include (4fe1bde fixes the include path), the rebuild then stopped on the 1-bit block RAMs of the latest-limit table, which our DP16KD model did not cover (c4ae032 adds them), and the rebuild after that was still compiling when the session ended; it passed on 6c5c649 | `runs/release-1.1.md`, `runs/netlist-smoke.md` |
 | Units timed alone at 120 / 100 MHz | in the release run's `make ooc` (5e0d3ec, seed 1) the route unit reaches 114.5 / 111.4 MHz (124.13 / 104.74 and 124.13 / 109.76 on 5de555c with seeds 1 and 2), the downstream queue 109.3 / 93.7, the upstream queue 112.1 / 99.5, the queue records part 113.7 / 97.9 and 116.2 / 97.7 (writer and readout meet), and the trace unit's core clock 111.1 MHz at speed 7 against 133; every other unit meets, the link and parser word clocks 161.0 MHz or more at speed 7 | `runs/release-1.1.md`, `runs/queue-loop-cut-ooc.md`, `runs/route-ooc-120.md` |
 | A backlogged port at the link rate | one port with a backlog takes a TLP per four core cycles under the issue hold (3.83 measured), 22 % short of the minimum-frame link rate at 75 MHz and 6 % at 90 MHz (review row Q10, `budget_backlog_port_link_rate` strict expected failure) | `runs/queue-loop-cut-ooc.md`, `runs/models-issue-hold.md` |
-| Credit loops with the opposite direction loaded | one-DW completions at 12.43 M/s behind 16-DW writes and 9.39 M/s behind 64-DW writes (9.17 and 7.34 before 6baa948), against 20 M/s; the Cpl loop needs 21 headers behind 64-byte writes and 34 behind 256-byte writes, more than the queue reserve lets the link advertise | `runs/link-credit-loop.md` |
+| Credit loops with the opposite direction loaded | one-DW completions in the link bench at 12.14 / 12.41 M/s behind 16-DW writes and 9.45 / 9.07 M/s behind 64-DW writes at 90 / 75 MHz (ae22d9c), against 20 M/s; the Cpl loop needs 21 headers behind 64-byte writes and 34 behind 256-byte writes, more than the queue reserve lets the link advertise; the host NP loop gets at least 17.3 / 15.3 M/s on an idle link (12 and 13 headers needed, 8 advertised) | `doc/spec/link.rst`, `runs/link-credit-loop.md` |
 | Size against the estimates | queue pair 12,061 LUT-sized cells and 63 EBR against 10,000 and 40 (5e0d3ec out of context), route unit 17,731 cells and 75 EBR against 14,000 and 56, trace unit 6,348 cells against 4,500 | `runs/release-1.1.md` |
 | Floorplanned placement | no placement with every unit inside its region has routed | `runs/pnr-anchors.md`, `runs/floorplan-c73f2ef-g8.md` |
 | Request-rate policing | not started; the fetch stage has room for one more per-port check flag (queue select chapter) | `doc/spec/queue_select.rst` |
@@ -188,10 +194,12 @@ Function and verification:
   `budget_backlog_port_link_rate`. Two or more ports interleave at the full
   rate. A merged charge-and-append operation would bring it back.
 - With the opposite direction loaded by long TLPs no credit loop reaches the
-  link rate with the advertised headers: one-DW completions reach 12.43 M/s
-  behind 16-DW writes and 9.39 M/s behind 64-DW writes (the Cpl loop needs 21
-  and 34 headers), and the host NP loop needs 11 headers even on an idle link.
-  The queue reserve caps what the link can advertise (`runs/link-credit-loop.md`).
+  link rate with the advertised headers: one-DW completions reach 12.14 M/s
+  behind 16-DW writes and 9.45 M/s behind 64-DW writes at 90 MHz on ae22d9c
+  (the Cpl loop needs 21 and 34 headers), and the host NP loop needs 12
+  headers at 90 MHz and 13 at 75 MHz even on an idle link, one more than
+  before the NP credit waited for the queue's take. The queue reserve caps
+  what the link can advertise (`doc/spec/link.rst`, `runs/link-credit-loop.md`).
 - The link-order model checks two FC classes, not three (three ran past five
   minutes with over 12 million states); the three-class order is checked by
   the RTL test only, and the model does not combine link errors with the
@@ -234,8 +242,28 @@ Function and verification:
   data-credit part of the Q7 patch is not reached by the queue testbench,
   which sends no NP TLP with data.
 - The `vsw_route_inbox` assertion on a header with payload taken before the
-  previous one's words fires many times in `test_route` (on ccd5597 as well)
-  as an `$error` that does not fail the tests; its cause was not looked into.
+  previous one's words still fires a few times in `test_route` as an `$error`
+  that does not fail the tests, because the bench's peer-to-peer sink takes a
+  header while words are owed, which the queue writer never does. The sinks
+  of the two-lane inputs hold their headers until the words are in.
+- The NP lane of each source A input FIFO lets posted requests and
+  completions pass an NP request whose pool is full, but a completion whose
+  pool is full still holds the posted TLPs behind it in their shared lane
+  (PCIe allows it), and an NP request waiting for a tracker entry still stops
+  its route engine. The NP link credit of a request sent to a queue now
+  comes back when the queue takes it, a few cycles later than before, which
+  lengthens the host NP loop.
+- UR completions that the upstream engine returns to the SoC take a 16-cell
+  pool of their own in the downstream queue; when it is full the next UR
+  waits at the head of `down_queue_in_b` and the upstream engine stops behind
+  it until the SoC drains completions.
+- The link transmitter's pick can still race at a restart while a session is
+  open, which the link never does today (a restart always follows training
+  with the link down); the framer's `VSW_ASSERT` check would report it. The
+  toggle-synchronizer check in the back-to-back link runs catches extra
+  events only, since closely spaced events may merge.
+- The SDRAM pad timing rests on assumed I/O cell figures (marked in the trace
+  chapter's budget); nextpnr does not time the pads.
 - SoC TLPs that wait in the upstream queue for host credit through a whole SoC
   link outage are sent to the host once it returns credit after the link is
   back, although they come from before the SoC's restart.
