@@ -147,7 +147,7 @@ Second reading
      - The downstream NP pool is full behind a port that withholds NP credit, and the next NP header waits at the head of the queue's input FIFO, so host writes and completions for every port wait behind it (upstream the same with SoC reads behind withheld host NP credit). A function that grants NP credit only after its own read of host memory completes deadlocks its port.
      - serious
      - The queue input FIFOs of source A (``vsw_route_lanes``) hold NP requests in a lane of their own, which is offered only when the NP head is older than every waiting P and Cpl and its pool has a cell. The link NP credit of a request handed to a queue returns when the queue takes it, so the 8-entry NP lane can always take the NP requests that the link's 8 NP credits let in.
-     - top-level ``np_full_down``, ``np_full_up`` and ``np_credit_after_read`` (on ae22d9c none of the 9 or 12 TLPs reached the far pins, and the port deadlocked); route ``test_lanes`` (``posted_and_completions_pass_full_np_pool``, ``read_waits_for_older_write``, ``np_with_data_returns_data_credit``, ``random_classes_and_pool``)
+     - top-level ``np_full_down``, ``np_full_up`` and ``np_credit_after_read`` (on ae22d9c none of the 9 or 12 TLPs reached the far pins, and the port deadlocked); top-level ``cfg_write_data_credit`` (a configuration write keeps its data DW in the header, and the first version of the lanes returned no data credit for it, so the ninth write to a SoC function never left the host); route ``test_lanes`` (``posted_and_completions_pass_full_np_pool``, ``read_waits_for_older_write``, ``np_with_data_returns_data_credit``, ``random_classes_and_pool``)
      - fixed; a completion whose pool is full still holds the posted TLPs behind it (allowed by PCIe), and an NP request waiting for a tracker entry still stops its engine
 
 Floorplan revision

@@ -207,7 +207,9 @@ in its lane, which PCIe allows.
 
 The route engine sends into each lane against that lane's credits. The link
 credit of an NP request that goes into a queue is returned when the queue takes
-it (``np_back_hdr``, or ``np_back_word`` for a request with its data word),
+it (``np_back_hdr``, with ``np_back_data`` for a configuration or I/O write
+whose data DW travels in the header, or ``np_back_word`` for a request with its
+data word),
 through a relay into the link's credit merge, and not when it leaves the RX
 FIFOs. Every NP request between the link and the queue then holds a link NP
 credit, and the link advertises 8 NP headers in both directions, so at most 8

@@ -43,6 +43,7 @@ module vsw_route_lanes #(
 
     // an NP request left, without data or with its one data word
     output reg              np_back_hdr,
+    output reg              np_back_data,
     output reg              np_back_word,
 
     // a posted TLP or completion discarded while drop is high
@@ -171,6 +172,7 @@ module vsw_route_lanes #(
             pc_discard   <= {(HDR_LOG2 + 1){1'b0}};
             np_discard   <= {(NP_LOG2 + 1){1'b0}};
             np_back_hdr  <= 1'b0;
+            np_back_data <= 1'b0;
             np_back_word <= 1'b0;
             ev_dropped   <= 1'b0;
         end else begin
@@ -195,7 +197,11 @@ module vsw_route_lanes #(
                 owed    <= 1'b0;
             end
 
+            // A configuration or I/O write keeps its data DW in the header
+            // (NH bit 126, the Fmt data bit), so it returns its data credit
+            // with the header.
             np_back_hdr  <= np_freed && !np_hdr[150];
+            np_back_data <= np_freed && !np_hdr[150] && np_hdr[126];
             np_back_word <= npw_freed && npw_last;
             ev_dropped   <= pc_dropped;
         end

@@ -19,6 +19,7 @@ module vsw_credit_merge (
     input  wire [11:0] b_data,
 
     input  wire        np_hdr,
+    input  wire        np_hdr_data,
     input  wire        np_word,
 
     output reg         out_valid,
@@ -31,18 +32,20 @@ module vsw_credit_merge (
     reg [1:0]  a_class_q, b_class_q;
     reg [7:0]  a_hdr_q, b_hdr_q;
     reg [11:0] a_data_q, b_data_q;
-    reg        np_hdr_q, np_word_q;
+    reg        np_hdr_q, np_hdr_data_q, np_word_q;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             a_seen    <= 1'b0;
             b_seen    <= 1'b0;
             np_hdr_q  <= 1'b0;
+            np_hdr_data_q <= 1'b0;
             np_word_q <= 1'b0;
         end else begin
             a_seen    <= a_valid;
             b_seen    <= b_valid;
             np_hdr_q  <= np_hdr;
+            np_hdr_data_q <= np_hdr_data;
             np_word_q <= np_word;
         end
     end
@@ -78,7 +81,7 @@ module vsw_credit_merge (
             wire       a_hit = a_seen && (a_class_q == CLASS);
             wire       b_hit = b_seen && (b_class_q == CLASS);
             wire [1:0] np_count = g == 1 ? {1'b0, np_hdr_q} + {1'b0, np_word_q} : 2'd0;
-            wire       np_data  = g == 1 && np_word_q;
+            wire [1:0] np_data  = g == 1 ? {1'b0, np_hdr_data_q} + {1'b0, np_word_q} : 2'd0;
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -88,7 +91,7 @@ module vsw_credit_merge (
                     hdr_sum  <= (taken ? 8'd0 : hdr_sum) + (a_hit ? a_hdr_q : 8'd0)
                                 + (b_hit ? b_hdr_q : 8'd0) + {6'd0, np_count};
                     data_sum <= (taken ? 12'd0 : data_sum) + (a_hit ? a_data_q : 12'd0)
-                                + (b_hit ? b_data_q : 12'd0) + {11'd0, np_data};
+                                + (b_hit ? b_data_q : 12'd0) + {10'd0, np_data};
                 end
             end
 

@@ -771,7 +771,7 @@ module vsw_top #(
     wire [`VSW_PW_W-1:0]   dqi_pay_word;
     wire [3:0]             dq_grant_far;
     wire                   dqi_ev_dropped, pqi_ev_dropped;
-    wire                   dqi_np_room, dqi_np_back_hdr, dqi_np_back_word;
+    wire                   dqi_np_room, dqi_np_back_hdr, dqi_np_back_data, dqi_np_back_word;
 
     vsw_route_lanes down_queue_in_a (
         .clk(core_clk),
@@ -793,6 +793,7 @@ module vsw_top #(
         .pay_ready(dqi_pay_ready),
         .np_room(dqi_np_room),
         .np_back_hdr(dqi_np_back_hdr),
+        .np_back_data(dqi_np_back_data),
         .np_back_word(dqi_np_back_word),
         .ev_dropped(dqi_ev_dropped)
     );
@@ -847,7 +848,7 @@ module vsw_top #(
     wire [1:0]             uqi_enq_class;
     wire [`VSW_PW_W-1:0]   uqi_pay_word;
     wire [3:0]             uq_grant_far;
-    wire                   uqi_np_room, uqi_np_back_hdr, uqi_np_back_word;
+    wire                   uqi_np_room, uqi_np_back_hdr, uqi_np_back_data, uqi_np_back_word;
 
     vsw_relay #(.WIDTH(`VSW_NH_W + `VSW_PW_W + 13)) route_uq_relay (
         .clk(core_clk),
@@ -874,6 +875,7 @@ module vsw_top #(
         .pay_ready(uqi_pay_ready),
         .np_room(uqi_np_room),
         .np_back_hdr(uqi_np_back_hdr),
+        .np_back_data(uqi_np_back_data),
         .np_back_word(uqi_np_back_word),
         .ev_dropped()
     );
@@ -883,15 +885,16 @@ module vsw_top #(
         .out_data({uq_np_pay_grant, uq_np_hdr_grant, uq_pay_grant, uq_hdr_grant}));
 
     // NP requests handed to a queue return their link credit, across the die
-    wire                   host_np_back_hdr, host_np_back_word, soc_np_back_hdr, soc_np_back_word;
+    wire                   host_np_back_hdr, host_np_back_data, host_np_back_word;
+    wire                   soc_np_back_hdr, soc_np_back_data, soc_np_back_word;
 
-    vsw_relay #(.WIDTH(2)) host_np_back_relay (
-        .clk(core_clk), .in_data({dqi_np_back_hdr, dqi_np_back_word}),
-        .out_data({host_np_back_hdr, host_np_back_word}));
+    vsw_relay #(.WIDTH(3)) host_np_back_relay (
+        .clk(core_clk), .in_data({dqi_np_back_hdr, dqi_np_back_data, dqi_np_back_word}),
+        .out_data({host_np_back_hdr, host_np_back_data, host_np_back_word}));
 
-    vsw_relay #(.WIDTH(2)) soc_np_back_relay (
-        .clk(core_clk), .in_data({uqi_np_back_hdr, uqi_np_back_word}),
-        .out_data({soc_np_back_hdr, soc_np_back_word}));
+    vsw_relay #(.WIDTH(3)) soc_np_back_relay (
+        .clk(core_clk), .in_data({uqi_np_back_hdr, uqi_np_back_data, uqi_np_back_word}),
+        .out_data({soc_np_back_hdr, soc_np_back_data, soc_np_back_word}));
 
     // ------------------------------------------------------------------
     // Completion tracker and host TX arbitration
@@ -1288,6 +1291,7 @@ module vsw_top #(
         .b_hdr(arb_crd_hdr),
         .b_data(arb_crd_data),
         .np_hdr(host_np_back_hdr),
+        .np_hdr_data(host_np_back_data),
         .np_word(host_np_back_word),
         .out_valid(host_cr_valid),
         .out_class(host_cr_class),
@@ -1307,6 +1311,7 @@ module vsw_top #(
         .b_hdr(dq_cr_hdr),
         .b_data(dq_cr_data),
         .np_hdr(soc_np_back_hdr),
+        .np_hdr_data(soc_np_back_data),
         .np_word(soc_np_back_word),
         .out_valid(soc_cr_valid),
         .out_class(soc_cr_class),

@@ -137,3 +137,31 @@ async def malformed_credit_host(dut):
 @cocotb.test()
 async def malformed_credit_soc(dut):
     await malformed_credit(dut, 'soc')
+
+
+CFG_WRITES = 24
+
+
+@cocotb.test()
+async def cfg_write_data_credit(dut):
+    """Type 1 configuration writes from the host to a SoC function reach the
+    SoC as Type 0 through the downstream queue, their data DW in the header.
+    The host's NP limit must move by one header and one data credit per
+    write, more writes than the NP data credits advertised at the start."""
+    env = await ready(dut, 4, scan=False)
+    (f, _), _ = two_ports(env)
+    host = env.host
+    link = host.link
+    await Timer(3, unit='us')
+    before = dict(link.limit)
+    for n in range(CFG_WRITES):
+        cpl = await env.host_request(Tlp.cfgwr(True, f.bus, f.dev, f.fn, 0x3C, n & 0xFF,
+                                               host.requester_id, host.next_tag(), be=0x1))
+        assert cpl.status == CPL_SC, f'configuration write {n}: status {cpl.status}'
+    await Timer(3, unit='us')
+    got = moved(before, dict(link.limit))
+    dut._log.info("host credit back after %d configuration writes: %s", CFG_WRITES, got)
+    record('cfg_write_data_credit', {'writes': CFG_WRITES, 'moved': got})
+    assert got['NP'] == (CFG_WRITES, CFG_WRITES), \
+        f'host NP limit moved by {got["NP"]} over {CFG_WRITES} configuration writes'
+    env.board.finish()

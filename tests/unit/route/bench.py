@@ -263,7 +263,7 @@ class RouteBench:
         # NP requests that a queue took return their credit from its input FIFO
         for prefix, credits in (('dq', self.host_credits), ('uq', self.soc_credits)):
             if int(getattr(dut, f'{prefix}_np_back_hdr').value):
-                credits.append((CLASS['NP'], 0))
+                credits.append((CLASS['NP'], int(getattr(dut, f'{prefix}_np_back_data').value)))
             if int(getattr(dut, f'{prefix}_np_back_word').value):
                 credits.append((CLASS['NP'], 1))
         if int(dut.dn_tr_valid.value):

@@ -29,6 +29,7 @@ module tb_route (
     input wire dq_pay_ready,
     input wire dq_np_room,
     output wire dq_np_back_hdr,
+    output wire dq_np_back_data,
     output wire dq_np_back_word,
     output wire cfg_req_valid,
     output wire [151:0] cfg_req_nh,
@@ -68,6 +69,7 @@ module tb_route (
     input wire uq_pay_ready,
     input wire uq_np_room,
     output wire uq_np_back_hdr,
+    output wire uq_np_back_data,
     output wire uq_np_back_word,
     output wire pq_enq_valid,
     output wire [151:0] pq_enq_nh,
@@ -134,7 +136,8 @@ module tb_route (
         .enq_valid(dq_enq_valid), .enq_hdr({dq_enq_class, dq_enq_port, dq_enq_nh}),
         .enq_ready(dq_enq_ready),
         .pay_valid(dq_pay_valid), .pay_word(dq_pay_word), .pay_ready(dq_pay_ready),
-        .np_room(dq_np_room), .np_back_hdr(dq_np_back_hdr), .np_back_word(dq_np_back_word),
+        .np_room(dq_np_room), .np_back_hdr(dq_np_back_hdr), .np_back_data(dq_np_back_data),
+        .np_back_word(dq_np_back_word),
         .ev_dropped());
 
     vsw_relay #(.WIDTH(4)) dq_grant_relay (.clk(clk), .in_data(dq_grant_far), .out_data(dq_grant));
@@ -167,7 +170,8 @@ module tb_route (
         .enq_valid(uq_enq_valid), .enq_hdr({uq_enq_class, uq_enq_port, uq_enq_nh}),
         .enq_ready(uq_enq_ready),
         .pay_valid(uq_pay_valid), .pay_word(uq_pay_word), .pay_ready(uq_pay_ready),
-        .np_room(uq_np_room), .np_back_hdr(uq_np_back_hdr), .np_back_word(uq_np_back_word),
+        .np_room(uq_np_room), .np_back_hdr(uq_np_back_hdr), .np_back_data(uq_np_back_data),
+        .np_back_word(uq_np_back_word),
         .ev_dropped());
 
     vsw_relay #(.WIDTH(4)) uq_grant_relay (.clk(clk), .in_data(uq_grant_far), .out_data(uq_grant));

@@ -101,7 +101,7 @@ class Bench:
                           ('np_hdr', 'np_hdr_grant'), ('np_pay', 'np_pay_grant')):
             self.credit[key] += int(getattr(dut, name).value)
         self.np_back += int(dut.np_back_hdr.value) + int(dut.np_back_word.value)
-        self.np_back_data += int(dut.np_back_word.value)
+        self.np_back_data += int(dut.np_back_word.value) + int(dut.np_back_data.value)
         if int(dut.pay_valid.value) and int(dut.pay_ready.value):
             word = int(dut.pay_word.value)
             assert self.owed, f'word 0x{word:x} with nothing owed'
