@@ -168,7 +168,7 @@ netlist-smoke:
 	    read_verilog -D NO_INCLUDES -I $(YOSYS_ECP5) $(YOSYS_ECP5)/cells_sim.v; \
 	    hierarchy -top $(TOP); \
 	    setattr -mod -unset abc9_box -unset abc9_flop -unset lib_whitebox -unset whitebox; \
-	    proc; flatten -noscopeinfo; opt_expr -mux_bool -mux_undef; opt_clean -purge; \
+	    proc; flatten -noscopeinfo; tribuf; opt_expr -mux_bool -mux_undef; opt_clean -purge; \
 	    tee -o build/netlist/$(NETLIST_NAME)_gates.stat stat; write_verilog -noattr $(NETLIST_GATES)"
 	python3 tests/top/run_netlist.py $(NETLIST_GATES) $(NETLIST_TESTS) --name $(NETLIST_NAME)_90
 

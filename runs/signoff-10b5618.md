@@ -1,0 +1,80 @@
+# Sign-off run of 10b5618: the eight pin-level faults mended
+
+`make release` ran in a clean clone of 10b5618 from 02:47 UTC, with every
+stage's output in `build/release/`. 10b5618 holds every RTL, constraint and
+flow change for the eight faults seen at the device pins (review rows P2 to
+P8, S6 and Q11): the NP lanes of the queue inputs, the credit class from the
+Type field, UR completions without SoC credit, the transmitter's pick after a
+resume, the event toggles on one reset, the first compile after the reset
+sweep, one-DW TLPs every three cycles, and the SDRAM pin registers in the I/O
+cells. Other simulations and three grade-7 routing trials shared the machine
+for the first two hours.
+
+```
+synth_g8 exit 0, 5 min
+synth_g7 exit 0, 5 min
+model exit 0, 7 min
+fourstate exit 0, 7 min
+phy_models exit 0, 11 min
+model_planted exit 2, 15 min
+netlist_smoke exit 2, 15 min
+ooc exit 0, 23 min
+trace_long exit 2, 35 min
+resets exit 2, 50 min
+coverage exit 2, 59 min
+full_90 exit 1, 67 min
+full_75 exit 1, 70 min
+rates exit 0, 65 min
+trace_cap exit 0, 36 min
+```
+
+## What failed, and the fix that followed
+
+Four stages failed on one fault of the NP lanes. A configuration or I/O write
+keeps its data DW in the header, so it leaves the lane as a header alone, and
+the lane returned one NP header credit and no data credit for it. The host
+then ran out of NP data credit after eight such writes to SoC functions, and
+the reads queued behind them in the host never left:
+
+| Stage | Failure on 10b5618 |
+|---|---|
+| `full_90`, `full_75` | 12 host requests without a completion for 600 us |
+| `trace_long` | 8 host requests without a completion for 600 us |
+| `resets` (`resets_all`, `link_loss`) | 7 and 15 host TLPs never arrived at the SoC |
+
+A probe of the host model in `link_loss` showed its NP data limit stuck at 15
+with 15 consumed and 21 TLPs waiting. 7fecedd returns the data credit with
+the header (`np_back_data`) and adds the top-level test
+`cfg_write_data_credit`, which fails at the ninth write on 10b5618 and passes
+after the fix. `link_loss` passes after the fix and before the lanes
+(a416595), and fails on 10b5618.
+
+`coverage` failed on five tests that watched the receiving FIFO by its old
+instance names or expected 16 NP headers in it (the NP lane holds 8); the
+tests were changed in 348c466. `model_planted` caught 23 of 24 planted
+faults; `queue_select_equality` ran into the 300 s limit with eight routing
+runs on the machine. `netlist_smoke` stopped in Verilator on the SDRAM data
+bus: the netlist flow's `opt_expr -mux_undef` folded the I/O buffer's
+tristate into a register on the inout port. The flow now runs `tribuf` first
+(see the reruns below).
+
+## Other figures
+
+- Units out of context, seed 1, speed 8 / 7 against 120 / 100 MHz: route
+  unit 121.0 / 99.1, downstream queue 108.7 / 93.0, upstream queue
+  107.4 / 94.2, queue records 113.9 / 96.9 and 115.0 / 100.0, writer
+  122.9 / 107.9, readout 136.9 / 118.7, bridge configuration 125.0 / 112.4,
+  tracker 125.9 / 109.0, trace core clock 130.8 / 115.0 against 133, SoC
+  link transmit word clock 158.9 MHz at speed 7 against 160; every other
+  unit meets its aim.
+- Rates (`make rates`, 12 passed, 2 strict expected failures): 256-byte
+  writes both ways at 3.624 / 3.626 Gb/s at 90 / 75 MHz, one-DW completions
+  from the SoC 19.67 / 19.90 M/s out, one-DW writes and completions to two
+  ports 50.0 ns a frame out for 50.0 in at both clocks; to one port at 75 MHz
+  completions leave every 53.36 ns and writes every 66.67 ns with the host
+  held back by credit (the two strict expected failures, review row Q10).
+- Latency (coverage run): idle read 405.3 to 406.3 ns pin to pin at 90 MHz.
+- Line coverage, from the coverage run's data with its five failing tests
+  counted: 96.0 % of 3,949 lines, lowest the queue folder at 91.0 %.
+- `trace_cap` passed at both clocks, `phy_models` 16 of 16, four-state run
+  no unknown sample.
