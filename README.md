@@ -111,7 +111,7 @@ figure names the commit and the run record it comes from.
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
 | Pin plan and hand-off | 100 port bits with ball, bank, VCCIO, standard and termination from iodb.json; clock and reset plan, floorplan, interface timing budgets and routed crossing bounds in `doc/handoff.rst` | `runs/handoff-tables-f880471.md` |
 | Clock crossings | every crossing synchronized or on the allow list; in every grade-8 routed run of 5e0d3ec every crossing is within its routed bound | `runs/release-1.1.md` |
-| Unit boundary rule | 373 findings on 77 ports listed (5e0d3ec), none new | `doc/spec/boundaries.rst`, `flow/boundary_known.txt` |
+| Unit boundary rule | 381 findings on 83 ports listed (e5433c9), none new | `doc/spec/boundaries.rst`, `flow/boundary_known.txt` |
 | Planted faults in CI | 5 of 5 caught | `tests/mutants.csv` |
 
 ### Open
@@ -173,14 +173,16 @@ Timing and size:
   and the trace unit (6,348 cells against 4,500), all out of context on
   5e0d3ec. The EBR for the request-rate policing must come from the regions
   beside the queues.
-- The boundary check lists 373 findings on 77 ports at 5e0d3ec
-  (`flow/boundary_known.txt`). New since 75454a7 are the downstream queue's
-  credit inputs, which reach up to 6 LUT levels through the latest-limit
-  table (the queue's rule is 2), and 4 levels on the SoC link's word and
-  ready inputs and the formatters' payload valid. The rest are the word-clock
-  chain from the PHY to the parser inside one region and the formatters' and
-  route unit's input headers, decoded within the cycle because the read and
-  UR paths have no cycle to spare.
+- The boundary check lists 381 findings on 83 ports at e5433c9
+  (`flow/boundary_known.txt`). New since 5e0d3ec are the two-lane receiving
+  FIFOs' inputs (the class decode that picks the lane reaches 4 LUT levels,
+  and the drop from `soc_down` 5), a few more word-clock inputs of the link
+  and parser that the resume and toggle changes moved by a level, and one
+  more depth of the downstream queue's credit inputs, which reach up to 6 LUT
+  levels through the latest-limit table (the queue's rule is 2). The rest are
+  the word-clock chain from the PHY to the parser inside one region and the
+  formatters' and route unit's input headers, decoded within the cycle
+  because the read and UR paths have no cycle to spare.
 - Hold is what nextpnr-ecp5 reports; it prints a count of hold violations
   only when there are any.
 - The grade-7 idle read behind a short frame has 27.5 ns to spare at 75 MHz,
