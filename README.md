@@ -75,42 +75,48 @@ machines). Every stage reruns only when the content of its inputs changes.
 
 ## Status
 
-Release candidate 1.1 is commit 5e0d3ec (its RTL, constraints and flow
-settings; the later commits change tests, documents, run records, the
-boundary known list, the netlist smoke's include path and its DP16KD
-simulation model only). It is not released, because grade 7 is not shown
-closed on it (Open). Its full-size results come from one `make release` in a
-clean clone of that commit (`runs/release-1.1.md`), unless a row names
-another commit. Release 1.0 is 6c5c649 (`runs/release-1.0.md`). Every other
-figure names the commit and the run record it comes from.
+This commit holds the mends of eight faults seen at the device pins (review
+rows P2 to P6, P8, S6 and Q11) and the interface and specification
+corrections. Its RTL, constraints and flow settings were placed, routed and
+signed off as 10b5618, in one `make release` in a clean clone
+(`runs/signoff-10b5618.md`). The one RTL change since then, 7fecedd, returns
+the NP data credit of a configuration or I/O write from the NP lanes (three
+flip-flops and a 2-bit sum in the credit merge). It fixes the fault that the
+sign-off run's long simulations found, and it has not been placed and routed.
+The later commits change tests, documents, run records and the boundary known
+list only. No release is named on this commit, because its full-length
+simulations after 7fecedd are not all run (Open). Release candidate 1.1 is
+5e0d3ec (`runs/release-1.1.md`) and release 1.0 is 6c5c649
+(`runs/release-1.0.md`). Every figure names the commit and the run record it
+comes from.
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
-| Grade 8 timing closure | met on 5e0d3ec on all four seeds: core 90.48 MHz on the committed seed 1 and 95.57, 97.47 and 94.13 MHz on seeds 2 to 4 against 90, every word clock 135.50 MHz or more, SDRAM 154.04 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed (82.47 to 84.09 MHz on 6c5c649) | `runs/release-1.1.md`, `runs/pnr-trial-355db79.md` |
-| Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, and host credit after a drain; CI run of the starting commit ccd5597 in a clean clone with an empty HOME on a shared machine: 362 unit, model and script tests passed with 2 listed misses, 36 top-level passed with 22 long runs skipped, every later step passed, 1,156 s in all (the landing CI of ccd5597 reported 996 s); the final commit has no timed CI run of its own here | `runs/toptb-tracker-linkloss-window.md`, `runs/release-1.1.md` |
-| Idle read pin to pin in the latency test, at most 500 ns | 389.5 to 400.5 ns at 90 MHz, 428.0 to 443.9 ns at 75 MHz over 24 reads each, 13 core cycles from parser to SoC TX FIFO (5e0d3ec; 425.1 to 439.8 and 467.0 to 484.9 ns on c972ca6) | `runs/latency-cycles-5e0d3ec.md` |
+| Grade 8 timing closure | met on 10b5618 on seeds 2 to 4: core 90.83, 93.36 and 95.10 MHz against 90, every word clock 144.22 MHz or more, SDRAM 158.45 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed; the committed seed 1 was still routing when this was written (on 5e0d3ec all four seeds met, 90.48 to 97.47 MHz) | `runs/signoff-10b5618.md`, `runs/release-1.1.md` |
+| Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz; `make test` on e5433c9 with 6 workers beside eight routing runs: 399 unit, model and script tests passed with 1 listed miss, the top-level half as in the record; the landing CI gives the time | `runs/signoff-10b5618.md` |
+| Idle read pin to pin in the latency test, at most 500 ns | 389.5 to 400.5 ns at 90 MHz, 428.0 to 443.9 ns at 75 MHz over 24 reads each, 13 core cycles from parser to SoC TX FIFO (5e0d3ec); 405.3 to 406.3 ns at 90 MHz over 6 reads in the coverage run of 10b5618 | `runs/latency-cycles-5e0d3ec.md`, `runs/signoff-10b5618.md` |
 | UR pin to pin, at most 500 ns, in simulation | SoC link down 361.9 to 371.9 ns at 90 MHz and 394.2 to 411.5 ns at 75 MHz, 11 core cycles to the host TX FIFO (5e0d3ec); 512-read flood at most 377.4 / 417.8 ns and behind the flush at most 380.8 / 395.7 ns at 90 / 75 MHz (5e0d3ec, 443.4 / 482.1 ns on 6c5c649) | `runs/latency-cycles-5e0d3ec.md`, `runs/release-1.1.md` |
 | Latency bounds derived for the worst case | every required row of the latency table within 500 ns at 90 and 75 MHz and at the routed clocks (90.48 MHz at grade 8 on 5e0d3ec, 72.64 MHz at grade 7 on f880471, the slowest on record): idle read 415.2 / 455.8 ns with the transmitter free and 431.9 / 472.5 ns behind a short frame, UR in the flood 437.6 / 472.0 ns; `test_committed_bounds_within_500_ns` passes | `doc/spec/latency.rst`, `runs/latency-cycles-78f5d4e.md` |
-| Full-size configuration, 512 DPs | passes at 90 and 75 MHz on 5e0d3ec: idle reads 388.9 to 402.0 ns and 428.8 to 441.8 ns, UR with the SoC link down 352.7 to 365.5 ns and 386.0 to 401.7 ns | `runs/release-1.1.md` |
-| Each domain's reset alone in mid-traffic, link loss and drift | `make toptb-resets` passes on 5e0d3ec: every domain reset alone with the reset table's outcome, clock and framing loss and drift on both links, and the UR case with 256 reads held, 16 behind the flush and a 512-read flood | `runs/release-1.1.md`, `runs/toptb-resets.md` |
-| 3.84 Gb/s per direction with 256-byte writes both ways, side channel at 120 MB/s | 400 writes each way at 3.624 / 3.626 Gb/s in and out host to SoC and 3.646 Gb/s SoC to host at 90 / 75 MHz (inputs 100 % busy, the rest the other stream's DLLPs), side channel 120.00 MB/s with 119.07 MB/s of trace data (5e0d3ec) | `runs/release-1.1.md` |
-| Minimum-size completions, SoC to host, at the link rate | 200 one-DW completions at 19.67 / 19.64 M/s out for 19.73 M/s in at 90 / 75 MHz, SoC lanes busy and no credit wait (5e0d3ec, `min_completions` in `make rates`) | `runs/release-1.1.md`, `runs/one-dw-completions.md` |
-| Minimum frames through the whole path | 59.59 ns a frame out at the SoC pins for 59.38 ns in at the host pins at 90 MHz (48990c5), 62.39 for 62.04 ns at 75 MHz (c563d2e) | `runs/toptb-integration.md` |
+| Full-size configuration, 512 DPs | passes at 90 and 75 MHz on 5e0d3ec: idle reads 388.9 to 402.0 ns and 428.8 to 441.8 ns, UR with the SoC link down 352.7 to 365.5 ns and 386.0 to 401.7 ns; on 10b5618 it failed on the NP data credit fault, see Open | `runs/release-1.1.md`, `runs/signoff-10b5618.md` |
+| Each domain's reset alone in mid-traffic, link loss and drift | passes on 5e0d3ec; on 10b5618 `resets_all` and `link_loss` failed on the NP data credit fault, and `link_loss` passes with its fix, see Open | `runs/release-1.1.md`, `runs/signoff-10b5618.md` |
+| 3.84 Gb/s per direction with 256-byte writes both ways, side channel at 120 MB/s | 400 writes each way at 3.624 / 3.626 Gb/s in and out host to SoC and 3.646 Gb/s SoC to host at 90 / 75 MHz (inputs 100 % busy, the rest the other stream's DLLPs), side channel 120.00 MB/s with 119.07 MB/s of trace data (10b5618, the same figures as on 5e0d3ec) | `runs/signoff-10b5618.md` |
+| Minimum-size completions, SoC to host, at the link rate | 200 one-DW completions at 19.67 / 19.90 M/s out at 90 / 75 MHz, SoC lanes busy and no credit wait (10b5618, `min_completions` in `make rates`) | `runs/signoff-10b5618.md`, `runs/one-dw-completions.md` |
+| One-DW TLPs through the whole path at the link rate | 200 one-DW writes and 200 one-DW completions from the host, alternately to two SoC ports, leave the SoC pins every 50.0 ns for 50.0 ns in at 90 and 75 MHz (10b5618, `make rates`); to one port at 75 MHz see Open | `runs/signoff-10b5618.md`, `runs/queue-one-dw-rate.md` |
 | Link loss: tracker release, counts and host credit | a QRELEASE carries the entry's generation (a late release leaves the request that took the entry again quarantined), NEXT_INDEX reads as one value, posted TLPs and completions dropped ahead of the downstream queue at a SoC link loss are counted (counter 18), and the host credit of every drained SoC frame is returned (32 of 32 writes after the link came back, 0 before) | `runs/toptb-tracker-linkloss-window.md`, `runs/queue-credit-return.md` |
-| Trace at the top level | `make trace-long` (three packets with forced drops and an SDRAM-domain reset) and `make trace-cap` (capture at the 160 MB/s cap with readout beside it, at 90 and 75 MHz) pass on 5e0d3ec, capture 160.00 MB/s and readout 118.78 MB/s at 90 MHz | `runs/release-1.1.md`, `runs/toptb-trace-cap.md` |
-| Four-state run after reset | no unknown pin or handshake from reset through link-up (139 us), planted unreset flop caught (5e0d3ec) | `runs/release-1.1.md`, `runs/fourstate.md` |
-| PHY model readings | the link trains with every one of the eight readings of the DELAYF step edge, DIRECTION sense and ALIGNWD slip, 16 of 16 (5e0d3ec) | `runs/release-1.1.md`, `runs/phy-model-alternatives.md` |
-| Line coverage under the top-level tests, aim 90 % | 95.7 % of 3,947 lines on 5e0d3ec, bridge configuration 97.7 % (81.1 % on 6c5c649), lowest the queue folder at 90.8 %; two tests failed in that run and pass since f8ac29d, their lines counted from the failing runs | `runs/release-1.1.md` |
-| Murphi models | link replay, its timed frame order with two FC classes, queue select with the issue hold (five TLPs) and its upstream build (four TLPs) pass on 5e0d3ec; 24 planted faults caught (23 in the release run, where one hit the 300 s limit under load, all 24 when run again) | `runs/release-1.1.md`, `runs/models-issue-hold.md`, `runs/link-credit-loop.md` |
-| Design reviews | the queue's check flags and issue hold (Q1 to Q10), one-DW TLPs at the link rate (Q11) and the link's frame order, ACK rule and FC timing (L1 to L7), each finding with its failing case and test; all fixed except Q10 (per-port rate under the hold, known issues), which also leaves Q11's one-port case open | `doc/design_review.rst` |
+| Trace at the top level | `make trace-cap` (capture at the 160 MB/s cap with readout beside it, at 90 and 75 MHz) passes on 10b5618, capture 160.00 MB/s and readout 118.78 MB/s at 90 MHz; `make trace-long` failed there on the NP data credit fault, see Open | `runs/signoff-10b5618.md`, `runs/toptb-trace-cap.md` |
+| Four-state run after reset | no unknown pin or handshake from reset through link-up (139 us), planted unreset flop caught (10b5618) | `runs/signoff-10b5618.md`, `runs/fourstate.md` |
+| PHY model readings | the link trains with every one of the eight readings of the DELAYF step edge, DIRECTION sense and ALIGNWD slip, 16 of 16 (10b5618) | `runs/signoff-10b5618.md`, `runs/phy-model-alternatives.md` |
+| Line coverage under the top-level tests, aim 90 % | 96.0 % of 3,949 lines on 10b5618, lowest the queue folder at 91.0 %; five tests failed in that run on their watch of the receiving FIFO (changed in 348c466), their lines counted from the failing runs | `runs/signoff-10b5618.md` |
+| Murphi models | link replay, its timed frame order with two FC classes, queue select with the issue hold and the arrival's first-cycle priority (five TLPs) and its upstream build (four TLPs) pass on 10b5618; 24 planted faults caught (23 in the sign-off run, where `queue_select_equality` hit the 300 s limit beside eight routing runs, all 24 when run again) | `runs/signoff-10b5618.md`, `runs/models-issue-hold.md` |
+| Design reviews | the queue's check flags and issue hold (Q1 to Q10), one-DW TLPs at the link rate (Q11), the link's frame order, ACK rule and FC timing (L1 to L7), and the faults seen at the device pins (P2 to P6, P8, and S6 for the NP path), each with its failing case and test; all fixed except Q10 (per-port rate under the hold, known issues), which also leaves Q11's one-port case open | `doc/design_review.rst` |
 | Unit testbenches and reference model | every unit's tests pass against the reference model or its own checker | `runs/*-tests.md`, `runs/refmodel-tests.md` |
 | Route-map compile of a full table | 18,158 cycles against 18,750 (5de555c) | `runs/route-ooc-120.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
 | Pin plan and hand-off | 100 port bits with ball, bank, VCCIO, standard and termination from iodb.json; clock and reset plan, floorplan, interface timing budgets and routed crossing bounds in `doc/handoff.rst` | `runs/handoff-tables-f880471.md` |
-| Clock crossings | every crossing synchronized or on the allow list; in every grade-8 routed run of 5e0d3ec every crossing is within its routed bound | `runs/release-1.1.md` |
+| Clock crossings | every crossing synchronized or on the allow list; in every routed run of 10b5618 every crossing is within its routed bound | `runs/signoff-10b5618.md` |
 | Unit boundary rule | 381 findings on 83 ports listed (e5433c9), none new | `doc/spec/boundaries.rst`, `flow/boundary_known.txt` |
 | Planted faults in CI | 5 of 5 caught | `tests/mutants.csv` |
 
@@ -118,12 +124,13 @@ figure names the commit and the run record it comes from.
 
 | Item | Figure | Record |
 |---|---|---|
-| Grade 7 timing closure | not shown on 5e0d3ec: the grade-7 routing of all four seeds stalled at 25,000 to 63,000 overused wires after about 6,000 s of routing and was stopped. The trial of 355db79 (loop cut, before the later merges) met every clock and hold at grade 7 on seed 1 (core 81.90 MHz) and every clock but the host receive word clock on seed 2 (core 79.22, host RX 115.05 MHz, shortened since in 5e0d3ec) | `runs/release-1.1.md`, `runs/pnr-trial-355db79.md` |
-| Smoke test on the synthesized netlist | not shown on 5e0d3ec: the release run's build stopped on a missing include (4fe1bde fixes the include path), the rebuild then stopped on the 1-bit block RAMs of the latest-limit table, which our DP16KD model did not cover (c4ae032 adds them), and the rebuild after that was still compiling when the session ended; it passed on 6c5c649 | `runs/release-1.1.md`, `runs/netlist-smoke.md` |
-| Units timed alone at 120 / 100 MHz | in the release run's `make ooc` (5e0d3ec, seed 1) the route unit reaches 114.5 / 111.4 MHz (124.13 / 104.74 and 124.13 / 109.76 on 5de555c with seeds 1 and 2), the downstream queue 109.3 / 93.7, the upstream queue 112.1 / 99.5, the queue records part 113.7 / 97.9 and 116.2 / 97.7 (writer and readout meet), and the trace unit's core clock 111.1 MHz at speed 7 against 133; every other unit meets, the link and parser word clocks 161.0 MHz or more at speed 7 | `runs/release-1.1.md`, `runs/queue-loop-cut-ooc.md`, `runs/route-ooc-120.md` |
-| A backlogged port at the link rate | one port with a backlog takes a TLP per four core cycles under the issue hold (3.83 measured), 22 % short of the minimum-frame link rate at 75 MHz and 6 % at 90 MHz (review row Q10, `budget_backlog_port_link_rate` strict expected failure) | `runs/queue-loop-cut-ooc.md`, `runs/models-issue-hold.md` |
+| Grade 7 timing closure | on 10b5618 the committed seed 1 meets every clock and hold at grade 7 (core 82.73 MHz against 75, word clocks 123.09 MHz or more, SDRAM 136.74 MHz, crossings within their bounds); seed 4 meets all but the SoC receive word clock (118.58 MHz against 120, the PHY's freeze into the link's restart logic across 21 columns), and seeds 2 and 3 were still routing when this was written, so a second seed is not yet shown. The netlist of 5e0d3ec met grade 7 on seed 1 at 83.01 MHz once router1 was left to finish | `runs/signoff-10b5618.md`, `runs/pnr-g7-routing-ae22d9c.md` |
+| Long simulations after the NP data credit fix | `make toptb-full` at 90 and 75 MHz, `make trace-long` and `make toptb-resets` failed on 10b5618 on the NP data credit of configuration writes (12, 8, 7 and 15 host TLPs lost), fixed in 7fecedd; `link_loss` passes with the fix, and the reruns of the full-size and trace runs on e5433c9 are in the record where they finished | `runs/signoff-10b5618.md` |
+| Smoke test on the synthesized netlist | not shown on 10b5618: Verilator refused the netlist, because the flow's `opt_expr -mux_undef` folded the SDRAM data bus's tristate into a register on the inout port; the flow now runs `tribuf` first, and its rerun on 6458996 (RTL of 348c466) is in the record | `runs/signoff-10b5618.md`, `runs/netlist-smoke.md` |
+| Units timed alone at 120 / 100 MHz | in the sign-off run's `make ooc` (10b5618, seed 1) the route unit reaches 121.0 / 99.1 MHz, the downstream queue 108.7 / 93.0, the upstream queue 107.4 / 94.2, the queue records part 113.9 / 96.9 and 115.0 / 100.0 (writer 122.9 / 107.9 and readout 136.9 / 118.7 meet), the trace unit's core clock 130.8 / 115.0 against 133, and the SoC link's transmit word clock 158.9 MHz at speed 7 against 160; every other unit meets | `runs/signoff-10b5618.md`, `runs/queue-loop-cut-ooc.md` |
+| A backlogged port at the link rate | one port with a backlog takes a TLP per four core cycles under the issue hold, so one-DW completions to one SoC port leave every 53.36 ns at 75 MHz and one-DW writes every 66.67 ns with the host held back by credit (10b5618, `make rates`, strict expected failures), 50.0 ns at 90 MHz (review rows Q10 and Q11, `budget_backlog_port_link_rate`) | `runs/signoff-10b5618.md`, `runs/queue-one-dw-rate.md` |
 | Credit loops with the opposite direction loaded | one-DW completions in the link bench at 12.14 / 12.41 M/s behind 16-DW writes and 9.45 / 9.07 M/s behind 64-DW writes at 90 / 75 MHz (ae22d9c), against 20 M/s; the Cpl loop needs 21 headers behind 64-byte writes and 34 behind 256-byte writes, more than the queue reserve lets the link advertise; the host NP loop gets at least 17.3 / 15.3 M/s on an idle link (12 and 13 headers needed, 8 advertised) | `doc/spec/link.rst`, `runs/link-credit-loop.md` |
-| Size against the estimates | queue pair 12,061 LUT-sized cells and 63 EBR against 10,000 and 40 (5e0d3ec out of context), route unit 17,731 cells and 75 EBR against 14,000 and 56, trace unit 6,348 cells against 4,500 | `runs/release-1.1.md` |
+| Size against the estimates | queue pair 12,082 LUT-sized cells and 63 EBR against 10,000 and 40 (10b5618 out of context), route unit 17,749 cells and 75 EBR against 14,000 and 56, trace unit 6,355 cells against 4,500 | `runs/signoff-10b5618.md` |
 | Floorplanned placement | no placement with every unit inside its region has routed | `runs/pnr-anchors.md`, `runs/floorplan-c73f2ef-g8.md` |
 | Request-rate policing | not started; the fetch stage has room for one more per-port check flag (queue select chapter) | `doc/spec/queue_select.rst` |
 
@@ -132,38 +139,31 @@ figure names the commit and the run record it comes from.
 Each item is open, with its reason. Figures name their run record.
 
 Timing and size:
-- Grade 7 is not shown closed on the release commit: router1 stalled on all
-  four grade-7 placements of 5e0d3ec (25,000 to 63,000 overused wires after
-  about 6,000 s of routing, the time per thousand arcs rising from 9 s to over 60 s) with
-  eight runs and the release simulations sharing the machine, and the runs
-  were stopped. Why this netlist congests at grade 7 when the trial netlist of
-  355db79 routed in 2,477 to 4,299 s was not found; the later merges added the
-  latest-limit table, the host credit return, the link's visible-header
-  handshake and the kept PHY receiver (`runs/release-1.1.md`).
-- Grade 8 has 0.06 ns to spare on the committed seed (90.48 MHz), on a route
-  compiler path with 85 % of its delay in routing; seeds 2 to 4 have 4 to
-  7.5 MHz.
+- Grade 7 is shown on the committed seed of 10b5618 only: seed 4 misses the
+  SoC receive word clock by 0.12 ns on a path from the PHY's freeze flag into
+  the link's restart logic (5 LUT levels, 6.9 ns of routing), and seeds 2 and
+  3 had not finished routing when this was written. Grade-7 routing takes
+  about two hours per seed with eight runs on the machine; the stops of
+  5e0d3ec's runs after 6,000 s were too early (`runs/pnr-g7-routing-ae22d9c.md`).
+- The placement and routing are of 10b5618; 7fecedd's NP data credit fix
+  (three flip-flops and a 2-bit sum) is not laid out.
+- Grade 8 has 0.10 ns to spare on seed 2 of 10b5618 (90.83 MHz).
 - Out of context the queues do not reach their 120 / 100 MHz aims: in the
-  release run (5e0d3ec, seed 1) the downstream queue reaches 109.3 / 93.7 MHz
-  and the upstream queue 112.1 / 99.5, limited by the block RAM
-  clock-to-output (4.26 ns at speed 8, 5.05 ns at speed 7) and the hop to the
-  fetch stage's carry chains. After the loop cut, the flags picked per class
-  and source, the record layout that puts the posted counters beside the head
-  tags and the registered hold compare (three attempts) the routed device no
-  longer has the queue among its worst paths (`runs/queue-loop-cut-ooc.md`,
-  `runs/queue-hold-review-q7-q9.md`). The route unit reached 114.5 MHz at
-  speed 8 on seed 1 of the release run, against 124.13 on two seeds of 5de555c
-  (`runs/route-ooc-120.md`), and the trace unit's core clock 111.1 MHz at
+  sign-off run (10b5618, seed 1) the downstream queue reaches 108.7 / 93.0 MHz
+  and the upstream queue 107.4 / 94.2, limited by the block RAM
+  clock-to-output and the hop to the fetch stage's carry chains
+  (`runs/queue-one-dw-rate.md`, `runs/queue-loop-cut-ooc.md`). The route unit
+  reached 121.0 / 99.1 MHz and the trace unit's core clock 115.0 MHz at
   speed 7 against its 133 MHz aim.
 - The timing gains of the queue and the PHY receiver rest on `keep_hierarchy`
   for the queue's pick and execute modules and for `vsw_phy_rx`, flattened
   after mapping. Another synthesis option or yosys version could undo them.
   The PHY training state machine is still 5 LUT levels deep in the whole
   design (`runs/phy-train-levels-g7.md`).
-- Routing uses router1, which took 77 to 95 minutes at grade 8 per seed with eight runs and
-  the release simulations sharing the machine. router2 stalled at a few
-  thousand overused wires on every placement of this design
-  (`runs/pnr-anchors.md`).
+- Routing uses router1, which took 85 to 130 minutes per seed at grade 8
+  and longer at grade 7 with eight runs sharing the machine (10b5618). router2
+  diverged on every placement of this design tried (`runs/pnr-anchors.md`,
+  `runs/pnr-g7-routing-ae22d9c.md`).
 - No floorplanned placement has routed. The default flow locks the block RAMs
   and reset synchronizers in their regions and leaves the logic free
   (`runs/floorplan-c73f2ef-g8.md`).
