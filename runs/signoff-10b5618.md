@@ -28,6 +28,43 @@ rates exit 0, 65 min
 trace_cap exit 0, 36 min
 ```
 
+## Place and route
+
+`make seeds` for each grade, eight nextpnr runs side by side (`--placer
+static`, router1). Targets are 90 MHz (grade 8) or 75 MHz (grade 7) for the
+core, 120 MHz for the word clocks and 100 MHz for the SDRAM clock. No run
+reported a hold violation, and in every finished run every crossing was
+within its routed bound (`scripts/cdc_report.py`).
+
+| Grade | Seed | Core | Host RX | SoC RX | Host TX | SoC TX | SDRAM | Bitstream | Seconds |
+|---|---|---|---|---|---|---|---|---|---|
+| 8 | 1 | routing | | | | | | | |
+| 8 | 2 | 90.83 | 168.80 | 152.07 | 155.33 | 155.40 | 159.08 | packed | 7812 |
+| 8 | 3 | 93.36 | 168.07 | 145.92 | 163.83 | 154.25 | 163.29 | packed | 6878 |
+| 8 | 4 | 95.10 | 158.15 | 144.22 | 172.92 | 148.06 | 158.45 | packed | 7440 |
+| 7 | 1 | 82.73 | 153.66 | 123.09 | 134.21 | 127.98 | 136.74 | packed | 7534 |
+| 7 | 2 | routing | | | | | | | |
+| 7 | 3 | routing | | | | | | | |
+| 7 | 4 | 83.89 | 139.47 | **118.58** | 134.16 | 121.79 | 136.52 | packed | about 7,700 |
+
+The SDRAM domain gained about 5 MHz at grade 8 over 5e0d3ec (154.04 to
+163.83 there) now that its pin registers sit in the I/O cells. Seed 4 at
+grade 7 misses the SoC receive word clock on one path:
+
+```
+clk-to-q  0.46  0.46 Source soc_phy_rx.rx_freeze_LUT4_Z_D_TRELLIS_FF_Q.Q
+ routing  2.23  3.46 Net soc_rx_freeze (113,55) -> (92,44)
+ routing  2.73  6.40 Net soc_parser.is_tlp_..._Z[1] (92,44) -> (114,63)
+   setup  0.00  8.43 Source soc_link.receiver.poisoned_TRELLIS_FF_Q.DI
+```
+
+The PHY's freeze flag passes one LUT into the link's receive FIFO write,
+which the placer put 21 columns away, and comes back through the restart
+logic, five LUT levels with 6.9 ns of routing. A register on `rx_freeze` at
+the link's input would cut it.
+
+![placement, grade 7, seed 1](signoff-10b5618-g7-s1-placement.png)
+
 ## What failed, and the fix that followed
 
 Four stages failed on one fault of the NP lanes. A configuration or I/O write
