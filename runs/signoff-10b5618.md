@@ -47,9 +47,9 @@ within its routed bound (`scripts/cdc_report.py`).
 | 7 | 3 | routing | | | | | | | |
 | 7 | 4 | 83.89 | 139.47 | **118.58** | 134.16 | 121.79 | 136.52 | packed | about 7,700 |
 
-The SDRAM domain gained about 5 MHz at grade 8 over 5e0d3ec (154.04 to
-163.83 there) now that its pin registers sit in the I/O cells. Seed 4 at
-grade 7 misses the SoC receive word clock on one path:
+The SDRAM domain keeps the figures of 5e0d3ec (154.04 to 163.83 MHz at
+grade 8) with its pin registers in the I/O cells; nextpnr does not time the
+pads themselves. Seed 4 at grade 7 misses the SoC receive word clock on one path:
 
 ```
 clk-to-q  0.46  0.46 Source soc_phy_rx.rx_freeze_LUT4_Z_D_TRELLIS_FF_Q.Q
