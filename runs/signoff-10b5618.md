@@ -38,7 +38,7 @@ within its routed bound (`scripts/cdc_report.py`).
 
 | Grade | Seed | Core | Host RX | SoC RX | Host TX | SoC TX | SDRAM | Bitstream | Seconds |
 |---|---|---|---|---|---|---|---|---|---|
-| 8 | 1 | routing | | | | | | | |
+| 8 | 1 | 90.27 | 164.88 | 142.33 | 165.13 | 148.85 | 162.31 | packed | 8243 |
 | 8 | 2 | 90.83 | 168.80 | 152.07 | 155.33 | 155.40 | 159.08 | packed | 7812 |
 | 8 | 3 | 93.36 | 168.07 | 145.92 | 163.83 | 154.25 | 163.29 | packed | 6878 |
 | 8 | 4 | 95.10 | 158.15 | 144.22 | 172.92 | 148.06 | 158.45 | packed | 7440 |
@@ -47,7 +47,9 @@ within its routed bound (`scripts/cdc_report.py`).
 | 7 | 3 | routing | | | | | | | |
 | 7 | 4 | 83.89 | 139.47 | **118.58** | 134.16 | 121.79 | 136.52 | packed | about 7,700 |
 
-The SDRAM domain keeps the figures of 5e0d3ec (154.04 to 163.83 MHz at
+Grade 8 is met on all four seeds. Its worst core path on the committed seed
+is in the route compiler, `step_match` into `step_up` (11.08 ns, 9.06 ns of it
+routing), as on 5e0d3ec. The SDRAM domain keeps the figures of 5e0d3ec (154.04 to 163.83 MHz at
 grade 8) with its pin registers in the I/O cells; nextpnr does not time the
 pads themselves. Seed 4 at grade 7 misses the SoC receive word clock on one path:
 
