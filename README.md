@@ -193,7 +193,8 @@ Timing and size:
   389.5 to 400.5 ns on 5e0d3ec, about one core cycle more, which we take to
   be the NP lane's registered offer; the latency table's cycle counts were
   not derived again for it. One more core cycle still leaves every row
-  within 500 ns (the idle read behind a short frame 486.3 ns at 72.64 MHz).
+  within 500 ns (the idle read behind a short frame 494.4 ns at 72.64 MHz,
+  480.7 ns in the table).
 
 Function and verification:
 - A port whose queue has a backlog while minimum-size TLPs keep arriving for
