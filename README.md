@@ -96,7 +96,7 @@ comes from.
 |---|---|---|
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
 | Grade 8 timing closure | met on 10b5618 on all four seeds: core 90.27 MHz on the committed seed 1 and 90.83, 93.36 and 95.10 MHz on seeds 2 to 4 against 90, every word clock 142.33 MHz or more, SDRAM 158.45 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed | `runs/signoff-10b5618.md`, `runs/release-1.1.md` |
-| Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz; `make test` on e5433c9 with 6 workers beside eight routing runs: 399 unit, model and script tests passed with 1 listed miss, the top-level half as in the record; the landing CI gives the time | `runs/signoff-10b5618.md` |
+| Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz; `make test` on 7fecedd with 6 workers beside eight routing runs: 399 unit, model and script tests passed with 1 listed miss, 59 top-level passed with 30 long runs skipped (48 minutes for the top-level half on 4 workers); the landing CI gives the time on its own machine | `runs/signoff-10b5618.md` |
 | Idle read pin to pin in the latency test, at most 500 ns | 389.5 to 400.5 ns at 90 MHz, 428.0 to 443.9 ns at 75 MHz over 24 reads each, 13 core cycles from parser to SoC TX FIFO (5e0d3ec); 405.3 to 406.3 ns at 90 MHz over 6 reads in the coverage run of 10b5618 | `runs/latency-cycles-5e0d3ec.md`, `runs/signoff-10b5618.md` |
 | UR pin to pin, at most 500 ns, in simulation | SoC link down 361.9 to 371.9 ns at 90 MHz and 394.2 to 411.5 ns at 75 MHz, 11 core cycles to the host TX FIFO (5e0d3ec); 512-read flood at most 377.4 / 417.8 ns and behind the flush at most 380.8 / 395.7 ns at 90 / 75 MHz (5e0d3ec, 443.4 / 482.1 ns on 6c5c649) | `runs/latency-cycles-5e0d3ec.md`, `runs/release-1.1.md` |
 | Latency bounds derived for the worst case | every required row of the latency table within 500 ns at 90 and 75 MHz and at the routed clocks (90.27 MHz at grade 8 on 10b5618, 72.64 MHz at grade 7 on f880471, the slowest on record): idle read 415.2 / 455.8 ns with the transmitter free and 431.9 / 472.5 ns behind a short frame, UR in the flood 437.6 / 472.0 ns; `test_committed_bounds_within_500_ns` passes | `doc/spec/latency.rst`, `runs/latency-cycles-78f5d4e.md` |
