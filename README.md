@@ -78,7 +78,7 @@ machines). Every stage reruns only when the content of its inputs changes.
 This commit holds the mends of eight faults seen at the device pins (review
 rows P2 to P6, P8, S6 and Q11) and the interface and specification
 corrections. Its RTL, constraints and flow settings were placed, routed and
-signed off as 10b5618, in one `make release` in a clean clone
+signed off as 10b5618 (grade 8 on four seeds, grade 7 on three), in one `make release` in a clean clone
 (`runs/signoff-10b5618.md`). The one RTL change since then, 7fecedd, returns
 the NP data credit of a configuration or I/O write from the NP lanes (three
 flip-flops and a 2-bit sum in the credit merge). It fixes the fault that the
@@ -96,6 +96,7 @@ comes from.
 |---|---|---|
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
 | Grade 8 timing closure | met on 10b5618 on all four seeds: core 90.27 MHz on the committed seed 1 and 90.83, 93.36 and 95.10 MHz on seeds 2 to 4 against 90, every word clock 142.33 MHz or more, SDRAM 158.45 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed | `runs/signoff-10b5618.md`, `runs/release-1.1.md` |
+| Grade 7 timing closure | met on 10b5618 on the committed seed 1 and on seeds 2 and 3: core 82.73, 83.91 and 79.23 MHz against 75, every word clock 122.58 MHz or more, SDRAM 136.07 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed; seed 4 meets all but the SoC receive word clock (118.58 MHz against 120) | `runs/signoff-10b5618.md`, `runs/pnr-g7-routing-ae22d9c.md` |
 | Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz; `make test` on 7fecedd with 6 workers beside eight routing runs: 399 unit, model and script tests passed with 1 listed miss, 59 top-level passed with 30 long runs skipped (48 minutes for the top-level half on 4 workers); the landing CI gives the time on its own machine | `runs/signoff-10b5618.md` |
 | Idle read pin to pin in the latency test, at most 500 ns | 389.5 to 400.5 ns at 90 MHz, 428.0 to 443.9 ns at 75 MHz over 24 reads each, 13 core cycles from parser to SoC TX FIFO (5e0d3ec); 405.3 to 406.3 ns at 90 MHz over 6 reads in the coverage run of 10b5618 | `runs/latency-cycles-5e0d3ec.md`, `runs/signoff-10b5618.md` |
 | UR pin to pin, at most 500 ns, in simulation | SoC link down 361.9 to 371.9 ns at 90 MHz and 394.2 to 411.5 ns at 75 MHz, 11 core cycles to the host TX FIFO (5e0d3ec); 512-read flood at most 377.4 / 417.8 ns and behind the flush at most 380.8 / 395.7 ns at 90 / 75 MHz (5e0d3ec, 443.4 / 482.1 ns on 6c5c649) | `runs/latency-cycles-5e0d3ec.md`, `runs/release-1.1.md` |
@@ -124,8 +125,7 @@ comes from.
 
 | Item | Figure | Record |
 |---|---|---|
-| Grade 7 timing closure | on 10b5618 the committed seed 1 meets every clock and hold at grade 7 (core 82.73 MHz against 75, word clocks 123.09 MHz or more, SDRAM 136.74 MHz, crossings within their bounds); seed 4 meets all but the SoC receive word clock (118.58 MHz against 120, the PHY's freeze into the link's restart logic across 21 columns), and seeds 2 and 3 were still routing when this was written, so a second seed is not yet shown. The netlist of 5e0d3ec met grade 7 on seed 1 at 83.01 MHz once router1 was left to finish | `runs/signoff-10b5618.md`, `runs/pnr-g7-routing-ae22d9c.md` |
-| Long simulations after the NP data credit fix | `make toptb-full` at 90 and 75 MHz, `make trace-long` and `make toptb-resets` failed on 10b5618 on the NP data credit of configuration writes (12, 8, 7 and 15 host TLPs lost), fixed in 7fecedd; `link_loss` passes with the fix, and the reruns of the full-size and trace runs on e5433c9 are in the record where they finished | `runs/signoff-10b5618.md` |
+| Long simulations after the NP data credit fix | `make toptb-full` at 90 and 75 MHz, `make trace-long` and `make toptb-resets` failed on 10b5618 on the NP data credit of configuration writes (12, 8, 7 and 15 host TLPs lost), fixed in 7fecedd; `make trace-long` and `link_loss` pass with the fix, and the full-size runs and `resets_all` had not finished on it when this was written | `runs/signoff-10b5618.md` |
 | Smoke test on the synthesized netlist | not shown on 10b5618: Verilator refused the netlist, because the flow's `opt_expr -mux_undef` folded the SDRAM data bus's tristate into a register on the inout port; the flow now runs `tribuf` first, and its rerun on 6458996 (RTL of 348c466) is in the record | `runs/signoff-10b5618.md`, `runs/netlist-smoke.md` |
 | Units timed alone at 120 / 100 MHz | in the sign-off run's `make ooc` (10b5618, seed 1) the route unit reaches 121.0 / 99.1 MHz, the downstream queue 108.7 / 93.0, the upstream queue 107.4 / 94.2, the queue records part 113.9 / 96.9 and 115.0 / 100.0 (writer 122.9 / 107.9 and readout 136.9 / 118.7 meet), the trace unit's core clock 130.8 / 115.0 against 133, and the SoC link's transmit word clock 158.9 MHz at speed 7 against 160; every other unit meets | `runs/signoff-10b5618.md`, `runs/queue-loop-cut-ooc.md` |
 | A backlogged port at the link rate | one port with a backlog takes a TLP per four core cycles under the issue hold, so one-DW completions to one SoC port leave every 53.36 ns at 75 MHz and one-DW writes every 66.67 ns with the host held back by credit (10b5618, `make rates`, strict expected failures), 50.0 ns at 90 MHz (review rows Q10 and Q11, `budget_backlog_port_link_rate`) | `runs/signoff-10b5618.md`, `runs/queue-one-dw-rate.md` |
@@ -139,12 +139,12 @@ comes from.
 Each item is open, with its reason. Figures name their run record.
 
 Timing and size:
-- Grade 7 is shown on the committed seed of 10b5618 only: seed 4 misses the
-  SoC receive word clock by 0.12 ns on a path from the PHY's freeze flag into
-  the link's restart logic (5 LUT levels, 6.9 ns of routing), and seeds 2 and
-  3 had not finished routing when this was written. Grade-7 routing takes
-  about two hours per seed with eight runs on the machine; the stops of
-  5e0d3ec's runs after 6,000 s were too early (`runs/pnr-g7-routing-ae22d9c.md`).
+- Grade 7 seed 4 of 10b5618 misses the SoC receive word clock by 0.12 ns
+  on a path from the PHY's freeze flag into the link's restart logic (5 LUT
+  levels, 6.9 ns of routing); seeds 1 to 3 meet every clock. Grade-7 routing
+  takes over two hours per seed with eight runs on the machine; the stops of
+  5e0d3ec's runs after 6,000 s were too early
+  (`runs/pnr-g7-routing-ae22d9c.md`).
 - The placement and routing are of 10b5618; 7fecedd's NP data credit fix
   (three flip-flops and a 2-bit sum) is not laid out.
 - Grade 8 has 0.03 ns to spare on the committed seed of 10b5618 (90.27 MHz),

@@ -43,11 +43,12 @@ within its routed bound (`scripts/cdc_report.py`).
 | 8 | 3 | 93.36 | 168.07 | 145.92 | 163.83 | 154.25 | 163.29 | packed | 6878 |
 | 8 | 4 | 95.10 | 158.15 | 144.22 | 172.92 | 148.06 | 158.45 | packed | 7440 |
 | 7 | 1 | 82.73 | 153.66 | 123.09 | 134.21 | 127.98 | 136.74 | packed | 7534 |
-| 7 | 2 | routing | | | | | | | |
-| 7 | 3 | routing | | | | | | | |
-| 7 | 4 | 83.89 | 139.47 | **118.58** | 134.16 | 121.79 | 136.52 | packed | about 7,700 |
+| 7 | 2 | 83.91 | 144.03 | 128.75 | 133.96 | 122.58 | 136.35 | packed | 9485 |
+| 7 | 3 | 79.23 | 147.82 | 123.03 | 137.68 | 134.54 | 136.07 | packed | 9516 |
+| 7 | 4 | 83.89 | 139.47 | **118.58** | 134.16 | 121.79 | 136.52 | packed | 8087 |
 
-Grade 8 is met on all four seeds. Its worst core path on the committed seed
+Grade 8 is met on all four seeds, and grade 7 on seeds 1 to 3 (`make seeds
+GRADE=7` exits 2 for seed 4). Its worst core path on the committed seed
 is in the route compiler, `step_match` into `step_up` (11.08 ns, 9.06 ns of it
 routing), as on 5e0d3ec. The SDRAM domain keeps the figures of 5e0d3ec (154.04 to 163.83 MHz at
 grade 8) with its pin registers in the I/O cells; nextpnr does not time the
@@ -117,3 +118,14 @@ tristate into a register on the inout port. The flow now runs `tribuf` first
   counted: 96.0 % of 3,949 lines, lowest the queue folder at 91.0 %.
 - `trace_cap` passed at both clocks, `phy_models` 16 of 16, four-state run
   no unknown sample.
+
+## Reruns after the fix
+
+- `make trace-long` at 90 MHz on e5433c9 (RTL of 7fecedd): passed.
+- `link_loss` (`VSW_LONG=1`, RTL of 7fecedd with a lane probe added to the
+  test): passed; on 10b5618 it lost 15 host TLPs, on a416595 (before the
+  lanes) it passed.
+- `make model planted` beside the routing runs: 24 of 24 caught.
+- `make mutants` on e5433c9: 5 of 5 caught.
+- `make netlist-smoke` with `tribuf` (RTL of 348c466), `run_full.py` at 90 and
+  75 MHz and `resets_all` on e5433c9 had not finished when this was written.
