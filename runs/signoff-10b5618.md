@@ -127,5 +127,8 @@ tristate into a register on the inout port. The flow now runs `tribuf` first
   lanes) it passed.
 - `make model planted` beside the routing runs: 24 of 24 caught.
 - `make mutants` on e5433c9: 5 of 5 caught.
-- `make netlist-smoke` with `tribuf` (RTL of 348c466), `run_full.py` at 90 and
-  75 MHz and `resets_all` on e5433c9 had not finished when this was written.
+- `make netlist-smoke` with `tribuf` (RTL of 348c466) got past Verilator's
+  reading of the netlist, where 10b5618's run had stopped, and was still
+  compiling after an hour when it was stopped, so it has no result.
+- `run_full.py` at 90 and 75 MHz on e5433c9 ran for 40 minutes and was
+  stopped before its end; `resets_all` was not run again.
