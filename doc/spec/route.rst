@@ -519,6 +519,43 @@ not route therefore returns the right credit as it is dropped
 the counter pulses fire when a TLP is dispatched, with the decision that was
 carried out.
 
+Parked NP requests
+~~~~~~~~~~~~~~~~~~
+
+A posted request or a completion must be able to pass a non-posted request,
+so an NP request must never wait at the head of a dispatch with other TLPs
+behind it. The NP requests that need something that may not come soon are
+those that take a tracker entry: downstream every NP request for the SoC
+(memory reads and Type 1 configuration requests turned into Type 0), upstream
+every peer-to-peer NP request. When such a request finds no tracker entry, or
+downstream no NP lane credit, it leaves the decision FIFO into a park FIFO
+beside the dispatch, and the TLPs behind it go on. While anything is parked,
+every later request of the same kind is parked too, so NP requests keep their
+order among themselves. A parked request carries what its dispatch needs (the
+NH, the port, and downstream the completer ID and the Type 0 flag), none of
+these requests has payload words, and it does not return its link credit
+when it is parked.
+
+The parked head leaves as soon as it has an entry and the queue credit, in a
+cycle of its own: the dispatch of the decision FIFO's head waits for that
+cycle, so the queue input, the tracker grant, the trace tap and the counter
+pulses each take one TLP at a time. A parked request is traced and counted
+when it leaves, not when it is parked. Downstream it also waits while a
+payload is being moved. While ``soc_down`` is high the parked requests leave
+downstream as UR through the local UR queue, with ``du_credit`` set, exactly
+as a request for the SoC at the head does, and are traced as they arrived.
+Upstream they stay parked until the tracker hands out entries again.
+
+The link credit bounds the park. A parked request's credit comes back only
+when the queue takes it (downstream through the NP lane, upstream when it
+leaves the downstream queue), so at most the sender's NP window can be
+parked: 10 host headers downstream, in a 16-entry park FIFO, and 8 SoC
+headers upstream, in an 8-entry one. A request that finds the park full
+would wait at the head as before, which only a sender that overruns its
+credit can cause, and the VSW_ASSERT build reports it. The park FIFOs are
+LUT RAM with a registered slot pointer, so a parked head's fields come from
+the RAM and the take only loads the pointer.
+
 Unit boundaries
 ~~~~~~~~~~~~~~~
 
@@ -532,12 +569,14 @@ under the known issues.
 The lookup cannot stop once a header is in it, so the outputs into the queues
 work on credits. Each engine keeps a header count and a payload-word count per
 queue input (``vsw_credit_count``), starting at zero, and sends only while the
-count is above zero. The queue's input FIFO (``vsw_route_inbox``, placed beside
-the queue) grants its slots after its own reset, takes everything that arrives
-and grants a slot back for every entry that the queue takes. A header that
-waits for a credit waits at the head of the decision FIFO, and the engine stops
-taking headers when eight are in flight, so a queue that stops taking TLPs
-stops the host RX FIFO and loses nothing.
+count is above zero. The queue's input FIFO (``vsw_route_inbox``, or
+``vsw_route_lanes`` with its NP lane, placed beside the queue) grants its
+slots after its own reset, takes everything that arrives and grants a slot
+back for every entry that the queue takes. A posted request or completion that
+waits for a credit waits at the head of the decision FIFO (an NP request for
+the SoC is parked), and the engine stops taking headers when eight are in
+flight, so a queue that stops taking TLPs stops the host RX FIFO and loses
+nothing.
 
 The slots must cover the credit round trip, or the payload rate drops. A word
 sent in cycle *t* is in the engine's output flop at *t* + 1 and, with *f* relays
@@ -546,10 +585,10 @@ on the way out, is written into the FIFO and offered to the queue at
 takes it, crosses *b* relays, and the count's available flag follows a cycle
 later, so the slot can carry a new word at *t* + 5 + *f* + *b*. One relay each
 way gives 7 cycles, and the FIFO's 16 entries, the head included, also absorb
-a queue that stops for a while. For example, a queue whose write port is held
-by a 256-byte peer-to-peer write for 34 cycles stops the reads behind it after
-16 headers, and they all arrive once the port is free
-(``test_route.reads_behind_held_queue``).
+a queue that stops for a while. For example, while a queue takes nothing for
+300 cycles, as when a 256-byte peer-to-peer write holds its write port, a
+host that keeps to its NP window has all 10 of its reads in the NP lane, and
+they all arrive once the port is free (``test_route.reads_behind_held_queue``).
 
 The relays sit in the top level, between the route unit and each FIFO. The
 grants take one relay on every path, and the peer and upstream TLPs take one on

@@ -4,7 +4,9 @@
 // result register. The dispatch sends each TLP from flip-flops to the
 // downstream queue (against credits, with a tracker entry for every NP), the
 // bridge configuration unit or the local UR queue, and returns the host credit
-// once the TLP has left the RX FIFOs.
+// once the TLP has left the RX FIFOs. An NP request for the SoC that finds no
+// tracker entry or lane credit is parked beside the dispatch, so the posted
+// requests and completions behind it go on.
 `include "vsw_defs.vh"
 
 module vsw_route_down #(
@@ -325,11 +327,14 @@ module vsw_route_down #(
     wire         hdr_avail = h_np ? np_hdr_avail : pc_hdr_avail;
     wire         pay_avail = pay_np ? np_pay_avail : pc_pay_avail;
 
+    wire         park_send;
+
     vsw_credit_count #(.SLOTS(HDR_SLOTS)) header_credit (
         .clk(clk), .rst(rst), .grant(dq_hdr_grant), .take(hdr_take && !h_np), .avail(pc_hdr_avail));
 
     vsw_credit_count #(.SLOTS(HDR_SLOTS)) np_header_credit (
-        .clk(clk), .rst(rst), .grant(dq_np_hdr_grant), .take(hdr_take && h_np), .avail(np_hdr_avail));
+        .clk(clk), .rst(rst), .grant(dq_np_hdr_grant), .take((hdr_take && h_np) || park_send),
+        .avail(np_hdr_avail));
 
     vsw_credit_count #(.SLOTS(PAY_SLOTS)) payload_credit (
         .clk(clk), .rst(rst), .grant(dq_pay_grant), .take(pay_take && !pay_np), .avail(pc_pay_avail));
@@ -355,24 +360,61 @@ module vsw_route_down #(
     // the 500 ns UR bound at grade 7.
     reg  in_payload;
     reg  pay_to_soc;
+
+    // parked NP requests
+    // A parked request keeps its host credit until the queue takes it, so the
+    // host's NP window of 10 headers bounds how many are parked. It leaves
+    // ahead of the next dispatch once it has an entry and lane credit, or as
+    // UR while the SoC link is down. A parked request never has payload words.
+    localparam PARK_LOG2 = 4;
+    localparam PARK_W    = 16 + 1 + 9 + 152;
+
+    wire              park_valid;
+    wire [PARK_W-1:0] park_head;
+    wire              park_in;
+    wire              park_ur;
+    reg  [PARK_LOG2:0] parked;
+
+    wire [15:0]  park_cplid = park_head[177:162];
+    wire         park_type0 = park_head[161];
+    wire [8:0]   park_port  = park_head[160:152];
+    wire [151:0] park_raw   = park_head[151:0];
+    wire [151:0] park_nh    = {park_raw[151:149], alloc_gen, alloc_index, park_port,
+                               park_raw[127:121], park_raw[120] && !park_type0, park_raw[119:0]};
+    wire         park_room  = !parked[PARK_LOG2];
+    wire         park_turn  = park_send || park_ur;
+
+    assign park_send = park_valid && !link_down && !in_payload && np_hdr_avail && alloc_ready;
+    assign park_ur   = park_valid && link_down && !du_valid;
+
+    vsw_route_head_fifo #(.WIDTH(PARK_W), .DEPTH_LOG2(PARK_LOG2), .HEAD_W(0)) park_fifo (
+        .clk(clk), .rst(rst), .push(park_in),
+        .push_data({h_cplid, h_type0, h_port, nh_head}),
+        .head_valid(park_valid), .head(park_head), .pop(park_turn));
+
     wire passable  = !h_pay && !to_soc;
-    wire head_live = !q_empty && (!in_payload || passable);
+    wire head_live = !q_empty && (!in_payload || passable) && !park_turn;
 
     // The configuration and UR outputs take a new request only when empty,
-    // so their readies never reach the decision FIFO.
-    wire soc_go  = head_live && to_soc && hdr_avail && (!h_alloc || alloc_ready);
+    // so their readies never reach the decision FIFO. An NP request for the
+    // SoC goes straight out only while nothing is parked, to keep NP order.
+    wire np_now  = !park_valid && alloc_ready;
+    wire soc_go  = head_live && to_soc && hdr_avail && (!h_alloc || np_now);
+    assign park_in = head_live && to_soc && h_alloc && !(hdr_avail && np_now) && park_room;
     wire cfg_go  = head_live && local_cfg && !cfg_req_valid;
     wire ur_go   = head_live && send_ur && !du_valid;
-    wire fire    = soc_go || cfg_go || ur_go ||
+    wire fire    = soc_go || park_in || cfg_go || ur_go ||
                    (head_live && !to_soc && !local_cfg && !send_ur);
+    wire issued  = fire && !park_in;
 
     // The target port goes into the NH here, not in the decision, which
     // already follows the leaf compare in its cycle.
     wire [151:0] soc_nh = {h_nh[151:149], h_alloc ? {alloc_gen, alloc_index} : h_nh[148:137],
                            h_port, h_nh[127:0]};
 
-    assign alloc_valid = head_live && to_soc && h_alloc && hdr_avail;
-    assign alloc_nh    = h_nh[127:0];
+    assign alloc_valid = park_valid ? !link_down && !in_payload && np_hdr_avail :
+                                      head_live && to_soc && h_alloc && hdr_avail;
+    assign alloc_nh    = park_valid ? park_nh[127:0] : h_nh[127:0];
     assign hdr_take    = soc_go;
     assign q_pop       = fire;
 
@@ -397,18 +439,18 @@ module vsw_route_down #(
     // the queue and trace outputs load in every cycle, because they are only
     // read with their valid
     always @(posedge clk) begin
-        dq_enq_nh    <= soc_nh;
-        dq_enq_port  <= h_port;
-        dq_enq_class <= h_class;
+        dq_enq_nh    <= park_send ? park_nh : soc_nh;
+        dq_enq_port  <= park_send ? park_port : h_port;
+        dq_enq_class <= park_send ? `VSW_CLASS_NP : h_class;
         dq_pay_word  <= pw_word;
         if (cfg_go) begin
             cfg_req_nh   <= h_nh;
             cfg_req_func <= h_func;
         end
-        if (ur_go) begin
-            du_nh     <= {h_nh[127:121], h_nh[120] | h_type1, h_nh[119:0]};
-            du_cplid  <= h_cplid;
-            du_credit <= down_ur;
+        if (ur_go || park_ur) begin
+            du_nh     <= park_ur ? park_raw[127:0] : {h_nh[127:121], h_nh[120] | h_type1, h_nh[119:0]};
+            du_cplid  <= park_ur ? park_cplid : h_cplid;
+            du_credit <= park_ur || down_ur;
         end
     end
 
@@ -416,6 +458,7 @@ module vsw_route_down #(
         if (rst) begin
             pending     <= 4'd0;
             rxh_ready_q <= 1'b0;
+            parked      <= {(PARK_LOG2 + 1){1'b0}};
             dq_enq_valid  <= 1'b0;
             dq_pay_valid  <= 1'b0;
             cfg_req_valid <= 1'b0;
@@ -439,13 +482,14 @@ module vsw_route_down #(
             pending     <= accept ? pending_more : pending_left;
             rxh_ready_q <= accept ? pending_left < PENDING_MAX - 4'd1 : pending_left < PENDING_MAX;
 
-            dq_enq_valid <= soc_go;
+            dq_enq_valid <= soc_go || park_send;
+            parked <= parked + {{PARK_LOG2{1'b0}}, park_in} - {{PARK_LOG2{1'b0}}, park_turn};
             dq_pay_valid <= pay_take;
             if (cfg_go)
                 cfg_req_valid <= 1'b1;
             else if (cfg_req_ready)
                 cfg_req_valid <= 1'b0;
-            if (ur_go)
+            if (ur_go || park_ur)
                 du_valid <= 1'b1;
             else if (du_ready)
                 du_valid <= 1'b0;
@@ -480,21 +524,35 @@ module vsw_route_down #(
                 cr_data  <= {3'd0, held_dcred};
             end
 
-            tr_valid    <= fire;
+            // A parked request is traced when it leaves.
+            tr_valid    <= issued || park_turn;
             // A Type 1 request that gets UR because the SoC link is down is
             // traced as it arrived, before its conversion to Type 0.
-            tr_nh       <= to_soc ? soc_nh : nh_head;
-            tr_port     <= h_port;
-            tr_decision <= eff_action;
+            tr_nh       <= park_send ? park_nh : park_ur ? park_raw : to_soc ? soc_nh : nh_head;
+            tr_port     <= park_turn ? park_port : h_port;
+            tr_decision <= park_send ? `VSW_RD_SOC : park_ur ? `VSW_RD_UR : eff_action;
 
-            event_pulse <= {fire && down_drop,
-                            fire && down_ur,
-                            fire && h_nh[`VSW_NH_MALFORMED],
-                            fire && eff_action == `VSW_RD_DROP,
-                            fire && eff_action == `VSW_RD_UR,
-                            fire && eff_action == `VSW_RD_LOCAL,
-                            fire && eff_action == `VSW_RD_SOC,
-                            fire};
+            if (park_turn)
+                event_pulse <= {1'b0, park_ur, 2'b00, park_ur, 1'b0, park_send, 1'b1};
+            else
+                event_pulse <= {issued && down_drop,
+                                issued && down_ur,
+                                issued && h_nh[`VSW_NH_MALFORMED],
+                                issued && eff_action == `VSW_RD_DROP,
+                                issued && eff_action == `VSW_RD_UR,
+                                issued && eff_action == `VSW_RD_LOCAL,
+                                issued && eff_action == `VSW_RD_SOC,
+                                issued};
         end
     end
+
+`ifdef VSW_ASSERT
+    always @(posedge clk)
+        if (!rst) begin
+            if (park_in && h_pay)
+                $error("vsw_route_down: NP request with payload words parked");
+            if (head_live && to_soc && h_alloc && !soc_go && !park_room)
+                $error("vsw_route_down: NP request waits with the park full");
+        end
+`endif
 endmodule

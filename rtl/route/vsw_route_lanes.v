@@ -53,8 +53,8 @@ module vsw_route_lanes #(
     localparam PAY_SLOTS  = 1 << PAY_LOG2;
     localparam NP_SLOTS   = 1 << NP_LOG2;
     localparam HDR_HEAD_W = HDR_W - 150;
-    // The NP lane holds at most 8, so a 4-bit count tells ahead from behind.
-    localparam AGE_W      = 4;
+    // A count one bit wider than the NP lane's index tells ahead from behind.
+    localparam AGE_W      = NP_LOG2 + 1;
 
     wire in_np   = in_hdr[HDR_W-1:HDR_W-2] == `VSW_CLASS_NP;
     wire pc_push = in_hdr_valid && !in_np;

@@ -448,8 +448,10 @@ module vsw_route_up #(
         .clk(clk), .rst(rst), .grant(uq_np_pay_grant), .take(pay_move && pay_to == 2'd1 && pay_np),
         .avail(uq_np_pay_avail));
 
+    wire park_send;
+
     vsw_credit_count #(.SLOTS(HDR_SLOTS)) peer_header_credit (
-        .clk(clk), .rst(rst), .grant(pq_hdr_grant), .take(peer_go), .avail(pq_hdr_avail));
+        .clk(clk), .rst(rst), .grant(pq_hdr_grant), .take(peer_go || park_send), .avail(pq_hdr_avail));
 
     vsw_credit_count #(.SLOTS(PAY_SLOTS)) peer_payload_credit (
         .clk(clk), .rst(rst), .grant(pq_pay_grant), .take(pay_move && pay_to == 2'd2),
@@ -476,7 +478,30 @@ module vsw_route_up #(
     wire       clearing  = !clear_index[9];
     wire       head_at   = !q_empty && !q_pop && !in_payload && !clearing;
     wire       head_wait = (k_intx && !intx_read) || (k_cpl && !answer_valid);
-    wire       head_live = head_at && !head_wait;
+
+    // parked peer NP requests
+    // A peer-to-peer NP request that finds no tracker entry is parked, so the
+    // completions and posted requests behind it go on. Its SoC credit comes
+    // back when it leaves the downstream queue, so the SoC's NP window of 8
+    // headers bounds how many are parked. A parked request leaves ahead of
+    // the next dispatch once it has an entry and peer credit.
+    localparam PARK_LOG2 = 3;
+
+    wire         park_valid;
+    wire [139:0] park_head;
+    wire         park_in;
+    reg  [PARK_LOG2:0] parked;
+    wire         park_room = !parked[PARK_LOG2];
+    wire [151:0] park_nh   = {park_head[139:137], alloc_gen, alloc_index, park_head[136:0]};
+
+    assign park_send = park_valid && !in_payload && pq_hdr_avail && alloc_ready;
+
+    vsw_route_head_fifo #(.WIDTH(140), .DEPTH_LOG2(PARK_LOG2), .HEAD_W(0)) park_fifo (
+        .clk(clk), .rst(rst), .push(park_in),
+        .push_data({h_nh[151:149], h_port, h_nh[127:0]}),
+        .head_valid(park_valid), .head(park_head), .pop(park_send));
+
+    wire       head_live = head_at && !head_wait && !park_send;
 
     wire       to_host  = k_host || (cpl_host && answer_hit) || host_moves;
     wire       to_peer  = k_peer || (cpl_peer && answer_hit);
@@ -485,12 +510,14 @@ module vsw_route_up #(
     wire       to_drop  = !to_host && !to_peer && !ur_soc && !k_ur;
 
     // The tracker turns to us on alloc_want. alloc_valid waits for a peer
-    // credit, so the entry and the enqueue happen in the same cycle.
-    assign alloc_want = head_live && need_np;
-    assign alloc_valid = alloc_want && pq_hdr_avail;
-    assign alloc_nh    = h_nh[127:0];
+    // credit, so the entry and the enqueue happen in the same cycle. A peer
+    // NP request goes straight out only while nothing is parked.
+    assign alloc_want  = park_valid || (head_live && need_np);
+    assign alloc_valid = park_valid ? !in_payload && pq_hdr_avail : alloc_want && pq_hdr_avail;
+    assign alloc_nh    = park_valid ? park_head[127:0] : h_nh[127:0];
 
-    wire peer_ok = pq_hdr_avail && (!need_np || alloc_ready);
+    wire peer_ok = pq_hdr_avail && (!need_np || (alloc_ready && !park_valid));
+    assign park_in = head_live && need_np && !peer_ok && park_room;
     wire scan_go;
     assign host_go = (head_live && to_host && host_avail) || scan_go;
     assign peer_go = head_live && (ur_soc || to_peer) && peer_ok;
@@ -501,7 +528,8 @@ module vsw_route_up #(
                            {h_nh[151:137], h_port, h_nh[127:0]};
 
     wire fire = head_live &&
-                (to_host ? host_avail : (to_peer || ur_soc) ? peer_ok : 1'b1);
+                (to_host ? host_avail : (to_peer || ur_soc) ? peer_ok || (need_np && park_room) : 1'b1);
+    wire issued = fire && !park_in;
     assign answer_pop = fire && k_cpl;
 
     wire pay_ok   = pay_to == 2'd1 ? (pay_np ? uq_np_pay_avail : uq_pay_avail) :
@@ -529,9 +557,9 @@ module vsw_route_up #(
         uq_enq_nh    <= scan_mode ? scan_nh : host_nh;
         uq_enq_port  <= scan_mode ? 9'd0 : h_src;
         uq_enq_class <= scan_mode ? `VSW_CLASS_P : h_tclass;
-        pq_enq_nh    <= peer_nh;
-        pq_enq_port  <= ur_soc ? h_src : h_port;
-        pq_enq_class <= ur_soc ? `VSW_CLASS_CPL : h_tclass;
+        pq_enq_nh    <= park_send ? park_nh : peer_nh;
+        pq_enq_port  <= park_send ? park_head[136:128] : ur_soc ? h_src : h_port;
+        pq_enq_class <= park_send ? `VSW_CLASS_NP : ur_soc ? `VSW_CLASS_CPL : h_tclass;
         uq_pay_word <= pw_word;
         pq_pay_word <= pw_word;
         if (match_pop)
@@ -675,6 +703,7 @@ module vsw_route_up #(
             uq_pay_valid <= 1'b0;
             pq_enq_valid <= 1'b0;
             pq_pay_valid <= 1'b0;
+            parked      <= {(PARK_LOG2 + 1){1'b0}};
             cm_valid    <= 1'b0;
             clear_index <= 10'd0;
             intx_step   <= 2'd0;
@@ -708,7 +737,8 @@ module vsw_route_up #(
             q_pop       <= pop_now;
 
             uq_enq_valid <= host_go;
-            pq_enq_valid <= peer_go;
+            pq_enq_valid <= peer_go || park_send;
+            parked       <= parked + {{PARK_LOG2{1'b0}}, park_in} - {{PARK_LOG2{1'b0}}, park_send};
             uq_pay_valid <= pay_move && pay_to == 2'd1;
             pq_pay_valid <= pay_move && pay_to == 2'd2;
 
@@ -775,22 +805,36 @@ module vsw_route_up #(
                 cr_data  <= {3'd0, held_dcred};
             end
 
-            tr_valid    <= fire;
+            // A parked request is traced when it leaves.
+            tr_valid    <= issued || park_send;
             // A request that gets UR is traced as it arrived, as on the
             // downstream tap, and the UR completion is not traced.
-            tr_nh       <= to_host ? host_nh : to_peer ? peer_nh : h_nh;
-            tr_port     <= to_peer ? h_port : h_src;
-            tr_decision <= to_host ? `VSW_RD_HOST : to_peer ? `VSW_RD_PEER :
+            tr_nh       <= park_send ? park_nh : to_host ? host_nh : to_peer ? peer_nh : h_nh;
+            tr_port     <= park_send ? park_head[136:128] : to_peer ? h_port : h_src;
+            tr_decision <= park_send ? `VSW_RD_PEER : to_host ? `VSW_RD_HOST : to_peer ? `VSW_RD_PEER :
                            (ur_soc || k_ur) ? `VSW_RD_UR : `VSW_RD_DROP;
 
-            event_pulse <= {fire && k_intx && to_host,
-                            fire && k_cpl && !answer_hit,
-                            fire && h_nh[`VSW_NH_MALFORMED],
-                            fire && to_drop,
-                            fire && (ur_soc || k_ur),
-                            fire && to_peer,
-                            fire && to_host,
-                            fire};
+            if (park_send)
+                event_pulse <= 8'b0000_0101;
+            else
+                event_pulse <= {issued && k_intx && to_host,
+                                issued && k_cpl && !answer_hit,
+                                issued && h_nh[`VSW_NH_MALFORMED],
+                                issued && to_drop,
+                                issued && (ur_soc || k_ur),
+                                issued && to_peer,
+                                issued && to_host,
+                                issued};
         end
     end
+
+`ifdef VSW_ASSERT
+    always @(posedge clk)
+        if (!rst) begin
+            if (park_in && h_pay)
+                $error("vsw_route_up: peer NP request with payload words parked");
+            if (head_live && need_np && !peer_ok && !park_room)
+                $error("vsw_route_up: peer NP request waits with the park full");
+        end
+`endif
 endmodule

@@ -239,7 +239,7 @@ module vsw_top #(
     wire        host_link_down, host_st_rx_up, host_st_active;
     wire [12:0] host_link_ev;
 
-    vsw_link #(.SOC(0)) host_link (
+    vsw_link #(.SOC(0), .INIT_NP_HDR(8'd10)) host_link (
         .core_clk(core_clk),
         .core_rst(core_rst_west),
         .rx_clk(host_rxc),
@@ -423,7 +423,9 @@ module vsw_top #(
     wire [`VSW_PW_W-1:0]   host_rxp_word;
     wire                   host_malformed;
 
-    vsw_parser #(.FROM_SOC(0)) host_parser (
+    // The host's NP window of 10 headers covers its read credit loop, and the
+    // NP lane of down_queue_in_a holds all of them.
+    vsw_parser #(.FROM_SOC(0), .HDR_DEPTH_LOG2(6), .CREDIT_HDR({8'd12, 8'd10, 8'd12})) host_parser (
         .rx_clk(host_rxc),
         .rx_rst(host_rx_rst),
         .rxs_valid(host_rxs_valid),
@@ -773,7 +775,7 @@ module vsw_top #(
     wire                   dqi_ev_dropped, pqi_ev_dropped;
     wire                   dqi_np_room, dqi_np_back_hdr, dqi_np_back_data, dqi_np_back_word;
 
-    vsw_route_lanes down_queue_in_a (
+    vsw_route_lanes #(.NP_LOG2(4)) down_queue_in_a (
         .clk(core_clk),
         .rst(core_rst_east),
         .drop(soc_down),

@@ -19,6 +19,30 @@ DECISION = {'soc': 0, 'host': 1, 'peer': 2, 'local': 3, 'ur': 4, 'drop': 5}
 MASK128 = (1 << 128) - 1
 
 
+def departure_order(expects, traces, parkable, leaves_as):
+    """Expectations in the order in which their trace records left. An NP
+    request that waits for a tracker entry is parked, and may leave after
+    later TLPs but never ahead of an older parked one, so each record is
+    either the oldest parked expectation or the next one in arrival order.
+    Every output of an engine leaves in trace order."""
+    order = []
+    parked = collections.deque()
+    ahead = list(enumerate(expects))
+    i = 0
+    for trace in traces:
+        if parked and leaves_as(parked[0][1], trace):
+            order.append(parked.popleft())
+            continue
+        while i < len(ahead) and parkable(ahead[i][1]) and not leaves_as(ahead[i][1], trace):
+            parked.append(ahead[i])
+            i += 1
+        if i == len(ahead):
+            break
+        order.append(ahead[i])
+        i += 1
+    return order + list(parked) + ahead[i:]
+
+
 def payload_words(tlp):
     """72-bit payload FIFO words of a TLP, the earlier DW in bits 63:32."""
     if not tlp.has_data or tlp.kind.startswith('CfgWr'):
@@ -379,7 +403,17 @@ class RouteBench:
         allocs = iter([a for a in self.alloc_log if a[0] == 'dn'])
         credits = 0
         traces = iter(self.dn_trace)
-        for n, exp in enumerate(self.dn_expect):
+
+        def parkable(exp):
+            return exp['action'] == 'soc' and exp['tlp'].cls == 'NP'
+
+        def leaves_as(exp, trace):
+            if exp.get('soc_down'):
+                return trace[0] == DECISION['ur'] and trace[2] == exp['tlp'].normalize() & MASK128
+            want = exp['cpl'] if exp['cpl'] is not None else exp['tlp']
+            return trace[0] == DECISION['soc'] and trace[2] & MASK128 == want.normalize() & MASK128
+
+        for n, exp in departure_order(self.dn_expect, self.dn_trace, parkable, leaves_as):
             tlp, action = exp['tlp'], exp['action']
             what = f'host TLP {n} {tlp.kind} {exp.get("reason", "")}'
             converted = action == 'soc' and exp['soc_down']
@@ -439,7 +473,14 @@ class RouteBench:
         allocs = iter([a for a in self.alloc_log if a[0] == 'up'])
         traces = iter(self.up_trace)
         credits = 0
-        for n, exp in enumerate(self.up_expect):
+
+        def parkable(exp):
+            return exp['action'] == 'peer' and exp['tlp'].cls == 'NP' and not exp.get('stale')
+
+        def leaves_as(exp, trace):
+            return trace[0] == DECISION['peer'] and trace[2] & MASK128 == exp['tlp'].normalize() & MASK128
+
+        for n, exp in departure_order(self.up_expect, self.up_trace, parkable, leaves_as):
             tlp, action, src = exp['tlp'], exp['action'], exp['src']
             what = f'SoC TLP {n} {tlp.kind} from port {src} {exp.get("reason", "")}'
             if exp.get('stale'):

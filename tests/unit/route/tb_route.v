@@ -127,7 +127,7 @@ module tb_route (
     wire [3:0]    dq_grant, uq_grant, dq_grant_far, uq_grant_far;
     wire [1:0]    pq_grant, pq_grant_far;
 
-    vsw_route_lanes down_queue_in_a (
+    vsw_route_lanes #(.NP_LOG2(4)) down_queue_in_a (
         .clk(clk), .rst(rst), .drop(1'b0),
         .in_hdr_valid(dq_hdr_valid), .in_hdr(dq_hdr),
         .in_pay_valid(dq_word_valid), .in_pay(dq_word),

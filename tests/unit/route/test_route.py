@@ -179,23 +179,29 @@ def soc_address(tb):
 async def reads_behind_held_queue(dut):
     """Minimum-size reads at full rate while the downstream queue takes
     nothing for 300 cycles, as when a 256-byte peer-to-peer write holds its
-    write port. The credits must stop the dispatch when the NP lane of the
-    queue's input FIFO is full, and every TLP must come out."""
+    write port. The host keeps to its NP window of 10 headers, whose credits
+    come back as the queue takes the reads. The NP lane of the queue's input
+    FIFO (16 entries) must take the whole window, and every TLP must come
+    out."""
     tb = await setup(dut, 40)
     addr = soc_address(tb)
     fifo = dut.down_queue_in_a.np_headers
     tb.dq.ready_rate = 0.0
     most = 0
-    for n in range(300):
-        if n % 3 == 0 and n < 240:
-            tb.send_host(Tlp.mrd(addr + 0x40, 1, 0x0100, n & 0xFF))
+    sent = 0
+    for n in range(600):
+        returned = sum(1 for c in tb.host_credits if c[0] == bench.CLASS['NP'])
+        if n % 3 == 0 and sent < 80 and sent - returned < 10:
+            tb.send_host(Tlp.mrd(addr + 0x40, 1, 0x0100, sent & 0xFF))
+            sent += 1
+        if n == 300:
+            tb.dq.ready_rate = 1.0
         await tb.step()
         most = max(most, int(fifo.stored.value) + int(fifo.head_valid.value))
-    tb.dq.ready_rate = 1.0
     await tb.drain()
     tb.check_down()
     assert len(tb.dq.headers) == 80, len(tb.dq.headers)
-    assert most == 8, f'NP lane held {most} headers, its size is 8'
+    assert most == 10, f'NP lane held {most} headers, the window is 10'
     dut._log.info('80 reads through a queue held for 300 cycles, at most %d in its NP lane', most)
 
 
