@@ -142,9 +142,11 @@ SIDE_NAK.
 Each far end sends its frames in queue order unless a test sets ``passing``.
 Then a posted request, a completion or a register request may go ahead of
 non-posted requests that wait for the router's NP credit, as PCIe ordering
-allows a real controller to do. Every FC update that a far end receives is
-kept in ``fc_log`` with its time, class and limits, so a test can see in
-which class the router returned a credit.
+allows a real controller to do. With ``registers_pass`` a register request
+may also go ahead of TLPs that wait for credit of any class, as a SoC that
+queues its register requests apart would send it. Every FC update that a far
+end receives is kept in ``fc_log`` with its time, class and limits, so a test
+can see in which class the router returned a credit.
 
 Faults are injected per frame: a bit error in a chosen DW, a nullified copy
 sent ahead of the frame, or a short frame (the header and DW0 followed by idle
@@ -510,6 +512,53 @@ link and the eight reads that the RX FIFO holds.
        that goes live afterwards must hold one boundary (``MAP_ENTRIES`` 1),
        and host memory reads must get UR with completer ID 0x0000.
 
+The cases of ``np_wait_tests`` hold every tracker entry, so an NP request
+waits inside a route engine for an entry rather than for credit, and they
+measure the host's read rate against the router's NP credit. They run on a
+fixed hierarchy. UP 0 is on primary bus 1 with secondary bus 2, subordinate
+bus 10 and the memory window 0x8000_0000 to 0x8FFF_FFFF. DP 0 and DP 1 are
+devices 0 and 1 on bus 2, with secondary buses 3 and 4 and the windows
+0x8000_0000 to 0x80FF_FFFF and 0x8100_0000 to 0x81FF_FFFF, and the SoC
+function on each link bus (requester 0x0300 or 0x0400) has a 16 MB BAR that
+fills its DP's window. Memory Space and Bus Master Enable are set everywhere,
+``TIMEOUT`` keeps its reset value and the SoC grants 31 PORTFC headers on
+both ports. The host's reads use requester IDs 0x0001 upwards with 256 tags
+each, so that 512 of them can be outstanding, and the scoreboard follows them
+by wire image. The SoC partner sets ``registers_pass``, so ``OUTSTANDING``
+can be read while its completions wait for credit. A TLP that may pass the waiting request must reach the far
+pins within the 1,500 ns above. ``host_read_rate`` runs at both clocks in CI,
+and the others at 90 MHz, with 75 MHz added by ``VSW_LONG=1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Test
+     - What it runs
+   * - ``np_wait_down``
+     - The SoC takes 512 one-DW host reads to DP 0 and holds them, and
+       ``OUTSTANDING`` must read 512. A 513th read follows, then port 1 reads
+       host memory and the host sends four one-DW writes to DP 1. The writes
+       and the host's completion must reach port 1 within the bound (watched
+       for 30 us). The held reads are then answered, the 513th must reach
+       port 0 and all 513 must complete, with ``OUTSTANDING`` back at 0.
+   * - ``np_wait_up``
+     - The same 512 reads are held. Port 0 sends a read to DP 1's window,
+       which needs an entry, and then the 512 completions. The first
+       completion must reach the host within the bound and all of them within
+       100 us, ``OUTSTANDING`` must then read at most 1, and the peer read
+       must reach port 1 and its completion port 0.
+   * - ``peer_read_entry``
+     - Four host reads and then four peer-to-peer reads from port 0 to
+       port 1, each answered at once. ``OUTSTANDING`` must read 0 within
+       10 us after each group has completed.
+   * - ``host_read_rate``
+     - 300 one-DW reads with 3DW headers to DP 0, queued at once at the host
+       and held by the SoC until the end. The spacing of reads 50 to 250 at
+       the host pins must give at least 18.8 million reads a second. The NP
+       header count comes from the first NP FC update that the host receives
+       and is reported with the loop time it implies.
+
 Counters
 --------
 
@@ -620,3 +669,26 @@ Known misses
      - A read to one port sent right behind a 64-byte posted write to another
        port does not reach the SoC within 20 us on the tree of 12:58, so the
        loaded figures are missing there.
+   * - ``np_wait_tests.np_wait_down`` (both clocks)
+     - None of the four writes and the host's completion reaches port 1
+       within 30 us while the 513th read waits for a tracker entry. The
+       downstream engine keeps that read at the head of its dispatch, so the
+       TLPs behind it wait in the host RX FIFO. They arrive 0.96 to 1.19 us
+       (90 MHz) and 1.10 to 1.35 us (75 MHz) after the SoC begins to answer
+       the held reads, behind the 513th read.
+   * - ``np_wait_tests.np_wait_up`` (both clocks)
+     - No completion reaches the host in 100 us. The upstream engine keeps
+       the peer read at the head of its dispatch, and the completions that
+       would free an entry wait behind it, so ``OUTSTANDING`` stays at 512,
+       500 completions wait at the SoC for Cpl credit and the peer read never
+       reaches port 1. A timeout would quarantine the entries rather than
+       free them.
+   * - ``np_wait_tests.peer_read_entry`` (both clocks)
+     - ``OUTSTANDING`` reads 4 after four peer-to-peer reads have completed
+       (0 after four host reads). An entry is freed by the host TX release
+       report of its last completion, and a peer read's completion leaves on
+       the SoC link, which reports none, so each peer read keeps its entry.
+   * - ``np_wait_tests.host_read_rate``
+     - A read every 57.75 ns (17.32 M/s) at 90 MHz and every 66.66 ns
+       (15.00 M/s) at 75 MHz, with 8 NP headers advertised. That is a credit
+       loop of 462 and 533 ns, which needs 9 and 11 headers for 18.8 M/s.

@@ -88,6 +88,10 @@ class LinkLayer:
         # with passing on, a posted request or completion may go ahead of
         # non-posted requests that wait for credit, as PCIe ordering allows
         self.passing = False
+        # with registers_pass on, a register request may go ahead of TLPs
+        # that wait for credit, as a SoC that keeps them in a queue of their
+        # own would send it
+        self.registers_pass = False
         # every FC update received: (ns, class, header limit, data limit)
         self.fc_log = []
         self.replay_timeout_ns = 20000
@@ -252,11 +256,19 @@ class LinkLayer:
 
     def _next_ready(self):
         """Index of the waiting frame to send next, or None."""
+        held = False
         for index, frame in enumerate(self.pending):
+            if held:
+                if frame.kind == 'rr':
+                    return index
+                continue
             if self.credits_ok(frame):
                 return index
-            if not self.passing or frame.cls != CLASS_NP:
+            if self.passing and frame.cls == CLASS_NP:
+                continue
+            if not self.registers_pass:
                 return None
+            held = True
         return None
 
     # ------------------------------------------------------------------

@@ -52,7 +52,7 @@ def expected_window(skew_ps, ui_ps):
 
 
 class TopEnv:
-    def __init__(self, dut, seed=1, n_dps=12, n_ups=None, lanes=None):
+    def __init__(self, dut, seed=1, n_dps=12, n_ups=None, lanes=None, topo=None):
         self.dut = dut
         self.log = dut._log
         self.seed = seed
@@ -62,7 +62,7 @@ class TopEnv:
         self.host = HostPartner(lanes[0], lanes[1], self.log)
         self.soc = SocPartner(lanes[2], lanes[3], self.log)
         self.firmware = Firmware(self.soc, self.log)
-        self.topo = random_topology(self.rng, n_dps, n_ups)
+        self.topo = topo if topo is not None else random_topology(self.rng, n_dps, n_ups)
         self.switch = Switch(self.topo)
         model_identities(self.switch, self.topo)
         self.model = SocModel(self.topo, random.Random(seed + 1))

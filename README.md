@@ -32,13 +32,17 @@ after a drain at link loss, posted requests and completions passing a full NP
 path both ways (and a port that returns NP credit only after its own read of
 host memory), the credit class of SoC URs and of malformed TLPs, the first
 route map after a board reset, the frame order after a resume and the link
-counters across a framing loss, and one-DW TLPs to two ports at the link rate
-at 75 MHz. Listed misses are kept as strict expected
-failures (a backlogged port at the link rate, see the known issues). `VSW_LONG=1 make test` adds
+counters across a framing loss, one-DW TLPs to two ports at the link rate
+at 75 MHz, posted requests and completions passing an NP request that waits
+for a tracker entry both ways, the tracker entries of peer-to-peer reads, and
+the host's read rate at both clocks. Listed misses are kept as strict expected
+failures (a backlogged port at the link rate, see the known issues), except
+the four tracker-wait and read-rate cases, which fail as plain tests. `VSW_LONG=1 make test` adds
 the long top-level configuration (128 DPs, grade-7 latency and frames, UR with
 frames ahead on the wire, enumeration through the router, the other reset skew
 patterns, each transmit copy reset alone, and the passing, credit-class,
-first-map, resume-order and framing-loss cases at 75 MHz as well) and the runs of
+first-map, resume-order, framing-loss and tracker-wait cases at 75 MHz as
+well) and the runs of
 `make toptb-resets`, and `VSW_DPS` sets the number of DPs of the smoke
 hierarchy. CI runs `bash .ci/run`, which installs what it needs and then runs
 `make ci`: lint, the tests, synthesis with the unit boundary check beside
@@ -197,6 +201,18 @@ Timing and size:
   480.7 ns in the table).
 
 Function and verification:
+- An NP request that finds every tracker entry taken waits at the head of
+  its route engine's dispatch, and everything behind it waits too. With 512
+  host reads held at the SoC, host writes and a completion behind a 513th
+  read do not reach the SoC in 30 us, and upstream a peer-to-peer read stops
+  the completions that would free the entries, so the link deadlocks
+  (`np_wait_down`, `np_wait_up`, both clocks).
+- A peer-to-peer read never frees its tracker entry, because entries are
+  freed by host TX release reports and its completion leaves on the SoC
+  link (`peer_read_entry`, `OUTSTANDING` 4 after four completed peer reads).
+- The host sends a 3DW read every 57.75 ns at 90 MHz and every 66.66 ns at
+  75 MHz on an idle link with 8 NP headers, against 18.8 M/s
+  (`host_read_rate`).
 - A port whose queue has a backlog while minimum-size TLPs keep arriving for
   it takes one TLP per four core cycles under the issue hold (3.83 measured in
   `same_port_backlog_rate`, 3.00 before), 22 % short of the minimum-frame link
