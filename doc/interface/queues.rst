@@ -96,7 +96,8 @@ on ``out_*`` three cycles after the cycle in which its header was taken (the
 bypass). One queue issues at most one TLP every third cycle. Two or more
 loaded queues issue header-only TLPs every second cycle, also when they belong
 to one port. A port whose queue has a backlog while its TLPs keep arriving
-takes one TLP per four cycles.
+takes one TLP per four cycles, and up to one cycle more for each credit update of
+that port on ``fc_*``.
 
 Ordering. Within a port and source, a posted TLP may pass NP and Cpl TLPs, and
 no TLP passes an earlier posted TLP. Each class queue is in order for each

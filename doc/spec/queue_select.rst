@@ -434,8 +434,15 @@ TLP, which the issue hold keeps two cycles apart, so it takes one TLP per four
 cycles. Against minimum-size TLPs at the full link rate, all for that one port,
 that is 5 % short at 90 MHz and 22 % short at 75 MHz (3.8 and 3.1 cycles per
 TLP), and the backlog then grows until the SoC link's credit stops the host.
-For one-DW writes or completions to one port it is 6 % short at 75 MHz and
-keeps the rate at 90 MHz.
+Credit updates for the port are record operations as well, and each takes an
+issue slot, one cycle more. Completions have infinite credit, so one-DW
+completions to one port leave every four cycles, 53.36 ns at 75 MHz and 6 %
+short. One-DW writes to one port take up to five cycles each (66.67 ns at
+75 MHz, 25 % short) when the SoC sends a PORTFC update per TLP, and about 4.1
+with one per eight TLPs (``one_dw_one_port_rate``). Both keep the rate at
+90 MHz. The figures at the pins are those of ``make rates`` on 10b5618
+(``runs/signoff-10b5618.md``), whose SoC model sends a PORTFC update for every
+write (``runs/one-dw-downstream-rate.md``).
 Before the issue hold the same port took one TLP per three cycles. TLPs for two
 or more ports interleave, and the link rate is kept: the writer takes a
 one-DW TLP every three cycles and the readout sends one every three cycles

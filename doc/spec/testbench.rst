@@ -73,14 +73,17 @@ Files
        span by 2 % plus 200 ns. The one-DW runs send 200 3DW writes of one DW,
        or 200 one-DW completions to SoC reads held at the host, back to back
        from the host (6-word frames, one every 50.0 ns) to two SoC ports in
-       turn or to one. The ports grant 31 headers each and return PORTFC
-       credit in batches of 8. Over the middle three fifths of the run the
-       frames must leave the SoC pins at most 1 % further apart than they
-       arrived at 50.0 ns, and the time through the router may grow by at most
-       two frames. One port at 75 MHz is a strict expected failure, because
-       a port with a backlog takes one TLP per four core cycles (53.3 ns),
-       design review row Q10. ``test_one_dw_rate.py`` runs the two-port cases
-       at 75 MHz with 80 frames in CI.
+       turn or to one. The ports grant 31 headers each and return header
+       credit in batches of 8, and every write moves the data credit limit,
+       so the SoC model sends a PORTFC update for each write. Over the middle
+       three fifths of the run the frames must leave the SoC pins at most
+       1 % further apart than they arrived at 50.0 ns, and the time through
+       the router may grow by at most two frames. One port at 75 MHz is a
+       strict expected failure, because a port with a backlog takes one TLP
+       per four core cycles and one more for each PORTFC update of the port,
+       53.3 ns for completions and 66.67 ns for writes (design review row
+       Q10). ``test_one_dw_rate.py`` runs the two-port cases at 75 MHz with
+       80 frames in CI.
    * - ``tests/top/link_tests.py``, ``fw_tests.py``, ``loopback_tests.py``
      - The link models against one link endpoint, firmware against the
        register and bridge configuration units, and the environment against a

@@ -3,7 +3,9 @@
 `rate_tests.one_dw_writes_*` and `one_dw_completions_*` send 200 one-DW
 TLPs from the host back to back, 6-word frames every 50.0 ns, to two SoC
 ports in turn or to one. The writes are 3DW memory writes into SoC BARs with
-the ports granting 31 headers and returning PORTFC credit in batches of 8.
+the ports granting 31 headers and returning header credit in batches of 8.
+The data credit is not batched, and every one-DW write moves its limit, so
+the SoC model sends a PORTFC update for each write.
 The completions answer one-DW SoC reads that the host holds until all 200
 are there. Spacing is measured over frames 40 to 159, from the first bit at
 the host pins to the last bit at the SoC pins.
@@ -29,6 +31,11 @@ under the queue's issue hold. One port at 75 MHz therefore cannot reach
 expected failures with that reason. The two-port completions left at the
 same four-cycle spacing, although two ports interleave and Q10 does not
 apply to them, so the two-port cases must reach 50.0 ns.
+
+The one-port writes left every five core cycles at 75 MHz (66.67 ns). Besides
+the arrival and charge, the PORTFC update of each write takes an issue slot
+of the port's queue, one cycle, which completions with their infinite credit
+do not need.
 
 The CI version (`tests/top/test_one_dw_rate.py`, two ports at 75 MHz, 80
 frames, spacing over frames 16 to 63) failed on ae22d9c with 54.43 ns out
