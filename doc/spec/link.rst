@@ -449,7 +449,8 @@ We advertise class credits (P, NP, Cpl) with PCIe CREDIT_LIMIT semantics. The
 limit for a class is its base plus the credits that the core has returned on
 ``cr_*``. The core-side sums cross into ``tx_clk`` by a toggle handshake every
 few cycles. The bases start at the ``INIT_*`` parameters, which match the
-parser's FIFOs (12 P, 8 NP and 12 Cpl headers, 124, 8 and 124 data credits).
+parser's FIFOs (12 P, 8 NP and 12 Cpl headers, 124, 8 and 124 data credits,
+with 10 NP headers on the host link).
 
 An FC update for a class is due as soon as its header limit has moved, and
 32 cycles after its data limit alone has moved. It takes the limit of the

@@ -71,8 +71,8 @@ against a request size.
 Credits and FIFO sizes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The header FIFO holds 32 NHs in LUT RAM and the payload FIFO 512 words in two
-block RAMs. The link layer advertises class credits, so the split of both
+The header FIFO holds 64 NHs on the host link, in five block RAMs, and 32 on
+the SoC link, in LUT RAM. The payload FIFO holds 512 words in two block RAMs. The link layer advertises class credits, so the split of both
 FIFOs among P, NP and Cpl is fixed here and given to the link on
 ``cr_adv_hdr`` and ``cr_adv_data``.
 
@@ -95,7 +95,7 @@ long before its header has been looked up.
      - 124
      - 248
    * - NP
-     - 8
+     - 10 host, 8 SoC
      - 8
      - 16
    * - Cpl
@@ -103,17 +103,21 @@ long before its header has been looked up.
      - 124
      - 248
    * - Total
-     - 32
+     - 34 host, 32 SoC
      - 256
      - 512
 
 A data credit is 16 bytes, four DWs. A TLP of ``n`` DWs takes ``ceil(n/4)``
 credits and ``ceil(n/2)`` words, which is never more than two words per credit,
 so the 256 data credits fit the 512 words whatever the sizes. Each header takes
-one header FIFO entry, and the 32 header credits match the 32 entries. A
+one header FIFO entry, and the header credits never exceed the entries. A
 sender that keeps to these credits can never find a FIFO full. NP gets few
 credits on purpose. Reads carry no data, and a small NP allowance keeps the
-backlog of reads behind a dead SoC link short. The 124 P data credits are
+backlog of reads behind a dead SoC link short. The host gets 10 NP headers
+because its read credit loop, which runs through the downstream queue's NP
+lane, needs them for 18.8 million reads a second at 75 MHz (link chapter,
+credit loops), and 10 is the most that leaves the UR flood of the latency
+chapter at 6 words. The 124 P data credits are
 almost eight 256-byte writes, which covers a credit round trip of about 4 us at
 the full link rate.
 

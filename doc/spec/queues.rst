@@ -190,8 +190,9 @@ the link rate of 75 MHz each is taken within a cycle of its slot
 (``one_dw_one_port_rate``, figures of 5638248 in ``runs/queue-one-dw-rate.md``).
 
 Source A's receiving FIFO (``vsw_route_lanes``) keeps NP requests in a lane of
-their own (8 headers and 8 words) beside the lane of posted requests and
-completions (16 headers and 16 words), so an NP header whose pool is full
+their own (16 headers and 16 words downstream, 8 and 8 upstream) beside the
+lane of posted requests and completions (16 headers and 16 words), so an NP
+header whose pool is full
 never holds up the TLPs behind it. Each entry of the P and Cpl lane carries the
 number of NP headers pushed before it, and the NP head is offered only when it
 is older than the head of the other lane and the writer's registered
@@ -205,19 +206,19 @@ therefore passes a waiting NP request, and an NP request never passes an older
 P or Cpl. A completion whose pool is full still holds the posted TLPs behind it
 in its lane, which PCIe allows.
 
-The route engine sends into each lane against that lane's credits. The link
-credit of an NP request that goes into a queue is returned when the queue takes
-it (``np_back_hdr``, with ``np_back_data`` for a configuration or I/O write
-whose data DW travels in the header, or ``np_back_word`` for a request with its
-data word),
-through a relay into the link's credit merge, and not when it leaves the RX
-FIFOs. Every NP request between the link and the queue then holds a link NP
-credit, and the link advertises 8 NP headers in both directions, so at most 8
-can be in the RX FIFO, the engine (intake limit 8) and the NP lane together, and
-the NP lane (8 entries) has room whenever the engine has one to send. The NP
-credits that the engine counts for the lane therefore never run out while the
-link keeps its credits. The return is later than before by the engine's
-dispatch, the FIFO and the queue's take, a few cycles per NP request.
+The route engine sends into each lane against that lane's credits. Upstream,
+the SoC-link credit of an NP request for the host is returned when the queue
+takes it (``np_back_hdr``, with ``np_back_data`` for a configuration or I/O
+write whose data DW travels in the header, or ``np_back_word`` for a request
+with its data word), through a relay into the link's credit merge, and not
+when it leaves the RX FIFOs. Every such request between the link and the
+queue then holds a link NP credit, and the SoC link advertises 8 NP headers,
+so at most 8 can be in the RX FIFO, the engine (intake limit 8) and the NP
+lane together, and the lane (8 entries) has room whenever the engine has one
+to send. Downstream the engine parks an NP request that finds the lane's
+credits spent, as it parks one that finds no tracker entry (route chapter,
+Parked NP requests), so the host's NP credit comes back at the dispatch into
+the lane (16 entries), and the lane's ``np_back_*`` outputs are not used.
 
 The two sources are different ingress links, so PCIe sets no order between
 them. Order is kept within each source, and TLPs of one port from the two

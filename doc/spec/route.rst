@@ -506,10 +506,11 @@ in order. The entry can then be LAST while its completion still waits in the
 engine, as it already could while waiting for queue credit. It presents the header to its
 destination, then moves the payload words (or discards them) up to
 ``VSW_PW_LAST``, and
-returns the link credit when the TLP has left both RX FIFOs. An NP request
-that goes into a queue is the exception: its credit comes back from the
-queue's input FIFO when the queue takes it, so that the NP lane of that FIFO
-never fills (queues chapter). The credit goes
+returns the link credit when the TLP has left both RX FIFOs. Two kinds of NP
+request are the exception. A SoC request for the host gets its credit back
+from the upstream queue's input FIFO when the queue takes it, so that the NP
+lane of that FIFO never fills (queues chapter), and a parked request (below)
+gets it back when it leaves the park. The credit goes
 back in the class that the sender spent, which is decoded from the Type field
 alone as the context head is loaded, as the link layer counts it: Cpl, CplD,
 CplLk and CplDLk are Cpl, MWr and every message with a 3DW or 4DW header are
@@ -536,10 +537,13 @@ NH, the port, and downstream the completer ID and the Type 0 flag), none of
 these requests has payload words, and it does not return its link credit
 when it is parked.
 
-The parked head leaves as soon as it has an entry and the queue credit, in a
-cycle of its own: the dispatch of the decision FIFO's head waits for that
-cycle, so the queue input, the tracker grant, the trace tap and the counter
-pulses each take one TLP at a time. A parked request is traced and counted
+The parked head leaves in a cycle of its own. When it looked ready in one
+cycle (an entry on offer and the queue credit, or downstream the SoC link
+down and the UR output free), the park claims the next cycle from a flop, the
+dispatch of the decision FIFO's head waits for that cycle, and the parked
+request leaves if it is still ready. The queue input, the tracker grant, the
+trace tap and the counter pulses therefore each take one TLP at a time, and a
+parked request leaves at most every second cycle (downstream every third). A parked request is traced and counted
 when it leaves, not when it is parked. Downstream it also waits while a
 payload is being moved. While ``soc_down`` is high the parked requests leave
 downstream as UR through the local UR queue, with ``du_credit`` set, exactly
@@ -547,14 +551,23 @@ as a request for the SoC at the head does, and are traced as they arrived.
 Upstream they stay parked until the tracker hands out entries again.
 
 The link credit bounds the park. A parked request's credit comes back only
-when the queue takes it (downstream through the NP lane, upstream when it
-leaves the downstream queue), so at most the sender's NP window can be
-parked: 10 host headers downstream, in a 16-entry park FIFO, and 8 SoC
-headers upstream, in an 8-entry one. A request that finds the park full
+once it has left the park (downstream as it goes into the NP lane, upstream
+when it leaves the downstream queue), so at most the sender's NP window can
+be parked: 10 host headers downstream, in a 16-entry park FIFO, and 8 SoC
+headers upstream, in an 8-entry one. Downstream the lane's own credits stop
+the dispatch when the lane is full, and the request that they stop is
+parked, so the host's reads never wait for the queue's take to get their
+credit back, and a full NP pool fills the lane and then the park without
+holding up anything else. A request that finds the park full
 would wait at the head as before, which only a sender that overruns its
 credit can cause, and the VSW_ASSERT build reports it. The park FIFOs are
 LUT RAM with a registered slot pointer, so a parked head's fields come from
-the RAM and the take only loads the pointer.
+the RAM and the take only loads the pointer. Downstream the request to park
+is copied into a register in every cycle and written into the FIFO a cycle
+later, and the FIFO pops a cycle after a request leaves, so that neither the
+decision to park nor the send reaches the FIFO's own logic. One place of the
+16 is kept for the staged request, and a staged request counts as parked for
+the NP order.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~

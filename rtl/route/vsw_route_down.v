@@ -6,7 +6,8 @@
 // bridge configuration unit or the local UR queue, and returns the host credit
 // once the TLP has left the RX FIFOs. An NP request for the SoC that finds no
 // tracker entry or lane credit is parked beside the dispatch, so the posted
-// requests and completions behind it go on.
+// requests and completions behind it go on, and keeps its host credit until it
+// leaves the park.
 `include "vsw_defs.vh"
 
 module vsw_route_down #(
@@ -362,10 +363,14 @@ module vsw_route_down #(
     reg  pay_to_soc;
 
     // parked NP requests
-    // A parked request keeps its host credit until the queue takes it, so the
-    // host's NP window of 10 headers bounds how many are parked. It leaves
-    // ahead of the next dispatch once it has an entry and lane credit, or as
-    // UR while the SoC link is down. A parked request never has payload words.
+    // A parked request keeps its host credit until it leaves, so the host's NP
+    // window of 10 headers bounds how many are parked. A request to park is
+    // registered on its way into the park FIFO, and the FIFO pops a cycle
+    // after a request leaves, so no dispatch term reaches the FIFO. The park
+    // claims the dispatch for a cycle when its head looked ready in the cycle
+    // before, so the head's dispatch only sees a flop. It then leaves with an
+    // entry and lane credit, or as UR while the SoC link is down. A parked
+    // request never has payload words.
     localparam PARK_LOG2 = 4;
     localparam PARK_W    = 16 + 1 + 9 + 152;
 
@@ -374,6 +379,11 @@ module vsw_route_down #(
     wire              park_in;
     wire              park_ur;
     reg  [PARK_LOG2:0] parked;
+    reg                claim;
+    reg                stage_valid;
+    reg  [PARK_W-1:0]  stage;
+    reg                pop_q;
+    wire               parking = park_valid || stage_valid;
 
     wire [15:0]  park_cplid = park_head[177:162];
     wire         park_type0 = park_head[161];
@@ -381,30 +391,40 @@ module vsw_route_down #(
     wire [151:0] park_raw   = park_head[151:0];
     wire [151:0] park_nh    = {park_raw[151:149], alloc_gen, alloc_index, park_port,
                                park_raw[127:121], park_raw[120] && !park_type0, park_raw[119:0]};
-    wire         park_room  = !parked[PARK_LOG2];
+    // one place is kept for the staged request
+    wire         park_room  = !parked[PARK_LOG2] && parked[PARK_LOG2-1:0] != {PARK_LOG2{1'b1}};
     wire         park_turn  = park_send || park_ur;
 
-    assign park_send = park_valid && !link_down && !in_payload && np_hdr_avail && alloc_ready;
-    assign park_ur   = park_valid && link_down && !du_valid;
+    // The pending payload credit keeps the credit output free for a parked request.
+    reg          pay_credit_pending;
+
+    assign park_send = claim && park_valid && !link_down && !in_payload && !pay_credit_pending &&
+                       np_hdr_avail && alloc_ready;
+    assign park_ur   = claim && park_valid && link_down && !du_valid;
 
     vsw_route_head_fifo #(.WIDTH(PARK_W), .DEPTH_LOG2(PARK_LOG2), .HEAD_W(0)) park_fifo (
-        .clk(clk), .rst(rst), .push(park_in),
-        .push_data({h_cplid, h_type0, h_port, nh_head}),
-        .head_valid(park_valid), .head(park_head), .pop(park_turn));
+        .clk(clk), .rst(rst), .push(stage_valid), .push_data(stage),
+        .head_valid(park_valid), .head(park_head), .pop(pop_q));
+
+    always @(posedge clk)
+        stage <= {h_cplid, h_type0, h_port, nh_head};
 
     wire passable  = !h_pay && !to_soc;
-    wire head_live = !q_empty && (!in_payload || passable) && !park_turn;
+    wire head_live = !q_empty && (!in_payload || passable) && !claim;
 
     // The configuration and UR outputs take a new request only when empty,
     // so their readies never reach the decision FIFO. An NP request for the
     // SoC goes straight out only while nothing is parked, to keep NP order.
-    wire np_now  = !park_valid && alloc_ready;
-    wire soc_go  = head_live && to_soc && hdr_avail && (!h_alloc || np_now);
-    assign park_in = head_live && to_soc && h_alloc && !(hdr_avail && np_now) && park_room;
+    // The SoC terms come from flops alone, so the fire that pops the decision
+    // FIFO does not wait for the split between a send and a park.
+    wire np_now  = hdr_avail && !parking && alloc_ready;
+    wire soc_ok  = h_alloc ? np_now || park_room : hdr_avail;
+    wire soc_go  = head_live && to_soc && (h_alloc ? np_now : hdr_avail);
+    assign park_in = head_live && to_soc && h_alloc && !np_now && park_room;
     wire cfg_go  = head_live && local_cfg && !cfg_req_valid;
     wire ur_go   = head_live && send_ur && !du_valid;
-    wire fire    = soc_go || park_in || cfg_go || ur_go ||
-                   (head_live && !to_soc && !local_cfg && !send_ur);
+    wire fire    = head_live && (to_soc ? soc_ok : local_cfg ? !cfg_req_valid :
+                                 send_ur ? !du_valid : 1'b1);
     wire issued  = fire && !park_in;
 
     // The target port goes into the NH here, not in the decision, which
@@ -412,9 +432,10 @@ module vsw_route_down #(
     wire [151:0] soc_nh = {h_nh[151:149], h_alloc ? {alloc_gen, alloc_index} : h_nh[148:137],
                            h_port, h_nh[127:0]};
 
-    assign alloc_valid = park_valid ? !link_down && !in_payload && np_hdr_avail :
+    assign alloc_valid = parking ? claim && !link_down && !in_payload && !pay_credit_pending &&
+                                      np_hdr_avail :
                                       head_live && to_soc && h_alloc && hdr_avail;
-    assign alloc_nh    = park_valid ? park_nh[127:0] : h_nh[127:0];
+    assign alloc_nh    = parking ? park_nh[127:0] : h_nh[127:0];
     assign hdr_take    = soc_go;
     assign q_pop       = fire;
 
@@ -428,13 +449,13 @@ module vsw_route_down #(
     reg [1:0]  held_class;
     reg [8:0]  held_dcred;
     reg        held_credit;
-    reg        pay_credit_pending;
     wire       pay_credit_due = (pay_last && held_credit) || pay_credit_pending;
 
-    // An NP request for the SoC gets its host credit back from the queue's
-    // input FIFO once the queue has taken it, so the host can never have more
-    // NP requests on their way to the queue than that FIFO's NP lane holds.
-    wire       credit_at_fire = !down_ur && !(to_soc && h_np);
+    // An NP request for the SoC returns its host credit as it goes into the
+    // NP lane, and a parked one as it leaves the park. The lane's own credits
+    // stop the dispatch, and what they stop is parked, so the host's NP window
+    // bounds the park.
+    wire       credit_at_fire = !down_ur && !(to_soc && h_alloc && !np_now);
 
     // the queue and trace outputs load in every cycle, because they are only
     // read with their valid
@@ -459,6 +480,9 @@ module vsw_route_down #(
             pending     <= 4'd0;
             rxh_ready_q <= 1'b0;
             parked      <= {(PARK_LOG2 + 1){1'b0}};
+            claim       <= 1'b0;
+            stage_valid <= 1'b0;
+            pop_q       <= 1'b0;
             dq_enq_valid  <= 1'b0;
             dq_pay_valid  <= 1'b0;
             cfg_req_valid <= 1'b0;
@@ -483,7 +507,11 @@ module vsw_route_down #(
             rxh_ready_q <= accept ? pending_left < PENDING_MAX - 4'd1 : pending_left < PENDING_MAX;
 
             dq_enq_valid <= soc_go || park_send;
-            parked <= parked + {{PARK_LOG2{1'b0}}, park_in} - {{PARK_LOG2{1'b0}}, park_turn};
+            parked <= parked + {{PARK_LOG2{1'b0}}, stage_valid} - {{PARK_LOG2{1'b0}}, park_turn};
+            stage_valid <= park_in;
+            pop_q  <= park_turn;
+            claim  <= !claim && !pop_q && park_valid &&
+                      (link_down ? !du_valid : !in_payload && np_hdr_avail && alloc_ready);
             dq_pay_valid <= pay_take;
             if (cfg_go)
                 cfg_req_valid <= 1'b1;
@@ -513,7 +541,11 @@ module vsw_route_down #(
             // credit follows a cycle later.
             cr_valid <= 1'b0;
             pay_credit_pending <= 1'b0;
-            if (fire && !h_pay && credit_at_fire) begin
+            if (park_send) begin
+                cr_valid <= 1'b1;
+                cr_class <= `VSW_CLASS_NP;
+                cr_data  <= {11'd0, park_raw[126]};
+            end else if (fire && !h_pay && credit_at_fire) begin
                 cr_valid <= 1'b1;
                 cr_class <= h_tclass;
                 cr_data  <= {3'd0, h_dcred};

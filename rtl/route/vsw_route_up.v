@@ -483,25 +483,27 @@ module vsw_route_up #(
     // A peer-to-peer NP request that finds no tracker entry is parked, so the
     // completions and posted requests behind it go on. Its SoC credit comes
     // back when it leaves the downstream queue, so the SoC's NP window of 8
-    // headers bounds how many are parked. A parked request leaves ahead of
-    // the next dispatch once it has an entry and peer credit.
+    // headers bounds how many are parked. The park claims the dispatch for a
+    // cycle when its head looked ready in the cycle before, and the parked
+    // request leaves in that cycle if it has an entry and peer credit.
     localparam PARK_LOG2 = 3;
 
     wire         park_valid;
     wire [139:0] park_head;
     wire         park_in;
     reg  [PARK_LOG2:0] parked;
+    reg          claim;
     wire         park_room = !parked[PARK_LOG2];
     wire [151:0] park_nh   = {park_head[139:137], alloc_gen, alloc_index, park_head[136:0]};
 
-    assign park_send = park_valid && !in_payload && pq_hdr_avail && alloc_ready;
+    assign park_send = claim && park_valid && !in_payload && pq_hdr_avail && alloc_ready;
 
     vsw_route_head_fifo #(.WIDTH(140), .DEPTH_LOG2(PARK_LOG2), .HEAD_W(0)) park_fifo (
         .clk(clk), .rst(rst), .push(park_in),
         .push_data({h_nh[151:149], h_port, h_nh[127:0]}),
         .head_valid(park_valid), .head(park_head), .pop(park_send));
 
-    wire       head_live = head_at && !head_wait && !park_send;
+    wire       head_live = head_at && !head_wait && !claim;
 
     wire       to_host  = k_host || (cpl_host && answer_hit) || host_moves;
     wire       to_peer  = k_peer || (cpl_peer && answer_hit);
@@ -513,7 +515,7 @@ module vsw_route_up #(
     // credit, so the entry and the enqueue happen in the same cycle. A peer
     // NP request goes straight out only while nothing is parked.
     assign alloc_want  = park_valid || (head_live && need_np);
-    assign alloc_valid = park_valid ? !in_payload && pq_hdr_avail : alloc_want && pq_hdr_avail;
+    assign alloc_valid = park_valid ? claim && !in_payload && pq_hdr_avail : alloc_want && pq_hdr_avail;
     assign alloc_nh    = park_valid ? park_head[127:0] : h_nh[127:0];
 
     wire peer_ok = pq_hdr_avail && (!need_np || (alloc_ready && !park_valid));
@@ -704,6 +706,7 @@ module vsw_route_up #(
             pq_enq_valid <= 1'b0;
             pq_pay_valid <= 1'b0;
             parked      <= {(PARK_LOG2 + 1){1'b0}};
+            claim       <= 1'b0;
             cm_valid    <= 1'b0;
             clear_index <= 10'd0;
             intx_step   <= 2'd0;
@@ -739,6 +742,7 @@ module vsw_route_up #(
             uq_enq_valid <= host_go;
             pq_enq_valid <= peer_go || park_send;
             parked       <= parked + {{PARK_LOG2{1'b0}}, park_in} - {{PARK_LOG2{1'b0}}, park_send};
+            claim        <= !claim && park_valid && !in_payload && pq_hdr_avail && alloc_ready;
             uq_pay_valid <= pay_move && pay_to == 2'd1;
             pq_pay_valid <= pay_move && pay_to == 2'd2;
 

@@ -773,7 +773,7 @@ module vsw_top #(
     wire [`VSW_PW_W-1:0]   dqi_pay_word;
     wire [3:0]             dq_grant_far;
     wire                   dqi_ev_dropped, pqi_ev_dropped;
-    wire                   dqi_np_room, dqi_np_back_hdr, dqi_np_back_data, dqi_np_back_word;
+    wire                   dqi_np_room;
 
     vsw_route_lanes #(.NP_LOG2(4)) down_queue_in_a (
         .clk(core_clk),
@@ -794,9 +794,9 @@ module vsw_top #(
         .pay_word(dqi_pay_word),
         .pay_ready(dqi_pay_ready),
         .np_room(dqi_np_room),
-        .np_back_hdr(dqi_np_back_hdr),
-        .np_back_data(dqi_np_back_data),
-        .np_back_word(dqi_np_back_word),
+        .np_back_hdr(),
+        .np_back_data(),
+        .np_back_word(),
         .ev_dropped(dqi_ev_dropped)
     );
 
@@ -886,13 +886,9 @@ module vsw_top #(
         .clk(core_clk), .in_data(uq_grant_far),
         .out_data({uq_np_pay_grant, uq_np_hdr_grant, uq_pay_grant, uq_hdr_grant}));
 
-    // NP requests handed to a queue return their link credit, across the die
-    wire                   host_np_back_hdr, host_np_back_data, host_np_back_word;
+    // SoC NP requests handed to the upstream queue return their link credit,
+    // across the die. Host NP requests return theirs at the dispatch.
     wire                   soc_np_back_hdr, soc_np_back_data, soc_np_back_word;
-
-    vsw_relay #(.WIDTH(3)) host_np_back_relay (
-        .clk(core_clk), .in_data({dqi_np_back_hdr, dqi_np_back_data, dqi_np_back_word}),
-        .out_data({host_np_back_hdr, host_np_back_data, host_np_back_word}));
 
     vsw_relay #(.WIDTH(3)) soc_np_back_relay (
         .clk(core_clk), .in_data({uqi_np_back_hdr, uqi_np_back_data, uqi_np_back_word}),
@@ -1292,9 +1288,9 @@ module vsw_top #(
         .b_class(arb_crd_class),
         .b_hdr(arb_crd_hdr),
         .b_data(arb_crd_data),
-        .np_hdr(host_np_back_hdr),
-        .np_hdr_data(host_np_back_data),
-        .np_word(host_np_back_word),
+        .np_hdr(1'b0),
+        .np_hdr_data(1'b0),
+        .np_word(1'b0),
         .out_valid(host_cr_valid),
         .out_class(host_cr_class),
         .out_hdr(host_cr_hdr),

@@ -19,8 +19,9 @@ CORE_MHZ = int(os.environ.get('CORE_MHZ', '90'))
 UR_BOUND_NS = 500.0
 # headers each downstream receiving FIFO holds
 INBOX_SLOTS = 16
-# NP requests wait in a lane of their own in the receiving FIFO
-NP_LANE_SLOTS = 8
+# NP requests wait in a lane of their own in the receiving FIFO, which holds
+# the host's whole NP window
+HOST_NP_WINDOW = 10
 # the hold on local frames lapses after this many core cycles
 HOLD_LIMIT = 48
 
@@ -89,8 +90,8 @@ async def inbox_flush(dut):
     waiting = inbox_count(dut)
     dut._log.info("before the loss: %d reads sent, %d at the SoC, %d headers in the receiving "
                   "FIFO", len(reads), sum(1 for a in soc.arrivals if a[1] == target), waiting)
-    assert waiting == NP_LANE_SLOTS, \
-        f'{waiting} headers in the receiving FIFO, not {NP_LANE_SLOTS}'
+    assert waiting == HOST_NP_WINDOW, \
+        f'{waiting} headers in the receiving FIFO, not {HOST_NP_WINDOW}'
 
     # the reads that the port's last NP window let through are answered
     soc.answer = False

@@ -320,6 +320,9 @@ ONE_DW_FRAMES = int(os.environ.get('VSW_ONE_DW_FRAMES', '200'))
 FRAME_NS = 6 * 1000.0 / 120.0
 PORT_HEADERS = 31
 PORTFC_BATCH = 8
+# VSW_PORTFC_DATA_BATCH=1 holds the data credit to whole batches as well, so
+# a port sends one PORTFC update per eight one-DW TLPs instead of one per TLP
+DATA_BATCH = os.environ.get('VSW_PORTFC_DATA_BATCH', '0') == '1'
 # the steady window leaves out the first and the last fifth of the run
 RATE_SLACK = 1.01
 BACKLOG_NS = 2 * FRAME_NS
@@ -333,6 +336,8 @@ def batched_credit(soc):
     def limit(port, cls):
         hdr, data = soc.received[(port, cls)]
         hdr -= hdr % PORTFC_BATCH
+        if DATA_BATCH:
+            data -= data % PORTFC_BATCH
         return (hdr + PORT_HEADERS) % 64, (data + 496) % 1024
 
     soc.limit = limit

@@ -284,8 +284,9 @@ class RouteBench:
             self.host_credits.append((int(dut.host_cr_class.value), int(dut.host_cr_data.value)))
         if int(dut.soc_cr_valid.value):
             self.soc_credits.append((int(dut.soc_cr_class.value), int(dut.soc_cr_data.value)))
-        # NP requests that a queue took return their credit from its input FIFO
-        for prefix, credits in (('dq', self.host_credits), ('uq', self.soc_credits)):
+        # SoC NP requests that the upstream queue took return their credit from
+        # its input FIFO, and host NP requests theirs at the dispatch
+        for prefix, credits in (('uq', self.soc_credits),):
             if int(getattr(dut, f'{prefix}_np_back_hdr').value):
                 credits.append((CLASS['NP'], int(getattr(dut, f'{prefix}_np_back_data').value)))
             if int(getattr(dut, f'{prefix}_np_back_word').value):
@@ -339,7 +340,9 @@ class RouteBench:
 
     def quiet(self):
         core = self.dut.dut
-        return int(core.down.pending.value) == 0 and int(core.up.pending.value) == 0
+        return (int(core.down.pending.value) == 0 and int(core.up.pending.value) == 0 and
+                int(core.down.parked.value) == 0 and int(core.down.stage_valid.value) == 0 and
+                int(core.up.parked.value) == 0)
 
     async def wait_flip(self, limit=60000):
         start = self.flips

@@ -180,16 +180,17 @@ async def reads_behind_held_queue(dut):
     """Minimum-size reads at full rate while the downstream queue takes
     nothing for 300 cycles, as when a 256-byte peer-to-peer write holds its
     write port. The host keeps to its NP window of 10 headers, whose credits
-    come back as the queue takes the reads. The NP lane of the queue's input
-    FIFO (16 entries) must take the whole window, and every TLP must come
-    out."""
+    come back as the reads go into the NP lane of the queue's input FIFO. The
+    lane must fill to its 16 entries and the park take the next 10 reads,
+    holding their credit, and every TLP must come out."""
     tb = await setup(dut, 40)
     addr = soc_address(tb)
     fifo = dut.down_queue_in_a.np_headers
     tb.dq.ready_rate = 0.0
     most = 0
+    most_parked = 0
     sent = 0
-    for n in range(600):
+    for n in range(1200):
         returned = sum(1 for c in tb.host_credits if c[0] == bench.CLASS['NP'])
         if n % 3 == 0 and sent < 80 and sent - returned < 10:
             tb.send_host(Tlp.mrd(addr + 0x40, 1, 0x0100, sent & 0xFF))
@@ -198,11 +199,14 @@ async def reads_behind_held_queue(dut):
             tb.dq.ready_rate = 1.0
         await tb.step()
         most = max(most, int(fifo.stored.value) + int(fifo.head_valid.value))
+        most_parked = max(most_parked, int(dut.dut.down.parked.value))
     await tb.drain()
     tb.check_down()
     assert len(tb.dq.headers) == 80, len(tb.dq.headers)
-    assert most == 10, f'NP lane held {most} headers, the window is 10'
-    dut._log.info('80 reads through a queue held for 300 cycles, at most %d in its NP lane', most)
+    assert most == 16, f'NP lane held {most} headers, its size is 16'
+    assert most_parked == 10, f'{most_parked} reads parked, the window is 10'
+    dut._log.info('80 reads through a queue held for 300 cycles, at most %d in its NP lane '
+                  'and %d parked', most, most_parked)
 
 
 @cocotb.test()
