@@ -126,6 +126,10 @@ class RouteBench:
         self.prefer_up = 0
         # the queues' NP pools have a cell unless a test says otherwise
         self.np_room = {'dq': 1, 'uq': 1}
+        # tracker sides ('dn', 'up') whose grants a test withholds
+        self.grants_withheld = set()
+        # counter pulses by bit
+        self.events = {'dn': [0] * 8, 'up': [0] * 8}
 
     # setup
 
@@ -210,6 +214,8 @@ class RouteBench:
         else:
             d['dn_alloc_ready'] = int(side < 0.45)
             d['up_alloc_ready'] = int(0.45 <= side < 0.9)
+        for held in self.grants_withheld:
+            d[f'{held}_alloc_ready'] = 0
         dut.alloc_index.value = self.alloc_next & 0x1FF
         dut.alloc_gen.value = (self.alloc_next >> 9) & 7
         d['cm_ready'] = int(self.rng.random() < self.cm_ready_rate and
@@ -296,6 +302,10 @@ class RouteBench:
         if int(dut.up_tr_valid.value):
             self.up_trace.append((int(dut.up_tr_decision.value), int(dut.up_tr_port.value),
                                   int(dut.up_tr_nh.value) & MASK128))
+        for side in ('dn', 'up'):
+            pulses = int(getattr(dut, f'{side}_event').value)
+            for bit in range(8):
+                self.events[side][bit] += pulses >> bit & 1
         if int(dut.map_live.value):
             self.flips += 1
         self.cycle += 1

@@ -453,5 +453,318 @@ async def malformed_types_credit_class(dut):
         assert not sink.headers, 'a malformed TLP left the engine'
 
 
+def soc_function(sw):
+    """Bus and function of an emulated SoC function that a Type 1 read
+    reaches, or None."""
+    for bus in range(256):
+        for fn in range(8):
+            if sw.route_down(Tlp.cfgrd(True, bus, 0, fn, 0, 0x0100, 0)).action == 'soc':
+                return bus, fn
+    return None
+
+
+def soc_completion_bus(sw):
+    """A requester bus whose completions the model sends to the SoC, or None."""
+    for bus in range(256):
+        if sw.route_down(Tlp.cpl(0x0000, bus << 8, 0, 0, 4, 0)).action == 'soc':
+            return bus
+    return None
+
+
+def host_np_credits(tb):
+    return sum(1 for cls, _ in tb.host_credits if cls == bench.CLASS['NP'])
+
+
+def np_headers(sink):
+    return [nh for nh, _, cls in sink.headers if cls == bench.CLASS['NP']]
+
+
+async def step_until(tb, done, limit):
+    for _ in range(limit):
+        if done():
+            return
+        await tb.step()
+
+
+QUEUE_OUTPUTS = ('dq_enq_valid', 'uq_enq_valid', 'pq_enq_valid', 'du_valid', 'cfg_req_valid')
+
+
+async def settle(tb, limit=2000):
+    """Drain once every taken header has been traced and the outputs have
+    been empty for 16 cycles. The drain alone ends when no lookup is in
+    flight, which a parked request is not, and a request that leaves last can
+    still sit in a queue input FIFO with its credit to come."""
+    empty = 0
+    for _ in range(limit):
+        traced = len(tb.dn_trace) == len(tb.dn_expect) and len(tb.up_trace) == len(tb.up_expect)
+        busy = any(int(getattr(tb.dut, name).value) for name in QUEUE_OUTPUTS)
+        empty = empty + 1 if traced and not busy else 0
+        if empty == 16:
+            break
+        await tb.step()
+    await tb.drain()
+
+
+@cocotb.test()
+async def parked_reads_let_writes_pass(dut):
+    """With the downstream tracker grants withheld, three reads for the SoC
+    park and the posted writes and the completion behind them reach the
+    downstream queue. The reads are neither traced, counted nor credited
+    while parked, and leave in their own order once the grants are back."""
+    tb = await setup(dut, 40)
+    rng = tb.rng
+    tb.grants_withheld.add('dn')
+    reads = [Tlp.mrd(soc_address(tb) + 0x40, 4, 0x0100, tag) for tag in range(3)]
+    passing = [Tlp.mwr(soc_address(tb), [rng.getrandbits(32) for _ in range(rng.randint(1, 8))], 0x0100)
+               for _ in range(4)]
+    bus = soc_completion_bus(tb.sw)
+    if bus is not None:
+        passing.append(Tlp.cpl(0x0000, bus << 8, 0x5A, 0, 8, 0, data=[rng.getrandbits(32) for _ in range(2)]))
+    for tlp in reads + passing:
+        tb.send_host(tlp)
+
+    # writes and completion pass the parked reads
+    await step_until(tb, lambda: len(tb.dq.headers) >= len(passing), 600)
+    await tb.step(50)
+    parked_at = tb.cycle
+    got = [nh & bench.MASK128 for nh, _, _ in tb.dq.headers]
+    assert got == [t.normalize() & bench.MASK128 for t in passing], \
+        f'{len(got)} downstream queue entries while the reads are parked, ' \
+        f'{len(passing)} passing TLPs sent: {[cls for _, _, cls in tb.dq.headers]}'
+    assert host_np_credits(tb) == 0, f'{host_np_credits(tb)} NP credits returned while the reads are parked'
+    assert len(tb.host_credits) == len(passing), f'{len(tb.host_credits)} host credits returned'
+    assert len(tb.dn_trace) == len(passing), f'{len(tb.dn_trace)} trace records, {len(passing)} TLPs left'
+    assert tb.events['dn'][0] == len(passing) and tb.events['dn'][1] == len(passing), \
+        f'dispatch and SoC counters {tb.events["dn"][:2]} with {len(passing)} TLPs sent on'
+    assert not tb.du.headers and not tb.cfg.headers
+
+    # grants back
+    tb.grants_withheld.discard('dn')
+    await settle(tb)
+    left = np_headers(tb.dq)
+    assert [nh & bench.MASK128 for nh in left] == [t.normalize() & bench.MASK128 for t in reads], \
+        'reads left out of order'
+    read_cycles = [c for (_, _, cls), c in zip(tb.dq.headers, tb.dq.cycles) if cls == bench.CLASS['NP']]
+    assert min(read_cycles) > parked_at
+    assert host_np_credits(tb) == len(reads), f'{host_np_credits(tb)} NP credits for {len(reads)} reads'
+    assert tb.events['dn'][1] == len(passing) + len(reads)
+    tb.check_down()
+    dut._log.info('%d TLPs passed three parked reads (completion %s), reads into the queue at cycles %s, '
+                  'held until %d', len(passing), 'included' if bus is not None else 'not in this hierarchy',
+                  read_cycles, parked_at)
+
+
+@cocotb.test()
+async def parked_reads_get_ur_when_soc_link_down(dut):
+    """Reads for the SoC, and a Type 1 configuration read for a SoC function
+    where the hierarchy has one, park while the downstream tracker grants are
+    withheld, and two writes pass them. Once the SoC link is declared down,
+    each request leaves in order through the local UR queue with du_credit
+    set and its header as it arrived, and is traced as UR. The same requests
+    sent after the link went down get the same completer ID and credit flag."""
+    tb = await setup(dut, 40)
+    tb.grants_withheld.add('dn')
+    target = soc_function(tb.sw)
+    addresses = [soc_address(tb) for _ in range(3)]
+
+    def requests(first_tag):
+        batch = [Tlp.mrd(addr, 1 + n, 0x0100, first_tag + n) for n, addr in enumerate(addresses)]
+        if target is not None:
+            batch.insert(1, Tlp.cfgrd(True, target[0], 0, target[1], 0x10, 0x0100, first_tag + 3))
+        return batch
+
+    parked = requests(0)
+    writes = [Tlp.mwr(addr, [tb.rng.getrandbits(32)], 0x0100) for addr in addresses[:2]]
+    for tlp in parked + writes:
+        tb.send_host(tlp)
+    await tb.step(60)
+    assert len(tb.dq.headers) == len(tb.dn_trace) == len(writes) and not np_headers(tb.dq), \
+        'a parked request left, or the writes behind it did not'
+    assert not tb.du.headers
+
+    # link down with the requests parked
+    down_at = tb.cycle
+    tb.soc_down = 1
+    tb.set('soc_down', 1)
+    await step_until(tb, lambda: len(tb.du.headers) >= len(parked), 300)
+    arrived = [t.normalize() & bench.MASK128 for t in parked]
+    assert [nh for nh, _, _ in tb.du.headers] == arrived, \
+        f'{len(tb.du.headers)} URs for {len(parked)} parked requests, or out of order or with another header'
+    assert all(credit == 1 for _, _, credit in tb.du.headers), 'du_credit clear on a parked request'
+    urs = tb.dn_trace[len(writes):]
+    assert [t[0] for t in urs] == [bench.DECISION['ur']] * len(parked), 'not traced as UR'
+    assert [t[2] for t in urs] == arrived, 'traced with another header'
+    assert tb.events['dn'][3] == tb.events['dn'][6] == len(parked), f'counters {tb.events["dn"]}'
+    assert len(tb.dq.headers) == len(writes) and host_np_credits(tb) == 0
+    latency = [cycle - down_at for cycle in tb.du_cycles]
+
+    # the same requests at the head of the dispatch
+    parked_urs = list(tb.du.headers)
+    fresh = requests(16)
+    for tlp in fresh:
+        tb.send_host(tlp)
+    await step_until(tb, lambda: len(tb.du.headers) >= 2 * len(parked), 300)
+    for tlp, (_, cplid, credit), (_, head_cplid, head_credit) in zip(parked, parked_urs,
+                                                                     tb.du.headers[len(parked):]):
+        assert (cplid, credit) == (head_cplid, head_credit), \
+            f'{tlp.kind}: parked UR completer 0x{cplid:x} credit {credit}, ' \
+            f'at the head 0x{head_cplid:x} credit {head_credit}'
+
+    # grants back, nothing left for the SoC
+    tb.grants_withheld.discard('dn')
+    await settle(tb)
+    assert len(tb.dq.headers) == len(writes) and not [a for a in tb.alloc_log if a[0] == 'dn'], \
+        'a request that got UR went to the SoC or took a tracker entry'
+    for exp in tb.dn_expect:
+        if exp['tlp'].cls == 'NP':
+            exp['soc_down'] = 1
+    tb.check_down()
+    dut._log.info('%d parked requests (Type 1 %s) got UR %s cycles after soc_down, completer IDs %s',
+                  len(parked), 'included' if target is not None else 'not in this hierarchy', latency,
+                  [f'0x{cplid:04x}' for _, cplid, _ in parked_urs])
+
+
+def peer_and_host(tb):
+    """A live SoC port with an address that the model sends peer to peer, one
+    that it sends to the host, and completions to the host."""
+    sw, rng = tb.sw, tb.rng
+    ports = [p for p, d in sorted(sw.topo.dps.items()) if d.link == 'ep' and sw.path_live(p)]
+    rng.shuffle(ports)
+    for port in ports:
+        req = sw.dp_id(port) & 0xFF00
+        if sw.route_up(Tlp.cpl(req, 0x0000, 0, 0, 4, 0), port).action != 'host':
+            continue
+        found = {}
+        for _ in range(400):
+            addr = bench.random_address(sw, rng) & ~0xFFF
+            found.setdefault(sw.route_up(Tlp.mrd(addr, 1, req, 0), port).action, addr)
+            if 'peer' in found and 'host' in found:
+                return port, req, found['peer'], found['host']
+    raise AssertionError('no live SoC port with both a peer-to-peer and a host-bound address')
+
+
+@cocotb.test()
+async def parked_peer_read_lets_host_traffic_pass(dut):
+    """With the upstream tracker grants withheld, a peer-to-peer read from a
+    SoC port parks and the completions and writes for the host behind it
+    reach the upstream queue. The read goes to the peer queue with its
+    tracker entry once the grants are back."""
+    tb = await setup(dut, 60)
+    rng = tb.rng
+    port, req, peer_addr, host_addr = peer_and_host(tb)
+    await tb.step(20)
+    tb.grants_withheld.add('up')
+    read = Tlp.mrd(peer_addr + 0x80, 2, req, 0x21)
+    tb.send_soc(read, port)
+    passing = []
+    for n in range(3):
+        cpl = Tlp.cpl(req, 0x0000, n, 0, 8, 0, data=[rng.getrandbits(32) for _ in range(2)])
+        cpl.extra['trk_idx'] = n
+        cpl.extra['trk_gen'] = 1
+        passing.append(cpl)
+        passing.append(Tlp.mwr(host_addr, [rng.getrandbits(32) for _ in range(rng.randint(1, 6))], req))
+    for tlp in passing:
+        tb.send_soc(tlp, port)
+
+    # host traffic passes the parked read
+    await step_until(tb, lambda: len(tb.uq.headers) >= len(passing), 600)
+    await tb.step(50)
+    parked_at = tb.cycle
+    got = [nh & bench.MASK128 for nh, _, _ in tb.uq.headers]
+    assert got == [t.normalize() & bench.MASK128 for t in passing], \
+        f'{len(got)} upstream queue entries while the read is parked, {len(passing)} sent'
+    assert not tb.pq.headers, 'the read left without a tracker entry'
+    assert [t[0] for t in tb.up_trace] == [bench.DECISION['host']] * len(passing)
+    assert tb.events['up'][2] == 0, 'the parked read was counted as sent peer to peer'
+    assert not any(cls == bench.CLASS['NP'] for cls, _ in tb.soc_credits), 'NP credit for the parked read'
+
+    # grants back
+    tb.grants_withheld.discard('up')
+    await settle(tb)
+    assert [nh & bench.MASK128 for nh, _, _ in tb.pq.headers] == [read.normalize() & bench.MASK128]
+    allocs = [a for a in tb.alloc_log if a[0] == 'up']
+    assert len(allocs) == 1, f'{len(allocs)} upstream tracker entries for one read'
+    assert tb.events['up'][2] == 1
+    assert not any(cls == bench.CLASS['NP'] for cls, _ in tb.soc_credits)
+    tb.check_up()
+    dut._log.info('%d TLPs from port %d passed its parked read, which left at cycle %d (held until %d)',
+                  len(passing), port, tb.pq.cycles[0], parked_at)
+
+
+@cocotb.test()
+async def parked_reads_keep_arrival_order(dut):
+    """Five NP requests for the SoC park while the downstream grants are
+    withheld. Five more follow, and the grants come back while those are in
+    the lookup, so they reach the dispatch with entries on offer and the park
+    still holding earlier ones. Then reads and writes follow under the bench's
+    random grants, with the host keeping to its NP window of 10. Every NP
+    request must reach the downstream queue in arrival order."""
+    tb = await setup(dut, 40)
+    rng = tb.rng
+    tb.grants_withheld.add('dn')
+    target = soc_function(tb.sw)
+
+    def request(tag):
+        if target is not None and tag % 5 == 2:
+            return Tlp.cfgrd(True, target[0], 0, target[1], 0x10, 0x0100, tag)
+        return Tlp.mrd(soc_address(tb), rng.randint(1, 16), 0x0100, tag)
+
+    requests = [request(tag) for tag in range(10)]
+    for tlp in requests[:5]:
+        tb.send_host(tlp)
+    await tb.step(60)
+    assert not tb.dq.headers and not tb.dn_trace, 'a request left without a tracker entry'
+
+    # later requests, grants back two cycles after the first is taken
+    for tlp in requests[5:]:
+        tb.send_host(tlp)
+    await step_until(tb, lambda: len(tb.dn_expect) > 5, 50)
+    taken = tb.dn_accept_cycle[5]
+    await tb.step(2)
+    tb.grants_withheld.discard('dn')
+    trace_cycles = []
+    for _ in range(2000):
+        before = len(tb.dn_trace)
+        await tb.step()
+        trace_cycles += [tb.cycle - 1] * (len(tb.dn_trace) - before)
+        if len(tb.dn_trace) == len(requests):
+            break
+    await settle(tb)
+    # the first later request was ready for dispatch (8 cycles after its
+    # header was taken) before the last parked one had left
+    assert len(trace_cycles) == len(requests)
+    assert taken + 8 <= trace_cycles[4], \
+        f'park empty before the later requests were looked up (taken {taken}, fifth left {trace_cycles[4]})'
+
+    # random grants, with writes among the reads
+    tag = len(requests)
+    while tag < 90:
+        sent = sum(1 for exp in tb.dn_expect if exp['tlp'].cls == 'NP') + \
+            sum(1 for tlp in tb.host_in if tlp.cls == 'NP')
+        if len(tb.host_in) < 2 and sent - host_np_credits(tb) < 10:
+            if rng.random() < 0.3:
+                tb.send_host(Tlp.mwr(soc_address(tb), [rng.getrandbits(32) for _ in range(2)], 0x0100, tag))
+            else:
+                tb.send_host(request(tag))
+            tag += 1
+        await tb.step()
+    await settle(tb)
+
+    sent = [exp for exp in tb.dn_expect if exp['action'] == 'soc']
+    want = [exp['cpl'].normalize() & bench.MASK128 for exp in sent if exp['tlp'].cls == 'NP']
+    got = [nh & bench.MASK128 for nh in np_headers(tb.dq)]
+    order = [want.index(nh) if nh in want else None for nh in got]
+    assert got == want, f'{len(got)} of {len(want)} NP requests left, in the order {order}'
+    # writes that reached the queue ahead of an earlier read show that reads parked
+    arrival = [exp['cpl'].normalize() & bench.MASK128 for exp in sent]
+    left = [arrival.index(nh & bench.MASK128) for nh, _, _ in tb.dq.headers]
+    passed = sum(1 for n, first in enumerate(left) if any(later < first for later in left[n + 1:]))
+    assert passed > 0, 'no write passed a read under random grants'
+    tb.check_down()
+    dut._log.info('%d NP requests (Type 1 %s) left in arrival order; the first ten at cycles %s, the '
+                  'sixth taken at %d; %d writes passed a read under random grants', len(want),
+                  'included' if target is not None else 'not in this hierarchy', trace_cycles, taken, passed)
+
+
 def test_route():
     runner.run('tb_route', 'test_route', sources=ROUTE_TB)
