@@ -146,9 +146,9 @@ Second reading
    * - S6
      - The downstream NP pool is full behind a port that withholds NP credit, and the next NP header waits at the head of the queue's input FIFO, so host writes and completions for every port wait behind it (upstream the same with SoC reads behind withheld host NP credit). A function that grants NP credit only after its own read of host memory completes deadlocks its port.
      - serious
-     - The queue input FIFOs of source A (``vsw_route_lanes``) hold NP requests in a lane of their own, which is offered only when the NP head is older than every waiting P and Cpl and its pool has a cell. The link NP credit of a request handed to a queue returns when the queue takes it, so the 8-entry NP lane can always take the NP requests that the link's 8 NP credits let in.
+     - The queue input FIFOs of source A (``vsw_route_lanes``) hold NP requests in a lane of their own, which is offered only when the NP head is older than every waiting P and Cpl and its pool has a cell. Upstream the SoC-link NP credit of a request handed to the queue returns when the queue takes it, so the 8-entry NP lane can always take what the link's 8 NP credits let in. Downstream a request that finds the 16-entry lane full is parked in the route engine (row P9), and its host credit returns as it enters the lane.
      - top-level ``np_full_down``, ``np_full_up`` and ``np_credit_after_read`` (on ae22d9c none of the 9 or 12 TLPs reached the far pins, and the port deadlocked); top-level ``cfg_write_data_credit`` (a configuration write keeps its data DW in the header, and the first version of the lanes returned no data credit for it, so the ninth write to a SoC function never left the host); route ``test_lanes`` (``posted_and_completions_pass_full_np_pool``, ``read_waits_for_older_write``, ``np_with_data_returns_data_credit``, ``random_classes_and_pool``)
-     - fixed; a completion whose pool is full still holds the posted TLPs behind it (allowed by PCIe), and an NP request waiting for a tracker entry still stops its engine
+     - fixed; a completion whose pool is full still holds the posted TLPs behind it (allowed by PCIe); an NP request waiting for a tracker entry is row P9
 
 Floorplan revision
 ------------------
@@ -345,9 +345,9 @@ link unit testbenches (``runs/link-credit-loop.md``).
 Faults seen at the device pins
 ------------------------------
 
-These were found by driving ``vsw_top`` at its pins on ae22d9c and are fixed
-in the RTL. Each row names a test that fails on ae22d9c and passes with the
-fix.
+These were found by driving ``vsw_top`` at its pins, P2 to P8 on ae22d9c and
+P9 to P11 on 9b8c198. Each row names a test that fails on the commit where the
+fault was found, and every fixed row's test passes with the fix.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +395,24 @@ fix.
      - Every SDRAM pin register is an instantiated IOLOGIC cell (OFS1P3BX, OFS1P3DX, IFS1P3DX, one output-enable register per DQ pad), on ``sdram_clk`` like the pin clock. The read capture edge is stated once, counted from the pins (m + CL + 1), and the budget is redone with I/O cell figures, marked assumed.
      - ``scripts/iologic_check.py``, written apart from the change (54 findings on ae22d9c); ``make pack`` runs ``scripts/check_io_registers.py`` on the packed netlist (118 pin registers outside the IOLOGIC before the fix, none after, ``runs/pack-io-registers.md``); trace unit tests and SDRAM efficiency
      - fixed, pad figures assumed
+   * - P9
+     - Every tracker entry is held by 512 host reads that the SoC has taken and not answered. Downstream, a 513th host read waits for an entry at the head of the route engine's dispatch, and 4 writes and a completion for another port wait behind it until the SoC answers. Upstream, a peer-to-peer read from the SoC waits for an entry at the head of the upstream dispatch, and the 512 completions that would free the entries wait behind it, so the entries only time out into quarantine and the link stays stuck.
+     - serious
+     - An NP request that needs a tracker entry (downstream every NP request for the SoC, upstream every peer-to-peer NP request) and finds none, or downstream no NP lane credit, is parked in a FIFO beside the dispatch, and the TLPs behind it go on. Parked requests keep their NP order and their link credit, so the sender's NP window bounds the park (10 host headers, 8 SoC headers). A parked request leaves in a cycle that the park claims, and downstream as UR while the SoC link is down.
+     - top-level ``np_wait_down`` and ``np_wait_up`` (none of the 5 TLPs in 30 us downstream, no completion at the host in 100 us upstream on 9b8c198); route ``parked_reads_let_writes_pass``, ``parked_reads_get_ur_when_soc_link_down``, ``parked_peer_read_lets_host_traffic_pass``, ``parked_reads_keep_arrival_order`` (``runs/route-park-tests.md``)
+     - fixed
+   * - P10
+     - 300 one-DW host reads back to back on an idle link, with the SoC holding them. The host sent one every 57.75 ns at 90 MHz and 66.66 ns at 75 MHz (17.32 and 15.00 M/s on 9b8c198), against 18.8 M/s, because the NP credit of a read came back only when the downstream queue took it and the host had 8 NP headers.
+     - moderate
+     - The host link advertises 10 NP headers (host parser header FIFO of 64 entries), the most that keeps the latency chapter's UR flood allowance at 6 words, and a host NP request's credit returns as it enters the NP lane, or as it leaves the park.
+     - top-level ``host_read_rate`` at both clocks
+     - fixed
+   * - P11
+     - Four peer-to-peer reads from SoC port 0 to DP 1's window, each answered by port 1. OUTSTANDING reads 4 afterwards. The last completion of a peer-to-peer read leaves through the SoC link, whose release reports are not connected to the tracker, so the entry stays LAST. After 512 such reads every entry is held, and every later NP request for the SoC waits in the park.
+     - serious
+     - Not fixed. The SoC link's release reports, or a release at the peer completion's match, must free the entry.
+     - top-level ``peer_read_entry`` (strict expected failure)
+     - open, README known issues
 
 Lesser points
 -------------

@@ -17,10 +17,9 @@ from vswref.tlp import CPL_SC, CPL_UR, Tlp
 
 CORE_MHZ = int(os.environ.get('CORE_MHZ', '90'))
 UR_BOUND_NS = 500.0
-# headers each downstream receiving FIFO holds
-INBOX_SLOTS = 16
-# NP requests wait in a lane of their own in the receiving FIFO, which holds
-# the host's whole NP window
+# NP requests wait in a lane of their own in the receiving FIFO, and once it
+# is full the route engine parks the host's NP window
+NP_LANE_SLOTS = 16
 HOST_NP_WINDOW = 10
 # the hold on local frames lapses after this many core cycles
 HOLD_LIMIT = 48
@@ -64,8 +63,9 @@ def inbox_count(dut):
 
 @cocotb.test()
 async def inbox_flush(dut):
-    """Reads to one port fill its NP pool in the downstream queue and the
-    receiving FIFO in front of it while the port withholds NP credit. The
+    """Reads to one port fill its NP pool in the downstream queue, the
+    receiving FIFO in front of it and the route engine's park while the port
+    withholds NP credit. The
     SoC link is then declared down. Every read that the SoC had not taken
     must get exactly one counted UR, and none may reach the SoC once its link
     has retrained."""
@@ -83,15 +83,18 @@ async def inbox_flush(dut):
     soc.on_answer = None
     soc.withhold.add((target, CLASS_NP))
     reads = []
-    for n in range(NP_POOL_CELLS + INBOX_SLOTS + 8):
+    for n in range(NP_POOL_CELLS + NP_LANE_SLOTS + HOST_NP_WINDOW + 12):
         reads.append(host.send(Tlp.mrd(target_bar.address + 4 * (n % 64), 1, host.requester_id,
                                        host.next_tag())))
     await Timer(15, unit='us')
     waiting = inbox_count(dut)
+    parked = int(dut.dut.route.down.parked.value)
     dut._log.info("before the loss: %d reads sent, %d at the SoC, %d headers in the receiving "
-                  "FIFO", len(reads), sum(1 for a in soc.arrivals if a[1] == target), waiting)
-    assert waiting == HOST_NP_WINDOW, \
-        f'{waiting} headers in the receiving FIFO, not {HOST_NP_WINDOW}'
+                  "FIFO, %d parked", len(reads), sum(1 for a in soc.arrivals if a[1] == target),
+                  waiting, parked)
+    assert waiting == NP_LANE_SLOTS, \
+        f'{waiting} headers in the receiving FIFO, not {NP_LANE_SLOTS}'
+    assert parked == HOST_NP_WINDOW, f'{parked} reads parked, not {HOST_NP_WINDOW}'
 
     # the reads that the port's last NP window let through are answered
     soc.answer = False

@@ -23,8 +23,9 @@ def departure_order(expects, traces, parkable, leaves_as):
     """Expectations in the order in which their trace records left. An NP
     request that waits for a tracker entry is parked, and may leave after
     later TLPs but never ahead of an older parked one, so each record is
-    either the oldest parked expectation or the next one in arrival order.
-    Every output of an engine leaves in trace order."""
+    either the oldest parked expectation or the next one in arrival order,
+    and while one is parked every later parkable one is parked too. Every
+    output of an engine leaves in trace order."""
     order = []
     parked = collections.deque()
     ahead = list(enumerate(expects))
@@ -33,7 +34,7 @@ def departure_order(expects, traces, parkable, leaves_as):
         if parked and leaves_as(parked[0][1], trace):
             order.append(parked.popleft())
             continue
-        while i < len(ahead) and parkable(ahead[i][1]) and not leaves_as(ahead[i][1], trace):
+        while i < len(ahead) and parkable(ahead[i][1]) and (parked or not leaves_as(ahead[i][1], trace)):
             parked.append(ahead[i])
             i += 1
         if i == len(ahead):
