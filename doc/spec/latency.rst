@@ -33,8 +33,8 @@ fixed word-clock part, a number of core cycles, and the phase at each crossing.
 The testbench logs the valid at each unit boundary on the read path every core
 cycle (``VSW_WATCH`` in the top-level latency test), and the receive, parser
 and transmit signals on their own word clocks (``VSW_WATCH_CLOCKS``). The table
-follows the first idle read of the run on 78f5d4e at 90 MHz
-(``runs/latency-cycles-78f5d4e.md``). Every idle read at both core clocks
+follows the first idle read of the run on 62600a7 at 90 MHz
+(``runs/latency-cycles-62600a7.md``). Every idle read at both core clocks
 gave the same core-cycle counts.
 
 .. list-table::
@@ -59,11 +59,13 @@ gave the same core-cycle counts.
        header register (``host_rxh_valid``)
      - 2 core, and the phase
      - RTL (``vsw_afifo``, ``vsw_parser``)
-   * - Route unit to the downstream queue's inbox (``dq_enq_valid``)
+   * - Route unit to the NP lane of the downstream queue's input FIFO
+       (``dq_enq_valid``)
      - 8 core
      - testbench
-   * - Inbox to the queue (``dqi_enq_valid``)
-     - 1 core
+   * - NP lane head register (``np_valid``), then the registered lane offer
+       (``offer_np``) to the queue (``dqi_enq_valid``)
+     - 2 core
      - testbench
    * - Queue to the SoC formatter (``dq_out_hvalid``)
      - 3 core
@@ -75,9 +77,10 @@ gave the same core-cycle counts.
    * - TX FIFO write pointer through ``vsw_sync2`` to the first take
      - 1 word, and the phase
      - RTL (``vsw_afifo``)
-   * - Take, two read cycles, start decision, frame header on ``tx_word``
-     - 4 word
-     - testbench
+   * - Take, two read cycles, start decision once the second word is in,
+       frame header on ``tx_word``
+     - 5 word
+     - testbench (4 in some reads)
    * - The other five words of the frame
      - 5 word
      - frame length
@@ -85,32 +88,40 @@ gave the same core-cycle counts.
      - 3 word
      - testbench (25.0 ns)
 
-That is 16 core cycles and 25 word cycles (208.3 ns) besides the two phases,
-397.1 ns for that read. A header-only frame starts with two words in hand
-(link layer chapter, transmit and replay), so the start decision waits for
-the first word to land or for the second word, written one core cycle later,
-to be taken, whichever comes last. Worked through over every position of the
-two writes against the word clock, the decision comes 3.3 to 4.3 word cycles
-after the edge that publishes the first word at 90 MHz, and 3.6 to 4.6 at
-75 MHz. The spread is one word period in both cases, which the TX crossing's
-phase term below covers, and the traced read was at the fast end. The
-fastest reads differ by 38.4 ns between the two core clocks, which is 17.3
-cycles of the 2.22 ns period difference, so the phases at the two crossings
-account for about 1.3 cycles. We take 18 cycles, because a larger count can only make the bound at
-a slower routed clock larger. The UR path has the same receive part, 11 core
-cycles from the parser's header register to the host formatter's first write
-(``host_txf_wr_en``) at both clocks, and the two-word completion, which gives
-14 core cycles. Its two clocks imply 14.5 cycles, so we take 15. The script
-refuses a cycle count below the one the two clocks imply.
+That is 17 core cycles and 26 word cycles (216.7 ns) besides the two phases
+(8.2 and 0.0 ns), 413.7 ns for that read. The NP lane takes two cycles
+because the read is written into the lane's head register first and the lane
+that is offered to the queue is chosen by a register of its own
+(``vsw_route_lanes``).
 
-Counted the same way, the read took 16 core cycles and 29 word cycles on
-c972ca6 (``runs/latency-cycles-c972ca6.md``), and at 75 MHz the framer also
-waited for the third word, written two core cycles after the first. Since
-then the PHY receiver's nibble, checked-word and output registers have gone
-(3 word cycles), the TX FIFO's empty test has lost its decode register
-(1 word cycle), and a header-only frame starts with two words in hand. The
-wait for the third word was most of the two cycles that the two clocks
-implied beyond the count of that time.
+A header-only frame starts with two words in hand (link layer chapter,
+transmit and replay), so the start decision waits for the first word to land
+or for the second word, written one core cycle later, to be taken, whichever
+comes last. Worked through over every position of the two writes against the
+word clock, the decision comes 3.3 to 4.3 word cycles after the edge that
+publishes the first word at 90 MHz, and 3.6 to 4.6 at 75 MHz. The spread is
+one word period in both cases, which the TX crossing's phase term below
+covers. In the traced read the decision came 4.0 word cycles after that edge,
+and the take found the FIFO empty for one word cycle before the second word,
+so the step from the take to the frame header took 5 word cycles. In some
+other reads of the run it took 4. Over the 24 reads of each run the decision came
+3.3 to 4.0 word cycles after that edge at 90 MHz and 3.6 to 4.4 at 75 MHz.
+
+The fastest reads differ by 35.7 ns between the two core clocks, which is
+16.1 cycles of the 2.22 ns period difference, fewer than the 17 traced,
+because the fastest read at 90 MHz waited the extra word cycle for its second
+word and the fastest at 75 MHz did not. The count that scales with the core
+period is the 17 traced cycles and the one core cycle between the first and
+the second word, so we take 18. A larger count can only make the bound at a
+slower routed clock larger, and the script refuses a count below the one the
+two clocks imply.
+
+The UR path has the same receive part. The route unit hands the UR to the
+tracker 8 core cycles after the parser's header register (``du_valid``), and
+the host formatter's first write (``host_txf_wr_en``) comes 11 cycles after
+the header register, at both clocks. With the receive crossing and the publishing edge that is
+14 core cycles, and the completion's second word adds one, so we take 15. The
+two clocks imply 14.8.
 
 Terms that vary
 ---------------
@@ -175,55 +186,66 @@ to cross the formatter and FIFO (about 50 ns) and leave (41.7 ns). With the
 short frame of item 3 ahead of the flush UR too it would be 108 ns, and the
 new UR needs the same 50 ns to reach the framer, at 161 ns. The flush UR is
 therefore gone before the new UR reaches the framer, and only the short frame
-of item 3 can be ahead of it. The top-level runs on 805c243 agree: 437.4 ns
-behind the flush and 438.5 ns with a flush UR counted ahead at 75 MHz, against
-439.0 ns for the UR alone (``runs/toptb-long-805c243.md``,
-``runs/latency-cycles-805c243.md``).
+of item 3 can be ahead of it. The top-level runs on 62600a7 agree: at 75 MHz
+the UR took at most 405.2 ns behind the flush and 404.9 ns with a flush UR
+counted ahead, against 411.5 ns for the UR alone
+(``runs/latency-cycles-62600a7.md``).
 
 Under the flood of minimum-size reads the host can send as many reads back to
-back as it holds NP header credits, which is 8. The NP credit comes back when
-each UR leaves the arbiter, and the FC update that returns it waits behind the
-URs until it is late, either after 64 cycles or at once when the host can see
-half or fewer of the 8 headers, with at most one such update every 32 cycles.
-A 3DW read and its UR are both 5 words, so the URs leave exactly as fast as
-the reads came. Every short frame that the framer puts ahead of a waiting UR
-during the burst delays every later UR of that burst by its 2 words, and
-nothing gives the time back before the burst ends. The frames ahead are the
-one on the wire when the first UR is ready and the FC updates and ACKs that
-become late. The last UR of a burst of 8 starts at most :math:`35 + n` words
-after the first one was ready, where :math:`n` is the number of words of
-short frames in that span, so with one update per 32 cycles and no ACK late
-within 128 cycles :math:`n = 2 + 2\,(1 + \lfloor(35+n)/32\rfloor)`, which
-settles at 6 words (50.0 ns), three frames for eight URs. No UR has more
-than one short frame started ahead of it, and the script caps the count at
-one frame per UR. The count assumes that the URs reach the framer at exactly
-the reads' spacing. The phases at the two crossings can make one UR arrive a
-cycle late, and a late frame may then start in that cycle.
+back as it holds NP header credits, which is 10 (``INIT_NP_HDR`` of the host
+link). The NP credit comes back when each UR leaves the arbiter, and the FC
+update that returns it waits behind the URs until it is late, either after 64
+cycles or at once when the host can see half or fewer of the 10 headers, with
+at most one such update every 32 cycles. A 3DW read and its UR are both 5
+words, so the URs leave exactly as fast as the reads came. Every short frame
+that the framer puts ahead of a waiting UR during the burst delays every later
+UR of that burst by its 2 words, and nothing gives the time back before the
+burst ends. The frames ahead are the one on the wire when the first UR is
+ready and the FC updates and ACKs that become late. The last UR of a burst of
+10 starts at most :math:`45 + n` words after the first one was ready, where
+:math:`n` is the number of words of short frames in that span.
+
+``scripts/latency_bound.py`` computes :math:`n` from the link inputs. It counts
+the frame on the wire and one late frame every 18 words (a wait limit of 16
+words and the 2-word frame), which is more often than the 32 cycles between
+late FC updates and the 128 cycles of the ACK limit allow, and it caps the
+count at one frame per UR. For 10 headers :math:`n` settles at 6 words
+(50.0 ns), three frames for ten URs, as it did for 8. A window of 11 headers
+would make it 8 words. The count assumes that the URs reach the framer at
+exactly the reads' spacing. The phases at the two crossings can make one UR
+arrive a cycle late, and a late frame may then start in that cycle.
 
 Results
 -------
 
 .. include:: latency_table.rst
 
-The measured minimum and worst seen of each case name their run in the input
-file. At grade 8 the routed core clock is that of the committed seed of the
-release run of 5e0d3ec, 90.48 MHz, which is above the grade's clock, so the
-bound at the routed clock equals the bound at 90 MHz. The grade-7 routing of
-that run did not finish, so grade 7 keeps the slowest routed figure on
-record, 72.64 MHz on the RTL of 625d2ad (``runs/pnr-f880471.md``). Both runs
-passed the routed crossing check. The latency test on 5e0d3ec gave the same
-pin-to-pin figures and core cycles as the measured minima here
-(``runs/latency-cycles-5e0d3ec.md``).
+The measured minima come from the top-level ``latency`` test on 62600a7 at
+both core clocks, 24 idle reads and 32 URs each, and the worst seen from the
+same runs and from ``ur_frames_ahead`` at 75 MHz
+(``runs/latency-cycles-62600a7.md``). The input file names the run of each
+figure.
+
+At grade 8 the routed core clock is that of the committed seed of the sign-off
+run of 10b5618, 90.27 MHz (``runs/signoff-10b5618.md``), which is above the
+grade's clock, so the bound at the routed clock equals the bound at 90 MHz.
+Grade 7 keeps the slowest routed figure on record, 72.64 MHz on the RTL of
+625d2ad (``runs/pnr-f880471.md``), below the 82.73 MHz of the committed seed of
+10b5618. Both runs passed the routed crossing check. Both layouts are of
+earlier RTL, so the routed clocks of 62600a7 are not yet known.
 
 Every required case is within 500 ns on both grades at the grades' clocks and
-at those routed clocks. The slowest are the idle read behind a short frame on
-the wire, 472.5 ns at grade 7 (27.5 ns to spare, 19.3 ns at 72.64 MHz), and
-the UR in the flood, 472.0 ns at grade 7 (21.1 ns to spare at 72.64 MHz). At
-grade 8 the idle read behind a short frame is 431.9 ns and the flood UR
-437.6 ns. The idle read with the SoC transmitter free, which is how the rates
-and budgets chapter defines it, is 415.2 and 455.8 ns. The simulated flood on
-5e0d3ec reached at most 377.4 ns at 90 MHz and 417.8 ns at 75 MHz
-(``runs/release-1.1.md``).
+at those routed clocks. The slowest is the idle read behind a short frame on
+the wire, 486.5 ns at grade 7 (13.5 ns to spare) and 494.7 ns at 72.64 MHz
+(5.3 ns to spare). Next come the UR in the flood, 472.1 ns at grade 7 and
+479.0 ns at 72.64 MHz (21.0 ns to spare), and the idle read with the SoC
+transmitter free, which is how the rates and budgets chapter defines it,
+469.8 ns at grade 7 and 478.0 ns at 72.64 MHz (22.0 ns to spare). At grade 8
+the idle read is 431.9 ns with the transmitter free and 448.6 ns behind a
+short frame, and the flood UR 437.0 ns. The measured reads reached at most
+416.6 ns at 90 MHz and 459.3 ns at 75 MHz. The flood was last simulated on
+5e0d3ec, with 8 NP headers, and reached at most 377.4 ns at 90 MHz and
+417.8 ns at 75 MHz (``runs/release-1.1.md``).
 
 An idle read that reached the downstream queue while the SoC's per-port
 credit updates streamed into it lost three cycles before f413318, because a
@@ -235,8 +257,9 @@ two-cycle bypass at six phases of a credit run. A read that finds the issue
 slot taken by a grant, or the fetch stage holding an operation of its port,
 waits in the arrival register, where credit updates go first for at most four
 cycles (queue select chapter, Issue hold), so a loaded queue can still delay
-it. Three more core cycles would put the grade-7 idle read behind a short
-frame at 512.5 ns, over the bound.
+it. One more core cycle on the idle read would leave the grade-7 read behind a
+short frame 0.2 ns under the bound at 75 MHz (499.8 ns) and put it 8.5 ns over
+at 72.64 MHz (508.5 ns).
 
 A UR for an absent target while the SoC link is up waits for the upstream frame
 already on the host TX wire, up to 69 words for a completion with 256 bytes of

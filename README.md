@@ -98,9 +98,9 @@ comes from.
 | Grade 8 timing closure | met on 10b5618 on all four seeds: core 90.27 MHz on the committed seed 1 and 90.83, 93.36 and 95.10 MHz on seeds 2 to 4 against 90, every word clock 142.33 MHz or more, SDRAM 158.45 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed | `runs/signoff-10b5618.md`, `runs/release-1.1.md` |
 | Grade 7 timing closure | met on 10b5618 on the committed seed 1 and on seeds 2 and 3: core 82.73, 83.91 and 79.23 MHz against 75, every word clock 122.58 MHz or more, SDRAM 136.07 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed; seed 4 meets all but the SoC receive word clock (118.58 MHz against 120) | `runs/signoff-10b5618.md`, `runs/pnr-g7-routing-ae22d9c.md` |
 | Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz; `make test` on 7fecedd with 6 workers beside eight routing runs: 399 unit, model and script tests passed with 1 listed miss, 59 top-level passed with 30 long runs skipped (48 minutes for the top-level half on 4 workers); the landing CI gives the time on its own machine | `runs/signoff-10b5618.md` |
-| Idle read pin to pin in the latency test, at most 500 ns | 389.5 to 400.5 ns at 90 MHz, 428.0 to 443.9 ns at 75 MHz over 24 reads each, 13 core cycles from parser to SoC TX FIFO (5e0d3ec); 405.3 to 406.3 ns at 90 MHz over 6 reads in the coverage run of 10b5618 | `runs/latency-cycles-5e0d3ec.md`, `runs/signoff-10b5618.md` |
-| UR pin to pin, at most 500 ns, in simulation | SoC link down 361.9 to 371.9 ns at 90 MHz and 394.2 to 411.5 ns at 75 MHz, 11 core cycles to the host TX FIFO (5e0d3ec); 512-read flood at most 377.4 / 417.8 ns and behind the flush at most 380.8 / 395.7 ns at 90 / 75 MHz (5e0d3ec, 443.4 / 482.1 ns on 6c5c649) | `runs/latency-cycles-5e0d3ec.md`, `runs/release-1.1.md` |
-| Latency bounds derived for the worst case | every required row of the latency table within 500 ns at 90 and 75 MHz and at the routed clocks (90.27 MHz at grade 8 on 10b5618, 72.64 MHz at grade 7 on f880471, the slowest on record): idle read 415.2 / 455.8 ns with the transmitter free and 431.9 / 472.5 ns behind a short frame, UR in the flood 437.6 / 472.0 ns; `test_committed_bounds_within_500_ns` passes | `doc/spec/latency.rst`, `runs/latency-cycles-78f5d4e.md` |
+| Idle read pin to pin in the latency test, at most 500 ns | 406.2 to 416.6 ns at 90 MHz, 441.9 to 459.3 ns at 75 MHz over 24 reads each, 14 core cycles from parser to SoC TX FIFO, two of them in the NP lane (62600a7) | `runs/latency-cycles-62600a7.md` |
+| UR pin to pin, at most 500 ns, in simulation | SoC link down 362.0 to 372.0 ns at 90 MHz and 394.2 to 411.5 ns at 75 MHz, 11 core cycles to the host TX FIFO, and at most 410.9 ns at 75 MHz with a local frame ahead (62600a7); 512-read flood at most 377.4 / 417.8 ns and behind the flush at most 380.8 / 395.7 ns at 90 / 75 MHz (5e0d3ec, 8 NP headers; not run with 10) | `runs/latency-cycles-62600a7.md`, `runs/release-1.1.md` |
+| Latency bounds derived for the worst case | every required row of the latency table within 500 ns at 90 and 75 MHz and at the routed clocks (90.27 MHz at grade 8 on 10b5618, 72.64 MHz at grade 7 on f880471, the slowest on record, both of earlier RTL): idle read 431.9 / 469.8 ns with the transmitter free and 448.6 / 486.5 ns behind a short frame (494.7 ns at 72.64 MHz), UR in the flood 437.0 / 472.1 ns with 10 NP headers; `test_committed_bounds_within_500_ns` passes | `doc/spec/latency.rst`, `runs/latency-cycles-62600a7.md` |
 | Full-size configuration, 512 DPs | passes at 90 and 75 MHz on 5e0d3ec: idle reads 388.9 to 402.0 ns and 428.8 to 441.8 ns, UR with the SoC link down 352.7 to 365.5 ns and 386.0 to 401.7 ns; on 10b5618 it failed on the NP data credit fault, see Open | `runs/release-1.1.md`, `runs/signoff-10b5618.md` |
 | Each domain's reset alone in mid-traffic, link loss and drift | passes on 5e0d3ec; on 10b5618 `resets_all` and `link_loss` failed on the NP data credit fault, and `link_loss` passes with its fix, see Open | `runs/release-1.1.md`, `runs/signoff-10b5618.md` |
 | 3.84 Gb/s per direction with 256-byte writes both ways, side channel at 120 MB/s | 400 writes each way at 3.624 / 3.626 Gb/s in and out host to SoC and 3.646 Gb/s SoC to host at 90 / 75 MHz (inputs 100 % busy, the rest the other stream's DLLPs), side channel 120.00 MB/s with 119.07 MB/s of trace data (10b5618, the same figures as on 5e0d3ec) | `runs/signoff-10b5618.md` |
@@ -187,14 +187,8 @@ Timing and size:
   because the read and UR paths have no cycle to spare.
 - Hold is what nextpnr-ecp5 reports; it prints a count of hold violations
   only when there are any.
-- The grade-7 idle read behind a short frame has 27.5 ns to spare at 75 MHz,
-  two core cycles (`doc/spec/latency.rst`).
-- The idle read measured 405.3 to 406.3 ns at 90 MHz on 10b5618 against
-  389.5 to 400.5 ns on 5e0d3ec, about one core cycle more, which we take to
-  be the NP lane's registered offer; the latency table's cycle counts were
-  not derived again for it. One more core cycle still leaves every row
-  within 500 ns (the idle read behind a short frame 494.4 ns at 72.64 MHz,
-  480.7 ns in the table).
+- The grade-7 idle read behind a short frame has 13.5 ns to spare at 75 MHz,
+  about one core cycle, and 5.3 ns at 72.64 MHz (`doc/spec/latency.rst`).
 
 Function and verification:
 - A port whose queue has a backlog while minimum-size TLPs keep arriving for
