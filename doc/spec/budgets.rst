@@ -69,8 +69,8 @@ charge are held two cycles apart (queue select chapter, Issue hold), which is
 short of the shortest TLPs of one port at the full link rate at both clocks.
 Credit updates for that port take issue slots too, one cycle each, so one-DW
 writes to one port take up to five cycles each (66.67 ns at 75 MHz) when the
-SoC sends a PORTFC update per TLP, and about 4.1 with one per eight TLPs
-(queue select chapter, What the rate covers).
+SoC sends a PORTFC update per TLP, and about 4.1 (55.07 ns) with one per
+eight TLPs (queue select chapter, What the rate covers).
 A one-DW write or completion takes three cycles in either queue's writer and
 readout, in the SoC formatter, and in the host formatter when it follows
 another, within the 3.75 cycles of its frame at 75 MHz. Short frames (ACK, NAK, credit updates) are two words. One

@@ -439,10 +439,12 @@ issue slot, one cycle more. Completions have infinite credit, so one-DW
 completions to one port leave every four cycles, 53.36 ns at 75 MHz and 6 %
 short. One-DW writes to one port take up to five cycles each (66.67 ns at
 75 MHz, 25 % short) when the SoC sends a PORTFC update per TLP, and about 4.1
-with one per eight TLPs (``one_dw_one_port_rate``). Both keep the rate at
-90 MHz. The figures at the pins are those of ``make rates`` on 10b5618
-(``runs/signoff-10b5618.md``), whose SoC model sends a PORTFC update for every
-write (``runs/one-dw-downstream-rate.md``).
+with one per eight TLPs (55.07 ns at the pins for 300 writes,
+``runs/one-port-portfc-batch.md``, and 4.13 cycles in the queue unit's
+``one_dw_one_port_rate``). Both keep the rate at 90 MHz. The other figures at
+the pins are those of ``make rates`` on 10b5618 (``runs/signoff-10b5618.md``),
+whose SoC model sends a PORTFC update for every write
+(``runs/one-dw-downstream-rate.md``).
 Before the issue hold the same port took one TLP per three cycles. TLPs for two
 or more ports interleave, and the link rate is kept: the writer takes a
 one-DW TLP every three cycles and the readout sends one every three cycles

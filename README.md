@@ -132,7 +132,7 @@ comes from.
 | Long simulations after the NP data credit fix | `make toptb-full` at 90 and 75 MHz, `make trace-long` and `make toptb-resets` failed on 10b5618 on the NP data credit of configuration writes (12, 8, 7 and 15 host TLPs lost), fixed in 7fecedd; `make trace-long` and `link_loss` pass with the fix; the full-size runs were stopped before their end and `resets_all` was not run again on it | `runs/signoff-10b5618.md` |
 | Smoke test on the synthesized netlist | not shown on 10b5618: Verilator refused the netlist, because the flow's `opt_expr -mux_undef` folded the SDRAM data bus's tristate into a register on the inout port; the flow now runs `tribuf` first, and the rerun (RTL of 348c466) got past Verilator's reading but was stopped while still compiling after an hour, with no result; it passed on 6c5c649 | `runs/signoff-10b5618.md`, `runs/netlist-smoke.md` |
 | Units timed alone at 120 / 100 MHz | in the sign-off run's `make ooc` (10b5618, seed 1) the route unit reaches 121.0 / 99.1 MHz, the downstream queue 108.7 / 93.0, the upstream queue 107.4 / 94.2, the queue records part 113.9 / 96.9 and 115.0 / 100.0 (writer 122.9 / 107.9 and readout 136.9 / 118.7 meet), the trace unit's core clock 130.8 / 115.0 against 133, and the SoC link's transmit word clock 158.9 MHz at speed 7 against 160; every other unit meets | `runs/signoff-10b5618.md`, `runs/queue-loop-cut-ooc.md` |
-| A backlogged port at the link rate | one port with a backlog takes a TLP per four core cycles under the issue hold, and each credit update of the port takes one more, so one-DW completions to one SoC port leave every 53.36 ns at 75 MHz and one-DW writes, with a PORTFC update from the SoC for each, every 66.67 ns (five core cycles) with the host held back by credit (10b5618, `make rates`, strict expected failures), 50.0 ns at 90 MHz; with one update per eight writes the queue took 4.1 cycles a TLP on 5638248 (review rows Q10 and Q11, `budget_backlog_port_link_rate`, `one_dw_one_port_rate`) | `runs/signoff-10b5618.md`, `runs/one-dw-downstream-rate.md`, `runs/queue-one-dw-rate.md` |
+| A backlogged port at the link rate | one port with a backlog takes a TLP per four core cycles under the issue hold, and each credit update of the port takes one more, so one-DW completions to one SoC port leave every 53.36 ns at 75 MHz and one-DW writes, with a PORTFC update from the SoC for each, every 66.67 ns (five core cycles) with the host held back by credit (10b5618, `make rates`, strict expected failures), 50.0 ns at 90 MHz; with one update per eight writes 300 writes left every 55.07 ns (4.13 core cycles) on 0bcbd3f (review rows Q10 and Q11, `budget_backlog_port_link_rate`, `one_dw_one_port_rate`) | `runs/signoff-10b5618.md`, `runs/one-dw-downstream-rate.md`, `runs/one-port-portfc-batch.md` |
 | Credit loops with the opposite direction loaded | one-DW completions in the link bench at 12.14 / 12.41 M/s behind 16-DW writes and 9.45 / 9.07 M/s behind 64-DW writes at 90 / 75 MHz (ae22d9c), against 20 M/s; the Cpl loop needs 21 headers behind 64-byte writes and 34 behind 256-byte writes, more than the queue reserve lets the link advertise; the host NP loop gets at least 17.3 / 15.3 M/s on an idle link (12 and 13 headers needed, 8 advertised) | `doc/spec/link.rst`, `runs/link-credit-loop.md` |
 | Size against the estimates | queue pair 12,082 LUT-sized cells and 63 EBR against 10,000 and 40 (10b5618 out of context), route unit 17,749 cells and 75 EBR against 14,000 and 56, trace unit 6,355 cells against 4,500 | `runs/signoff-10b5618.md` |
 | Floorplanned placement | no placement with every unit inside its region has routed | `runs/pnr-anchors.md`, `runs/floorplan-c73f2ef-g8.md` |
@@ -214,8 +214,9 @@ Function and verification:
   `budget_backlog_port_link_rate`. Credit updates for the port take issue
   slots as well, so one-DW writes to one port take up to five core cycles each
   (66.67 ns at 75 MHz on 10b5618, `runs/signoff-10b5618.md`) with a PORTFC
-  update per TLP and 4.1 in the queue with one per eight (5638248,
-  `runs/queue-one-dw-rate.md`), and one-DW completions four (53.36 ns). Two or
+  update per TLP and about 4.1 with one per eight (55.07 ns at the pins on
+  0bcbd3f, `runs/one-port-portfc-batch.md`), and one-DW completions four
+  (53.36 ns). Two or
   more ports interleave at the full rate. A merged charge-and-append operation
   would bring it back.
 - With the opposite direction loaded by long TLPs no credit loop reaches the

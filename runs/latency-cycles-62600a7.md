@@ -177,3 +177,17 @@ one replay timeout (`replay_timeouts: 1, replayed: 1` by 1,000 us). Its
 replay timer counts from the last ACK, so the first frame after a long quiet
 can trip it before its own ACK arrives. We did not confirm which frame it
 was. The test passed, and the UR figures equal those of 5e0d3ec.
+
+## The same runs on 0bcbd3f
+
+0bcbd3f changes the route engines' park (the claim, the staged request and
+the host NP credit at the dispatch) but not the path of an idle read, which is
+never parked. `latency` ran again at 90 and 75 MHz with the same watch lists
+and `VSW_LONG=1`, each on a build of its own. Both passed with the same
+simulated time as on 62600a7 (1,029,504.40 ns and 1,161,122.40 ns) and the
+same pin-to-pin figures to the tenth of a nanosecond: idle reads 406.2 to
+416.6 ns and 441.9 to 459.3 ns, UR with the SoC link down 362.0 to 372.0 ns
+and 394.2 to 411.5 ns. The cycle counts were not counted again from these
+logs; identical pin figures and run lengths at both clocks are taken to mean
+identical counts, so the latency table holds for 0bcbd3f. `ur_frames_ahead`
+was not run again.
