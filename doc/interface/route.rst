@@ -76,8 +76,9 @@ Ports
    * - ``host_cr_valid/class[1:0]/hdr[7:0]/data[11:0]``
      - out
      - Credit return to the host link, one event per TLP once it has left both
-       RX FIFOs. Not given for an NP that got UR because the SoC link is down,
-       whose credit the local UR queue returns (``du_credit``).
+       RX FIFOs, and for a parked NP request once it leaves the park. Not
+       given for an NP that got UR because the SoC link is down, whose credit
+       the local UR queue returns (``du_credit``).
    * - ``dq_enq_valid/nh/port[8:0]/class[1:0]``
      - out
      - Header into the downstream queue's input FIFO, one cycle per header.
@@ -102,8 +103,9 @@ Ports
        request header as received, ``cplid`` the completer ID to use.
    * - ``dn_alloc_valid/nh[127:0]/ready``
      - out/out/in
-     - Tracker entry for an NP sent to the SoC. Index and generation come on
-       ``alloc_index[8:0]`` and ``alloc_gen[2:0]`` in the same cycle.
+     - Tracker entry for an NP sent to the SoC, from the head of the dispatch
+       or from the park. Index and generation come on ``alloc_index[8:0]``
+       and ``alloc_gen[2:0]`` in the same cycle.
    * - ``dn_tr_valid/dir/nh/port/decision``
      - out
      - Trace tap, one pulse per dispatched TLP, ``dir`` = 0
@@ -141,7 +143,8 @@ Ports
        credit is held, so that the entry and the header leave in one cycle
    * - ``up_alloc_want``
      - out
-     - A peer-to-peer NP is at the head, asking the tracker for its turn
+     - A peer-to-peer NP is at the head or parked, asking the tracker for its
+       turn
    * - ``cm_valid/nh[151:0]/ready``
      - out/out/in
      - Completion match request, sent as the completion is decoded. Several
@@ -299,13 +302,17 @@ it.
 Ordering and races
 ------------------
 
-Each engine dispatches its TLPs in arrival order, one at a time. The
-downstream engine makes one exception: while an earlier TLP's payload is still
-being moved or discarded, a header-only TLP that does not go to the downstream
-queue (a UR, a configuration request served locally or a drop) may leave. A
-read that gets UR behind a 256-byte write therefore does not wait for the
-34-cycle payload move (``test_route.ur_passes_payload_move``). Every TLP for the
-downstream queue, and every TLP with a payload, still leaves in arrival order. A lookup uses the map that was
+Each engine dispatches its TLPs in arrival order, one at a time, with two
+exceptions. An NP request that needs a tracker entry and finds none (and
+downstream one that finds the NP lane's credits spent) is parked, and later
+TLPs leave ahead of it. Parked requests leave in their own order, and no later
+request of the same kind passes a parked one. The downstream engine also lets
+a header-only TLP that does not go to the downstream queue (a UR, a
+configuration request served locally or a drop) leave while an earlier TLP's
+payload is still being moved or discarded. A read that gets UR behind a
+256-byte write therefore does not wait for the 34-cycle payload move
+(``test_route.ur_passes_payload_move``). Every other TLP for the downstream
+queue, and every TLP with a payload, leaves in arrival order. A lookup uses the map that was
 live in the cycle its header was taken. A routing write is therefore visible
 to every TLP taken after ``map_live`` with a generation at or above the write's,
 and to no TLP taken before the flip. Writes that land during a compile go into

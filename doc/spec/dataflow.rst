@@ -59,11 +59,12 @@ grants class credits. Credits are checked by the ordering queues' select loop
 in the core, never by a framer.
 
 Each link has a credit-return port in the core clock. On the host link the
-downstream dispatch returns credit when a TLP has left the RX FIFOs, except
-for an NP request sent to the downstream queue, whose credit the queue's input
-FIFO returns when the queue takes it (queues chapter). On the SoC link the
-upstream dispatch returns credit for every TLP that is not peer to peer, with
-the same exception for an NP request to the upstream queue, and the downstream
+downstream dispatch returns credit when a TLP has left the RX FIFOs, and for
+an NP request that waited for a tracker entry or lane credit when it leaves
+the engine's park (route chapter). On the SoC link the upstream dispatch
+returns credit for every TLP that is not peer to peer, except for an NP
+request to the upstream queue, whose credit the queue's input FIFO returns
+when the queue takes it (queues chapter), and the downstream
 queue returns it for a peer-to-peer TLP only when that
 TLP leaves the downstream buffer. The downstream buffer keeps a per-class
 reserve for peer-to-peer TLPs equal to the SoC-link credits that the router

@@ -539,53 +539,48 @@ sometimes one more, so *I* = 69 cycles (575 ns). These are cycles of the
      - 7.1 / 6.9
      - 34 / 35
    * - host link NP, 3DW reads (*t* = 41.7 ns), idle
-     - 8
-     - 437 / 499
+     - 10
+     - 411 / 451
      - 25
-     - 17.3 / 15.3
-     - 12 / 13
+     - 22.9 / 21.0
+     - 11 / 12
    * - the same, 256-byte completions to the host (69 words)
-     - 8
-     - 437 / 499
+     - 10
+     - 411 / 451
      - 1,183
-     - 4.9 / 4.8
-     - 39 / 41
+     - 6.3 / 6.1
+     - 39 / 40
 
-Each *L* is a top-level loop measured with the earlier 32-cycle FC wait, less
-that wait (267 ns): 730 ns at 90 MHz and 790 ns at 75 MHz for the SoC link's
-Cpl loop (``runs/route-match-rate-intx.md``, ``min_completions`` on d359fda),
-and 670 ns at 90 MHz and 706 ns at 75 MHz (eight reads every 83.4 and 88.2 ns)
-for the host link's NP loop (``runs/toptb-f2.md``, ``f2_reads_behind_peer_write``
-on 4b82668). The wait is in word-clock cycles and the rest of a loop partly in
-core cycles. The two clocks put 27 core cycles into the Cpl loop and 17 into
-the NP loop, and a core cycle is 2.22 ns longer at 75 MHz (60 and 38 ns in
-all). The NP credit of a request sent to the downstream queue now comes back
-when the queue takes it (queues chapter), which lengthens the NP loop by the
-added time of eight reads in ``f2_reads_behind_peer_write`` on 47ec05a
-against ae22d9c (below), 37 ns at 90 MHz and 60 ns at 75 MHz. For the longest
-frames *I* is 142 cycles for 69-word completions.
+The SoC link's Cpl *L* is a top-level loop measured with the earlier 32-cycle
+FC wait, less that wait (267 ns): 730 ns at 90 MHz and 790 ns at 75 MHz
+(``runs/route-match-rate-intx.md``, ``min_completions`` on d359fda). The
+wait is in word-clock cycles and the rest of the loop partly in core cycles.
+The two clocks put 27 core cycles into it, and a core cycle is 2.22 ns longer
+at 75 MHz (60 ns in all). On ae22d9c ``min_completions`` (200 one-DW
+completions from the SoC back to back, ``VSW_RATES=1``) took 19.73 M/s at the
+SoC pins with no credit wait at both clocks, as the idle Cpl row says. For
+the longest frames *I* is 142 cycles for 69-word completions.
 
-Neither *L* was measured again on the present credit unit, but the scaling
-was. On ae22d9c ``f2_reads_behind_peer_write`` (long configuration, 512 reads
-with their one-DW completions on the host wire) sent a read every 63.7 ns at
-90 MHz and every 68.1 ns at 75 MHz, so eight reads took 35 ns longer, 16 core
-cycles against the 17 above. On 47ec05a, with the later NP credit return, it
-sent one every 68.3 ns at 90 MHz and 75.6 ns at 75 MHz. On ae22d9c ``min_completions`` (200
-one-DW completions from the SoC back to back, ``VSW_RATES=1``) took
-19.73 M/s at the SoC pins with no credit wait at both clocks, as the idle Cpl
-row says.
+The host link's NP *L* + *I* is measured on an idle link by
+``host_read_rate``: the host sends 300 one-DW reads back to back to one port,
+the SoC holds them, and reads 50 to 250 leave the host every 43.58 ns at
+90 MHz and every 47.62 ns at 75 MHz on 0bcbd3f, so ten reads take 435.8 and
+476.2 ns. A host NP request returns its credit as it goes into the NP lane of
+the downstream queue's input FIFO (queues chapter), and the link advertises
+10 NP headers, the most that leaves the UR flood allowance of the latency
+chapter at 6 words.
 
 So with the opposite direction fully loaded no loop reaches the link rate for
-minimum-size TLPs with the headers that we advertise, and the host NP loop
-does not reach it even on an idle link. At 90 MHz the Cpl loop needs 21
-headers behind 64-byte writes and 34 behind 256-byte writes, and the host NP
-loop needs 12 on an idle link and 39 behind 256-byte completions. At 75 MHz
-they need 22, 35, 13 and 41, and the host NP loop on an idle link gets at
-least 15.3 M/s, below the 17.3 M/s at 90 MHz and the 24.0 M/s of 3DW reads at
-the link rate. The advertised windows cannot grow without growing
-the parser FIFOs that they match and, on the SoC link, the queue reserve that
-must hold them (``res_hdr`` and ``res_data`` in the ordering queues chapter),
-so this is a limit of the design.
+minimum-size TLPs with the headers that we advertise. At 90 MHz the Cpl loop
+needs 21 headers behind 64-byte writes and 34 behind 256-byte writes, and the
+host NP loop needs 11 on an idle link and 39 behind 256-byte completions. At
+75 MHz they need 22, 35, 12 and 40. On an idle link the host NP loop gets
+22.9 and 21.0 M/s, above the 18.8 M/s that the test requires and below the
+24.0 M/s of 3DW reads at the link rate. The Cpl window cannot grow without
+growing the parser FIFOs that it matches and the queue reserve that must hold
+it (``res_hdr`` and ``res_data`` in the ordering queues chapter), and the
+host NP window cannot grow without lengthening the UR flood, so this is a
+limit of the design.
 
 The back-to-back testbench measures the loop of its own endpoints
 (``credit_loop``, one-DW completions from B against A's 12 Cpl headers, A
