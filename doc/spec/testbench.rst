@@ -659,39 +659,15 @@ Known misses
 
    * - Test
      - Miss
-   * - ``top_tests.smoke``
-     - Completions from the SoC stop reaching the host once the router has sent
-       65 of its own completions (configuration or UR). The upstream queue
-       checks host Cpl credit against a consumed count that does not include
-       the local completion queue's frames, so limit minus consumed leaves the
-       lower half of the 8-bit space. The scan alone sends 77 such completions.
-   * - ``top_tests.latency`` (75 MHz)
-     - The idle read takes 523.5 to 524.3 ns from host pins to SoC pins, over
-       the specification's 500 ns.
-   * - ``top_tests.latency`` (both clocks)
-     - A read to one port sent right behind a 64-byte posted write to another
-       port does not reach the SoC within 20 us on the tree of 12:58, so the
-       loaded figures are missing there.
-   * - ``np_wait_tests.np_wait_down`` (both clocks)
-     - None of the four writes and the host's completion reaches port 1
-       within 30 us while the 513th read waits for a tracker entry. The
-       downstream engine keeps that read at the head of its dispatch, so the
-       TLPs behind it wait in the host RX FIFO. They arrive 0.96 to 1.19 us
-       (90 MHz) and 1.10 to 1.35 us (75 MHz) after the SoC begins to answer
-       the held reads, behind the 513th read.
-   * - ``np_wait_tests.np_wait_up`` (both clocks)
-     - No completion reaches the host in 100 us. The upstream engine keeps
-       the peer read at the head of its dispatch, and the completions that
-       would free an entry wait behind it, so ``OUTSTANDING`` stays at 512,
-       500 completions wait at the SoC for Cpl credit and the peer read never
-       reaches port 1. A timeout would quarantine the entries rather than
-       free them.
-   * - ``np_wait_tests.peer_read_entry`` (both clocks)
+   * - ``np_wait_tests.peer_read_entry`` (both clocks, strict expected failure)
      - ``OUTSTANDING`` reads 4 after four peer-to-peer reads have completed
        (0 after four host reads). An entry is freed by the host TX release
        report of its last completion, and a peer read's completion leaves on
-       the SoC link, which reports none, so each peer read keeps its entry.
-   * - ``np_wait_tests.host_read_rate``
-     - A read every 57.75 ns (17.32 M/s) at 90 MHz and every 66.66 ns
-       (15.00 M/s) at 75 MHz, with 8 NP headers advertised. That is a credit
-       loop of 462 and 533 ns, which needs 9 and 11 headers for 18.8 M/s.
+       the SoC link, which reports none, so each peer read keeps its entry
+       (design review row P11).
+   * - ``rate_tests.one_dw_writes_one_port`` and
+       ``one_dw_completions_one_port`` at 75 MHz (strict expected failures)
+     - One port with a backlog takes a TLP per four core cycles, and a
+       PORTFC update of that port one more, so one-DW TLPs to one port leave
+       every 53.36 to 66.67 ns against frames every 50.0 ns (review rows Q10
+       and Q11).

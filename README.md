@@ -36,8 +36,8 @@ counters across a framing loss, one-DW TLPs to two ports at the link rate
 at 75 MHz, posted requests and completions passing an NP request that waits
 for a tracker entry both ways, the tracker entries of peer-to-peer reads, and
 the host's read rate at both clocks. Listed misses are kept as strict expected
-failures (a backlogged port at the link rate, see the known issues), except
-the four tracker-wait and read-rate cases, which fail as plain tests. `VSW_LONG=1 make test` adds
+failures (a backlogged port at the link rate and the tracker entries of
+peer-to-peer reads, see the known issues). `VSW_LONG=1 make test` adds
 the long top-level configuration (128 DPs, grade-7 latency and frames, UR with
 frames ahead on the wire, enumeration through the router, the other reset skew
 patterns, each transmit copy reset alone, and the passing, credit-class,
@@ -122,7 +122,7 @@ comes from.
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
 | Pin plan and hand-off | 100 port bits with ball, bank, VCCIO, standard and termination from iodb.json; clock and reset plan, floorplan, interface timing budgets and routed crossing bounds in `doc/handoff.rst` | `runs/handoff-tables-f880471.md` |
 | Clock crossings | every crossing synchronized or on the allow list; in every routed run of 10b5618 every crossing is within its routed bound | `runs/signoff-10b5618.md` |
-| Unit boundary rule | 381 findings on 83 ports listed (e5433c9), none new | `doc/spec/boundaries.rst`, `flow/boundary_known.txt` |
+| Unit boundary rule | 381 findings on 83 ports listed (0bcbd3f), none new | `doc/spec/boundaries.rst`, `flow/boundary_known.txt` |
 | Planted faults in CI | 5 of 5 caught | `tests/mutants.csv` |
 
 ### Open
@@ -179,8 +179,13 @@ Timing and size:
   and the trace unit (6,348 cells against 4,500), all out of context on
   5e0d3ec. The EBR for the request-rate policing must come from the regions
   beside the queues.
-- The boundary check lists 381 findings on 83 ports at e5433c9
-  (`flow/boundary_known.txt`). New since 5e0d3ec are the two-lane receiving
+- The boundary check lists 381 findings on 83 ports at 0bcbd3f
+  (`flow/boundary_known.txt`). Against the e5433c9 list six ports moved: the
+  drop from `soc_down` into `down_queue_in_a` takes 3 LUT levels (was 5), the
+  host link's `link_restart` and `rxs_accept` 4 (were 3), the parser's
+  `rxs_sop` 4 (was 5), the route unit's `host_rxh_valid` 3 (was 4), and the
+  SoC link's word input is now found at the parser's `rxs_dw` (3) rather
+  than at the link's `rx_word` (5). New since 5e0d3ec are the two-lane receiving
   FIFOs' inputs (the class decode that picks the lane reaches 4 LUT levels,
   and the drop from `soc_down` 5), a few more word-clock inputs of the link
   and parser that the resume and toggle changes moved by a level, and one
@@ -195,18 +200,20 @@ Timing and size:
   about one core cycle, and 5.3 ns at 72.64 MHz (`doc/spec/latency.rst`).
 
 Function and verification:
-- An NP request that finds every tracker entry taken waits at the head of
-  its route engine's dispatch, and everything behind it waits too. With 512
-  host reads held at the SoC, host writes and a completion behind a 513th
-  read do not reach the SoC in 30 us, and upstream a peer-to-peer read stops
-  the completions that would free the entries, so the link deadlocks
-  (`np_wait_down`, `np_wait_up`, both clocks).
 - A peer-to-peer read never frees its tracker entry, because entries are
   freed by host TX release reports and its completion leaves on the SoC
-  link (`peer_read_entry`, `OUTSTANDING` 4 after four completed peer reads).
-- The host sends a 3DW read every 57.75 ns at 90 MHz and every 66.66 ns at
-  75 MHz on an idle link with 8 NP headers, against 18.8 M/s
-  (`host_read_rate`).
+  link, whose release reports are not connected (review row P11, strict
+  expected failure `peer_read_entry`, `OUTSTANDING` 4 after four completed
+  peer reads). After 512 peer-to-peer reads every entry is held, and every
+  later NP request for the SoC waits in the route engine's park; posted
+  requests and completions still pass it.
+- An NP request parked for a tracker entry leaves downstream as UR once the
+  SoC link is declared down, but upstream it stays parked until the tracker
+  hands out entries again. A sender that overruns its NP credit can fill a
+  park, and the next such request then waits at the head of the dispatch as
+  before (reported by the `VSW_ASSERT` build only). Parking for want of NP
+  lane credit, a parked request waiting while a payload moves, and a full
+  park are not reached by a test.
 - A port whose queue has a backlog while minimum-size TLPs keep arriving for
   it takes one TLP per four core cycles under the issue hold (3.83 measured in
   `same_port_backlog_rate`, 3.00 before), 22 % short of the minimum-frame link
@@ -222,10 +229,12 @@ Function and verification:
 - With the opposite direction loaded by long TLPs no credit loop reaches the
   link rate with the advertised headers: one-DW completions reach 12.14 M/s
   behind 16-DW writes and 9.45 M/s behind 64-DW writes at 90 MHz on ae22d9c
-  (the Cpl loop needs 21 and 34 headers), and the host NP loop needs 12
-  headers at 90 MHz and 13 at 75 MHz even on an idle link, one more than
-  before the NP credit waited for the queue's take. The queue reserve caps
-  what the link can advertise (`doc/spec/link.rst`, `runs/link-credit-loop.md`).
+  (the Cpl loop needs 21 and 34 headers). On an idle link host reads reach
+  22.95 / 21.0 M/s with the 10 NP headers advertised (`host_read_rate` on
+  0bcbd3f), short of the 24.0 M/s of 3DW reads at the link rate, which
+  needs 11 and 12. The queue reserve caps the Cpl window, and the latency
+  chapter's UR flood caps the host NP window at 10 (`doc/spec/link.rst`,
+  `runs/link-credit-loop.md`).
 - The link-order model checks two FC classes, not three (three ran past five
   minutes with over 12 million states); the three-class order is checked by
   the RTL test only, and the model does not combine link errors with the
@@ -275,10 +284,8 @@ Function and verification:
 - The NP lane of each source A input FIFO lets posted requests and
   completions pass an NP request whose pool is full, but a completion whose
   pool is full still holds the posted TLPs behind it in their shared lane
-  (PCIe allows it), and an NP request waiting for a tracker entry still stops
-  its route engine. The NP link credit of a request sent to a queue now
-  comes back when the queue takes it, a few cycles later than before, which
-  lengthens the host NP loop.
+  (PCIe allows it). The idle read takes one more core cycle in the lane's
+  offer register than before the lanes (`runs/latency-cycles-62600a7.md`).
 - UR completions that the upstream engine returns to the SoC take a 16-cell
   pool of their own in the downstream queue; when it is full the next UR
   waits at the head of `down_queue_in_b` and the upstream engine stops behind
