@@ -79,20 +79,19 @@ machines). Every stage reruns only when the content of its inputs changes.
 
 ## Status
 
-This commit holds the mends of eight faults seen at the device pins (review
-rows P2 to P6, P8, S6 and Q11) and the interface and specification
-corrections. Its RTL, constraints and flow settings were placed, routed and
-signed off as 10b5618 (grade 8 on four seeds, grade 7 on three), in one `make release` in a clean clone
-(`runs/signoff-10b5618.md`). The one RTL change since then, 7fecedd, returns
-the NP data credit of a configuration or I/O write from the NP lanes (three
-flip-flops and a 2-bit sum in the credit merge). It fixes the fault that the
-sign-off run's long simulations found, and it has not been placed and routed.
-The later commits change tests, documents, run records and the boundary known
-list only. No release is named on this commit, because its full-length
-simulations after 7fecedd are not all run (Open). Release candidate 1.1 is
-5e0d3ec (`runs/release-1.1.md`) and release 1.0 is 6c5c649
-(`runs/release-1.0.md`). Every figure names the commit and the run record it
-comes from.
+This commit holds the RTL, constraints and flow settings of 0bcbd3f: the
+route engines park an NP request that waits for a tracker entry, so posted
+requests and completions pass it both ways (review row P9), and the host
+link advertises 10 NP headers and returns a request's NP credit as it enters
+the NP lane or leaves the park (row P10). The commits after 0bcbd3f change
+tests, documents, run records and the boundary known list only. Every
+simulation stage of `make release` passed on 0bcbd3f in a clean clone
+(`runs/signoff-0bcbd3f.md`); its place and route was stopped unfinished and
+runs again, so the timing rows below are still those of 10b5618, whose RTL
+differs from 0bcbd3f by the NP data credit fix (7fecedd) and the park.
+Release candidate 1.1 is 5e0d3ec (`runs/release-1.1.md`) and release 1.0 is
+6c5c649 (`runs/release-1.0.md`). Every figure names the commit and the run
+record it comes from.
 
 ### Met
 
@@ -101,22 +100,23 @@ comes from.
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
 | Grade 8 timing closure | met on 10b5618 on all four seeds: core 90.27 MHz on the committed seed 1 and 90.83, 93.36 and 95.10 MHz on seeds 2 to 4 against 90, every word clock 142.33 MHz or more, SDRAM 158.45 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed | `runs/signoff-10b5618.md`, `runs/release-1.1.md` |
 | Grade 7 timing closure | met on 10b5618 on the committed seed 1 and on seeds 2 and 3: core 82.73, 83.91 and 79.23 MHz against 75, every word clock 122.58 MHz or more, SDRAM 136.07 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed; seed 4 meets all but the SoC receive word clock (118.58 MHz against 120) | `runs/signoff-10b5618.md`, `runs/pnr-g7-routing-ae22d9c.md` |
-| Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz; `make test` on 7fecedd with 6 workers beside eight routing runs: 399 unit, model and script tests passed with 1 listed miss, 59 top-level passed with 30 long runs skipped (48 minutes for the top-level half on 4 workers); the landing CI gives the time on its own machine | `runs/signoff-10b5618.md` |
+| Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz, NP requests waiting for a tracker entry both ways (`np_wait_down`, `np_wait_up`), the host's read rate at both clocks (`host_read_rate`); `make test` on 0bcbd3f with 5 workers beside other runs: 399 unit, model and script tests passed with 1 listed miss, 63 top-level passed with 30 long runs skipped and 1 strict expected failure (`peer_read_entry`), 85 minutes for the top-level half; in CI on the RTL of 0bcbd3f `make test` passed and the boundary check then failed on its known list after 1,467 s, which b33f80c renews | `runs/signoff-0bcbd3f.md` |
 | Idle read pin to pin in the latency test, at most 500 ns | 406.2 to 416.6 ns at 90 MHz, 441.9 to 459.3 ns at 75 MHz over 24 reads each, 14 core cycles from parser to SoC TX FIFO, two of them in the NP lane (62600a7) | `runs/latency-cycles-62600a7.md` |
 | UR pin to pin, at most 500 ns, in simulation | SoC link down 362.0 to 372.0 ns at 90 MHz and 394.2 to 411.5 ns at 75 MHz, 11 core cycles to the host TX FIFO, and at most 410.9 ns at 75 MHz with a local frame ahead (62600a7); 512-read flood at most 377.4 / 417.8 ns and behind the flush at most 380.8 / 395.7 ns at 90 / 75 MHz (5e0d3ec, 8 NP headers; not run with 10) | `runs/latency-cycles-62600a7.md`, `runs/release-1.1.md` |
 | Latency bounds derived for the worst case | every required row of the latency table within 500 ns at 90 and 75 MHz and at the routed clocks (90.27 MHz at grade 8 on 10b5618, 72.64 MHz at grade 7 on f880471, the slowest on record, both of earlier RTL): idle read 431.9 / 469.8 ns with the transmitter free and 448.6 / 486.5 ns behind a short frame (494.7 ns at 72.64 MHz), UR in the flood 437.0 / 472.1 ns with 10 NP headers; `test_committed_bounds_within_500_ns` passes | `doc/spec/latency.rst`, `runs/latency-cycles-62600a7.md` |
-| Full-size configuration, 512 DPs | passes at 90 and 75 MHz on 5e0d3ec: idle reads 388.9 to 402.0 ns and 428.8 to 441.8 ns, UR with the SoC link down 352.7 to 365.5 ns and 386.0 to 401.7 ns; on 10b5618 it failed on the NP data credit fault, see Open | `runs/release-1.1.md`, `runs/signoff-10b5618.md` |
-| Each domain's reset alone in mid-traffic, link loss and drift | passes on 5e0d3ec; on 10b5618 `resets_all` and `link_loss` failed on the NP data credit fault, and `link_loss` passes with its fix, see Open | `runs/release-1.1.md`, `runs/signoff-10b5618.md` |
-| 3.84 Gb/s per direction with 256-byte writes both ways, side channel at 120 MB/s | 400 writes each way at 3.624 / 3.626 Gb/s in and out host to SoC and 3.646 Gb/s SoC to host at 90 / 75 MHz (inputs 100 % busy, the rest the other stream's DLLPs), side channel 120.00 MB/s with 119.07 MB/s of trace data (10b5618, the same figures as on 5e0d3ec) | `runs/signoff-10b5618.md` |
-| Minimum-size completions, SoC to host, at the link rate | 200 one-DW completions at 19.67 / 19.90 M/s out at 90 / 75 MHz, SoC lanes busy and no credit wait (10b5618, `min_completions` in `make rates`) | `runs/signoff-10b5618.md`, `runs/one-dw-completions.md` |
-| One-DW TLPs through the whole path at the link rate | 200 one-DW writes and 200 one-DW completions from the host, alternately to two SoC ports, leave the SoC pins every 50.0 ns for 50.0 ns in at 90 and 75 MHz (10b5618, `make rates`); to one port at 75 MHz see Open | `runs/signoff-10b5618.md`, `runs/queue-one-dw-rate.md` |
+| Full-size configuration, 512 DPs | passes at 90 and 75 MHz on 0bcbd3f: idle reads 400.1 to 415.6 ns and 442.2 to 459.8 ns, UR with the SoC link down 351.9 to 364.8 ns and 386.1 to 402.4 ns, UR behind a 256-byte write at most 365.0 / 397.9 ns; the bench's dispatch UR check reported 7 late URs there, see the known issues | `runs/signoff-0bcbd3f.md` |
+| Each domain's reset alone in mid-traffic, link loss and drift | `make toptb-resets` passes on 0bcbd3f (4 of 4) | `runs/signoff-0bcbd3f.md` |
+| 3.84 Gb/s per direction with 256-byte writes both ways, side channel at 120 MB/s | 400 writes each way at 3.624 / 3.626 Gb/s in and out host to SoC and 3.646 Gb/s SoC to host at 90 / 75 MHz (inputs 100 % busy, the rest the other stream's DLLPs), side channel 120.00 MB/s with 119.07 MB/s of trace data (0bcbd3f, the same figures as on 10b5618) | `runs/signoff-0bcbd3f.md` |
+| Minimum-size completions, SoC to host, at the link rate | 200 one-DW completions at 19.73 M/s in and 19.67 / 19.64 M/s out at 90 / 75 MHz, SoC lanes busy and no credit wait (0bcbd3f, `min_completions` in `make rates`; 19.90 M/s out at 75 MHz on 10b5618) | `runs/signoff-0bcbd3f.md`, `runs/one-dw-completions.md` |
+| One-DW TLPs through the whole path at the link rate | 200 one-DW writes and 200 one-DW completions from the host, alternately to two SoC ports, leave the SoC pins every 50.0 ns for 50.0 ns in at 90 and 75 MHz (0bcbd3f, `make rates`); to one port at 75 MHz see Open | `runs/signoff-0bcbd3f.md`, `runs/queue-one-dw-rate.md` |
 | Link loss: tracker release, counts and host credit | a QRELEASE carries the entry's generation (a late release leaves the request that took the entry again quarantined), NEXT_INDEX reads as one value, posted TLPs and completions dropped ahead of the downstream queue at a SoC link loss are counted (counter 18), and the host credit of every drained SoC frame is returned (32 of 32 writes after the link came back, 0 before) | `runs/toptb-tracker-linkloss-window.md`, `runs/queue-credit-return.md` |
-| Trace at the top level | `make trace-cap` (capture at the 160 MB/s cap with readout beside it, at 90 and 75 MHz) passes on 10b5618, capture 160.00 MB/s and readout 118.78 MB/s at 90 MHz; `make trace-long` failed there on the NP data credit fault, see Open | `runs/signoff-10b5618.md`, `runs/toptb-trace-cap.md` |
-| Four-state run after reset | no unknown pin or handshake from reset through link-up (139 us), planted unreset flop caught (10b5618) | `runs/signoff-10b5618.md`, `runs/fourstate.md` |
-| PHY model readings | the link trains with every one of the eight readings of the DELAYF step edge, DIRECTION sense and ALIGNWD slip, 16 of 16 (10b5618) | `runs/signoff-10b5618.md`, `runs/phy-model-alternatives.md` |
-| Line coverage under the top-level tests, aim 90 % | 96.0 % of 3,949 lines on 10b5618, lowest the queue folder at 91.0 %; five tests failed in that run on their watch of the receiving FIFO (changed in 348c466), their lines counted from the failing runs | `runs/signoff-10b5618.md` |
-| Murphi models | link replay, its timed frame order with two FC classes, queue select with the issue hold and the arrival's first-cycle priority (five TLPs) and its upstream build (four TLPs) pass on 10b5618; 24 planted faults caught (23 in the sign-off run, where `queue_select_equality` hit the 300 s limit beside eight routing runs, all 24 when run again) | `runs/signoff-10b5618.md`, `runs/models-issue-hold.md` |
-| Design reviews | the queue's check flags and issue hold (Q1 to Q10), one-DW TLPs at the link rate (Q11), the link's frame order, ACK rule and FC timing (L1 to L7), and the faults seen at the device pins (P2 to P6, P8, and S6 for the NP path), each with its failing case and test; all fixed except Q10 (per-port rate under the hold, known issues), which also leaves Q11's one-port case open | `doc/design_review.rst` |
+| Trace at the top level | `make trace-cap` (capture at the 160 MB/s cap with readout beside it) and `make trace-long` (several packets, forced drops, an SDRAM-domain reset) pass at 90 and 75 MHz on 0bcbd3f; capture 160.00 MB/s and readout 118.78 MB/s at 90 MHz on 10b5618 | `runs/signoff-0bcbd3f.md`, `runs/toptb-trace-cap.md` |
+| Four-state run after reset | no unknown pin or handshake from reset through link-up (139 us), planted unreset flop caught (0bcbd3f) | `runs/signoff-0bcbd3f.md`, `runs/fourstate.md` |
+| PHY model readings | the link trains with every one of the eight readings of the DELAYF step edge, DIRECTION sense and ALIGNWD slip, 16 of 16 (0bcbd3f) | `runs/signoff-0bcbd3f.md`, `runs/phy-model-alternatives.md` |
+| Line coverage under the top-level tests, aim 90 % | 95.9 % of 3,950 lines on 0bcbd3f, lowest the queue folder at 91.3 % | `runs/signoff-0bcbd3f.md` |
+| Murphi models | link replay, its timed frame order with two FC classes, queue select with the issue hold and the arrival's first-cycle priority (five TLPs) and its upstream build (four TLPs) pass on 0bcbd3f; 24 planted faults caught (23 in the sign-off run, where `queue_select_equality` hit the 300 s limit beside eight routing runs, all 24 with it run again alone) | `runs/signoff-0bcbd3f.md`, `runs/models-issue-hold.md` |
+| Design reviews | the queue's check flags and issue hold (Q1 to Q10), one-DW TLPs at the link rate (Q11), the link's frame order, ACK rule and FC timing (L1 to L7), and the faults seen at the device pins (P2 to P6, P8 to P11, and S6 for the NP path), each with its failing case and test; all fixed except Q10 (per-port rate under the hold, known issues), which also leaves Q11's one-port case open, and P11 (a peer-to-peer read keeps its tracker entry) | `doc/design_review.rst` |
+| Smoke test on the synthesized netlist | passes on 0bcbd3f (`make netlist-smoke`, 0 of 1 failed) | `runs/signoff-0bcbd3f.md`, `runs/netlist-smoke.md` |
 | Unit testbenches and reference model | every unit's tests pass against the reference model or its own checker | `runs/*-tests.md`, `runs/refmodel-tests.md` |
 | Route-map compile of a full table | 18,158 cycles against 18,750 (5de555c) | `runs/route-ooc-120.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
@@ -129,13 +129,12 @@ comes from.
 
 | Item | Figure | Record |
 |---|---|---|
-| Long simulations after the NP data credit fix | `make toptb-full` at 90 and 75 MHz, `make trace-long` and `make toptb-resets` failed on 10b5618 on the NP data credit of configuration writes (12, 8, 7 and 15 host TLPs lost), fixed in 7fecedd; `make trace-long` and `link_loss` pass with the fix; the full-size runs were stopped before their end and `resets_all` was not run again on it | `runs/signoff-10b5618.md` |
-| Smoke test on the synthesized netlist | not shown on 10b5618: Verilator refused the netlist, because the flow's `opt_expr -mux_undef` folded the SDRAM data bus's tristate into a register on the inout port; the flow now runs `tribuf` first, and the rerun (RTL of 348c466) got past Verilator's reading but was stopped while still compiling after an hour, with no result; it passed on 6c5c649 | `runs/signoff-10b5618.md`, `runs/netlist-smoke.md` |
-| Units timed alone at 120 / 100 MHz | in the sign-off run's `make ooc` (10b5618, seed 1) the route unit reaches 121.0 / 99.1 MHz, the downstream queue 108.7 / 93.0, the upstream queue 107.4 / 94.2, the queue records part 113.9 / 96.9 and 115.0 / 100.0 (writer 122.9 / 107.9 and readout 136.9 / 118.7 meet), the trace unit's core clock 130.8 / 115.0 against 133, and the SoC link's transmit word clock 158.9 MHz at speed 7 against 160; every other unit meets | `runs/signoff-10b5618.md`, `runs/queue-loop-cut-ooc.md` |
+| Units timed alone at 120 / 100 MHz | in the sign-off run's `make ooc` (0bcbd3f, seed 1) the downstream queue reaches 108.7 / 93.0 MHz, the upstream queue 107.4 / 94.2, the queue records part 113.9 / 96.9 and 115.0 / 100.0 (writer 122.9 / 107.9 and readout 136.9 / 118.7 meet), the trace unit's core clock 130.8 / 115.0 against 133, and the SoC link's transmit word clock 158.9 MHz at speed 7 against 160; the route unit now meets (121.1 / 106.7, 99.1 at speed 7 on 10b5618), and every other unit meets | `runs/signoff-0bcbd3f.md`, `runs/route-park-ooc.md`, `runs/queue-loop-cut-ooc.md` |
 | A backlogged port at the link rate | one port with a backlog takes a TLP per four core cycles under the issue hold, and each credit update of the port takes one more, so one-DW completions to one SoC port leave every 53.36 ns at 75 MHz and one-DW writes, with a PORTFC update from the SoC for each, every 66.67 ns (five core cycles) with the host held back by credit (10b5618, `make rates`, strict expected failures), 50.0 ns at 90 MHz; with one update per eight writes 300 writes left every 55.07 ns (4.13 core cycles) on 0bcbd3f (review rows Q10 and Q11, `budget_backlog_port_link_rate`, `one_dw_one_port_rate`) | `runs/signoff-10b5618.md`, `runs/one-dw-downstream-rate.md`, `runs/one-port-portfc-batch.md` |
-| Credit loops with the opposite direction loaded | one-DW completions in the link bench at 12.14 / 12.41 M/s behind 16-DW writes and 9.45 / 9.07 M/s behind 64-DW writes at 90 / 75 MHz (ae22d9c), against 20 M/s; the Cpl loop needs 21 headers behind 64-byte writes and 34 behind 256-byte writes, more than the queue reserve lets the link advertise; the host NP loop gets at least 17.3 / 15.3 M/s on an idle link (12 and 13 headers needed, 8 advertised) | `doc/spec/link.rst`, `runs/link-credit-loop.md` |
-| Size against the estimates | queue pair 12,082 LUT-sized cells and 63 EBR against 10,000 and 40 (10b5618 out of context), route unit 17,749 cells and 75 EBR against 14,000 and 56, trace unit 6,355 cells against 4,500 | `runs/signoff-10b5618.md` |
+| Credit loops with the opposite direction loaded | one-DW completions in the link bench at 12.14 / 12.41 M/s behind 16-DW writes and 9.45 / 9.07 M/s behind 64-DW writes at 90 / 75 MHz (ae22d9c), against 20 M/s; the Cpl loop needs 21 headers behind 64-byte writes and 34 behind 256-byte writes, more than the queue reserve lets the link advertise; on an idle link host reads reach 22.95 / 21.0 M/s with 10 NP headers advertised (`host_read_rate` on 0bcbd3f, above the 18.8 M/s that the link chapter gave with 8), and 3DW reads at the full link rate of 24.0 M/s would need 11 and 12 | `doc/spec/link.rst`, `runs/link-credit-loop.md`, `runs/signoff-0bcbd3f.md` |
+| Size against the estimates | queue pair 12,082 LUT-sized cells and 63 EBR against 10,000 and 40, route unit 19,310 cells and 75 EBR against 14,000 and 56 (17,749 on 10b5618, before the NP park), trace unit 6,355 cells against 4,500, all out of context on 0bcbd3f | `runs/signoff-0bcbd3f.md` |
 | Floorplanned placement | no placement with every unit inside its region has routed | `runs/pnr-anchors.md`, `runs/floorplan-c73f2ef-g8.md` |
+| Tracker entries of peer-to-peer reads | a peer-to-peer read keeps its tracker entry after its completion, because entries are freed by the host transmitter's release reports and the completion leaves on the SoC link (review row P11, strict expected failure `peer_read_entry`, `OUTSTANDING` 4 after four completed peer reads) | `doc/design_review.rst` |
 | Request-rate policing | not started; the fetch stage has room for one more per-port check flag (queue select chapter) | `doc/spec/queue_select.rst` |
 
 ## Known issues
@@ -155,12 +154,13 @@ Timing and size:
   on a route compiler path with 82 % of its delay in routing; seeds 2 to 4
   have 0.8 to 5.1 MHz.
 - Out of context the queues do not reach their 120 / 100 MHz aims: in the
-  sign-off run (10b5618, seed 1) the downstream queue reaches 108.7 / 93.0 MHz
+  sign-off run (0bcbd3f, seed 1) the downstream queue reaches 108.7 / 93.0 MHz
   and the upstream queue 107.4 / 94.2, limited by the block RAM
   clock-to-output and the hop to the fetch stage's carry chains
-  (`runs/queue-one-dw-rate.md`, `runs/queue-loop-cut-ooc.md`). The route unit
-  reached 121.0 / 99.1 MHz and the trace unit's core clock 115.0 MHz at
-  speed 7 against its 133 MHz aim.
+  (`runs/queue-one-dw-rate.md`, `runs/queue-loop-cut-ooc.md`). The trace
+  unit's core clock reaches 115.0 MHz at speed 7 against its 133 MHz aim.
+  The route unit with the NP park reaches 121.1 / 106.7 MHz on seed 1, but
+  101.04 MHz at speed 7 on seed 2 (`runs/route-park-ooc.md`).
 - The timing gains of the queue and the PHY receiver rest on `keep_hierarchy`
   for the queue's pick and execute modules and for `vsw_phy_rx`, flattened
   after mapping. Another synthesis option or yosys version could undo them.
@@ -173,11 +173,11 @@ Timing and size:
 - No floorplanned placement has routed. The default flow locks the block RAMs
   and reset synchronizers in their regions and leaves the logic free
   (`runs/floorplan-c73f2ef-g8.md`).
-- Several units are over their estimates: the queue pair (12,061 LUT-sized
+- Several units are over their estimates: the queue pair (12,082 LUT-sized
   cells and 63 EBR against 10,000 and 40, of which 4 EBR are the latest-limit
-  table of Q9), the route unit (17,731 cells and 75 EBR against 14,000 and 56)
-  and the trace unit (6,348 cells against 4,500), all out of context on
-  5e0d3ec. The EBR for the request-rate policing must come from the regions
+  table of Q9), the route unit (19,310 cells and 75 EBR against 14,000 and
+  56, of which about 1,560 cells came with the NP park) and the trace unit
+  (6,355 cells against 4,500), all out of context on 0bcbd3f. The EBR for the request-rate policing must come from the regions
   beside the queues.
 - The boundary check lists 381 findings on 83 ports at 0bcbd3f
   (`flow/boundary_known.txt`). Against the e5433c9 list six ports moved: the
@@ -200,6 +200,23 @@ Timing and size:
   about one core cycle, and 5.3 ns at 72.64 MHz (`doc/spec/latency.rst`).
 
 Function and verification:
+- CI is over its 20-minute aim: on the RTL of 0bcbd3f it reached the end of
+  `make test` and the boundary check after 1,467 s on the CI machine, and
+  the clock-crossing check, packing and the planted faults follow (not
+  timed there).
+- In the 512-DP runs of 0bcbd3f the testbench's dispatch UR check
+  (`vsw_tb_ur_delay`) reported one UR reaching the local completion queue 9
+  cycles after its header at 90 MHz and six 10 to 12 cycles after at 75 MHz,
+  in the traffic phase after the scan, against the 8 cycles that the host TX
+  arbiter's NP_NEAR / NP_FAR window assumes (tracker chapter, Host TX
+  arbitration). The check fails a test only in `linkloss_accounting`, so
+  these runs passed. The late URs were not traced in the run; from the RTL,
+  the downstream engine's decision FIFO is in order, so a UR also waits for
+  a configuration request ahead of it while the bridge holds the previous
+  one, for a TLP for the SoC waiting for queue space, or for the previous UR
+  to be taken (`vsw_route_down.v`, `fire`). Such a UR can wait behind one
+  local frame; the runs' UR figures stay within 500 ns
+  (`runs/signoff-0bcbd3f.md`).
 - A peer-to-peer read never frees its tracker entry, because entries are
   freed by host TX release reports and its completion leaves on the SoC
   link, whose release reports are not connected (review row P11, strict
