@@ -71,8 +71,13 @@ against a request size.
 Credits and FIFO sizes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The header FIFO holds 64 NHs on the host link, in five block RAMs, and 32 on
-the SoC link, in LUT RAM. The payload FIFO holds 512 words in two block RAMs. The link layer advertises class credits, so the split of both
+The header FIFO holds 64 NHs on the host link and 32 on the SoC link, both
+in LUT RAM (152 and 76 DPR16X4), so its read register is a fabric flop. A
+64-deep header store left to the synthesis default goes into five block RAMs,
+whose read register is the block RAM's own, 4.26 ns from clock to output at
+speed 8 against about 0.4 ns for a flop; the route unit's lookup starts from
+that output within the cycle (``runs/pnr-0bcbd3f-header-ebr.md``). The
+payload FIFO holds 512 words in two block RAMs. The link layer advertises class credits, so the split of both
 FIFOs among P, NP and Cpl is fixed here and given to the link on
 ``cr_adv_hdr`` and ``cr_adv_data``.
 

@@ -15,7 +15,10 @@ module vsw_afifo #(
     parameter DEPTH_LOG2 = 9,
     parameter COMMIT = 0,
     parameter RD_DECODE_REG = 0,
-    parameter RD_OUTREG = 0
+    parameter RD_OUTREG = 0,
+    // 1 keeps the storage in LUT RAM at any depth, so the read register is a
+    // fabric flip-flop (0.4 ns to its output) rather than the EBR's (4.26 ns)
+    parameter LUTRAM = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -218,6 +221,19 @@ module vsw_afifo #(
             vsw_link_ram #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) ram (
                 .wr_clk(wr_clk), .wr_en(wr_take), .wr_addr(wr_ptr[DEPTH_LOG2-1:0]), .wr_data(wr_data),
                 .rd_clk(rd_clk), .rd_en(rd_take), .rd_addr(rd_ptr[DEPTH_LOG2-1:0]), .rd_data(rd_data));
+        end else if (LUTRAM != 0) begin : lut_ram
+            (* ram_style = "distributed" *) reg [WIDTH-1:0] storage [0:DEPTH-1];
+            reg [WIDTH-1:0] read_data;
+
+            always @(posedge wr_clk)
+                if (wr_take)
+                    storage[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+
+            always @(posedge rd_clk)
+                if (rd_take)
+                    read_data <= storage[rd_ptr[DEPTH_LOG2-1:0]];
+
+            assign rd_data = read_data;
         end else begin : plain_ram
             reg [WIDTH-1:0] storage [0:DEPTH-1];
             reg [WIDTH-1:0] read_data;

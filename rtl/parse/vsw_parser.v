@@ -430,7 +430,9 @@ module vsw_parser #(
     wire [`VSW_NH_W-1:0]  hdr_rd_data;
     wire                  hdr_rd_en = !hdr_empty && (!rxh_valid || rxh_ready);
 
-    vsw_afifo #(.WIDTH(`VSW_NH_W), .DEPTH_LOG2(HDR_DEPTH_LOG2), .COMMIT(1)) header_fifo (
+    // The header goes from the read register straight into the route unit's
+    // lookup, so it is kept in LUT RAM with a fabric read register.
+    vsw_afifo #(.WIDTH(`VSW_NH_W), .DEPTH_LOG2(HDR_DEPTH_LOG2), .COMMIT(1), .LUTRAM(1)) header_fifo (
         .wr_clk(rx_clk), .wr_rst(fifo_wr_rst),
         .wr_en(hdr_wr_en), .wr_data(hdr_wr_data),
         .wr_commit(hdr_commit), .wr_rollback(hdr_rollback_q),

@@ -79,27 +79,28 @@ machines). Every stage reruns only when the content of its inputs changes.
 
 ## Status
 
-This commit holds the RTL, constraints and flow settings of 0bcbd3f: the
-route engines park an NP request that waits for a tracker entry, so posted
-requests and completions pass it both ways (review row P9), and the host
-link advertises 10 NP headers and returns a request's NP credit as it enters
-the NP lane or leaves the park (row P10). The commits after 0bcbd3f change
-tests, documents, run records and the boundary known list only. Every
-simulation stage of `make release` passed on 0bcbd3f in a clean clone
-(`runs/signoff-0bcbd3f.md`); its place and route was stopped unfinished and
-runs again, so the timing rows below are still those of 10b5618, whose RTL
-differs from 0bcbd3f by the NP data credit fix (7fecedd) and the park.
-Release candidate 1.1 is 5e0d3ec (`runs/release-1.1.md`) and release 1.0 is
-6c5c649 (`runs/release-1.0.md`). Every figure names the commit and the run
-record it comes from.
+The RTL of this commit is that of 0bcbd3f with the host parser's header
+FIFO kept in LUT RAM. 0bcbd3f parks an NP request that waits for a tracker
+entry in its route engine, so posted requests and completions pass it both
+ways (review row P9), and the host link advertises 10 NP headers and
+returns a request's NP credit as it enters the NP lane or leaves the park
+(row P10). Every simulation stage of `make release` passed on 0bcbd3f in a
+clean clone (`runs/signoff-0bcbd3f.md`), but its place and route did not
+close: the one run that ended, grade 8 seed 2, reached 75.97 MHz against 90,
+and the other seven were stopped unfinished
+(`runs/pnr-0bcbd3f-header-ebr.md`). The header FIFO change mends that run's
+worst path and is not laid out, so timing closure of this RTL at either
+grade is open. The last RTL shown to close is 10b5618 (grade 8 on four
+seeds, grade 7 on three, `runs/signoff-10b5618.md`). Release candidate 1.1
+is 5e0d3ec (`runs/release-1.1.md`) and release 1.0 is 6c5c649
+(`runs/release-1.0.md`). Every figure names the commit and the run record it
+comes from.
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
-| Grade 8 timing closure | met on 10b5618 on all four seeds: core 90.27 MHz on the committed seed 1 and 90.83, 93.36 and 95.10 MHz on seeds 2 to 4 against 90, every word clock 142.33 MHz or more, SDRAM 158.45 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed | `runs/signoff-10b5618.md`, `runs/release-1.1.md` |
-| Grade 7 timing closure | met on 10b5618 on the committed seed 1 and on seeds 2 and 3: core 82.73, 83.91 and 79.23 MHz against 75, every word clock 122.58 MHz or more, SDRAM 136.07 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed; seed 4 meets all but the SoC receive word clock (118.58 MHz against 120) | `runs/signoff-10b5618.md`, `runs/pnr-g7-routing-ae22d9c.md` |
 | Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz, NP requests waiting for a tracker entry both ways (`np_wait_down`, `np_wait_up`), the host's read rate at both clocks (`host_read_rate`); `make test` on 0bcbd3f with 5 workers beside other runs: 399 unit, model and script tests passed with 1 listed miss, 63 top-level passed with 30 long runs skipped and 1 strict expected failure (`peer_read_entry`), 85 minutes for the top-level half; in CI on the RTL of 0bcbd3f `make test` passed and the boundary check then failed on its known list after 1,467 s, which b33f80c renews | `runs/signoff-0bcbd3f.md` |
 | Idle read pin to pin in the latency test, at most 500 ns | 406.2 to 416.6 ns at 90 MHz, 441.9 to 459.3 ns at 75 MHz over 24 reads each, 14 core cycles from parser to SoC TX FIFO, two of them in the NP lane (62600a7) | `runs/latency-cycles-62600a7.md` |
 | UR pin to pin, at most 500 ns, in simulation | SoC link down 362.0 to 372.0 ns at 90 MHz and 394.2 to 411.5 ns at 75 MHz, 11 core cycles to the host TX FIFO, and at most 410.9 ns at 75 MHz with a local frame ahead (62600a7); 512-read flood at most 377.4 / 417.8 ns and behind the flush at most 380.8 / 395.7 ns at 90 / 75 MHz (5e0d3ec, 8 NP headers; not run with 10) | `runs/latency-cycles-62600a7.md`, `runs/release-1.1.md` |
@@ -121,14 +122,17 @@ record it comes from.
 | Route-map compile of a full table | 18,158 cycles against 18,750 (5de555c) | `runs/route-ooc-120.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
 | Pin plan and hand-off | 100 port bits with ball, bank, VCCIO, standard and termination from iodb.json; clock and reset plan, floorplan, interface timing budgets and routed crossing bounds in `doc/handoff.rst` | `runs/handoff-tables-f880471.md` |
-| Clock crossings | every crossing synchronized or on the allow list; in every routed run of 10b5618 every crossing is within its routed bound | `runs/signoff-10b5618.md` |
-| Unit boundary rule | 381 findings on 83 ports listed (0bcbd3f), none new | `doc/spec/boundaries.rst`, `flow/boundary_known.txt` |
+| Clock crossings | every crossing synchronized or on the allow list (`scripts/cdc_report.py` on this commit's synthesis); in every routed run of 10b5618 every crossing was within its routed bound, and no routed run of this RTL has been checked | `runs/signoff-10b5618.md` |
+| Unit boundary rule | 381 findings on 84 ports listed (this commit's RTL), none new | `doc/spec/boundaries.rst`, `flow/boundary_known.txt` |
 | Planted faults in CI | 5 of 5 caught | `tests/mutants.csv` |
 
 ### Open
 
 | Item | Figure | Record |
 |---|---|---|
+| Timing closure of this RTL | not shown: on 0bcbd3f grade 8 seed 2 routed at 75.97 MHz against 90 (worst path from the host header FIFO's block RAM output, 4.26 ns, into the route lookup, mended in this commit and not laid out; ten more paths from 11.1 to 12.5 ns in units unchanged since 10b5618), and the other three grade-8 seeds and all four grade-7 seeds were stopped unfinished after about 14,500 s of routing | `runs/pnr-0bcbd3f-header-ebr.md` |
+| Grade 8 timing closure, earlier RTL | met on 10b5618 on all four seeds: core 90.27 MHz on the committed seed 1 and 90.83, 93.36 and 95.10 MHz on seeds 2 to 4 against 90, every word clock 142.33 MHz or more, SDRAM 158.45 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed | `runs/signoff-10b5618.md` |
+| Grade 7 timing closure, earlier RTL | met on 10b5618 on the committed seed 1 and on seeds 2 and 3: core 82.73, 83.91 and 79.23 MHz against 75, every word clock 122.58 MHz or more, SDRAM 136.07 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed; seed 4 met all but the SoC receive word clock (118.58 MHz against 120) | `runs/signoff-10b5618.md` |
 | Units timed alone at 120 / 100 MHz | in the sign-off run's `make ooc` (0bcbd3f, seed 1) the downstream queue reaches 108.7 / 93.0 MHz, the upstream queue 107.4 / 94.2, the queue records part 113.9 / 96.9 and 115.0 / 100.0 (writer 122.9 / 107.9 and readout 136.9 / 118.7 meet), the trace unit's core clock 130.8 / 115.0 against 133, and the SoC link's transmit word clock 158.9 MHz at speed 7 against 160; the route unit now meets (121.1 / 106.7, 99.1 at speed 7 on 10b5618), and every other unit meets | `runs/signoff-0bcbd3f.md`, `runs/route-park-ooc.md`, `runs/queue-loop-cut-ooc.md` |
 | A backlogged port at the link rate | one port with a backlog takes a TLP per four core cycles under the issue hold, and each credit update of the port takes one more, so one-DW completions to one SoC port leave every 53.36 ns at 75 MHz and one-DW writes, with a PORTFC update from the SoC for each, every 66.67 ns (five core cycles) with the host held back by credit (10b5618, `make rates`, strict expected failures), 50.0 ns at 90 MHz; with one update per eight writes 300 writes left every 55.07 ns (4.13 core cycles) on 0bcbd3f (review rows Q10 and Q11, `budget_backlog_port_link_rate`, `one_dw_one_port_rate`) | `runs/signoff-10b5618.md`, `runs/one-dw-downstream-rate.md`, `runs/one-port-portfc-batch.md` |
 | Credit loops with the opposite direction loaded | one-DW completions in the link bench at 12.14 / 12.41 M/s behind 16-DW writes and 9.45 / 9.07 M/s behind 64-DW writes at 90 / 75 MHz (ae22d9c), against 20 M/s; the Cpl loop needs 21 headers behind 64-byte writes and 34 behind 256-byte writes, more than the queue reserve lets the link advertise; on an idle link host reads reach 22.95 / 21.0 M/s with 10 NP headers advertised (`host_read_rate` on 0bcbd3f, above the 18.8 M/s that the link chapter gave with 8), and 3DW reads at the full link rate of 24.0 M/s would need 11 and 12 | `doc/spec/link.rst`, `runs/link-credit-loop.md`, `runs/signoff-0bcbd3f.md` |
@@ -142,17 +146,25 @@ record it comes from.
 Each item is open, with its reason. Figures name their run record.
 
 Timing and size:
-- Grade 7 seed 4 of 10b5618 misses the SoC receive word clock by 0.12 ns
-  on a path from the PHY's freeze flag into the link's restart logic (5 LUT
-  levels, 6.9 ns of routing); seeds 1 to 3 meet every clock. Grade-7 routing
-  takes over two hours per seed with eight runs on the machine; the stops of
-  5e0d3ec's runs after 6,000 s were too early
-  (`runs/pnr-g7-routing-ae22d9c.md`).
-- The placement and routing are of 10b5618; 7fecedd's NP data credit fix
-  (three flip-flops and a 2-bit sum) is not laid out.
-- Grade 8 has 0.03 ns to spare on the committed seed of 10b5618 (90.27 MHz),
-  on a route compiler path with 82 % of its delay in routing; seeds 2 to 4
-  have 0.8 to 5.1 MHz.
+- This RTL has no routed timing figure. On 0bcbd3f grade 8 seed 2 routed
+  at 75.97 MHz against 90; besides the header FIFO path mended here, eleven
+  flop-to-flop paths of 11.1 to 12.5 ns with 7 to 9 ns in nets lie in the
+  queues, the host TX arbiter, the route unit, the bridge and the register
+  bus, units whose logic is as on 10b5618. The design grew by the NP park
+  (about 1,560 LUT-sized cells) and five block RAMs (177 of 208) between the
+  two, and the placer's estimates fell to 61.6 to 68.5 MHz at grade 8 and
+  48.0 to 57.9 MHz at grade 7. Whether the other seeds close is not known;
+  routing took over 14,500 s per run without ending, against 6,878 to
+  9,516 s for 10b5618 (`runs/pnr-0bcbd3f-header-ebr.md`).
+- With the header FIFO in LUT RAM the parser's write side decodes the frame
+  start into the LUT RAM write enables: `rxs_sop` into `host_parser` takes
+  5 LUT levels (4 on 0bcbd3f) on the host word clock, which routed at
+  169.00 MHz on 0bcbd3f grade 8 seed 2, against 120 (boundary list).
+- On 10b5618 grade 7 seed 4 missed the SoC receive word clock by 0.12 ns on
+  a path from the PHY's freeze flag into the link's restart logic (5 LUT
+  levels, 6.9 ns of routing), and grade 8 had 0.03 ns to spare on the
+  committed seed (90.27 MHz), on a route compiler path with 82 % of its
+  delay in routing. Neither path has been changed since.
 - Out of context the queues do not reach their 120 / 100 MHz aims: in the
   sign-off run (0bcbd3f, seed 1) the downstream queue reaches 108.7 / 93.0 MHz
   and the upstream queue 107.4 / 94.2, limited by the block RAM
@@ -167,7 +179,8 @@ Timing and size:
   The PHY training state machine is still 5 LUT levels deep in the whole
   design (`runs/phy-train-levels-g7.md`).
 - Routing uses router1, which took 85 to 130 minutes per seed at grade 8
-  and longer at grade 7 with eight runs sharing the machine (10b5618). router2
+  and longer at grade 7 with eight runs sharing the machine (10b5618), and
+  over four hours without ending on 0bcbd3f. router2
   diverged on every placement of this design tried (`runs/pnr-anchors.md`,
   `runs/pnr-g7-routing-ae22d9c.md`).
 - No floorplanned placement has routed. The default flow locks the block RAMs
@@ -179,8 +192,10 @@ Timing and size:
   56, of which about 1,560 cells came with the NP park) and the trace unit
   (6,355 cells against 4,500), all out of context on 0bcbd3f. The EBR for the request-rate policing must come from the regions
   beside the queues.
-- The boundary check lists 381 findings on 83 ports at 0bcbd3f
-  (`flow/boundary_known.txt`). Against the e5433c9 list six ports moved: the
+- The boundary check lists 381 findings on 84 ports with the header FIFO in
+  LUT RAM (`flow/boundary_known.txt`): against 0bcbd3f the parser's
+  `rxs_dw` takes 3 LUT levels from the host link, `rxs_good` 3 (was 4) and
+  `rxs_sop` 5 (was 4). Between e5433c9 and 0bcbd3f six ports moved: the
   drop from `soc_down` into `down_queue_in_a` takes 3 LUT levels (was 5), the
   host link's `link_restart` and `rxs_accept` 4 (were 3), the parser's
   `rxs_sop` 4 (was 5), the route unit's `host_rxh_valid` 3 (was 4), and the

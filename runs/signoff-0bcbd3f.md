@@ -39,9 +39,14 @@ with nothing else on the machine (table below).
 
 ## Place and route
 
-The eight runs started at 14:40 UTC were still routing at 16:10 UTC, with
-45,000 to 167,000 arcs left in router1's queue; their figures are entered
-here when they end.
+Of the eight runs one ended before the session did: grade 8 seed 2 routed
+with the core at 75.97 MHz against 90 (every other clock met, bitstream
+packed). Its worst path starts at the host header FIFO's block RAM output,
+which 0bcbd3f's deeper FIFO had moved out of LUT RAM; ten more paths over
+11.11 ns lie in units unchanged since 10b5618. The other seven runs were
+stopped with 18,000 to 73,000 arcs still queued. The details, the fix of the
+header FIFO and what it leaves are in `runs/pnr-0bcbd3f-header-ebr.md`. So
+0bcbd3f is not signed off: its timing closure at either grade is not shown.
 
 ## What failed, and what followed
 
