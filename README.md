@@ -86,10 +86,11 @@ ways (review row P9), and the host link advertises 10 NP headers and
 returns a request's NP credit as it enters the NP lane or leaves the park
 (row P10). Every simulation stage of `make release` passed on 0bcbd3f in a
 clean clone (`runs/signoff-0bcbd3f.md`), but its place and route did not
-close: the one run that ended, grade 8 seed 2, reached 75.97 MHz against 90,
-and the other seven were stopped unfinished
-(`runs/pnr-0bcbd3f-header-ebr.md`). The header FIFO change mends that run's
-worst path and is not laid out, so timing closure of this RTL at either
+close: the three runs that ended reached 75.97 and 76.38 MHz against 90 at
+grade 8 (seeds 2 and 3) and 64.96 MHz against 75 at grade 7 (seed 4), and
+the other five were stopped unfinished (`runs/pnr-0bcbd3f-header-ebr.md`).
+The header FIFO change mends the worst path of all three and is not laid
+out, and other paths still miss, so timing closure of this RTL at either
 grade is open. The last RTL shown to close is 10b5618 (grade 8 on four
 seeds, grade 7 on three, `runs/signoff-10b5618.md`). Release candidate 1.1
 is 5e0d3ec (`runs/release-1.1.md`) and release 1.0 is 6c5c649
@@ -130,7 +131,7 @@ comes from.
 
 | Item | Figure | Record |
 |---|---|---|
-| Timing closure of this RTL | not shown: on 0bcbd3f grade 8 seed 2 routed at 75.97 MHz against 90 (worst path from the host header FIFO's block RAM output, 4.26 ns, into the route lookup, mended in this commit and not laid out; ten more paths from 11.1 to 12.5 ns in units unchanged since 10b5618), and the other three grade-8 seeds and all four grade-7 seeds were stopped unfinished after about 14,500 s of routing | `runs/pnr-0bcbd3f-header-ebr.md` |
+| Timing closure of this RTL | not shown: on 0bcbd3f grade 8 seeds 2 and 3 routed at 75.97 and 76.38 MHz against 90 and grade 7 seed 4 at 64.96 MHz against 75; the worst path of each runs from the host header FIFO's block RAM output (4.26 ns at speed 8, 5.05 at speed 7) into the route lookup, mended in this commit and not laid out, and 11, 15 and 5 more paths over the period (up to 12.77 ns at grade 8, 14.15 ns at grade 7, 7 to 11 ns in nets) lie in units unchanged since 10b5618; the other five runs were stopped unfinished after about 14,500 s of routing | `runs/pnr-0bcbd3f-header-ebr.md` |
 | Grade 8 timing closure, earlier RTL | met on 10b5618 on all four seeds: core 90.27 MHz on the committed seed 1 and 90.83, 93.36 and 95.10 MHz on seeds 2 to 4 against 90, every word clock 142.33 MHz or more, SDRAM 158.45 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed | `runs/signoff-10b5618.md` |
 | Grade 7 timing closure, earlier RTL | met on 10b5618 on the committed seed 1 and on seeds 2 and 3: core 82.73, 83.91 and 79.23 MHz against 75, every word clock 122.58 MHz or more, SDRAM 136.07 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed; seed 4 met all but the SoC receive word clock (118.58 MHz against 120) | `runs/signoff-10b5618.md` |
 | Units timed alone at 120 / 100 MHz | in the sign-off run's `make ooc` (0bcbd3f, seed 1) the downstream queue reaches 108.7 / 93.0 MHz, the upstream queue 107.4 / 94.2, the queue records part 113.9 / 96.9 and 115.0 / 100.0 (writer 122.9 / 107.9 and readout 136.9 / 118.7 meet), the trace unit's core clock 130.8 / 115.0 against 133, and the SoC link's transmit word clock 158.9 MHz at speed 7 against 160; the route unit now meets (121.1 / 106.7, 99.1 at speed 7 on 10b5618), and every other unit meets | `runs/signoff-0bcbd3f.md`, `runs/route-park-ooc.md`, `runs/queue-loop-cut-ooc.md` |
@@ -146,15 +147,18 @@ comes from.
 Each item is open, with its reason. Figures name their run record.
 
 Timing and size:
-- This RTL has no routed timing figure. On 0bcbd3f grade 8 seed 2 routed
-  at 75.97 MHz against 90; besides the header FIFO path mended here, eleven
-  flop-to-flop paths of 11.1 to 12.5 ns with 7 to 9 ns in nets lie in the
-  queues, the host TX arbiter, the route unit, the bridge and the register
-  bus, units whose logic is as on 10b5618. The design grew by the NP park
+- This RTL has no routed timing figure. On 0bcbd3f grade 8 seeds 2 and 3
+  routed at 75.97 and 76.38 MHz against 90 and grade 7 seed 4 at 64.96 MHz
+  against 75. Besides the header FIFO path mended here, 11 and 15
+  flop-to-flop paths of 11.1 to 12.8 ns at grade 8, and 5 of up to 14.15 ns
+  at grade 7, with 7 to 11 ns in nets, lie in the queues, the host TX
+  arbiter, the route unit, the tracker, the bridge and the register bus,
+  units whose logic is as on 10b5618; without the header path the grade-8
+  core would reach about 78 to 80 MHz. The design grew by the NP park
   (about 1,560 LUT-sized cells) and five block RAMs (177 of 208) between the
   two, and the placer's estimates fell to 61.6 to 68.5 MHz at grade 8 and
-  48.0 to 57.9 MHz at grade 7. Whether the other seeds close is not known;
-  routing took over 14,500 s per run without ending, against 6,878 to
+  48.0 to 57.9 MHz at grade 7. Routing took 13,686 to 17,545 s for the three
+  runs that ended, and the other five ran over 14,500 s without ending, against 6,878 to
   9,516 s for 10b5618 (`runs/pnr-0bcbd3f-header-ebr.md`).
 - With the header FIFO in LUT RAM the parser's write side decodes the frame
   start into the LUT RAM write enables: `rxs_sop` into `host_parser` takes
@@ -179,8 +183,8 @@ Timing and size:
   The PHY training state machine is still 5 LUT levels deep in the whole
   design (`runs/phy-train-levels-g7.md`).
 - Routing uses router1, which took 85 to 130 minutes per seed at grade 8
-  and longer at grade 7 with eight runs sharing the machine (10b5618), and
-  over four hours without ending on 0bcbd3f. router2
+  and longer at grade 7 with eight runs sharing the machine (10b5618); on
+  0bcbd3f three runs took 13,686 to 17,545 s and five did not end. router2
   diverged on every placement of this design tried (`runs/pnr-anchors.md`,
   `runs/pnr-g7-routing-ae22d9c.md`).
 - No floorplanned placement has routed. The default flow locks the block RAMs

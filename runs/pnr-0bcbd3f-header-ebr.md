@@ -1,4 +1,4 @@
-# Place and route of 0bcbd3f: grade 8 seed 2 misses, the host header FIFO in block RAM
+# Place and route of 0bcbd3f: the three runs that ended miss the core clock, the host header FIFO in block RAM
 
 `make seeds GRADE=8` and `make seeds GRADE=7` in a clean clone of 0bcbd3f
 (the sign-off run, `runs/signoff-0bcbd3f.md`), eight nextpnr runs side by
@@ -6,14 +6,16 @@ side from 14:40 UTC (`--placer static`, router1), nothing else on the machine
 for the first four hours. Targets: core 90 MHz (grade 8) or 75 MHz
 (grade 7), word clocks 120 MHz, SDRAM 100 MHz.
 
-## The one run that ended
+## The runs that ended
 
 | Grade | Seed | Core | Host RX | SoC RX | Host TX | SoC TX | SDRAM | Bitstream | Seconds |
 |---|---|---|---|---|---|---|---|---|---|
 | 8 | 2 | **75.97** | 169.00 | 126.37 | 164.26 | 149.25 | 159.54 | packed | 13686 |
+| 8 | 3 | **76.38** | 164.45 | 141.80 | 159.80 | 167.67 | 162.07 | packed | 16527 |
+| 7 | 4 | **64.96** | 129.43 | 122.10 | 134.68 | 131.91 | 136.33 | packed | 17545 |
 
-The placer estimated the core clock at 68.50 MHz. Its worst core path in
-nextpnr's report (13.16 ns, 7.71 ns of it logic):
+The placer estimated the core clock at 68.50, 62.04 and 57.91 MHz. On seed 2 the
+worst core path in nextpnr's report (13.16 ns, 7.71 ns of it logic) is:
 
 ```
 clk-to-q  4.26  4.26 Source host_parser.header_fifo.plain_ram.storage.0.0.DOB2
@@ -23,7 +25,15 @@ clk-to-q  4.26  4.26 Source host_parser.header_fifo.plain_ram.storage.0.0.DOB2
    setup  0.17 13.16 Source route.map.down_level1.mem.0.8.ADB8
 ```
 
-Routed flop-to-flop paths of the core clock over 11.11 ns
+Seed 3's worst is the same path, 13.09 ns, from the same block RAM
+(8,70) to `route.map.down_level1` (69,70). At grade 7 seed 4 it is the
+same path again, 15.39 ns, with 5.05 ns from clock to the block RAM's
+output and 3.29 ns on the net to the lookup (8,70) -> (48,81); five
+flop-to-flop paths there exceed 13.33 ns, the worst in the route unit
+(14.15 ns, 11.15 ns in nets), then the host TX arbiter 13.90, the tracker
+13.61, the upstream queue 13.58 and the bridge 13.47 ns.
+
+Routed flop-to-flop paths of the core clock over 11.11 ns on seed 2
 (`scripts/placed_paths.py` on the routed arcs; it starts at flops, so the
 path above is not in it):
 
@@ -41,7 +51,12 @@ path above is not in it):
 11.53 ns  7.58 ns in nets  host_arb -> host_format, 8 LUT levels
 ```
 
-Regions (`regions.md`): LUT cells 75 to 84 % of each region, EBR 177 of 208
+Seed 3 has 15 such paths, the worst 12.77 ns (down_queue_in_b, 8 LUT
+levels, 7.93 ns in nets), then the upstream queue 12.60, the host TX arbiter
+12.49, the downstream queue 12.43 and the route unit 12.38 ns (10.18 ns in
+nets).
+
+Regions on seed 2 (`regions.md`): LUT cells 75 to 84 % of each region, EBR 177 of 208
 (85 %), Centre 96 %.
 
 ![placement, grade 8, seed 2](pnr-0bcbd3f-g8-s2-placement.png)
@@ -72,23 +87,24 @@ Behaviour is unchanged; on the fixed tree the parser and link unit tests
 (56), `np_wait_down`, `np_wait_up` and `host_read_rate` at both clocks, and
 the smoke and minimum-frame top-level tests passed. It is not laid out.
 
-The fix does not explain the other eleven paths over 11.11 ns on this seed.
+The fix does not explain the other paths over 11.11 ns (11 on seed 2, 15 on seed 3).
 They lie in units whose logic is as on 10b5618, where grade 8 met on all
 four seeds with the core at 90.27 to 95.10 MHz, and have 7 to 9 ns in nets.
 Between the two commits the design grew by the route engines' NP park (about
 1,560 LUT-sized cells in the route unit out of context) and five block RAMs,
-so this seed's placement spreads further; whether the other seeds do the same
-is not known.
+so the placement spreads further on both seeds that ended. Without the
+header FIFO path their worst listed paths (12.54 and 12.77 ns) would still
+leave the core clock at about 80 and 78 MHz.
 
 ## The runs that did not end
 
-The session's end stopped the other seven runs. At 18:59 UTC, after about
+The session's end stopped the other five runs. At 18:59 UTC, after about
 14,500 s of routing, router1's queue still held these arcs:
 
 | Grade | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
-| 8 | 25,228 | ended | 18,288 | 26,137 |
-| 7 | 44,344 | 73,105 | 22,774 | 18,560 |
+| 8 | 25,228 | ended | 18,288 (ended at 19:25) | 26,137 |
+| 7 | 44,344 | 73,105 | 22,774 | 18,560 (ended at 19:32) |
 
 Placement estimates of the core clock: grade 8 61.56, 68.50, 62.04 and 66.98
 MHz on seeds 1 to 4; grade 7 52.13, 48.04, 51.55 and 57.91 MHz. The
