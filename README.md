@@ -86,10 +86,10 @@ ways (review row P9), and the host link advertises 10 NP headers and
 returns a request's NP credit as it enters the NP lane or leaves the park
 (row P10). Every simulation stage of `make release` passed on 0bcbd3f in a
 clean clone (`runs/signoff-0bcbd3f.md`), but its place and route did not
-close: the three runs that ended reached 75.97 and 76.38 MHz against 90 at
-grade 8 (seeds 2 and 3) and 64.96 MHz against 75 at grade 7 (seed 4), and
-the other five were stopped unfinished (`runs/pnr-0bcbd3f-header-ebr.md`).
-The header FIFO change mends the worst path of all three and is not laid
+close: the four runs that ended reached 75.97, 76.38 and 74.55 MHz against
+90 at grade 8 (seeds 2 to 4) and 64.96 MHz against 75 at grade 7 (seed 4),
+and the other four were stopped unfinished (`runs/pnr-0bcbd3f-header-ebr.md`).
+The header FIFO change mends the worst path of all four and is not laid
 out, and other paths still miss, so timing closure of this RTL at either
 grade is open. The last RTL shown to close is 10b5618 (grade 8 on four
 seeds, grade 7 on three, `runs/signoff-10b5618.md`). Release candidate 1.1
@@ -102,7 +102,7 @@ comes from.
 | Item | Figure | Record |
 |---|---|---|
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
-| Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz, NP requests waiting for a tracker entry both ways (`np_wait_down`, `np_wait_up`), the host's read rate at both clocks (`host_read_rate`); `make test` on 0bcbd3f with 5 workers beside other runs: 399 unit, model and script tests passed with 1 listed miss, 63 top-level passed with 30 long runs skipped and 1 strict expected failure (`peer_read_entry`), 85 minutes for the top-level half; in CI on the RTL of 0bcbd3f `make test` passed and the boundary check then failed on its known list after 1,467 s, which b33f80c renews | `runs/signoff-0bcbd3f.md` |
+| Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz, NP requests waiting for a tracker entry both ways (`np_wait_down`, `np_wait_up`), the host's read rate at both clocks (`host_read_rate`); `make test` on 0bcbd3f with 5 workers beside other runs: 399 unit, model and script tests passed with 1 listed miss, 63 top-level passed with 30 long runs skipped and 1 strict expected failure (`peer_read_entry`), 85 minutes for the top-level half, and the same counts on c0ddc47 with the header FIFO in LUT RAM (`runs/pnr-0bcbd3f-header-ebr.md`); in CI on the RTL of 0bcbd3f `make test` passed and the boundary check then failed on its known list after 1,467 s, which b33f80c renews | `runs/signoff-0bcbd3f.md` |
 | Idle read pin to pin in the latency test, at most 500 ns | 406.2 to 416.6 ns at 90 MHz, 441.9 to 459.3 ns at 75 MHz over 24 reads each, 14 core cycles from parser to SoC TX FIFO, two of them in the NP lane (62600a7) | `runs/latency-cycles-62600a7.md` |
 | UR pin to pin, at most 500 ns, in simulation | SoC link down 362.0 to 372.0 ns at 90 MHz and 394.2 to 411.5 ns at 75 MHz, 11 core cycles to the host TX FIFO, and at most 410.9 ns at 75 MHz with a local frame ahead (62600a7); 512-read flood at most 377.4 / 417.8 ns and behind the flush at most 380.8 / 395.7 ns at 90 / 75 MHz (5e0d3ec, 8 NP headers; not run with 10) | `runs/latency-cycles-62600a7.md`, `runs/release-1.1.md` |
 | Latency bounds derived for the worst case | every required row of the latency table within 500 ns at 90 and 75 MHz and at the routed clocks (90.27 MHz at grade 8 on 10b5618, 72.64 MHz at grade 7 on f880471, the slowest on record, both of earlier RTL): idle read 431.9 / 469.8 ns with the transmitter free and 448.6 / 486.5 ns behind a short frame (494.7 ns at 72.64 MHz), UR in the flood 437.0 / 472.1 ns with 10 NP headers; `test_committed_bounds_within_500_ns` passes | `doc/spec/latency.rst`, `runs/latency-cycles-62600a7.md` |
@@ -131,7 +131,7 @@ comes from.
 
 | Item | Figure | Record |
 |---|---|---|
-| Timing closure of this RTL | not shown: on 0bcbd3f grade 8 seeds 2 and 3 routed at 75.97 and 76.38 MHz against 90 and grade 7 seed 4 at 64.96 MHz against 75; the worst path of each runs from the host header FIFO's block RAM output (4.26 ns at speed 8, 5.05 at speed 7) into the route lookup, mended in this commit and not laid out, and 11, 15 and 5 more paths over the period (up to 12.77 ns at grade 8, 14.15 ns at grade 7, 7 to 11 ns in nets) lie in units unchanged since 10b5618; the other five runs were stopped unfinished after about 14,500 s of routing | `runs/pnr-0bcbd3f-header-ebr.md` |
+| Timing closure of this RTL | not shown: on 0bcbd3f grade 8 seeds 2 to 4 routed at 75.97, 76.38 and 74.55 MHz against 90 and grade 7 seed 4 at 64.96 MHz against 75; the worst path of each runs from the host header FIFO's block RAM output (4.26 ns at speed 8, 5.05 at speed 7) into the route lookup, mended in this commit and not laid out, and 11, 15, 13 and 5 more paths over the period (up to 12.98 ns at grade 8, 14.15 ns at grade 7, 7 to 11 ns in nets) lie in units unchanged since 10b5618; the other four runs were stopped unfinished after about 18,000 s | `runs/pnr-0bcbd3f-header-ebr.md` |
 | Grade 8 timing closure, earlier RTL | met on 10b5618 on all four seeds: core 90.27 MHz on the committed seed 1 and 90.83, 93.36 and 95.10 MHz on seeds 2 to 4 against 90, every word clock 142.33 MHz or more, SDRAM 158.45 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed | `runs/signoff-10b5618.md` |
 | Grade 7 timing closure, earlier RTL | met on 10b5618 on the committed seed 1 and on seeds 2 and 3: core 82.73, 83.91 and 79.23 MHz against 75, every word clock 122.58 MHz or more, SDRAM 136.07 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed; seed 4 met all but the SoC receive word clock (118.58 MHz against 120) | `runs/signoff-10b5618.md` |
 | Units timed alone at 120 / 100 MHz | in the sign-off run's `make ooc` (0bcbd3f, seed 1) the downstream queue reaches 108.7 / 93.0 MHz, the upstream queue 107.4 / 94.2, the queue records part 113.9 / 96.9 and 115.0 / 100.0 (writer 122.9 / 107.9 and readout 136.9 / 118.7 meet), the trace unit's core clock 130.8 / 115.0 against 133, and the SoC link's transmit word clock 158.9 MHz at speed 7 against 160; the route unit now meets (121.1 / 106.7, 99.1 at speed 7 on 10b5618), and every other unit meets | `runs/signoff-0bcbd3f.md`, `runs/route-park-ooc.md`, `runs/queue-loop-cut-ooc.md` |
@@ -147,18 +147,18 @@ comes from.
 Each item is open, with its reason. Figures name their run record.
 
 Timing and size:
-- This RTL has no routed timing figure. On 0bcbd3f grade 8 seeds 2 and 3
-  routed at 75.97 and 76.38 MHz against 90 and grade 7 seed 4 at 64.96 MHz
-  against 75. Besides the header FIFO path mended here, 11 and 15
-  flop-to-flop paths of 11.1 to 12.8 ns at grade 8, and 5 of up to 14.15 ns
+- This RTL has no routed timing figure. On 0bcbd3f grade 8 seeds 2 to 4
+  routed at 75.97, 76.38 and 74.55 MHz against 90 and grade 7 seed 4 at 64.96 MHz
+  against 75. Besides the header FIFO path mended here, 11 to 15
+  flop-to-flop paths of 11.1 to 13.0 ns at grade 8, and 5 of up to 14.15 ns
   at grade 7, with 7 to 11 ns in nets, lie in the queues, the host TX
   arbiter, the route unit, the tracker, the bridge and the register bus,
   units whose logic is as on 10b5618; without the header path the grade-8
-  core would reach about 78 to 80 MHz. The design grew by the NP park
+  core would reach about 77 to 80 MHz. The design grew by the NP park
   (about 1,560 LUT-sized cells) and five block RAMs (177 of 208) between the
   two, and the placer's estimates fell to 61.6 to 68.5 MHz at grade 8 and
-  48.0 to 57.9 MHz at grade 7. Routing took 13,686 to 17,545 s for the three
-  runs that ended, and the other five ran over 14,500 s without ending, against 6,878 to
+  48.0 to 57.9 MHz at grade 7. The four runs that ended took 13,686 to 18,903 s,
+  and the other four ran over 18,000 s without ending, against 6,878 to
   9,516 s for 10b5618 (`runs/pnr-0bcbd3f-header-ebr.md`).
 - With the header FIFO in LUT RAM the parser's write side decodes the frame
   start into the LUT RAM write enables: `rxs_sop` into `host_parser` takes
@@ -184,7 +184,7 @@ Timing and size:
   design (`runs/phy-train-levels-g7.md`).
 - Routing uses router1, which took 85 to 130 minutes per seed at grade 8
   and longer at grade 7 with eight runs sharing the machine (10b5618); on
-  0bcbd3f three runs took 13,686 to 17,545 s and five did not end. router2
+  0bcbd3f four runs took 13,686 to 18,903 s and four did not end. router2
   diverged on every placement of this design tried (`runs/pnr-anchors.md`,
   `runs/pnr-g7-routing-ae22d9c.md`).
 - No floorplanned placement has routed. The default flow locks the block RAMs

@@ -1,4 +1,4 @@
-# Place and route of 0bcbd3f: the three runs that ended miss the core clock, the host header FIFO in block RAM
+# Place and route of 0bcbd3f: the four runs that ended miss the core clock, the host header FIFO in block RAM
 
 `make seeds GRADE=8` and `make seeds GRADE=7` in a clean clone of 0bcbd3f
 (the sign-off run, `runs/signoff-0bcbd3f.md`), eight nextpnr runs side by
@@ -12,9 +12,10 @@ for the first four hours. Targets: core 90 MHz (grade 8) or 75 MHz
 |---|---|---|---|---|---|---|---|---|---|
 | 8 | 2 | **75.97** | 169.00 | 126.37 | 164.26 | 149.25 | 159.54 | packed | 13686 |
 | 8 | 3 | **76.38** | 164.45 | 141.80 | 159.80 | 167.67 | 162.07 | packed | 16527 |
+| 8 | 4 | **74.55** | 178.64 | 141.20 | 164.69 | 161.71 | 158.28 | packed | 18903 |
 | 7 | 4 | **64.96** | 129.43 | 122.10 | 134.68 | 131.91 | 136.33 | packed | 17545 |
 
-The placer estimated the core clock at 68.50, 62.04 and 57.91 MHz. On seed 2 the
+The placer estimated the core clock at 68.50, 62.04, 66.98 and 57.91 MHz. On seed 2 the
 worst core path in nextpnr's report (13.16 ns, 7.71 ns of it logic) is:
 
 ```
@@ -26,7 +27,9 @@ clk-to-q  4.26  4.26 Source host_parser.header_fifo.plain_ram.storage.0.0.DOB2
 ```
 
 Seed 3's worst is the same path, 13.09 ns, from the same block RAM
-(8,70) to `route.map.down_level1` (69,70). At grade 7 seed 4 it is the
+(8,70) to `route.map.down_level1` (69,70), and seed 4's too (13.41 ns;
+13 flop-to-flop paths over 11.11 ns, the worst 12.98 ns in
+`down_queue_in_b`). At grade 7 seed 4 it is the
 same path again, 15.39 ns, with 5.05 ns from clock to the block RAM's
 output and 3.29 ns on the net to the lookup (8,70) -> (48,81); five
 flop-to-flop paths there exceed 13.33 ns, the worst in the route unit
@@ -85,7 +88,10 @@ The fix gives `vsw_afifo` a `LUTRAM` parameter that puts the storage in LUT
 RAM (`ram_style = "distributed"`) and sets it for the parser's header FIFO.
 Behaviour is unchanged; on the fixed tree the parser and link unit tests
 (56), `np_wait_down`, `np_wait_up` and `host_read_rate` at both clocks, and
-the smoke and minimum-frame top-level tests passed. It is not laid out.
+the smoke and minimum-frame top-level tests passed, and then `make test`
+on c0ddc47 with 7 workers beside the routing runs: 399 unit, model and script
+tests passed with 1 listed miss, 63 top-level passed with 30 long runs
+skipped and 1 strict expected failure. It is not laid out.
 
 The fix does not explain the other paths over 11.11 ns (11 on seed 2, 15 on seed 3).
 They lie in units whose logic is as on 10b5618, where grade 8 met on all
@@ -98,12 +104,12 @@ leave the core clock at about 80 and 78 MHz.
 
 ## The runs that did not end
 
-The session's end stopped the other five runs. At 18:59 UTC, after about
+The session's end stopped the other four runs. At 18:59 UTC, after about
 14,500 s of routing, router1's queue still held these arcs:
 
 | Grade | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
-| 8 | 25,228 | ended | 18,288 (ended at 19:25) | 26,137 |
+| 8 | 25,228 | ended | 18,288 (ended at 19:25) | 26,137 (ended at 19:50) |
 | 7 | 44,344 | 73,105 | 22,774 | 18,560 (ended at 19:32) |
 
 Placement estimates of the core clock: grade 8 61.56, 68.50, 62.04 and 66.98

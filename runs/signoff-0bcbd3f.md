@@ -39,12 +39,12 @@ with nothing else on the machine (table below).
 
 ## Place and route
 
-Three of the eight runs ended before the session did, and each misses the
-core clock: grade 8 seed 2 at 75.97 MHz and seed 3 at 76.38 MHz against 90,
+Four of the eight runs ended before the session did, and each misses the
+core clock: grade 8 seeds 2, 3 and 4 at 75.97, 76.38 and 74.55 MHz against 90,
 grade 7 seed 4 at 64.96 MHz against 75 (every other clock met, bitstreams
 packed). The worst path of each starts at the host header FIFO's block RAM
 output, which 0bcbd3f's deeper FIFO had moved out of LUT RAM; more paths
-over the period lie in units unchanged since 10b5618. The other five runs
+over the period lie in units unchanged since 10b5618. The other four runs
 were stopped unfinished. The details, the fix of the header FIFO and what it
 leaves are in `runs/pnr-0bcbd3f-header-ebr.md`. So 0bcbd3f is not signed
 off: its timing closure is not shown at either grade.
