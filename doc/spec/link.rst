@@ -471,16 +471,19 @@ The headers that the far end can see are the header limit we last sent less
 the headers our receiver has taken since. The receiver's consumed header
 counts reach ``tx_clk`` by a toggle handshake like the returns, so they are up
 to about ten cycles old, and TLPs still on the wire are not in them. The
-threshold is half of the ``INIT_*`` header window (6 P, 4 NP and 6 Cpl
-headers). Data credits are left out. The 124 data credits of P and Cpl cover
+threshold is half of the ``INIT_*`` header window: 6 P, 4 NP and 6 Cpl
+headers on the SoC link, and 6 P, 5 NP and 6 Cpl headers on the host link.
+Data credits are left out. The 124 data credits of P and Cpl cover
 seven 256-byte TLPs, 4.1 us of wire time and far more than any loop, so the
 TLPs that run short at the link rate are the small ones, and they run short of
-headers (NP has as many data credits as headers). A class that is low on
+headers. NP has as many data credits as headers on the SoC link (8), and 8
+data credits for 10 headers on the host link, where a run of NP requests
+that carry data runs short of data credits before headers. A class that is low on
 headers is also due at once for a data-only change. The 32 cycles keep a run
-of short TLPs from getting an update ahead of each of them: in a UR flood
-burst (8 URs of 5 words with their short frames, about 46 cycles) at most two
-go ahead of URs, and one late ACK, which is the 6 words counted before this
-rule.
+of short TLPs from getting an update ahead of each of them. In a burst of
+URs of 5 words with their short frames, 10 on the host link (about 56
+cycles) or 8 on the SoC link (about 46 cycles), at most two go ahead of URs,
+and one late ACK, which is the 6 words counted before this rule.
 
 Oldest first matters under load. With a fixed order the class that came
 first in it took every turn while its returns kept coming, and in the
