@@ -69,6 +69,7 @@ module vsw_route #(
     output wire         up_alloc_valid,
     output wire         up_alloc_want,
     output wire [127:0] up_alloc_nh,
+    output wire [8:0]   up_alloc_src,
     input  wire         up_alloc_ready,
     input  wire [8:0]   alloc_index,
     input  wire [2:0]   alloc_gen,
@@ -115,6 +116,11 @@ module vsw_route #(
     input  wire         cm_ready,
     input  wire         cm_rsp_valid,
     input  wire         cm_rsp_hit,
+
+    // tracker URs for peer-to-peer requests
+    input  wire         pu_valid,
+    input  wire [151:0] pu_nh,
+    output wire         pu_taken,
 
     // trace taps
     output wire         dn_tr_valid,
@@ -285,10 +291,12 @@ module vsw_route #(
         .pq_enq_valid(pq_enq_valid), .pq_enq_nh(pq_enq_nh), .pq_enq_port(pq_enq_port),
         .pq_enq_class(pq_enq_class), .pq_hdr_grant(pq_hdr_grant),
         .pq_pay_valid(pq_pay_valid), .pq_pay_word(pq_pay_word), .pq_pay_grant(pq_pay_grant),
-        .alloc_valid(up_alloc_valid), .alloc_want(up_alloc_want), .alloc_nh(up_alloc_nh), .alloc_ready(up_alloc_ready),
+        .alloc_valid(up_alloc_valid), .alloc_want(up_alloc_want), .alloc_nh(up_alloc_nh),
+        .alloc_src(up_alloc_src), .alloc_ready(up_alloc_ready),
         .alloc_index(alloc_index), .alloc_gen(alloc_gen),
         .cm_valid(cm_valid), .cm_nh(cm_nh), .cm_ready(cm_ready),
         .cm_rsp_valid(cm_rsp_valid), .cm_rsp_hit(cm_rsp_hit),
+        .pu_valid(pu_valid), .pu_nh(pu_nh), .pu_taken(pu_taken),
         .cr_valid(soc_cr_valid), .cr_class(soc_cr_class), .cr_hdr(soc_cr_hdr),
         .cr_data(soc_cr_data),
         .tr_valid(up_tr_valid), .tr_dir(up_tr_dir), .tr_nh(up_tr_nh), .tr_port(up_tr_port),

@@ -63,9 +63,15 @@ module vsw_route_up #(
     output wire         alloc_valid,
     output wire         alloc_want,
     output wire [127:0] alloc_nh,
+    output wire [8:0]   alloc_src,
     input  wire         alloc_ready,
     input  wire [8:0]   alloc_index,
     input  wire [2:0]   alloc_gen,
+
+    // the tracker's timeout URs for peer-to-peer requests
+    input  wire         pu_valid,
+    input  wire [151:0] pu_nh,
+    output reg          pu_taken,
 
     output reg          cm_valid,
     output reg  [151:0] cm_nh,
@@ -449,9 +455,11 @@ module vsw_route_up #(
         .avail(uq_np_pay_avail));
 
     wire park_send;
+    wire pu_send;
 
     vsw_credit_count #(.SLOTS(HDR_SLOTS)) peer_header_credit (
-        .clk(clk), .rst(rst), .grant(pq_hdr_grant), .take(peer_go || park_send), .avail(pq_hdr_avail));
+        .clk(clk), .rst(rst), .grant(pq_hdr_grant), .take(peer_go || park_send || pu_send),
+        .avail(pq_hdr_avail));
 
     vsw_credit_count #(.SLOTS(PAY_SLOTS)) peer_payload_credit (
         .clk(clk), .rst(rst), .grant(pq_pay_grant), .take(pay_move && pay_to == 2'd2),
@@ -489,7 +497,7 @@ module vsw_route_up #(
     localparam PARK_LOG2 = 3;
 
     wire         park_valid;
-    wire [139:0] park_head;
+    wire [148:0] park_head;
     wire         park_in;
     reg  [PARK_LOG2:0] parked;
     reg          claim;
@@ -497,13 +505,20 @@ module vsw_route_up #(
     wire [151:0] park_nh   = {park_head[139:137], alloc_gen, alloc_index, park_head[136:0]};
 
     assign park_send = claim && park_valid && !in_payload && pq_hdr_avail && alloc_ready;
+    wire   park_claim = !claim && park_valid && !in_payload && pq_hdr_avail && alloc_ready;
 
-    vsw_route_head_fifo #(.WIDTH(140), .DEPTH_LOG2(PARK_LOG2), .HEAD_W(0)) park_fifo (
+    vsw_route_head_fifo #(.WIDTH(149), .DEPTH_LOG2(PARK_LOG2), .HEAD_W(0)) park_fifo (
         .clk(clk), .rst(rst), .push(park_in),
-        .push_data({h_nh[151:149], h_port, h_nh[127:0]}),
+        .push_data({h_src, h_nh[151:149], h_port, h_nh[127:0]}),
         .head_valid(park_valid), .head(park_head), .pop(park_send));
 
-    wire       head_live = head_at && !head_wait && !claim;
+    // Tracker URs claim the dispatch in the same way, in the cycles that the
+    // park does not claim. The tracker sees the send a cycle later, so a claim
+    // never follows a send directly.
+    reg        ur_claim;
+    assign     pu_send   = ur_claim && pu_valid && !in_payload && pq_hdr_avail;
+
+    wire       head_live = head_at && !head_wait && !claim && !ur_claim;
 
     wire       to_host  = k_host || (cpl_host && answer_hit) || host_moves;
     wire       to_peer  = k_peer || (cpl_peer && answer_hit);
@@ -517,6 +532,7 @@ module vsw_route_up #(
     assign alloc_want  = park_valid || (head_live && need_np);
     assign alloc_valid = park_valid ? claim && !in_payload && pq_hdr_avail : alloc_want && pq_hdr_avail;
     assign alloc_nh    = park_valid ? park_head[127:0] : h_nh[127:0];
+    assign alloc_src   = park_valid ? park_head[148:140] : h_src;
 
     wire peer_ok = pq_hdr_avail && (!need_np || (alloc_ready && !park_valid));
     assign park_in = head_live && need_np && !peer_ok && park_room;
@@ -559,9 +575,9 @@ module vsw_route_up #(
         uq_enq_nh    <= scan_mode ? scan_nh : host_nh;
         uq_enq_port  <= scan_mode ? 9'd0 : h_src;
         uq_enq_class <= scan_mode ? `VSW_CLASS_P : h_tclass;
-        pq_enq_nh    <= park_send ? park_nh : peer_nh;
-        pq_enq_port  <= park_send ? park_head[136:128] : ur_soc ? h_src : h_port;
-        pq_enq_class <= park_send ? `VSW_CLASS_NP : ur_soc ? `VSW_CLASS_CPL : h_tclass;
+        pq_enq_nh    <= claim ? park_nh : ur_claim ? pu_nh : peer_nh;
+        pq_enq_port  <= claim ? park_head[136:128] : ur_claim ? pu_nh[136:128] : ur_soc ? h_src : h_port;
+        pq_enq_class <= claim ? `VSW_CLASS_NP : (ur_claim || ur_soc) ? `VSW_CLASS_CPL : h_tclass;
         uq_pay_word <= pw_word;
         pq_pay_word <= pw_word;
         if (match_pop)
@@ -707,6 +723,8 @@ module vsw_route_up #(
             pq_pay_valid <= 1'b0;
             parked      <= {(PARK_LOG2 + 1){1'b0}};
             claim       <= 1'b0;
+            ur_claim    <= 1'b0;
+            pu_taken    <= 1'b0;
             cm_valid    <= 1'b0;
             clear_index <= 10'd0;
             intx_step   <= 2'd0;
@@ -740,9 +758,12 @@ module vsw_route_up #(
             q_pop       <= pop_now;
 
             uq_enq_valid <= host_go;
-            pq_enq_valid <= peer_go || park_send;
+            pq_enq_valid <= peer_go || park_send || pu_send;
             parked       <= parked + {{PARK_LOG2{1'b0}}, park_in} - {{PARK_LOG2{1'b0}}, park_send};
-            claim        <= !claim && park_valid && !in_payload && pq_hdr_avail && alloc_ready;
+            claim        <= park_claim;
+            ur_claim     <= !ur_claim && !park_claim && !pu_taken && pu_valid && !in_payload &&
+                            pq_hdr_avail;
+            pu_taken     <= pu_send;
             uq_pay_valid <= pay_move && pay_to == 2'd1;
             pq_pay_valid <= pay_move && pay_to == 2'd2;
 

@@ -642,6 +642,9 @@ module vsw_top #(
     wire                   dn_alloc_valid, dn_alloc_ready, up_alloc_valid, up_alloc_ready;
     wire                   up_alloc_want;
     wire [127:0]           dn_alloc_nh, up_alloc_nh;
+    wire [8:0]             up_alloc_src;
+    wire                   pu_valid, pu_taken;
+    wire [`VSW_NH_W-1:0]   pu_nh;
     wire [8:0]             alloc_index;
     wire [2:0]             alloc_gen;
     wire                   cm_valid, cm_ready, cm_rsp_valid, cm_rsp_hit;
@@ -706,6 +709,7 @@ module vsw_top #(
         .up_alloc_valid(up_alloc_valid),
         .up_alloc_want(up_alloc_want),
         .up_alloc_nh(up_alloc_nh),
+        .up_alloc_src(up_alloc_src),
         .up_alloc_ready(up_alloc_ready),
         .alloc_index(alloc_index),
         .alloc_gen(alloc_gen),
@@ -742,6 +746,9 @@ module vsw_top #(
         .cm_ready(cm_ready),
         .cm_rsp_valid(cm_rsp_valid),
         .cm_rsp_hit(cm_rsp_hit),
+        .pu_valid(pu_valid),
+        .pu_nh(pu_nh),
+        .pu_taken(pu_taken),
         .dn_tr_valid(dn_tr_valid),
         .dn_tr_dir(dn_tr_dir),
         .dn_tr_nh(dn_tr_nh),
@@ -914,6 +921,8 @@ module vsw_top #(
     wire [8:0]             offer_index, store_index;
     wire [2:0]             offer_gen, store_gen;
     wire [127:0]           store_nh;
+    wire                   store_peer;
+    wire [8:0]             store_port;
     wire                   match_valid, match_rsp_valid, match_rsp_hit, match_rsp_last;
     wire [`VSW_NH_W-1:0]   match_nh;
     wire [15:0]            match_rsp_reqid;
@@ -929,6 +938,7 @@ module vsw_top #(
         .up_alloc_valid(up_alloc_valid),
         .up_alloc_want(up_alloc_want),
         .up_alloc_nh(up_alloc_nh),
+        .up_alloc_src(up_alloc_src),
         .up_alloc_ready(up_alloc_ready),
         .alloc_index(alloc_index),
         .alloc_gen(alloc_gen),
@@ -949,6 +959,8 @@ module vsw_top #(
         .store_index(store_index),
         .store_gen(store_gen),
         .store_nh(store_nh),
+        .store_peer(store_peer),
+        .store_port(store_port),
         .match_valid(match_valid),
         .match_nh(match_nh),
         .match_rsp_valid(match_rsp_valid),
@@ -970,6 +982,8 @@ module vsw_top #(
         .store_index(store_index),
         .store_gen(store_gen),
         .store_nh(store_nh),
+        .store_peer(store_peer),
+        .store_port(store_port),
         .match_valid(match_valid),
         .match_nh(match_nh),
         .match_rsp_valid(match_rsp_valid),
@@ -986,6 +1000,9 @@ module vsw_top #(
         .ur_nh(tu_nh),
         .ur_release(tu_release),
         .ur_ready(tu_ready),
+        .pu_valid(pu_valid),
+        .pu_nh(pu_nh),
+        .pu_ready(pu_taken),
         .soc_link_down(soc_link_down),
         .soc_down(soc_down),
         .drop_soc(drop_soc),

@@ -20,6 +20,7 @@ module vsw_alloc_port #(
     input  wire                      up_alloc_valid,
     input  wire                      up_alloc_want,
     input  wire [127:0]              up_alloc_nh,
+    input  wire [8:0]                up_alloc_src,
     output reg                       up_alloc_ready,
     output wire [`VSW_TRK_IDX_W-1:0] alloc_index,
     output wire [`VSW_TRK_GEN_W-1:0] alloc_gen,
@@ -44,6 +45,8 @@ module vsw_alloc_port #(
     output reg  [`VSW_TRK_IDX_W-1:0] store_index,
     output reg  [`VSW_TRK_GEN_W-1:0] store_gen,
     output reg  [127:0]              store_nh,
+    output reg                       store_peer,
+    output reg  [8:0]                store_port,
 
     output reg                       match_valid,
     output reg  [`VSW_NH_W-1:0]      match_nh,
@@ -126,6 +129,8 @@ module vsw_alloc_port #(
             store_index <= alloc_index;
             store_gen   <= alloc_gen;
             store_nh    <= grant_up ? up_alloc_nh : dn_alloc_nh;
+            store_peer  <= grant_up;
+            store_port  <= up_alloc_src;
         end
 
     // Completion matches, counted from our take until the result comes

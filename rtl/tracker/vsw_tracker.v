@@ -6,6 +6,8 @@
 // forwarding from the three writes still in flight. Free entries with their
 // next generation are handed ahead of time to the allocation port beside the
 // route engines, which grants them and sends each request back to be stored.
+// A peer-to-peer request ends on its own: its last completion frees the entry
+// at the match, and its timeout UR goes back to the requester's SoC port.
 `include "vsw_defs.vh"
 
 module vsw_tracker #(
@@ -31,6 +33,8 @@ module vsw_tracker #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [127:0]              store_nh,
     /* verilator lint_on UNUSEDSIGNAL */
+    input  wire                      store_peer,
+    input  wire [8:0]                store_port,
 
     // completion matches through the allocation port, at most MATCHES outstanding
     input  wire                      match_valid,
@@ -56,6 +60,11 @@ module vsw_tracker #(
     output reg  [`VSW_NH_W-1:0]      ur_nh,
     output reg                       ur_release,
     input  wire                      ur_ready,
+
+    // timeout completions of peer-to-peer requests toward the SoC port
+    output reg                       pu_valid,
+    output reg  [`VSW_NH_W-1:0]      pu_nh,
+    input  wire                      pu_ready,
 
     // SoC link state
     input  wire                      soc_link_down,
@@ -106,7 +115,8 @@ module vsw_tracker #(
 
     // dynamic word: state, generation, remaining bytes, lower address, stamp
     localparam DW_BITS = 36;
-    localparam UR_BITS = 63;
+    localparam ST_BITS = 41;
+    localparam UR_BITS = 73;
 
     // SoC link state
     vsw_sync2 #(.WIDTH(1)) sync_down (
@@ -200,6 +210,8 @@ module vsw_tracker #(
     reg  [IW-1:0] store_index_q;
     reg  [GW-1:0] store_gen_q;
     reg  [127:0]  store_nh_q;
+    reg           store_peer_q;
+    reg  [8:0]    store_port_q;
     wire          alloc_fire = store_q;
 
     always @(posedge clk or posedge rst)
@@ -212,6 +224,8 @@ module vsw_tracker #(
         store_index_q <= store_index;
         store_gen_q   <= store_gen;
         store_nh_q    <= store_nh;
+        store_peer_q  <= store_peer;
+        store_port_q  <= store_port;
     end
 
     // Entries at or above this count were never stored since reset. Fresh
@@ -233,7 +247,7 @@ module vsw_tracker #(
     vsw_req_bytes request_bytes (
         .nh(store_nh_q), .memrd(req_memrd), .bytes(alloc_rem), .laddr(alloc_laddr));
 
-    wire [30:0] alloc_static = {store_nh_q[`VSW_NH_REQID], store_nh_q[`VSW_NH_TAG],
+    wire [ST_BITS-1:0] alloc_static = {store_peer_q, store_port_q, store_nh_q[`VSW_NH_REQID], store_nh_q[`VSW_NH_TAG],
                                 store_nh_q[`VSW_NH_TC], store_nh_q[`VSW_NH_ATTR2],
                                 store_nh_q[`VSW_NH_ATTR], req_memrd};
     wire [DW_BITS-1:0] alloc_dynamic = {ST_BUSY, store_gen_q, alloc_rem, alloc_laddr, now_stamp};
@@ -344,9 +358,9 @@ module vsw_tracker #(
 
     // table storage
     reg [DW_BITS-1:0] dynamic_table [0:ENTRIES-1];
-    reg [30:0]        static_table  [0:ENTRIES-1];
+    reg [ST_BITS-1:0] static_table  [0:ENTRIES-1];
     reg [DW_BITS-1:0] dynamic_q;
-    reg [30:0]        static_q;
+    reg [ST_BITS-1:0] static_q;
     reg               s3_we;
     reg [IW-1:0]      s3_index;
     reg [DW_BITS-1:0] s3_word;
@@ -384,7 +398,7 @@ module vsw_tracker #(
     reg                s2_untouched;
     reg                s2_ends;
     reg [DW_BITS-1:0]  s2_dynamic;
-    reg [30:0]         s2_static;
+    reg [ST_BITS-1:0]  s2_static;
     reg                s2_hit_s3;
     reg                s2_hit_w1;
     reg                s2_hit_w2;
@@ -471,6 +485,7 @@ module vsw_tracker #(
     wire [6:0]  cur_laddr = cur[16:10];
     wire [9:0]  cur_stamp = cur[9:0];
     wire        gen_match = cur_gen == s2_gen;
+    wire        peer      = s2_static[40];
 
     // An entry written in the last three cycles was just allocated or changed,
     // so its timeout waits for the next sweep.
@@ -538,8 +553,14 @@ module vsw_tracker #(
                         next_stale = 1'b0;
                         next_hit   = 1'b1;
                         next_last  = cpl_last;
-                        if (cpl_last)
+                        // A peer-to-peer completion leaves through the
+                        // downstream queue, which makes no release report.
+                        if (cpl_last && peer) begin
+                            next_state = ST_FREE;
+                            next_free  = 1'b1;
+                        end else if (cpl_last) begin
                             next_state = ST_LAST;
+                        end
                     end else if (cpl_last) begin
                         // late completion ends a quarantined entry, UR still owed if unsent
                         if (cur_state == ST_QUAR) begin
@@ -591,8 +612,9 @@ module vsw_tracker #(
                     next_state      = ST_UR_PEND;
                     next_fw_release = 1'b1;
                 end else if (cur_state == ST_BUSY && s2_flush) begin
+                    // the requester of a peer-to-peer request is behind the lost link
                     next_we      = 1'b1;
-                    next_state   = ST_QUAR_PEND;
+                    next_state   = peer ? ST_QUAR : ST_QUAR_PEND;
                     next_flushed = 1'b1;
                 end else if (cur_state == ST_BUSY && expired) begin
                     next_we      = 1'b1;
@@ -607,7 +629,8 @@ module vsw_tracker #(
                     next_ur    = 1'b1;
                 end else if (ur_space && next_state == ST_UR_PEND) begin
                     next_we    = 1'b1;
-                    next_state = ST_UR_OUT;
+                    next_state = peer ? ST_FREE : ST_UR_OUT;
+                    next_free  = peer;
                     next_ur    = 1'b1;
                 end
             end
@@ -729,7 +752,9 @@ module vsw_tracker #(
     reg  [4:0]         ur_wr, ur_rd;
     wire               ur_empty = ur_wr == ur_rd;
     wire               ur_load  = !ur_valid || ur_ready;
+    wire               pu_load  = !pu_valid || pu_ready;
     wire [UR_BITS-1:0] ur_word  = ur_store[ur_rd[3:0]];
+    wire               ur_pop   = !ur_empty && (ur_word[72] ? pu_load : ur_load);
 
     assign ur_count = ur_wr - ur_rd;
 
@@ -744,10 +769,12 @@ module vsw_tracker #(
         end else begin
             if (s3_ur_push)
                 ur_wr <= ur_wr + 1'b1;
-            if (ur_load && !ur_empty)
+            if (ur_pop)
                 ur_rd <= ur_rd + 1'b1;
         end
 
+    wire          ur_peer   = ur_word[72];
+    wire [8:0]    ur_port   = ur_word[71:63];
     wire [15:0]   ur_reqid  = ur_word[62:47];
     wire [7:0]    ur_tag    = ur_word[46:39];
     wire [2:0]    ur_tc     = ur_word[38:36];
@@ -760,23 +787,38 @@ module vsw_tracker #(
     wire [GW-1:0] ur_gen    = ur_word[3:1];
     wire [11:0]   ur_bcount = ur_memrd ? ur_rem : 12'd4;
 
-    // output register toward the host TX arbiter
-    always @(posedge clk or posedge rst)
-        if (rst)
-            ur_valid <= 1'b0;
-        else if (ur_load)
-            ur_valid <= !ur_empty;
+    wire [`VSW_NH_W-1:0] ur_head_nh = {1'b0, 1'b0, 1'b0, ur_gen, ur_index,
+                                       ur_peer ? ur_port : {`VSW_PORT_W{1'b0}},
+                                       `VSW_FT_CPL, 1'b0, ur_tc, 1'b0, ur_attr2, 2'b00, 1'b0, 1'b0,
+                                       ur_attr, 2'b00, 10'd0,
+                                       cfg_cplid, `VSW_CPL_UR, 1'b0, ur_bcount,
+                                       ur_reqid, ur_tag, 1'b0, ur_laddr,
+                                       32'd0};
 
-    always @(posedge clk)
+    // output registers toward the host TX arbiter and the SoC port
+    // A peer UR is dropped while the SoC link is down, because its requester
+    // is behind that link, and it must not hold up the host URs behind it.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            ur_valid <= 1'b0;
+            pu_valid <= 1'b0;
+        end else begin
+            if (ur_load)
+                ur_valid <= !ur_empty && !ur_peer;
+            if (drop_soc)
+                pu_valid <= 1'b0;
+            else if (pu_load)
+                pu_valid <= !ur_empty && ur_peer;
+        end
+
+    always @(posedge clk) begin
         if (ur_load) begin
             ur_release <= ur_word[0];
-            ur_nh      <= {1'b0, 1'b0, 1'b0, ur_gen, ur_index, {`VSW_PORT_W{1'b0}},
-                           `VSW_FT_CPL, 1'b0, ur_tc, 1'b0, ur_attr2, 2'b00, 1'b0, 1'b0,
-                           ur_attr, 2'b00, 10'd0,
-                           cfg_cplid, `VSW_CPL_UR, 1'b0, ur_bcount,
-                           ur_reqid, ur_tag, 1'b0, ur_laddr,
-                           32'd0};
+            ur_nh      <= ur_head_nh;
         end
+        if (pu_load)
+            pu_nh <= ur_head_nh;
+    end
 
     // sweep and cancel bookkeeping
     localparam [2:0] FL_IDLE    = 3'd0;

@@ -106,10 +106,11 @@ class Harness:
             getattr(d, name).value = 0
         for name in ("dn_alloc_nh", "up_alloc_nh", "cm_nh", "uq_nh", "uq_pword", "cc_nh",
                      "cc_data", "du_nh", "du_cplid", "lk_rel_index", "lk_rel_gen", "qrel_index",
-                     "qrel_gen"):
+                     "qrel_gen", "up_alloc_src"):
             getattr(d, name).value = 0
         d.fh_ready.value = 1
         d.fp_ready.value = 1
+        d.pu_ready.value = 1
         d.host_tx_free.value = TX_DEPTH
         d.cfg_timeout.value = 0
         d.cfg_cplid.value = 0x0100

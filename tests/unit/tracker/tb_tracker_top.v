@@ -13,6 +13,7 @@ module tb_tracker_top #(
     input  wire         up_alloc_valid,
     input  wire         up_alloc_want,
     input  wire [127:0] up_alloc_nh,
+    input  wire [8:0]   up_alloc_src,
     output wire         up_alloc_ready,
     output wire [8:0]   alloc_index,
     output wire [2:0]   alloc_gen,
@@ -36,6 +37,10 @@ module tb_tracker_top #(
     output wire         uq_ret_valid,
     output wire [1:0]   uq_ret_class,
     output wire [11:0]  uq_ret_data,
+
+    output wire         pu_valid,
+    output wire [151:0] pu_nh,
+    input  wire         pu_ready,
 
     input  wire         cc_valid,
     input  wire [151:0] cc_nh,
@@ -100,6 +105,8 @@ module tb_tracker_top #(
     wire [8:0]   offer_index, store_index;
     wire [2:0]   offer_gen, store_gen;
     wire [127:0] store_nh;
+    wire         store_peer;
+    wire [8:0]   store_port;
     wire         match_valid, match_rsp_valid, match_rsp_hit, match_rsp_last;
     wire [151:0] match_nh;
     wire [15:0]  match_rsp_reqid;
@@ -109,7 +116,7 @@ module tb_tracker_top #(
         .clk(clk), .rst(rst),
         .dn_alloc_valid(dn_alloc_valid), .dn_alloc_nh(dn_alloc_nh), .dn_alloc_ready(dn_alloc_ready),
         .up_alloc_valid(up_alloc_valid), .up_alloc_want(up_alloc_want), .up_alloc_nh(up_alloc_nh),
-        .up_alloc_ready(up_alloc_ready),
+        .up_alloc_src(up_alloc_src), .up_alloc_ready(up_alloc_ready),
         .alloc_index(alloc_index), .alloc_gen(alloc_gen),
         .cm_valid(cm_valid), .cm_nh(cm_nh), .cm_ready(cm_ready),
         .cm_rsp_valid(cm_rsp_valid), .cm_rsp_hit(cm_rsp_hit), .cm_rsp_last(cm_rsp_last),
@@ -117,7 +124,7 @@ module tb_tracker_top #(
         .offer_valid(offer_valid), .offer_index(offer_index), .offer_gen(offer_gen),
         .offer_credit(offer_credit), .alloc_open(alloc_open),
         .store_valid(store_valid), .store_index(store_index), .store_gen(store_gen),
-        .store_nh(store_nh),
+        .store_nh(store_nh), .store_peer(store_peer), .store_port(store_port),
         .match_valid(match_valid), .match_nh(match_nh),
         .match_rsp_valid(match_rsp_valid), .match_rsp_hit(match_rsp_hit),
         .match_rsp_last(match_rsp_last), .match_rsp_reqid(match_rsp_reqid),
@@ -128,7 +135,7 @@ module tb_tracker_top #(
         .offer_valid(offer_valid), .offer_index(offer_index), .offer_gen(offer_gen),
         .offer_credit(offer_credit), .alloc_open(alloc_open),
         .store_valid(store_valid), .store_index(store_index), .store_gen(store_gen),
-        .store_nh(store_nh),
+        .store_nh(store_nh), .store_peer(store_peer), .store_port(store_port),
         .match_valid(match_valid), .match_nh(match_nh),
         .match_rsp_valid(match_rsp_valid), .match_rsp_hit(match_rsp_hit),
         .match_rsp_last(match_rsp_last), .match_rsp_reqid(match_rsp_reqid),
@@ -136,6 +143,7 @@ module tb_tracker_top #(
         .rel_valid(rel_valid), .rel_index(rel_index), .rel_gen(rel_gen), .rel_sent(rel_sent),
         .rel_ready(rel_ready),
         .ur_valid(ur_valid), .ur_nh(ur_nh), .ur_release(ur_release), .ur_ready(ur_ready),
+        .pu_valid(pu_valid), .pu_nh(pu_nh), .pu_ready(pu_ready),
         .soc_link_down(soc_link_down), .soc_down(soc_down), .drop_soc(drop_soc),
         .cfg_timeout(cfg_timeout), .cfg_cplid(cfg_cplid),
         .qrel_valid(qrel_valid), .qrel_all(qrel_all), .qrel_index(qrel_index), .qrel_gen(qrel_gen),

@@ -37,6 +37,7 @@ ALL_TESTS = [
     "reset_mid_traffic_and_first_cycle",
     "random_stress_one_answer",
     "peer_reads_wait_for_turn",
+    "peer_entries_end_at_the_soc",
     "unstored_entry_check_fires",
 ]
 

@@ -420,8 +420,8 @@ def header_ends(tlp):
 
 @cocotb.test()
 async def random_stress_one_answer(dut):
-    """Random reads with prompt, slow, late and missing answers, and link flaps.
-    Every request must end with exactly one answer on host TX: its last
+    """Random host reads with prompt, slow, late and missing answers, and link
+    flaps. Every request must end with exactly one answer on host TX: its last
     completion sent, or one UR and no SoC data after it. A request answered
     promptly with no outage around it must get its data."""
     h = Harness(dut, PERIOD_NS, seed=int(os.environ.get("STRESS_SEED", "21")))
@@ -470,7 +470,7 @@ async def random_stress_one_answer(dut):
             h.local_ur(tlp, cplid=0x0777)
             requests[key]["via"] = "local"
         else:
-            requests[key]["record"] = h.alloc(tlp, rng.choice(["dn", "up"]))
+            requests[key]["record"] = h.alloc(tlp, "dn")
             pending_alloc.append(key)
 
     for step in range(12000):
@@ -661,6 +661,68 @@ async def peer_reads_wait_for_turn(dut):
 
 
 @cocotb.test()
+async def peer_entries_end_at_the_soc(dut):
+    """Peer-to-peer reads, granted through the upstream side, end without host
+    TX. The last completion frees the entry at its match, a timeout UR leaves
+    on the peer UR output with the requester's port, and a read flushed at a
+    link loss gives no UR at all and is freed by the release sweep after the
+    link returns."""
+    h = Harness(dut, PERIOD_NS, seed=23)
+    await h.start()
+    taken = []
+
+    async def watch_peer_urs():
+        while True:
+            await RisingEdge(dut.clk)
+            if int(dut.pu_valid.value) and int(dut.pu_ready.value):
+                taken.append(int(dut.pu_nh.value))
+
+    cocotb.start_soon(watch_peer_urs())
+    dut.up_alloc_src.value = 5
+
+    # answered read
+    request_a = read_request(h.rng, 0x0300, 0x11)
+    a = h.alloc(request_a, "up")
+    await h.wait_for(lambda: "index" in a, what="grant")
+    answers = [h.match(nh) for nh, _, _ in completions_for(request_a, a["index"], a["gen"])]
+    await h.wait_for(lambda: all("hit" in m for m in answers), what="match results")
+    assert all(m["hit"] for m in answers), "completion of a peer read did not match"
+    await h.cycles(8)
+    assert int(dut.stat_outstanding.value) == 0, "completed peer read kept its entry"
+    assert not h.frames, "a peer read put a frame on host TX"
+
+    # read that times out
+    h.timeout = 2
+    request_b = Tlp.mrd(0x8100_0040, 1, 0x0300, 0x66)
+    b = h.alloc(request_b, "up")
+    await h.wait_for(lambda: len(taken) == 1, what="peer UR")
+    h.timeout = 0
+    ur = Tlp.from_normalized(taken[0])
+    assert ur.kind == "Cpl" and ur.status == 1, f"not a UR: {ur}"
+    assert (ur.req_id, ur.tag, ur.completer_id) == (0x0300, 0x66, h.cplid), f"UR fields: {ur}"
+    assert (taken[0] >> 128) & 0x1FF == 5, "peer UR not addressed to the requester's port"
+    assert (taken[0] >> 149) & 1 == 0, "peer UR marked as a SoC TLP"
+    await h.cycles(8)
+    assert not h.frames, "the timeout UR of a peer read went to host TX"
+    assert int(dut.stat_quarantined.value) == 1
+
+    # read flushed at a link loss
+    c = h.alloc(read_request(h.rng, 0x0300, 0x12), "up")
+    await h.wait_for(lambda: "index" in c, what="grant")
+    h.link_down = 1
+    await h.wait_for(lambda: int(dut.tracker.flush_state.value) == 3, what="flush sweep")
+    await h.cycles(40)
+    assert len(taken) == 1 and not h.frames, "a flushed peer read was answered"
+    assert int(dut.stat_quarantined.value) == 2
+    h.link_down = 0
+    await h.wait_for(lambda: int(dut.tracker.flush_state.value) == 0, what="release sweep")
+    await h.cycles(8)
+    assert int(dut.stat_outstanding.value) == 0 and int(dut.stat_quarantined.value) == 0, \
+        "peer entries left after the link returned"
+    assert b["index"] != c["index"]
+
+
+@cocotb.test()
 async def unstored_entry_check_fires(dut):
     """The checks on the allocation boundary must fire on bad input. We hold
     the allocation port's store strobe low, grant one read and send its
@@ -689,3 +751,4 @@ async def unstored_entry_check_fires(dut):
     dut.route_alloc.store_valid.value = Release()
     await h.cycles(4)
     assert h.assert_errors > before, "store during the flush sweep was not reported"
+
