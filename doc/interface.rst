@@ -329,6 +329,10 @@ depends on where it is in that cycle.
      - Its entry is flushed (counter 7) and answered with a UR in idle host TX
        slots (counter 15). Allocation stops one cycle after ``soc_down``
        rises and stays stopped until the flush sweep has finished.
+   * - Peer-to-peer non-posted request already given a tracker entry
+     - Its entry is flushed (counter 7) and quarantined without a UR, because
+       its requester is behind the lost link. The release-all sweep frees it
+       when the link is back.
    * - TLP in the downstream queue
      - Dropped when the queue flushes. Posted TLPs are counted (counter 9),
        and non-posted ones are answered by the tracker's flush.

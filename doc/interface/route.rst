@@ -136,11 +136,19 @@ Ports
    * - ``pq_enq_*``, ``pq_pay_*``, ``pq_hdr_grant``, ``pq_pay_grant``
      - out/in
      - Downstream queue, peer-to-peer port. Carries peer TLPs (port = target)
-       and UR completions for the SoC (port = source, class Cpl, no payload).
-   * - ``up_alloc_valid/nh/ready``
-     - out/out/in
+       and UR completions for the SoC (port = source, class Cpl, no payload),
+       the tracker's timeout URs of peer-to-peer requests among them.
+   * - ``up_alloc_valid/nh/src/ready``
+     - out/out/out/in
      - Tracker entry for a peer-to-peer NP, valid only while a peer header
-       credit is held, so that the entry and the header leave in one cycle
+       credit is held, so that the entry and the header leave in one cycle.
+       ``up_alloc_src`` is the request's source port.
+   * - ``pu_valid/nh[151:0]``, ``pu_taken``
+     - in, out
+     - Tracker timeout UR of a peer-to-peer request, addressed by its NH port
+       field. The engine claims its peer output for a cycle when the park
+       does not, sends the UR in that cycle if a peer header credit is
+       held, and registers ``pu_taken`` from the send.
    * - ``up_alloc_want``
      - out
      - A peer-to-peer NP is at the head or parked, asking the tracker for its

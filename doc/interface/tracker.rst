@@ -36,6 +36,11 @@ vsw_tracker
      - 1, 9, 3, 128
      - A granted request, with NH[127:0]. It is never refused and reaches the
        table two cycles later.
+   * - store_peer, store_port
+     - in
+     - 1, 9
+     - With ``store_valid``: the request is peer to peer, and the SoC port
+       that it came from
    * - match_valid, match_nh
      - in
      - 1, 152
@@ -69,7 +74,15 @@ vsw_tracker
    * - ur_valid, ur_nh, ur_release, ur_ready
      - out, out, out, in
      - 1, 152, 1, 1
-     - Timeout and flush URs, to the arbiter's ``tu_*`` port
+     - Timeout and flush URs of host requests, to the arbiter's ``tu_*`` port
+   * - pu_valid, pu_nh, pu_ready
+     - out, out, in
+     - 1, 152, 1
+     - Timeout URs of peer-to-peer requests, with the requester's port in the
+       NH port field, to the upstream engine. ``pu_ready`` is the engine's
+       registered ``pu_taken``, so it follows the transfer by a cycle, and the
+       engine never takes two URs in consecutive cycles. ``pu_valid`` is
+       cleared while ``drop_soc`` is asserted and those URs are discarded.
    * - soc_link_down
      - in
      - 1
@@ -128,10 +141,11 @@ allocation and completion-match interface. Every output is a flop.
      - Allocation for a non-posted request from the downstream dispatch.
        ``dn_alloc_nh`` is NH[127:0] of the request. The ready does not depend
        on any input of the same cycle.
-   * - up_alloc_valid, up_alloc_nh, up_alloc_ready
-     - in, in, out
-     - 1, 128, 1
-     - The same for a peer-to-peer request from the upstream dispatch.
+   * - up_alloc_valid, up_alloc_nh, up_alloc_src, up_alloc_ready
+     - in, in, in, out
+     - 1, 128, 9, 1
+     - The same for a peer-to-peer request from the upstream dispatch, with
+       the SoC port that it came from.
        ``up_alloc_ready`` is high only in the cycle after the upstream side
        asked (``up_alloc_valid`` or ``up_alloc_want``) and was not granted.
    * - up_alloc_want
@@ -157,6 +171,10 @@ allocation and completion-match interface. Every output is a flop.
      - 1, 1, 1, 16, 8
      - The tracker's match result, six cycles after the transfer on
        ``cm_valid``
+   * - store_peer, store_port
+     - out
+     - 1, 9
+     - High for a grant to the upstream side, with ``up_alloc_src``
    * - offer_*, offer_credit, alloc_open, store_*, match_*
      - both
      - as tracker

@@ -8,8 +8,16 @@ completions, so a completion finds its entry without a search. The tracker
 counts the bytes still owed, hands each completion back to the upstream route
 engine with the stored requester ID and tag, and frees the entry only when the
 last completion has left on host TX. Requests that the SoC never answers, and
-every request behind a SoC link that has been declared down, get an
+every host request behind a SoC link that has been declared down, get an
 Unsupported Request (UR) completion from the tracker instead.
+
+A peer-to-peer request is granted through the upstream engine, and its entry
+also keeps the requester's SoC port. Its completions go back to the SoC
+through the downstream queue, which makes no release report, so its last
+completion frees the entry at the match. Its timeout UR goes to the
+requester's port through the upstream engine's peer output, never to the
+host. A flush moves it straight to QUAR without a UR, because its requester
+is behind the lost link.
 
 The host TX arbiter sits between the upstream ordering queue and the host
 formatter. It adds the local completion queue (configuration completions and
@@ -26,7 +34,7 @@ Entry life cycle
 ----------------
 
 An entry holds the requester ID, tag, TC and attributes of its request, whether
-it was a memory read, the bytes still owed, the lower address of the next byte,
+it was a memory read, whether it is peer to peer with the requester's port, the bytes still owed, the lower address of the next byte,
 its generation and a 10-bit allocation time stamp.
 
 .. list-table::
@@ -39,15 +47,17 @@ its generation and a 10-bit allocation time stamp.
      - On the free list, with its next generation. Allocation makes it BUSY.
    * - BUSY
      - Waiting for completions. Each matching completion reduces the owed
-       count. The last one (see host TX arbitration) makes it LAST. A timeout
-       or a flush makes it QUAR_PEND.
+       count. The last one (see host TX arbitration) makes it LAST, or frees a
+       peer-to-peer entry. A timeout or a flush makes it QUAR_PEND, except
+       that a flush makes a peer-to-peer entry QUAR.
    * - LAST
      - The last completion is on its way to host TX with the release flag. A
        release report of ``sent`` frees the entry. A report of ``dropped`` makes
        it UR_PEND.
    * - UR_PEND
      - A UR is owed and the entry is freed once the UR has been sent. The
-       sweep issues the UR and moves it to UR_OUT.
+       sweep issues the UR and moves it to UR_OUT, or frees a peer-to-peer
+       entry as its UR is issued.
    * - UR_OUT
      - The UR carries the release flag. Its ``sent`` report frees the entry.
    * - QUAR_PEND
@@ -207,7 +217,8 @@ granting one cycle later. The tracker then works through these steps:
    ``soc_down`` rose, so the sweep never passes an entry that is about to
    become BUSY. The testbench assertion reports any store during the flush
    sweep.
-#. It runs one flush sweep, which moves every BUSY entry to QUAR_PEND.
+#. It runs one flush sweep, which moves every BUSY entry to QUAR_PEND, or a
+   peer-to-peer one to QUAR.
    Allocation stays stopped until this sweep has finished, even if the link
    has come back in the meantime, because the sweep would otherwise flush the
    new requests too.
