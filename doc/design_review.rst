@@ -410,9 +410,9 @@ fault was found, and every fixed row's test passes with the fix.
    * - P11
      - Four peer-to-peer reads from SoC port 0 to DP 1's window, each answered by port 1. OUTSTANDING reads 4 afterwards. The last completion of a peer-to-peer read leaves through the SoC link, whose release reports are not connected to the tracker, so the entry stays LAST. After 512 such reads every entry is held, and every later NP request for the SoC waits in the park.
      - serious
-     - Not fixed. The SoC link's release reports, or a release at the peer completion's match, must free the entry.
-     - top-level ``peer_read_entry`` (strict expected failure)
-     - open, README known issues
+     - The tracker marks an entry granted through the upstream side as peer to peer, with the requester's port. Its last completion frees it at the match, its timeout UR goes to the requester's SoC port through the upstream engine's peer output, and a flush quarantines it without a UR. The same cause sent a peer read's timeout UR to the host (600 peer reads leave every entry held and a host read hangs; with ``TIMEOUT`` 2 the UR for requester 0x0300 tag 0x66 reached the host).
+     - top-level ``peer_read_entry``, ``peer_read_flood``, ``peer_read_timeout`` and ``peer_read_flush``, tracker unit test ``peer_entries_end_at_the_soc``
+     - fixed
 
 Lesser points
 -------------
