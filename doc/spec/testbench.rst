@@ -562,6 +562,39 @@ and the others at 90 MHz, with 75 MHz added by ``VSW_LONG=1``.
        header count comes from the first NP FC update that the host receives
        and is reported with the loop time it implies.
 
+The cases of ``peer_tracker_tests`` run on the same hierarchy, with port 1
+answering every read at once unless stated. They follow the tracker entries
+of one-DW peer-to-peer reads that the SoC function on port 0 (requester
+0x0300) sends to DP 1's window. A completion for such a read must reach port 0
+and never the host. Each case runs at 90 MHz, with 75 MHz added by
+``VSW_LONG=1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Test
+     - What it runs
+   * - ``peer_read_flood``
+     - Four reads must complete at port 0 and leave ``OUTSTANDING`` at 0.
+       600 more follow back to back, a tag being reused once its completion
+       is back. All 600 must be forwarded to port 1 and completed at port 0
+       within 300 us, ``OUTSTANDING`` must read 0 again, and a host read to
+       DP 0 must then complete within 50 us.
+   * - ``peer_read_timeout``
+     - ``TIMEOUT`` 2 and ``CPLID`` 0xBEEF. A read of 0x8100_0040 with tag
+       0x66 is taken by port 1 and never answered. Exactly one UR must reach
+       the SoC, at port 0, with completer 0xBEEF, requester 0x0300, tag 0x66,
+       byte count 4 and lower address 0x40, and no completion may reach the
+       host. The watch ends 20 us after the first completion, and at most
+       five ticks and 20 us after the read reached port 1.
+   * - ``peer_read_flush``
+     - The same read with ``TIMEOUT`` at its reset value, left unanswered,
+       and the SoC link declared down and restored. No completion for the
+       read may reach the host. Once the link is back, ``OUTSTANDING`` and
+       ``QUARANTINED`` must read 0 and a host read to DP 0 must complete
+       within 50 us.
+
 Counters
 --------
 
@@ -665,6 +698,20 @@ Known misses
        report of its last completion, and a peer read's completion leaves on
        the SoC link, which reports none, so each peer read keeps its entry
        (design review row P11).
+   * - ``peer_tracker_tests.peer_read_flood`` (both clocks, strict expected
+       failure)
+     - The same cause. On the RTL of 5885dbc 508 of the 600 reads are
+       forwarded and completed in 300 us, ``OUTSTANDING`` then reads 512,
+       and neither the other 92 reads nor the host read that follows them
+       have reached the SoC by the end of the run.
+   * - ``peer_tracker_tests.peer_read_timeout`` and ``peer_read_flush`` (both
+       clocks, strict expected failures)
+     - The tracker's UR for a peer-to-peer read goes to the host, and none
+       reaches port 0. On the RTL of 5885dbc the timeout UR (completer 0xBEEF)
+       reached the host 49.1 us (90 MHz) and 68.9 us (75 MHz) after the read
+       had reached port 1, and the flush UR (completer 0x0000) 4.8 us and
+       3.0 us after the declaration. The flushed entry is freed at the
+       restart, so ``OUTSTANDING`` and ``QUARANTINED`` read 0 afterwards.
    * - ``rate_tests.one_dw_writes_one_port`` and
        ``one_dw_completions_one_port`` at 75 MHz (strict expected failures)
      - One port with a backlog takes a TLP per four core cycles, and a
