@@ -692,26 +692,6 @@ Known misses
 
    * - Test
      - Miss
-   * - ``np_wait_tests.peer_read_entry`` (both clocks, strict expected failure)
-     - ``OUTSTANDING`` reads 4 after four peer-to-peer reads have completed
-       (0 after four host reads). An entry is freed by the host TX release
-       report of its last completion, and a peer read's completion leaves on
-       the SoC link, which reports none, so each peer read keeps its entry
-       (design review row P11).
-   * - ``peer_tracker_tests.peer_read_flood`` (both clocks, strict expected
-       failure)
-     - The same cause. On the RTL of 5885dbc 508 of the 600 reads are
-       forwarded and completed in 300 us, ``OUTSTANDING`` then reads 512,
-       and neither the other 92 reads nor the host read that follows them
-       have reached the SoC by the end of the run.
-   * - ``peer_tracker_tests.peer_read_timeout`` and ``peer_read_flush`` (both
-       clocks, strict expected failures)
-     - The tracker's UR for a peer-to-peer read goes to the host, and none
-       reaches port 0. On the RTL of 5885dbc the timeout UR (completer 0xBEEF)
-       reached the host 49.1 us (90 MHz) and 68.9 us (75 MHz) after the read
-       had reached port 1, and the flush UR (completer 0x0000) 4.8 us and
-       3.0 us after the declaration. The flushed entry is freed at the
-       restart, so ``OUTSTANDING`` and ``QUARANTINED`` read 0 afterwards.
    * - ``rate_tests.one_dw_writes_one_port`` and
        ``one_dw_completions_one_port`` at 75 MHz (strict expected failures)
      - One port with a backlog takes a TLP per four core cycles, and a

@@ -37,8 +37,7 @@ at 75 MHz, posted requests and completions passing an NP request that waits
 for a tracker entry both ways, the tracker entries of peer-to-peer reads
 (four reads, a flood of 600, a timeout and a SoC link loss), and
 the host's read rate at both clocks. Listed misses are kept as strict expected
-failures (a backlogged port at the link rate, and the tracker entries and URs
-of peer-to-peer reads, see the known issues). `VSW_LONG=1 make test` adds
+failures (a backlogged port at the link rate, see the known issues). `VSW_LONG=1 make test` adds
 the long top-level configuration (128 DPs, grade-7 latency and frames, UR with
 frames ahead on the wire, enumeration through the router, the other reset skew
 patterns, each transmit copy reset alone, and the passing, credit-class,
@@ -118,7 +117,7 @@ comes from.
 | PHY model readings | the link trains with every one of the eight readings of the DELAYF step edge, DIRECTION sense and ALIGNWD slip, 16 of 16 (0bcbd3f) | `runs/signoff-0bcbd3f.md`, `runs/phy-model-alternatives.md` |
 | Line coverage under the top-level tests, aim 90 % | 95.9 % of 3,950 lines on 0bcbd3f, lowest the queue folder at 91.3 % | `runs/signoff-0bcbd3f.md` |
 | Murphi models | link replay, its timed frame order with two FC classes, queue select with the issue hold and the arrival's first-cycle priority (five TLPs) and its upstream build (four TLPs) pass on 0bcbd3f; 24 planted faults caught (23 in the sign-off run, where `queue_select_equality` hit the 300 s limit beside eight routing runs, all 24 with it run again alone) | `runs/signoff-0bcbd3f.md`, `runs/models-issue-hold.md` |
-| Design reviews | the queue's check flags and issue hold (Q1 to Q10), one-DW TLPs at the link rate (Q11), the link's frame order, ACK rule and FC timing (L1 to L7), and the faults seen at the device pins (P2 to P6, P8 to P11, and S6 for the NP path), each with its failing case and test; all fixed except Q10 (per-port rate under the hold, known issues), which also leaves Q11's one-port case open, and P11 (a peer-to-peer read keeps its tracker entry) | `doc/design_review.rst` |
+| Design reviews | the queue's check flags and issue hold (Q1 to Q10), one-DW TLPs at the link rate (Q11), the link's frame order, ACK rule and FC timing (L1 to L7), and the faults seen at the device pins (P2 to P6, P8 to P11, and S6 for the NP path), each with its failing case and test; all fixed except Q10 (per-port rate under the hold, known issues), which also leaves Q11's one-port case open | `doc/design_review.rst` |
 | Smoke test on the synthesized netlist | passes on 0bcbd3f (`make netlist-smoke`, 0 of 1 failed) | `runs/signoff-0bcbd3f.md`, `runs/netlist-smoke.md` |
 | Unit testbenches and reference model | every unit's tests pass against the reference model or its own checker | `runs/*-tests.md`, `runs/refmodel-tests.md` |
 | Route-map compile of a full table | 18,158 cycles against 18,750 (5de555c) | `runs/route-ooc-120.md` |
@@ -140,7 +139,6 @@ comes from.
 | Credit loops with the opposite direction loaded | one-DW completions in the link bench at 12.14 / 12.41 M/s behind 16-DW writes and 9.45 / 9.07 M/s behind 64-DW writes at 90 / 75 MHz (ae22d9c), against 20 M/s; the Cpl loop needs 21 headers behind 64-byte writes and 34 behind 256-byte writes, more than the queue reserve lets the link advertise; on an idle link host reads reach 22.95 / 21.0 M/s with 10 NP headers advertised (`host_read_rate` on 0bcbd3f, above the 18.8 M/s that the link chapter gave with 8), and 3DW reads at the full link rate of 24.0 M/s would need 11 and 12 | `doc/spec/link.rst`, `runs/link-credit-loop.md`, `runs/signoff-0bcbd3f.md` |
 | Size against the estimates | queue pair 12,082 LUT-sized cells and 63 EBR against 10,000 and 40, route unit 19,310 cells and 75 EBR against 14,000 and 56 (17,749 on 10b5618, before the NP park), trace unit 6,355 cells against 4,500, all out of context on 0bcbd3f | `runs/signoff-0bcbd3f.md` |
 | Floorplanned placement | no placement with every unit inside its region has routed | `runs/pnr-anchors.md`, `runs/floorplan-c73f2ef-g8.md` |
-| Tracker entries of peer-to-peer reads | a peer-to-peer read keeps its tracker entry after its completion, because entries are freed by the host transmitter's release reports and the completion leaves on the SoC link (review row P11, strict expected failures `peer_read_entry`, `OUTSTANDING` 4 after four completed peer reads, and `peer_read_flood`, 508 of 600 reads forwarded on the RTL of 5885dbc); the UR of a timed-out or flushed peer-to-peer read goes to the host (`peer_read_timeout`, `peer_read_flush`) | `doc/design_review.rst`, `doc/spec/testbench.rst` |
 | Request-rate policing | not started; the fetch stage has room for one more per-port check flag (queue select chapter) | `doc/spec/queue_select.rst` |
 
 ## Known issues
@@ -237,19 +235,6 @@ Function and verification:
   to be taken (`vsw_route_down.v`, `fire`). Such a UR can wait behind one
   local frame; the runs' UR figures stay within 500 ns
   (`runs/signoff-0bcbd3f.md`).
-- A peer-to-peer read never frees its tracker entry, because entries are
-  freed by host TX release reports and its completion leaves on the SoC
-  link, whose release reports are not connected (review row P11, strict
-  expected failure `peer_read_entry`, `OUTSTANDING` 4 after four completed
-  peer reads). After 512 peer-to-peer reads every entry is held, and every
-  later NP request for the SoC waits in the route engine's park; posted
-  requests and completions still pass it (`peer_read_flood` on the RTL of
-  5885dbc: 508 of 600 reads forwarded in 300 us, `OUTSTANDING` 512, the
-  host read after them not forwarded within 50 us).
-- The tracker sends the UR of a peer-to-peer read that times out to the
-  host instead of the requester's SoC port, and the UR of one flushed at a
-  SoC link loss to the host as well (strict expected failures
-  `peer_read_timeout` and `peer_read_flush` on the RTL of 5885dbc).
 - An NP request parked for a tracker entry leaves downstream as UR once the
   SoC link is declared down, but upstream it stays parked until the tracker
   hands out entries again. A sender that overruns its NP credit can fill a
