@@ -146,9 +146,10 @@ Ports
    * - ``pu_valid/nh[151:0]``, ``pu_taken``
      - in, out
      - Tracker timeout UR of a peer-to-peer request, addressed by its NH port
-       field. The engine claims its peer output for a cycle when the park
-       does not, sends the UR in that cycle if a peer header credit is
-       held, and registers ``pu_taken`` from the send.
+       field, with the valid through a relay register. The engine claims its
+       peer output for a cycle when the park does not, sends the UR in that
+       cycle if a peer header credit is held, and registers ``pu_taken`` from
+       the send. No claim starts within two cycles of a send.
    * - ``up_alloc_want``
      - out
      - A peer-to-peer NP is at the head or parked, asking the tracker for its

@@ -79,10 +79,12 @@ vsw_tracker
      - out, out, in
      - 1, 152, 1
      - Timeout URs of peer-to-peer requests, with the requester's port in the
-       NH port field, to the upstream engine. ``pu_ready`` is the engine's
-       registered ``pu_taken``, so it follows the transfer by a cycle, and the
-       engine never takes two URs in consecutive cycles. ``pu_valid`` is
-       cleared while ``drop_soc`` is asserted and those URs are discarded.
+       NH port field, to the upstream engine. ``pu_valid`` reaches the
+       engine through a relay register, and ``pu_ready`` is the engine's
+       registered ``pu_taken``, which follows the transfer by a cycle. The
+       header is held until then, and the engine claims again only once the
+       relay shows the next UR. ``pu_valid`` is cleared while ``drop_soc`` is
+       asserted and those URs are discarded.
    * - soc_link_down
      - in
      - 1

@@ -513,8 +513,9 @@ module vsw_route_up #(
         .head_valid(park_valid), .head(park_head), .pop(park_send));
 
     // Tracker URs claim the dispatch in the same way, in the cycles that the
-    // park does not claim. The tracker sees the send a cycle later, so a claim
-    // never follows a send directly.
+    // park does not claim. The tracker sees the send a cycle later and its
+    // valid reaches us through a relay, so no claim comes within two cycles
+    // of a send.
     reg        ur_claim;
     assign     pu_send   = ur_claim && pu_valid && !in_payload && pq_hdr_avail;
 

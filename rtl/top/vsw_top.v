@@ -643,7 +643,7 @@ module vsw_top #(
     wire                   up_alloc_want;
     wire [127:0]           dn_alloc_nh, up_alloc_nh;
     wire [8:0]             up_alloc_src;
-    wire                   pu_valid, pu_taken;
+    wire                   pu_valid, pu_valid_far, pu_taken;
     wire [`VSW_NH_W-1:0]   pu_nh;
     wire [8:0]             alloc_index;
     wire [2:0]             alloc_gen;
@@ -746,7 +746,7 @@ module vsw_top #(
         .cm_ready(cm_ready),
         .cm_rsp_valid(cm_rsp_valid),
         .cm_rsp_hit(cm_rsp_hit),
-        .pu_valid(pu_valid),
+        .pu_valid(pu_valid_far),
         .pu_nh(pu_nh),
         .pu_taken(pu_taken),
         .dn_tr_valid(dn_tr_valid),
@@ -969,6 +969,12 @@ module vsw_top #(
         .match_rsp_reqid(match_rsp_reqid),
         .match_rsp_tag(match_rsp_tag)
     );
+
+    // The peer UR's valid crosses to the route engines through a relay. Its
+    // header is held until the engine's registered pu_taken, and the engine
+    // claims again only after the relay shows the next one.
+    vsw_relay #(.WIDTH(1)) tracker_pu_relay (
+        .clk(core_clk), .in_data(pu_valid), .out_data(pu_valid_far));
 
     vsw_tracker tracker (
         .clk(core_clk),
