@@ -354,7 +354,9 @@ depends on where it is in that cycle.
        as usual and then leaves as a frame of that queue (row above).
    * - Bridge configuration request
      - Served as usual. Its completion waits until no host request has left
-       the host RX FIFO for 24 cycles, so that a UR is never queued behind it.
+       the host RX FIFO for 24 cycles, so that a UR is never queued behind it,
+       and its host NP credit comes back when the completion leaves. The
+       requests behind it are dispatched meanwhile.
 
 When the SoC link comes back, ``soc_down`` falls, one sweep releases every
 quarantined entry (counter 11), and the queues' credit limits start at zero

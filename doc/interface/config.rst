@@ -19,13 +19,17 @@ Core clock, reset with the core.
      - Dir
      - Width
      - Meaning
-   * - cfg_req_valid, cfg_req_nh, cfg_req_func, cfg_req_ready
-     - in, in, in, out
-     - 1, 152, 10, 1
-     - Configuration request from the downstream dispatch. ``cfg_req_func`` is
-       the function index (DP 0 to 511, UP 512 to 575). Only CfgRd and CfgWr
-       of either type are sent here. Ready is a register. It is low in reset
-       and takes two requests into the input buffer during the reset sweep.
+   * - cfg_req_valid, cfg_req_nh, cfg_req_func
+     - in, in, in
+     - 1, 152, 10
+     - Configuration request from the downstream dispatch, one request in each
+       cycle that ``cfg_req_valid`` is high, with no ready. ``cfg_req_func``
+       is the function index (DP 0 to 511, UP 512 to 575). Only CfgRd and
+       CfgWr of either type are sent here. The request FIFO holds 16, and the
+       sender must keep to that (the host's NP window does). The dispatch
+       leaves the core reset at most a cycle apart from this unit and sends
+       its first request at least 8 cycles later, so no request arrives while
+       the FIFO is in reset.
    * - cfg_cpl_valid, cfg_cpl_nh, cfg_cpl_data, cfg_cpl_ready
      - out, out, out, in
      - 1, 152, 32, 1
@@ -254,8 +258,8 @@ Outcome of requests that meet on one bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Requests are served one at a time in arrival order. A host request arrives when
-the engine takes it from the input buffer, at the earliest one cycle after its
-valid/ready transfer, and a firmware command when its CONTROL write is
+the engine takes it from the request FIFO, at the earliest one cycle after
+``cfg_req_valid``, and a firmware command when its CONTROL write is
 acknowledged. In one cycle the host request is first.
 
 .. list-table::

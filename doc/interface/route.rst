@@ -93,10 +93,13 @@ Ports
    * - ``dq_pay_grant``
      - in
      - One payload-word credit per cycle that it is high
-   * - ``cfg_req_valid/nh/func[9:0]/ready``
-     - out/out/out/in
+   * - ``cfg_req_valid/nh/func[9:0]``
+     - out
      - Configuration request served by the bridge configuration unit for
-       function ``func`` (DP index, or 512 + UP index)
+       function ``func`` (DP index, or 512 + UP index), one in each cycle that
+       ``cfg_req_valid`` is high, with no ready. Its host credit is not
+       returned on ``host_cr_*``, because the host TX arbiter returns it with
+       the completion
    * - ``du_valid/nh[127:0]/cplid[15:0]/credit/ready``
      - out/out/out/out/in
      - UR for a host NP request, to the local completion queue. ``nh`` is the
@@ -244,8 +247,10 @@ least). The downstream queue sees a header on the head register of its input
 FIFO one cycle later. An upstream TLP takes one cycle more, and an INTx message
 two more again.
 
-The configuration and UR outputs take a new request only when they are empty,
-so they pass at most one request every two cycles. The credit outputs pass one
+The UR output takes a new request only when it is empty, so it passes at most
+one request every two cycles. The configuration output passes one request a
+cycle and never waits, so a configuration request never holds up the TLPs
+behind it (``test_route.reads_behind_bridge_requests``). The credit outputs pass one
 header or payload word a cycle. The input FIFOs hold 16 headers and 16 payload
 words, the head included (16 credits each), which covers the credit round
 trip with a relay each way. A run of 256-byte writes leaves the engine at

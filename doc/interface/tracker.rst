@@ -226,7 +226,9 @@ vsw_host_tx_arb
      - in, in, in, out
      - 1, 152, 32, 1
      - Configuration completion from the bridge configuration unit. A CplD
-       carries its one data DW in ``cc_data``.
+       carries its one data DW in ``cc_data``. The request's NP credit is
+       returned on ``crd_*`` when the completion leaves, with one data credit
+       for a Cpl, which answers a write.
    * - du_valid, du_nh, du_cplid, du_credit, du_ready
      - in, in, in, in, out
      - 1, 128, 16, 1, 1
@@ -275,8 +277,9 @@ vsw_host_tx_arb
    * - crd_valid, crd_class, crd_hdr, crd_data
      - out
      - 1, 2, 8, 12
-     - Host link credit return (class NP, one header credit) as each dispatch
-       UR leaves
+     - Host link credit return (class NP, one header credit and the data
+       credits in ``crd_data``) as each dispatch UR with ``du_credit`` set or
+       configuration completion leaves
    * - lc_valid, lc_data
      - out
      - 1, 12

@@ -89,10 +89,15 @@ Boundaries of the core
      - ``route_alloc`` holds eight prepared entries (index and generation) on
        the route side, the request with its NH crosses to the tracker in
        registers
-   * - route engines to tracker (completion match), bridge (configuration
-       requests) and host arbiter (UR completions)
+   * - route engines to tracker (completion match) and host arbiter (UR
+       completions)
      - registered ready
-     - input buffers at the tracker, bridge and arbiter, responses from flops
+     - input buffers at the tracker and arbiter, responses from flops
+   * - downstream engine to bridge (configuration requests)
+     - host NP credit
+     - a valid and data from flops with no ready, into the bridge's request
+       FIFO, which the NP credit that each request keeps until its completion
+       is sent bounds (configuration chapter)
    * - upstream queue, bridge and tracker to the host TX arbiter
      - registered ready
      - one ``vsw_input_buffer`` per source inside the arbiter

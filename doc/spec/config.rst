@@ -44,18 +44,28 @@ is in wire byte order in Q[31:0] and the completion's data DW goes out the same
 way. A read returns a CplD with one DW, a write a Cpl, both with status SC,
 byte count 4, lower address 0, the completer ID taken from the request's bus,
 device and function, and the request's requester ID, tag, TC and attributes.
-A request first waits a cycle in a two-entry input buffer, whose ready is a
-register, and then takes 8 cycles in the engine when nothing else is waiting.
+A request first waits a cycle in the request FIFO and then takes 8 cycles in
+the engine when nothing else is waiting.
+
+The dispatch sends each request in one cycle without a handshake, because it
+must never wait for the engine (route chapter). The request FIFO holds 16
+requests in LUT RAM, and only the fields that the engine reads (107 bits with
+the function index). Every request keeps its host NP credit until the host TX
+arbiter sends its completion, so the host's NP window of 10 headers bounds the
+requests in the unit, from the FIFO to the arbiter's input buffer, and the FIFO
+never fills. A request that finds it full would overwrite the oldest one, which
+only a host that overruns its credit can cause, and the ``VSW_ASSERT`` build
+reports it (``request_fifo_overrun_reported``).
 
 A write that changes any bit of the bridge record (MSE, BME, bus numbers,
 windows, or topology for a commit) advances ``cfg_write_gen`` and is a routing
 write. Its completion waits in an 8-entry hold FIFO until ``map_live_gen``
 reaches the write's generation, compared as a signed 16-bit difference. Any
 other write, and a routing register write that leaves the value as it was,
-completes at once. Requests behind a held completion are served meanwhile, and
-the request port stops only when the hold FIFO is full and two more requests
-wait in the input buffer. Held completions leave
-ahead of immediate ones.
+completes at once. Requests behind a held completion are served meanwhile.
+When the hold FIFO is full, the next routing write waits in the engine and the
+requests behind it wait in the request FIFO. Held completions leave ahead of
+immediate ones.
 
 For example, the host writes DP 0's bus numbers while the map is live at
 generation 6. The write becomes generation 7, ``cfg_route_dirty`` rises, and
@@ -114,7 +124,7 @@ Races on one bridge
 
 The engine takes one job at a time, so every pair of requests on one bridge has
 an order, and the later one in that order wins on any field that both write.
-The order is the cycle in which the request leaves the input buffer or the
+The order is the cycle in which the request leaves the request FIFO or the
 COMMIT write is decoded from the registered bus. When both happen in one cycle
 the host request comes first and the commit wins (``commit_races_host_write``). The interface document lists
 every case.
@@ -132,8 +142,8 @@ Reset
 
 A core reset clears the generations, the hold FIFO and the staging state, and
 the engine then writes reset values into all 576 rows, one per cycle. During
-those 576 cycles the request port takes two requests into its input buffer and
-no more, and STATUS shows busy, while the register block answers at once. After the sweep every function reads as absent,
+those 576 cycles requests collect in the request FIFO, and STATUS shows busy,
+while the register block answers at once. After the sweep every function reads as absent,
 ``cfg_route_dirty`` is low and ``cfg_write_gen`` is 0
 (``reset_mid_traffic_and_first_cycle``).
 
@@ -231,7 +241,10 @@ back, ABORT and a full undo log through the SoC link's register requests
    * - reset_mid_traffic_and_first_cycle
      - reset in mid-traffic, register and host access in the first cycle after
    * - hold_fifo_full_stops_requests
-     - a ninth held write and a full input buffer stop the request port until
-       the map is live
+     - a ninth held write waits in the engine and a read behind it in the
+       request FIFO, with the host's NP window full, until the map is live
+   * - request_fifo_overrun_reported
+     - sixteen requests during the reset sweep fill the request FIFO, and a
+       seventeenth raises the assertion once
    * - undo_log_full_refuses_commit
      - the 17th commit of a batch is refused and the batch stays open

@@ -61,7 +61,9 @@ in the core, never by a framer.
 Each link has a credit-return port in the core clock. On the host link the
 downstream dispatch returns credit when a TLP has left the RX FIFOs, and for
 an NP request that waited for a tracker entry or lane credit when it leaves
-the engine's park (route chapter). On the SoC link the upstream dispatch
+the engine's park (route chapter). The credit of a configuration request that
+the bridges serve comes back when the host TX arbiter sends its completion
+(tracker chapter). On the SoC link the upstream dispatch
 returns credit for every TLP that is not peer to peer, except for an NP
 request to the upstream queue, whose credit the queue's input FIFO returns
 when the queue takes it (queues chapter), and the downstream

@@ -609,9 +609,16 @@ the way out. Host TLPs into the downstream queue take none, because they are on
 the read path. That path may grow by one core cycle, which the engine's output
 flops use.
 
-The configuration request and UR outputs are registers that take a new request
-only when they are empty, so their readies only clear them. This passes at
-most one request every two cycles, which is far more than those paths carry.
+The UR output is a register that takes a new request only when it is empty,
+so its ready only clears it. This passes at most one request every two cycles,
+which is far more than that path carries. A configuration request for the
+bridges leaves in one cycle without a handshake into the bridge unit's request
+FIFO, and keeps its host NP credit until the host TX arbiter sends its
+completion (configuration chapter), so the dispatch never waits for the
+bridges. The arbiter holds configuration completions back while ``drop_soc`` is
+asserted (tracker chapter), and the reads behind a configuration request still
+get their URs 8 cycles after their headers were taken
+(``reads_behind_bridge_requests``).
 The RX payload FIFOs feed each engine through an input buffer with a registered
 ready (``vsw_skid``), and the register bus is registered before it is decoded.
 
@@ -755,11 +762,13 @@ Known issues
   levels. Registering it costs a cycle on the read and UR paths, and neither
   has one left, because the read path's one added cycle goes to the queue
   boundary and the UR path may not grow.
-- The boundary check (``scripts/boundary_check.py``) on ``9126bc6`` still
-  finds more than two LUT levels behind ``host_rxh_valid`` (3),
+- The boundary check (``scripts/boundary_check.py``) on ``9126bc6`` found
+  more than two LUT levels behind ``host_rxh_valid`` (3),
   ``soc_rxh_valid`` (3), both RX payload valids (3) and the bridge's
-  ``cfg_req_valid`` (3). The last three run through the shared input buffer
-  (``vsw_skid``), whose valid reaches its registered ready through the count.
+  ``cfg_req_valid`` (3). The RX payload valids run through the shared input
+  buffer (``vsw_skid``), whose valid reaches its registered ready through the
+  count. The bridge's ``cfg_req_valid`` now enters its request FIFO and is no
+  longer found (``runs/config-request-fifo.md``).
 - The tracker allocation ports keep their combinational handshake:
   ``dn_alloc_valid`` follows the decision FIFO's head and the header credit,
   and ``alloc_ready``, ``alloc_index`` and ``alloc_gen`` reach the dispatch and

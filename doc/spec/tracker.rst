@@ -349,6 +349,9 @@ handshake runs through both units. The arbiter builds the
 UR completion from the request header and the completer ID given by the
 dispatch, and returns one NP header credit (and the request's data credits) on
 ``crd_*`` as each dispatch UR with ``du_credit`` set leaves for the formatter.
+Every configuration completion returns its request's NP credit the same way,
+one header credit for a CplD and a header and a data credit for a Cpl, because
+a bridge answers a read with a CplD and a write with a Cpl.
 
 The arbiter sets the release flag on every SoC completion that ends its
 request, which it finds from the header: a status other than SC, no data, or a
@@ -667,7 +670,11 @@ the errors.
      - The latency figures above, run at 90 and 75 MHz
    * - local_priority_and_credit
      - A configuration completion and a UR go ahead of queued upstream frames
-       at the next boundary, and the UR returns its NP credit
+       at the next boundary, and both return their NP credit
+   * - config_completion_returns_credit
+     - With ``drop_soc`` asserted and host headers arriving, a CplD and a Cpl
+       from the bridges wait under the hold, and each returns its NP credit
+       (a data credit for the Cpl) as it leaves, none before
    * - firmware_release
      - Release of one quarantined entry, first with another generation (no
        effect) and then with its own, and of all of them

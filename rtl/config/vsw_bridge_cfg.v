@@ -8,16 +8,20 @@
 
 module vsw_bridge_cfg #(
     parameter HOLD_DEPTH_LOG2 = 3,
-    parameter UNDO_SLOTS_LOG2 = 4
+    parameter UNDO_SLOTS_LOG2 = 4,
+    parameter REQ_DEPTH_LOG2  = 4
 ) (
     input  wire                  clk,
     input  wire                  rst,
 
-    // configuration requests from the downstream dispatch
+    // configuration requests from the downstream dispatch, one in each cycle
+    // of cfg_req_valid
     input  wire                  cfg_req_valid,
+    // the engine reads only some of the request fields
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [`VSW_NH_W-1:0]  cfg_req_nh,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [9:0]            cfg_req_func,
-    output wire                  cfg_req_ready,
 
     // completions to the local completion queue, data DW in wire byte order
     output wire                  cfg_cpl_valid,
@@ -565,16 +569,67 @@ module vsw_bridge_cfg #(
         end
     end
 
-    // Requests wait in an input buffer, so the route sees a registered ready.
-    wire                 req_valid;
-    wire [`VSW_NH_W+9:0] req_word;
-    wire                 req_open = (state == S_IDLE) && !b_we && cmd_pending == 5'd0 &&
-                                    !check_done && !check_fail_pending;
+    // Request FIFO
+    // The dispatch sends a request without a handshake. A request holds its
+    // host NP credit until its completion leaves the router, so the host's
+    // window of 10 headers keeps the 16 entries from filling. Only the fields
+    // that the engine reads are stored.
+    localparam REQ_W     = 10 + 1 + 3 + 1 + 2 + 32 + 16 + 10 + 32;
+    localparam REQ_DEPTH = 1 << REQ_DEPTH_LOG2;
 
-    vsw_skid #(.WIDTH(`VSW_NH_W + 10)) request_in (
-        .clk(clk), .rst(rst),
-        .in_valid(cfg_req_valid), .in_data({cfg_req_func, cfg_req_nh}), .in_ready(cfg_req_ready),
-        .out_valid(req_valid), .out_data(req_word), .out_ready(req_open));
+    reg  [REQ_W-1:0]          request_ram [0:REQ_DEPTH-1];
+    reg  [REQ_DEPTH_LOG2-1:0] request_wr, request_rd;
+    reg  [REQ_DEPTH_LOG2:0]   request_count;
+    reg                       req_valid;
+    wire                      req_open = (state == S_IDLE) && !b_we && cmd_pending == 5'd0 &&
+                                         !check_done && !check_fail_pending;
+    wire                      req_take = req_open && req_valid;
+    wire [REQ_W-1:0]          req_word = request_ram[request_rd];
+
+    // The count and fill flag only select among values formed beforehand, so
+    // the dispatch's valid passes at most two LUT levels.
+    wire [REQ_DEPTH_LOG2:0] count_up   = request_count + 1'b1;
+    wire [REQ_DEPTH_LOG2:0] count_down = request_count - 1'b1;
+    wire                    count_many = request_count > 1;
+    wire                    count_one  = request_count == 1;
+
+    always @(posedge clk)
+        if (cfg_req_valid)
+            request_ram[request_wr] <= {cfg_req_func, cfg_req_nh[126], cfg_req_nh[`VSW_NH_TC],
+                                        cfg_req_nh[`VSW_NH_ATTR2], cfg_req_nh[`VSW_NH_ATTR],
+                                        cfg_req_nh[95:64], cfg_req_nh[63:48],
+                                        cfg_req_nh[`VSW_NH_CFG_REG], cfg_req_nh[`VSW_NH_CFG_DATA]};
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            request_wr    <= {REQ_DEPTH_LOG2{1'b0}};
+            request_rd    <= {REQ_DEPTH_LOG2{1'b0}};
+            request_count <= {(REQ_DEPTH_LOG2 + 1){1'b0}};
+            req_valid     <= 1'b0;
+        end else begin
+            if (cfg_req_valid)
+                request_wr <= request_wr + 1'b1;
+            if (req_take)
+                request_rd <= request_rd + 1'b1;
+            request_count <= cfg_req_valid == req_take ? request_count :
+                             cfg_req_valid ? count_up : count_down;
+            req_valid     <= cfg_req_valid || count_many || (count_one && !req_take);
+        end
+
+    // the request back in NH form, zero where the engine does not look
+    function [`VSW_NH_W-1:0] request_nh(input [REQ_W-11:0] fields);
+        begin
+            request_nh = {`VSW_NH_W{1'b0}};
+            request_nh[126]               = fields[96];
+            request_nh[`VSW_NH_TC]        = fields[95:93];
+            request_nh[`VSW_NH_ATTR2]     = fields[92];
+            request_nh[`VSW_NH_ATTR]      = fields[91:90];
+            request_nh[95:64]             = fields[89:58];
+            request_nh[63:48]             = fields[57:42];
+            request_nh[`VSW_NH_CFG_REG]   = fields[41:32];
+            request_nh[`VSW_NH_CFG_DATA]  = fields[31:0];
+        end
+    endfunction
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -776,9 +831,9 @@ module vsw_bridge_cfg #(
                         state  <= S_READ1;
                     end else if (req_valid && !check_done && !b_we) begin
                         job       <= J_HOST;
-                        req_nh    <= req_word[`VSW_NH_W-1:0];
-                        job_index <= req_word[`VSW_NH_W+9:`VSW_NH_W];
-                        b_addr    <= req_word[`VSW_NH_W+9:`VSW_NH_W];
+                        req_nh    <= request_nh(req_word[REQ_W-11:0]);
+                        job_index <= req_word[REQ_W-1 -: 10];
+                        b_addr    <= req_word[REQ_W-1 -: 10];
                         state     <= S_READ1;
                     end
                 end
@@ -1131,4 +1186,18 @@ module vsw_bridge_cfg #(
             a_addr = br_rd_index;
         end
     end
+
+`ifdef VSW_ASSERT
+    // Only a sender that overruns its NP credit can fill the request FIFO.
+    // The testbench reads assert_errors.
+    integer assert_errors;
+
+    initial assert_errors = 0;
+
+    always @(posedge clk)
+        if (!rst && cfg_req_valid && request_count == REQ_DEPTH[REQ_DEPTH_LOG2:0]) begin
+            assert_errors = assert_errors + 1;
+            $display("ERROR vsw_bridge_cfg: configuration request with the request FIFO full");
+        end
+`endif
 endmodule

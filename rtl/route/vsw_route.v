@@ -53,7 +53,6 @@ module vsw_route #(
     output wire         cfg_req_valid,
     output wire [151:0] cfg_req_nh,
     output wire [9:0]   cfg_req_func,
-    input  wire         cfg_req_ready,
 
     // UR requests to the local completion queue (host TX arbiter)
     output wire         du_valid,
@@ -259,7 +258,6 @@ module vsw_route #(
         .dq_pay_valid(dq_pay_valid), .dq_pay_word(dq_pay_word), .dq_pay_grant(dq_pay_grant),
         .dq_np_hdr_grant(dq_np_hdr_grant), .dq_np_pay_grant(dq_np_pay_grant),
         .cfg_req_valid(cfg_req_valid), .cfg_req_nh(cfg_req_nh), .cfg_req_func(cfg_req_func),
-        .cfg_req_ready(cfg_req_ready),
         .du_valid(du_valid), .du_nh(du_nh), .du_cplid(du_cplid), .du_credit(du_credit),
         .du_ready(du_ready),
         .alloc_valid(dn_alloc_valid), .alloc_nh(dn_alloc_nh), .alloc_ready(dn_alloc_ready),

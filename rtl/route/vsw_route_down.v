@@ -4,10 +4,11 @@
 // result register. The dispatch sends each TLP from flip-flops to the
 // downstream queue (against credits, with a tracker entry for every NP), the
 // bridge configuration unit or the local UR queue, and returns the host credit
-// once the TLP has left the RX FIFOs. An NP request for the SoC that finds no
-// tracker entry or lane credit is parked beside the dispatch, so the posted
-// requests and completions behind it go on, and keeps its host credit until it
-// leaves the park.
+// once the TLP has left the RX FIFOs, except for a configuration request that
+// the bridges serve. An NP request for the SoC that finds no tracker entry or
+// lane credit is parked beside the dispatch, so the posted requests and
+// completions behind it go on, and keeps its host credit until it leaves the
+// park.
 `include "vsw_defs.vh"
 
 module vsw_route_down #(
@@ -60,7 +61,6 @@ module vsw_route_down #(
     output reg          cfg_req_valid,
     output reg  [151:0] cfg_req_nh,
     output reg  [9:0]   cfg_req_func,
-    input  wire         cfg_req_ready,
 
     output reg          du_valid,
     output reg  [127:0] du_nh,
@@ -95,8 +95,13 @@ module vsw_route_down #(
     reg        rxh_ready_q;
     wire       accept = rxh_valid && rxh_ready_q;
     wire       q_pop;
-    wire [3:0] pending_left = pending - {3'd0, q_pop};
-    wire [3:0] pending_more = pending_left + 4'd1;
+    // Both next counts and both readies are kept as nets, so the header's
+    // valid only selects between them. Without this, synthesis turned the
+    // count into an adder of the valid, four LUT levels from the port.
+    (* keep *) wire [3:0] pending_left = pending - {3'd0, q_pop};
+    (* keep *) wire [3:0] pending_more = pending_left + 4'd1;
+    (* keep *) wire       ready_taken  = pending_left < PENDING_MAX - 4'd1;
+    (* keep *) wire       ready_idle   = pending_left < PENDING_MAX;
 
     assign rxh_ready = rxh_ready_q;
     assign lk_valid  = accept;
@@ -412,19 +417,21 @@ module vsw_route_down #(
     wire passable  = !h_pay && !to_soc;
     wire head_live = !q_empty && (!in_payload || passable) && !claim;
 
-    // The configuration and UR outputs take a new request only when empty,
-    // so their readies never reach the decision FIFO. An NP request for the
-    // SoC goes straight out only while nothing is parked, to keep NP order.
+    // The UR output takes a new request only when empty, so its ready never
+    // reaches the decision FIFO. A configuration request goes at once and
+    // keeps its host credit until its completion leaves, so the host's NP
+    // window of 10 headers bounds the bridge's 16-entry request FIFO. An NP
+    // request for the SoC goes straight out only while nothing is parked, to
+    // keep NP order.
     // The SoC terms come from flops alone, so the fire that pops the decision
     // FIFO does not wait for the split between a send and a park.
     wire np_now  = hdr_avail && !parking && alloc_ready;
     wire soc_ok  = h_alloc ? np_now || park_room : hdr_avail;
     wire soc_go  = head_live && to_soc && (h_alloc ? np_now : hdr_avail);
     assign park_in = head_live && to_soc && h_alloc && !np_now && park_room;
-    wire cfg_go  = head_live && local_cfg && !cfg_req_valid;
+    wire cfg_go  = head_live && local_cfg;
     wire ur_go   = head_live && send_ur && !du_valid;
-    wire fire    = head_live && (to_soc ? soc_ok : local_cfg ? !cfg_req_valid :
-                                 send_ur ? !du_valid : 1'b1);
+    wire fire    = head_live && (to_soc ? soc_ok : send_ur ? !du_valid : 1'b1);
     wire issued  = fire && !park_in;
 
     // The target port goes into the NH here, not in the decision, which
@@ -454,8 +461,9 @@ module vsw_route_down #(
     // An NP request for the SoC returns its host credit as it goes into the
     // NP lane, and a parked one as it leaves the park. The lane's own credits
     // stop the dispatch, and what they stop is parked, so the host's NP window
-    // bounds the park.
-    wire       credit_at_fire = !down_ur && !(to_soc && h_alloc && !np_now);
+    // bounds the park. A configuration request for the bridges gets its
+    // credit back from the host TX arbiter.
+    wire       credit_at_fire = !down_ur && !local_cfg && !(to_soc && h_alloc && !np_now);
 
     // the queue and trace outputs load in every cycle, because they are only
     // read with their valid
@@ -504,7 +512,7 @@ module vsw_route_down #(
             event_pulse <= 8'd0;
         end else begin
             pending     <= accept ? pending_more : pending_left;
-            rxh_ready_q <= accept ? pending_left < PENDING_MAX - 4'd1 : pending_left < PENDING_MAX;
+            rxh_ready_q <= accept ? ready_taken : ready_idle;
 
             dq_enq_valid <= soc_go || park_send;
             parked <= parked + {{PARK_LOG2{1'b0}}, stage_valid} - {{PARK_LOG2{1'b0}}, park_turn};
@@ -513,10 +521,7 @@ module vsw_route_down #(
             claim  <= !claim && !pop_q && park_valid &&
                       (link_down ? !du_valid : !in_payload && np_hdr_avail && alloc_ready);
             dq_pay_valid <= pay_take;
-            if (cfg_go)
-                cfg_req_valid <= 1'b1;
-            else if (cfg_req_ready)
-                cfg_req_valid <= 1'b0;
+            cfg_req_valid <= cfg_go;
             if (ur_go || park_ur)
                 du_valid <= 1'b1;
             else if (du_ready)

@@ -579,7 +579,7 @@ module vsw_top #(
     wire                   cfg_table_ready;
     wire                   map_live;
     wire [15:0]            map_live_gen;
-    wire                   cfg_req_valid, cfg_req_ready;
+    wire                   cfg_req_valid;
     wire [`VSW_NH_W-1:0]   cfg_req_nh;
     wire [9:0]             cfg_req_func;
     wire                   cfg_cpl_valid, cfg_cpl_ready;
@@ -592,7 +592,6 @@ module vsw_top #(
         .cfg_req_valid(cfg_req_valid),
         .cfg_req_nh(cfg_req_nh),
         .cfg_req_func(cfg_req_func),
-        .cfg_req_ready(cfg_req_ready),
         .cfg_cpl_valid(cfg_cpl_valid),
         .cfg_cpl_nh(cfg_cpl_nh),
         .cfg_cpl_data(cfg_cpl_data),
@@ -694,7 +693,6 @@ module vsw_top #(
         .cfg_req_valid(cfg_req_valid),
         .cfg_req_nh(cfg_req_nh),
         .cfg_req_func(cfg_req_func),
-        .cfg_req_ready(cfg_req_ready),
         .du_valid(du_valid),
         .du_nh(du_nh),
         .du_cplid(du_cplid),

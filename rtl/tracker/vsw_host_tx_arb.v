@@ -38,7 +38,9 @@ module vsw_host_tx_arb #(
     output reg  [1:0]                uq_ret_class,
     output reg  [11:0]               uq_ret_data,
 
-    // bridge configuration completions, payload bit rebuilt from Fmt
+    // Bridge configuration completions, payload bit rebuilt from Fmt. Each
+    // answers a host request whose NP credit comes back as it leaves, with
+    // one data credit for a Cpl, which answers a write.
     input  wire                      cc_valid,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [`VSW_NH_W-1:0]      cc_nh,
@@ -99,7 +101,8 @@ module vsw_host_tx_arb #(
     input  wire [7:0]                cpl_hdr_left,
     input  wire [11:0]               cpl_data_left,
 
-    // NP credit returned to the host as each dispatch UR leaves
+    // NP credit returned to the host as each dispatch UR or configuration
+    // completion leaves
     output reg                       crd_valid,
     output wire [1:0]                crd_class,
     output wire [7:0]                crd_hdr,
@@ -503,7 +506,8 @@ module vsw_host_tx_arb #(
                 fh_nh      <= {ccb_nh[151], cc_has_data, ccb_nh[149:0]};
                 fh_release <= 1'b0;
                 fh_src     <= SRC_CC;
-                fh_credit  <= 1'b0;
+                fh_credit  <= 1'b1;
+                fh_crd     <= {8'd0, !cc_has_data};
                 cc_held    <= ccb_data;
                 if (cc_has_data)
                     main_state <= M_CC_DATA;
@@ -677,7 +681,7 @@ module vsw_host_tx_arb #(
             ev_tracker_ur  <= 1'b0;
             ev_soc_dropped <= 1'b0;
         end else begin
-            crd_valid      <= header_leaves && fh_src == SRC_DU && fh_credit;
+            crd_valid      <= header_leaves && fh_credit;
             crd_data       <= {3'd0, fh_crd};
             ev_cfg_cpl     <= header_leaves && fh_src == SRC_CC;
             ev_local_ur    <= header_leaves && fh_src == SRC_DU;

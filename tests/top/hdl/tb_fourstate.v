@@ -75,7 +75,6 @@ module tb_fourstate #(
         check("soc_rxp_valid", bench.dut.soc_rxp_valid, 1);
         check("soc_rxp_ready", bench.dut.soc_rxp_ready, 1);
         check("cfg_req_valid", bench.dut.cfg_req_valid, 1);
-        check("cfg_req_ready", bench.dut.cfg_req_ready, 1);
         check("cfg_cpl_valid", bench.dut.cfg_cpl_valid, 1);
         check("cfg_cpl_ready", bench.dut.cfg_cpl_ready, 1);
         check("dq_enq_valid", bench.dut.dq_enq_valid, 1);

@@ -314,7 +314,7 @@ module tb_link_pair #(
 
     vsw_bridge_cfg bridge (
         .clk(core_clk), .rst(core_rst),
-        .cfg_req_valid(1'b0), .cfg_req_nh(152'd0), .cfg_req_func(10'd0), .cfg_req_ready(),
+        .cfg_req_valid(1'b0), .cfg_req_nh(152'd0), .cfg_req_func(10'd0),
         .cfg_cpl_valid(), .cfg_cpl_nh(), .cfg_cpl_data(), .cfg_cpl_ready(1'b1),
         .br_rd_en(1'b0), .br_rd_index(10'd0), .br_rd_data(),
         .cfg_route_dirty(cfg_dirty), .cfg_write_gen(cfg_write_gen), .table_ready(),

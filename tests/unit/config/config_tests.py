@@ -119,6 +119,12 @@ class Bench:
         self.next_tag = 0
         self.rb_busy = False
         self.sw = None
+        # The host's NP window: a request keeps its credit until its
+        # completion has left, so no more than this many are outstanding.
+        self.window = 10
+        self.in_flight = set()
+        self.assert_base = 0
+        self.assert_expected = 0
 
     async def start(self):
         dut = self.dut
@@ -128,6 +134,7 @@ class Bench:
                      "rb_addr", "rb_wdata"):
             getattr(dut, name).value = 0
         dut.rst.value = 1
+        self.assert_base = int(dut.assert_errors.value)
         await ClockCycles(dut.clk, 3)
         await FallingEdge(dut.clk)
         dut.rst.value = 0
@@ -146,17 +153,21 @@ class Bench:
 
     async def host_port(self):
         """Drive at the falling edge, then sample the handshakes once every driver
-        has settled. A transfer happens at the next rising edge."""
+        has settled. A transfer happens at the next rising edge. A request is sent
+        in one cycle without a handshake, as the dispatch does, and only while
+        the NP window has room."""
         dut = self.dut
         while True:
             await FallingEdge(dut.clk)
             self.cycle += 1
             dut.cfg_cpl_ready.value = int(self.rng.random() < self.cpl_ready_prob)
-            if self.requests:
-                nh, func, _ = self.requests[0]
+            room = self.window is None or len(self.in_flight) < self.window
+            if self.requests and room and not int(dut.rst.value):
+                nh, func, key = self.requests.pop(0)
                 dut.cfg_req_valid.value = 1
                 dut.cfg_req_nh.value = nh
                 dut.cfg_req_func.value = func
+                self.in_flight.add(key)
             else:
                 dut.cfg_req_valid.value = 0
             await Timer(1, unit="ps")
@@ -168,8 +179,11 @@ class Bench:
                     self.errors.append(f"second completion for {key}")
                 self.completions[key] = (nh, data)
                 self.cpl_cycle[key] = self.cycle
-            if self.requests and int(dut.cfg_req_ready.value):
-                self.requests.pop(0)
+                self.in_flight.discard(key)
+            raised = int(dut.assert_errors.value) - self.assert_base
+            if raised > self.assert_expected:
+                self.errors.append(f"{raised} assertion errors, {self.assert_expected} expected")
+                self.assert_expected = raised
 
     async def wait_completion(self, key, limit=200000):
         for _ in range(limit):
@@ -617,6 +631,7 @@ async def reset_mid_traffic_and_first_cycle(dut):
     dut.rst.value = 1
     await ClockCycles(dut.clk, 2)
     bench.requests.clear()
+    bench.in_flight.clear()
     bench.completions.clear()
     bench.live_events.clear()
     # the compiler is reset with the core
@@ -649,8 +664,8 @@ async def reset_mid_traffic_and_first_cycle(dut):
 @cocotb.test()
 async def hold_fifo_full_stops_requests(dut):
     """Eight held completions fill the hold FIFO. The ninth routing write then waits in
-    the engine, the last write and the read fill the two-entry input buffer, the request
-    port stops, and everything completes once the map is live."""
+    the engine and the read behind it in the request FIFO, which fills the host's NP
+    window, and everything completes once the map is live."""
     rng = random.Random(9)
     bench = Bench(dut, rng)
     await bench.start()
@@ -659,7 +674,7 @@ async def hold_fifo_full_stops_requests(dut):
     bench.auto_compile = False
     gen0 = int(dut.cfg_write_gen.value)
     keys = []
-    for n in range(10):
+    for n in range(9):
         value = 0x00080202 + (n << 8)
         _, key = await bench.host_write("dp", 2, 0x18, value, wait=False)
         sw.cfg_write("dp", 2, 0x18, value)
@@ -670,17 +685,41 @@ async def hold_fifo_full_stops_requests(dut):
     assert not any(k in bench.completions for k in keys), "a write completed before its map"
     assert read_key not in bench.completions, "the read passed a full hold FIFO"
     assert len(bench.requests) == 0, f"{len(bench.requests)} requests still waiting"
-    assert int(dut.cfg_req_ready.value) == 0, "the request port did not stop"
+    assert int(dut.request_count.value) == 1, \
+        f"{int(dut.request_count.value)} requests in the request FIFO"
     # the ninth write has not been applied yet, so its generation is not taken
     assert int(dut.cfg_write_gen.value) == gen0 + 8
     await bench.pulse_live(gen0 + 8)
-    await ClockCycles(dut.clk, 100)
-    assert int(dut.cfg_write_gen.value) == gen0 + 10
-    await bench.pulse_live(gen0 + 10)
-    for key in keys + [read_key]:
+    await bench.wait_completion(read_key, limit=2000)
+    assert int(dut.cfg_write_gen.value) == gen0 + 9
+    await bench.pulse_live(gen0 + 9)
+    for key in keys:
         await bench.wait_completion(key, limit=2000)
     bench.auto_compile = True
     await bench.check_records(sw)
+    assert not bench.errors, bench.errors
+
+
+@cocotb.test()
+async def request_fifo_overrun_reported(dut):
+    """The engine takes no request during the reset sweep, so a sender that ignores
+    the NP window can fill the 16-entry request FIFO there. Sixteen requests pass, and
+    the seventeenth raises the assertion exactly once."""
+    rng = random.Random(11)
+    bench = Bench(dut, rng)
+    bench.window = None
+    await bench.start()
+    for n in range(16):
+        bench.send(Tlp.cfgrd(False, 1, 0, 0, 0x00, 0, 0), "dp", n)
+    await ClockCycles(dut.clk, 20)
+    assert int(dut.request_count.value) == 16
+    assert int(dut.assert_errors.value) == bench.assert_base, "raised with room left"
+    bench.assert_expected = 1
+    bench.send(Tlp.cfgrd(False, 1, 0, 0, 0x00, 0, 0), "dp", 16)
+    await ClockCycles(dut.clk, 20)
+    assert int(dut.assert_errors.value) == bench.assert_base + 1, \
+        f"{int(dut.assert_errors.value) - bench.assert_base} assertion errors"
+    assert not int(dut.table_ready.value), "the sweep ended during the test"
     assert not bench.errors, bench.errors
 
 

@@ -18,6 +18,7 @@ ALL_TESTS = [
     "random_tree_with_traffic",
     "reset_mid_traffic_and_first_cycle",
     "hold_fifo_full_stops_requests",
+    "request_fifo_overrun_reported",
     "undo_log_full_refuses_commit",
 ]
 
@@ -28,11 +29,12 @@ RUNS = [("g7", 13334, ALL_TESTS, {}),
 
 def run_config(name, core_ps, tests, env):
     runner = get_runner("icarus")
-    build_dir = os.path.join(BUILD, "sim")
+    # one build per run, so parallel runs never write the same image
+    build_dir = os.path.join(BUILD, "sim_" + name)
     runner.build(
-        sources=[os.path.join(ROOT, "rtl/config/vsw_bridge_cfg.v"),
-                 os.path.join(ROOT, "rtl/common/vsw_skid.v")],
+        sources=[os.path.join(ROOT, "rtl/config/vsw_bridge_cfg.v")],
         includes=[os.path.join(ROOT, "rtl", "include")],
+        defines={"VSW_ASSERT": 1},
         hdl_toplevel="vsw_bridge_cfg",
         build_dir=build_dir,
         timescale=("1ps", "1ps"),

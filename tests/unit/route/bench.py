@@ -200,7 +200,7 @@ class RouteBench:
         for name, sink in (('dq_enq_ready', self.dq), ('dq_pay_ready', self.dq),
                            ('uq_enq_ready', self.uq), ('uq_pay_ready', self.uq),
                            ('pq_enq_ready', self.pq), ('pq_pay_ready', self.pq),
-                           ('cfg_req_ready', self.cfg), ('du_ready', self.du)):
+                           ('du_ready', self.du)):
             d[name] = sink.ready()
         for prefix, sink in (('dq', self.dq), ('uq', self.uq)):
             if sink.owed:
@@ -271,8 +271,10 @@ class RouteBench:
                 sink.words.append(int(getattr(dut, f'{prefix}_pay_word').value))
                 if (sink.words[-1] >> 71) & 1:
                     sink.owed = False
-        if int(dut.cfg_req_valid.value) and d['cfg_req_ready']:
+        # the bridge's request FIFO takes every request
+        if int(dut.cfg_req_valid.value):
             self.cfg.headers.append((int(dut.cfg_req_nh.value), int(dut.cfg_req_func.value)))
+            self.cfg.cycles.append(self.cycle)
         if int(dut.du_valid.value) and d['du_ready']:
             self.du.headers.append((int(dut.du_nh.value), int(dut.du_cplid.value),
                                     int(dut.du_credit.value)))
@@ -470,7 +472,9 @@ class RouteBench:
                     assert cplid == exp['cpl'].completer_id, \
                         f'{what}: completer 0x{cplid:x}, model 0x{exp["cpl"].completer_id:x}'
                 assert credit == int(converted), f'{what}: credit flag'
-            if not (converted and tlp.cls == 'NP'):
+            # a bridge configuration request's credit comes back with its
+            # completion, from the host TX arbiter
+            if not (converted and tlp.cls == 'NP') and action != 'local':
                 credits += 1
         assert next(dq, None) is None, 'extra downstream queue entries'
         assert next(cfg, None) is None, 'extra configuration requests'

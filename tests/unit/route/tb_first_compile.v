@@ -30,7 +30,6 @@ module tb_first_compile (
     vsw_bridge_cfg bridge (
         .clk(clk), .rst(rst),
         .cfg_req_valid(1'b0), .cfg_req_nh({`VSW_NH_W{1'b0}}), .cfg_req_func(10'd0),
-        .cfg_req_ready(),
         .cfg_cpl_valid(), .cfg_cpl_nh(), .cfg_cpl_data(), .cfg_cpl_ready(1'b1),
         .br_rd_en(br_rd_en), .br_rd_index(br_rd_index), .br_rd_data(br_rd_data),
         .cfg_route_dirty(cfg_route_dirty), .cfg_write_gen(cfg_write_gen),

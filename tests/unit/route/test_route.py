@@ -167,6 +167,57 @@ async def ur_passes_payload_move(dut):
     assert max(latency) <= 16, latency
 
 
+def bridge_reads(tb):
+    """Type 1 reads that the bridges serve themselves, one per DP bridge."""
+    reads = []
+    for bus in range(256):
+        for dev in range(32):
+            tlp = Tlp.cfgrd(True, bus, dev, 0, 0, 0x0100, 0)
+            decision = tb.sw.route_down(tlp)
+            if decision.action == 'local' and decision.reason.startswith('dp'):
+                reads.append(tlp)
+    return reads
+
+
+@cocotb.test()
+async def reads_behind_bridge_requests(dut):
+    """With the SoC link down, groups of two Type 1 reads of DP bridges and
+    three reads for the SoC, the first read right behind the bridge reads and
+    the others three cycles apart. The configuration requests leave at once
+    and keep their host credit, so every read gets its UR 8 cycles after its
+    header was taken."""
+    tb = await setup(dut, 40)
+    tb.du.ready_rate = 1.0
+    tb.soc_down = 1
+    tb.set('soc_down', 1)
+    await tb.step(4)
+    targets = bridge_reads(tb)
+    addr = soc_address(tb)
+    rng = tb.rng
+    for group in range(40):
+        start = tb.cycle
+        for n in range(2):
+            bridge = rng.choice(targets)
+            tb.send_host(Tlp.cfgrd(True, bridge.bus, bridge.dev, 0, rng.choice([0, 0x18, 0x20]),
+                                   0x0100, (5 * group + n) & 0xFF))
+            await tb.step()
+        for n in range(3):
+            if n:
+                await tb.step(2)
+            tb.send_host(Tlp.mrd(addr + 0x40 * n, 1, 0x0100, (5 * group + 2 + n) & 0xFF))
+            await tb.step()
+        await tb.step(max(0, 18 - (tb.cycle - start)))
+    await tb.drain()
+    tb.check_down()
+    assert len(tb.cfg.headers) == 80, len(tb.cfg.headers)
+    reads = [n for n, e in enumerate(tb.dn_expect) if e['tlp'].kind == 'MRd']
+    assert len(reads) == len(tb.du_cycles) == 120
+    latency = [cycle - tb.dn_accept_cycle[n] for n, cycle in zip(reads, tb.du_cycles)]
+    dut._log.info('UR issue after header accept behind bridge reads: min %d max %d cycles over '
+                  '%d reads', min(latency), max(latency), len(latency))
+    assert set(latency) == {8}, collections.Counter(latency)
+
+
 def soc_address(tb):
     rng = tb.rng
     while True:

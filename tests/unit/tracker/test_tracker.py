@@ -33,6 +33,7 @@ ALL_TESTS = [
     "ur_latency_flush_256",
     "ur_latency_read_flood",
     "local_priority_and_credit",
+    "config_completion_returns_credit",
     "firmware_release",
     "reset_mid_traffic_and_first_cycle",
     "random_stress_one_answer",
@@ -41,7 +42,7 @@ ALL_TESTS = [
 ]
 
 
-def build():
+def build(name):
     runner = get_runner("icarus")
     runner.build(
         sources=[os.path.join(ROOT, s) for s in SOURCES] + [os.path.join(HERE, "tb_tracker_top.v")],
@@ -49,7 +50,8 @@ def build():
         hdl_toplevel="tb_tracker_top",
         parameters={"TICK_LOG2": 6},
         defines={"VSW_ASSERT": 1},
-        build_dir=os.path.join(BUILD, "sim"),
+        # one build per run, so parallel runs never write the same image
+        build_dir=os.path.join(BUILD, "sim_" + name),
         timescale=("1ps", "1ps"),
     )
     return runner
@@ -59,14 +61,14 @@ def build():
                                             ("75", ["ur_latency_flush_256",
                                                     "ur_latency_read_flood"])])
 def test_tracker(core_mhz, tests):
-    runner = build()
+    runner = build(core_mhz)
     results_dir = os.path.join(BUILD, "results")
     os.makedirs(results_dir, exist_ok=True)
     xml = runner.test(
         hdl_toplevel="tb_tracker_top",
         test_module="tracker_tests",
         testcase=tests,
-        build_dir=os.path.join(BUILD, "sim"),
+        build_dir=os.path.join(BUILD, "sim_" + core_mhz),
         test_dir=os.path.join(BUILD, "run_" + core_mhz),
         results_xml=os.path.join(results_dir, f"tracker_{core_mhz}.xml"),
         extra_env={"CORE_MHZ": core_mhz, "RESULT_DIR": results_dir},

@@ -358,7 +358,41 @@ async def local_priority_and_credit(dut):
     ur = next(f for f in h.frames if f.tlp.kind == "Cpl")
     check_ur(ur, request, 0x0010)
     await h.cycles(4)
-    assert h.credits == [1], f"credit returned {h.credits}"
+    # the configuration read's CplD returns a header credit, the written
+    # request's UR a header and a data credit
+    assert sorted(h.credits) == [0, 1], f"credit returned {h.credits}"
+
+
+@cocotb.test()
+async def config_completion_returns_credit(dut):
+    """A configuration completion returns its request's NP credit as its header
+    leaves: one header for a CplD, which answers a read, and one header and
+    one data credit for a Cpl, which answers a write. While the SoC link is
+    down and host headers keep arriving, the completions wait under the hold
+    and no credit comes back before them."""
+    h = Harness(dut, PERIOD_NS, seed=19)
+    await h.start()
+    h.link_down = 1
+    await h.wait_for(lambda: int(dut.drop_soc.value) == 1, what="drop_soc")
+    read_cpl = Tlp.cpl(0x0008, 0x0001, 0x41, CPL_SC, 4, 0, data=[0x1234])
+    write_cpl = Tlp.cpl(0x0008, 0x0001, 0x42, CPL_SC, 4, 0)
+    h.config_cpl(read_cpl.normalize(), 0x1234)
+    h.config_cpl(write_cpl.normalize(), 0)
+    credits_before_frames = None
+    for n in range(300):
+        # a header leaves the host RX FIFO every 12 cycles for a while
+        await FallingEdge(dut.clk)
+        handshake = n < 120 and n % 12 == 0
+        dut.host_rx_valid.value = int(handshake)
+        dut.host_rx_ready.value = int(handshake)
+        await ReadOnly()
+        local = [f for f in h.frames if not f.soc_sourced]
+        if not local and h.credits:
+            credits_before_frames = list(h.credits)
+    kinds = [f.tlp.kind for f in h.frames if not f.soc_sourced]
+    assert kinds == ["CplD", "Cpl"], kinds
+    assert credits_before_frames is None, f"credit {credits_before_frames} before any completion left"
+    assert h.credits == [0, 1], f"credit returned {h.credits}"
 
 
 @cocotb.test()

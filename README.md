@@ -229,13 +229,16 @@ Function and verification:
   in the traffic phase after the scan, against the 8 cycles that the host TX
   arbiter's NP_NEAR / NP_FAR window assumes (tracker chapter, Host TX
   arbitration). The check fails a test only in `linkloss_accounting`, so
-  these runs passed. The late URs were not traced in the run; from the RTL,
-  the downstream engine's decision FIFO is in order, so a UR also waits for
-  a configuration request ahead of it while the bridge holds the previous
-  one, for a TLP for the SoC waiting for queue space, or for the previous UR
-  to be taken (`vsw_route_down.v`, `fire`). Such a UR can wait behind one
-  local frame; the runs' UR figures stay within 500 ns
-  (`runs/signoff-0bcbd3f.md`).
+  these runs passed. The late URs were not traced in the run. In that RTL
+  a configuration request at the head of the in-order decision FIFO waited
+  while the bridge held the previous one, and the URs behind it waited too.
+  A configuration request now keeps its host NP credit until its completion
+  leaves, goes into the bridge's request FIFO at once and never waits
+  (route chapter, Unit boundaries). A UR can still wait for a TLP for the
+  SoC waiting for queue space, or for the previous UR to be taken
+  (`vsw_route_down.v`, `fire`). The 512-DP runs have not been repeated on
+  the changed RTL. Such a UR can wait behind one local frame; the runs' UR
+  figures stay within 500 ns (`runs/signoff-0bcbd3f.md`).
 - A peer-to-peer read never frees its tracker entry, because entries are
   freed by host TX release reports and its completion leaves on the SoC
   link, whose release reports are not connected (review row P11, strict
