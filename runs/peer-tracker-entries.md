@@ -41,4 +41,4 @@ low, so the engine's claim of its peer output is exercised only at the top
 level. `np_wait_down` and `np_wait_up` passed at 90 MHz on the mended tree
 before the relay. Out of context at speed 8 and 7 (seed 1, aims 120 and 100
 MHz), before the configuration request change was merged: `vsw_tracker`
-125.16 / 105.93 MHz and `vsw_route` 124.01 MHz at speed 8.
+125.16 / 105.93 MHz and `vsw_route` 124.01 / 105.64 MHz.
