@@ -68,8 +68,25 @@ and on 99425df the check gives `0 findings not in flow/boundary_known.txt,
 1 listed findings gone`. The one gone is `bridge.cfg_req_valid` (3 levels
 into the former input buffer), which left the list.
 
-## Not run
+## Top level, three DPs with the SoC link down
 
-The 512-DP top-level runs, a top-level test of three DPs with 40 groups of
-bridge and memory reads at 90 and 75 MHz, a whole-design place and route,
-route seeds 2 to 4, and the rest of the top-level suite.
+`cfg_reads_linkdown` (`tests/top/linkdown_cfg_tests.py`, seed 1, 40 groups
+of two bridge reads and three one-DW reads, 30 gaps of 0.2 us, the longest
+run 5), with `VSW_LONG=1`, on 5885dbc and on the merged tree of 9935bd6
+with the test's expected-failure mark removed (RTL as in dca9d4e):
+
+| Figure | 5885dbc, 90 MHz | 5885dbc, 75 MHz | 9935bd6, 90 MHz | 9935bd6, 75 MHz |
+|---|---|---|---|---|
+| Reads with the UR over 500 ns (of 120) | 6 | 21 | 0 | 0 |
+| Worst / best UR | 836.0 / 352.0 ns | 860.0 / 384.7 ns | 385.9 / 352.0 ns | 402.1 / 384.6 ns |
+| Dispatch URs not at 8 cycles (of 120) | 6, longest 37 | 26, longest 38 | 0 | 0 |
+| Configuration completions (80, all correct) | 610.6 to 1,669.3 ns | 834.9 to 1,918.7 ns | 485.5 to 1,110.3 ns | 543.1 to 1,384.5 ns |
+
+The configuration completions still wait under the arbiter's hold, which is
+unchanged, and they now wait without holding up the reads behind them.
+
+## Not run here
+
+The 512-DP top-level runs and the whole-design place and route run in the
+release of the final tree (`runs/signoff-dca9d4e.md`), and route seeds 2 to
+4 out of context were not run.
