@@ -245,6 +245,21 @@ Function and verification:
   before (reported by the `VSW_ASSERT` build only). Parking for want of NP
   lane credit, a parked request waiting while a payload moves, and a full
   park are not reached by a test.
+- A host that overruns its NP credit with configuration requests can fill
+  the bridge's 16-entry request FIFO, because the dispatch sends them
+  without a handshake and the host's NP window of 10 headers is what bounds
+  it. A request that finds the FIFO full overwrites the oldest entry; only
+  the `VSW_ASSERT` build reports it (config unit test
+  `request_fifo_overrun_reported`).
+- Configuration completions are still held back by the host TX arbiter
+  while the SoC link is down, and now wait without holding up the reads
+  behind them: in `cfg_reads_linkdown` on 9935bd6 they took up to 1,110.3 ns
+  at 90 MHz and 1,384.5 ns at 75 MHz from the request's first bit
+  (`runs/config-request-fifo.md`). No bound for them is stated in the
+  requirements.
+- The peer UR path of the upstream route engine (the claim of its peer
+  output for a tracker UR) is exercised only at the top level
+  (`peer_read_timeout`); the route unit bench ties it low.
 - A port whose queue has a backlog while minimum-size TLPs keep arriving for
   it takes one TLP per four core cycles under the issue hold (3.83 measured in
   `same_port_backlog_rate`, 3.00 before), 22 % short of the minimum-frame link
