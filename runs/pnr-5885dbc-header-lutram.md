@@ -34,10 +34,10 @@ to spare.
 
 With the header FIFO's read register back in the fabric, the path from the
 block RAM output into the route lookup that limited every run of 0bcbd3f is
-gone, and the placer estimates rise by 2.5 to 12 MHz. The flop-to-flop list
-of `scripts/placed_paths.py` on the routed arcs gives longer paths than
-nextpnr's own report (12.17 ns at grade 8, in the route compiler), because
-it sums the arc delays without the clock network; nextpnr's figure is the
-one the sign-off rule reads.
+gone, and the placer estimates rise by up to 12 MHz. At grade 8 the worst
+core path is now inside the route compiler (`rec` to `bm_data` through the
+slot map), 10.59 ns in nextpnr's critical path report with 1.48 ns of logic.
+The list of `scripts/placed_paths.py` on the routed arcs gives the same path
+as 12.17 ns, because it adds its own cell delays (3.05 ns here).
 
 ![placement, grade 8, seed 1](pnr-5885dbc-g8-s1-placement.png)
