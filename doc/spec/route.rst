@@ -695,6 +695,13 @@ dispatch. The completion has ``from_soc`` clear, so the downstream queue
 charges it to its UR pool rather than the peer-to-peer reserve and returns no
 SoC-link credit for it (queues chapter, Buffer).
 
+The tracker's timeout UR for a peer-to-peer request leaves on the same peer
+port, in the same form with the tracker's ``CPLID`` as completer. The
+tracker holds it on ``pu_*`` with the requester's port in the NH port field.
+The engine claims its peer output for one cycle when the park does not, as
+the park does, and sends the UR in that cycle if it holds a peer header
+credit and no payload is moving (tracker chapter, Entry life cycle).
+
 INTx virtual wires
 ~~~~~~~~~~~~~~~~~~
 
