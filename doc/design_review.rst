@@ -414,7 +414,7 @@ fault was found, and every fixed row's test passes with the fix.
      - top-level ``peer_read_entry``, ``peer_read_flood``, ``peer_read_timeout`` and ``peer_read_flush``, tracker unit test ``peer_entries_end_at_the_soc``
      - fixed
    * - P12
-     - UP 0 with three DPs, each with a SoC function and its window, and the SoC link declared down. The host sends 40 groups of two Type 1 configuration reads of the DP bridges and three one-DW reads to the DPs' windows, 0.2 or 1.0 us apart. On 5885dbc 6 of the 120 reads at 90 MHz and 21 at 75 MHz get their UR later than 500 ns (worst 836.0 and 860.0 ns), and the bench's dispatch UR check sees URs up to 38 cycles after their headers against 8. The second configuration read of a pair waits at the head of the in-order dispatch while the bridge's completion of the first is held back by the host TX arbiter, and the reads behind it wait too. The 512-DP runs' late dispatch URs (9 to 12 cycles) come from the same wait.
+     - UP 0 with three DPs, each with a SoC function and its window, and the SoC link declared down. The host sends 40 groups of two Type 1 configuration reads of the DP bridges and three one-DW reads to the DPs' windows, 0.2 or 1.0 us apart. On 5885dbc 6 of the 120 reads at 90 MHz and 21 at 75 MHz get their UR later than 500 ns (worst 836.0 and 860.0 ns), and the bench's dispatch UR check sees URs up to 38 cycles after their headers against 8. The second configuration read of a pair waits at the head of the in-order dispatch while the bridge's completion of the first is held back by the host TX arbiter, and the reads behind it wait too.
      - serious
      - A configuration request for the bridges leaves the dispatch at once into a 16-entry request FIFO in front of the bridge, with no ready, and keeps its host NP credit until the arbiter takes its completion. The host's NP window of 10 headers bounds the FIFO, and an assertion reports a request that finds it full.
      - top-level ``cfg_reads_linkdown`` at both clocks, route unit test ``reads_behind_bridge_requests``, config unit test ``request_fifo_overrun_reported``, tracker unit test ``config_completion_returns_credit``

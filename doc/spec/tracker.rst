@@ -293,8 +293,7 @@ non-posted header left the host RX FIFO between 3 and 9 cycles before
 
 That window is where a frame could still be on the wire when the request's UR
 reaches the formatter. The UR is written to the local queue 8 cycles after its
-header left the RX FIFO (measured at the top level at 75 MHz over 293 reads,
-every one 8 cycles), and the arbiter sees it there a cycle later. The UR of a
+header left the RX FIFO, and the arbiter sees it there a cycle later. The UR of a
 header that left 9 or more cycles before is then either ahead of the frame or
 in the local queue, which holds the frame back. A header that left less than
 3 cycles before has its UR reach the formatter at least 7 cycles after the
@@ -303,6 +302,20 @@ in the TX FIFO, have gone (a 24-byte configuration completion takes 3.75 core
 cycles on the wire at 75 MHz and 4.5 at 90 MHz). Posted requests and
 completions from the host never become local frames, so only non-posted
 headers count (the arbiter decodes Fmt[1] and Type of the RX FIFO's head).
+
+The 8 cycles hold when nothing ahead of the UR in the downstream dispatch
+waits. While ``drop_soc`` is asserted, which is when the hold and the window
+are in force, requests for the SoC are dropped or answered at the dispatch,
+and a configuration request goes into the bridge's request FIFO at once.
+With the SoC link down every UR took 8 cycles at the top level (293 reads at
+75 MHz, ``runs/toptb-linkdown-credit.md``, and 120 reads behind pairs of
+configuration reads at each clock in ``cfg_reads_linkdown`` on 9935bd6). The
+URs of parked requests leave through the same output just after a loss, and
+a new read's UR behind them was not measured. With the SoC link up, the hold
+and the window are off, and a UR can wait behind a TLP for the SoC that waits
+for queue space. The 512-DP runs of dca9d4e logged seven URs 9 to 12 cycles
+after their headers in their traffic phase, with no SoC link loss logged
+before them (``runs/signoff-dca9d4e.md``); they were not traced.
 
 Two earlier versions show why both parts are needed. Without the window, the
 stream's own configuration completions started just ahead of reads' URs, and
