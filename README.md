@@ -103,20 +103,20 @@ comes from.
 |---|---|---|
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
 | Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz, NP requests waiting for a tracker entry both ways (`np_wait_down`, `np_wait_up`), the host's read rate at both clocks (`host_read_rate`); `make test` on 0bcbd3f with 5 workers beside other runs: 399 unit, model and script tests passed with 1 listed miss, 63 top-level passed with 30 long runs skipped and 1 strict expected failure (`peer_read_entry`), 85 minutes for the top-level half, and the same counts on c0ddc47 with the header FIFO in LUT RAM (`runs/pnr-0bcbd3f-header-ebr.md`); in CI on the RTL of 0bcbd3f `make test` passed and the boundary check then failed on its known list after 1,467 s, which b33f80c renews | `runs/signoff-0bcbd3f.md` |
-| Idle read pin to pin in the latency test, at most 500 ns | 406.2 to 416.6 ns at 90 MHz, 441.9 to 459.3 ns at 75 MHz over 24 reads each, 14 core cycles from parser to SoC TX FIFO, two of them in the NP lane (62600a7) | `runs/latency-cycles-62600a7.md` |
-| UR pin to pin, at most 500 ns, in simulation | SoC link down 362.0 to 372.0 ns at 90 MHz and 394.2 to 411.5 ns at 75 MHz, 11 core cycles to the host TX FIFO, and at most 410.9 ns at 75 MHz with a local frame ahead (62600a7); 512-read flood at most 377.4 / 417.8 ns and behind the flush at most 380.8 / 395.7 ns at 90 / 75 MHz (5e0d3ec, 8 NP headers; not run with 10) | `runs/latency-cycles-62600a7.md`, `runs/release-1.1.md` |
+| Idle read pin to pin in the latency test, at most 500 ns | 406.2 to 416.6 ns at 90 MHz, 441.9 to 459.3 ns at 75 MHz over 24 reads each, 14 core cycles from parser to SoC TX FIFO, two of them in the NP lane (dca9d4e, the figures and counts of 62600a7) | `runs/latency-cycles-dca9d4e.md` |
+| UR pin to pin, at most 500 ns, in simulation | SoC link down 362.0 to 372.0 ns at 90 MHz and 394.2 to 411.5 ns at 75 MHz, 11 core cycles to the host TX FIFO (dca9d4e, as on 62600a7), and at most 410.9 ns at 75 MHz with a local frame ahead (62600a7); behind pairs of bridge configuration reads at most 385.9 / 402.1 ns over 120 reads each (`cfg_reads_linkdown` on 9935bd6); 512-read flood at most 377.4 / 417.8 ns and behind the flush at most 380.8 / 395.7 ns at 90 / 75 MHz (5e0d3ec, 8 NP headers; not run with 10) | `runs/latency-cycles-dca9d4e.md`, `runs/latency-cycles-62600a7.md`, `runs/config-request-fifo.md`, `runs/release-1.1.md` |
 | Latency bounds derived for the worst case | every required row of the latency table within 500 ns at 90 and 75 MHz and at the routed clocks (90.27 MHz at grade 8 on 10b5618, 72.64 MHz at grade 7 on f880471, the slowest on record, both of earlier RTL): idle read 431.9 / 469.8 ns with the transmitter free and 448.6 / 486.5 ns behind a short frame (494.7 ns at 72.64 MHz), UR in the flood 437.0 / 472.1 ns with 10 NP headers; `test_committed_bounds_within_500_ns` passes | `doc/spec/latency.rst`, `runs/latency-cycles-62600a7.md` |
-| Full-size configuration, 512 DPs | passes at 90 and 75 MHz on 0bcbd3f: idle reads 400.1 to 415.6 ns and 442.2 to 459.8 ns, UR with the SoC link down 351.9 to 364.8 ns and 386.1 to 402.4 ns, UR behind a 256-byte write at most 365.0 / 397.9 ns; the bench's dispatch UR check reported 7 late URs there, see the known issues | `runs/signoff-0bcbd3f.md` |
-| Each domain's reset alone in mid-traffic, link loss and drift | `make toptb-resets` passes on 0bcbd3f (4 of 4) | `runs/signoff-0bcbd3f.md` |
-| 3.84 Gb/s per direction with 256-byte writes both ways, side channel at 120 MB/s | 400 writes each way at 3.624 / 3.626 Gb/s in and out host to SoC and 3.646 Gb/s SoC to host at 90 / 75 MHz (inputs 100 % busy, the rest the other stream's DLLPs), side channel 120.00 MB/s with 119.07 MB/s of trace data (0bcbd3f, the same figures as on 10b5618) | `runs/signoff-0bcbd3f.md` |
-| Minimum-size completions, SoC to host, at the link rate | 200 one-DW completions at 19.73 M/s in and 19.67 / 19.64 M/s out at 90 / 75 MHz, SoC lanes busy and no credit wait (0bcbd3f, `min_completions` in `make rates`; 19.90 M/s out at 75 MHz on 10b5618) | `runs/signoff-0bcbd3f.md`, `runs/one-dw-completions.md` |
-| One-DW TLPs through the whole path at the link rate | 200 one-DW writes and 200 one-DW completions from the host, alternately to two SoC ports, leave the SoC pins every 50.0 ns for 50.0 ns in at 90 and 75 MHz (0bcbd3f, `make rates`); to one port at 75 MHz see Open | `runs/signoff-0bcbd3f.md`, `runs/queue-one-dw-rate.md` |
+| Full-size configuration, 512 DPs | passes at 90 and 75 MHz on dca9d4e, with the figures of 0bcbd3f: idle reads 400.1 to 415.6 ns and 442.2 to 459.8 ns, UR with the SoC link down 351.9 to 364.8 ns and 386.1 to 402.4 ns, UR behind a 256-byte write at most 365.0 / 397.9 ns; the bench's dispatch UR check reported 7 late URs there with the SoC link up, as on 0bcbd3f, see the known issues | `runs/signoff-dca9d4e.md` |
+| Each domain's reset alone in mid-traffic, link loss and drift | `make toptb-resets` passes on dca9d4e (4 of 4) | `runs/signoff-dca9d4e.md` |
+| 3.84 Gb/s per direction with 256-byte writes both ways, side channel at 120 MB/s | 400 writes each way at 3.624 / 3.626 Gb/s in and out host to SoC and 3.646 Gb/s SoC to host at 90 / 75 MHz (inputs 100 % busy, the rest the other stream's DLLPs), side channel 120.00 MB/s with 119.07 MB/s of trace data (dca9d4e, the same figures as on 0bcbd3f and 10b5618) | `runs/signoff-dca9d4e.md` |
+| Minimum-size completions, SoC to host, at the link rate | 200 one-DW completions at 19.73 M/s in and 19.67 / 19.64 M/s out at 90 / 75 MHz, SoC lanes busy and no credit wait (dca9d4e, `min_completions` in `make rates`; 19.90 M/s out at 75 MHz on 10b5618) | `runs/signoff-dca9d4e.md`, `runs/one-dw-completions.md` |
+| One-DW TLPs through the whole path at the link rate | 200 one-DW writes and 200 one-DW completions from the host, alternately to two SoC ports, leave the SoC pins every 50.0 ns for 50.0 ns in at 90 and 75 MHz (dca9d4e, `make rates`); to one port at 75 MHz see Open | `runs/signoff-dca9d4e.md`, `runs/queue-one-dw-rate.md` |
 | Link loss: tracker release, counts and host credit | a QRELEASE carries the entry's generation (a late release leaves the request that took the entry again quarantined), NEXT_INDEX reads as one value, posted TLPs and completions dropped ahead of the downstream queue at a SoC link loss are counted (counter 18), and the host credit of every drained SoC frame is returned (32 of 32 writes after the link came back, 0 before) | `runs/toptb-tracker-linkloss-window.md`, `runs/queue-credit-return.md` |
-| Trace at the top level | `make trace-cap` (capture at the 160 MB/s cap with readout beside it) and `make trace-long` (several packets, forced drops, an SDRAM-domain reset) pass at 90 and 75 MHz on 0bcbd3f; capture 160.00 MB/s and readout 118.78 MB/s at 90 MHz on 10b5618 | `runs/signoff-0bcbd3f.md`, `runs/toptb-trace-cap.md` |
-| Four-state run after reset | no unknown pin or handshake from reset through link-up (139 us), planted unreset flop caught (0bcbd3f) | `runs/signoff-0bcbd3f.md`, `runs/fourstate.md` |
-| PHY model readings | the link trains with every one of the eight readings of the DELAYF step edge, DIRECTION sense and ALIGNWD slip, 16 of 16 (0bcbd3f) | `runs/signoff-0bcbd3f.md`, `runs/phy-model-alternatives.md` |
-| Line coverage under the top-level tests, aim 90 % | 95.9 % of 3,950 lines on 0bcbd3f, lowest the queue folder at 91.3 % | `runs/signoff-0bcbd3f.md` |
-| Murphi models | link replay, its timed frame order with two FC classes, queue select with the issue hold and the arrival's first-cycle priority (five TLPs) and its upstream build (four TLPs) pass on 0bcbd3f; 24 planted faults caught (23 in the sign-off run, where `queue_select_equality` hit the 300 s limit beside eight routing runs, all 24 with it run again alone) | `runs/signoff-0bcbd3f.md`, `runs/models-issue-hold.md` |
+| Trace at the top level | `make trace-cap` (capture at the 160 MB/s cap with readout beside it) and `make trace-long` (several packets, forced drops, an SDRAM-domain reset) pass at 90 and 75 MHz on dca9d4e; capture 160.00 MB/s and readout 118.78 MB/s at 90 MHz on 10b5618 | `runs/signoff-dca9d4e.md`, `runs/toptb-trace-cap.md` |
+| Four-state run after reset | no unknown pin or handshake from reset through link-up (139 us), planted unreset flop caught (dca9d4e) | `runs/signoff-dca9d4e.md`, `runs/fourstate.md` |
+| PHY model readings | the link trains with every one of the eight readings of the DELAYF step edge, DIRECTION sense and ALIGNWD slip, 16 of 16 (dca9d4e) | `runs/signoff-dca9d4e.md`, `runs/phy-model-alternatives.md` |
+| Line coverage under the top-level tests, aim 90 % | 95.9 % of 3,972 lines on dca9d4e, lowest the queue folder at 91.3 % | `runs/signoff-dca9d4e.md` |
+| Murphi models | link replay, its timed frame order with two FC classes, queue select with the issue hold and the arrival's first-cycle priority (five TLPs) and its upstream build (four TLPs) pass on dca9d4e; 24 planted faults caught (23 in the sign-off run, where `queue_select_equality` hit the 300 s limit beside the routing runs, all 24 with it run again alone in 179 s) | `runs/signoff-dca9d4e.md`, `runs/models-issue-hold.md` |
 | Design reviews | the queue's check flags and issue hold (Q1 to Q10), one-DW TLPs at the link rate (Q11), the link's frame order, ACK rule and FC timing (L1 to L7), and the faults seen at the device pins (P2 to P6, P8 to P12, and S6 for the NP path), each with its failing case and test; all fixed except Q10 (per-port rate under the hold, known issues), which also leaves Q11's one-port case open | `doc/design_review.rst` |
 | Smoke test on the synthesized netlist | passes on 0bcbd3f (`make netlist-smoke`, 0 of 1 failed) | `runs/signoff-0bcbd3f.md`, `runs/netlist-smoke.md` |
 | Unit testbenches and reference model | every unit's tests pass against the reference model or its own checker | `runs/*-tests.md`, `runs/refmodel-tests.md` |

@@ -28,6 +28,7 @@ rates exit 0, 84 min
 coverage exit 0, 91 min
 full_90 exit 0, 101 min
 full_75 exit 0, 105 min
+trace_cap exit 0, 41 min
 ```
 
 ## What failed, and what followed
@@ -63,7 +64,8 @@ full_75 exit 0, 105 min
   120.00 MB/s with 119.07 MB/s of trace data. Every figure equals 0bcbd3f's.
 - `make toptb-resets`: 4 passed (every domain reset alone in mid-traffic,
   link loss and drift on both links, the UR flood with the SoC link down).
-- `make trace-long`: 2 passed at both clocks.
+- `make trace-long` (2 passed) and `make trace-cap` (2 passed) at both
+  clocks.
 - `make fourstate`: no unknown pin or handshake after reset, the planted
   unreset flop caught; `make phy-models`: 16 of 16.
 - Line coverage under the top-level tests: 95.9 % of 3,972 lines (68 passed,
