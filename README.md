@@ -222,22 +222,20 @@ Function and verification:
   `make test` and the boundary check after 1,467 s on the CI machine, and
   the clock-crossing check, packing and the planted faults follow (not
   timed there).
-- In the 512-DP runs of 0bcbd3f the testbench's dispatch UR check
-  (`vsw_tb_ur_delay`) reported one UR reaching the local completion queue 9
-  cycles after its header at 90 MHz and six 10 to 12 cycles after at 75 MHz,
-  in the traffic phase after the scan, against the 8 cycles that the host TX
-  arbiter's NP_NEAR / NP_FAR window assumes (tracker chapter, Host TX
-  arbitration). The check fails a test only in `linkloss_accounting`, so
-  these runs passed. The late URs were not traced in the run. In that RTL
-  a configuration request at the head of the in-order decision FIFO waited
-  while the bridge held the previous one, and the URs behind it waited too.
-  A configuration request now keeps its host NP credit until its completion
-  leaves, goes into the bridge's request FIFO at once and never waits
-  (route chapter, Unit boundaries). A UR can still wait for a TLP for the
-  SoC waiting for queue space, or for the previous UR to be taken
-  (`vsw_route_down.v`, `fire`). The 512-DP runs have not been repeated on
-  the changed RTL. Such a UR can wait behind one local frame; the runs' UR
-  figures stay within 500 ns (`runs/signoff-0bcbd3f.md`).
+- In the 512-DP runs of dca9d4e, as on 0bcbd3f, the testbench's dispatch UR
+  check (`vsw_tb_ur_delay`) reported one UR reaching the local completion
+  queue 9 cycles after its header at 90 MHz and six 10 to 12 cycles after at
+  75 MHz, against 8, in the traffic phase after the host scan with no SoC
+  link loss logged before them. The check fails a test only in
+  `linkloss_accounting` and `cfg_reads_linkdown`, so these runs passed. With
+  the SoC link up a UR can still wait behind a TLP for the SoC that waits for
+  queue space, or for the previous UR to be taken (`vsw_route_down.v`,
+  `fire`); the host TX arbiter's hold and its window after non-posted
+  headers, which rely on the 8 cycles, are off then. The late URs were not
+  traced, so their cause is read from the RTL only, and the URs of parked
+  requests just after a SoC link loss, which share the UR output, were not
+  measured against a new read's UR (`runs/signoff-dca9d4e.md`, tracker
+  chapter).
 - An NP request parked for a tracker entry leaves downstream as UR once the
   SoC link is declared down, but upstream it stays parked until the tracker
   hands out entries again. A sender that overruns its NP credit can fill a
