@@ -118,7 +118,7 @@ comes from.
 | Line coverage under the top-level tests, aim 90 % | 95.9 % of 3,972 lines on dca9d4e, lowest the queue folder at 91.3 % | `runs/signoff-dca9d4e.md` |
 | Murphi models | link replay, its timed frame order with two FC classes, queue select with the issue hold and the arrival's first-cycle priority (five TLPs) and its upstream build (four TLPs) pass on dca9d4e; 24 planted faults caught (23 in the sign-off run, where `queue_select_equality` hit the 300 s limit beside the routing runs, all 24 with it run again alone in 179 s) | `runs/signoff-dca9d4e.md`, `runs/models-issue-hold.md` |
 | Design reviews | the queue's check flags and issue hold (Q1 to Q10), one-DW TLPs at the link rate (Q11), the link's frame order, ACK rule and FC timing (L1 to L7), and the faults seen at the device pins (P2 to P6, P8 to P12, and S6 for the NP path), each with its failing case and test; all fixed except Q10 (per-port rate under the hold, known issues), which also leaves Q11's one-port case open | `doc/design_review.rst` |
-| Smoke test on the synthesized netlist | passes on 0bcbd3f (`make netlist-smoke`, 0 of 1 failed) | `runs/signoff-0bcbd3f.md`, `runs/netlist-smoke.md` |
+| Smoke test on the synthesized netlist | passes on dca9d4e (`make netlist-smoke`, 0 of 1 failed) | `runs/signoff-dca9d4e.md`, `runs/netlist-smoke.md` |
 | Unit testbenches and reference model | every unit's tests pass against the reference model or its own checker | `runs/*-tests.md`, `runs/refmodel-tests.md` |
 | Route-map compile of a full table | 18,158 cycles against 18,750 (5de555c) | `runs/route-ooc-120.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |

@@ -29,6 +29,7 @@ coverage exit 0, 91 min
 full_90 exit 0, 101 min
 full_75 exit 0, 105 min
 trace_cap exit 0, 41 min
+netlist_smoke exit 0, 118 min
 ```
 
 ## What failed, and what followed
@@ -66,6 +67,8 @@ trace_cap exit 0, 41 min
   link loss and drift on both links, the UR flood with the SoC link down).
 - `make trace-long` (2 passed) and `make trace-cap` (2 passed) at both
   clocks.
+- `make netlist-smoke`: the smoke test passed on the synthesized netlist
+  (0 of 1 failed).
 - `make fourstate`: no unknown pin or handshake after reset, the planted
   unreset flop caught; `make phy-models`: 16 of 16.
 - Line coverage under the top-level tests: 95.9 % of 3,972 lines (68 passed,
