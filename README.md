@@ -102,7 +102,7 @@ comes from.
 | Item | Figure | Record |
 |---|---|---|
 | Whole function at full size | 512 DPs and 64 UPs in the bridge table, 2,304-boundary route map, 512 x 3 queues per direction, 512 tracker entries | `doc/specification.rst` |
-| Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz, NP requests waiting for a tracker entry both ways (`np_wait_down`, `np_wait_up`), the host's read rate at both clocks (`host_read_rate`); `make test` on 0bcbd3f with 5 workers beside other runs: 399 unit, model and script tests passed with 1 listed miss, 63 top-level passed with 30 long runs skipped and 1 strict expected failure (`peer_read_entry`), 85 minutes for the top-level half, and the same counts on c0ddc47 with the header FIFO in LUT RAM (`runs/pnr-0bcbd3f-header-ebr.md`); in CI on the RTL of 0bcbd3f `make test` passed and the boundary check then failed on its known list after 1,467 s, which b33f80c renews | `runs/signoff-0bcbd3f.md` |
+| Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz, NP requests waiting for a tracker entry both ways (`np_wait_down`, `np_wait_up`), the host's read rate at both clocks (`host_read_rate`), the tracker entries of peer-to-peer reads (`peer_read_entry`, `peer_read_flood`, `peer_read_timeout`, `peer_read_flush`) and URs behind bridge configuration reads with the SoC link down (`cfg_reads_linkdown`); `make test` on the RTL of dca9d4e with 6 workers beside the routing runs: 399 unit, model and script tests passed with 1 listed miss, 68 top-level passed with 30 long runs skipped, 59 minutes for the top-level half; in CI on 5885dbc the whole of CI passed in 1,618 s | `runs/signoff-dca9d4e.md` |
 | Idle read pin to pin in the latency test, at most 500 ns | 406.2 to 416.6 ns at 90 MHz, 441.9 to 459.3 ns at 75 MHz over 24 reads each, 14 core cycles from parser to SoC TX FIFO, two of them in the NP lane (dca9d4e, the figures and counts of 62600a7) | `runs/latency-cycles-dca9d4e.md` |
 | UR pin to pin, at most 500 ns, in simulation | SoC link down 362.0 to 372.0 ns at 90 MHz and 394.2 to 411.5 ns at 75 MHz, 11 core cycles to the host TX FIFO (dca9d4e, as on 62600a7), and at most 410.9 ns at 75 MHz with a local frame ahead (62600a7); behind pairs of bridge configuration reads at most 385.9 / 402.1 ns over 120 reads each (`cfg_reads_linkdown` on 9935bd6); 512-read flood at most 377.4 / 417.8 ns and behind the flush at most 380.8 / 395.7 ns at 90 / 75 MHz (5e0d3ec, 8 NP headers; not run with 10) | `runs/latency-cycles-dca9d4e.md`, `runs/latency-cycles-62600a7.md`, `runs/config-request-fifo.md`, `runs/release-1.1.md` |
 | Latency bounds derived for the worst case | every required row of the latency table within 500 ns at 90 and 75 MHz and at the routed clocks (90.27 MHz at grade 8 on 10b5618, 72.64 MHz at grade 7 on f880471, the slowest on record, both of earlier RTL): idle read 431.9 / 469.8 ns with the transmitter free and 448.6 / 486.5 ns behind a short frame (494.7 ns at 72.64 MHz), UR in the flood 437.0 / 472.1 ns with 10 NP headers; `test_committed_bounds_within_500_ns` passes | `doc/spec/latency.rst`, `runs/latency-cycles-62600a7.md` |

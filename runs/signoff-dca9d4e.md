@@ -80,5 +80,8 @@ netlist_smoke exit 0, 118 min
   115.0 / 100.0, trace core clock 130.8 / 115.0 against 133, and the SoC
   link's transmit word clock 158.9 MHz at speed 7 against 160 miss their
   aims as on 0bcbd3f; every other unit meets.
+- `make test` in the working checkout on the RTL of dca9d4e, with 6 workers beside the
+  routing runs: 399 unit, model and script tests passed with 1 listed miss,
+  68 top-level passed with 30 long runs skipped.
 - Latency: the top-level `latency` test on dca9d4e gives every pin-to-pin
   figure and cycle count of 62600a7 (`runs/latency-cycles-dca9d4e.md`).
