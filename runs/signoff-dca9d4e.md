@@ -32,6 +32,43 @@ trace_cap exit 0, 41 min
 netlist_smoke exit 0, 118 min
 ```
 
+## Place and route
+
+`make seeds GRADE=8` and `GRADE=7` ran in the release from 23:22 UTC, eight
+nextpnr runs side by side (`--placer static`, router1, block RAMs and reset
+synchronizers locked in their regions). Word clocks against 120 MHz, SDRAM
+against 100 MHz, core against 90 MHz at grade 8 and 75 MHz at grade 7.
+
+| Grade | Seed | Core | Host RX | SoC RX | Host TX | SoC TX | SDRAM | Hold violations | Crossings | Bitstream | Seconds |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 8 | 1 | not ended at the time of writing | | | | | | | | | |
+| 8 | 2 | **95.82** | 175.28 | 136.91 | 165.89 | 151.65 | 157.53 | 0 | pass | packed | 10,689 |
+| 8 | 3 | **97.52** | 163.83 | 138.41 | 170.24 | 150.88 | 157.48 | 0 | pass | packed | 8,612 |
+| 8 | 4 | not ended at the time of writing | | | | | | | | | |
+| 7 | 1 | not ended at the time of writing | | | | | | | | | |
+| 7 | 2 | **85.25** | 134.59 | 132.22 | 136.78 | 142.57 | 139.06 | 0 | pass | packed | 10,045 |
+| 7 | 3 | not ended at the time of writing | | | | | | | | | |
+| 7 | 4 | **82.82** | 135.43 | 120.66 | 140.67 | 146.01 | 135.85 | 0 | pass | packed | 10,912 |
+
+Every run that has ended meets every clock, reports no hold violation,
+passes `scripts/cdc_report.py` on its routed delays and packed its bitstream.
+Placed with the same flow, 173 DP16KD, 68,254 LUT-sized cells (82 %), 1,643
+LUT RAM cells and 41,801 flip-flops on grade 8 seed 3. The placer estimated
+the core at 77.29, 72.99, 73.32 and 65.84 MHz at grade 8 (seeds 1 to 4) and
+65.45, 64.63, 68.33 and 67.10 MHz at grade 7, against 61.56 to 68.50 and
+48.04 to 57.91 MHz on 0bcbd3f.
+
+The worst core paths in nextpnr's critical path reports: grade 8 seed 2
+10.44 ns from the downstream queue's port limit table (block RAM output
+4.26 ns) into its check flags, seed 3 10.25 ns inside the route compiler
+(sorter pop to pre-entry, 6.99 ns of routing); grade 7 seed 2 11.73 ns in
+the host TX arbiter (configuration completion buffer's valid to the frame
+header register's reset, 9.04 ns of routing), seed 4 12.07 ns in the
+downstream queue records (fetch to bypass room, 9.95 ns of routing). The
+SoC receive word clock at grade 7 seed 4 has 0.66 MHz to spare.
+
+![placement, grade 8, seed 3](signoff-dca9d4e-g8-s3-placement.png)
+
 ## What failed, and what followed
 
 - `model_planted` caught 23 of 24 planted faults; `queue_select_equality`
