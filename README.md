@@ -79,20 +79,21 @@ machines). Every stage reruns only when the content of its inputs changes.
 
 ## Status
 
-The RTL of this commit is that of 0bcbd3f with the host parser's header
-FIFO kept in LUT RAM. 0bcbd3f parks an NP request that waits for a tracker
-entry in its route engine, so posted requests and completions pass it both
-ways (review row P9), and the host link advertises 10 NP headers and
-returns a request's NP credit as it enters the NP lane or leaves the park
-(row P10). Every simulation stage of `make release` passed on 0bcbd3f in a
-clean clone (`runs/signoff-0bcbd3f.md`), but its place and route did not
-close: the four runs that ended reached 75.97, 76.38 and 74.55 MHz against
-90 at grade 8 (seeds 2 to 4) and 64.96 MHz against 75 at grade 7 (seed 4),
-and the other four were stopped unfinished (`runs/pnr-0bcbd3f-header-ebr.md`).
-The header FIFO change mends the worst path of all four and is not laid
-out, and other paths still miss, so timing closure of this RTL at either
-grade is open. The last RTL shown to close is 10b5618 (grade 8 on four
-seeds, grade 7 on three, `runs/signoff-10b5618.md`). Release candidate 1.1
+The RTL of this commit is that of dca9d4e. On top of 0bcbd3f (the NP park,
+review rows P9 and P10) it keeps the host parser's header FIFO in LUT RAM,
+ends peer-to-peer tracker entries at the requester's SoC port (row P11), and
+sends bridge configuration requests into a request FIFO without a ready, so
+the dispatch never waits for the bridges and the URs behind them keep their
+8 cycles with the SoC link down (row P12). `make release` ran in a clean
+clone of dca9d4e (`runs/signoff-dca9d4e.md`): every simulation stage passed
+(the one planted-fault model that hit its time limit beside the routing runs
+was caught when run again alone), and the place-and-route runs that have
+ended meet every clock with no hold violation: grade 8 seeds 2 and 3 at
+95.82 and 97.52 MHz against 90, grade 7 seeds 2 and 4 at 85.25 and
+82.82 MHz against 75. The committed seed 1 of both grades and seeds 4 at
+grade 8 and 1 and 3 at grade 7 were still routing when this commit was
+made, so the sign-off rule's committed-seed run is not yet shown for this
+RTL. Release candidate 1.1
 is 5e0d3ec (`runs/release-1.1.md`) and release 1.0 is 6c5c649
 (`runs/release-1.0.md`). Every figure names the commit and the run record it
 comes from.
@@ -123,7 +124,7 @@ comes from.
 | Route-map compile of a full table | 18,158 cycles against 18,750 (5de555c) | `runs/route-ooc-120.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
 | Pin plan and hand-off | 100 port bits with ball, bank, VCCIO, standard and termination from iodb.json; clock and reset plan, floorplan, interface timing budgets and routed crossing bounds in `doc/handoff.rst` | `runs/handoff-tables-f880471.md` |
-| Clock crossings | every crossing synchronized or on the allow list (`scripts/cdc_report.py` on this commit's synthesis); in every routed run of 10b5618 every crossing was within its routed bound, and no routed run of this RTL has been checked | `runs/signoff-10b5618.md` |
+| Clock crossings | every crossing synchronized or on the allow list (`scripts/cdc_report.py` on this commit's synthesis); in every routed run of dca9d4e that has ended every crossing is within its routed bound | `runs/signoff-dca9d4e.md` |
 | Unit boundary rule | 381 findings on 84 ports listed (this commit's RTL), none new | `doc/spec/boundaries.rst`, `flow/boundary_known.txt` |
 | Planted faults in CI | 5 of 5 caught | `tests/mutants.csv` |
 
@@ -131,10 +132,10 @@ comes from.
 
 | Item | Figure | Record |
 |---|---|---|
-| Timing closure of this RTL | not shown: on 0bcbd3f grade 8 seeds 2 to 4 routed at 75.97, 76.38 and 74.55 MHz against 90 and grade 7 seed 4 at 64.96 MHz against 75; the worst path of each runs from the host header FIFO's block RAM output (4.26 ns at speed 8, 5.05 at speed 7) into the route lookup, mended in this commit and not laid out, and 11, 15, 13 and 5 more paths over the period (up to 12.98 ns at grade 8, 14.15 ns at grade 7, 7 to 11 ns in nets) lie in units unchanged since 10b5618; the other four runs were stopped unfinished after about 18,000 s | `runs/pnr-0bcbd3f-header-ebr.md` |
+| Timing closure of this RTL on the committed seed | grade 8 seeds 2 and 3 routed at 95.82 and 97.52 MHz against 90 and grade 7 seeds 2 and 4 at 85.25 and 82.82 MHz against 75, every word clock 120.66 MHz or more, SDRAM 135.85 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed; the committed seed 1 of each grade (and grade 8 seed 4, grade 7 seeds 1 and 3) had not finished routing when this commit was made; 5885dbc, the same RTL without the P11 and P12 mends, routed at 94.41 MHz on grade 8 seed 1 and 83.85 MHz on grade 7 seed 2 | `runs/signoff-dca9d4e.md`, `runs/pnr-5885dbc-header-lutram.md` |
 | Grade 8 timing closure, earlier RTL | met on 10b5618 on all four seeds: core 90.27 MHz on the committed seed 1 and 90.83, 93.36 and 95.10 MHz on seeds 2 to 4 against 90, every word clock 142.33 MHz or more, SDRAM 158.45 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed | `runs/signoff-10b5618.md` |
 | Grade 7 timing closure, earlier RTL | met on 10b5618 on the committed seed 1 and on seeds 2 and 3: core 82.73, 83.91 and 79.23 MHz against 75, every word clock 122.58 MHz or more, SDRAM 136.07 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed; seed 4 met all but the SoC receive word clock (118.58 MHz against 120) | `runs/signoff-10b5618.md` |
-| Units timed alone at 120 / 100 MHz | in the sign-off run's `make ooc` (0bcbd3f, seed 1) the downstream queue reaches 108.7 / 93.0 MHz, the upstream queue 107.4 / 94.2, the queue records part 113.9 / 96.9 and 115.0 / 100.0 (writer 122.9 / 107.9 and readout 136.9 / 118.7 meet), the trace unit's core clock 130.8 / 115.0 against 133, and the SoC link's transmit word clock 158.9 MHz at speed 7 against 160; the route unit now meets (121.1 / 106.7, 99.1 at speed 7 on 10b5618), and every other unit meets | `runs/signoff-0bcbd3f.md`, `runs/route-park-ooc.md`, `runs/queue-loop-cut-ooc.md` |
+| Units timed alone at 120 / 100 MHz | in the sign-off run's `make ooc` (dca9d4e, seed 1, the figures of 0bcbd3f) the downstream queue reaches 108.7 / 93.0 MHz, the upstream queue 107.4 / 94.2, the queue records part 113.9 / 96.9 and 115.0 / 100.0 (writer 122.9 / 107.9 and readout 136.9 / 118.7 meet), the trace unit's core clock 130.8 / 115.0 against 133, and the SoC link's transmit word clock 158.9 MHz at speed 7 against 160; the route unit meets (122.7 / 105.8), as do the tracker (125.2 / 105.9), the bridge configuration unit (133.6 / 113.1) and the host TX arbiter (146.0 / 116.8), and every other unit meets | `runs/signoff-dca9d4e.md`, `runs/route-park-ooc.md`, `runs/queue-loop-cut-ooc.md` |
 | A backlogged port at the link rate | one port with a backlog takes a TLP per four core cycles under the issue hold, and each credit update of the port takes one more, so one-DW completions to one SoC port leave every 53.36 ns at 75 MHz and one-DW writes, with a PORTFC update from the SoC for each, every 66.67 ns (five core cycles) with the host held back by credit (0bcbd3f, `make rates`, strict expected failures, as on 10b5618), 50.0 ns at 90 MHz; with one update per eight writes 300 writes left every 55.07 ns (4.13 core cycles) on 0bcbd3f (review rows Q10 and Q11, `budget_backlog_port_link_rate`, `one_dw_one_port_rate`) | `runs/signoff-0bcbd3f.md`, `runs/one-dw-downstream-rate.md`, `runs/one-port-portfc-batch.md` |
 | Credit loops with the opposite direction loaded | one-DW completions in the link bench at 12.14 / 12.41 M/s behind 16-DW writes and 9.45 / 9.07 M/s behind 64-DW writes at 90 / 75 MHz (ae22d9c), against 20 M/s; the Cpl loop needs 21 headers behind 64-byte writes and 34 behind 256-byte writes, more than the queue reserve lets the link advertise; on an idle link host reads reach 22.95 / 21.0 M/s with 10 NP headers advertised (`host_read_rate` on 0bcbd3f, above the 18.8 M/s that the link chapter gave with 8), and 3DW reads at the full link rate of 24.0 M/s would need 11 and 12 | `doc/spec/link.rst`, `runs/link-credit-loop.md`, `runs/signoff-0bcbd3f.md` |
 | Size against the estimates | queue pair 12,082 LUT-sized cells and 63 EBR against 10,000 and 40, route unit 19,310 cells and 75 EBR against 14,000 and 56 (17,749 on 10b5618, before the NP park), trace unit 6,355 cells against 4,500, all out of context on 0bcbd3f | `runs/signoff-0bcbd3f.md` |
@@ -146,23 +147,19 @@ comes from.
 Each item is open, with its reason. Figures name their run record.
 
 Timing and size:
-- This RTL has no routed timing figure. On 0bcbd3f grade 8 seeds 2 to 4
-  routed at 75.97, 76.38 and 74.55 MHz against 90 and grade 7 seed 4 at 64.96 MHz
-  against 75. Besides the header FIFO path mended here, 11 to 15
-  flop-to-flop paths of 11.1 to 13.0 ns at grade 8, and 5 of up to 14.15 ns
-  at grade 7, with 7 to 11 ns in nets, lie in the queues, the host TX
-  arbiter, the route unit, the tracker, the bridge and the register bus,
-  units whose logic is as on 10b5618; without the header path the grade-8
-  core would reach about 77 to 80 MHz. The design grew by the NP park
-  (about 1,560 LUT-sized cells) and five block RAMs (177 of 208) between the
-  two, and the placer's estimates fell to 61.6 to 68.5 MHz at grade 8 and
-  48.0 to 57.9 MHz at grade 7. The four runs that ended took 13,686 to 18,903 s,
-  and the other four ran over 18,000 s without ending, against 6,878 to
-  9,516 s for 10b5618 (`runs/pnr-0bcbd3f-header-ebr.md`).
+- The committed seed 1 of both grades had not finished routing when this
+  commit was made, after about 9,000 s of router1 beside the other runs, so
+  the sign-off rule (the committed seed and one other) is shown on two other
+  seeds at each grade only (`runs/signoff-dca9d4e.md`). Its placement
+  estimates (77.29 MHz at grade 8, 65.45 at grade 7) are the best and the
+  third of their grade.
+- The grade-7 SoC receive word clock has 0.66 MHz to spare on seed 4
+  (120.66 MHz against 120), as on 5885dbc grade 7 seed 2.
 - With the header FIFO in LUT RAM the parser's write side decodes the frame
   start into the LUT RAM write enables: `rxs_sop` into `host_parser` takes
   5 LUT levels (4 on 0bcbd3f) on the host word clock, which routed at
-  169.00 MHz on 0bcbd3f grade 8 seed 2, against 120 (boundary list).
+  163.83 to 175.28 MHz on the routed runs of dca9d4e that ended, against 120
+  (boundary list, `runs/signoff-dca9d4e.md`).
 - On 10b5618 grade 7 seed 4 missed the SoC receive word clock by 0.12 ns on
   a path from the PHY's freeze flag into the link's restart logic (5 LUT
   levels, 6.9 ns of routing), and grade 8 had 0.03 ns to spare on the
@@ -181,9 +178,9 @@ Timing and size:
   after mapping. Another synthesis option or yosys version could undo them.
   The PHY training state machine is still 5 LUT levels deep in the whole
   design (`runs/phy-train-levels-g7.md`).
-- Routing uses router1, which took 85 to 130 minutes per seed at grade 8
-  and longer at grade 7 with eight runs sharing the machine (10b5618); on
-  0bcbd3f four runs took 13,686 to 18,903 s and four did not end. router2
+- Routing uses router1, which took 8,612 to 10,912 s per run on dca9d4e for
+  the runs that ended, with eight runs and the release's simulations sharing
+  the machine (85 to 130 minutes per seed at grade 8 on 10b5618). router2
   diverged on every placement of this design tried (`runs/pnr-anchors.md`,
   `runs/pnr-g7-routing-ae22d9c.md`).
 - No floorplanned placement has routed. The default flow locks the block RAMs
