@@ -158,7 +158,7 @@ Timing and size:
 - With the header FIFO in LUT RAM the parser's write side decodes the frame
   start into the LUT RAM write enables: `rxs_sop` into `host_parser` takes
   5 LUT levels (4 on 0bcbd3f) on the host word clock, which routed at
-  163.83 to 175.28 MHz on the routed runs of dca9d4e that ended, against 120
+  134.59 to 175.28 MHz on the routed runs of dca9d4e that ended, against 120
   (boundary list, `runs/signoff-dca9d4e.md`).
 - On 10b5618 grade 7 seed 4 missed the SoC receive word clock by 0.12 ns on
   a path from the PHY's freeze flag into the link's restart logic (5 LUT
