@@ -223,16 +223,19 @@ Results
 The measured minima come from the top-level ``latency`` test on 62600a7 at
 both core clocks, 24 idle reads and 32 URs each, and the worst seen from the
 same runs and from ``ur_frames_ahead`` at 75 MHz
-(``runs/latency-cycles-62600a7.md``). The input file names the run of each
+(``runs/latency-cycles-62600a7.md``, and again on dca9d4e in
+``runs/latency-cycles-dca9d4e.md``). The input file names the run of each
 figure.
 
-At grade 8 the routed core clock is that of the committed seed of the sign-off
-run of 10b5618, 90.27 MHz (``runs/signoff-10b5618.md``), which is above the
-grade's clock, so the bound at the routed clock equals the bound at 90 MHz.
-Grade 7 keeps the slowest routed figure on record, 72.64 MHz on the RTL of
-625d2ad (``runs/pnr-f880471.md``), below the 82.73 MHz of the committed seed of
-10b5618. Both runs passed the routed crossing check. Both layouts are of
-earlier RTL, so the routed clocks of 62600a7 are not yet known.
+At grade 8 the routed core clock is the slower of the two runs of the
+sign-off of dca9d4e that had ended when the figure was taken, 95.82 MHz on
+seed 2 (``runs/signoff-dca9d4e.md``), which is above the grade's clock, so
+the bound at the routed clock equals the bound at 90 MHz. Grade 7 keeps the
+slowest routed figure on record, 72.64 MHz on the RTL of 625d2ad
+(``runs/pnr-f880471.md``), below the 82.82 and 85.25 MHz of dca9d4e's
+grade-7 runs that ended. Every one of these runs passed the routed crossing
+check. The core cycle counts are those of dca9d4e, which the latency run
+showed equal to 62600a7's (``runs/latency-cycles-dca9d4e.md``).
 
 Every required case is within 500 ns on both grades at the grades' clocks and
 at those routed clocks. The slowest is the idle read behind a short frame on
