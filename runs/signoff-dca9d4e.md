@@ -122,3 +122,12 @@ SoC receive word clock at grade 7 seed 4 has 0.66 MHz to spare.
   68 top-level passed with 30 long runs skipped.
 - Latency: the top-level `latency` test on dca9d4e gives every pin-to-pin
   figure and cycle count of 62600a7 (`runs/latency-cycles-dca9d4e.md`).
+
+## Latency table
+
+The release's last stage (`scripts/latency_bound.py --check`) waits for the
+routing runs. It was run by hand on the committed table after the routed
+grade-8 figure of seed 2 (95.82 MHz) was entered as the slower of the two
+grade-8 runs that had ended; grade 7 keeps 72.64 MHz, the slowest on record.
+Every required row is within 500 ns, the slowest the idle read behind a short
+frame, 486.5 ns at 75 MHz and 494.7 ns at 72.64 MHz.
