@@ -47,7 +47,7 @@ against 100 MHz, core against 90 MHz at grade 8 and 75 MHz at grade 7.
 | 8 | 4 | not ended at the time of writing | | | | | | | | | |
 | 7 | 1 | not ended at the time of writing | | | | | | | | | |
 | 7 | 2 | **85.25** | 134.59 | 132.22 | 136.78 | 142.57 | 139.06 | 0 | pass | packed | 10,045 |
-| 7 | 3 | not ended at the time of writing | | | | | | | | | |
+| 7 | 3 | **85.63** | 145.54 | 129.79 | 132.38 | 137.08 | 134.86 | 0 | pass | packed | 13,267 |
 | 7 | 4 | **82.82** | 135.43 | 120.66 | 140.67 | 146.01 | 135.85 | 0 | pass | packed | 10,912 |
 
 Every run that has ended meets every clock, reports no hold violation,
@@ -64,7 +64,9 @@ The worst core paths in nextpnr's critical path reports: grade 8 seed 2
 (sorter pop to pre-entry, 6.99 ns of routing); grade 7 seed 2 11.73 ns in
 the host TX arbiter (configuration completion buffer's valid to the frame
 header register's reset, 9.04 ns of routing), seed 4 12.07 ns in the
-downstream queue records (fetch to bypass room, 9.95 ns of routing). The
+downstream queue records (fetch to bypass room, 9.95 ns of routing), seed 3
+11.68 ns in the same unit (fetch to a record block RAM's address, 9.36 ns of
+routing). The
 SoC receive word clock at grade 7 seed 4 has 0.66 MHz to spare.
 
 ![placement, grade 8, seed 3](signoff-dca9d4e-g8-s3-placement.png)
