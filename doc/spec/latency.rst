@@ -232,8 +232,8 @@ sign-off of dca9d4e that had ended when the figure was taken, 95.82 MHz on
 seed 2 (``runs/signoff-dca9d4e.md``), which is above the grade's clock, so
 the bound at the routed clock equals the bound at 90 MHz. Grade 7 keeps the
 slowest routed figure on record, 72.64 MHz on the RTL of 625d2ad
-(``runs/pnr-f880471.md``), below the 82.82 to 85.63 MHz of dca9d4e's
-grade-7 runs that ended. Every one of these runs passed the routed crossing
+(``runs/pnr-f880471.md``), below the 82.45 to 85.63 MHz of dca9d4e's
+grade-7 runs. Every one of these runs passed the routed crossing
 check. The core cycle counts are those of dca9d4e, which the latency run
 showed equal to 62600a7's (``runs/latency-cycles-dca9d4e.md``).
 

@@ -45,7 +45,7 @@ against 100 MHz, core against 90 MHz at grade 8 and 75 MHz at grade 7.
 | 8 | 2 | **95.82** | 175.28 | 136.91 | 165.89 | 151.65 | 157.53 | 0 | pass | packed | 10,689 |
 | 8 | 3 | **97.52** | 163.83 | 138.41 | 170.24 | 150.88 | 157.48 | 0 | pass | packed | 8,612 |
 | 8 | 4 | not ended at the time of writing | | | | | | | | | |
-| 7 | 1 | not ended at the time of writing | | | | | | | | | |
+| 7 | 1 | **82.45** | 137.99 | 129.99 | 143.37 | 131.73 | 139.80 | 0 | pass | packed | 14,141 |
 | 7 | 2 | **85.25** | 134.59 | 132.22 | 136.78 | 142.57 | 139.06 | 0 | pass | packed | 10,045 |
 | 7 | 3 | **85.63** | 145.54 | 129.79 | 132.38 | 137.08 | 134.86 | 0 | pass | packed | 13,267 |
 | 7 | 4 | **82.82** | 135.43 | 120.66 | 140.67 | 146.01 | 135.85 | 0 | pass | packed | 10,912 |
@@ -66,7 +66,9 @@ the host TX arbiter (configuration completion buffer's valid to the frame
 header register's reset, 9.04 ns of routing), seed 4 12.07 ns in the
 downstream queue records (fetch to bypass room, 9.95 ns of routing), seed 3
 11.68 ns in the same unit (fetch to a record block RAM's address, 9.36 ns of
-routing). The
+routing), and the committed seed 1 12.13 ns in the upstream queue records
+(bypass class to a node block RAM's address, 9.61 ns of routing). Grade 7
+therefore meets every clock on all four seeds. The
 SoC receive word clock at grade 7 seed 4 has 0.66 MHz to spare.
 
 ![placement, grade 8, seed 3](signoff-dca9d4e-g8-s3-placement.png)
