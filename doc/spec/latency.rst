@@ -227,9 +227,8 @@ same runs and from ``ur_frames_ahead`` at 75 MHz
 ``runs/latency-cycles-dca9d4e.md``). The input file names the run of each
 figure.
 
-At grade 8 the routed core clock is the slower of the two runs of the
-sign-off of dca9d4e that had ended when the figure was taken, 95.82 MHz on
-seed 2 (``runs/signoff-dca9d4e.md``), which is above the grade's clock, so
+At grade 8 the routed core clock is that of the committed seed of the
+sign-off run of dca9d4e, 96.11 MHz (``runs/signoff-dca9d4e.md``), which is above the grade's clock, so
 the bound at the routed clock equals the bound at 90 MHz. Grade 7 keeps the
 slowest routed figure on record, 72.64 MHz on the RTL of 625d2ad
 (``runs/pnr-f880471.md``), below the 82.45 to 85.63 MHz of dca9d4e's

@@ -87,13 +87,11 @@ the dispatch never waits for the bridges and the URs behind them keep their
 8 cycles with the SoC link down (row P12). `make release` ran in a clean
 clone of dca9d4e (`runs/signoff-dca9d4e.md`): every simulation stage passed
 (the one planted-fault model that hit its time limit beside the routing runs
-was caught when run again alone), and the place-and-route runs that have
-ended meet every clock with no hold violation. Grade 7 meets on all four
-seeds, the committed seed 1 at 82.45 MHz and seeds 2 to 4 at 85.25, 85.63
-and 82.82 MHz against 75. Grade 8 meets on seeds 2 and 3 at 95.82 and
-97.52 MHz against 90; its committed seed 1 and seed 4 were still routing
-when this commit was made, so the sign-off rule's run of the committed seed
-is not yet shown at grade 8. Release candidate 1.1
+was caught when run again alone), and all eight place-and-route runs meet
+every clock with no hold violation and every crossing within its routed
+bound: grade 8 at 96.11 MHz on the committed seed 1 and 95.82, 97.52 and
+93.36 MHz on seeds 2 to 4 against 90, grade 7 at 82.45 MHz on the committed
+seed and 85.25, 85.63 and 82.82 MHz against 75. Release candidate 1.1
 is 5e0d3ec (`runs/release-1.1.md`) and release 1.0 is 6c5c649
 (`runs/release-1.0.md`). Every figure names the commit and the run record it
 comes from.
@@ -106,7 +104,7 @@ comes from.
 | Top-level testbench against the reference model | in CI: smoke (6 DPs), minimum frames, `resets_short`, both reset skew patterns, `trace_short`, registers, `counters_provoked`, the S1 case, `cpl_credit_shared`, `cpl_credit_last`, `inbox_flush`, `quiet_stream_bound`, the late tracker release, NEXT_INDEX across a carry, link-loss accounting at both clocks, the upstream receiving FIFO at a SoC link loss, the smallest host Cpl window and one below it, the bridge configuration's capability dwords and commit refusals, host credit after a drain, the passing cases (`np_full_down`, `np_full_up`, `np_credit_after_read`), the credit class of SoC URs, malformed TLPs and configuration writes, the first map after a board reset, the frame order after a resume, the link counters across a framing loss and one-DW TLPs to two ports at 75 MHz, NP requests waiting for a tracker entry both ways (`np_wait_down`, `np_wait_up`), the host's read rate at both clocks (`host_read_rate`), the tracker entries of peer-to-peer reads (`peer_read_entry`, `peer_read_flood`, `peer_read_timeout`, `peer_read_flush`) and URs behind bridge configuration reads with the SoC link down (`cfg_reads_linkdown`); `make test` on the RTL of dca9d4e with 6 workers beside the routing runs: 399 unit, model and script tests passed with 1 listed miss, 68 top-level passed with 30 long runs skipped, 59 minutes for the top-level half; in CI on 5885dbc the whole of CI passed in 1,618 s | `runs/signoff-dca9d4e.md` |
 | Idle read pin to pin in the latency test, at most 500 ns | 406.2 to 416.6 ns at 90 MHz, 441.9 to 459.3 ns at 75 MHz over 24 reads each, 14 core cycles from parser to SoC TX FIFO, two of them in the NP lane (dca9d4e, the figures and counts of 62600a7) | `runs/latency-cycles-dca9d4e.md` |
 | UR pin to pin, at most 500 ns, in simulation | SoC link down 362.0 to 372.0 ns at 90 MHz and 394.2 to 411.5 ns at 75 MHz, 11 core cycles to the host TX FIFO (dca9d4e, as on 62600a7), and at most 410.9 ns at 75 MHz with a local frame ahead (62600a7); behind pairs of bridge configuration reads at most 385.9 / 402.1 ns over 120 reads each (`cfg_reads_linkdown` on 9935bd6); 512-read flood at most 377.4 / 417.8 ns and behind the flush at most 380.8 / 395.7 ns at 90 / 75 MHz (5e0d3ec, 8 NP headers; not run with 10) | `runs/latency-cycles-dca9d4e.md`, `runs/latency-cycles-62600a7.md`, `runs/config-request-fifo.md`, `runs/release-1.1.md` |
-| Latency bounds derived for the worst case | every required row of the latency table within 500 ns at 90 and 75 MHz and at the routed clocks (95.82 MHz at grade 8, the slower of dca9d4e's grade-8 runs that ended, and 72.64 MHz at grade 7 on f880471, the slowest on record, below dca9d4e's 82.45 to 85.63 MHz), with the cycle counts of dca9d4e: idle read 431.9 / 469.8 ns with the transmitter free and 448.6 / 486.5 ns behind a short frame (494.7 ns at 72.64 MHz), UR in the flood 437.0 / 472.1 ns with 10 NP headers; `test_committed_bounds_within_500_ns` passes | `doc/spec/latency.rst`, `runs/latency-cycles-dca9d4e.md`, `runs/signoff-dca9d4e.md` |
+| Latency bounds derived for the worst case | every required row of the latency table within 500 ns at 90 and 75 MHz and at the routed clocks (96.11 MHz at grade 8 on dca9d4e's committed seed, and 72.64 MHz at grade 7 on f880471, the slowest on record, below dca9d4e's 82.45 to 85.63 MHz), with the cycle counts of dca9d4e: idle read 431.9 / 469.8 ns with the transmitter free and 448.6 / 486.5 ns behind a short frame (494.7 ns at 72.64 MHz), UR in the flood 437.0 / 472.1 ns with 10 NP headers; `test_committed_bounds_within_500_ns` passes | `doc/spec/latency.rst`, `runs/latency-cycles-dca9d4e.md`, `runs/signoff-dca9d4e.md` |
 | Full-size configuration, 512 DPs | passes at 90 and 75 MHz on dca9d4e, with the figures of 0bcbd3f: idle reads 400.1 to 415.6 ns and 442.2 to 459.8 ns, UR with the SoC link down 351.9 to 364.8 ns and 386.1 to 402.4 ns, UR behind a 256-byte write at most 365.0 / 397.9 ns; the bench's dispatch UR check reported 7 late URs there with the SoC link up, as on 0bcbd3f, see the known issues | `runs/signoff-dca9d4e.md` |
 | Each domain's reset alone in mid-traffic, link loss and drift | `make toptb-resets` passes on dca9d4e (4 of 4) | `runs/signoff-dca9d4e.md` |
 | 3.84 Gb/s per direction with 256-byte writes both ways, side channel at 120 MB/s | 400 writes each way at 3.624 / 3.626 Gb/s in and out host to SoC and 3.646 Gb/s SoC to host at 90 / 75 MHz (inputs 100 % busy, the rest the other stream's DLLPs), side channel 120.00 MB/s with 119.07 MB/s of trace data (dca9d4e, the same figures as on 0bcbd3f and 10b5618) | `runs/signoff-dca9d4e.md` |
@@ -124,7 +122,9 @@ comes from.
 | Route-map compile of a full table | 18,158 cycles against 18,750 (5de555c) | `runs/route-ooc-120.md` |
 | SDRAM efficiency with refresh | 93.7 % against 80 % | `runs/trace-sdram-efficiency.md` |
 | Pin plan and hand-off | 100 port bits with ball, bank, VCCIO, standard and termination from iodb.json; clock and reset plan, floorplan, interface timing budgets and routed crossing bounds in `doc/handoff.rst` | `runs/handoff-tables-f880471.md` |
-| Clock crossings | every crossing synchronized or on the allow list (`scripts/cdc_report.py` on this commit's synthesis); in every routed run of dca9d4e that has ended every crossing is within its routed bound | `runs/signoff-dca9d4e.md` |
+| Clock crossings | every crossing synchronized or on the allow list (`scripts/cdc_report.py` on this commit's synthesis); in all eight routed runs of dca9d4e every crossing is within its routed bound | `runs/signoff-dca9d4e.md` |
+| Grade 8 timing closure | met on dca9d4e on all four seeds: core 96.11 MHz on the committed seed 1 and 95.82, 97.52 and 93.36 MHz on seeds 2 to 4 against 90, every word clock 136.18 MHz or more, SDRAM 155.98 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed | `runs/signoff-dca9d4e.md` |
+| Grade 7 timing closure | met on dca9d4e on all four seeds: core 82.45 MHz on the committed seed 1 and 85.25, 85.63 and 82.82 MHz on seeds 2 to 4 against 75, every word clock 120.66 MHz or more, SDRAM 134.86 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed | `runs/signoff-dca9d4e.md` |
 | Unit boundary rule | 381 findings on 84 ports listed (this commit's RTL), none new | `doc/spec/boundaries.rst`, `flow/boundary_known.txt` |
 | Planted faults in CI | 5 of 5 caught | `tests/mutants.csv` |
 
@@ -132,9 +132,6 @@ comes from.
 
 | Item | Figure | Record |
 |---|---|---|
-| Grade 8 timing closure of this RTL on the committed seed | grade 8 seeds 2 and 3 routed at 95.82 and 97.52 MHz against 90 and grade 7 seeds 1 to 4 (1 committed) at 82.45, 85.25, 85.63 and 82.82 MHz against 75, every word clock 120.66 MHz or more, SDRAM 134.86 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed; the committed seed 1 of grade 8 (and seed 4) had not finished routing when this commit was made; 5885dbc, the same RTL without the P11 and P12 mends, routed at 94.41 MHz on grade 8 seed 1 and 83.85 MHz on grade 7 seed 2 | `runs/signoff-dca9d4e.md`, `runs/pnr-5885dbc-header-lutram.md` |
-| Grade 8 timing closure, earlier RTL | met on 10b5618 on all four seeds: core 90.27 MHz on the committed seed 1 and 90.83, 93.36 and 95.10 MHz on seeds 2 to 4 against 90, every word clock 142.33 MHz or more, SDRAM 158.45 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed | `runs/signoff-10b5618.md` |
-| Grade 7 timing closure, earlier RTL | met on 10b5618 on the committed seed 1 and on seeds 2 and 3: core 82.73, 83.91 and 79.23 MHz against 75, every word clock 122.58 MHz or more, SDRAM 136.07 MHz or more, no hold violation, every crossing within its routed bound, every bitstream packed; seed 4 met all but the SoC receive word clock (118.58 MHz against 120) | `runs/signoff-10b5618.md` |
 | Units timed alone at 120 / 100 MHz | in the sign-off run's `make ooc` (dca9d4e, seed 1, the figures of 0bcbd3f) the downstream queue reaches 108.7 / 93.0 MHz, the upstream queue 107.4 / 94.2, the queue records part 113.9 / 96.9 and 115.0 / 100.0 (writer 122.9 / 107.9 and readout 136.9 / 118.7 meet), the trace unit's core clock 130.8 / 115.0 against 133, and the SoC link's transmit word clock 158.9 MHz at speed 7 against 160; the route unit meets (122.7 / 105.8), as do the tracker (125.2 / 105.9), the bridge configuration unit (133.6 / 113.1) and the host TX arbiter (146.0 / 116.8), and every other unit meets | `runs/signoff-dca9d4e.md`, `runs/route-park-ooc.md`, `runs/queue-loop-cut-ooc.md` |
 | A backlogged port at the link rate | one port with a backlog takes a TLP per four core cycles under the issue hold, and each credit update of the port takes one more, so one-DW completions to one SoC port leave every 53.36 ns at 75 MHz and one-DW writes, with a PORTFC update from the SoC for each, every 66.67 ns (five core cycles) with the host held back by credit (0bcbd3f, `make rates`, strict expected failures, as on 10b5618), 50.0 ns at 90 MHz; with one update per eight writes 300 writes left every 55.07 ns (4.13 core cycles) on 0bcbd3f (review rows Q10 and Q11, `budget_backlog_port_link_rate`, `one_dw_one_port_rate`) | `runs/signoff-0bcbd3f.md`, `runs/one-dw-downstream-rate.md`, `runs/one-port-portfc-batch.md` |
 | Credit loops with the opposite direction loaded | one-DW completions in the link bench at 12.14 / 12.41 M/s behind 16-DW writes and 9.45 / 9.07 M/s behind 64-DW writes at 90 / 75 MHz (ae22d9c), against 20 M/s; the Cpl loop needs 21 headers behind 64-byte writes and 34 behind 256-byte writes, more than the queue reserve lets the link advertise; on an idle link host reads reach 22.95 / 21.0 M/s with 10 NP headers advertised (`host_read_rate` on 0bcbd3f, above the 18.8 M/s that the link chapter gave with 8), and 3DW reads at the full link rate of 24.0 M/s would need 11 and 12 | `doc/spec/link.rst`, `runs/link-credit-loop.md`, `runs/signoff-0bcbd3f.md` |
@@ -147,17 +144,13 @@ comes from.
 Each item is open, with its reason. Figures name their run record.
 
 Timing and size:
-- The committed seed 1 of grade 8 had not finished routing when this commit
-  was made, after about 12,600 s of router1 with about 21,000 arcs left, so
-  at grade 8 the sign-off rule (the committed seed and one other) is shown
-  on seeds 2 and 3 only (`runs/signoff-dca9d4e.md`). Its placement estimate,
-  77.29 MHz, is the best of the four. Grade 7 meets on all four seeds.
-- The grade-7 SoC receive word clock has 0.66 MHz to spare on seed 4
-  (120.66 MHz against 120), as on 5885dbc grade 7 seed 2.
+- The grade-7 SoC receive word clock has 0.66 MHz to spare on seed 4 of
+  dca9d4e (120.66 MHz against 120), as on 5885dbc grade 7 seed 2
+  (`runs/signoff-dca9d4e.md`).
 - With the header FIFO in LUT RAM the parser's write side decodes the frame
   start into the LUT RAM write enables: `rxs_sop` into `host_parser` takes
   5 LUT levels (4 on 0bcbd3f) on the host word clock, which routed at
-  134.59 to 175.28 MHz on the routed runs of dca9d4e that ended, against 120
+  134.59 to 175.28 MHz on the routed runs of dca9d4e, against 120
   (boundary list, `runs/signoff-dca9d4e.md`).
 - On 10b5618 grade 7 seed 4 missed the SoC receive word clock by 0.12 ns on
   a path from the PHY's freeze flag into the link's restart logic (5 LUT
@@ -177,8 +170,8 @@ Timing and size:
   after mapping. Another synthesis option or yosys version could undo them.
   The PHY training state machine is still 5 LUT levels deep in the whole
   design (`runs/phy-train-levels-g7.md`).
-- Routing uses router1, which took 8,612 to 10,912 s per run on dca9d4e for
-  the runs that ended, with eight runs and the release's simulations sharing
+- Routing uses router1, which took 8,612 to 16,477 s per run on dca9d4e
+  (the committed grade-8 seed the longest), with eight runs and the release's simulations sharing
   the machine (85 to 130 minutes per seed at grade 8 on 10b5618). router2
   diverged on every placement of this design tried (`runs/pnr-anchors.md`,
   `runs/pnr-g7-routing-ae22d9c.md`).

@@ -10,8 +10,8 @@ ready and keep their host NP credit until their completion leaves (row P12).
 The commits after dca9d4e change tests, documents, run records and nothing
 else (`git diff dca9d4e -- rtl constraints flow scripts Makefile` is empty).
 
-Every stage other than place and route ran side by side with the eight
-routing runs, and for the first 90 minutes also beside two routing runs of
+Every stage passed except `model_planted` (below). The simulations ran side
+by side with the eight routing runs, and for the first 90 minutes also beside two routing runs of
 5885dbc (`runs/pnr-5885dbc-header-lutram.md`):
 
 ```
@@ -30,6 +30,9 @@ full_90 exit 0, 101 min
 full_75 exit 0, 105 min
 trace_cap exit 0, 41 min
 netlist_smoke exit 0, 118 min
+seeds_g7 exit 0, 236 min
+seeds_g8 exit 0, 275 min
+latency_bound exit 0, 0 min
 ```
 
 ## Place and route
@@ -41,16 +44,16 @@ against 100 MHz, core against 90 MHz at grade 8 and 75 MHz at grade 7.
 
 | Grade | Seed | Core | Host RX | SoC RX | Host TX | SoC TX | SDRAM | Hold violations | Crossings | Bitstream | Seconds |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| 8 | 1 | not ended at the time of writing | | | | | | | | | |
+| 8 | 1 | **96.11** | 155.01 | 143.88 | 154.68 | 158.20 | 155.98 | 0 | pass | packed | 16,477 |
 | 8 | 2 | **95.82** | 175.28 | 136.91 | 165.89 | 151.65 | 157.53 | 0 | pass | packed | 10,689 |
 | 8 | 3 | **97.52** | 163.83 | 138.41 | 170.24 | 150.88 | 157.48 | 0 | pass | packed | 8,612 |
-| 8 | 4 | not ended at the time of writing | | | | | | | | | |
+| 8 | 4 | **93.36** | 158.53 | 136.18 | 155.62 | 137.93 | 157.75 | 0 | pass | packed | 15,669 |
 | 7 | 1 | **82.45** | 137.99 | 129.99 | 143.37 | 131.73 | 139.80 | 0 | pass | packed | 14,141 |
 | 7 | 2 | **85.25** | 134.59 | 132.22 | 136.78 | 142.57 | 139.06 | 0 | pass | packed | 10,045 |
 | 7 | 3 | **85.63** | 145.54 | 129.79 | 132.38 | 137.08 | 134.86 | 0 | pass | packed | 13,267 |
 | 7 | 4 | **82.82** | 135.43 | 120.66 | 140.67 | 146.01 | 135.85 | 0 | pass | packed | 10,912 |
 
-Every run that has ended meets every clock, reports no hold violation,
+Every run meets every clock, reports no hold violation,
 passes `scripts/cdc_report.py` on its routed delays and packed its bitstream.
 Placed with the same flow, 173 DP16KD, 68,254 LUT-sized cells (82 %), 1,643
 LUT RAM cells and 41,801 flip-flops on grade 8 seed 3. The placer estimated
@@ -58,10 +61,13 @@ the core at 77.29, 72.99, 73.32 and 65.84 MHz at grade 8 (seeds 1 to 4) and
 65.45, 64.63, 68.33 and 67.10 MHz at grade 7, against 61.56 to 68.50 and
 48.04 to 57.91 MHz on 0bcbd3f.
 
-The worst core paths in nextpnr's critical path reports: grade 8 seed 2
+The worst core paths in nextpnr's critical path reports: grade 8 seed 1
+10.40 ns in the bridge unit (staged mask to the write data register's enable,
+8.21 ns of routing), seed 2
 10.44 ns from the downstream queue's port limit table (block RAM output
 4.26 ns) into its check flags, seed 3 10.25 ns inside the route compiler
-(sorter pop to pre-entry, 6.99 ns of routing); grade 7 seed 2 11.73 ns in
+(sorter pop to pre-entry, 6.99 ns of routing), seed 4 10.71 ns from the
+downstream queue records into its readout (9.06 ns of routing); grade 7 seed 2 11.73 ns in
 the host TX arbiter (configuration completion buffer's valid to the frame
 header register's reset, 9.04 ns of routing), seed 4 12.07 ns in the
 downstream queue records (fetch to bypass room, 9.95 ns of routing), seed 3
@@ -129,9 +135,9 @@ SoC receive word clock at grade 7 seed 4 has 0.66 MHz to spare.
 
 ## Latency table
 
-The release's last stage (`scripts/latency_bound.py --check`) waits for the
-routing runs. It was run by hand on the committed table after the routed
-grade-8 figure of seed 2 (95.82 MHz) was entered as the slower of the two
-grade-8 runs that had ended; grade 7 keeps 72.64 MHz, the slowest on record.
+The release's last stage (`scripts/latency_bound.py --check`) passed on the
+inputs of dca9d4e. It was run again by hand after the routed grade-8 figure
+of the committed seed (96.11 MHz) was entered; grade 7 keeps 72.64 MHz, the
+slowest on record, below this RTL's 82.45 to 85.63 MHz.
 Every required row is within 500 ns, the slowest the idle read behind a short
 frame, 486.5 ns at 75 MHz and 494.7 ns at 72.64 MHz.
